@@ -1,0 +1,151 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build, test and implementation targets
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+BUILD       := build
+PYTHON      ?= python3
+export TMPDIR := /tmp
+
+include flow/files.mk
+
+.PHONY: all ci lint lint-fpga lint-asic asic-synth unit tb synth pack pnr ooc \
+        release clean model check-pins check-pins-selftest planted planted-draw \
+        report-synth
+
+all: ci
+
+# ============================================================================
+# CI
+# ============================================================================
+
+# Every step runs even when an earlier one fails; the driver prints one
+# closing line and exits non-zero on any failure.
+ci:
+	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/ci \
+	    lint-fpga lint-asic asic-synth check-pins check-pins-selftest \
+	    unit tb-selftest tb-verilator tb-icarus 'synth>pack' planted
+
+# ============================================================================
+# Lint
+# ============================================================================
+
+VERILATOR_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP
+
+lint: lint-fpga lint-asic
+
+lint-fpga:
+	$(VERILATOR_LINT) --top-module $(FPGA_TOP) $(PRIM_SIM_FILES) $(FPGA_FILES)
+
+lint-asic:
+	$(VERILATOR_LINT) --top-module $(ASIC_TOP) $(ASIC_FILES)
+
+# ============================================================================
+# ASIC wrapper, generic synthesis without a process kit
+# ============================================================================
+
+asic-synth: $(BUILD)/asic/barbet_asic.stat
+
+$(BUILD)/asic/barbet_asic.stat: $(ASIC_FILES) flow/synth_asic.tcl
+	mkdir -p $(BUILD)/asic
+	ASIC_FILES="$(ASIC_FILES)" BUILD_DIR=$(BUILD)/asic \
+	    yosys -q -l $(BUILD)/asic/yosys.log -c flow/synth_asic.tcl
+	test -s $@
+
+# ============================================================================
+# FPGA synthesis and packing
+# ============================================================================
+
+synth: $(BUILD)/synth/barbet.json
+
+$(BUILD)/synth/barbet.json: $(FPGA_FILES) flow/synth_fpga.tcl
+	mkdir -p $(BUILD)/synth
+	FPGA_FILES="$(FPGA_FILES)" BUILD_DIR=$(BUILD)/synth \
+	    yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth_fpga.tcl
+	$(PYTHON) scripts/synth_report.py $(BUILD)/synth/stat.txt \
+	    --out $(BUILD)/synth/utilization.md
+
+pack: $(BUILD)/synth/barbet.json $(LPF)
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/synth/barbet.json \
+	    --lpf $(LPF) --pack-only --log $(BUILD)/synth/pack.log \
+	    --report $(BUILD)/synth/pack_report.json
+	$(PYTHON) scripts/pnr_report.py --pack-only $(BUILD)/synth/pack_report.json
+
+# ============================================================================
+# Place and route (outside CI)
+# ============================================================================
+
+SEEDS         ?= 1 2 3 4
+COMMITTED_SEED = 1
+
+pnr: $(BUILD)/synth/barbet.json
+	mkdir -p $(BUILD)/pnr
+	for seed in $(SEEDS); do \
+	    ( nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/synth/barbet.json \
+	        --lpf $(LPF) --placer static --seed $$seed \
+	        --log $(BUILD)/pnr/seed$$seed.log \
+	        --report $(BUILD)/pnr/seed$$seed.json \
+	        --textcfg $(BUILD)/pnr/seed$$seed.config \
+	        > /dev/null 2>&1 || true ) & \
+	done; wait
+	$(PYTHON) scripts/pnr_report.py --committed-seed $(COMMITTED_SEED) \
+	    $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).json)
+
+bitstream: pnr
+	ecppack --compress $(BUILD)/pnr/seed$(COMMITTED_SEED).config $(BUILD)/pnr/barbet.bit
+
+OOC_UNITS := barbet_port barbet_l2tlb barbet_walker barbet_xbar
+OOC_FREQ  := 67
+
+ooc:
+	mkdir -p $(BUILD)/ooc
+	for unit in $(OOC_UNITS); do \
+	    ( SUBSYSTEM_FILES="$(SUBSYSTEM_FILES)" UNIT=$$unit BUILD_DIR=$(BUILD)/ooc \
+	        yosys -q -l $(BUILD)/ooc/$$unit.yosys.log -c flow/synth_unit.tcl && \
+	      nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --placer static \
+	        --freq $(OOC_FREQ) --json $(BUILD)/ooc/$$unit.json \
+	        --log $(BUILD)/ooc/$$unit.pnr.log --report $(BUILD)/ooc/$$unit.report.json \
+	        > /dev/null 2>&1 || true ) & \
+	done; wait
+	$(PYTHON) scripts/pnr_report.py --ooc $(foreach u,$(OOC_UNITS),$(BUILD)/ooc/$(u).report.json)
+
+# ============================================================================
+# Release: every full-size result from committed files
+# ============================================================================
+
+release:
+	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release \
+	    ci tb-full model ooc 'pnr>bitstream'
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+planted:
+	$(PYTHON) scripts/planted_faults.py run --table tests/cases/planted_faults.tsv \
+	    --work $(BUILD)/planted
+
+# ============================================================================
+# Unit benches, top-level bench, models and pin checks
+# ============================================================================
+
+UNIT_TARGETS := unit-port unit-l2tlb unit-walker unit-xbar unit-config \
+                unit-sdram unit-host unit-engine
+
+unit: $(UNIT_TARGETS)
+
+include tb/unit/port/port.mk
+include tb/unit/l2tlb/l2tlb.mk
+include tb/unit/walker/walker.mk
+include tb/unit/xbar/xbar.mk
+include tb/unit/config/config.mk
+include tb/unit/sdram/sdram.mk
+include tb/unit/host/host.mk
+include tb/unit/engine/engine.mk
+include tb/tb.mk
+include models/model.mk
+include scripts/pins.mk
+
+clean:
+	rm -rf $(BUILD)/*

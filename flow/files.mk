@@ -1,0 +1,18 @@
+# ----------------------------------------------------------------------------
+# files.mk  Source lists for every build
+# ----------------------------------------------------------------------------
+
+SUBSYSTEM_FILES := $(sort $(wildcard rtl/subsystem/*.v))
+CELLS_FPGA      := $(sort $(wildcard rtl/cells/fpga/*.v))
+CELLS_ASIC      := $(sort $(wildcard rtl/cells/asic/*.v))
+COMMON_FILES    := $(sort $(wildcard rtl/common/*.v))
+SHELL_FILES     := $(sort $(wildcard rtl/shell/*.v))
+PRIM_SIM_FILES  := $(sort $(wildcard tb/prims/*.v))
+
+FPGA_TOP        := barbet_fpga_top
+ASIC_TOP        := barbet_asic_top
+FPGA_FILES      := $(SUBSYSTEM_FILES) $(CELLS_FPGA) $(COMMON_FILES) $(SHELL_FILES) rtl/top/barbet_fpga_top.v
+ASIC_FILES      := $(SUBSYSTEM_FILES) $(CELLS_ASIC) rtl/top/barbet_asic_top.v
+LPF             := constraints/barbet_fpga.lpf
+
+DEVICE_FLAGS    := --85k --package CABGA756 --speed 8

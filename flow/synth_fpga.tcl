@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# synth_fpga.tcl  Whole-design synthesis for the LFE5U-85F
+# ----------------------------------------------------------------------------
+
+yosys -import
+
+set build $::env(BUILD_DIR)
+set units {barbet_port barbet_l2tlb barbet_walker barbet_xbar barbet_config
+           barbet_trace shell_sdram_channel shell_host_bridge
+           shell_request_engine shell_rgmii_port shell_regs shell_clocks}
+
+# ============================================================================
+# Read
+# ============================================================================
+
+foreach file [split [string trim $::env(FPGA_FILES)]] {
+    read_verilog -defer $file
+}
+hierarchy -top barbet_fpga_top
+
+# Units keep their boundaries through synthesis so that the utilization
+# report can be given per unit, then the netlist is flattened for nextpnr.
+foreach unit $units {
+    setattr -mod -set keep_hierarchy 1 $unit
+}
+
+# ============================================================================
+# Synthesize
+# ============================================================================
+
+synth_ecp5 -nowidelut -top barbet_fpga_top
+tee -o $build/stat.txt stat
+foreach unit $units {
+    setattr -mod -unset keep_hierarchy $unit
+}
+flatten
+opt_clean -purge
+tee -o $build/stat_flat.txt stat
+
+write_json $build/barbet.json

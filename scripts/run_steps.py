@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# run_steps.py  Run make steps in parallel and summarize
+# ----------------------------------------------------------------------------
+"""Run make targets side by side, each with its own log.
+
+A step written "a>b" runs b after a in the same job, and b is skipped as a
+failure when a fails. Every step runs to its end; the closing line counts
+passed and failed steps, and the exit status is non-zero on any failure.
+"""
+
+import argparse
+import concurrent.futures
+import os
+import subprocess
+import sys
+import time
+
+
+def run_chain(chain, log_dir, make_jobs):
+    results = []
+    failed = False
+    for target in chain.split(">"):
+        log_path = os.path.join(log_dir, target + ".log")
+        if failed:
+            results.append((target, False, 0.0, log_path, "not run, earlier step failed"))
+            continue
+        start = time.time()
+        with open(log_path, "w") as log:
+            status = subprocess.call(
+                ["make", "--no-print-directory", "-j", str(make_jobs), target],
+                stdout=log, stderr=subprocess.STDOUT)
+        elapsed = time.time() - start
+        ok = status == 0
+        results.append((target, ok, elapsed, log_path, "" if ok else "exit %d" % status))
+        failed = not ok
+    return results
+
+
+def tail(path, lines):
+    try:
+        with open(path, errors="replace") as handle:
+            return handle.readlines()[-lines:]
+    except OSError:
+        return ["(no log)\n"]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--log-dir", required=True)
+    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--make-jobs", type=int, default=2)
+    parser.add_argument("steps", nargs="+")
+    args = parser.parse_args()
+
+    os.makedirs(args.log_dir, exist_ok=True)
+    results = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {pool.submit(run_chain, chain, args.log_dir, args.make_jobs): chain
+                   for chain in args.steps}
+        for future in concurrent.futures.as_completed(futures):
+            for target, ok, elapsed, log_path, note in future.result():
+                results.append((target, ok))
+                word = "PASS" if ok else "FAIL"
+                print("%s %-22s %7.1f s  %s %s" % (word, target, elapsed, log_path, note),
+                      flush=True)
+                if not ok:
+                    for line in tail(log_path, 40):
+                        print("    | " + line.rstrip())
+
+    passed = sum(1 for _, ok in results if ok)
+    failed = len(results) - passed
+    print("steps: %d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
