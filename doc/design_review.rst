@@ -1,0 +1,210 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings, fixes and covering tests
+.. ----------------------------------------------------------------------------
+
+=======================
+Barbet Design Review
+=======================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed before design work by working concrete cases through it
+step by step and recomputing its budgets. Each row below is a fault that such
+a case showed. Rows DR-1 to DR-12 come from the first review and rows DR-13 to
+DR-18 from the second. Every fix is part of the design, and section numbers in
+the fix column refer to the Barbet Subsystem Specification.
+
+The budgets that were recomputed and found to hold were the SDRAM efficiency,
+the RGMII framing, the bank pin counts, the clock input balls, the PLL
+settings and the trace EBR count. A later change to the architecture is
+reviewed the same way, and its faults are added as new rows.
+
+The tests belong to the top-level testbench, and the models are the Murphi
+protocol models. The status column gives the state of each test or run. The
+RGMII framing is not yet built, so the rows that need it cannot be closed
+until it is.
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 16 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - DR-1
+     - Two writes with one AWID. The first misses and walks, or waits on its
+       second channel. The second hits and would get its B first, so the
+       master retires the wrong write.
+     - high
+     - Write response slots are allocated in acceptance order and returned
+       in order for each ID (section 5).
+     - test same_id_write_order
+     - planned, not yet written
+   * - DR-2
+     - Invalidate-page completes while a walk that read the old descriptor is
+       in flight. A later access merges into its MSHR, or an L2 hit read
+       before the scan fills a micro-TLB after the flush, and uses the old
+       frame.
+     - high
+     - Every walk, MSHR and L2 result in flight at inv_start or started
+       before completion is marked. It fills nothing, takes no merge and
+       answers its waiters RETRY (section 10.2).
+     - model translation_msg, test inv_race_walk
+     - planned, not yet written
+   * - DR-3
+     - The host writes a new descriptor and then invalidates. The write waits
+       about 5 us at the arbiter while a walk reads the old descriptor with
+       priority and fills it after completion.
+     - high
+     - Host register writes take effect only after the host's earlier memory
+       writes are done in DRAM (section 10).
+     - test host_write_then_inv
+     - planned, not yet written
+   * - DR-4
+     - A micro-TLB entry is refilled for another context on the edge after it
+       matched, so the encode picks the new frame. An L2 lookup and a fill of
+       one set collide.
+     - high
+     - A same-cycle fill or invalidation clears the entry's bit in the
+       registered compare vector. An L2 lookup of the set being filled is
+       replayed (sections 5 and 6).
+     - model pipeline_cycle, test l2_same_set_retry
+     - planned, not yet written
+   * - DR-5
+     - The host reads 8 KB of DRAM and stops taking USB data. The data blocks
+       the head of both channels' return queues and every tenant stalls.
+     - high
+     - The host bridge reserves return space before it issues each read
+       chunk, and discards returning data while the usb domain is in reset
+       (sections 7.2 and 14).
+     - test host_stall_under_load
+     - planned, not yet written
+   * - DR-6
+     - Writes are acknowledged on entry to the channel queue. A channel reset
+       clears the crossing FIFO and loses them.
+     - medium
+     - B waits for the controller's done. A channel reset ends every chunk not
+       done with SLVERR and a CHANNEL record (section 13).
+     - test channel_reset_midtraffic
+     - planned, not yet written
+   * - DR-7
+     - A lost acknowledge makes the peer resend a write, which runs twice and
+       after a later write to the same address.
+     - medium
+     - Sequence numbers, cumulative acknowledges and a replay buffer at each
+       transmitter, with in-sequence acceptance (Barbet Interface
+       Specification, section 10.3).
+     - model link_replay, test link_loss (not built yet, the RGMII framing is
+       a placeholder)
+     - planned, not yet written
+   * - DR-8
+     - Engines striding by 128 B or 4 KB all map to channel 0 under a bit 6
+       select, which overloads it and halves their share.
+     - medium
+     - The channel is the parity of physical address bits 26 to 6
+       (section 7.1).
+     - test stride_channel_balance
+     - planned, not yet written
+   * - DR-9
+     - An engine whose traffic sits on one channel gets half its share,
+       because each channel keeps its own deficits.
+     - high
+     - One deficit counter per port, charged by both arbiters (section 7.2).
+     - test token_share_uneven_split
+     - planned, not yet written
+   * - DR-10
+     - Deep queues behind the arbiter hold a walker read behind 128 chunks,
+       29 us per level, so an RGMII port's reorder buffer runs dry at every
+       page and the port carries 56 MB/s.
+     - high
+     - At most eight chunks per channel pass the arbiter, so a walker read
+       waits at most 1.83 us (section 9.1).
+     - test rgmii_read_stream_walks (not built yet)
+     - planned, not yet written
+   * - DR-11
+     - After a link drop the port's parked misses must be walked before it
+       drains, which takes 1.05 ms with every port missing.
+     - high
+     - Parked and MSHR-waiting requests of a decoupled port end at once, and
+       only admitted chunks drain (section 11).
+     - test link_drop_all_missing (not built yet)
+     - planned, not yet written
+   * - DR-12
+     - Invalidation scans on the L2's second EBR port need true dual-port
+       mode, which is at most 18 bits wide, so the L2 needs 16 EBRs instead
+       of 12.
+     - medium
+     - Pseudo dual-port EBRs with 108-bit ways. Fills use the write port and
+       scans take read-port cycles (sections 1.4 and 6).
+     - synthesis EBR count, test inv_under_lookup_load
+     - planned, not yet written
+   * - DR-13
+     - A translated burst of 16 beats starts 64 bytes before the end of a
+       page. It is translated once, and its second half goes to the frame
+       after the first page's frame, which can belong to another tenant.
+     - high
+     - A translated burst whose first and last byte lie in different 4 KB
+       pages faults PAGE_CROSS (section 4.4).
+     - test page_cross_fault
+     - planned, not yet written
+   * - DR-14
+     - A write holds its translation while it waits for W data or for arbiter
+       credits. The host changes its descriptor and invalidates the page. The
+       write's remaining chunks issue after completion, to the old frame.
+     - high
+     - At inv_start every port drops the translation of each request not
+       fully issued, and the request translates again. Marked results answer
+       RETRY, and chunks queued at inv_start are done before completion
+       (section 10.2).
+     - test inv_vs_held_write
+     - planned, not yet written
+   * - DR-15
+     - The host replaces a 2 MB block with 4 KB pages and invalidates one page
+       in it. The 2 MB micro-TLB entry, tagged with another page of the
+       block, and the from-block L2 entries survive, so the page keeps its old
+       mapping.
+     - high
+     - A page invalidation removes every 2 MB and from-block entry whose
+       VA[47:21] equals that of the page (section 10.1).
+     - test inv_page_in_block
+     - planned, not yet written
+   * - DR-16
+     - After a link drop and return, the peer resends frames of the old
+       connection whose sequence numbers the restarted receiver expects, so
+       an old write runs after newer ones or runs twice.
+     - high
+     - Both ends discard their replay buffers and unfinished operations, a
+       new session number is exchanged, sequences restart at 0, and frames of
+       other sessions are dropped (section 12, and Barbet Interface
+       Specification, section 10.5).
+     - model link_replay, session restart (not built yet)
+     - planned, not yet written
+   * - DR-17
+     - The host resets a channel while a write burst is on the pins. An
+       asynchronous reset stops the controller mid-burst, leaves a bank open
+       against tRAS and tWR, and glitches the command pins, which can corrupt
+       a row that holds answered writes.
+     - medium
+     - On a host request the controller finishes its burst, precharges all
+       banks and drives NOP from clocked registers before its reset asserts.
+       Asynchronous reset is kept for board reset and PLL loss (section 13).
+     - test channel_reset_quiesce
+     - planned, not yet written
+   * - DR-18
+     - A port of weight 1 among ports of weight 255 is decoupled with 60
+       chunks queued in front of the arbiters. At its share of about
+       0.31 MB/s they take 12 ms to drain, beyond the 1 ms link-drop limit.
+     - high
+     - On decouple or link drop, chunks not yet admitted are flushed with an
+       error, so only admitted chunks finish, at most eight per channel in
+       about 1.9 us (section 11).
+     - test decouple_low_share_drain
+     - planned, not yet written

@@ -1,0 +1,977 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Barbet ports, registers and formats
+.. ----------------------------------------------------------------------------
+
+===================================
+Barbet Interface Specification
+===================================
+
+.. sectnum::
+
+Conventions
+===========
+
+This document gives what is seen at the ports and registers of the Barbet
+subsystem and its FPGA shell. The design itself is described in the Barbet
+Subsystem Specification.
+
+Every subsystem port is in the core domain (50 MHz) except the register bus,
+which is in the configuration group. Per-port signals of the subsystem are
+flattened vectors, and port p uses the slice ``[p*W +: W]`` of a signal of
+width W per port. Channel c of a per-channel signal uses ``[c*W +: W]``. A
+handshake takes place at a rising clock edge where valid and ready are both
+high. A core cycle is one period of the core clock, and cycle N ends at edge
+N + 1. Data words are little-endian, so the byte at the lowest address is in
+bits 7:0.
+
+Tenant AXI4 ports
+=================
+
+Signals
+-------
+
+Each of the eight tenant ports is an AXI4 slave with the signals in the
+following table. At the subsystem boundary the names carry the prefix ``t_``
+(for example t_awid), and in the port unit the prefix ``s_``. No other AXI4
+signal is present, so AxLOCK, AxCACHE, AxPROT, AxQOS and AxREGION of a master
+are ignored.
+
+=======  ===  =====  ==========================================================
+Signal   Dir  Width  Use
+=======  ===  =====  ==========================================================
+awid     in   4      write ID
+awaddr   in   48     virtual byte address of the first beat
+awlen    in   8      beats minus one, 0 to 255
+awsize   in   3      must be 3 (8 bytes per beat)
+awburst  in   2      must be 1 (INCR)
+awuser   in   8      stream ID
+awvalid  in   1
+awready  out  1
+wdata    in   64
+wstrb    in   8      bit i enables byte lane i (bits 8i+7:8i)
+wlast    in   1      not checked, the port counts awlen + 1 beats
+wvalid   in   1
+wready   out  1
+bid      out  4
+bresp    out  2      0 OKAY, 2 SLVERR, 3 DECERR
+bvalid   out  1
+bready   in   1
+arid     in   4      read ID
+araddr   in   48
+arlen    in   8
+arsize   in   3      must be 3
+arburst  in   2      must be 1 (INCR)
+aruser   in   8      stream ID
+arvalid  in   1
+arready  out  1
+rid      out  4
+rdata    out  64
+rresp    out  2      0 OKAY, 2 SLVERR, 3 DECERR
+rlast    out  1      last beat of a burst
+rvalid   out  1
+rready   in   1
+=======  ===  =====  ==========================================================
+
+Acceptance
+----------
+
+The rules for accepting a request are given in the following table.
+
+======================================  ==============================================================
+Item                                    Rule
+======================================  ==============================================================
+AR and AW in one cycle                  at most one is accepted, and which one is free
+Burst slots                             16 per port, reads and writes together
+arready                                 high only with a free slot and arlen + 1 free beats of reorder buffer
+awready                                 high only with a free slot and awlen + 1 free beats of write buffer
+wready                                  low until the burst's AW has been accepted
+W beats per burst                       exactly awlen + 1, in AW order, wlast ignored
+Address bits 2:0                        ignored, the burst covers whole 8-byte beats
+First and last byte                     first = address with bits 2:0 cleared, last = first + 8 (len + 1) - 1
+Decoupled or in reset                   every ready and valid output low, inputs ignored
+======================================  ==============================================================
+
+Errors
+------
+
+A request is checked in the order of the Barbet Subsystem Specification,
+section 4.4, and the first failing check decides its response. A request is
+never refused at the handshake for its content. The responses are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 24 18
+
+   * - Case
+     - Read response
+     - Write response
+     - Fault record
+   * - Translated or bypass access without error
+     - arlen + 1 beats OKAY with data
+     - W written, B OKAY
+     - none
+   * - STREAM, CONTEXT, UNSUPPORTED, PAGE_CROSS, VWINDOW, TRANSLATION,
+       DESCRIPTOR, ADDRESS, PERMISSION, OWINDOW
+     - arlen + 1 beats SLVERR
+     - W consumed, nothing written, B SLVERR
+     - one
+   * - Bypass context, last byte at or above 128 MB
+     - arlen + 1 beats DECERR
+     - W consumed, nothing written, B DECERR
+     - none
+   * - Channel reset ends one or more chunks (CHANNEL)
+     - SLVERR on the beats of ended chunks, OKAY on the others
+     - B SLVERR, chunks done before the reset are written
+     - one
+   * - Walk read ended by a channel reset (CHANNEL)
+     - arlen + 1 beats SLVERR
+     - W consumed, nothing written, B SLVERR
+     - one
+   * - Decouple, port reset (DECOUPLE) or link drop (LINK)
+     - no response
+     - no response, admitted chunks are written
+     - one
+
+The data of every beat with SLVERR or DECERR is zero.
+
+Order of responses
+------------------
+
+Read bursts and write responses are returned in acceptance order for each AXI
+ID. Different IDs can pass each other. Beats of one burst are returned in
+address order, and beats of bursts with different IDs can be interleaved. A
+write response is returned only when every chunk of the write is done in DRAM.
+Section 11 gives the outcome wherever requests meet.
+
+DRAM ports
+==========
+
+The subsystem drives two DRAM ports, one per channel, with the signals in the
+following table. A chunk is one 64-byte line, eight beats of 64 bits.
+
+==========  ===  =====  =================================================================
+Signal      Dir  Width  Use
+==========  ===  =====  =================================================================
+dm_valid    out  1      command valid
+dm_ready    in   1      command ready
+dm_write    out  1      1 write chunk, 0 read chunk
+dm_line     out  20     channel-local line index, PA[26:7]
+dm_wvalid   out  1      write beat valid
+dm_wready   in   1      write beat ready
+dm_wdata    out  64     low word is the lower address
+dm_wstrb    out  8      1 writes the byte
+dm_wlast    out  1      eighth beat of a write chunk
+dm_rvalid   in   1      read beat, no ready, always accepted
+dm_rdata    in   64
+dm_rlast    in   1      eighth beat of a read chunk
+dm_done     in   1      one pulse per chunk, in command order, read or write
+dm_up       in   1      channel initialized and not in reset
+==========  ===  =====  =================================================================
+
+The rules are as follows.
+
+1. A write command is followed by exactly eight beats on dm_w, in command
+   order. The beats can start in the cycle of the command or later.
+2. A read command returns exactly eight beats on dm_r, in command order.
+3. dm_done for a write means that the data is in the SDRAM. dm_done for a
+   read comes with or after its last beat.
+4. The subsystem admits at most eight chunks per channel that are not yet done.
+5. When dm_up falls, the subsystem ends every admitted chunk that is not done
+   with an error, and it admits nothing until dm_up rises. The channel returns
+   no beat and no done for a command that it received before it went down.
+6. A 32-bit SDRAM word address is ``{PA[26:7], 4'b0}`` plus the word in the
+   chunk. The column is bits 8:0, the bank bits 10:9 and the row bits 23:11.
+
+Host memory port
+================
+
+The host bridge reaches DRAM through the host memory port in the following
+table. It is not a tenant port, uses physical addresses, and is not
+translated or checked.
+
+==========  ===  =====  =================================================================
+Signal      Dir  Width  Use
+==========  ===  =====  =================================================================
+hm_valid    in   1      chunk command valid
+hm_ready    out  1
+hm_write    in   1
+hm_line     in   21     PA[26:6]
+hm_tag      in   4      returned with the read data or write done
+hm_wvalid   in   1      write beat, eight per write chunk
+hm_wready   out  1
+hm_wdata    in   64
+hm_wstrb    in   8
+hm_wlast    in   1
+hm_rvalid   out  1      read beat, no ready
+hm_rdata    out  64
+hm_rlast    out  1
+hm_rtag     out  4
+hm_rerror   out  1      chunk ended by a channel reset, data zero
+hm_dvalid   out  1      write chunk done, no ready
+hm_dtag     out  4
+hm_derror   out  1      write chunk ended by a channel reset
+==========  ===  =====  =================================================================
+
+The host bridge issues a read chunk only when it has room for its eight beats,
+because hm_rvalid has no ready. Chunks with different tags can complete in any
+order.
+
+Register bus and control signals
+================================
+
+Bus signals
+-----------
+
+The register bus and the other control signals of the subsystem are given in
+the following table.
+
+==========  ===  =====  ======  ============================================================
+Signal      Dir  Width  Domain  Use
+==========  ===  =====  ======  ============================================================
+clk         in   1      core    core clock
+rst_n       in   1      core    synchronous active-low reset
+cfg_clk     out  1      config  configuration clock or core clock (section 5.2)
+cfg_en      out  1      config  configuration phase, or 1
+rb_req      in   1      config  transfer request
+rb_write    in   1      config  1 write, 0 read
+rb_addr     in   14     config  byte address bits 15:2
+rb_wdata    in   32     config
+rb_ack      out  1      config  transfer done, one configuration cycle
+rb_rdata    out  32     config  valid with rb_ack on a read
+link_up     in   8      core    1 for a link that is up, tied 1 for ports 2 to 7
+chan_reset  out  2      core    level, holds channel c in reset (CHAN_CTRL)
+chan_up     in   2      core    channel c initialized, the same level as dm_up
+==========  ===  =====  ======  ============================================================
+
+Protocol
+--------
+
+A configuration cycle starts at a core edge where cfg_en is high. On the FPGA
+cfg_clk is the core clock and cfg_en is high in one core cycle of two. On the
+ASIC cfg_clk is the divided clock and cfg_en is tied high. The master and the
+slave drive and sample every rb signal only at edges where cfg_en is high.
+
+1. The master raises rb_req with rb_write, rb_addr and rb_wdata, and holds all
+   of them until the transfer completes.
+2. The transfer completes at the first enabled edge at which rb_req and
+   rb_ack are both high. For a read, rb_rdata is valid in that cycle.
+3. rb_ack is high for exactly one configuration cycle per transfer.
+4. After a transfer the master holds rb_req low for at least one
+   configuration cycle.
+5. Every address is acknowledged. A read of an unused or write-only address
+   returns 0, and a write to an unused or read-only address is ignored.
+6. A register write takes effect in the configuration cycle in which it is
+   acknowledged. The latency from rb_req to rb_ack is not fixed.
+
+The host bridge drives a 20-bit byte address (rb_addr bits 19:2). The top
+sends addresses with bit 16 clear to the subsystem and addresses with bit 16
+set to the shell registers. Addresses 0x20000 and above are reserved and
+behave as unused addresses.
+
+Register map
+============
+
+All registers are 32 bits and all addresses are byte addresses. Access types
+are RO (read only), RW (read and write), WO (write only, reads 0), W1C
+(write 1 to clear) and WC (any write clears). Every field not listed reads 0. Every register resets to
+0 except where a reset value is given.
+
+Subsystem registers
+-------------------
+
+The subsystem registers are given in the following table.
+
+============  =============  ======  ===========  ==============================================================
+Address       Name           Access  Reset        Fields
+============  =============  ======  ===========  ==============================================================
+0x0000        ID             RO      0xBA4B0100   identification
+0x0004        CONFIG         RO      0x001B0907   [3:0] ports minus 1 (7), [8:4] contexts (16), [12:9] walks (4), [20:16] DRAM address bits (27)
+0x0010        INV_CMD        WO                   [1:0] kind (0 all, 1 context, 2 page), [7:4] context. A write starts the command, a write while busy is dropped and sets overrun.
+0x0014        INV_VA_LO      RW                   [31:12] VA[31:12] of the page
+0x0018        INV_VA_HI      RW                   [15:0] VA[47:32] of the page
+0x001C        INV_STATUS     RO/W1C               [0] busy (RO), [1] overrun (W1C)
+0x0020        FQ_STATUS      RO/WC                [5:0] records held (0 to 32), [31:16] records dropped, saturating. Any write clears the dropped count.
+0x0024        FQ_WORD0       RO                   head record word 0 (section 7), [31] valid
+0x0028        FQ_WORD1       RO                   head record VA[31:0]
+0x002C        FQ_WORD2       RO                   [15:0] head record VA[47:32]
+0x0030        FQ_POP         WO                   any write removes the head record, no effect when empty
+0x0040        CHAN_CTRL      RW                   [0] hold channel 0 in reset, [1] hold channel 1 in reset
+0x0044        CHAN_STATUS    RO                   [0] channel 0 up, [1] channel 1 up
+============  =============  ======  ===========  ==============================================================
+
+Port registers
+--------------
+
+Each port p (0 to 7) has the registers in the following table.
+
+================  ============  ======  =====  ==================================================================
+Address           Name          Access  Reset  Fields
+================  ============  ======  =====  ==================================================================
+0x0100 + 0x20p    PORT_CTRL     RW             [0] decouple, [1] reset
+0x0104 + 0x20p    PORT_STATUS   RO             [0] drained, [1] link up, [2] decoupled, [3] cleared
+0x0108 + 0x20p    PORT_WEIGHT   RW      16     [7:0] token rate (DRR weight), 0 counts as 1
+================  ============  ======  =====  ==================================================================
+
+The port status bits mean the following.
+
+1. The drained bit is 1 when the port has no accepted request, no chunk in
+   the crossbar and no lookup outstanding.
+2. The link up bit is the link state for ports 0 and 1 and is always 1 for
+   ports 2 to 7.
+3. The decoupled bit is 1 while the port is decoupled for any reason
+   (PORT_CTRL decouple or reset, or the link down).
+4. The cleared bit is set by the clear that ends a port reset and returns to
+   0 when PORT_CTRL.reset is written 0.
+
+A port reset is done by writing PORT_CTRL.reset = 1, waiting for
+PORT_STATUS.cleared = 1 and writing PORT_CTRL.reset = 0.
+
+Stream match and context registers
+----------------------------------
+
+The stream match table (entries i = 0 to 31) and the contexts (c = 0 to 15)
+use the registers in the following table. Virtual and physical page numbers
+are 36 bits, held as address bits 31:12 in the LO register and 47:32 in the
+HI register.
+
+====================  ===============  ======  ================================================================
+Address               Name             Access  Fields
+====================  ===============  ======  ================================================================
+0x0400 + 8i           SMR_i            RW      [10:0] stream, [26:16] mask (1 = bit compared), [31] valid
+0x0404 + 8i           SMR_CTX_i        RW      [3:0] context
+0x0800 + 0x40c        CTX_CTRL         RW      [0] enable, [1] bypass
+0x0804 + 0x40c        CTX_ROOT_LO      RW      [31:12] PA[31:12] of the level 0 table
+0x0808 + 0x40c        CTX_ROOT_HI      RW      [15:0] PA[47:32]
+0x080C + 0x40c        CTX_VBASE_LO     RW      [31:12] first page of the virtual window
+0x0810 + 0x40c        CTX_VBASE_HI     RW      [15:0]
+0x0814 + 0x40c        CTX_VLIMIT_LO    RW      [31:12] last page of the virtual window, inclusive
+0x0818 + 0x40c        CTX_VLIMIT_HI    RW      [15:0]
+0x081C + 0x40c        CTX_OBASE_LO     RW      [31:12] first page of the output window
+0x0820 + 0x40c        CTX_OBASE_HI     RW      [15:0]
+0x0824 + 0x40c        CTX_OLIMIT_LO    RW      [31:12] last page of the output window, inclusive
+0x0828 + 0x40c        CTX_OLIMIT_HI    RW      [15:0]
+====================  ===============  ======  ================================================================
+
+The full stream of a request is ``{port[2:0], AxUSER[7:0]}``. Entry i matches
+when it is valid and ``((stream ^ SMR_i.stream) & SMR_i.mask) == 0``. The
+lowest matching entry wins. A request uses the stream table and context
+registers as they are in the cycle it is accepted. Translations already cached
+stay in use until an invalidation removes them, so the host follows a change
+of root, window or bypass with invalidate-context.
+
+Trace and counter registers
+---------------------------
+
+The trace unit and the per-port counters use the registers in the following
+table. Counters wrap at 32 bits, are cleared only by the core reset, and
+ignore writes.
+
+=================  ===============  ======  =============================================================
+Address            Name             Access  Fields
+=================  ===============  ======  =============================================================
+0x1000             TRACE_CTRL       RW      [0] arm, [1] force trigger (self-clearing)
+0x1004             TRACE_TRIGGER    RW      [3:0] event, [6:4] port, [7] any port
+0x1008             TRACE_POST       RW      [12:0] records kept after the trigger record
+0x100C             TRACE_STATUS     RO      [0] armed, [1] triggered, [2] stopped, [3] wrapped, [28:16] write pointer
+0x1010             TRACE_RDPTR      RW      [12:0] index of the record to read
+0x1014             TRACE_DATA0      RO      record bits 31:0
+0x1018             TRACE_DATA1      RO      record bits 63:32
+0x101C             TRACE_DATA2      RO      [7:0] record bits 71:64
+0x1100 + 0x20p     CNT_BYTES        RO      64 for each chunk the port issues
+0x1104 + 0x20p     CNT_CHUNKS       RO      chunks the port issues
+0x1108 + 0x20p     CNT_MISSES       RO      micro-TLB misses (L2 lookups sent)
+0x110C + 0x20p     CNT_WALKS        RO      walks started for MSHRs that the port allocated
+0x1110 + 0x20p     CNT_FAULTS       RO      fault records the port raises, dropped ones included
+=================  ===============  ======  =============================================================
+
+The trace capture works as follows.
+
+1. Writing TRACE_CTRL.arm = 1 starts a capture. The write pointer, triggered,
+   stopped and wrapped are cleared and armed is set.
+2. Each record is written at the write pointer, which then advances and wraps
+   from 8,191 to 0. The first wrap sets wrapped.
+3. The trigger is the first record written after arming whose event equals
+   TRACE_TRIGGER.event and whose port equals TRACE_TRIGGER.port (any port when
+   bit 7 is set), or a write of 1 to force trigger. It sets triggered.
+4. After the trigger record, TRACE_POST more records are written. The capture
+   then stops, armed is cleared and stopped is set.
+5. Writing TRACE_CTRL.arm = 0 stops the capture at once.
+6. After a stop, the oldest record is at the write pointer when wrapped is 1,
+   and at index 0 otherwise.
+7. TRACE_DATA0 to 2 return the record at TRACE_RDPTR. Reading while a capture
+   runs returns the record as it is at the time of the read.
+
+Shell registers
+---------------
+
+The shell registers are given in the following table. Link p uses base
+0x11000 + 0x100p.
+
+=================  ================  ======  ==========  ======================================================================
+Address            Name              Access  Reset       Fields
+=================  ================  ======  ==========  ======================================================================
+0x10000 + 0x100e   request engine e                      engine e (0 to 5) on tenant port e + 2, section 6.6
+0x11000 + 0x100p   RGMII_CTRL        RW/RO               [0] PHY reset release, [1] link up (RO), [2] receiver reset, [3] transmitter reset
+0x11004 + 0x100p   RGMII_SESSION     RO                  [7:0] current session number, [8] session open
+0x11008 + 0x100p   RGMII_BAD         RO                  frames dropped for CRC, length, EtherType or opcode
+0x1100C + 0x100p   RGMII_DROPPED     RO                  frames dropped for session, sequence or room
+0x11010 + 0x100p   RGMII_REPLAYS     RO                  replays started by the transmitter
+0x12000            SHELL_ID          RO      0x5E110100  identification
+0x12004            SHELL_STATUS      RO                  [0] PLL A lock, [1] PLL B lock, [3:2] SDRAM channel initialized
+0x12008            SHELL_CTRL        WO                  [0] reset the usb domain after the response to this write is sent
+=================  ================  ======  ==========  ======================================================================
+
+The RGMII counters wrap at 32 bits. Writing RGMII_CTRL bit 2 runs the link-down
+sequence of the Barbet Subsystem Specification, section 12, for as long as the
+bit is set. Bit 3 holds the transmitter in reset. The usb domain reset lasts
+16 usb cycles.
+
+Request engine registers
+------------------------
+
+Each request engine has the registers in the following table, at offsets from
+its base.
+
+======  ==============  ======  =========================================================================
+Offset  Name            Access  Fields
+======  ==============  ======  =========================================================================
+0x00    CTRL            RW      [0] run, [1] clear counters (self-clearing), [2] directed mode (one burst per D_CMD write)
+0x04    STATUS          RO      [0] busy (bursts outstanding), [1] done (COUNT bursts completed)
+0x08    BASE_LO         RW      window base VA[31:0]
+0x0C    BASE_HI         RW      [15:0] window base VA[47:32]
+0x10    SIZE            RW      window size in bytes, addresses wrap inside it
+0x14    STRIDE          RW      bytes between burst starts
+0x18    LEN             RW      [7:0] AxLEN
+0x1C    MIX             RW      [7:0] bit k set makes burst k mod 8 a write
+0x20    STREAM          RW      [7:0] AxUSER
+0x24    IDS             RW      [3:0] first ID, [7:4] number of IDs minus 1, rotated
+0x28    OUTSTANDING     RW      bursts in flight, 1 to 16
+0x2C    COUNT           RW      bursts to run, 0 runs until run is cleared
+0x30    SEED            RW      [15:0] pattern seed
+0x40    RD_BURSTS       RO      read bursts completed
+0x44    WR_BURSTS       RO      write bursts completed
+0x48    RD_ERRORS       RO      read bursts with any beat not OKAY
+0x4C    WR_ERRORS       RO      write bursts with B not OKAY
+0x50    MISMATCH        RO      OKAY read beats whose data differed from the pattern
+0x54    RD_BEATS        RO      read beats received
+0x60    D_ADDR_LO       RW      directed burst VA[31:0]
+0x64    D_ADDR_HI       RW      [15:0] directed burst VA[47:32]
+0x68    D_CMD           RW      [7:0] len, [11:8] ID, [12] write, [15:13] size, [17:16] burst, [31:24] user. A write issues the burst.
+0x6C    D_STATUS        RO      [0] pending, [2:1] last response, [3] mismatch in the last read
+======  ==============  ======  =========================================================================
+
+Burst n of a run starts at BASE + ((n x STRIDE) mod SIZE). The engine does
+not avoid 4 KB crossings, so a stride or length that crosses a page exercises
+PAGE_CROSS. The data of the 64-bit beat at byte address VA (8-byte aligned) is
+``{SEED[15:0], VA[47:0]}``. Writes, directed ones included, use this pattern
+with all strobes set.
+
+Fault record
+============
+
+A port presents a 72-bit fault record to the fault queue in the layout of the
+following table.
+
+======  ==================================================
+Bits    Field
+======  ==================================================
+3:0     fault type
+4       1 write, 0 read
+12:5    stream ID (AxUSER)
+16:13   context
+17      context valid, 0 for a STREAM fault
+21:18   AXI ID
+23:22   walk level
+71:24   virtual address (AxADDR of the burst)
+======  ==================================================
+
+The fault queue adds the port number and shows the head record to the host as
+three words, given in the following table.
+
+========  =======  =================================================
+Register  Bits     Field
+========  =======  =================================================
+FQ_WORD0  3:0      fault type
+FQ_WORD0  6:4      port
+FQ_WORD0  7        1 write, 0 read
+FQ_WORD0  15:8     stream ID
+FQ_WORD0  19:16    context
+FQ_WORD0  20       context valid
+FQ_WORD0  24:21    AXI ID
+FQ_WORD0  26:25    walk level
+FQ_WORD0  31       valid (queue not empty), all other bits 0 when 0
+FQ_WORD1  31:0     VA[31:0]
+FQ_WORD2  15:0     VA[47:32]
+========  =======  =================================================
+
+The host reads FQ_WORD0 to FQ_WORD2 and then writes FQ_POP. Records leave in
+the order they entered. Records offered by several ports in one cycle enter
+in a free order. The fault types and levels are those of the Barbet Subsystem
+Specification, section 4.5.
+
+Trace record
+============
+
+A trace record is 72 bits, in the layout of the following table.
+
+======  =====================================================================
+Bits    Field
+======  =====================================================================
+71:56   timestamp, core cycles modulo 65,536
+55:52   event
+51:49   port
+48      1 write, 0 read
+47:44   AXI ID
+43:40   context
+39:0    VA[45:6]
+======  =====================================================================
+
+The events are given in the following table. Fields that do not apply are 0.
+
+=====  ======================  ============  ===========================================================
+Event  Name                    Source        Meaning and fields
+=====  ======================  ============  ===========================================================
+1      accept                  port          AR or AW handshake. Context is the matched one, or 0.
+2      micro-TLB hit           port          request translated by the micro-TLB
+3      miss                    port          L2 lookup sent
+4      walk start              walker        walk dispatched. Port is the MSHR's first port, VA is the page.
+5      fill                    walker        L2 filled by a completed walk, VA is the page
+6      fault                   port          fault record raised (also when the queue drops it)
+7      chunk issue             port          chunk accepted by the crossbar, VA is the line
+8      chunk done              port          done received for a chunk, VA is the line
+9      invalidation start      config        inv_start. AXI ID holds the kind, context and VA the command's.
+10     invalidation done       config        busy falls. Fields as for event 9.
+=====  ======================  ============  ===========================================================
+
+The trace unit writes at most one record per core cycle. When several sources
+offer a record in one cycle, one is taken round-robin and the others are lost
+without being counted.
+
+USB host port
+=============
+
+Pins and transfers
+------------------
+
+The USB FIFO bridge connects to the pins in the following table, at 3.3 V.
+
+==========  =====  =====  ===============================================================
+Pin         Dir    Width  Use
+==========  =====  =====  ===============================================================
+usb_clk     in     1      100 MHz clock from the device, on a PCLK pin
+usb_data    inout  32     data words
+usb_be      inout  4      byte enables, driven 4'hF by the FPGA, ignored on receive
+usb_rxf_n   in     1      low when the device has data for the FPGA
+usb_txe_n   in     1      low when the device can take data
+usb_rd_n    out    1      low while the FPGA reads
+usb_wr_n    out    1      low while the FPGA writes
+usb_oe_n    out    1      low while the device drives usb_data and usb_be
+==========  =====  =====  ===============================================================
+
+To receive, the FPGA drives usb_oe_n low and then usb_rd_n low from the next
+cycle. At each rising edge where usb_rd_n and usb_rxf_n were both low, the
+FPGA takes one word. To transmit, the FPGA drives a word with usb_be = 4'hF
+and usb_wr_n low. At each rising edge where usb_wr_n and usb_txe_n were both
+low, the device takes the word. A word presented while usb_txe_n is high is
+not taken and is presented again. The device can change usb_rxf_n and
+usb_txe_n after any edge. The FPGA stops driving usb_data and usb_be in the
+cycle before usb_oe_n falls and drives them again only in the cycle after
+usb_oe_n rises. While the usb domain or the core is in reset, usb_rd_n,
+usb_wr_n and usb_oe_n are high.
+
+Packets
+-------
+
+A host packet starts with a header word. Bits 31:28 hold the operation, bits
+27:24 are 0, bits 23:16 the count and bits 15:0 a tag that the response
+returns. The operations are given in the following table.
+
+==  =========  =============================================================  ======================================
+Op  Name       Words after the header                                         Response
+==  =========  =============================================================  ======================================
+0   NOP        none                                                           header
+1   REG_WRITE  byte address ([19:0]), data                                    header, after the write is acknowledged
+2   REG_READ   byte address ([19:0])                                          header, data
+3   MEM_WRITE  PA[31:0], PA[47:32] in [15:0], then count x 16 data words      header, after every chunk is done
+4   MEM_READ   PA[31:0], PA[47:32] in [15:0]                                  header, then count x 16 data words
+==  =========  =============================================================  ======================================
+
+The response header holds the operation in bits 31:28, the status in bits
+27:24, and the count and tag of the request. The status codes are 0 (OK), 1
+(a chunk ended by a channel reset) and 2 (bad operation or address). The rules
+are as follows.
+
+1. For MEM_WRITE and MEM_READ the count is the number of 64-byte chunks, and 0
+   means 256. The words of a chunk are in address order.
+2. A response always has the length given in the table for its operation and
+   count. The data words of an error response are 0.
+3. A register address with bits 1:0 set or at 0x20000 or above gives status
+   2, and nothing is done.
+4. A memory address with bits 5:0 set, or a range that ends above 128 MB,
+   gives status 2. Nothing is written or read, but MEM_WRITE data words are
+   still consumed.
+5. An operation from 5 to 15 gives status 2. No word after its header is
+   consumed.
+6. Packets are executed in order and their responses are sent in order.
+7. A REG_WRITE is sent to the register bus only after every chunk of every
+   earlier MEM_WRITE is done in DRAM.
+8. MEM_READ reserves its return space before it issues each chunk. Because its
+   header goes first, a MEM_READ cannot report a channel reset. The words of a
+   chunk ended by a channel reset are 0.
+9. A reset of the usb domain discards a partly received packet and any
+   response not yet sent. A packet already decoded is completed.
+
+RGMII links
+===========
+
+The RGMII framing is specified here and is not yet built. The present RGMII
+ports build clocking, pin capture and link detection, and their tenant
+masters are idle.
+
+Pins
+----
+
+Each link has the pins in the following table, at 2.5 V. Link 0 is in bank 7
+and link 1 in bank 6.
+
+==================  ===  =====  =====================================================
+Pin                 Dir  Width  Use
+==================  ===  =====  =====================================================
+rgmiiN_rxc          in   1      receive clock, PCLKT7_0 (link 0) or PCLKT6_0 (link 1)
+rgmiiN_rx_ctl       in   1      RX_DV on the rising edge, RX_ER xor RX_DV on the falling
+rgmiiN_rxd          in   4      data, bits 3:0 on the rising edge, 7:4 on the falling
+rgmiiN_txc          out  1      transmit clock, 90 degrees after the data
+rgmiiN_tx_ctl       out  1      TX_EN and TX_ER xor TX_EN
+rgmiiN_txd          out  4      data, as for rxd
+rgmiiN_mdc          out  1      management clock, held low
+rgmiiN_mdio         io   1      management data, released
+rgmiiN_phy_rst_n    out  1      PHY reset, released by RGMII_CTRL bit 0
+==================  ===  =====  =====================================================
+
+Frame
+-----
+
+Each link carries Ethernet II frames with the EtherType 0x88B5. The fields
+of a frame are given in the following table.
+
+=============  ===========  ==========================================================
+Field          Bytes        Content
+=============  ===========  ==========================================================
+Preamble, SFD  8
+Destination    6            02:00:00:00:01:0p from the FPGA, not checked on receive
+Source         6            02:00:00:00:00:0p from the FPGA, not checked on receive
+EtherType      2            0x88B5, other values are dropped and counted
+Header         16           operation header, below
+Data           0 to 1,024   WRITE and successful READ_REPLY only
+Pad            0 to 30      zeros up to the minimum frame
+FCS            4            CRC-32
+Gap            12
+=============  ===========  ==========================================================
+
+The operation header is given in the following table. Multi-byte fields are
+sent most significant byte first, and data bytes in address order.
+
+=====  =====  ===========  ================================================================
+Byte   Bits   Field        Content
+=====  =====  ===========  ================================================================
+0      7:0    session      session number, 1 to 255, 0 for none
+1      7:4    opcode       operation code
+1      3:0    status       reply status, 0 in requests
+2-3           sequence     sequence number of a sequenced frame, 0 otherwise
+4-5           acknowledge  next sequence number expected from the other end
+6             tag          chosen by the requester, returned in the reply
+7             stream       stream ID, sent on AxUSER
+8-13          address      48-bit virtual byte address
+14-15         length       payload length in bytes
+=====  =====  ===========  ================================================================
+
+The operation codes are given in the following table.
+
+======  ===========  ===========  ===========  ==================================================
+Code    Name         Direction    Sequenced    Content
+======  ===========  ===========  ===========  ==================================================
+0       ACK          both         no           acknowledge only
+1       READ         to FPGA      yes          address, length, tag, stream
+2       WRITE        to FPGA      yes          address, length, tag, stream and data
+3       READ_REPLY   from FPGA    yes          request fields, status, data when status is 0
+4       WRITE_REPLY  from FPGA    yes          request fields and status
+5       SYNC         from FPGA    no           proposed session number
+6       SYNC_ACK     to FPGA      no           accepted session number
+7       RESTART      to FPGA      no           request for a new session, session field ignored
+8-15    reserved                               dropped and counted
+======  ===========  ===========  ===========  ==================================================
+
+The reply status codes are 0 (OKAY), 1 (SLVERR on any beat, a fault record
+was raised), 2 (DECERR on any beat) and 3 (bad operation, not executed). When
+a burst returns both SLVERR and DECERR beats, the status is 2.
+
+Sequence, acknowledge and replay
+--------------------------------
+
+Each direction of a link has its own 16-bit sequence space. The rules are as
+follows.
+
+1. The first sequenced frame of a session carries sequence 0, and each next
+   sequenced frame carries the previous number plus 1, modulo 65,536.
+2. Every frame carries in its acknowledge field the sequence number that its
+   sender expects next. All frames before that number are accepted.
+3. A receiver accepts a sequenced frame only when its CRC is good, its session
+   is the current open session, its sequence number is the one expected and
+   the receiver has room for it. Otherwise the frame is dropped.
+4. The acknowledge of every frame with a good CRC and the current session is
+   used, even when the frame itself is dropped.
+5. A receiver carries its acknowledge in the next frame that it starts. When it
+   starts none within 1 us of accepting a frame, it sends an ACK frame.
+6. The transmitter keeps each sequenced frame in its replay buffer until an
+   acknowledge covers it. The buffer holds at most 8 KB and 32 frames, and a
+   new sequenced frame waits for room.
+7. When the oldest kept frame is not acknowledged 64 us after it was last
+   sent, the transmitter sends it again followed by every later kept frame, in
+   order. A resent frame carries the current acknowledge.
+
+Each operation therefore runs exactly once and in sequence order within a
+session, and a lost frame is resent together with every frame that followed
+it.
+
+Operations
+----------
+
+The FPGA executes accepted operations in sequence order on the link's tenant
+port, one AXI burst per operation. The mapping and limits are given in the
+following table.
+
+=======================  ==================================================================
+Item                     Rule
+=======================  ==================================================================
+Length                   8 to 1,024 bytes, a multiple of 8, else status 3
+Address                  8-byte aligned and the whole range in one 4 KB page, else status 3
+Burst                    AxADDR = address, AxLEN = length / 8 - 1, AxSIZE 3, INCR
+Stream and ID            AxUSER = stream, AxID 0 for reads and 1 for writes
+Operations in execution  at most 16, the burst slots of the port
+Order                    an operation waits until every earlier operation of the other
+                         kind to the same 4 KB page has its response
+Replies                  read replies in read order, write replies in write order, a read
+                         reply and a write reply in free order
+=======================  ==================================================================
+
+A WRITE frame whose data length differs from its length field is answered with
+status 3 and is not executed.
+
+Sessions
+--------
+
+The FPGA owns the session number. After a core reset it is 0, and every
+proposal uses the next number, counting from 1 and wrapping from 255 to 1. The
+rules are as follows.
+
+1. When its link comes up, the FPGA sends SYNC with a new session number every
+   100 us, a new number each time, until it receives SYNC_ACK with the number
+   of its latest SYNC. The session is then open, and both sequence spaces
+   start at 0.
+2. While it waits for SYNC_ACK, the FPGA drops every frame except SYNC_ACK and
+   RESTART.
+3. A peer that receives SYNC discards its replay buffer and every unfinished
+   operation, takes the new session number, restarts both sequence spaces at 0
+   and answers SYNC_ACK. It does this for every SYNC it receives.
+4. Both ends drop every frame whose session is not their current open
+   session, apart from rules 2 and 3.
+5. A peer that has lost its state sends RESTART every 100 us until it receives
+   SYNC. The FPGA handles RESTART as a link drop and then proposes a new
+   session.
+6. After a link drop both ends discard their replay buffers and every
+   unfinished operation. An operation without a reply has an unknown effect,
+   and a write may be partly done.
+
+The host does not decouple or reset port 0 or 1 while its link has an open
+session, because the framing would wait for responses that a decoupled port
+never gives. It writes RGMII_CTRL bit 2 instead, which decouples the port as
+part of the link-down sequence.
+
+The constants of the framing are given in the following table.
+
+====================================  ================
+Constant                              Value
+====================================  ================
+EtherType                             0x88B5
+Operation header                      16 bytes
+Replay buffer                         8 KB, 32 frames
+Receive buffer                        4 KB
+Replay timeout                        64 us
+Acknowledge delay                     1 us
+SYNC and RESTART repeat               100 us
+Receive clock silence to link down    5 us
+====================================  ================
+
+Requests that meet
+==================
+
+The following table gives the outcome wherever requests can meet on one
+address or resource, or states that their order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - One address from two ports
+     - The order between ports is free. Each channel serves admitted chunks in
+       admission order, and each 64-byte chunk is written or read as a whole,
+       so every byte ends with the value of the last admitted chunk that wrote
+       it. A read from any port accepted after a write's B handshake returns
+       that write's data, if it maps to the same physical address.
+   * - Reads with one ID on one port
+     - Returned in acceptance order.
+   * - Writes with one ID on one port
+     - B returned in acceptance order, whatever the misses and channels of
+       each write.
+   * - Requests with different IDs on one port
+     - Free order. Read beats of different IDs can interleave.
+   * - A read and a write with one ID, or to one address, on one port
+     - Free order. A master that needs the write's data waits for B before it
+       issues the read.
+   * - Two writes to one byte from one port
+     - The later accepted write's data remains. Writes are chunked in W order,
+       a write does not pass a parked request to its page, and one address
+       maps to one ordered channel.
+   * - AR and AW offered in one cycle
+     - At most one is accepted, the choice is free.
+   * - Host memory write against a tenant access to the same address
+     - Free order, as between two ports.
+   * - Host table write against a walk
+     - Free order. The walk reads the whole old or the whole new descriptor,
+       because a chunk is written as a whole. A translation made from the old
+       descriptor stays in use until an invalidation removes it.
+   * - Host table write followed by INV_CMD
+     - The command takes effect only after the write is done in DRAM, so no
+       walk after inv_start reads the old descriptor.
+   * - Configuration register write against traffic
+     - Requests accepted after the write's acknowledge use the new value.
+       Cached translations stay until invalidated.
+   * - Invalidation against a miss in flight
+     - The lookup, MSHR or walk is marked. It fills nothing, takes no merge,
+       and answers RETRY. The request looks up again after completion and
+       sees the new tables. Only its latency changes.
+   * - Invalidation against a request that holds a translation and is not
+       fully issued (a write waiting for W data included)
+     - The translation is dropped at inv_start. The request translates again
+       after completion before its next chunk issues.
+   * - Invalidation against chunks already accepted by the crossbar
+     - Every chunk accepted at or before the cycle of inv_start is done in DRAM
+       before busy falls.
+   * - INV_CMD while busy
+     - The write is dropped and INV_STATUS.overrun is set. The running command
+       is not affected.
+   * - Translation result in the cycle of inv_start
+     - The port treats the result as RETRY.
+   * - Decouple against issued chunks
+     - Admitted chunks complete, read data is discarded and writes land.
+       Queued chunks are flushed and not written. The request leaves one
+       DECOUPLE or LINK record and no response.
+   * - Decouple against a parked request or an MSHR waiter
+     - The request ends at once with one record. The shared walk goes on and
+       answers its other waiters.
+   * - Fault record while the queue holds 32
+     - The record is dropped and the dropped count rises. The tenant still
+       gets its error response, and no port stalls.
+   * - Two ports missing on one page and context
+     - The second miss merges into the first MSHR if it is unmarked, one walk
+       answers both, and both fill their micro-TLBs.
+   * - Two ports missing on one page with different contexts
+     - Two MSHRs and two walks.
+   * - A miss with no MSHR available to the port
+     - Answered RETRY at once. The port looks up again.
+   * - L2 lookup and fill of one set in one cycle
+     - The lookup is replayed inside the L2 and answered from the filled set.
+   * - Micro-TLB fill or invalidation of an entry in the cycle it matches
+     - The match is cleared and the request takes the miss path.
+   * - Walker read against tenant chunks at an arbiter
+     - The walker read is admitted first. It waits only for the chunks
+       already admitted, at most eight.
+   * - Channel reset against admitted, queued, walk and host chunks
+     - Admitted chunks end with an error. Queued chunks wait for the channel.
+       A walk ends with CHANNEL. Host chunks end with hm_rerror or
+       hm_derror.
+   * - Link drop against operations in flight
+     - Every accepted request of the port ends with a LINK record, and both
+       ends discard unfinished operations.
+   * - Trace records from several sources in one cycle
+     - One is written, the others are lost.
+   * - Counter read while it counts
+     - The value of one cycle between the request and the acknowledge.
+
+Invalidation and later accesses
+===============================
+
+The point after which accesses see only the new tables is defined with two
+core cycles.
+
+1. C_s is the core cycle of inv_start, the cycle in which the INV_CMD write
+   takes effect. Every host memory write that was sent before the INV_CMD
+   write is done in DRAM before C_s.
+2. C_d is the first core cycle after C_s in which INV_STATUS.busy is 0.
+
+An access is later than the invalidation when its AR or AW handshake takes
+place in a core cycle after C_d. A host read of INV_STATUS that returns
+busy = 0 is sampled at or after C_d, so every access whose handshake follows
+that read is later. The new tables are the page tables as they are in DRAM at
+C_s. The guarantees assume that the host does not write the tables again
+before the accesses concerned, and they are as follows.
+
+1. Every chunk that the crossbar accepted from a port at or before C_s is done
+   in DRAM by C_d.
+2. For a page that the invalidation matches, every chunk that the crossbar
+   accepts after C_s uses a translation made after C_d from the new tables.
+3. Every chunk of a later access, and every chunk issued after C_d, uses the
+   new tables for a matching page.
+4. Accesses to pages that the invalidation does not match go on during the
+   command and use their cached translations.
+
+After C_d, therefore, no access that uses a removed translation is in flight
+or can be issued, and the host can reuse the old frames.
+
+FPGA pins
+=========
+
+The pin plan by interface is given in the following table. The ball of every
+pin is given in the pin constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 8 18 16
+
+   * - Pins
+     - Count
+     - Bank
+     - Standard
+   * - rgmii0_rxc, rx_ctl, rxd[3:0], txc, tx_ctl, txd[3:0], mdc, mdio,
+       phy_rst_n
+     - 15
+     - 7
+     - LVCMOS25
+   * - rgmii1, the same set
+     - 15
+     - 6
+     - LVCMOS25
+   * - sdram0_clk, cke, cs_n, ras_n, cas_n, we_n, ba[1:0], a[12:0], dq[31:0],
+       dqm[3:0]
+     - 57
+     - 2 and upper 3
+     - LVCMOS33
+   * - sdram1, the same set
+     - 57
+     - lower 3 and 4
+     - LVCMOS33
+   * - usb_clk, usb_data[31:0], usb_be[3:0], usb_rxf_n, usb_txe_n, usb_rd_n,
+       usb_wr_n, usb_oe_n
+     - 42
+     - 0 and 1
+     - LVCMOS33
+   * - clk25 (PLL input), btn_rst_n, leds[7:0]
+     - 10
+     - 0 and 1
+     - LVCMOS33
+
+Bank 8 is used for configuration only. Every output and capture register on
+the SDRAM, RGMII and USB pins is placed in the I/O cell.

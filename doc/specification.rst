@@ -1,0 +1,1007 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Barbet subsystem specification
+.. ----------------------------------------------------------------------------
+
+================================
+Barbet Subsystem Specification
+================================
+
+.. sectnum::
+
+Design
+======
+
+Subsystem and shell
+-------------------
+
+The Barbet subsystem translates and checks the memory accesses of eight tenant
+AXI4 ports and sends them to two shared DRAM ports. Each access is tagged with
+a stream ID, matched to one of sixteen translation contexts, translated through
+four-level page tables held in DRAM, and checked against the context's windows
+and permissions. An access that fails a check returns an error response and
+leaves a fault record for the host.
+
+The prototype places the subsystem, unchanged, in an FPGA shell on an
+LFE5U-85F-8BG756C. The shell supplies two 32-bit SDR SDRAM channels, two RGMII
+links that carry remote tenants on ports 0 and 1, six request engines that
+stand in for the accelerator on ports 2 to 7, and a USB FIFO bridge for the
+host. The host bridge has its own physical memory port into the channel
+arbiters, so the host can write page tables. It is not one of the eight
+tenants. The RGMII framing is specified here and is not yet built. The present
+RGMII ports build clocking, pin capture and link detection, and their tenant
+masters are idle.
+
+The subsystem RTL instantiates no FPGA primitive, PLL or clock logic. Every
+clock-gated group and the configuration group are driven by two cells that
+return a clock and an enable (section 2.3). Only the cell set in the file list
+differs between the FPGA and the ASIC build, so the prototype runs the RTL that
+tapes out.
+
+Invariants
+----------
+
+The invariants of the subsystem and the means that keep them are given in the
+following table.
+
+==========================================================  ==========================================================  =======
+Invariant                                                   Kept by                                                     Section
+==========================================================  ==========================================================  =======
+No access goes outside its context's tables and bounds      stream match, windows, descriptor checks, PAGE_CROSS        4
+Bypass contexts pass through unchecked                      bypass flag, only the DRAM size gives DECERR                4.2
+Read data for each AXI ID returns in issue order            reorder buffer and response slots in acceptance order       5
+No tenant's misses, faults or reset stall another           round-robin L2 and walker, MSHR reserve and cap, fault      6, 9.3
+                                                            queue that drops, own buffers per port
+An invalidation covers every later access                   marking, retranslation and the fence                        10
+A decoupled port drains and blocks                          flush of queued chunks, drain of admitted ones              11
+Each tenant gets its token share within 5% per 100 us       one deficit counter per port across both channels           7.4
+==========================================================  ==========================================================  =======
+
+Units
+-----
+
+The unit budget is given in the following table. The LUT and EBR figures are
+the specification's estimates, and no multiplier is used.
+
+==========================================  =====  ======  ====
+Unit                                        Count  LUTs    EBRs
+==========================================  =====  ======  ====
+Port front end                              8      17,600  32
+Shared L2 TLB                               1      4,500   12
+Walker, MSHRs, walk cache, context table    1      5,000   6
+Crossbar and channel arbiters               1      4,000   8
+SDRAM controller with speed bridge          2      4,000   8
+RGMII MAC, framing, speed bridge            2      6,000   16
+Request engine                              6      6,000   12
+Trace capture, trigger, counters            1      2,500   32
+Host bridge, register bus, fault queue      1      1,800   4
+Total                                              51,400  130
+==========================================  =====  ======  ====
+
+The device has 83,640 LUT4s and 208 EBRs of 18 Kbit, so logic fill is 61% and
+EBR fill is 63%. The port front ends, L2 TLB, walker, crossbar, register bus
+with fault queue and trace unit form the subsystem. Everything else belongs to
+the shell.
+
+Memories
+--------
+
+The memories are listed in the following table. Each EBR is used as 512 words
+of 36 bits unless stated.
+
+=============================  ============================  =====  ====  ===========================================
+Memory                         Organization                  Count  EBRs  Use
+=============================  ============================  =====  ====  ===========================================
+Read reorder buffer            512 x 64                      8      2     64 chunk slots of read data, 4 KB per port
+Write data buffer              512 x 72                      8      2     64 chunk slots of data and strobes, 4 KB
+L2 TLB way                     512 x 108, pseudo dual-port   4      3     80-bit entry, the rest spare
+Walker                         parameter sized               1      6     MSHR data, walk slot state, walk cache
+Crossbar return buffers        two channels                  1      8     read data of admitted chunks, write staging
+SDRAM crossing FIFOs           per channel                   2      4     command, write data and read data
+RGMII replay buffer            8 KB per link                 2      4     frames sent and not yet acknowledged
+RGMII receive buffer           4 KB per link                 2      2     frames accepted and not yet executed
+RGMII crossing FIFOs           per link                      2      2     transmit and receive bytes
+Request engine buffers         per engine                    6      2     data check and command buffers
+Trace buffer                   8,192 x 72 (1,024 x 18)       1      32    circular buffer of trace records
+Host bridge and fault queue    shared                        1      4     host FIFOs, return buffer, fault queue
+=============================  ============================  =====  ====  ===========================================
+
+The EBR column is per instance, and the total over all instances is 130.
+
+An L2 entry holds valid, context, the 36-bit virtual page, the 36-bit frame,
+read, write and from-block, 80 bits in all. The way word is 108 bits because a
+true dual-port EBR is at most 18 bits wide, so each way uses three pseudo
+dual-port EBRs side by side.
+
+Clocks
+======
+
+Domains
+-------
+
+The design has seven clock domains that hold logic, listed in the following
+table. Two phase-shifted copies clock only the output register of a clock pin
+and hold no other logic.
+
+=========  ===========================  =================================  =================================================
+Domain     Frequency                    Source                             Used by
+=========  ===========================  =================================  =================================================
+core       50 MHz                       PLL A CLKOP from the 25 MHz input  subsystem, engines, MAC and host bridge core sides
+config     one edge in two of core      configuration divider cell         register bus and register files
+sdram      100 MHz                      PLL A CLKOS                        both SDRAM controllers
+eth_tx     125 MHz                      PLL B CLKOP                        both RGMII transmitters
+eth_rx0    125 MHz, +/-100 ppm          RXC of PHY 0 on PCLKT7_0           RGMII receiver 0
+eth_rx1    125 MHz, +/-100 ppm          RXC of PHY 1 on PCLKT6_0           RGMII receiver 1
+usb        100 MHz                      bridge device, PCLK pin            host FIFO interface
+=========  ===========================  =================================  =================================================
+
+The phase copies are sdram_out (PLL A CLKOS2, 100 MHz), which drives the SDRAM
+clock pins through ODDRX1F, and the 90 degree copy of eth_tx (PLL B CLKOS),
+which drives the TXC pins through ODDRX1F. A received RGMII clock stops when
+its link drops.
+
+The core and sdram clocks come from one PLL, but every crossing between them is
+built as an asynchronous crossing, because the ASIC relates them differently.
+
+PLL settings
+------------
+
+The PLL settings are given in the following table. Both PLLs take the 25 MHz
+board clock and run the VCO at 500 MHz.
+
+======  ======  ==========  =======  ===================================
+PLL     Output  Frequency   Divider  Phase
+======  ======  ==========  =======  ===================================
+A       CLKOP   50 MHz      10       0
+A       CLKOS   100 MHz     5        0
+A       CLKOS2  100 MHz     5        +6.0 ns (-4.0 ns), from section 15.1
+B       CLKOP   125 MHz     4        0
+B       CLKOS   125 MHz     4        +2.0 ns (90 degrees)
+======  ======  ==========  =======  ===================================
+
+Both phases are whole VCO periods of 2 ns, so no fine phase step is needed.
+
+Clock-gate and configuration-clock cells
+----------------------------------------
+
+The subsystem reaches its clock-gated group and its configuration group only
+through the two cells in the following table. Every flop of such a group is
+written ``always @(posedge group_clock) if (group_enable)``, so both targets
+update the same flops on the same core edges.
+
+=================================  =================================  ==================================
+Cell                               FPGA cell set                      ASIC cell set
+=================================  =================================  ==================================
+barbet_cell_clock_gate             clk_out = clk_in,                  latch-based clock gate,
+                                   en_out = enable | test_enable      en_out = 1
+barbet_cell_clock_divider          clk_out = clk_in, en_out high      clk_out = clk_in divided by 2
+                                   in one core cycle of two           from a flop, en_out = 1
+=================================  =================================  ==================================
+
+The trace capture logic is the only gated group in this release. Its gate is
+enabled while a capture is armed and not stopped, and while a register access
+to the trace unit is in progress. The trace counters and register interface
+are not gated. The test_enable input is tied low on the FPGA and is the scan
+enable on the ASIC.
+
+The configuration group runs on one core edge in two on both targets. A port
+on the configuration clock gets that clock or its phase at the subsystem
+boundary. The subsystem therefore outputs cfg_clk and cfg_en, and the host
+bridge runs its register bus master on them. On the FPGA cfg_clk is the core
+clock and cfg_en is the divider phase. On the ASIC cfg_clk is the divided clock
+and cfg_en is tied high.
+
+A level from the configuration group is stable for two core cycles. A
+one-cycle pulse into the core group, such as inv_start, is made by an edge
+detector in the core group. No multicycle exception is used for the
+configuration group, so its paths are timed at the full core rate on the FPGA.
+
+Crossings
+---------
+
+The clock crossings are listed in the following table. Each asynchronous FIFO
+resets both of its sides through a handshake.
+
+==================  ==================  ===================================  ==============================
+From                To                  Content                              Method
+==================  ==================  ===================================  ==============================
+core                sdram (x2)          commands, write data                 asynchronous FIFO, Gray pointers
+sdram (x2)          core                read data, done, channel up          asynchronous FIFO, Gray pointers
+eth_rx (x2)         core                received frames with status          asynchronous FIFO, Gray pointers
+eth_rx (x2)         core                activity toggle                      two-flop synchronizer
+core                eth_tx (x2)         transmit frames                      asynchronous FIFO, Gray pointers
+core                usb                 host response words                  asynchronous FIFO, Gray pointers
+usb                 core                host request words                   asynchronous FIFO, Gray pointers
+any                 any                 reset request and reset done         four-phase handshake, two-flop synchronizers
+core                config              all                                  synchronous, section 2.3
+==================  ==================  ===================================  ==============================
+
+Every Gray-coded pointer and every synchronizer input is constrained to a
+routed delay of at most one period of the faster of its two clocks (8 ns with
+an Ethernet clock, 10 ns otherwise). FIFO data is read only after its pointer
+has passed two synchronizer flops, so the data paths need no tighter bound.
+
+Resets
+======
+
+Each domain has its own reset. Board reset and loss of PLL lock assert it
+asynchronously. Requests from the host assert it synchronously through a
+handshake. Every reset is released through a two-flop synchronizer in its own
+domain. Inside the subsystem the reset is the synchronous, active-low rst_n.
+
+The reset sources are given in the following table.
+
+================  ============  ============  ======================  =================================
+Reset             Board reset   PLL lock      Host request            Other
+================  ============  ============  ======================  =================================
+core and config   yes           PLL A         none                    none
+sdram, channel c  yes           PLL A         CHAN_CTRL bit c         none
+eth_tx, link p    yes           PLL B         RGMII_CTRL bit 3        none
+eth_rx, link p    yes           none          RGMII_CTRL bit 2        receive clock silent for 5 us
+usb               yes           none          SHELL_CTRL bit 0        none
+tenant port p     with core     with core     PORT_CTRL bit 1         none
+================  ============  ============  ======================  =================================
+
+A domain reset always resets both sides of its asynchronous FIFOs through the
+handshake. The far side holds its ready low until the handshake completes, so
+no port accepts a transfer while the logic behind it is in reset. After a
+reset ends, each ready output rises once the logic behind it can take a
+transfer. A transfer offered in the first cycle after the reset ends is taken
+when ready rises, and it is never lost or taken twice. Every control output
+(valid, ready, request and the pin strobes) is reset to its inactive value.
+The effect of each reset on traffic is given in section 14.
+
+Translation model
+=================
+
+Streams, contexts and faults follow the model of the ARM SMMU as used in
+"ZUCL 2.0: Virtualised Memory and Communication for ZYNQ UltraScale+ FPGAs",
+section 7.2. A client device presents a stream ID, stream match registers
+associate streams with contexts, and each context holds the translation setup
+for its streams. The same paper, section 7.1, asks that one context cannot
+block another and that a context can be reset when its device is reassigned.
+This design adds per-context windows, and window, decouple, link and channel
+faults.
+
+Streams
+-------
+
+A tenant tags each request with an 8-bit stream ID on AxUSER. The port prefixes
+its own number, so the full stream is ``{port[2:0], AxUSER[7:0]}`` and one
+tenant cannot present another tenant's stream. The stream match table has 32
+entries. An entry matches a stream when the entry is valid and the stream
+equals the entry's stream on every bit set in the entry's mask. The lowest
+matching index wins. An unmatched stream faults STREAM.
+
+Unlike an unconfigured SMMU, which passes every access, an unmatched stream
+never passes. A bypass context gives pass-through to the streams that the host
+selects. An entry whose mask has bits 10:8 clear matches streams from every
+port. The host uses this only for a region that tenants share, as in the
+shared regions described in the same section 7.2.
+
+Contexts
+--------
+
+Each of the sixteen contexts holds the fields in the following table. Page
+numbers are 36 bits and window limits are inclusive.
+
+==============  ==============================================================
+Field           Meaning
+==============  ==============================================================
+enable          when 0, every access through the context faults CONTEXT
+bypass          when 1, the physical address is the virtual address
+root            frame of the level 0 table, must be below the DRAM size
+vbase, vlimit   first and last virtual page of the virtual window
+obase, olimit   first and last physical page of the output window
+==============  ==============================================================
+
+A bypass access whose last byte is at or above the DRAM size (128 MB) returns
+DECERR and leaves no fault record. A bypass context does not check windows,
+descriptors or permissions.
+
+Page tables
+-----------
+
+Page tables have four levels of 512 descriptors of 64 bits, stored
+little-endian in DRAM. Virtual address bits 47:39, 38:30, 29:21 and 20:12
+index levels 0 to 3. The descriptor address is the table address plus eight
+times the index. A level 2 descriptor can map a 2 MB block, and a level 3
+descriptor maps a 4 KB page. The descriptor format is given in the following
+table.
+
+=======  ========  ===================================================================
+Bits     Name      Rule
+=======  ========  ===================================================================
+0        VALID     0 gives a TRANSLATION fault at this level
+1        TABLE     must be 1 at levels 0 and 1. At level 2, 1 is a table and 0 a 2 MB
+                   block. Must be 1 at level 3 (page). Otherwise DESCRIPTOR.
+2        READ      leaf only, grants reads. Must be 0 in a table descriptor.
+3        WRITE     leaf only, grants writes. Must be 0 in a table descriptor.
+11:4     reserved  must be 0, otherwise DESCRIPTOR
+47:12    ADDRESS   next table, output page, or block base (bits 20:12 must be 0)
+63:48    reserved  must be 0, otherwise DESCRIPTOR
+=======  ========  ===================================================================
+
+A walk checks each descriptor in this order: VALID, then the TABLE, READ,
+WRITE and reserved bits, then the address. The first failed check names the
+fault. The output address is ``{ADDRESS, VA[11:0]}`` for a page and
+``{ADDRESS[47:21], VA[20:0]}`` for a block.
+
+The root must be 4 KB aligned, and its low bits are ignored. A root at or
+above the DRAM size gives ADDRESS at level 0. A table address in a table
+descriptor at level L that is not below the DRAM size gives ADDRESS at level
+L. The output page of a leaf must lie inside the output window and below the
+DRAM size, otherwise the walk faults OWINDOW at the leaf level. The virtual
+page must lie inside the virtual window. The walker checks this before it reads
+any descriptor and faults VWINDOW at level 0.
+
+A block is given to the ports as a 2 MB entry only when the whole 2 MB virtual
+range lies in the virtual window and the whole 2 MB output range lies in the
+output window and DRAM. Otherwise it is given as the 4 KB page that was asked
+for, flagged from-block. A read needs READ and a write needs WRITE, otherwise
+the port faults PERMISSION.
+
+Checks
+------
+
+A port checks a request in the order of the following table. The first
+failing check ends the request.
+
+=====  =========================================================  ===========
+Order  Check                                                      Fault
+=====  =========================================================  ===========
+1      a stream match entry matches                               STREAM
+2      the matched context is enabled                             CONTEXT
+3      AxBURST is INCR and AxSIZE is 3                            UNSUPPORTED
+4      last byte of a bypass access below the DRAM size           DECERR only
+5      first and last byte of a translated burst in one page      PAGE_CROSS
+6      translation (micro-TLB, L2 or walk)                        walker faults
+7      READ or WRITE permission of the leaf                       PERMISSION
+=====  =========================================================  ===========
+
+The first byte of a burst is AxADDR with bits 2:0 cleared, and the last is the
+first plus 8 (AxLEN + 1) minus 1. Because no translated burst crosses a 4 KB
+page, one translation covers a whole burst.
+
+Fault types
+-----------
+
+The fault types are given in the following table. Every fault leaves one
+fault record. DECOUPLE and LINK end the request with no response, and every
+other fault returns SLVERR. The level is the walk level of the descriptor, or
+0 where no descriptor is involved.
+
+====  ============  ======  =============================================  ===============
+Code  Name          Raiser  Cause                                          Level
+====  ============  ======  =============================================  ===============
+1     STREAM        port    no stream match entry                          0
+2     CONTEXT       port    matched context disabled                       0
+3     UNSUPPORTED   port    AxBURST not INCR, or AxSIZE not 3              0
+4     PAGE_CROSS    port    translated burst crosses a 4 KB page           0
+5     VWINDOW       walker  virtual page outside the virtual window        0
+6     TRANSLATION   walker  VALID is 0                                     descriptor level
+7     DESCRIPTOR    walker  reserved bit set, or TABLE bit not allowed     descriptor level
+8     ADDRESS       walker  root or table address outside DRAM             0 for the root, else L
+9     PERMISSION    port    READ or WRITE missing in the leaf              2 for a block, else 3
+10    OWINDOW       walker  output page outside the window or DRAM         leaf level
+11    DECOUPLE      port    request ended by decouple or port reset        0
+12    LINK          port    request ended by a link drop                   0
+13    CHANNEL       port    chunk or walk read ended by a channel reset    walk level, else 0
+====  ============  ======  =============================================  ===============
+
+A request leaves at most one fault record, however many of its chunks fail.
+The fault queue holds 32 records. It drops and counts a record that arrives
+while it is full, so a fault never stalls a port. The record layout is defined
+in the Barbet Interface Specification, section 7.
+
+Port front end
+==============
+
+The front end accepts AR and AW, at most one of them per cycle. It reserves a
+burst slot for every request and, for a read, reorder buffer space for
+ARLEN + 1 beats before it raises arready. A write reserves write buffer space
+for the whole burst when AW is accepted, so AW waits for room. W data is taken
+only for an accepted AW. A write is translated and chunked only after its last
+W beat is in the write buffer.
+
+The front end then looks up the stream, matches the 32-entry fully associative
+micro-TLB tagged with context and virtual page, and checks the hit against the
+permissions. The compare vector is registered before the
+hit is encoded. A fill or invalidation that writes an entry in the same cycle
+clears that entry's bit in the registered vector, so the request takes the
+miss path instead of using the new contents. A miss parks the request and
+sends one lookup to the L2 TLB, with at most four lookups outstanding per
+port. Later requests can pass a parked request, except a write to the same
+page from the same port.
+
+Every burst is split into 64-byte chunks on line boundaries, issued in address
+order. A read chunk is issued only into reserved reorder buffer space, and a
+write chunk only with all its data in the write buffer, so the crossbar never
+waits on a tenant. Read data and write responses are returned in acceptance
+order for each AXI ID, and different IDs can pass each other. A write response
+is returned once every chunk of the write is done in DRAM.
+
+L2 TLB, MSHRs and walker
+========================
+
+The L2 TLB has 2,048 entries in 512 sets of four ways, indexed by a hash of
+context and virtual page. Tags and translations come from the EBR read port
+through its output register, and the four-way compare is in the next stage.
+Fills use the write port. A lookup of the set that a fill writes in the same
+cycle is replayed inside the L2 and never answered from stale data. A 2 MB
+block is stored as the 4 KB entry that was requested, flagged from-block. The
+L2 serves one lookup per cycle, chosen round-robin over the eight ports.
+
+An L2 miss merges into a valid, unmarked MSHR with the same context and
+virtual page, or allocates one of 16 MSHRs. A port can hold at most four
+MSHRs, and one MSHR is reserved for each port, so 8 are reserved and 8 shared.
+A miss that can neither merge nor allocate is answered RETRY at once, and the
+port looks up again.
+
+The walker runs four walks at once and dispatches MSHRs to free walk slots
+round-robin by port. The walk count is the parameter WALKS, to be raised to
+six after the first release. The walk cache holds 16 upper-level table
+addresses by context and virtual prefix. Descriptor
+reads go through the channel arbiters ahead of every tenant chunk. A completed
+walk fills the L2 and is sent on the result bus to every port waiting on its
+MSHR, and those ports replay their parked requests.
+
+Crossbar, arbiters and token rates
+==================================
+
+Channel of a line
+-----------------
+
+DRAM occupies physical addresses 0 to 128 MB. The channel of a 64-byte line is
+the parity of physical address bits 26 to 6. Consecutive lines and every
+power-of-two stride from 64 B to 64 MB therefore alternate between channels,
+and one address always maps to one channel. Within a channel, PA[26:7] is the
+line index.
+
+Arbitration
+-----------
+
+Translated chunks wait in per-port queues in front of the two channel
+arbiters. Each arbiter admits at most one chunk per cycle. Walker reads come
+first, then the ports by deficit round robin weighted by their token rates,
+with the host port at a fixed small weight. Each port has one deficit counter,
+charged by both arbiters, so a port's share does not depend on how its traffic
+splits between the channels. The counter carries across measurement windows.
+At most eight chunks per channel are admitted and not yet done (credits).
+Past the arbiter each channel is one ordered queue into its DRAM port, so
+accesses to one address are served in the order of admission. Read data
+returns through a buffer per channel, so the crossbar never stalls a DRAM
+port. The host bridge reserves room in its own return buffer before it issues
+a read chunk, so a slow or stopped host never blocks a channel.
+
+Token rates
+-----------
+
+Each port has one token rate, its DRR weight, set in PORT_WEIGHT. The weight
+is 1 to 255, and a written 0 counts as 1. The reset value is 16. For the
+budget of section 8 a host sets, for example, weight 84 on ports 0 and 1 and
+weight 10 on ports 2 to 7, which gives 36.8% and 4.4% of the tenant chunks.
+
+Share measurement
+-----------------
+
+The requirement that each tenant gets its token share within 5% per 100 us is
+measured as follows.
+
+1. A window is 5,000 consecutive core cycles (100 us). Windows follow each
+   other without gaps from any start cycle, and every alignment must pass.
+2. A chunk is admitted in the core cycle in which its channel arbiter grants it
+   a credit. Walker and host chunks are not counted.
+3. Port p has demand in a cycle when at least one of its translated chunks is
+   offered to or queued in the crossbar and not yet admitted. B is the set of
+   ports that have demand in every cycle of the window.
+4. A_p is the number of chunks of port p admitted in the window, and A is the
+   sum of A_q over the ports q in B. w_p is the weight of port p, and W is the
+   sum of w_q over B.
+5. For every port p in B, A_p must satisfy
+   ``|A_p - A * w_p / W| <= 0.05 * A * w_p / W``.
+
+The rule applies to every window in which B holds at least two ports, A is at
+least 400 chunks, no weight changes, and the shares can be carried by the
+channels. The last condition holds when, for each channel, the sum over B of
+``(w_p / W) * f_pc`` is at most one half, where f_pc is the fraction of port
+p's chunks that address channel c. When all eight ports have demand, B is
+every port and the rule reads exactly as the requirement.
+
+At 560 MB/s a window moves 56,000 bytes, or 875 chunks. A request engine's
+share under the budget of section 8 is about 2,390 bytes, or 37 chunks, so one
+chunk of error is 2.7% of it and the arbiter must track shares to better than
+two chunks.
+
+Bandwidth budget
+================
+
+The budget is derived from the specification's figures in the following
+table.
+
+=======================================================  ===========================
+Flow                                                     Rate
+=======================================================  ===========================
+SDRAM raw, 2 channels x 32 bit x 100 MHz                 800 MB/s
+SDRAM at 70% efficiency                                  560 MB/s
+RGMII payload, 2 ports x 100 MB/s each way               400 MB/s
+Walks, 3% of 560 MB/s                                    16.8 MB/s, taken as 17
+Request engines, 560 - 400 - 17                          143 MB/s, 23.9 MB/s each
+Core side per channel and direction, 64 bit x 50 MHz     400 MB/s
+=======================================================  ===========================
+
+The specification states "some 150 MB/s" for the six request engines. That
+figure disagrees with the arithmetic, so the external figures (SDRAM rate and
+efficiency, RGMII payload) are kept and the engines are budgeted at 143 MB/s.
+
+The RGMII payload figure is checked against the line rate of 125 MB/s. An
+operation of S payload bytes costs S + 54 bytes on the wire: 8 of preamble,
+12 of gap, 14 of Ethernet header, 16 of operation header and 4 of CRC. Its
+request or reply in the other direction costs a minimum frame of 84 bytes.
+With 100 MB/s of payload each way, each direction carries
+``100 (S + 138) / S`` MB/s. The following table gives this load for some
+operation sizes.
+
+==================  ==========================  ==============================
+Operation size      Wire load per direction     Payload that fits in 125 MB/s
+==================  ==========================  ==============================
+64 bytes            315.6 MB/s                  39.6 MB/s
+256 bytes           153.9 MB/s                  81.2 MB/s
+552 bytes           125.0 MB/s                  100.0 MB/s
+1,024 bytes         113.5 MB/s                  110.2 MB/s
+==================  ==========================  ==============================
+
+The 100 MB/s payload figure is external and is kept. It holds only when
+operations average at least 552 bytes, so streaming traffic on the links uses
+1 KB operations, which load each direction to 113.5 MB/s.
+
+The walk figure is consistent with the walk cache. A walk whose upper levels
+hit in the walk cache reads one 64-byte line per 4 KB page, which is 1.6% of
+streaming traffic. The 3% figure allows about one more descriptor read per
+page on average.
+
+Host traffic is used for setup and readout and is outside the budget. While
+the host moves data it takes its own small weight from the arbiters.
+
+Sizes and margins
+=================
+
+The main sizes are derived in the following sections. A chunk time on one
+channel at 70% efficiency is 64 B / 280 MB/s = 0.229 us.
+
+Post-arbiter credits
+--------------------
+
+Each channel admits at most eight chunks that are not yet done. A walker read
+has priority at the arbiter but waits behind the admitted chunks, so it waits
+at most 8 x 64 B / 280 MB/s = 1.83 us, plus its own access. A four-level walk
+without walk cache hits therefore takes about 8 us and a walk with upper
+levels cached about 2 us.
+
+Eight credits also keep a channel busy. The loop from admission through the
+command FIFO, row activation, 16 data cycles and the done report back through
+the FIFO is about 0.33 us, or about two chunk times at the raw rate of
+0.16 us per chunk. Three credits keep the data bus busy, and the other five
+let the controller look ahead to the banks of later chunks.
+
+With 128 chunks of queue past the arbiter, a walker read would wait 29 us per
+level, which is why the queues sit in front of the arbiter.
+
+Reorder and write buffers
+-------------------------
+
+Each port has a 4 KB read reorder buffer (512 beats, 64 chunk slots) and a
+4 KB write data buffer. The reasons are given in the following table.
+
+==================================================  ===================================================
+Need                                                Figure
+==================================================  ===================================================
+RGMII read stream                                   100 MB/s per port
+Latency of a read across a page, cold walk          8.3 us walk + 1.8 us data = about 10 us
+Buffer needed for that latency at 100 MB/s          1.0 KB
+Time one 4 KB page lasts at 100 MB/s                41 us
+Largest burst                                       256 beats, 2 KB
+==================================================  ===================================================
+
+A stream can keep one whole page in flight, so the walk for the next page
+overlaps the data of the current page with a margin of four. The buffer holds
+two largest bursts. The write buffer holds W data from AW acceptance until
+every chunk is done. At 100 MB/s with about 12 us from AW to the last done
+under a miss, a write stream needs about 1.2 KB, so 4 KB gives a margin of
+three. Each buffer takes two EBRs, which is the port budget of four EBRs. The
+request engines need far less, but every port is the same module.
+
+MSHRs
+-----
+
+There are 16 MSHRs, one reserved for each port and eight shared, with a cap of
+four per port. The cap equals the port's limit of four outstanding L2 lookups.
+A port that holds no MSHR can always allocate one, because the other ports
+hold at most 7 reserved and 8 shared MSHRs, so one tenant's misses never stall
+another's. With four walks running, the other twelve MSHRs hold misses that
+wait for a walk slot or merge into a running walk.
+
+Walk slots
+----------
+
+Tenant traffic of 543 MB/s crosses a 4 KB page about every 7.5 us on average.
+A walk takes 2 us with upper levels cached and about 8 us cold, so on average
+0.3 to 1.1 walks run at once. Four slots cover bursts of page crossings on
+four ports at once. When all eight ports cross a page together, the second four
+walks wait 2 to 8 us, which the 41 us of a page at 100 MB/s absorbs. The slot
+count is a parameter so that it can be raised to six.
+
+Fault queue
+-----------
+
+The fault queue holds 32 records. A link drop ends at most 16 requests of its
+port, one per burst slot, so a drop of both links at once leaves 32 records,
+which all fit. Larger bursts of faults (a channel reset under load, or a tenant
+that faults on every request) are dropped and counted, because the host drains
+records much more slowly than ports can raise them.
+
+Trace buffer
+------------
+
+The trace buffer holds 8,192 records of 72 bits, 589,824 bits, which is
+exactly 32 EBRs used as 1,024 x 18. At one record per core cycle it holds
+164 us, more than one 100 us share window. The 16-bit timestamp wraps every
+1.31 ms. Records more than 65,536 cycles apart cannot be ordered by their
+timestamps alone.
+
+Replay buffer
+-------------
+
+The replay buffer at each link transmitter must hold every frame from its
+first bit until its acknowledge arrives. The round trip is derived in the
+following table. Figures marked (A) are assumptions.
+
+====================================================================  =========
+Step                                                                  Time
+====================================================================  =========
+Send a 1 KB operation frame, 1,078 bytes at 8 ns                      8.62 us
+Transmit path and crossing (A)                                        0.30 us
+PHY transmit latency (A)                                              0.30 us
+100 m of cable (A)                                                    0.50 us
+PHY receive latency (A)                                               0.40 us
+Receive path, CRC check and crossing (A)                              0.30 us
+Peer finishes a largest frame already started                         8.62 us
+Peer sends the frame that carries the acknowledge                     8.62 us
+Return path, the same five figures                                    1.80 us
+Round trip                                                            29.5 us
+====================================================================  =========
+
+At 125 MB/s the wire carries 3,684 bytes in 29.5 us, of which 3,554 bytes are
+stored frame content. The replay buffer holds 8 KB and at most 32 frames,
+which is a margin of 2.3 on bytes. An 8 KB window over a 29.5 us round trip
+allows 278 MB/s, so the buffer never limits the 125 MB/s link. The replay
+timeout is 64 us, more than twice the round trip.
+
+Invalidation
+============
+
+The host issues invalidate-all, invalidate-context or invalidate-page through
+INV_CMD and polls INV_STATUS until busy is 0. The command starts with a
+one-cycle pulse, inv_start, in the core cycle in which the register write
+takes effect. Host register writes, INV_CMD included, take effect only after
+every earlier host memory write is done in DRAM, because the host bridge
+sends a register write only when all its write chunks have reported done. A
+walk can therefore never read a descriptor that the host replaced before the
+command.
+
+Matching
+--------
+
+The entries that each kind removes are given in the following table. P is the
+virtual page and C the context of the command.
+
+==============  ==============================================================  ============================
+Kind            Micro-TLB and L2 entries removed                                Walk cache entries removed
+==============  ==============================================================  ============================
+0 all           every entry                                                     every entry
+1 context       context is C                                                    context is C
+2 page          context is C and either the page is P, or the entry is 2 MB     context is C
+                or from-block and VA[47:21] of the entry equals that of P
+==============  ==============================================================  ============================
+
+A page invalidation inside a 2 MB block therefore removes every entry derived
+from that block, whichever page it was made for.
+
+Completion
+----------
+
+An invalidation is complete when all of the following hold.
+
+1. Every matching micro-TLB entry was removed in the cycle of inv_start.
+2. The L2 has scanned all 512 sets, one set per cycle on its read port.
+3. The walk cache holds no matching entry.
+4. Every walk, MSHR and L2 result that was in flight at inv_start, or started
+   before completion, is marked. A marked result fills nothing, takes no
+   merge, and answers its waiters RETRY. The waiters look up again after
+   completion.
+5. Every chunk that the crossbar accepted from a port at or before the cycle
+   of inv_start is done in DRAM.
+6. At inv_start every port dropped the translation of every accepted request
+   whose chunks are not all issued, writes waiting for W data included. Such a
+   request translates again, through the micro-TLB and then the L2, before its
+   next chunk issues.
+
+While busy is high the ports send no L2 lookups. Micro-TLB hits on surviving
+entries still issue. The time to complete is the longer of the L2 scan
+(10.24 us) and the drain of the chunks accepted at inv_start. A write to
+INV_CMD while busy is dropped and sets INV_STATUS.overrun. The exact point
+after which accesses see only the new tables is defined in the Barbet
+Interface Specification, section 12.
+
+Decouple and drain
+==================
+
+The host decouples a port for reconfiguration by setting PORT_CTRL.decouple. A
+port is also decoupled while PORT_CTRL.reset is set and, for ports 0 and 1,
+while its link is down. A decoupled port drives every ready and valid towards
+the tenant low and ignores the tenant's inputs, so it depends on nothing that
+the tenant does.
+
+At decouple the port ends every request that it has accepted and not fully
+answered. Each such request leaves one DECOUPLE record, or LINK when the link
+is down, and presents no response. Parked requests and requests waiting on an
+MSHR end at once. Chunks that are queued in front of an arbiter and not yet
+admitted are flushed with an error. Chunks already admitted complete, their
+read data is discarded, and their writes land in DRAM. A write whose W data is
+incomplete issues nothing.
+
+PORT_STATUS.drained rises when nothing of the port remains in the subsystem.
+Draining waits only for admitted chunks, at most eight per channel, so it
+takes at most about 1.9 us after the decouple, independent of walk latency and
+of the port's token share. A port reset decouples, drains, sends one clear
+pulse that empties the port's own state (micro-TLB, burst slots, buffers), and
+sets PORT_STATUS.cleared. The port stays decoupled until the host clears
+PORT_CTRL.reset. When decouple ends, the tenant must start with no transaction
+outstanding.
+
+Link drop and return
+====================
+
+A dropped link stops its receive clock. A toggle from the receive domain,
+sampled in the core domain, declares the link down after 5 us of silence. The
+receive domain is then held in reset and the link's tenant port is decoupled,
+so its outstanding requests end with LINK records and the port drains as in
+section 11. The link's framing discards its replay buffer, its receive buffer
+and every unfinished operation.
+
+The timeline is given in the following table. The requirement is 1 ms from
+the receive clock stopping to the last error.
+
+=================================================  ==========
+Step                                               Time
+=================================================  ==========
+Silence until link down                            5.0 us
+Synchronizer and decouple                          0.1 us
+Records of at most 16 ended requests               0.3 us
+Drain of admitted chunks                           1.9 us
+Total                                              7.3 us
+=================================================  ==========
+
+The other seven ports run on throughout. When the clock returns, the receive
+reset is released by its own synchronizer, the crossing FIFO is cleared on
+both sides, and link up is declared once the toggle is seen again. The port
+leaves decouple when the link is up, unless the host holds it decoupled. The
+framing then opens a new session with a new session number, restarts both
+sequence numbers at 0 and drops every frame of an older session. The image is
+not reloaded. The session exchange is defined in the Barbet Interface
+Specification, section 10.
+
+SDRAM channel reset
+===================
+
+The host resets a channel alone by setting its CHAN_CTRL bit. The controller
+first quiesces the pins. It finishes the burst on the pins, precharges all
+banks and drives NOP from clocked registers, and only then resets its own
+state and both sides of its FIFOs by handshake. Asynchronous reset is used
+only for board reset and PLL loss. CHAN_STATUS shows the channel down from the
+start of the controller's reset until it has initialized again.
+
+When the channel goes down, every admitted chunk that is not yet done ends
+with an error. A tenant read gets SLVERR on the beats of the ended chunk and a
+CHANNEL record. A tenant write gets SLVERR and a CHANNEL record. A walk read
+ends the walk with CHANNEL. Host chunks end with error status. The arbiter
+admits nothing for the channel until it has initialized again, and chunks
+queued for it wait. The other channel runs on. Writes that were already
+answered are done in DRAM and are not lost.
+
+Refresh stops while the channel is held in reset and during its
+initialization (100 us wait, precharge, two refreshes, mode register). Rows
+that fall due in that time are refreshed late by up to the hold time plus
+about 100 us, which is outside the part's 64 ms refresh period. The assumed
+part's figures therefore do not guarantee those rows across a channel reset,
+although the retention of real parts is far longer.
+
+Reset of one domain
+===================
+
+The following table gives what a reset of each domain alone does to traffic in
+flight and to the far side of each of its crossings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Traffic in flight
+     - Far side of its crossings
+   * - core (with config)
+     - Board reset, which resets every domain, or PLL A loss, which also
+       resets both sdram domains, asserts it. Every request, translation,
+       fault record and trace record is lost. Chunks not done may be partly
+       written.
+     - Transmitters send idle and the links open a new session once the core
+       returns. Receive FIFOs refuse data until the handshake completes. The
+       usb side holds usb_rd_n and usb_wr_n high.
+   * - sdram channel c
+     - Admitted chunks not done end with an error as in section 13. Queued
+       chunks wait. Answered writes are kept.
+     - The core side sees dm_ready and dm_up low, and the arbiter admits
+       nothing for channel c.
+   * - eth_tx, link p
+     - The frame on the wire is cut and the peer drops it on its CRC. Frames in
+       the replay buffer are kept and replayed after the reset, so the session
+       goes on and no operation is lost.
+     - The core-side framing holds, because the FIFO is not ready.
+   * - eth_rx, link p
+     - Handled as a link drop (section 12). Frames in the receive FIFO are
+       lost. They were never acknowledged, and the new session discards them
+       at both ends.
+     - Tenant port p is decoupled and the core side of the FIFO is cleared.
+   * - usb
+     - Words in the usb FIFOs and a partly received packet are discarded. A
+       packet already decoded completes and its response is discarded.
+       Returning MEM_READ data is accepted and discarded.
+     - The core side keeps its return space reserved and never blocks a
+       channel.
+   * - tenant port p
+     - Decouple, drain and clear as in section 11.
+     - The other ports run on. Shared walks and MSHRs go on and answer their
+       other waiters.
+
+After every one of these resets, a transfer offered in the first cycle after
+the reset ends is taken when ready rises, as stated in section 3.
+
+Timing budgets
+==============
+
+Every output and capture register on the SDRAM, RGMII and USB pins is placed
+in the I/O cell, so the budgets depend on fixed delays. Figures marked (A) are
+assumptions. The FPGA figures are replaced at release by those of the routed
+design, and the board figures assume length-matched traces.
+
+SDRAM
+-----
+
+The SDRAM part is a 512 Mbit x32 SDR SDRAM at 100 MHz. The assumed part
+figures are given in the following table.
+
+===============================  ========================
+Parameter                        Value
+===============================  ========================
+Clock period                     10 ns
+CAS latency                      3
+Burst length                     8, two bursts per chunk
+tRCD, tRP                        20 ns, 2 clocks (A)
+tRAS                             42 ns, 5 clocks (A)
+tRC                              60 ns, 6 clocks (A)
+tWR, tMRD, tRRD                  2 clocks each (A)
+tRFC                             70 ns, 7 clocks (A)
+Refresh                          8,192 rows per 64 ms, one per 7.8 us (A)
+Access time tAC at CL 3          5.4 ns (A)
+Output hold tOH                  2.7 ns (A)
+Input setup tIS, hold tIH        1.5 ns, 0.8 ns (A)
+Power-up                         100 us wait, precharge all, two refreshes, mode register (A)
+===============================  ========================
+
+The FPGA and board figures are: output clock-to-pad 2.5 to 5.5 ns (A), skew
+between two outputs of one bank +/-0.5 ns (A), input register setup and hold
+0.5 ns each at the I/O cell (A), and board delay 0.3 to 0.7 ns with +/-0.1 ns
+between the clock and any line (A).
+
+The SDRAM clock leaves the FPGA through ODDRX1F on sdram_out, which leads the
+sdram clock by 4.0 ns. Read data launched by the SDRAM clock edge that sdram
+edge 0 produces is valid at the FPGA pad from -4.0 + 5.5 + 0.7 + 5.4 + 0.7 =
+8.3 ns to -4.0 + 2.5 + 0.3 + 10 + 2.7 + 0.3 = 11.8 ns. It is captured at the
+sdram edge at 10 ns. The budget is given in the following table.
+
+=====================================  ===============================  =========  ========
+Path                                   Arithmetic                       Required   Margin
+=====================================  ===============================  =========  ========
+Command and write data setup           10 - 4.0 - 0.5 - 0.1 = 5.4 ns    1.5 ns     3.9 ns
+Command and write data hold            4.0 - 0.5 - 0.1 = 3.4 ns         0.8 ns     2.6 ns
+Read capture setup                     10 - 8.3 = 1.7 ns                0.5 ns     1.2 ns
+Read capture hold                      11.8 - 10 = 1.8 ns               0.5 ns     1.3 ns
+=====================================  ===============================  =========  ========
+
+The efficiency needed is 70%. Per 64-byte chunk the controller spends 16 data
+cycles and the bubbles in the following table. The next chunk goes either to a
+different bank, whose activation the look-ahead hides, or to another row of
+the same bank.
+
+==================  ==============  ===========
+Transition          Different bank  Same bank
+==================  ==============  ===========
+read to read        0               4
+read to write       1               1
+write to read       3               8
+write to write      0               5
+==================  ==============  ===========
+
+For random chunks with equal reads and writes over four banks, the mean bubble
+is 1.9 cycles, so efficiency is 16 / 17.9 = 89.5% before refresh and 88% with
+refresh (13 cycles in 780). The worst steady pattern alternates reads and
+writes with a row miss in one bank, 41 cycles per 32 data cycles, which is
+78% before refresh and 77% with it. Both are above 70%.
+
+RGMII
+-----
+
+The links run RGMII v2.0 at 1000 Mb/s with an 8 ns clock and data on both
+edges. The FPGA adds the transmit clock delay with the 90 degree clock, so the
+PHY's transmit delay is strapped off. The PHY adds the receive clock delay,
+so its receive delay is strapped on. The figures of RGMII v2.0 used are
+given in the following table.
+
+==============================================  ==========================
+Parameter                                       Value
+==============================================  ==========================
+Clock period at 1000 Mb/s                       7.2 to 8.8 ns, 8 ns nominal
+Duty cycle                                      45% to 55%
+TskewT, transmitter without delay               -0.5 to +0.5 ns
+TskewR, required at a receiver without delay    1.0 to 2.6 ns
+TsetupT, TholdT, transmitter with delay         1.2 ns minimum each
+TsetupR, TholdR, receiver with delay            1.0 ns minimum each
+==============================================  ==========================
+
+The FPGA figures are: ODDRX1F skew between TXC and data +/-0.3 ns (A), PLL
+phase error +/-0.1 ns (A), duty-cycle distortion 0.2 ns (A), IDDRX1F setup
+and hold 0.6 ns each for centred data with RXC on a PCLK pin (A), and board
+skew +/-0.1 ns (A). The budget is given in the following table.
+
+=====================================  ===================================  =========  ========
+Path                                   Arithmetic                           Required   Margin
+=====================================  ===================================  =========  ========
+Transmit setup and hold at FPGA pins   2.0 - 0.3 - 0.1 - 0.2 = 1.4 ns       1.2 ns     0.2 ns
+Transmit setup and hold at PHY pins    1.4 - 0.1 = 1.3 ns                   1.0 ns     0.3 ns
+Receive setup and hold at FPGA pins    1.2 - 0.1 = 1.1 ns                   0.6 ns     0.5 ns
+=====================================  ===================================  =========  ========
+
+USB FIFO
+--------
+
+The USB FIFO bridge drives a 100 MHz clock, and the FPGA times its inputs and
+outputs from that clock pin. The figures are: device output valid 1.0 to
+7.0 ns after its clock (A), device input setup 1.0 ns and hold 0 ns (A),
+FPGA clock-pin to output pad 2.5 to 6.0 ns (A), FPGA input setup 2.0 ns and
+hold 0 ns with the input delay on (A), and board delay 0.2 to 0.5 ns on every
+line, clock included (A). The budget is given in the following table.
+
+=====================================  ===================================  =========  ========
+Path                                   Arithmetic                           Required   Margin
+=====================================  ===================================  =========  ========
+FPGA outputs, setup at the device      10 - (0.5 + 6.0 + 0.5) = 3.0 ns      1.0 ns     2.0 ns
+FPGA outputs, hold at the device       0.2 + 2.5 + 0.2 = 2.9 ns             0 ns       2.9 ns
+Device outputs, setup at the FPGA      10 - (7.0 + 0.5 - 0.2) = 2.7 ns      2.0 ns     0.7 ns
+Device outputs, hold at the FPGA       1.0 + 0.2 - 0.5 = 0.7 ns             0 ns       0.7 ns
+=====================================  ===================================  =========  ========
+
+Without the input delay the FPGA's hold requirement exceeds the 0.7 ns that
+the device leaves, so the USB inputs use it. The FPGA releases usb_data and
+usb_be in the cycle before it drives usb_oe_n low, and drives them again only
+in the cycle after usb_oe_n returns high.
+
+Protocol models
+===============
+
+Two protocols are model-checked in Murphi before their RTL is written. The
+translation protocol (miss, merge, walk, fill, replay, invalidation and host
+table writes) has one model at message level and one of the micro-TLB and L2
+pipeline, cycle by cycle. The link replay protocol, with its sessions, has one
+model at message level. The models are in models/ and run with ``make model``.
+Their findings, the decisions their writers made and what each model leaves
+out are given in the document "Protocol models". Each counterexample becomes a
+directed test of the top-level testbench.
