@@ -1,0 +1,18 @@
+// ----------------------------------------------------------------------------
+// BB.v  Behavioral model of the ECP5 bidirectional buffer
+// ----------------------------------------------------------------------------
+// T high releases the pad. O always follows the pad.
+
+`timescale 1ps/1ps
+
+module BB (
+  input  I,
+  input  T,
+  output O,
+  inout  B
+);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule

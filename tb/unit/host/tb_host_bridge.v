@@ -1,0 +1,737 @@
+// ----------------------------------------------------------------------------
+// tb_host_bridge.v  Unit bench of the USB host bridge
+// ----------------------------------------------------------------------------
+// The bench plays the host through a USB FIFO device model, a register file
+// on the register bus in the configuration phase, and a memory port with two
+// in-order channels that interleave their read beats and delay their dones.
+// The usb clock runs 0.3 % fast against the core clock.
+//
+// Checked: every response against the packet that caused it, read data
+// against the memory model, no register write while a memory write chunk is
+// outstanding, at most 16 read chunks reserved plus what the transmit path
+// holds while the host takes nothing, register bus requests held stable, and
+// a usb domain reset and a core reset in mid-traffic each followed by a
+// packet in the first cycle of the link.
+//
+// Fault runs force a decoder register from the bench and expect the matching
+// check to fire: +fault_dr3 holds the outstanding write count at zero, and
+// +fault_dr5 holds the return slots free.
+
+`timescale 1ps/1ps
+
+module tb_host_bridge;
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+
+  reg core_clk = 1'b0;
+  reg usb_clk  = 1'b0;
+  always #10000 core_clk = ~core_clk;
+  always #4985  usb_clk  = ~usb_clk;
+
+  reg  core_arst_n = 1'b0;
+  reg  usb_arst_n  = 1'b0;
+  wire core_rst_n;
+  wire usb_rst_n;
+
+  common_reset_sync u_core_rst (.clk(core_clk), .arst_n(core_arst_n), .rst_n(core_rst_n));
+  common_reset_sync u_usb_rst  (.clk(usb_clk),  .arst_n(usb_arst_n),  .rst_n(usb_rst_n));
+
+  // Configuration phase: one enabled cycle in two
+  reg cfg_en;
+  always @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      cfg_en <= 1'b0;
+    else
+      cfg_en <= !cfg_en;
+
+  // --------------------------------------------------------------------------
+  // Device under test
+  // --------------------------------------------------------------------------
+
+  wire        rb_req;
+  wire        rb_write;
+  wire [19:2] rb_addr;
+  wire [31:0] rb_wdata;
+  reg         rb_ack;
+  reg  [31:0] rb_rdata;
+  wire        hm_valid;
+  reg         hm_ready;
+  wire        hm_write;
+  wire [20:0] hm_line;
+  wire [3:0]  hm_tag;
+  wire        hm_wvalid;
+  reg         hm_wready;
+  wire [63:0] hm_wdata;
+  wire [7:0]  hm_wstrb;
+  wire        hm_wlast;
+  reg         hm_rvalid;
+  reg  [63:0] hm_rdata;
+  reg         hm_rlast;
+  reg  [3:0]  hm_rtag;
+  reg         hm_rerror;
+  reg         hm_dvalid;
+  reg  [3:0]  hm_dtag;
+  reg         hm_derror;
+  wire        usb_rxf_n;
+  wire        usb_txe_n;
+  wire        usb_rd_n;
+  wire        usb_wr_n;
+  wire        usb_oe_n;
+  wire [31:0] usb_data;
+  wire [3:0]  usb_be;
+
+  shell_host_bridge u_dut (
+    .core_clk  (core_clk),
+    .core_rst_n(core_rst_n),
+    .usb_clk   (usb_clk),
+    .usb_rst_n (usb_rst_n),
+    .cfg_clk   (core_clk),
+    .cfg_en    (cfg_en),
+    .rb_req    (rb_req),
+    .rb_write  (rb_write),
+    .rb_addr   (rb_addr),
+    .rb_wdata  (rb_wdata),
+    .rb_ack    (rb_ack),
+    .rb_rdata  (rb_rdata),
+    .hm_valid  (hm_valid),
+    .hm_ready  (hm_ready),
+    .hm_write  (hm_write),
+    .hm_line   (hm_line),
+    .hm_tag    (hm_tag),
+    .hm_wvalid (hm_wvalid),
+    .hm_wready (hm_wready),
+    .hm_wdata  (hm_wdata),
+    .hm_wstrb  (hm_wstrb),
+    .hm_wlast  (hm_wlast),
+    .hm_rvalid (hm_rvalid),
+    .hm_rdata  (hm_rdata),
+    .hm_rlast  (hm_rlast),
+    .hm_rtag   (hm_rtag),
+    .hm_rerror (hm_rerror),
+    .hm_dvalid (hm_dvalid),
+    .hm_dtag   (hm_dtag),
+    .hm_derror (hm_derror),
+    .usb_rxf_n (usb_rxf_n),
+    .usb_txe_n (usb_txe_n),
+    .usb_rd_n  (usb_rd_n),
+    .usb_wr_n  (usb_wr_n),
+    .usb_oe_n  (usb_oe_n),
+    .usb_data  (usb_data),
+    .usb_be    (usb_be)
+  );
+
+  usb_device_model u_dev (
+    .clk   (usb_clk),
+    .rd_n  (usb_rd_n),
+    .wr_n  (usb_wr_n),
+    .oe_n  (usb_oe_n),
+    .rxf_n (usb_rxf_n),
+    .txe_n (usb_txe_n),
+    .data  (usb_data),
+    .be    (usb_be)
+  );
+
+  integer errors;
+
+  task fail;
+    input [8*64-1:0] text;
+    begin
+      errors = errors + 1;
+      $display("ERROR: tb_host_bridge time %0t: %0s", $time, text);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register file on the register bus
+  // --------------------------------------------------------------------------
+
+  reg  [31:0] regs [0:255];
+  integer     ack_wait;
+  reg         req_seen;
+  reg  [19:2] req_addr;
+  reg  [31:0] req_wdata;
+  reg         req_write;
+  integer     reg_writes;
+  integer     mem_writes_open;
+  reg         fault_dr3;
+  reg         fault_dr5;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rb_ack   <= 1'b0;
+      req_seen = 1'b0;
+      ack_wait = 0;
+    end else if (cfg_en) begin
+      rb_ack <= 1'b0;
+      if (rb_req && !rb_ack) begin
+        if (!req_seen) begin
+          req_seen  = 1'b1;
+          req_addr  = rb_addr;
+          req_wdata = rb_wdata;
+          req_write = rb_write;
+          ack_wait  = $urandom % 6;
+        end else if (rb_addr !== req_addr || rb_write !== req_write ||
+                     (req_write && rb_wdata !== req_wdata))
+          fail("register bus request changed before rb_ack");
+        if (ack_wait == 0) begin
+          rb_ack <= 1'b1;
+          if (req_write) begin
+            if (mem_writes_open != 0)
+              fail("register write while a memory write chunk is outstanding");
+            regs[req_addr[9:2]] = req_wdata;
+            reg_writes = reg_writes + 1;
+          end
+          rb_rdata <= regs[req_addr[9:2]];
+          req_seen = 1'b0;
+        end else
+          ack_wait = ack_wait - 1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Memory port: two in-order channels by line parity
+  // --------------------------------------------------------------------------
+
+  localparam LINES = 4096;
+  localparam CMDQ  = 512;
+
+  reg [63:0] mem [0:LINES*8-1];
+
+  reg        cq_write [0:1][0:CMDQ-1];
+  reg [20:0] cq_line  [0:1][0:CMDQ-1];
+  reg [3:0]  cq_tag   [0:1][0:CMDQ-1];
+  integer    cq_wbase [0:1][0:CMDQ-1];
+  integer    cq_head  [0:1];
+  integer    cq_tail  [0:1];
+  integer    ch_wait  [0:1];
+  integer    ch_beat  [0:1];
+
+  reg [63:0] wq_data [0:4095];
+  reg [7:0]  wq_strb [0:4095];
+  integer    wq_count;
+  integer    write_cmds;
+
+  reg [3:0]  dq_tag  [0:255];
+  reg        dq_err  [0:255];
+  integer    dq_head;
+  integer    dq_tail;
+
+  integer    reads_issued;
+  integer    max_reads_ahead;
+  integer    host_chunks_taken;
+  integer    rerror_line;
+  integer    derror_line;
+  integer    ready_pct;
+  integer    done_pct;
+
+  function [63:0] pattern;
+    input integer index;
+    reg [31:0] i;
+    begin
+      i       = index;
+      pattern = {i * 32'h85EBCA6B, i * 32'h9E3779B1 + 32'h7F4A7C15};
+    end
+  endfunction
+
+  integer k;
+  integer c;
+  integer b;
+  integer pick;
+  reg     cmd_channel;
+  reg     beat_sent;
+
+  always @(posedge core_clk) begin
+    hm_rvalid <= 1'b0;
+    hm_dvalid <= 1'b0;
+    if (!core_rst_n) begin
+      hm_ready  <= 1'b0;
+      hm_wready <= 1'b0;
+      for (c = 0; c < 2; c = c + 1) begin
+        cq_head[c] = 0;
+        cq_tail[c] = 0;
+        ch_wait[c] = 0;
+        ch_beat[c] = 0;
+      end
+      wq_count        = 0;
+      write_cmds      = 0;
+      dq_head         = 0;
+      dq_tail         = 0;
+      mem_writes_open = 0;
+    end else begin
+
+      // Commands and write beats
+      if (hm_valid && hm_ready) begin
+        cmd_channel = ^hm_line;
+        c = cmd_channel;
+        cq_write[c][cq_tail[c] % CMDQ] = hm_write;
+        cq_line[c][cq_tail[c] % CMDQ]  = hm_line;
+        cq_tag[c][cq_tail[c] % CMDQ]   = hm_tag;
+        cq_wbase[c][cq_tail[c] % CMDQ] = write_cmds * 8;
+        cq_tail[c] = cq_tail[c] + 1;
+        if (hm_write) begin
+          write_cmds      = write_cmds + 1;
+          mem_writes_open = mem_writes_open + 1;
+        end else begin
+          reads_issued = reads_issued + 1;
+          if (reads_issued - host_chunks_taken > max_reads_ahead)
+            max_reads_ahead = reads_issued - host_chunks_taken;
+        end
+        if (hm_line >= LINES)
+          fail("memory command outside the modelled lines");
+      end
+      if (hm_wvalid && hm_wready) begin
+        if (hm_wstrb !== 8'hFF)
+          fail("write strobes not all ones");
+        if (hm_wlast !== ((wq_count % 8) == 7))
+          fail("hm_wlast on the wrong beat");
+        wq_data[wq_count % 4096] = hm_wdata;
+        wq_strb[wq_count % 4096] = hm_wstrb;
+        wq_count = wq_count + 1;
+      end
+      hm_ready  <= ($urandom % 100) < ready_pct;
+      hm_wready <= ($urandom % 100) < ready_pct;
+
+      // Channel heads: writes land whole, reads return beat by beat
+      beat_sent = 1'b0;
+      pick = $urandom % 2;
+      for (k = 0; k < 2; k = k + 1) begin
+        c = (pick + k) % 2;
+        if (cq_head[c] != cq_tail[c]) begin
+          if (ch_wait[c] > 0)
+            ch_wait[c] = ch_wait[c] - 1;
+          else if (cq_write[c][cq_head[c] % CMDQ]) begin
+            if (wq_count >= cq_wbase[c][cq_head[c] % CMDQ] + 8) begin
+              for (b = 0; b < 8; b = b + 1)
+                mem[cq_line[c][cq_head[c] % CMDQ] * 8 + b] = wq_data[(cq_wbase[c][cq_head[c] % CMDQ] + b) % 4096];
+              dq_tag[dq_tail % 256] = cq_tag[c][cq_head[c] % CMDQ];
+              dq_err[dq_tail % 256] = (cq_line[c][cq_head[c] % CMDQ] == derror_line);
+              dq_tail    = dq_tail + 1;
+              cq_head[c] = cq_head[c] + 1;
+              ch_wait[c] = $urandom % 12;
+            end
+          end else if (!beat_sent) begin
+            beat_sent = 1'b1;
+            hm_rvalid <= 1'b1;
+            hm_rdata  <= mem[cq_line[c][cq_head[c] % CMDQ] * 8 + ch_beat[c]];
+            hm_rtag   <= cq_tag[c][cq_head[c] % CMDQ];
+            hm_rlast  <= (ch_beat[c] == 7);
+            hm_rerror <= (cq_line[c][cq_head[c] % CMDQ] == rerror_line);
+            ch_beat[c] = ch_beat[c] + 1;
+            if (ch_beat[c] == 8) begin
+              ch_beat[c] = 0;
+              cq_head[c] = cq_head[c] + 1;
+              ch_wait[c] = $urandom % 12;
+            end
+          end
+        end
+      end
+
+      // Write dones, one per cycle after a random delay
+      if (dq_head != dq_tail && ($urandom % 100) < done_pct) begin
+        hm_dvalid <= 1'b1;
+        hm_dtag   <= dq_tag[dq_head % 256];
+        hm_derror <= dq_err[dq_head % 256];
+        dq_head   = dq_head + 1;
+        mem_writes_open = mem_writes_open - 1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Host side
+  // --------------------------------------------------------------------------
+
+  localparam OP_NOP       = 4'd0;
+  localparam OP_REG_WRITE = 4'd1;
+  localparam OP_REG_READ  = 4'd2;
+  localparam OP_MEM_WRITE = 4'd3;
+  localparam OP_MEM_READ  = 4'd4;
+
+  integer timeout;
+
+  // Return slots, the transmit FIFO (512 words) and the word held at the pins
+  localparam AHEAD_LIMIT = 16 + 32 + 1;
+
+  task host_recv;
+    output [31:0] word;
+    begin
+      timeout = 0;
+      while (u_dev.from_head == u_dev.from_tail && timeout < 400000) begin
+        @(posedge usb_clk);
+        timeout = timeout + 1;
+      end
+      if (u_dev.from_head == u_dev.from_tail) begin
+        fail("no response word from the FPGA");
+        word = 32'hDEAD_DEAD;
+      end else begin
+        word = u_dev.from_fpga[u_dev.from_head % 16384];
+        u_dev.from_head = u_dev.from_head + 1;
+      end
+    end
+  endtask
+
+  task expect_header;
+    input [3:0]  op;
+    input [3:0]  status;
+    input [7:0]  count;
+    input [15:0] tag;
+    reg   [31:0] word;
+    begin
+      host_recv(word);
+      if (word !== {op, status, count, tag}) begin
+        fail("unexpected response header");
+        $display("       got %h expected %h", word, {op, status, count, tag});
+      end
+    end
+  endtask
+
+  task send_header;
+    input [3:0]  op;
+    input [7:0]  count;
+    input [15:0] tag;
+    begin
+      u_dev.push_word({op, 4'd0, count, tag});
+    end
+  endtask
+
+  task reg_write;
+    input [19:0] addr;
+    input [31:0] value;
+    input [15:0] tag;
+    begin
+      send_header(OP_REG_WRITE, 8'd0, tag);
+      u_dev.push_word({12'd0, addr});
+      u_dev.push_word(value);
+    end
+  endtask
+
+  task reg_read_check;
+    input [19:0] addr;
+    input [31:0] value;
+    input [15:0] tag;
+    reg   [31:0] word;
+    begin
+      send_header(OP_REG_READ, 8'd0, tag);
+      u_dev.push_word({12'd0, addr});
+      expect_header(OP_REG_READ, 4'd0, 8'd0, tag);
+      host_recv(word);
+      if (word !== value) begin
+        fail("register read value");
+        $display("       got %h expected %h", word, value);
+      end
+    end
+  endtask
+
+  // Host copy of memory contents, as 32-bit words by line
+  reg [31:0] host_mem [0:LINES*16-1];
+
+  task mem_write_send;
+    input integer line;
+    input integer count;
+    input [15:0]  tag;
+    integer w;
+    reg [31:0] value;
+    begin
+      send_header(OP_MEM_WRITE, count[7:0], tag);
+      u_dev.push_word(line * 64);
+      u_dev.push_word(32'd0);
+      for (w = 0; w < count * 16; w = w + 1) begin
+        value = $urandom;
+        host_mem[line * 16 + w] = value;
+        u_dev.push_word(value);
+      end
+    end
+  endtask
+
+  task mem_read_send;
+    input integer line;
+    input integer count;
+    input [15:0]  tag;
+    begin
+      send_header(OP_MEM_READ, count[7:0], tag);
+      u_dev.push_word(line * 64);
+      u_dev.push_word(32'd0);
+    end
+  endtask
+
+  task mem_read_receive;
+    input integer line;
+    input integer count;
+    input [3:0]   status;
+    input [15:0]  tag;
+    integer w;
+    reg [31:0] word;
+    begin
+      expect_header(OP_MEM_READ, status, count[7:0], tag);
+      for (w = 0; w < count * 16; w = w + 1) begin
+        host_recv(word);
+        if (word !== host_mem[line * 16 + w] && status == 4'd0) begin
+          fail("memory read data");
+          $display("       line %0d word %0d got %h expected %h", line + w / 16, w % 16, word,
+                   host_mem[line * 16 + w]);
+        end
+        if (w % 16 == 15)
+          host_chunks_taken = host_chunks_taken + 1;
+      end
+    end
+  endtask
+
+  task wait_usb;
+    input integer n;
+    integer i;
+    begin
+      for (i = 0; i < n; i = i + 1)
+        @(posedge usb_clk);
+    end
+  endtask
+
+  task wait_memory_idle;
+    begin
+      timeout = 0;
+      while ((cq_head[0] != cq_tail[0] || cq_head[1] != cq_tail[1] || dq_head != dq_tail ||
+              u_dut.u_decoder.state != 4'd0) && timeout < 200000) begin
+        @(posedge core_clk);
+        timeout = timeout + 1;
+      end
+      if (timeout >= 200000)
+        fail("memory port or decoder did not settle");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  integer i;
+  integer t_first;
+  reg [31:0] word;
+
+  initial begin
+    errors            = 0;
+    reg_writes        = 0;
+    mem_writes_open   = 0;
+    reads_issued      = 0;
+    max_reads_ahead   = 0;
+    host_chunks_taken = 0;
+    rerror_line       = -1;
+    derror_line       = -1;
+    ready_pct         = 70;
+    done_pct          = 25;
+    fault_dr3         = $test$plusargs("fault_dr3");
+    fault_dr5         = $test$plusargs("fault_dr5");
+    hm_rvalid         = 1'b0;
+    hm_dvalid         = 1'b0;
+    hm_rdata          = 64'd0;
+    hm_rtag           = 4'd0;
+    hm_rlast          = 1'b0;
+    hm_rerror         = 1'b0;
+    hm_dtag           = 4'd0;
+    hm_derror         = 1'b0;
+    rb_rdata          = 32'd0;
+    for (i = 0; i < LINES * 8; i = i + 1)
+      mem[i] = pattern(i);
+    for (i = 0; i < LINES * 8; i = i + 1) begin
+      host_mem[i * 2]     = mem[i][31:0];
+      host_mem[i * 2 + 1] = mem[i][63:32];
+    end
+    for (i = 0; i < 256; i = i + 1)
+      regs[i] = 32'd0;
+
+    #100000;
+    core_arst_n = 1'b1;
+    usb_arst_n  = 1'b1;
+    wait_usb(50);
+
+    // NOP and registers
+    send_header(OP_NOP, 8'd3, 16'h0001);
+    expect_header(OP_NOP, 4'd0, 8'd3, 16'h0001);
+    reg_write(20'h00040, 32'hCAFE_0001, 16'h0002);
+    expect_header(OP_REG_WRITE, 4'd0, 8'd0, 16'h0002);
+    reg_write(20'h10104, 32'h1234_5678, 16'h0003);
+    expect_header(OP_REG_WRITE, 4'd0, 8'd0, 16'h0003);
+    reg_read_check(20'h00040, 32'hCAFE_0001, 16'h0004);
+    reg_read_check(20'h10104, 32'h1234_5678, 16'h0005);
+    $display("INFO: register phase done");
+
+    // Memory writes and reads, single and multi-chunk
+    mem_write_send(16, 4, 16'h0010);
+    expect_header(OP_MEM_WRITE, 4'd0, 8'd4, 16'h0010);
+    mem_read_send(16, 4, 16'h0011);
+    mem_read_receive(16, 4, 4'd0, 16'h0011);
+    mem_read_send(100, 1, 16'h0012);
+    mem_read_receive(100, 1, 4'd0, 16'h0012);
+    $display("INFO: memory phase done");
+
+    // A register write right behind a memory write, packets pipelined,
+    // with write dones slowed down
+    done_pct = 2;
+    if (fault_dr3)
+      force u_dut.u_decoder.wr_outstanding = 9'd0;
+    mem_write_send(200, 20, 16'h0020);
+    reg_write(20'h00010, 32'h0000_0001, 16'h0021);
+    mem_read_send(200, 20, 16'h0022);
+    expect_header(OP_MEM_WRITE, 4'd0, 8'd20, 16'h0020);
+    expect_header(OP_REG_WRITE, 4'd0, 8'd0, 16'h0021);
+    mem_read_receive(200, 20, 4'd0, 16'h0022);
+    if (fault_dr3) begin
+      release u_dut.u_decoder.wr_outstanding;
+      finish_run;
+    end
+    done_pct = 25;
+    $display("INFO: ordering phase done");
+
+    // Bad packets, each answered with status 2 and the stream kept in step
+    send_header(4'd7, 8'd0, 16'h0030);
+    expect_header(4'd7, 4'd2, 8'd0, 16'h0030);
+    send_header(OP_MEM_READ, 8'd1, 16'h0031);
+    u_dev.push_word(32'h0800_0000);
+    u_dev.push_word(32'd0);
+    expect_header(OP_MEM_READ, 4'd2, 8'd1, 16'h0031);
+    send_header(OP_MEM_READ, 8'd2, 16'h0032);
+    u_dev.push_word(32'h07FF_FFC0);
+    u_dev.push_word(32'd0);
+    expect_header(OP_MEM_READ, 4'd2, 8'd2, 16'h0032);
+    send_header(OP_MEM_READ, 8'd1, 16'h0033);
+    u_dev.push_word(32'h0000_0020);
+    u_dev.push_word(32'd0);
+    expect_header(OP_MEM_READ, 4'd2, 8'd1, 16'h0033);
+    send_header(OP_MEM_WRITE, 8'd1, 16'h0034);
+    u_dev.push_word(32'h0000_0000);
+    u_dev.push_word(32'd1);
+    for (i = 0; i < 16; i = i + 1)
+      u_dev.push_word(32'hBAD0_0000 + i);
+    expect_header(OP_MEM_WRITE, 4'd2, 8'd1, 16'h0034);
+    send_header(OP_REG_READ, 8'd0, 16'h0035);
+    u_dev.push_word(32'h0010_0000);
+    expect_header(OP_REG_READ, 4'd2, 8'd0, 16'h0035);
+    send_header(OP_NOP, 8'd0, 16'h0036);
+    expect_header(OP_NOP, 4'd0, 8'd0, 16'h0036);
+    $display("INFO: bad packet phase done");
+
+    // Channel errors reach the status field
+    rerror_line = 301;
+    mem_read_send(300, 3, 16'h0040);
+    mem_read_receive(300, 3, 4'd1, 16'h0040);
+    derror_line = 401;
+    mem_write_send(400, 2, 16'h0041);
+    expect_header(OP_MEM_WRITE, 4'd1, 8'd2, 16'h0041);
+    rerror_line = -1;
+    derror_line = -1;
+    $display("INFO: error phase done");
+
+    // Host stops taking data during a long read
+    mem_write_send(1000, 96, 16'h0050);
+    expect_header(OP_MEM_WRITE, 4'd0, 8'd96, 16'h0050);
+    u_dev.tx_stall_pct = 100;
+    reads_issued       = 0;
+    host_chunks_taken  = 0;
+    max_reads_ahead    = 0;
+    if (fault_dr5)
+      force u_dut.u_decoder.slot_busy = 16'd0;
+    mem_read_send(1000, 96, 16'h0051);
+    wait_usb(4000);
+    $display("INFO: host stalled: %0d read chunks issued, %0d taken by the host", reads_issued,
+             host_chunks_taken);
+    if (reads_issued > AHEAD_LIMIT)
+      fail("more read chunks issued than reserved return space");
+    if (fault_dr5)
+      finish_run;
+    u_dev.tx_stall_pct = 0;
+    mem_read_receive(1000, 96, 4'd0, 16'h0051);
+    if (max_reads_ahead > AHEAD_LIMIT)
+      fail("read chunks ran ahead of the host by more than the return space");
+    $display("INFO: stall phase done, at most %0d chunks ahead of the host", max_reads_ahead);
+
+    // Random stalls in both directions, 256 chunks each way
+    u_dev.rx_stall_pct = 30;
+    u_dev.tx_stall_pct = 30;
+    ready_pct          = 40;
+    t_first = $time;
+    mem_write_send(1200, 256, 16'h0060);
+    mem_read_send(1200, 256, 16'h0061);
+    expect_header(OP_MEM_WRITE, 4'd0, 8'd0, 16'h0060);
+    mem_read_receive(1200, 256, 4'd0, 16'h0061);
+    $display("INFO: stall mix done, 8 KB each way in %0d ns", ($time - t_first) / 1000);
+    u_dev.rx_stall_pct = 0;
+    u_dev.tx_stall_pct = 0;
+    ready_pct          = 70;
+
+    // Throughput without stalls
+    t_first = $time;
+    mem_read_send(2000, 64, 16'h0070);
+    mem_read_receive(2000, 64, 4'd0, 16'h0070);
+    $display("INFO: 4 KB read in %0d ns", ($time - t_first) / 1000);
+    t_first = $time;
+    mem_write_send(2000, 64, 16'h0071);
+    expect_header(OP_MEM_WRITE, 4'd0, 8'd64, 16'h0071);
+    $display("INFO: 4 KB write in %0d ns", ($time - t_first) / 1000);
+
+    // Usb domain reset in the middle of a read and a write
+    mem_write_send(2500, 32, 16'h0080);
+    mem_read_send(2500, 200, 16'h0081);
+    expect_header(OP_MEM_WRITE, 4'd0, 8'd32, 16'h0080);
+    wait_usb(1500);
+    usb_arst_n = 1'b0;
+    wait_usb(3);
+    u_dev.flush;
+    mem_write_send(2600, 2, 16'h0082);
+    wait_usb(200);
+    u_dev.flush;
+    wait_usb(20);
+    send_header(OP_NOP, 8'd0, 16'h0083);
+    usb_arst_n = 1'b1;
+    expect_header(OP_NOP, 4'd0, 8'd0, 16'h0083);
+    wait_memory_idle;
+    reg_read_check(20'h00040, 32'hCAFE_0001, 16'h0084);
+    mem_read_send(2500, 32, 16'h0085);
+    mem_read_receive(2500, 32, 4'd0, 16'h0085);
+    $display("INFO: usb reset phase done");
+
+    // Core reset in the middle of a write
+    mem_write_send(3000, 40, 16'h0090);
+    wait_usb(300);
+    core_arst_n = 1'b0;
+    wait_usb(10);
+    u_dev.flush;
+    for (i = 0; i < 40 * 16; i = i + 1)
+      host_mem[3000 * 16 + i] = 32'hxxxx_xxxx;
+    send_header(OP_NOP, 8'd0, 16'h0091);
+    core_arst_n = 1'b1;
+    expect_header(OP_NOP, 4'd0, 8'd0, 16'h0091);
+    reg_write(20'h00044, 32'hBEEF_0002, 16'h0092);
+    expect_header(OP_REG_WRITE, 4'd0, 8'd0, 16'h0092);
+    reg_read_check(20'h00044, 32'hBEEF_0002, 16'h0093);
+    mem_write_send(3100, 2, 16'h0094);
+    expect_header(OP_MEM_WRITE, 4'd0, 8'd2, 16'h0094);
+    mem_read_send(3100, 2, 16'h0095);
+    mem_read_receive(3100, 2, 4'd0, 16'h0095);
+    $display("INFO: core reset phase done");
+
+    finish_run;
+  end
+
+  task finish_run;
+    begin
+      wait_usb(100);
+      errors = errors + u_dev.errors;
+      $display("INFO: %0d words to the FPGA, %0d words back, %0d register writes",
+               u_dev.words_to_fpga, u_dev.words_from_fpga, reg_writes);
+      if (errors == 0)
+        $display("1 passed, 0 failed");
+      else
+        $display("0 passed, 1 failed: %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  initial begin
+    #(3000 * 1000 * 1000);
+    $display("ERROR: time-out");
+    $display("0 passed, 1 failed: time-out");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------------
+# sdram.mk  SDRAM channel unit bench in Icarus and Verilator
+# ----------------------------------------------------------------------------
+# A run passes only when its log ends with the pass line and holds no ERROR
+# line. The two fault runs must fail, each with its own kind of error.
+
+BUILD_DIR ?= build
+
+UNIT_SDRAM_DIR := $(BUILD_DIR)/unit-sdram
+UNIT_SDRAM_SRC := $(sort $(wildcard tb/prims/*.v)) \
+                  rtl/common/common_sync2.v \
+                  rtl/common/common_reset_sync.v \
+                  rtl/common/common_async_fifo.v \
+                  rtl/shell/shell_sdram_timer.v \
+                  rtl/shell/shell_sdram_ctrl.v \
+                  rtl/shell/shell_sdram_phy.v \
+                  rtl/shell/shell_sdram_channel.v \
+                  tb/unit/sdram/sdram_model.v \
+                  tb/unit/sdram/tb_sdram_channel.v
+
+UNIT_SDRAM_PASS = grep -q '^1 passed, 0 failed$$' $(1) && ! grep -q '^ERROR' $(1)
+
+.PHONY: unit-sdram unit-sdram-icarus unit-sdram-verilator unit-sdram-faults
+
+unit-sdram: unit-sdram-icarus unit-sdram-verilator unit-sdram-faults
+
+unit-sdram-icarus:
+	mkdir -p $(UNIT_SDRAM_DIR)
+	iverilog -g2012 -o $(UNIT_SDRAM_DIR)/tb.vvp -s tb_sdram_channel $(UNIT_SDRAM_SRC)
+	-vvp -n $(UNIT_SDRAM_DIR)/tb.vvp > $(UNIT_SDRAM_DIR)/icarus.log 2>&1
+	tail -n 3 $(UNIT_SDRAM_DIR)/icarus.log
+	$(call UNIT_SDRAM_PASS,$(UNIT_SDRAM_DIR)/icarus.log)
+
+unit-sdram-verilator:
+	mkdir -p $(UNIT_SDRAM_DIR)
+	verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_sdram_channel -Mdir $(UNIT_SDRAM_DIR)/verilator -o vtb $(UNIT_SDRAM_SRC) \
+	  > $(UNIT_SDRAM_DIR)/verilator-build.log 2>&1 || (tail -n 20 $(UNIT_SDRAM_DIR)/verilator-build.log; false)
+	-$(UNIT_SDRAM_DIR)/verilator/vtb > $(UNIT_SDRAM_DIR)/verilator.log 2>&1
+	tail -n 6 $(UNIT_SDRAM_DIR)/verilator.log
+	$(call UNIT_SDRAM_PASS,$(UNIT_SDRAM_DIR)/verilator.log)
+
+# Reads captured one cycle late must be caught by the data checks, and a
+# clock pin in phase with the commands by the model's hold checks.
+unit-sdram-faults:
+	mkdir -p $(UNIT_SDRAM_DIR)
+	iverilog -g2012 -DBAD_LATENCY -o $(UNIT_SDRAM_DIR)/tb-bad-latency.vvp -s tb_sdram_channel $(UNIT_SDRAM_SRC)
+	-vvp -n $(UNIT_SDRAM_DIR)/tb-bad-latency.vvp +short > $(UNIT_SDRAM_DIR)/fault-latency.log 2>&1
+	grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fault-latency.log
+	grep -q 'read data mismatch' $(UNIT_SDRAM_DIR)/fault-latency.log
+	iverilog -g2012 -o $(UNIT_SDRAM_DIR)/tb.vvp -s tb_sdram_channel $(UNIT_SDRAM_SRC)
+	-vvp -n $(UNIT_SDRAM_DIR)/tb.vvp +short +bad_phase > $(UNIT_SDRAM_DIR)/fault-phase.log 2>&1
+	grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fault-phase.log
+	grep -q 'inside hold time' $(UNIT_SDRAM_DIR)/fault-phase.log
+	@echo "unit-sdram-faults: both planted faults caught"
+
+# ----------------------------------------------------------------------------
+# Crossing FIFO under random resets of either side
+# ----------------------------------------------------------------------------
+
+UNIT_FIFO_SRC := rtl/common/common_sync2.v \
+                 rtl/common/common_reset_sync.v \
+                 rtl/common/common_async_fifo.v \
+                 tb/unit/sdram/tb_common_async_fifo.v
+
+.PHONY: unit-sdram-fifo
+
+unit-sdram: unit-sdram-fifo
+
+unit-sdram-fifo:
+	mkdir -p $(UNIT_SDRAM_DIR)
+	iverilog -g2012 -o $(UNIT_SDRAM_DIR)/fifo.vvp -s tb_common_async_fifo $(UNIT_FIFO_SRC)
+	-vvp -n $(UNIT_SDRAM_DIR)/fifo.vvp > $(UNIT_SDRAM_DIR)/fifo-icarus.log 2>&1
+	tail -n 2 $(UNIT_SDRAM_DIR)/fifo-icarus.log
+	$(call UNIT_SDRAM_PASS,$(UNIT_SDRAM_DIR)/fifo-icarus.log)
+	verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_common_async_fifo -Mdir $(UNIT_SDRAM_DIR)/verilator-fifo -o vtb $(UNIT_FIFO_SRC) \
+	  > $(UNIT_SDRAM_DIR)/verilator-fifo-build.log 2>&1 || (tail -n 20 $(UNIT_SDRAM_DIR)/verilator-fifo-build.log; false)
+	-$(UNIT_SDRAM_DIR)/verilator-fifo/vtb > $(UNIT_SDRAM_DIR)/fifo-verilator.log 2>&1
+	tail -n 6 $(UNIT_SDRAM_DIR)/fifo-verilator.log
+	$(call UNIT_SDRAM_PASS,$(UNIT_SDRAM_DIR)/fifo-verilator.log)
+	-vvp -n $(UNIT_SDRAM_DIR)/fifo.vvp +fault_no_flush > $(UNIT_SDRAM_DIR)/fifo-fault.log 2>&1
+	grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fifo-fault.log
+	grep -q 'old generation seen after a flush' $(UNIT_SDRAM_DIR)/fifo-fault.log
+	@echo "unit-sdram-fifo: planted fault caught"
