@@ -25,6 +25,7 @@ all: ci
 ci:
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/ci \
 	    lint-fpga lint-asic asic-synth check-pins check-pins-selftest \
+	    check-clocks check-clocks-selftest \
 	    unit tb-selftest tb-verilator tb-icarus 'synth>pack' planted
 
 # ============================================================================
@@ -149,3 +150,14 @@ include scripts/pins.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ============================================================================
+# Clock constraint check
+# ============================================================================
+
+check-clocks:
+	$(PYTHON) scripts/check_clocks.py $(LPF)
+
+check-clocks-selftest:
+	! $(PYTHON) scripts/check_clocks.py tests/cases/clocks_bad_frequency.lpf
+	! $(PYTHON) scripts/check_clocks.py tests/cases/clocks_missing.lpf

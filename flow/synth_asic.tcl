@@ -6,7 +6,7 @@ yosys -import
 
 set build $::env(BUILD_DIR)
 
-foreach file [split [string trim $::env(ASIC_FILES)]] {
+foreach file $::env(ASIC_FILES) {
     read_verilog -defer $file
 }
 hierarchy -check -top barbet_asic_top

@@ -7,7 +7,7 @@ yosys -import
 set build $::env(BUILD_DIR)
 set unit  $::env(UNIT)
 
-foreach file [split [string trim $::env(SUBSYSTEM_FILES)]] {
+foreach file $::env(SUBSYSTEM_FILES) {
     read_verilog -defer $file
 }
 hierarchy -top $unit

@@ -33,17 +33,23 @@ def parse_stat(text):
     modules = {}
     current = None
     for line in text.splitlines():
-        header = re.match(r"^=== (\S+) ===$", line.strip())
+        header = re.match(r"^=== (.+) ===$", line.strip())
         if header:
             current = header.group(1)
-            modules[current] = {"cells": {}, "instances": {}}
+            if current != "design hierarchy":
+                modules[current] = {"cells": {}, "instances": {}}
             continue
-        if current is None or current == "design":
+        if current is None or current == "design hierarchy":
             continue
         cell = re.match(r"^\s+(\d+)\s{3}(\S+)$", line)
         if cell:
             modules[current]["cells"][cell.group(2)] = int(cell.group(1))
     return modules
+
+
+def base_name(name):
+    match = re.match(r"^\$paramod(?:\$[0-9a-f]+)?\\([^\\]+)", name)
+    return match.group(1) if match else name
 
 
 def lut_equivalent(cells):
@@ -66,24 +72,31 @@ def main():
     # Instances per unit: count the submodule lines of every parent.
     instances = {name: 0 for name in modules}
     for name, data in modules.items():
-        for line in re.findall(r"=== %s ===(.*?)(?:===|\Z)" % re.escape(name), text, re.S):
+        for line in re.findall(r"=== %s ===\n(.*?)(?:\n===|\Z)" % re.escape(name), text, re.S):
             for count, child in re.findall(r"^\s+(\d+)\s{3}(\S+)$", line, re.M):
                 if child in modules:
                     instances[child] += int(count)
 
-    rows = []
-    total = {"lut": 0, "ff": 0, "ebr": 0}
-    for name in sorted(modules):
+    grouped = {}
+    for name in modules:
         cells = modules[name]["cells"]
         copies = max(instances.get(name, 0), 1)
-        lut = lut_equivalent(cells) * copies
-        ff = cells.get("TRELLIS_FF", 0) * copies
-        ebr = cells.get("DP16KD", 0) * copies
-        total["lut"] += lut
-        total["ff"] += ff
-        total["ebr"] += ebr
-        label, est_lut, est_ebr = ESTIMATES.get(name, (name, None, None))
-        rows.append((name, copies, lut, ff, ebr, est_lut, est_ebr))
+        base = base_name(name)
+        entry = grouped.setdefault(base, {"copies": 0, "lut": 0, "ff": 0, "ebr": 0})
+        entry["copies"] += copies
+        entry["lut"] += lut_equivalent(cells) * copies
+        entry["ff"] += cells.get("TRELLIS_FF", 0) * copies
+        entry["ebr"] += cells.get("DP16KD", 0) * copies
+
+    rows = []
+    total = {"lut": 0, "ff": 0, "ebr": 0}
+    for base in sorted(grouped):
+        entry = grouped[base]
+        for key in total:
+            total[key] += entry[key]
+        label, est_lut, est_ebr = ESTIMATES.get(base, (base, None, None))
+        rows.append((base, entry["copies"], entry["lut"], entry["ff"], entry["ebr"],
+                     est_lut, est_ebr))
 
     lines = ["| Module | Copies | LUT4 equivalent | FF | EBR | Estimate LUT | Estimate EBR |",
              "|---|---|---|---|---|---|---|"]

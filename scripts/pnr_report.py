@@ -1,0 +1,163 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# pnr_report.py  Clock and utilization figures from nextpnr reports
+# ----------------------------------------------------------------------------
+"""Reads nextpnr-ecp5 JSON reports and prints one table per run.
+
+--pack-only   utilization of a packed design; fails if a report is missing
+--ooc         out-of-context unit runs, each against OOC_TARGET_MHZ
+default       full runs (one report per seed): every clock against its target,
+              hold from the matching log; fails unless the committed seed and at
+              least one other meet every clock
+"""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+OOC_TARGET_MHZ = 67.0
+
+# Clock net name pattern, domain, target in MHz.
+CLOCKS = [
+    (r"clk_core|core_clk",          "core",      50.0),
+    (r"clk_sdram_out|sdram_out",    "sdram_out", 100.0),
+    (r"clk_sdram|sdram_clk",        "sdram",     100.0),
+    (r"clk_eth_tx90|eth_tx90",      "eth_tx90",  125.0),
+    (r"clk_eth_tx|eth_tx_clk",      "eth_tx",    125.0),
+    (r"rgmii0_rxc",                 "eth_rx0",   125.0),
+    (r"rgmii1_rxc",                 "eth_rx1",   125.0),
+    (r"usb_clk",                    "usb",       100.0),
+    (r"clk25",                      "reference",  25.0),
+]
+
+RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "TRELLIS_IO",
+             "IOLOGIC", "EHXPLLL", "DCCA"]
+
+
+def load(path):
+    if not os.path.exists(path):
+        raise FileNotFoundError(path)
+    with open(path) as handle:
+        return json.load(handle)
+
+
+def utilization(report):
+    used = report.get("utilization")
+    if not used:
+        raise ValueError("no utilization section")
+    return {name: (used[name]["used"], used[name]["available"])
+            for name in RESOURCES if name in used}
+
+
+def classify(net):
+    for pattern, domain, target in CLOCKS:
+        if re.search(pattern, net):
+            return domain, target
+    return None, None
+
+
+def hold_violations(log_path):
+    """Count of hold failures nextpnr printed; None when the log has no hold check."""
+    if not os.path.exists(log_path):
+        return None
+    text = open(log_path, errors="replace").read()
+    match = re.search(r"(\d+) hold violations?", text, re.I)
+    if match:
+        return int(match.group(1))
+    if re.search(r"hold (check|slack|time)", text, re.I):
+        return 0
+    return None
+
+
+def print_util(name, report):
+    util = utilization(report)
+    cells = ", ".join("%s %d/%d" % (k, v[0], v[1]) for k, v in util.items())
+    print("%s: %s" % (name, cells))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--pack-only", action="store_true")
+    parser.add_argument("--ooc", action="store_true")
+    parser.add_argument("--committed-seed", type=int, default=1)
+    parser.add_argument("reports", nargs="+")
+    args = parser.parse_args()
+
+    if args.pack_only:
+        for path in args.reports:
+            try:
+                print_util(path, load(path))
+            except (FileNotFoundError, ValueError) as error:
+                print("pnr_report: %s: %s" % (path, error))
+                return 1
+        return 0
+
+    if args.ooc:
+        failures = 0
+        print("| Unit | Clock | Fmax MHz | Target MHz | Met |")
+        print("|---|---|---|---|---|")
+        for path in args.reports:
+            unit = os.path.basename(path).split(".")[0]
+            try:
+                report = load(path)
+            except (FileNotFoundError, ValueError) as error:
+                print("| %s | - | run failed (%s) | %.0f | no |" % (unit, error, OOC_TARGET_MHZ))
+                failures += 1
+                continue
+            for net, figures in sorted(report.get("fmax", {}).items()):
+                met = figures["achieved"] >= OOC_TARGET_MHZ
+                failures += 0 if met else 1
+                print("| %s | %s | %.1f | %.0f | %s |" % (unit, net, figures["achieved"],
+                                                        OOC_TARGET_MHZ, "yes" if met else "no"))
+            if not report.get("fmax"):
+                print("| %s | - | no clock in report | %.0f | no |" % (unit, OOC_TARGET_MHZ))
+                failures += 1
+        return 0 if failures == 0 else 1
+
+    seeds_met = {}
+    print("| Seed | Domain | Net | Fmax MHz | Target MHz | Met |")
+    print("|---|---|---|---|---|---|")
+    for path in args.reports:
+        seed = int(re.search(r"seed(\d+)", path).group(1))
+        try:
+            report = load(path)
+        except (FileNotFoundError, ValueError) as error:
+            print("| %d | - | - | run failed (%s) | - | no |" % (seed, error))
+            seeds_met[seed] = False
+            continue
+        all_met = True
+        seen = set()
+        for net, figures in sorted(report.get("fmax", {}).items()):
+            domain, target = classify(net)
+            if domain is None:
+                print("| %d | unknown | %s | %.1f | - | no |" % (seed, net, figures["achieved"]))
+                all_met = False
+                continue
+            seen.add(domain)
+            met = figures["achieved"] >= target
+            all_met &= met
+            print("| %d | %s | %s | %.1f | %.0f | %s |" % (seed, domain, net, figures["achieved"],
+                                                       target, "yes" if met else "no"))
+        holds = hold_violations(path.replace(".json", ".log"))
+        if holds is None:
+            print("| %d | hold | - | no hold figures in the log | - | no |" % seed)
+            all_met = False
+        else:
+            print("| %d | hold | - | %d violations | - | %s |" % (seed, holds,
+                                                               "yes" if holds == 0 else "no"))
+            all_met &= holds == 0
+        seeds_met[seed] = all_met
+        print_util("seed %d" % seed, report)
+
+    committed = seeds_met.get(args.committed_seed, False)
+    others = [s for s, met in seeds_met.items() if met and s != args.committed_seed]
+    print("committed seed %d: %s; other seeds met: %s" % (
+        args.committed_seed, "met" if committed else "not met",
+        ", ".join(map(str, others)) or "none"))
+    return 0 if committed and others else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
