@@ -1,0 +1,1334 @@
+// ----------------------------------------------------------------------------
+// barbet_port.v  Tenant port front end
+// ----------------------------------------------------------------------------
+module barbet_port #(
+  parameter PORT = 0
+) (
+  input              clk,
+  input              rst_n,
+
+  // tenant AXI4 slave
+  input      [3:0]   s_awid,
+  input      [47:0]  s_awaddr,
+  input      [7:0]   s_awlen,
+  input      [2:0]   s_awsize,
+  input      [1:0]   s_awburst,
+  input      [7:0]   s_awuser,
+  input              s_awvalid,
+  output             s_awready,
+  input      [63:0]  s_wdata,
+  input      [7:0]   s_wstrb,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The beat count comes from AWLEN, so WLAST carries nothing new
+  input              s_wlast,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input              s_wvalid,
+  output             s_wready,
+  output     [3:0]   s_bid,
+  output     [1:0]   s_bresp,
+  output             s_bvalid,
+  input              s_bready,
+  input      [3:0]   s_arid,
+  input      [47:0]  s_araddr,
+  input      [7:0]   s_arlen,
+  input      [2:0]   s_arsize,
+  input      [1:0]   s_arburst,
+  input      [7:0]   s_aruser,
+  input              s_arvalid,
+  output             s_arready,
+  output     [3:0]   s_rid,
+  output     [63:0]  s_rdata,
+  output     [1:0]   s_rresp,
+  output             s_rlast,
+  output             s_rvalid,
+  input              s_rready,
+
+  // configuration
+  input      [31:0]  smr_valid,
+  input      [351:0] smr_stream,
+  input      [351:0] smr_mask,
+  input      [127:0] smr_ctx,
+  input      [15:0]  ctx_enable,
+  input      [15:0]  ctx_bypass,
+  input              decouple,
+  input              link_down,
+  input              clear,
+  output             drained,
+
+  // invalidation
+  input              inv_start,
+  input      [1:0]   inv_kind,
+  input      [3:0]   inv_ctx,
+  input      [35:0]  inv_vpn,
+  input              inv_busy,
+
+  // L2 lookup
+  output             lk_valid,
+  input              lk_ready,
+  output     [3:0]   lk_ctx,
+  output     [35:0]  lk_vpn,
+
+  // translation result bus
+  input              xr_valid,
+  input      [7:0]   xr_ports,
+  input      [1:0]   xr_status,
+  input      [3:0]   xr_ctx,
+  input      [35:0]  xr_vpn,
+  input      [35:0]  xr_ppn,
+  input              xr_block,
+  input              xr_from_block,
+  input              xr_read,
+  input              xr_write,
+  input      [3:0]   xr_fault,
+  input      [1:0]   xr_level,
+
+  // chunk issue
+  output             ck_valid,
+  input              ck_ready,
+  output             ck_write,
+  output     [20:0]  ck_line,
+  output     [5:0]   ck_slot,
+  output     [3:0]   ck_burst,
+
+  // read reorder buffer write
+  input              rob_we,
+  input      [8:0]   rob_waddr,
+  input      [63:0]  rob_wdata,
+
+  // write data buffer read
+  input              wb_re,
+  input      [8:0]   wb_raddr,
+  output     [63:0]  wb_rdata,
+  output     [7:0]   wb_rstrb,
+
+  // chunk done lanes
+  input              dn0_valid,
+  input              dn0_write,
+  input      [3:0]   dn0_burst,
+  input      [5:0]   dn0_slot,
+  input              dn0_error,
+  input              dn1_valid,
+  input              dn1_write,
+  input      [3:0]   dn1_burst,
+  input      [5:0]   dn1_slot,
+  input              dn1_error,
+
+  // fault records
+  output             f_valid,
+  input              f_ready,
+  output     [71:0]  f_rec,
+
+  // counter events
+  output             ev_accept,
+  output             ev_chunk,
+  output             ev_miss,
+  output             ev_fault,
+
+  // trace records
+  output             tr_valid,
+  output     [71:0]  tr_rec
+);
+
+  // --------------------------------------------------------------------------
+  // Codes
+  // --------------------------------------------------------------------------
+  localparam [2:0] S_FREE  = 3'd0;
+  localparam [2:0] S_CHECK = 3'd1;
+  localparam [2:0] S_WDATA = 3'd2;
+  localparam [2:0] S_XLATE = 3'd3;
+  localparam [2:0] S_PIPE  = 3'd4;
+  localparam [2:0] S_PARK  = 3'd5;
+  localparam [2:0] S_ISSUE = 3'd6;
+  localparam [2:0] S_DRAIN = 3'd7;
+
+  localparam [3:0] F_PERMISSION = 4'd9;
+  localparam [3:0] F_DECOUPLE   = 4'd11;
+  localparam [3:0] F_LINK       = 4'd12;
+  localparam [3:0] F_CHANNEL    = 4'd13;
+
+  localparam [1:0] RESP_OKAY   = 2'd0;
+  localparam [1:0] RESP_SLVERR = 2'd2;
+  localparam [1:0] RESP_DECERR = 2'd3;
+
+  integer i;
+
+  // Own state is cleared by reset and by the clear pulse of a drained port
+  wire flush_n = rst_n && !clear;
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+  function [3:0] first16;
+    input [15:0] v;
+    integer k;
+    begin
+      first16 = 4'd0;
+      for (k = 15; k >= 0; k = k - 1)
+        if (v[k])
+          first16 = k[3:0];
+    end
+  endfunction
+
+  // Round robin: first set bit above the last winner, else the first
+  function [3:0] next16;
+    input [15:0] v;
+    input [3:0]  last;
+    reg   [15:0] above;
+    begin
+      above  = v & ~((16'd2 << last) - 16'd1);
+      next16 = (|above) ? first16(above) : first16(v);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Burst slots
+  // --------------------------------------------------------------------------
+  reg  [47:0]  slot_state;
+  reg  [15:0]  slot_write;
+  reg  [15:0]  slot_bypass;
+  reg  [15:0]  slot_faulted;
+  reg  [15:0]  slot_decerr;
+  reg  [15:0]  slot_werr;
+  reg  [15:0]  slot_wdone;
+  reg  [15:0]  slot_responded;
+  reg  [15:0]  slot_record;
+  reg  [15:0]  slot_ctx_valid;
+  reg  [63:0]  slot_fault_type;
+  reg  [31:0]  slot_fault_level;
+  reg  [31:0]  slot_lookup;
+  reg  [95:0]  slot_issued;
+  reg  [95:0]  slot_done;
+  reg  [63:0]  slot_pred;
+  reg  [15:0]  slot_pred_valid;
+  reg  [255:0] slot_dep;
+  reg  [191:0] slot_page;
+
+  // Fields read by one index at a time
+  reg  [35:0]  mem_vpage [0:15];
+  reg  [11:0]  mem_voff  [0:15];
+  reg  [20:0]  mem_vline [0:15];
+  reg  [2:0]   mem_vbeat [0:15];
+  reg  [7:0]   mem_len   [0:15];
+  reg  [3:0]   mem_id    [0:15];
+  reg  [7:0]   mem_user  [0:15];
+  reg  [5:0]   mem_base  [0:15];
+  reg  [5:0]   mem_count [0:15];
+  reg  [3:0]   mem_ctx   [0:15];
+  reg  [14:0]  mem_frame [0:15];
+
+  reg  [15:0]  st_free, st_check, st_xlate, st_pipe, st_park, st_issue, st_drain;
+  reg  [15:0]  quiet;
+  reg  [15:0]  blocker;
+
+  always @* begin
+    for (i = 0; i < 16; i = i + 1) begin
+      st_free[i]  = slot_state[i*3 +: 3] == S_FREE;
+      st_check[i] = slot_state[i*3 +: 3] == S_CHECK;
+      st_xlate[i] = slot_state[i*3 +: 3] == S_XLATE;
+      st_pipe[i]  = slot_state[i*3 +: 3] == S_PIPE;
+      st_park[i]  = slot_state[i*3 +: 3] == S_PARK;
+      st_issue[i] = slot_state[i*3 +: 3] == S_ISSUE;
+      st_drain[i] = slot_state[i*3 +: 3] == S_DRAIN;
+      quiet[i]    = slot_issued[i*6 +: 6] == slot_done[i*6 +: 6];
+      blocker[i]  = !st_free[i] && !st_drain[i];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Accept
+  // --------------------------------------------------------------------------
+  wire [6:0]  rob_free;
+  wire [6:0]  wb_free;
+  wire [5:0]  rob_base_new;
+  wire [5:0]  wb_base_new;
+
+  // Lines touched by a burst
+  wire        ar_carry  = ({1'b0, s_arlen[2:0]} + {1'b0, s_araddr[5:3]}) > 4'd7;
+  wire [5:0]  ar_chunks = {1'b0, s_arlen[7:3]} + {5'd0, ar_carry} + 6'd1;
+  wire        aw_carry  = ({1'b0, s_awlen[2:0]} + {1'b0, s_awaddr[5:3]}) > 4'd7;
+  wire [5:0]  aw_chunks = {1'b0, s_awlen[7:3]} + {5'd0, aw_carry} + 6'd1;
+
+  // The slot claimed in the previous cycle is set up in this one and still
+  // reads as free.
+  reg         in_valid;
+  reg  [3:0]  in_slot;
+  wire [15:0] open_slots = st_free & ~(in_valid ? 16'd1 << in_slot : 16'd0);
+  wire        slot_avail = |open_slots;
+  wire [3:0]  new_slot   = first16(open_slots);
+  reg         aw_turn;
+
+  // Space is judged only on a valid request, so the ready outputs stay known
+  // while an idle master leaves its address and length undriven.
+  wire ar_room  = !s_arvalid || ({1'b0, ar_chunks} <= rob_free);
+  wire aw_room  = !s_awvalid || ({1'b0, aw_chunks} <= wb_free);
+  wire ar_ok    = flush_n && !decouple && slot_avail && ar_room;
+  wire aw_ok    = flush_n && !decouple && slot_avail && aw_room;
+  wire aw_first = aw_turn || !(s_arvalid && ar_ok);
+
+  assign s_awready = aw_ok && aw_first;
+  assign s_arready = ar_ok && !(s_awvalid && aw_ok && aw_first);
+
+  wire take_aw = s_awvalid && s_awready;
+  wire take_ar = s_arvalid && s_arready;
+  wire take    = take_aw || take_ar;
+
+  always @(posedge clk)
+    if (!flush_n)
+      aw_turn <= 1'b0;
+    else if (take)
+      aw_turn <= take_ar;
+
+  wire [47:0] acc_addr   = take_aw ? s_awaddr  : s_araddr;
+  wire [7:0]  acc_len    = take_aw ? s_awlen   : s_arlen;
+  wire [7:0]  acc_user   = take_aw ? s_awuser  : s_aruser;
+  wire [2:0]  acc_size   = take_aw ? s_awsize  : s_arsize;
+  wire [1:0]  acc_burst  = take_aw ? s_awburst : s_arburst;
+
+  wire        acc_cross  = ({1'b0, acc_addr[11:3]} + {2'd0, acc_len}) > 10'd511;
+  wire        acc_beyond = |acc_addr[47:27] || (acc_cross && &acc_addr[26:12]);
+  wire        acc_ok     = acc_burst == 2'b01 && acc_size == 3'd3;
+
+  // Accepted request, set up in its slot in the next cycle
+  reg         in_write;
+  reg  [47:0] in_addr;
+  reg  [7:0]  in_len;
+  reg  [3:0]  in_id;
+  reg  [7:0]  in_user;
+  reg  [5:0]  in_chunks;
+  reg  [5:0]  in_base;
+
+  always @(posedge clk) begin
+    if (!flush_n)
+      in_valid <= 1'b0;
+    else
+      in_valid <= take;
+    if (take) begin
+      in_slot   <= new_slot;
+      in_write  <= take_aw;
+      in_addr   <= acc_addr;
+      in_len    <= acc_len;
+      in_id     <= take_aw ? s_awid : s_arid;
+      in_user   <= acc_user;
+      in_chunks <= take_aw ? aw_chunks : ar_chunks;
+      in_base   <= take_aw ? wb_base_new : rob_base_new;
+    end
+  end
+
+  always @(posedge clk)
+    if (in_valid) begin
+      mem_vpage[in_slot] <= in_addr[47:12];
+      mem_voff[in_slot]  <= in_addr[11:0];
+      mem_vline[in_slot] <= in_addr[26:6];
+      mem_vbeat[in_slot] <= in_addr[5:3];
+      mem_len[in_slot]   <= in_len;
+      mem_id[in_slot]    <= in_id;
+      mem_user[in_slot]  <= in_user;
+      mem_base[in_slot]  <= in_base;
+      mem_count[in_slot] <= in_chunks;
+    end
+
+  // A write waits for every older unissued request on the same page. The
+  // tag holds only VA[23:12], which can order two pages that need no order
+  // but never misses a real conflict.
+  reg  [15:0] same_page;
+  always @*
+    for (i = 0; i < 16; i = i + 1)
+      same_page[i] = in_write && blocker[i] && slot_page[i*12 +: 12] == in_addr[23:12];
+
+  genvar g;
+  generate
+    for (g = 0; g < 16; g = g + 1) begin : order
+      localparam [3:0] INDEX = g;
+      always @(posedge clk)
+        if (in_valid && in_slot == INDEX)
+          slot_dep[g*16 +: 16] <= same_page;
+        else
+          slot_dep[g*16 +: 16] <= slot_dep[g*16 +: 16] & blocker;
+    end
+  endgenerate
+
+  // --------------------------------------------------------------------------
+  // Check
+  // --------------------------------------------------------------------------
+  wire        chk_valid;
+  wire [3:0]  chk_slot;
+  wire [3:0]  chk_fault;
+  wire        chk_decerr;
+  wire [3:0]  chk_ctx;
+  wire        chk_ctx_valid;
+  wire        chk_bypass;
+
+  barbet_port_smatch #(
+    .PORT          (PORT)
+  ) u_smatch (
+    .clk           (clk),
+    .rst_n         (flush_n),
+    .in_valid      (take),
+    .in_slot       (new_slot),
+    .in_user       (acc_user),
+    .in_burst_ok   (acc_ok),
+    .in_cross      (acc_cross),
+    .in_beyond     (acc_beyond),
+    .smr_valid     (smr_valid),
+    .smr_stream    (smr_stream),
+    .smr_mask      (smr_mask),
+    .smr_ctx       (smr_ctx),
+    .ctx_enable    (ctx_enable),
+    .ctx_bypass    (ctx_bypass),
+    .out_valid     (chk_valid),
+    .out_slot      (chk_slot),
+    .out_fault     (chk_fault),
+    .out_decerr    (chk_decerr),
+    .out_ctx       (chk_ctx),
+    .out_ctx_valid (chk_ctx_valid),
+    .out_bypass    (chk_bypass)
+  );
+
+  always @(posedge clk)
+    if (chk_valid)
+      mem_ctx[chk_slot] <= chk_ctx;
+
+  // --------------------------------------------------------------------------
+  // Response order
+  // --------------------------------------------------------------------------
+  // Each burst keeps the slot of the previous burst with the same ID and
+  // direction, and responds only once that one has responded.
+  reg  [31:0]  tail_valid;
+  reg  [3:0]   tail_slot [0:31];
+
+  wire         r_retire;
+  reg  [3:0]   r_slot;
+  reg  [3:0]   r_id;
+  wire         b_fire;
+  reg  [3:0]   b_slot;
+  reg  [3:0]   b_id;
+
+  wire [4:0]   in_tail  = {in_write, in_id};
+  wire [3:0]   pred_new  = tail_slot[in_tail];
+  wire         pred_gone = in_write ? (b_fire && b_slot == pred_new)
+                                    : (r_retire && r_slot == pred_new);
+  wire         pred_live = tail_valid[in_tail] && !pred_gone;
+  wire [3:0]   r_tail    = tail_slot[{1'b0, r_id}];
+  wire [3:0]   b_tail    = tail_slot[{1'b1, b_id}];
+
+  always @(posedge clk)
+    if (in_valid)
+      tail_slot[in_tail] <= in_slot;
+
+  always @(posedge clk) begin
+    if (!flush_n) begin
+      tail_valid <= 32'd0;
+    end else begin
+      if (r_retire && r_tail == r_slot)
+        tail_valid[{1'b0, r_id}] <= 1'b0;
+      if (b_fire && b_tail == b_slot)
+        tail_valid[{1'b1, b_id}] <= 1'b0;
+      if (in_valid)
+        tail_valid[in_tail] <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write data
+  // --------------------------------------------------------------------------
+  reg  [3:0]  wq_slot [0:15];
+  reg  [3:0]  wq_head;
+  reg  [3:0]  wq_tail;
+  reg  [4:0]  wq_count;
+
+  reg         w_active;
+  reg  [3:0]  w_slot;
+  reg  [8:0]  w_ptr;
+  reg  [7:0]  w_left;
+  reg         w_first;
+  reg  [2:0]  w_low;
+
+  wire [3:0]  wq_next  = wq_slot[wq_head];
+  wire        w_load   = !w_active && wq_count != 5'd0 && !decouple;
+  wire        w_beat   = s_wvalid && s_wready;
+  wire        w_finish = w_beat && w_left == 8'd0;
+
+  // Beats of a chunk outside its burst are never written, so each chunk
+  // slot keeps the first and last beat written and the read side masks
+  // the strobes of the rest.
+  wire [2:0]  w_beat_low = (w_first || w_ptr[2:0] == 3'd0) ? w_ptr[2:0] : w_low;
+
+  assign s_wready = w_active && !decouple;
+
+  wire        wq_push  = in_valid && in_write;
+
+  always @(posedge clk)
+    if (wq_push)
+      wq_slot[wq_tail] <= in_slot;
+
+  always @(posedge clk) begin
+    if (!flush_n || decouple) begin
+      wq_head  <= 4'd0;
+      wq_tail  <= 4'd0;
+      wq_count <= 5'd0;
+      w_active <= 1'b0;
+    end else begin
+      if (wq_push)
+        wq_tail <= wq_tail + 4'd1;
+      if (w_load)
+        wq_head <= wq_head + 4'd1;
+      wq_count <= wq_count + {4'd0, wq_push} - {4'd0, w_load};
+      if (w_load)
+        w_active <= 1'b1;
+      else if (w_finish)
+        w_active <= 1'b0;
+    end
+    if (w_load) begin
+      w_slot  <= wq_next;
+      w_ptr   <= {mem_base[wq_next], mem_vbeat[wq_next]};
+      w_left  <= mem_len[wq_next];
+      w_first <= 1'b1;
+    end else if (w_beat) begin
+      w_ptr   <= w_ptr + 9'd1;
+      w_left  <= w_left - 8'd1;
+      w_first <= 1'b0;
+    end
+    if (w_beat)
+      w_low <= w_beat_low;
+  end
+
+  reg  [5:0]  wb_span [0:63];
+
+  always @(posedge clk)
+    if (w_beat)
+      wb_span[w_ptr[8:3]] <= {w_beat_low, w_ptr[2:0]};
+
+  wire [71:0] wb_word;
+
+  barbet_ram_sdp #(
+    .WIDTH      (72),
+    .DEPTH_LOG2 (9)
+  ) u_wb (
+    .clk        (clk),
+    .we         (w_beat),
+    .waddr      (w_ptr),
+    .wdata      ({s_wstrb, s_wdata}),
+    .re         (wb_re),
+    .raddr      (wb_raddr),
+    .rdata      (wb_word)
+  );
+
+  reg  [8:0]  wb_addr_q;
+  reg         wb_in_span;
+  wire [5:0]  wb_addr_span = wb_span[wb_addr_q[8:3]];
+
+  always @(posedge clk) begin
+    if (wb_re)
+      wb_addr_q <= wb_raddr;
+    wb_in_span <= wb_addr_q[2:0] >= wb_addr_span[5:3] && wb_addr_q[2:0] <= wb_addr_span[2:0];
+  end
+
+  assign wb_rdata = wb_word[63:0];
+  assign wb_rstrb = wb_word[71:64] & {8{wb_in_span}};
+
+  // --------------------------------------------------------------------------
+  // Translate
+  // --------------------------------------------------------------------------
+  reg  [3:0]  t0_last;
+  wire        t0_fire = |st_xlate && !decouple && !inv_start;
+  wire [3:0]  t0_slot = next16(st_xlate, t0_last);
+
+  reg         t1_valid;
+  reg  [3:0]  t1_slot;
+  reg  [3:0]  t1_ctx;
+  reg  [35:0] t1_vpn;
+
+  always @(posedge clk) begin
+    if (!flush_n) begin
+      t1_valid <= 1'b0;
+      t0_last  <= 4'd0;
+    end else begin
+      t1_valid <= t0_fire;
+      if (t0_fire)
+        t0_last <= t0_slot;
+    end
+    t1_slot <= t0_slot;
+    t1_ctx  <= mem_ctx[t0_slot];
+    t1_vpn  <= mem_vpage[t0_slot];
+  end
+
+  wire        ut_valid;
+  wire [3:0]  ut_tag;
+  wire [3:0]  ut_ctx;
+  wire [35:0] ut_vpn;
+  wire        ut_hit;
+  wire [14:0] ut_frame;
+  wire        ut_read;
+  wire        ut_write;
+  wire        ut_leaf2;
+
+  wire        fill_valid;
+  wire [3:0]  fill_ctx;
+  wire [35:0] fill_vpn;
+  wire [14:0] fill_frame;
+  wire        fill_block;
+  wire        fill_from_block;
+  wire        fill_read;
+  wire        fill_write;
+
+  barbet_port_utlb u_utlb (
+    .clk             (clk),
+    .rst_n           (flush_n),
+    .look_valid      (t1_valid),
+    .look_tag        (t1_slot),
+    .look_ctx        (t1_ctx),
+    .look_vpn        (t1_vpn),
+    .kill            (decouple),
+    .res_valid       (ut_valid),
+    .res_tag         (ut_tag),
+    .res_ctx         (ut_ctx),
+    .res_vpn         (ut_vpn),
+    .res_hit         (ut_hit),
+    .res_frame       (ut_frame),
+    .res_read        (ut_read),
+    .res_write       (ut_write),
+    .res_leaf2       (ut_leaf2),
+    .fill_valid      (fill_valid),
+    .fill_ctx        (fill_ctx),
+    .fill_vpn        (fill_vpn),
+    .fill_frame      (fill_frame),
+    .fill_block      (fill_block),
+    .fill_from_block (fill_from_block),
+    .fill_read       (fill_read),
+    .fill_write      (fill_write),
+    .inv_start       (inv_start),
+    .inv_kind        (inv_kind),
+    .inv_ctx         (inv_ctx),
+    .inv_vpn         (inv_vpn)
+  );
+
+  // Result of the micro-TLB, applied to its slot
+  wire        t3_fire  = ut_valid && st_pipe[ut_tag] && !inv_start && !decouple;
+  wire        perm_ok  = slot_write[ut_tag] ? ut_write : ut_read;
+  wire        t3_miss  = t3_fire && !ut_hit;
+
+  wire        park;
+  wire [1:0]  park_entry;
+  wire        ans_valid;
+  wire [3:0]  ans_entries;
+  wire        ans_ok;
+  wire        ans_fault;
+  wire [3:0]  ans_code;
+  wire [1:0]  ans_level;
+
+  barbet_port_lookup #(
+    .PORT            (PORT)
+  ) u_lookup (
+    .clk             (clk),
+    .rst_n           (flush_n),
+    .decouple        (decouple),
+    .miss_valid      (t3_miss),
+    .miss_ctx        (ut_ctx),
+    .miss_vpn        (ut_vpn),
+    .park            (park),
+    .park_entry      (park_entry),
+    .lk_valid        (lk_valid),
+    .lk_ready        (lk_ready),
+    .lk_ctx          (lk_ctx),
+    .lk_vpn          (lk_vpn),
+    .inv_start       (inv_start),
+    .inv_busy        (inv_busy),
+    .xr_valid        (xr_valid),
+    .xr_ports        (xr_ports),
+    .xr_status       (xr_status),
+    .xr_ctx          (xr_ctx),
+    .xr_vpn          (xr_vpn),
+    .xr_ppn          (xr_ppn),
+    .xr_block        (xr_block),
+    .xr_from_block   (xr_from_block),
+    .xr_read         (xr_read),
+    .xr_write        (xr_write),
+    .xr_fault        (xr_fault),
+    .xr_level        (xr_level),
+    .ans_valid       (ans_valid),
+    .ans_entries     (ans_entries),
+    .ans_ok          (ans_ok),
+    .ans_fault       (ans_fault),
+    .ans_code        (ans_code),
+    .ans_level       (ans_level),
+    .fill_valid      (fill_valid),
+    .fill_ctx        (fill_ctx),
+    .fill_vpn        (fill_vpn),
+    .fill_frame      (fill_frame),
+    .fill_block      (fill_block),
+    .fill_from_block (fill_from_block),
+    .fill_read       (fill_read),
+    .fill_write      (fill_write)
+  );
+
+  always @(posedge clk)
+    if (t3_fire && ut_hit && perm_ok)
+      mem_frame[ut_tag] <= ut_frame;
+
+  // Slots answered by the result bus
+  reg  [15:0] answered;
+  always @*
+    for (i = 0; i < 16; i = i + 1)
+      answered[i] = ans_valid && st_park[i] && ans_entries[slot_lookup[i*2 +: 2]];
+
+  // --------------------------------------------------------------------------
+  // Chunk issue
+  // --------------------------------------------------------------------------
+  reg         ck_held;
+  reg  [20:0] ck_line_q;
+  reg  [5:0]  ck_slot_q;
+  reg  [3:0]  ck_burst_q;
+  reg         ck_write_q;
+  reg         ck_last_q;
+
+  // A held chunk is withdrawn once its slot stops issuing (fault, decouple
+  // or an invalidation dropping the translation) and is never counted.
+  wire        ck_live = ck_held && st_issue[ck_burst_q];
+  wire        ck_fire = ck_live && ck_ready;
+
+  localparam [1:0] CA_IDLE = 2'd0;
+  localparam [1:0] CA_LOAD = 2'd1;
+  localparam [1:0] CA_RUN  = 2'd2;
+
+  reg  [1:0]  ca_state;
+  reg  [3:0]  ca_slot;
+  reg  [3:0]  ca_last;
+  reg  [20:0] ca_line;
+  reg  [5:0]  ca_cslot;
+  reg  [5:0]  ca_left;
+  reg         ca_write;
+
+  reg  [15:0] ck_cand;
+  always @*
+    for (i = 0; i < 16; i = i + 1)
+      ck_cand[i] = st_issue[i] && !(slot_write[i] && |slot_dep[i*16 +: 16]) &&
+                   !(ca_state != CA_IDLE && ca_slot == i[3:0]) &&
+                   !(ck_held && ck_burst_q == i[3:0]);
+
+  wire        ca_pick   = ca_state == CA_IDLE && |ck_cand && !decouple && !inv_start;
+  wire [3:0]  ca_choice = next16(ck_cand, ca_last);
+  wire        ca_alive  = st_issue[ca_slot];
+
+  reg  [5:0]  ca_issued;
+  reg  [5:0]  r_issued;
+  always @* begin
+    ca_issued = 6'd0;
+    r_issued  = 6'd0;
+    for (i = 0; i < 16; i = i + 1) begin
+      ca_issued = ca_issued | (slot_issued[i*6 +: 6] & {6{ca_slot == i[3:0]}});
+      r_issued  = r_issued  | (slot_issued[i*6 +: 6] & {6{r_slot  == i[3:0]}});
+    end
+  end
+  wire [20:0] ca_vline  = mem_vline[ca_slot];
+  wire [5:0]  ca_page_line = ca_vline[5:0] + ca_issued;
+  wire [20:0] ca_start  = slot_bypass[ca_slot] ? ca_vline + {15'd0, ca_issued}
+                                               : {mem_frame[ca_slot], ca_page_line};
+
+  wire        ck_room    = !ck_live || ck_ready;
+  wire        ca_present = ca_state == CA_RUN && ca_alive && ck_room && !inv_start;
+
+  always @(posedge clk) begin
+    if (!flush_n) begin
+      ca_state <= CA_IDLE;
+      ca_last  <= 4'd0;
+      ck_held  <= 1'b0;
+    end else begin
+      case (ca_state)
+        CA_IDLE:
+          if (ca_pick) begin
+            ca_state <= CA_LOAD;
+            ca_last  <= ca_choice;
+          end
+        CA_LOAD:
+          ca_state <= ca_alive ? CA_RUN : CA_IDLE;
+        default:
+          if (!ca_alive || (ca_present && ca_left == 6'd1))
+            ca_state <= CA_IDLE;
+      endcase
+      if (ca_present)
+        ck_held <= 1'b1;
+      else if (ck_fire || (ck_held && !st_issue[ck_burst_q]))
+        ck_held <= 1'b0;
+    end
+    if (ca_pick)
+      ca_slot <= ca_choice;
+    if (ca_state == CA_LOAD) begin
+      ca_line  <= ca_start;
+      ca_cslot <= mem_base[ca_slot] + ca_issued;
+      ca_left  <= mem_count[ca_slot] - ca_issued;
+      ca_write <= slot_write[ca_slot];
+    end else if (ca_present) begin
+      ca_line  <= ca_line + 21'd1;
+      ca_cslot <= ca_cslot + 6'd1;
+      ca_left  <= ca_left - 6'd1;
+    end
+    if (ca_present) begin
+      ck_line_q  <= ca_line;
+      ck_slot_q  <= ca_cslot;
+      ck_burst_q <= ca_slot;
+      ck_write_q <= ca_write;
+      ck_last_q  <= ca_left == 6'd1;
+    end
+  end
+
+  assign ck_valid = ck_live;
+  assign ck_write = ck_write_q;
+  assign ck_line  = ck_line_q;
+  assign ck_slot  = ck_slot_q;
+  assign ck_burst = ck_burst_q;
+
+  // --------------------------------------------------------------------------
+  // Chunk done
+  // --------------------------------------------------------------------------
+  reg         dq0_valid, dq1_valid;
+  reg         dq0_write, dq1_write;
+  reg  [3:0]  dq0_burst, dq1_burst;
+  reg  [5:0]  dq0_slot,  dq1_slot;
+  reg         dq0_error, dq1_error;
+
+  always @(posedge clk) begin
+    if (!flush_n) begin
+      dq0_valid <= 1'b0;
+      dq1_valid <= 1'b0;
+    end else begin
+      dq0_valid <= dn0_valid;
+      dq1_valid <= dn1_valid;
+    end
+    dq0_write <= dn0_write;
+    dq0_burst <= dn0_burst;
+    dq0_slot  <= dn0_slot;
+    dq0_error <= dn0_error;
+    dq1_write <= dn1_write;
+    dq1_burst <= dn1_burst;
+    dq1_slot  <= dn1_slot;
+    dq1_error <= dn1_error;
+  end
+
+  // Read chunks present in the reorder buffer. A chunk error faults the
+  // burst on the same edge that marks the chunk present, so the beats read
+  // from it already carry SLVERR.
+  reg  [63:0] rob_ready;
+  wire        r_chunk_end;
+  wire [5:0]  r_chunk;
+
+  always @(posedge clk) begin
+    if (!flush_n) begin
+      rob_ready <= 64'd0;
+    end else begin
+      if (r_chunk_end)
+        rob_ready[r_chunk] <= 1'b0;
+      if (dq0_valid && !dq0_write)
+        rob_ready[dq0_slot] <= 1'b1;
+      if (dq1_valid && !dq1_write)
+        rob_ready[dq1_slot] <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+  reg         r_next_valid;
+  reg  [3:0]  r_next;
+  reg  [3:0]  r_last_pick;
+  reg         r_active;
+  reg  [8:0]  r_ptr;
+  reg  [7:0]  r_left;
+  reg  [5:0]  r_index;
+  reg         r_decerr;
+
+  reg         p1_valid, p2_valid;
+  reg  [3:0]  p1_id,    p2_id;
+  reg         p1_last,  p2_last;
+  reg  [1:0]  p1_resp,  p2_resp;
+
+  reg  [70:0] rq_word [0:3];
+  reg  [1:0]  rq_wp;
+  reg  [1:0]  rq_rp;
+  reg  [2:0]  rq_count;
+
+  reg  [15:0] r_cand;
+  always @*
+    for (i = 0; i < 16; i = i + 1)
+      r_cand[i] = !st_free[i] && !slot_write[i] && !slot_responded[i] && !slot_pred_valid[i] &&
+                  ((slot_faulted[i] && st_drain[i]) || slot_done[i*6 +: 6] != 6'd0) &&
+                  !(r_active && r_slot == i[3:0]) && !(r_next_valid && r_next == i[3:0]);
+
+  // Beats of a faulted read past its last issued chunk need no data
+  assign      r_chunk   = r_ptr[8:3];
+  wire        r_skip    = slot_faulted[r_slot] && (r_index >= r_issued);
+  wire [3:0]  r_inflight = {1'b0, rq_count} + {3'd0, p1_valid} + {3'd0, p2_valid};
+  wire        r_go      = r_active && r_inflight < 4'd4 && (rob_ready[r_chunk] || r_skip);
+  wire        r_end     = r_left == 8'd0;
+  assign      r_retire  = r_go && r_end;
+  assign      r_chunk_end = r_go && (r_ptr[2:0] == 3'd7 || r_end);
+
+  wire [1:0]  r_resp = r_decerr ? RESP_DECERR :
+                       slot_faulted[r_slot] ? RESP_SLVERR :
+                       RESP_OKAY;
+
+  wire        r_start = r_next_valid && (!r_active || r_retire);
+  wire        r_pick  = (!r_next_valid || r_start) && |r_cand;
+
+  always @(posedge clk) begin
+    if (!flush_n) begin
+      r_next_valid <= 1'b0;
+      r_last_pick  <= 4'd0;
+      r_active     <= 1'b0;
+    end else begin
+      if (r_pick) begin
+        r_next_valid <= 1'b1;
+        r_last_pick  <= next16(r_cand, r_last_pick);
+      end else if (r_start) begin
+        r_next_valid <= 1'b0;
+      end
+      if (r_start)
+        r_active <= 1'b1;
+      else if (r_retire)
+        r_active <= 1'b0;
+    end
+    if (r_pick)
+      r_next <= next16(r_cand, r_last_pick);
+    if (r_start) begin
+      r_slot   <= r_next;
+      r_id     <= mem_id[r_next];
+      r_ptr    <= {mem_base[r_next], mem_vbeat[r_next]};
+      r_left   <= mem_len[r_next];
+      r_index  <= 6'd0;
+      r_decerr <= slot_decerr[r_next];
+    end else if (r_go) begin
+      r_ptr    <= r_ptr + 9'd1;
+      r_left   <= r_left - 8'd1;
+      if (r_chunk_end)
+        r_index <= r_index + 6'd1;
+    end
+  end
+
+  wire [63:0] rob_word;
+
+  barbet_ram_sdp #(
+    .WIDTH      (64),
+    .DEPTH_LOG2 (9)
+  ) u_rob (
+    .clk        (clk),
+    .we         (rob_we),
+    .waddr      (rob_waddr),
+    .wdata      (rob_wdata),
+    .re         (r_go),
+    .raddr      (r_ptr),
+    .rdata      (rob_word)
+  );
+
+  // Beat tags follow the two-cycle buffer read
+  always @(posedge clk) begin
+    if (!flush_n) begin
+      p1_valid <= 1'b0;
+      p2_valid <= 1'b0;
+    end else begin
+      p1_valid <= r_go;
+      p2_valid <= p1_valid;
+    end
+    p1_id   <= r_id;
+    p1_last <= r_end;
+    p1_resp <= r_resp;
+    p2_id   <= p1_id;
+    p2_last <= p1_last;
+    p2_resp <= p1_resp;
+  end
+
+  // Error beats carry zero data
+  wire [63:0] r_data_out = p2_resp == RESP_OKAY ? rob_word : 64'd0;
+  wire        rq_pop     = rq_count != 3'd0 && (s_rready || decouple);
+
+  always @(posedge clk)
+    if (p2_valid)
+      rq_word[rq_wp] <= {p2_id, p2_resp, p2_last, r_data_out};
+
+  always @(posedge clk) begin
+    if (!flush_n) begin
+      rq_wp    <= 2'd0;
+      rq_rp    <= 2'd0;
+      rq_count <= 3'd0;
+    end else begin
+      if (p2_valid)
+        rq_wp <= rq_wp + 2'd1;
+      if (rq_pop)
+        rq_rp <= rq_rp + 2'd1;
+      rq_count <= rq_count + {2'd0, p2_valid} - {2'd0, rq_pop};
+    end
+  end
+
+  wire [70:0] rq_head = rq_word[rq_rp];
+
+  assign s_rvalid = rq_count != 3'd0 && !decouple;
+  assign s_rid    = rq_head[70:67];
+  assign s_rresp  = rq_head[66:65];
+  assign s_rlast  = rq_head[64];
+  assign s_rdata  = rq_head[63:0];
+
+  // --------------------------------------------------------------------------
+  // Write response
+  // --------------------------------------------------------------------------
+  reg         b_held;
+  reg  [1:0]  b_resp;
+
+  reg  [15:0] b_cand;
+  always @*
+    for (i = 0; i < 16; i = i + 1)
+      b_cand[i] = st_drain[i] && slot_write[i] && slot_wdone[i] && !slot_responded[i] &&
+                  !slot_pred_valid[i] && quiet[i] && !(b_held && b_slot == i[3:0]);
+
+  assign b_fire = b_held && (s_bready || decouple);
+  wire        b_load   = (!b_held || b_fire) && |b_cand;
+  wire [3:0]  b_choice = first16(b_cand);
+
+  always @(posedge clk) begin
+    if (!flush_n)
+      b_held <= 1'b0;
+    else if (b_load)
+      b_held <= 1'b1;
+    else if (b_fire)
+      b_held <= 1'b0;
+    if (b_load) begin
+      b_slot <= b_choice;
+      b_id   <= mem_id[b_choice];
+      b_resp <= slot_decerr[b_choice] ? RESP_DECERR :
+                (slot_faulted[b_choice] || slot_werr[b_choice]) ? RESP_SLVERR : RESP_OKAY;
+    end
+  end
+
+  assign s_bvalid = b_held && !decouple;
+  assign s_bid    = b_id;
+  assign s_bresp  = b_resp;
+
+  // --------------------------------------------------------------------------
+  // Fault records
+  // --------------------------------------------------------------------------
+  reg         f_held;
+  reg  [71:0] f_word;
+
+  wire [15:0] f_cand   = slot_record & ~st_check;
+  wire        f_load   = (!f_held || f_ready) && |f_cand;
+  wire [3:0]  f_choice = first16(f_cand);
+  reg  [3:0]  f_wait;
+  wire        f_stuck  = &f_wait;
+  reg  [3:0]  f_type;
+  reg  [1:0]  f_level;
+
+  always @* begin
+    f_type  = 4'd0;
+    f_level = 2'd0;
+    for (i = 0; i < 16; i = i + 1) begin
+      f_type  = f_type  | (slot_fault_type[i*4 +: 4]  & {4{f_choice == i[3:0]}});
+      f_level = f_level | (slot_fault_level[i*2 +: 2] & {2{f_choice == i[3:0]}});
+    end
+  end
+
+  // Cycles the record output has been refused, saturating
+  always @(posedge clk)
+    if (!flush_n || !f_held || f_ready)
+      f_wait <= 4'd0;
+    else if (!f_stuck)
+      f_wait <= f_wait + 4'd1;
+
+  always @(posedge clk) begin
+    if (!flush_n)
+      f_held <= 1'b0;
+    else if (f_load)
+      f_held <= 1'b1;
+    else if (f_ready)
+      f_held <= 1'b0;
+    if (f_load)
+      f_word <= {mem_vpage[f_choice], mem_voff[f_choice],
+                 f_level, mem_id[f_choice],
+                 slot_ctx_valid[f_choice], mem_ctx[f_choice], mem_user[f_choice],
+                 slot_write[f_choice], f_type};
+  end
+
+  assign f_valid = f_held;
+  assign f_rec   = f_word;
+
+  // --------------------------------------------------------------------------
+  // Retire
+  // --------------------------------------------------------------------------
+  // A slot leaves once it has responded and every issued chunk is done. Its
+  // record is dropped if the fault output has been refused for 15 cycles,
+  // so a stuck fault queue holds no slot for longer than that.
+  wire [15:0] retire_cand = st_drain & slot_responded & quiet & (~slot_record | {16{f_stuck}});
+  wire        retire      = |retire_cand;
+  wire [3:0]  retire_slot = first16(retire_cand);
+  wire [5:0]  retire_base = mem_base[retire_slot];
+
+  barbet_port_ring u_rob_ring (
+    .clk           (clk),
+    .rst_n         (flush_n),
+    .alloc_valid   (take_ar),
+    .alloc_count   (ar_chunks),
+    .alloc_base    (rob_base_new),
+    .release_valid (retire && !slot_write[retire_slot]),
+    .release_base  (retire_base),
+    .free_count    (rob_free)
+  );
+
+  barbet_port_ring u_wb_ring (
+    .clk           (clk),
+    .rst_n         (flush_n),
+    .alloc_valid   (take_aw),
+    .alloc_count   (aw_chunks),
+    .alloc_base    (wb_base_new),
+    .release_valid (retire && slot_write[retire_slot]),
+    .release_base  (retire_base),
+    .free_count    (wb_free)
+  );
+
+  // --------------------------------------------------------------------------
+  // Slot update
+  // --------------------------------------------------------------------------
+  reg  [47:0]  n_state;
+  reg  [15:0]  n_write, n_bypass, n_faulted, n_decerr, n_werr, n_wdone;
+  reg  [15:0]  n_responded, n_record, n_ctx_valid, n_pred_valid;
+  reg  [63:0]  n_fault_type;
+  reg  [31:0]  n_fault_level;
+  reg  [31:0]  n_lookup;
+  reg  [95:0]  n_issued, n_done;
+  reg  [63:0]  n_pred;
+  reg  [191:0] n_page;
+
+  reg  [2:0]   st;
+  reg          fault_new;
+  reg  [3:0]   fault_code;
+  reg  [1:0]   fault_level;
+  reg          fault_record;
+  reg          checked_bad;
+  reg  [1:0]   done_count;
+  reg          chunk_error;
+
+  always @* begin
+    n_state       = slot_state;
+    n_write       = slot_write;
+    n_bypass      = slot_bypass;
+    n_faulted     = slot_faulted;
+    n_decerr      = slot_decerr;
+    n_werr        = slot_werr;
+    n_wdone       = slot_wdone;
+    n_responded   = slot_responded;
+    n_record      = slot_record;
+    n_ctx_valid   = slot_ctx_valid;
+    n_pred_valid  = slot_pred_valid;
+    n_fault_type  = slot_fault_type;
+    n_fault_level = slot_fault_level;
+    n_lookup      = slot_lookup;
+    n_issued      = slot_issued;
+    n_done        = slot_done;
+    n_pred        = slot_pred;
+    n_page        = slot_page;
+
+    for (i = 0; i < 16; i = i + 1) begin
+      st = slot_state[i*3 +: 3];
+
+      // Fault sources, first one wins
+      done_count  = {1'b0, dq0_valid && dq0_burst == i[3:0]} + {1'b0, dq1_valid && dq1_burst == i[3:0]};
+      chunk_error = (dq0_valid && dq0_burst == i[3:0] && dq0_error) ||
+                    (dq1_valid && dq1_burst == i[3:0] && dq1_error);
+      checked_bad = chk_valid && chk_slot == i[3:0] && (chk_fault != 4'd0 || chk_decerr);
+
+      fault_new    = 1'b0;
+      fault_code   = 4'd0;
+      fault_level  = 2'd0;
+      fault_record = 1'b1;
+      if (chk_valid && chk_slot == i[3:0] && chk_fault != 4'd0) begin
+        fault_new  = 1'b1;
+        fault_code = chk_fault;
+      end else if (chk_valid && chk_slot == i[3:0] && chk_decerr) begin
+        fault_new    = 1'b1;
+        fault_record = 1'b0;
+      end else if (t3_fire && ut_tag == i[3:0] && ut_hit && !perm_ok) begin
+        fault_new   = 1'b1;
+        fault_code  = F_PERMISSION;
+        fault_level = ut_leaf2 ? 2'd2 : 2'd3;
+      end else if (answered[i] && ans_fault) begin
+        fault_new   = 1'b1;
+        fault_code  = ans_code;
+        fault_level = ans_level;
+      end else if (decouple && !slot_responded[i]) begin
+        fault_new  = 1'b1;
+        fault_code = link_down ? F_LINK : F_DECOUPLE;
+      end else if (chunk_error) begin
+        fault_new  = 1'b1;
+        fault_code = F_CHANNEL;
+      end
+      if (st == S_FREE || slot_faulted[i])
+        fault_new = 1'b0;
+
+      // State
+      case (st)
+        S_CHECK:
+          if (chk_valid && chk_slot == i[3:0]) begin
+            if (slot_write[i])
+              n_state[i*3 +: 3] = S_WDATA;
+            else if (slot_faulted[i] || checked_bad)
+              n_state[i*3 +: 3] = S_DRAIN;
+            else
+              n_state[i*3 +: 3] = chk_bypass ? S_ISSUE : S_XLATE;
+          end
+        S_WDATA:
+          if (slot_wdone[i])
+            n_state[i*3 +: 3] = slot_faulted[i] ? S_DRAIN : slot_bypass[i] ? S_ISSUE : S_XLATE;
+        S_XLATE:
+          if (t0_fire && t0_slot == i[3:0])
+            n_state[i*3 +: 3] = S_PIPE;
+        S_PIPE:
+          if (inv_start)
+            n_state[i*3 +: 3] = S_XLATE;
+          else if (t3_fire && ut_tag == i[3:0])
+            n_state[i*3 +: 3] = ut_hit ? (perm_ok ? S_ISSUE : S_DRAIN) :
+                                park   ? S_PARK : S_XLATE;
+        S_PARK:
+          if (answered[i] && ans_ok)
+            n_state[i*3 +: 3] = S_XLATE;
+        S_ISSUE:
+          if (ck_fire && ck_burst_q == i[3:0] && ck_last_q)
+            n_state[i*3 +: 3] = S_DRAIN;
+          else if (inv_start && !slot_bypass[i])
+            n_state[i*3 +: 3] = S_XLATE;
+        S_DRAIN:
+          if (retire && retire_slot == i[3:0])
+            n_state[i*3 +: 3] = S_FREE;
+        default: ;
+      endcase
+
+      if (fault_new && (n_state[i*3 +: 3] == S_XLATE || n_state[i*3 +: 3] == S_PIPE ||
+                        n_state[i*3 +: 3] == S_PARK  || n_state[i*3 +: 3] == S_ISSUE))
+        n_state[i*3 +: 3] = S_DRAIN;
+
+      if (fault_new) begin
+        n_faulted[i]            = 1'b1;
+        n_decerr[i]             = !fault_record;
+        n_record[i]             = fault_record;
+        n_fault_type[i*4 +: 4]  = fault_code;
+        n_fault_level[i*2 +: 2] = fault_level;
+      end
+
+      // Check result
+      if (chk_valid && chk_slot == i[3:0]) begin
+        n_bypass[i]    = chk_bypass;
+        n_ctx_valid[i] = chk_ctx_valid;
+      end
+
+      // Write data held, or given up by a decouple
+      if ((w_finish && w_slot == i[3:0]) || (decouple && slot_write[i]))
+        n_wdone[i] = 1'b1;
+
+      // Parked lookup
+      if (t3_fire && ut_tag == i[3:0])
+        n_lookup[i*2 +: 2] = park_entry;
+
+      // Chunk counts
+      if (ck_fire && ck_burst_q == i[3:0])
+        n_issued[i*6 +: 6] = slot_issued[i*6 +: 6] + 6'd1;
+      n_done[i*6 +: 6] = slot_done[i*6 +: 6] + {4'd0, done_count};
+      if ((dq0_valid && dq0_write && dq0_burst == i[3:0] && dq0_error) ||
+          (dq1_valid && dq1_write && dq1_burst == i[3:0] && dq1_error))
+        n_werr[i] = 1'b1;
+
+      // Responses
+      if ((r_retire && r_slot == i[3:0]) || (b_fire && b_slot == i[3:0]))
+        n_responded[i] = 1'b1;
+      if (slot_pred_valid[i] && !slot_write[i] && r_retire && slot_pred[i*4 +: 4] == r_slot)
+        n_pred_valid[i] = 1'b0;
+      if (slot_pred_valid[i] && slot_write[i] && b_fire && slot_pred[i*4 +: 4] == b_slot)
+        n_pred_valid[i] = 1'b0;
+
+      // Records
+      if (f_load && f_choice == i[3:0])
+        n_record[i] = 1'b0;
+      if (retire && retire_slot == i[3:0])
+        n_record[i] = 1'b0;
+
+      // New burst
+      if (in_valid && in_slot == i[3:0]) begin
+        n_state[i*3 +: 3]       = S_CHECK;
+        n_write[i]              = in_write;
+        n_bypass[i]             = 1'b0;
+        n_faulted[i]            = 1'b0;
+        n_decerr[i]             = 1'b0;
+        n_werr[i]               = 1'b0;
+        n_wdone[i]              = 1'b0;
+        n_responded[i]          = 1'b0;
+        n_record[i]             = 1'b0;
+        n_ctx_valid[i]          = 1'b0;
+        n_fault_type[i*4 +: 4]  = 4'd0;
+        n_fault_level[i*2 +: 2] = 2'd0;
+        n_issued[i*6 +: 6]      = 6'd0;
+        n_done[i*6 +: 6]        = 6'd0;
+        n_pred[i*4 +: 4]        = pred_new;
+        n_pred_valid[i]         = pred_live;
+        n_page[i*12 +: 12]      = in_addr[23:12];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!flush_n) begin
+      slot_state      <= 48'd0;
+      slot_faulted    <= 16'd0;
+      slot_record     <= 16'd0;
+      slot_responded  <= 16'd0;
+      slot_pred_valid <= 16'd0;
+      slot_issued     <= 96'd0;
+      slot_done       <= 96'd0;
+    end else begin
+      slot_state      <= n_state;
+      slot_faulted    <= n_faulted;
+      slot_record     <= n_record;
+      slot_responded  <= n_responded;
+      slot_pred_valid <= n_pred_valid;
+      slot_issued     <= n_issued;
+      slot_done       <= n_done;
+    end
+    slot_write       <= n_write;
+    slot_bypass      <= n_bypass;
+    slot_decerr      <= n_decerr;
+    slot_werr        <= n_werr;
+    slot_wdone       <= n_wdone;
+    slot_ctx_valid   <= n_ctx_valid;
+    slot_fault_type  <= n_fault_type;
+    slot_fault_level <= n_fault_level;
+    slot_lookup      <= n_lookup;
+    slot_pred        <= n_pred;
+    slot_page        <= n_page;
+  end
+
+  // --------------------------------------------------------------------------
+  // Status and events
+  // --------------------------------------------------------------------------
+  reg idle;
+  reg ev_accept_q, ev_chunk_q, ev_miss_q, ev_fault_q;
+
+  always @(posedge clk) begin
+    if (!flush_n) begin
+      idle        <= 1'b0;
+      ev_accept_q <= 1'b0;
+      ev_chunk_q  <= 1'b0;
+      ev_miss_q   <= 1'b0;
+      ev_fault_q  <= 1'b0;
+    end else begin
+      idle        <= &st_free && !in_valid && !chk_valid && !ck_held && !dq0_valid && !dq1_valid &&
+                     !r_active && !r_next_valid && !p1_valid && !p2_valid && rq_count == 3'd0 &&
+                     !b_held && !w_active;
+      ev_accept_q <= take;
+      ev_chunk_q  <= ck_fire;
+      ev_miss_q   <= t3_miss && park;
+      ev_fault_q  <= f_load;
+    end
+  end
+
+  assign drained   = idle;
+  assign ev_accept = ev_accept_q;
+  assign ev_chunk  = ev_chunk_q;
+  assign ev_miss   = ev_miss_q;
+  assign ev_fault  = ev_fault_q;
+
+  assign tr_valid  = 1'b0;
+  assign tr_rec    = 72'd0;
+
+endmodule

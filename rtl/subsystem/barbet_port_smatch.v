@@ -1,0 +1,121 @@
+// ----------------------------------------------------------------------------
+// barbet_port_smatch.v  Stream match and request checks
+// ----------------------------------------------------------------------------
+module barbet_port_smatch #(
+  parameter PORT = 0
+) (
+  input              clk,
+  input              rst_n,
+  // accepted request
+  input              in_valid,
+  input      [3:0]   in_slot,
+  input      [7:0]   in_user,
+  input              in_burst_ok,
+  input              in_cross,
+  input              in_beyond,
+  // configuration
+  input      [31:0]  smr_valid,
+  input      [351:0] smr_stream,
+  input      [351:0] smr_mask,
+  input      [127:0] smr_ctx,
+  input      [15:0]  ctx_enable,
+  input      [15:0]  ctx_bypass,
+  // check result
+  output reg         out_valid,
+  output reg [3:0]   out_slot,
+  output reg [3:0]   out_fault,
+  output reg         out_decerr,
+  output reg [3:0]   out_ctx,
+  output reg         out_ctx_valid,
+  output reg         out_bypass
+);
+
+  localparam [3:0] F_STREAM      = 4'd1;
+  localparam [3:0] F_CONTEXT     = 4'd2;
+  localparam [3:0] F_UNSUPPORTED = 4'd3;
+  localparam [3:0] F_PAGE_CROSS  = 4'd4;
+
+  localparam [2:0] PORT_ID = PORT;
+
+  wire [10:0] stream = {PORT_ID, in_user};
+
+  // ------------------------------------------------------------------------
+  // Compare stage
+  // ------------------------------------------------------------------------
+  reg  [31:0] match;
+  integer     e;
+
+  always @* begin
+    for (e = 0; e < 32; e = e + 1)
+      match[e] = smr_valid[e] &&
+                 (((stream ^ smr_stream[e*11 +: 11]) & smr_mask[e*11 +: 11]) == 11'd0);
+  end
+
+  reg         c1_valid;
+  reg  [3:0]  c1_slot;
+  reg  [31:0] c1_match;
+  reg         c1_burst_ok;
+  reg         c1_cross;
+  reg         c1_beyond;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      c1_valid <= 1'b0;
+    else
+      c1_valid <= in_valid;
+    c1_slot     <= in_slot;
+    c1_match    <= match;
+    c1_burst_ok <= in_burst_ok;
+    c1_cross    <= in_cross;
+    c1_beyond   <= in_beyond;
+  end
+
+  // ------------------------------------------------------------------------
+  // Select stage
+  // ------------------------------------------------------------------------
+  // Lowest matching entry wins
+  wire [31:0] first = c1_match & (~c1_match + 32'd1);
+  reg  [3:0]  ctx;
+
+  always @* begin
+    ctx = 4'd0;
+    for (e = 0; e < 32; e = e + 1)
+      ctx = ctx | (smr_ctx[e*4 +: 4] & {4{first[e]}});
+  end
+
+  wire matched = |c1_match;
+  wire enabled = ctx_enable[ctx];
+  wire bypass  = ctx_bypass[ctx];
+
+  reg  [3:0] fault;
+  reg        decerr;
+
+  always @* begin
+    fault  = 4'd0;
+    decerr = 1'b0;
+    if (!matched)
+      fault = F_STREAM;
+    else if (!enabled)
+      fault = F_CONTEXT;
+    else if (!c1_burst_ok)
+      fault = F_UNSUPPORTED;
+    else if (bypass)
+      decerr = c1_beyond;
+    else if (c1_cross)
+      fault = F_PAGE_CROSS;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else
+      out_valid <= c1_valid;
+    out_slot      <= c1_slot;
+    out_fault     <= fault;
+    out_decerr    <= decerr;
+    out_ctx       <= ctx;
+    out_ctx_valid <= matched;
+    out_bypass    <= matched && enabled && bypass;
+  end
+
+endmodule
