@@ -1,0 +1,576 @@
+// ----------------------------------------------------------------------------
+// barbet_config.v  Register bus, fault queue and port sequencing
+// ----------------------------------------------------------------------------
+
+module barbet_config #(
+  parameter WALKS = 4
+) (
+  input                clk,
+  input                rst_n,
+  input                cfg_clk,
+  input                cfg_en,
+
+  // register bus
+  input                rb_req,
+  input                rb_write,
+  input  [15:2]        rb_addr,
+  input  [31:0]        rb_wdata,
+  output               rb_ack,
+  output [31:0]        rb_rdata,
+
+  // stream table and contexts
+  output [31:0]        smr_valid,
+  output [32*11-1:0]   smr_stream,
+  output [32*11-1:0]   smr_mask,
+  output [32*4-1:0]    smr_ctx,
+  output [15:0]        ctx_enable,
+  output [15:0]        ctx_bypass,
+  output [16*36-1:0]   ctx_root_ppn,
+  output [16*36-1:0]   ctx_vbase,
+  output [16*36-1:0]   ctx_vlimit,
+  output [16*36-1:0]   ctx_obase,
+  output [16*36-1:0]   ctx_olimit,
+
+  // ports
+  output [7:0]         port_decouple,
+  output [7:0]         port_link_down,
+  output [7:0]         port_clear,
+  input  [7:0]         port_drained,
+  input  [7:0]         link_up,
+  output [8*8-1:0]     port_weight,
+
+  // faults
+  input  [7:0]         f_valid,
+  output [7:0]         f_ready,
+  input  [8*72-1:0]    f_rec,
+
+  // invalidation
+  output               inv_start,
+  output [1:0]         inv_kind,
+  output [3:0]         inv_ctx,
+  output [35:0]        inv_vpn,
+  output               inv_busy,
+  input                l2_inv_done,
+  input                walk_inv_idle,
+  input                xb_fence_done,
+
+  // SDRAM channels
+  output [1:0]         chan_reset,
+  input  [1:0]         chan_up,
+
+  // trace window
+  output               tr_req,
+  output               tr_write,
+  output [9:2]         tr_addr,
+  output [31:0]        tr_wdata,
+  input                tr_ack,
+  input  [31:0]        tr_rdata
+);
+
+  localparam [31:0] ID_VALUE     = 32'hBA4B_0100;
+  localparam [31:0] CONFIG_VALUE = {11'd0, 5'd27, 3'd0, WALKS[3:0], 5'd16, 4'd7};
+
+  localparam [1:0] S_IDLE    = 2'd0;
+  localparam [1:0] S_ACCESS  = 2'd1;
+  localparam [1:0] S_FORWARD = 2'd2;
+  localparam [1:0] S_ACK     = 2'd3;
+
+  integer i;
+
+  // --------------------------------------------------------------------------
+  // Register storage
+  // --------------------------------------------------------------------------
+
+  reg  [31:0]      smr_valid_r;
+  reg  [32*11-1:0] smr_stream_r;
+  reg  [32*11-1:0] smr_mask_r;
+  reg  [32*4-1:0]  smr_ctx_r;
+  reg  [15:0]      ctx_enable_r;
+  reg  [15:0]      ctx_bypass_r;
+  reg  [16*36-1:0] ctx_root_r, ctx_vbase_r, ctx_vlimit_r, ctx_obase_r, ctx_olimit_r;
+
+  reg  [7:0]       port_ctrl_decouple;
+  reg  [7:0]       port_ctrl_reset;
+  reg  [8*8-1:0]   port_weight_r;
+  reg  [7:0]       port_decouple_r;
+  reg  [7:0]       port_link_down_r;
+  reg  [7:0]       port_cleared;
+  reg  [7:0]       port_clear_toggle;
+  reg  [7:0]       port_clear_seen;
+  reg  [7:0]       fq_ready_toggle;
+  reg  [7:0]       fq_ready_seen;
+  reg  [8*2-1:0]   port_reset_age;
+
+  reg  [1:0]       chan_ctrl;
+
+  reg  [19:0]      inv_va_lo;
+  reg  [15:0]      inv_va_hi;
+  reg              inv_busy_r;
+  reg              inv_overrun;
+  reg              inv_wait;
+  reg              inv_toggle;
+  reg              inv_toggle_seen;
+  reg  [2:0]       inv_seen;
+  reg  [1:0]       inv_kind_r;
+  reg  [3:0]       inv_ctx_r;
+  reg  [35:0]      inv_vpn_r;
+
+  reg  [31:0]      read_value;
+  reg  [31:0]      misc_value, port_value;
+
+  wire [74:0]      fq_head;
+  wire             fq_head_valid;
+  reg  [5:0]       fq_count;
+  reg  [15:0]      fq_dropped;
+  reg  [31:0]      shadow_q;
+  reg              initializing;
+
+  // --------------------------------------------------------------------------
+  // Bus slave
+  // --------------------------------------------------------------------------
+
+  reg  [1:0]  state;
+  reg         access_write;
+  reg  [15:0] access_addr;
+  reg  [31:0] access_data;
+  reg  [31:0] read_data;
+
+  wire [15:0] byte_addr     = {rb_addr, 2'b00};
+  wire        trace_window  = byte_addr[15:10] == 6'b000100;
+
+  // decoded access
+  wire        area_misc     = access_addr[15:8]  == 8'h00;
+  wire        area_port     = access_addr[15:8]  == 8'h01;
+  wire        area_smr      = access_addr[15:8]  == 8'h04;
+  wire        area_ctx      = access_addr[15:10] == 6'b000010;
+  wire [2:0]  port_index    = access_addr[7:5];
+  wire [2:0]  port_reg      = access_addr[4:2];
+  wire [4:0]  smr_index     = access_addr[7:3];
+  wire [3:0]  ctx_index     = access_addr[9:6];
+  wire [3:0]  ctx_field     = access_addr[5:2];
+  wire        write_now     = cfg_en && state == S_ACCESS && access_write;
+
+  wire        write_inv_cmd = write_now && area_misc && access_addr[7:0] == 8'h10;
+  wire        write_fq_pop  = write_now && area_misc && access_addr[7:0] == 8'h30;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_en) begin
+      if (!rst_n) begin
+        state <= S_IDLE;
+      end else begin
+        case (state)
+          S_IDLE:
+            if (rb_req && !initializing) begin
+              access_write <= rb_write;
+              access_addr  <= byte_addr;
+              access_data  <= rb_wdata;
+              state        <= trace_window ? S_FORWARD : S_ACCESS;
+            end
+          S_ACCESS:
+            state <= S_ACK;
+          S_FORWARD:
+            if (tr_ack) begin
+              read_data <= tr_rdata;
+              state     <= S_ACK;
+            end
+          default:
+            state <= S_IDLE;
+        endcase
+        if (state == S_ACCESS)
+          read_data <= access_write ? 32'd0 : read_value;
+      end
+    end
+  end
+
+  assign rb_ack   = state == S_ACK;
+  assign rb_rdata = read_data;
+  assign tr_req   = state == S_FORWARD;
+  assign tr_write = access_write;
+  assign tr_addr  = access_addr[9:2];
+  assign tr_wdata = access_data;
+
+  // --------------------------------------------------------------------------
+  // Read multiplexer
+  // --------------------------------------------------------------------------
+
+  always @* begin
+    case (access_addr[7:0])
+      8'h00:   misc_value = ID_VALUE;
+      8'h04:   misc_value = CONFIG_VALUE;
+      8'h14:   misc_value = {inv_va_lo, 12'd0};
+      8'h18:   misc_value = {16'd0, inv_va_hi};
+      8'h1C:   misc_value = {30'd0, inv_overrun, inv_busy_r};
+      8'h20:   misc_value = {fq_dropped, 10'd0, fq_count};
+      8'h24:   misc_value = {fq_head_valid, 4'd0, fq_head[23:22], fq_head[21:18], fq_head[17],
+                             fq_head[16:13], fq_head[12:5], fq_head[4], fq_head[74:72], fq_head[3:0]}
+                            & {32{fq_head_valid}};
+      8'h28:   misc_value = fq_head[55:24] & {32{fq_head_valid}};
+      8'h2C:   misc_value = {16'd0, fq_head[71:56]} & {32{fq_head_valid}};
+      8'h40:   misc_value = {30'd0, chan_ctrl};
+      8'h44:   misc_value = {30'd0, chan_up};
+      default: misc_value = 32'd0;
+    endcase
+
+    // Entries are selected by comparing with each index, which maps to a
+    // plain multiplexer instead of a shifter.
+    port_value = 32'd0;
+    for (i = 0; i < 8; i = i + 1)
+      if (port_index == i[2:0])
+        case (port_reg)
+          3'd0:    port_value = {30'd0, port_ctrl_reset[i], port_ctrl_decouple[i]};
+          3'd1:    port_value = {28'd0, port_cleared[i], port_decouple_r[i], link_up[i], port_drained[i]};
+          3'd2:    port_value = {24'd0, port_weight_r[i*8 +: 8]};
+          default: port_value = 32'd0;
+        endcase
+
+    if (area_misc)
+      read_value = misc_value;
+    else if (area_port)
+      read_value = port_value;
+    else if (area_smr || area_ctx)
+      read_value = shadow_q;
+    else
+      read_value = 32'd0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Table read-back copy
+  // --------------------------------------------------------------------------
+
+  // The stream table and contexts are also written into a RAM that answers
+  // reads, which avoids a read multiplexer over some 3,700 register bits. The
+  // RAM is cleared by a sweep after reset, and the bus waits for it.
+  reg  [31:0] shadow_mem [0:511];
+  reg  [8:0]  init_index;
+  reg  [8:0]  shadow_write_index;
+  reg  [31:0] shadow_write_data;
+  reg         shadow_write;
+
+  // word index: contexts at 256 + 16 * context + field, stream entries at 2 * entry + word
+  wire [8:0]  shadow_read_index = (byte_addr[15:10] == 6'b000010) ? {1'b1, byte_addr[9:2]}
+                                                                   : {3'b000, byte_addr[7:2]};
+
+  always @* begin
+    shadow_write       = 1'b0;
+    shadow_write_index = area_ctx ? {1'b1, ctx_index, ctx_field} : {3'b000, smr_index, access_addr[2]};
+    shadow_write_data  = 32'd0;
+    if (initializing) begin
+      shadow_write       = 1'b1;
+      shadow_write_index = init_index;
+    end else if (write_now && area_smr) begin
+      shadow_write      = 1'b1;
+      shadow_write_data = access_addr[2] ? {28'd0, access_data[3:0]}
+                                         : {access_data[31], 4'd0, access_data[26:16], 5'd0, access_data[10:0]};
+    end else if (write_now && area_ctx && ctx_field <= 4'd10) begin
+      shadow_write = 1'b1;
+      if (ctx_field == 4'd0)
+        shadow_write_data = {30'd0, access_data[1:0]};
+      else if (ctx_field[0])
+        shadow_write_data = {access_data[31:12], 12'd0};
+      else
+        shadow_write_data = {16'd0, access_data[15:0]};
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (cfg_en) begin
+      if (shadow_write)
+        shadow_mem[shadow_write_index] <= shadow_write_data;
+      shadow_q <= shadow_mem[shadow_read_index];
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    if (cfg_en) begin
+      if (!rst_n) begin
+        initializing <= 1'b1;
+        init_index   <= 9'd0;
+      end else if (initializing) begin
+        init_index <= init_index + 9'd1;
+        if (init_index == 9'd511)
+          initializing <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register writes
+  // --------------------------------------------------------------------------
+
+  always @(posedge cfg_clk) begin : writes
+    integer n;
+    if (cfg_en) begin
+      if (!rst_n) begin
+        smr_valid_r        <= 32'd0;
+        smr_stream_r       <= {32*11{1'b0}};
+        smr_mask_r         <= {32*11{1'b0}};
+        smr_ctx_r          <= {32*4{1'b0}};
+        ctx_enable_r       <= 16'd0;
+        ctx_bypass_r       <= 16'd0;
+        ctx_root_r         <= {16*36{1'b0}};
+        ctx_vbase_r        <= {16*36{1'b0}};
+        ctx_vlimit_r       <= {16*36{1'b0}};
+        ctx_obase_r        <= {16*36{1'b0}};
+        ctx_olimit_r       <= {16*36{1'b0}};
+        port_ctrl_decouple <= 8'd0;
+        port_ctrl_reset    <= 8'd0;
+        port_weight_r      <= {8{8'd16}};
+        chan_ctrl          <= 2'd0;
+        inv_va_lo          <= 20'd0;
+        inv_va_hi          <= 16'd0;
+      end else if (write_now) begin
+        if (area_misc) begin
+          case (access_addr[7:0])
+            8'h14: inv_va_lo <= access_data[31:12];
+            8'h18: inv_va_hi <= access_data[15:0];
+            8'h40: chan_ctrl <= access_data[1:0];
+            default: ;
+          endcase
+        end
+
+        for (n = 0; n < 8; n = n + 1)
+          if (area_port && port_index == n[2:0]) begin
+            if (port_reg == 3'd0) begin
+              port_ctrl_decouple[n] <= access_data[0];
+              port_ctrl_reset[n]    <= access_data[1];
+            end
+            if (port_reg == 3'd2)
+              port_weight_r[n*8 +: 8] <= access_data[7:0];
+          end
+
+        for (n = 0; n < 32; n = n + 1)
+          if (area_smr && smr_index == n[4:0]) begin
+            if (access_addr[2]) begin
+              smr_ctx_r[n*4 +: 4] <= access_data[3:0];
+            end else begin
+              smr_valid_r[n]           <= access_data[31];
+              smr_mask_r[n*11 +: 11]   <= access_data[26:16];
+              smr_stream_r[n*11 +: 11] <= access_data[10:0];
+            end
+          end
+
+        for (n = 0; n < 16; n = n + 1)
+          if (area_ctx && ctx_index == n[3:0])
+            case (ctx_field)
+              4'd0: begin
+                ctx_enable_r[n] <= access_data[0];
+                ctx_bypass_r[n] <= access_data[1];
+              end
+              4'd1:  ctx_root_r[n*36 +: 20]        <= access_data[31:12];
+              4'd2:  ctx_root_r[n*36 + 20 +: 16]   <= access_data[15:0];
+              4'd3:  ctx_vbase_r[n*36 +: 20]       <= access_data[31:12];
+              4'd4:  ctx_vbase_r[n*36 + 20 +: 16]  <= access_data[15:0];
+              4'd5:  ctx_vlimit_r[n*36 +: 20]      <= access_data[31:12];
+              4'd6:  ctx_vlimit_r[n*36 + 20 +: 16] <= access_data[15:0];
+              4'd7:  ctx_obase_r[n*36 +: 20]       <= access_data[31:12];
+              4'd8:  ctx_obase_r[n*36 + 20 +: 16]  <= access_data[15:0];
+              4'd9:  ctx_olimit_r[n*36 +: 20]      <= access_data[31:12];
+              4'd10: ctx_olimit_r[n*36 + 20 +: 16] <= access_data[15:0];
+              default: ;
+            endcase
+      end
+    end
+  end
+
+  assign smr_valid    = smr_valid_r;
+  assign smr_stream   = smr_stream_r;
+  assign smr_mask     = smr_mask_r;
+  assign smr_ctx      = smr_ctx_r;
+  assign ctx_enable   = ctx_enable_r;
+  assign ctx_bypass   = ctx_bypass_r;
+  assign ctx_root_ppn = ctx_root_r;
+  assign ctx_vbase    = ctx_vbase_r;
+  assign ctx_vlimit   = ctx_vlimit_r;
+  assign ctx_obase    = ctx_obase_r;
+  assign ctx_olimit   = ctx_olimit_r;
+  assign port_weight  = port_weight_r;
+  assign chan_reset   = chan_ctrl;
+
+  // --------------------------------------------------------------------------
+  // Invalidation control
+  // --------------------------------------------------------------------------
+
+  // The completion inputs are sampled from the second configuration edge
+  // after the start, when they already reflect it.
+  always @(posedge cfg_clk) begin
+    if (cfg_en) begin
+      if (!rst_n) begin
+        inv_busy_r  <= 1'b0;
+        inv_overrun <= 1'b0;
+        inv_wait    <= 1'b0;
+        inv_toggle  <= 1'b0;
+        inv_seen    <= 3'd0;
+        inv_kind_r  <= 2'd0;
+        inv_ctx_r   <= 4'd0;
+        inv_vpn_r   <= 36'd0;
+      end else begin
+        inv_wait <= 1'b0;
+
+        if (write_inv_cmd) begin
+          if (inv_busy_r) begin
+            inv_overrun <= 1'b1;
+          end else begin
+            inv_busy_r  <= 1'b1;
+            inv_wait    <= 1'b1;
+            inv_toggle  <= !inv_toggle;
+            inv_seen    <= 3'd0;
+            inv_kind_r  <= access_data[1:0];
+            inv_ctx_r   <= access_data[7:4];
+            inv_vpn_r   <= {inv_va_hi, inv_va_lo};
+          end
+        end else if (write_now && area_misc && access_addr[7:0] == 8'h1C && access_data[1]) begin
+          inv_overrun <= 1'b0;
+        end
+
+        if (inv_busy_r && !inv_wait) begin
+          inv_seen <= inv_seen | {xb_fence_done, walk_inv_idle, l2_inv_done};
+          if ((inv_seen | {xb_fence_done, walk_inv_idle, l2_inv_done}) == 3'b111)
+            inv_busy_r <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign inv_start = inv_toggle ^ inv_toggle_seen;
+  assign inv_kind  = inv_kind_r;
+  assign inv_ctx   = inv_ctx_r;
+  assign inv_vpn   = inv_vpn_r;
+  assign inv_busy  = inv_busy_r;
+
+  // --------------------------------------------------------------------------
+  // Port sequencing
+  // --------------------------------------------------------------------------
+
+  // A port reset clears the port once it has been decoupled for three
+  // configuration cycles and reports drained, then holds until released.
+  always @(posedge cfg_clk) begin : sequencing
+    integer n;
+    if (cfg_en) begin
+      if (!rst_n) begin
+        port_decouple_r   <= 8'd0;
+        port_link_down_r  <= 8'd0;
+        port_cleared      <= 8'd0;
+        port_clear_toggle <= 8'd0;
+        port_reset_age    <= 16'd0;
+      end else begin
+        port_decouple_r  <= port_ctrl_decouple | port_ctrl_reset | ~link_up;
+        port_link_down_r <= ~link_up;
+        for (n = 0; n < 8; n = n + 1) begin
+          if (!port_ctrl_reset[n]) begin
+            port_cleared[n]         <= 1'b0;
+            port_reset_age[n*2 +: 2] <= 2'd0;
+          end else begin
+            if (port_reset_age[n*2 +: 2] != 2'd3)
+              port_reset_age[n*2 +: 2] <= port_reset_age[n*2 +: 2] + 2'd1;
+            if (port_reset_age[n*2 +: 2] == 2'd3 && port_drained[n] && !port_cleared[n]) begin
+              port_clear_toggle[n] <= !port_clear_toggle[n];
+              port_cleared[n]      <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  assign port_decouple  = port_decouple_r;
+  assign port_link_down = port_link_down_r;
+  assign port_clear     = port_clear_toggle ^ port_clear_seen;
+
+  // --------------------------------------------------------------------------
+  // Core-clock pulses
+  // --------------------------------------------------------------------------
+
+  // Each pulse is a configuration-domain toggle compared with its core-clock
+  // copy, so it lasts exactly one core cycle whether the configuration clock
+  // is the core clock with an enable or a divided clock.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      inv_toggle_seen <= 1'b0;
+      port_clear_seen <= 8'd0;
+      fq_ready_seen   <= 8'd0;
+    end else begin
+      inv_toggle_seen <= inv_toggle;
+      port_clear_seen <= port_clear_toggle;
+      fq_ready_seen   <= fq_ready_toggle;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fault queue
+  // --------------------------------------------------------------------------
+
+  reg  [74:0] fq_mem [0:31];
+  reg  [4:0]  fq_write_ptr;
+  reg  [4:0]  fq_read_ptr;
+  reg  [74:0] fq_head_r;
+  reg         fq_head_valid_r;
+  reg  [2:0]  fq_last;
+  reg  [7:0]  fq_grant;
+  reg  [2:0]  fq_port;
+  reg         fq_found;
+  reg  [2:0]  fq_index;
+
+  // round robin over the ports, one record per configuration cycle
+  always @* begin
+    fq_found = 1'b0;
+    fq_port  = 3'd0;
+    fq_index = 3'd0;
+    for (i = 1; i <= 8; i = i + 1) begin
+      fq_index = fq_last + i[2:0];
+      if (!fq_found && f_valid[fq_index] && !f_ready[fq_index]) begin
+        fq_found = 1'b1;
+        fq_port  = fq_index;
+      end
+    end
+    fq_grant = (fq_found && rst_n) ? (8'd1 << fq_port) : 8'd0;
+  end
+
+  // A full queue still takes the record and counts it as dropped, so a port
+  // never waits on the host. The port sees f_ready in the core cycle after
+  // the configuration edge that took its record.
+  assign f_ready = fq_ready_toggle ^ fq_ready_seen;
+
+  wire fq_push = fq_found && fq_count != 6'd32;
+  wire fq_pop  = write_fq_pop && fq_count != 6'd0;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_en && fq_push && rst_n)
+      fq_mem[fq_write_ptr] <= {fq_port, f_rec[fq_port*72 +: 72]};
+  end
+
+  always @(posedge cfg_clk) begin
+    if (cfg_en)
+      fq_head_r <= fq_mem[fq_read_ptr];
+  end
+
+  always @(posedge cfg_clk) begin
+    if (cfg_en) begin
+      if (!rst_n) begin
+        fq_write_ptr    <= 5'd0;
+        fq_read_ptr     <= 5'd0;
+        fq_count        <= 6'd0;
+        fq_dropped      <= 16'd0;
+        fq_last         <= 3'd7;
+        fq_head_valid_r <= 1'b0;
+        fq_ready_toggle <= 8'd0;
+      end else begin
+        fq_ready_toggle <= fq_ready_toggle ^ fq_grant;
+        if (fq_found)
+          fq_last <= fq_port;
+        if (fq_push)
+          fq_write_ptr <= fq_write_ptr + 5'd1;
+        if (fq_found && !fq_push && fq_dropped != 16'hFFFF)
+          fq_dropped <= fq_dropped + 16'd1;
+        if (fq_pop)
+          fq_read_ptr <= fq_read_ptr + 5'd1;
+        fq_count <= fq_count + {5'd0, fq_push} - {5'd0, fq_pop};
+        // valid follows the head data, which lags a pointer change by a cycle
+        fq_head_valid_r <= fq_count != 6'd0 && !fq_pop;
+      end
+    end
+  end
+
+  assign fq_head       = fq_head_r;
+  assign fq_head_valid = fq_head_valid_r;
+
+endmodule

@@ -1,0 +1,1029 @@
+// ----------------------------------------------------------------------------
+// tb_xbar.v  Crossbar unit testbench
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tb_xbar;
+
+  // --------------------------------------------------------------------------
+  // Settings
+  // --------------------------------------------------------------------------
+
+  localparam WINDOW      = 5000;   // core cycles in 100 us
+  localparam SHARE_PPT   = 50;     // share tolerance in parts per thousand
+  localparam CREDITS     = 8;
+  localparam HOST_WEIGHT = 2;      // the crossbar's default
+
+  reg clk = 1'b0;
+  reg rst_n = 1'b0;
+  always #10 clk = ~clk;
+
+  integer cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  integer errors = 0;
+
+  // --------------------------------------------------------------------------
+  // Device under test
+  // --------------------------------------------------------------------------
+
+  reg  [7:0]      ck_valid;
+  wire [7:0]      ck_ready;
+  reg  [7:0]      ck_write;
+  reg  [8*21-1:0] ck_line;
+  reg  [8*6-1:0]  ck_slot;
+  reg  [8*4-1:0]  ck_burst;
+  wire [7:0]      rob_we;
+  wire [8*9-1:0]  rob_waddr;
+  wire [8*64-1:0] rob_wdata;
+  wire [7:0]      wb_re;
+  wire [8*9-1:0]  wb_raddr;
+  reg  [8*64-1:0] wb_rdata;
+  reg  [8*8-1:0]  wb_rstrb;
+  wire [7:0]      dn0_valid, dn0_write, dn0_error, dn1_valid, dn1_write, dn1_error;
+  wire [8*4-1:0]  dn0_burst, dn1_burst;
+  wire [8*6-1:0]  dn0_slot, dn1_slot;
+  reg  [7:0]      port_flush;
+  reg  [8*8-1:0]  port_weight;
+
+  reg             wk_valid;
+  wire            wk_ready;
+  reg  [26:3]     wk_addr;
+  reg  [3:0]      wk_tag;
+  wire            wk_rvalid;
+  wire [63:0]     wk_rdata;
+  wire [3:0]      wk_rtag;
+  wire            wk_rerror;
+
+  reg             hm_valid;
+  wire            hm_ready;
+  reg             hm_write;
+  reg  [20:0]     hm_line;
+  reg  [3:0]      hm_tag;
+  reg             hm_wvalid;
+  wire            hm_wready;
+  reg  [63:0]     hm_wdata;
+  reg  [7:0]      hm_wstrb;
+  reg             hm_wlast;
+  wire            hm_rvalid;
+  wire [63:0]     hm_rdata;
+  wire            hm_rlast;
+  wire [3:0]      hm_rtag;
+  wire            hm_rerror;
+  wire            hm_dvalid;
+  wire [3:0]      hm_dtag;
+  wire            hm_derror;
+
+  wire [1:0]      dm_valid;
+  reg  [1:0]      dm_ready;
+  wire [1:0]      dm_write;
+  wire [2*20-1:0] dm_line;
+  wire [1:0]      dm_wvalid;
+  reg  [1:0]      dm_wready;
+  wire [2*64-1:0] dm_wdata;
+  wire [2*8-1:0]  dm_wstrb;
+  wire [1:0]      dm_wlast;
+  reg  [1:0]      dm_rvalid;
+  reg  [2*64-1:0] dm_rdata;
+  reg  [1:0]      dm_rlast;
+  reg  [1:0]      dm_done;
+  reg  [1:0]      dm_up;
+
+  reg             inv_start;
+  wire            xb_fence_done;
+
+  barbet_xbar dut (
+    .clk (clk), .rst_n (rst_n),
+    .ck_valid (ck_valid), .ck_ready (ck_ready), .ck_write (ck_write), .ck_line (ck_line),
+    .ck_slot (ck_slot), .ck_burst (ck_burst),
+    .rob_we (rob_we), .rob_waddr (rob_waddr), .rob_wdata (rob_wdata),
+    .wb_re (wb_re), .wb_raddr (wb_raddr), .wb_rdata (wb_rdata), .wb_rstrb (wb_rstrb),
+    .dn0_valid (dn0_valid), .dn0_write (dn0_write), .dn0_burst (dn0_burst), .dn0_slot (dn0_slot), .dn0_error (dn0_error),
+    .dn1_valid (dn1_valid), .dn1_write (dn1_write), .dn1_burst (dn1_burst), .dn1_slot (dn1_slot), .dn1_error (dn1_error),
+    .port_flush (port_flush), .port_weight (port_weight),
+    .wk_valid (wk_valid), .wk_ready (wk_ready), .wk_addr (wk_addr), .wk_tag (wk_tag),
+    .wk_rvalid (wk_rvalid), .wk_rdata (wk_rdata), .wk_rtag (wk_rtag), .wk_rerror (wk_rerror),
+    .hm_valid (hm_valid), .hm_ready (hm_ready), .hm_write (hm_write), .hm_line (hm_line), .hm_tag (hm_tag),
+    .hm_wvalid (hm_wvalid), .hm_wready (hm_wready), .hm_wdata (hm_wdata), .hm_wstrb (hm_wstrb), .hm_wlast (hm_wlast),
+    .hm_rvalid (hm_rvalid), .hm_rdata (hm_rdata), .hm_rlast (hm_rlast), .hm_rtag (hm_rtag), .hm_rerror (hm_rerror),
+    .hm_dvalid (hm_dvalid), .hm_dtag (hm_dtag), .hm_derror (hm_derror),
+    .dm_valid (dm_valid), .dm_ready (dm_ready), .dm_write (dm_write), .dm_line (dm_line),
+    .dm_wvalid (dm_wvalid), .dm_wready (dm_wready), .dm_wdata (dm_wdata), .dm_wstrb (dm_wstrb), .dm_wlast (dm_wlast),
+    .dm_rvalid (dm_rvalid), .dm_rdata (dm_rdata), .dm_rlast (dm_rlast), .dm_done (dm_done), .dm_up (dm_up),
+    .inv_start (inv_start), .xb_fence_done (xb_fence_done)
+  );
+
+  // --------------------------------------------------------------------------
+  // Data patterns
+  // --------------------------------------------------------------------------
+
+  function [63:0] read_pattern(input [20:0] line, input [2:0] beat);
+    read_pattern = {8'hC3, line, beat, ~line, 11'h2A5};
+  endfunction
+
+  function [63:0] write_pattern(input [20:0] line, input [2:0] beat);
+    write_pattern = {8'h3C, line, beat, line ^ 21'h15555, 11'h13A};
+  endfunction
+
+  function [7:0] write_strobe(input [20:0] line, input [2:0] beat);
+    write_strobe = {beat, line[4:0]} ^ 8'h5A;
+  endfunction
+
+  function [20:0] full_line(input [19:0] local_line, input channel);
+    full_line = {local_line, channel ^ (^local_line)};
+  endfunction
+
+  task fail(input [8*48-1:0] what);
+    begin
+      errors = errors + 1;
+      if (errors < 20)
+        $display("ERROR cycle %0d: %0s", cycle, what);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test controls
+  // --------------------------------------------------------------------------
+
+  reg  [7:0]  port_enable;
+  integer     write_percent [0:7];
+  integer     split_mode    [0:7];   // 0 address, 1 channel 0, 2 channel 1, 3 three to one
+  integer     stride        [0:7];   // in lines, 0 random
+  integer     base_line     [0:7];
+  reg         strict_order;
+
+  integer     dram_service;          // cycles per chunk per channel
+  integer     dram_latency;
+  integer     dram_jitter;
+  integer     dram_ready_percent;
+  reg  [1:0]  up_control;
+
+  reg         walker_enable;
+  integer     walker_gap;
+  reg         host_enable;
+  reg         error_allowed;
+
+  // --------------------------------------------------------------------------
+  // Port models
+  // --------------------------------------------------------------------------
+
+  reg  [20:0] r_line   [0:511];
+  reg  [7:0]  r_beats  [0:511];
+  reg         r_busy   [0:511];
+  reg  [3:0]  r_burst  [0:511];
+  reg         r_chan   [0:511];
+  reg         r_fence  [0:511];
+  reg  [20:0] w_line   [0:511];
+  reg         w_busy   [0:511];
+  reg  [3:0]  w_burst  [0:511];
+  reg         w_chan   [0:511];
+  reg         w_fence  [0:511];
+  reg  [71:0] wb_mem   [0:4095];
+  integer     next_rslot [0:7];
+  integer     next_wslot [0:7];
+  integer     line_index [0:7];
+  integer     burst_count [0:7];
+
+  // per port and channel order of accepted chunks: {write, slot}, 0x80 when ended
+  reg  [7:0]  order_mem  [0:8191];
+  integer     order_head [0:15];
+  integer     order_tail [0:15];
+
+  integer     issued     [0:7];
+  integer     done_ok    [0:7];
+  integer     done_error [0:7];
+  integer     window_ok  [0:7];
+  integer     chan_count [0:15];
+  integer     outstanding [0:7];
+
+  reg  [8:0]  wb_addr1 [0:7];
+  reg         wb_valid1 [0:7];
+
+  integer     fence_pending;
+  integer     fence_clear_cycles;
+  integer     fence_marked;
+  integer     fence_low_cycles;
+
+  integer p, pc, ps, pb, pn, pq, n, found_at;
+  reg  [20:0] line;
+  reg  [7:0]  entry;
+  reg  [63:0] beat_data;
+  reg         want_write;
+  integer     want_chan;
+  reg         dn_v, dn_w, dn_e;
+  reg  [3:0]  dn_b;
+  reg  [5:0]  dn_s;
+
+  initial begin
+    for (n = 0; n < 512; n = n + 1) begin
+      r_busy[n] = 1'b0; w_busy[n] = 1'b0; r_fence[n] = 1'b0; w_fence[n] = 1'b0;
+    end
+    for (n = 0; n < 16; n = n + 1) begin
+      order_head[n] = 0; order_tail[n] = 0; chan_count[n] = 0;
+    end
+    for (n = 0; n < 8; n = n + 1) begin
+      next_rslot[n] = 0; next_wslot[n] = 0; line_index[n] = 0; burst_count[n] = 0;
+      issued[n] = 0; done_ok[n] = 0; done_error[n] = 0; window_ok[n] = 0; outstanding[n] = 0;
+      wb_valid1[n] = 1'b0; wb_addr1[n] = 9'd0;
+    end
+    fence_pending = 0;
+    fence_clear_cycles = 0;
+    fence_marked = 0;
+    fence_low_cycles = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ck_valid <= 8'd0;
+      ck_write <= 8'd0;
+      ck_line  <= 0;
+      ck_slot  <= 0;
+      ck_burst <= 0;
+      wb_rdata <= 0;
+      wb_rstrb <= 0;
+    end else begin
+      for (p = 0; p < 8; p = p + 1) begin
+
+        // write buffer read, two cycles of latency
+        if (wb_valid1[p])
+          {wb_rstrb[p*8 +: 8], wb_rdata[p*64 +: 64]} <= wb_mem[p*512 + wb_addr1[p]];
+        wb_valid1[p] = wb_re[p];
+        wb_addr1[p]  = wb_raddr[p*9 +: 9];
+        if (wb_re[p] && !w_busy[p*64 + wb_raddr[p*9+3 +: 6]])
+          fail("write buffer read of a free slot");
+
+        // chunk accepted
+        if (ck_valid[p] && ck_ready[p]) begin
+          line = ck_line[p*21 +: 21];
+          pc    = ^line;
+          pq    = p*2 + pc;
+          order_mem[pq*512 + (order_tail[pq] % 512)] = {1'b0, ck_write[p], ck_slot[p*6 +: 6]};
+          order_tail[pq] = order_tail[pq] + 1;
+          chan_count[pq] = chan_count[pq] + 1;
+          issued[p] = issued[p] + 1;
+          outstanding[p] = outstanding[p] + 1;
+          if (ck_write[p]) begin
+            w_chan[p*64 + ck_slot[p*6 +: 6]]  = pc;
+            w_fence[p*64 + ck_slot[p*6 +: 6]] = inv_start;
+          end else begin
+            r_chan[p*64 + ck_slot[p*6 +: 6]]  = pc;
+            r_fence[p*64 + ck_slot[p*6 +: 6]] = inv_start;
+          end
+          if (inv_start)
+            fence_pending = fence_pending + 1;
+          ck_valid[p] <= 1'b0;
+        end
+
+        // read data into the reorder buffer
+        if (rob_we[p]) begin
+          ps = rob_waddr[p*9+3 +: 6];
+          pb = rob_waddr[p*9 +: 3];
+          if (!r_busy[p*64+ps])
+            fail("reorder buffer write to a free slot");
+          else begin
+            if (r_beats[p*64+ps][pb])
+              fail("reorder buffer beat written twice");
+            r_beats[p*64+ps][pb] = 1'b1;
+            if (rob_wdata[p*64 +: 64] !== read_pattern(r_line[p*64+ps], pb[2:0]))
+              fail("read data mismatch");
+          end
+        end
+
+        // done lanes
+        for (pc = 0; pc < 2; pc = pc + 1) begin
+          dn_v = pc ? dn1_valid[p] : dn0_valid[p];
+          dn_w = pc ? dn1_write[p] : dn0_write[p];
+          dn_e = pc ? dn1_error[p] : dn0_error[p];
+          dn_b = pc ? dn1_burst[p*4 +: 4] : dn0_burst[p*4 +: 4];
+          dn_s = pc ? dn1_slot[p*6 +: 6] : dn0_slot[p*6 +: 6];
+          if (dn_v) begin
+            pq = p*2 + pc;
+            entry = {1'b0, dn_w, dn_s};
+            found_at = -1;
+            for (pn = order_head[pq]; pn < order_tail[pq] && found_at < 0; pn = pn + 1)
+              if (order_mem[pq*512 + (pn % 512)] == entry)
+                found_at = pn;
+            if (found_at < 0)
+              fail("done for a chunk not accepted on this lane");
+            else begin
+              if (strict_order && found_at != order_head[pq])
+                fail("done out of order on a lane");
+              order_mem[pq*512 + (found_at % 512)] = 8'h80;
+              while (order_head[pq] < order_tail[pq] && order_mem[pq*512 + (order_head[pq] % 512)] == 8'h80)
+                order_head[pq] = order_head[pq] + 1;
+            end
+            if (dn_e) begin
+              done_error[p] = done_error[p] + 1;
+              if (!error_allowed)
+                fail("unexpected done error");
+            end else begin
+              done_ok[p] = done_ok[p] + 1;
+              window_ok[p] = window_ok[p] + 1;
+            end
+            outstanding[p] = outstanding[p] - 1;
+            if (dn_w) begin
+              if (!w_busy[p*64+dn_s] || w_chan[p*64+dn_s] != pc || w_burst[p*64+dn_s] != dn_b)
+                fail("write done does not match");
+              w_busy[p*64+dn_s] = 1'b0;
+              if (w_fence[p*64+dn_s]) begin
+                fence_pending = fence_pending - 1;
+                w_fence[p*64+dn_s] = 1'b0;
+              end
+            end else begin
+              if (!r_busy[p*64+dn_s] || r_chan[p*64+dn_s] != pc || r_burst[p*64+dn_s] != dn_b)
+                fail("read done does not match");
+              if (!dn_e && r_beats[p*64+dn_s] != 8'hFF)
+                fail("read done before eight beats");
+              r_busy[p*64+dn_s] = 1'b0;
+              if (r_fence[p*64+dn_s]) begin
+                fence_pending = fence_pending - 1;
+                r_fence[p*64+dn_s] = 1'b0;
+              end
+            end
+          end
+        end
+
+        // next chunk
+        if ((!ck_valid[p] || ck_ready[p]) && port_enable[p] && !port_flush[p]) begin
+          want_write = ($urandom % 100) < write_percent[p];
+          ps = want_write ? next_wslot[p] : next_rslot[p];
+          if (want_write ? !w_busy[p*64+ps] : !r_busy[p*64+ps]) begin
+            if (stride[p] == 0)
+              line = $urandom;
+            else
+              line = base_line[p] + line_index[p] * stride[p];
+            line_index[p] = line_index[p] + 1;
+            want_chan = -1;
+            if (split_mode[p] == 1) want_chan = 0;
+            if (split_mode[p] == 2) want_chan = 1;
+            if (split_mode[p] == 3) want_chan = (($urandom % 4) == 0) ? 1 : 0;
+            if (want_chan >= 0 && (^line) != want_chan[0])
+              line[0] = ~line[0];
+            burst_count[p] = burst_count[p] + 1;
+            if (want_write) begin
+              w_busy[p*64+ps]  = 1'b1;
+              w_line[p*64+ps]  = line;
+              w_burst[p*64+ps] = burst_count[p] % 16;
+              for (pb = 0; pb < 8; pb = pb + 1)
+                wb_mem[p*512 + ps*8 + pb] = {write_strobe(line, pb[2:0]), write_pattern(line, pb[2:0])};
+              next_wslot[p] = (ps + 1) % 64;
+            end else begin
+              r_busy[p*64+ps]  = 1'b1;
+              r_line[p*64+ps]  = line;
+              r_beats[p*64+ps] = 8'd0;
+              r_burst[p*64+ps] = burst_count[p] % 16;
+              next_rslot[p] = (ps + 1) % 64;
+            end
+            ck_valid[p]          <= 1'b1;
+            ck_write[p]          <= want_write;
+            ck_line[p*21 +: 21]  <= line;
+            ck_slot[p*6 +: 6]    <= ps;
+            ck_burst[p*4 +: 4]   <= burst_count[p] % 16;
+          end
+        end
+      end
+
+      // fence: nothing accepted by the inv_start cycle may still be open
+      if (fence_pending > 0 && xb_fence_done)
+        fail("fence done with chunks open");
+      if (fence_pending == 0 && !xb_fence_done && !inv_start)
+        fence_clear_cycles = fence_clear_cycles + 1;
+      else
+        fence_clear_cycles = 0;
+      if (fence_clear_cycles > 3)
+        fail("fence not done after its chunks");
+      if (!xb_fence_done)
+        fence_low_cycles = fence_low_cycles + 1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // DRAM models
+  // --------------------------------------------------------------------------
+
+  reg  [19:0] cmd_line  [0:15];
+  reg         cmd_write [0:15];
+  integer     cmd_count [0:1];
+  reg  [72:0] wd_mem    [0:127];
+  integer     wd_count  [0:1];
+  integer     wd_beats  [0:1];
+  integer     busy_until [0:1];
+  integer     job_time  [0:63];
+  reg         job_write [0:63];
+  reg  [19:0] job_line  [0:63];
+  integer     job_head  [0:1];
+  integer     job_tail  [0:1];
+  integer     last_ready [0:1];
+  integer     emit_beat [0:1];
+  integer     dram_reads  [0:1];
+  integer     dram_open   [0:1];
+  integer     dram_writes [0:1];
+  integer     j, dc, dj, db, dt;
+  reg  [20:0] pa;
+
+  initial begin
+    for (j = 0; j < 2; j = j + 1) begin
+      cmd_count[j] = 0; wd_count[j] = 0; wd_beats[j] = 0; busy_until[j] = 0;
+      job_head[j] = 0; job_tail[j] = 0; last_ready[j] = 0; emit_beat[j] = -1;
+      dram_reads[j] = 0; dram_writes[j] = 0; dram_open[j] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (dc = 0; dc < 2; dc = dc + 1) begin
+      if (!rst_n)
+        dm_rdata[dc*64 +: 64] <= 64'd0;
+      dm_rvalid[dc] <= 1'b0;
+      dm_rlast[dc]  <= 1'b0;
+      dm_done[dc]   <= 1'b0;
+
+      if (!rst_n || !dm_up[dc]) begin
+        cmd_count[dc] = 0; wd_count[dc] = 0; wd_beats[dc] = 0; dram_open[dc] = 0;
+        job_head[dc] = 0; job_tail[dc] = 0; emit_beat[dc] = -1;
+        dm_ready[dc]  <= 1'b0;
+        dm_wready[dc] <= 1'b0;
+      end else begin
+
+        // command and write data intake
+        if (dm_valid[dc] && dm_ready[dc]) begin
+          cmd_line[dc*8 + cmd_count[dc]]  = dm_line[dc*20 +: 20];
+          cmd_write[dc*8 + cmd_count[dc]] = dm_write[dc];
+          cmd_count[dc] = cmd_count[dc] + 1;
+          dram_open[dc] = dram_open[dc] + 1;
+          if (dram_open[dc] > CREDITS)
+            fail("more than eight chunks past an arbiter");
+        end
+        if (dm_wvalid[dc] && dm_wready[dc]) begin
+          wd_mem[dc*64 + wd_count[dc]] = {dm_wlast[dc], dm_wstrb[dc*8 +: 8], dm_wdata[dc*64 +: 64]};
+          wd_count[dc] = wd_count[dc] + 1;
+          wd_beats[dc] = wd_beats[dc] + 1;
+          if (dm_wlast[dc] != (wd_beats[dc] % 8 == 0))
+            fail("write last flag out of place");
+        end
+
+        // start the next chunk
+        if (cmd_count[dc] > 0 && cycle >= busy_until[dc] &&
+            (!cmd_write[dc*8] || wd_count[dc] >= 8) && (job_tail[dc] - job_head[dc]) < 32) begin
+          pa = full_line(cmd_line[dc*8], dc[0]);
+          if (cmd_write[dc*8]) begin
+            for (db = 0; db < 8; db = db + 1)
+              if (wd_mem[dc*64+db][71:0] !== {write_strobe(pa, db[2:0]), write_pattern(pa, db[2:0])})
+                fail("DRAM write data mismatch");
+            for (dj = 8; dj < wd_count[dc]; dj = dj + 1)
+              wd_mem[dc*64+dj-8] = wd_mem[dc*64+dj];
+            wd_count[dc] = wd_count[dc] - 8;
+            dram_writes[dc] = dram_writes[dc] + 1;
+          end else begin
+            dram_reads[dc] = dram_reads[dc] + 1;
+          end
+          dt = cycle + dram_latency + (dram_jitter > 0 ? $urandom % dram_jitter : 0);
+          if (dt <= last_ready[dc]) dt = last_ready[dc] + 1;
+          last_ready[dc] = dt;
+          job_time[dc*32 + job_tail[dc] % 32]  = dt;
+          job_write[dc*32 + job_tail[dc] % 32] = cmd_write[dc*8];
+          job_line[dc*32 + job_tail[dc] % 32]  = cmd_line[dc*8];
+          job_tail[dc] = job_tail[dc] + 1;
+          for (dj = 1; dj < cmd_count[dc]; dj = dj + 1) begin
+            cmd_line[dc*8+dj-1]  = cmd_line[dc*8+dj];
+            cmd_write[dc*8+dj-1] = cmd_write[dc*8+dj];
+          end
+          cmd_count[dc] = cmd_count[dc] - 1;
+          busy_until[dc] = cycle + dram_service;
+        end
+
+        // read data and done, in command order
+        if (job_head[dc] != job_tail[dc] && cycle >= job_time[dc*32 + job_head[dc] % 32]) begin
+          dj = dc*32 + job_head[dc] % 32;
+          if (job_write[dj]) begin
+            dm_done[dc] <= 1'b1;
+            dram_open[dc] = dram_open[dc] - 1;
+            job_head[dc] = job_head[dc] + 1;
+          end else if (emit_beat[dc] == 8) begin
+            dm_done[dc] <= 1'b1;
+            dram_open[dc] = dram_open[dc] - 1;
+            emit_beat[dc] = -1;
+            job_head[dc] = job_head[dc] + 1;
+          end else begin
+            if (emit_beat[dc] < 0) emit_beat[dc] = 0;
+            dm_rvalid[dc] <= 1'b1;
+            dm_rlast[dc]  <= emit_beat[dc] == 7;
+            dm_rdata[dc*64 +: 64] <= read_pattern(full_line(job_line[dj], dc[0]), emit_beat[dc]);
+            emit_beat[dc] = emit_beat[dc] + 1;
+          end
+        end
+
+        dm_ready[dc]  <= (cmd_count[dc] < 4) && (($urandom % 100) < dram_ready_percent);
+        dm_wready[dc] <= (wd_count[dc] < 48) && (($urandom % 100) < dram_ready_percent);
+      end
+      dm_up[dc] <= rst_n && up_control[dc];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Walker model
+  // --------------------------------------------------------------------------
+
+  reg         wk_busy  [0:15];
+  reg  [26:3] wk_sent  [0:15];
+  integer     wk_start [0:15];
+  integer     wk_next_tag;
+  integer     wk_wait;
+  integer     walker_reads;
+  integer     walker_errors;
+  integer     walker_max_latency;
+
+  initial begin
+    for (j = 0; j < 16; j = j + 1) wk_busy[j] = 1'b0;
+    wk_next_tag = 0; wk_wait = 0; walker_reads = 0; walker_errors = 0; walker_max_latency = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      wk_valid <= 1'b0;
+      wk_addr  <= 0;
+      wk_tag   <= 4'd0;
+    end else begin
+      if (wk_valid && wk_ready) begin
+        wk_valid <= 1'b0;
+        wk_start[wk_tag] = cycle;
+      end
+      if (wk_rvalid) begin
+        if (!wk_busy[wk_rtag])
+          fail("walker data for an idle tag");
+        else if (wk_rerror) begin
+          walker_errors = walker_errors + 1;
+          if (!error_allowed)
+            fail("unexpected walker error");
+        end else if (wk_rdata !== read_pattern(wk_sent[wk_rtag][26:6], wk_sent[wk_rtag][5:3]))
+          fail("walker data mismatch");
+        if (cycle - wk_start[wk_rtag] > walker_max_latency)
+          walker_max_latency = cycle - wk_start[wk_rtag];
+        wk_busy[wk_rtag] = 1'b0;
+        walker_reads = walker_reads + 1;
+      end
+      if (wk_wait > 0) wk_wait = wk_wait - 1;
+      if ((!wk_valid || wk_ready) && walker_enable && wk_wait == 0 && !wk_busy[wk_next_tag]) begin
+        wk_busy[wk_next_tag] = 1'b1;
+        wk_sent[wk_next_tag] = $urandom;
+        wk_valid <= 1'b1;
+        wk_addr  <= wk_sent[wk_next_tag];
+        wk_tag   <= wk_next_tag;
+        wk_next_tag = (wk_next_tag + 1) % 6;
+        wk_wait = walker_gap;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Host model
+  // --------------------------------------------------------------------------
+
+  reg         h_busy  [0:15];
+  reg         h_write [0:15];
+  reg  [20:0] h_line  [0:15];
+  integer     h_beat  [0:15];
+  reg  [20:0] h_data_line [0:63];
+  integer     h_data_head, h_data_tail, h_data_beat;
+  integer     h_next_tag;
+  integer     host_done;
+  integer     host_errors;
+  integer     host_read_errors;
+  integer     host_write_errors;
+
+  initial begin
+    for (j = 0; j < 16; j = j + 1) h_busy[j] = 1'b0;
+    h_data_head = 0; h_data_tail = 0; h_data_beat = 0; h_next_tag = 0; host_done = 0; host_errors = 0;
+    host_read_errors = 0; host_write_errors = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      hm_valid  <= 1'b0;
+      hm_wvalid <= 1'b0;
+      hm_write  <= 1'b0;
+      hm_line   <= 0;
+      hm_tag    <= 4'd0;
+      hm_wdata  <= 64'd0;
+      hm_wstrb  <= 8'd0;
+      hm_wlast  <= 1'b0;
+    end else begin
+      if (hm_rvalid) begin
+        if (!h_busy[hm_rtag] || h_write[hm_rtag])
+          fail("host read data for an idle tag");
+        else begin
+          if (hm_rerror) begin
+            if (!error_allowed) fail("unexpected host read error");
+          end else if (hm_rdata !== read_pattern(h_line[hm_rtag], h_beat[hm_rtag]))
+            fail("host read data mismatch");
+          if (hm_rlast != (h_beat[hm_rtag] == 7))
+            fail("host read last out of place");
+          h_beat[hm_rtag] = h_beat[hm_rtag] + 1;
+          if (h_beat[hm_rtag] == 8) begin
+            h_busy[hm_rtag] = 1'b0;
+            host_done = host_done + 1;
+            if (hm_rerror) begin
+              host_errors = host_errors + 1;
+              host_read_errors = host_read_errors + 1;
+            end
+          end
+        end
+      end
+      if (hm_dvalid) begin
+        if (!h_busy[hm_dtag] || !h_write[hm_dtag])
+          fail("host write done for an idle tag");
+        if (hm_derror) begin
+          host_errors = host_errors + 1;
+          host_write_errors = host_write_errors + 1;
+          if (!error_allowed) fail("unexpected host write error");
+        end
+        h_busy[hm_dtag] = 1'b0;
+        host_done = host_done + 1;
+      end
+
+      if (hm_valid && hm_ready)
+        hm_valid <= 1'b0;
+      if ((!hm_valid || hm_ready) && host_enable && !h_busy[h_next_tag] && ($urandom % 8) == 0) begin
+        h_busy[h_next_tag]  = 1'b1;
+        h_write[h_next_tag] = $urandom % 2;
+        h_line[h_next_tag]  = $urandom;
+        h_beat[h_next_tag]  = 0;
+        hm_valid <= 1'b1;
+        hm_write <= h_write[h_next_tag];
+        hm_line  <= h_line[h_next_tag];
+        hm_tag   <= h_next_tag;
+        if (h_write[h_next_tag]) begin
+          h_data_line[h_data_tail % 64] = h_line[h_next_tag];
+          h_data_tail = h_data_tail + 1;
+        end
+        h_next_tag = (h_next_tag + 1) % 16;
+      end
+
+      // write data follows its command
+      if (hm_wvalid && hm_wready) begin
+        hm_wvalid <= 1'b0;
+        h_data_beat = h_data_beat + 1;
+        if (h_data_beat == 8) begin
+          h_data_beat = 0;
+          h_data_head = h_data_head + 1;
+        end
+      end
+      if ((!hm_wvalid || hm_wready) && h_data_head != h_data_tail && ($urandom % 4) != 0) begin
+        hm_wvalid <= 1'b1;
+        hm_wdata  <= write_pattern(h_data_line[h_data_head % 64], h_data_beat);
+        hm_wstrb  <= write_strobe(h_data_line[h_data_head % 64], h_data_beat);
+        hm_wlast  <= h_data_beat == 7;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Internal checks
+  // --------------------------------------------------------------------------
+
+  // The two copy engines never read one port's write buffer in the same cycle.
+  always @(posedge clk) begin
+    if (rst_n && dut.copy_read[0] && dut.copy_read[1] &&
+        dut.copy_read_src[3:0] == dut.copy_read_src[7:4])
+      fail("both channels read one write buffer");
+  end
+
+  // --------------------------------------------------------------------------
+  // Sequencing helpers
+  // --------------------------------------------------------------------------
+
+  integer total_outstanding;
+  integer k, w, total_ok, weight_sum, share_error, worst, lightest;
+  integer weights [0:7];
+
+  task wait_cycles(input integer count);
+    begin
+      repeat (count) @(negedge clk);
+    end
+  endtask
+
+  task drain(input integer limit);
+    integer waited;
+    begin
+      port_enable = 8'd0;
+      walker_enable = 1'b0;
+      host_enable = 1'b0;
+      waited = 0;
+      total_outstanding = 1;
+      while (total_outstanding > 0 && waited < limit) begin
+        @(negedge clk);
+        waited = waited + 1;
+        total_outstanding = 0;
+        for (k = 0; k < 8; k = k + 1)
+          total_outstanding = total_outstanding + outstanding[k];
+        for (k = 0; k < 16; k = k + 1)
+          if (h_busy[k] || wk_busy[k]) total_outstanding = total_outstanding + 1;
+      end
+      if (total_outstanding > 0)
+        fail("traffic did not drain");
+      wait_cycles(20);
+    end
+  endtask
+
+  task set_weights;
+    begin
+      for (k = 0; k < 8; k = k + 1)
+        port_weight[k*8 +: 8] = weights[k];
+    end
+  endtask
+
+  task clear_windows;
+    begin
+      for (k = 0; k < 8; k = k + 1) window_ok[k] = 0;
+    end
+  endtask
+
+  // Each enabled port must get weight / (sum of enabled weights) of the
+  // chunks done in the window.
+  task check_window(input [8*24-1:0] name);
+    begin
+      total_ok = 0;
+      weight_sum = 0;
+      for (k = 0; k < 8; k = k + 1)
+        if (port_enable[k]) begin
+          total_ok = total_ok + window_ok[k];
+          weight_sum = weight_sum + (weights[k] == 0 ? 1 : weights[k]);
+        end
+      worst = 0;
+      for (k = 0; k < 8; k = k + 1)
+        if (port_enable[k]) begin
+          w = (weights[k] == 0 ? 1 : weights[k]);
+          share_error = window_ok[k] * weight_sum - total_ok * w;
+          if (share_error < 0) share_error = -share_error;
+          share_error = (total_ok == 0) ? 1000 : share_error * 1000 / (total_ok * w);
+          if (share_error > worst) worst = share_error;
+          if (share_error >= SHARE_PPT) begin
+            $display("  port %0d weight %0d got %0d of %0d chunks, error %0d ppt", k, w, window_ok[k], total_ok, share_error);
+            fail("token share outside 5 percent");
+          end
+        end
+      lightest = 1000000;
+      for (k = 0; k < 8; k = k + 1)
+        if (port_enable[k] && window_ok[k] < lightest) lightest = window_ok[k];
+      $display("  %0s window: %0d chunks, worst share error %0d ppt, lightest port %0d chunks",
+               name, total_ok, worst, lightest);
+      clear_windows;
+    end
+  endtask
+
+  task share_test(input [8*24-1:0] name, input integer windows);
+    integer win;
+    begin
+      wait_cycles(WINDOW);
+      clear_windows;
+      for (win = 0; win < windows; win = win + 1) begin
+        wait_cycles(WINDOW);
+        check_window(name);
+      end
+    end
+  endtask
+
+  task default_setup;
+    begin
+      for (k = 0; k < 8; k = k + 1) begin
+        write_percent[k] = 25;
+        split_mode[k] = 0;
+        stride[k] = 0;
+        base_line[k] = k * 4096;
+        weights[k] = 16;
+      end
+      set_weights;
+      strict_order = 1'b1;
+      error_allowed = 1'b0;
+      dram_service = 11;
+      dram_latency = 12;
+      dram_jitter = 0;
+      dram_ready_percent = 100;
+      walker_gap = 40;
+      port_flush = 8'd0;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+
+  integer flush_time, before_ok, before_error, down_errors;
+  integer walker_bound;
+
+  initial begin
+    port_enable = 8'd0;
+    walker_enable = 1'b0;
+    host_enable = 1'b0;
+    up_control = 2'b00;
+    inv_start = 1'b0;
+    default_setup;
+
+    wait_cycles(5);
+    rst_n = 1'b1;
+    wait_cycles(5);
+    up_control = 2'b11;
+    wait_cycles(10);
+
+    // mixed traffic with random DRAM timing
+    $display("test: mixed traffic");
+    dram_jitter = 20;
+    dram_ready_percent = 70;
+    port_enable = 8'hFF;
+    walker_enable = 1'b1;
+    host_enable = 1'b1;
+    wait_cycles(12000);
+    drain(5000);
+    $display("  ports done %0d %0d %0d %0d %0d %0d %0d %0d, walker %0d, host %0d",
+             done_ok[0], done_ok[1], done_ok[2], done_ok[3], done_ok[4], done_ok[5], done_ok[6], done_ok[7],
+             walker_reads, host_done);
+    if (walker_reads == 0 || host_done == 0 || dram_writes[0] == 0 || dram_reads[1] == 0)
+      fail("mixed traffic incomplete");
+    // the host competes with its small fixed weight against eight ports of 16
+    total_ok = host_done;
+    for (k = 0; k < 8; k = k + 1) total_ok = total_ok + done_ok[k];
+    if (host_done * (8 * 16 + HOST_WEIGHT) * 2 < total_ok * HOST_WEIGHT ||
+        host_done * (8 * 16 + HOST_WEIGHT) > total_ok * HOST_WEIGHT * 2)
+      fail("host share not set by its weight");
+
+    // token share with weights 1:2:4
+    $display("test: token share, weights 1:2:4");
+    default_setup;
+    weights[0] = 1; weights[1] = 2; weights[2] = 4; weights[3] = 1;
+    weights[4] = 2; weights[5] = 4; weights[6] = 4; weights[7] = 4;
+    set_weights;
+    port_enable = 8'hFF;
+    share_test("1:2:4", 3);
+    drain(5000);
+
+    // uneven channel splits and power-of-two strides
+    $display("test: token share, uneven splits and strides");
+    default_setup;
+    weights[0] = 4; weights[1] = 2; weights[2] = 1; weights[3] = 2;
+    weights[4] = 1; weights[5] = 4; weights[6] = 2; weights[7] = 1;
+    set_weights;
+    split_mode[0] = 1;                   // channel 0 only
+    split_mode[1] = 2;                   // channel 1 only
+    split_mode[2] = 3;                   // three to one
+    stride[3] = 2;                       // 128 B
+    stride[4] = 64;                      // 4 KB
+    stride[5] = 1024;                    // 64 KB
+    stride[6] = 32768;                   // 2 MB
+    stride[7] = 1;                       // 64 B
+    for (k = 0; k < 16; k = k + 1) chan_count[k] = 0;
+    port_enable = 8'hFF;
+    share_test("split", 3);
+    for (k = 3; k < 8; k = k + 1)
+      if (chan_count[k*2] * 10 < chan_count[k*2+1] * 9 || chan_count[k*2+1] * 10 < chan_count[k*2] * 9) begin
+        $display("  port %0d stride %0d lines: channel counts %0d %0d", k, stride[k], chan_count[k*2], chan_count[k*2+1]);
+        fail("power-of-two stride not spread over channels");
+      end
+    if (chan_count[1] != 0 || chan_count[2] != 0)
+      fail("forced channel split not applied");
+    drain(5000);
+
+    // walker priority and latency under full load
+    $display("test: walker latency under load");
+    default_setup;
+    port_enable = 8'hFF;
+    write_percent[0] = 100;
+    wait_cycles(2000);
+    walker_max_latency = 0;
+    walker_reads = 0;
+    walker_enable = 1'b1;
+    walker_gap = 25;
+    wait_cycles(8000);
+    walker_bound = (CREDITS + 1) * dram_service + dram_latency + 30;
+    $display("  walker reads %0d, worst latency %0d cycles, bound %0d", walker_reads, walker_max_latency, walker_bound);
+    if (walker_max_latency > walker_bound)
+      fail("walker latency above bound");
+    if (walker_reads < 80)
+      fail("too few walker reads");
+    drain(5000);
+
+    // decouple flush
+    $display("test: flush on decouple");
+    default_setup;
+    strict_order = 1'b0;
+    error_allowed = 1'b1;
+    port_enable = 8'hFF;
+    wait_cycles(3000);
+    before_ok = done_ok[3];
+    before_error = done_error[3];
+    port_flush[3] = 1'b1;
+    flush_time = cycle;
+    wait_cycles(40);
+    if (dut.q_nonempty[6] || dut.q_nonempty[7])
+      fail("flushed port still has queued chunks");
+    if (done_error[3] == before_error)
+      fail("flush ended no chunks");
+    if (outstanding[3] > 2 * CREDITS)
+      fail("flushed port holds more than the admitted chunks");
+    wait_cycles(300);
+    if (outstanding[3] != 0)
+      fail("flushed port did not drain");
+    $display("  port 3: %0d flushed with error, %0d admitted finished", done_error[3] - before_error, done_ok[3] - before_ok);
+    port_flush[3] = 1'b0;
+    wait_cycles(1000);
+    drain(5000);
+
+    // channel down with port, walker and host traffic
+    $display("test: channel down");
+    default_setup;
+    strict_order = 1'b0;
+    error_allowed = 1'b1;
+    port_enable = 8'hFF;
+    walker_enable = 1'b1;
+    host_enable = 1'b1;
+    wait_cycles(3000);
+    before_error = 0;
+    for (k = 0; k < 8; k = k + 1) before_error = before_error + done_error[k];
+    walker_errors = 0;
+    host_errors = 0;
+    up_control[1] = 1'b0;
+    wait_cycles(30);
+    if (dut.channels[1].channel.e_valid != 8'd0)
+      fail("admitted chunks not ended after channel down");
+    wait_cycles(300);
+    if (dut.channels[1].channel.e_valid != 8'd0)
+      fail("chunk admitted while channel down");
+    up_control[1] = 1'b1;
+    wait_cycles(3000);
+    drain(8000);
+    down_errors = -before_error;
+    for (k = 0; k < 8; k = k + 1) down_errors = down_errors + done_error[k];
+    $display("  errors: ports %0d, walker %0d, host %0d", down_errors, walker_errors, host_errors);
+    if (down_errors == 0)
+      fail("channel down ended no port chunk");
+
+    // channel down with only host and walker reads and writes in flight
+    walker_enable = 1'b1;
+    host_enable = 1'b1;
+    walker_gap = 4;
+    walker_errors = 0;
+    host_read_errors = 0;
+    host_write_errors = 0;
+    for (j = 0; j < 12 && (walker_errors == 0 || host_read_errors == 0 || host_write_errors == 0); j = j + 1) begin
+      wait_cycles(500 + $urandom % 100);
+      up_control[0] = 1'b0;
+      wait_cycles(200);
+      up_control[0] = 1'b1;
+    end
+    drain(8000);
+    $display("  host and walker only, %0d drops: walker errors %0d, host read errors %0d, host write errors %0d",
+             j, walker_errors, host_read_errors, host_write_errors);
+    if (walker_errors == 0 || host_read_errors == 0 || host_write_errors == 0)
+      fail("channel down ended no host or walker chunk");
+
+    // invalidation fence, first with all ports, then with a light port whose
+    // queued chunks wait behind a heavy one
+    $display("test: fence");
+    for (j = 0; j < 2; j = j + 1) begin
+      default_setup;
+      dram_jitter = 10;
+      if (j == 0) begin
+        port_enable = 8'hFF;
+        host_enable = 1'b1;
+      end else begin
+        weights[0] = 1;
+        weights[1] = 8;
+        set_weights;
+        port_enable = 8'h03;
+      end
+      wait_cycles(1000);
+      for (n = 0; n < 10; n = n + 1) begin
+        wait_cycles(50 + $urandom % 200);
+        inv_start = 1'b1;
+        // every port chunk accepted so far, and those accepted this cycle
+        for (k = 0; k < 512; k = k + 1) begin
+          if (r_busy[k] && !r_fence[k] && !(ck_valid[k/64] && !ck_write[k/64] && ck_slot[(k/64)*6 +: 6] == k%64)) begin
+            r_fence[k] = 1'b1; fence_pending = fence_pending + 1; fence_marked = fence_marked + 1;
+          end
+          if (w_busy[k] && !w_fence[k] && !(ck_valid[k/64] && ck_write[k/64] && ck_slot[(k/64)*6 +: 6] == k%64)) begin
+            w_fence[k] = 1'b1; fence_pending = fence_pending + 1; fence_marked = fence_marked + 1;
+          end
+        end
+        wait_cycles(1);
+        inv_start = 1'b0;
+        if (j == 1)
+          while (fence_pending > 0) wait_cycles(1);
+      end
+      wait_cycles(500);
+      drain(5000);
+    end
+    $display("  20 fences over %0d open chunks, %0d cycles with the fence low", fence_marked, fence_low_cycles);
+    if (fence_pending != 0)
+      fail("fence bookkeeping left open");
+    if (fence_marked < 200 || fence_low_cycles < 200)
+      fail("fence test covered too few chunks");
+
+    $display("DRAM: channel 0 %0d reads %0d writes, channel 1 %0d reads %0d writes",
+             dram_reads[0], dram_writes[0], dram_reads[1], dram_writes[1]);
+    if (errors == 0)
+      $display("RESULT: PASS");
+    else
+      $display("RESULT: FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
