@@ -32,7 +32,10 @@ ci:
 # Lint
 # ============================================================================
 
-VERILATOR_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP
+# The crossing FIFOs hold their ready low while their reset is asserted, so an
+# asynchronous reset also feeds logic there; SYNCASYNCNET is waived for that.
+VERILATOR_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP \
+                  -Wno-SYNCASYNCNET --timescale 1ps/1ps
 
 lint: lint-fpga lint-asic
 

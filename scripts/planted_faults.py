@@ -43,8 +43,9 @@ OPERATORS = [
     ("lt_to_le",      re.compile(r"(?<![<=])<(?![<=])"), lambda m: "<="),
     ("lpf_iotype",    re.compile(r"IO_TYPE=LVCMOS(25|33)"),
      lambda m: "IO_TYPE=LVCMOS%s" % ("33" if m.group(1) == "25" else "25")),
-    ("lpf_frequency", re.compile(r"FREQUENCY PORT \"(\w+)\" ([\d.]+) MHZ"),
-     lambda m: "FREQUENCY PORT \"%s\" %s MHZ" % (m.group(1), str(float(m.group(2)) / 2))),
+    ("lpf_frequency", re.compile(r"FREQUENCY PORT \"(\w+)\"(\s+)([\d.]+) MHZ"),
+     lambda m: "FREQUENCY PORT \"%s\"%s%s MHZ" % (m.group(1), m.group(2),
+                                                str(float(m.group(3)) / 2))),
 ]
 OPERATOR_NAMES = [name for name, _, _ in OPERATORS]
 
