@@ -92,13 +92,13 @@ def apply_row(root, row):
     if len(hits) != 1:
         raise RuntimeError("anchor found %d times in %s: %r"
                            % (len(hits), row["file"], row["anchor"]))
-    pattern, _ = operator(row["operator"])
+    pattern, replace = operator(row["operator"])
     line = text_lines[hits[0]]
-    if row["before"] not in line:
-        raise RuntimeError("text %r not in anchored line" % row["before"])
-    mutated = line.replace(row["before"], row["after"], 1)
-    if mutated == line or not pattern.search(line):
-        raise RuntimeError("operator %s does not apply to the line" % row["operator"])
+    match = pattern.search(line)
+    if not match or match.group(0) != row["before"] or replace(match) != row["after"]:
+        raise RuntimeError("operator %s does not give %r -> %r on the line"
+                           % (row["operator"], row["before"], row["after"]))
+    mutated = line[:match.start()] + row["after"] + line[match.end():]
     text_lines[hits[0]] = mutated
     with open(path, "w") as handle:
         handle.write("\n".join(text_lines))
