@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# tb.mk  Top-level testbench targets
+# ----------------------------------------------------------------------------
+
+TB_BUILD        := $(BUILD)/tb
+TB_SOURCES      := tb/tb_top.v tb/tb_sdram_model.v tb/tb_usb_host.v
+TB_HEADERS      := $(wildcard tb/tb_*.vh)
+TB_DUT_FILES    := $(PRIM_SIM_FILES) $(FPGA_FILES)
+TB_MODEL_CASES  := $(sort $(wildcard tests/cases/model_*.txt))
+
+# suites: all (every test, short lengths), quick (register, memory,
+# translation, fault, bypass, same-ID order and block invalidation tests)
+TB_SUITE        ?= all
+TB_ICARUS_SUITE ?= quick
+TB_ARGS         ?=
+TB_FULL_ARGS    ?= +full
+
+TB_VERILATOR    := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+                   --timescale 1ns/1ps --build-jobs 2 -Itb
+TB_ICARUS       := iverilog -g2012 -Itb
+
+# A run passes only when the simulator exits cleanly and the bench printed
+# its closing line with no failure.
+define tb_check
+	status=0; $(1) > $(2) 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) |^[0-9.]+ ns +(PASS|FAIL) |^tb_top: ' $(2) || true; \
+	if [ $$status -ne 0 ]; then echo "tb: simulator exit status $$status, see $(2)"; exit 1; fi; \
+	grep -Eq '^tb_top: [0-9]+ passed, 0 failed$$' $(2) || { echo "tb: no pass line in $(2)"; exit 1; }
+endef
+
+# A planted error in the bench's own model or in an SDRAM timing figure must
+# make its test fail, which shows that the checks can fail at all.
+TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_trcd_ns=40
+
+.PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-list tb-planted
+
+# ============================================================================
+# Model self-test
+# ============================================================================
+
+tb-selftest:
+	mkdir -p $(TB_BUILD)/selftest
+	$(TB_ICARUS) -o $(TB_BUILD)/selftest/sdram.vvp tb/tb_sdram_model.v tb/tb_sdram_selftest.v
+	status=0; vvp -n $(TB_BUILD)/selftest/sdram.vvp > $(TB_BUILD)/selftest/sdram.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL) |selftest:' $(TB_BUILD)/selftest/sdram.log; \
+	test $$status -eq 0 && grep -Eq '^tb_sdram_selftest: [0-9]+ passed, 0 failed$$' $(TB_BUILD)/selftest/sdram.log
+
+# ============================================================================
+# Verilator
+# ============================================================================
+
+$(TB_BUILD)/verilator/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_DUT_FILES) tb/tb.mk
+	mkdir -p $(TB_BUILD)/verilator
+	$(TB_VERILATOR) --top-module tb_top -Mdir $(TB_BUILD)/verilator -o tb_top \
+	    $(TB_SOURCES) $(TB_DUT_FILES) > $(TB_BUILD)/verilator/build.log 2>&1 || \
+	    { tail -40 $(TB_BUILD)/verilator/build.log; exit 1; }
+
+tb-verilator: $(TB_BUILD)/verilator/tb_top
+	$(call tb_check,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=$(TB_SUITE) $(TB_ARGS),$(TB_BUILD)/verilator.log)
+	$(MAKE) --no-print-directory tb-planted
+
+tb-planted: $(TB_BUILD)/verilator/tb_top
+	@for plant in $(TB_PLANTS); do \
+	    test=$${plant%%:*}; args=$${plant#*:}; \
+	    log=$(TB_BUILD)/planted_$$test.log; \
+	    status=0; $(TB_BUILD)/verilator/tb_top +test=$$test $$args > $$log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ] && grep -Eq '^tb_top: 0 passed, 1 failed$$' $$log && grep -q ' ERROR ' $$log; \
+	    then echo "PASS planted $$args in $$test"; \
+	    else echo "FAIL planted $$args in $$test was not caught, see $$log"; exit 1; fi; \
+	done
+
+tb-full: $(TB_BUILD)/verilator/tb_top
+	$(call tb_check,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=all $(TB_FULL_ARGS) $(TB_ARGS),$(TB_BUILD)/full.log)
+
+tb-list: $(TB_BUILD)/verilator/tb_top
+	$(TB_BUILD)/verilator/tb_top +list
+
+# One run per protocol model counterexample. A case with a step that the top
+# level cannot make (a hold inside the subsystem, two steps in one cycle, an
+# RGMII peer) fails here and names the lines it could not run.
+tb-models: $(TB_BUILD)/verilator/tb_top
+	@if [ -z "$(TB_MODEL_CASES)" ]; then echo "tb: no tests/cases/model_*.txt files"; exit 1; fi
+	@passed=0; failed=0; \
+	for case in $(TB_MODEL_CASES); do \
+	    name=$$(basename $$case .txt); log=$(TB_BUILD)/$$name.log; \
+	    $(TB_BUILD)/verilator/tb_top +test=model_case +case=$$case > $$log 2>&1 || true; \
+	    if grep -Eq '^tb_top: 1 passed, 0 failed$$' $$log; then \
+	        passed=$$((passed + 1)); echo "PASS $$name"; \
+	    else \
+	        failed=$$((failed + 1)); \
+	        echo "FAIL $$name ($$(grep -c 'not run at the top level' $$log) lines not run, see $$log)"; \
+	    fi; \
+	done; \
+	echo "tb-models: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# ============================================================================
+# Icarus
+# ============================================================================
+
+$(TB_BUILD)/icarus/tb_top.vvp: $(TB_SOURCES) $(TB_HEADERS) $(TB_DUT_FILES) tb/tb.mk
+	mkdir -p $(TB_BUILD)/icarus
+	$(TB_ICARUS) -s tb_top -o $@ $(TB_SOURCES) $(TB_DUT_FILES) > $(TB_BUILD)/icarus/build.log 2>&1 || \
+	    { tail -40 $(TB_BUILD)/icarus/build.log; exit 1; }
+
+tb-icarus: $(TB_BUILD)/icarus/tb_top.vvp
+	$(call tb_check,vvp -n $(TB_BUILD)/icarus/tb_top.vvp +suite=$(TB_ICARUS_SUITE) $(TB_ARGS),$(TB_BUILD)/icarus.log)

@@ -1,0 +1,262 @@
+// ----------------------------------------------------------------------------
+// tb_runner.vh  Test selection, watchdog and summary
+// ----------------------------------------------------------------------------
+
+    // ========================================================================
+    // Test list
+    // ========================================================================
+
+    localparam TEST_COUNT = 22;
+
+    function [8*40-1:0] test_name(input integer index);
+        case (index)
+            0:  test_name = "reg_access";
+            1:  test_name = "mem_access";
+            2:  test_name = "hit_miss";
+            3:  test_name = "block_2mb";
+            4:  test_name = "merge_two_ports";
+            5:  test_name = "fault_each_type";
+            6:  test_name = "bypass_ctx";
+            7:  test_name = "same_id_write_order";
+            8:  test_name = "inv_race_walk";
+            9:  test_name = "host_write_then_inv";
+            10: test_name = "inv_page_in_block";
+            11: test_name = "inv_vs_held_write";
+            12: test_name = "host_stall_under_load";
+            13: test_name = "channel_reset_midtraffic";
+            14: test_name = "stride_channel_balance";
+            15: test_name = "token_share_uneven_split";
+            16: test_name = "decouple_drain";
+            17: test_name = "reset_each_domain";
+            18: test_name = "model_case";
+            default: test_name = "";
+        endcase
+    endfunction
+
+    // The CI suite leaves out the counterexample replay, which runs once per
+    // file from the make fragment.
+    function in_suite(input [8*40-1:0] suite, input integer index);
+        begin
+            if (suite == "all")
+                in_suite = index != 18;
+            else if (suite == "quick")
+                in_suite = index == 0 || index == 1 || index == 2 || index == 5 || index == 6 ||
+                           index == 7 || index == 10;
+            else
+                in_suite = index != 18;
+        end
+    endfunction
+
+    // ========================================================================
+    // One test
+    // ========================================================================
+
+    // The counters are kept public, because a Verilator build folded a
+    // counter written only in the main block to its start value across the
+    // timed test calls.
+    integer tests_passed /*verilator public*/;
+    integer tests_failed /*verilator public*/;
+    integer test_limit_ns;
+    reg [63:0] watchdog_deadline;
+    integer sdram_errors_before [0:1];
+    integer usb_errors_before;
+
+    task test_begin(input [8*40-1:0] name);
+        begin
+            current_test = name;
+            test_errors  = 0;
+            watchdog_deadline = $time + test_limit_ns;
+            $display("%0.1f ns  %0s: start", $realtime, name);
+            board_reset;
+            tables_reset;
+            faults_reset;
+            records_matched = 0;
+            u_usb.rx_stall_percent = 10;
+            u_usb.tx_stall_percent = 10;
+            sdram_errors_before[0] = u_sdram0.error_count;
+            sdram_errors_before[1] = u_sdram1.error_count;
+            usb_errors_before      = u_usb.error_count;
+        end
+    endtask
+
+    task test_end;
+        integer    e;
+        reg [31:0] value;
+        begin
+            // every request answered
+            for (e = 0; e < 8; e = e + 1) port_wait_idle(e, 50000);
+            faults_check(1'b1);
+            host_reg_read(R_FQ_STATUS, value);
+            if (value[31:16] != 0) begin
+                $sformat(message, "fault queue dropped %0d records", value[31:16]);
+                error(message);
+            end
+            if (u_sdram0.error_count != sdram_errors_before[0] ||
+                u_sdram1.error_count != sdram_errors_before[1]) begin
+                $sformat(message, "SDRAM models reported %0d and %0d violations",
+                         u_sdram0.error_count - sdram_errors_before[0],
+                         u_sdram1.error_count - sdram_errors_before[1]);
+                error(message);
+            end
+            if (u_usb.error_count != usb_errors_before) begin
+                $sformat(message, "USB device reported %0d protocol errors", u_usb.error_count - usb_errors_before);
+                error(message);
+            end
+            $sformat(message, "checked %0d read and %0d write bursts, %0d beats, %0d fault records",
+                     checked_reads, checked_writes, checked_beats, records_matched);
+            note(message);
+            watchdog_deadline = 64'd0;
+            if (test_errors == 0) begin
+                tests_passed = tests_passed + 1;
+                $display("%0.1f ns  PASS %0s", $realtime, current_test);
+            end else begin
+                tests_failed = tests_failed + 1;
+                $display("%0.1f ns  FAIL %0s (%0d errors)", $realtime, current_test, test_errors);
+            end
+        end
+    endtask
+
+    // Each test body runs in its own process, started by an event, which
+    // keeps every generated coroutine small enough to compile quickly.
+    reg test_done;
+
+    event start_reg_access;
+    event start_mem_access;
+    event start_hit_miss;
+    event start_block_2mb;
+    event start_merge_two_ports;
+    event start_fault_each_type;
+    event start_bypass_ctx;
+    event start_same_id_write_order;
+    event start_inv_race_walk;
+    event start_host_write_then_inv;
+    event start_inv_page_in_block;
+    event start_inv_vs_held_write;
+    event start_host_stall_under_load;
+    event start_channel_reset_midtraffic;
+    event start_stride_channel_balance;
+    event start_token_share_uneven_split;
+    event start_decouple_drain;
+    event start_reset_each_domain;
+    event start_model_case;
+
+    always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
+    always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
+    always @(start_hit_miss) begin test_hit_miss; test_done = 1'b1; end
+    always @(start_block_2mb) begin test_block_2mb; test_done = 1'b1; end
+    always @(start_merge_two_ports) begin test_merge_two_ports; test_done = 1'b1; end
+    always @(start_fault_each_type) begin test_fault_each_type; test_done = 1'b1; end
+    always @(start_bypass_ctx) begin test_bypass_ctx; test_done = 1'b1; end
+    always @(start_same_id_write_order) begin test_same_id_write_order; test_done = 1'b1; end
+    always @(start_inv_race_walk) begin test_inv_race_walk; test_done = 1'b1; end
+    always @(start_host_write_then_inv) begin test_host_write_then_inv; test_done = 1'b1; end
+    always @(start_inv_page_in_block) begin test_inv_page_in_block; test_done = 1'b1; end
+    always @(start_inv_vs_held_write) begin test_inv_vs_held_write; test_done = 1'b1; end
+    always @(start_host_stall_under_load) begin test_host_stall_under_load; test_done = 1'b1; end
+    always @(start_channel_reset_midtraffic) begin test_channel_reset_midtraffic; test_done = 1'b1; end
+    always @(start_stride_channel_balance) begin test_stride_channel_balance; test_done = 1'b1; end
+    always @(start_token_share_uneven_split) begin test_token_share_uneven_split; test_done = 1'b1; end
+    always @(start_decouple_drain) begin test_decouple_drain; test_done = 1'b1; end
+    always @(start_reset_each_domain) begin test_reset_each_domain; test_done = 1'b1; end
+    always @(start_model_case) begin test_model_case; test_done = 1'b1; end
+
+    task run_test(input integer index);
+        begin
+            test_begin(test_name(index));
+            test_done = 1'b0;
+            case (index)
+                0:  -> start_reg_access;
+                1:  -> start_mem_access;
+                2:  -> start_hit_miss;
+                3:  -> start_block_2mb;
+                4:  -> start_merge_two_ports;
+                5:  -> start_fault_each_type;
+                6:  -> start_bypass_ctx;
+                7:  -> start_same_id_write_order;
+                8:  -> start_inv_race_walk;
+                9:  -> start_host_write_then_inv;
+                10: -> start_inv_page_in_block;
+                11: -> start_inv_vs_held_write;
+                12: -> start_host_stall_under_load;
+                13: -> start_channel_reset_midtraffic;
+                14: -> start_stride_channel_balance;
+                15: -> start_token_share_uneven_split;
+                16: -> start_decouple_drain;
+                17: -> start_reset_each_domain;
+                18: -> start_model_case;
+                default: test_done = 1'b1;
+            endcase
+            wait (test_done);
+            test_end;
+        end
+    endtask
+
+    // ========================================================================
+    // Summary and watchdog
+    // ========================================================================
+
+    task summary_and_exit;
+        begin
+            $display("tb_top: %0d passed, %0d failed", tests_passed, tests_failed);
+            if (tests_failed != 0 || tests_passed == 0) $fatal(1, "top-level testbench failed");
+            $finish;
+        end
+    endtask
+
+    // A hang fails the running test and ends the run, because the stuck
+    // thread cannot be resumed.
+    always #10000 begin
+        if (watchdog_deadline != 64'd0 && $time > watchdog_deadline) begin
+            $display("%0.1f ns  ERROR %0s: watchdog expired after %0d ns", $realtime, current_test,
+                     test_limit_ns);
+            $display("%0.1f ns  FAIL %0s (watchdog)", $realtime, current_test);
+            tests_failed = tests_failed + 1;
+            summary_and_exit;
+        end
+    end
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+
+    reg [8*40-1:0] requested;
+    reg [8*40-1:0] suite;
+    integer        index;
+    integer        found;
+    integer        seed;
+
+    initial begin
+        tests_passed      = 0;
+        tests_failed      = 0;
+        watchdog_deadline = 64'd0;
+        btn_rst_n         = 1'b0;
+        long_run          = $test$plusargs("full") ? 1'b1 : 1'b0;
+        if (!$value$plusargs("limit_us=%d", test_limit_ns)) test_limit_ns = long_run ? 20000 : 5000;
+        test_limit_ns = test_limit_ns * 1000;
+        if ($value$plusargs("seed=%d", seed)) u_usb.random_state = seed;
+
+        if ($test$plusargs("list")) begin
+            for (index = 0; index < TEST_COUNT; index = index + 1)
+                if (test_name(index) != "") $display("%0s", test_name(index));
+            $finish;
+        end
+
+        memory_fill;
+        if ($value$plusargs("test=%s", requested)) begin
+            found = 0;
+            for (index = 0; index < TEST_COUNT; index = index + 1)
+                if (test_name(index) != "" && test_name(index) == requested) begin
+                    found = 1;
+                    run_test(index);
+                end
+            if (!found) begin
+                $display("tb_top: no test named %0s (use +list)", requested);
+                tests_failed = tests_failed + 1;
+            end
+        end else begin
+            if (!$value$plusargs("suite=%s", suite)) suite = "all";
+            for (index = 0; index < TEST_COUNT; index = index + 1)
+                if (test_name(index) != "" && in_suite(suite, index)) run_test(index);
+        end
+        summary_and_exit;
+    end
