@@ -104,12 +104,15 @@ module barbet_port #(
   // chunk done lanes
   input              dn0_valid,
   input              dn0_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Burst tags are below eight, so the top bit of each lane's tag is zero
   input      [3:0]   dn0_burst,
   input      [5:0]   dn0_slot,
   input              dn0_error,
   input              dn1_valid,
   input              dn1_write,
   input      [3:0]   dn1_burst,
+  /* verilator lint_on UNUSEDSIGNAL */
   input      [5:0]   dn1_slot,
   input              dn1_error,
 
@@ -129,6 +132,7 @@ module barbet_port #(
   output     [71:0]  tr_rec
 );
 
+
   // --------------------------------------------------------------------------
   // Codes
   // --------------------------------------------------------------------------
@@ -146,6 +150,17 @@ module barbet_port #(
   localparam [3:0] F_LINK       = 4'd12;
   localparam [3:0] F_CHANNEL    = 4'd13;
 
+  // Fault sources. A check fault keeps its code with the slot's context and
+  // a walker fault keeps its code and level in its slot, and the other
+  // codes follow from the source.
+  localparam [2:0] C_CHECK    = 3'd0;
+  localparam [2:0] C_PAGE     = 3'd1;
+  localparam [2:0] C_BLOCK    = 3'd2;
+  localparam [2:0] C_WALK     = 3'd3;
+  localparam [2:0] C_DECOUPLE = 3'd4;
+  localparam [2:0] C_LINK     = 3'd5;
+  localparam [2:0] C_CHANNEL  = 3'd6;
+
   localparam [1:0] RESP_OKAY   = 2'd0;
   localparam [1:0] RESP_SLVERR = 2'd2;
   localparam [1:0] RESP_DECERR = 2'd3;
@@ -155,73 +170,91 @@ module barbet_port #(
   // Own state is cleared by reset and by the clear pulse of a drained port
   wire flush_n = rst_n && !clear;
 
+  // The chunk flags of the reorder buffer hold no reset, so a sweep zeroes
+  // them after reset and clear, and no request is taken until it ends
+  reg         sweep;
+  reg  [3:0]  sweep_word;
+
+  always @(posedge clk)
+    if (!flush_n) begin
+      sweep      <= 1'b1;
+      sweep_word <= 4'd0;
+    end else if (sweep) begin
+      sweep      <= sweep_word != 4'd15;
+      sweep_word <= sweep_word + 4'd1;
+    end
+
   // --------------------------------------------------------------------------
   // Helpers
   // --------------------------------------------------------------------------
-  function [3:0] first16;
-    input [15:0] v;
+  function [2:0] first8;
+    input [7:0] v;
     integer k;
     begin
-      first16 = 4'd0;
-      for (k = 15; k >= 0; k = k - 1)
+      first8 = 3'd0;
+      for (k = 7; k >= 0; k = k - 1)
         if (v[k])
-          first16 = k[3:0];
+          first8 = k[2:0];
     end
   endfunction
 
-  // Round robin: first set bit above the last winner, else the first
-  function [3:0] next16;
-    input [15:0] v;
-    input [3:0]  last;
-    reg   [15:0] above;
+  // Round robin: first set bit above the last winner, else the first. The
+  // pickers keep the bits above their last winner as a mask.
+  function [2:0] next8;
+    input [7:0] v;
+    input [7:0] above;
     begin
-      above  = v & ~((16'd2 << last) - 16'd1);
-      next16 = (|above) ? first16(above) : first16(v);
+      next8 = (|(v & above)) ? first8(v & above) : first8(v);
+    end
+  endfunction
+
+  function [7:0] above8;
+    input [2:0] index;
+    integer k;
+    begin
+      for (k = 0; k < 8; k = k + 1)
+        above8[k] = k > index;
     end
   endfunction
 
   // --------------------------------------------------------------------------
   // Burst slots
   // --------------------------------------------------------------------------
-  reg  [47:0]  slot_state;
-  reg  [15:0]  slot_write;
-  reg  [15:0]  slot_bypass;
-  reg  [15:0]  slot_faulted;
-  reg  [15:0]  slot_decerr;
-  reg  [15:0]  slot_werr;
-  reg  [15:0]  slot_wdone;
-  reg  [15:0]  slot_responded;
-  reg  [15:0]  slot_record;
-  reg  [15:0]  slot_ctx_valid;
-  reg  [63:0]  slot_fault_type;
-  reg  [31:0]  slot_fault_level;
-  reg  [31:0]  slot_lookup;
-  reg  [95:0]  slot_issued;
-  reg  [95:0]  slot_done;
-  reg  [63:0]  slot_pred;
-  reg  [15:0]  slot_pred_valid;
-  reg  [255:0] slot_dep;
-  reg  [191:0] slot_page;
+  reg  [23:0]  slot_state;
+  reg  [7:0]   slot_write;
+  reg  [7:0]   slot_bypass;
+  reg  [7:0]   slot_faulted;
+  reg  [7:0]   slot_decerr;
+  reg  [7:0]   slot_werr;
+  reg  [7:0]   slot_wdone;
+  reg  [7:0]   slot_responded;
+  reg  [7:0]   slot_answered;
+  reg  [7:0]   slot_record;
+  reg  [7:0]   slot_ctx_valid;
+  reg  [23:0]  slot_source;
+  reg  [47:0]  slot_walk_fault;
+  reg  [15:0]  slot_lookup;
+  reg  [47:0]  slot_issued;
+  reg  [47:0]  slot_done;
+  reg  [23:0]  slot_pred;
+  reg  [7:0]   slot_pred_valid;
+  reg  [63:0]  slot_dep;
+  reg  [63:0]  slot_page;
 
-  // Fields read by one index at a time
-  reg  [35:0]  mem_vpage [0:15];
-  reg  [11:0]  mem_voff  [0:15];
-  reg  [20:0]  mem_vline [0:15];
-  reg  [2:0]   mem_vbeat [0:15];
-  reg  [7:0]   mem_len   [0:15];
-  reg  [3:0]   mem_id    [0:15];
-  reg  [7:0]   mem_user  [0:15];
-  reg  [5:0]   mem_base  [0:15];
-  reg  [5:0]   mem_count [0:15];
-  reg  [3:0]   mem_ctx   [0:15];
-  reg  [14:0]  mem_frame [0:15];
+  // Fields read by one index at a time, grouped by the index that reads them
+  reg  [71:0]  mem_info   [0:7];
+  reg  [7:0]   mem_check  [0:7];
+  reg  [14:0]  mem_frame  [0:7];
+  reg  [20:0]  mem_reader [0:7];
+  reg  [3:0]   mem_id     [0:7];
+  reg  [3:0]   mem_tag    [0:7];
 
-  reg  [15:0]  st_free, st_check, st_xlate, st_pipe, st_park, st_issue, st_drain;
-  reg  [15:0]  quiet;
-  reg  [15:0]  blocker;
+  reg  [7:0]   st_free, st_check, st_xlate, st_pipe, st_park, st_issue, st_drain;
+  reg  [7:0]   quiet;
+  reg  [7:0]   blocker;
 
   always @* begin
-    for (i = 0; i < 16; i = i + 1) begin
+    for (i = 0; i < 8; i = i + 1) begin
       st_free[i]  = slot_state[i*3 +: 3] == S_FREE;
       st_check[i] = slot_state[i*3 +: 3] == S_CHECK;
       st_xlate[i] = slot_state[i*3 +: 3] == S_XLATE;
@@ -241,6 +274,10 @@ module barbet_port #(
   wire [6:0]  wb_free;
   wire [5:0]  rob_base_new;
   wire [5:0]  wb_base_new;
+  wire [3:0]  rob_tag_new;
+  wire [3:0]  wb_tag_new;
+  wire        rob_tags;
+  wire        wb_tags;
 
   // Lines touched by a burst
   wire        ar_carry  = ({1'b0, s_arlen[2:0]} + {1'b0, s_araddr[5:3]}) > 4'd7;
@@ -251,18 +288,18 @@ module barbet_port #(
   // The slot claimed in the previous cycle is set up in this one and still
   // reads as free.
   reg         in_valid;
-  reg  [3:0]  in_slot;
-  wire [15:0] open_slots = st_free & ~(in_valid ? 16'd1 << in_slot : 16'd0);
+  reg  [2:0]  in_slot;
+  wire [7:0]  open_slots = st_free & ~(in_valid ? 8'd1 << in_slot : 8'd0);
   wire        slot_avail = |open_slots;
-  wire [3:0]  new_slot   = first16(open_slots);
+  wire [2:0]  new_slot   = first8(open_slots);
   reg         aw_turn;
 
   // Space is judged only on a valid request, so the ready outputs stay known
   // while an idle master leaves its address and length undriven.
-  wire ar_room  = !s_arvalid || ({1'b0, ar_chunks} <= rob_free);
-  wire aw_room  = !s_awvalid || ({1'b0, aw_chunks} <= wb_free);
-  wire ar_ok    = flush_n && !decouple && slot_avail && ar_room;
-  wire aw_ok    = flush_n && !decouple && slot_avail && aw_room;
+  wire ar_room  = !s_arvalid || ({1'b0, ar_chunks} <= rob_free && rob_tags);
+  wire aw_room  = !s_awvalid || ({1'b0, aw_chunks} <= wb_free && wb_tags);
+  wire ar_ok    = flush_n && !decouple && !sweep && slot_avail && ar_room;
+  wire aw_ok    = flush_n && !decouple && !sweep && slot_avail && aw_room;
   wire aw_first = aw_turn || !(s_arvalid && ar_ok);
 
   assign s_awready = aw_ok && aw_first;
@@ -296,6 +333,7 @@ module barbet_port #(
   reg  [7:0]  in_user;
   reg  [5:0]  in_chunks;
   reg  [5:0]  in_base;
+  reg  [3:0]  in_tag;
 
   always @(posedge clk) begin
     if (!flush_n)
@@ -311,39 +349,36 @@ module barbet_port #(
       in_user   <= acc_user;
       in_chunks <= take_aw ? aw_chunks : ar_chunks;
       in_base   <= take_aw ? wb_base_new : rob_base_new;
+      in_tag    <= take_aw ? wb_tag_new : rob_tag_new;
     end
   end
 
   always @(posedge clk)
     if (in_valid) begin
-      mem_vpage[in_slot] <= in_addr[47:12];
-      mem_voff[in_slot]  <= in_addr[11:0];
-      mem_vline[in_slot] <= in_addr[26:6];
-      mem_vbeat[in_slot] <= in_addr[5:3];
-      mem_len[in_slot]   <= in_len;
-      mem_id[in_slot]    <= in_id;
-      mem_user[in_slot]  <= in_user;
-      mem_base[in_slot]  <= in_base;
-      mem_count[in_slot] <= in_chunks;
+      mem_info[in_slot]   <= {in_chunks, in_base, in_id, in_user, in_addr};
+      mem_reader[in_slot] <= {in_id, in_base, in_addr[5:3], in_len};
+      mem_id[in_slot]     <= in_id;
+      mem_tag[in_slot]    <= in_tag;
     end
 
   // A write waits for every older unissued request on the same page. The
-  // tag holds only VA[23:12], which can order two pages that need no order
+  // tag holds only VA[19:12], which can order two pages that need no order
   // but never misses a real conflict.
-  reg  [15:0] same_page;
+  reg  [7:0]  same_page;
   always @*
-    for (i = 0; i < 16; i = i + 1)
-      same_page[i] = in_write && blocker[i] && slot_page[i*12 +: 12] == in_addr[23:12];
+    for (i = 0; i < 8; i = i + 1)
+      same_page[i] = in_write && blocker[i] && slot_page[i*8 +: 8] == in_addr[19:12];
 
   genvar g;
   generate
-    for (g = 0; g < 16; g = g + 1) begin : order
-      localparam [3:0] INDEX = g;
+    for (g = 0; g < 8; g = g + 1) begin : order
+      localparam [2:0] INDEX = g;
       always @(posedge clk)
-        if (in_valid && in_slot == INDEX)
-          slot_dep[g*16 +: 16] <= same_page;
-        else
-          slot_dep[g*16 +: 16] <= slot_dep[g*16 +: 16] & blocker;
+        if (in_valid && in_slot == INDEX) begin
+          slot_dep[g*8 +: 8]  <= same_page;
+          slot_page[g*8 +: 8] <= in_addr[19:12];
+        end else
+          slot_dep[g*8 +: 8] <= slot_dep[g*8 +: 8] & blocker;
     end
   endgenerate
 
@@ -351,7 +386,7 @@ module barbet_port #(
   // Check
   // --------------------------------------------------------------------------
   wire        chk_valid;
-  wire [3:0]  chk_slot;
+  wire [2:0]  chk_slot;
   wire [3:0]  chk_fault;
   wire        chk_decerr;
   wire [3:0]  chk_ctx;
@@ -386,117 +421,120 @@ module barbet_port #(
 
   always @(posedge clk)
     if (chk_valid)
-      mem_ctx[chk_slot] <= chk_ctx;
+      mem_check[chk_slot] <= {chk_fault, chk_ctx};
 
   // --------------------------------------------------------------------------
   // Response order
   // --------------------------------------------------------------------------
   // Each burst keeps the slot of the previous burst with the same ID and
-  // direction, and responds only once that one has responded.
-  reg  [31:0]  tail_valid;
-  reg  [3:0]   tail_slot [0:31];
+  // direction, and responds only once that one has responded. The youngest
+  // burst of each ID and direction carries a tail flag.
+  reg  [31:0]  slot_id;
+  reg  [7:0]   slot_tail;
 
   wire         r_retire;
-  reg  [3:0]   r_slot;
-  reg  [3:0]   r_id;
+  reg  [2:0]   r_slot;
   wire         b_fire;
-  reg  [3:0]   b_slot;
-  reg  [3:0]   b_id;
+  reg  [2:0]   b_slot;
 
-  wire [4:0]   in_tail  = {in_write, in_id};
-  wire [3:0]   pred_new  = tail_slot[in_tail];
-  wire         pred_gone = in_write ? (b_fire && b_slot == pred_new)
-                                    : (r_retire && r_slot == pred_new);
-  wire         pred_live = tail_valid[in_tail] && !pred_gone;
-  wire [3:0]   r_tail    = tail_slot[{1'b0, r_id}];
-  wire [3:0]   b_tail    = tail_slot[{1'b1, b_id}];
-
-  always @(posedge clk)
-    if (in_valid)
-      tail_slot[in_tail] <= in_slot;
-
-  always @(posedge clk) begin
-    if (!flush_n) begin
-      tail_valid <= 32'd0;
-    end else begin
-      if (r_retire && r_tail == r_slot)
-        tail_valid[{1'b0, r_id}] <= 1'b0;
-      if (b_fire && b_tail == b_slot)
-        tail_valid[{1'b1, b_id}] <= 1'b0;
-      if (in_valid)
-        tail_valid[in_tail] <= 1'b1;
+  // Slots that respond in this cycle
+  reg  [7:0]   responding;
+  reg  [7:0]   same_id;
+  always @*
+    for (i = 0; i < 8; i = i + 1) begin
+      responding[i] = (r_retire && r_slot == i[2:0]) || (b_fire && b_slot == i[2:0]);
+      same_id[i]    = slot_write[i] == in_write && slot_id[i*4 +: 4] == in_id;
     end
-  end
+
+  // At most one slot matches, so its index is the OR of the set bits
+  wire [7:0]   pred_vec  = slot_tail & same_id & ~st_free & ~slot_responded & ~responding;
+  wire         pred_live = |pred_vec;
+  wire [2:0]   pred_new  = {|(pred_vec & 8'hF0), |(pred_vec & 8'hCC), |(pred_vec & 8'hAA)};
+
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : tail
+      localparam [2:0] INDEX = g;
+      always @(posedge clk)
+        if (in_valid && in_slot == INDEX) begin
+          slot_id[g*4 +: 4] <= in_id;
+          slot_tail[g]      <= 1'b1;
+        end else if (in_valid && same_id[g]) begin
+          slot_tail[g]      <= 1'b0;
+        end
+    end
+  endgenerate
 
   // --------------------------------------------------------------------------
   // Write data
   // --------------------------------------------------------------------------
-  reg  [3:0]  wq_slot [0:15];
-  reg  [3:0]  wq_head;
-  reg  [3:0]  wq_tail;
-  reg  [4:0]  wq_count;
+  // Beats of a chunk outside its burst are written with zero strobes before
+  // the first beat and after the last, so the crossbar can copy every chunk
+  // whole. Only the first and last chunk of a burst need these fill beats.
+  reg  [19:0] wq_word [0:7];
+  reg  [2:0]  wq_head;
+  reg  [2:0]  wq_tail;
+  reg  [3:0]  wq_count;
 
   reg         w_active;
-  reg  [3:0]  w_slot;
+  reg  [2:0]  w_slot;
   reg  [8:0]  w_ptr;
   reg  [7:0]  w_left;
-  reg         w_first;
-  reg  [2:0]  w_low;
+  reg  [2:0]  w_lead;
+  reg         w_trail;
 
-  wire [3:0]  wq_next  = wq_slot[wq_head];
-  wire        w_load   = !w_active && wq_count != 5'd0 && !decouple;
-  wire        w_beat   = s_wvalid && s_wready;
-  wire        w_finish = w_beat && w_left == 8'd0;
+  wire [19:0] wq_next  = wq_word[wq_head];
+  wire        w_load   = !w_active && wq_count != 4'd0 && !decouple;
+  wire        w_data   = w_active && w_lead == 3'd0 && !w_trail && !decouple;
+  wire        w_fill   = w_active && (w_lead != 3'd0 || w_trail) && !decouple;
+  wire        w_beat   = s_wvalid && w_data;
+  wire        w_line   = w_ptr[2:0] == 3'd7;
+  wire        w_last   = w_beat && w_left == 8'd0;
+  wire        w_finish = (w_last && w_line) || (w_trail && w_line && !decouple);
 
-  // Beats of a chunk outside its burst are never written, so each chunk
-  // slot keeps the first and last beat written and the read side masks
-  // the strobes of the rest.
-  wire [2:0]  w_beat_low = (w_first || w_ptr[2:0] == 3'd0) ? w_ptr[2:0] : w_low;
-
-  assign s_wready = w_active && !decouple;
+  assign s_wready = w_data;
 
   wire        wq_push  = in_valid && in_write;
 
   always @(posedge clk)
     if (wq_push)
-      wq_slot[wq_tail] <= in_slot;
+      wq_word[wq_tail] <= {in_slot, in_base, in_addr[5:3], in_len};
 
   always @(posedge clk) begin
     if (!flush_n || decouple) begin
-      wq_head  <= 4'd0;
-      wq_tail  <= 4'd0;
-      wq_count <= 5'd0;
+      wq_head  <= 3'd0;
+      wq_tail  <= 3'd0;
+      wq_count <= 4'd0;
       w_active <= 1'b0;
+      w_trail  <= 1'b0;
     end else begin
       if (wq_push)
-        wq_tail <= wq_tail + 4'd1;
+        wq_tail <= wq_tail + 3'd1;
       if (w_load)
-        wq_head <= wq_head + 4'd1;
-      wq_count <= wq_count + {4'd0, wq_push} - {4'd0, w_load};
+        wq_head <= wq_head + 3'd1;
+      wq_count <= wq_count + {3'd0, wq_push} - {3'd0, w_load};
       if (w_load)
         w_active <= 1'b1;
       else if (w_finish)
         w_active <= 1'b0;
+      if (w_finish)
+        w_trail <= 1'b0;
+      else if (w_last)
+        w_trail <= 1'b1;
     end
     if (w_load) begin
-      w_slot  <= wq_next;
-      w_ptr   <= {mem_base[wq_next], mem_vbeat[wq_next]};
-      w_left  <= mem_len[wq_next];
-      w_first <= 1'b1;
-    end else if (w_beat) begin
-      w_ptr   <= w_ptr + 9'd1;
-      w_left  <= w_left - 8'd1;
-      w_first <= 1'b0;
+      w_slot <= wq_next[19:17];
+      w_ptr  <= {wq_next[16:11], 3'd0};
+      w_lead <= wq_next[10:8];
+      w_left <= wq_next[7:0];
+    end else begin
+      if (w_beat || w_fill)
+        w_ptr <= w_ptr + 9'd1;
+      if (w_beat)
+        w_left <= w_left - 8'd1;
+      if (w_fill && !w_trail)
+        w_lead <= w_lead - 3'd1;
     end
-    if (w_beat)
-      w_low <= w_beat_low;
   end
-
-  reg  [5:0]  wb_span [0:63];
-
-  always @(posedge clk)
-    if (w_beat)
-      wb_span[w_ptr[8:3]] <= {w_beat_low, w_ptr[2:0]};
 
   wire [71:0] wb_word;
 
@@ -505,55 +543,77 @@ module barbet_port #(
     .DEPTH_LOG2 (9)
   ) u_wb (
     .clk        (clk),
-    .we         (w_beat),
+    .we         (w_beat || w_fill),
     .waddr      (w_ptr),
-    .wdata      ({s_wstrb, s_wdata}),
+    .wdata      ({w_fill ? 8'd0 : s_wstrb, s_wdata}),
     .re         (wb_re),
     .raddr      (wb_raddr),
+    .out_enable (1'b1),
+    .out_zero   (1'b0),
     .rdata      (wb_word)
   );
 
-  reg  [8:0]  wb_addr_q;
-  reg         wb_in_span;
-  wire [5:0]  wb_addr_span = wb_span[wb_addr_q[8:3]];
-
-  always @(posedge clk) begin
-    if (wb_re)
-      wb_addr_q <= wb_raddr;
-    wb_in_span <= wb_addr_q[2:0] >= wb_addr_span[5:3] && wb_addr_q[2:0] <= wb_addr_span[2:0];
-  end
-
   assign wb_rdata = wb_word[63:0];
-  assign wb_rstrb = wb_word[71:64] & {8{wb_in_span}};
+  assign wb_rstrb = wb_word[71:64];
+
+  // --------------------------------------------------------------------------
+  // Slot information port
+  // --------------------------------------------------------------------------
+  // Translation, fault records and the chunk issuer share one read port of
+  // the slot fields. The issuer's load comes first, then a record, then a
+  // translation.
+  localparam [1:0] CA_IDLE = 2'd0;
+  localparam [1:0] CA_LOAD = 2'd1;
+  localparam [1:0] CA_RUN  = 2'd2;
+
+  reg  [1:0]  ca_state;
+  reg  [2:0]  ca_slot;
+  wire        ca_loading = ca_state == CA_LOAD;
+
+  reg         f_held;
+  wire [7:0]  f_cand   = slot_record & ~st_check;
+  wire        f_load   = !f_held && |f_cand && !ca_loading;
+  wire [2:0]  f_choice = first8(f_cand);
+
+  reg  [7:0]  t0_above;
+  wire        t0_fire = |st_xlate && !decouple && !inv_start && !ca_loading && !f_load;
+  wire [2:0]  t0_slot = next8(st_xlate, t0_above);
+
+  wire [2:0]  info_slot  = ca_loading ? ca_slot : f_load ? f_choice : t0_slot;
+  wire [71:0] info       = mem_info[info_slot];
+  wire [7:0]  info_check = mem_check[info_slot];
+  wire [3:0]  info_ctx   = info_check[3:0];
+  wire [14:0] info_frame = mem_frame[info_slot];
+  wire [5:0]  info_count = info[71:66];
+  wire [5:0]  info_base  = info[65:60];
+  wire [3:0]  info_id    = info[59:56];
+  wire [7:0]  info_user  = info[55:48];
+  wire [47:0] info_addr  = info[47:0];
 
   // --------------------------------------------------------------------------
   // Translate
   // --------------------------------------------------------------------------
-  reg  [3:0]  t0_last;
-  wire        t0_fire = |st_xlate && !decouple && !inv_start;
-  wire [3:0]  t0_slot = next16(st_xlate, t0_last);
-
   reg         t1_valid;
-  reg  [3:0]  t1_slot;
+  reg  [2:0]  t1_slot;
   reg  [3:0]  t1_ctx;
   reg  [35:0] t1_vpn;
 
   always @(posedge clk) begin
     if (!flush_n) begin
       t1_valid <= 1'b0;
-      t0_last  <= 4'd0;
+      t0_above <= 8'd0;
     end else begin
       t1_valid <= t0_fire;
       if (t0_fire)
-        t0_last <= t0_slot;
+        t0_above <= above8(t0_slot);
     end
     t1_slot <= t0_slot;
-    t1_ctx  <= mem_ctx[t0_slot];
-    t1_vpn  <= mem_vpage[t0_slot];
+    t1_ctx  <= info_ctx;
+    t1_vpn  <= info_addr[47:12];
   end
 
   wire        ut_valid;
-  wire [3:0]  ut_tag;
+  wire [2:0]  ut_tag;
   wire [3:0]  ut_ctx;
   wire [35:0] ut_vpn;
   wire        ut_hit;
@@ -611,7 +671,6 @@ module barbet_port #(
   wire [1:0]  park_entry;
   wire        ans_valid;
   wire [3:0]  ans_entries;
-  wire        ans_ok;
   wire        ans_fault;
   wire [3:0]  ans_code;
   wire [1:0]  ans_level;
@@ -647,7 +706,6 @@ module barbet_port #(
     .xr_level        (xr_level),
     .ans_valid       (ans_valid),
     .ans_entries     (ans_entries),
-    .ans_ok          (ans_ok),
     .ans_fault       (ans_fault),
     .ans_code        (ans_code),
     .ans_level       (ans_level),
@@ -666,10 +724,18 @@ module barbet_port #(
       mem_frame[ut_tag] <= ut_frame;
 
   // Slots answered by the result bus
-  reg  [15:0] answered;
+  reg  [7:0]  answered;
   always @*
-    for (i = 0; i < 16; i = i + 1)
+    for (i = 0; i < 8; i = i + 1)
       answered[i] = ans_valid && st_park[i] && ans_entries[slot_lookup[i*2 +: 2]];
+
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : walk_fault
+      always @(posedge clk)
+        if (answered[g])
+          slot_walk_fault[g*6 +: 6] <= {ans_level, ans_code};
+    end
+  endgenerate
 
   // --------------------------------------------------------------------------
   // Chunk issue
@@ -677,72 +743,59 @@ module barbet_port #(
   reg         ck_held;
   reg  [20:0] ck_line_q;
   reg  [5:0]  ck_slot_q;
-  reg  [3:0]  ck_burst_q;
+  reg  [2:0]  ck_burst_q;
   reg         ck_write_q;
   reg         ck_last_q;
+  reg  [5:0]  ck_count_q;
 
   // A held chunk is withdrawn once its slot stops issuing (fault, decouple
   // or an invalidation dropping the translation) and is never counted.
   wire        ck_live = ck_held && st_issue[ck_burst_q];
   wire        ck_fire = ck_live && ck_ready;
 
-  localparam [1:0] CA_IDLE = 2'd0;
-  localparam [1:0] CA_LOAD = 2'd1;
-  localparam [1:0] CA_RUN  = 2'd2;
-
-  reg  [1:0]  ca_state;
-  reg  [3:0]  ca_slot;
-  reg  [3:0]  ca_last;
+  reg  [7:0]  ca_above;
   reg  [20:0] ca_line;
-  reg  [5:0]  ca_cslot;
-  reg  [5:0]  ca_left;
+  reg  [5:0]  ca_base;
+  reg  [5:0]  ca_count;
+  reg  [5:0]  ca_total;
   reg         ca_write;
 
-  reg  [15:0] ck_cand;
+  reg  [7:0]  ck_cand;
   always @*
-    for (i = 0; i < 16; i = i + 1)
-      ck_cand[i] = st_issue[i] && !(slot_write[i] && |slot_dep[i*16 +: 16]) &&
-                   !(ca_state != CA_IDLE && ca_slot == i[3:0]) &&
-                   !(ck_held && ck_burst_q == i[3:0]);
+    for (i = 0; i < 8; i = i + 1)
+      ck_cand[i] = st_issue[i] && !(slot_write[i] && |slot_dep[i*8 +: 8]) &&
+                   !(ca_state != CA_IDLE && ca_slot == i[2:0]) &&
+                   !(ck_held && ck_burst_q == i[2:0]);
 
   wire        ca_pick   = ca_state == CA_IDLE && |ck_cand && !decouple && !inv_start;
-  wire [3:0]  ca_choice = next16(ck_cand, ca_last);
+  wire [2:0]  ca_choice = next8(ck_cand, ca_above);
   wire        ca_alive  = st_issue[ca_slot];
 
-  reg  [5:0]  ca_issued;
-  reg  [5:0]  r_issued;
-  always @* begin
-    ca_issued = 6'd0;
-    r_issued  = 6'd0;
-    for (i = 0; i < 16; i = i + 1) begin
-      ca_issued = ca_issued | (slot_issued[i*6 +: 6] & {6{ca_slot == i[3:0]}});
-      r_issued  = r_issued  | (slot_issued[i*6 +: 6] & {6{r_slot  == i[3:0]}});
-    end
-  end
-  wire [20:0] ca_vline  = mem_vline[ca_slot];
-  wire [5:0]  ca_page_line = ca_vline[5:0] + ca_issued;
-  wire [20:0] ca_start  = slot_bypass[ca_slot] ? ca_vline + {15'd0, ca_issued}
-                                               : {mem_frame[ca_slot], ca_page_line};
-
+  // A burst whose translation was dropped resumes after the chunks it has
+  // issued. Each chunk's line and slot are the burst's first ones plus its
+  // index, and a translated burst stays in its page, so its line never
+  // carries into the frame.
+  wire [14:0] ca_high    = slot_bypass[ca_slot] ? info_addr[26:12] : info_frame;
+  wire [5:0]  ca_next    = ca_count + 6'd1;
   wire        ck_room    = !ck_live || ck_ready;
   wire        ca_present = ca_state == CA_RUN && ca_alive && ck_room && !inv_start;
 
   always @(posedge clk) begin
     if (!flush_n) begin
       ca_state <= CA_IDLE;
-      ca_last  <= 4'd0;
+      ca_above <= 8'd0;
       ck_held  <= 1'b0;
     end else begin
       case (ca_state)
         CA_IDLE:
           if (ca_pick) begin
             ca_state <= CA_LOAD;
-            ca_last  <= ca_choice;
+            ca_above <= above8(ca_choice);
           end
         CA_LOAD:
           ca_state <= ca_alive ? CA_RUN : CA_IDLE;
         default:
-          if (!ca_alive || (ca_present && ca_left == 6'd1))
+          if (!ca_alive || (ca_present && ca_next == ca_total))
             ca_state <= CA_IDLE;
       endcase
       if (ca_present)
@@ -752,22 +805,22 @@ module barbet_port #(
     end
     if (ca_pick)
       ca_slot <= ca_choice;
-    if (ca_state == CA_LOAD) begin
-      ca_line  <= ca_start;
-      ca_cslot <= mem_base[ca_slot] + ca_issued;
-      ca_left  <= mem_count[ca_slot] - ca_issued;
+    if (ca_loading) begin
+      ca_line  <= {ca_high, info_addr[11:6]};
+      ca_base  <= info_base;
+      ca_count <= slot_issued[ca_slot*6 +: 6];
+      ca_total <= info_count;
       ca_write <= slot_write[ca_slot];
     end else if (ca_present) begin
-      ca_line  <= ca_line + 21'd1;
-      ca_cslot <= ca_cslot + 6'd1;
-      ca_left  <= ca_left - 6'd1;
+      ca_count <= ca_next;
     end
     if (ca_present) begin
-      ck_line_q  <= ca_line;
-      ck_slot_q  <= ca_cslot;
+      ck_line_q  <= ca_line + {15'd0, ca_count};
+      ck_slot_q  <= ca_base + ca_count;
       ck_burst_q <= ca_slot;
       ck_write_q <= ca_write;
-      ck_last_q  <= ca_left == 6'd1;
+      ck_last_q  <= ca_next == ca_total;
+      ck_count_q <= ca_next;
     end
   end
 
@@ -775,14 +828,14 @@ module barbet_port #(
   assign ck_write = ck_write_q;
   assign ck_line  = ck_line_q;
   assign ck_slot  = ck_slot_q;
-  assign ck_burst = ck_burst_q;
+  assign ck_burst = {1'b0, ck_burst_q};
 
   // --------------------------------------------------------------------------
   // Chunk done
   // --------------------------------------------------------------------------
   reg         dq0_valid, dq1_valid;
   reg         dq0_write, dq1_write;
-  reg  [3:0]  dq0_burst, dq1_burst;
+  reg  [2:0]  dq0_burst, dq1_burst;
   reg  [5:0]  dq0_slot,  dq1_slot;
   reg         dq0_error, dq1_error;
 
@@ -795,89 +848,107 @@ module barbet_port #(
       dq1_valid <= dn1_valid;
     end
     dq0_write <= dn0_write;
-    dq0_burst <= dn0_burst;
+    dq0_burst <= dn0_burst[2:0];
     dq0_slot  <= dn0_slot;
     dq0_error <= dn0_error;
     dq1_write <= dn1_write;
-    dq1_burst <= dn1_burst;
+    dq1_burst <= dn1_burst[2:0];
     dq1_slot  <= dn1_slot;
     dq1_error <= dn1_error;
   end
 
-  // Read chunks present in the reorder buffer. A chunk error faults the
-  // burst on the same edge that marks the chunk present, so the beats read
-  // from it already carry SLVERR.
-  reg  [63:0] rob_ready;
+  // Read chunks present in the reorder buffer. Each done lane and the reader
+  // toggle their own flag per chunk slot, and a chunk is present while an
+  // odd number of its three flags is set. A chunk error faults the burst on
+  // the same edge that marks the chunk present, so the beats read from it
+  // already carry SLVERR.
+  reg  [3:0]  done0_flags [0:15];
+  reg  [3:0]  done1_flags [0:15];
+  reg  [3:0]  taken_flags [0:15];
+
   wire        r_chunk_end;
   wire [5:0]  r_chunk;
+  wire        r_present;
+
+  wire [3:0]  done0_word = done0_flags[dq0_slot[5:2]] ^ (4'd1 << dq0_slot[1:0]);
+  wire [3:0]  done1_word = done1_flags[dq1_slot[5:2]] ^ (4'd1 << dq1_slot[1:0]);
+  wire [3:0]  taken_word = taken_flags[r_chunk[5:2]];
+  wire [3:0]  chunk_word = done0_flags[r_chunk[5:2]] ^ done1_flags[r_chunk[5:2]] ^ taken_word;
+
+  assign      r_present  = chunk_word[r_chunk[1:0]];
 
   always @(posedge clk) begin
-    if (!flush_n) begin
-      rob_ready <= 64'd0;
+    if (sweep) begin
+      done0_flags[sweep_word] <= 4'd0;
+      done1_flags[sweep_word] <= 4'd0;
+      taken_flags[sweep_word] <= 4'd0;
     end else begin
-      if (r_chunk_end)
-        rob_ready[r_chunk] <= 1'b0;
       if (dq0_valid && !dq0_write)
-        rob_ready[dq0_slot] <= 1'b1;
+        done0_flags[dq0_slot[5:2]] <= done0_word;
       if (dq1_valid && !dq1_write)
-        rob_ready[dq1_slot] <= 1'b1;
+        done1_flags[dq1_slot[5:2]] <= done1_word;
+      if (r_chunk_end && r_present)
+        taken_flags[r_chunk[5:2]] <= taken_word ^ (4'd1 << r_chunk[1:0]);
     end
   end
 
   // --------------------------------------------------------------------------
   // Read data
   // --------------------------------------------------------------------------
+  // The reorder buffer's output register is the second of two beat stages,
+  // so s_rdata comes straight from it and error beats are zeroed there.
   reg         r_next_valid;
-  reg  [3:0]  r_next;
-  reg  [3:0]  r_last_pick;
+  reg  [2:0]  r_next;
+  reg  [7:0]  r_above;
   reg         r_active;
+  reg  [3:0]  r_id;
   reg  [8:0]  r_ptr;
   reg  [7:0]  r_left;
-  reg  [5:0]  r_index;
   reg         r_decerr;
 
   reg         p1_valid, p2_valid;
+  reg  [2:0]  p1_slot,  p2_slot;
   reg  [3:0]  p1_id,    p2_id;
   reg         p1_last,  p2_last;
   reg  [1:0]  p1_resp,  p2_resp;
 
-  reg  [70:0] rq_word [0:3];
-  reg  [1:0]  rq_wp;
-  reg  [1:0]  rq_rp;
-  reg  [2:0]  rq_count;
-
-  reg  [15:0] r_cand;
+  reg  [7:0]  r_cand;
   always @*
-    for (i = 0; i < 16; i = i + 1)
+    for (i = 0; i < 8; i = i + 1)
       r_cand[i] = !st_free[i] && !slot_write[i] && !slot_responded[i] && !slot_pred_valid[i] &&
                   ((slot_faulted[i] && st_drain[i]) || slot_done[i*6 +: 6] != 6'd0) &&
-                  !(r_active && r_slot == i[3:0]) && !(r_next_valid && r_next == i[3:0]);
+                  !(r_active && r_slot == i[2:0]) && !(r_next_valid && r_next == i[2:0]);
 
-  // Beats of a faulted read past its last issued chunk need no data
-  assign      r_chunk   = r_ptr[8:3];
-  wire        r_skip    = slot_faulted[r_slot] && (r_index >= r_issued);
-  wire [3:0]  r_inflight = {1'b0, rq_count} + {3'd0, p1_valid} + {3'd0, p2_valid};
-  wire        r_go      = r_active && r_inflight < 4'd4 && (rob_ready[r_chunk] || r_skip);
-  wire        r_end     = r_left == 8'd0;
-  assign      r_retire  = r_go && r_end;
+  // A faulted read needs no data once all of its issued chunks are done.
+  // It takes only the chunks that are present, which are the issued ones.
+  assign      r_chunk     = r_ptr[8:3];
+  wire        r_skip      = slot_faulted[r_slot] && quiet[r_slot];
+  wire        r_go        = r_active && !(p1_valid && p2_valid) && (r_present || r_skip);
+  wire        r_end       = r_left == 8'd0;
+  assign      r_retire    = r_go && r_end;
   assign      r_chunk_end = r_go && (r_ptr[2:0] == 3'd7 || r_end);
 
   wire [1:0]  r_resp = r_decerr ? RESP_DECERR :
                        slot_faulted[r_slot] ? RESP_SLVERR :
                        RESP_OKAY;
 
-  wire        r_start = r_next_valid && (!r_active || r_retire);
-  wire        r_pick  = (!r_next_valid || r_start) && |r_cand;
+  wire        r_start  = r_next_valid && (!r_active || r_retire);
+  wire        r_pick   = (!r_next_valid || r_start) && |r_cand;
+  wire [2:0]  r_choice = next8(r_cand, r_above);
+  wire [20:0] r_fields = mem_reader[r_next];
+
+  wire        p_pop    = p2_valid && (s_rready || decouple);
+  wire        p_move   = p1_valid && (!p2_valid || s_rready || decouple);
 
   always @(posedge clk) begin
     if (!flush_n) begin
       r_next_valid <= 1'b0;
-      r_last_pick  <= 4'd0;
+      r_above      <= 8'd0;
       r_active     <= 1'b0;
     end else begin
       if (r_pick) begin
         r_next_valid <= 1'b1;
-        r_last_pick  <= next16(r_cand, r_last_pick);
+        r_above      <= above8(r_choice);
       end else if (r_start) begin
         r_next_valid <= 1'b0;
       end
@@ -887,19 +958,16 @@ module barbet_port #(
         r_active <= 1'b0;
     end
     if (r_pick)
-      r_next <= next16(r_cand, r_last_pick);
+      r_next <= r_choice;
     if (r_start) begin
       r_slot   <= r_next;
-      r_id     <= mem_id[r_next];
-      r_ptr    <= {mem_base[r_next], mem_vbeat[r_next]};
-      r_left   <= mem_len[r_next];
-      r_index  <= 6'd0;
+      r_id     <= r_fields[20:17];
+      r_ptr    <= r_fields[16:8];
+      r_left   <= r_fields[7:0];
       r_decerr <= slot_decerr[r_next];
     end else if (r_go) begin
       r_ptr    <= r_ptr + 9'd1;
       r_left   <= r_left - 8'd1;
-      if (r_chunk_end)
-        r_index <= r_index + 6'd1;
     end
   end
 
@@ -915,71 +983,62 @@ module barbet_port #(
     .wdata      (rob_wdata),
     .re         (r_go),
     .raddr      (r_ptr),
+    .out_enable (p_move),
+    .out_zero   (p1_resp != RESP_OKAY),
     .rdata      (rob_word)
   );
 
-  // Beat tags follow the two-cycle buffer read
+  // Beat tags follow the two beat stages
   always @(posedge clk) begin
     if (!flush_n) begin
       p1_valid <= 1'b0;
       p2_valid <= 1'b0;
     end else begin
-      p1_valid <= r_go;
-      p2_valid <= p1_valid;
+      if (r_go)
+        p1_valid <= 1'b1;
+      else if (p_move)
+        p1_valid <= 1'b0;
+      if (p_move)
+        p2_valid <= 1'b1;
+      else if (p_pop)
+        p2_valid <= 1'b0;
     end
-    p1_id   <= r_id;
-    p1_last <= r_end;
-    p1_resp <= r_resp;
-    p2_id   <= p1_id;
-    p2_last <= p1_last;
-    p2_resp <= p1_resp;
-  end
-
-  // Error beats carry zero data
-  wire [63:0] r_data_out = p2_resp == RESP_OKAY ? rob_word : 64'd0;
-  wire        rq_pop     = rq_count != 3'd0 && (s_rready || decouple);
-
-  always @(posedge clk)
-    if (p2_valid)
-      rq_word[rq_wp] <= {p2_id, p2_resp, p2_last, r_data_out};
-
-  always @(posedge clk) begin
-    if (!flush_n) begin
-      rq_wp    <= 2'd0;
-      rq_rp    <= 2'd0;
-      rq_count <= 3'd0;
-    end else begin
-      if (p2_valid)
-        rq_wp <= rq_wp + 2'd1;
-      if (rq_pop)
-        rq_rp <= rq_rp + 2'd1;
-      rq_count <= rq_count + {2'd0, p2_valid} - {2'd0, rq_pop};
+    if (r_go) begin
+      p1_slot <= r_slot;
+      p1_id   <= r_id;
+      p1_last <= r_end;
+      p1_resp <= r_resp;
+    end
+    if (p_move) begin
+      p2_slot <= p1_slot;
+      p2_id   <= p1_id;
+      p2_last <= p1_last;
+      p2_resp <= p1_resp;
     end
   end
 
-  wire [70:0] rq_head = rq_word[rq_rp];
-
-  assign s_rvalid = rq_count != 3'd0 && !decouple;
-  assign s_rid    = rq_head[70:67];
-  assign s_rresp  = rq_head[66:65];
-  assign s_rlast  = rq_head[64];
-  assign s_rdata  = rq_head[63:0];
+  assign s_rvalid = p2_valid && !decouple;
+  assign s_rid    = p2_id;
+  assign s_rresp  = p2_resp;
+  assign s_rlast  = p2_last;
+  assign s_rdata  = rob_word;
 
   // --------------------------------------------------------------------------
   // Write response
   // --------------------------------------------------------------------------
   reg         b_held;
+  reg  [3:0]  b_id;
   reg  [1:0]  b_resp;
 
-  reg  [15:0] b_cand;
+  reg  [7:0]  b_cand;
   always @*
-    for (i = 0; i < 16; i = i + 1)
+    for (i = 0; i < 8; i = i + 1)
       b_cand[i] = st_drain[i] && slot_write[i] && slot_wdone[i] && !slot_responded[i] &&
-                  !slot_pred_valid[i] && quiet[i] && !(b_held && b_slot == i[3:0]);
+                  !slot_pred_valid[i] && quiet[i] && !(b_held && b_slot == i[2:0]);
 
   assign b_fire = b_held && (s_bready || decouple);
   wire        b_load   = (!b_held || b_fire) && |b_cand;
-  wire [3:0]  b_choice = first16(b_cand);
+  wire [2:0]  b_choice = first8(b_cand);
 
   always @(posedge clk) begin
     if (!flush_n)
@@ -1000,27 +1059,36 @@ module barbet_port #(
   assign s_bid    = b_id;
   assign s_bresp  = b_resp;
 
+  // A read is answered when its last beat leaves the second beat stage,
+  // which can be well after the reader has passed it, and a write when its
+  // B is taken. At a decouple every burst not yet answered leaves a record.
+  reg  [7:0]  answering;
+  always @*
+    for (i = 0; i < 8; i = i + 1)
+      answering[i] = (p_pop && p2_last && p2_slot == i[2:0]) || (b_fire && b_slot == i[2:0]);
+
   // --------------------------------------------------------------------------
   // Fault records
   // --------------------------------------------------------------------------
-  reg         f_held;
   reg  [71:0] f_word;
-
-  wire [15:0] f_cand   = slot_record & ~st_check;
-  wire        f_load   = (!f_held || f_ready) && |f_cand;
-  wire [3:0]  f_choice = first16(f_cand);
   reg  [3:0]  f_wait;
-  wire        f_stuck  = &f_wait;
+  wire        f_stuck = &f_wait;
+  wire [2:0]  f_source = slot_source[f_choice*3 +: 3];
+  wire [5:0]  f_walk   = slot_walk_fault[f_choice*6 +: 6];
   reg  [3:0]  f_type;
   reg  [1:0]  f_level;
 
   always @* begin
-    f_type  = 4'd0;
     f_level = 2'd0;
-    for (i = 0; i < 16; i = i + 1) begin
-      f_type  = f_type  | (slot_fault_type[i*4 +: 4]  & {4{f_choice == i[3:0]}});
-      f_level = f_level | (slot_fault_level[i*2 +: 2] & {2{f_choice == i[3:0]}});
-    end
+    case (f_source)
+      C_CHECK:    f_type = info_check[7:4];
+      C_PAGE:     begin f_type = F_PERMISSION; f_level = 2'd3; end
+      C_BLOCK:    begin f_type = F_PERMISSION; f_level = 2'd2; end
+      C_WALK:     begin f_type = f_walk[3:0];  f_level = f_walk[5:4]; end
+      C_DECOUPLE: f_type = F_DECOUPLE;
+      C_LINK:     f_type = F_LINK;
+      default:    f_type = F_CHANNEL;
+    endcase
   end
 
   // Cycles the record output has been refused, saturating
@@ -1038,9 +1106,7 @@ module barbet_port #(
     else if (f_ready)
       f_held <= 1'b0;
     if (f_load)
-      f_word <= {mem_vpage[f_choice], mem_voff[f_choice],
-                 f_level, mem_id[f_choice],
-                 slot_ctx_valid[f_choice], mem_ctx[f_choice], mem_user[f_choice],
+      f_word <= {info_addr, f_level, info_id, slot_ctx_valid[f_choice], info_ctx, info_user,
                  slot_write[f_choice], f_type};
   end
 
@@ -1050,13 +1116,14 @@ module barbet_port #(
   // --------------------------------------------------------------------------
   // Retire
   // --------------------------------------------------------------------------
-  // A slot leaves once it has responded and every issued chunk is done. Its
-  // record is dropped if the fault output has been refused for 15 cycles,
-  // so a stuck fault queue holds no slot for longer than that.
-  wire [15:0] retire_cand = st_drain & slot_responded & quiet & (~slot_record | {16{f_stuck}});
+  // A slot leaves once its last beat or its B has left the port and every
+  // issued chunk is done. Its record is dropped if the fault output has been
+  // refused for 15 cycles, so a stuck fault queue holds no slot for longer
+  // than that.
+  wire [7:0]  retire_cand = st_drain & slot_answered & quiet & (~slot_record | {8{f_stuck}});
   wire        retire      = |retire_cand;
-  wire [3:0]  retire_slot = first16(retire_cand);
-  wire [5:0]  retire_base = mem_base[retire_slot];
+  wire [2:0]  retire_slot = first8(retire_cand);
+  wire [3:0]  retire_tag  = mem_tag[retire_slot];
 
   barbet_port_ring u_rob_ring (
     .clk           (clk),
@@ -1064,8 +1131,10 @@ module barbet_port #(
     .alloc_valid   (take_ar),
     .alloc_count   (ar_chunks),
     .alloc_base    (rob_base_new),
+    .alloc_tag     (rob_tag_new),
+    .alloc_room    (rob_tags),
     .release_valid (retire && !slot_write[retire_slot]),
-    .release_base  (retire_base),
+    .release_tag   (retire_tag),
     .free_count    (rob_free)
   );
 
@@ -1075,28 +1144,27 @@ module barbet_port #(
     .alloc_valid   (take_aw),
     .alloc_count   (aw_chunks),
     .alloc_base    (wb_base_new),
+    .alloc_tag     (wb_tag_new),
+    .alloc_room    (wb_tags),
     .release_valid (retire && slot_write[retire_slot]),
-    .release_base  (retire_base),
+    .release_tag   (retire_tag),
     .free_count    (wb_free)
   );
 
   // --------------------------------------------------------------------------
   // Slot update
   // --------------------------------------------------------------------------
-  reg  [47:0]  n_state;
-  reg  [15:0]  n_write, n_bypass, n_faulted, n_decerr, n_werr, n_wdone;
-  reg  [15:0]  n_responded, n_record, n_ctx_valid, n_pred_valid;
-  reg  [63:0]  n_fault_type;
-  reg  [31:0]  n_fault_level;
-  reg  [31:0]  n_lookup;
-  reg  [95:0]  n_issued, n_done;
-  reg  [63:0]  n_pred;
-  reg  [191:0] n_page;
+  reg  [23:0]  n_state;
+  reg  [7:0]   n_write, n_bypass, n_faulted, n_decerr, n_werr, n_wdone;
+  reg  [7:0]   n_responded, n_answered, n_record, n_ctx_valid, n_pred_valid;
+  reg  [23:0]  n_source;
+  reg  [15:0]  n_lookup;
+  reg  [47:0]  n_issued, n_done;
+  reg  [23:0]  n_pred;
 
   reg  [2:0]   st;
   reg          fault_new;
-  reg  [3:0]   fault_code;
-  reg  [1:0]   fault_level;
+  reg  [2:0]   fault_source;
   reg          fault_record;
   reg          checked_bad;
   reg  [1:0]   done_count;
@@ -1111,50 +1179,46 @@ module barbet_port #(
     n_werr        = slot_werr;
     n_wdone       = slot_wdone;
     n_responded   = slot_responded;
+    n_answered    = slot_answered;
     n_record      = slot_record;
     n_ctx_valid   = slot_ctx_valid;
     n_pred_valid  = slot_pred_valid;
-    n_fault_type  = slot_fault_type;
-    n_fault_level = slot_fault_level;
+    n_source      = slot_source;
     n_lookup      = slot_lookup;
     n_issued      = slot_issued;
     n_done        = slot_done;
     n_pred        = slot_pred;
-    n_page        = slot_page;
 
-    for (i = 0; i < 16; i = i + 1) begin
+    for (i = 0; i < 8; i = i + 1) begin
       st = slot_state[i*3 +: 3];
 
       // Fault sources, first one wins
-      done_count  = {1'b0, dq0_valid && dq0_burst == i[3:0]} + {1'b0, dq1_valid && dq1_burst == i[3:0]};
-      chunk_error = (dq0_valid && dq0_burst == i[3:0] && dq0_error) ||
-                    (dq1_valid && dq1_burst == i[3:0] && dq1_error);
-      checked_bad = chk_valid && chk_slot == i[3:0] && (chk_fault != 4'd0 || chk_decerr);
+      done_count  = {1'b0, dq0_valid && dq0_burst == i[2:0]} + {1'b0, dq1_valid && dq1_burst == i[2:0]};
+      chunk_error = (dq0_valid && dq0_burst == i[2:0] && dq0_error) ||
+                    (dq1_valid && dq1_burst == i[2:0] && dq1_error);
+      checked_bad = chk_valid && chk_slot == i[2:0] && (chk_fault != 4'd0 || chk_decerr);
 
       fault_new    = 1'b0;
-      fault_code   = 4'd0;
-      fault_level  = 2'd0;
+      fault_source = C_CHECK;
       fault_record = 1'b1;
-      if (chk_valid && chk_slot == i[3:0] && chk_fault != 4'd0) begin
-        fault_new  = 1'b1;
-        fault_code = chk_fault;
-      end else if (chk_valid && chk_slot == i[3:0] && chk_decerr) begin
+      if (chk_valid && chk_slot == i[2:0] && chk_fault != 4'd0) begin
+        fault_new    = 1'b1;
+        fault_source = C_CHECK;
+      end else if (chk_valid && chk_slot == i[2:0] && chk_decerr) begin
         fault_new    = 1'b1;
         fault_record = 1'b0;
-      end else if (t3_fire && ut_tag == i[3:0] && ut_hit && !perm_ok) begin
-        fault_new   = 1'b1;
-        fault_code  = F_PERMISSION;
-        fault_level = ut_leaf2 ? 2'd2 : 2'd3;
+      end else if (t3_fire && ut_tag == i[2:0] && ut_hit && !perm_ok) begin
+        fault_new    = 1'b1;
+        fault_source = ut_leaf2 ? C_BLOCK : C_PAGE;
       end else if (answered[i] && ans_fault) begin
-        fault_new   = 1'b1;
-        fault_code  = ans_code;
-        fault_level = ans_level;
-      end else if (decouple && !slot_responded[i]) begin
-        fault_new  = 1'b1;
-        fault_code = link_down ? F_LINK : F_DECOUPLE;
+        fault_new    = 1'b1;
+        fault_source = C_WALK;
+      end else if (decouple && !slot_answered[i]) begin
+        fault_new    = 1'b1;
+        fault_source = link_down ? C_LINK : C_DECOUPLE;
       end else if (chunk_error) begin
-        fault_new  = 1'b1;
-        fault_code = F_CHANNEL;
+        fault_new    = 1'b1;
+        fault_source = C_CHANNEL;
       end
       if (st == S_FREE || slot_faulted[i])
         fault_new = 1'b0;
@@ -1162,7 +1226,7 @@ module barbet_port #(
       // State
       case (st)
         S_CHECK:
-          if (chk_valid && chk_slot == i[3:0]) begin
+          if (chk_valid && chk_slot == i[2:0]) begin
             if (slot_write[i])
               n_state[i*3 +: 3] = S_WDATA;
             else if (slot_faulted[i] || checked_bad)
@@ -1174,24 +1238,24 @@ module barbet_port #(
           if (slot_wdone[i])
             n_state[i*3 +: 3] = slot_faulted[i] ? S_DRAIN : slot_bypass[i] ? S_ISSUE : S_XLATE;
         S_XLATE:
-          if (t0_fire && t0_slot == i[3:0])
+          if (t0_fire && t0_slot == i[2:0])
             n_state[i*3 +: 3] = S_PIPE;
         S_PIPE:
           if (inv_start)
             n_state[i*3 +: 3] = S_XLATE;
-          else if (t3_fire && ut_tag == i[3:0])
+          else if (t3_fire && ut_tag == i[2:0])
             n_state[i*3 +: 3] = ut_hit ? (perm_ok ? S_ISSUE : S_DRAIN) :
                                 park   ? S_PARK : S_XLATE;
         S_PARK:
-          if (answered[i] && ans_ok)
+          if (answered[i] && !ans_fault)
             n_state[i*3 +: 3] = S_XLATE;
         S_ISSUE:
-          if (ck_fire && ck_burst_q == i[3:0] && ck_last_q)
+          if (ck_fire && ck_burst_q == i[2:0] && ck_last_q)
             n_state[i*3 +: 3] = S_DRAIN;
           else if (inv_start && !slot_bypass[i])
             n_state[i*3 +: 3] = S_XLATE;
         S_DRAIN:
-          if (retire && retire_slot == i[3:0])
+          if (retire && retire_slot == i[2:0])
             n_state[i*3 +: 3] = S_FREE;
         default: ;
       endcase
@@ -1201,51 +1265,50 @@ module barbet_port #(
         n_state[i*3 +: 3] = S_DRAIN;
 
       if (fault_new) begin
-        n_faulted[i]            = 1'b1;
-        n_decerr[i]             = !fault_record;
-        n_record[i]             = fault_record;
-        n_fault_type[i*4 +: 4]  = fault_code;
-        n_fault_level[i*2 +: 2] = fault_level;
+        n_faulted[i]       = 1'b1;
+        n_decerr[i]        = !fault_record;
+        n_record[i]        = fault_record;
+        n_source[i*3 +: 3] = fault_source;
       end
 
       // Check result
-      if (chk_valid && chk_slot == i[3:0]) begin
+      if (chk_valid && chk_slot == i[2:0]) begin
         n_bypass[i]    = chk_bypass;
         n_ctx_valid[i] = chk_ctx_valid;
       end
 
       // Write data held, or given up by a decouple
-      if ((w_finish && w_slot == i[3:0]) || (decouple && slot_write[i]))
+      if ((w_finish && w_slot == i[2:0]) || (decouple && slot_write[i]))
         n_wdone[i] = 1'b1;
 
       // Parked lookup
-      if (t3_fire && ut_tag == i[3:0])
+      if (t3_fire && ut_tag == i[2:0])
         n_lookup[i*2 +: 2] = park_entry;
 
       // Chunk counts
-      if (ck_fire && ck_burst_q == i[3:0])
-        n_issued[i*6 +: 6] = slot_issued[i*6 +: 6] + 6'd1;
+      if (ck_fire && ck_burst_q == i[2:0])
+        n_issued[i*6 +: 6] = ck_count_q;
       n_done[i*6 +: 6] = slot_done[i*6 +: 6] + {4'd0, done_count};
-      if ((dq0_valid && dq0_write && dq0_burst == i[3:0] && dq0_error) ||
-          (dq1_valid && dq1_write && dq1_burst == i[3:0] && dq1_error))
+      if ((dq0_valid && dq0_write && dq0_burst == i[2:0] && dq0_error) ||
+          (dq1_valid && dq1_write && dq1_burst == i[2:0] && dq1_error))
         n_werr[i] = 1'b1;
 
       // Responses
-      if ((r_retire && r_slot == i[3:0]) || (b_fire && b_slot == i[3:0]))
+      if (responding[i])
         n_responded[i] = 1'b1;
-      if (slot_pred_valid[i] && !slot_write[i] && r_retire && slot_pred[i*4 +: 4] == r_slot)
-        n_pred_valid[i] = 1'b0;
-      if (slot_pred_valid[i] && slot_write[i] && b_fire && slot_pred[i*4 +: 4] == b_slot)
+      if (answering[i])
+        n_answered[i] = 1'b1;
+      if (slot_pred_valid[i] && responding[slot_pred[i*3 +: 3]])
         n_pred_valid[i] = 1'b0;
 
       // Records
-      if (f_load && f_choice == i[3:0])
+      if (f_load && f_choice == i[2:0])
         n_record[i] = 1'b0;
-      if (retire && retire_slot == i[3:0])
+      if (retire && retire_slot == i[2:0])
         n_record[i] = 1'b0;
 
       // New burst
-      if (in_valid && in_slot == i[3:0]) begin
+      if (in_valid && in_slot == i[2:0]) begin
         n_state[i*3 +: 3]       = S_CHECK;
         n_write[i]              = in_write;
         n_bypass[i]             = 1'b0;
@@ -1254,33 +1317,33 @@ module barbet_port #(
         n_werr[i]               = 1'b0;
         n_wdone[i]              = 1'b0;
         n_responded[i]          = 1'b0;
+        n_answered[i]           = 1'b0;
         n_record[i]             = 1'b0;
         n_ctx_valid[i]          = 1'b0;
-        n_fault_type[i*4 +: 4]  = 4'd0;
-        n_fault_level[i*2 +: 2] = 2'd0;
         n_issued[i*6 +: 6]      = 6'd0;
         n_done[i*6 +: 6]        = 6'd0;
-        n_pred[i*4 +: 4]        = pred_new;
+        n_pred[i*3 +: 3]        = pred_new;
         n_pred_valid[i]         = pred_live;
-        n_page[i*12 +: 12]      = in_addr[23:12];
       end
     end
   end
 
   always @(posedge clk) begin
     if (!flush_n) begin
-      slot_state      <= 48'd0;
-      slot_faulted    <= 16'd0;
-      slot_record     <= 16'd0;
-      slot_responded  <= 16'd0;
-      slot_pred_valid <= 16'd0;
-      slot_issued     <= 96'd0;
-      slot_done       <= 96'd0;
+      slot_state      <= 24'd0;
+      slot_faulted    <= 8'd0;
+      slot_record     <= 8'd0;
+      slot_responded  <= 8'd0;
+      slot_answered   <= 8'd0;
+      slot_pred_valid <= 8'd0;
+      slot_issued     <= 48'd0;
+      slot_done       <= 48'd0;
     end else begin
       slot_state      <= n_state;
       slot_faulted    <= n_faulted;
       slot_record     <= n_record;
       slot_responded  <= n_responded;
+      slot_answered   <= n_answered;
       slot_pred_valid <= n_pred_valid;
       slot_issued     <= n_issued;
       slot_done       <= n_done;
@@ -1291,11 +1354,9 @@ module barbet_port #(
     slot_werr        <= n_werr;
     slot_wdone       <= n_wdone;
     slot_ctx_valid   <= n_ctx_valid;
-    slot_fault_type  <= n_fault_type;
-    slot_fault_level <= n_fault_level;
+    slot_source      <= n_source;
     slot_lookup      <= n_lookup;
     slot_pred        <= n_pred;
-    slot_page        <= n_page;
   end
 
   // --------------------------------------------------------------------------
@@ -1313,7 +1374,7 @@ module barbet_port #(
       ev_fault_q  <= 1'b0;
     end else begin
       idle        <= &st_free && !in_valid && !chk_valid && !ck_held && !dq0_valid && !dq1_valid &&
-                     !r_active && !r_next_valid && !p1_valid && !p2_valid && rq_count == 3'd0 &&
+                     !r_active && !r_next_valid && !p1_valid && !p2_valid &&
                      !b_held && !w_active;
       ev_accept_q <= take;
       ev_chunk_q  <= ck_fire;

@@ -36,7 +36,6 @@ module barbet_port_lookup #(
   // answer to parked requests
   output            ans_valid,
   output     [3:0]  ans_entries,
-  output            ans_ok,
   output            ans_fault,
   output     [3:0]  ans_code,
   output     [1:0]  ans_level,
@@ -64,6 +63,8 @@ module barbet_port_lookup #(
   // ------------------------------------------------------------------------
   // Result capture
   // ------------------------------------------------------------------------
+  wire        xr_here = xr_valid && xr_ports[PORT];
+
   reg         xq_valid;
   reg         xq_stale;
   reg  [1:0]  xq_status;
@@ -82,7 +83,7 @@ module barbet_port_lookup #(
     if (!rst_n)
       xq_valid <= 1'b0;
     else
-      xq_valid <= xr_valid && xr_ports[PORT];
+      xq_valid <= xr_here;
     xq_stale      <= inv_start;
     xq_status     <= xr_status;
     xq_ctx        <= xr_ctx;
@@ -97,39 +98,60 @@ module barbet_port_lookup #(
     xq_level      <= xr_level;
   end
 
+  // ------------------------------------------------------------------------
+  // Key compare
+  // ------------------------------------------------------------------------
+  // One set of comparators serves both the result bus and the misses. A
+  // result for this port takes them, and a miss in that cycle is not parked
+  // but goes round the micro-TLB again.
+  wire [3:0]  key_ctx = xr_here ? xr_ctx : miss_ctx;
+  wire [35:0] key_vpn = xr_here ? xr_vpn : miss_vpn;
+
+  // Each pair of key bits is compared in one net that is kept, which stops
+  // the mapper from spreading the compares over twice the LUTs.
+  wire [39:0] key = {key_ctx, key_vpn};
+  wire [3:0]  same;
+
+  genvar g, b;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : match
+      wire [39:0] tag = {ent_ctx[g*4 +: 4], ent_vpn[g*36 +: 36]};
+      (* keep *) wire [19:0] pair;
+      for (b = 0; b < 20; b = b + 1) begin : bits
+        assign pair[b] = tag[2*b +: 2] == key[2*b +: 2];
+      end
+      assign same[g] = ent_valid[g] && &pair;
+    end
+  endgenerate
+
   // The entries a result answers are found as it is captured. An entry
   // cannot be sent, answered or reused between capture and use, because a
   // lookup is answered once and no earlier than the cycle after it is sent.
-  reg  [3:0] match;
   reg  [3:0] answered;
-  always @*
-    for (k = 0; k < 4; k = k + 1)
-      match[k] = ent_valid[k] && ent_sent[k] &&
-                 ent_ctx[k*4 +: 4] == xr_ctx && ent_vpn[k*36 +: 36] == xr_vpn;
-
   always @(posedge clk)
-    answered <= match;
+    answered <= xr_here ? same & ent_sent : 4'd0;
 
   // ------------------------------------------------------------------------
   // Answer
   // ------------------------------------------------------------------------
   // A result that meets an invalidation, in its capture cycle or the next,
-  // was looked up against the old tables and is taken as RETRY.
+  // was looked up against the old tables and is taken as RETRY. Every
+  // answer closes its lookup, and after RETRY the waiting requests go round
+  // the micro-TLB again and open a new one.
 
   // A frame outside DRAM is refused here as well as in the walker, so no
   // translation can reach past the DRAM size.
   wire stale  = xq_stale || inv_start;
   wire refuse = xq_status == XR_OK && xq_beyond;
+  wire ans_ok = !stale && xq_status == XR_OK && !xq_beyond;
 
   assign ans_valid   = xq_valid && |answered;
   assign ans_entries = answered;
-  assign ans_ok      = !stale && xq_status == XR_OK && !xq_beyond;
   assign ans_fault   = !stale && (xq_status == XR_FAULT || refuse);
   assign ans_code    = refuse ? F_OWINDOW : xq_fault;
   assign ans_level   = xq_level;
 
-  wire [3:0] closing = (ans_valid && (ans_ok || ans_fault)) ? answered : 4'd0;
-  wire [3:0] retried = (ans_valid && !ans_ok && !ans_fault) ? answered : 4'd0;
+  wire [3:0] closing = ans_valid ? answered : 4'd0;
 
   assign fill_valid      = ans_valid && ans_ok;
   assign fill_ctx        = xq_ctx;
@@ -144,15 +166,12 @@ module barbet_port_lookup #(
   // Park a miss
   // ------------------------------------------------------------------------
   // A miss on a page whose lookup closes in this cycle is not parked; the
-  // request goes back through the micro-TLB and meets the fill.
-  reg  [3:0] same;
-  always @*
-    for (k = 0; k < 4; k = k + 1)
-      same[k] = ent_valid[k] && ent_ctx[k*4 +: 4] == miss_ctx &&
-                ent_vpn[k*36 +: 36] == miss_vpn;
-
+  // request goes back through the micro-TLB and meets the fill. A new
+  // lookup opens only when no other waits to be sent, so the lookup output
+  // comes straight from one register.
   wire [3:0] joinable = same & ~closing;
   wire [3:0] empty    = ~ent_valid;
+  wire [3:0] pending  = ent_valid & ~ent_sent;
 
   function [1:0] first4;
     input [3:0] v;
@@ -162,28 +181,25 @@ module barbet_port_lookup #(
   endfunction
 
   wire join_now  = |joinable;
-  wire alloc_now = !(|same) && |empty;
+  wire alloc_now = !(|same) && |empty && !(|pending);
+  wire miss_here = miss_valid && !xr_here;
 
-  assign park       = miss_valid && (join_now || alloc_now);
+  assign park       = miss_here && (join_now || alloc_now);
   assign park_entry = join_now ? first4(joinable) : first4(empty);
 
   // ------------------------------------------------------------------------
   // Send
   // ------------------------------------------------------------------------
-  wire [3:0] pending = ent_valid & ~ent_sent;
-  wire [1:0] send    = first4(pending);
-  reg  [3:0] send_ctx;
+  reg  [1:0]  send;
+  reg  [3:0]  send_ctx;
   reg  [35:0] send_vpn;
 
-  always @* begin
-    send_ctx = 4'd0;
-    send_vpn = 36'd0;
-    for (k = 0; k < 4; k = k + 1)
-      if (send == k[1:0]) begin
-        send_ctx = ent_ctx[k*4 +: 4];
-        send_vpn = ent_vpn[k*36 +: 36];
-      end
-  end
+  always @(posedge clk)
+    if (miss_here && alloc_now) begin
+      send     <= park_entry;
+      send_ctx <= miss_ctx;
+      send_vpn <= miss_vpn;
+    end
 
   assign lk_valid = |pending && !inv_busy && !inv_start && !decouple;
   assign lk_ctx   = send_ctx;
@@ -201,14 +217,12 @@ module barbet_port_lookup #(
     for (k = 0; k < 4; k = k + 1) begin
       if (lk_valid && lk_ready && send == k[1:0])
         next_sent[k] = 1'b1;
-      if (retried[k])
-        next_sent[k] = 1'b0;
       if (closing[k])
         next_valid[k] = 1'b0;
       // Unsent lookups of a decoupled port have no waiters left
-      if (decouple && (!ent_sent[k] || retried[k]))
+      if (decouple && !ent_sent[k])
         next_valid[k] = 1'b0;
-      if (miss_valid && alloc_now && park_entry == k[1:0]) begin
+      if (miss_here && alloc_now && park_entry == k[1:0]) begin
         next_valid[k] = 1'b1;
         next_sent[k]  = 1'b0;
       end
@@ -225,12 +239,11 @@ module barbet_port_lookup #(
     end
   end
 
-  genvar g;
   generate
-    for (g = 0; g < 4; g = g + 1) begin : key
+    for (g = 0; g < 4; g = g + 1) begin : entry
       localparam [1:0] INDEX = g;
       always @(posedge clk)
-        if (miss_valid && alloc_now && park_entry == INDEX) begin
+        if (miss_here && alloc_now && park_entry == INDEX) begin
           ent_ctx[g*4 +: 4]   <= miss_ctx;
           ent_vpn[g*36 +: 36] <= miss_vpn;
         end

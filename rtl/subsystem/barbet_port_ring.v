@@ -7,50 +7,56 @@ module barbet_port_ring (
   input            alloc_valid,
   input      [5:0] alloc_count,
   output     [5:0] alloc_base,
+  output     [3:0] alloc_tag,
+  output           alloc_room,
   input            release_valid,
-  input      [5:0] release_base,
+  input      [3:0] release_tag,
   output reg [6:0] free_count
 );
 
+  // Allocations are reclaimed in order, so space behind a slow burst stays
+  // held until that burst is released. Each allocation is tracked by a tag
+  // in a ring of sixteen rather than by its chunk slots.
   reg  [5:0]  tail;
-  reg  [5:0]  head;
-  reg  [6:0]  used;
-  reg  [63:0] released;
-  reg  [5:0]  span [0:63];
+  reg  [4:0]  tag_tail;
+  reg  [4:0]  tag_head;
+  reg  [15:0] released;
+  reg  [5:0]  span [0:15];
 
-  wire [5:0]  head_span = span[head];
-  wire        reclaim   = (used != 7'd0) && released[head];
-  wire [6:0]  used_next = used + (alloc_valid ? {1'b0, alloc_count} : 7'd0)
-                               - (reclaim ? {1'b0, head_span} : 7'd0);
+  wire [5:0]  head_span = span[tag_head[3:0]];
+  wire        reclaim   = released[tag_head[3:0]];
+  wire [6:0]  free_next = free_count - (alloc_valid ? {1'b0, alloc_count} : 7'd0)
+                                     + (reclaim ? {1'b0, head_span} : 7'd0);
 
-  // Span of each allocation, kept at its base
+  // Span of each allocation, kept under its tag
   always @(posedge clk)
     if (alloc_valid)
-      span[tail] <= alloc_count;
+      span[tag_tail[3:0]] <= alloc_count;
 
-  // Allocations are reclaimed in order, so space behind a slow burst stays
-  // held until that burst is released.
   always @(posedge clk) begin
     if (!rst_n) begin
-      tail     <= 6'd0;
-      head     <= 6'd0;
-      used       <= 7'd0;
+      tail       <= 6'd0;
+      tag_tail   <= 5'd0;
+      tag_head   <= 5'd0;
       free_count <= 7'd64;
-      released   <= 64'd0;
+      released   <= 16'd0;
     end else begin
-      if (alloc_valid)
-        tail <= tail + alloc_count;
+      if (alloc_valid) begin
+        tail     <= tail + alloc_count;
+        tag_tail <= tag_tail + 5'd1;
+      end
       if (reclaim)
-        head <= head + head_span;
-      used       <= used_next;
-      free_count <= 7'd64 - used_next;
+        tag_head <= tag_head + 5'd1;
+      free_count <= free_next;
       if (reclaim)
-        released[head] <= 1'b0;
+        released[tag_head[3:0]] <= 1'b0;
       if (release_valid)
-        released[release_base] <= 1'b1;
+        released[release_tag] <= 1'b1;
     end
   end
 
   assign alloc_base = tail;
+  assign alloc_tag  = tag_tail[3:0];
+  assign alloc_room = tag_tail[3:0] != tag_head[3:0] || tag_tail[4] == tag_head[4];
 
 endmodule

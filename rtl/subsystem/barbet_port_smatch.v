@@ -8,7 +8,7 @@ module barbet_port_smatch #(
   input              rst_n,
   // accepted request
   input              in_valid,
-  input      [3:0]   in_slot,
+  input      [2:0]   in_slot,
   input      [7:0]   in_user,
   input              in_burst_ok,
   input              in_cross,
@@ -22,7 +22,7 @@ module barbet_port_smatch #(
   input      [15:0]  ctx_bypass,
   // check result
   output reg         out_valid,
-  output reg [3:0]   out_slot,
+  output reg [2:0]   out_slot,
   output reg [3:0]   out_fault,
   output reg         out_decerr,
   output reg [3:0]   out_ctx,
@@ -52,7 +52,7 @@ module barbet_port_smatch #(
   end
 
   reg         c1_valid;
-  reg  [3:0]  c1_slot;
+  reg  [2:0]  c1_slot;
   reg  [31:0] c1_match;
   reg         c1_burst_ok;
   reg         c1_cross;
@@ -73,19 +73,25 @@ module barbet_port_smatch #(
   // ------------------------------------------------------------------------
   // Select stage
   // ------------------------------------------------------------------------
-  // Lowest matching entry wins
-  wire [31:0] first = c1_match & (~c1_match + 32'd1);
-  reg  [3:0]  ctx;
+  // Lowest matching entry wins, chosen pairwise in five levels
+  reg  [31:0]  pick_any;
+  reg  [127:0] pick_ctx;
+  integer      level;
 
   always @* begin
-    ctx = 4'd0;
-    for (e = 0; e < 32; e = e + 1)
-      ctx = ctx | (smr_ctx[e*4 +: 4] & {4{first[e]}});
+    pick_any = c1_match;
+    pick_ctx = smr_ctx;
+    for (level = 16; level >= 1; level = level / 2)
+      for (e = 0; e < level; e = e + 1) begin
+        pick_ctx[e*4 +: 4] = pick_any[2*e] ? pick_ctx[8*e +: 4] : pick_ctx[8*e+4 +: 4];
+        pick_any[e]        = pick_any[2*e] || pick_any[2*e+1];
+      end
   end
 
-  wire matched = |c1_match;
-  wire enabled = ctx_enable[ctx];
-  wire bypass  = ctx_bypass[ctx];
+  wire [3:0]  ctx     = pick_ctx[3:0];
+  wire        matched = pick_any[0];
+  wire        enabled = ctx_enable[ctx];
+  wire        bypass  = ctx_bypass[ctx];
 
   reg  [3:0] fault;
   reg        decerr;

@@ -6,12 +6,12 @@ module barbet_port_utlb (
   input             rst_n,
   // lookup, first stage inputs are registered by the caller
   input             look_valid,
-  input      [3:0]  look_tag,
+  input      [2:0]  look_tag,
   input      [3:0]  look_ctx,
   input      [35:0] look_vpn,
   input             kill,
   output reg        res_valid,
-  output reg [3:0]  res_tag,
+  output reg [2:0]  res_tag,
   output reg [3:0]  res_ctx,
   output reg [35:0] res_vpn,
   output reg        res_hit,
@@ -32,7 +32,10 @@ module barbet_port_utlb (
   input             inv_start,
   input      [1:0]  inv_kind,
   input      [3:0]  inv_ctx,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only VPN[15:0] of an invalidated page reaches the comparators
   input      [35:0] inv_vpn
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam [1:0] INV_CONTEXT = 2'd1;
@@ -41,90 +44,64 @@ module barbet_port_utlb (
   // ------------------------------------------------------------------------
   // Entries
   // ------------------------------------------------------------------------
+  // The comparators see the context and VPN[15:0]. VPN[35:16] sits with the
+  // translation in LUT RAM and is checked on the one entry that the encode
+  // stage picks, so two pages 256 MB apart can meet in the comparators but
+  // never give a wrong translation.
   reg  [31:0]     ent_valid;
   reg  [127:0]    ent_ctx;
-  reg  [1151:0]   ent_vpn;
+  reg  [511:0]    ent_vpn;
   reg  [31:0]     ent_block;
   reg  [31:0]     ent_from_block;
-  reg  [4:0]      rotate;
+  reg  [4:0]      victim;
 
-  // {leaf at level 2, 2 MB, read, write, frame}
-  reg  [18:0]     ent_data [0:31];
+  // {VPN[35:16], leaf at level 2, 2 MB, read, write, frame}
+  reg  [38:0]     ent_data [0:31];
 
   // ------------------------------------------------------------------------
   // Compare stage
   // ------------------------------------------------------------------------
-  // An invalidation borrows the comparators for its own cycle; the lookup in
-  // the same cycle is dropped and the caller sends it round again.
+  // An invalidation borrows the comparators for its own cycle, and the
+  // lookup in that cycle is dropped and sent round again by the caller. A
+  // page invalidation also removes entries that only share VPN[15:0] with
+  // its page, which costs refills but never leaves a stale entry.
   wire [3:0]  key_ctx = inv_start ? inv_ctx : look_ctx;
-  wire [35:0] key_vpn = inv_start ? inv_vpn : look_vpn;
+  wire [15:0] key_vpn = inv_start ? inv_vpn[15:0] : look_vpn[15:0];
 
+  wire [19:0] key = {key_ctx, key_vpn};
   reg  [31:0] hit;
   reg  [31:0] inv_hit;
-  reg         ctx_eq;
-  reg         high_eq;
-  reg         low_eq;
   integer     e;
 
-  always @* begin
-    for (e = 0; e < 32; e = e + 1) begin
-      ctx_eq     = ent_ctx[e*4 +: 4] == key_ctx;
-      high_eq    = ent_vpn[e*36+9 +: 27] == key_vpn[35:9];
-      low_eq     = ent_vpn[e*36 +: 9] == key_vpn[8:0];
-      hit[e]     = ent_valid[e] && ctx_eq && high_eq && (ent_block[e] || low_eq);
-      inv_hit[e] = ent_valid[e] &&
-                   (inv_kind == INV_CONTEXT ? ctx_eq :
-                    inv_kind == INV_PAGE    ? ctx_eq && high_eq &&
-                                              (ent_block[e] || ent_from_block[e] || low_eq) :
-                                              1'b1);
-    end
-  end
-
-  // Victim: first empty entry, else rotate
-  reg  [4:0]  empty_index;
-  always @* begin
-    empty_index = rotate;
-    for (e = 31; e >= 0; e = e - 1)
-      if (!ent_valid[e])
-        empty_index = e[4:0];
-  end
-
-  wire        fill_now = fill_valid && !inv_start;
-  wire [31:0] inv_vec  = inv_start ? inv_hit : 32'd0;
-  wire [31:0] fill_vec = fill_now ? (32'd1 << empty_index) : 32'd0;
-  wire [31:0] written  = inv_vec | fill_vec;
-
-  // ------------------------------------------------------------------------
-  // Entry update
-  // ------------------------------------------------------------------------
-  always @(posedge clk)
-    if (fill_now)
-      ent_data[empty_index] <= {fill_block || fill_from_block, fill_block,
-                                fill_read, fill_write, fill_frame};
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      ent_valid <= 32'd0;
-      rotate    <= 5'd0;
-    end else begin
-      ent_valid <= (ent_valid & ~inv_vec) | fill_vec;
-      if (fill_now && &ent_valid)
-        rotate <= rotate + 5'd1;
-    end
-  end
-
-  genvar g;
+  // Each pair of tag bits is compared in one net that is kept, which stops
+  // the mapper from spreading the compares over twice the LUTs. Pairs 9 and
+  // 8 hold the context and pairs 7 to 5 VPN[15:10]. Pair 4 holds VPN[9:8],
+  // which straddles the 2 MB boundary, so a 2 MB entry compares VPN[9] on
+  // its own and a 4 KB entry uses pairs 4 to 0.
+  genvar g, b;
   generate
-    for (g = 0; g < 32; g = g + 1) begin : tag
-      always @(posedge clk)
-        if (fill_vec[g]) begin
-          ent_ctx[g*4 +: 4]   <= fill_ctx;
-          ent_vpn[g*36 +: 36] <= fill_vpn;
-          ent_block[g]        <= fill_block;
-          ent_from_block[g]   <= fill_from_block;
-        end
+    for (g = 0; g < 32; g = g + 1) begin : match
+      wire [19:0] tag = {ent_ctx[g*4 +: 4], ent_vpn[g*16 +: 16]};
+      (* keep *) wire [9:0] pair;
+      for (b = 0; b < 10; b = b + 1) begin : bits
+        assign pair[b] = tag[2*b +: 2] == key[2*b +: 2];
+      end
+      wire ctx_eq  = &pair[9:8];
+      wire base_eq = ent_valid[g] && ctx_eq && &pair[7:5] && tag[9] == key[9];
+      wire low_eq  = &pair[4:0];
+      always @* begin
+        hit[g]     = base_eq && (ent_block[g] || low_eq);
+        inv_hit[g] = inv_kind == INV_CONTEXT ? ent_valid[g] && ctx_eq :
+                     inv_kind == INV_PAGE    ? base_eq && (ent_block[g] || ent_from_block[g] || low_eq) :
+                                               ent_valid[g];
+      end
     end
   endgenerate
+
+  // Fills replace entries in turn
+  wire        fill_now = fill_valid && !inv_start;
+  wire [31:0] inv_vec  = inv_start ? inv_hit : 32'd0;
+  wire [31:0] written  = fill_now ? (32'd1 << victim) : 32'd0;
 
   // ------------------------------------------------------------------------
   // Registered compare vector
@@ -132,7 +109,7 @@ module barbet_port_utlb (
   // An entry written on this edge loses its bit, so the request misses
   // rather than pick up the new contents of that entry.
   reg         t2_valid;
-  reg  [3:0]  t2_tag;
+  reg  [2:0]  t2_tag;
   reg  [3:0]  t2_ctx;
   reg  [35:0] t2_vpn;
   reg  [31:0] t2_vec;
@@ -151,16 +128,40 @@ module barbet_port_utlb (
   // ------------------------------------------------------------------------
   // Encode stage
   // ------------------------------------------------------------------------
-  reg  [4:0]  hit_index;
+  // Lowest matching entry, chosen pairwise in five levels
+  reg  [31:0]  pick_any;
+  reg  [159:0] pick_index;
+  integer      level;
+
   always @* begin
-    hit_index = 5'd0;
-    for (e = 31; e >= 0; e = e - 1)
-      if (t2_vec[e])
-        hit_index = e[4:0];
+    pick_any   = t2_vec;
+    pick_index = 160'd0;
+    for (level = 0; level < 5; level = level + 1)
+      for (e = 0; e < (16 >> level); e = e + 1) begin
+        pick_index[e*5 +: 5] = pick_any[2*e] ? pick_index[10*e +: 5]
+                                             : pick_index[10*e+5 +: 5] | (5'd1 << level);
+        pick_any[e]          = pick_any[2*e] || pick_any[2*e+1];
+      end
   end
 
-  wire [18:0] hit_data  = ent_data[hit_index];
+  wire [4:0]  hit_index = pick_index[4:0];
+
+  wire [38:0] hit_data  = ent_data[hit_index];
   wire [14:0] hit_frame = hit_data[17] ? {hit_data[14:9], t2_vpn[8:0]} : hit_data[14:0];
+  wire        hit_any   = |t2_vec;
+  wire        hit_true  = hit_data[38:19] == t2_vpn[35:16];
+
+  // When the picked entry matched only in VPN[15:0], the request misses and
+  // every entry that matched is dropped one cycle later. The L2 then
+  // refills the page if it was among them.
+  wire        stray     = t2_valid && hit_any && !hit_true && !kill && !inv_start;
+  reg  [31:0] stray_vec;
+
+  always @(posedge clk)
+    if (!rst_n || !stray)
+      stray_vec <= 32'd0;
+    else
+      stray_vec <= t2_vec;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -170,11 +171,42 @@ module barbet_port_utlb (
     res_tag   <= t2_tag;
     res_ctx   <= t2_ctx;
     res_vpn   <= t2_vpn;
-    res_hit   <= |t2_vec;
+    res_hit   <= hit_any && hit_true;
     res_frame <= hit_frame;
     res_read  <= hit_data[16];
     res_write <= hit_data[15];
     res_leaf2 <= hit_data[18];
   end
+
+  // ------------------------------------------------------------------------
+  // Entry update
+  // ------------------------------------------------------------------------
+  always @(posedge clk)
+    if (fill_now)
+      ent_data[victim] <= {fill_vpn[35:16], fill_block || fill_from_block, fill_block,
+                           fill_read, fill_write, fill_frame};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ent_valid <= 32'd0;
+      victim    <= 5'd0;
+    end else begin
+      ent_valid <= (ent_valid & ~inv_vec & ~stray_vec) | written;
+      if (fill_now)
+        victim <= victim + 5'd1;
+    end
+  end
+
+  generate
+    for (g = 0; g < 32; g = g + 1) begin : tag
+      always @(posedge clk)
+        if (written[g]) begin
+          ent_ctx[g*4 +: 4]   <= fill_ctx;
+          ent_vpn[g*16 +: 16] <= fill_vpn[15:0];
+          ent_block[g]        <= fill_block;
+          ent_from_block[g]   <= fill_from_block;
+        end
+    end
+  endgenerate
 
 endmodule

@@ -11,6 +11,8 @@ module barbet_ram_sdp #(
   input      [WIDTH-1:0]      wdata,
   input                       re,
   input      [DEPTH_LOG2-1:0] raddr,
+  input                       out_enable,
+  input                       out_zero,
   output reg [WIDTH-1:0]      rdata
 );
 
@@ -29,8 +31,11 @@ module barbet_ram_sdp #(
     if (re)
       read_word <= mem[raddr];
 
-  // Output register
+  // Output register, which can hold its word or load zero in its place
   always @(posedge clk)
-    rdata <= read_word;
+    if (out_enable && out_zero)
+      rdata <= {WIDTH{1'b0}};
+    else if (out_enable)
+      rdata <= read_word;
 
 endmodule

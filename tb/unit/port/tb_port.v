@@ -27,6 +27,8 @@ module tb_port;
   localparam [35:0] V_HIGH = 36'h40104;   // frame beyond DRAM from a faulty L2
   localparam [35:0] V_BLK  = 36'h40200;   // 2 MB block at PA 2 MB
   localparam [35:0] V_FBLK = 36'h40600;   // block given as 4 KB pages, PA 0
+  localparam [35:0] V_ALIAS = 36'h50000;  // same VPN[15:0] as V_BASE
+  localparam [35:0] V_BLKRO = 36'h40800;  // read-only 2 MB block at PA 0
 
   reg clk = 1'b0;
   always #5 clk = ~clk;
@@ -963,6 +965,22 @@ module tb_port;
     end
   endfunction
 
+  function [47:0] va_alias;
+    input integer page;
+    input [11:0]  offset;
+    begin
+      va_alias = {V_ALIAS + page, offset};
+    end
+  endfunction
+
+  function [47:0] pa_alias;
+    input integer page;
+    input [11:0]  offset;
+    begin
+      pa_alias = {36'h190 + page, offset};
+    end
+  endfunction
+
   function integer pending;
     input dummy;
     integer e;
@@ -1077,6 +1095,9 @@ module tb_port;
     pt_add(4'd1, V_BLK, 36'h200, 2'd1, 1'b1, 1'b1);
     pt_add(4'd1, V_FBLK, 36'h000, 2'd2, 1'b1, 1'b1);
     pt_add(4'd4, V_BASE, 36'h150, 2'd0, 1'b1, 1'b1);
+    pt_add(4'd1, V_ALIAS, 36'h190, 2'd0, 1'b1, 1'b1);
+    pt_add(4'd1, V_ALIAS + 36'd1, 36'h191, 2'd0, 1'b1, 1'b1);
+    pt_add(4'd1, V_BLKRO, 36'h000, 2'd1, 1'b1, 1'b0);
     pt_add(4'd4, V_BASE + 36'd41, 36'h129, 2'd0, 1'b1, 1'b1);
 
     repeat (5) @(posedge clk);
@@ -1222,6 +1243,7 @@ module tb_port;
     rd(4'd10, {V_BAD, 12'h100}, 8'd4, U_XLATE, SLVERR, 48'd0, t);
     wr(4'd10, {V_BAD, 12'h100}, 8'd4, U_XLATE, SLVERR, 48'd0, 16'h4448, t);
     rd(4'd11, {V_HIGH, 12'h000}, 8'd0, U_XLATE, SLVERR, 48'd0, t);
+    wr(4'd15, {V_BLKRO + 36'h005, 12'h000}, 8'd0, U_XLATE, SLVERR, 48'd0, 16'h444B, t);
     // Bypass: PA = VA, no check, DECERR and no record beyond DRAM
     rd(4'd12, 48'h0000_0030_0040, 8'd9, U_BYPASS, OKAY, 48'h0000_0030_0040, t);
     wr(4'd12, 48'h0000_0031_0000, 8'd17, U_BYPASS, OKAY, 48'h0000_0031_0000, 16'h4449, t);
@@ -1242,7 +1264,8 @@ module tb_port;
     expect_record(F_TRANSLATION, 1'b0, U_XLATE, 4'd1, 1'b1, 4'd10, 2'd2, {V_BAD, 12'h100});
     expect_record(F_TRANSLATION, 1'b1, U_XLATE, 4'd1, 1'b1, 4'd10, 2'd2, {V_BAD, 12'h100});
     expect_record(F_OWINDOW,     1'b0, U_XLATE, 4'd1, 1'b1, 4'd11, 2'd3, {V_HIGH, 12'h000});
-    if (fr_count - records0 != 12)
+    expect_record(F_PERMISSION,  1'b1, U_XLATE, 4'd1, 1'b1, 4'd15, 2'd2, {V_BLKRO + 36'h005, 12'h000});
+    if (fr_count - records0 != 13)
       fail("wrong number of fault records");
 
     // A fault queue that refuses records holds no request for long
@@ -1289,6 +1312,26 @@ module tb_port;
     pt_hold[pt_find(4'd1, V_BAD)] = 1'b0;
     if (!(done_at[t1] < done_at[t2] && done_at[t4] < done_at[t]))
       fail("read order within an ID");
+
+    // Slots and buffer space are reused by later bursts while an older
+    // burst waits for its walk
+    pt_hold[pt_find(4'd1, V_BASE + 36'd38)] = 1'b1;
+    rd(4'd1, va1(38, 12'h000), 8'd0, U_XLATE, OKAY, pa1(38, 12'h000), t1);
+    t2 = tags;
+    for (n = 0; n < 24; n = n + 1)
+      rd(4'd2 + n % 8, va1(n % 3, {n[5:0], 6'd0}), 8'd0, U_XLATE, OKAY, pa1(n % 3, {n[5:0], 6'd0}), t);
+    repeat (3000) @(posedge clk);
+    m = 0;
+    for (n = t2; n <= t; n = n + 1)
+      if (done_at[n] >= 0)
+        m = m + 1;
+    $display("       %0d of 24 bursts done behind a held burst", m);
+    if (done_at[t1] >= 0 || m < 8)
+      fail("slots were not reused behind a held burst");
+    hold_release = 1'b1;
+    wait_idle(20000);
+    hold_release = 1'b0;
+    pt_hold[pt_find(4'd1, V_BASE + 36'd38)] = 1'b0;
 
     // Writes of one ID: the first waits for a walk that faults
     pt_hold[pt_find(4'd1, V_BAD)] = 1'b1;
@@ -1436,7 +1479,8 @@ module tb_port;
       pt_hold[pt_find(4'd1, V_BASE + 36'd32 + d)] = 1'b1;
       rd(4'd2, va1(32 + d, 12'h000), 8'd0, U_XLATE, OKAY, pa1(32 + d, 12'h000), t1);
       repeat (40) @(posedge clk);
-      victim = dut.u_utlb.ent_vpn[dut.u_utlb.empty_index*36 +: 36];
+      victim = {dut.u_utlb.ent_data[dut.u_utlb.victim][38:19],
+                dut.u_utlb.ent_vpn[dut.u_utlb.victim*16 +: 16]};
       gaps = 0;
       n = ar_accepts;
       rd(4'd3, {victim, 12'h008}, 8'd0, U_XLATE, OKAY, pa_of(4'd1, {victim, 12'h008}), t2);
@@ -1453,6 +1497,29 @@ module tb_port;
       fail("no fill met a compare in the same cycle");
     else
       $display("       %0d same-cycle collisions seen", collisions);
+
+    // ------------------------------------------------------------------------
+    section("pages that share VPN[15:0]");
+    // Pages 256 MB apart meet in the micro-TLB comparators, and each must
+    // still get its own frame, one after the other and both in flight at once
+    for (n = 0; n < 4; n = n + 1) begin
+      rd(4'd1, va1(n % 2, 12'h040), 8'd7, U_XLATE, OKAY, pa1(n % 2, 12'h040), t);
+      wait_idle(20000);
+      rd(4'd2, va_alias(n % 2, 12'h040), 8'd7, U_XLATE, OKAY, pa_alias(n % 2, 12'h040), t);
+      wait_idle(20000);
+    end
+    for (n = 0; n < 24; n = n + 1) begin
+      if (($urandom % 2) == 0)
+        rd(n % 4, va1(n % 2, {n[5:0], 6'd0}), 8'd7, U_XLATE, OKAY, pa1(n % 2, {n[5:0], 6'd0}), t);
+      else
+        rd(n % 4, va_alias(n % 2, {n[5:0], 6'd0}), 8'd7, U_XLATE, OKAY, pa_alias(n % 2, {n[5:0], 6'd0}), t);
+    end
+    wait_idle(20000);
+    wr(4'd5, va_alias(0, 12'h100), 8'd15, U_XLATE, OKAY, pa_alias(0, 12'h100), 16'hC0C0, t);
+    wr(4'd6, va1(0, 12'h100), 8'd15, U_XLATE, OKAY, pa1(0, 12'h100), 16'hC0C1, t);
+    wait_idle(20000);
+    check_dram(pa_alias(0, 12'h000), 512);
+    check_dram(pa1(0, 12'h000), 512);
 
     // ------------------------------------------------------------------------
     section("channel errors");
@@ -1529,6 +1596,48 @@ module tb_port;
       wait_idle(20000);
       check_dram(pa1(62, 12'h000), 16);
     end
+
+    // A read whose last beat waits at the output when the port is decoupled
+    // has not been answered, so it also ends with a record
+    rd(4'd8, va1(5, 12'h040), 8'd0, U_XLATE, OKAY, pa1(5, 12'h040), t);
+    wait_idle(20000);
+    r_ready_pct = 0;
+    repeat (2) @(posedge clk);
+    rd(4'd8, va1(5, 12'h080), 8'd0, U_XLATE, OKAY, pa1(5, 12'h080), t);
+    n = 0;
+    while (!(s_rvalid && s_rid == 4'd8) && n < 2000) begin
+      @(posedge clk);
+      n = n + 1;
+    end
+    if (!s_rvalid)
+      fail("read beat did not reach the output");
+    repeat (5) @(posedge clk);
+    decouple <= 1'b1;
+    abandon  = 1'b1;
+    @(posedge clk);
+    xb_flush = 1'b1;
+    arq_head = arq_tail; awq_head = awq_tail; wq_head = wq_tail;
+    for (i = 0; i < 16; i = i + 1) begin
+      rx_head[i] = rx_tail[i]; rx_beat[i] = 0; bx_head[i] = bx_tail[i];
+    end
+    t = 0;
+    while (!drained && t < 5000) begin
+      @(posedge clk);
+      t = t + 1;
+    end
+    if (!drained)
+      fail("port did not drain");
+    if (records_of(F_DECOUPLE, va1(5, 12'h080), 1'b1) != 1)
+      fail("a read with its last beat at the output left no decouple record");
+    repeat (10) @(posedge clk);
+    clear <= 1'b1;
+    @(posedge clk);
+    clear <= 1'b0;
+    xb_flush = 1'b0;
+    abandon  = 1'b0;
+    decouple <= 1'b0;
+    r_ready_pct = 75;
+    repeat (10) @(posedge clk);
     $display("       %0d fault records in all", fr_count);
 
     // ------------------------------------------------------------------------
