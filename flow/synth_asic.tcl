@@ -16,7 +16,7 @@ hierarchy -check -top barbet_asic_top
 synth -top barbet_asic_top -run begin:fine
 techmap
 opt -fast
-abc -fast -g AND,NAND,OR,NOR,XOR,XNOR,MUX
+abc -g AND,NAND,OR,NOR,XOR,XNOR,MUX
 opt_clean
 check -assert
 tee -o $build/barbet_asic.stat stat
