@@ -15,17 +15,22 @@ The plan was reviewed before design work by working concrete cases through it
 step by step and recomputing its budgets. Each row below is a fault that such
 a case showed. Rows DR-1 to DR-12 come from the first review and rows DR-13 to
 DR-18 from the second. Every fix is part of the design, and section numbers in
-the fix column refer to the Barbet Subsystem Specification.
+the fix column refer to the Barbet Subsystem Specification. The fixes of DR-7
+and DR-16 belong to the RGMII framing, which is not yet built.
 
 The budgets that were recomputed and found to hold were the SDRAM efficiency,
 the RGMII framing, the bank pin counts, the clock input balls, the PLL
 settings and the trace EBR count. A later change to the architecture is
 reviewed the same way, and its faults are added as new rows.
 
-The tests belong to the top-level testbench, and the models are the Murphi
-protocol models. The status column gives the state of each test or run. The
-RGMII framing is not yet built, so the rows that need it cannot be closed
-until it is.
+A test named without a qualifier belongs to the top-level testbench, which
+runs 18 tests in Verilator, and all 18 pass. A unit bench is named by its
+unit. The models are the Murphi protocol models, and all three pass under
+``make model``. The status column reads "passes" when the top-level test
+passes, "model only" or "unit bench only" when no top-level test is written
+but the model or a unit bench passes, and "not written" when nothing that
+covers the row has been written. The RGMII framing is not yet built, so the
+rows that need it stay open until it is.
 
 The findings are given in the following table.
 
@@ -47,18 +52,19 @@ The findings are given in the following table.
      - Write response slots are allocated in acceptance order and returned
        in order for each ID (section 5).
      - test same_id_write_order
-     - planned, not yet written
+     - passes
    * - DR-2
      - Invalidate-page completes while a walk that read the old descriptor is
        in flight. A later access merges into its MSHR, or an L2 hit read
        before the scan fills a micro-TLB after the flush, and uses the old
        frame.
      - high
-     - Every walk, MSHR and L2 result in flight at inv_start or started
-       before completion is marked. It fills nothing, takes no merge and
-       answers its waiters RETRY (section 10.2).
-     - model translation_msg, test inv_race_walk
-     - planned, not yet written
+     - Every walk, MSHR and waiting walk result present at inv_start, and
+       every L2 lookup in the L2 then or completing during the scan, is
+       marked. It fills nothing, takes no merge and answers its waiters
+       RETRY (section 10.2).
+     - model translation.m, test inv_race_walk
+     - passes
    * - DR-3
      - The host writes a new descriptor and then invalidates. The write waits
        about 5 us at the arbiter while a walk reads the old descriptor with
@@ -67,26 +73,31 @@ The findings are given in the following table.
      - Host register writes take effect only after the host's earlier memory
        writes are done in DRAM (section 10).
      - test host_write_then_inv
-     - planned, not yet written
+     - passes
    * - DR-4
      - A micro-TLB entry is refilled for another context on the edge after it
        matched, so the encode picks the new frame. An L2 lookup and a fill of
        one set collide.
      - high
-     - A same-cycle fill or invalidation clears the entry's bit in the
-       registered compare vector. An L2 lookup of the set being filled is
+     - A same-cycle fill clears the entry's bit in the registered compare
+       vector, and every micro-TLB lookup in the cycle of inv_start is
+       dropped and made again. An L2 lookup of the set being filled is
        replayed (sections 5 and 6).
-     - model pipeline_cycle, test l2_same_set_retry
-     - planned, not yet written
+     - model pipeline.m, port unit bench (same-cycle fill forced once per
+       run), L2 unit bench (same-set collision forced), test
+       l2_same_set_retry not written
+     - unit bench only
    * - DR-5
      - The host reads 8 KB of DRAM and stops taking USB data. The data blocks
        the head of both channels' return queues and every tenant stalls.
      - high
      - The host bridge reserves return space before it issues each read
-       chunk, and discards returning data while the usb domain is in reset
-       (sections 7.2 and 14).
-     - test host_stall_under_load
-     - planned, not yet written
+       chunk, and discards returning data while the usb side of its crossing
+       is inactive (sections 7.2 and 14). Only the board reset resets the
+       usb domain in this release.
+     - test host_stall_under_load, the stalled host only. The host in reset
+       is not tested, because the host cannot reset the bridge.
+     - passes
    * - DR-6
      - Writes are acknowledged on entry to the channel queue. A channel reset
        clears the crossing FIFO and loses them.
@@ -94,7 +105,7 @@ The findings are given in the following table.
      - B waits for the controller's done. A channel reset ends every chunk not
        done with SLVERR and a CHANNEL record (section 13).
      - test channel_reset_midtraffic
-     - planned, not yet written
+     - passes
    * - DR-7
      - A lost acknowledge makes the peer resend a write, which runs twice and
        after a later write to the same address.
@@ -102,9 +113,9 @@ The findings are given in the following table.
      - Sequence numbers, cumulative acknowledges and a replay buffer at each
        transmitter, with in-sequence acceptance (Barbet Interface
        Specification, section 10.3).
-     - model link_replay, test link_loss (not built yet, the RGMII framing is
-       a placeholder)
-     - planned, not yet written
+     - model link.m, test link_loss not written (the RGMII framing is not
+       built)
+     - model only
    * - DR-8
      - Engines striding by 128 B or 4 KB all map to channel 0 under a bit 6
        select, which overloads it and halves their share.
@@ -112,14 +123,15 @@ The findings are given in the following table.
      - The channel is the parity of physical address bits 26 to 6
        (section 7.1).
      - test stride_channel_balance
-     - planned, not yet written
+     - passes
    * - DR-9
      - An engine whose traffic sits on one channel gets half its share,
        because each channel keeps its own deficits.
      - high
      - One deficit counter per port, charged by both arbiters (section 7.2).
-     - test token_share_uneven_split
-     - planned, not yet written
+     - test token_share_uneven_split, crossbar unit bench (share per window
+       with uneven splits)
+     - passes
    * - DR-10
      - Deep queues behind the arbiter hold a walker read behind 128 chunks,
        29 us per level, so an RGMII port's reorder buffer runs dry at every
@@ -127,16 +139,18 @@ The findings are given in the following table.
      - high
      - At most eight chunks per channel pass the arbiter, so a walker read
        waits at most 1.83 us (section 9.1).
-     - test rgmii_read_stream_walks (not built yet)
-     - planned, not yet written
+     - crossbar unit bench (walker latency with 8 credits), test
+       rgmii_read_stream_walks not written (the RGMII framing is not built)
+     - unit bench only
    * - DR-11
      - After a link drop the port's parked misses must be walked before it
        drains, which takes 1.05 ms with every port missing.
      - high
      - Parked and MSHR-waiting requests of a decoupled port end at once, and
        only admitted chunks drain (section 11).
-     - test link_drop_all_missing (not built yet)
-     - planned, not yet written
+     - test link_drop_all_missing not written (the RGMII framing is not
+       built)
+     - not written
    * - DR-12
      - Invalidation scans on the L2's second EBR port need true dual-port
        mode, which is at most 18 bits wide, so the L2 needs 16 EBRs instead
@@ -144,8 +158,9 @@ The findings are given in the following table.
      - medium
      - Pseudo dual-port EBRs with 108-bit ways. Fills use the write port and
        scans take read-port cycles (sections 1.4 and 6).
-     - synthesis EBR count, test inv_under_lookup_load
-     - planned, not yet written
+     - EBR count from synthesis, L2 unit bench (random lookups with
+       invalidations), test inv_under_lookup_load not written
+     - unit bench only
    * - DR-13
      - A translated burst of 16 beats starts 64 bytes before the end of a
        page. It is translated once, and its second half goes to the frame
@@ -153,8 +168,8 @@ The findings are given in the following table.
      - high
      - A translated burst whose first and last byte lie in different 4 KB
        pages faults PAGE_CROSS (section 4.4).
-     - test page_cross_fault
-     - planned, not yet written
+     - test fault_each_type, which includes PAGE_CROSS
+     - passes
    * - DR-14
      - A write holds its translation while it waits for W data or for arbiter
        credits. The host changes its descriptor and invalidates the page. The
@@ -165,7 +180,7 @@ The findings are given in the following table.
        RETRY, and chunks queued at inv_start are done before completion
        (section 10.2).
      - test inv_vs_held_write
-     - planned, not yet written
+     - passes
    * - DR-15
      - The host replaces a 2 MB block with 4 KB pages and invalidates one page
        in it. The 2 MB micro-TLB entry, tagged with another page of the
@@ -175,7 +190,7 @@ The findings are given in the following table.
      - A page invalidation removes every 2 MB and from-block entry whose
        VA[47:21] equals that of the page (section 10.1).
      - test inv_page_in_block
-     - planned, not yet written
+     - passes
    * - DR-16
      - After a link drop and return, the peer resends frames of the old
        connection whose sequence numbers the restarted receiver expects, so
@@ -185,8 +200,9 @@ The findings are given in the following table.
        new session number is exchanged, sequences restart at 0, and frames of
        other sessions are dropped (section 12, and Barbet Interface
        Specification, section 10.5).
-     - model link_replay, session restart (not built yet)
-     - planned, not yet written
+     - model link.m, top-level session restart test not written (the RGMII
+       framing is not built)
+     - model only
    * - DR-17
      - The host resets a channel while a write burst is on the pins. An
        asynchronous reset stops the controller mid-burst, leaves a bank open
@@ -194,10 +210,13 @@ The findings are given in the following table.
        a row that holds answered writes.
      - medium
      - On a host request the controller finishes its burst, precharges all
-       banks and drives NOP from clocked registers before its reset asserts.
-       Asynchronous reset is kept for board reset and PLL loss (section 13).
-     - test channel_reset_quiesce
-     - planned, not yet written
+       banks and drives NOP from clocked registers, then holds its state and
+       keeps refreshing until released. Asynchronous reset is kept for board
+       reset and PLL loss (section 13).
+     - SDRAM channel unit bench (host-requested reset in mid-traffic), test
+       channel_reset_midtraffic (the SDRAM models check command timing
+       through each reset)
+     - passes
    * - DR-18
      - A port of weight 1 among ports of weight 255 is decoupled with 60
        chunks queued in front of the arbiters. At its share of about
@@ -206,5 +225,7 @@ The findings are given in the following table.
      - On decouple or link drop, chunks not yet admitted are flushed with an
        error, so only admitted chunks finish, at most eight per channel in
        about 1.9 us (section 11).
-     - test decouple_low_share_drain
-     - planned, not yet written
+     - crossbar unit bench (flush on decouple), test
+       decouple_low_share_drain not written. Test decouple_drain, a port
+       reset under engine load, passes.
+     - unit bench only

@@ -81,15 +81,29 @@ The rules for accepting a request are given in the following table.
 Item                                    Rule
 ======================================  ==============================================================
 AR and AW in one cycle                  at most one is accepted, and which one is free
-Burst slots                             16 per port, reads and writes together
-arready                                 high only with a free slot and arlen + 1 free beats of reorder buffer
-awready                                 high only with a free slot and awlen + 1 free beats of write buffer
-wready                                  low until the burst's AW has been accepted
+Burst slots                             8 per port, reads and writes together
+Buffer space                            one chunk slot of 64 per buffer for every 64-byte line that the
+                                        burst touches
+Allocation tags                         16 per buffer, one per burst, released in the order taken
+arready                                 high only with a free slot, the burst's reorder buffer chunk
+                                        slots free and a free tag
+awready                                 high only with a free slot, the burst's write buffer chunk
+                                        slots free and a free tag
+After reset or a port clear             arready and awready low for 16 cycles
+wready                                  low until the burst's AW has been accepted, rises no earlier
+                                        than the third cycle after the AW handshake
+Fill cycles                             wready low for up to 7 cycles before the first beat and after
+                                        the last beat of a burst not aligned to 64 bytes
 W beats per burst                       exactly awlen + 1, in AW order, wlast ignored
 Address bits 2:0                        ignored, the burst covers whole 8-byte beats
 First and last byte                     first = address with bits 2:0 cleared, last = first + 8 (len + 1) - 1
+Read data rate                          at most two beats in any three consecutive cycles
 Decoupled or in reset                   every ready and valid output low, inputs ignored
 ======================================  ==============================================================
+
+Buffer space is released in the order it was reserved, so the space of a
+finished burst stays reserved while an older burst of the same buffer is still
+held.
 
 Errors
 ------
@@ -121,8 +135,10 @@ following table.
      - W consumed, nothing written, B DECERR
      - none
    * - Channel reset ends one or more chunks (CHANNEL)
-     - SLVERR on the beats of ended chunks, OKAY on the others
-     - B SLVERR, chunks done before the reset are written
+     - OKAY on the beats returned before the fault, SLVERR on every later
+       beat
+     - B SLVERR, chunks done before the reset are written, chunks not yet
+       issued are not
      - one
    * - Walk read ended by a channel reset (CHANNEL)
      - arlen + 1 beats SLVERR
@@ -131,9 +147,12 @@ following table.
    * - Decouple, port reset (DECOUPLE) or link drop (LINK)
      - no response
      - no response, admitted chunks are written
-     - one
+     - one, none if the request has already faulted
 
-The data of every beat with SLVERR or DECERR is zero.
+The data of every beat with SLVERR or DECERR is zero. When an invalidation
+makes a partly issued burst translate again (section 12) and the new
+translation faults, the chunks issued before stay done, so part of a write
+can be written although its B is SLVERR.
 
 Order of responses
 ------------------
@@ -207,7 +226,7 @@ hm_rvalid   out  1      read beat, no ready
 hm_rdata    out  64
 hm_rlast    out  1
 hm_rtag     out  4
-hm_rerror   out  1      chunk ended by a channel reset, data zero
+hm_rerror   out  1      chunk ended by a channel reset, data undefined
 hm_dvalid   out  1      write chunk done, no ready
 hm_dtag     out  4
 hm_derror   out  1      write chunk ended by a channel reset
@@ -261,21 +280,29 @@ slave drive and sample every rb signal only at edges where cfg_en is high.
    configuration cycle.
 5. Every address is acknowledged. A read of an unused or write-only address
    returns 0, and a write to an unused or read-only address is ignored.
-6. A register write takes effect in the configuration cycle in which it is
-   acknowledged. The latency from rb_req to rb_ack is not fixed.
+6. A register write takes effect no later than the configuration cycle in
+   which it is acknowledged. The latency from rb_req to rb_ack is not fixed.
+
+In this release the subsystem raises rb_ack in the third configuration cycle
+of a transfer, counting the first cycle with rb_req, and in the sixth for
+0x1000 to 0x13FF, which it passes to the trace unit. The shell registers and
+the request engines raise it in the second. After the core reset the
+subsystem acknowledges nothing for 512 configuration cycles while it clears
+the RAM copy of the stream table and contexts that answers their reads.
 
 The host bridge drives a 20-bit byte address (rb_addr bits 19:2). The top
 sends addresses with bit 16 clear to the subsystem and addresses with bit 16
-set to the shell registers. Addresses 0x20000 and above are reserved and
-behave as unused addresses.
+set to the shell registers. It decodes no other bit, so addresses from
+0x20000 to 0xFFFFF repeat the first 128 KB.
 
 Register map
 ============
 
 All registers are 32 bits and all addresses are byte addresses. Access types
-are RO (read only), RW (read and write), WO (write only, reads 0), W1C
-(write 1 to clear) and WC (any write clears). Every field not listed reads 0. Every register resets to
-0 except where a reset value is given.
+are RO (read only), RW (read and write), WO (write only, reads 0) and W1C
+(write 1 to clear). Every field not listed reads 0, and so does every
+address not listed, apart from the repeated ranges of sections 5.2 and 6.5.
+Every register resets to 0 except where a reset value is given.
 
 Subsystem registers
 -------------------
@@ -287,11 +314,11 @@ Address       Name           Access  Reset        Fields
 ============  =============  ======  ===========  ==============================================================
 0x0000        ID             RO      0xBA4B0100   identification
 0x0004        CONFIG         RO      0x001B0907   [3:0] ports minus 1 (7), [8:4] contexts (16), [12:9] walks (4), [20:16] DRAM address bits (27)
-0x0010        INV_CMD        WO                   [1:0] kind (0 all, 1 context, 2 page), [7:4] context. A write starts the command, a write while busy is dropped and sets overrun.
+0x0010        INV_CMD        WO                   [1:0] kind (0 all, 1 context, 2 page, 3 reserved), [7:4] context. A write starts the command, a write while busy is dropped and sets overrun.
 0x0014        INV_VA_LO      RW                   [31:12] VA[31:12] of the page
 0x0018        INV_VA_HI      RW                   [15:0] VA[47:32] of the page
 0x001C        INV_STATUS     RO/W1C               [0] busy (RO), [1] overrun (W1C)
-0x0020        FQ_STATUS      RO/WC                [5:0] records held (0 to 32), [31:16] records dropped, saturating. Any write clears the dropped count.
+0x0020        FQ_STATUS      RO                   [5:0] records held (0 to 32), [31:16] records dropped by the full queue, saturating, cleared only by the core reset
 0x0024        FQ_WORD0       RO                   head record word 0 (section 7), [31] valid
 0x0028        FQ_WORD1       RO                   head record VA[31:0]
 0x002C        FQ_WORD2       RO                   [15:0] head record VA[47:32]
@@ -315,14 +342,17 @@ Address           Name          Access  Reset  Fields
 
 The port status bits mean the following.
 
-1. The drained bit is 1 when the port has no accepted request, no chunk in
-   the crossbar and no lookup outstanding.
+1. The drained bit is 1 when the port holds no accepted request and none of
+   its chunks is in the crossbar. Lookups that the port has sent to the L2
+   are not waited for.
 2. The link up bit is the link state for ports 0 and 1 and is always 1 for
    ports 2 to 7.
 3. The decoupled bit is 1 while the port is decoupled for any reason
    (PORT_CTRL decouple or reset, or the link down).
 4. The cleared bit is set by the clear that ends a port reset and returns to
-   0 when PORT_CTRL.reset is written 0.
+   0 when PORT_CTRL.reset is written 0. The clear is sent once
+   PORT_CTRL.reset has been set for three configuration cycles and drained
+   is 1.
 
 A port reset is done by writing PORT_CTRL.reset = 1, waiting for
 PORT_STATUS.cleared = 1 and writing PORT_CTRL.reset = 0.
@@ -355,10 +385,12 @@ Address               Name             Access  Fields
 
 The full stream of a request is ``{port[2:0], AxUSER[7:0]}``. Entry i matches
 when it is valid and ``((stream ^ SMR_i.stream) & SMR_i.mask) == 0``. The
-lowest matching entry wins. A request uses the stream table and context
-registers as they are in the cycle it is accepted. Translations already cached
-stay in use until an invalidation removes them, so the host follows a change
-of root, window or bypass with invalidate-context.
+lowest matching entry wins. A request uses the stream table as it is in the
+cycle it is accepted, and the context's enable and bypass bits as they are in
+the cycle after. The walker reads the root and the windows when a walk runs.
+Translations already cached stay in use until an invalidation removes them,
+so the host follows a change of root, window or bypass with
+invalidate-context.
 
 Trace and counter registers
 ---------------------------
@@ -370,7 +402,7 @@ ignore writes.
 =================  ===============  ======  =============================================================
 Address            Name             Access  Fields
 =================  ===============  ======  =============================================================
-0x1000             TRACE_CTRL       RW      [0] arm, [1] force trigger (self-clearing)
+0x1000             TRACE_CTRL       RW      [0] arm, [1] force trigger (write only, reads 0)
 0x1004             TRACE_TRIGGER    RW      [3:0] event, [6:4] port, [7] any port
 0x1008             TRACE_POST       RW      [12:0] records kept after the trigger record
 0x100C             TRACE_STATUS     RO      [0] armed, [1] triggered, [2] stopped, [3] wrapped, [28:16] write pointer
@@ -378,29 +410,42 @@ Address            Name             Access  Fields
 0x1014             TRACE_DATA0      RO      record bits 31:0
 0x1018             TRACE_DATA1      RO      record bits 63:32
 0x101C             TRACE_DATA2      RO      [7:0] record bits 71:64
-0x1100 + 0x20p     CNT_BYTES        RO      64 for each chunk the port issues
-0x1104 + 0x20p     CNT_CHUNKS       RO      chunks the port issues
-0x1108 + 0x20p     CNT_MISSES       RO      micro-TLB misses (L2 lookups sent)
+0x1020             TRACE_DROPPED    RO      [15:0] cycles in which offered records were lost, saturating
+0x1100 + 0x20p     CNT_BYTES        RO      CNT_CHUNKS x 64
+0x1104 + 0x20p     CNT_CHUNKS       RO      chunks the crossbar accepts from the port, flushed ones included
+0x1108 + 0x20p     CNT_MISSES       RO      micro-TLB misses that wait on an L2 lookup, counted again after RETRY
 0x110C + 0x20p     CNT_WALKS        RO      walks started for MSHRs that the port allocated
-0x1110 + 0x20p     CNT_FAULTS       RO      fault records the port raises, dropped ones included
+0x1110 + 0x20p     CNT_FAULTS       RO      fault records the port presents, those the full queue drops included
 =================  ===============  ======  =============================================================
+
+The subsystem passes only 0x1000 to 0x13FF to the trace unit, and 0x1400 to
+0x1FFF read 0. CNT_FAULTS does not count the records that a port gives up
+(Barbet Subsystem Specification, section 5). TRACE_DROPPED is cleared only by
+the core reset.
 
 The trace capture works as follows.
 
-1. Writing TRACE_CTRL.arm = 1 starts a capture. The write pointer, triggered,
-   stopped and wrapped are cleared and armed is set.
+1. A write to TRACE_CTRL with bit 0 set, while the stored arm bit is 0,
+   starts a capture. The write pointer, triggered, stopped and wrapped are
+   cleared and armed is set. A force trigger in the same write is ignored.
 2. Each record is written at the write pointer, which then advances and wraps
    from 8,191 to 0. The first wrap sets wrapped.
 3. The trigger is the first record written after arming whose event equals
    TRACE_TRIGGER.event and whose port equals TRACE_TRIGGER.port (any port when
-   bit 7 is set), or a write of 1 to force trigger. It sets triggered.
+   bit 7 is set), or a later write of 1 to TRACE_CTRL bit 1 with bit 0 still
+   set (a write of 3). It sets triggered.
 4. After the trigger record, TRACE_POST more records are written. The capture
-   then stops, armed is cleared and stopped is set.
-5. Writing TRACE_CTRL.arm = 0 stops the capture at once.
+   then stops and stopped is set. Armed stays set.
+5. A write to TRACE_CTRL with bit 0 clear, while the stored arm bit is 1,
+   clears armed and stops the capture at once. It does not set stopped.
 6. After a stop, the oldest record is at the write pointer when wrapped is 1,
    and at index 0 otherwise.
 7. TRACE_DATA0 to 2 return the record at TRACE_RDPTR. Reading while a capture
    runs returns the record as it is at the time of the read.
+
+TRACE_CTRL bit 0 reads back the stored arm bit, which stays 1 after a capture
+has stopped by itself. A new capture therefore needs bit 0 written 0 and then
+1.
 
 Shell registers
 ---------------
@@ -412,20 +457,22 @@ The shell registers are given in the following table. Link p uses base
 Address            Name              Access  Reset       Fields
 =================  ================  ======  ==========  ======================================================================
 0x10000 + 0x100e   request engine e                      engine e (0 to 5) on tenant port e + 2, section 6.6
-0x11000 + 0x100p   RGMII_CTRL        RW/RO               [0] PHY reset release, [1] link up (RO), [2] receiver reset, [3] transmitter reset
-0x11004 + 0x100p   RGMII_SESSION     RO                  [7:0] current session number, [8] session open
-0x11008 + 0x100p   RGMII_BAD         RO                  frames dropped for CRC, length, EtherType or opcode
-0x1100C + 0x100p   RGMII_DROPPED     RO                  frames dropped for session, sequence or room
-0x11010 + 0x100p   RGMII_REPLAYS     RO                  replays started by the transmitter
+0x11000 + 0x100p   RGMII_CTRL        RW/RO               [0] PHY reset release, [1] link up (RO), [2] hold receiver in reset, [3] hold transmitter in reset
+0x11004 + 0x100p   RX_FRAMES         RO                  [15:0] frame starts received, wrapping
 0x12000            SHELL_ID          RO      0x5E110100  identification
-0x12004            SHELL_STATUS      RO                  [0] PLL A lock, [1] PLL B lock, [3:2] SDRAM channel initialized
-0x12008            SHELL_CTRL        WO                  [0] reset the usb domain after the response to this write is sent
+0x12004            SHELL_STATUS      RO                  [0] PLL A lock, [1] PLL B lock, [3:2] SDRAM channel up
 =================  ================  ======  ==========  ======================================================================
 
-The RGMII counters wrap at 32 bits. Writing RGMII_CTRL bit 2 runs the link-down
-sequence of the Barbet Subsystem Specification, section 12, for as long as the
-bit is set. Bit 3 holds the transmitter in reset. The usb domain reset lasts
-16 usb cycles.
+RX_FRAMES counts the rising edges of RX_DV while the receiver is out of
+reset. The shell decodes 0x12000 to 0x12FFF by bits 7:2 only, so SHELL_ID and
+SHELL_STATUS repeat every 0x100 bytes.
+
+RGMII_CTRL bit 2 holds the receive domain in reset and bit 3 the transmit
+domain. In this release neither changes the link state or decouples the
+port, and only a stopped receive clock starts the link-down sequence of the
+Barbet Subsystem Specification, section 12. The framing's registers (session
+number, bad, dropped and replay counts) are not built. No register resets the
+usb domain, which only the board reset resets.
 
 Request engine registers
 ------------------------
@@ -436,36 +483,50 @@ its base.
 ======  ==============  ======  =========================================================================
 Offset  Name            Access  Fields
 ======  ==============  ======  =========================================================================
-0x00    CTRL            RW      [0] run, [1] clear counters (self-clearing), [2] directed mode (one burst per D_CMD write)
-0x04    STATUS          RO      [0] busy (bursts outstanding), [1] done (COUNT bursts completed)
-0x08    BASE_LO         RW      window base VA[31:0]
+0x00    CTRL            RW      [0] run, [1] clear counters (write only, reads 0), [2] directed mode (one burst per D_CMD write)
+0x04    STATUS          RO      [0] busy (bursts outstanding), [1] done (COUNT not 0 and COUNT bursts completed)
+0x08    BASE_LO         RW      window base VA[31:0], bits 2:0 ignored
 0x0C    BASE_HI         RW      [15:0] window base VA[47:32]
-0x10    SIZE            RW      window size in bytes, addresses wrap inside it
-0x14    STRIDE          RW      bytes between burst starts
+0x10    SIZE            RW      window size in bytes, addresses wrap inside it, bits 2:0 ignored, 0 for no wrap
+0x14    STRIDE          RW      bytes between burst starts, bits 2:0 ignored
 0x18    LEN             RW      [7:0] AxLEN
 0x1C    MIX             RW      [7:0] bit k set makes burst k mod 8 a write
 0x20    STREAM          RW      [7:0] AxUSER
 0x24    IDS             RW      [3:0] first ID, [7:4] number of IDs minus 1, rotated
-0x28    OUTSTANDING     RW      bursts in flight, 1 to 16
+0x28    OUTSTANDING     RW      [4:0] bursts in flight, 0 runs as 1 and above 16 as 16
 0x2C    COUNT           RW      bursts to run, 0 runs until run is cleared
 0x30    SEED            RW      [15:0] pattern seed
 0x40    RD_BURSTS       RO      read bursts completed
 0x44    WR_BURSTS       RO      write bursts completed
-0x48    RD_ERRORS       RO      read bursts with any beat not OKAY
+0x48    RD_ERRORS       RO      read bursts with any beat not OKAY or fewer beats than asked
 0x4C    WR_ERRORS       RO      write bursts with B not OKAY
 0x50    MISMATCH        RO      OKAY read beats whose data differed from the pattern
 0x54    RD_BEATS        RO      read beats received
 0x60    D_ADDR_LO       RW      directed burst VA[31:0]
 0x64    D_ADDR_HI       RW      [15:0] directed burst VA[47:32]
-0x68    D_CMD           RW      [7:0] len, [11:8] ID, [12] write, [15:13] size, [17:16] burst, [31:24] user. A write issues the burst.
+0x68    D_CMD           RW      [7:0] len, [11:8] ID, [12] write, [15:13] size, [17:16] burst, [31:24] user. A write issues the burst (below).
 0x6C    D_STATUS        RO      [0] pending, [2:1] last response, [3] mismatch in the last read
 ======  ==============  ======  =========================================================================
 
-Burst n of a run starts at BASE + ((n x STRIDE) mod SIZE). The engine does
-not avoid 4 KB crossings, so a stride or length that crosses a page exercises
-PAGE_CROSS. The data of the 64-bit beat at byte address VA (8-byte aligned) is
-``{SEED[15:0], VA[47:0]}``. Writes, directed ones included, use this pattern
-with all strobes set.
+A run starts when CTRL.run is written 1 while it is 0, which restarts the
+burst count, the address, the write mix and the ID rotation. Burst n of a run
+starts at BASE + ((n x STRIDE) mod SIZE) when STRIDE is not larger than SIZE,
+and at BASE + n x STRIDE when SIZE is 0. A generated burst is an INCR burst of
+size 3 and LEN + 1 beats, shortened so that it ends at the next 4 KB boundary
+or at the end of the window, whichever comes first. Generated bursts therefore
+never cross a page, and PAGE_CROSS is exercised with directed bursts.
+
+Directed mode is entered by writing CTRL = 4, and the engine then generates
+no burst. A write of D_CMD issues one burst with the fields given when the
+engine is in directed mode and no directed burst is pending. Otherwise the
+write is stored and issues nothing.
+
+The data of the 64-bit beat at byte address VA (8-byte aligned) is
+``{SEED[15:0], VA[47:0]}``, and a FIXED burst repeats the data of its first
+beat. Writes, directed ones included, use this pattern with all strobes set.
+The engine checks read data only for INCR bursts of size 3. A read burst or B
+that arrives with no burst outstanding on its ID counts as an error. The
+counters are cleared by the core reset and by CTRL bit 1.
 
 Fault record
 ============
@@ -479,7 +540,7 @@ Bits    Field
 3:0     fault type
 4       1 write, 0 read
 12:5    stream ID (AxUSER)
-16:13   context
+16:13   context, undefined when bit 17 is 0
 17      context valid, 0 for a STREAM fault
 21:18   AXI ID
 23:22   walk level
@@ -510,10 +571,22 @@ the order they entered. Records offered by several ports in one cycle enter
 in a free order. The fault types and levels are those of the Barbet Subsystem
 Specification, section 4.5.
 
+A port presents one record at a time, and the queue takes one record per
+configuration cycle, round robin over the ports. A port presents its next
+record in the second core cycle after the previous one was taken. While the
+presented record has waited 15 core cycles or more, the port retires answered
+requests without handing over their records, and those records are lost
+without being counted. The Barbet Subsystem Specification, section 5, gives
+the rule.
+
 Trace record
 ============
 
-A trace record is 72 bits, in the layout of the following table.
+In this release no unit offers trace records, because the ports' record
+outputs are tied off, so a capture stores no record. The layout and events
+below apply once the sources are built. A trace record is 72 bits, in the
+layout of the following table. The trace unit writes the timestamp and the
+port itself.
 
 ======  =====================================================================
 Bits    Field
@@ -545,8 +618,8 @@ Event  Name                    Source        Meaning and fields
 =====  ======================  ============  ===========================================================
 
 The trace unit writes at most one record per core cycle. When several sources
-offer a record in one cycle, one is taken round-robin and the others are lost
-without being counted.
+offer a record in one cycle, one is taken round robin and the others are
+lost, and TRACE_DROPPED counts that cycle once.
 
 USB host port
 =============
@@ -578,7 +651,9 @@ not taken and is presented again. The device can change usb_rxf_n and
 usb_txe_n after any edge. The FPGA stops driving usb_data and usb_be in the
 cycle before usb_oe_n falls and drives them again only in the cycle after
 usb_oe_n rises. While the usb domain or the core is in reset, usb_rd_n,
-usb_wr_n and usb_oe_n are high.
+usb_wr_n and usb_oe_n are high. The FPGA receives up to one word per cycle
+and transmits at most one word every two cycles, because it learns whether
+the device took a word only after the next edge.
 
 Packets
 -------
@@ -604,30 +679,35 @@ are as follows.
 
 1. For MEM_WRITE and MEM_READ the count is the number of 64-byte chunks, and 0
    means 256. The words of a chunk are in address order.
-2. A response always has the length given in the table for its operation and
-   count. The data words of an error response are 0.
-3. A register address with bits 1:0 set or at 0x20000 or above gives status
-   2, and nothing is done.
-4. A memory address with bits 5:0 set, or a range that ends above 128 MB,
-   gives status 2. Nothing is written or read, but MEM_WRITE data words are
-   still consumed.
+2. A response with status 0 or 1 has the length given in the table for its
+   operation and count. A response with status 2 is the header alone.
+3. A register address with bits 1:0 set, or with any of bits 31:20 set, gives
+   status 2, and nothing is done. The data word of such a REG_WRITE is still
+   consumed. Addresses from 0x20000 to 0xFFFFF reach the register bus and
+   repeat the first 128 KB (section 5.2).
+4. A memory address with bits 5:0 set, a PA[47:32] word other than 0, or a
+   range that ends above 128 MB gives status 2. Nothing is written or read,
+   but MEM_WRITE data words are still consumed.
 5. An operation from 5 to 15 gives status 2. No word after its header is
    consumed.
-6. Packets are executed in order and their responses are sent in order.
-7. A REG_WRITE is sent to the register bus only after every chunk of every
-   earlier MEM_WRITE is done in DRAM.
-8. MEM_READ reserves its return space before it issues each chunk. Because its
-   header goes first, a MEM_READ cannot report a channel reset. The words of a
-   chunk ended by a channel reset are 0.
-9. A reset of the usb domain discards a partly received packet and any
-   response not yet sent. A packet already decoded is completed.
+6. Packets are executed one at a time, in order, and their responses are sent
+   in order.
+7. A REG_WRITE or REG_READ is sent to the register bus only after every chunk
+   of every earlier MEM_WRITE is done in DRAM.
+8. MEM_READ reserves a slot of its 16-chunk return buffer before it issues
+   each chunk. Its header is sent once its first 16 chunks, or all of them
+   when there are fewer, are back, and status 1 reports a channel reset only
+   among those chunks. The words of a chunk ended by a channel reset are
+   undefined.
+9. The usb domain is reset only by the board reset, which resets the core as
+   well. The host cannot reset the bridge.
 
 RGMII links
 ===========
 
 The RGMII framing is specified here and is not yet built. The present RGMII
-ports build clocking, pin capture and link detection, and their tenant
-masters are idle.
+ports build clocking, pin capture, link detection and the count RX_FRAMES,
+and their tenant masters are idle.
 
 Pins
 ----
@@ -748,7 +828,7 @@ Length                   8 to 1,024 bytes, a multiple of 8, else status 3
 Address                  8-byte aligned and the whole range in one 4 KB page, else status 3
 Burst                    AxADDR = address, AxLEN = length / 8 - 1, AxSIZE 3, INCR
 Stream and ID            AxUSER = stream, AxID 0 for reads and 1 for writes
-Operations in execution  at most 16, the burst slots of the port
+Operations in execution  at most 8, the burst slots of the port
 Order                    an operation waits until every earlier operation of the other
                          kind to the same 4 KB page has its response
 Replies                  read replies in read order, write replies in write order, a read
@@ -785,8 +865,9 @@ rules are as follows.
 
 The host does not decouple or reset port 0 or 1 while its link has an open
 session, because the framing would wait for responses that a decoupled port
-never gives. It writes RGMII_CTRL bit 2 instead, which decouples the port as
-part of the link-down sequence.
+never gives. It is to write RGMII_CTRL bit 2 instead, which with the framing
+will run the link-down sequence and decouple the port. In this release bit 2
+only holds the receiver in reset (section 6.5).
 
 The constants of the framing are given in the following table.
 
@@ -832,9 +913,9 @@ address or resource, or states that their order is free.
      - Free order. A master that needs the write's data waits for B before it
        issues the read.
    * - Two writes to one byte from one port
-     - The later accepted write's data remains. Writes are chunked in W order,
-       a write does not pass a parked request to its page, and one address
-       maps to one ordered channel.
+     - The later accepted write's data remains. A write issues no chunk until
+       every older request of the port with the same VA[19:12] has issued all
+       its chunks, and one address maps to one ordered channel.
    * - AR and AW offered in one cycle
      - At most one is accepted, the choice is free.
    * - Host memory write against a tenant access to the same address
@@ -863,41 +944,57 @@ address or resource, or states that their order is free.
    * - INV_CMD while busy
      - The write is dropped and INV_STATUS.overrun is set. The running command
        is not affected.
-   * - Translation result in the cycle of inv_start
+   * - Translation result in the cycle of inv_start or the cycle before
      - The port treats the result as RETRY.
    * - Decouple against issued chunks
      - Admitted chunks complete, read data is discarded and writes land.
        Queued chunks are flushed and not written. The request leaves one
-       DECOUPLE or LINK record and no response.
+       DECOUPLE or LINK record, unless it has already faulted, and no
+       response.
    * - Decouple against a parked request or an MSHR waiter
      - The request ends at once with one record. The shared walk goes on and
        answers its other waiters.
    * - Fault record while the queue holds 32
      - The record is dropped and the dropped count rises. The tenant still
        gets its error response, and no port stalls.
+   * - Fault records from several ports without pause
+     - The queue takes one per configuration cycle. A record waiting behind
+       one presented for 15 core cycles is lost in its port and counted
+       nowhere. Every request still gets its error response.
+   * - Two requests of one port missing on one page and context
+     - Both wait on one lookup of the port.
    * - Two ports missing on one page and context
-     - The second miss merges into the first MSHR if it is unmarked, one walk
-       answers both, and both fill their micro-TLBs.
+     - The second miss merges into the first MSHR if it is unmarked and its
+       walk has not finished, one walk answers both, and both fill their
+       micro-TLBs. Otherwise the second miss has its own MSHR and walk.
    * - Two ports missing on one page with different contexts
      - Two MSHRs and two walks.
    * - A miss with no MSHR available to the port
      - Answered RETRY at once. The port looks up again.
    * - L2 lookup and fill of one set in one cycle
      - The lookup is replayed inside the L2 and answered from the filled set.
-   * - Micro-TLB fill or invalidation of an entry in the cycle it matches
+   * - Micro-TLB fill of an entry in the cycle it matches
      - The match is cleared and the request takes the miss path.
+   * - Micro-TLB lookup in the cycle of inv_start
+     - The lookup is dropped and made again. A fill in that cycle is
+       dropped.
    * - Walker read against tenant chunks at an arbiter
      - The walker read is admitted first. It waits only for the chunks
        already admitted, at most eight.
    * - Channel reset against admitted, queued, walk and host chunks
      - Admitted chunks end with an error. Queued chunks wait for the channel.
-       A walk ends with CHANNEL. Host chunks end with hm_rerror or
-       hm_derror.
+       A tenant burst with an ended chunk issues no further chunk. A walk
+       ends with CHANNEL. Host chunks end with hm_rerror or hm_derror.
    * - Link drop against operations in flight
      - Every accepted request of the port ends with a LINK record, and both
        ends discard unfinished operations.
+   * - Port reset against the port's lookups in the L2 or walker
+     - Drained does not wait for them. A result that returns after the clear
+       is ignored, or answers a new lookup of the port for the same context
+       and page.
    * - Trace records from several sources in one cycle
-     - One is written, the others are lost.
+     - One is written, the others are lost, and TRACE_DROPPED counts the
+       cycle.
    * - Counter read while it counts
      - The value of one cycle between the request and the acknowledge.
 
@@ -974,4 +1071,19 @@ pin is given in the pin constraints.
      - LVCMOS33
 
 Bank 8 is used for configuration only. Every output and capture register on
-the SDRAM, RGMII and USB pins is placed in the I/O cell.
+the SDRAM, RGMII and USB pins is placed in the I/O cell. The board clock clk25
+enters on ball B3, the input pin of PLL B.
+
+The LEDs show the states in the following table. Each LED is driven high while
+its state holds.
+
+=====  ==========================================================
+LED    State
+=====  ==========================================================
+0      PLL A locked
+1      PLL B locked
+3:2    SDRAM channel 1 and 0 up
+5:4    RGMII link 1 and 0 up
+6      heartbeat, bit 24 of a core cycle counter (about 0.67 s period)
+7      0
+=====  ==========================================================

@@ -1,3 +1,7 @@
+.. ----------------------------------------------------------------------------
+.. protocol_models.rst  Murphi protocol model findings
+.. ----------------------------------------------------------------------------
+
 ===============
 Protocol models
 ===============
@@ -240,6 +244,17 @@ which the runs above show to be needed:
    busy cover for each other at message level (v9, v10, v11 pass, v9b and
    v10b fail). All three are kept.
 
+The RTL as built differs from these rules in the following points, each of
+which is at least as strict as the rule it replaces. None has been checked
+in a model.
+
+1. A port takes a result as RETRY when it arrives in the cycle of
+   ``inv_start`` or in the cycle before (rule 1).
+2. A marked L2 lookup answers RETRY whether it hits or misses, so it never
+   reaches the walker (rule 5).
+3. Every invalidation marks every MSHR, walk and waiting walk result,
+   whatever its kind, and a finished walk takes no merge (rules 6 and 8).
+
 3 Pipeline model
 ================
 
@@ -405,6 +420,23 @@ The RTL must follow these rules:
    an assertion on the collision passed with the committed state count.
 7. ``inv_busy`` is high in the cycle of ``inv_start``. Run p8 shows that
    one cycle later also meets the checks.
+
+The RTL as built differs from these rules in the following points, none of
+which has been checked in a model.
+
+1. The L2 read port serves a replay first, then the scan, then a walk
+   result, then a port lookup (rule 4). Walk results pass through the same
+   pipeline as lookups, so the result bus never carries two results in one
+   cycle.
+2. While the scan runs, the L2 takes neither lookups nor walk results, so
+   ``wr_ready`` is low for the whole scan and in a cycle that starts a replay
+   (rule 5).
+3. In the cycle of ``inv_start`` the micro-TLB drops every lookup in its
+   compare and encode stages, and the request looks up again. A fill in that
+   cycle is dropped (rules 2 and 3).
+4. The micro-TLB tag flops hold the context and VPN[15:0], and VPN[35:16] is
+   checked in the encode stage on the one entry it picks. The model has full
+   tags.
 
 4 Link model
 ============

@@ -28,8 +28,8 @@ stand in for the accelerator on ports 2 to 7, and a USB FIFO bridge for the
 host. The host bridge has its own physical memory port into the channel
 arbiters, so the host can write page tables. It is not one of the eight
 tenants. The RGMII framing is specified here and is not yet built. The present
-RGMII ports build clocking, pin capture and link detection, and their tenant
-masters are idle.
+RGMII ports build clocking, pin capture, link detection and a count of
+received frame starts, and their tenant masters are idle.
 
 The subsystem RTL instantiates no FPGA primitive, PLL or clock logic. Every
 clock-gated group and the configuration group are driven by two cells that
@@ -145,20 +145,28 @@ built as an asynchronous crossing, because the ASIC relates them differently.
 PLL settings
 ------------
 
-The PLL settings are given in the following table. Both PLLs take the 25 MHz
-board clock and run the VCO at 500 MHz.
+Both PLLs take the 25 MHz board clock with CLKI_DIV 1 and run the VCO at
+500 MHz with CLKOP as feedback, PLL A with CLKFB_DIV 2 and PLL B with
+CLKFB_DIV 5. The board clock enters on ball B3, the input pin of the
+upper-left PLL, which is PLL B. No ball feeds both PLLs directly, so PLL A,
+placed upper right, takes the same clock through general routing. The outputs
+are given in the following table.
 
-======  ======  ==========  =======  ===================================
+======  ======  ==========  =======  =========================================
 PLL     Output  Frequency   Divider  Phase
-======  ======  ==========  =======  ===================================
+======  ======  ==========  =======  =========================================
 A       CLKOP   50 MHz      10       0
 A       CLKOS   100 MHz     5        0
-A       CLKOS2  100 MHz     5        +6.0 ns (-4.0 ns), from section 15.1
+A       CLKOS2  100 MHz     5        +5.0 ns (180 degrees), from section 15.1
 B       CLKOP   125 MHz     4        0
 B       CLKOS   125 MHz     4        +2.0 ns (90 degrees)
-======  ======  ==========  =======  ===================================
+======  ======  ==========  =======  =========================================
 
-Both phases are whole VCO periods of 2 ns, so no fine phase step is needed.
+The PLL B phase is one VCO period of 2 ns (CPHASE 4, against 3 for zero
+phase). The PLL A phase is two and a half VCO periods and uses the fine step
+of one eighth of a VCO period, 0.25 ns (CPHASE 6, FPHASE 4). It is set by the
+parameter SDRAM_CLK_PHASE of the FPGA top, in degrees of the 100 MHz clock
+and in steps of 9 degrees.
 
 Clock-gate and configuration-clock cells
 ----------------------------------------
@@ -177,11 +185,9 @@ barbet_cell_clock_divider          clk_out = clk_in, en_out high      clk_out = 
                                    in one core cycle of two           from a flop, en_out = 1
 =================================  =================================  ==================================
 
-The trace capture logic is the only gated group in this release. Its gate is
-enabled while a capture is armed and not stopped, and while a register access
-to the trace unit is in progress. The trace counters and register interface
-are not gated. The test_enable input is tied low on the FPGA and is the scan
-enable on the ASIC.
+The trace unit is the only gated group in this release. Inside the subsystem
+its gate has enable tied high and test_enable tied low, so the group runs on
+every core cycle on both targets.
 
 The configuration group runs on one core edge in two on both targets. A port
 on the configuration clock gets that clock or its phase at the subsystem
@@ -191,9 +197,11 @@ clock and cfg_en is the divider phase. On the ASIC cfg_clk is the divided clock
 and cfg_en is tied high.
 
 A level from the configuration group is stable for two core cycles. A
-one-cycle pulse into the core group, such as inv_start, is made by an edge
-detector in the core group. No multicycle exception is used for the
-configuration group, so its paths are timed at the full core rate on the FPGA.
+one-cycle pulse into the core group (inv_start, a port's clear and a port's
+f_ready) is a toggle in the configuration group compared with its copy in the
+core group, so it lasts exactly one core cycle on both targets. No multicycle
+exception is used for the configuration group, so its paths are timed at the
+full core rate on the FPGA.
 
 Crossings
 ---------
@@ -220,13 +228,22 @@ routed delay of at most one period of the faster of its two clocks (8 ns with
 an Ethernet clock, 10 ns otherwise). FIFO data is read only after its pointer
 has passed two synchronizer flops, so the data paths need no tighter bound.
 
+The RGMII frame FIFOs come with the framing. In this release each link
+crosses from its receive domain to the core only an activity toggle and a
+frame-start toggle, each through a two-flop synchronizer.
+
 Resets
 ======
 
 Each domain has its own reset. Board reset and loss of PLL lock assert it
-asynchronously. Requests from the host assert it synchronously through a
-handshake. Every reset is released through a two-flop synchronizer in its own
-domain. Inside the subsystem the reset is the synchronous, active-low rst_n.
+asynchronously. The host's holds on an RGMII receiver or transmitter, and a
+link going down, also assert the reset of that domain asynchronously, from a
+core-domain flop that cannot glitch. A channel reset requested by the host
+does not reset the sdram domain. The controller quiesces its pins and then
+holds itself and the sdram side of its FIFOs, which are cleared through a
+handshake (section 13). Every reset is released through a two-flop
+synchronizer in its own domain. Inside the subsystem the reset is the
+synchronous, active-low rst_n.
 
 The reset sources are given in the following table.
 
@@ -237,7 +254,7 @@ core and config   yes           PLL A         none                    none
 sdram, channel c  yes           PLL A         CHAN_CTRL bit c         none
 eth_tx, link p    yes           PLL B         RGMII_CTRL bit 3        none
 eth_rx, link p    yes           none          RGMII_CTRL bit 2        receive clock silent for 5 us
-usb               yes           none          SHELL_CTRL bit 0        none
+usb               yes           none          none                    none
 tenant port p     with core     with core     PORT_CTRL bit 1         none
 ================  ============  ============  ======================  =================================
 
@@ -296,7 +313,8 @@ obase, olimit   first and last physical page of the output window
 
 A bypass access whose last byte is at or above the DRAM size (128 MB) returns
 DECERR and leaves no fault record. A bypass context does not check windows,
-descriptors or permissions.
+descriptors or permissions, but its requests are still checked for STREAM,
+CONTEXT and UNSUPPORTED.
 
 Page tables
 -----------
@@ -351,7 +369,7 @@ Order  Check                                                      Fault
 =====  =========================================================  ===========
 1      a stream match entry matches                               STREAM
 2      the matched context is enabled                             CONTEXT
-3      AxBURST is INCR and AxSIZE is 3                            UNSUPPORTED
+3      AxBURST is INCR and AxSIZE is 3, bypass included           UNSUPPORTED
 4      last byte of a bypass access below the DRAM size           DECERR only
 5      first and last byte of a translated burst in one page      PAGE_CROSS
 6      translation (micro-TLB, L2 or walk)                        walker faults
@@ -360,7 +378,10 @@ Order  Check                                                      Fault
 
 The first byte of a burst is AxADDR with bits 2:0 cleared, and the last is the
 first plus 8 (AxLEN + 1) minus 1. Because no translated burst crosses a 4 KB
-page, one translation covers a whole burst.
+page, one translation covers a whole burst. Checks 1 to 5 are made in the two
+cycles after the handshake. The port takes an OK translation whose frame is
+at or above the DRAM size as an OWINDOW fault, so no translation can reach
+past the DRAM size.
 
 Fault types
 -----------
@@ -381,69 +402,157 @@ Code  Name          Raiser  Cause                                          Level
 6     TRANSLATION   walker  VALID is 0                                     descriptor level
 7     DESCRIPTOR    walker  reserved bit set, or TABLE bit not allowed     descriptor level
 8     ADDRESS       walker  root or table address outside DRAM             0 for the root, else L
-9     PERMISSION    port    READ or WRITE missing in the leaf              2 for a block, else 3
+9     PERMISSION    port    READ or WRITE missing in the leaf              see below
 10    OWINDOW       walker  output page outside the window or DRAM         leaf level
 11    DECOUPLE      port    request ended by decouple or port reset        0
 12    LINK          port    request ended by a link drop                   0
-13    CHANNEL       port    chunk or walk read ended by a channel reset    walk level, else 0
+13    CHANNEL       port    chunk or walk read ended by a channel reset    see below
 ====  ============  ======  =============================================  ===============
+
+PERMISSION reports level 2 for a 2 MB entry or an entry flagged from-block,
+and level 3 otherwise. CHANNEL reports the level of the descriptor whose read
+was ended, or 0 for a tenant chunk. An OWINDOW fault that the port raises for
+a frame beyond DRAM reports the level that the result carries.
 
 A request leaves at most one fault record, however many of its chunks fail.
 The fault queue holds 32 records. It drops and counts a record that arrives
-while it is full, so a fault never stalls a port. The record layout is defined
-in the Barbet Interface Specification, section 7.
+while it is full, so a fault never stalls a port. A port also gives up records
+that it cannot hand over in time (section 5), and those are not counted. The
+record layout is defined in the Barbet Interface Specification, section 7.
 
 Port front end
 ==============
 
-The front end accepts AR and AW, at most one of them per cycle. It reserves a
-burst slot for every request and, for a read, reorder buffer space for
-ARLEN + 1 beats before it raises arready. A write reserves write buffer space
-for the whole burst when AW is accepted, so AW waits for room. W data is taken
-only for an accepted AW. A write is translated and chunked only after its last
-W beat is in the write buffer.
+The front end accepts AR and AW, at most one of them per cycle, and
+alternates between them when both are offered. Each accepted request takes
+one of eight burst slots. A read also reserves reorder buffer space and a
+write reserves write buffer space, one 64-byte chunk slot for every line that
+the burst touches, before arready or awready rises. Each reservation takes
+one of 16 allocation tags of its buffer, and reservations are released in the
+order they were made, so the space of a finished burst stays reserved while
+an older burst is still held. A request waits at the handshake until a burst
+slot, the space and a tag are free. For 16 cycles after reset or a port clear
+the port takes no request while it clears its chunk flags.
 
-The front end then looks up the stream, matches the 32-entry fully associative
-micro-TLB tagged with context and virtual page, and checks the hit against the
-permissions. The compare vector is registered before the
-hit is encoded. A fill or invalidation that writes an entry in the same cycle
-clears that entry's bit in the registered vector, so the request takes the
-miss path instead of using the new contents. A miss parks the request and
-sends one lookup to the L2 TLB, with at most four lookups outstanding per
-port. Later requests can pass a parked request, except a write to the same
-page from the same port.
+W data is taken only for an accepted AW, in AW order. The beat count comes
+from AWLEN, and WLAST is ignored. The write buffer is written in whole lines,
+so a burst that does not start or end on a 64-byte boundary costs up to seven
+fill cycles before its first beat and after its last, while wready is low. A
+write is translated and chunked only after its last W beat is in the write
+buffer.
 
-Every burst is split into 64-byte chunks on line boundaries, issued in address
-order. A read chunk is issued only into reserved reorder buffer space, and a
-write chunk only with all its data in the write buffer, so the crossbar never
-waits on a tenant. Read data and write responses are returned in acceptance
-order for each AXI ID, and different IDs can pass each other. A write response
-is returned once every chunk of the write is done in DRAM.
+The checks of section 4.4 take two cycles. A translated request then looks up
+the 32-entry fully associative micro-TLB, tagged with context and virtual
+page. The tag flops hold the context and VPN[15:0]. VPN[35:16], the frame and
+the permissions are kept in LUT RAM and are checked on the one entry that the
+encode stage picks. When that check fails, the request misses and every entry
+that matched is dropped. Fills replace entries in turn. The compare vector is
+registered before the hit is encoded. A fill that writes an entry in the same
+cycle clears that entry's bit in the registered vector, so the request takes
+the miss path instead of using the new contents. In the cycle of inv_start
+every lookup in the compare or encode stage is dropped and looks up again,
+and a fill is dropped.
+
+A miss parks the request on one of four lookup entries, and a later miss on
+the same context and page waits on the same entry. The port sends one L2
+lookup per entry and holds at most one lookup that is not yet sent. It sends
+none while an invalidation is busy, in the cycle of inv_start, or while the
+port is decoupled. A result that arrives in the cycle of inv_start or in the
+cycle before is taken as RETRY, because it was looked up against the old
+tables. After RETRY the waiting requests go round the micro-TLB again and
+open a new lookup. An OK result fills the micro-TLB, and the waiting requests
+look up again and hit.
+
+A write issues no chunk until every older request of the same port that is
+not yet fully issued, and whose VA[19:12] equals its own, has issued all its
+chunks or faulted. The tag holds only VA[19:12], so the rule orders some
+requests that need no order, but it never misses a request to the same page.
+Reads are not held by this rule, and requests of other pages can pass a
+parked request.
+
+Every burst is split into 64-byte chunks on line boundaries and issued in
+address order. The port offers one chunk at a time and picks among the issuing
+bursts round robin. A read chunk is issued only into its reserved reorder
+buffer space, and a write chunk only with all its data in the write buffer,
+so the crossbar never waits on a tenant. At inv_start every translated burst
+that is still issuing drops its translation and translates again before its
+next chunk.
+
+Read data and write responses are returned in acceptance order for each AXI
+ID, and different IDs can pass each other. The port returns one read burst at
+a time, at most two beats every three cycles, and every beat with SLVERR or
+DECERR carries zero data. A write response is returned once every chunk of
+the write is done in DRAM.
+
+A port presents one fault record at a time. The fault queue takes one record
+per configuration cycle, round robin over the ports, so one port hands over
+at most one record every four core cycles. When the record at the output has
+waited 15 core cycles, answered requests whose records are still to be handed
+over retire without them, so a slow queue never holds a burst slot. Those
+records are lost and counted nowhere, and the record at the output is kept.
 
 L2 TLB, MSHRs and walker
 ========================
 
-The L2 TLB has 2,048 entries in 512 sets of four ways, indexed by a hash of
-context and virtual page. Tags and translations come from the EBR read port
-through its output register, and the four-way compare is in the next stage.
-Fills use the write port. A lookup of the set that a fill writes in the same
-cycle is replayed inside the L2 and never answered from stale data. A 2 MB
-block is stored as the 4 KB entry that was requested, flagged from-block. The
-L2 serves one lookup per cycle, chosen round-robin over the eight ports.
+The L2 TLB has 2,048 entries in 512 sets of four ways. The set index is
+``VPN[8:0] ^ VPN[17:9] ^ VPN[26:18] ^ VPN[35:27] ^ {ctx, 5'b0}``. Each way of
+a set is one 108-bit word in the layout of the following table.
 
-An L2 miss merges into a valid, unmarked MSHR with the same context and
-virtual page, or allocates one of 16 MSHRs. A port can hold at most four
-MSHRs, and one MSHR is reserved for each port, so 8 are reserved and 8 shared.
-A miss that can neither merge nor allocate is answered RETRY at once, and the
-port looks up again.
+=========  ==========================================
+Bits       Field
+=========  ==========================================
+0          valid
+4:1        context
+40:5       virtual page
+76:41      physical page
+77         read
+78         write
+79         from-block
+107:80     spare, written 0
+=========  ==========================================
+
+Each port has a one-entry lookup buffer, and lk_ready comes from that
+buffer's flop, so a port can send a lookup at most every other cycle. One
+request enters the pipeline per cycle, in the order of priority: a replay,
+the invalidation scan, a walk result, then a port lookup round robin over the
+eight ports. The set is read through the EBR read port and its output
+register, and the four-way compare is in the next stage. A lookup that enters
+at once is answered, or sent to the walker as a miss, in the sixth cycle after
+its handshake.
+
+Walk results pass through the same pipeline and fill the set through the
+write port. A lookup or walk result that reads a set in the cycle the write
+port writes it is replayed inside the L2 and is never answered from stale
+data. A fill goes to the way that already holds its context and page, else to
+the lowest free way, else to the way named by one 2-bit round-robin counter
+shared by all sets. A 2 MB block is stored as the 4 KB entry that was
+requested, flagged from-block, and an L2 hit is always given to the ports as
+a 4 KB entry.
+
+After reset the L2 clears every way, one set per cycle, and takes no lookup
+until the clear ends, about 520 cycles. While an invalidation scan runs, the
+read port serves only the scan, so no lookup and no walk result enters for
+512 cycles.
+
+An L2 miss merges into a valid MSHR that is unmarked, has the same context
+and virtual page, and has not finished its walk. Otherwise it allocates one of
+16 MSHRs. A port can hold at most four MSHRs, and one MSHR is reserved for
+each port, so 8 are reserved and 8 shared. A miss that can neither merge nor
+allocate is answered RETRY at once from a queue of refusals, and the port
+looks up again.
 
 The walker runs four walks at once and dispatches MSHRs to free walk slots
-round-robin by port. The walk count is the parameter WALKS, to be raised to
-six after the first release. The walk cache holds 16 upper-level table
-addresses by context and virtual prefix. Descriptor
-reads go through the channel arbiters ahead of every tenant chunk. A completed
-walk fills the L2 and is sent on the result bus to every port waiting on its
-MSHR, and those ports replay their parked requests.
+round robin by the port that allocated them. The walk count is the parameter
+WALKS, to be raised to six after the first release. A walk first checks the
+virtual window. The walk cache holds 16 entries, each a level 1, 2 or 3 table
+address or a level 2 block descriptor, tagged with the context and the
+virtual page bits that index the levels above it. A walk resumes from its
+deepest walk cache hit, and a block hit needs no descriptor read. A new entry
+takes the lowest free entry, else the next in turn. The walker reads one
+64-bit descriptor per step, and descriptor reads go through the channel
+arbiters ahead of every tenant chunk. A completed walk fills the L2 and is
+sent on the result bus to every port waiting on its MSHR. A finished walk that
+waits for the L2 to take its result accepts no merge.
 
 Crossbar, arbiters and token rates
 ==================================
@@ -460,18 +569,23 @@ line index.
 Arbitration
 -----------
 
-Translated chunks wait in per-port queues in front of the two channel
-arbiters. Each arbiter admits at most one chunk per cycle. Walker reads come
-first, then the ports by deficit round robin weighted by their token rates,
-with the host port at a fixed small weight. Each port has one deficit counter,
-charged by both arbiters, so a port's share does not depend on how its traffic
-splits between the channels. The counter carries across measurement windows.
-At most eight chunks per channel are admitted and not yet done (credits).
-Past the arbiter each channel is one ordered queue into its DRAM port, so
-accesses to one address are served in the order of admission. Read data
-returns through a buffer per channel, so the crossbar never stalls a DRAM
-port. The host bridge reserves room in its own return buffer before it issues
-a read chunk, so a slow or stopped host never blocks a channel.
+Translated chunks wait in front of the two channel arbiters, in a queue of 16
+chunks for each port and channel. The two arbiters decide in alternate core
+cycles, so each admits at most one chunk every two cycles and sees the
+deficits and queues that the other has just updated. Walker reads come first
+and are not charged. The ports follow by deficit round robin weighted by their
+token rates, with the host port at the fixed weight 2. Each port has one
+deficit counter, charged one per chunk by both arbiters, so a port's share
+does not depend on how its traffic splits between the channels. When every
+source with demand has spent its deficit, each of them is loaded with its
+weight. The counter carries across measurement windows. At most eight chunks
+per channel are admitted and not yet retired (credits). A decoupled port takes
+no part in arbitration, and its queued chunks are flushed with an error. Past
+the arbiter each channel is one ordered queue into its DRAM port, so accesses
+to one address are served in the order of admission. Read data returns through
+a buffer per channel, so the crossbar never stalls a DRAM port. The host
+bridge reserves room in its own return buffer before it issues a read chunk,
+so a slow or stopped host never blocks a channel.
 
 Token rates
 -----------
@@ -603,12 +717,19 @@ Largest burst                                       256 beats, 2 KB
 ==================================================  ===================================================
 
 A stream can keep one whole page in flight, so the walk for the next page
-overlaps the data of the current page with a margin of four. The buffer holds
-two largest bursts. The write buffer holds W data from AW acceptance until
-every chunk is done. At 100 MB/s with about 12 us from AW to the last done
-under a miss, a write stream needs about 1.2 KB, so 4 KB gives a margin of
-three. Each buffer takes two EBRs, which is the port budget of four EBRs. The
-request engines need far less, but every port is the same module.
+overlaps the data of the current page with a margin of four. Space is reserved
+in whole chunk slots, so the buffer holds two largest bursts when they are
+line aligned and one otherwise. The write buffer holds W data from AW
+acceptance until every chunk is done. At 100 MB/s with about 12 us from AW to
+the last done under a miss, a write stream needs about 1.2 KB, so 4 KB gives a
+margin of three. Each buffer takes two EBRs, which is the port budget of four
+EBRs. The request engines need far less, but every port is the same module.
+
+Each port has eight burst slots. An RGMII stream with 1 KB operations
+(section 8) needs about 1 KB in flight to cover a cold walk at 100 MB/s, which
+is one or two bursts. A request engine at 23.9 MB/s with 64-byte bursts needs
+about 240 bytes over the same 10 us, which is four bursts. Eight slots cover
+both.
 
 MSHRs
 -----
@@ -633,11 +754,17 @@ count is a parameter so that it can be raised to six.
 Fault queue
 -----------
 
-The fault queue holds 32 records. A link drop ends at most 16 requests of its
-port, one per burst slot, so a drop of both links at once leaves 32 records,
-which all fit. Larger bursts of faults (a channel reset under load, or a tenant
-that faults on every request) are dropped and counted, because the host drains
-records much more slowly than ports can raise them.
+The fault queue holds 32 records. A link drop ends at most 8 requests of its
+port, one per burst slot, so a drop of both links at once leaves 16 records,
+which fit with room for 16 more. Larger bursts of faults (a channel reset
+under load, or a tenant that faults on every request) are dropped and
+counted, because the host drains records much more slowly than ports can
+raise them.
+
+The queue takes one record per configuration cycle over all ports. When all
+eight ports raise records without pause, each port waits up to 15 core cycles
+for its turn, which is the limit of section 5, and records can then be lost in
+the ports without being counted.
 
 Trace buffer
 ------------
@@ -647,6 +774,10 @@ exactly 32 EBRs used as 1,024 x 18. At one record per core cycle it holds
 164 us, more than one 100 us share window. The 16-bit timestamp wraps every
 1.31 ms. Records more than 65,536 cycles apart cannot be ordered by their
 timestamps alone.
+
+In this release no unit offers trace records. The ports' record outputs are
+tied off, so a capture stores no record, and only the counters, the trigger
+logic and the read-back are in use.
 
 Replay buffer
 -------------
@@ -704,7 +835,13 @@ Kind            Micro-TLB and L2 entries removed                                
 ==============  ==============================================================  ============================
 
 A page invalidation inside a 2 MB block therefore removes every entry derived
-from that block, whichever page it was made for.
+from that block, whichever page it was made for. The micro-TLB compares only
+VPN[15:0] of a 4 KB entry and VPN[15:9] of a 2 MB or from-block entry, so it
+also removes entries of other pages that share those bits. That costs refills
+and never leaves a stale entry.
+
+Kind 3 is reserved and must not be written. The units do not agree on it: the
+micro-TLB takes it as kind 0, the L2 as kind 2 and the walk cache as kind 1.
 
 Completion
 ----------
@@ -714,10 +851,14 @@ An invalidation is complete when all of the following hold.
 1. Every matching micro-TLB entry was removed in the cycle of inv_start.
 2. The L2 has scanned all 512 sets, one set per cycle on its read port.
 3. The walk cache holds no matching entry.
-4. Every walk, MSHR and L2 result that was in flight at inv_start, or started
-   before completion, is marked. A marked result fills nothing, takes no
-   merge, and answers its waiters RETRY. The waiters look up again after
-   completion.
+4. Every walk, MSHR and waiting walk result present at inv_start is marked,
+   whatever the kind of the command, and so is every L2 lookup that is in the
+   L2 at inv_start or completes while the scan runs. A port takes a result
+   on the bus in the cycle of inv_start or the cycle before as RETRY. A
+   marked result fills nothing, takes no merge, and answers its waiters
+   RETRY. The waiters look up again after completion. A walk started after
+   inv_start is not marked, because it reads DRAM after every earlier host
+   memory write is done.
 5. Every chunk that the crossbar accepted from a port at or before the cycle
    of inv_start is done in DRAM.
 6. At inv_start every port dropped the translation of every accepted request
@@ -726,10 +867,10 @@ An invalidation is complete when all of the following hold.
    next chunk issues.
 
 While busy is high the ports send no L2 lookups. Micro-TLB hits on surviving
-entries still issue. The time to complete is the longer of the L2 scan
-(10.24 us) and the drain of the chunks accepted at inv_start. A write to
-INV_CMD while busy is dropped and sets INV_STATUS.overrun. The exact point
-after which accesses see only the new tables is defined in the Barbet
+entries still issue. The time to complete is the longest of the L2 scan (10.24
+us), the marked walks and the drain of the chunks accepted at inv_start. A
+write to INV_CMD while busy is dropped and sets INV_STATUS.overrun. The exact
+point after which accesses see only the new tables is defined in the Barbet
 Interface Specification, section 12.
 
 Decouple and drain
@@ -742,21 +883,25 @@ the tenant low and ignores the tenant's inputs, so it depends on nothing that
 the tenant does.
 
 At decouple the port ends every request that it has accepted and not fully
-answered. Each such request leaves one DECOUPLE record, or LINK when the link
-is down, and presents no response. Parked requests and requests waiting on an
-MSHR end at once. Chunks that are queued in front of an arbiter and not yet
-admitted are flushed with an error. Chunks already admitted complete, their
-read data is discarded, and their writes land in DRAM. A write whose W data is
-incomplete issues nothing.
+answered, issued chunks or not. Each such request leaves one DECOUPLE record,
+or LINK when the link is down, unless it has already faulted, and presents no
+response. Parked requests and requests waiting on an MSHR end at once. Chunks
+that are queued in front of an arbiter and not yet admitted are flushed with
+an error. Chunks already admitted complete, their read data is discarded, and
+their writes land in DRAM. A write whose W data is incomplete issues nothing.
 
-PORT_STATUS.drained rises when nothing of the port remains in the subsystem.
-Draining waits only for admitted chunks, at most eight per channel, so it
-takes at most about 1.9 us after the decouple, independent of walk latency and
-of the port's token share. A port reset decouples, drains, sends one clear
-pulse that empties the port's own state (micro-TLB, burst slots, buffers), and
-sets PORT_STATUS.cleared. The port stays decoupled until the host clears
-PORT_CTRL.reset. When decouple ends, the tenant must start with no transaction
-outstanding.
+PORT_STATUS.drained is 1 when the port holds no request and none of its chunks
+remains in the crossbar. Lookups that the port has sent to the L2 are not
+waited for. Draining waits for admitted chunks, at most eight per channel, and
+for the records of the ended requests, so it takes at most about 2.6 us after
+the decouple, independent of walk latency and of the port's token share
+(section 12). A port reset decouples and drains. Once PORT_CTRL.reset has been
+set for three configuration cycles and the port reports drained, one clear
+pulse empties the port's own state (micro-TLB, lookups, burst slots, buffers)
+and PORT_STATUS.cleared is set. A lookup result that returns after the clear
+is ignored, or answers a new lookup of the port for the same context and page.
+The port stays decoupled until the host clears PORT_CTRL.reset. When decouple
+ends, the tenant must start with no transaction outstanding.
 
 Link drop and return
 ====================
@@ -776,44 +921,48 @@ Step                                               Time
 =================================================  ==========
 Silence until link down                            5.0 us
 Synchronizer and decouple                          0.1 us
-Records of at most 16 ended requests               0.3 us
+Records of at most 8 ended requests                0.7 us
 Drain of admitted chunks                           1.9 us
-Total                                              7.3 us
+Total                                              7.7 us
 =================================================  ==========
 
-The other seven ports run on throughout. When the clock returns, the receive
-reset is released by its own synchronizer, the crossing FIFO is cleared on
-both sides, and link up is declared once the toggle is seen again. The port
-leaves decouple when the link is up, unless the host holds it decoupled. The
-framing then opens a new session with a new session number, restarts both
-sequence numbers at 0 and drops every frame of an older session. The image is
-not reloaded. The session exchange is defined in the Barbet Interface
-Specification, section 10.
+A port hands over one record every four core cycles (section 5), and the
+drain of eight admitted chunks per channel takes 1.83 us (section 9.1).
+
+The other seven ports run on throughout. When the clock returns, link up is
+declared once the toggle is seen again, and the receive reset is then released
+by its own synchronizer. The port leaves decouple when the link is up, unless
+the host holds it decoupled. The framing then opens a new session with a new
+session number, restarts both sequence numbers at 0 and drops every frame of
+an older session. The image is not reloaded. The session exchange is defined
+in the Barbet Interface Specification, section 10.
 
 SDRAM channel reset
 ===================
 
 The host resets a channel alone by setting its CHAN_CTRL bit. The controller
 first quiesces the pins. It finishes the burst on the pins, precharges all
-banks and drives NOP from clocked registers, and only then resets its own
-state and both sides of its FIFOs by handshake. Asynchronous reset is used
-only for board reset and PLL loss. CHAN_STATUS shows the channel down from the
-start of the controller's reset until it has initialized again.
+banks and drives NOP from clocked registers, and only then clears its queue
+and both sides of its FIFOs by handshake. Asynchronous reset is used only for
+board reset and PLL loss. CHAN_STATUS shows the channel down from the request
+until the controller has initialized again.
 
 When the channel goes down, every admitted chunk that is not yet done ends
-with an error. A tenant read gets SLVERR on the beats of the ended chunk and a
-CHANNEL record. A tenant write gets SLVERR and a CHANNEL record. A walk read
-ends the walk with CHANNEL. Host chunks end with error status. The arbiter
-admits nothing for the channel until it has initialized again, and chunks
+with an error. A tenant read gets a CHANNEL record, every beat that it returns
+after the fault is SLVERR, and its chunks not yet issued are not issued. A
+tenant write gets SLVERR and a CHANNEL record, and its chunks not yet issued
+are not written. A walk read ends the walk with CHANNEL. Host chunks end with
+error status. The arbiter admits nothing for the channel until it has
+initialized again and its admitted chunks have all been retired, and chunks
 queued for it wait. The other channel runs on. Writes that were already
 answered are done in DRAM and are not lost.
 
-Refresh stops while the channel is held in reset and during its
-initialization (100 us wait, precharge, two refreshes, mode register). Rows
-that fall due in that time are refreshed late by up to the hold time plus
-about 100 us, which is outside the part's 64 ms refresh period. The assumed
-part's figures therefore do not guarantee those rows across a channel reset,
-although the retention of real parts is far longer.
+The controller issues AUTO REFRESH 750 sdram cycles (7.5 us) after the one
+before, or as soon after as the chunk on the pins allows, inside the part's
+7.8 us. It goes on refreshing at that interval while the channel
+is held. When CHAN_CTRL releases the channel, it initializes again without the
+100 us power-up wait (precharge all, two refreshes, mode register), so no row
+misses its refresh across a channel reset.
 
 Reset of one domain
 ===================
@@ -844,17 +993,22 @@ flight and to the far side of each of its crossings.
    * - eth_tx, link p
      - The frame on the wire is cut and the peer drops it on its CRC. Frames in
        the replay buffer are kept and replayed after the reset, so the session
-       goes on and no operation is lost.
+       goes on and no operation is lost. In this release the transmitter
+       sends only idle.
      - The core-side framing holds, because the FIFO is not ready.
    * - eth_rx, link p
-     - Handled as a link drop (section 12). Frames in the receive FIFO are
-       lost. They were never acknowledged, and the new session discards them
-       at both ends.
-     - Tenant port p is decoupled and the core side of the FIFO is cleared.
+     - A receive clock that stops is handled as a link drop (section 12).
+       Frames in the receive FIFO are lost. They were never acknowledged, and
+       the new session discards them at both ends. A hold from RGMII_CTRL
+       bit 2 holds only the receive domain in this release.
+     - After a link drop, tenant port p is decoupled and the core side of the
+       FIFO is cleared. A hold from RGMII_CTRL bit 2 changes neither the link
+       state nor port p.
    * - usb
-     - Words in the usb FIFOs and a partly received packet are discarded. A
-       packet already decoded completes and its response is discarded.
-       Returning MEM_READ data is accepted and discarded.
+     - Only the board reset, which resets every domain, resets the usb domain,
+       so it is never reset alone. While the usb side of its crossing is
+       inactive, the decoder finishes what the memory port and register bus
+       hold and discards returning MEM_READ data.
      - The core side keeps its return space reserved and never blocks a
        channel.
    * - tenant port p
@@ -902,20 +1056,26 @@ between two outputs of one bank +/-0.5 ns (A), input register setup and hold
 0.5 ns each at the I/O cell (A), and board delay 0.3 to 0.7 ns with +/-0.1 ns
 between the clock and any line (A).
 
-The SDRAM clock leaves the FPGA through ODDRX1F on sdram_out, which leads the
-sdram clock by 4.0 ns. Read data launched by the SDRAM clock edge that sdram
-edge 0 produces is valid at the FPGA pad from -4.0 + 5.5 + 0.7 + 5.4 + 0.7 =
-8.3 ns to -4.0 + 2.5 + 0.3 + 10 + 2.7 + 0.3 = 11.8 ns. It is captured at the
-sdram edge at 10 ns. The budget is given in the following table.
+The SDRAM clock leaves the FPGA through ODDRX1F on sdram_out, which runs
+5.0 ns (180 degrees) after the sdram clock, so each SDRAM clock edge falls
+midway between two sdram edges. Read data launched by the SDRAM clock edge
+5.0 ns before sdram edge 0 is valid at the FPGA pad from
+-5.0 + 5.5 + 0.7 + 5.4 + 0.7 = 7.3 ns to -5.0 + 2.5 + 0.3 + 10 + 2.7 + 0.3 =
+10.8 ns. It is captured at the sdram edge at 10 ns, and the controller takes
+the first word of a read 7 sdram cycles after it issues the READ (its
+parameter READ_LATENCY). The budget is given in the following table.
 
 =====================================  ===============================  =========  ========
 Path                                   Arithmetic                       Required   Margin
 =====================================  ===============================  =========  ========
-Command and write data setup           10 - 4.0 - 0.5 - 0.1 = 5.4 ns    1.5 ns     3.9 ns
-Command and write data hold            4.0 - 0.5 - 0.1 = 3.4 ns         0.8 ns     2.6 ns
-Read capture setup                     10 - 8.3 = 1.7 ns                0.5 ns     1.2 ns
-Read capture hold                      11.8 - 10 = 1.8 ns               0.5 ns     1.3 ns
+Command and write data setup           10 - 5.0 - 0.5 - 0.1 = 4.4 ns    1.5 ns     2.9 ns
+Command and write data hold            5.0 - 0.5 - 0.1 = 4.4 ns         0.8 ns     3.6 ns
+Read capture setup                     10 - 7.3 = 2.7 ns                0.5 ns     2.2 ns
+Read capture hold                      10.8 - 10 = 0.8 ns               0.5 ns     0.3 ns
 =====================================  ===============================  =========  ========
+
+The read capture hold margin of 0.3 ns is the smallest in these budgets and
+rests on assumed figures.
 
 The efficiency needed is 70%. Per 64-byte chunk the controller spends 16 data
 cycles and the bubbles in the following table. The next chunk goes either to a
@@ -926,16 +1086,20 @@ the same bank.
 Transition          Different bank  Same bank
 ==================  ==============  ===========
 read to read        0               4
-read to write       1               1
-write to read       3               8
+read to write       4               4
+write to read       0               5
 write to write      0               5
 ==================  ==============  ===========
 
-For random chunks with equal reads and writes over four banks, the mean bubble
-is 1.9 cycles, so efficiency is 16 / 17.9 = 89.5% before refresh and 88% with
-refresh (13 cycles in 780). The worst steady pattern alternates reads and
-writes with a row miss in one bank, 41 cycles per 32 data cycles, which is
-78% before refresh and 77% with it. Both are above 70%.
+A WRITE follows the last READ of the chunk before by at least 12 cycles so
+that the bus turns around after the last read word, and a precharge after a
+write waits one cycle more than after a read, for tWR. For random chunks with
+equal reads and writes over four banks, the mean bubble is 1.9 cycles, so
+efficiency is 16 / 17.9 = 89.5% before refresh and 88% with refresh (13 cycles
+in 750). The worst steady pattern writes every chunk to a new row of one bank,
+21 cycles per 16 data cycles, which is 76% before refresh and 75% with it.
+Reads and writes alternating with a row miss in one bank take 41 cycles per 32
+data cycles, 78% and 77%. Every pattern is above 70%.
 
 RGMII
 -----
