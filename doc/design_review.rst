@@ -229,3 +229,17 @@ The findings are given in the following table.
        decouple_low_share_drain not written. Test decouple_drain, a port
        reset under engine load, passes.
      - unit bench only
+   * - DR-19
+     - Architecture change after the first synthesis: a port keeps eight
+       burst slots instead of sixteen, to fit eight ports in the device. The
+       case worked through is an RGMII port carrying 100 MB/s in 1 KB
+       operations with 5 us from acceptance to last beat under load, which
+       needs 100 MB/s x 5 us / 1 KB, about 0.5 bursts in flight, and an
+       engine at 24 MB/s with 16 IDs, which is held to eight outstanding
+       bursts and needs fewer than one. No failing case was found.
+     - low
+     - None needed. An AR or AW waits for a free slot and a free buffer
+       allocation tag, which stalls only that port (section 5).
+     - tests token_share_uneven_split and stride_channel_balance at full
+       engine load with eight slots
+     - passes
