@@ -314,7 +314,7 @@ Address       Name           Access  Reset        Fields
 ============  =============  ======  ===========  ==============================================================
 0x0000        ID             RO      0xBA4B0100   identification
 0x0004        CONFIG         RO      0x001B0907   [3:0] ports minus 1 (7), [8:4] contexts (16), [12:9] walks (4), [20:16] DRAM address bits (27)
-0x0010        INV_CMD        WO                   [1:0] kind (0 all, 1 context, 2 page, 3 reserved), [7:4] context. A write starts the command, a write while busy is dropped and sets overrun.
+0x0010        INV_CMD        WO                   [1:0] kind (0 all, 1 context, 2 page, 3 reserved, runs as all), [7:4] context. A write starts the command, a write while busy is dropped and sets overrun.
 0x0014        INV_VA_LO      RW                   [31:12] VA[31:12] of the page
 0x0018        INV_VA_HI      RW                   [15:0] VA[47:32] of the page
 0x001C        INV_STATUS     RO/W1C               [0] busy (RO), [1] overrun (W1C)

@@ -840,8 +840,8 @@ VPN[15:0] of a 4 KB entry and VPN[15:9] of a 2 MB or from-block entry, so it
 also removes entries of other pages that share those bits. That costs refills
 and never leaves a stale entry.
 
-Kind 3 is reserved and must not be written. The units do not agree on it: the
-micro-TLB takes it as kind 0, the L2 as kind 2 and the walk cache as kind 1.
+Kind 3 is reserved. The register block turns it into kind 0 before it reaches
+the units, so a write of kind 3 invalidates everything.
 
 Completion
 ----------

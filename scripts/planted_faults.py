@@ -22,6 +22,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 
@@ -198,10 +199,20 @@ def command_run(args):
             return row, False, "cannot plant: %s" % error
         log_path = target + ".log"
         with open(log_path, "w") as log:
-            status = subprocess.call(["make", "--no-print-directory"] + row["check"].split(),
-                                     cwd=target, stdout=log, stderr=subprocess.STDOUT)
+            process = subprocess.Popen(["make", "--no-print-directory"] + row["check"].split(),
+                                       cwd=target, stdout=log, stderr=subprocess.STDOUT,
+                                       start_new_session=True)
+            try:
+                status = process.wait(timeout=args.timeout)
+                outcome = "check exit %d" % status
+            except subprocess.TimeoutExpired:
+                # A check that hangs on the fault has failed, as it would in CI.
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+                status = -1
+                outcome = "check timed out after %d s" % args.timeout
         caught = status != 0
-        return row, caught, "line %d, check exit %d, log %s" % (line_number, status, log_path)
+        return row, caught, "line %d, %s, log %s" % (line_number, outcome, log_path)
 
     import concurrent.futures
     failures = 0
@@ -227,7 +238,8 @@ def main():
     run = sub.add_parser("run")
     run.add_argument("--table", required=True)
     run.add_argument("--work", required=True)
-    run.add_argument("--jobs", type=int, default=3)
+    run.add_argument("--jobs", type=int, default=5)
+    run.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
     if args.command == "draw":
         return command_draw(args)

@@ -414,7 +414,8 @@ module barbet_config #(
             inv_wait    <= 1'b1;
             inv_toggle  <= !inv_toggle;
             inv_seen    <= 3'd0;
-            inv_kind_r  <= access_data[1:0];
+            // Reserved kind 3 runs as invalidate-all, which is always safe
+            inv_kind_r  <= (access_data[1:0] == 2'd3) ? 2'd0 : access_data[1:0];
             inv_ctx_r   <= access_data[7:4];
             inv_vpn_r   <= {inv_va_hi, inv_va_lo};
           end

@@ -267,6 +267,11 @@ module tb_l2tlb;
                                 if (xr_read != !xr_vpn[6] || xr_write != xr_vpn[7] ||
                                     xr_from_block != xr_vpn[8])
                                     port_fail("wrong permission or block bit");
+                                // Only a walk result can carry a 2 MB block, and the
+                                // walker model reports one only where VPN[8] and VPN[5]
+                                // are both set; an L2 hit always answers a 4 KB page.
+                                if (xr_block && !(xr_vpn[8] && xr_vpn[5]))
+                                    port_fail("block answer for a page mapped as 4 KB");
                             end
                             STATUS_FAULT: begin
                                 faults_seen = faults_seen + 1;
