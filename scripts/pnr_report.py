@@ -21,7 +21,9 @@ OOC_TARGET_MHZ = 67.0
 
 # Clock net name pattern, domain, target in MHz.
 CLOCKS = [
-    (r"clk_core|core_clk",          "core",      50.0),
+    # The FPGA configuration cell passes the core clock through, so the
+    # core clock net can carry the configuration clock's name.
+    (r"clk_core|core_clk|cfg_clk",  "core",      50.0),
     (r"clk_sdram_out|sdram_out",    "sdram_out", 100.0),
     (r"clk_sdram|sdram_clk",        "sdram",     100.0),
     (r"clk_eth_tx90|eth_tx90",      "eth_tx90",  125.0),
