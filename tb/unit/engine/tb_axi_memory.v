@@ -25,6 +25,8 @@ module tb_axi_memory #(
     input             corrupt_enable,     // read beats at corrupt_addr return bit 0 flipped
     input      [47:0] corrupt_addr,
     input      [15:0] expect_seed,        // seed the write data is checked against
+    input             short_enable,       // a read burst starting at short_addr ends after one beat
+    input      [47:0] short_addr,
 
     // AXI4 slave
     input      [3:0]  s_awid,
@@ -74,6 +76,7 @@ module tb_axi_memory #(
     reg [7:0]  log_user  [0:LOG_DEPTH-1];
     reg [2:0]  log_size  [0:LOG_DEPTH-1];
     reg [1:0]  log_burst [0:LOG_DEPTH-1];
+    integer    log_busy  [0:LOG_DEPTH-1];   // bursts outstanding before this one
     integer    log_count;
 
     integer    outstanding;
@@ -83,6 +86,12 @@ module tb_axi_memory #(
     integer    protocol_errors;
     integer    read_beats_sent;
     integer    reorders;
+
+    // responses for no burst, requested by the bench and sent when the
+    // channel is free
+    integer    stray_reads;
+    integer    stray_writes;
+    reg [3:0]  stray_id;
 
     // ------------------------------------------------------------------------
     // Pending bursts
@@ -191,6 +200,9 @@ module tb_axi_memory #(
             protocol_errors   = 0;
             read_beats_sent   = 0;
             reorders          = 0;
+            stray_reads       = 0;
+            stray_writes      = 0;
+            stray_id          = 4'd0;
             aw_head           = 0;
             aw_tail           = 0;
             aw_count          = 0;
@@ -232,6 +244,7 @@ module tb_axi_memory #(
                     log_user[log_count]  = s_aruser;
                     log_size[log_count]  = s_arsize;
                     log_burst[log_count] = s_arburst;
+                    log_busy[log_count]  = outstanding;
                 end
                 log_count   = log_count + 1;
                 outstanding = outstanding + 1;
@@ -258,6 +271,7 @@ module tb_axi_memory #(
                     log_user[log_count]  = s_awuser;
                     log_size[log_count]  = s_awsize;
                     log_burst[log_count] = s_awburst;
+                    log_busy[log_count]  = outstanding;
                 end
                 log_count   = log_count + 1;
                 outstanding = outstanding + 1;
@@ -310,13 +324,22 @@ module tb_axi_memory #(
             if (s_rvalid && s_rready) begin
                 s_rvalid <= 1'b0;
                 read_beats_sent = read_beats_sent + 1;
-                if (s_rlast) begin
+                if (s_rlast && r_current >= 0) begin
                     rd_valid[r_current] = 1'b0;
                     outstanding = outstanding - 1;
                 end
                 r_current = -1;
             end
-            if (r_current < 0 && chance(ready_percent)) begin
+            if (r_current == -1 && stray_reads > 0) begin
+                s_rvalid    <= 1'b1;
+                s_rid       <= stray_id;
+                s_rdata     <= 64'd0;
+                s_rresp     <= 2'd0;
+                s_rlast     <= 1'b1;
+                stray_reads = stray_reads - 1;
+                r_current   = -2;
+            end
+            if (r_current == -1 && chance(ready_percent)) begin
                 eligible   = 0;
                 pick       = -1;
                 oldest_seq = -1;
@@ -345,7 +368,12 @@ module tb_axi_memory #(
                     s_rid     <= rd_id[pick];
                     s_rdata   <= (rd_resp[pick] == 2'd0) ? beat_data : 64'hDEAD_DEAD_DEAD_DEAD;
                     s_rresp   <= rd_resp[pick];
-                    s_rlast   <= (rd_beat[pick] == rd_len[pick]);
+                    if (short_enable && rd_addr[pick] == {short_addr[47:3], 3'b000}) begin
+                        s_rlast <= 1'b1;
+                        rd_beat[pick] = rd_len[pick];
+                    end else begin
+                        s_rlast <= (rd_beat[pick] == rd_len[pick]);
+                    end
                     rd_beat[pick] = rd_beat[pick] + 8'd1;
                     r_current = pick;
                 end
@@ -354,11 +382,20 @@ module tb_axi_memory #(
             // write responses
             if (s_bvalid && s_bready) begin
                 s_bvalid <= 1'b0;
-                wb_valid[b_current] = 1'b0;
-                outstanding = outstanding - 1;
+                if (b_current >= 0) begin
+                    wb_valid[b_current] = 1'b0;
+                    outstanding = outstanding - 1;
+                end
                 b_current = -1;
             end
-            if (b_current < 0 && chance(ready_percent)) begin
+            if (b_current == -1 && stray_writes > 0) begin
+                s_bvalid     <= 1'b1;
+                s_bid        <= stray_id;
+                s_bresp      <= 2'd0;
+                stray_writes = stray_writes - 1;
+                b_current    = -2;
+            end
+            if (b_current == -1 && chance(ready_percent)) begin
                 eligible = 0;
                 pick     = -1;
                 for (j = 0; j < 16; j = j + 1) id_oldest[j] = -1;

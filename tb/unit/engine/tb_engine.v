@@ -79,6 +79,8 @@ module tb_engine;
     reg         corrupt_enable = 1'b0;
     reg  [47:0] corrupt_addr   = 48'd0;
     reg  [15:0] expect_seed    = 16'd0;
+    reg         short_enable   = 1'b0;
+    reg  [47:0] short_addr     = 48'd0;
 
     shell_request_engine u_engine (
         .clk       (clk),
@@ -133,6 +135,8 @@ module tb_engine;
         .corrupt_enable (corrupt_enable),
         .corrupt_addr   (corrupt_addr),
         .expect_seed    (expect_seed),
+        .short_enable   (short_enable),
+        .short_addr     (short_addr),
         .s_awid         (awid),
         .s_awaddr       (awaddr),
         .s_awlen        (awlen),
@@ -265,6 +269,7 @@ module tb_engine;
     endtask
 
     reg [31:0] scratch;
+    reg [31:0] value;
 
     task write_reg;
         input [7:0]  offset;
@@ -430,13 +435,67 @@ module tb_engine;
         end
     endtask
 
+    task directed_burst;
+        input  [31:0] command;
+        output [31:0] status;
+        begin
+            write_reg(D_CMD, command);
+            read_reg(D_STATUS, status);
+            while (status[0]) read_reg(D_STATUS, status);
+        end
+    endtask
+
+    // Every read-write register is written with a value unique to its
+    // offset and read back through its implemented width.
+    reg [7:0]  sweep_offsets [0:13];
+    reg [31:0] sweep_masks   [0:13];
+
+    initial begin
+        sweep_offsets[0]  = BASE_LO;     sweep_masks[0]  = 32'hFFFF_FFFF;
+        sweep_offsets[1]  = BASE_HI;     sweep_masks[1]  = 32'h0000_FFFF;
+        sweep_offsets[2]  = SIZE;        sweep_masks[2]  = 32'hFFFF_FFFF;
+        sweep_offsets[3]  = STRIDE;      sweep_masks[3]  = 32'hFFFF_FFFF;
+        sweep_offsets[4]  = LEN;         sweep_masks[4]  = 32'h0000_00FF;
+        sweep_offsets[5]  = MIX;         sweep_masks[5]  = 32'h0000_00FF;
+        sweep_offsets[6]  = STREAM;      sweep_masks[6]  = 32'h0000_00FF;
+        sweep_offsets[7]  = IDS;         sweep_masks[7]  = 32'h0000_00FF;
+        sweep_offsets[8]  = OUTSTANDING; sweep_masks[8]  = 32'h0000_001F;
+        sweep_offsets[9]  = COUNT;       sweep_masks[9]  = 32'hFFFF_FFFF;
+        sweep_offsets[10] = SEED;        sweep_masks[10] = 32'h0000_FFFF;
+        sweep_offsets[11] = D_ADDR_LO;   sweep_masks[11] = 32'hFFFF_FFFF;
+        sweep_offsets[12] = D_ADDR_HI;   sweep_masks[12] = 32'h0000_FFFF;
+        sweep_offsets[13] = D_CMD;       sweep_masks[13] = 32'hFFFF_FFFF;
+    end
+
+    function [31:0] sweep_pattern;
+        input [7:0] offset;
+        begin
+            sweep_pattern = {~offset, offset ^ 8'h5A, offset ^ 8'hC3, offset | 8'h80} ^ 32'h0101_0101;
+        end
+    endfunction
+
+    task check_registers_zero;
+        integer n;
+        reg [7:0] offset;
+        begin
+            for (n = 0; n < 32; n = n + 1) begin
+                offset = {n[5:0], 2'b00};
+                read_reg(offset, value);
+                if (value !== 32'd0) begin
+                    $display("tb_engine: register 0x%h reads 0x%h after reset", offset, value);
+                end
+                check_value(value, 32'd0, "every register reads 0 after reset");
+            end
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Tests
     // ------------------------------------------------------------------------
 
-    reg [31:0] value;
     reg [31:0] beats_before;
     integer    log_start;
+    integer    crossings_before;
     integer    test_count;
 
     initial begin
@@ -684,6 +743,274 @@ module tb_engine;
         read_reg(CTRL, value);
         check_value(value, 0, "CTRL clear bit reads 0");
         check_value(u_memory.protocol_errors, 0, "no AXI protocol error");
+        test_count = test_count + 1;
+
+        // ---------------- window corner cases
+        $display("tb_engine: test %0d, %0s", test_count + 1, "window corner cases");
+        clear_counters;
+        crossings_before = u_memory.page_crossings;
+        cfg_base        = 48'h0000_0002_0100;
+        cfg_size        = 32'h0000_1000;
+        cfg_stride      = 32'h0000_2440;
+        cfg_len         = 8'd31;
+        cfg_mix         = 8'hFF;
+        cfg_first_id    = 4'd3;
+        cfg_id_span     = 4'd2;
+        cfg_outstanding = 5'd6;
+        cfg_count       = 32'd40;
+        cfg_seed        = 16'h1234;
+        program_engine;
+        log_start = u_memory.log_count;
+        run_to_done(200000);
+        check_sequence(log_start, 40);
+        cfg_stride = 32'h0000_1C48;
+        program_engine;
+        log_start = u_memory.log_count;
+        run_to_done(200000);
+        check_sequence(log_start, 40);
+        cfg_size   = 32'h0000_0007;
+        cfg_stride = 32'h0000_0FF8;
+        program_engine;
+        log_start = u_memory.log_count;
+        run_to_done(200000);
+        check_sequence(log_start, 40);
+        cfg_size   = 32'h0000_1000;
+        cfg_stride = 32'h0000_03F8;
+        cfg_len    = 8'd255;
+        program_engine;
+        log_start = u_memory.log_count;
+        run_to_done(200000);
+        check_sequence(log_start, 40);
+        check_value(u_memory.write_data_errors, 0, "write data follows the pattern");
+        check_value(u_memory.page_crossings - crossings_before, 0, "no normal burst crosses 4 KB");
+        test_count = test_count + 1;
+
+        // ---------------- single ID, single beats, back to back
+        $display("tb_engine: test %0d, %0s", test_count + 1, "single ID, single beats, back to back");
+        clear_counters;
+        cfg_base        = 48'h0000_0003_0000;
+        cfg_size        = 32'h0000_0800;
+        cfg_stride      = 32'h0000_0008;
+        cfg_len         = 8'd0;
+        cfg_mix         = 8'b0110_0101;
+        cfg_first_id    = 4'd7;
+        cfg_id_span     = 4'd0;
+        cfg_outstanding = 5'd16;
+        cfg_count       = 32'd512;
+        ready_percent   = 7'd100;
+        fill_pass;
+        log_start = u_memory.log_count;
+        run_to_done(400000);
+        check_sequence(log_start, 512);
+        read_reg(RD_BURSTS, value);
+        check_value(value, expected_beats, "RD_BURSTS of single-beat reads");
+        read_reg(RD_BEATS, value);
+        check_value(value, expected_beats, "RD_BEATS of single-beat reads");
+        read_reg(WR_BURSTS, value);
+        check_value(value, 512 - expected_beats, "WR_BURSTS of single-beat writes");
+        read_reg(MISMATCH, value);
+        check_value(value, 0, "MISMATCH on one ID back to back");
+        read_reg(RD_ERRORS, value);
+        check_value(value, 0, "RD_ERRORS on one ID back to back");
+        check_value(u_memory.write_data_errors, 0, "write data follows the pattern");
+        ready_percent = 7'd70;
+        test_count = test_count + 1;
+
+        // ---------------- responses for no burst, and a short burst
+        $display("tb_engine: test %0d, %0s", test_count + 1, "responses for no burst, and a short burst");
+        clear_counters;
+        cfg_base        = 48'h0000_0004_0000;
+        cfg_size        = 32'h0000_2000;
+        cfg_stride      = 32'h0000_0040;
+        cfg_len         = 8'd7;
+        cfg_mix         = 8'b0011_0011;
+        cfg_first_id    = 4'd0;
+        cfg_id_span     = 4'd3;
+        cfg_outstanding = 5'd12;
+        cfg_count       = 32'd200;
+        response_delay  = 8'd10;
+        fill_pass;
+        set_ctrl(32'h1);
+        repeat (300) @(posedge clk);
+        u_memory.stray_id     = 4'd9;
+        u_memory.stray_reads  = 2;
+        u_memory.stray_writes = 3;
+        wait_idle(400000);
+        set_ctrl(32'h0);
+        read_reg(RD_BURSTS, value);
+        check_value(value, 102, "RD_BURSTS counts stray last beats");
+        read_reg(RD_ERRORS, value);
+        check_value(value, 2, "RD_ERRORS counts stray last beats");
+        read_reg(WR_BURSTS, value);
+        check_value(value, 103, "WR_BURSTS counts stray responses");
+        read_reg(WR_ERRORS, value);
+        check_value(value, 3, "WR_ERRORS counts stray responses");
+        read_reg(RD_BEATS, value);
+        check_value(value, 802, "RD_BEATS counts stray beats");
+        read_reg(MISMATCH, value);
+        check_value(value, 0, "stray beats are not compared");
+        response_delay = 8'd0;
+
+        clear_counters;
+        set_ctrl(32'h4);
+        short_enable = 1'b1;
+        short_addr   = cfg_base + 48'h80;
+        write_reg(D_ADDR_LO, short_addr[31:0]);
+        write_reg(D_ADDR_HI, {16'd0, short_addr[47:32]});
+        directed_burst({8'h00, 6'd0, 2'd1, 3'd3, 1'b0, 4'd6, 8'd3}, value);
+        check_value(value, 32'h0, "directed short read: OKAY data, no mismatch");
+        short_enable = 1'b0;
+        read_reg(RD_ERRORS, value);
+        check_value(value, 1, "a burst ended early counts as a read error");
+        read_reg(RD_BEATS, value);
+        check_value(value, 1, "a burst ended early returns one beat");
+        directed_burst({8'h00, 6'd0, 2'd0, 3'd3, 1'b1, 4'd6, 8'd3}, value);
+        check_value(value, 32'h4, "directed FIXED write: SLVERR");
+        check_value(u_memory.write_data_errors, 0, "FIXED write repeats the pattern of its address");
+        set_ctrl(32'h0);
+        test_count = test_count + 1;
+
+        // ---------------- directed bursts behind a stopped run
+        // Each directed burst ends differently from the normal bursts around
+        // it, so D_STATUS shows whether the right response retired it.
+        $display("tb_engine: test %0d, %0s", test_count + 1, "directed bursts behind a stopped run");
+        clear_counters;
+        set_ctrl(32'h4);
+        write_reg(D_ADDR_LO, cfg_base[31:0] + 32'h2000);
+        write_reg(D_ADDR_HI, {16'd0, cfg_base[47:32]});
+        directed_burst({8'h00, 6'd0, 2'd1, 3'd3, 1'b1, 4'd0, 8'd7}, value);
+        check_value(value, 32'h0, "directed write outside the window: OKAY");
+        error_lo       = cfg_base + 48'h3000;
+        error_hi       = cfg_base + 48'h30FF;
+        corrupt_enable = 1'b1;
+        corrupt_addr   = cfg_base + 48'h2008;
+        cfg_count      = 32'd0;
+        response_delay = 8'd30;
+        program_engine;
+
+        set_ctrl(32'h1);
+        repeat (400) @(posedge clk);
+        set_ctrl(32'h4);
+        directed_burst({8'h00, 6'd0, 2'd1, 3'd3, 1'b0, 4'd0, 8'd7}, value);
+        check_value(value, 32'h8, "directed read behind a run: OKAY, mismatch seen");
+        check(u_memory.log_busy[u_memory.log_count - 1] > 0, "directed read issued while bursts are in flight");
+
+        set_ctrl(32'h1);
+        repeat (200) @(posedge clk);
+        set_ctrl(32'h4);
+        write_reg(D_ADDR_LO, cfg_base[31:0] + 32'h3000);
+        directed_burst({8'h00, 6'd0, 2'd1, 3'd3, 1'b1, 4'd1, 8'd7}, value);
+        check_value(value, 32'h4, "directed write behind writes of its ID: SLVERR");
+        check(u_memory.log_busy[u_memory.log_count - 1] > 0, "directed write issued while bursts are in flight");
+
+        set_ctrl(32'h1);
+        repeat (200) @(posedge clk);
+        set_ctrl(32'h4);
+        directed_burst({8'h00, 6'd0, 2'd1, 3'd3, 1'b0, 4'd2, 8'd7}, value);
+        check_value(value, 32'h4, "directed read behind reads of its ID: SLVERR, no mismatch");
+        check(u_memory.log_busy[u_memory.log_count - 1] > 0, "directed read issued while bursts are in flight");
+
+        set_ctrl(32'h0);
+        wait_idle(100000);
+        corrupt_enable = 1'b0;
+        error_lo       = 48'hFFFF_FFFF_FFFF;
+        error_hi       = 48'd0;
+        read_reg(MISMATCH, value);
+        check_value(value, 1, "MISMATCH counts only the corrupt directed beat");
+        read_reg(RD_ERRORS, value);
+        check_value(value, 1, "RD_ERRORS counts only the refused directed read");
+        read_reg(RD_BURSTS, value);
+        read_reg(RD_BEATS, beats_before);
+        check_value(beats_before, value * 8, "RD_BEATS is eight per read burst");
+        read_reg(STATUS, value);
+        check_value(value, 32'h0, "STATUS idle after the stopped run");
+        response_delay = 8'd0;
+        test_count = test_count + 1;
+
+        // ---------------- reset in mid-traffic
+        $display("tb_engine: test %0d, %0s", test_count + 1, "reset in mid-traffic");
+        clear_counters;
+        cfg_mix         = 8'b1001_0110;
+        cfg_id_span     = 4'd15;
+        cfg_outstanding = 5'd16;
+        cfg_count       = 32'd0;
+        response_delay  = 8'd20;
+        program_engine;
+        set_ctrl(32'h1);
+        repeat (700) @(posedge clk);
+        check(u_memory.outstanding > 0, "bursts in flight when reset is asserted");
+        @(posedge clk);
+        #1;
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        #1;
+        rst_n      = 1'b1;
+        ctrl_state = 32'd0;
+        response_delay = 8'd0;
+        check_registers_zero;
+        cfg_count = 32'd200;
+        fill_pass;
+        log_start = u_memory.log_count;
+        run_to_done(400000);
+        check_sequence(log_start, 200);
+        read_reg(RD_BEATS, value);
+        check_value(value, expected_beats, "RD_BEATS after reset and a new run");
+        read_reg(MISMATCH, value);
+        check_value(value, 0, "MISMATCH after reset and a new run");
+        read_reg(RD_ERRORS, value);
+        check_value(value, 0, "RD_ERRORS after reset and a new run");
+        read_reg(WR_ERRORS, value);
+        check_value(value, 0, "WR_ERRORS after reset and a new run");
+        check_value(u_memory.protocol_errors, 0, "no AXI protocol error after reset");
+        test_count = test_count + 1;
+
+        // ---------------- an ID that empties beside a deep one
+        // ID 1 keeps many reads in flight while ID 0 has one read in every
+        // eight bursts, so reads are pushed onto an empty list whose last
+        // tag may already sit inside the list of ID 1.
+        $display("tb_engine: test %0d, %0s", test_count + 1, "an ID that empties beside a deep one");
+        clear_counters;
+        cfg_base        = 48'h0000_0005_0000;
+        cfg_size        = 32'h0000_4000;
+        cfg_stride      = 32'h0000_0040;
+        cfg_len         = 8'd7;
+        cfg_mix         = 8'b0101_0100;
+        cfg_first_id    = 4'd0;
+        cfg_id_span     = 4'd1;
+        cfg_outstanding = 5'd16;
+        cfg_count       = 32'd800;
+        response_delay  = 8'd12;
+        fill_pass;
+        log_start = u_memory.log_count;
+        run_to_done(800000);
+        check_sequence(log_start, 800);
+        read_reg(RD_BEATS, value);
+        check_value(value, expected_beats, "RD_BEATS beside a deep ID");
+        read_reg(MISMATCH, value);
+        check_value(value, 0, "MISMATCH beside a deep ID");
+        read_reg(RD_ERRORS, value);
+        check_value(value, 0, "RD_ERRORS beside a deep ID");
+        response_delay = 8'd0;
+        test_count = test_count + 1;
+
+        // ---------------- register read-back
+        $display("tb_engine: test %0d, %0s", test_count + 1, "register read-back");
+        for (log_start = 0; log_start < 14; log_start = log_start + 1) begin
+            write_reg(sweep_offsets[log_start], sweep_pattern(sweep_offsets[log_start]));
+        end
+        for (log_start = 0; log_start < 14; log_start = log_start + 1) begin
+            read_reg(sweep_offsets[log_start], value);
+            check_value(value, sweep_pattern(sweep_offsets[log_start]) & sweep_masks[log_start],
+                        "register reads back its implemented bits");
+        end
+        for (log_start = 13; log_start < 64; log_start = log_start + 1) begin
+            if (log_start < 16 || log_start == 22 || log_start == 23 || log_start > 27) begin
+                read_reg({log_start[5:0], 2'b00}, value);
+                check_value(value, 32'd0, "unused offset reads 0");
+            end
+        end
+        read_reg(D_STATUS, value);
+        check_value(value, 32'd0, "D_CMD outside directed mode issues nothing");
         test_count = test_count + 1;
 
         if (failures == 0) begin
