@@ -105,7 +105,7 @@ The findings are given in the following table.
      - B waits for the controller's done. A channel reset ends every chunk not
        done with SLVERR and a CHANNEL record (section 13).
      - test channel_reset_midtraffic
-     - passes
+     - fails in the full suite (passes alone), a listed miss
    * - DR-7
      - A lost acknowledge makes the peer resend a write, which runs twice and
        after a later write to the same address.

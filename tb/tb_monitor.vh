@@ -724,12 +724,15 @@
         end
     end
 
-    // first cycle with ARREADY after a port reset ends
+    // first cycle with ARREADY or AWREADY after a port reset ends
+    // A request left waiting from before the reset may be a write, which the
+    // port can take a cycle before it raises ARREADY for the directed read.
     integer watch_index;
 
     always @(posedge core_clk) begin
         for (watch_index = 0; watch_index < 8; watch_index = watch_index + 1)
-            if (ready_watch[watch_index] && probe_arready[watch_index]) begin
+            if (ready_watch[watch_index] &&
+                (probe_arready[watch_index] || probe_awready[watch_index])) begin
                 port_first_ready[watch_index] = $time;
                 ready_watch[watch_index] = 1'b0;
             end

@@ -988,7 +988,8 @@
                 wait_ns(1000);
                 if (port_accepts[port] != accepts) error("port accepted a request while in reset");
             end
-            // The read must be taken in the first cycle that ARREADY is high.
+            // A waiting request must be taken in the first cycle that ARREADY
+            // or AWREADY is high.
             port_blocked[port] = 1'b0;
             start = $time;
             port_first_ready[port]  = 64'd0;
@@ -1002,7 +1003,7 @@
                     $sformat(message, "port %0d took no request after its reset ended", port);
                     error(message);
                 end else if (port_first_accept[port] != port_first_ready[port]) begin
-                    $sformat(message, "port %0d took its first request %0d ns after ARREADY first rose",
+                    $sformat(message, "port %0d took its first request %0d ns after ARREADY or AWREADY first rose",
                              port, port_first_accept[port] - port_first_ready[port]);
                     error(message);
                 end else begin
