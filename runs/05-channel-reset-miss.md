@@ -32,6 +32,14 @@ which would be a late landing rather than a lost or repeated write; another is
 a chunk written twice across the reset. Neither has been confirmed in a
 waveform.
 
+A rerun of the suite with `+trace_port=2` repeated the failure at the same
+time. Port 2's first SLVERR read responses of the test come at 2,322,380 ns
+(the first channel reset) and its first SLVERR write response of the second
+reset at 2,344,340 ns, 0.3 us after the unexpected word at 2,344,029 ns. The
+word therefore lands during the second host-requested channel reset, while
+the controller quiesces, which points at the quiesce and flush path of the
+SDRAM channel or at the bench's settling of writes ended by that reset.
+
 ## Outcome
 
 | Test | Before | After |
