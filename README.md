@@ -68,7 +68,7 @@ The figures below come from commit e73845d.
 | Top-level testbench | 17 of 18 tests pass in Verilator and `channel_reset_midtraffic` is a listed miss; 7 of 7 pass in Icarus |
 | Synthesis and pack | 58,830 LUT4 equivalents (70% of the device), 97 EBR; packs for the device |
 | Unit timing | Port 81.2, L2 127.1, walker 91.1, crossbar 87.8 MHz against 67 MHz (`runs/04-out-of-context-units.md`) |
-| Place and route | Seed 3 routed at 75% logic fill: core 56.6 MHz (met), SDRAM 95.3 MHz (not met), USB 127.8, RGMII transmit 289.6 MHz (met); hold not reported; seeds 1, 2 and 4 unfinished (`runs/06-place-and-route.md`) |
+| Place and route | Seeds 1, 2 and 3 routed at 75% logic fill: core 55.2 to 58.8 MHz (met), SDRAM 95.3 to 98.3 MHz (not met), USB and RGMII met; hold not reported; seed 4 unfinished (`runs/06-place-and-route.md`) |
 | Planted faults | Five active rows caught, one listed as equivalent |
 
 The utilization per unit, from `make synth`, is given in the following table.
@@ -104,10 +104,10 @@ Each item below is open, with its reason.
    the stream match set the floor of this design. The crossbar, walker, trace
    unit, register files and engines are also above their estimates. With the
    RGMII framing still to come, the device will be fuller than the planned 61%.
-3. The SDRAM clock misses 100 MHz (95.3 MHz on seed 3) on a path from the
-   write-data FIFO through the controller's issue decision, and only one of
-   four seeds finished routing; nextpnr-ecp5 reports no hold figures, so hold
-   counts as not met (`runs/06-place-and-route.md`). The release timing bar
+3. The SDRAM clock misses 100 MHz on every routed seed (98.3 MHz at best),
+   on seed 3 along a path from the write-data FIFO through the controller's
+   issue decision, and seed 4 did not finish routing; nextpnr-ecp5 reports no
+   hold figures, so hold counts as not met (`runs/06-place-and-route.md`). The release timing bar
    is not met.
 4. The RGMII memory-operation framing, its replay buffer and session restart
    are specified and model-checked but not built. Ports 0 and 1 carry no
