@@ -103,9 +103,12 @@ The findings are given in the following table.
        clears the crossing FIFO and loses them.
      - medium
      - B waits for the controller's done. A channel reset ends every chunk not
-       done with SLVERR and a CHANNEL record (section 13).
-     - test channel_reset_midtraffic
-     - fails in the full suite (passes alone), a listed miss
+       done with SLVERR and a CHANNEL record (section 13). The channel goes
+       down only after the chunks it started on the pins have returned their
+       dones, so no ended chunk is written after its response.
+     - test channel_reset_midtraffic; SDRAM channel unit bench (no word
+       written after up falls, request timed under a write burst)
+     - passes
    * - DR-7
      - A lost acknowledge makes the peer resend a write, which runs twice and
        after a later write to the same address.

@@ -199,6 +199,11 @@ The rules are as follows.
 5. When dm_up falls, the subsystem ends every admitted chunk that is not done
    with an error, and it admits nothing until dm_up rises. The channel returns
    no beat and no done for a command that it received before it went down.
+   Before dm_up falls, the channel stops taking commands and beats, finishes
+   every chunk that it has started on the memory pins, and returns the beats
+   and dones of those chunks. A chunk without a done when dm_up falls has not
+   been started and is never carried out, so no word of a write ended by a
+   channel reset reaches memory after its error response.
 6. A 32-bit SDRAM word address is ``{PA[26:7], 4'b0}`` plus the word in the
    chunk. The column is bits 8:0, the bank bits 10:9 and the row bits 23:11.
 

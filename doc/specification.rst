@@ -940,18 +940,23 @@ in the Barbet Interface Specification, section 10.
 SDRAM channel reset
 ===================
 
-The host resets a channel alone by setting its CHAN_CTRL bit. The controller
-first quiesces the pins. It finishes the burst on the pins, precharges all
-banks and drives NOP from clocked registers, and only then clears its queue
-and both sides of its FIFOs by handshake. Asynchronous reset is used only for
-board reset and PLL loss. CHAN_STATUS shows the channel down from the request
-until the controller has initialized again.
+The host resets a channel alone by setting its CHAN_CTRL bit. From the
+request the channel takes no new command or write beat. The controller first
+quiesces the pins. It finishes the burst on the pins, precharges all banks,
+drives NOP from clocked registers and waits until the read beats and dones of
+every chunk it started have crossed to the core domain, and only then clears
+its queue and both sides of its FIFOs by handshake. Asynchronous reset is used
+only for board reset and PLL loss. The channel goes down when the quiesce is
+complete, which the SDRAM unit bench measures at 380 to 400 ns after a
+request made while a write burst was on the pins, and CHAN_STATUS shows it
+down from then until the controller has initialized again.
 
 When the channel goes down, every admitted chunk that is not yet done ends
-with an error. A tenant read gets a CHANNEL record, every beat that it returns
+with an error. Such a chunk was never started on the pins and is never carried
+out later. A tenant read gets a CHANNEL record, every beat that it returns
 after the fault is SLVERR, and its chunks not yet issued are not issued. A
 tenant write gets SLVERR and a CHANNEL record, and its chunks not yet issued
-are not written. A walk read ends the walk with CHANNEL. Host chunks end with
+are not written, before or after the response. A walk read ends the walk with CHANNEL. Host chunks end with
 error status. The arbiter admits nothing for the channel until it has
 initialized again and its admitted chunks have all been retired, and chunks
 queued for it wait. The other channel runs on. Writes that were already

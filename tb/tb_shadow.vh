@@ -27,6 +27,18 @@
     reg  [47:0] watch_pa   [0:WATCH_MAX-1];
     reg  [63:0] watch_time [0:WATCH_MAX-1];
 
+    // +watch_pa=<hex> prints every change to the shadow entry of that 64-bit
+    // word: registration, commit, release and DRAM word writes
+    reg  [47:0] debug_pa;
+    reg         debug_on;
+    initial debug_on = $value$plusargs("watch_pa=%h", debug_pa);
+
+    task debug_note(input [47:0] pa, input [8*24-1:0] what, input [63:0] data);
+        if (debug_on && pa[47:3] == debug_pa[47:3])
+            $display("%0.1f ns  watch %h: %0s data %h pending %0d events %0d", $realtime, pa, what, data,
+                     shadow_pending[shadow_index(pa)], shadow_events[shadow_index(pa)]);
+    endtask
+
     function [63:0] init_pattern(input [47:0] pa);
         init_pattern = {16'hDA7A, pa[47:3], 3'b000};
     endfunction
@@ -158,6 +170,7 @@
                     shadow_pending[index] != 0 ? shadow_pending_value[index] : shadow_value[index],
                     data, strobe);
                 shadow_pending[index] = shadow_pending[index] + 1;
+                debug_note(pa, "register", data);
             end
         end
     endtask
@@ -169,6 +182,7 @@
                 index = shadow_index(pa);
                 if (shadow_pending[index] != 0)
                     shadow_pending[index] = shadow_pending[index] - 1;
+                debug_note(pa, "release", 64'd0);
             end
         end
     endtask
@@ -199,6 +213,7 @@
                 shadow_changed[index]  = $time;
                 if (shadow_pending[index] != 0)
                     shadow_pending[index] = shadow_pending[index] - 1;
+                debug_note(pa, "commit", data);
             end
         end
     endtask
@@ -228,6 +243,7 @@
         begin
             pa    = dram_address(channel, word);
             index = shadow_index(pa);
+            debug_note(pa, "DRAM word", {28'd0, mask, data});
             if (!in_shadow(pa)) begin
                 $sformat(message, "DRAM write outside the modelled memory, channel %0d word %h", channel, word);
                 error(message);

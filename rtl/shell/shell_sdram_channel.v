@@ -7,11 +7,16 @@
 // data. A read chunk's done pulse follows its rlast beat by one cycle.
 //
 // Channel reset (reset_request, or the core reset) is a level request to the
-// sdram domain. The controller finishes the burst on the pins, precharges
-// all banks and then holds itself and the sdram side of its FIFOs in reset
-// while it keeps the DRAM refreshed. `up` falls at the request and returns
-// after the controller has initialized again. Nothing is delivered while up
-// is low. Only sdram_rst_n resets the sdram domain asynchronously.
+// sdram domain. From the request the channel takes no command and no write
+// beat. The controller finishes the burst on the pins, precharges all banks,
+// waits until every return entry of the bursts it started has reached the
+// core side, and then holds itself and its FIFOs in reset while it keeps the
+// DRAM refreshed. Read beats and dones keep being delivered until then, and
+// `up` falls only after the last of them, so a chunk that the subsystem ends
+// with an error when `up` falls was never started on the pins and never will
+// be. `up` returns after the controller has initialized again. Nothing is
+// delivered while up is low. Only sdram_rst_n resets the sdram domain
+// asynchronously.
 // Both resets must already be released synchronously to their own clocks.
 
 module shell_sdram_channel #(
@@ -58,10 +63,11 @@ module shell_sdram_channel #(
   // Core side
   // ==========================================================================
 
-  localparam [1:0] C_DOWN    = 2'd0;
-  localparam [1:0] C_RELEASE = 2'd1;
-  localparam [1:0] C_WAIT    = 2'd2;
-  localparam [1:0] C_UP      = 2'd3;
+  localparam [2:0] C_DOWN    = 3'd0;
+  localparam [2:0] C_RELEASE = 3'd1;
+  localparam [2:0] C_WAIT    = 3'd2;
+  localparam [2:0] C_UP      = 3'd3;
+  localparam [2:0] C_DRAIN   = 3'd4;
 
   wire ready_cs;
   wire quiesced_cs;
@@ -91,11 +97,12 @@ module shell_sdram_channel #(
   wire [WD_LOG2:0]  unused_wd_wr_level;
   wire              unused_wd_rd_active;
   wire              unused_ret_wr_ready;
-  wire              unused_ret_wr_active;
+  wire              sd_ret_active;
   wire [RET_LOG2:0] unused_ret_rd_level;
 
-  reg  [1:0] core_state;
-  reg  [1:0] core_state_next;
+  reg  [2:0] core_state;
+  reg  [2:0] core_state_next;
+  reg        done_pending;
   reg        down_req;
   reg        up_q;
 
@@ -113,34 +120,49 @@ module shell_sdram_channel #(
           core_state_next = C_DOWN;
         else if (ready_cs && fifos_active)
           core_state_next = C_UP;
-      default:
-        if (reset_request || !ready_cs || !fifos_active)
+      C_UP:
+        if (!fifos_active)
           core_state_next = C_DOWN;
+        else if (reset_request)
+          core_state_next = C_DRAIN;
+        else if (!ready_cs)
+          core_state_next = C_DOWN;
+      C_DRAIN:
+        // the controller has quiesced after its last return entry, or the
+        // sdram domain was reset; the last entry taken has been delivered
+        if ((quiesced_cs || !fifos_active) && !ret_rd_valid && !done_pending)
+          core_state_next = C_DOWN;
+      default:
+        core_state_next = C_DOWN;
     endcase
   end
 
-  wire up_next = (core_state_next == C_UP);
+  wire up_next     = (core_state_next == C_UP) || (core_state_next == C_DRAIN);
+  wire accept_next = (core_state_next == C_UP);
+
+  reg accept_q;
 
   always @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
       core_state <= C_DOWN;
       down_req   <= 1'b1;
       up_q       <= 1'b0;
+      accept_q   <= 1'b0;
     end else begin
       core_state <= core_state_next;
-      down_req   <= (core_state_next == C_DOWN);
+      down_req   <= (core_state_next == C_DOWN) || (core_state_next == C_DRAIN);
       up_q       <= up_next;
+      accept_q   <= accept_next;
     end
 
   assign up        = up_q;
-  assign cmd_ready = up_q && cmd_wr_ready;
-  assign wready    = up_q && wd_wr_ready;
+  assign cmd_ready = accept_q && cmd_wr_ready;
+  assign wready    = accept_q && wd_wr_ready;
 
   // Return entries: {data beat, last of chunk, data}
   reg        rvalid_q;
   reg        rlast_q;
   reg [63:0] rdata_q;
-  reg        done_pending;
   reg        done_q;
 
   always @(posedge core_clk or negedge core_rst_n)
@@ -187,7 +209,7 @@ module shell_sdram_channel #(
   common_async_fifo #(.WIDTH(21), .DEPTH_LOG2(4)) u_cmd_fifo (
     .wr_clk    (core_clk),
     .wr_rst_n  (core_rst_n),
-    .wr_valid  (cmd_valid && up_q),
+    .wr_valid  (cmd_valid && accept_q),
     .wr_ready  (cmd_wr_ready),
     .wr_data   ({cmd_write, cmd_line}),
     .wr_level  (unused_cmd_wr_level),
@@ -211,7 +233,7 @@ module shell_sdram_channel #(
   common_async_fifo #(.WIDTH(72), .DEPTH_LOG2(WD_LOG2)) u_wd_fifo (
     .wr_clk    (core_clk),
     .wr_rst_n  (core_rst_n),
-    .wr_valid  (wvalid && up_q),
+    .wr_valid  (wvalid && accept_q),
     .wr_ready  (wd_wr_ready),
     .wr_data   ({wstrb, wdata}),
     .wr_level  (unused_wd_wr_level),
@@ -236,7 +258,7 @@ module shell_sdram_channel #(
     .wr_ready  (unused_ret_wr_ready),
     .wr_data   (sd_ret_data),
     .wr_level  (sd_ret_level),
-    .wr_active (unused_ret_wr_active),
+    .wr_active (sd_ret_active),
     .rd_clk    (core_clk),
     .rd_rst_n  (core_rst_n),
     .rd_valid  (ret_rd_valid),
@@ -288,6 +310,7 @@ module shell_sdram_channel #(
     .ret_valid  (sd_ret_valid),
     .ret_data   (sd_ret_data),
     .ret_level  (sd_ret_level),
+    .ret_active (sd_ret_active),
     .cke        (ctl_cke),
     .cs_n       (ctl_cs_n),
     .ras_n      (ctl_ras_n),

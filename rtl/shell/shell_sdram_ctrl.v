@@ -43,6 +43,7 @@ module shell_sdram_ctrl #(
   output reg                 ret_valid,
   output reg [65:0]          ret_data,
   input  [RET_LEVEL_BITS-1:0] ret_level,
+  input                      ret_active,
 
   output reg                 cke,
   output reg                 cs_n,
@@ -131,6 +132,7 @@ module shell_sdram_ctrl #(
   reg [31:0]          dq_in_q;
   reg [31:0]          low_hold;
   reg [6:0]           ret_pending;
+  reg [RET_LEVEL_BITS:0] ret_used;
   reg                 ret_room_rd;
   reg                 ret_room_wr;
   reg                 wd_enough;
@@ -171,6 +173,14 @@ module shell_sdram_ctrl #(
   shell_sdram_timer #(.WIDTH(5)) u_wr  (.clk(clk), .rst_n(rst_n), .load(wr_load),  .value(wr_value), .ok(wr_ok));
 
   wire all_act_ok = &act_ok;
+
+  // Every return entry of the bursts already on the pins has been written
+  // and taken by the core side. The channel goes down only after this, so
+  // that no chunk that it ends with an error is still being carried out.
+  // ret_used lags a cycle, but it counts each entry from its READ or WRITE
+  // until the core side has fetched it, so it cannot read zero early.
+  wire return_idle = (rp_valid == {(READ_LATENCY + 1){1'b0}}) && !cap_active && !ret_valid &&
+                     (ret_used == {(RET_LEVEL_BITS + 1){1'b0}} || !ret_active);
   wire all_pre_ok = &pre_ok;
   wire any_open   = |bank_open;
 
@@ -357,7 +367,7 @@ module shell_sdram_ctrl #(
           if (down_req)
             state <= ST_QUIESCE;
         ST_QUIESCE:
-          if (!burst_active && !any_open && all_act_ok)
+          if (!burst_active && !any_open && all_act_ok && return_idle)
             state <= ST_HOLD;
         ST_HOLD:
           if (!down_req && !ref_due && all_act_ok) begin
@@ -459,7 +469,6 @@ module shell_sdram_ctrl #(
   // Registered space checks. The return room lags two cycles, which is safe
   // because the first bursts of two chunks are at least 16 cycles apart and
   // every other change in between only frees room.
-  reg [RET_LEVEL_BITS:0] ret_used;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -61,6 +61,7 @@ module sdram_model #(
   integer cyc;
   integer errors;
   integer n_act, n_read, n_write, n_pre, n_preall, n_ref, n_mrs;
+  integer n_words_written;
   integer first_read_cyc, last_read_cyc;
 
   reg     initialized;
@@ -117,6 +118,7 @@ module sdram_model #(
     n_act            = 0;
     n_read           = 0;
     n_write          = 0;
+    n_words_written  = 0;
     n_pre            = 0;
     n_preall         = 0;
     n_ref            = 0;
@@ -340,6 +342,7 @@ module sdram_model #(
       if (wr_addr[e] >= WORDS)
         fail("write outside the modelled rows");
       else begin
+        if (dqm !== 4'b1111) n_words_written = n_words_written + 1;
         if (!dqm[0]) mem[wr_addr[e]][7:0]   = dq[7:0];
         if (!dqm[1]) mem[wr_addr[e]][15:8]  = dq[15:8];
         if (!dqm[2]) mem[wr_addr[e]][23:16] = dq[23:16];

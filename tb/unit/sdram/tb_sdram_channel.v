@@ -6,7 +6,10 @@
 // beats after their commands, and a shadow memory that predicts every read.
 // The phases are basic transfers with byte strobes, bank look-ahead
 // throughput, random traffic with refresh under load, and a reset of each
-// kind in mid-traffic followed by an access in the first cycle of `up`.
+// kind in mid-traffic followed by an access in the first cycle of `up`. After
+// a host-requested reset the channel must stop taking commands and beats at
+// once, and no word may reach the SDRAM once `up` has fallen, since the
+// subsystem ends every chunk not yet done at that edge.
 //
 // Fault runs: define BAD_LATENCY to capture reads one cycle late (the data
 // checks must fail), or pass +bad_phase to drive the clock pin in phase with
@@ -287,6 +290,9 @@ module tb_sdram_channel;
 
   integer beat;
   integer widx;
+  integer words_at_down = 0;
+  time    t_down = 0;
+  time    t_request;
   reg [63:0] value;
   reg [7:0]  strb;
   integer    byte_i;
@@ -383,6 +389,17 @@ module tb_sdram_channel;
         end
       end
 
+      // No word may reach the SDRAM while the channel is down: a chunk that
+      // the channel ends when up falls must never be carried out
+      if (up_seen && !up) begin
+        words_at_down = u_sdram.n_words_written;
+        t_down        = $time;
+      end
+      if (!up && reset_request && words_at_down != u_sdram.n_words_written) begin
+        fail("SDRAM word written after up fell");
+        words_at_down = u_sdram.n_words_written;
+      end
+
       // Channel went down: outstanding chunks end without data
       if (up_seen && !up) begin
         abort_outstanding;
@@ -447,6 +464,8 @@ module tb_sdram_channel;
   integer n_ref_start;
   integer span;
   integer n_mrs_start;
+  integer n_write_start;
+  integer wait_count;
 
   task check_reinit;
     begin
@@ -611,12 +630,26 @@ module tb_sdram_channel;
     gen_mode  = 0;
     gen_count = 400;
     wait_core(300);
+    // request the reset in the cycle after a WRITE reached the pins, so that
+    // a write burst is still running while the channel goes down
+    n_write_start = u_sdram.n_write;
+    wait_count    = 0;
+    while (u_sdram.n_write == n_write_start && wait_count < 2000) begin
+      @(posedge core_clk);
+      wait_count = wait_count + 1;
+    end
+    if (u_sdram.n_write == n_write_start)
+      fail("no write burst to request the reset under");
     n_mrs_start   = u_sdram.n_mrs;
     reset_request = 1'b1;
+    t_request     = $time;
     wait_core(3);
     n_ref_start   = u_sdram.n_ref;
-    if (up) fail("up still high after reset_request");
-    wait_core(400);
+    if (cmd_ready || wready) fail("command or write beat still taken after reset_request");
+    wait_core(200);
+    if (up) fail("up still high 200 cycles after reset_request");
+    else $display("INFO: up fell %0d ns after reset_request", (t_down - t_request) / 1000);
+    wait_core(200);
     if (u_sdram.n_ref == n_ref_start)
       fail("no refresh while the channel was held in reset");
     reset_request = 1'b0;

@@ -25,7 +25,7 @@ make ci
 and ASIC tops, synthesizes the ASIC wrapper with generic Yosys cells, checks
 the pin plan and clock constraints and shows that both checks fail on bad
 inputs, runs the unit benches, runs the top-level testbench in Verilator (18
-tests, one of them a listed miss, and three planted bench errors) and Icarus (7 tests), synthesizes the
+tests and three planted bench errors) and Icarus (7 tests), synthesizes the
 whole FPGA design and packs it with nextpnr, and runs the planted-fault table
 `tests/cases/planted_faults.tsv`. A clean clone took 10.5 minutes on this
 machine.
@@ -65,11 +65,15 @@ The figures below come from commit e73845d.
 | Protocol models | Translation, pipeline and link models pass `make model`, each under 75 s |
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks |
 | Shell | SDRAM channels, host bridge, request engines, clocks and pins built; RGMII framing is a placeholder |
-| Top-level testbench | 17 of 18 tests pass in Verilator and `channel_reset_midtraffic` is a listed miss; 7 of 7 pass in Icarus |
+| Top-level testbench | 18 of 18 tests pass in Verilator, also on seeds 2 to 4, and 7 of 7 in Icarus (`runs/07-channel-reset-fix.md`, see the note below the table) |
 | Synthesis and pack | 58,830 LUT4 equivalents (70% of the device), 97 EBR; packs for the device |
 | Unit timing | Port 81.2, L2 127.1, walker 91.1, crossbar 87.8 MHz against 67 MHz (`runs/04-out-of-context-units.md`) |
 | Place and route | Seeds 1, 2 and 3 routed at 75% logic fill: core 55.2 to 58.8 MHz (met), SDRAM 95.3 to 98.3 MHz (not met), USB and RGMII met; hold not reported; seed 4 unfinished (`runs/06-place-and-route.md`) |
 | Planted faults | Five active rows caught, one listed as equivalent |
+
+The testbench row comes from the commit that changed the SDRAM channel's
+reset path (`runs/07-channel-reset-fix.md`). The synthesis, timing and
+place-and-route rows are from commit e73845d and were not run again on it.
 
 The utilization per unit, from `make synth`, is given in the following table.
 
@@ -93,52 +97,47 @@ LUT4 equivalents count LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
 
 Each item below is open, with its reason.
 
-1. The top-level test `channel_reset_midtraffic` fails when it runs in the
-   full suite and passes alone: a word of a tenant's write reaches DRAM where
-   the bench holds no pending write (`runs/05-channel-reset-miss.md`). The
-   cause is not found. It is listed in `TB_KNOWN_MISSES` in `tb/tb.mk`, still
-   runs in CI and prints its FAIL line.
-2. The port front end is 4,000 LUTs a copy against the estimate of 2,200,
+1. The port front end is 4,000 LUTs a copy against the estimate of 2,200,
    after one reduction from 9,300 (`runs/01-port-area.md`). The 32-entry
    fully associative micro-TLB, eight burst slots with per-ID ordering and
    the stream match set the floor of this design. The crossbar, walker, trace
    unit, register files and engines are also above their estimates. With the
    RGMII framing still to come, the device will be fuller than the planned 61%.
-3. The SDRAM clock misses 100 MHz on every routed seed (98.3 MHz at best),
+2. The SDRAM clock misses 100 MHz on every routed seed (98.3 MHz at best),
    on seed 3 along a path from the write-data FIFO through the controller's
    issue decision, and seed 4 did not finish routing; nextpnr-ecp5 reports no
    hold figures, so hold counts as not met (`runs/06-place-and-route.md`). The release timing bar
    is not met.
-4. The RGMII memory-operation framing, its replay buffer and session restart
+3. The RGMII memory-operation framing, its replay buffer and session restart
    are specified and model-checked but not built. Ports 0 and 1 carry no
    traffic, and the review rows DR-7, DR-10, DR-11 and DR-16 have no
    top-level test.
-5. The trace unit has no record sources connected, so a capture stores
+4. The trace unit has no record sources connected, so a capture stores
    nothing. The per-port counters work.
-6. The host bridge cannot be reset from the host, which the architecture
+5. The host bridge cannot be reset from the host, which the architecture
    asks for, so the host-in-reset half of DR-5 is not tested.
-7. The USB FIFO pins are clocked straight from the device's clock with no
+6. The USB FIFO pins are clocked straight from the device's clock with no
    deskew; the clock insertion delay may exceed the interface's setup window.
    The I/O timing of no interface has been checked after routing.
-8. The SDRAM read capture hold margin is 0.3 ns on assumed part figures with
+7. The SDRAM read capture hold margin is 0.3 ns on assumed part figures with
    the pin clock at 180 degrees.
-9. When all eight ports fault at once, fault records can be lost inside the
+8. When all eight ports fault at once, fault records can be lost inside the
    ports before the fault queue, and nothing counts them.
-10. Of the 19 model counterexample cases, only one can be driven through the
+9. Of the 19 model counterexample cases, only one can be driven through the
    pins; `make tb-models` fails and lists the rest, which need a same-cycle
    event or an RGMII peer. The port and L2 unit benches force the DR-4
    collisions once a run.
-11. After a decouple or port reset the request engine still counts the
+10. After a decouple or port reset the request engine still counts the
     discarded bursts as outstanding; the engine has no reset short of the
     board reset.
-12. Two pages of one context that share VPN[15:0] and are used together on
+11. Two pages of one context that share VPN[15:0] and are used together on
     one port displace each other in the micro-TLB.
-13. A MEM_READ response's status covers only its first 16 chunks.
-14. A write that re-translates after an invalidation and then faults keeps
+12. A MEM_READ response's status covers only its first 16 chunks.
+13. A write that re-translates after an invalidation and then faults keeps
     the chunks it issued before, so part of it can land with a SLVERR
     response.
-15. Not run yet: line coverage, the netlist smoke test, the four-state reset
+14. Not run yet: line coverage, the netlist smoke test, the four-state reset
     run, the clock crossing bounds in routed delays, and the full-length rate
     runs in Verilator.
-16. The token share test measures delivered read beats at the tenant ports;
+15. The token share test measures delivered read beats at the tenant ports;
     its largest full-run window error was +5.0%, at the limit.
