@@ -111,8 +111,17 @@ ooc:
 	        --freq $(OOC_FREQ) --json $(BUILD)/ooc/$$unit.json \
 	        --log $(BUILD)/ooc/$$unit.pnr.log --report $(BUILD)/ooc/$$unit.report.json \
 	        > /dev/null 2>&1 || true ) & \
-	done; wait
-	$(PYTHON) scripts/pnr_report.py --ooc $(foreach u,$(OOC_UNITS),$(BUILD)/ooc/$(u).report.json)
+	done; \
+	( CHANNEL_FILES="$(CHANNEL_FILES)" BUILD_DIR=$(BUILD)/ooc \
+	    yosys -q -l $(BUILD)/ooc/shell_sdram_channel.yosys.log -c flow/synth_sdram_unit.tcl && \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --placer static \
+	    --pre-pack flow/ooc_sdram_clocks.py --json $(BUILD)/ooc/shell_sdram_channel.json \
+	    --log $(BUILD)/ooc/shell_sdram_channel.pnr.log \
+	    --report $(BUILD)/ooc/shell_sdram_channel.report.json \
+	    > /dev/null 2>&1 || true ) & \
+	wait
+	$(PYTHON) scripts/pnr_report.py --ooc \
+	    $(foreach u,$(OOC_UNITS) shell_sdram_channel,$(BUILD)/ooc/$(u).report.json)
 
 # ============================================================================
 # Release: every full-size result from committed files

@@ -8,6 +8,9 @@ CELLS_ASIC      := $(sort $(wildcard rtl/cells/asic/*.v))
 COMMON_FILES    := $(sort $(wildcard rtl/common/*.v))
 SHELL_FILES     := $(sort $(wildcard rtl/shell/*.v))
 PRIM_SIM_FILES  := $(sort $(wildcard tb/prims/*.v))
+CHANNEL_FILES   := rtl/common/common_sync2.v rtl/common/common_async_fifo.v \
+                   rtl/shell/shell_sdram_timer.v rtl/shell/shell_sdram_ctrl.v \
+                   rtl/shell/shell_sdram_phy.v rtl/shell/shell_sdram_channel.v
 
 FPGA_TOP        := barbet_fpga_top
 ASIC_TOP        := barbet_asic_top

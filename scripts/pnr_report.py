@@ -5,7 +5,8 @@
 """Reads nextpnr-ecp5 JSON reports and prints one table per run.
 
 --pack-only   utilization of a packed design; fails if a report is missing
---ooc         out-of-context unit runs, each against OOC_TARGET_MHZ
+--ooc         out-of-context unit runs, each clock a third faster than its
+              domain's target (OOC_MARGIN); a subsystem unit's `clk` is core
 default       full runs (one report per seed): every clock against its target,
               hold from the matching log; fails unless the committed seed and at
               least one other meet every clock
@@ -17,7 +18,7 @@ import os
 import re
 import sys
 
-OOC_TARGET_MHZ = 67.0
+OOC_MARGIN = 4.0 / 3.0
 
 # Clock net name pattern, domain, target in MHz.
 CLOCKS = [
@@ -98,6 +99,7 @@ def main():
 
     if args.ooc:
         failures = 0
+        core_target = OOC_MARGIN * classify("core_clk")[1]
         print("| Unit | Clock | Fmax MHz | Target MHz | Met |")
         print("|---|---|---|---|---|")
         for path in args.reports:
@@ -105,16 +107,22 @@ def main():
             try:
                 report = load(path)
             except (FileNotFoundError, ValueError) as error:
-                print("| %s | - | run failed (%s) | %.0f | no |" % (unit, error, OOC_TARGET_MHZ))
+                print("| %s | - | run failed (%s) | - | no |" % (unit, error))
                 failures += 1
                 continue
             for net, figures in sorted(report.get("fmax", {}).items()):
-                met = figures["achieved"] >= OOC_TARGET_MHZ
+                domain, target = classify(net)
+                if domain is None and net != "clk":
+                    print("| %s | %s | %.1f | unknown clock | no |" % (unit, net, figures["achieved"]))
+                    failures += 1
+                    continue
+                target = core_target if domain is None else OOC_MARGIN * target
+                met = figures["achieved"] >= target
                 failures += 0 if met else 1
-                print("| %s | %s | %.1f | %.0f | %s |" % (unit, net, figures["achieved"],
-                                                        OOC_TARGET_MHZ, "yes" if met else "no"))
+                print("| %s | %s | %.1f | %.1f | %s |" % (unit, net, figures["achieved"],
+                                                        target, "yes" if met else "no"))
             if not report.get("fmax"):
-                print("| %s | - | no clock in report | %.0f | no |" % (unit, OOC_TARGET_MHZ))
+                print("| %s | - | no clock in report | - | no |" % unit)
                 failures += 1
         return 0 if failures == 0 else 1
 

@@ -236,27 +236,36 @@ module shell_sdram_ctrl #(
   // Slot status after this cycle's command
   // --------------------------------------------------------------------------
 
-  // {open, hit} of a slot's bank after the command of this cycle
-  wire [3:0] act_to_bank = act_issue ? (4'b0001 << act_bank) : 4'b0000;
-  wire [3:0] pre_to_bank = preall_issue ? 4'b1111 :
-                           pre_issue    ? (4'b0001 << pre_bank) : 4'b0000;
+  wire [1:0]  fifo_bank = cmd_line[6:5];
+  wire [12:0] fifo_row  = cmd_line[19:7];
+  wire        fifo_open = bank_open[fifo_bank];
+  wire        fifo_hit  = fifo_open && (bank_row[fifo_bank] == fifo_row);
 
-  function [1:0] next_status;
-    input [1:0] bank;
-    input       open;
-    input       hit;
-    input       row_is_act_row;
-    input [3:0] act_mask;
-    input [3:0] pre_mask;
-    begin
-      if (act_mask[bank])
-        next_status = {1'b1, row_is_act_row};
-      else if (pre_mask[bank])
-        next_status = 2'b00;
-      else
-        next_status = {open, hit};
-    end
-  endfunction
+  // An ACTIVATE or PRECHARGE for slot 1 goes only to a bank other than slot
+  // 0's (s1_free), so slot 0's bank sees only its own commands. The bank and
+  // row compares use registers only, which keeps them off the decision path.
+  wire same_01 = (s0_bank == s1_bank);
+  wire same_f0 = (fifo_bank == s0_bank);
+  wire same_f1 = (fifo_bank == s1_bank);
+  wire row_01  = (s0_row == s1_row);
+  wire row_f0  = (fifo_row == s0_row);
+  wire row_f1  = (fifo_row == s1_row);
+
+  wire s0_act = act0_issue;
+  wire s0_pre = preall_issue || pre0_issue;
+  wire s1_act = act1_issue || (act0_issue && same_01);
+  wire s1_pre = preall_issue || pre1_issue || (pre0_issue && same_01);
+  wire f_act0 = act0_issue && same_f0;
+  wire f_act  = f_act0 || (act1_issue && same_f1);
+  wire f_pre  = preall_issue || (pre0_issue && same_f0) || (pre1_issue && same_f1);
+
+  // {open, hit} of each bank after the command of this cycle
+  wire [1:0] s0_status   = s0_act ? 2'b11 :
+                           s0_pre ? 2'b00 : {s0_open, s0_hit};
+  wire [1:0] s1_status   = s1_act ? {1'b1, act1_issue || row_01} :
+                           s1_pre ? 2'b00 : {s1_open, s1_hit};
+  wire [1:0] fifo_status = f_act  ? {1'b1, f_act0 ? row_f0 : row_f1} :
+                           f_pre  ? 2'b00 : {fifo_open, fifo_hit};
 
   wire        retire         = cas2_issue;
   wire        s0_after_valid = retire ? s1_valid : s0_valid;
@@ -266,66 +275,31 @@ module shell_sdram_ctrl #(
   wire   load_s0 = cmd_pop && !s0_after_valid;
   wire   load_s1 = cmd_pop && s0_after_valid;
 
-  wire [1:0]  fifo_bank = cmd_line[6:5];
-  wire [12:0] fifo_row  = cmd_line[19:7];
-  wire        fifo_open = bank_open[fifo_bank];
-  wire        fifo_hit  = fifo_open && (bank_row[fifo_bank] == fifo_row);
-
-  wire [1:0] s0_status   = next_status(s0_bank, s0_open, s0_hit, act_row == s0_row,
-                                       act_to_bank, pre_to_bank);
-  wire [1:0] s1_status   = next_status(s1_bank, s1_open, s1_hit, act_row == s1_row,
-                                       act_to_bank, pre_to_bank);
-  wire [1:0] fifo_status = next_status(fifo_bank, fifo_open, fifo_hit, act_row == fifo_row,
-                                       act_to_bank, pre_to_bank);
-
   // --------------------------------------------------------------------------
   // Timer loads
   // --------------------------------------------------------------------------
 
-  always @(*) begin
-    act_load  = 4'b0000;
-    act_value = LD_RC;
-    pre_load  = 4'b0000;
-    pre_value = LD_RAS;
-    cas_load  = 4'b0000;
-    rrd_load  = 1'b0;
-    rd_load   = 1'b0;
-    rd_value  = LD_RD_RD;
-    wr_load   = 1'b0;
-    wr_value  = LD_WR_ANY;
+  // The commands of one cycle exclude each other, so each load is an OR of
+  // one-hot bank terms and each value needs no priority.
+  wire [3:0] s0_bank_hot = 4'b0001 << s0_bank;
+  wire [3:0] s1_bank_hot = 4'b0001 << s1_bank;
+  wire [3:0] act_hot     = ({4{act0_issue}} & s0_bank_hot) | ({4{act1_issue}} & s1_bank_hot);
+  wire [3:0] pre_hot     = ({4{pre0_issue}} & s0_bank_hot) | ({4{pre1_issue}} & s1_bank_hot);
+  wire       all_load    = preall_issue || ref_issue || mrs_issue;
 
-    if (act_issue) begin
-      act_load[act_bank] = 1'b1;
-      act_value          = LD_RC;
-      pre_load[act_bank] = 1'b1;
-      pre_value          = LD_RAS;
-      cas_load[act_bank] = 1'b1;
-      rrd_load           = 1'b1;
-    end
-    if (pre_issue) begin
-      act_load[pre_bank] = 1'b1;
-      act_value          = LD_RP;
-    end
-    if (preall_issue) begin
-      act_load  = 4'b1111;
-      act_value = LD_RP;
-    end
-    if (ref_issue) begin
-      act_load  = 4'b1111;
-      act_value = LD_RFC;
-    end
-    if (mrs_issue) begin
-      act_load  = 4'b1111;
-      act_value = LD_MRD;
-    end
-    if (cas1_issue) begin
-      pre_load[s0_bank] = 1'b1;
-      pre_value         = s0_write ? LD_PRE_WR : LD_PRE_RD;
-      rd_load           = 1'b1;
-      rd_value          = LD_RD_RD;
-      wr_load           = 1'b1;
-      wr_value          = s0_write ? LD_WR_ANY : LD_RD_WR;
-    end
+  always @(*) begin
+    act_load  = act_hot | pre_hot | {4{all_load}};
+    act_value = act_issue                   ? LD_RC  :
+                (pre_issue || preall_issue) ? LD_RP  :
+                ref_issue                   ? LD_RFC : LD_MRD;
+    pre_load  = act_hot | ({4{cas1_issue}} & s0_bank_hot);
+    pre_value = act_issue ? LD_RAS : s0_write ? LD_PRE_WR : LD_PRE_RD;
+    cas_load  = act_hot;
+    rrd_load  = act_issue;
+    rd_load   = cas1_issue;
+    rd_value  = LD_RD_RD;
+    wr_load   = cas1_issue;
+    wr_value  = s0_write ? LD_WR_ANY : LD_RD_WR;
   end
 
   // --------------------------------------------------------------------------
@@ -487,12 +461,15 @@ module shell_sdram_ctrl #(
   // Pins
   // --------------------------------------------------------------------------
 
+  // A READ or WRITE starting a chunk comes at least 16 cycles after the one
+  // before (rd_ok, wr_ok), so it never falls inside a burst, and the odd
+  // words and the FIFO pop need no term of this cycle's decision.
   wire       writing   = (cas1_issue && s0_write) || (burst_active && burst_write);
-  wire       word_odd  = !cas1_issue && burst_cnt[0];
+  wire       word_odd  = burst_active && burst_cnt[0];
   wire       cas_issue = cas1_issue || cas2_issue;
   wire       cas_write = cas1_issue ? s0_write : burst_write;
 
-  assign wd_pop = writing && word_odd && wd_valid;
+  assign wd_pop = burst_active && burst_write && burst_cnt[0] && wd_valid;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -577,8 +554,7 @@ module shell_sdram_ctrl #(
     end
 
   always @(posedge clk)
-    if (writing)
-      dq_out <= word_odd ? wd_data[63:32] : wd_data[31:0];
+    dq_out <= word_odd ? wd_data[63:32] : wd_data[31:0];
 
   // --------------------------------------------------------------------------
   // Return path

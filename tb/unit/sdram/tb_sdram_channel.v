@@ -431,6 +431,13 @@ module tb_sdram_channel;
     end
   end
 
+  // A chunk's first READ or WRITE must never come while a burst is still
+  // running, because the controller takes its odd write words and FIFO pops
+  // from the burst counter alone
+  always @(posedge sdram_clk)
+    if (u_dut.u_ctrl.cas1_issue && u_dut.u_ctrl.burst_active)
+      fail("chunk started inside a running burst");
+
   // READ commands seen on the pins, for the look-ahead check
   integer pin_cycle;
   integer pin_reads;

@@ -37,7 +37,7 @@ machine.
 | `make model` | Runs the three Murphi models with rumur, from Debian's `rumur` package |
 | `make tb-full` | Top-level testbench at full test lengths |
 | `make tb-models` | One top-level run per model counterexample file |
-| `make ooc` | Out-of-context place and route of the port front end, L2 TLB, walker and crossbar |
+| `make ooc` | Out-of-context place and route of the port front end, L2 TLB, walker, crossbar and SDRAM channel, each against a clock a third faster than its own |
 | `make pnr` | Full place and route, four seeds side by side |
 | `make release` | CI, full-length tests, models, unit timing, place and route and bitstream from committed files |
 
