@@ -401,8 +401,8 @@ Trace and counter registers
 ---------------------------
 
 The trace unit and the per-port counters use the registers in the following
-table. Counters wrap at 32 bits, are cleared only by the core reset, and
-ignore writes.
+table. Counters wrap at 32 bits, except CNT_LOST, which saturates at 16
+bits. All are cleared only by the core reset and ignore writes.
 
 =================  ===============  ======  =============================================================
 Address            Name             Access  Fields
@@ -421,12 +421,14 @@ Address            Name             Access  Fields
 0x1108 + 0x20p     CNT_MISSES       RO      micro-TLB misses that wait on an L2 lookup, counted again after RETRY
 0x110C + 0x20p     CNT_WALKS        RO      walks started for MSHRs that the port allocated
 0x1110 + 0x20p     CNT_FAULTS       RO      fault records the port presents, those the full queue drops included
+0x1114 + 0x20p     CNT_LOST         RO      [15:0] fault records the port gave up unpresented, saturating
 =================  ===============  ======  =============================================================
 
 The subsystem passes only 0x1000 to 0x13FF to the trace unit, and 0x1400 to
 0x1FFF read 0. CNT_FAULTS does not count the records that a port gives up
-(Barbet Subsystem Specification, section 5). TRACE_DROPPED is cleared only by
-the core reset.
+after its record output has waited 15 core cycles (Barbet Subsystem
+Specification, section 5), and CNT_LOST counts exactly those. TRACE_DROPPED
+is cleared only by the core reset.
 
 The trace capture works as follows.
 
@@ -580,9 +582,9 @@ A port presents one record at a time, and the queue takes one record per
 configuration cycle, round robin over the ports. A port presents its next
 record in the second core cycle after the previous one was taken. While the
 presented record has waited 15 core cycles or more, the port retires answered
-requests without handing over their records, and those records are lost
-without being counted. The Barbet Subsystem Specification, section 5, gives
-the rule.
+requests without handing over their records. Those records are lost, and
+the port's CNT_LOST counts each of them. The Barbet Subsystem Specification,
+section 5, gives the rule.
 
 Trace record
 ============
@@ -964,8 +966,8 @@ address or resource, or states that their order is free.
        gets its error response, and no port stalls.
    * - Fault records from several ports without pause
      - The queue takes one per configuration cycle. A record waiting behind
-       one presented for 15 core cycles is lost in its port and counted
-       nowhere. Every request still gets its error response.
+       one presented for 15 core cycles is lost in its port, and the port's
+       CNT_LOST counts it. Every request still gets its error response.
    * - Two requests of one port missing on one page and context
      - Both wait on one lookup of the port.
    * - Two ports missing on one page and context

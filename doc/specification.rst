@@ -386,7 +386,7 @@ past the DRAM size.
 Fault types
 -----------
 
-The fault types are given in the following table. Every fault leaves one
+The fault types are given in the following table. Every fault raises one
 fault record. DECOUPLE and LINK end the request with no response, and every
 other fault returns SLVERR. The level is the walk level of the descriptor, or
 0 where no descriptor is involved.
@@ -417,8 +417,9 @@ a frame beyond DRAM reports the level that the result carries.
 A request leaves at most one fault record, however many of its chunks fail.
 The fault queue holds 32 records. It drops and counts a record that arrives
 while it is full, so a fault never stalls a port. A port also gives up records
-that it cannot hand over in time (section 5), and those are not counted. The
-record layout is defined in the Barbet Interface Specification, section 7.
+that it cannot hand over in time (section 5), and its CNT_LOST register counts
+them. The record layout is defined in the Barbet Interface Specification,
+section 7.
 
 Port front end
 ==============
@@ -489,7 +490,8 @@ per configuration cycle, round robin over the ports, so one port hands over
 at most one record every four core cycles. When the record at the output has
 waited 15 core cycles, answered requests whose records are still to be handed
 over retire without them, so a slow queue never holds a burst slot. Those
-records are lost and counted nowhere, and the record at the output is kept.
+records are lost, the port's CNT_LOST counts each of them, and the record at
+the output is kept.
 
 L2 TLB, MSHRs and walker
 ========================
@@ -764,7 +766,7 @@ raise them.
 The queue takes one record per configuration cycle over all ports. When all
 eight ports raise records without pause, each port waits up to 15 core cycles
 for its turn, which is the limit of section 5, and records can then be lost in
-the ports without being counted.
+the ports, where CNT_LOST counts them.
 
 Trace buffer
 ------------

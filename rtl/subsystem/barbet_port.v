@@ -126,6 +126,7 @@ module barbet_port #(
   output             ev_chunk,
   output             ev_miss,
   output             ev_fault,
+  output             ev_lost,
 
   // trace records
   output             tr_valid,
@@ -1363,7 +1364,7 @@ module barbet_port #(
   // Status and events
   // --------------------------------------------------------------------------
   reg idle;
-  reg ev_accept_q, ev_chunk_q, ev_miss_q, ev_fault_q;
+  reg ev_accept_q, ev_chunk_q, ev_miss_q, ev_fault_q, ev_lost_q;
 
   always @(posedge clk) begin
     if (!flush_n) begin
@@ -1372,6 +1373,7 @@ module barbet_port #(
       ev_chunk_q  <= 1'b0;
       ev_miss_q   <= 1'b0;
       ev_fault_q  <= 1'b0;
+      ev_lost_q   <= 1'b0;
     end else begin
       idle        <= &st_free && !in_valid && !chk_valid && !ck_held && !dq0_valid && !dq1_valid &&
                      !r_active && !r_next_valid && !p1_valid && !p2_valid &&
@@ -1380,6 +1382,7 @@ module barbet_port #(
       ev_chunk_q  <= ck_fire;
       ev_miss_q   <= t3_miss && park;
       ev_fault_q  <= f_load;
+      ev_lost_q   <= retire && slot_record[retire_slot];
     end
   end
 
@@ -1388,6 +1391,7 @@ module barbet_port #(
   assign ev_chunk  = ev_chunk_q;
   assign ev_miss   = ev_miss_q;
   assign ev_fault  = ev_fault_q;
+  assign ev_lost   = ev_lost_q;
 
   assign tr_valid  = 1'b0;
   assign tr_rec    = 72'd0;

@@ -232,6 +232,7 @@ module barbet_subsystem #(
     wire [7:0]         ev_chunk;
     wire [7:0]         ev_miss;
     wire [7:0]         ev_fault;
+    wire [7:0]         ev_lost;
     wire               ev_walk;
     wire [2:0]         ev_walk_port;
     wire [7:0]         tr_valid;
@@ -359,6 +360,7 @@ module barbet_subsystem #(
                 .ev_chunk      (ev_chunk[p]),
                 .ev_miss       (ev_miss[p]),
                 .ev_fault      (ev_fault[p]),
+                .ev_lost       (ev_lost[p]),
                 .tr_valid      (tr_valid[p]),
                 .tr_rec        (tr_rec[p*72 +: 72])
             );
@@ -605,6 +607,7 @@ module barbet_subsystem #(
         .ev_chunk     (ev_chunk),
         .ev_miss      (ev_miss),
         .ev_fault     (ev_fault),
+        .ev_lost      (ev_lost),
         .ev_walk      (ev_walk),
         .ev_walk_port (ev_walk_port),
         .cfg_clk      (cfg_clk),

@@ -16,6 +16,7 @@ module barbet_trace (
   input  [7:0]       ev_chunk,
   input  [7:0]       ev_miss,
   input  [7:0]       ev_fault,
+  input  [7:0]       ev_lost,
   input              ev_walk,
   input  [2:0]       ev_walk_port,
 
@@ -71,6 +72,7 @@ module barbet_trace (
   reg  [8*32-1:0] count_misses;
   reg  [8*32-1:0] count_walks;
   reg  [8*32-1:0] count_faults;
+  reg  [8*16-1:0] count_lost;
 
   always @(posedge clk) begin : counters
     integer n;
@@ -80,6 +82,7 @@ module barbet_trace (
         count_misses <= {8*32{1'b0}};
         count_walks  <= {8*32{1'b0}};
         count_faults <= {8*32{1'b0}};
+        count_lost   <= {8*16{1'b0}};
       end else begin
         for (n = 0; n < 8; n = n + 1) begin
           if (ev_chunk[n])
@@ -90,6 +93,8 @@ module barbet_trace (
             count_walks[n*32 +: 32] <= count_walks[n*32 +: 32] + 32'd1;
           if (ev_fault[n])
             count_faults[n*32 +: 32] <= count_faults[n*32 +: 32] + 32'd1;
+          if (ev_lost[n] && count_lost[n*16 +: 16] != 16'hFFFF)
+            count_lost[n*16 +: 16] <= count_lost[n*16 +: 16] + 16'd1;
         end
       end
     end
@@ -314,6 +319,7 @@ module barbet_trace (
             3'd2:    counter_word <= count_misses[n*32 +: 32];
             3'd3:    counter_word <= count_walks[n*32 +: 32];
             3'd4:    counter_word <= count_faults[n*32 +: 32];
+            3'd5:    counter_word <= {16'd0, count_lost[n*16 +: 16]};
             default: counter_word <= 32'd0;
           endcase
     end

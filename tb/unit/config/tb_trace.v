@@ -31,7 +31,7 @@ module tb_trace;
   reg         gate_enable;
   reg  [7:0]  tr_valid;
   reg  [8*72-1:0] tr_rec;
-  reg  [7:0]  ev_accept, ev_chunk, ev_miss, ev_fault;
+  reg  [7:0]  ev_accept, ev_chunk, ev_miss, ev_fault, ev_lost;
   reg         ev_walk;
   reg  [2:0]  ev_walk_port;
   reg         tr_req, tr_write;
@@ -51,7 +51,7 @@ module tb_trace;
   barbet_trace dut (
     .clk (trace_clk), .rst_n (rst_n), .trace_en (trace_en),
     .tr_valid (tr_valid), .tr_rec (tr_rec),
-    .ev_accept (ev_accept), .ev_chunk (ev_chunk), .ev_miss (ev_miss), .ev_fault (ev_fault),
+    .ev_accept (ev_accept), .ev_chunk (ev_chunk), .ev_miss (ev_miss), .ev_fault (ev_fault), .ev_lost (ev_lost),
     .ev_walk (ev_walk), .ev_walk_port (ev_walk_port),
     .cfg_clk (cfg_clk), .cfg_en (cfg_en), .tr_req (tr_req), .tr_write (tr_write), .tr_addr (tr_addr), .tr_wdata (tr_wdata),
     .tr_ack (tr_ack), .tr_rdata (tr_rdata)
@@ -107,13 +107,24 @@ module tb_trace;
   integer     expect_misses [0:7];
   integer     expect_walks  [0:7];
   integer     expect_faults [0:7];
+  integer     expect_lost   [0:7];
+  reg  [7:0]  lost_hold;
   integer     ep;
 
   initial begin
+    lost_hold = 8'd0;
     for (ep = 0; ep < 8; ep = ep + 1) begin
       expect_chunks[ep] = 0; expect_misses[ep] = 0; expect_walks[ep] = 0; expect_faults[ep] = 0;
+      expect_lost[ep] = 0;
     end
   end
+
+  // host view of CNT_LOST
+  function [31:0] lost_value(input integer count);
+    begin
+      lost_value = count > 65535 ? 32'd65535 : count;
+    end
+  endfunction
 
   // Event pulses are counted by the model only while the gate is open. The
   // FPGA gate turns it into trace_en and the ASIC gate into clock pulses.
@@ -123,6 +134,7 @@ module tb_trace;
         if (ev_chunk[ep]) expect_chunks[ep] = expect_chunks[ep] + 1;
         if (ev_miss[ep])  expect_misses[ep] = expect_misses[ep] + 1;
         if (ev_fault[ep]) expect_faults[ep] = expect_faults[ep] + 1;
+        if (ev_lost[ep])  expect_lost[ep]   = expect_lost[ep] + 1;
       end
       if (ev_walk) expect_walks[ev_walk_port] = expect_walks[ev_walk_port] + 1;
     end
@@ -131,6 +143,7 @@ module tb_trace;
       ev_chunk[ep]  <= events_on && ($urandom % 100) < events_percent;
       ev_miss[ep]   <= events_on && ($urandom % 100) < events_percent;
       ev_fault[ep]  <= events_on && ($urandom % 100) < events_percent;
+      ev_lost[ep]   <= (events_on && ($urandom % 100) < events_percent) || lost_hold[ep];
     end
     ev_walk      <= events_on && ($urandom % 100) < events_percent;
     ev_walk_port <= $urandom;
@@ -223,8 +236,10 @@ module tb_trace;
       expect_read(12'h108 + k*32, expect_misses[k], "CNT_MISSES");
       expect_read(12'h10C + k*32, expect_walks[k], "CNT_WALKS");
       expect_read(12'h110 + k*32, expect_faults[k], "CNT_FAULTS");
+      expect_read(12'h114 + k*32, lost_value(expect_lost[k]), "CNT_LOST");
     end
-    if (expect_chunks[0] == 0 || expect_walks[7] == 0) fail("counter test sent no events");
+    if (expect_chunks[0] == 0 || expect_walks[7] == 0 || expect_lost[3] == 0)
+      fail("counter test sent no events");
 
     // capture around a trigger on event 5 of port 3
     $display("test: trigger and post count");
@@ -318,6 +333,54 @@ module tb_trace;
     gate_enable = 1'b1;
     expect_read(12'h00C, {3'd0, 13'd1, 12'd0, 4'b0001}, "capture while gated");
     expect_read(12'h104 + 4*32, expect_chunks[4], "counting while gated");
+
+    // CNT_LOST holds at 0xFFFF. Port 6 stops one short of it and then
+    // steps over it, port 5 runs well past it and is read while counting.
+    $display("test: lost counter saturation");
+    lost_hold = 8'b0110_0000;
+    while (expect_lost[6] + ev_lost[6] < 65534) begin
+      @(posedge clk);
+      #1;
+    end
+    lost_hold[6] = 1'b0;
+    repeat (4) @(posedge clk);
+    #1;
+    expect_read(12'h114 + 6*32, 32'h0000_FFFE, "CNT_LOST one below the limit");
+    for (k = 0; k < 2; k = k + 1) begin
+      lost_hold[6] = 1'b1;
+      @(posedge clk);
+      #1;
+      lost_hold[6] = 1'b0;
+      repeat (4) @(posedge clk);
+      #1;
+      expect_read(12'h114 + 6*32, 32'h0000_FFFF, "CNT_LOST at the limit");
+    end
+    while (expect_lost[5] < 65535 + 200) begin
+      @(posedge clk);
+      #1;
+    end
+    expect_read(12'h114 + 5*32, 32'h0000_FFFF, "CNT_LOST read while held at the limit");
+    lost_hold = 8'd0;
+    repeat (4) @(posedge clk);
+    #1;
+
+    // a write is ignored, and the other counters go on as before
+    access(1'b1, 12'h114 + 5*32, 32'd0);
+    for (k = 0; k < 8; k = k + 1) begin
+      expect_read(12'h104 + k*32, expect_chunks[k], "CNT_CHUNKS after saturation");
+      expect_read(12'h110 + k*32, expect_faults[k], "CNT_FAULTS after saturation");
+      expect_read(12'h114 + k*32, lost_value(expect_lost[k]), "CNT_LOST after saturation");
+    end
+
+    // only the core reset clears it
+    rst_n = 1'b0;
+    for (k = 0; k < 8; k = k + 1) expect_lost[k] = 0;
+    repeat (6) @(posedge clk);
+    #1 rst_n = 1'b1;
+    repeat (6) @(posedge clk);
+    #1;
+    for (k = 0; k < 8; k = k + 1)
+      expect_read(12'h114 + k*32, 32'd0, "CNT_LOST after the core reset");
 
     if (errors == 0)
       $display("RESULT: PASS");

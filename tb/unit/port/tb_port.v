@@ -135,7 +135,7 @@ module tb_port;
   wire         f_valid;
   reg          f_ready;
   wire [71:0]  f_rec;
-  wire         ev_accept, ev_chunk, ev_miss, ev_fault;
+  wire         ev_accept, ev_chunk, ev_miss, ev_fault, ev_lost;
   wire         tr_valid;
   wire [71:0]  tr_rec;
 
@@ -164,7 +164,7 @@ module tb_port;
     .dn0_valid(dn0_valid), .dn0_write(dn0_write), .dn0_burst(dn0_burst), .dn0_slot(dn0_slot), .dn0_error(dn0_error),
     .dn1_valid(dn1_valid), .dn1_write(dn1_write), .dn1_burst(dn1_burst), .dn1_slot(dn1_slot), .dn1_error(dn1_error),
     .f_valid(f_valid), .f_ready(f_ready), .f_rec(f_rec),
-    .ev_accept(ev_accept), .ev_chunk(ev_chunk), .ev_miss(ev_miss), .ev_fault(ev_fault),
+    .ev_accept(ev_accept), .ev_chunk(ev_chunk), .ev_miss(ev_miss), .ev_fault(ev_fault), .ev_lost(ev_lost),
     .tr_valid(tr_valid), .tr_rec(tr_rec)
   );
 
@@ -888,6 +888,32 @@ module tb_port;
     end
   end
 
+  // Records given up and records presented, over the whole run. A record
+  // may only be given up while the fault queue is held refusing, because
+  // elsewhere f_ready is high nine cycles in ten and no presented record
+  // comes near a 15-cycle wait.
+  integer    lost_count    = 0;
+  integer    fault_events  = 0;
+  integer    record_wait   = 0;
+  integer    longest_wait  = 0;
+  reg        queue_refused = 1'b0;
+  always @(posedge clk)
+    if (rst_n) begin
+      if (ev_lost) begin
+        lost_count = lost_count + 1;
+        if (!queue_refused)
+          fail("record given up while the fault queue takes records");
+      end
+      if (ev_fault)
+        fault_events = fault_events + 1;
+      if (f_valid && !f_ready)
+        record_wait = record_wait + 1;
+      else
+        record_wait = 0;
+      if (!queue_refused && record_wait > longest_wait)
+        longest_wait = record_wait;
+    end
+
   function integer records_of;
     input [3:0]  code;
     input [47:0] va;
@@ -1269,21 +1295,53 @@ module tb_port;
       fail("wrong number of fault records");
 
     // A fault queue that refuses records holds no request for long
+    queue_refused = 1'b1;
     f_ready_pct = 0;
     repeat (5) @(posedge clk);
     records0 = fr_count;
+    m = lost_count;
+    d = fault_events;
     for (n = 0; n < 40; n = n + 1) begin
       rd(n % 16, va1(0, 12'h000), 8'd1, U_NONE, SLVERR, 48'd0, t);
       wr(n % 16, va1(0, 12'h000), 8'd1, U_NONE, SLVERR, 48'd0, 16'h4450, t);
     end
     wait_idle(5000);
+
+    // retirement of the last answers
+    repeat (16) @(posedge clk);
     if (fr_count != records0)
       fail("a record was taken while f_ready was low");
+
+    // The 80 requests raise 80 records while the output is refused. The
+    // first stays at the output and the other 79 are given up.
+    $display("       %0d records given up while the queue refused", lost_count - m);
+    if (lost_count - m != 79)
+      fail("records given up while refused is not 79");
+
+    // the kept record is handed over before the next fault
     f_ready_pct = 90;
+    n = 0;
+    while (fr_count == records0 && n < 100) begin
+      @(posedge clk);
+      n = n + 1;
+    end
+    queue_refused = 1'b0;
+    if (fr_count == records0)
+      fail("records did not resume after f_ready returned");
+    else if ((fr_rec[records0 % 256] & ~{48'd0, 2'd0, 4'hF, 1'b0, 4'hF, 8'd0, 1'b1, 4'd0}) !==
+             {va1(0, 12'h000), 2'd0, 4'd0, 1'b0, 4'd0, U_NONE, 1'b0, F_STREAM})
+      fail("the record kept at the output is not one of the refused ones");
     rd(4'd1, va1(0, 12'h000), 8'd1, U_OFF, SLVERR, 48'd0, t);
     wait_idle(5000);
-    if (fr_count == records0 || records_of(F_CONTEXT, va1(0, 12'h000), 1'b1) != 2)
+    if (fr_count - records0 != 2 || records_of(F_CONTEXT, va1(0, 12'h000), 1'b1) != 2)
       fail("records did not resume after f_ready returned");
+
+    // a record given up is not presented, so only the kept one and the
+    // context fault count as presented
+    if (fault_events - d != 2)
+      fail("given-up records counted as presented");
+    if (lost_count - m != 79)
+      fail("record given up after f_ready returned");
 
     // ------------------------------------------------------------------------
     section("per-ID order");
@@ -1671,6 +1729,8 @@ module tb_port;
 
     // ------------------------------------------------------------------------
     repeat (20) @(posedge clk);
+    $display("       %0d records given up in all, longest wait of a record outside the refusal %0d cycles",
+             lost_count, longest_wait);
     if (errors == 0)
       $display("TEST PASSED");
     else

@@ -122,7 +122,9 @@ Each item below is open, with its reason.
 7. The SDRAM read capture hold margin is 0.3 ns on assumed part figures with
    the pin clock at 180 degrees.
 8. When all eight ports fault at once, fault records can be lost inside the
-   ports before the fault queue, and nothing counts them.
+   ports before the fault queue, as specified. Each port's CNT_LOST counts
+   them; the port and trace unit benches check the count, and no top-level
+   test drives that contention.
 9. Of the 19 model counterexample cases, only one can be driven through the
    pins; `make tb-models` fails and lists the rest, which need a same-cycle
    event or an RGMII peer. The port and L2 unit benches force the DR-4
