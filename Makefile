@@ -61,9 +61,18 @@ $(BUILD)/asic/barbet_asic.stat: $(ASIC_FILES) flow/synth_asic.tcl
 # FPGA synthesis and packing
 # ============================================================================
 
+# Long stages depend on a digest of their inputs' content, not on file dates,
+# so a fresh checkout next to a kept build folder does not redo them.
+.PHONY: FORCE
+.DELETE_ON_ERROR:
+FORCE:
+
 synth: $(BUILD)/synth/barbet.json
 
-$(BUILD)/synth/barbet.json: $(FPGA_FILES) flow/synth_fpga.tcl
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(PYTHON) scripts/content_stamp.py $@ $(FPGA_FILES) flow/synth_fpga.tcl
+
+$(BUILD)/synth/barbet.json: $(BUILD)/synth/inputs.sha256
 	mkdir -p $(BUILD)/synth
 	FPGA_FILES="$(FPGA_FILES)" BUILD_DIR=$(BUILD)/synth \
 	    yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth_fpga.tcl
@@ -83,7 +92,14 @@ pack: $(BUILD)/synth/barbet.json $(LPF)
 SEEDS         ?= 1 2 3 4
 COMMITTED_SEED = 1
 
-pnr: $(BUILD)/synth/barbet.json
+pnr: $(BUILD)/pnr/routed
+	$(PYTHON) scripts/pnr_report.py --committed-seed $(COMMITTED_SEED) \
+	    $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).json)
+
+$(BUILD)/pnr/inputs.sha256: FORCE
+	$(PYTHON) scripts/content_stamp.py $@ $(BUILD)/synth/barbet.json $(LPF)
+
+$(BUILD)/pnr/routed: $(BUILD)/synth/barbet.json $(BUILD)/pnr/inputs.sha256
 	mkdir -p $(BUILD)/pnr
 	for seed in $(SEEDS); do \
 	    ( nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/synth/barbet.json \
@@ -93,8 +109,7 @@ pnr: $(BUILD)/synth/barbet.json
 	        --textcfg $(BUILD)/pnr/seed$$seed.config \
 	        > /dev/null 2>&1 || true ) & \
 	done; wait
-	$(PYTHON) scripts/pnr_report.py --committed-seed $(COMMITTED_SEED) \
-	    $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).json)
+	touch $@
 
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(COMMITTED_SEED).config $(BUILD)/pnr/barbet.bit

@@ -61,7 +61,10 @@ tb-selftest:
 # Verilator
 # ============================================================================
 
-$(TB_BUILD)/verilator/tb_top: $(TB_SOURCES) $(TB_HEADERS) $(TB_DUT_FILES) tb/tb.mk
+$(TB_BUILD)/verilator/inputs.sha256: FORCE
+	$(PYTHON) scripts/content_stamp.py $@ $(TB_SOURCES) $(TB_HEADERS) $(TB_DUT_FILES) tb/tb.mk
+
+$(TB_BUILD)/verilator/tb_top: $(TB_BUILD)/verilator/inputs.sha256
 	mkdir -p $(TB_BUILD)/verilator
 	$(TB_VERILATOR) --top-module tb_top -Mdir $(TB_BUILD)/verilator -o tb_top \
 	    $(TB_SOURCES) $(TB_DUT_FILES) > $(TB_BUILD)/verilator/build.log 2>&1 || \
