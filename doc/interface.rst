@@ -490,7 +490,7 @@ its base.
 ======  ==============  ======  =========================================================================
 Offset  Name            Access  Fields
 ======  ==============  ======  =========================================================================
-0x00    CTRL            RW      [0] run, [1] clear counters (write only, reads 0), [2] directed mode (one burst per D_CMD write)
+0x00    CTRL            RW      [0] run, [1] clear counters (write only, reads 0), [2] directed mode (one burst per D_CMD write), [3] abandon (write only, reads 0)
 0x04    STATUS          RO      [0] busy (bursts outstanding), [1] done (COUNT not 0 and COUNT bursts completed)
 0x08    BASE_LO         RW      window base VA[31:0], bits 2:0 ignored
 0x0C    BASE_HI         RW      [15:0] window base VA[47:32]
@@ -527,6 +527,15 @@ Directed mode is entered by writing CTRL = 4, and the engine then generates
 no burst. A write of D_CMD issues one burst with the fields given when the
 engine is in directed mode and no directed burst is pending. Otherwise the
 write is stored and issues nothing.
+
+A write with CTRL bit 3 set makes the engine forget every burst in flight.
+It drops its address and write channels and rebuilds its tag and ID tables
+in 16 core cycles, during which it takes no response and holds its register
+acknowledge. Its registers and counters are kept, and bits 0 and 2 of the
+same write take effect as usual. The host uses it once a decouple or reset of
+the engine's port has ended every request, which is then never answered. A
+response that still arrives for a forgotten burst counts as an error, or as
+the response of a new burst that uses its ID.
 
 The data of the 64-bit beat at byte address VA (8-byte aligned) is
 ``{SEED[15:0], VA[47:0]}``, and a FIXED burst repeats the data of its first

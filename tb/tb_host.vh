@@ -651,6 +651,11 @@
         do_engine_write(engine, E_CTRL, 32'h0);
     endtask
 
+    // CTRL bit 3 alone, so the engine also stays stopped
+    task do_engine_abandon(input integer engine);
+        do_engine_write(engine, E_CTRL, 32'h8);
+    endtask
+
     // waits for STATUS.done, then for the monitor to see every response
     task do_engine_wait_done(input integer engine, input integer timeout_ns);
         reg [31:0] status;
@@ -1102,6 +1107,13 @@
         end
     endtask
 
+    task engine_abandon(input integer engine);
+        begin
+            bench_arg[0] = engine;
+            bench_go(28);
+        end
+    endtask
+
     task engine_wait_done(input integer engine, input integer timeout_ns);
         begin
             bench_arg[0] = engine;
@@ -1211,6 +1223,7 @@
             26: do_engine_access(bench_arg[0][31:0], bench_arg[1][47:0], bench_arg[2][7:0],
                                  bench_arg[3][3:0], bench_arg[4][0], bench_arg[5][7:0]);
             27: do_faults_check(bench_arg[0][0]);
+            28: do_engine_abandon(bench_arg[0][31:0]);
             default: ;
         endcase
         bench_done = bench_request;

@@ -1018,13 +1018,92 @@
         end
     endtask
 
+    // After a port reset the engine still counts the bursts that the port
+    // discarded. CTRL.abandon must clear them, and a new run over the same
+    // pages must then complete without errors.
+    task engine_abandon_rerun(input integer engine);
+        reg [31:0] status;
+        reg [31:0] value;
+        reg [31:0] kept [0:5];
+        reg [63:0] start;
+        integer    accepts;
+        integer    k;
+        begin
+            engine_stop(engine);
+
+            // Every request that the port still owes is answered first, so
+            // each burst the abandon forgets is one that the port reset
+            // discarded. No response can follow for those, and the abandon
+            // may change no counter.
+            port_wait_idle(engine + 2, 10000);
+            engine_read(engine, E_STATUS, status);
+            if (!status[0]) begin
+                $sformat(message, "engine %0d not busy before the abandon, so the abandon is not shown", engine);
+                error(message);
+            end
+            for (k = 0; k < 6; k = k + 1) engine_read(engine, E_RD_BURSTS + 4 * k, kept[k]);
+            accepts = port_accepts[engine + 2];
+
+            // A register write takes effect no later than the configuration
+            // cycle of its acknowledge, and the bridge answers the write only
+            // after that, so busy must be 0 at the first read.
+            start = $time;
+            engine_abandon(engine);
+            engine_read(engine, E_STATUS, status);
+            if (status[0]) begin
+                $sformat(message, "engine %0d still busy at the first STATUS read after CTRL.abandon (STATUS %h)",
+                         engine, status);
+                error(message);
+            end else begin
+                $sformat(message, "engine %0d idle at the first STATUS read, %0d ns after the abandon write was sent",
+                         engine, $time - start);
+                note(message);
+            end
+            engine_read(engine, E_CTRL, value);
+            if (value[3:0] != 4'd0) begin
+                $sformat(message, "engine %0d CTRL reads %h after a write of 8", engine, value);
+                error(message);
+            end
+
+            // counters kept, nothing issued
+            for (k = 0; k < 6; k = k + 1) begin
+                engine_read(engine, E_RD_BURSTS + 4 * k, value);
+                if (value != kept[k]) begin
+                    $sformat(message, "engine %0d counter at offset 0x%0h went from %0d to %0d across the abandon",
+                             engine, E_RD_BURSTS + 4 * k, kept[k], value);
+                    error(message);
+                end
+            end
+            if (port_accepts[engine + 2] != accepts) begin
+                $sformat(message, "port %0d accepted a request from the stopped engine after the abandon",
+                         engine + 2);
+                error(message);
+            end
+
+            // load_verify clears the counters and reads the 32 KB window in
+            // 128 bursts of 32 beats
+            load_verify(engine, engine);
+            engine_expect_clean(engine);
+            engine_read(engine, E_RD_BURSTS, value);
+            if (value != 32'd128) begin
+                $sformat(message, "engine %0d completed %0d read bursts after the abandon, not 128", engine, value);
+                error(message);
+            end
+            engine_read(engine, E_RD_BEATS, value);
+            if (value != 32'd4096) begin
+                $sformat(message, "engine %0d received %0d read beats after the abandon, not 4096", engine, value);
+                error(message);
+            end
+        end
+    endtask
+
     task test_decouple_drain;
         begin
             load_start(0, 2, 8'h5A, 5'd8);
             wait_ns(6000);
             port_reset_cycle(3, 8'b0001_0100);
-            load_stop(0, 0);
-            load_stop(2, 2);
+            engine_abandon_rerun(1);
+            load_stop(0, 2);
             faults_check(1'b0);
         end
     endtask

@@ -94,9 +94,10 @@ module shell_request_engine (
 
     reg        init;
     reg  [3:0] free_wr;
+    wire       flow_rst_n;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!flow_rst_n) begin
             init <= 1'b1;
         end else if (free_wr == 4'd15) begin
             init <= 1'b0;
@@ -127,6 +128,7 @@ module shell_request_engine (
     reg  [1:0]  d_burst;
     reg  [7:0]  d_user;
     reg         clear_toggle;
+    reg         abandon_toggle;
     reg         go_toggle;
 
     wire [5:0]  reg_word   = reg_addr;
@@ -229,8 +231,9 @@ module shell_request_engine (
             d_size       <= 3'd0;
             d_burst      <= 2'd0;
             d_user       <= 8'd0;
-            clear_toggle <= 1'b0;
-            go_toggle    <= 1'b0;
+            clear_toggle   <= 1'b0;
+            abandon_toggle <= 1'b0;
+            go_toggle      <= 1'b0;
         end else if (cfg_en) begin
             reg_ack <= reg_grant;
             if (reg_grant) begin
@@ -240,9 +243,10 @@ module shell_request_engine (
             if (reg_store) begin
                 case (reg_word)
                     W_CTRL: begin
-                        run          <= reg_wdata[0];
-                        directed     <= reg_wdata[2];
-                        clear_toggle <= clear_toggle ^ reg_wdata[1];
+                        run            <= reg_wdata[0];
+                        directed       <= reg_wdata[2];
+                        clear_toggle   <= clear_toggle ^ reg_wdata[1];
+                        abandon_toggle <= abandon_toggle ^ reg_wdata[3];
                     end
                     W_BASE_LO:     base_words[28:0]  <= reg_wdata[31:3];
                     W_BASE_HI:     base_words[44:29] <= reg_wdata[15:0];
@@ -286,6 +290,7 @@ module shell_request_engine (
 
     reg  run_seen;
     reg  clear_seen;
+    reg  abandon_seen;
     reg  go_seen;
 
     wire start       = run & ~run_seen;
@@ -294,15 +299,22 @@ module shell_request_engine (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            run_seen   <= 1'b0;
-            clear_seen <= 1'b0;
-            go_seen    <= 1'b0;
+            run_seen     <= 1'b0;
+            clear_seen   <= 1'b0;
+            abandon_seen <= 1'b0;
+            go_seen      <= 1'b0;
         end else begin
-            run_seen   <= run;
-            clear_seen <= clear_toggle;
-            go_seen    <= go_toggle;
+            run_seen     <= run;
+            clear_seen   <= clear_toggle;
+            abandon_seen <= abandon_toggle;
+            go_seen      <= go_toggle;
         end
     end
+
+    // CTRL.abandon resets the issue and response logic for one cycle, so the
+    // engine forgets every burst in flight and drops its address and data
+    // channels. The registers and statistics counters are kept.
+    assign flow_rst_n = rst_n & ~(abandon_toggle ^ abandon_seen);
 
     // ------------------------------------------------------------------------
     // Window walk
@@ -326,7 +338,7 @@ module shell_request_engine (
     wire        gen_ready = ~step_pending & ~outside;
 
     always @(posedge clk) begin
-        if (!rst_n || start) begin
+        if (!flow_rst_n || start) begin
             offset       <= 30'd0;
             step_pending <= 1'b0;
             wrapped      <= 1'b0;
@@ -420,7 +432,7 @@ module shell_request_engine (
     wire push_write = load & new_write;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!flow_rst_n) begin
             cmd_valid <= 1'b0;
             cmd_write <= 1'b0;
             issued    <= 32'd0;
@@ -487,7 +499,7 @@ module shell_request_engine (
     reg response_ready;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!flow_rst_n) begin
             response_ready <= 1'b0;
         end else begin
             response_ready <= ~init;
@@ -525,7 +537,7 @@ module shell_request_engine (
     reg  [1:0]  r1_resp;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!flow_rst_n) begin
             r1_valid <= 1'b0;
         end else begin
             r1_valid <= m_rvalid & response_ready;
@@ -595,7 +607,7 @@ module shell_request_engine (
     reg  [63:0] r2_expect;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!flow_rst_n) begin
             r2_valid <= 1'b0;
         end else begin
             r2_valid <= r1_valid;
@@ -640,7 +652,7 @@ module shell_request_engine (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!flow_rst_n) begin
             free_rd <= 4'd0;
             free_wr <= 4'd0;
         end else begin
@@ -665,7 +677,7 @@ module shell_request_engine (
     reg  [4:0]  write_count [0:15];
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!flow_rst_n) begin
             b1_valid <= 1'b0;
         end else begin
             b1_valid <= m_bvalid & response_ready;
@@ -708,7 +720,7 @@ module shell_request_engine (
     assign w_free = ~w_busy | (w_fill & w_final);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!flow_rst_n) begin
             w_busy   <= 1'b0;
             w_beat   <= 8'd0;
             wo_valid <= 1'b0;
@@ -776,7 +788,7 @@ module shell_request_engine (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!flow_rst_n) begin
             inflight        <= 5'd0;
             d_inflight      <= 1'b0;
             d_last_resp     <= RESP_OKAY;

@@ -129,9 +129,10 @@ Each item below is open, with its reason.
    pins; `make tb-models` fails and lists the rest, which need a same-cycle
    event or an RGMII peer. The port and L2 unit benches force the DR-4
    collisions once a run.
-10. After a decouple or port reset the request engine still counts the
-    discarded bursts as outstanding; the engine has no reset short of the
-    board reset.
+10. After a decouple or port reset the host must abandon the request
+    engine (CTRL bit 3) before it runs again. Only the recovery after a port
+    reset is tested (decouple_drain); an abandon during a decouple, and a late
+    response on a reused ID, are not.
 11. Two pages of one context that share VPN[15:0] and are used together on
     one port displace each other in the micro-TLB.
 12. A MEM_READ response's status covers only its first 16 chunks.
