@@ -12,7 +12,7 @@ include flow/files.mk
 
 .PHONY: all ci lint lint-fpga lint-asic asic-synth unit tb synth pack pnr ooc \
         release clean model check-pins check-pins-selftest planted planted-draw \
-        report-synth
+        report-synth pnr-report-selftest
 
 all: ci
 
@@ -25,7 +25,7 @@ all: ci
 ci:
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/ci \
 	    lint-fpga lint-asic asic-synth check-pins check-pins-selftest \
-	    check-clocks check-clocks-selftest \
+	    check-clocks check-clocks-selftest pnr-report-selftest \
 	    unit tb-selftest tb-verilator tb-icarus 'synth>pack' planted
 
 # ============================================================================
@@ -111,6 +111,16 @@ $(BUILD)/pnr/routed: $(BUILD)/synth/barbet.json $(BUILD)/pnr/inputs.sha256
 	done; wait
 	touch $@
 
+# The report must fail on a hold violation line and on a log without a
+# hold figure.
+pnr-report-selftest:
+	status=0; $(PYTHON) scripts/pnr_report.py --committed-seed 1 \
+	    tests/cases/pnr/seed1.json tests/cases/pnr/seed2.json > $(BUILD)/pnr-report-selftest.log || status=$$?; \
+	cat $(BUILD)/pnr-report-selftest.log; \
+	test $$status -ne 0 && \
+	grep -q '^| 1 | hold | - | 3 violations | - | no |$$' $(BUILD)/pnr-report-selftest.log && \
+	grep -q '^| 2 | hold | - | no hold figures in the log | - | no |$$' $(BUILD)/pnr-report-selftest.log
+
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(COMMITTED_SEED).config $(BUILD)/pnr/barbet.bit
 
@@ -144,7 +154,7 @@ ooc:
 
 release:
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release \
-	    ci tb-full model ooc 'pnr>bitstream'
+	    ci tb-full four-state four-state-planted model ooc 'pnr>bitstream'
 
 # ============================================================================
 # Planted faults
@@ -172,6 +182,7 @@ include tb/unit/sdram/sdram.mk
 include tb/unit/host/host.mk
 include tb/unit/engine/engine.mk
 include tb/tb.mk
+include tb/four_state.mk
 include models/model.mk
 include scripts/pins.mk
 

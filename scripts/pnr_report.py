@@ -62,14 +62,18 @@ def classify(net):
 
 
 def hold_violations(log_path):
-    """Count of hold failures nextpnr printed; None when the log has no hold check."""
+    """Count of hold failures nextpnr printed; None when the log has no hold figure.
+
+    nextpnr-ecp5 prints "N Hold/min time violations" only when N is not
+    zero, so a log without that line gives no figure rather than a pass.
+    """
     if not os.path.exists(log_path):
         return None
     text = open(log_path, errors="replace").read()
-    match = re.search(r"(\d+) hold violations?", text, re.I)
+    match = re.search(r"(\d+) Hold/min time violations?|(\d+) hold violations?", text, re.I)
     if match:
-        return int(match.group(1))
-    if re.search(r"hold (check|slack|time)", text, re.I):
+        return int(match.group(1) or match.group(2))
+    if re.search(r"hold (check|slack)", text, re.I):
         return 0
     return None
 

@@ -27,8 +27,9 @@ the pin plan and clock constraints and shows that both checks fail on bad
 inputs, runs the unit benches, runs the top-level testbench in Verilator (18
 tests and three planted bench errors) and Icarus (7 tests), synthesizes the
 whole FPGA design and packs it with nextpnr, and runs the planted-fault table
-`tests/cases/planted_faults.tsv`. A clean clone took 10.5 minutes on this
-machine.
+`tests/cases/planted_faults.tsv`. It also shows that the place-and-route
+report fails on a hold violation line and on a log with no hold figure. A
+clean clone took 10.5 minutes on this machine.
 
 ## Other targets
 
@@ -39,7 +40,8 @@ machine.
 | `make tb-models` | One top-level run per model counterexample file |
 | `make ooc` | Out-of-context place and route of the port front end, L2 TLB, walker, crossbar and SDRAM channel, each against a clock a third faster than its own |
 | `make pnr` | Full place and route, four seeds side by side |
-| `make release` | CI, full-length tests, models, unit timing, place and route and bitstream from committed files |
+| `make four-state` | Icarus run of the FPGA top from reset; fails on any unknown output pin (`make four-state-planted` shows it failing on a planted fault) |
+| `make release` | CI, full-length tests, the four-state check, models, unit timing, place and route and bitstream from committed files |
 
 ## Layout
 
@@ -57,39 +59,37 @@ machine.
 
 ## Status
 
-The figures below come from commit e73845d.
+Each row names the commit and run its figures come from.
 
 | Item | State |
 |---|---|
 | Documents | Specification, interface, review table and protocol models written |
-| Protocol models | Translation, pipeline and link models pass `make model`, each under 75 s |
+| Protocol models | Translation, pipeline and link models pass `make model`, each under 75 s (commit e73845d) |
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks |
 | Shell | SDRAM channels, host bridge, request engines, clocks and pins built; RGMII framing is a placeholder |
-| Top-level testbench | 18 of 18 tests pass in Verilator, also on seeds 2 to 4, and 7 of 7 in Icarus (`runs/07-channel-reset-fix.md`, see the note below the table) |
-| Synthesis and pack | 58,830 LUT4 equivalents (70% of the device), 97 EBR; packs for the device |
-| Unit timing | Port 81.2, L2 127.1, walker 91.1, crossbar 87.8 MHz against 67 MHz (`runs/04-out-of-context-units.md`) |
-| Place and route | Seeds 1, 2 and 3 routed at 75% logic fill: core 55.2 to 58.8 MHz (met), SDRAM 95.3 to 98.3 MHz (not met), USB and RGMII met; hold not reported; seed 4 unfinished (`runs/06-place-and-route.md`) |
+| Top-level testbench | 18 of 18 tests pass in Verilator, also on seeds 2 to 4, and 7 of 7 in Icarus (commit f0cc289; `runs/07-channel-reset-fix.md`) |
+| Four-state reset check | `make four-state` passes on the working tree after commit f0cc289: no output pin unknown after the board reset, 196 pin bits in Icarus; its planted fault is caught |
+| Synthesis and pack | 59,147 LUT4 equivalents (71% of the device), 97 EBR; packs for the device (commit 31a9111) |
+| Unit timing | Port 81.2, L2 127.1, walker 91.1, crossbar 87.8 MHz against 66.7 MHz; SDRAM channel 135.3 MHz against 133.3 MHz on seed 1, 129.4 MHz on seed 3 (commit 821af11; `runs/08-sdram-timing.md`) |
+| Place and route | All four seeds routed at 76% logic fill; every clock met on every seed: core 56.9 to 60.3 MHz, SDRAM 106.9 to 121.6 MHz, USB and RGMII met; hold has no figure, so it is not met (commit 31a9111; `runs/08-sdram-timing.md`) |
 | Planted faults | Five active rows caught, one listed as equivalent |
 
-The testbench row comes from the commit that changed the SDRAM channel's
-reset path (`runs/07-channel-reset-fix.md`). The synthesis, timing and
-place-and-route rows are from commit e73845d and were not run again on it.
-
-The utilization per unit, from `make synth`, is given in the following table.
+The utilization per unit, from `make synth` at commit 31a9111, is given in the
+following table.
 
 | Unit | Copies | LUT4 equivalent | FF | EBR | Estimate LUT | Estimate EBR |
 |---|---|---|---|---|---|---|
-| Port front end | 8 | 31,880 | 19,368 | 32 | 17,600 | 32 |
+| Port front end | 8 | 31,951 | 19,376 | 32 | 17,600 | 32 |
 | L2 TLB | 1 | 1,183 | 1,519 | 12 | 4,500 | 12 |
 | Walker | 1 | 5,041 | 2,324 | 0 | 5,000 | 6 |
 | Crossbar | 1 | 5,678 | 1,981 | 8 | 4,000 | 8 |
 | Register files and fault queue | 1 | 1,737 | 4,295 | 1 | 900 | 2 |
-| Trace and counters | 1 | 3,013 | 1,295 | 32 | 2,500 | 32 |
-| SDRAM channel | 2 | 1,708 | 1,444 | 8 | 4,000 | 8 |
+| Trace and counters | 1 | 3,269 | 1,423 | 32 | 2,500 | 32 |
+| SDRAM channel | 2 | 1,698 | 1,448 | 8 | 4,000 | 8 |
 | Host bridge | 1 | 1,369 | 1,018 | 4 | 900 | 2 |
 | Request engine | 6 | 6,846 | 5,532 | 0 | 6,000 | 12 |
 | RGMII port (placeholder) | 2 | 84 | 76 | 0 | 6,000 | 16 |
-| Total with glue | | 58,830 | 38,924 | 97 | 51,400 | 130 |
+| Total with glue | | 59,147 | 39,064 | 97 | 51,400 | 130 |
 
 LUT4 equivalents count LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
 
@@ -103,11 +103,14 @@ Each item below is open, with its reason.
    the stream match set the floor of this design. The crossbar, walker, trace
    unit, register files and engines are also above their estimates. With the
    RGMII framing still to come, the device will be fuller than the planned 61%.
-2. The SDRAM clock misses 100 MHz on every routed seed (98.3 MHz at best),
-   on seed 3 along a path from the write-data FIFO through the controller's
-   issue decision, and seed 4 did not finish routing; nextpnr-ecp5 reports no
-   hold figures, so hold counts as not met (`runs/06-place-and-route.md`). The release timing bar
-   is not met.
+2. Hold has no figure. nextpnr-ecp5 prints hold violations only when there
+   are some, none of the four routed logs has such a line, and a log without
+   one is not counted as a pass, so the release timing bar is not met. Every
+   clock meets its target on all four seeds (`runs/08-sdram-timing.md`), but
+   the SDRAM clock has 7% margin on the committed seed, along a path from a
+   reset synchronizer that synthesis shares between the two channels, and
+   the SDRAM channel alone is at its out-of-context target (129.4 to 138.2
+   MHz against 133.3 MHz).
 3. The RGMII memory-operation framing, its replay buffer and session restart
    are specified and model-checked but not built. Ports 0 and 1 carry no
    traffic, and the review rows DR-7, DR-10, DR-11 and DR-16 have no
@@ -139,8 +142,10 @@ Each item below is open, with its reason.
 13. A write that re-translates after an invalidation and then faults keeps
     the chunks it issued before, so part of it can land with a SLVERR
     response.
-14. Not run yet: line coverage, the netlist smoke test, the four-state reset
-    run, the clock crossing bounds in routed delays, and the full-length rate
-    runs in Verilator.
+14. Not run yet: line coverage, the netlist smoke test, the clock crossing
+    bounds in routed delays, and the full-length rate runs in Verilator. The
+    four-state run covers the board reset of an idle design only: no pin is
+    driven bidirectionally in it, and no channel, port or link reset is
+    applied.
 15. The token share test measures delivered read beats at the tenant ports;
     its largest full-run window error was +5.0%, at the limit.

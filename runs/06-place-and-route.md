@@ -45,10 +45,9 @@ Info: Max delay posedge $glbnet$cfg_clk -> posedge $glbnet$rgmii0_rxc$TRELLIS_IO
 On seed 3 the placer's estimates were 40.4 MHz for the core and 79.1 MHz for the SDRAM
 clock; routing came out 40% and 20% faster than those estimates.
 
-![Placement density, seed 3](06-placement-seed3.png)
-
-The picture is drawn from seed 3's text configuration by
-`scripts/placement_png.py`; brighter tiles hold more slice configuration.
+The placement picture of this run was drawn from seed 3's text configuration
+by `scripts/placement_png.py`. It was replaced by the picture of run 08, so
+that the repository keeps one.
 
 ## What limits it
 
