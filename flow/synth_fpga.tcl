@@ -8,7 +8,8 @@ set build $::env(BUILD_DIR)
 set top   [expr {[info exists ::env(TOP)] ? $::env(TOP) : "barbet_fpga_top"}]
 set units {barbet_port barbet_l2tlb barbet_walker barbet_xbar barbet_config
            barbet_trace shell_sdram_channel shell_host_bridge
-           shell_request_engine shell_rgmii_port shell_regs shell_clocks}
+           shell_request_engine shell_rgmii_port shell_regs shell_clocks
+           common_reset_sync}
 
 # ============================================================================
 # Read
@@ -21,6 +22,9 @@ hierarchy -top $top
 
 # Units keep their boundaries through synthesis so that the utilization
 # report can be given per unit, then the netlist is flattened for nextpnr.
+# Each reset synchronizer stays a unit of its own, because the two SDRAM
+# channels' synchronizers are identical and would otherwise be merged into
+# one flop pair that drives both channels across the device.
 proc unit_modules {unit} {
     return [list $unit "\$paramod\\$unit\\*" "\$paramod\$*\\$unit"]
 }
