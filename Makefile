@@ -154,7 +154,7 @@ ooc:
 
 release:
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release \
-	    ci tb-full four-state four-state-planted model ooc 'pnr>bitstream'
+	    ci tb-full coverage four-state four-state-planted model ooc 'pnr>bitstream'
 
 # ============================================================================
 # Planted faults

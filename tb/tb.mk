@@ -44,7 +44,7 @@ endef
 # make its test fail, which shows that the checks can fail at all.
 TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_trcd_ns=40
 
-.PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-list tb-planted
+.PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-list tb-planted coverage
 
 # ============================================================================
 # Model self-test
@@ -86,6 +86,28 @@ tb-planted: $(TB_BUILD)/verilator/tb_top
 
 tb-full: $(TB_BUILD)/verilator/tb_top
 	$(call tb_check,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=all $(TB_FULL_ARGS) $(TB_ARGS),$(TB_BUILD)/full.log)
+
+# ============================================================================
+# Line coverage
+# ============================================================================
+
+# The CI suite runs on a build with line coverage, and the RTL folders must
+# reach the bar. Testbench and primitive model lines are not counted.
+TB_COVERAGE_BAR := 90
+
+$(TB_BUILD)/coverage/tb_top: $(TB_BUILD)/verilator/inputs.sha256
+	mkdir -p $(TB_BUILD)/coverage
+	$(TB_VERILATOR) --coverage-line --top-module tb_top -Mdir $(TB_BUILD)/coverage -o tb_top \
+	    $(TB_SOURCES) $(TB_DUT_FILES) > $(TB_BUILD)/coverage/build.log 2>&1 || \
+	    { tail -40 $(TB_BUILD)/coverage/build.log; exit 1; }
+
+coverage: $(TB_BUILD)/coverage/tb_top
+	rm -f $(TB_BUILD)/coverage/coverage.dat
+	$(call tb_check,$(TB_BUILD)/coverage/tb_top +verilator+quiet +suite=all \
+	    +verilator+coverage+file+$(TB_BUILD)/coverage/coverage.dat $(TB_ARGS),$(TB_BUILD)/coverage/run.log)
+	verilator_coverage --write-info $(TB_BUILD)/coverage/coverage.info $(TB_BUILD)/coverage/coverage.dat
+	$(PYTHON) scripts/coverage_report.py $(TB_BUILD)/coverage/coverage.info \
+	    --folders rtl/subsystem rtl/shell rtl/common rtl/cells/fpga rtl/top --bar $(TB_COVERAGE_BAR)
 
 tb-list: $(TB_BUILD)/verilator/tb_top
 	$(TB_BUILD)/verilator/tb_top +list

@@ -40,8 +40,9 @@ clean clone took 10.5 minutes on this machine.
 | `make tb-models` | One top-level run per model counterexample file |
 | `make ooc` | Out-of-context place and route of the port front end, L2 TLB, walker, crossbar and SDRAM channel, each against a clock a third faster than its own |
 | `make pnr` | Full place and route, four seeds side by side |
+| `make coverage` | The CI suite of the top-level testbench with Verilator line coverage; fails below 90% of the RTL's coverage lines |
 | `make four-state` | Icarus run of the FPGA top from reset; fails on any unknown output pin (`make four-state-planted` shows it failing on a planted fault) |
-| `make release` | CI, full-length tests, the four-state check, models, unit timing, place and route and bitstream from committed files |
+| `make release` | CI, full-length tests, line coverage, the four-state check, models, unit timing, place and route and bitstream from committed files |
 
 ## Layout
 
@@ -68,6 +69,7 @@ Each row names the commit and run its figures come from.
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks |
 | Shell | SDRAM channels, host bridge, request engines, clocks and pins built; RGMII framing is a placeholder |
 | Top-level testbench | 18 of 18 tests pass in Verilator, also on seeds 2 to 4, and 7 of 7 in Icarus (commit f0cc289; `runs/07-channel-reset-fix.md`) |
+| Line coverage | The CI suite reaches 96.2% of the 3,225 RTL lines that carry a Verilator line-coverage point (bar 90%); barbet_trace is lowest at 67.1% and shell_regs at 87.8% (`make coverage`, commit 93c74d7) |
 | Four-state reset check | `make four-state` passes on the working tree after commit f0cc289: no output pin unknown after the board reset, 196 pin bits in Icarus; its planted fault is caught |
 | Synthesis and pack | 59,147 LUT4 equivalents (71% of the device), 97 EBR; packs for the device (commit 31a9111) |
 | Unit timing | Port 81.2, L2 127.1, walker 91.1, crossbar 87.8 MHz against 66.7 MHz; SDRAM channel 135.3 MHz against 133.3 MHz on seed 1, 129.4 MHz on seed 3 (commit 821af11; `runs/08-sdram-timing.md`) |
@@ -142,8 +144,10 @@ Each item below is open, with its reason.
 13. A write that re-translates after an invalidation and then faults keeps
     the chunks it issued before, so part of it can land with a SLVERR
     response.
-14. Not run yet: line coverage, the netlist smoke test, the clock crossing
-    bounds in routed delays, and the full-length rate runs in Verilator. The
+14. Not run yet: the netlist smoke test, the clock crossing bounds in routed
+    delays, and the full-length rate runs in Verilator. Line coverage is
+    Verilator's line-coverage points, not every source line, and the trace
+    unit's capture logic is mostly unexercised because nothing feeds it. The
     four-state run covers the board reset of an idle design only: no pin is
     driven bidirectionally in it, and no channel, port or link reset is
     applied.
