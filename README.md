@@ -29,7 +29,7 @@ tests and three planted bench errors) and Icarus (7 tests), synthesizes the
 whole FPGA design and packs it with nextpnr, and runs the planted-fault table
 `tests/cases/planted_faults.tsv`. It also shows that the place-and-route
 report fails on a hold violation line and on a log with no hold figure. A
-clean clone took 10.5 minutes on this machine.
+clean clone took 10.2 minutes on this machine at commit 93c74d7.
 
 ## Other targets
 
@@ -68,9 +68,9 @@ Each row names the commit and run its figures come from.
 | Protocol models | Translation, pipeline and link models pass `make model`, each under 75 s (commit e73845d) |
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks |
 | Shell | SDRAM channels, host bridge, request engines, clocks and pins built; RGMII framing is a placeholder |
-| Top-level testbench | 18 of 18 tests pass in Verilator, also on seeds 2 to 4, and 7 of 7 in Icarus (commit f0cc289; `runs/07-channel-reset-fix.md`) |
+| Top-level testbench | 18 of 18 tests pass in Verilator and 7 of 7 in Icarus (commit 93c74d7, clean-clone CI run); the Verilator suite also passed on seeds 2 to 4 at commit 0848256 (`runs/07-channel-reset-fix.md`) |
 | Line coverage | The CI suite reaches 96.2% of the 3,225 RTL lines that carry a Verilator line-coverage point (bar 90%); barbet_trace is lowest at 67.1% and shell_regs at 87.8% (`make coverage`, commit 93c74d7) |
-| Four-state reset check | `make four-state` passes on the working tree after commit f0cc289: no output pin unknown after the board reset, 196 pin bits in Icarus; its planted fault is caught |
+| Four-state reset check | `make four-state` passes: no output pin unknown after the board reset, 196 pin bits in Icarus; its planted fault is caught (commit 948314a) |
 | Synthesis and pack | 59,147 LUT4 equivalents (71% of the device), 97 EBR; packs for the device (commit 31a9111) |
 | Unit timing | Port 81.2, L2 127.1, walker 91.1, crossbar 87.8 MHz against 66.7 MHz; SDRAM channel 135.3 MHz against 133.3 MHz on seed 1, 129.4 MHz on seed 3 (commit 821af11; `runs/08-sdram-timing.md`) |
 | Place and route | All four seeds routed at 76% logic fill; every clock met on every seed: core 56.9 to 60.3 MHz, SDRAM 106.9 to 121.6 MHz, USB and RGMII met; hold has no figure, so it is not met (commit 31a9111; `runs/08-sdram-timing.md`) |
