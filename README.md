@@ -71,12 +71,12 @@ Each row names the commit and run its figures come from.
 | Top-level testbench | 18 of 18 tests pass in Verilator and 7 of 7 in Icarus (commit 93c74d7, clean-clone CI run); the Verilator suite also passed on seeds 2 to 4 at commit 0848256 (`runs/07-channel-reset-fix.md`) |
 | Line coverage | The CI suite reaches 96.2% of the 3,225 RTL lines that carry a Verilator line-coverage point (bar 90%); barbet_trace is lowest at 67.1% and shell_regs at 87.8% (`make coverage`, commit 93c74d7) |
 | Four-state reset check | `make four-state` passes: no output pin unknown after the board reset, 196 pin bits in Icarus; its planted fault is caught (commit 948314a) |
-| Synthesis and pack | 59,147 LUT4 equivalents (71% of the device), 97 EBR; packs for the device (commit 31a9111) |
+| Synthesis and pack | 59,148 LUT4 equivalents (71% of the device), 97 EBR; packs for the device (commit 93c74d7) |
 | Unit timing | Port 81.2, L2 127.1, walker 91.1, crossbar 87.8 MHz against 66.7 MHz; SDRAM channel 135.3 MHz against 133.3 MHz on seed 1, 129.4 MHz on seed 3 (commit 821af11; `runs/08-sdram-timing.md`) |
-| Place and route | All four seeds routed at 76% logic fill; every clock met on every seed: core 56.9 to 60.3 MHz, SDRAM 106.9 to 121.6 MHz, USB and RGMII met; hold has no figure, so it is not met (commit 31a9111; `runs/08-sdram-timing.md`) |
+| Place and route | All four seeds routed at 76% logic fill; every clock met on every seed: core 53.2 to 59.7 MHz, SDRAM 128.7 to 133.0 MHz, USB and RGMII met; hold has no figure, so it is not met (commit 93c74d7; `runs/09-reset-synchronizers.md`) |
 | Planted faults | Five active rows caught, one listed as equivalent |
 
-The utilization per unit, from `make synth` at commit 31a9111, is given in the
+The utilization per unit, from `make synth` at commit 93c74d7, is given in the
 following table.
 
 | Unit | Copies | LUT4 equivalent | FF | EBR | Estimate LUT | Estimate EBR |
@@ -89,9 +89,9 @@ following table.
 | Trace and counters | 1 | 3,269 | 1,423 | 32 | 2,500 | 32 |
 | SDRAM channel | 2 | 1,698 | 1,448 | 8 | 4,000 | 8 |
 | Host bridge | 1 | 1,369 | 1,018 | 4 | 900 | 2 |
-| Request engine | 6 | 6,846 | 5,532 | 0 | 6,000 | 12 |
+| Request engine | 6 | 6,840 | 5,544 | 0 | 6,000 | 12 |
 | RGMII port (placeholder) | 2 | 84 | 76 | 0 | 6,000 | 16 |
-| Total with glue | | 59,147 | 39,064 | 97 | 51,400 | 130 |
+| Total with glue | | 59,148 | 39,078 | 97 | 51,400 | 130 |
 
 LUT4 equivalents count LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
 
@@ -108,11 +108,10 @@ Each item below is open, with its reason.
 2. Hold has no figure. nextpnr-ecp5 prints hold violations only when there
    are some, none of the four routed logs has such a line, and a log without
    one is not counted as a pass, so the release timing bar is not met. Every
-   clock meets its target on all four seeds (`runs/08-sdram-timing.md`), but
-   the SDRAM clock has 7% margin on the committed seed, along a path from a
-   reset synchronizer that synthesis shares between the two channels, and
-   the SDRAM channel alone is at its out-of-context target (129.4 to 138.2
-   MHz against 133.3 MHz).
+   clock meets its target on all four seeds (`runs/09-reset-synchronizers.md`).
+   The SDRAM channel alone is at its out-of-context target (129.4 to 138.2
+   MHz against 133.3 MHz, `runs/08-sdram-timing.md`), and the core clock has
+   6% margin on seed 2.
 3. The RGMII memory-operation framing, its replay buffer and session restart
    are specified and model-checked but not built. Ports 0 and 1 carry no
    traffic, and the review rows DR-7, DR-10, DR-11 and DR-16 have no
