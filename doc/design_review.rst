@@ -24,10 +24,11 @@ settings and the trace EBR count. A later change to the architecture is
 reviewed the same way, and its faults are added as new rows.
 
 A test named without a qualifier belongs to the top-level testbench, which
-runs 18 tests in Verilator, and all 18 pass. A unit bench is named by its
-unit. The models are the Murphi protocol models, and all three pass under
-``make model``. The status column reads "passes" when the top-level test
-passes, "model only" or "unit bench only" when no top-level test is written
+runs 20 tests in Verilator. 19 pass, and decouple_low_share_drain fails and is
+a listed miss. A unit bench is named by its unit. The models are the Murphi
+protocol models, and all three pass under ``make model``. The status column
+reads "passes" when the top-level test passes, "fails" when it is written and
+fails, "model only" or "unit bench only" when no top-level test is written
 but the model or a unit bench passes, and "not written" when nothing that
 covers the row has been written. The RGMII framing is not yet built, so the
 rows that need it stay open until it is.
@@ -162,8 +163,9 @@ The findings are given in the following table.
      - Pseudo dual-port EBRs with 108-bit ways. Fills use the write port and
        scans take read-port cycles (sections 1.4 and 6).
      - EBR count from synthesis, L2 unit bench (random lookups with
-       invalidations), test inv_under_lookup_load not written
-     - unit bench only
+       invalidations), test inv_under_lookup_load (remaps and every kind of
+       invalidation under L2 lookup load, scan ends 0 and 511 included)
+     - passes
    * - DR-13
      - A translated burst of 16 beats starts 64 bytes before the end of a
        page. It is translated once, and its second half goes to the frame
@@ -229,9 +231,12 @@ The findings are given in the following table.
        error, so only admitted chunks finish, at most eight per channel in
        about 1.9 us (section 11).
      - crossbar unit bench (flush on decouple), test
-       decouple_low_share_drain not written. Test decouple_drain, a port
-       reset under engine load, passes.
-     - unit bench only
+       decouple_low_share_drain. The flush works, but the port reports
+       drained 15.5 us after the decouple against the 2.6 us of section 11,
+       because its read reorder buffer steps through every beat of each ended
+       read burst before freeing the slot. The 1 ms link-drop limit holds.
+       Test decouple_drain, a port reset under engine load, passes.
+     - fails, a listed miss
    * - DR-19
      - Architecture change after the first synthesis: a port keeps eight
        burst slots instead of sixteen, to fit eight ports in the device. The

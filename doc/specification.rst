@@ -869,8 +869,10 @@ An invalidation is complete when all of the following hold.
    next chunk issues.
 
 While busy is high the ports send no L2 lookups. Micro-TLB hits on surviving
-entries still issue. The time to complete is the longest of the L2 scan (10.24
-us), the marked walks and the drain of the chunks accepted at inv_start. A
+entries still issue. The time to complete is at least the L2 scan (10.24 us).
+No walk result enters the L2 during the scan, so marked walks still running
+when it ends finish after it, and the drain of the chunks accepted at
+inv_start runs beside the scan. A
 write to INV_CMD while busy is dropped and sets INV_STATUS.overrun. The exact
 point after which accesses see only the new tables is defined in the Barbet
 Interface Specification, section 12.

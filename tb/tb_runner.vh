@@ -29,6 +29,8 @@
             16: test_name = "decouple_drain";
             17: test_name = "reset_each_domain";
             18: test_name = "model_case";
+            19: test_name = "decouple_low_share_drain";
+            20: test_name = "inv_under_lookup_load";
             default: test_name = "";
         endcase
     endfunction
@@ -139,6 +141,8 @@
     event start_decouple_drain;
     event start_reset_each_domain;
     event start_model_case;
+    event start_decouple_low_share_drain;
+    event start_inv_under_lookup_load;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -159,6 +163,8 @@
     always @(start_decouple_drain) begin test_decouple_drain; test_done = 1'b1; end
     always @(start_reset_each_domain) begin test_reset_each_domain; test_done = 1'b1; end
     always @(start_model_case) begin test_model_case; test_done = 1'b1; end
+    always @(start_decouple_low_share_drain) begin test_decouple_low_share_drain; test_done = 1'b1; end
+    always @(start_inv_under_lookup_load) begin test_inv_under_lookup_load; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -184,6 +190,8 @@
                 16: -> start_decouple_drain;
                 17: -> start_reset_each_domain;
                 18: -> start_model_case;
+                19: -> start_decouple_low_share_drain;
+                20: -> start_inv_under_lookup_load;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

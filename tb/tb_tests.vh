@@ -1165,3 +1165,636 @@
                 case_run(file_name);
         end
     endtask
+
+    // ========================================================================
+    // decouple_low_share_drain (DR-18)
+    // ========================================================================
+
+    // Drain time is taken from the subsystem's port control levels, which
+    // give the decouple and drained cycles exactly. The register poll adds a
+    // host round trip on each side and is reported beside it.
+    wire [7:0] probe_decouple  = `TB_SUBSYSTEM.port_decouple;
+    wire [7:0] probe_drained   = `TB_SUBSYSTEM.port_drained;
+    wire [7:0] probe_dn0_valid = `TB_SUBSYSTEM.dn0_valid;
+    wire [7:0] probe_dn0_error = `TB_SUBSYSTEM.dn0_error;
+    wire [7:0] probe_dn1_valid = `TB_SUBSYSTEM.dn1_valid;
+    wire [7:0] probe_dn1_error = `TB_SUBSYSTEM.dn1_error;
+
+    reg         drain_watch;
+    reg  [7:0]  drain_armed;
+    reg  [63:0] drain_start    [0:7];
+    reg  [63:0] drain_end      [0:7];
+    integer     drain_flushed  [0:7];
+    integer     drain_finished [0:7];
+    integer     drain_index;
+
+    initial begin
+        drain_watch = 1'b0;
+        drain_armed = 8'd0;
+    end
+
+    // Chunks done with an error after the decouple are the flushed ones, as
+    // no channel is reset here. The others were admitted before it.
+    always @(posedge core_clk)
+        if (drain_watch)
+            for (drain_index = 0; drain_index < 8; drain_index = drain_index + 1) begin
+                if (probe_decouple[drain_index] && !drain_armed[drain_index]) begin
+                    drain_armed[drain_index]    = 1'b1;
+                    drain_start[drain_index]    = $time;
+                    drain_end[drain_index]      = 64'd0;
+                    drain_flushed[drain_index]  = 0;
+                    drain_finished[drain_index] = 0;
+                end else if (!probe_decouple[drain_index])
+                    drain_armed[drain_index] = 1'b0;
+                if (drain_armed[drain_index]) begin
+                    if (probe_drained[drain_index] && drain_end[drain_index] == 64'd0)
+                        drain_end[drain_index] = $time;
+                    if (probe_dn0_valid[drain_index] && probe_dn0_error[drain_index])
+                        drain_flushed[drain_index] = drain_flushed[drain_index] + 1;
+                    else if (probe_dn0_valid[drain_index])
+                        drain_finished[drain_index] = drain_finished[drain_index] + 1;
+                    if (probe_dn1_valid[drain_index] && probe_dn1_error[drain_index])
+                        drain_flushed[drain_index] = drain_flushed[drain_index] + 1;
+                    else if (probe_dn1_valid[drain_index])
+                        drain_finished[drain_index] = drain_finished[drain_index] + 1;
+                end
+            end
+
+    // Drain bound, from the decouple cycle to the drained cycle. At most
+    // eight chunks per channel are admitted, and they finish in
+    // 8 x 64 B / 280 MB/s = 1.83 us at 70% efficiency. The port hands over at
+    // most eight records, one every four core cycles, in 0.64 us. Adding the
+    // two gives 2.47 us, which the specification rounds to 2.6 us. Neither
+    // term depends on the port's weight, so weight 1 must drain as fast.
+    localparam DRAIN_BOUND_NS = 2600;
+
+    // A round of the deficit arbiter with five ports at weight 255 and one
+    // at weight 1 admits 1,276 chunks, 146 us at 70% efficiency on both
+    // channels. Each port is served in long turns, so a port is checked for
+    // progress only over a longer hold than that.
+    localparam DRR_HOLD_NS = 160000;
+
+    // Port 2 runs at weight 1 against ports 3 to 7 at weight 255, so it is
+    // admitted about one chunk in 1,276 and its crossbar queues stay full.
+    task test_decouple_low_share_drain;
+        integer    e;
+        integer    round;
+        integer    rounds;
+        integer    columns [0:1];
+        integer    window_ns;
+        integer    busy_percent [0:1];
+        integer    low_beats;
+        integer    beats_before [0:7];
+        integer    beats_drain  [0:7];
+        integer    others;
+        integer    moved;
+        integer    drain_ns;
+        reg [47:0] frame;
+        reg [31:0] status;
+        reg [31:0] value;
+        reg [63:0] sent;
+        reg [63:0] acknowledged;
+        reg [63:0] seen;
+        begin
+            rounds    = long_run ? 4 : 1;
+            window_ns = 10000;
+            drain_watch = 1'b1;
+
+            for (e = 0; e < 6; e = e + 1) begin
+                engine_context(e);
+                engine_pages(e, engine_va(e), 8, 16'hE000 + e, frame);
+                port_write(e + 2, 8'h08, (e == 0) ? 32'd1 : 32'd255);
+            end
+            tables_flush;
+            ref_sync;
+
+            // saturating load, 512-byte bursts, half of them writes
+            for (e = 1; e < 6; e = e + 1) begin
+                engine_program(e, engine_va(e), 32'h8000, 32'h200, 8'd63, 8'h5A, engine_user(e),
+                               4'd0, 4'd4, 5'd16, 32'd0, 16'hE000 + e);
+                engine_start(e);
+            end
+
+            for (round = 0; round < rounds; round = round + 1) begin
+                // 2 KB bursts, the second of every four a write
+                engine_program(0, engine_va(0), 32'h8000, 32'h800, 8'd255, 8'h22, engine_user(0),
+                               4'd0, 4'd4, 5'd16, 32'd0, 16'hE000);
+                engine_start(0);
+                wait_ns(20000 + 3000 * round);
+
+                // channel load and the low port's share before the decouple
+                columns[0] = u_sdram0.column_count;
+                columns[1] = u_sdram1.column_count;
+                low_beats  = port_beats[2];
+                for (e = 3; e < 8; e = e + 1) beats_before[e] = port_beats[e];
+                wait_ns(window_ns);
+                busy_percent[0] = (u_sdram0.column_count - columns[0]) * 80 * 100 / window_ns;
+                busy_percent[1] = (u_sdram1.column_count - columns[1]) * 80 * 100 / window_ns;
+                low_beats = port_beats[2] - low_beats;
+                $sformat(message, "round %0d: data bus busy %0d%% and %0d%% of %0d ns, port 2 moved %0d beats, ports 3 to 7 %0d %0d %0d %0d %0d",
+                         round, busy_percent[0], busy_percent[1], window_ns, low_beats,
+                         port_beats[3] - beats_before[3], port_beats[4] - beats_before[4],
+                         port_beats[5] - beats_before[5], port_beats[6] - beats_before[6],
+                         port_beats[7] - beats_before[7]);
+                note(message);
+                others = 0;
+                for (e = 3; e < 8; e = e + 1) others = others + port_beats[e] - beats_before[e];
+                if (busy_percent[0] < 50 || busy_percent[1] < 50 || low_beats * 100 > others)
+                    error("the weight-255 ports did not load both channels and starve port 2, so the low share case was not reached");
+
+                // decouple and poll for drained
+                for (e = 3; e < 8; e = e + 1) beats_drain[e] = port_beats[e];
+                sent = $time;
+                port_write(2, 8'h00, 32'h1);
+                acknowledged = $time;
+                port_blocked[2] = 1'b1;
+                status = 32'd0;
+                while (!status[0] && $time - sent < 100000) port_read(2, 8'h04, status);
+                seen = $time;
+
+                if (!status[0] || !status[2] || drain_end[2] == 64'd0) begin
+                    $sformat(message, "port 2 not drained %0d ns after the decouple write (PORT_STATUS %h)",
+                             $time - sent, status);
+                    error(message);
+                end else begin
+                    drain_ns = drain_end[2] - drain_start[2];
+                    $sformat(message, "round %0d: drained %0d ns after the decouple took effect, bound %0d ns, with %0d queued chunks flushed and %0d admitted chunks finished",
+                             round, drain_ns, DRAIN_BOUND_NS, drain_flushed[2], drain_finished[2]);
+                    note(message);
+                    $sformat(message, "round %0d: PORT_STATUS read drained %0d ns after the decouple write was acknowledged, %0d ns after it was sent",
+                             round, seen - acknowledged, seen - sent);
+                    note(message);
+                    if (drain_ns > DRAIN_BOUND_NS) begin
+                        $sformat(message, "port 2 took %0d ns to drain, more than the %0d ns bound",
+                                 drain_ns, DRAIN_BOUND_NS);
+                        error(message);
+                    end
+                    if (drain_flushed[2] < 16) begin
+                        $sformat(message, "only %0d chunks of port 2 were queued at the decouple, so the deep-queue case was not reached",
+                                 drain_flushed[2]);
+                        error(message);
+                    end
+                end
+
+                // the ended requests leave DECOUPLE records and no response
+                abandon_port(2);
+
+                // The other ports together keep at least a quarter of their
+                // rate, and each of them moves data within one round.
+                wait_ns(DRR_HOLD_NS);
+                moved = 0;
+                for (e = 3; e < 8; e = e + 1) begin
+                    moved = moved + port_beats[e] - beats_drain[e];
+                    if (port_beats[e] == beats_drain[e]) begin
+                        $sformat(message, "port %0d moved no beat in the %0d ns after port 2 was decoupled",
+                                 e, $time - sent);
+                        error(message);
+                    end
+                end
+                $sformat(message, "round %0d: ports 3 to 7 moved %0d beats in %0d ns after the decouple, %0d in %0d ns before",
+                         round, moved, $time - sent, others, window_ns);
+                note(message);
+                if (moved * window_ns * 4 < others * ($time - sent)) begin
+                    $sformat(message, "ports 3 to 7 fell below a quarter of their rate while port 2 was decoupled");
+                    error(message);
+                end
+                faults_check(1'b0);
+
+                // the engine forgets its ended bursts before the port is released
+                engine_stop(0);
+                engine_abandon(0);
+                engine_read(0, E_STATUS, value);
+                if (value[0]) error("engine 0 still busy after CTRL.abandon");
+                port_blocked[2] = 1'b0;
+                port_write(2, 8'h00, 32'h0);
+                port_read(2, 8'h04, status);
+                if (status[2]) error("port 2 still decoupled after release");
+            end
+
+            load_stop(1, 5);
+            for (e = 1; e < 6; e = e + 1) engine_expect_clean(e);
+
+            // the released port carries a clean run over its pages
+            engine_program(0, engine_va(0), 32'h8000, 32'h100, 8'd31, 8'h00, engine_user(0),
+                           4'd0, 4'd4, 5'd8, 32'd64, 16'hE000);
+            engine_start(0);
+            engine_wait_done(0, 400000);
+            engine_expect_clean(0);
+            engine_read(0, E_RD_BURSTS, value);
+            if (value != 32'd64) begin
+                $sformat(message, "engine 0 completed %0d read bursts after its port was released, not 64", value);
+                error(message);
+            end
+            faults_check(1'b0);
+            drain_watch = 1'b0;
+        end
+    endtask
+
+    // ========================================================================
+    // inv_under_lookup_load (DR-12)
+    // ========================================================================
+
+    // C_s and C_d are taken from the subsystem's inv_start and inv_busy, and
+    // L2 lookups are counted at the lookup handshake of each port.
+    wire       probe_inv_start = `TB_SUBSYSTEM.inv_start;
+    wire       probe_inv_busy  = `TB_SUBSYSTEM.inv_busy;
+    wire [7:0] probe_lk_valid  = `TB_SUBSYSTEM.lk_valid;
+    wire [7:0] probe_lk_ready  = `TB_SUBSYSTEM.lk_ready;
+    wire       probe_scan_done = `TB_SUBSYSTEM.l2_inv_done;
+    wire       probe_walk_idle = `TB_SUBSYSTEM.walk_inv_idle;
+    wire       probe_fence     = `TB_SUBSYSTEM.xb_fence_done;
+
+    localparam        INV_LOG         = 64;
+    localparam        LOOKUP_PAGES    = 40;
+    localparam [4:0]  HIT_OUTSTANDING = 5'd2;
+    localparam [15:0] POISON_SEED     = 16'hDEAD;
+
+    // Busy bound, C_s to C_d, in core cycles. The scan reads one set per
+    // cycle and only a replay goes ahead of it, so no lookup or walk result
+    // shares its 512 cycles. The last set is written in the sixth cycle after
+    // it enters, and at most one replay per pipeline stage, five, goes ahead
+    // of the scan. Walk results cannot enter during the scan, so the marked
+    // walks end after it. The 16 MSHRs leave through the four walk slots in
+    // four waves, taken as 8 cycles a wave because the specification gives
+    // no cycle count for a walk step, 32 cycles. The configuration group
+    // samples the done levels on its next two edges, 4 cycles. The fence is
+    // shorter than the scan. The four engines hold at most 28 chunks in the
+    // crossbar, which drain in 6.4 us at 0.229 us a chunk even on one
+    // channel.
+    localparam INV_BOUND_CYCLES = 512 + 6 + 5 + 32 + 4;
+
+    reg         inv_watch;
+    reg         inv_open;
+    integer     inv_seen;
+    reg  [63:0] inv_start_time   [0:INV_LOG-1];
+    reg  [63:0] inv_done_time    [0:INV_LOG-1];
+    integer     inv_busy_lookups [0:INV_LOG-1];
+    reg  [63:0] inv_scan_end     [0:INV_LOG-1];
+    reg  [63:0] inv_walk_end     [0:INV_LOG-1];
+    reg  [63:0] inv_fence_end    [0:INV_LOG-1];
+    integer     inv_start_beats  [0:8*INV_LOG-1];
+    integer     inv_done_beats   [0:8*INV_LOG-1];
+    integer     lookups_taken    [0:7];
+    integer     poison_beats;
+    reg  [63:0] poison_first;
+    integer     inv_index;
+
+    initial begin
+        inv_watch = 1'b0;
+        inv_open  = 1'b0;
+        inv_seen  = 0;
+    end
+
+    always @(posedge core_clk)
+        if (inv_watch) begin
+            if (probe_inv_start) begin
+                if (inv_seen < INV_LOG) begin
+                    inv_start_time[inv_seen]   = $time;
+                    inv_busy_lookups[inv_seen] = 0;
+                    inv_scan_end[inv_seen]     = $time;
+                    inv_walk_end[inv_seen]     = $time;
+                    inv_fence_end[inv_seen]    = $time;
+                    for (inv_index = 0; inv_index < 8; inv_index = inv_index + 1)
+                        inv_start_beats[8*inv_seen + inv_index] = port_beats[inv_index];
+                end
+                inv_open = 1'b1;
+            end
+            // the last cycle in which each completion term was still open
+            if (inv_open && probe_inv_busy && inv_seen < INV_LOG) begin
+                if (!probe_scan_done) inv_scan_end[inv_seen]  = $time;
+                if (!probe_walk_idle) inv_walk_end[inv_seen]  = $time;
+                if (!probe_fence)     inv_fence_end[inv_seen] = $time;
+            end
+            for (inv_index = 0; inv_index < 8; inv_index = inv_index + 1) begin
+                if (probe_lk_valid[inv_index] && probe_lk_ready[inv_index]) begin
+                    lookups_taken[inv_index] = lookups_taken[inv_index] + 1;
+                    if (inv_open && probe_inv_busy && inv_seen < INV_LOG)
+                        inv_busy_lookups[inv_seen] = inv_busy_lookups[inv_seen] + 1;
+                end
+                if (probe_rvalid[inv_index] && probe_rready[inv_index] &&
+                    probe_rdata[inv_index*64+48 +: 16] == POISON_SEED) begin
+                    if (poison_beats == 0) poison_first = $time;
+                    poison_beats = poison_beats + 1;
+                end
+            end
+            if (inv_open && !probe_inv_busy) begin
+                if (inv_seen < INV_LOG) begin
+                    inv_done_time[inv_seen] = $time;
+                    for (inv_index = 0; inv_index < 8; inv_index = inv_index + 1)
+                        inv_done_beats[8*inv_seen + inv_index] = port_beats[inv_index];
+                end
+                inv_open = 1'b0;
+                inv_seen = inv_seen + 1;
+            end
+        end
+
+    // set index of the L2, as the specification gives it
+    function [8:0] l2_set(input [3:0] ctx, input [35:0] vpn);
+        l2_set = vpn[8:0] ^ vpn[17:9] ^ vpn[26:18] ^ vpn[35:27] ^ {ctx, 5'd0};
+    endfunction
+
+    // Rounds take turns. One page of engine 0 moves and is invalidated by
+    // page, two pages of engine 1 move and their context is invalidated, or
+    // one page of each of engines 0 to 2 moves before an invalidate-all.
+    function [1:0] remap_kind(input integer round);
+        case (round % 3)
+            0:       remap_kind = 2'd2;
+            1:       remap_kind = 2'd1;
+            default: remap_kind = 2'd0;
+        endcase
+    endfunction
+
+    function integer remap_count(input integer round);
+        remap_count = (round % 3) + 1;
+    endfunction
+
+    // {engine, page}. Page 0 of engine 0 sits in L2 set 0 and page 0 of
+    // engine 1 in set 511, the two ends of the scan.
+    function [15:0] remap_target(input integer round, input integer j);
+        integer page;
+        begin
+            case (round % 3)
+                0: begin
+                    page = (round == 0) ? 0 : (7 + 13 * round) % LOOKUP_PAGES;
+                    remap_target = {8'd0, page[7:0]};
+                end
+                1: begin
+                    page = (j == 0) ? 0 : 1 + (11 + 7 * round) % (LOOKUP_PAGES - 1);
+                    remap_target = {8'd1, page[7:0]};
+                end
+                default: begin
+                    page = (3 + 5 * round + 9 * j) % LOOKUP_PAGES;
+                    remap_target = {j[7:0], page[7:0]};
+                end
+            endcase
+        end
+    endfunction
+
+    reg  [47:0] lookup_base  [0:2];
+    reg  [47:0] lookup_frame [0:3*LOOKUP_PAGES-1];
+    reg  [47:0] pool_frame   [0:63];
+    reg  [47:0] retired_frame [0:2];
+
+    task test_inv_under_lookup_load;
+        integer    e;
+        integer    k;
+        integer    j;
+        integer    d;
+        integer    round;
+        integer    rounds;
+        integer    pool;
+        integer    first;
+        integer    busy_cycles;
+        integer    busy_max [0:2];
+        integer    host_max [0:2];
+        integer    lookups_before [0:2];
+        integer    total;
+        integer    walks;
+        integer    found;
+        reg        settled;
+        reg [1:0]  kind;
+        reg [3:0]  ctx;
+        reg [15:0] target;
+        reg [47:0] va;
+        reg [47:0] frame;
+        reg [47:0] slot;
+        reg [31:0] status;
+        reg [31:0] value;
+        reg [63:0] start;
+        reg [63:0] acknowledged;
+        reg [63:0] host_ns;
+        begin
+            rounds = long_run ? 18 : 6;
+            for (k = 0; k < 3; k = k + 1) begin
+                busy_max[k] = 0;
+                host_max[k] = 0;
+            end
+            for (e = 0; e < 8; e = e + 1) lookups_taken[e] = 0;
+            poison_beats = 0;
+            inv_seen     = 0;
+            inv_open     = 1'b0;
+            inv_watch    = 1'b1;
+
+            // engines 0 to 2 read 40 pages each, more than a micro-TLB holds
+            for (e = 0; e < 4; e = e + 1) engine_context(e);
+            for (e = 0; e < 3; e = e + 1) begin
+                va = engine_va(e);
+                lookup_base[e] = va;
+                if (e < 2) begin
+                    found = 0;
+                    for (d = 471; d >= 0; d = d - 1)
+                        if (l2_set(e + 2, va[47:12] + d) == (e == 0 ? 9'd0 : 9'd511)) begin
+                            lookup_base[e] = va + 48'h1000 * d;
+                            found = 1;
+                        end
+                    if (!found) error("no page of the window lies in the end set of the scan");
+                end
+                // Eight pages at a time with a short wait between, because
+                // each bench operation takes zero-delay wakeups and Verilator
+                // allows 100 rounds of them in one time step.
+                for (k = 0; k < LOOKUP_PAGES; k = k + 8) begin
+                    engine_pages(e, lookup_base[e] + 48'h1000 * k, 8, 16'hC000 + e, frame);
+                    for (j = 0; j < 8; j = j + 1)
+                        lookup_frame[e*LOOKUP_PAGES + k + j] = frame + 48'h1000 * j;
+                    wait_ns(20);
+                end
+            end
+            // engine 3 works on four pages that its micro-TLB keeps
+            engine_pages(3, engine_va(3), 4, 16'hC003, frame);
+
+            // the new frames of every round, filled before any traffic
+            pool = 0;
+            for (round = 0; round < rounds; round = round + 1)
+                for (j = 0; j < remap_count(round); j = j + 1) begin
+                    target = remap_target(round, j);
+                    frame_alloc(1, frame);
+                    pool_frame[pool] = frame;
+                    memory_pattern(pool_frame[pool], lookup_base[target[15:8]] + 48'h1000 * target[7:0],
+                                   48'h1000, 16'hC000 + target[15:8]);
+                    pool = pool + 1;
+                end
+            tables_flush;
+            ref_sync;
+
+            for (e = 0; e < 3; e = e + 1)
+                engine_program(e, lookup_base[e], LOOKUP_PAGES * 32'h1000, 32'h1000, 8'd7, 8'h00,
+                               engine_user(e), 4'd0, 4'd4, 5'd8, 32'd0, 16'hC000 + e);
+            engine_program(3, engine_va(3), 32'h4000, 32'h80, 8'd15, 8'h5A, engine_user(3),
+                           4'd0, 4'd4, HIT_OUTSTANDING, 32'd0, 16'hC003);
+            for (e = 0; e < 4; e = e + 1) engine_start(e);
+
+            // every page walked once, then a lookup stream from L2 hits
+            inv_lookup_dwell(300000);
+            for (e = 0; e < 3; e = e + 1) lookups_before[e] = lookups_taken[e + 2];
+            start = $time;
+            wait_ns(10000);
+            total = 0;
+            for (e = 0; e < 3; e = e + 1) total = total + lookups_taken[e + 2] - lookups_before[e];
+            $sformat(message, "steady load: %0d L2 lookups in %0d ns from engines 0 to 2", total, $time - start);
+            note(message);
+
+            pool    = 0;
+            settled = 1'b1;
+            for (round = 0; round < rounds; round = round + 1) begin
+                kind = remap_kind(round);
+                ctx  = (kind == 2'd1) ? 4'd3 : 4'd2;
+
+                // new descriptors through host memory writes
+                for (j = 0; j < remap_count(round); j = j + 1) begin
+                    target = remap_target(round, j);
+                    e  = target[15:8];
+                    k  = target[7:0];
+                    va = lookup_base[e] + 48'h1000 * k;
+                    descriptor_address(e + 2, va, 3, slot);
+                    table_set(slot, leaf_descriptor(pool_frame[pool], 1'b1, 1'b1, 1'b1));
+                    retired_frame[j] = lookup_frame[e*LOOKUP_PAGES + k];
+                    lookup_frame[e*LOOKUP_PAGES + k] = pool_frame[pool];
+                    pool = pool + 1;
+                end
+                tables_flush;
+
+                // invalidate and poll
+                target = remap_target(round, 0);
+                va = lookup_base[target[15:8]] + 48'h1000 * target[7:0];
+                if (kind == 2'd2) begin
+                    host_reg_write(R_INV_VA_LO, {va[31:12], 12'd0});
+                    host_reg_write(R_INV_VA_HI, {16'd0, va[47:32]});
+                end
+                first = inv_seen;
+                host_reg_write(R_INV_CMD, {24'd0, ctx, 2'd0, kind});
+                acknowledged = $time;
+                status = 32'h1;
+                while (status[0] && $time - acknowledged < invalidate_timeout_ns)
+                    host_reg_read(R_INV_STATUS, status);
+                host_ns = $time - acknowledged;
+                if (status[0]) error("invalidation did not complete");
+                if (status[1]) begin
+                    error("invalidation reported overrun");
+                    host_reg_write(R_INV_STATUS, 32'h2);
+                end
+                ref_sync;
+
+                // busy time, lookups while busy, progress on surviving entries
+                if (inv_seen != first + 1 || first >= INV_LOG) begin
+                    $sformat(message, "round %0d: %0d invalidation starts and ends seen at the subsystem, expected 1",
+                             round, inv_seen - first);
+                    error(message);
+                end else begin
+                    busy_cycles = (inv_done_time[first] - inv_start_time[first]) / 20;
+                    $sformat(message, "round %0d kind %0d: busy %0d cycles (%0d ns), bound %0d, INV_STATUS idle %0d ns after the write was acknowledged, %0d lookups while busy, beats while busy %0d %0d %0d %0d",
+                             round, kind, busy_cycles, busy_cycles * 20, INV_BOUND_CYCLES, host_ns,
+                             inv_busy_lookups[first],
+                             inv_done_beats[8*first+2] - inv_start_beats[8*first+2],
+                             inv_done_beats[8*first+3] - inv_start_beats[8*first+3],
+                             inv_done_beats[8*first+4] - inv_start_beats[8*first+4],
+                             inv_done_beats[8*first+5] - inv_start_beats[8*first+5]);
+                    note(message);
+                    $sformat(message, "round %0d: last open cycle of the scan %0d, the marked walks %0d and the fence %0d, after C_s",
+                             round, (inv_scan_end[first] - inv_start_time[first]) / 20,
+                             (inv_walk_end[first] - inv_start_time[first]) / 20,
+                             (inv_fence_end[first] - inv_start_time[first]) / 20);
+                    note(message);
+                    if (busy_cycles > busy_max[kind]) busy_max[kind] = busy_cycles;
+                    if (host_ns > host_max[kind]) host_max[kind] = host_ns;
+                    if (busy_cycles > INV_BOUND_CYCLES) begin
+                        $sformat(message, "round %0d: invalidation busy for %0d cycles, more than the bound of %0d",
+                                 round, busy_cycles, INV_BOUND_CYCLES);
+                        error(message);
+                    end
+                    if (inv_busy_lookups[first] != 0) begin
+                        $sformat(message, "round %0d: %0d L2 lookups were sent while the invalidation was busy",
+                                 round, inv_busy_lookups[first]);
+                        error(message);
+                    end
+                    // More beats than its two bursts in flight at C_s carry
+                    // show that port 5 translated new bursts during the scan.
+                    // Its four pages are known to be back in its micro-TLB
+                    // only after a pass that followed the last invalidate-all.
+                    if (kind != 2'd0 && settled &&
+                        inv_done_beats[8*first+5] - inv_start_beats[8*first+5] <= HIT_OUTSTANDING * 16) begin
+                        $sformat(message, "round %0d: port 5 moved only the %0d beats of its bursts in flight during the scan, although its translations survive it",
+                                 round, inv_done_beats[8*first+5] - inv_start_beats[8*first+5]);
+                        error(message);
+                    end
+                end
+
+                // The host reuses the old frames. Engines 0 to 2 read only the
+                // first line of each page, and a read that still used an old
+                // frame would now return the poison pattern.
+                for (j = 0; j < remap_count(round); j = j + 1) begin
+                    for (k = 0; k < 8; k = k + 1) begin
+                        frame = retired_frame[j] + 8 * k;
+                        host_buffer[2*k]   = frame[31:0];
+                        host_buffer[2*k+1] = {POISON_SEED, frame[47:32]};
+                    end
+                    host_mem_write(retired_frame[j], 1, 4'd0);
+                end
+
+                // After invalidate-all the next command follows at once, so
+                // it meets the walks that refill every page.
+                settled = kind != 2'd0;
+                if (settled || round == rounds - 1) inv_lookup_dwell(200000);
+            end
+
+            load_stop(0, 3);
+            for (e = 0; e < 4; e = e + 1) engine_expect_clean(e);
+            if (poison_beats != 0) begin
+                $sformat(message, "%0d read beats returned data from a frame after its invalidation completed, the first at %0d ns",
+                         poison_beats, poison_first);
+                error(message);
+            end
+            walks = 0;
+            for (e = 0; e < 3; e = e + 1) begin
+                counter_read(e + 2, 8'h0C, value);
+                walks = walks + value;
+            end
+            $sformat(message, "%0d rounds: longest busy %0d, %0d and %0d cycles for page, context and all, bound %0d",
+                     rounds, busy_max[2], busy_max[1], busy_max[0], INV_BOUND_CYCLES);
+            note(message);
+            $sformat(message, "longest INV_STATUS idle after the command %0d, %0d and %0d ns, %0d walks, %0d poison beats",
+                     host_max[2], host_max[1], host_max[0], walks, poison_beats);
+            note(message);
+            inv_watch = 1'b0;
+        end
+    endtask
+
+    // Waits until each of engines 0 to 2 has finished a pass over its pages
+    // after the bursts already in flight, so every page was read again after
+    // the last host write.
+    task inv_lookup_dwell(input integer timeout_ns);
+        integer    e;
+        integer    lookups_start [0:2];
+        integer    beats_start   [0:2];
+        reg [63:0] start;
+        reg        done;
+        begin
+            for (e = 0; e < 3; e = e + 1) begin
+                lookups_start[e] = lookups_taken[e + 2];
+                beats_start[e]   = port_beats[e + 2];
+            end
+            start = $time;
+            done  = 1'b0;
+            while (!done && $time - start < timeout_ns) begin
+                wait_ns(1000);
+                done = 1'b1;
+                for (e = 0; e < 3; e = e + 1)
+                    if (port_beats[e + 2] - beats_start[e] < 8 * (LOOKUP_PAGES + 8)) done = 1'b0;
+            end
+            for (e = 0; e < 3; e = e + 1) begin
+                if (port_beats[e + 2] - beats_start[e] < 8 * (LOOKUP_PAGES + 8)) begin
+                    $sformat(message, "engine %0d read %0d beats in %0d ns, less than a pass over its pages",
+                             e, port_beats[e + 2] - beats_start[e], timeout_ns);
+                    error(message);
+                end
+                if (lookups_taken[e + 2] - lookups_start[e] < LOOKUP_PAGES / 2) begin
+                    $sformat(message, "engine %0d made %0d L2 lookups in a pass over its %0d pages",
+                             e, lookups_taken[e + 2] - lookups_start[e], LOOKUP_PAGES);
+                    error(message);
+                end
+            end
+            $sformat(message, "a pass over every page took %0d ns, with %0d, %0d and %0d L2 lookups from engines 0 to 2",
+                     $time - start, lookups_taken[2] - lookups_start[0], lookups_taken[3] - lookups_start[1],
+                     lookups_taken[4] - lookups_start[2]);
+            note(message);
+        end
+    endtask

@@ -24,8 +24,8 @@ make ci
 `.ci/run` installs any missing tool and runs this command. It lints the FPGA
 and ASIC tops, synthesizes the ASIC wrapper with generic Yosys cells, checks
 the pin plan and clock constraints and shows that both checks fail on bad
-inputs, runs the unit benches, runs the top-level testbench in Verilator (18
-tests and three planted bench errors) and Icarus (7 tests), synthesizes the
+inputs, runs the unit benches, runs the top-level testbench in Verilator (20
+tests, one a listed miss, and three planted bench errors) and Icarus (7 tests), synthesizes the
 whole FPGA design and packs it with nextpnr, and runs the planted-fault table
 `tests/cases/planted_faults.tsv`. It also shows that the place-and-route
 report fails on a hold violation line and on a log with no hold figure. A
@@ -68,7 +68,7 @@ Each row names the commit and run its figures come from.
 | Protocol models | Translation, pipeline and link models pass `make model`, each under 75 s (commit e73845d) |
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks |
 | Shell | SDRAM channels, host bridge, request engines, clocks and pins built; RGMII framing is a placeholder |
-| Top-level testbench | 18 of 18 tests pass in Verilator and 7 of 7 in Icarus (commit 93c74d7, clean-clone CI run); the Verilator suite also passed on seeds 2 to 4 at commit 0848256 (`runs/07-channel-reset-fix.md`) |
+| Top-level testbench | 19 of 20 tests pass in Verilator and decouple_low_share_drain is a listed miss (known issue 16); 7 of 7 pass in Icarus; the three planted bench errors are caught (`make tb-verilator` at the commit that added the two DR tests) |
 | Line coverage | The CI suite reaches 96.2% of the 3,225 RTL lines that carry a Verilator line-coverage point (bar 90%); barbet_trace is lowest at 67.1% and shell_regs at 87.8% (`make coverage`, commit 93c74d7) |
 | Four-state reset check | `make four-state` passes: no output pin unknown after the board reset, 196 pin bits in Icarus; its planted fault is caught (commit 948314a) |
 | Synthesis and pack | 59,148 LUT4 equivalents (71% of the device), 97 EBR; packs for the device (commit 93c74d7) |
@@ -152,3 +152,10 @@ Each item below is open, with its reason.
     applied.
 15. The token share test measures delivered read beats at the tenant ports;
     its largest full-run window error was +5.0%, at the limit.
+16. decouple_low_share_drain fails and is a listed miss in `TB_KNOWN_MISSES`.
+    A decoupled low-share port flushes its queued chunks as specified, but
+    reports drained 15.5 us after the decouple against the specification's
+    2.6 us, because the port's read reorder buffer steps through every beat
+    of each ended read burst, two beats every three cycles, before it frees
+    the slot. The 1 ms link-drop limit holds, but the link-drop timeline of
+    the specification (7.7 us) does not.
