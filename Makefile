@@ -154,7 +154,7 @@ ooc:
 
 release:
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release \
-	    ci tb-full coverage four-state four-state-planted model ooc 'pnr>bitstream'
+	    ci tb-full coverage netlist-smoke four-state four-state-planted model ooc 'pnr>bitstream'
 
 # ============================================================================
 # Planted faults
@@ -182,6 +182,7 @@ include tb/unit/sdram/sdram.mk
 include tb/unit/host/host.mk
 include tb/unit/engine/engine.mk
 include tb/tb.mk
+include tb/netlist.mk
 include tb/four_state.mk
 include models/model.mk
 include scripts/pins.mk

@@ -41,8 +41,9 @@ clean clone took 10.2 minutes on this machine at commit 93c74d7.
 | `make ooc` | Out-of-context place and route of the port front end, L2 TLB, walker, crossbar and SDRAM channel, each against a clock a third faster than its own |
 | `make pnr` | Full place and route, four seeds side by side |
 | `make coverage` | The CI suite of the top-level testbench with Verilator line coverage; fails below 90% of the RTL's coverage lines |
+| `make netlist-smoke` | A pin-level smoke test (ID registers, register write, host DRAM writes and reads, two engine runs) on the synthesized netlist in Verilator, with the Yosys ECP5 cell library; `netlist-smoke-rtl` runs it on the RTL and `netlist-smoke-planted` shows it failing on a planted LUT fault |
 | `make four-state` | Icarus run of the FPGA top from reset; fails on any unknown output pin (`make four-state-planted` shows it failing on a planted fault) |
-| `make release` | CI, full-length tests, line coverage, the four-state check, models, unit timing, place and route and bitstream from committed files |
+| `make release` | CI, full-length tests, line coverage, the netlist smoke test, the four-state check, models, unit timing, place and route and bitstream from committed files |
 
 ## Layout
 
@@ -70,6 +71,7 @@ Each row names the commit and run its figures come from.
 | Shell | SDRAM channels, host bridge, request engines, clocks and pins built; RGMII framing is a placeholder |
 | Top-level testbench | 19 of 20 tests pass in Verilator and decouple_low_share_drain is a listed miss (known issue 16); 7 of 7 pass in Icarus; the three planted bench errors are caught (`make tb-verilator` at the commit that added the two DR tests) |
 | Line coverage | The CI suite reaches 96.2% of the 3,225 RTL lines that carry a Verilator line-coverage point (bar 90%); barbet_trace is lowest at 67.1% and shell_regs at 87.8% (`make coverage`, commit 93c74d7) |
+| Netlist smoke test | 6 of 6 steps pass on the synthesized netlist of commit 93c74d7 (build about 17 minutes, run 21 s) and on the RTL; the planted LUT fault fails the ID register step |
 | Four-state reset check | `make four-state` passes: no output pin unknown after the board reset, 196 pin bits in Icarus; its planted fault is caught (commit 948314a) |
 | Synthesis and pack | 59,148 LUT4 equivalents (71% of the device), 97 EBR; packs for the device (commit 93c74d7) |
 | Unit timing | Port 81.2, L2 127.1, walker 91.1, crossbar 87.8 MHz against 66.7 MHz; SDRAM channel 135.3 MHz against 133.3 MHz on seed 1, 129.4 MHz on seed 3 (commit 821af11; `runs/08-sdram-timing.md`) |
@@ -143,8 +145,10 @@ Each item below is open, with its reason.
 13. A write that re-translates after an invalidation and then faults keeps
     the chunks it issued before, so part of it can land with a SLVERR
     response.
-14. Not run yet: the netlist smoke test, the clock crossing bounds in routed
-    delays, and the full-length rate runs in Verilator. Line coverage is
+14. Not run yet: the clock crossing bounds in routed delays and the
+    full-length rate runs in Verilator. The netlist smoke test is short and
+    pin-level, so it does not run the top-level testbench's suite, whose
+    monitors read subsystem signals that the flattened netlist does not keep. Line coverage is
     Verilator's line-coverage points, not every source line, and the trace
     unit's capture logic is mostly unexercised because nothing feeds it. The
     four-state run covers the board reset of an idle design only: no pin is
