@@ -29,7 +29,7 @@ tests, one a listed miss, and three planted bench errors) and Icarus (7 tests), 
 whole FPGA design and packs it with nextpnr, and runs the planted-fault table
 `tests/cases/planted_faults.tsv`. It also shows that the place-and-route
 report fails on a hold violation line and on a log with no hold figure. A
-clean clone took 10.2 minutes on this machine at commit 93c74d7.
+clean clone took 10.2 minutes on this machine at commit 86e7799.
 
 ## Other targets
 
@@ -69,7 +69,7 @@ Each row names the commit and run its figures come from.
 | Protocol models | Translation, pipeline and link models pass `make model`, each under 75 s (commit e73845d) |
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks |
 | Shell | SDRAM channels, host bridge, request engines, clocks and pins built; RGMII framing is a placeholder |
-| Top-level testbench | 19 of 20 tests pass in Verilator and decouple_low_share_drain is a listed miss (known issue 16); 7 of 7 pass in Icarus; the three planted bench errors are caught (`make tb-verilator` at the commit that added the two DR tests) |
+| Top-level testbench | 19 of 20 tests pass in Verilator and decouple_low_share_drain is a listed miss (known issue 16); 7 of 7 pass in Icarus; the three planted bench errors are caught (clean-clone CI run at commit 86e7799) |
 | Line coverage | The CI suite reaches 96.2% of the 3,225 RTL lines that carry a Verilator line-coverage point (bar 90%); barbet_trace is lowest at 67.1% and shell_regs at 87.8% (`make coverage`, commit 93c74d7) |
 | Netlist smoke test | 6 of 6 steps pass on the synthesized netlist of commit 93c74d7 (build about 17 minutes, run 21 s) and on the RTL; the planted LUT fault fails the ID register step |
 | Four-state reset check | `make four-state` passes: no output pin unknown after the board reset, 196 pin bits in Icarus; its planted fault is caught (commit 948314a) |
