@@ -39,6 +39,8 @@ NETLIST_PLANT_INIT := 16'h0000
 
 # The one duplicate allowed is the library's TRELLIS_IO, dropped in favour of
 # the project's model. Any other duplicate means a model did not take effect.
+# Verilator leaves an unchanged model unlinked, so the binary is touched to
+# stay newer than its stamp.
 define netlist_verilate
 	mkdir -p $(1)
 	$(NETLIST_VERILATOR) --top-module tb_netlist_smoke -Mdir $(1) -o tb_netlist_smoke \
@@ -46,6 +48,7 @@ define netlist_verilate
 	    { grep -E '%Error' $(1)/build.log | head -20; tail -5 $(1)/build.log; exit 1; }
 	duplicates=$$(grep -E '^%Warning-MODDUP' $(1)/build.log | grep -v -E "/common_sim\.vh:[0-9]+:[0-9]+: Duplicate declaration of module: 'TRELLIS_IO'$$" || true); \
 	if [ -n "$$duplicates" ]; then echo "netlist: unexpected duplicate modules"; echo "$$duplicates"; exit 1; fi
+	touch $(1)/tb_netlist_smoke
 endef
 
 define netlist_convert
