@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 22;
+    localparam TEST_COUNT = 55;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -31,6 +31,37 @@
             18: test_name = "model_case";
             19: test_name = "decouple_low_share_drain";
             20: test_name = "inv_under_lookup_load";
+            21: test_name = "utlb_alias_copy";
+            22: test_name = "fault_all_ports";
+            23: test_name = "abandon_during_decouple";
+            24: test_name = "late_response_reused_id";
+            25: test_name = "token_share_bytes";
+            26: test_name = "host_reset_under_load";
+            27: test_name = "channel_reset_first_access";
+            28: test_name = "pll_a_loss";
+            29: test_name = "pll_b_loss";
+            30: test_name = "trace_fault_trigger";
+            31: test_name = "trace_early_trigger";
+            32: test_name = "trace_wrap";
+            33: test_name = "trace_force";
+            34: test_name = "trace_rearm";
+            35: test_name = "trace_live_readback";
+            36: test_name = "trace_sparse_order";
+            40: test_name = "link_read_write";
+            41: test_name = "link_full_rate";
+            42: test_name = "link_lost_frame";
+            43: test_name = "link_lost_ack";
+            44: test_name = "link_crc_error";
+            45: test_name = "link_duplicate_frame";
+            46: test_name = "link_replay_timeout";
+            47: test_name = "link_drop_midtraffic";
+            48: test_name = "link_drop_all_missing";
+            49: test_name = "link_drop_low_share";
+            50: test_name = "link_rx_hold";
+            51: test_name = "link_tx_hold";
+            52: test_name = "link_page_cross_stream";
+            53: test_name = "link_session_old_frames";
+            54: test_name = "link_session_seq0";
             default: test_name = "";
         endcase
     endfunction
@@ -39,11 +70,15 @@
     // file from the make fragment.
     function in_suite(input [8*40-1:0] suite, input integer index);
         begin
-            if (suite == "all")
-                in_suite = index != 18;
-            else if (suite == "quick")
+            if (suite == "quick")
                 in_suite = index == 0 || index == 1 || index == 2 || index == 5 || index == 6 ||
                            index == 7 || index == 10;
+            else if (suite == "ports")
+                in_suite = index >= 21 && index <= 29;
+            else if (suite == "trace")
+                in_suite = index >= 30 && index <= 39;
+            else if (suite == "link")
+                in_suite = index >= 40 && index <= 54;
             else
                 in_suite = index != 18;
         end
@@ -143,6 +178,37 @@
     event start_model_case;
     event start_decouple_low_share_drain;
     event start_inv_under_lookup_load;
+    event start_utlb_alias_copy;
+    event start_fault_all_ports;
+    event start_abandon_during_decouple;
+    event start_late_response_reused_id;
+    event start_token_share_bytes;
+    event start_host_reset_under_load;
+    event start_channel_reset_first_access;
+    event start_pll_a_loss;
+    event start_pll_b_loss;
+    event start_trace_fault_trigger;
+    event start_trace_early_trigger;
+    event start_trace_wrap;
+    event start_trace_force;
+    event start_trace_rearm;
+    event start_trace_live_readback;
+    event start_trace_sparse_order;
+    event start_link_read_write;
+    event start_link_full_rate;
+    event start_link_lost_frame;
+    event start_link_lost_ack;
+    event start_link_crc_error;
+    event start_link_duplicate_frame;
+    event start_link_replay_timeout;
+    event start_link_drop_midtraffic;
+    event start_link_drop_all_missing;
+    event start_link_drop_low_share;
+    event start_link_rx_hold;
+    event start_link_tx_hold;
+    event start_link_page_cross_stream;
+    event start_link_session_old_frames;
+    event start_link_session_seq0;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -165,6 +231,37 @@
     always @(start_model_case) begin test_model_case; test_done = 1'b1; end
     always @(start_decouple_low_share_drain) begin test_decouple_low_share_drain; test_done = 1'b1; end
     always @(start_inv_under_lookup_load) begin test_inv_under_lookup_load; test_done = 1'b1; end
+    always @(start_utlb_alias_copy) begin test_utlb_alias_copy; test_done = 1'b1; end
+    always @(start_fault_all_ports) begin test_fault_all_ports; test_done = 1'b1; end
+    always @(start_abandon_during_decouple) begin test_abandon_during_decouple; test_done = 1'b1; end
+    always @(start_late_response_reused_id) begin test_late_response_reused_id; test_done = 1'b1; end
+    always @(start_token_share_bytes) begin test_token_share_bytes; test_done = 1'b1; end
+    always @(start_host_reset_under_load) begin test_host_reset_under_load; test_done = 1'b1; end
+    always @(start_channel_reset_first_access) begin test_channel_reset_first_access; test_done = 1'b1; end
+    always @(start_pll_a_loss) begin test_pll_a_loss; test_done = 1'b1; end
+    always @(start_pll_b_loss) begin test_pll_b_loss; test_done = 1'b1; end
+    always @(start_trace_fault_trigger) begin test_trace_fault_trigger; test_done = 1'b1; end
+    always @(start_trace_early_trigger) begin test_trace_early_trigger; test_done = 1'b1; end
+    always @(start_trace_wrap) begin test_trace_wrap; test_done = 1'b1; end
+    always @(start_trace_force) begin test_trace_force; test_done = 1'b1; end
+    always @(start_trace_rearm) begin test_trace_rearm; test_done = 1'b1; end
+    always @(start_trace_live_readback) begin test_trace_live_readback; test_done = 1'b1; end
+    always @(start_trace_sparse_order) begin test_trace_sparse_order; test_done = 1'b1; end
+    always @(start_link_read_write) begin test_link_read_write; test_done = 1'b1; end
+    always @(start_link_full_rate) begin test_link_full_rate; test_done = 1'b1; end
+    always @(start_link_lost_frame) begin test_link_lost_frame; test_done = 1'b1; end
+    always @(start_link_lost_ack) begin test_link_lost_ack; test_done = 1'b1; end
+    always @(start_link_crc_error) begin test_link_crc_error; test_done = 1'b1; end
+    always @(start_link_duplicate_frame) begin test_link_duplicate_frame; test_done = 1'b1; end
+    always @(start_link_replay_timeout) begin test_link_replay_timeout; test_done = 1'b1; end
+    always @(start_link_drop_midtraffic) begin test_link_drop_midtraffic; test_done = 1'b1; end
+    always @(start_link_drop_all_missing) begin test_link_drop_all_missing; test_done = 1'b1; end
+    always @(start_link_drop_low_share) begin test_link_drop_low_share; test_done = 1'b1; end
+    always @(start_link_rx_hold) begin test_link_rx_hold; test_done = 1'b1; end
+    always @(start_link_tx_hold) begin test_link_tx_hold; test_done = 1'b1; end
+    always @(start_link_page_cross_stream) begin test_link_page_cross_stream; test_done = 1'b1; end
+    always @(start_link_session_old_frames) begin test_link_session_old_frames; test_done = 1'b1; end
+    always @(start_link_session_seq0) begin test_link_session_seq0; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -192,6 +289,37 @@
                 18: -> start_model_case;
                 19: -> start_decouple_low_share_drain;
                 20: -> start_inv_under_lookup_load;
+                21: -> start_utlb_alias_copy;
+                22: -> start_fault_all_ports;
+                23: -> start_abandon_during_decouple;
+                24: -> start_late_response_reused_id;
+                25: -> start_token_share_bytes;
+                26: -> start_host_reset_under_load;
+                27: -> start_channel_reset_first_access;
+                28: -> start_pll_a_loss;
+                29: -> start_pll_b_loss;
+                30: -> start_trace_fault_trigger;
+                31: -> start_trace_early_trigger;
+                32: -> start_trace_wrap;
+                33: -> start_trace_force;
+                34: -> start_trace_rearm;
+                35: -> start_trace_live_readback;
+                36: -> start_trace_sparse_order;
+                40: -> start_link_read_write;
+                41: -> start_link_full_rate;
+                42: -> start_link_lost_frame;
+                43: -> start_link_lost_ack;
+                44: -> start_link_crc_error;
+                45: -> start_link_duplicate_frame;
+                46: -> start_link_replay_timeout;
+                47: -> start_link_drop_midtraffic;
+                48: -> start_link_drop_all_missing;
+                49: -> start_link_drop_low_share;
+                50: -> start_link_rx_hold;
+                51: -> start_link_tx_hold;
+                52: -> start_link_page_cross_stream;
+                53: -> start_link_session_old_frames;
+                54: -> start_link_session_seq0;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);
