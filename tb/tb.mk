@@ -25,19 +25,42 @@ TB_ICARUS       := iverilog -g2012 -Itb
 TB_KNOWN_MISSES ?= decouple_low_share_drain
 
 # A run passes only when the bench printed its closing line and every test
-# that failed is a listed miss.
-define tb_check
-	status=0; $(1) > $(2) 2>&1 || status=$$?; \
-	grep -E '^(PASS|FAIL) |^[0-9.]+ ns +(PASS|FAIL) |^tb_top: ' $(2) || true; \
-	grep -Eq '^tb_top: [0-9]+ passed, [0-9]+ failed$$' $(2) || { echo "tb: no closing line in $(2), exit status $$status"; exit 1; }; \
-	failed=$$(sed -n -E 's/^[0-9.]+ ns +FAIL ([a-z0-9_]+).*/\1/p' $(2) | sort -u); \
+# that failed is a listed miss. tb_verdict reads a log and the simulator's
+# exit status; tb_check runs the simulator and then judges its log.
+define tb_verdict
+	grep -E '^(PASS|FAIL) |^[0-9.]+ ns +(PASS|FAIL) |^tb_top: ' $(1) || true; \
+	grep -Eq '^tb_top: [0-9]+ passed, [0-9]+ failed$$' $(1) || { echo "tb: no closing line in $(1), exit status $(2)"; exit 1; }; \
+	failed=$$(sed -n -E 's/^[0-9.]+ ns +FAIL ([a-z0-9_]+).*/\1/p' $(1) | sort -u); \
 	for test in $$failed; do \
 	    case " $(TB_KNOWN_MISSES) " in \
 	        *" $$test "*) echo "tb: $$test failed, a listed miss";; \
-	        *) echo "tb: $$test failed, see $(2)"; exit 1;; \
+	        *) echo "tb: $$test failed, see $(1)"; exit 1;; \
 	    esac; \
 	done; \
-	if [ $$status -ne 0 ] && [ -z "$$failed" ]; then echo "tb: simulator exit status $$status with no failed test, see $(2)"; exit 1; fi
+	if [ $(2) -ne 0 ] && [ -z "$$failed" ]; then echo "tb: simulator exit status $(2) with no failed test, see $(1)"; exit 1; fi
+endef
+
+define tb_check
+	status=0; $(1) > $(2) 2>&1 || status=$$?; \
+	$(call tb_verdict,$(2),$$status)
+endef
+
+# The suite runs in shards, one simulator process each, because every test
+# starts from a board reset and no test depends on another. A run of one
+# named test uses one shard.
+TB_SHARDS       ?= 4
+TB_SHARD_COUNT  := $(if $(findstring +test=,$(TB_ARGS)),1,$(TB_SHARDS))
+
+define tb_sharded
+	for shard in $$(seq 0 $$(($(TB_SHARD_COUNT) - 1))); do \
+	    ( status=0; $(1) +shards=$(TB_SHARD_COUNT) +shard=$$shard > $(2)_$$shard.log 2>&1 || status=$$?; \
+	      echo $$status > $(2)_$$shard.status ) & \
+	done; \
+	wait; \
+	for shard in $$(seq 0 $$(($(TB_SHARD_COUNT) - 1))); do \
+	    test -f $(2)_$$shard.status || { echo "tb: shard $$shard left no status"; exit 1; }; \
+	    $(call tb_verdict,$(2)_$$shard.log,$$(cat $(2)_$$shard.status)); \
+	done
 endef
 
 # A planted error in the bench's own model or in an SDRAM timing figure must
@@ -71,7 +94,8 @@ $(TB_BUILD)/verilator/tb_top: $(TB_BUILD)/verilator/inputs.sha256
 	    { tail -40 $(TB_BUILD)/verilator/build.log; exit 1; }
 
 tb-verilator: $(TB_BUILD)/verilator/tb_top
-	$(call tb_check,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=$(TB_SUITE) $(TB_ARGS),$(TB_BUILD)/verilator.log)
+	rm -f $(TB_BUILD)/verilator_*.log $(TB_BUILD)/verilator_*.status
+	$(call tb_sharded,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=$(TB_SUITE) $(TB_ARGS),$(TB_BUILD)/verilator)
 	$(MAKE) --no-print-directory tb-planted
 
 tb-planted: $(TB_BUILD)/verilator/tb_top
@@ -85,7 +109,8 @@ tb-planted: $(TB_BUILD)/verilator/tb_top
 	done
 
 tb-full: $(TB_BUILD)/verilator/tb_top
-	$(call tb_check,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=all $(TB_FULL_ARGS) $(TB_ARGS),$(TB_BUILD)/full.log)
+	rm -f $(TB_BUILD)/full_*.log $(TB_BUILD)/full_*.status
+	$(call tb_sharded,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=all $(TB_FULL_ARGS) $(TB_ARGS),$(TB_BUILD)/full)
 
 # ============================================================================
 # Line coverage

@@ -360,6 +360,9 @@
     integer        index;
     integer        found;
     integer        seed;
+    integer        shards;
+    integer        shard;
+    integer        position;
 
     initial begin
         tests_passed      = 0;
@@ -391,8 +394,14 @@
             end
         end else begin
             if (!$value$plusargs("suite=%s", suite)) suite = "all";
+            if (!$value$plusargs("shards=%d", shards)) shards = 1;
+            if (!$value$plusargs("shard=%d", shard)) shard = 0;
+            position = 0;
             for (index = 0; index < TEST_COUNT; index = index + 1)
-                if (test_name(index) != "" && in_suite(suite, index)) run_test(index);
+                if (test_name(index) != "" && in_suite(suite, index)) begin
+                    if (position % shards == shard) run_test(index);
+                    position = position + 1;
+                end
         end
         summary_and_exit;
     end
