@@ -12,7 +12,7 @@ include flow/files.mk
 
 .PHONY: all ci lint lint-fpga lint-asic asic-synth unit tb synth pack pnr ooc \
         release clean model check-pins check-pins-selftest planted planted-draw \
-        report-synth pnr-report-selftest
+        report-synth pnr-report-selftest hold-check placement-png
 
 all: ci
 
@@ -25,7 +25,7 @@ all: ci
 ci:
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/ci \
 	    lint-fpga lint-asic asic-synth check-pins check-pins-selftest \
-	    check-clocks check-clocks-selftest pnr-report-selftest \
+	    check-clocks check-clocks-selftest pnr-report-selftest hold-check \
 	    unit tb-selftest tb-verilator tb-icarus 'synth>pack' planted
 
 # ============================================================================
@@ -107,19 +107,52 @@ $(BUILD)/pnr/routed: $(BUILD)/synth/barbet.json $(BUILD)/pnr/inputs.sha256
 	        --log $(BUILD)/pnr/seed$$seed.log \
 	        --report $(BUILD)/pnr/seed$$seed.json \
 	        --textcfg $(BUILD)/pnr/seed$$seed.config \
+	        --write $(BUILD)/pnr/seed$$seed.routed.json \
 	        > /dev/null 2>&1 || true ) & \
 	done; wait
 	touch $@
 
-# The report must fail on a hold violation line and on a log without a
-# hold figure.
+# The report must count a hold violation line, read a complete log without
+# one as zero, and give no figure for a log without the post-route timing
+# report or with a hold count that its path reports do not match.
 pnr-report-selftest:
 	status=0; $(PYTHON) scripts/pnr_report.py --committed-seed 1 \
-	    tests/cases/pnr/seed1.json tests/cases/pnr/seed2.json > $(BUILD)/pnr-report-selftest.log || status=$$?; \
+	    $(foreach s,1 2 3 4,tests/cases/pnr/seed$(s).json) > $(BUILD)/pnr-report-selftest.log || status=$$?; \
 	cat $(BUILD)/pnr-report-selftest.log; \
 	test $$status -ne 0 && \
 	grep -q '^| 1 | hold | - | 3 violations | - | no |$$' $(BUILD)/pnr-report-selftest.log && \
-	grep -q '^| 2 | hold | - | no hold figures in the log | - | no |$$' $(BUILD)/pnr-report-selftest.log
+	grep -q '^| 2 | hold | - | no hold figure, no post-route timing report | - | no |$$' $(BUILD)/pnr-report-selftest.log && \
+	grep -q '^| 3 | hold | - | 0 violations | - | yes |$$' $(BUILD)/pnr-report-selftest.log && \
+	grep -q '^| 4 | hold | - | no hold figure, 3 hold paths against a count of 12 | - | no |$$' $(BUILD)/pnr-report-selftest.log && \
+	grep -q '^committed seed 1: not met; other seeds met: 3$$' $(BUILD)/pnr-report-selftest.log
+
+# Capture flops on a clock that is routed in fabric after a LUT must fail
+# nextpnr's hold check on the device, the same flops on the launch clock's
+# global net must pass it, and the report must read both logs.
+HOLD_DIR   := $(BUILD)/hold
+HOLD_CASE  := tests/cases/hold/hold_late_clock
+HOLD_FLAGS := $(DEVICE_FLAGS) --placer static --seed 1 --lpf $(HOLD_CASE).lpf
+
+hold-check:
+	mkdir -p $(HOLD_DIR)
+	for gated in 0 1; do \
+	    yosys -q -l $(HOLD_DIR)/gated$$gated.yosys.log \
+	        -p "read_verilog $(HOLD_CASE).v; chparam -set GATED $$gated hold_late_clock; \
+	            synth_ecp5 -top hold_late_clock; write_json $(HOLD_DIR)/gated$$gated.json"; \
+	done
+	nextpnr-ecp5 $(HOLD_FLAGS) --json $(HOLD_DIR)/gated0.json --log $(HOLD_DIR)/gated0.log > /dev/null 2>&1
+	! nextpnr-ecp5 $(HOLD_FLAGS) --json $(HOLD_DIR)/gated1.json --log $(HOLD_DIR)/gated1.log > /dev/null 2>&1
+	grep -A 14 'Hold/min time violations' $(HOLD_DIR)/gated1.log
+	$(PYTHON) scripts/pnr_report.py --hold $(HOLD_DIR)/gated0.log
+	! $(PYTHON) scripts/pnr_report.py --hold $(HOLD_DIR)/gated1.log > $(HOLD_DIR)/gated1.report
+	cat $(HOLD_DIR)/gated1.report
+	grep -q '^| $(HOLD_DIR)/gated1.log | [1-9][0-9]* | no |$$' $(HOLD_DIR)/gated1.report
+
+# Placement picture of the committed seed by unit. It reads the routed
+# design, which the place-and-route run must write with --write.
+placement-png:
+	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/seed$(COMMITTED_SEED).routed.json \
+	    $(BUILD)/pnr/seed$(COMMITTED_SEED)-units.png --title "seed $(COMMITTED_SEED)"
 
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(COMMITTED_SEED).config $(BUILD)/pnr/barbet.bit

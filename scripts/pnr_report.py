@@ -7,6 +7,8 @@
 --pack-only   utilization of a packed design; fails if a report is missing
 --ooc         out-of-context unit runs, each clock a third faster than its
               domain's target (OOC_MARGIN); a subsystem unit's `clk` is core
+--hold        hold violations of routed runs, one log each; fails unless every
+              log has a hold figure of zero
 default       full runs (one report per seed): every clock against its target,
               hold from the matching log; fails unless the committed seed and at
               least one other meet every clock
@@ -62,20 +64,40 @@ def classify(net):
 
 
 def hold_violations(log_path):
-    """Count of hold failures nextpnr printed; None when the log has no hold figure.
+    """Hold violation count of a routed run, or None and the reason for none.
 
-    nextpnr-ecp5 prints "N Hold/min time violations" only when N is not
-    zero, so a log without that line gives no figure rather than a pass.
+    nextpnr-ecp5 checks hold for every register input in the timing analysis
+    that follows routing, and prints "N Hold/min time violations" only when
+    N is not zero. A log without that line is therefore read as zero only
+    when the analysis is in it: routing completed, its critical path and
+    Fmax reports follow, and the run finished. Each reported violation also
+    prints one path, ten at most, and the two counts must agree.
     """
     if not os.path.exists(log_path):
-        return None
-    text = open(log_path, errors="replace").read()
-    match = re.search(r"(\d+) Hold/min time violations?|(\d+) hold violations?", text, re.I)
-    if match:
-        return int(match.group(1) or match.group(2))
-    if re.search(r"hold (check|slack)", text, re.I):
-        return 0
-    return None
+        return None, "log missing"
+    with open(log_path, errors="replace") as handle:
+        lines = handle.read().splitlines()
+
+    routed = [i for i, line in enumerate(lines) if line.startswith("Info: Routing complete.")]
+    if not routed:
+        return None, "not routed"
+    final = lines[routed[-1]:]
+    if not any(line.startswith("Info: Critical path report for clock") for line in final) or \
+            not any(line.startswith("Info: Max frequency for clock") for line in final):
+        return None, "no post-route timing report"
+    if not any(line.startswith("Info: Program finished normally.") for line in final):
+        return None, "run did not finish"
+
+    summaries = [int(match.group(1)) for match in
+                 (re.match(r"Info: (\d+) Hold/min time violations", line) for line in final) if match]
+    paths = sum(1 for line in final
+                if re.match(r"(ERROR|Warning): Hold/min time violation for ", line))
+    if len(summaries) > 1:
+        return None, "more than one hold summary"
+    count = summaries[0] if summaries else 0
+    if paths != min(count, 10):
+        return None, "%d hold paths against a count of %d" % (paths, count)
+    return count, None
 
 
 def print_util(name, report):
@@ -88,6 +110,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pack-only", action="store_true")
     parser.add_argument("--ooc", action="store_true")
+    parser.add_argument("--hold", action="store_true")
     parser.add_argument("--committed-seed", type=int, default=1)
     parser.add_argument("reports", nargs="+")
     args = parser.parse_args()
@@ -100,6 +123,20 @@ def main():
                 print("pnr_report: %s: %s" % (path, error))
                 return 1
         return 0
+
+    if args.hold:
+        failures = 0
+        print("| Log | Hold violations | Met |")
+        print("|---|---|---|")
+        for path in args.reports:
+            holds, reason = hold_violations(path)
+            if holds is None:
+                print("| %s | no hold figure, %s | no |" % (path, reason))
+                failures += 1
+            else:
+                print("| %s | %d | %s |" % (path, holds, "yes" if holds == 0 else "no"))
+                failures += 0 if holds == 0 else 1
+        return 0 if failures == 0 else 1
 
     if args.ooc:
         failures = 0
@@ -154,9 +191,9 @@ def main():
             all_met &= met
             print("| %d | %s | %s | %.1f | %.0f | %s |" % (seed, domain, net, figures["achieved"],
                                                        target, "yes" if met else "no"))
-        holds = hold_violations(path.replace(".json", ".log"))
+        holds, reason = hold_violations(path.replace(".json", ".log"))
         if holds is None:
-            print("| %d | hold | - | no hold figures in the log | - | no |" % seed)
+            print("| %d | hold | - | no hold figure, %s | - | no |" % (seed, reason))
             all_met = False
         else:
             print("| %d | hold | - | %d violations | - | %s |" % (seed, holds,

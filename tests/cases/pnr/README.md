@@ -1,6 +1,14 @@
 # Place-and-route report cases
 
-Inputs for `make pnr-report-selftest`. Both seeds meet every clock in their
-reports. Seed 1's log carries nextpnr's hold violation line and seed 2's log
-has no hold figure, so `scripts/pnr_report.py` must report 3 hold violations
-for seed 1, no hold figures for seed 2, and fail.
+Inputs for `make pnr-report-selftest`. Every seed meets every clock in its
+report, and the logs are short excerpts in the format of nextpnr-ecp5. The
+hold reading that `scripts/pnr_report.py` must give each seed is listed in
+the following table, and the report must fail because the committed seed 1
+is not met.
+
+| Seed | Log | Hold reading |
+|---|---|---|
+| 1 | three hold violations with their three path reports | 3 violations |
+| 2 | routing completed, no timing report after it | no hold figure |
+| 3 | complete post-route timing report, no hold line | 0 violations |
+| 4 | a count of 12 with three path reports | no hold figure |
