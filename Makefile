@@ -163,7 +163,7 @@ OOC_FREQ  := 67
 ooc:
 	mkdir -p $(BUILD)/ooc
 	for unit in $(OOC_UNITS); do \
-	    ( SUBSYSTEM_FILES="$(SUBSYSTEM_FILES)" UNIT=$$unit BUILD_DIR=$(BUILD)/ooc \
+	    ( UNIT_FILES="$(SUBSYSTEM_FILES)" UNIT=$$unit BUILD_DIR=$(BUILD)/ooc \
 	        yosys -q -l $(BUILD)/ooc/$$unit.yosys.log -c flow/synth_unit.tcl && \
 	      nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --placer static \
 	        --freq $(OOC_FREQ) --json $(BUILD)/ooc/$$unit.json \
@@ -177,9 +177,29 @@ ooc:
 	    --log $(BUILD)/ooc/shell_sdram_channel.pnr.log \
 	    --report $(BUILD)/ooc/shell_sdram_channel.report.json \
 	    > /dev/null 2>&1 || true ) & \
+	( MAC_FILES="$(MAC_FILES)" BUILD_DIR=$(BUILD)/ooc \
+	    yosys -q -l $(BUILD)/ooc/shell_rgmii_mac.yosys.log -c flow/synth_rgmii_unit.tcl && \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --placer static \
+	    --pre-pack flow/ooc_rgmii_clocks.py --json $(BUILD)/ooc/shell_rgmii_mac.json \
+	    --log $(BUILD)/ooc/shell_rgmii_mac.pnr.log \
+	    --report $(BUILD)/ooc/shell_rgmii_mac.report.json \
+	    > /dev/null 2>&1 || true ) & \
 	wait
+	$(MAKE) ooc-framing
 	$(PYTHON) scripts/pnr_report.py --ooc \
-	    $(foreach u,$(OOC_UNITS) shell_sdram_channel,$(BUILD)/ooc/$(u).report.json)
+	    $(foreach u,$(OOC_UNITS) shell_sdram_channel shell_rgmii_mac shell_rgmii_framing,$(BUILD)/ooc/$(u).report.json)
+
+# The framing of one RGMII link is timed at the core clock without its MAC.
+.PHONY: ooc-framing
+ooc-framing:
+	mkdir -p $(BUILD)/ooc
+	UNIT_FILES="$(FRAMING_FILES)" UNIT=shell_rgmii_framing BUILD_DIR=$(BUILD)/ooc \
+	    yosys -q -l $(BUILD)/ooc/shell_rgmii_framing.yosys.log -c flow/synth_unit.tcl
+	nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --placer static \
+	    --freq $(OOC_FREQ) --json $(BUILD)/ooc/shell_rgmii_framing.json \
+	    --log $(BUILD)/ooc/shell_rgmii_framing.pnr.log \
+	    --report $(BUILD)/ooc/shell_rgmii_framing.report.json > /dev/null 2>&1 || true
+	$(PYTHON) scripts/pnr_report.py --ooc $(BUILD)/ooc/shell_rgmii_framing.report.json
 
 # ============================================================================
 # Release: every full-size result from committed files
@@ -202,7 +222,7 @@ planted:
 # ============================================================================
 
 UNIT_TARGETS := unit-port unit-l2tlb unit-walker unit-xbar unit-config \
-                unit-sdram unit-host unit-engine
+                unit-sdram unit-host unit-engine unit-rgmii unit-framing
 
 unit: $(UNIT_TARGETS)
 
@@ -214,6 +234,8 @@ include tb/unit/config/config.mk
 include tb/unit/sdram/sdram.mk
 include tb/unit/host/host.mk
 include tb/unit/engine/engine.mk
+include tb/unit/rgmii/rgmii.mk
+include tb/unit/framing/framing.mk
 include tb/tb.mk
 include tb/netlist.mk
 include tb/four_state.mk

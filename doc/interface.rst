@@ -466,6 +466,11 @@ Address            Name              Access  Reset       Fields
 0x10000 + 0x100e   request engine e                      engine e (0 to 5) on tenant port e + 2, section 6.6
 0x11000 + 0x100p   RGMII_CTRL        RW/RO               [0] PHY reset release, [1] link up (RO), [2] hold receiver in reset, [3] hold transmitter in reset
 0x11004 + 0x100p   RX_FRAMES         RO                  [15:0] frame starts received, wrapping
+0x11008 + 0x100p   LINK_STATUS       RO      0x00000000  [7:0] open session number or 0, [8] session open, [9] tenant port link up
+0x1100C + 0x100p   BAD_FRAMES        RO      0x00000000  [15:0] frames received with rx_good low, wrapping
+0x11010 + 0x100p   DROPPED_FRAMES    RO      0x00000000  [15:0] good frames dropped (section 10.6), wrapping
+0x11014 + 0x100p   REPLAYS           RO      0x00000000  [15:0] replays started by the FPGA, wrapping
+0x11018 + 0x100p   TX_UNDERRUNS      RO      0x00000000  [15:0] frames cut because the transmit FIFO ran dry, saturating
 0x12000            SHELL_ID          RO      0x5E110100  identification
 0x12004            SHELL_STATUS      RO                  [0] PLL A lock, [1] PLL B lock, [3:2] SDRAM channel up
 =================  ================  ======  ==========  ======================================================================
@@ -474,12 +479,13 @@ RX_FRAMES counts the rising edges of RX_DV while the receiver is out of
 reset. The shell decodes 0x12000 to 0x12FFF by bits 7:2 only, so SHELL_ID and
 SHELL_STATUS repeat every 0x100 bytes.
 
-RGMII_CTRL bit 2 holds the receive domain in reset and bit 3 the transmit
-domain. In this release neither changes the link state or decouples the
-port, and only a stopped receive clock starts the link-down sequence of the
-Barbet Subsystem Specification, section 12. The framing's registers (session
-number, bad, dropped and replay counts) are not built. No register resets the
-usb domain, which only the board reset resets.
+RGMII_CTRL bit 2 holds the receive domain in reset and runs the link-down
+sequence of section 10.7, so port p is decoupled until the bit is cleared and
+a new session opens. Bit 3 holds the transmit domain in reset and keeps the
+session. Bit 1 is the MAC's link detect, and LINK_STATUS bit 9 is the link_up
+that the framing gives the tenant port. The link counters are reset only by
+the core reset. No register resets the usb domain, which only the board reset
+resets.
 
 Request engine registers
 ------------------------
@@ -721,9 +727,9 @@ are as follows.
 RGMII links
 ===========
 
-The RGMII framing is specified here and is not yet built. The present RGMII
-ports build clocking, pin capture, link detection and the count RX_FRAMES,
-and their tenant masters are idle.
+Link p carries memory operations from a remote peer to tenant port p, and
+their replies back. The framing, its buffers and the operation executor run in
+the core domain between the MAC's frame streams and the tenant AXI4 master.
 
 Pins
 ----
@@ -760,7 +766,7 @@ Source         6            02:00:00:00:00:0p from the FPGA, not checked on rece
 EtherType      2            0x88B5, other values are dropped and counted
 Header         16           operation header, below
 Data           0 to 1,024   WRITE and successful READ_REPLY only
-Pad            0 to 30      zeros up to the minimum frame
+Pad            0 to 30      zeros up to the minimum frame, ignored on receive
 FCS            4            CRC-32
 Gap            12
 =============  ===========  ==========================================================
@@ -782,6 +788,9 @@ Byte   Bits   Field        Content
 14-15         length       payload length in bytes
 =====  =====  ===========  ================================================================
 
+A SYNC uses its tag, acknowledge and address fields for the report of section
+10.5. Fields that a frame does not use are sent as 0 and ignored on receive.
+
 The operation codes are given in the following table.
 
 ======  ===========  ===========  ===========  ==================================================
@@ -800,7 +809,9 @@ Code    Name         Direction    Sequenced    Content
 
 The reply status codes are 0 (OKAY), 1 (SLVERR on any beat, a fault record
 was raised), 2 (DECERR on any beat) and 3 (bad operation, not executed). When
-a burst returns both SLVERR and DECERR beats, the status is 2.
+a burst returns both SLVERR and DECERR beats, the status is 2. EXOKAY counts
+as OKAY. A frame with code 3, 4 or 5 that reaches the FPGA is dropped and
+counted like a reserved code.
 
 Sequence, acknowledge and replay
 --------------------------------
@@ -811,20 +822,42 @@ follows.
 1. The first sequenced frame of a session carries sequence 0, and each next
    sequenced frame carries the previous number plus 1, modulo 65,536.
 2. Every frame carries in its acknowledge field the sequence number that its
-   sender expects next. All frames before that number are accepted.
+   sender expects next, and every frame before that number is settled. The
+   peer sends the number of the next reply it expects. The FPGA sends the
+   number of its first operation not yet executed, so it acknowledges an
+   operation only after the operation's response has returned from the
+   tenant port.
 3. A receiver accepts a sequenced frame only when its CRC is good, its session
    is the current open session, its sequence number is the one expected and
-   the receiver has room for it. Otherwise the frame is dropped.
-4. The acknowledge of every frame with a good CRC and the current session is
-   used, even when the frame itself is dropped.
-5. A receiver carries its acknowledge in the next frame that it starts. When it
-   starts none within 1 us of accepting a frame, it sends an ACK frame.
+   the receiver has room for it (section 10.6). Otherwise the frame is
+   dropped.
+4. The acknowledge of every ACK, READ and WRITE frame with a good CRC and the
+   current session is used, even when the frame itself is dropped. The FPGA
+   uses a value only when it lies after the latest value used and not after
+   the sequence number that follows its last reply sent. It ignores any other
+   value.
+5. A receiver carries its acknowledge in the next frame that it starts. The
+   FPGA owes an acknowledge when its value changes, when it drops a sequenced
+   frame of the open session (a duplicate, for example) and when a session
+   opens. Unless another frame carries it first, the FPGA starts an ACK frame
+   1.0 to 1.2 us after the event, or at the end of a frame then being sent.
 6. The transmitter keeps each sequenced frame in its replay buffer until an
    acknowledge covers it. The buffer holds at most 8 KB and 32 frames, and a
-   new sequenced frame waits for room.
-7. When the oldest kept frame is not acknowledged 64 us after it was last
-   sent, the transmitter sends it again followed by every later kept frame, in
-   order. A resent frame carries the current acknowledge.
+   new sequenced frame waits for room. The FPGA reserves the room for a reply
+   before it issues the operation.
+7. When the oldest kept frame is not acknowledged 64 us after it last started
+   to be sent, the transmitter sends it again followed by every later kept
+   frame, in order. The FPGA starts the resend between 64 and 65 us after the
+   last start. A resent frame carries the current acknowledge.
+8. A frame that finds no room in the FPGA's receive buffer is dropped and is
+   recovered only by the peer's replay timeout. The buffer counts 16 bytes
+   for each operation and the data of each WRITE, 4,096 bytes in all, and
+   frees an operation's space when the operation is issued. A peer that keeps
+   its unacknowledged operations within 4,096 bytes never meets a full
+   buffer.
+9. A transmit reset (RGMII_CTRL bit 3) cuts the frame on the wire. When the
+   reset ends, the FPGA resends every kept frame from the oldest, counted as
+   one replay, and the session goes on.
 
 Each operation therefore runs exactly once and in sequence order within a
 session, and a lost frame is resent together with every frame that followed
@@ -847,12 +880,20 @@ Stream and ID            AxUSER = stream, AxID 0 for reads and 1 for writes
 Operations in execution  at most 8, the burst slots of the port
 Order                    an operation waits until every earlier operation of the other
                          kind to the same 4 KB page has its response
-Replies                  read replies in read order, write replies in write order, a read
-                         reply and a write reply in free order
+Replies                  one for each operation, in operation order, so the reply with
+                         sequence number n answers operation n of the session
 =======================  ==================================================================
 
-A WRITE frame whose data length differs from its length field is answered with
-status 3 and is not executed.
+An operation is executed when its last R beat or its B response has been
+taken. A reply copies the tag, stream, address and length of its operation.
+A READ_REPLY carries the data only when its status is 0, and is header only
+otherwise. An operation with status 3 is not issued and is answered in its
+place in the order.
+
+A WRITE frame, without its FCS, must be 30 bytes plus its length field, or 60
+bytes when that is less. A WRITE frame of any other size is answered with
+status 3 and is not executed. Bytes after the header of a READ frame are
+ignored.
 
 Sessions
 --------
@@ -861,10 +902,12 @@ The FPGA owns the session number. After a core reset it is 0, and every
 proposal uses the next number, counting from 1 and wrapping from 255 to 1. The
 rules are as follows.
 
-1. When its link comes up, the FPGA sends SYNC with a new session number every
-   100 us, a new number each time, until it receives SYNC_ACK with the number
-   of its latest SYNC. The session is then open, and both sequence spaces
-   start at 0.
+1. When its link comes up, the FPGA sends SYNC with a new session number, and
+   again with a new number 100 us after the end of each SYNC, until it
+   receives SYNC_ACK with the number of its latest SYNC. The session is then
+   open, both sequence spaces start at 0, and the FPGA sends an ACK of the new
+   session within 1 us. The peer sends no operation before a frame of the new
+   session arrives.
 2. While it waits for SYNC_ACK, the FPGA drops every frame except SYNC_ACK and
    RESTART.
 3. A peer that receives SYNC discards its replay buffer and every unfinished
@@ -876,14 +919,30 @@ rules are as follows.
    SYNC. The FPGA handles RESTART as a link drop and then proposes a new
    session.
 6. After a link drop both ends discard their replay buffers and every
-   unfinished operation. An operation without a reply has an unknown effect,
-   and a write may be partly done.
+   unfinished operation. The peer settles its operations from the next SYNC.
+
+Each SYNC reports on the last session that the FPGA opened, in the fields
+given in the following table. A SYNC sent after a second drop, before any
+SYNC_ACK, reports on the same session.
+
+===================  =============================================================
+SYNC field           Content
+===================  =============================================================
+session              proposed session number
+tag                  last session opened, 0 when none
+acknowledge          first operation of that session not executed
+address bytes 8-9    first operation of that session not issued to the tenant port
+===================  =============================================================
+
+Operations before the acknowledge were executed in full, although their
+replies may be lost. Operations from the acknowledge up to the issued number
+were issued and have an unknown effect, so a write among them may be partly
+done. Later operations were never executed.
 
 The host does not decouple or reset port 0 or 1 while its link has an open
-session, because the framing would wait for responses that a decoupled port
-never gives. It is to write RGMII_CTRL bit 2 instead, which with the framing
-will run the link-down sequence and decouple the port. In this release bit 2
-only holds the receiver in reset (section 6.5).
+session, because the port would stop answering operations in execution. It
+writes RGMII_CTRL bit 2 instead, which runs the link-down sequence of section
+10.7 and decouples the port.
 
 The constants of the framing are given in the following table.
 
@@ -898,7 +957,48 @@ Replay timeout                        64 us
 Acknowledge delay                     1 us
 SYNC and RESTART repeat               100 us
 Receive clock silence to link down    5 us
+Link-down time before return          64 core cycles at least
 ====================================  ================
+
+Receive
+-------
+
+The framing takes one word of the MAC's receive stream in every cycle. The
+outcome of each received frame is given in the following table, in order of
+precedence. A dropped frame is counted in DROPPED_FRAMES.
+
+=============================================================  ==============================================
+Frame                                                          Outcome
+=============================================================  ==============================================
+FCS error, RX_ER, under 64 bytes or overflow (rx_good low)     counted in BAD_FRAMES, nothing else
+EtherType other than 0x88B5                                    dropped
+RESTART, link not down                                         link drop, section 10.7
+SYNC_ACK with the latest SYNC's number, while waiting          session opens
+ACK of the open session                                        acknowledge used
+READ or WRITE of the open session, expected sequence, room     accepted, acknowledge used
+READ or WRITE of the open session otherwise                    dropped, acknowledge used, ACK sent
+Any other frame                                                dropped
+=============================================================  ==============================================
+
+The receive buffer holds 512 words of 8 bytes. A READ and an operation that
+fails the checks of section 10.4 take 2 words, and a WRITE takes 2 words
+plus its length / 8. A frame has room when its words fit the space free at
+its first word. Space is freed as each operation is issued, so an accepted
+operation holds it until its AXI burst has been given to the tenant port.
+
+Link drop
+---------
+
+The link goes down when the MAC's link detect falls, when RGMII_CTRL bit 2 is
+set, or when a RESTART arrives. The framing then drives link_up of tenant
+port p low, which decouples the port (Barbet Subsystem Specification,
+section 12). It discards its replay buffer, its receive buffer and every
+unfinished operation at once, and drops its AXI valid signals without
+waiting for responses, because the decoupled port answers nothing. Link_up
+rises again once it has been low for at least 64 core cycles, the MAC reports
+the link up, bit 2 is clear and PORT_STATUS.drained of the port is 1. The
+framing then proposes a new session. A transmit hold (bit 3) is not a link
+drop and keeps the session.
 
 Requests that meet
 ==================
@@ -1004,6 +1104,12 @@ address or resource, or states that their order is free.
    * - Link drop against operations in flight
      - Every accepted request of the port ends with a LINK record, and both
        ends discard unfinished operations.
+   * - Link READ and WRITE on one 4 KB page
+     - The later one waits until the earlier one has its response. Operations
+       of one kind are issued in sequence order with one AXI ID.
+   * - Link acknowledge against a replay in progress
+     - Frames that the acknowledge covers and that have not been resent are
+       not resent. The replay goes on from the first frame not covered.
    * - Port reset against the port's lookups in the L2 or walker
      - Drained does not wait for them. A result that returns after the clear
        is ignored, or answers a new lookup of the port for the same context

@@ -27,9 +27,9 @@ links that carry remote tenants on ports 0 and 1, six request engines that
 stand in for the accelerator on ports 2 to 7, and a USB FIFO bridge for the
 host. The host bridge has its own physical memory port into the channel
 arbiters, so the host can write page tables. It is not one of the eight
-tenants. The RGMII framing is specified here and is not yet built. The present
-RGMII ports build clocking, pin capture, link detection and a count of
-received frame starts, and their tenant masters are idle.
+tenants. Each RGMII link runs the memory operations of its remote tenant on
+its port through the framing of the Barbet Interface Specification, section
+10.
 
 The subsystem RTL instantiates no FPGA primitive, PLL or clock logic. Every
 clock-gated group and the configuration group are driven by two cells that
@@ -97,8 +97,8 @@ L2 TLB way                     512 x 108, pseudo dual-port   4      3     80-bit
 Walker                         parameter sized               1      6     MSHR data, walk slot state, walk cache
 Crossbar return buffers        two channels                  1      8     read data of admitted chunks, write staging
 SDRAM crossing FIFOs           per channel                   2      4     command, write data and read data
-RGMII replay buffer            8 KB per link                 2      4     frames sent and not yet acknowledged
-RGMII receive buffer           4 KB per link                 2      2     frames accepted and not yet executed
+RGMII replay buffer            8 KB per link                 2      4     replies reserved and not yet acknowledged
+RGMII receive buffer           4 KB per link                 2      2     operations accepted and not yet issued
 RGMII crossing FIFOs           per link                      2      2     transmit and receive bytes
 Request engine buffers         per engine                    6      2     data check and command buffers
 Trace buffer                   8,192 x 72 (1,024 x 18)       1      32    circular buffer of trace records
@@ -809,6 +809,20 @@ which is a margin of 2.3 on bytes. An 8 KB window over a 29.5 us round trip
 allows 278 MB/s, so the buffer never limits the 125 MB/s link. The replay
 timeout is 64 us, more than twice the round trip.
 
+The FPGA acknowledges an operation only after its response has returned, so
+the peer keeps each operation frame for the round trip plus the operation's
+time in the receive buffer and on the tenant port. A 1 KB WRITE gives its 128
+W beats in at least 2.6 us, and its response takes about 1.5 us more when it
+hits in the micro-TLB (A). The peer's round trip is then about 33.6 us, and
+its 8 KB window allows 244 MB/s, still above the line rate.
+
+The receive buffer holds an operation from acceptance until it is issued. A
+1 KB WRITE leaves it in 2.6 us while the next one takes 8.6 us on the wire,
+so at the line rate the buffer holds one or two frames. Its 4 KB holds three
+largest WRITEs and serves a tenant port that holds back write data for up to
+about 17 us. A frame that finds the buffer full is dropped and is resent by
+the peer after its replay timeout.
+
 Invalidation
 ============
 
@@ -914,8 +928,11 @@ A dropped link stops its receive clock. A toggle from the receive domain,
 sampled in the core domain, declares the link down after 5 us of silence. The
 receive domain is then held in reset and the link's tenant port is decoupled,
 so its outstanding requests end with LINK records and the port drains as in
-section 11. The link's framing discards its replay buffer, its receive buffer
-and every unfinished operation.
+section 11. The link's framing drives the port's link_up low at once,
+discards its replay buffer, its receive buffer and every unfinished operation,
+and drops its AXI valid signals without waiting for responses. The same
+sequence runs when the host sets RGMII_CTRL bit 2 and when the peer sends
+RESTART, and both are then timed from the framing's link_up falling.
 
 The timeline is given in the following table. The requirement is 1 ms from
 the receive clock stopping to the last error.
@@ -935,11 +952,14 @@ drain of eight admitted chunks per channel takes 1.83 us (section 9.1).
 
 The other seven ports run on throughout. When the clock returns, link up is
 declared once the toggle is seen again, and the receive reset is then released
-by its own synchronizer. The port leaves decouple when the link is up, unless
-the host holds it decoupled. The framing then opens a new session with a new
-session number, restarts both sequence numbers at 0 and drops every frame of
-an older session. The image is not reloaded. The session exchange is defined
-in the Barbet Interface Specification, section 10.
+by its own synchronizer. The framing raises the port's link_up again once it
+has been low for at least 64 core cycles, which is longer than the port takes
+to decouple, the link is up, RGMII_CTRL bit 2 is clear and the port reports
+drained. The port leaves decouple when link_up is high, unless the host holds
+it decoupled. The framing then opens a new session with a new session number,
+restarts both sequence numbers at 0 and drops every frame of an older
+session. The image is not reloaded. The session exchange is defined in the
+Barbet Interface Specification, section 10.5.
 
 SDRAM channel reset
 ===================
@@ -1001,18 +1021,17 @@ flight and to the far side of each of its crossings.
        nothing for channel c.
    * - eth_tx, link p
      - The frame on the wire is cut and the peer drops it on its CRC. Frames in
-       the replay buffer are kept and replayed after the reset, so the session
-       goes on and no operation is lost. In this release the transmitter
-       sends only idle.
-     - The core-side framing holds, because the FIFO is not ready.
+       the replay buffer are kept. When the reset ends, the framing resends
+       every kept frame from the oldest, so the session goes on and no
+       operation is lost.
+     - The core-side framing stops at the hold and sends nothing while the
+       FIFO is not ready.
    * - eth_rx, link p
-     - A receive clock that stops is handled as a link drop (section 12).
-       Frames in the receive FIFO are lost. They were never acknowledged, and
-       the new session discards them at both ends. A hold from RGMII_CTRL
-       bit 2 holds only the receive domain in this release.
-     - After a link drop, tenant port p is decoupled and the core side of the
-       FIFO is cleared. A hold from RGMII_CTRL bit 2 changes neither the link
-       state nor port p.
+     - A receive clock that stops and a hold from RGMII_CTRL bit 2 are both
+       handled as a link drop (section 12). Frames in the receive FIFO are
+       lost. They were never acknowledged, and the new session discards them
+       at both ends.
+     - Tenant port p is decoupled and the core side of the FIFO is cleared.
    * - usb
      - Only the board reset, which resets every domain, resets the usb domain,
        so it is never reset alone. While the usb side of its crossing is

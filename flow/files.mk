@@ -11,6 +11,11 @@ PRIM_SIM_FILES  := $(sort $(wildcard tb/prims/*.v))
 CHANNEL_FILES   := rtl/common/common_sync2.v rtl/common/common_async_fifo.v \
                    rtl/shell/shell_sdram_timer.v rtl/shell/shell_sdram_ctrl.v \
                    rtl/shell/shell_sdram_phy.v rtl/shell/shell_sdram_channel.v
+MAC_FILES       := rtl/common/common_sync2.v rtl/common/common_async_fifo.v \
+                   rtl/shell/shell_crc32.v rtl/shell/shell_rgmii_mac_pins.v \
+                   rtl/shell/shell_rgmii_mac.v
+FRAMING_FILES   := rtl/shell/shell_rgmii_ram.v rtl/shell/shell_rgmii_executor.v \
+                   rtl/shell/shell_rgmii_transmit.v rtl/shell/shell_rgmii_framing.v
 
 FPGA_TOP        := barbet_fpga_top
 ASIC_TOP        := barbet_asic_top

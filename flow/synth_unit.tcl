@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# synth_unit.tcl  Out-of-context synthesis of one subsystem unit
+# synth_unit.tcl  Out-of-context synthesis of one unit
 # ----------------------------------------------------------------------------
 
 yosys -import
@@ -7,7 +7,7 @@ yosys -import
 set build $::env(BUILD_DIR)
 set unit  $::env(UNIT)
 
-foreach file $::env(SUBSYSTEM_FILES) {
+foreach file $::env(UNIT_FILES) {
     read_verilog -defer $file
 }
 hierarchy -top $unit

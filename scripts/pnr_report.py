@@ -33,6 +33,7 @@ CLOCKS = [
     (r"clk_eth_tx|eth_tx_clk",      "eth_tx",    125.0),
     (r"rgmii0_rxc",                 "eth_rx0",   125.0),
     (r"rgmii1_rxc",                 "eth_rx1",   125.0),
+    (r"eth_rx_clk",                 "eth_rx",    125.0),
     (r"usb_clk",                    "usb",       100.0),
     (r"clk25",                      "reference",  25.0),
 ]

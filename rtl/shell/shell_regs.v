@@ -31,6 +31,13 @@ module shell_regs #(
     output [1:0]             tx_hold,
     input  [1:0]             link_up,
     input  [2*16-1:0]        rx_frames,
+    input  [1:0]             port_up,
+    input  [2*8-1:0]         session,
+    input  [1:0]             session_open,
+    input  [2*16-1:0]        bad_frames,
+    input  [2*16-1:0]        dropped_frames,
+    input  [2*16-1:0]        replays,
+    input  [2*16-1:0]        tx_underruns,
 
     // shell status
     input                    pll_a_lock,
@@ -100,6 +107,12 @@ module shell_regs #(
                 6'd0:    read_value = {28'd0, tx_hold_q[rgmii_port], rx_hold_q[rgmii_port],
                                        link_up[rgmii_port], release_q[rgmii_port]};
                 6'd1:    read_value = {16'd0, rx_frames[rgmii_port*16 +: 16]};
+                6'd2:    read_value = {22'd0, port_up[rgmii_port], session_open[rgmii_port],
+                                       session[rgmii_port*8 +: 8]};
+                6'd3:    read_value = {16'd0, bad_frames[rgmii_port*16 +: 16]};
+                6'd4:    read_value = {16'd0, dropped_frames[rgmii_port*16 +: 16]};
+                6'd5:    read_value = {16'd0, replays[rgmii_port*16 +: 16]};
+                6'd6:    read_value = {16'd0, tx_underruns[rgmii_port*16 +: 16]};
                 default: read_value = 32'd0;
             endcase
         end else if (status_hit) begin

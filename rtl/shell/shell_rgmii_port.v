@@ -1,10 +1,9 @@
 // ----------------------------------------------------------------------------
-// shell_rgmii_port.v  RGMII pin placeholder with link detect
+// shell_rgmii_port.v  RGMII link: MAC, framing and PHY management
 // ----------------------------------------------------------------------------
 
 module shell_rgmii_port #(
-    // 5 us of receive clock silence at 50 MHz
-    parameter SILENCE_CYCLES = 250
+    parameter [7:0] LINK = 8'd0
 ) (
     input         core_clk,
     input         core_rst_n,
@@ -16,10 +15,20 @@ module shell_rgmii_port #(
 
     // control and status, core domain
     input         phy_release,
-    output reg    link_up,
+    input         rx_hold,
+    input         tx_hold,
+    output        link_up,
     output [15:0] rx_frames,
+    output        port_link_up,
+    input         port_drained,
+    output [7:0]  session,
+    output        session_open,
+    output [15:0] bad_frames,
+    output [15:0] dropped_frames,
+    output [15:0] replays,
+    output [15:0] tx_underruns,
 
-    // tenant AXI4 master, idle this release
+    // tenant AXI4 master
     output [3:0]  m_awid,
     output [47:0] m_awaddr,
     output [7:0]  m_awlen,
@@ -64,165 +73,115 @@ module shell_rgmii_port #(
 );
 
     // ------------------------------------------------------------------------
-    // Transmit pins
+    // MAC
     // ------------------------------------------------------------------------
 
-    // TXC is the 90 degree clock through an output DDR cell, high in the
-    // first half, so the PHY sees its edges in the middle of each nibble.
+    wire        rx_valid;
+    wire [63:0] rx_data;
+    wire [3:0]  rx_bytes;
+    wire        rx_last;
+    wire        rx_good;
+    wire        rx_active;
+    wire        tx_valid;
+    wire        tx_ready;
+    wire [63:0] tx_data;
+    wire [3:0]  tx_bytes;
+    wire        tx_last;
+    wire        tx_active;
 
-    ODDRX1F u_txc (
-        .SCLK (eth_tx90_clk),
-        .RST  (~eth_tx_rst_n),
-        .D0   (1'b1),
-        .D1   (1'b0),
-        .Q    (rgmii_txc)
+    shell_rgmii_mac u_mac (
+        .core_clk     (core_clk),
+        .core_rst_n   (core_rst_n),
+        .eth_tx_clk   (eth_tx_clk),
+        .eth_tx90_clk (eth_tx90_clk),
+        .eth_tx_rst_n (eth_tx_rst_n),
+        .eth_rx_clk   (eth_rx_clk),
+        .eth_rx_rst_n (eth_rx_rst_n),
+        .rgmii_txc    (rgmii_txc),
+        .rgmii_tx_ctl (rgmii_tx_ctl),
+        .rgmii_txd    (rgmii_txd),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_rxd    (rgmii_rxd),
+        .link_up      (link_up),
+        .rx_frames    (rx_frames),
+        .rx_valid     (rx_valid),
+        .rx_data      (rx_data),
+        .rx_bytes     (rx_bytes),
+        .rx_last      (rx_last),
+        .rx_good      (rx_good),
+        .rx_active    (rx_active),
+        .tx_valid     (tx_valid),
+        .tx_ready     (tx_ready),
+        .tx_data      (tx_data),
+        .tx_bytes     (tx_bytes),
+        .tx_last      (tx_last),
+        .tx_active    (tx_active),
+        .tx_underruns (tx_underruns)
     );
 
-    ODDRX1F u_tx_ctl (
-        .SCLK (eth_tx_clk),
-        .RST  (~eth_tx_rst_n),
-        .D0   (1'b0),
-        .D1   (1'b0),
-        .Q    (rgmii_tx_ctl)
+    // ------------------------------------------------------------------------
+    // Framing
+    // ------------------------------------------------------------------------
+
+    shell_rgmii_framing #(
+        .LINK           (LINK)
+    ) u_framing (
+        .clk            (core_clk),
+        .rst_n          (core_rst_n),
+        .mac_link_up    (link_up),
+        .rx_hold        (rx_hold),
+        .tx_hold        (tx_hold),
+        .port_link_up   (port_link_up),
+        .port_drained   (port_drained),
+        .rx_valid       (rx_valid),
+        .rx_data        (rx_data),
+        .rx_bytes       (rx_bytes),
+        .rx_last        (rx_last),
+        .rx_good        (rx_good),
+        .rx_active      (rx_active),
+        .tx_valid       (tx_valid),
+        .tx_ready       (tx_ready),
+        .tx_data        (tx_data),
+        .tx_bytes       (tx_bytes),
+        .tx_last        (tx_last),
+        .tx_active      (tx_active),
+        .m_awid         (m_awid),
+        .m_awaddr       (m_awaddr),
+        .m_awlen        (m_awlen),
+        .m_awsize       (m_awsize),
+        .m_awburst      (m_awburst),
+        .m_awuser       (m_awuser),
+        .m_awvalid      (m_awvalid),
+        .m_awready      (m_awready),
+        .m_wdata        (m_wdata),
+        .m_wstrb        (m_wstrb),
+        .m_wlast        (m_wlast),
+        .m_wvalid       (m_wvalid),
+        .m_wready       (m_wready),
+        .m_bid          (m_bid),
+        .m_bresp        (m_bresp),
+        .m_bvalid       (m_bvalid),
+        .m_bready       (m_bready),
+        .m_arid         (m_arid),
+        .m_araddr       (m_araddr),
+        .m_arlen        (m_arlen),
+        .m_arsize       (m_arsize),
+        .m_arburst      (m_arburst),
+        .m_aruser       (m_aruser),
+        .m_arvalid      (m_arvalid),
+        .m_arready      (m_arready),
+        .m_rid          (m_rid),
+        .m_rdata        (m_rdata),
+        .m_rresp        (m_rresp),
+        .m_rlast        (m_rlast),
+        .m_rvalid       (m_rvalid),
+        .m_rready       (m_rready),
+        .session        (session),
+        .session_open   (session_open),
+        .bad_frames     (bad_frames),
+        .dropped_frames (dropped_frames),
+        .replays        (replays)
     );
-
-    genvar n;
-    generate
-        for (n = 0; n < 4; n = n + 1) begin : g_txd
-            ODDRX1F u_txd (
-                .SCLK (eth_tx_clk),
-                .RST  (~eth_tx_rst_n),
-                .D0   (1'b0),
-                .D1   (1'b0),
-                .Q    (rgmii_txd[n])
-            );
-        end
-    endgenerate
-
-    // ------------------------------------------------------------------------
-    // Receive pins
-    // ------------------------------------------------------------------------
-
-    // The nibbles are captured so the pins sit in their I/O cells, and only
-    // the frame starts are used this release.
-
-    wire       rx_ctl_rise;
-    wire       rx_ctl_fall;
-    wire [3:0] rx_data_rise;
-    wire [3:0] rx_data_fall;
-
-    (* keep *)
-    IDDRX1F u_rx_ctl (
-        .D    (rgmii_rx_ctl),
-        .SCLK (eth_rx_clk),
-        .RST  (1'b0),
-        .Q0   (rx_ctl_rise),
-        .Q1   (rx_ctl_fall)
-    );
-
-    generate
-        for (n = 0; n < 4; n = n + 1) begin : g_rxd
-            (* keep *)
-            IDDRX1F u_rxd (
-                .D    (rgmii_rxd[n]),
-                .SCLK (eth_rx_clk),
-                .RST  (1'b0),
-                .Q0   (rx_data_rise[n]),
-                .Q1   (rx_data_fall[n])
-            );
-        end
-    endgenerate
-
-    // ------------------------------------------------------------------------
-    // Receive clock activity
-    // ------------------------------------------------------------------------
-
-    // The divider runs through every receive reset, because the link is
-    // declared up from its toggles and the receive reset is released only
-    // after that. Its initial value stands in for a reset.
-
-    reg [3:0] rx_divider;
-
-    initial begin
-        rx_divider = 4'd0;
-    end
-
-    always @(posedge eth_rx_clk) begin
-        rx_divider <= rx_divider + 4'd1;
-    end
-
-    // Bit 3 toggles every 64 ns at 125 MHz, slower than three core cycles,
-    // and every 3.2 us at 2.5 MHz, inside the silence limit.
-    localparam [7:0] SILENCE_LAST = SILENCE_CYCLES - 1;
-
-    (* ASYNC_REG = "TRUE" *) reg [1:0] activity_sync;
-    reg                              activity_seen;
-    reg [7:0]                        silence;
-
-    always @(posedge core_clk) begin
-        activity_sync <= {activity_sync[0], rx_divider[3]};
-    end
-
-    always @(posedge core_clk) begin
-        if (!core_rst_n) begin
-            activity_seen <= 1'b0;
-            silence       <= 8'd0;
-            link_up       <= 1'b0;
-        end else begin
-            activity_seen <= activity_sync[1];
-            if (activity_seen != activity_sync[1]) begin
-                silence <= 8'd0;
-                link_up <= 1'b1;
-            end else if (silence == SILENCE_LAST) begin
-                link_up <= 1'b0;
-            end else begin
-                silence <= silence + 8'd1;
-            end
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Frame starts
-    // ------------------------------------------------------------------------
-
-    reg rx_valid_last;
-    reg rx_frame_toggle;
-
-    always @(posedge eth_rx_clk) begin
-        if (!eth_rx_rst_n) begin
-            rx_valid_last   <= 1'b0;
-            rx_frame_toggle <= 1'b0;
-        end else begin
-            rx_valid_last <= rx_ctl_rise;
-            if (rx_ctl_rise && !rx_valid_last) begin
-                rx_frame_toggle <= ~rx_frame_toggle;
-            end
-        end
-    end
-
-    // Frame starts are at least 84 byte times apart, far slower than the
-    // three core cycles the toggle synchronizer needs.
-    (* ASYNC_REG = "TRUE" *) reg [1:0] frame_sync;
-    reg                              frame_seen;
-    reg [15:0]                       frame_count;
-
-    always @(posedge core_clk) begin
-        frame_sync <= {frame_sync[0], rx_frame_toggle};
-    end
-
-    always @(posedge core_clk) begin
-        if (!core_rst_n) begin
-            frame_seen  <= 1'b0;
-            frame_count <= 16'd0;
-        end else begin
-            frame_seen <= frame_sync[1];
-            if (frame_seen != frame_sync[1]) begin
-                frame_count <= frame_count + 16'd1;
-            end
-        end
-    end
-
-    assign rx_frames = frame_count;
 
     // ------------------------------------------------------------------------
     // Management and PHY reset
@@ -274,34 +233,6 @@ module shell_rgmii_port #(
         .Q    (rgmii_phy_rst_n)
     );
 
-    // ------------------------------------------------------------------------
-    // Idle tenant master
-    // ------------------------------------------------------------------------
-
-    assign m_awid    = 4'd0;
-    assign m_awaddr  = 48'd0;
-    assign m_awlen   = 8'd0;
-    assign m_awsize  = 3'd3;
-    assign m_awburst = 2'd1;
-    assign m_awuser  = 8'd0;
-    assign m_awvalid = 1'b0;
-    assign m_wdata   = 64'd0;
-    assign m_wstrb   = 8'd0;
-    assign m_wlast   = 1'b0;
-    assign m_wvalid  = 1'b0;
-    assign m_bready  = 1'b1;
-    assign m_arid    = 4'd0;
-    assign m_araddr  = 48'd0;
-    assign m_arlen   = 8'd0;
-    assign m_arsize  = 3'd3;
-    assign m_arburst = 2'd1;
-    assign m_aruser  = 8'd0;
-    assign m_arvalid = 1'b0;
-    assign m_rready  = 1'b1;
-
-    // unused inputs and captures
-    wire unused = &{1'b0, m_awready, m_wready, m_bid, m_bresp, m_bvalid, m_arready,
-                    m_rid, m_rdata, m_rresp, m_rlast, m_rvalid,
-                    rx_ctl_fall, rx_data_rise, rx_data_fall, mdio_rise, mdio_fall};
+    wire unused = &{1'b0, mdio_rise, mdio_fall};
 
 endmodule

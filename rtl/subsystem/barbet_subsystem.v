@@ -42,6 +42,7 @@ module barbet_subsystem #(
     input  [7:0]       t_rready,
 
     input  [7:0]       link_up,
+    output [7:0]       port_drained,
 
     // DRAM ports
     output [1:0]       dm_valid,
@@ -134,7 +135,6 @@ module barbet_subsystem #(
     wire [7:0]         port_decouple;
     wire [7:0]         port_link_down;
     wire [7:0]         port_clear;
-    wire [7:0]         port_drained;
     wire [8*8-1:0]     port_weight;
 
     // invalidation

@@ -91,6 +91,9 @@ module barbet_asic_top #(
     output [31:0]      rb_rdata
 );
 
+    // The accelerator reads the drained flags through PORT_STATUS.
+    wire [7:0] unused_drained;
+
     barbet_subsystem #(
         .WALKS      (WALKS)
     ) u_subsystem (
@@ -128,6 +131,7 @@ module barbet_asic_top #(
         .t_rvalid   (t_rvalid),
         .t_rready   (t_rready),
         .link_up    (link_up),
+        .port_drained (unused_drained),
         .dm_valid   (dm_valid),
         .dm_ready   (dm_ready),
         .dm_write   (dm_write),

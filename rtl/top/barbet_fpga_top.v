@@ -225,7 +225,10 @@ module barbet_fpga_top #(
     wire [31:0]     shell_rb_rdata;
 
     // Engine ports have no link and are always up.
-    wire [7:0]      link_up = {6'b111111, rgmii_link_up};
+    wire [1:0]      rgmii_port_up;
+    wire [7:0]      link_up = {6'b111111, rgmii_port_up};
+    wire [7:0]      port_drained;
+    wire            unused_drained = &{1'b0, port_drained[7:2]};
 
     barbet_subsystem u_subsystem (
         .clk        (core_clk),
@@ -262,6 +265,7 @@ module barbet_fpga_top #(
         .t_rvalid   (t_rvalid),
         .t_rready   (t_rready),
         .link_up    (link_up),
+        .port_drained (port_drained),
         .dm_valid   (dm_valid),
         .dm_ready   (dm_ready),
         .dm_write   (dm_write),
@@ -443,6 +447,12 @@ module barbet_fpga_top #(
     wire [ENGINES*32-1:0] eng_rdata;
     wire [1:0]            phy_release;
     wire [2*16-1:0]       rx_frames;
+    wire [2*8-1:0]        link_session;
+    wire [1:0]            link_open;
+    wire [2*16-1:0]       bad_frames;
+    wire [2*16-1:0]       dropped_frames;
+    wire [2*16-1:0]       replays;
+    wire [2*16-1:0]       tx_underruns;
 
     shell_regs #(
         .ENGINES     (ENGINES)
@@ -467,6 +477,13 @@ module barbet_fpga_top #(
         .tx_hold     (rgmii_tx_hold),
         .link_up     (rgmii_link_up),
         .rx_frames   (rx_frames),
+        .port_up     (rgmii_port_up),
+        .session     (link_session),
+        .session_open (link_open),
+        .bad_frames  (bad_frames),
+        .dropped_frames (dropped_frames),
+        .replays     (replays),
+        .tx_underruns (tx_underruns),
         .pll_a_lock  (pll_a_lock),
         .pll_b_lock  (pll_b_lock),
         .sdram_up    (dm_up)
@@ -527,10 +544,12 @@ module barbet_fpga_top #(
     endgenerate
 
     // ========================================================================
-    // RGMII placeholders, tenant ports 0 and 1
+    // RGMII links, tenant ports 0 and 1
     // ========================================================================
 
-    shell_rgmii_port u_rgmii0 (
+    shell_rgmii_port #(
+        .LINK            (8'd0)
+    ) u_rgmii0 (
         .core_clk        (core_clk),
         .core_rst_n      (core_rst_n),
         .eth_tx_clk      (eth_tx_clk),
@@ -539,8 +558,18 @@ module barbet_fpga_top #(
         .eth_rx_clk      (rgmii0_rxc),
         .eth_rx_rst_n    (eth_rx_rst_n[0]),
         .phy_release     (phy_release[0]),
+        .rx_hold         (rgmii_rx_hold[0]),
+        .tx_hold         (rgmii_tx_hold[0]),
         .link_up         (rgmii_link_up[0]),
         .rx_frames       (rx_frames[0 +: 16]),
+        .port_link_up    (rgmii_port_up[0]),
+        .port_drained    (port_drained[0]),
+        .session         (link_session[0 +: 8]),
+        .session_open    (link_open[0]),
+        .bad_frames      (bad_frames[0 +: 16]),
+        .dropped_frames  (dropped_frames[0 +: 16]),
+        .replays         (replays[0 +: 16]),
+        .tx_underruns    (tx_underruns[0 +: 16]),
         .m_awid          (t_awid[0 +: 4]),
         .m_awaddr        (t_awaddr[0 +: 48]),
         .m_awlen         (t_awlen[0 +: 8]),
@@ -582,7 +611,9 @@ module barbet_fpga_top #(
         .rgmii_phy_rst_n (rgmii0_phy_rst_n)
     );
 
-    shell_rgmii_port u_rgmii1 (
+    shell_rgmii_port #(
+        .LINK            (8'd1)
+    ) u_rgmii1 (
         .core_clk        (core_clk),
         .core_rst_n      (core_rst_n),
         .eth_tx_clk      (eth_tx_clk),
@@ -591,8 +622,18 @@ module barbet_fpga_top #(
         .eth_rx_clk      (rgmii1_rxc),
         .eth_rx_rst_n    (eth_rx_rst_n[1]),
         .phy_release     (phy_release[1]),
+        .rx_hold         (rgmii_rx_hold[1]),
+        .tx_hold         (rgmii_tx_hold[1]),
         .link_up         (rgmii_link_up[1]),
         .rx_frames       (rx_frames[16 +: 16]),
+        .port_link_up    (rgmii_port_up[1]),
+        .port_drained    (port_drained[1]),
+        .session         (link_session[8 +: 8]),
+        .session_open    (link_open[1]),
+        .bad_frames      (bad_frames[16 +: 16]),
+        .dropped_frames  (dropped_frames[16 +: 16]),
+        .replays         (replays[16 +: 16]),
+        .tx_underruns    (tx_underruns[16 +: 16]),
         .m_awid          (t_awid[4 +: 4]),
         .m_awaddr        (t_awaddr[48 +: 48]),
         .m_awlen         (t_awlen[8 +: 8]),

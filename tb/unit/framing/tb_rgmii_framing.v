@@ -1,0 +1,1009 @@
+// ----------------------------------------------------------------------------
+// tb_rgmii_framing.v  Link framing bench with a stream-level peer
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+// verilator lint_off BLKSEQ
+// verilator lint_off UNUSEDSIGNAL
+// verilator lint_off WIDTHTRUNC
+// verilator lint_off WIDTHEXPAND
+
+module tb_rgmii_framing;
+
+    // ========================================================================
+    // Clocks, reset and the device
+    // ========================================================================
+
+    reg clk = 1'b0;
+    always #10 clk = ~clk;
+
+    reg rst_n   = 1'b0;
+    reg rx_hold = 1'b0;
+    reg tx_hold = 1'b0;
+    reg host_decouple = 1'b0;
+
+    wire        port_link_up;
+    wire        port_drained;
+    wire        link_up;
+    wire [15:0] rx_frames;
+    wire [7:0]  session;
+    wire        session_open;
+    wire [15:0] bad_frames;
+    wire [15:0] dropped_frames;
+    wire [15:0] replays;
+    wire [15:0] tx_underruns;
+
+    wire [3:0]  awid;
+    wire [47:0] awaddr;
+    wire [7:0]  awlen;
+    wire [2:0]  awsize;
+    wire [1:0]  awburst;
+    wire [7:0]  awuser;
+    wire        awvalid;
+    wire        awready;
+    wire [63:0] wdata;
+    wire [7:0]  wstrb;
+    wire        wlast;
+    wire        wvalid;
+    wire        wready;
+    wire [3:0]  bid;
+    wire [1:0]  bresp;
+    wire        bvalid;
+    wire        bready;
+    wire [3:0]  arid;
+    wire [47:0] araddr;
+    wire [7:0]  arlen;
+    wire [2:0]  arsize;
+    wire [1:0]  arburst;
+    wire [7:0]  aruser;
+    wire        arvalid;
+    wire        arready;
+    wire [3:0]  rid;
+    wire [63:0] rdata;
+    wire [1:0]  rresp;
+    wire        rlast;
+    wire        rvalid;
+    wire        rready;
+    wire        mdio;
+
+    pullup (mdio);
+
+    shell_rgmii_port #(
+        .LINK            (8'd0)
+    ) u_port (
+        .core_clk        (clk),
+        .core_rst_n      (rst_n),
+        .eth_tx_clk      (1'b0),
+        .eth_tx90_clk    (1'b0),
+        .eth_tx_rst_n    (1'b0),
+        .eth_rx_clk      (1'b0),
+        .eth_rx_rst_n    (1'b0),
+        .phy_release     (1'b1),
+        .rx_hold         (rx_hold),
+        .tx_hold         (tx_hold),
+        .link_up         (link_up),
+        .rx_frames       (rx_frames),
+        .port_link_up    (port_link_up),
+        .port_drained    (port_drained),
+        .session         (session),
+        .session_open    (session_open),
+        .bad_frames      (bad_frames),
+        .dropped_frames  (dropped_frames),
+        .replays         (replays),
+        .tx_underruns    (tx_underruns),
+        .m_awid          (awid),
+        .m_awaddr        (awaddr),
+        .m_awlen         (awlen),
+        .m_awsize        (awsize),
+        .m_awburst       (awburst),
+        .m_awuser        (awuser),
+        .m_awvalid       (awvalid),
+        .m_awready       (awready),
+        .m_wdata         (wdata),
+        .m_wstrb         (wstrb),
+        .m_wlast         (wlast),
+        .m_wvalid        (wvalid),
+        .m_wready        (wready),
+        .m_bid           (bid),
+        .m_bresp         (bresp),
+        .m_bvalid        (bvalid),
+        .m_bready        (bready),
+        .m_arid          (arid),
+        .m_araddr        (araddr),
+        .m_arlen         (arlen),
+        .m_arsize        (arsize),
+        .m_arburst       (arburst),
+        .m_aruser        (aruser),
+        .m_arvalid       (arvalid),
+        .m_arready       (arready),
+        .m_rid           (rid),
+        .m_rdata         (rdata),
+        .m_rresp         (rresp),
+        .m_rlast         (rlast),
+        .m_rvalid        (rvalid),
+        .m_rready        (rready),
+        .rgmii_txc       (),
+        .rgmii_tx_ctl    (),
+        .rgmii_txd       (),
+        .rgmii_rx_ctl    (1'b0),
+        .rgmii_rxd       (4'd0),
+        .rgmii_mdc       (),
+        .rgmii_mdio      (mdio),
+        .rgmii_phy_rst_n ()
+    );
+
+    // The subsystem decouples the port a few cycles after link_up falls and
+    // answers nothing while it is decoupled.
+    reg [3:0] down_pipe = 4'hF;
+    always @(posedge clk) down_pipe <= {down_pipe[2:0], !port_link_up};
+    wire decoupled = down_pipe[3] || !port_link_up && down_pipe[2] || host_decouple;
+
+    tb_link_memory u_mem (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .decoupled (decoupled),
+        .drained   (port_drained),
+        .s_awid    (awid),
+        .s_awaddr  (awaddr),
+        .s_awlen   (awlen),
+        .s_awsize  (awsize),
+        .s_awburst (awburst),
+        .s_awuser  (awuser),
+        .s_awvalid (awvalid && !decoupled),
+        .s_awready (awready),
+        .s_wdata   (wdata),
+        .s_wstrb   (wstrb),
+        .s_wlast   (wlast),
+        .s_wvalid  (wvalid && !decoupled),
+        .s_wready  (wready),
+        .s_bid     (bid),
+        .s_bresp   (bresp),
+        .s_bvalid  (bvalid),
+        .s_bready  (bready),
+        .s_arid    (arid),
+        .s_araddr  (araddr),
+        .s_arlen   (arlen),
+        .s_arsize  (arsize),
+        .s_arburst (arburst),
+        .s_aruser  (aruser),
+        .s_arvalid (arvalid && !decoupled),
+        .s_arready (arready),
+        .s_rid     (rid),
+        .s_rdata   (rdata),
+        .s_rresp   (rresp),
+        .s_rlast   (rlast),
+        .s_rvalid  (rvalid),
+        .s_rready  (rready)
+    );
+
+    // ========================================================================
+    // Checks
+    // ========================================================================
+
+    integer errors = 0;
+    integer now_ns;
+    always @(posedge clk) now_ns = $time;
+
+    task fail;
+        input [8*96-1:0] what;
+        begin
+            $display("ERROR %0d ns: %0s", $time, what);
+            errors = errors + 1;
+        end
+    endtask
+
+    // ========================================================================
+    // Peer state
+    // ========================================================================
+
+    localparam OPS = 1024;
+
+    reg  [7:0]  p_session;
+    reg         p_open;
+    reg         p_can_send;
+    reg  [15:0] p_tx_seq;
+    reg  [15:0] p_acked;
+    reg  [15:0] p_rx_expected;
+    reg         p_ack_owed;
+    integer     p_progress_ns;
+
+    // operations of the current session, by sequence number
+    reg  [1:0]  op_kind   [0:OPS-1];
+    reg  [47:0] op_addr   [0:OPS-1];
+    reg  [15:0] op_length [0:OPS-1];
+    reg  [7:0]  op_tag    [0:OPS-1];
+    reg  [7:0]  op_stream [0:OPS-1];
+    reg  [3:0]  op_status [0:OPS-1];
+    reg         op_replied[0:OPS-1];
+    integer     op_first_ns [0:OPS-1];
+
+    // frames kept for replay, with their bytes
+    reg  [7:0]  kept_byte [0:64*1100-1];
+    integer     kept_len  [0:63];
+
+    // shadow of the tenant memory, 8-byte words, with words of unknown value
+    reg  [63:0] shadow  [0:8191];
+    reg         unknown [0:8191];
+
+    // behaviour
+    reg         auto_sync_ack;
+    reg         lose_next_op;
+    reg         bad_next_op;
+    reg         lose_acks;
+    reg         peer_replay_on;
+    integer     peer_window;
+
+    // observations
+    integer     syncs_seen;
+    reg  [7:0]  sync_session;
+    reg  [7:0]  sync_last;
+    reg  [15:0] sync_next;
+    reg  [15:0] sync_issued;
+    integer     sync_ns [0:7];
+    integer     replies_seen;
+    integer     reply_duplicates;
+    integer     old_session_frames;
+    integer     acks_seen;
+    integer     ack_start_ns;
+    integer     peer_replays;
+    integer     expected_bursts;
+    integer     reply_resent_ns;
+    reg  [15:0] last_ack_seen;
+
+    integer     k;
+
+    initial begin
+        p_session     = 8'd0;
+        p_open        = 1'b0;
+        p_can_send    = 1'b0;
+        p_tx_seq      = 16'd0;
+        p_acked       = 16'd0;
+        p_rx_expected = 16'd0;
+        p_ack_owed    = 1'b0;
+        p_progress_ns = 0;
+        auto_sync_ack = 1'b1;
+        lose_next_op  = 1'b0;
+        bad_next_op   = 1'b0;
+        lose_acks     = 1'b0;
+        peer_replay_on = 1'b1;
+        peer_window   = 4096;
+        syncs_seen    = 0;
+        replies_seen  = 0;
+        reply_duplicates   = 0;
+        old_session_frames = 0;
+        acks_seen     = 0;
+        peer_replays  = 0;
+        expected_bursts = 0;
+        reply_resent_ns = 0;
+        last_ack_seen = 16'd0;
+        for (k = 0; k < 8192; k = k + 1) begin
+            shadow[k]  = 64'd0;
+            unknown[k] = 1'b0;
+        end
+    end
+
+    // ========================================================================
+    // Peer transmit
+    // ========================================================================
+
+    task put_mac_header;
+        begin
+            u_port.u_mac.rx_put(8'h02); u_port.u_mac.rx_put(8'h00); u_port.u_mac.rx_put(8'h00);
+            u_port.u_mac.rx_put(8'h00); u_port.u_mac.rx_put(8'h00); u_port.u_mac.rx_put(8'h00);
+            u_port.u_mac.rx_put(8'h02); u_port.u_mac.rx_put(8'h00); u_port.u_mac.rx_put(8'h00);
+            u_port.u_mac.rx_put(8'h00); u_port.u_mac.rx_put(8'h02); u_port.u_mac.rx_put(8'h00);
+            u_port.u_mac.rx_put(8'h88); u_port.u_mac.rx_put(8'hB5);
+        end
+    endtask
+
+    // header-only frame: ACK, SYNC_ACK, RESTART, or any code for the checks
+    task send_control;
+        input [7:0]  frame_session;
+        input [3:0]  opcode;
+        input [15:0] ack;
+        integer      n;
+        begin
+            put_mac_header;
+            u_port.u_mac.rx_put(frame_session);
+            u_port.u_mac.rx_put({opcode, 4'd0});
+            u_port.u_mac.rx_put(8'd0); u_port.u_mac.rx_put(8'd0);
+            u_port.u_mac.rx_put(ack[15:8]); u_port.u_mac.rx_put(ack[7:0]);
+            for (n = 0; n < 40; n = n + 1) u_port.u_mac.rx_put(8'd0);
+            u_port.u_mac.rx_end(1'b1);
+        end
+    endtask
+
+    // A kept frame is sent with the acknowledge of the moment patched in.
+    task send_kept;
+        input [15:0] seq;
+        input        good;
+        integer      n;
+        integer      base;
+        begin
+            base = (seq % 64) * 1100;
+            kept_byte[base + 18] = p_rx_expected[15:8];
+            kept_byte[base + 19] = p_rx_expected[7:0];
+            for (n = 0; n < kept_len[seq % 64]; n = n + 1) u_port.u_mac.rx_put(kept_byte[base + n]);
+            u_port.u_mac.rx_end(good);
+            p_ack_owed = 1'b0;
+        end
+    endtask
+
+    // WRITE of 8 bytes at 0x7000 outside the peer's bookkeeping
+    task send_raw_write;
+        input [7:0]  frame_session;
+        input [15:0] seq;
+        integer      n;
+        begin
+            put_mac_header;
+            u_port.u_mac.rx_put(frame_session);
+            u_port.u_mac.rx_put(8'h20);
+            u_port.u_mac.rx_put(seq[15:8]); u_port.u_mac.rx_put(seq[7:0]);
+            u_port.u_mac.rx_put(8'd0); u_port.u_mac.rx_put(8'd0);
+            u_port.u_mac.rx_put(8'h01); u_port.u_mac.rx_put(8'h01);
+            for (n = 0; n < 4; n = n + 1) u_port.u_mac.rx_put(8'd0);
+            u_port.u_mac.rx_put(8'h70); u_port.u_mac.rx_put(8'h00);
+            u_port.u_mac.rx_put(8'd0); u_port.u_mac.rx_put(8'd8);
+            for (n = 0; n < 30; n = n + 1) u_port.u_mac.rx_put(8'hAA);
+            u_port.u_mac.rx_end(1'b1);
+        end
+    endtask
+
+    function [63:0] pattern;
+        input [47:0] addr;
+        input [15:0] salt;
+        begin
+            pattern = {salt, addr} ^ {addr[23:0], 8'h5A, addr[31:0]};
+        end
+    endfunction
+
+    function [3:0] expect_status;
+        input        is_write;
+        input [47:0] addr;
+        input [15:0] length;
+        input        mismatch;
+        reg   [12:0] stop;
+        integer      n;
+        reg          slv, dec;
+        begin
+            stop = {1'b0, addr[11:0]} + length[12:0];
+            slv = 1'b0;
+            dec = 1'b0;
+            if (length < 8 || length > 1024 || length[2:0] != 0 || addr[2:0] != 0 ||
+                stop > 13'd4096 || (is_write && mismatch)) begin
+                expect_status = 4'd3;
+            end else begin
+                for (n = 0; n < length / 8; n = n + 1) begin
+                    if (addr + n * 8 >= u_mem.decerr_lo && addr + n * 8 <= u_mem.decerr_hi) dec = 1'b1;
+                    else if (addr + n * 8 >= u_mem.slverr_lo && addr + n * 8 <= u_mem.slverr_hi) slv = 1'b1;
+                end
+                expect_status = dec ? 4'd2 : slv ? 4'd1 : 4'd0;
+            end
+        end
+    endfunction
+
+    // Receive buffer space of the operations not yet acknowledged
+    function integer stored_bytes;
+        input dummy;
+        integer s;
+        begin
+            stored_bytes = 0;
+            for (s = p_acked; s != p_tx_seq; s = (s + 1) % 65536) begin
+                stored_bytes = stored_bytes + 16;
+                if (op_kind[s % OPS] == 2'd2 && op_status[s % OPS] != 4'd3) stored_bytes = stored_bytes + op_length[s % OPS];
+            end
+        end
+    endfunction
+
+    // Send one operation. mismatch sends a WRITE whose data is 8 bytes short
+    // of its length field.
+    task send_op;
+        input        is_write;
+        input [47:0] addr;
+        input [15:0] length;
+        input [7:0]  tag;
+        input [7:0]  stream;
+        input        mismatch;
+        integer      n;
+        integer      base;
+        integer      data_bytes;
+        integer      slot;
+        integer      cost;
+        reg   [63:0] word;
+        begin
+            cost = 16 + (is_write ? (mismatch ? length - 8 : length) : 0);
+            if (cost > 1040) cost = 16;
+            while (!p_can_send || (p_tx_seq - p_acked) >= 16'd32 || stored_bytes(0) + cost > peer_window) @(posedge clk);
+            slot = p_tx_seq % OPS;
+            op_kind[slot]    = is_write ? 2'd2 : 2'd1;
+            op_addr[slot]    = addr;
+            op_length[slot]  = length;
+            op_tag[slot]     = tag;
+            op_stream[slot]  = stream;
+            op_status[slot]  = expect_status(is_write, addr, length, mismatch);
+            op_replied[slot] = 1'b0;
+            op_first_ns[slot] = 0;
+            base = (p_tx_seq % 64) * 1100;
+            for (n = 0; n < 14; n = n + 1) kept_byte[base + n] = 8'h00;
+            kept_byte[base + 0]  = 8'h02;
+            kept_byte[base + 6]  = 8'h02;
+            kept_byte[base + 10] = 8'h02;
+            kept_byte[base + 12] = 8'h88;
+            kept_byte[base + 13] = 8'hB5;
+            kept_byte[base + 14] = p_session;
+            kept_byte[base + 15] = is_write ? 8'h20 : 8'h10;
+            kept_byte[base + 16] = p_tx_seq[15:8];
+            kept_byte[base + 17] = p_tx_seq[7:0];
+            kept_byte[base + 20] = tag;
+            kept_byte[base + 21] = stream;
+            for (n = 0; n < 6; n = n + 1) kept_byte[base + 22 + n] = addr[47 - 8*n -: 8];
+            kept_byte[base + 28] = length[15:8];
+            kept_byte[base + 29] = length[7:0];
+            data_bytes = 0;
+            if (is_write) begin
+                data_bytes = mismatch ? length - 8 : length;
+                if (data_bytes > 1024) data_bytes = 1024;
+                for (n = 0; n < data_bytes; n = n + 1) begin
+                    word = pattern(addr + (n / 8) * 8, p_tx_seq);
+                    kept_byte[base + 30 + n] = word[(n % 8) * 8 +: 8];
+                end
+            end
+            kept_len[p_tx_seq % 64] = 30 + data_bytes;
+            while (kept_len[p_tx_seq % 64] < 60) begin
+                kept_byte[base + kept_len[p_tx_seq % 64]] = 8'h00;
+                kept_len[p_tx_seq % 64] = kept_len[p_tx_seq % 64] + 1;
+            end
+            if (p_tx_seq == p_acked) p_progress_ns = $time;
+            if (lose_next_op) begin
+                lose_next_op = 1'b0;
+            end else begin
+                send_kept(p_tx_seq, !bad_next_op);
+                bad_next_op = 1'b0;
+            end
+            p_tx_seq = p_tx_seq + 16'd1;
+        end
+    endtask
+
+    // ACK frames of the peer, 2 us after it owes one
+    integer ack_owed_ns = 0;
+    always @(posedge clk) begin
+        if (!p_ack_owed || !p_open) begin
+            ack_owed_ns = $time;
+        end else if ($time - ack_owed_ns >= 2000) begin
+            if (!lose_acks) send_control(p_session, 4'd0, p_rx_expected);
+            p_ack_owed  = 1'b0;
+            ack_owed_ns = $time;
+        end
+    end
+
+    // The peer resends every kept frame 64 us after the oldest one's last
+    // send or the last acknowledge progress.
+    integer resend;
+    always @(posedge clk) begin
+        if (!p_open || p_acked == p_tx_seq || !peer_replay_on) begin
+            p_progress_ns = $time;
+        end else if ($time - p_progress_ns >= 64000) begin
+            peer_replays = peer_replays + 1;
+            for (resend = p_acked; resend != p_tx_seq; resend = (resend + 1) % 65536) begin
+                send_kept(resend, 1'b1);
+            end
+            p_progress_ns = $time;
+        end
+    end
+
+    // ========================================================================
+    // Peer receive
+    // ========================================================================
+
+    reg  [7:0]  f_byte [0:2047];
+    integer     f_len;
+    integer     f_start_ns;
+    reg  [7:0]  f_session;
+    reg  [3:0]  f_opcode;
+    reg  [3:0]  f_status;
+    reg  [15:0] f_seq;
+    reg  [15:0] f_ack;
+    reg  [7:0]  f_tag;
+    reg  [7:0]  f_stream;
+    reg  [47:0] f_addr;
+    reg  [15:0] f_length;
+    integer     slot;
+    integer     w;
+    integer     n;
+    reg  [63:0] word;
+
+    // Settle the operations of the session that a SYNC reports on: those
+    // before next ran, those from issued on never did.
+    task settle;
+        integer s;
+        integer b;
+        begin
+            if (p_acked > sync_next) fail("operation acknowledged that the SYNC reports not executed");
+            for (s = 0; s < p_tx_seq; s = s + 1) begin
+                if (!op_replied[s] && s < sync_issued && op_status[s] != 4'd3) expected_bursts = expected_bursts + 1;
+                if (!op_replied[s] && op_kind[s] == 2'd2 && op_status[s] == 4'd0) begin
+                    for (b = 0; b < op_length[s] / 8; b = b + 1) begin
+                        w = (op_addr[s] / 8 + b) % 8192;
+                        if (s < sync_next) begin
+                            shadow[w]  = pattern(op_addr[s] + b * 8, s);
+                            unknown[w] = 1'b0;
+                        end else if (s < sync_issued) begin
+                            unknown[w] = 1'b1;
+                        end
+                    end
+                end
+                if (op_replied[s] && s >= sync_next) fail("reply seen for an operation the SYNC reports not executed");
+            end
+        end
+    endtask
+
+    always @(posedge clk) begin
+        while (u_port.u_mac.tx_pending(0) > 0) begin
+            f_len = u_port.u_mac.tx_length(0);
+            f_start_ns = u_port.u_mac.tx_time(0);
+            for (n = 0; n < f_len && n < 2048; n = n + 1) f_byte[n] = u_port.u_mac.tx_byte(n);
+            u_port.u_mac.tx_pop;
+            if (f_len < 30 || f_byte[0] != 8'h02 || f_byte[4] != 8'h01 || f_byte[5] != 8'h00 ||
+                f_byte[6] != 8'h02 || f_byte[12] != 8'h88 || f_byte[13] != 8'hB5) begin
+                fail("frame from the FPGA with a bad Ethernet header");
+            end
+            f_session = f_byte[14];
+            f_opcode  = f_byte[15][7:4];
+            f_status  = f_byte[15][3:0];
+            f_seq     = {f_byte[16], f_byte[17]};
+            f_ack     = {f_byte[18], f_byte[19]};
+            f_tag     = f_byte[20];
+            f_stream  = f_byte[21];
+            f_addr    = {f_byte[22], f_byte[23], f_byte[24], f_byte[25], f_byte[26], f_byte[27]};
+            f_length  = {f_byte[28], f_byte[29]};
+            if (f_opcode == 4'd5) begin
+                sync_ns[syncs_seen % 8] = $time;
+                syncs_seen   = syncs_seen + 1;
+                sync_session = f_session;
+                sync_last    = f_tag;
+                sync_next    = f_ack;
+                sync_issued  = {f_byte[22], f_byte[23]};
+                if (f_len != 30) fail("SYNC is not 30 bytes");
+                if (auto_sync_ack) begin
+                    if (p_session != 8'd0 && sync_last == p_session) settle;
+                    p_session     = f_session;
+                    p_open        = 1'b1;
+                    p_can_send    = 1'b0;
+                    p_tx_seq      = 16'd0;
+                    p_acked       = 16'd0;
+                    p_rx_expected = 16'd0;
+                    p_ack_owed    = 1'b0;
+                    send_control(f_session, 4'd6, 16'd0);
+                end
+            end else if (f_opcode == 4'd0 || f_opcode == 4'd3 || f_opcode == 4'd4) begin
+                if (!p_open || f_session != p_session) begin
+                    old_session_frames = old_session_frames + 1;
+                end else begin
+                    if (f_opcode == 4'd0) begin
+                        acks_seen    = acks_seen + 1;
+                        ack_start_ns = f_start_ns;
+                    end
+                    if (f_opcode == 4'd0 && (f_seq != 0 || f_len != 30)) fail("ACK frame with a sequence or data");
+                    if (f_ack - p_acked <= p_tx_seq - p_acked) begin
+                        if (f_ack != p_acked) p_progress_ns = $time;
+                        p_acked = f_ack;
+                    end else begin
+                        fail("acknowledge beyond the operations sent");
+                    end
+                    last_ack_seen = f_ack;
+                    p_can_send = 1'b1;
+                    if (f_opcode != 4'd0) begin
+                        p_ack_owed = 1'b1;
+                        slot = f_seq % OPS;
+                        if (f_seq != p_rx_expected) begin
+                            reply_duplicates = reply_duplicates + 1;
+                            if (op_first_ns[slot] != 0 && reply_resent_ns == 0) reply_resent_ns = f_start_ns - op_first_ns[slot];
+                        end else begin
+                            op_first_ns[slot] = f_start_ns;
+                            p_rx_expected = p_rx_expected + 16'd1;
+                            replies_seen  = replies_seen + 1;
+                            op_replied[slot] = 1'b1;
+                            if (f_opcode != op_kind[slot] + 2) fail("reply code does not match the operation");
+                            if (f_tag != op_tag[slot] || f_stream != op_stream[slot] ||
+                                f_addr != op_addr[slot] || f_length != op_length[slot]) begin
+                                fail("reply fields differ from the request");
+                            end
+                            if (f_status != op_status[slot]) begin
+                                $display("  seq %0d status %0d, expected %0d", f_seq, f_status, op_status[slot]);
+                                fail("reply status");
+                            end
+                            if (f_ack < f_seq + 16'd1) fail("reply acknowledges less than its own operation");
+                            if (op_status[slot] != 4'd3) expected_bursts = expected_bursts + 1;
+                            if (f_opcode == 4'd3 && f_status == 4'd0) begin
+                                if (f_len != 30 + f_length) fail("READ_REPLY length");
+                                for (w = 0; w < f_length / 8; w = w + 1) begin
+                                    for (n = 0; n < 8; n = n + 1) word[n*8 +: 8] = f_byte[30 + w*8 + n];
+                                    if (!unknown[(f_addr / 8 + w) % 8192] && word !== shadow[(f_addr / 8 + w) % 8192]) begin
+                                        $display("  seq %0d word %0d: %h, expected %h", f_seq, w, word, shadow[(f_addr / 8 + w) % 8192]);
+                                        fail("read data");
+                                    end
+                                end
+                            end else if (f_len != 30) begin
+                                fail("reply without data is not 30 bytes");
+                            end
+                            if (f_opcode == 4'd4 && f_status == 4'd0) begin
+                                for (w = 0; w < f_length / 8; w = w + 1) begin
+                                    shadow[(f_addr / 8 + w) % 8192]  = pattern(f_addr + w * 8, f_seq);
+                                    unknown[(f_addr / 8 + w) % 8192] = 1'b0;
+                                end
+                            end
+                        end
+                    end
+                end
+            end else begin
+                fail("unexpected operation code from the FPGA");
+            end
+        end
+    end
+
+    // ========================================================================
+    // Test steps
+    // ========================================================================
+
+    task wait_us;
+        input integer us;
+        begin
+            #(us * 1000);
+        end
+    endtask
+
+    task wait_replies;
+        input integer timeout_us;
+        integer t;
+        begin
+            t = 0;
+            while (p_rx_expected != p_tx_seq && t < timeout_us * 50) begin
+                @(posedge clk);
+                t = t + 1;
+            end
+            if (p_rx_expected != p_tx_seq) begin
+                $display("  replies %0d of %0d", p_rx_expected, p_tx_seq);
+                fail("replies missing");
+            end
+        end
+    endtask
+
+    task wait_open;
+        input integer timeout_us;
+        integer t;
+        begin
+            t = 0;
+            while (!(p_can_send && session_open) && t < timeout_us * 50) begin
+                @(posedge clk);
+                t = t + 1;
+            end
+            if (!p_can_send || !session_open) fail("session did not open");
+        end
+    endtask
+
+    task check_bursts;
+        begin
+            if (u_mem.reads + u_mem.writes != expected_bursts) begin
+                $display("  bursts %0d, expected %0d", u_mem.reads + u_mem.writes, expected_bursts);
+                fail("operations executed a wrong number of times");
+            end
+        end
+    endtask
+
+    task step;
+        input [8*48-1:0] name;
+        begin
+            $display("%0d ns: %0s, bad %0d dropped %0d replays %0d peer replays %0d", $time, name, bad_frames, dropped_frames, replays, peer_replays);
+        end
+    endtask
+
+    integer    i;
+    integer    len;
+    reg [47:0] addr;
+    integer    mark;
+    integer    mark2;
+    integer    seq_mark;
+    integer    drop_ns;
+    real       read_rate;
+    real       write_rate;
+    integer    ack_start_ns_dup;
+
+    initial begin
+        if ($test$plusargs("plant_status")) $display("planted: DECERR expected as SLVERR");
+        #200;
+        rst_n = 1'b1;
+        #200;
+
+        // --------------------------------------------------------------------
+        step("session open, SYNC repeated until SYNC_ACK");
+        auto_sync_ack = 1'b0;
+        u_port.u_mac.link = 1'b1;
+        while (syncs_seen < 1) @(posedge clk);
+        mark = dropped_frames;
+        send_raw_write(sync_session, 16'd0);
+        wait_us(5);
+        if (dropped_frames != mark + 1 || u_mem.writes != 0) fail("operation taken before SYNC_ACK");
+        while (syncs_seen < 2) @(posedge clk);
+        if (sync_ns[1] - sync_ns[0] < 99000 || sync_ns[1] - sync_ns[0] > 103000) fail("SYNC repeat is not 100 us");
+        if (sync_session != 8'd2) fail("second SYNC does not carry a new number");
+        if (session_open) fail("session open without SYNC_ACK");
+        auto_sync_ack = 1'b1;
+        wait_open(300);
+        if (session != 8'd3 && session != 8'd2) fail("session register");
+        if (sync_last != 8'd0 || sync_next != 16'd0) fail("first SYNC reports a previous session");
+
+        // --------------------------------------------------------------------
+        step("READ and WRITE of 8 to 1,024 bytes");
+        send_op(1, 48'h0000, 8, 8'h11, 8'h21, 0);
+        send_op(0, 48'h0000, 8, 8'h12, 8'h22, 0);
+        send_op(1, 48'h1000, 1024, 8'h13, 8'h23, 0);
+        send_op(0, 48'h1000, 1024, 8'h14, 8'h24, 0);
+        send_op(0, 48'h1000, 512, 8'h15, 8'h25, 0);
+        wait_replies(200);
+        check_bursts;
+        if (u_mem.last_user != 8'h25) fail("AxUSER is not the stream");
+
+        // --------------------------------------------------------------------
+        step("several outstanding, random sizes");
+        for (i = 0; i < 60; i = i + 1) begin
+            len  = 8 * (1 + $urandom % 128);
+            addr = ($urandom % 12) * 4096 + 8 * ($urandom % ((4096 - len) / 8 + 1));
+            send_op($urandom % 2, addr, len, i, i + 1, 0);
+        end
+        wait_replies(2000);
+        check_bursts;
+        if (u_mem.peak < 3) fail("fewer than three operations were in execution at once");
+
+        // --------------------------------------------------------------------
+        step("status codes");
+        u_mem.slverr_lo = 48'h8000; u_mem.slverr_hi = 48'h80FF;
+        u_mem.decerr_lo = 48'h8100; u_mem.decerr_hi = 48'h91FF;
+        send_op(0, 48'h2000, 12, 8'h31, 8'h01, 0);
+        send_op(0, 48'h2004, 16, 8'h32, 8'h01, 0);
+        send_op(1, 48'h2FF8, 16, 8'h33, 8'h01, 0);
+        send_op(0, 48'h2000, 0, 8'h34, 8'h01, 0);
+        send_op(1, 48'h2000, 1032, 8'h35, 8'h01, 0);
+        send_op(1, 48'h2000, 64, 8'h36, 8'h01, 1);
+        send_op(0, 48'h8000, 64, 8'h37, 8'h01, 0);
+        send_op(1, 48'h8080, 64, 8'h38, 8'h01, 0);
+        send_op(0, 48'h9000, 64, 8'h39, 8'h01, 0);
+        send_op(1, 48'h9000, 64, 8'h3A, 8'h01, 0);
+        send_op(0, 48'h80E0, 64, 8'h3B, 8'h01, 0);
+        if ($test$plusargs("plant_status")) op_status[(p_tx_seq - 1) % OPS] = 4'd1;
+        send_op(0, 48'h2000, 64, 8'h3C, 8'h01, 0);
+        wait_replies(300);
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        step("lost frame");
+        mark = dropped_frames;
+        lose_next_op = 1'b1;
+        for (i = 0; i < 4; i = i + 1) send_op(i % 2, 48'h3000 + i * 64, 64, i, 8'h02, 0);
+        wait_replies(400);
+        check_bursts;
+        if (dropped_frames - mark < 3) fail("frames after the lost one were not dropped");
+        if (peer_replays < 1) fail("peer did not replay");
+
+        // --------------------------------------------------------------------
+        step("bad CRC");
+        mark = bad_frames;
+        bad_next_op = 1'b1;
+        send_op(1, 48'h3800, 128, 8'h41, 8'h03, 0);
+        send_op(0, 48'h3800, 128, 8'h42, 8'h03, 0);
+        wait_replies(400);
+        check_bursts;
+        if (bad_frames != mark + 1) fail("bad frame not counted once");
+
+        // --------------------------------------------------------------------
+        step("duplicate");
+        mark = dropped_frames;
+        send_op(1, 48'h3C00, 64, 8'h51, 8'h04, 0);
+        wait_replies(200);
+        mark2 = acks_seen;
+        send_kept(p_tx_seq - 16'd1, 1'b1);
+        while (dropped_frames == mark) @(posedge clk);
+        drop_ns = $time;
+        wait_us(10);
+        check_bursts;
+        if (dropped_frames != mark + 1) fail("duplicate not dropped and counted");
+        if (acks_seen == mark2) fail("duplicate not answered by an ACK");
+        ack_start_ns_dup = ack_start_ns - drop_ns;
+        if (ack_start_ns - drop_ns < 1000 || ack_start_ns - drop_ns > 1300) begin
+            $display("  ACK started %0d ns after the drop", ack_start_ns - drop_ns);
+            fail("ACK delay is not 1 us");
+        end
+
+        // --------------------------------------------------------------------
+        step("lost acknowledge and the replay timeout");
+        mark = replays;
+        lose_acks = 1'b1;
+        reply_resent_ns = 0;
+        send_op(1, 48'h4000, 256, 8'h61, 8'h05, 0);
+        send_op(0, 48'h4000, 256, 8'h62, 8'h05, 0);
+        wait_replies(200);
+        wait_us(80);
+        lose_acks = 1'b0;
+        wait_us(20);
+        if (replays == mark) fail("no replay after lost acknowledges");
+        if (reply_duplicates == 0) fail("peer saw no resent reply");
+        if (reply_resent_ns < 64000 || reply_resent_ns > 66000) begin
+            $display("  resent after %0d ns", reply_resent_ns);
+            fail("replay timeout is not 64 us");
+        end
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        step("acknowledge only after execution");
+        u_mem.hold_responses = 1'b1;
+        seq_mark = p_tx_seq;
+        send_op(1, 48'h4800, 64, 8'h71, 8'h06, 0);
+        wait_us(10);
+        mark2 = acks_seen;
+        send_kept(seq_mark, 1'b1);
+        wait_us(10);
+        if (acks_seen == mark2) fail("duplicate not answered by an ACK");
+        if (p_acked > seq_mark) fail("operation acknowledged before its response");
+        u_mem.hold_responses = 1'b0;
+        wait_replies(200);
+        if (p_acked != seq_mark + 1) fail("operation not acknowledged after its response");
+
+        // --------------------------------------------------------------------
+        step("transmit hold");
+        mark = replays;
+        for (i = 0; i < 8; i = i + 1) send_op(0, 48'h1000, 1024, i, 8'h07, 0);
+        i = 0;
+        while (!(u_port.u_mac.tx_in_frame && u_port.u_mac.tx_put_ptr - u_port.u_mac.tx_start > 200) && i < 100000) begin
+            @(posedge clk);
+            i = i + 1;
+        end
+        tx_hold = 1'b1;
+        u_port.u_mac.tx_on = 1'b0;
+        wait_us(30);
+        tx_hold = 1'b0;
+        u_port.u_mac.tx_on = 1'b1;
+        wait_replies(400);
+        check_bursts;
+        if (!session_open) fail("transmit hold closed the session");
+        if (u_port.u_mac.tx_cut == 0) fail("transmit hold cut no frame");
+        if (replays == mark) fail("frames not replayed after the transmit hold");
+
+        // --------------------------------------------------------------------
+        step("receive hold runs the link-down sequence");
+        mark = session;
+        for (i = 0; i < 6; i = i + 1) send_op(i % 2, 48'h5000 + i * 256, 256, i, 8'h08, 0);
+        wait_us(3);
+        rx_hold = 1'b1;
+        wait_us(1);
+        if (port_link_up) fail("port_link_up high during receive hold");
+        if (session_open) fail("session open during receive hold");
+        wait_us(20);
+        rx_hold = 1'b0;
+        wait_open(300);
+        if (sync_last != mark) fail("SYNC does not name the previous session");
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        step("link drop with operations in execution");
+        mark = session;
+        u_mem.hold_responses = 1'b1;
+        for (i = 0; i < 10; i = i + 1) send_op(i % 2, 48'h6000 + i * 128, 128, i, 8'h09, 0);
+        wait_us(20);
+        if (u_mem.busy == 0) fail("no operation in execution at the drop");
+        u_port.u_mac.link = 1'b0;
+        wait_us(1);
+        if (port_link_up) fail("port_link_up high after link drop");
+        u_mem.hold_responses = 1'b0;
+        wait_us(10);
+        u_port.u_mac.link = 1'b1;
+        wait_open(300);
+        if (sync_last != mark) fail("SYNC does not name the dropped session");
+        if (sync_issued == 0 || sync_next > sync_issued) fail("SYNC counts");
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        step("old-session frame dropped in the new session");
+        mark = dropped_frames;
+        mark2 = u_mem.writes;
+        send_raw_write(session - 8'd1, 16'd0);
+        wait_us(5);
+        if (dropped_frames != mark + 1) fail("old-session frame not dropped");
+        if (u_mem.writes != mark2) fail("old-session frame executed");
+
+        // --------------------------------------------------------------------
+        step("operation accepted and not issued at a drop");
+        mark = session;
+        u_mem.ready_percent = 0;
+        seq_mark = p_tx_seq;
+        send_op(0, 48'h7000, 64, 8'h81, 8'h0A, 0);
+        wait_us(10);
+        u_port.u_mac.link = 1'b0;
+        wait_us(5);
+        u_mem.ready_percent = 60;
+        u_port.u_mac.link = 1'b1;
+        wait_open(300);
+        if (sync_next != seq_mark || sync_issued != seq_mark) fail("SYNC counts an operation never issued");
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        step("executed operation whose reply was lost");
+        u_port.u_mac.tx_on = 1'b0;
+        seq_mark = p_tx_seq;
+        send_op(1, 48'h7800, 64, 8'h91, 8'h0B, 0);
+        wait_us(10);
+        u_port.u_mac.link = 1'b0;
+        wait_us(5);
+        u_port.u_mac.tx_on = 1'b1;
+        u_port.u_mac.link = 1'b1;
+        wait_open(300);
+        if (sync_next != seq_mark + 1) fail("SYNC does not count the executed operation");
+        check_bursts;
+        send_op(0, 48'h7800, 64, 8'h92, 8'h0B, 0);
+        wait_replies(200);
+
+        // --------------------------------------------------------------------
+        step("RESTART");
+        mark = session;
+        send_op(1, 48'h7C00, 64, 8'hA1, 8'h0C, 0);
+        wait_replies(200);
+        send_control(8'd0, 4'd7, 16'd0);
+        wait_us(2);
+        if (port_link_up && session_open && session == mark) fail("RESTART did not drop the link");
+        wait_open(300);
+        if (session == mark) fail("no new session after RESTART");
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        step("traffic in the last session");
+        for (i = 0; i < 20; i = i + 1) begin
+            len  = 8 * (1 + $urandom % 128);
+            addr = ($urandom % 12) * 4096 + 8 * ($urandom % ((4096 - len) / 8 + 1));
+            send_op($urandom % 2, addr, len, i, i, 0);
+        end
+        wait_replies(2000);
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        // The MAC drains 125 MB/s, 0.31 words a cycle, and delivers a word
+        // every one to five cycles. The peer keeps up to 8 KB unacknowledged.
+        step("READ and WRITE streams of 1 KB at the line rate");
+        u_port.u_mac.tx_ready_percent = 31;
+        u_port.u_mac.rx_gap_max = 4;
+        u_mem.ready_percent = 100;
+        u_mem.delay_max = 20;
+        peer_window = 8192;
+        mark = $time;
+        for (i = 0; i < 40; i = i + 1) send_op(0, 48'hB000 + (i % 4) * 4096, 1024, i, 8'h0D, 0);
+        wait_replies(2000);
+        read_rate = 40.0 * 1024 * 1000 / ($time - mark);
+        mark = $time;
+        mark2 = peer_replays;
+        for (i = 0; i < 40; i = i + 1) send_op(1, 48'hB000 + (i % 4) * 4096, 1024, i, 8'h0E, 0);
+        wait_replies(2000);
+        write_rate = 40.0 * 1024 * 1000 / ($time - mark);
+        $display("  READ payload %0.1f MB/s, WRITE payload %0.1f MB/s", read_rate, write_rate);
+        if (read_rate < 100.0) fail("READ stream below 100 MB/s");
+        if (write_rate < 100.0) fail("WRITE stream below 100 MB/s");
+        if (peer_replays != mark2) fail("WRITE stream needed a replay");
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        if (u_mem.errors != 0) fail("tenant port checks");
+        if (u_port.u_mac.tx_gaps != 0) fail("transmit words not back to back");
+        $display("bad %0d dropped %0d replays %0d, peer replays %0d, duplicates %0d, old-session %0d",
+                 bad_frames, dropped_frames, replays, peer_replays, reply_duplicates, old_session_frames);
+        $display("ACK %0d ns after a duplicate, replay %0d ns after the first send, %0d operations at most in execution",
+                 ack_start_ns_dup, reply_resent_ns, u_mem.peak);
+        if (errors == 0) $display("tb_rgmii_framing: PASSED");
+        else             $display("tb_rgmii_framing: FAILED, %0d errors", errors);
+        $finish;
+    end
+
+    initial begin
+        #50_000_000;
+        fail("time-out");
+        $display("tb_rgmii_framing: FAILED, %0d errors", errors);
+        $finish;
+    end
+
+endmodule

@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# rgmii.mk  RGMII MAC unit bench in Icarus and Verilator
+# ----------------------------------------------------------------------------
+# A run passes only when its log ends with the pass line and holds no ERROR
+# line. The fault run builds a copy of the CRC with one feedback bit changed,
+# and must fail on the wire FCS check.
+
+BUILD_DIR ?= build
+
+UNIT_RGMII_DIR := $(BUILD_DIR)/unit-rgmii
+UNIT_RGMII_RTL := rtl/common/common_sync2.v \
+                  rtl/common/common_reset_sync.v \
+                  rtl/common/common_async_fifo.v \
+                  rtl/shell/shell_rgmii_mac_pins.v \
+                  rtl/shell/shell_rgmii_mac.v
+UNIT_RGMII_TB  := $(sort $(wildcard tb/prims/*.v)) \
+                  tb/unit/rgmii/tb_rgmii_stream.v \
+                  tb/unit/rgmii/tb_rgmii_mac.v
+UNIT_RGMII_SRC := $(UNIT_RGMII_TB) $(UNIT_RGMII_RTL) rtl/shell/shell_crc32.v
+
+UNIT_RGMII_PASS = grep -q '^1 passed, 0 failed$$' $(1) && ! grep -q '^ERROR' $(1)
+
+.PHONY: unit-rgmii unit-rgmii-icarus unit-rgmii-verilator unit-rgmii-faults
+
+unit-rgmii: unit-rgmii-icarus unit-rgmii-verilator unit-rgmii-faults
+
+unit-rgmii-icarus:
+	mkdir -p $(UNIT_RGMII_DIR)
+	iverilog -g2012 -o $(UNIT_RGMII_DIR)/tb.vvp -s tb_rgmii_mac $(UNIT_RGMII_SRC)
+	-vvp -n $(UNIT_RGMII_DIR)/tb.vvp > $(UNIT_RGMII_DIR)/icarus.log 2>&1
+	tail -n 3 $(UNIT_RGMII_DIR)/icarus.log
+	$(call UNIT_RGMII_PASS,$(UNIT_RGMII_DIR)/icarus.log)
+
+unit-rgmii-verilator:
+	mkdir -p $(UNIT_RGMII_DIR)
+	verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_rgmii_mac -Mdir $(UNIT_RGMII_DIR)/verilator -o vtb $(UNIT_RGMII_SRC) \
+	  > $(UNIT_RGMII_DIR)/verilator-build.log 2>&1 || (tail -n 20 $(UNIT_RGMII_DIR)/verilator-build.log; false)
+	-$(UNIT_RGMII_DIR)/verilator/vtb > $(UNIT_RGMII_DIR)/verilator.log 2>&1
+	tail -n 12 $(UNIT_RGMII_DIR)/verilator.log
+	$(call UNIT_RGMII_PASS,$(UNIT_RGMII_DIR)/verilator.log)
+
+# The changed feedback bit keeps both MACs consistent with each other, so
+# only the bench's own reference CRC can catch it.
+unit-rgmii-faults:
+	mkdir -p $(UNIT_RGMII_DIR)
+	sed 's/32'"'"'hEDB88320/32'"'"'hEDB88328/' rtl/shell/shell_crc32.v > $(UNIT_RGMII_DIR)/shell_crc32_fault.v
+	! cmp -s rtl/shell/shell_crc32.v $(UNIT_RGMII_DIR)/shell_crc32_fault.v
+	iverilog -g2012 -o $(UNIT_RGMII_DIR)/tb-fault.vvp -s tb_rgmii_mac $(UNIT_RGMII_TB) $(UNIT_RGMII_RTL) \
+	  $(UNIT_RGMII_DIR)/shell_crc32_fault.v
+	-vvp -n $(UNIT_RGMII_DIR)/tb-fault.vvp +short > $(UNIT_RGMII_DIR)/fault-crc.log 2>&1
+	grep -q '^0 passed, 1 failed' $(UNIT_RGMII_DIR)/fault-crc.log
+	grep -q 'FCS on the wire does not match the reference CRC' $(UNIT_RGMII_DIR)/fault-crc.log
+	@echo "unit-rgmii-faults: planted fault caught"
