@@ -105,6 +105,7 @@
     integer     checked_reads;
     integer     checked_writes;
     integer     checked_beats;
+    integer     port_records_expected [0:7];
 
     // test controls
     reg         allow_channel_error;
@@ -115,7 +116,7 @@
     // Expected and received fault records
     // ========================================================================
 
-    localparam EXP_MAX = 256;
+    localparam EXP_MAX = 512;
     reg         exp_used      [0:EXP_MAX-1];
     reg  [2:0]  exp_port      [0:EXP_MAX-1];
     reg         exp_write     [0:EXP_MAX-1];
@@ -149,6 +150,7 @@
                 port_accepts[i]     = 0;
                 port_last_accept[i] = 64'd0;
                 port_last_wbeat[i]  = 64'd0;
+                port_records_expected[i] = 0;
             end
             checked_reads  = 0;
             checked_writes = 0;
@@ -301,6 +303,7 @@
             e = -1;
             for (c = 0; c < EXP_MAX && e < 0; c = c + 1)
                 if (!exp_used[c]) e = c;
+            port_records_expected[tx_port[t]] = port_records_expected[tx_port[t]] + 1;
             if (e < 0)
                 error("expected fault record list full");
             else begin

@@ -2,32 +2,1059 @@
 // tb_tests_ports.vh  Port, fault, reset and share tests
 // ----------------------------------------------------------------------------
 
-    task test_utlb_alias_copy;
-        error("test not written");
+    // ========================================================================
+    // Shared helpers
+    // ========================================================================
+
+    // Ports with a traffic source in this bench. Ports 0 and 1 get one when
+    // their RGMII peers carry operations.
+    function port_driven(input integer port);
+        port_driven = port >= 2;
+    endfunction
+
+    // offset of a line on the given channel, base or the line after it
+    // (base has bit 6 clear)
+    function [47:0] channel_offset(input [47:0] frame, input [47:0] base, input channel);
+        channel_offset = (^{frame[26:12], base[11:6]} == channel) ? base : base + 48'h40;
+    endfunction
+
+    task channels_hold(input [1:0] mask);
+        reg [31:0] status;
+        reg [63:0] start;
+        begin
+            host_reg_write(R_CHAN_CTRL, {30'd0, mask});
+            start  = $time;
+            status = 32'h3;
+            while ((status[1:0] & mask) != 2'd0 && $time - start < 20000)
+                host_reg_read(R_CHAN_STATUS, status);
+            if ((status[1:0] & mask) != 2'd0) begin
+                $sformat(message, "CHAN_STATUS %h still shows a held channel up", status);
+                error(message);
+            end
+        end
     endtask
+
+    task channels_release;
+        reg [31:0] status;
+        reg [63:0] start;
+        begin
+            host_reg_write(R_CHAN_CTRL, 32'd0);
+            start  = $time;
+            status = 32'd0;
+            while (status[1:0] != 2'b11 && $time - start < 300000)
+                host_reg_read(R_CHAN_STATUS, status);
+            if (status[1:0] != 2'b11) error("a channel did not come back after its reset");
+        end
+    endtask
+
+    task directed_wait_accept(input integer engine, input integer accepts);
+        reg [63:0] start;
+        begin
+            start = $time;
+            while (port_accepts[engine + 2] == accepts && $time - start < 20000) #100;
+            if (port_accepts[engine + 2] == accepts) begin
+                $sformat(message, "port %0d did not accept the directed burst", engine + 2);
+                error(message);
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // utlb_alias_copy
+    // ========================================================================
+
+    // The source page at VA 0x1000_0000 and the destination page at VA
+    // 0x2000_0000 share VPN[15:0], so they meet in the micro-TLB comparators.
+    // Once both are resident nothing may remove either: no invalidation runs,
+    // the port uses only these two pages of its context, and fills replace
+    // entries in turn among 32. The bound on misses and walks during the copy
+    // is therefore zero. The port has no hit counter, so hits are given as
+    // accepted bursts less CNT_MISSES.
+    localparam [47:0] ALIAS_SOURCE      = 48'h0000_1000_0000;
+    localparam [47:0] ALIAS_DESTINATION = 48'h0000_2000_0000;
+
+    task test_utlb_alias_copy;
+        integer    round;
+        integer    rounds;
+        integer    bursts;
+        integer    accepts;
+        reg [47:0] source_frame;
+        reg [47:0] destination_frame;
+        reg [31:0] misses_warm;
+        reg [31:0] walks_warm;
+        reg [31:0] misses;
+        reg [31:0] walks;
+        reg [31:0] reads;
+        reg [31:0] writes;
+        reg [63:0] start;
+        begin
+            rounds = long_run ? 32 : 4;
+            engine_context(0);
+            engine_pages(0, ALIAS_SOURCE, 1, 16'hA11A, source_frame);
+            engine_pages(0, ALIAS_DESTINATION, 1, 16'hA11A, destination_frame);
+            tables_flush;
+            ref_sync;
+
+            // first touch of each page
+            engine_directed_mode(0, 16'hA11A);
+            engine_access(0, ALIAS_SOURCE, 8'd7, 4'd1, 1'b0, engine_user(0));
+            engine_access(0, ALIAS_DESTINATION, 8'd7, 4'd2, 1'b1, engine_user(0));
+            counter_read(2, 8'h08, misses_warm);
+            counter_read(2, 8'h0C, walks_warm);
+            $sformat(message, "first touch of both pages: CNT_MISSES %0d, CNT_WALKS %0d", misses_warm, walks_warm);
+            note(message);
+            if (walks_warm != 2) error("the first touch of the two pages did not walk exactly twice");
+            if (misses_warm != 2) error("the first touch of the two pages did not miss exactly twice");
+
+            // Burst n starts at (n x 0x1000_0040) mod 0x2000_0000, so even
+            // bursts read the source and odd ones write the destination, one
+            // line further each time.
+            accepts = port_accepts[2];
+            start   = $time;
+            for (round = 0; round < rounds; round = round + 1) begin
+                engine_program(0, ALIAS_SOURCE, 32'h2000_0000, 32'h1000_0040, 8'd7, 8'hAA,
+                               engine_user(0), 4'd0, 4'd4, 5'd4, 32'd64, 16'hA11A);
+                engine_start(0);
+                engine_wait_done(0, 400000);
+                engine_expect_clean(0);
+                engine_read(0, E_RD_BURSTS, reads);
+                engine_read(0, E_WR_BURSTS, writes);
+                if (reads != 32 || writes != 32) begin
+                    $sformat(message, "copy round %0d completed %0d reads and %0d writes, not 32 and 32",
+                             round, reads, writes);
+                    error(message);
+                end
+            end
+            bursts = port_accepts[2] - accepts;
+            counter_read(2, 8'h08, misses);
+            counter_read(2, 8'h0C, walks);
+            misses = misses - misses_warm;
+            walks  = walks - walks_warm;
+            $sformat(message, "copy of %0d bursts in %0d ns: %0d micro-TLB misses, %0d walks, %0d bursts hit (bound: 0 misses, 0 walks)",
+                     bursts, $time - start, misses, walks, bursts - misses);
+            note(message);
+            if (misses != 0) begin
+                $sformat(message, "%0d of %0d copy bursts missed in the micro-TLB after both pages were resident",
+                         misses, bursts);
+                error(message);
+            end
+            if (walks != 0) begin
+                $sformat(message, "%0d walks during the copy, after both pages were walked", walks);
+                error(message);
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // fault_all_ports
+    // ========================================================================
+
+    // Every driven port runs bypass traffic through context 9. One register
+    // write disables the context, so all ports fault CONTEXT from the same
+    // cycle, and a second write ends the faults. The host pops nothing while
+    // they run, so the fault queue fills and drops.
+    localparam FAULT_CONTEXT = 9;
+
+    // The mirror takes a register write when the bridge answers it, some
+    // hundreds of ns after the write takes effect, so under traffic it would
+    // mispredict the requests in between. While context_follow is set, the
+    // enable of FAULT_CONTEXT is taken from the subsystem in the cycle it
+    // changes, and every open request may then have either outcome.
+    wire [15:0] probe_ctx_enable = `TB_SUBSYSTEM.ctx_enable;
+    reg         context_follow;
+    reg         context_enable_last;
+
+    initial context_follow = 1'b0;
+
+    always @(posedge core_clk)
+        if (context_follow && probe_ctx_enable[FAULT_CONTEXT] != context_enable_last) begin
+            context_enable_last = probe_ctx_enable[FAULT_CONTEXT];
+            mirror_enable[FAULT_CONTEXT] = context_enable_last;
+            tx_repredict_all;
+        end
 
     task test_fault_all_ports;
-        error("test not written");
+        integer    e;
+        integer    p;
+        integer    r;
+        integer    round;
+        integer    rounds;
+        integer    hold_ns;
+        integer    presented_total;
+        integer    expected_before [0:7];
+        integer    expected_half   [0:7];
+        integer    raised          [0:7];
+        integer    popped          [0:7];
+        integer    missing         [0:7];
+        reg [31:0] faults_before   [0:7];
+        reg [31:0] lost_before     [0:7];
+        reg [31:0] faults;
+        reg [31:0] lost;
+        reg [31:0] read_errors;
+        reg [31:0] write_errors;
+        reg [31:0] status;
+        reg [15:0] dropped_before;
+        reg [15:0] dropped;
+        integer    extra;
+        reg [47:0] window [0:7];
+        begin
+            rounds  = long_run ? 4 : 1;
+            hold_ns = 8000;
+            note("covers the six engine ports 2 to 7; ports 0 and 1 have no traffic source until the RGMII framing is built");
+
+            context_bypass(FAULT_CONTEXT);
+            for (p = 0; p < 8; p = p + 1)
+                if (port_driven(p)) begin
+                    e = p - 2;
+                    stream_map(e, p, engine_user(e), 11'h7FF, FAULT_CONTEXT);
+                    frame_alloc(8, window[p]);
+                    memory_pattern(window[p], window[p], 48'h8000, 16'hF000 + e);
+                end
+            ref_sync;
+            context_enable_last = 1'b1;
+            context_follow      = 1'b1;
+            for (p = 0; p < 8; p = p + 1)
+                if (port_driven(p)) begin
+                    e = p - 2;
+                    engine_program(e, window[p], 32'h8000, 32'h40 * (e + 1), 8'd0, 8'h11, engine_user(e),
+                                   4'd0, 4'd4, 5'd4, 32'd0, 16'hF000 + e);
+                end
+            for (p = 0; p < 8; p = p + 1)
+                if (port_driven(p)) engine_start(p - 2);
+            wait_ns(4000);
+
+            for (round = 0; round < rounds; round = round + 1) begin
+                for (p = 0; p < 8; p = p + 1) begin
+                    counter_read(p, 8'h10, faults_before[p]);
+                    counter_read(p, 8'h14, lost_before[p]);
+                end
+                host_reg_read(R_FQ_STATUS, status);
+                dropped_before = status[31:16];
+                if (status[5:0] != 0) error("fault queue not empty before the faults");
+                for (p = 0; p < 8; p = p + 1) expected_before[p] = port_records_expected[p];
+
+                // all ports fault together
+                context_register(FAULT_CONTEXT, 8'h00, 32'h2);
+                wait_ns(hold_ns / 2);
+                for (p = 0; p < 8; p = p + 1) expected_half[p] = port_records_expected[p];
+                wait_ns(hold_ns / 2);
+                context_register(FAULT_CONTEXT, 8'h00, 32'h3);
+                wait_ns(3000);
+                for (p = 0; p < 8; p = p + 1)
+                    if (port_driven(p) && (expected_half[p] == expected_before[p] ||
+                                           port_records_expected[p] == expected_half[p])) begin
+                        $sformat(message, "round %0d: port %0d did not fault in both halves of the %0d ns hold",
+                                 round, p, hold_ns);
+                        error(message);
+                    end
+
+                // stop, then read the queue and the counters
+                for (p = 0; p < 8; p = p + 1)
+                    if (port_driven(p)) engine_stop(p - 2);
+                for (p = 0; p < 8; p = p + 1)
+                    if (port_driven(p)) engine_wait_idle(p - 2, 200000);
+                wait_ns(2000);
+                host_reg_read(R_FQ_STATUS, status);
+                dropped = status[31:16] - dropped_before;
+                $sformat(message, "round %0d: queue holds %0d records and dropped %0d", round, status[5:0], dropped);
+                note(message);
+                if (status[5:0] != 32 || dropped == 0)
+                    error("the fault queue did not fill, so the full-queue case was not reached");
+
+                faults_reset;
+                faults_check(1'b0);
+                for (p = 0; p < 8; p = p + 1) begin
+                    popped[p]  = 0;
+                    missing[p] = 0;
+                end
+                extra = 0;
+                for (r = 0; r < rec_count; r = r + 1) begin
+                    popped[rec_word0[r][6:4]] = popped[rec_word0[r][6:4]] + 1;
+                    if (!rec_used[r]) extra = extra + 1;
+                end
+                for (e = 0; e < EXP_MAX; e = e + 1)
+                    if (exp_used[e]) begin
+                        missing[exp_port[e]] = missing[exp_port[e]] + 1;
+                        exp_used[e] = 1'b0;
+                    end
+                if (extra != 0) begin
+                    $sformat(message, "round %0d: %0d records in the queue match no faulting burst", round, extra);
+                    error(message);
+                end
+
+                // Each fault is presented (CNT_FAULTS) or given up in its port
+                // (CNT_LOST), never both. A presented record is in the queue
+                // or counted as dropped by it.
+                presented_total = 0;
+                for (p = 0; p < 8; p = p + 1) begin
+                    counter_read(p, 8'h10, faults);
+                    counter_read(p, 8'h14, lost);
+                    faults = faults - faults_before[p];
+                    lost   = lost - lost_before[p];
+                    raised[p] = port_records_expected[p] - expected_before[p];
+                    presented_total = presented_total + faults;
+                    $sformat(message, "round %0d port %0d: %0d faulting bursts seen, CNT_FAULTS %0d, CNT_LOST %0d, %0d records in the queue",
+                             round, p, raised[p], faults, lost, popped[p]);
+                    note(message);
+                    if (port_driven(p) && raised[p] < 16) begin
+                        $sformat(message, "round %0d: port %0d raised only %0d faults", round, p, raised[p]);
+                        error(message);
+                    end
+                    if (faults + lost != raised[p]) begin
+                        $sformat(message, "round %0d port %0d: CNT_FAULTS %0d + CNT_LOST %0d differ from the %0d faulting bursts",
+                                 round, p, faults, lost, raised[p]);
+                        error(message);
+                    end
+                    if (port_driven(p)) begin
+                        engine_read(p - 2, E_RD_ERRORS, read_errors);
+                        engine_read(p - 2, E_WR_ERRORS, write_errors);
+                        if (read_errors + write_errors != raised[p]) begin
+                            $sformat(message, "round %0d port %0d: the engine counted %0d failed bursts, the monitor %0d",
+                                     round, p, read_errors + write_errors, raised[p]);
+                            error(message);
+                        end
+                    end
+                    if (popped[p] > faults || popped[p] + missing[p] != raised[p]) begin
+                        $sformat(message, "round %0d port %0d: %0d queued records and %0d unmatched faults against %0d presented and %0d raised",
+                                 round, p, popped[p], missing[p], faults, raised[p]);
+                        error(message);
+                    end
+                end
+                if (presented_total != rec_count + dropped) begin
+                    $sformat(message, "round %0d: %0d records presented, but %0d in the queue and %0d dropped",
+                             round, presented_total, rec_count, dropped);
+                    error(message);
+                end
+                faults_reset;
+
+                if (round + 1 < rounds) begin
+                    for (p = 0; p < 8; p = p + 1)
+                        if (port_driven(p)) engine_start(p - 2);
+                    wait_ns(4000);
+                end
+            end
+            context_follow = 1'b0;
+
+            // FQ_STATUS.dropped clears only with the core reset
+            board_reset;
+        end
     endtask
+
+    // ========================================================================
+    // abandon_during_decouple
+    // ========================================================================
+
+    // Engine 0 strides over 48 pages, more than its micro-TLB holds, so at
+    // the decouple it has requests parked on lookups and walks in flight.
+    // Even rounds abandon before the port reports drained, odd rounds after.
+    localparam ABANDON_PAGES = 48;
 
     task test_abandon_during_decouple;
-        error("test not written");
+        integer    k;
+        integer    e;
+        integer    round;
+        integer    rounds;
+        integer    open_requests;
+        integer    beats_before [0:7];
+        reg [47:0] frame;
+        reg [31:0] status;
+        reg [31:0] reads;
+        reg [31:0] writes;
+        reg [63:0] sent;
+        begin
+            rounds = long_run ? 6 : 2;
+            engine_context(0);
+            for (k = 0; k < ABANDON_PAGES; k = k + 8) begin
+                engine_pages(0, engine_va(0) + 48'h1000 * k, 8, 16'hAB00, frame);
+                wait_ns(20);
+            end
+            load_start(1, 2, 8'h5A, 5'd8);
+
+            for (round = 0; round < rounds; round = round + 1) begin
+                engine_program(0, engine_va(0), ABANDON_PAGES * 32'h1000, 32'h1040, 8'd15, 8'h5A,
+                               engine_user(0), 4'd0, 4'd4, 5'd8, 32'd0, 16'hAB00);
+                engine_start(0);
+                wait_ns(4000 + 1300 * round);
+
+                // decouple with requests open
+                for (e = 3; e < 5; e = e + 1) beats_before[e] = port_beats[e];
+                open_requests = port_outstanding[2];
+                sent = $time;
+                port_write(2, 8'h00, 32'h1);
+                port_blocked[2] = 1'b1;
+                if (round % 2 == 0) begin
+                    engine_write(0, E_CTRL, 32'h8);
+                    port_read(2, 8'h04, status);
+                    $sformat(message, "round %0d: abandoned %0d ns after the decouple write, PORT_STATUS %h",
+                             round, $time - sent, status);
+                    note(message);
+                end
+                status = 32'd0;
+                while (!status[0] && $time - sent < 100000) port_read(2, 8'h04, status);
+                if (!status[0] || !status[2]) begin
+                    $sformat(message, "port 2 not drained and decoupled (PORT_STATUS %h)", status);
+                    error(message);
+                end
+                $sformat(message, "round %0d: %0d requests open at the decouple, drained seen %0d ns after the decouple write",
+                         round, open_requests, $time - sent);
+                note(message);
+                if (open_requests == 0)
+                    error("no request was open at the decouple, so the case was not reached");
+                abandon_port(2);
+                if (round % 2 == 1) engine_write(0, E_CTRL, 32'h8);
+                engine_read(0, E_STATUS, status);
+                if (status[0]) begin
+                    $sformat(message, "engine 0 busy after CTRL.abandon (STATUS %h)", status);
+                    error(message);
+                end
+
+                // held decoupled, the monitor failing any response of port 2
+                wait_ns(5000);
+                for (e = 3; e < 5; e = e + 1)
+                    if (port_beats[e] == beats_before[e]) begin
+                        $sformat(message, "port %0d stopped while port 2 was decoupled", e);
+                        error(message);
+                    end
+                faults_check(1'b0);
+
+                // recouple and run the same pages and IDs again
+                port_blocked[2] = 1'b0;
+                port_write(2, 8'h00, 32'h0);
+                port_read(2, 8'h04, status);
+                if (status[2]) error("port 2 still decoupled after release");
+                engine_program(0, engine_va(0), ABANDON_PAGES * 32'h1000, 32'h1040, 8'd15, 8'h5A,
+                               engine_user(0), 4'd0, 4'd4, 5'd8, 32'd96, 16'hAB00);
+                engine_start(0);
+                engine_wait_done(0, 400000);
+                engine_expect_clean(0);
+                engine_read(0, E_RD_BURSTS, reads);
+                engine_read(0, E_WR_BURSTS, writes);
+                if (reads + writes != 96) begin
+                    $sformat(message, "round %0d: engine 0 completed %0d reads and %0d writes after the recouple, not 96 bursts",
+                             round, reads, writes);
+                    error(message);
+                end
+            end
+            load_stop(1, 2);
+            for (e = 1; e < 3; e = e + 1) engine_expect_clean(e);
+            faults_check(1'b0);
+        end
     endtask
 
+    // ========================================================================
+    // late_response_reused_id
+    // ========================================================================
+
+    // The old burst is held at the crossbar by a reset of both channels, or
+    // behind a walk whose descriptor read the reset holds. The engine is
+    // abandoned while the port still owes the old burst's response, and a
+    // new burst reuses its ID at another address. The port must answer both
+    // in acceptance order with their own data. The engine's documented
+    // outcome is that the late response counts as an error or as the new
+    // burst's response, and in the second case the new burst's own response
+    // then arrives with no burst outstanding on the ID, also an error. So
+    // the engine must count at least one error on that direction.
     task test_late_response_reused_id;
-        error("test not written");
+        integer    c;
+        integer    cases;
+        integer    accepts;
+        reg        write;
+        reg [3:0]  id;
+        reg [47:0] va;
+        reg [47:0] old_va;
+        reg [47:0] new_va;
+        reg [47:0] frame;
+        reg [31:0] status;
+        reg [31:0] d_status;
+        reg [31:0] errors;
+        reg [31:0] mismatch;
+        reg [31:0] errors_after;
+        reg [31:0] walks_before;
+        reg [31:0] walks;
+        begin
+            cases = long_run ? 6 : 3;
+            va = engine_va(0);
+            engine_context(0);
+            engine_pages(0, va, 2, 16'h1A7E, frame);
+            // one fresh page for each walk case
+            engine_pages(0, va + 48'h10000, 2, 16'h1A7E, frame);
+            tables_flush;
+            ref_sync;
+            engine_directed_mode(0, 16'h1A7E);
+            engine_access(0, va, 8'd7, 4'd1, 1'b0, engine_user(0));
+            engine_access(0, va + 48'h1000, 8'd7, 4'd1, 1'b0, engine_user(0));
+
+            for (c = 0; c < cases; c = c + 1) begin
+                // 0 read held, 1 write held, 2 read behind a walk
+                write  = (c % 3) == 1;
+                id     = 4'd5 + c;
+                old_va = ((c % 3) == 2) ? va + 48'h10000 + 48'h1000 * (c / 3) + 48'h100 : va + 48'h100 + 48'h200 * c;
+                new_va = va + 48'h1000 + 48'h200 * c;
+
+                engine_write(0, E_CTRL, 32'h6);
+                counter_read(2, 8'h0C, walks_before);
+                channels_hold(2'b11);
+                accepts = port_accepts[2];
+                engine_issue(0, old_va, 8'd7, id, write, 3'd3, 2'd1, engine_user(0));
+                directed_wait_accept(0, accepts);
+                wait_ns(500);
+                if (port_outstanding[2] != 1) error("the old burst was answered before the abandon");
+
+                engine_write(0, E_CTRL, 32'hC);
+                engine_read(0, E_STATUS, status);
+                engine_read(0, E_D_STATUS, d_status);
+                if (status[0] || d_status[0]) begin
+                    $sformat(message, "case %0d: engine still busy after CTRL.abandon (STATUS %h, D_STATUS %h)",
+                             c, status, d_status);
+                    error(message);
+                end
+                accepts = port_accepts[2];
+                engine_issue(0, new_va, 8'd7, id, write, 3'd3, 2'd1, engine_user(0));
+                directed_wait_accept(0, accepts);
+
+                channels_release;
+                port_wait_idle(2, 100000);
+                wait_ns(1000);
+                counter_read(2, 8'h0C, walks);
+                if ((c % 3) == 2 && walks != walks_before + 1)
+                    error("the old burst did not wait on a walk, so the walk case was not reached");
+
+                engine_read(0, write ? E_WR_ERRORS : E_RD_ERRORS, errors);
+                engine_read(0, E_MISMATCH, mismatch);
+                engine_read(0, E_D_STATUS, d_status);
+                engine_read(0, E_STATUS, status);
+                $sformat(message, "case %0d (%0s%0s): engine %0s %0d, MISMATCH %0d, D_STATUS %h, STATUS %h",
+                         c, write ? "write" : "read", (c % 3) == 2 ? " behind a walk" : " held at the crossbar",
+                         write ? "WR_ERRORS" : "RD_ERRORS", errors, mismatch, d_status, status);
+                note(message);
+                if (errors == 0) begin
+                    $sformat(message, "case %0d: the late response on reused ID %0d left no error in the engine",
+                             c, id);
+                    error(message);
+                end
+                if (mismatch != 0 && !d_status[3])
+                    error("read beats mismatched but the directed burst was reported clean");
+                if (status[0]) error("engine left busy after both responses arrived");
+
+                // the ID is usable again
+                engine_access(0, new_va + 48'h40, 8'd7, id, 1'b0, engine_user(0));
+                engine_read(0, E_D_STATUS, d_status);
+                engine_read(0, write ? E_WR_ERRORS : E_RD_ERRORS, errors_after);
+                if (d_status[2:1] != 2'd0 || d_status[3] || errors_after != errors) begin
+                    $sformat(message, "case %0d: the next burst on ID %0d was not clean (D_STATUS %h)", c, id, d_status);
+                    error(message);
+                end
+            end
+
+            // a whole run afterwards is clean
+            engine_program(0, va, 32'h2000, 32'h40, 8'd7, 8'h5A, engine_user(0), 4'd0, 4'd8, 5'd8,
+                           32'd128, 16'h1A7E);
+            engine_start(0);
+            engine_wait_done(0, 400000);
+            engine_expect_clean(0);
+        end
     endtask
+
+    // ========================================================================
+    // token_share_bytes
+    // ========================================================================
+
+    // Bytes are counted at the tenant ports (8 per R or W handshake) and,
+    // for comparison, chunks at the admission cycle of the arbiters as the
+    // specification measures them. Port p has demand in a cycle when it
+    // offers a chunk or has one queued.
+    wire [1:0]  probe_win_valid  = `TB_SUBSYSTEM.u_xbar.win_valid;
+    wire [7:0]  probe_win_src    = `TB_SUBSYSTEM.u_xbar.win_src;
+    wire [7:0]  probe_ck_valid   = `TB_SUBSYSTEM.u_xbar.ck_valid;
+    wire [15:0] probe_q_nonempty = `TB_SUBSYSTEM.u_xbar.q_nonempty;
+
+    localparam SHARE_SAMPLE_NS = 1000;
+    localparam SHARE_WINDOW    = 100;
+    localparam SHARE_LOG       = 1200;
+
+    reg         share_watch;
+    integer     share_read    [0:7];
+    integer     share_write   [0:7];
+    integer     share_admit   [0:15];
+    integer     share_no_demand [0:7];
+    integer     share_log_read  [0:8*SHARE_LOG-1];
+    integer     share_log_write [0:8*SHARE_LOG-1];
+    integer     share_log_admit [0:8*SHARE_LOG-1];
+    integer     share_log_idle  [0:8*SHARE_LOG-1];
+    integer     share_index;
+
+    initial share_watch = 1'b0;
+
+    always @(posedge core_clk)
+        if (share_watch)
+            for (share_index = 0; share_index < 8; share_index = share_index + 1) begin
+                if (probe_rvalid[share_index] && probe_rready[share_index])
+                    share_read[share_index] = share_read[share_index] + 1;
+                if (probe_wvalid[share_index] && probe_wready[share_index])
+                    share_write[share_index] = share_write[share_index] + 1;
+                if (!probe_ck_valid[share_index] && !probe_q_nonempty[2*share_index] &&
+                    !probe_q_nonempty[2*share_index+1])
+                    share_no_demand[share_index] = share_no_demand[share_index] + 1;
+                if (probe_win_valid[0] && probe_win_src[3:0] == share_index)
+                    share_admit[2*share_index] = share_admit[2*share_index] + 1;
+                if (probe_win_valid[1] && probe_win_src[7:4] == share_index)
+                    share_admit[2*share_index+1] = share_admit[2*share_index+1] + 1;
+            end
+
+    integer share_weight [0:7];
+
+    // Worst error over every window of SHARE_WINDOW samples, of one measure:
+    // 0 read bytes, 1 write bytes, 2 both, 3 admitted chunks. The byte
+    // measures take the six engine ports as the set with demand. The
+    // admission measure follows the specification: B holds the ports with
+    // demand in every cycle of the window, and a window counts when B holds
+    // two ports and A is at least 400 chunks.
+    task share_evaluate(input [8*12-1:0] phase, input integer samples, input integer measure,
+                        input checked);
+        integer    s;
+        integer    p;
+        integer    windows;
+        integer    skipped;
+        integer    amount [0:7];
+        integer    members;
+        integer    total;
+        integer    weights;
+        integer    short_windows [0:7];
+        reg [7:0]  in_b;
+        real       target;
+        real       err;
+        real       worst [0:7];
+        real       worst_abs;
+        begin
+            for (p = 0; p < 8; p = p + 1) begin
+                worst[p] = 0.0;
+                short_windows[p] = 0;
+            end
+            windows = 0;
+            skipped = 0;
+            for (s = 0; s + SHARE_WINDOW < samples; s = s + 1) begin
+                total   = 0;
+                weights = 0;
+                members = 0;
+                in_b    = 8'd0;
+                for (p = 2; p < 8; p = p + 1) begin
+                    case (measure)
+                        0: amount[p] = 8 * (share_log_read[8*(s+SHARE_WINDOW)+p] - share_log_read[8*s+p]);
+                        1: amount[p] = 8 * (share_log_write[8*(s+SHARE_WINDOW)+p] - share_log_write[8*s+p]);
+                        2: amount[p] = 8 * (share_log_read[8*(s+SHARE_WINDOW)+p] - share_log_read[8*s+p] +
+                                            share_log_write[8*(s+SHARE_WINDOW)+p] - share_log_write[8*s+p]);
+                        default: amount[p] = share_log_admit[8*(s+SHARE_WINDOW)+p] - share_log_admit[8*s+p];
+                    endcase
+                    in_b[p] = share_log_idle[8*(s+SHARE_WINDOW)+p] == share_log_idle[8*s+p];
+                    if (!in_b[p]) short_windows[p] = short_windows[p] + 1;
+                    if (measure != 3 || in_b[p]) begin
+                        total   = total + amount[p];
+                        weights = weights + share_weight[p];
+                        members = members + 1;
+                    end
+                end
+                if (measure == 3 && (members < 2 || total < 400))
+                    skipped = skipped + 1;
+                else begin
+                    windows = windows + 1;
+                    for (p = 2; p < 8; p = p + 1)
+                        if (measure != 3 || in_b[p]) begin
+                            target = (1.0 * total * share_weight[p]) / weights;
+                            err    = (target > 0.0) ? (amount[p] - target) / target : 0.0;
+                            worst_abs = (worst[p] < 0.0) ? -worst[p] : worst[p];
+                            if ((err < 0.0 ? -err : err) > worst_abs) worst[p] = err;
+                        end
+                end
+            end
+            for (p = 2; p < 8; p = p + 1) begin
+                $display("%0.1f ns  %0s: %0s %0s port %0d weight %0d: worst window error %0.1f%% over %0d windows, %0d windows with cycles without demand",
+                         $realtime, current_test, phase,
+                         measure == 0 ? "read bytes" : measure == 1 ? "write bytes" :
+                         measure == 2 ? "read and write bytes" : "admitted chunks",
+                         p, share_weight[p], worst[p] * 100.0, windows, short_windows[p]);
+                if (checked && (worst[p] > 0.05 || worst[p] < -0.05)) begin
+                    $sformat(message, "%0s: port %0d %0s share off by %0.1f%% in its worst 100 us window, beyond 5%%",
+                             phase, p, measure == 0 ? "read byte" : measure == 1 ? "write byte" :
+                             measure == 2 ? "byte" : "admission", worst[p] * 100.0);
+                    error(message);
+                end
+            end
+            if (skipped != 0) begin
+                $sformat(message, "%0s: %0d windows with fewer than two ports in B or fewer than 400 chunks are left out of the admission measure",
+                         phase, skipped);
+                note(message);
+            end
+            if (windows == 0) begin
+                $sformat(message, "%0s: no window to evaluate", phase);
+                error(message);
+            end
+        end
+    endtask
+
+    // Channel plan: engine 0 only on channel 0, engine 1 only on channel 1,
+    // engine 2 three quarters on channel 0, engines 3 to 5 even. With the
+    // weights below each channel carries exactly half of the shares, the
+    // specification's limit for a window that counts. The single-channel
+    // engines can only issue one-chunk bursts, eight at a time, so they get
+    // the small weights at which eight chunks still cover their latency.
+    // The last phase repeats the reads with every weight divided by four.
+    function integer share_plan(input integer phase, input integer port);
+        integer weight;
+        begin
+            case (port)
+                2: weight = 4;
+                3: weight = 8;
+                4: weight = 8;
+                5: weight = 28;
+                6: weight = 40;
+                7: weight = 40;
+                default: weight = 0;
+            endcase
+            share_plan = (phase == 3) ? weight / 4 : weight;
+        end
+    endfunction
+
+    function [8*12-1:0] share_phase_name(input integer phase);
+        case (phase)
+            0: share_phase_name = "reads";
+            1: share_phase_name = "writes";
+            2: share_phase_name = "mixed";
+            default: share_phase_name = "reads W/4";
+        endcase
+    endfunction
 
     task test_token_share_bytes;
-        error("test not written");
+        integer    e;
+        integer    k;
+        integer    p;
+        integer    s;
+        integer    phase;
+        integer    samples;
+        integer    weights;
+        integer    chunks;
+        integer    admitted [0:15];
+        reg [47:0] frame;
+        reg [7:0]  mix;
+        begin
+            samples = long_run ? SHARE_LOG : SHARE_WINDOW + 151;
+            note("ports 0 and 1 carry no traffic until the RGMII framing is built and are left out of the shares");
+
+            for (e = 0; e < 6; e = e + 1) begin
+                engine_context(e);
+                for (k = 0; k < 16; k = k + 1) begin
+                    if (e == 0 || (e == 2 && k % 4 != 3))
+                        frame_alloc_channel(1'b0, frame);
+                    else if (e == 1 || e == 2)
+                        frame_alloc_channel(1'b1, frame);
+                    else
+                        frame_alloc(1, frame);
+                    map_page(e + 2, engine_va(e) + 48'h1000 * k, frame, 1'b1, 1'b1);
+                    memory_pattern(frame, engine_va(e) + 48'h1000 * k, 48'h1000, 16'h5000 + e);
+                    if (k % 4 == 3) wait_ns(20);
+                end
+            end
+            tables_flush;
+            ref_sync;
+            for (e = 0; e < 6; e = e + 1) begin
+                engine_program(e, engine_va(e), 32'h1_0000, 32'h1000, 8'd7, 8'h00, engine_user(e),
+                               4'd0, 4'd1, 5'd4, 32'd16, 16'h5000 + e);
+                engine_start(e);
+            end
+            for (e = 0; e < 6; e = e + 1) engine_wait_done(e, 200000);
+
+            for (phase = 0; phase < 4; phase = phase + 1) begin
+                mix = (phase == 1) ? 8'hFF : (phase == 2) ? 8'h55 : 8'h00;
+                weights = 0;
+                for (p = 2; p < 8; p = p + 1) begin
+                    share_weight[p] = share_plan(phase, p);
+                    weights = weights + share_weight[p];
+                    port_write(p, 8'h08, share_weight[p]);
+                end
+                for (e = 0; e < 6; e = e + 1)
+                    if (e < 3)
+                        engine_program(e, engine_va(e), 32'h1_0000, 32'h1000, 8'd7, mix, engine_user(e),
+                                       4'd0, 4'd8, 5'd16, 32'd0, 16'h5000 + e);
+                    else
+                        engine_program(e, engine_va(e), 32'h1_0000, 32'h200, 8'd63, mix, engine_user(e),
+                                       4'd0, 4'd8, 5'd16, 32'd0, 16'h5000 + e);
+                for (e = 0; e < 6; e = e + 1) engine_start(e);
+                wait_ns(30000);
+
+                for (p = 0; p < 8; p = p + 1) begin
+                    share_read[p]      = 0;
+                    share_write[p]     = 0;
+                    share_no_demand[p] = 0;
+                    share_admit[2*p]   = 0;
+                    share_admit[2*p+1] = 0;
+                end
+                share_watch = 1'b1;
+                for (s = 0; s < samples; s = s + 1) begin
+                    for (p = 0; p < 8; p = p + 1) begin
+                        share_log_read[8*s+p]  = share_read[p];
+                        share_log_write[8*s+p] = share_write[p];
+                        share_log_admit[8*s+p] = share_admit[2*p] + share_admit[2*p+1];
+                        share_log_idle[8*s+p]  = share_no_demand[p];
+                    end
+                    wait_ns(SHARE_SAMPLE_NS);
+                end
+                share_watch = 1'b0;
+                for (p = 0; p < 16; p = p + 1) admitted[p] = share_admit[p];
+                load_stop(0, 5);
+
+                chunks = 0;
+                for (p = 2; p < 8; p = p + 1) begin
+                    chunks = chunks + admitted[2*p] + admitted[2*p+1];
+                    $sformat(message, "%0s: port %0d weight %0d moved %0d read and %0d write bytes in %0d us, admitted %0d chunks on channel 0 and %0d on channel 1, %0d cycles without demand",
+                             share_phase_name(phase), p, share_weight[p], 8 * share_read[p], 8 * share_write[p],
+                             samples * SHARE_SAMPLE_NS / 1000, admitted[2*p], admitted[2*p+1], share_no_demand[p]);
+                    note(message);
+                    if (share_no_demand[p] != 0) begin
+                        $sformat(message, "%0s: port %0d had no chunk offered or queued in %0d cycles, so full demand was not reached",
+                                 share_phase_name(phase), p, share_no_demand[p]);
+                        error(message);
+                    end
+                end
+                $sformat(message, "%0s: windows of %0d us start every %0d ns, %0d windows; a deficit round of %0d chunks is %0d%% of the %0d chunks of a mean window",
+                         share_phase_name(phase), SHARE_WINDOW * SHARE_SAMPLE_NS / 1000, SHARE_SAMPLE_NS,
+                         samples - SHARE_WINDOW, weights,
+                         weights * 100 * (samples - 1) / (chunks * SHARE_WINDOW),
+                         chunks * SHARE_WINDOW / (samples - 1));
+                note(message);
+                case (phase)
+                    0, 3: share_evaluate(share_phase_name(phase), samples, 0, 1'b1);
+                    1:    share_evaluate(share_phase_name(phase), samples, 1, 1'b1);
+                    default: begin
+                        share_evaluate(share_phase_name(phase), samples, 2, 1'b1);
+                        share_evaluate(share_phase_name(phase), samples, 0, 1'b1);
+                        share_evaluate(share_phase_name(phase), samples, 1, 1'b1);
+                    end
+                endcase
+                share_evaluate(share_phase_name(phase), samples, 3, 1'b1);
+            end
+            for (e = 0; e < 6; e = e + 1) engine_expect_clean(e);
+        end
     endtask
 
     task test_host_reset_under_load;
         error("test not written");
     endtask
 
+    // ========================================================================
+    // channel_reset_first_access
+    // ========================================================================
+
+    // DRAM port watch. A chunk taken while its channel is down is an error.
+    // For each channel the rise of dm_up, the first command taken after it
+    // and the commands taken on watched lines are recorded.
+    wire [1:0]  probe_dm_valid = `TB_SUBSYSTEM.dm_valid;
+    wire [1:0]  probe_dm_ready = `TB_SUBSYSTEM.dm_ready;
+    wire [1:0]  probe_dm_up    = `TB_SUBSYSTEM.dm_up;
+    wire [39:0] probe_dm_line  = `TB_SUBSYSTEM.dm_line;
+
+    reg         dm_watch;
+    reg  [1:0]  dm_up_last;
+    reg  [1:0]  dm_wait_first;
+    reg  [63:0] dm_up_time     [0:1];
+    reg  [63:0] dm_first_time  [0:1];
+    reg  [19:0] dm_first_line  [0:1];
+    integer     dm_taken_down  [0:1];
+    reg  [20:0] dm_watch_line  [0:7];
+    integer     dm_watch_taken [0:7];
+    integer     dm_index;
+    integer     dm_line_index;
+
+    initial begin
+        dm_watch   = 1'b0;
+        dm_up_last = 2'b00;
+    end
+
+    always @(posedge core_clk)
+        if (dm_watch) begin
+            for (dm_index = 0; dm_index < 2; dm_index = dm_index + 1) begin
+                if (probe_dm_up[dm_index] && !dm_up_last[dm_index]) begin
+                    dm_up_time[dm_index]    = $time;
+                    dm_wait_first[dm_index] = 1'b1;
+                end
+                if (probe_dm_valid[dm_index] && probe_dm_ready[dm_index]) begin
+                    if (!probe_dm_up[dm_index])
+                        dm_taken_down[dm_index] = dm_taken_down[dm_index] + 1;
+                    if (dm_wait_first[dm_index]) begin
+                        dm_first_time[dm_index] = $time;
+                        dm_first_line[dm_index] = probe_dm_line[dm_index*20 +: 20];
+                        dm_wait_first[dm_index] = 1'b0;
+                    end
+                    for (dm_line_index = 0; dm_line_index < 8; dm_line_index = dm_line_index + 1)
+                        if (dm_watch_line[dm_line_index] == {dm_index[0], probe_dm_line[dm_index*20 +: 20]})
+                            dm_watch_taken[dm_line_index] = dm_watch_taken[dm_line_index] + 1;
+                end
+            end
+            dm_up_last = probe_dm_up;
+        end
+
+    // watched line k as {channel, PA[26:7]}
+    task dm_watch_set(input integer k, input [47:0] pa);
+        begin
+            dm_watch_line[k]  = {^pa[26:6], pa[26:7]};
+            dm_watch_taken[k] = 0;
+        end
+    endtask
+
+    function [47:0] host_line_on(input [47:0] base, input channel);
+        host_line_on = (^base[26:6] == channel) ? base : base + 48'h40;
+    endfunction
+
+    // Engines 0 to 3 load both channels. For each channel, engine 4 reads and
+    // engine 5 writes a line of that channel while it is held, so both wait
+    // at the crossbar through the first cycle after the reset. Once
+    // CHAN_STATUS shows the channel up, the host writes and reads a line of
+    // it and engines 4 and 5 access it again.
     task test_channel_reset_first_access;
-        error("test not written");
+        integer    channel;
+        integer    round;
+        integer    rounds;
+        integer    k;
+        integer    accepts4;
+        integer    accepts5;
+        reg [47:0] frame4;
+        reg [47:0] frame5;
+        reg [47:0] va4;
+        reg [47:0] va5;
+        reg [47:0] read_offset;
+        reg [47:0] write_offset;
+        reg [47:0] later_read_offset;
+        reg [47:0] later_write_offset;
+        reg [47:0] host_pa;
+        reg [31:0] status;
+        reg [31:0] d_status;
+        reg [63:0] start;
+        reg [63:0] seen_up;
+        reg [63:0] host_done;
+        integer    count;
+        begin
+            rounds = long_run ? 6 : 2;
+            va4 = engine_va(4);
+            va5 = engine_va(5);
+            engine_context(4);
+            engine_context(5);
+            engine_pages(4, va4, 1, 16'hC4C4, frame4);
+            engine_pages(5, va5, 1, 16'hC5C5, frame5);
+            for (k = 0; k < 8; k = k + 1) dm_watch_line[k] = 21'h1F_FFFF;
+            for (channel = 0; channel < 2; channel = channel + 1) dm_taken_down[channel] = 0;
+            dm_wait_first = 2'b00;
+            dm_up_last    = probe_dm_up;
+            dm_watch      = 1'b1;
+            load_start(0, 3, 8'h5A, 5'd4);
+            engine_directed_mode(4, 16'hC4C4);
+            engine_directed_mode(5, 16'hC5C5);
+            engine_access(4, va4, 8'd7, 4'd0, 1'b0, engine_user(4));
+            engine_access(5, va5, 8'd7, 4'd0, 1'b0, engine_user(5));
+
+            for (round = 0; round < rounds; round = round + 1) begin
+                channel = round % 2;
+                read_offset  = channel_offset(frame4, 48'h100 + 48'h400 * (round % 4), channel);
+                write_offset = channel_offset(frame5, 48'h100 + 48'h400 * (round % 4), channel);
+                later_read_offset  = channel_offset(frame4, 48'h200 + 48'h400 * (round % 4), channel);
+                later_write_offset = channel_offset(frame5, 48'h200 + 48'h400 * (round % 4), channel);
+                host_pa      = host_line_on(HOST_AREA + 48'h2_0000 + 48'h1000 * round, channel);
+                dm_watch_set(0, frame4 + read_offset);
+                dm_watch_set(1, frame5 + write_offset);
+                dm_watch_set(2, host_pa);
+                dm_watch_set(3, frame4 + later_read_offset);
+                dm_watch_set(4, frame5 + later_write_offset);
+                wait_ns(8000);
+
+                // hold the channel in mid-traffic
+                allow_channel_error = 1'b1;
+                host_reg_write(R_CHAN_CTRL, 32'd1 << channel);
+                start  = $time;
+                status = 32'h3;
+                while (status[channel] && $time - start < 20000) host_reg_read(R_CHAN_STATUS, status);
+                if (status[channel]) error("channel still up after CHAN_CTRL asked for its reset");
+
+                // one read and one write of this channel wait at the crossbar
+                accepts4 = port_accepts[6];
+                accepts5 = port_accepts[7];
+                engine_issue(4, va4 + read_offset, 8'd7, 4'd1, 1'b0, 3'd3, 2'd1, engine_user(4));
+                engine_issue(5, va5 + write_offset, 8'd7, 4'd1, 1'b1, 3'd3, 2'd1, engine_user(5));
+                directed_wait_accept(4, accepts4);
+                directed_wait_accept(5, accepts5);
+                wait_ns(2000);
+                if (port_outstanding[6] == 0 || port_outstanding[7] == 0)
+                    error("a directed access to the held channel was answered while it was down");
+
+                // release, and access as soon as CHAN_STATUS shows it up
+                for (k = 0; k < 16; k = k + 1) host_buffer[k] = 32'hC0DE_0000 + 32'h100 * channel + k;
+                host_reg_write(R_CHAN_CTRL, 32'd0);
+                start  = $time;
+                status = 32'd0;
+                while (!status[channel] && $time - start < 300000) host_reg_read(R_CHAN_STATUS, status);
+                seen_up = $time;
+                if (!status[channel]) error("channel did not come back after its reset");
+                host_mem_write(host_pa, 1, 4'd0);
+                host_mem_read(host_pa, 1, 4'd0);
+                host_done = $time;
+                engine_wait_idle(4, 100000);
+                engine_wait_idle(5, 100000);
+                engine_read(4, E_D_STATUS, d_status);
+                if (d_status[2:1] != 2'd0 || d_status[3]) begin
+                    $sformat(message, "channel %0d: the read waiting through the reset ended with D_STATUS %h",
+                             channel, d_status);
+                    error(message);
+                end
+                engine_read(5, E_D_STATUS, d_status);
+                if (d_status[2:1] != 2'd0) begin
+                    $sformat(message, "channel %0d: the write waiting through the reset ended with D_STATUS %h",
+                             channel, d_status);
+                    error(message);
+                end
+
+                // tenant accesses after the reset, and the waiting write read back
+                engine_access(4, va4 + later_read_offset, 8'd7, 4'd2, 1'b0, engine_user(4));
+                engine_read(4, E_D_STATUS, d_status);
+                if (d_status[2:1] != 2'd0 || d_status[3]) begin
+                    $sformat(message, "channel %0d: a read after the reset ended with D_STATUS %h", channel, d_status);
+                    error(message);
+                end
+                engine_access(5, va5 + later_write_offset, 8'd7, 4'd2, 1'b1, engine_user(5));
+                engine_access(5, va5 + write_offset, 8'd7, 4'd3, 1'b0, engine_user(5));
+                engine_read(5, E_D_STATUS, d_status);
+                if (d_status[2:1] != 2'd0 || d_status[3]) begin
+                    $sformat(message, "channel %0d: the write that waited through the reset reads back with D_STATUS %h",
+                             channel, d_status);
+                    error(message);
+                end
+                host_mem_read(frame5 + write_offset, 1, 4'd0);
+
+                $sformat(message, "channel %0d: up %0d ns after the release write, first command taken %0d ns after dm_up rose (line %h), CHAN_STATUS seen up %0d ns after dm_up, host write and read done %0d ns after that",
+                         channel, dm_up_time[channel] - start, dm_first_time[channel] - dm_up_time[channel],
+                         dm_first_line[channel], seen_up - dm_up_time[channel], host_done - seen_up);
+                note(message);
+                $sformat(message, "channel %0d: commands taken on the waiting read, waiting write and host line: %0d %0d %0d, on the later read and write %0d %0d",
+                         channel, dm_watch_taken[0], dm_watch_taken[1], dm_watch_taken[2], dm_watch_taken[3],
+                         dm_watch_taken[4]);
+                note(message);
+                if (dm_watch_taken[0] != 1 || dm_watch_taken[1] != 3 || dm_watch_taken[2] != 2 ||
+                    dm_watch_taken[3] != 1 || dm_watch_taken[4] != 1) begin
+                    $sformat(message, "channel %0d: a watched access was lost or taken twice at the DRAM port", channel);
+                    error(message);
+                end
+                if (dm_taken_down[channel] != 0) begin
+                    $sformat(message, "channel %0d: %0d commands taken at the DRAM port while dm_up was low",
+                             channel, dm_taken_down[channel]);
+                    error(message);
+                end
+                wait_ns(8000);
+            end
+
+            load_stop(0, 3);
+            allow_channel_error = 1'b0;
+            dm_watch = 1'b0;
+            faults_check(1'b0);
+            faults_count_type(F_CHANNEL, count);
+            $sformat(message, "%0d CHANNEL records after %0d channel resets", count, rounds);
+            note(message);
+            load_verify(0, 3);
+        end
     endtask
 
     task test_pll_a_loss;
