@@ -157,13 +157,16 @@ placement-png:
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(COMMITTED_SEED).config $(BUILD)/pnr/barbet.bit
 
-OOC_UNITS := barbet_port barbet_l2tlb barbet_walker barbet_xbar
+OOC_UNITS := barbet_port barbet_l2tlb barbet_walker barbet_xbar barbet_trace
 OOC_FREQ  := 67
 
 ooc:
 	mkdir -p $(BUILD)/ooc
-	for unit in $(OOC_UNITS); do \
-	    ( UNIT_FILES="$(SUBSYSTEM_FILES)" UNIT=$$unit BUILD_DIR=$(BUILD)/ooc \
+	for unit in $(OOC_UNITS) shell_request_engine shell_rgmii_framing; do \
+	    files="$(SUBSYSTEM_FILES)"; \
+	    if [ $$unit = shell_request_engine ]; then files="$(ENGINE_RTL)"; fi; \
+	    if [ $$unit = shell_rgmii_framing ]; then files="$(FRAMING_FILES)"; fi; \
+	    ( UNIT_FILES="$$files" UNIT=$$unit BUILD_DIR=$(BUILD)/ooc \
 	        yosys -q -l $(BUILD)/ooc/$$unit.yosys.log -c flow/synth_unit.tcl && \
 	      nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --placer static \
 	        --freq $(OOC_FREQ) --json $(BUILD)/ooc/$$unit.json \
@@ -185,9 +188,8 @@ ooc:
 	    --report $(BUILD)/ooc/shell_rgmii_mac.report.json \
 	    > /dev/null 2>&1 || true ) & \
 	wait
-	$(MAKE) ooc-framing
 	$(PYTHON) scripts/pnr_report.py --ooc \
-	    $(foreach u,$(OOC_UNITS) shell_sdram_channel shell_rgmii_mac shell_rgmii_framing,$(BUILD)/ooc/$(u).report.json)
+	    $(foreach u,$(OOC_UNITS) shell_request_engine shell_rgmii_framing shell_sdram_channel shell_rgmii_mac,$(BUILD)/ooc/$(u).report.json)
 
 # The framing of one RGMII link is timed at the core clock without its MAC.
 .PHONY: ooc-framing

@@ -90,6 +90,8 @@ arready                                 high only with a free slot, the burst's 
 awready                                 high only with a free slot, the burst's write buffer chunk
                                         slots free and a free tag
 After reset or a port clear             arready and awready low for 16 cycles
+First cycle of a request                arready or awready low in the first cycle that a request is
+                                        offered, so one channel accepts at most every second cycle
 wready                                  low until the burst's AW has been accepted, rises no earlier
                                         than the third cycle after the AW handshake
 Fill cycles                             wready low for up to 7 cycles before the first beat and after
@@ -239,7 +241,9 @@ hm_derror   out  1      write chunk ended by a channel reset
 
 The host bridge issues a read chunk only when it has room for its eight beats,
 because hm_rvalid has no ready. Chunks with different tags can complete in any
-order.
+order. Through a usb domain reset the bridge keeps the room of every chunk
+that it has issued, takes and drops its beats and issues no new chunk
+(section 9.3).
 
 Register bus and control signals
 ================================
@@ -402,20 +406,21 @@ Trace and counter registers
 
 The trace unit and the per-port counters use the registers in the following
 table. Counters wrap at 32 bits, except CNT_LOST, which saturates at 16
-bits. All are cleared only by the core reset and ignore writes.
+bits. The counters are cleared only by the core reset and ignore writes.
 
 =================  ===============  ======  =============================================================
 Address            Name             Access  Fields
 =================  ===============  ======  =============================================================
 0x1000             TRACE_CTRL       RW      [0] arm, [1] force trigger (write only, reads 0)
 0x1004             TRACE_TRIGGER    RW      [3:0] event, [6:4] port, [7] any port
-0x1008             TRACE_POST       RW      [12:0] records kept after the trigger record
+0x1008             TRACE_POST       RW      [12:0] records written after the trigger
 0x100C             TRACE_STATUS     RO      [0] armed, [1] triggered, [2] stopped, [3] wrapped, [28:16] write pointer
-0x1010             TRACE_RDPTR      RW      [12:0] index of the record to read
-0x1014             TRACE_DATA0      RO      record bits 31:0
-0x1018             TRACE_DATA1      RO      record bits 63:32
-0x101C             TRACE_DATA2      RO      [7:0] record bits 71:64
-0x1020             TRACE_DROPPED    RO      [15:0] cycles in which offered records were lost, saturating
+0x1010             TRACE_RDPTR      RW      [12:0] index of the entry to read
+0x1014             TRACE_DATA0      RO      entry bits 31:0, and a copy of the entry for DATA1 and DATA2
+0x1018             TRACE_DATA1      RO      bits 63:32 of the copy
+0x101C             TRACE_DATA2      RO      [7:0] bits 71:64 of the copy
+0x1020             TRACE_DROPPED    RO      records lost in the capture, saturating at 0xFFFFFFFF
+0x1024             TRACE_TRIGPTR    RO      [12:0] index of the trigger record, or the write pointer at a forced trigger
 0x1100 + 0x20p     CNT_BYTES        RO      CNT_CHUNKS x 64
 0x1104 + 0x20p     CNT_CHUNKS       RO      chunks the crossbar accepts from the port, flushed ones included
 0x1108 + 0x20p     CNT_MISSES       RO      micro-TLB misses that wait on an L2 lookup, counted again after RETRY
@@ -427,28 +432,49 @@ Address            Name             Access  Fields
 The subsystem passes only 0x1000 to 0x13FF to the trace unit, and 0x1400 to
 0x1FFF read 0. CNT_FAULTS does not count the records that a port gives up
 after its record output has waited 15 core cycles (Barbet Subsystem
-Specification, section 5), and CNT_LOST counts exactly those. TRACE_DROPPED
-is cleared only by the core reset.
+Specification, section 5), and CNT_LOST counts exactly those.
 
-The trace capture works as follows.
+The trace buffer holds 8,192 entries. An entry is a trace record or a time
+mark (section 8.4). The trace capture works as follows.
 
 1. A write to TRACE_CTRL with bit 0 set, while the stored arm bit is 0,
-   starts a capture. The write pointer, triggered, stopped and wrapped are
-   cleared and armed is set. A force trigger in the same write is ignored.
-2. Each record is written at the write pointer, which then advances and wraps
-   from 8,191 to 0. The first wrap sets wrapped.
-3. The trigger is the first record written after arming whose event equals
-   TRACE_TRIGGER.event and whose port equals TRACE_TRIGGER.port (any port when
-   bit 7 is set), or a later write of 1 to TRACE_CTRL bit 1 with bit 0 still
-   set (a write of 3). It sets triggered.
-4. After the trigger record, TRACE_POST more records are written. The capture
-   then stops and stopped is set. Armed stays set.
+   starts a capture. The write pointer, TRACE_DROPPED, TRACE_TRIGPTR,
+   triggered, stopped and wrapped are cleared and armed is set. A force
+   trigger in the same write is ignored.
+2. The capture runs while armed is 1 and stopped is 0. Each entry is written
+   at the write pointer, which then advances and wraps from 8,191 to 0. The
+   first wrap sets wrapped.
+3. The trigger record is the first record written in the capture whose event
+   equals TRACE_TRIGGER.event and whose port equals TRACE_TRIGGER.port, or
+   has any port when bit 7 is set. A time mark is never a trigger record.
+   The trigger record sets triggered, and TRACE_TRIGPTR holds its index.
+   After it, TRACE_POST more records are written, time marks not counted.
+   The capture then stops and stopped is set. Armed stays set.
+4. A write of 3 to TRACE_CTRL while the stored arm bit is 1 and the running
+   capture has no trigger is a forced trigger. Before the write is
+   acknowledged it sets triggered, and TRACE_TRIGPTR holds the write pointer
+   at that moment. A forced trigger has no trigger record. TRACE_POST records are written from
+   TRACE_TRIGPTR on, time marks not counted, and the capture then stops with
+   stopped set. With TRACE_POST 0 it stops at once. A force trigger at any
+   other time is ignored.
 5. A write to TRACE_CTRL with bit 0 clear, while the stored arm bit is 1,
-   clears armed and stops the capture at once. It does not set stopped.
-6. After a stop, the oldest record is at the write pointer when wrapped is 1,
-   and at index 0 otherwise.
-7. TRACE_DATA0 to 2 return the record at TRACE_RDPTR. Reading while a capture
-   runs returns the record as it is at the time of the read.
+   clears armed and stops the capture at once. It does not set stopped. A
+   capture stopped this way can end with a time mark.
+6. After a stop, the oldest entry is at the write pointer when wrapped is 1,
+   and at index 0 otherwise. The trigger record is overwritten when 8,192 or
+   more entries follow it, which TRACE_POST values near 8,191 allow once time
+   marks are added.
+7. A read of TRACE_DATA0 takes a copy of the entry at TRACE_RDPTR as it is at
+   one configuration edge between the request and the acknowledge, and
+   returns bits 31:0 of it. TRACE_DATA1 and TRACE_DATA2 return the rest of
+   the same copy until the next read of TRACE_DATA0. An entry read as DATA0,
+   DATA1 and DATA2 is therefore whole, also while the capture overwrites it.
+8. TRACE_DROPPED counts every record offered while the capture runs that is
+   not written. These are the records that lose the selection (section
+   8.3), those lost to a time mark (section 8.4), and those that the ports
+   report in tr_lost (section 8.1). A record offered in the last two core
+   cycles before the capture stops can be neither written nor counted. No
+   record offered while no capture runs is counted.
 
 TRACE_CTRL bit 0 reads back the stored arm bit, which stays 1 after a capture
 has stopped by itself. A new capture therefore needs bit 0 written 0 and then
@@ -473,19 +499,24 @@ Address            Name              Access  Reset       Fields
 0x11018 + 0x100p   TX_UNDERRUNS      RO      0x00000000  [15:0] frames cut because the transmit FIFO ran dry, saturating
 0x12000            SHELL_ID          RO      0x5E110100  identification
 0x12004            SHELL_STATUS      RO                  [0] PLL A lock, [1] PLL B lock, [3:2] SDRAM channel up
+0x12008            USB_RESET         WO/RO               [31] start a usb reset (WO), [15:0] delay in core cycles (WO), [7:0] usb resets completed (RO), [8] busy (RO)
 =================  ================  ======  ==========  ======================================================================
 
 RX_FRAMES counts the rising edges of RX_DV while the receiver is out of
-reset. The shell decodes 0x12000 to 0x12FFF by bits 7:2 only, so SHELL_ID and
-SHELL_STATUS repeat every 0x100 bytes.
+reset. The shell decodes 0x12000 to 0x12FFF by bits 7:2 only, so SHELL_ID,
+SHELL_STATUS and USB_RESET repeat every 0x100 bytes. SHELL_STATUS shows each
+PLL's LOCK through a two-flop synchronizer in the core domain.
 
 RGMII_CTRL bit 2 holds the receive domain in reset and runs the link-down
 sequence of section 10.7, so port p is decoupled until the bit is cleared and
 a new session opens. Bit 3 holds the transmit domain in reset and keeps the
 session. Bit 1 is the MAC's link detect, and LINK_STATUS bit 9 is the link_up
 that the framing gives the tenant port. The link counters are reset only by
-the core reset. No register resets the usb domain, which only the board reset
-resets.
+the core reset.
+
+USB_RESET resets the usb domain of the host bridge as given in section 9.3.
+A write with bit 31 clear, or a write while busy is 1, does nothing. The
+count and busy are cleared by the core reset.
 
 Request engine registers
 ------------------------
@@ -604,16 +635,41 @@ section 5, gives the rule.
 Trace record
 ============
 
-In this release no unit offers trace records, because the ports' record
-outputs are tied off, so a capture stores no record. The layout and events
-below apply once the sources are built. A trace record is 72 bits, in the
-layout of the following table. The trace unit writes the timestamp and the
-port itself.
+Record sources
+--------------
+
+The eight ports, the walker and the configuration unit offer trace records
+to the trace unit, which stamps them and writes them into the trace buffer
+while a capture runs (section 6.4). The sources are given in the following
+table, in the order that the selection below uses.
+
+========  ==================  =============  ==========================================
+Source    Unit                Events         Signals at the trace unit
+========  ==================  =============  ==========================================
+0 to 7    port p              1, 2, 3, 6, 7  tr_valid[p], tr_rec[p*72 +: 72],
+                              and 8          tr_lost[p*3 +: 3]
+8         walker              4              walker_tr_valid[0], walker_tr_rec[55:0]
+9         walker              5              walker_tr_valid[1], walker_tr_rec[111:56]
+10        configuration unit  9, 10          config_tr_valid, config_tr_rec[55:0]
+========  ==================  =============  ==========================================
+
+A source offers a record by holding its valid high for one core cycle, with
+record bits 55:0 on its record signal. There is no ready, so a record that is
+not taken in that cycle is lost. A port's tr_lost gives the number of
+records, 0 to 7, that the port had in that cycle and could not offer. The
+trace unit ignores bits 71:56 and 51:49 of a port's record. The walker and
+the configuration unit offer no timestamp, and their port field is kept.
+
+Record layout
+-------------
+
+A trace record is 72 bits, in the layout of the following table. The trace
+unit writes the timestamp, and writes the port field of a port's record.
 
 ======  =====================================================================
 Bits    Field
 ======  =====================================================================
-71:56   timestamp, core cycles modulo 65,536
+71:56   timestamp, time bits 15:0
 55:52   event
 51:49   port
 48      1 write, 0 read
@@ -627,21 +683,78 @@ The events are given in the following table. Fields that do not apply are 0.
 =====  ======================  ============  ===========================================================
 Event  Name                    Source        Meaning and fields
 =====  ======================  ============  ===========================================================
+0      time mark               trace unit    written before a record, see below
 1      accept                  port          AR or AW handshake. Context is the matched one, or 0.
 2      micro-TLB hit           port          request translated by the micro-TLB
 3      miss                    port          L2 lookup sent
 4      walk start              walker        walk dispatched. Port is the MSHR's first port, VA is the page.
-5      fill                    walker        L2 filled by a completed walk, VA is the page
+5      fill                    walker        walk result with a fill taken by the L2. Fields as for event 4.
 6      fault                   port          fault record raised (also when the queue drops it)
 7      chunk issue             port          chunk accepted by the crossbar, VA is the line
 8      chunk done              port          done received for a chunk, VA is the line
-9      invalidation start      config        inv_start. AXI ID holds the kind, context and VA the command's.
-10     invalidation done       config        busy falls. Fields as for event 9.
+9      invalidation start      config        inv_start. AXI ID holds the kind as run, context and VA the command's.
+10     invalidation done       config        INV_STATUS.busy falls. Fields as for event 9.
 =====  ======================  ============  ===========================================================
 
-The trace unit writes at most one record per core cycle. When several sources
-offer a record in one cycle, one is taken round robin and the others are
-lost, and TRACE_DROPPED counts that cycle once.
+Port records
+------------
+
+A port offers at most one record per core cycle. A record falls due two core
+cycles after its event, with two exceptions. An accept record falls due four
+cycles after the handshake, because its context is known only when the stream
+match has finished, and a chunk done record three cycles after the done on
+its lane. When several records of one port fall due in one cycle, the port
+offers the first of fault, miss, accept, micro-TLB hit, chunk issue, chunk
+done on lane 0 and chunk done on lane 1, and drops the others. Its tr_lost
+output gives the number dropped, 0 to 6, in the cycle of the record that was
+offered. The port keeps no queue of records, so a record is never offered
+late.
+
+The port's records carry the fields below.
+
+* An accept, hit or fault record carries the burst's direction, AXI ID,
+  context and AxADDR. A hit is any lookup that hits, including one whose
+  permission check then fails.
+* A miss record carries the context and page of the L2 lookup, with direction
+  and AXI ID 0, because one lookup can serve several requests.
+* A fault record is offered when the port hands a fault record to the fault
+  queue and when it gives one up (section 7).
+* A chunk issue or chunk done record carries the virtual address of the
+  chunk's line. A done is traced for every chunk, flushed ones included.
+
+A fill taken in the cycle of inv_start is not traced, because the L2 discards
+it.
+
+Selection
+---------
+
+The trace unit takes at most one record per core cycle. When several sources
+offer in one cycle, it takes the first offering source after the source it
+took last, in source order and round robin from 10 back to 0. After the core
+reset the search starts at source 0. Every other record of that cycle is
+lost. Records are written in the order in which they were offered.
+
+Time
+----
+
+The time is a 48-bit count of core cycles. It is 0 in the first core cycle in
+which rst_n is high after the core reset, and the time of a record is the
+time of the cycle in which it was offered. A time mark is a trace buffer
+entry with event 0, whose bits 31:0 hold time bits 47:16 and whose other bits
+are 0.
+
+1. Before it writes a record, the trace unit writes a time mark when the
+   record is the first of the capture, or when bits 47:16 of the record's
+   time differ from those in the last time mark of the capture.
+2. A time mark takes one write cycle, so every record offered in the core
+   cycle after the record that takes the mark is lost.
+3. The time of a record is bits 31:0 of the last time mark before it times
+   65,536, plus its timestamp. The times of the records of one capture
+   increase in buffer order.
+4. After a wrap, the records older than the oldest remaining time mark have
+   lost their own mark. They share one value of time bits 47:16, lower than
+   that in the oldest remaining mark, so their order is known but not their
+   upper time bits.
 
 USB host port
 =============
@@ -672,8 +785,11 @@ low, the device takes the word. A word presented while usb_txe_n is high is
 not taken and is presented again. The device can change usb_rxf_n and
 usb_txe_n after any edge. The FPGA stops driving usb_data and usb_be in the
 cycle before usb_oe_n falls and drives them again only in the cycle after
-usb_oe_n rises. While the usb domain or the core is in reset, usb_rd_n,
-usb_wr_n and usb_oe_n are high. The FPGA receives up to one word per cycle
+usb_oe_n rises. While the usb domain is in reset, usb_rd_n, usb_wr_n and
+usb_oe_n are high from the first usb_clk edge of the reset. While the core is
+in reset, usb_rd_n and usb_oe_n are high and the FPGA sends at most the two
+words that its usb side held when the core reset began. The FPGA receives up
+to one word per cycle
 and transmits at most one word every two cycles, because it learns whether
 the device took a word only after the next edge.
 
@@ -721,8 +837,49 @@ are as follows.
    when there are fewer, are back, and status 1 reports a channel reset only
    among those chunks. The words of a chunk ended by a channel reset are
    undefined.
-9. The usb domain is reset only by the board reset, which resets the core as
-   well. The host cannot reset the bridge.
+9. The usb domain is reset by the board reset and by USB_RESET (section 9.3).
+
+Bridge reset
+------------
+
+The host resets the usb domain of its own bridge by a REG_WRITE of USB_RESET
+with bit 31 set. Bits 15:0 give a delay D in core cycles of 20 ns. The host
+cannot write while the bridge is in reset, so the reset then runs and ends by
+itself. T0 is the usb_clk edge at which the device takes the response header
+of that REG_WRITE. The rules are as follows.
+
+1. The REG_WRITE is acknowledged and answered like any other. The bridge
+   takes no packet header after it until T0, and waits for T0 for as long as
+   the device does not take the response header.
+2. From T0 the bridge runs the packets that follow the write as usual until
+   the reset starts.
+3. The usb domain reset starts between D + 3 and D + 10 core cycles after T0
+   and lasts 256 core cycles (5.12 us). usb_rd_n, usb_wr_n and usb_oe_n are
+   high from the first usb_clk edge of the reset.
+4. When the reset starts, every word in both crossing FIFOs and in the usb
+   side is dropped, and the packet in progress is cut. Its response is cut
+   at any word or is not sent. What it already passed on is finished: a
+   REG_WRITE already sent to the register bus takes effect, and a MEM_WRITE
+   has written a leading run of its chunks, each chunk whole, and nothing
+   else.
+5. Read chunks of a cut MEM_READ keep their return slots. Their data is taken
+   from the host memory port when it returns and is dropped, and no further
+   chunk is issued, so no channel waits on the bridge.
+6. A packet sent during the delay is whole only if the device takes the last
+   word of its response before the reset starts, and is cut as in rule 4
+   otherwise. A word that the device still holds when the reset starts is
+   read after the reset as the first word of a packet. The host therefore
+   sends its next packet no earlier than D + 10 core cycles after it
+   receives the response header, and that packet runs after the reset.
+7. After the reset, the FPGA reads the device again once both sides of the
+   crossing have finished their handshake, and takes the next header once
+   the flush of rules 4 and 5 has ended. No word from before the reset is
+   sent after it, so the first word the host receives is the response to its
+   first packet after the reset.
+8. USB_RESET reads busy as 1 from the write until the reset ends, and its
+   count of completed resets rises by one as the reset ends. The core domain,
+   every register other than USB_RESET and the contents of DRAM are not
+   changed by the reset.
 
 RGMII links
 ===========
@@ -1115,8 +1272,8 @@ address or resource, or states that their order is free.
        is ignored, or answers a new lookup of the port for the same context
        and page.
    * - Trace records from several sources in one cycle
-     - One is written, the others are lost, and TRACE_DROPPED counts the
-       cycle.
+     - One is taken by the selection of section 8.3, and the others are
+       lost and counted in TRACE_DROPPED.
    * - Counter read while it counts
      - The value of one cycle between the request and the acknowledge.
 

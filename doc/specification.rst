@@ -219,6 +219,7 @@ eth_rx (x2)         core                activity toggle                      two
 core                eth_tx (x2)         transmit frames                      asynchronous FIFO, Gray pointers
 core                usb                 host response words                  asynchronous FIFO, Gray pointers
 usb                 core                host request words                   asynchronous FIFO, Gray pointers
+usb                 core                transmit path empty                  two-flop synchronizer
 any                 any                 reset request and reset done         four-phase handshake, two-flop synchronizers
 core                config              all                                  synchronous, section 2.3
 ==================  ==================  ===================================  ==============================
@@ -236,10 +237,14 @@ Resets
 ======
 
 Each domain has its own reset. Board reset and loss of PLL lock assert it
-asynchronously. The host's holds on an RGMII receiver or transmitter, and a
-link going down, also assert the reset of that domain asynchronously, from a
-core-domain flop that cannot glitch. A channel reset requested by the host
-does not reset the sdram domain. The controller quiesces its pins and then
+asynchronously. The host's holds on an RGMII receiver or transmitter, a link
+going down and the host's request of a usb reset also assert the reset of
+that domain asynchronously, from a core-domain flop that cannot glitch. The
+RGMII enable flops are cleared by the core reset, so every core reset also
+holds both eth_tx and both eth_rx domains. A transmit domain is released one
+core cycle and two eth_tx cycles after the core reset ends, and a receive
+domain once its link is declared up again. A channel reset requested by the
+host does not reset the sdram domain. The controller quiesces its pins and then
 holds itself and the sdram side of its FIFOs, which are cleared through a
 handshake (section 13). Every reset is released through a two-flop
 synchronizer in its own domain. Inside the subsystem the reset is the
@@ -247,16 +252,20 @@ synchronous, active-low rst_n.
 
 The reset sources are given in the following table.
 
-================  ============  ============  ======================  =================================
-Reset             Board reset   PLL lock      Host request            Other
-================  ============  ============  ======================  =================================
-core and config   yes           PLL A         none                    none
-sdram, channel c  yes           PLL A         CHAN_CTRL bit c         none
-eth_tx, link p    yes           PLL B         RGMII_CTRL bit 3        none
-eth_rx, link p    yes           none          RGMII_CTRL bit 2        receive clock silent for 5 us
-usb               yes           none          none                    none
-tenant port p     with core     with core     PORT_CTRL bit 1         none
-================  ============  ============  ======================  =================================
+================  ============  =============  ======================  =================================
+Reset             Board reset   PLL lock       Host request            Other
+================  ============  =============  ======================  =================================
+core and config   yes           PLL A          none                    none
+sdram, channel c  yes           PLL A          CHAN_CTRL bit c         none
+eth_tx, link p    yes           PLL B, PLL A   RGMII_CTRL bit 3        core reset
+eth_rx, link p    yes           PLL A          RGMII_CTRL bit 2        core reset, receive clock silent
+                                                                       for 5 us
+usb               yes           none           USB_RESET               none
+tenant port p     with core     with core      PORT_CTRL bit 1         none
+================  ============  =============  ======================  =================================
+
+PLL A reaches the RGMII domains only through the core reset. A loss of PLL B
+lock resets both eth_tx domains and nothing else.
 
 A domain reset always resets both sides of its asynchronous FIFOs through the
 handshake. The far side holds its ready low until the handshake completes, so
@@ -266,6 +275,63 @@ transfer. A transfer offered in the first cycle after the reset ends is taken
 when ready rises, and it is never lost or taken twice. Every control output
 (valid, ready, request and the pin strobes) is reset to its inactive value.
 The effect of each reset on traffic is given in section 14.
+
+Every reset source and the top-level tests that apply it are given in the
+following table. A test named here as being written does not yet exist in
+the testbench, and until it does its source has no top-level test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Source
+     - Domains and state reset
+     - Top-level test
+   * - board reset (btn_rst_n)
+     - every domain
+     - Every test starts with one. The four-state run checks the idle pins
+       after it.
+   * - PLL A loss of lock
+     - core and config, both sdram, and through the core both eth_tx and
+       both eth_rx
+     - pll_a_loss, being written
+   * - PLL B loss of lock
+     - both eth_tx
+     - pll_b_loss, being written
+   * - core reset from PLL A
+     - every tenant port, engine, register and the core sides of every
+       crossing
+     - pll_a_loss, being written. Apart from it, only the board reset at the
+       start of each test.
+   * - SDRAM channel 0 and 1 (CHAN_CTRL bits 0 and 1)
+     - the controller of channel c and both sides of its FIFOs
+     - reset_each_domain and channel_reset_midtraffic, each channel in
+       turn. channel_reset_first_access, being written.
+   * - RGMII receiver hold, link 0 and 1 (RGMII_CTRL bit 2)
+     - eth_rx p
+     - link_rx_hold, being written
+   * - RGMII transmitter hold, link 0 and 1 (RGMII_CTRL bit 3)
+     - eth_tx p
+     - link_tx_hold, being written
+   * - link drop, link 0 and 1 (receive clock silent for 5 us)
+     - eth_rx p, and tenant port p decoupled
+     - reset_each_domain stops each receive clock with no traffic.
+       link_drop_midtraffic, being written.
+   * - usb reset (USB_RESET)
+     - usb, and both sides of both usb FIFOs
+     - host_reset_under_load, being written. The host bridge unit bench
+       applies it with read chunks outstanding.
+   * - tenant port reset, ports 0 to 7 (PORT_CTRL bit 1)
+     - port p (section 11)
+     - reset_each_domain on every port, decouple_drain on port 3
+   * - tenant port decouple, ports 0 to 7 (PORT_CTRL bit 0)
+     - None. The port drains and blocks.
+     - reset_each_domain and decouple_drain, each before the port reset.
+       decouple_low_share_drain, a listed miss.
+   * - request engine abandon (engine CTRL bit 3)
+     - the engine's issue and response logic
+     - decouple_drain, on engine 1 after its port reset.
+       abandon_during_decouple, being written.
 
 Translation model
 =================
@@ -424,16 +490,19 @@ section 7.
 Port front end
 ==============
 
-The front end accepts AR and AW, at most one of them per cycle, and
-alternates between them when both are offered. Each accepted request takes
-one of eight burst slots. A read also reserves reorder buffer space and a
-write reserves write buffer space, one 64-byte chunk slot for every line that
-the burst touches, before arready or awready rises. Each reservation takes
-one of 16 allocation tags of its buffer, and reservations are released in the
-order they were made, so the space of a finished burst stays reserved while
-an older burst is still held. A request waits at the handshake until a burst
-slot, the space and a tag are free. For 16 cycles after reset or a port clear
-the port takes no request while it clears its chunk flags.
+The front end accepts AR and AW, at most one of them per cycle, and alternates
+between them when both are offered. A request is judged in the first cycle that
+it is offered, from its address and length, and can be accepted from the next
+cycle, so arready and awready are driven from flops and one channel accepts at
+most every second cycle. Each accepted request takes one of eight burst slots.
+A read also reserves reorder buffer space and a write reserves write buffer
+space, one 64-byte chunk slot for every line that the burst touches, before
+arready or awready rises. Each reservation takes one of 16 allocation tags of
+its buffer, and reservations are released in the order they were made, so the
+space of a finished burst stays reserved while an older burst is still held. A
+request waits at the handshake until a burst slot, the space and a tag are
+free. For 16 cycles after reset or a port clear the port takes no request while
+it clears its chunk flags.
 
 W data is taken only for an accepted AW, in AW order. The beat count comes
 from AWLEN, and WLAST is ignored. The write buffer is written in whole lines,
@@ -444,15 +513,38 @@ buffer.
 
 The checks of section 4.4 take two cycles. A translated request then looks up
 the 32-entry fully associative micro-TLB, tagged with context and virtual
-page. The tag flops hold the context and VPN[15:0]. VPN[35:16], the frame and
-the permissions are kept in LUT RAM and are checked on the one entry that the
-encode stage picks. When that check fails, the request misses and every entry
-that matched is dropped. Fills replace entries in turn. The compare vector is
-registered before the hit is encoded. A fill that writes an entry in the same
-cycle clears that entry's bit in the registered vector, so the request takes
-the miss path instead of using the new contents. In the cycle of inv_start
-every lookup in the compare or encode stage is dropped and looks up again,
-and a fill is dropped.
+page. The tag flops hold the context and a 16-bit tag T of the page.
+VPN[35:16], the frame and the permissions are kept in LUT RAM and are checked
+on the one entry that the encode stage picks. When that check fails, the
+request misses and every entry that matched is dropped. Fills replace entries
+in turn.
+
+The tag keeps VPN[8:0] and folds VPN[35:16] into VPN[15:9], as below, where
+rotl(x, n) rotates the 7-bit value x left by n places.
+
+::
+
+    a = VPN[22:16]    b = VPN[29:23]    c = {0, VPN[35:30]}
+    T[15:9] = VPN[15:9] ^ a ^ rotl(a,1) ^ rotl(a,3)
+                        ^ b ^ rotl(b,2) ^ rotl(b,3)
+                        ^ c ^ rotl(c,1) ^ rotl(c,2)
+    T[8:0]  = VPN[8:0]
+
+A 4 KB entry matches a request of its context whose tag equals its own, and a
+2 MB entry matches on T[15:9], which depends only on VPN[35:9]. Every bit of
+VPN[35:16] changes a different set of three bits of T[15:9], so two pages
+whose VPN[35:9] differ in at most three bits never share a tag, and they are
+held together. VA 0x1000_0000 and 0x2000_0000 have the tags 0x1600 and
+0x2C00, for example. Two pages of one context that share a tag displace each
+other, which costs L2 lookups but never gives a wrong translation. VPN
+0x4_0000 and 0x4004_0E00, which differ in VPN bits 9, 10, 11 and 30, are such
+a pair.
+
+The compare vector is registered before the hit is encoded. A fill that writes
+an entry in the same cycle clears that entry's bit in the registered vector, so
+the request takes the miss path instead of using the new contents. In the cycle
+of inv_start every lookup in the compare or encode stage is dropped and looks
+up again, and a fill is dropped.
 
 A miss parks the request on one of four lookup entries, and a later miss on
 the same context and page waits on the same entry. The port sends one L2
@@ -771,15 +863,37 @@ the ports, where CNT_LOST counts them.
 Trace buffer
 ------------
 
-The trace buffer holds 8,192 records of 72 bits, 589,824 bits, which is
+The trace buffer holds 8,192 entries of 72 bits, 589,824 bits, which is
 exactly 32 EBRs used as 1,024 x 18. At one record per core cycle it holds
-164 us, more than one 100 us share window. The 16-bit timestamp wraps every
-1.31 ms. Records more than 65,536 cycles apart cannot be ordered by their
-timestamps alone.
+164 us, more than one 100 us share window.
 
-In this release no unit offers trace records. The ports' record outputs are
-tied off, so a capture stores no record, and only the counters, the trigger
-logic and the read-back are in use.
+Eleven sources offer records: the eight ports, the walker's walk starts and
+fills, and the configuration unit's invalidation start and done. A walk start
+and a fill can fall in one cycle, so they are two sources. The trace unit
+registers every source before its selection, because the ports are spread
+over the device, takes one record per cycle round robin, and writes it in
+the following cycle. The sources have no ready, since a stall would reach
+back into the port pipelines. A record that is not written is counted
+instead, and a port reports on tr_lost the records that it could not offer.
+One cycle can lose 10 offered and 56 reported records, so TRACE_DROPPED is 32
+bits wide and saturates only after 1.3 s at that rate.
+
+The 16-bit timestamp wraps every 1.31 ms, and a capture of faults only can
+hold records many wraps apart. The record has no spare bit for a wider
+stamp, so the trace unit counts core cycles in 48 bits, which wrap after 65
+days, and writes a time mark with bits 47:16 of the count before every
+record whose upper bits differ from those of the last mark. A dense capture
+then holds one mark per 65,536 cycles and can lose one record to it. A sparse
+capture holds at most one mark per record, so at least 4,096 records. A mark
+written at every wrap instead would fill a sparse capture with 8,192 marks in
+10.7 s.
+
+The buffer is written in the core domain and read in the configuration
+domain. A read of the entry written at the same edge is not defined for an
+EBR or a two-port SRAM, so the trace unit notes the collision and reads the
+entry again in the next configuration cycle. A read of
+TRACE_DATA0 copies the whole entry, so a record read in three register
+accesses while the capture runs comes from one write.
 
 Replay buffer
 -------------
@@ -852,9 +966,9 @@ Kind            Micro-TLB and L2 entries removed                                
 
 A page invalidation inside a 2 MB block therefore removes every entry derived
 from that block, whichever page it was made for. The micro-TLB compares only
-VPN[15:0] of a 4 KB entry and VPN[15:9] of a 2 MB or from-block entry, so it
-also removes entries of other pages that share those bits. That costs refills
-and never leaves a stale entry.
+the tag T of a 4 KB entry and T[15:9] of a 2 MB or from-block entry (section
+5), so it also removes entries of other pages that share those bits. That
+costs refills and never leaves a stale entry.
 
 Kind 3 is reserved. The register block turns it into kind 0 before it reaches
 the units, so a write of kind 3 invalidates everything.
@@ -913,7 +1027,10 @@ remains in the crossbar. Lookups that the port has sent to the L2 are not
 waited for. Draining waits for admitted chunks, at most eight per channel, and
 for the records of the ended requests, so it takes at most about 2.6 us after
 the decouple, independent of walk latency and of the port's token share
-(section 12). A port reset decouples and drains. Once PORT_CTRL.reset has been
+(section 12). Beside that wait, the reorder buffer passes over the space of
+the ended reads at one chunk slot per core cycle, without waiting for the
+chunks still in flight, which takes about 1.8 us for a full buffer of eight
+bursts. A port reset decouples and drains. Once PORT_CTRL.reset has been
 set for three configuration cycles and the port reports drained, one clear
 pulse empties the port's own state (micro-TLB, lookups, burst slots, buffers)
 and PORT_STATUS.cleared is set. A lookup result that returns after the clear
@@ -1007,13 +1124,29 @@ flight and to the far side of each of its crossings.
      - Traffic in flight
      - Far side of its crossings
    * - core (with config)
-     - Board reset, which resets every domain, or PLL A loss, which also
-       resets both sdram domains, asserts it. Every request, translation,
-       fault record and trace record is lost. Chunks not done may be partly
-       written.
-     - Transmitters send idle and the links open a new session once the core
+     - Board reset, which resets every domain, or PLL A loss asserts it. It
+       also holds both eth_tx and both eth_rx domains (section 3). Every
+       request, translation, fault record and trace record is lost, and
+       every register returns to its reset value. Chunks not done may be
+       partly written.
+     - Transmitters are held and the links open a new session once the core
        returns. Receive FIFOs refuse data until the handshake completes. The
-       usb side holds usb_rd_n and usb_wr_n high.
+       usb domain is not reset. Its side holds usb_rd_n and usb_oe_n high,
+       sends at most the two words that it already held, and reads the
+       host's next packet once the core is back.
+   * - PLL A lock
+     - LOCK low asserts the core, config and both sdram resets, and through
+       the core the RGMII domains. Each is released by its synchronizer
+       after LOCK rises. The controllers then run their whole power-up
+       sequence, with its wait, and the channels come up again.
+     - As for the core and for each sdram channel. The usb domain is not
+       reset.
+   * - PLL B lock
+     - LOCK low asserts both eth_tx resets until two eth_tx cycles after it
+       rises. Nothing else is reset, and tenant traffic, the host bridge and
+       both channels run on.
+     - The link state, the receivers and the tenant ports 0 and 1 are not
+       changed.
    * - sdram channel c
      - Admitted chunks not done end with an error as in section 13. Queued
        chunks wait. Answered writes are kept.
@@ -1033,12 +1166,17 @@ flight and to the far side of each of its crossings.
        at both ends.
      - Tenant port p is decoupled and the core side of the FIFO is cleared.
    * - usb
-     - Only the board reset, which resets every domain, resets the usb domain,
-       so it is never reset alone. While the usb side of its crossing is
-       inactive, the decoder finishes what the memory port and register bus
-       hold and discards returning MEM_READ data.
+     - The board reset, or the host through USB_RESET, resets it. A
+       requested reset starts only after the device has taken the response
+       of the USB_RESET write and the host's delay has run, and lasts 256
+       core cycles (Barbet Interface Specification, section 9.3). Every word
+       in the usb side and in both FIFOs is lost and the packet in progress
+       is cut. While the usb side of its crossing is inactive, the decoder
+       issues no chunk, finishes what the memory port and register bus hold
+       and discards returning MEM_READ data.
      - The core side keeps its return space reserved and never blocks a
-       channel.
+       channel. Both FIFOs are cleared on both sides by the handshake. The
+       core domain, the registers and DRAM are unchanged.
    * - tenant port p
      - Decouple, drain and clear as in section 11.
      - The other ports run on. Shared walks and MSHRs go on and answer their
@@ -1046,6 +1184,53 @@ flight and to the far side of each of its crossings.
 
 After every one of these resets, a transfer offered in the first cycle after
 the reset ends is taken when ready rises, as stated in section 3.
+
+Loss of PLL lock
+----------------
+
+The testbench's PLL model drops LOCK for a given time while its outputs run
+on at their set frequency and phase. A real PLL's outputs drift while it is
+unlocked, and the design relies on none of them then, because every domain
+that they clock is held in reset. What a test sees during and after a loss is
+given in the following table. The LEDs are the leds pins, with bit 0 PLL A
+lock, bit 1 PLL B lock, bits 3:2 the channels up, bits 5:4 the links up and
+bit 6 a core-clock heartbeat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Loss
+     - During the loss
+     - After LOCK rises
+   * - PLL A
+     - LEDs 0 and 2 to 6 are low. On both channels CKE is low and CS_n high.
+       On both links TXC, TX_CTL and TXD are held low. The FPGA reads no
+       USB word and holds usb_rd_n and usb_oe_n high, so a packet sent
+       during the loss waits in the device. The packet in progress is cut,
+       and its words that the device still holds are read after the loss as
+       a new packet.
+     - SHELL_STATUS reads 0x3 until both channels have initialized, then
+       0xF. Every register reads its reset value, engines are stopped and
+       their counters are 0, and the subsystem acknowledges nothing for 512
+       configuration cycles. RGMII_CTRL reads link up once the receive clock
+       is seen and PHY reset release 0, so rgmii_phy_rst_n is low until the
+       host writes bit 0 again. The host's next packet is answered as usual.
+   * - PLL B
+     - LED 1 is low and SHELL_STATUS bit 1 reads 0 from three core cycles
+       after LOCK falls. On both links TXC, TX_CTL and TXD are held low.
+       Engines on ports 2 to 7 and the host keep running with no error and
+       no fault record, and both channels stay up.
+     - SHELL_STATUS reads 0xF again and TXC toggles from two eth_tx cycles
+       after LOCK rises. No register has changed, and RGMII_CTRL still reads
+       link up on both links.
+
+The controllers do not refresh while they are in reset, and after it they
+wait the full power-up time (100 us on the board) before the next refresh,
+so DRAM contents are not kept across a loss of PLL A lock on the board. The
+testbench's SDRAM models report a refresh lapse of more than eight intervals
+(62.4 us), and with the shortened power-up of the fast simulation a loss of
+up to about 50 us stays inside that.
 
 Timing budgets
 ==============

@@ -16,6 +16,7 @@ MAC_FILES       := rtl/common/common_sync2.v rtl/common/common_async_fifo.v \
                    rtl/shell/shell_rgmii_mac.v
 FRAMING_FILES   := rtl/shell/shell_rgmii_ram.v rtl/shell/shell_rgmii_executor.v \
                    rtl/shell/shell_rgmii_transmit.v rtl/shell/shell_rgmii_framing.v
+ENGINE_RTL      := rtl/shell/shell_request_engine.v
 
 FPGA_TOP        := barbet_fpga_top
 ASIC_TOP        := barbet_asic_top

@@ -9,6 +9,7 @@ module shell_clocks #(
     input        clk25,
     input        btn_rst_n,
     input        usb_clk,
+    input        usb_enable,
     input  [1:0] eth_rx_clk,
     input  [1:0] eth_rx_enable,
     input  [1:0] eth_tx_enable,
@@ -175,7 +176,8 @@ module shell_clocks #(
     // ------------------------------------------------------------------------
 
     // Each reset asserts at once and is released by two flops in its own
-    // domain. The enables hold one RGMII side in reset from the core domain.
+    // domain. The enables hold the usb domain or one RGMII side in reset from
+    // the core domain.
     // A receive domain is also held while its link is down, and its
     // synchronizer releases it once the PHY clock runs again.
 
@@ -202,7 +204,7 @@ module shell_clocks #(
 
     common_reset_sync u_usb_reset (
         .clk    (usb_clk),
-        .arst_n (btn_rst_n),
+        .arst_n (btn_rst_n & usb_enable),
         .rst_n  (usb_rst_n)
     );
 

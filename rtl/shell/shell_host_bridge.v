@@ -4,13 +4,20 @@
 // Words cross between the usb and core domains in two asynchronous FIFOs.
 // A usb domain reset flushes both FIFOs by their handshake, and the core side
 // sees the crossing inactive until the link is back. Both resets must
-// already be released synchronously to their own clocks.
+// already be released synchronously to their own clocks. usb_enable is a
+// core-domain flop that holds the usb reset through the clock block when the
+// host asks for a reset of its own bridge.
 
 module shell_host_bridge (
   input         core_clk,
   input         core_rst_n,
   input         usb_clk,
   input         usb_rst_n,
+  output        usb_enable,
+  input         usb_reset_toggle,
+  input  [15:0] usb_reset_delay,
+  output        usb_reset_busy,
+  output [7:0]  usb_reset_count,
   input         cfg_clk,
   input         cfg_en,
   output        rb_req,
@@ -60,6 +67,8 @@ module shell_host_bridge (
   wire        usb_tx_valid;
   wire [31:0] usb_tx_data;
   wire        usb_tx_pop;
+  wire [LB-1:0] usb_tx_level;
+  wire        usb_tx_idle;
 
   shell_host_usb #(.LEVEL_BITS(LB)) u_usb (
     .clk       (usb_clk),
@@ -77,7 +86,9 @@ module shell_host_bridge (
     .rx_active (usb_rx_active),
     .tx_valid  (usb_tx_valid),
     .tx_data   (usb_tx_data),
-    .tx_pop    (usb_tx_pop)
+    .tx_level  (usb_tx_level),
+    .tx_pop    (usb_tx_pop),
+    .tx_idle   (usb_tx_idle)
   );
 
   // ==========================================================================
@@ -96,7 +107,6 @@ module shell_host_bridge (
   wire        unused_rx_wr_ready;
   wire [LB-1:0] unused_rx_rd_level;
   wire        unused_tx_wr_ready;
-  wire [LB-1:0] unused_tx_rd_level;
   wire        unused_tx_rd_active;
 
   common_async_fifo #(.WIDTH(32), .DEPTH_LOG2(FIFO_LOG2)) u_rx_fifo (
@@ -129,7 +139,7 @@ module shell_host_bridge (
     .rd_valid  (usb_tx_valid),
     .rd_ready  (usb_tx_pop),
     .rd_data   (usb_tx_data),
-    .rd_level  (unused_tx_rd_level),
+    .rd_level  (usb_tx_level),
     .rd_active (unused_tx_rd_active)
   );
 
@@ -137,6 +147,8 @@ module shell_host_bridge (
   // Core side
   // ==========================================================================
 
+  wire        decoder_hold;
+  wire        decoder_idle;
   wire        reg_go;
   wire        reg_write;
   wire [19:2] reg_addr;
@@ -151,6 +163,8 @@ module shell_host_bridge (
     .rx_ready  (core_rx_ready),
     .rx_data   (core_rx_data),
     .rx_active (core_rx_active),
+    .hold      (decoder_hold),
+    .idle      (decoder_idle),
     .tx_valid  (core_tx_valid),
     .tx_data   (core_tx_data),
     .tx_level  (core_tx_level),
@@ -179,6 +193,21 @@ module shell_host_bridge (
     .hm_dvalid (hm_dvalid),
     .hm_dtag   (hm_dtag),
     .hm_derror (hm_derror)
+  );
+
+  shell_host_reset #(.LEVEL_BITS(LB)) u_reset (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .request_toggle (usb_reset_toggle),
+    .delay          (usb_reset_delay),
+    .decoder_idle   (decoder_idle),
+    .tx_level       (core_tx_level),
+    .tx_active      (core_tx_active),
+    .usb_tx_idle    (usb_tx_idle),
+    .decoder_hold   (decoder_hold),
+    .usb_enable     (usb_enable),
+    .busy           (usb_reset_busy),
+    .count          (usb_reset_count)
   );
 
   // ==========================================================================

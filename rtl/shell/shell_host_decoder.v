@@ -15,6 +15,8 @@
 // When either side of the USB crossing is inactive (usb domain in reset), the
 // decoder finishes what the memory port and register bus already hold,
 // drops everything else, and discards returning data until the link is back.
+// While hold is high the decoder finishes the packet in hand and takes no
+// new header.
 
 module shell_host_decoder #(
   parameter LEVEL_BITS = 10
@@ -26,6 +28,8 @@ module shell_host_decoder #(
   output            rx_ready,
   input  [31:0]     rx_data,
   input             rx_active,
+  input             hold,
+  output            idle,
 
   output            tx_valid,
   output [31:0]     tx_data,
@@ -208,11 +212,13 @@ module shell_host_decoder #(
   // --------------------------------------------------------------------------
 
   assign rx_ready = link_up && (
-                    (state == P_HEADER) || (state == P_ADDR) || (state == P_DATA) ||
+                    ((state == P_HEADER) && !hold) || (state == P_ADDR) || (state == P_DATA) ||
                     (state == P_PA_LO) || (state == P_PA_HI) ||
                     ((state == P_MW) && (mw_received != chunks) && (bad || !buf_full[buf_fill])));
 
   wire rx_take = rx_valid && rx_ready;
+
+  assign idle = (state == P_HEADER) && !txb_valid;
 
   // --------------------------------------------------------------------------
   // Flush

@@ -37,7 +37,9 @@ module shell_host_usb #(
 
   input         tx_valid,
   input  [31:0] tx_data,
-  output        tx_pop
+  input  [LEVEL_BITS-1:0] tx_level,
+  output        tx_pop,
+  output reg    tx_idle
 );
 
   localparam RX_DEPTH = 1 << (LEVEL_BITS - 1);
@@ -175,6 +177,7 @@ module shell_host_usb #(
       rx_valid <= 1'b0;
       rx_room  <= 1'b0;
       rx_open  <= 1'b0;
+      tx_idle  <= 1'b0;
     end else begin
       mode     <= mode_next;
       sh_oe_n  <= oe_n_next;
@@ -191,6 +194,7 @@ module shell_host_usb #(
       rx_valid <= rx_taken;
       rx_room  <= rx_active && (rx_level <= RX_DEPTH - RX_ROOM);
       rx_open  <= rx_active;
+      tx_idle  <= (tx_level == {LEVEL_BITS{1'b0}}) && !nx_valid && !have_next;
     end
 
   always @(posedge clk) begin

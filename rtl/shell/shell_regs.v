@@ -39,6 +39,12 @@ module shell_regs #(
     input  [2*16-1:0]        replays,
     input  [2*16-1:0]        tx_underruns,
 
+    // host bridge reset, core domain
+    output reg               usb_toggle,
+    output reg [15:0]        usb_delay,
+    input                    usb_busy,
+    input  [7:0]             usb_resets,
+
     // shell status
     input                    pll_a_lock,
     input                    pll_b_lock,
@@ -119,6 +125,7 @@ module shell_regs #(
             case (offset)
                 6'd0:    read_value = SHELL_ID;
                 6'd1:    read_value = {28'd0, sdram_up, pll_b_sync[1], pll_a_sync[1]};
+                6'd2:    read_value = {23'd0, usb_busy, usb_resets};
                 default: read_value = 32'd0;
             endcase
         end
@@ -131,6 +138,8 @@ module shell_regs #(
             release_q   <= 2'b00;
             rx_hold_q   <= 2'b00;
             tx_hold_q   <= 2'b00;
+            usb_toggle  <= 1'b0;
+            usb_delay   <= 16'd0;
         end else if (cfg_en) begin
             local_ack <= local_access;
             if (local_access) begin
@@ -139,6 +148,10 @@ module shell_regs #(
                     release_q[rgmii_port] <= rb_wdata[0];
                     rx_hold_q[rgmii_port] <= rb_wdata[2];
                     tx_hold_q[rgmii_port] <= rb_wdata[3];
+                end
+                if (rb_write && status_hit && offset == 6'd2 && rb_wdata[31]) begin
+                    usb_toggle <= ~usb_toggle;
+                    usb_delay  <= rb_wdata[15:0];
                 end
             end
         end

@@ -172,13 +172,30 @@ module shell_request_engine (
     reg  [31:0] shadow       [0:15];
     reg         shadow_valid [0:15];
 
-    wire [3:0]  valid_addr = init ? free_wr : shadow_addr;
+    // The copy is written one cycle after the register write, so no input
+    // from the register bus reaches a RAM write enable. A read of the same
+    // entry comes at least one configuration cycle later.
+    reg         shadow_we;
+    reg  [3:0]  shadow_waddr;
+    reg  [31:0] shadow_wdata;
 
     always @(posedge clk) begin
-        if (shadow_store) begin
-            shadow[shadow_addr] <= reg_wdata;
+        if (!rst_n) begin
+            shadow_we <= 1'b0;
+        end else begin
+            shadow_we <= shadow_store;
         end
-        if (init || shadow_store) begin
+        shadow_waddr <= shadow_addr;
+        shadow_wdata <= reg_wdata;
+    end
+
+    wire [3:0]  valid_addr = init ? free_wr : shadow_waddr;
+
+    always @(posedge clk) begin
+        if (shadow_we) begin
+            shadow[shadow_waddr] <= shadow_wdata;
+        end
+        if (init || shadow_we) begin
             shadow_valid[valid_addr] <= ~init;
         end
     end
@@ -421,8 +438,12 @@ module shell_request_engine (
     // A read is not loaded in a cycle where a last beat pops a list, nor a
     // write where a B response updates a count, since each table has one
     // write port. The next write also waits for the data of the last one.
+    // A command is loaded only into an empty register, and the write data
+    // test uses only registered state, so no ready from the port reaches the
+    // table write enables. The generator issues at most every second cycle,
+    // so the bubble after each handshake costs no rate.
     wire cmd_accept = cmd_valid & (cmd_write ? m_awready : m_arready);
-    wire cmd_free   = ~cmd_valid | cmd_accept;
+    wire cmd_free   = ~cmd_valid;
     wire push_free  = new_write ? (~b1_valid & w_free) : ~(r1_valid & r1_last);
     wire load_ok    = cmd_free & push_free & ~init;
     wire load_dir   = load_ok & d_request & (inflight < 5'd16);
@@ -717,7 +738,7 @@ module shell_request_engine (
     wire        w_final = (w_beat == w_len);
     wire [44:0] w_word  = w_start + {37'd0, w_beat & {8{~w_fixed}}};
 
-    assign w_free = ~w_busy | (w_fill & w_final);
+    assign w_free = ~w_busy | (w_final & ~wo_valid);
 
     always @(posedge clk) begin
         if (!flow_rst_n) begin

@@ -64,7 +64,11 @@ module barbet_config #(
   output [9:2]         tr_addr,
   output [31:0]        tr_wdata,
   input                tr_ack,
-  input  [31:0]        tr_rdata
+  input  [31:0]        tr_rdata,
+
+  // invalidation trace records, core domain
+  output reg           inv_tr_valid,
+  output reg [55:0]    inv_tr_rec
 );
 
   localparam [31:0] ID_VALUE     = 32'hBA4B_0100;
@@ -437,6 +441,22 @@ module barbet_config #(
   assign inv_ctx   = inv_ctx_r;
   assign inv_vpn   = inv_vpn_r;
   assign inv_busy  = inv_busy_r;
+
+  // Trace records of the start and of busy falling. The command fields
+  // hold until the next INV_CMD, two core cycles after busy falls at least.
+  reg inv_busy_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      inv_busy_seen <= 1'b0;
+      inv_tr_valid  <= 1'b0;
+    end else begin
+      inv_busy_seen <= inv_busy_r;
+      inv_tr_valid  <= inv_start || (inv_busy_seen && !inv_busy_r);
+    end
+    inv_tr_rec <= {inv_start ? 4'd9 : 4'd10, 3'd0, 1'b0, 2'd0, inv_kind_r, inv_ctx_r,
+                   inv_vpn_r[33:0], 6'd0};
+  end
 
   // --------------------------------------------------------------------------
   // Port sequencing

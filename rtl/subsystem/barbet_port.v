@@ -130,7 +130,8 @@ module barbet_port #(
 
   // trace records
   output             tr_valid,
-  output     [71:0]  tr_rec
+  output     [71:0]  tr_rec,
+  output     [2:0]   tr_lost
 );
 
 
@@ -295,20 +296,40 @@ module barbet_port #(
   wire [2:0]  new_slot   = first8(open_slots);
   reg         aw_turn;
 
-  // Space is judged only on a valid request, so the ready outputs stay known
-  // while an idle master leaves its address and length undriven.
-  wire ar_room  = !s_arvalid || ({1'b0, ar_chunks} <= rob_free && rob_tags);
-  wire aw_room  = !s_awvalid || ({1'b0, aw_chunks} <= wb_free && wb_tags);
-  wire ar_ok    = flush_n && !decouple && !sweep && slot_avail && ar_room;
-  wire aw_ok    = flush_n && !decouple && !sweep && slot_avail && aw_room;
-  wire aw_first = aw_turn || !(s_arvalid && ar_ok);
+  // Registered acceptance. A request is judged in the first cycle it is
+  // offered and can be taken from the next one, so the ready outputs and the
+  // buffer allocation start at flops rather than at the master's address
+  // and length. The verdict stays good while the request waits, because AXI
+  // holds the payload until the handshake and a buffer's space only grows
+  // while none of its own requests is taken.
+  reg         ar_seen, aw_seen;
+  reg         ar_fits, aw_fits;
+  reg  [5:0]  ar_count, aw_count;
+
+  wire ar_ok    = flush_n && !decouple && !sweep && slot_avail && ar_seen && ar_fits;
+  wire aw_ok    = flush_n && !decouple && !sweep && slot_avail && aw_seen && aw_fits;
+  wire aw_first = aw_turn || !ar_ok;
 
   assign s_awready = aw_ok && aw_first;
-  assign s_arready = ar_ok && !(s_awvalid && aw_ok && aw_first);
+  assign s_arready = ar_ok && !(aw_ok && aw_first);
 
   wire take_aw = s_awvalid && s_awready;
   wire take_ar = s_arvalid && s_arready;
   wire take    = take_aw || take_ar;
+
+  always @(posedge clk) begin
+    if (!flush_n || decouple) begin
+      ar_seen <= 1'b0;
+      aw_seen <= 1'b0;
+    end else begin
+      ar_seen <= s_arvalid && !take_ar;
+      aw_seen <= s_awvalid && !take_aw;
+    end
+    ar_fits  <= {1'b0, ar_chunks} <= rob_free && rob_tags;
+    aw_fits  <= {1'b0, aw_chunks} <= wb_free && wb_tags;
+    ar_count <= ar_chunks;
+    aw_count <= aw_chunks;
+  end
 
   always @(posedge clk)
     if (!flush_n)
@@ -316,11 +337,17 @@ module barbet_port #(
     else if (take)
       aw_turn <= take_ar;
 
-  wire [47:0] acc_addr   = take_aw ? s_awaddr  : s_araddr;
-  wire [7:0]  acc_len    = take_aw ? s_awlen   : s_arlen;
-  wire [7:0]  acc_user   = take_aw ? s_awuser  : s_aruser;
-  wire [2:0]  acc_size   = take_aw ? s_awsize  : s_arsize;
-  wire [1:0]  acc_burst  = take_aw ? s_awburst : s_arburst;
+  // The channel of the accepted fields, and the enable that captures them,
+  // follow the ready outputs but come from the request flops alone, so the
+  // slot state stays out of them. They differ from the ready outputs only in
+  // cycles with no handshake, when nothing reads the captured fields.
+  wire        acc_any    = (aw_seen && aw_fits) || (ar_seen && ar_fits);
+  wire        acc_aw     = aw_seen && aw_fits && (aw_turn || !(ar_seen && ar_fits));
+  wire [47:0] acc_addr   = acc_aw ? s_awaddr  : s_araddr;
+  wire [7:0]  acc_len    = acc_aw ? s_awlen   : s_arlen;
+  wire [7:0]  acc_user   = acc_aw ? s_awuser  : s_aruser;
+  wire [2:0]  acc_size   = acc_aw ? s_awsize  : s_arsize;
+  wire [1:0]  acc_burst  = acc_aw ? s_awburst : s_arburst;
 
   wire        acc_cross  = ({1'b0, acc_addr[11:3]} + {2'd0, acc_len}) > 10'd511;
   wire        acc_beyond = |acc_addr[47:27] || (acc_cross && &acc_addr[26:12]);
@@ -341,16 +368,16 @@ module barbet_port #(
       in_valid <= 1'b0;
     else
       in_valid <= take;
-    if (take) begin
+    if (acc_any) begin
       in_slot   <= new_slot;
-      in_write  <= take_aw;
+      in_write  <= acc_aw;
       in_addr   <= acc_addr;
       in_len    <= acc_len;
-      in_id     <= take_aw ? s_awid : s_arid;
+      in_id     <= acc_aw ? s_awid : s_arid;
       in_user   <= acc_user;
-      in_chunks <= take_aw ? aw_chunks : ar_chunks;
-      in_base   <= take_aw ? wb_base_new : rob_base_new;
-      in_tag    <= take_aw ? wb_tag_new : rob_tag_new;
+      in_chunks <= acc_aw ? aw_count : ar_count;
+      in_base   <= acc_aw ? wb_base_new : rob_base_new;
+      in_tag    <= acc_aw ? wb_tag_new : rob_tag_new;
     end
   end
 
@@ -870,6 +897,7 @@ module barbet_port #(
   wire        r_chunk_end;
   wire [5:0]  r_chunk;
   wire        r_present;
+  wire        r_take;
 
   wire [3:0]  done0_word = done0_flags[dq0_slot[5:2]] ^ (4'd1 << dq0_slot[1:0]);
   wire [3:0]  done1_word = done1_flags[dq1_slot[5:2]] ^ (4'd1 << dq1_slot[1:0]);
@@ -888,7 +916,7 @@ module barbet_port #(
         done0_flags[dq0_slot[5:2]] <= done0_word;
       if (dq1_valid && !dq1_write)
         done1_flags[dq1_slot[5:2]] <= done1_word;
-      if (r_chunk_end && r_present)
+      if (r_chunk_end && r_take)
         taken_flags[r_chunk[5:2]] <= taken_word ^ (4'd1 << r_chunk[1:0]);
     end
   end
@@ -924,10 +952,26 @@ module barbet_port #(
   // It takes only the chunks that are present, which are the issued ones.
   assign      r_chunk     = r_ptr[8:3];
   wire        r_skip      = slot_faulted[r_slot] && quiet[r_slot];
-  wire        r_go        = r_active && !(p1_valid && p2_valid) && (r_present || r_skip);
-  wire        r_end       = r_left == 8'd0;
+
+  // A decoupled port discards every beat, so once the decouple has faulted a
+  // read the reader steps a whole chunk per cycle without waiting, and sends
+  // only the last beat of the burst down the beat stages to mark it
+  // answered. Every issued chunk is taken as it is passed, also one still in
+  // flight. Its flag then reads present until its done arrives and clears
+  // it, which is safe because the burst retires, and its space is reused,
+  // only once it is quiet. Stepping beat by beat and waiting for each chunk
+  // would hold the drain of a full reorder buffer for about 15 us.
+  reg  [5:0]  r_base;
+  wire        r_flush     = decouple && slot_faulted[r_slot];
+  wire [5:0]  r_index     = r_chunk - r_base;
+  wire        r_issued    = r_index < slot_issued[r_slot*6 +: 6];
+  wire        r_go        = r_active && !(p1_valid && p2_valid) && (r_flush || r_present || r_skip);
+  wire [3:0]  r_span      = 4'd8 - {1'b0, r_ptr[2:0]};
+  wire        r_end       = r_flush ? r_left < {4'd0, r_span} : r_left == 8'd0;
+  wire        r_beat      = r_go && (r_end || !r_flush);
   assign      r_retire    = r_go && r_end;
-  assign      r_chunk_end = r_go && (r_ptr[2:0] == 3'd7 || r_end);
+  assign      r_chunk_end = r_go && (r_ptr[2:0] == 3'd7 || r_end || r_flush);
+  assign      r_take      = r_flush ? r_issued : r_present;
 
   wire [1:0]  r_resp = r_decerr ? RESP_DECERR :
                        slot_faulted[r_slot] ? RESP_SLVERR :
@@ -964,8 +1008,12 @@ module barbet_port #(
       r_slot   <= r_next;
       r_id     <= r_fields[20:17];
       r_ptr    <= r_fields[16:8];
+      r_base   <= r_fields[16:11];
       r_left   <= r_fields[7:0];
       r_decerr <= slot_decerr[r_next];
+    end else if (r_go && r_flush) begin
+      r_ptr    <= {r_ptr[8:3] + 6'd1, 3'd0};
+      r_left   <= r_left - {4'd0, r_span};
     end else if (r_go) begin
       r_ptr    <= r_ptr + 9'd1;
       r_left   <= r_left - 8'd1;
@@ -982,7 +1030,7 @@ module barbet_port #(
     .we         (rob_we),
     .waddr      (rob_waddr),
     .wdata      (rob_wdata),
-    .re         (r_go),
+    .re         (r_beat),
     .raddr      (r_ptr),
     .out_enable (p_move),
     .out_zero   (p1_resp != RESP_OKAY),
@@ -995,7 +1043,7 @@ module barbet_port #(
       p1_valid <= 1'b0;
       p2_valid <= 1'b0;
     end else begin
-      if (r_go)
+      if (r_beat)
         p1_valid <= 1'b1;
       else if (p_move)
         p1_valid <= 1'b0;
@@ -1004,7 +1052,7 @@ module barbet_port #(
       else if (p_pop)
         p2_valid <= 1'b0;
     end
-    if (r_go) begin
+    if (r_beat) begin
       p1_slot <= r_slot;
       p1_id   <= r_id;
       p1_last <= r_end;
@@ -1130,7 +1178,7 @@ module barbet_port #(
     .clk           (clk),
     .rst_n         (flush_n),
     .alloc_valid   (take_ar),
-    .alloc_count   (ar_chunks),
+    .alloc_count   (ar_count),
     .alloc_base    (rob_base_new),
     .alloc_tag     (rob_tag_new),
     .alloc_room    (rob_tags),
@@ -1143,7 +1191,7 @@ module barbet_port #(
     .clk           (clk),
     .rst_n         (flush_n),
     .alloc_valid   (take_aw),
-    .alloc_count   (aw_chunks),
+    .alloc_count   (aw_count),
     .alloc_base    (wb_base_new),
     .alloc_tag     (wb_tag_new),
     .alloc_room    (wb_tags),
@@ -1393,7 +1441,146 @@ module barbet_port #(
   assign ev_fault  = ev_fault_q;
   assign ev_lost   = ev_lost_q;
 
-  assign tr_valid  = 1'b0;
-  assign tr_rec    = 72'd0;
+  // --------------------------------------------------------------------------
+  // Trace records
+  // --------------------------------------------------------------------------
+  localparam [3:0] E_ACCEPT = 4'd1;
+  localparam [3:0] E_HIT    = 4'd2;
+  localparam [3:0] E_MISS   = 4'd3;
+  localparam [3:0] E_FAULT  = 4'd6;
+  localparam [3:0] E_ISSUE  = 4'd7;
+  localparam [3:0] E_DONE   = 4'd8;
+
+  // Events of the cycle, registered with the burst slot each belongs to. A
+  // record is handed over and a record is given up in different cycles, so
+  // the two share one fault event.
+  reg         te_accept, te_hit, te_miss, te_fault, te_issue, te_done0, te_done1;
+  reg  [2:0]  te_accept_slot, te_hit_slot, te_fault_slot, te_issue_slot;
+  reg  [2:0]  te_done0_slot, te_done1_slot;
+  reg  [3:0]  te_miss_ctx;
+  reg  [33:0] te_miss_page;
+  reg  [5:0]  te_issue_line;
+  reg  [5:0]  te_done0_chunk, te_done1_chunk;
+
+  always @(posedge clk) begin
+    if (!flush_n) begin
+      te_accept <= 1'b0;
+      te_hit    <= 1'b0;
+      te_miss   <= 1'b0;
+      te_fault  <= 1'b0;
+      te_issue  <= 1'b0;
+      te_done0  <= 1'b0;
+      te_done1  <= 1'b0;
+    end else begin
+      te_accept <= chk_valid;
+      te_hit    <= t3_fire && ut_hit;
+      te_miss   <= lk_valid && lk_ready;
+      te_fault  <= f_load || (retire && slot_record[retire_slot]);
+      te_issue  <= ck_fire;
+      te_done0  <= dq0_valid;
+      te_done1  <= dq1_valid;
+    end
+    te_accept_slot <= chk_slot;
+    te_hit_slot    <= ut_tag;
+    te_fault_slot  <= f_load ? f_choice : retire_slot;
+    te_issue_slot  <= ck_burst_q;
+    te_done0_slot  <= dq0_burst;
+    te_done1_slot  <= dq1_burst;
+    te_miss_ctx    <= lk_ctx;
+    te_miss_page   <= lk_vpn[33:0];
+    te_issue_line  <= ck_line_q[5:0];
+    te_done0_chunk <= dq0_slot;
+    te_done1_chunk <= dq1_slot;
+  end
+
+  // One record per cycle by fixed priority, rarest event first. The line of
+  // a chunk comes from its issue, or for a done from its buffer chunk slot.
+  localparam [1:0] L_BURST = 2'd0;
+  localparam [1:0] L_ISSUE = 2'd1;
+  localparam [1:0] L_CHUNK = 2'd2;
+
+  reg  [3:0]  tp_event;
+  reg  [2:0]  tp_slot;
+  reg  [1:0]  tp_line;
+  reg  [5:0]  tp_chunk;
+
+  always @* begin
+    tp_event = 4'd0;
+    tp_slot  = te_done1_slot;
+    tp_line  = L_CHUNK;
+    tp_chunk = te_done1_chunk;
+    if (te_fault) begin
+      tp_event = E_FAULT;
+      tp_slot  = te_fault_slot;
+      tp_line  = L_BURST;
+    end else if (te_miss) begin
+      tp_event = E_MISS;
+    end else if (te_accept) begin
+      tp_event = E_ACCEPT;
+      tp_slot  = te_accept_slot;
+      tp_line  = L_BURST;
+    end else if (te_hit) begin
+      tp_event = E_HIT;
+      tp_slot  = te_hit_slot;
+      tp_line  = L_BURST;
+    end else if (te_issue) begin
+      tp_event = E_ISSUE;
+      tp_slot  = te_issue_slot;
+      tp_line  = L_ISSUE;
+    end else if (te_done0) begin
+      tp_event = E_DONE;
+      tp_slot  = te_done0_slot;
+      tp_chunk = te_done0_chunk;
+    end else if (te_done1) begin
+      tp_event = E_DONE;
+    end
+  end
+
+  wire [2:0]  te_count = {2'd0, te_accept} + {2'd0, te_hit} + {2'd0, te_miss} + {2'd0, te_fault} +
+                         {2'd0, te_issue} + {2'd0, te_done0} + {2'd0, te_done1};
+
+  // Fields of the chosen burst
+  wire [39:0] tp_va     = mem_info[tp_slot][45:6];
+  wire [5:0]  tp_base   = mem_info[tp_slot][65:60];
+  wire [3:0]  tp_id     = mem_info[tp_slot][59:56];
+  wire [3:0]  tp_ctx    = slot_ctx_valid[tp_slot] ? mem_check[tp_slot][3:0] : 4'd0;
+  wire [5:0]  tp_offset = tp_line == L_ISSUE ? te_issue_line :
+                          tp_line == L_CHUNK ? tp_va[5:0] + tp_chunk - tp_base :
+                                               tp_va[5:0];
+
+  reg         tr_held;
+  reg  [3:0]  tr_event;
+  reg         tr_write;
+  reg  [3:0]  tr_id;
+  reg  [3:0]  tr_ctx;
+  reg  [39:0] tr_va;
+  reg  [2:0]  tr_dropped;
+
+  always @(posedge clk) begin
+    if (!flush_n) begin
+      tr_held    <= 1'b0;
+      tr_dropped <= 3'd0;
+    end else begin
+      tr_held    <= tp_event != 4'd0;
+      tr_dropped <= te_count == 3'd0 ? 3'd0 : te_count - 3'd1;
+    end
+    tr_event <= tp_event;
+    if (tp_event == E_MISS) begin
+      tr_write <= 1'b0;
+      tr_id    <= 4'd0;
+      tr_ctx   <= te_miss_ctx;
+      tr_va    <= {te_miss_page, 6'd0};
+    end else begin
+      tr_write <= slot_write[tp_slot];
+      tr_id    <= tp_id;
+      tr_ctx   <= tp_ctx;
+      tr_va    <= {tp_va[39:6], tp_offset};
+    end
+  end
+
+  // The trace unit fills in the timestamp and the port number
+  assign tr_valid = tr_held;
+  assign tr_rec   = {16'd0, tr_event, 3'd0, tr_write, tr_id, tr_ctx, tr_va};
+  assign tr_lost  = tr_dropped;
 
 endmodule

@@ -32,10 +32,7 @@ module barbet_port_utlb (
   input             inv_start,
   input      [1:0]  inv_kind,
   input      [3:0]  inv_ctx,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Only VPN[15:0] of an invalidated page reaches the comparators
   input      [35:0] inv_vpn
-  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam [1:0] INV_CONTEXT = 2'd1;
@@ -44,10 +41,10 @@ module barbet_port_utlb (
   // ------------------------------------------------------------------------
   // Entries
   // ------------------------------------------------------------------------
-  // The comparators see the context and VPN[15:0]. VPN[35:16] sits with the
-  // translation in LUT RAM and is checked on the one entry that the encode
-  // stage picks, so two pages 256 MB apart can meet in the comparators but
-  // never give a wrong translation.
+  // The comparators see the context and a 16-bit tag. VPN[35:16] sits with
+  // the translation in LUT RAM and is checked on the one entry that the
+  // encode stage picks, so two pages that share a tag can meet in the
+  // comparators but never give a wrong translation.
   reg  [31:0]     ent_valid;
   reg  [127:0]    ent_ctx;
   reg  [511:0]    ent_vpn;
@@ -58,26 +55,53 @@ module barbet_port_utlb (
   // {VPN[35:16], leaf at level 2, 2 MB, read, write, frame}
   reg  [38:0]     ent_data [0:31];
 
+  // Tag: VPN[8:0], and VPN[15:9] folded with VPN[35:16]. Each upper bit
+  // lands on three of the seven folded bits, in a different set for every
+  // bit, so pages whose numbers differ in three bits or fewer of VPN[35:9]
+  // never share a tag. A 2 MB entry compares only the folded bits, which
+  // depend on VPN[35:9] alone.
+  function [6:0] rotate;
+    input [6:0]   value;
+    input integer amount;
+    begin
+      rotate = (value << amount) | (value >> (7 - amount));
+    end
+  endfunction
+
+  function [15:0] tag_of;
+    input [35:0] vpn;
+    reg   [6:0]  low, middle, high;
+    begin
+      low    = vpn[22:16];
+      middle = vpn[29:23];
+      high   = {1'b0, vpn[35:30]};
+      tag_of = {vpn[15:9] ^ low    ^ rotate(low, 1)    ^ rotate(low, 3)
+                          ^ middle ^ rotate(middle, 2) ^ rotate(middle, 3)
+                          ^ high   ^ rotate(high, 1)   ^ rotate(high, 2),
+                vpn[8:0]};
+    end
+  endfunction
+
   // ------------------------------------------------------------------------
   // Compare stage
   // ------------------------------------------------------------------------
   // An invalidation borrows the comparators for its own cycle, and the
   // lookup in that cycle is dropped and sent round again by the caller. A
-  // page invalidation also removes entries that only share VPN[15:0] with
-  // its page, which costs refills but never leaves a stale entry.
+  // page invalidation also removes entries that only share its tag, which
+  // costs refills but never leaves a stale entry.
   wire [3:0]  key_ctx = inv_start ? inv_ctx : look_ctx;
-  wire [15:0] key_vpn = inv_start ? inv_vpn[15:0] : look_vpn[15:0];
+  wire [15:0] key_tag = inv_start ? tag_of(inv_vpn) : tag_of(look_vpn);
 
-  wire [19:0] key = {key_ctx, key_vpn};
+  wire [19:0] key = {key_ctx, key_tag};
   reg  [31:0] hit;
   reg  [31:0] inv_hit;
   integer     e;
 
   // Each pair of tag bits is compared in one net that is kept, which stops
   // the mapper from spreading the compares over twice the LUTs. Pairs 9 and
-  // 8 hold the context and pairs 7 to 5 VPN[15:10]. Pair 4 holds VPN[9:8],
-  // which straddles the 2 MB boundary, so a 2 MB entry compares VPN[9] on
-  // its own and a 4 KB entry uses pairs 4 to 0.
+  // 8 hold the context and pairs 7 to 5 tag bits 15 to 10. Pair 4 holds tag
+  // bits 9 and 8, which straddle the 2 MB boundary, so a 2 MB entry compares
+  // bit 9 on its own and a 4 KB entry uses pairs 4 to 0.
   genvar g, b;
   generate
     for (g = 0; g < 32; g = g + 1) begin : match
@@ -151,17 +175,25 @@ module barbet_port_utlb (
   wire        hit_any   = |t2_vec;
   wire        hit_true  = hit_data[38:19] == t2_vpn[35:16];
 
-  // When the picked entry matched only in VPN[15:0], the request misses and
+  // When the picked entry matched only in its tag, the request misses and
   // every entry that matched is dropped one cycle later. The L2 then
   // refills the page if it was among them.
+  // The drop is gated by one registered flag rather than by clearing the
+  // copied vector, because a clear on 32 flops put the tag check on a
+  // synchronous reset net with the port's worst delay.
   wire        stray     = t2_valid && hit_any && !hit_true && !kill && !inv_start;
+  reg         stray_q;
   reg  [31:0] stray_vec;
 
-  always @(posedge clk)
-    if (!rst_n || !stray)
-      stray_vec <= 32'd0;
+  always @(posedge clk) begin
+    if (!rst_n)
+      stray_q <= 1'b0;
     else
-      stray_vec <= t2_vec;
+      stray_q <= stray;
+    stray_vec <= t2_vec;
+  end
+
+  wire [31:0] dropped = stray_q ? stray_vec : 32'd0;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -191,7 +223,7 @@ module barbet_port_utlb (
       ent_valid <= 32'd0;
       victim    <= 5'd0;
     end else begin
-      ent_valid <= (ent_valid & ~inv_vec & ~stray_vec) | written;
+      ent_valid <= (ent_valid & ~inv_vec & ~dropped) | written;
       if (fill_now)
         victim <= victim + 5'd1;
     end
@@ -202,7 +234,7 @@ module barbet_port_utlb (
       always @(posedge clk)
         if (written[g]) begin
           ent_ctx[g*4 +: 4]   <= fill_ctx;
-          ent_vpn[g*16 +: 16] <= fill_vpn[15:0];
+          ent_vpn[g*16 +: 16] <= tag_of(fill_vpn);
           ent_block[g]        <= fill_block;
           ent_from_block[g]   <= fill_from_block;
         end

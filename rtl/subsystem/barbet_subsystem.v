@@ -237,6 +237,11 @@ module barbet_subsystem #(
     wire [2:0]         ev_walk_port;
     wire [7:0]         tr_valid;
     wire [8*72-1:0]    tr_rec;
+    wire [8*3-1:0]     tr_lost;
+    wire [1:0]         walker_tr_valid;
+    wire [2*56-1:0]    walker_tr_rec;
+    wire               config_tr_valid;
+    wire [55:0]        config_tr_rec;
 
     // trace register window
     wire               tr_req;
@@ -362,7 +367,8 @@ module barbet_subsystem #(
                 .ev_fault      (ev_fault[p]),
                 .ev_lost       (ev_lost[p]),
                 .tr_valid      (tr_valid[p]),
-                .tr_rec        (tr_rec[p*72 +: 72])
+                .tr_rec        (tr_rec[p*72 +: 72]),
+                .tr_lost       (tr_lost[p*3 +: 3])
             );
         end
     endgenerate
@@ -461,7 +467,9 @@ module barbet_subsystem #(
         .inv_vpn       (inv_vpn),
         .walk_inv_idle (walk_inv_idle),
         .ev_walk       (ev_walk),
-        .ev_walk_port  (ev_walk_port)
+        .ev_walk_port  (ev_walk_port),
+        .tr_valid      (walker_tr_valid),
+        .tr_rec        (walker_tr_rec)
     );
 
     // ------------------------------------------------------------------------
@@ -590,7 +598,9 @@ module barbet_subsystem #(
         .tr_addr        (tr_addr),
         .tr_wdata       (tr_wdata),
         .tr_ack         (tr_ack),
-        .tr_rdata       (tr_rdata)
+        .tr_rdata       (tr_rdata),
+        .inv_tr_valid   (config_tr_valid),
+        .inv_tr_rec     (config_tr_rec)
     );
 
     // ------------------------------------------------------------------------
@@ -598,26 +608,31 @@ module barbet_subsystem #(
     // ------------------------------------------------------------------------
 
     barbet_trace u_trace (
-        .clk          (trace_clk),
-        .rst_n        (rst_n),
-        .trace_en     (trace_en),
-        .tr_valid     (tr_valid),
-        .tr_rec       (tr_rec),
-        .ev_accept    (ev_accept),
-        .ev_chunk     (ev_chunk),
-        .ev_miss      (ev_miss),
-        .ev_fault     (ev_fault),
-        .ev_lost      (ev_lost),
-        .ev_walk      (ev_walk),
-        .ev_walk_port (ev_walk_port),
-        .cfg_clk      (cfg_clk),
-        .cfg_en       (cfg_en),
-        .tr_req       (tr_req),
-        .tr_write     (tr_write),
-        .tr_addr      (tr_addr),
-        .tr_wdata     (tr_wdata),
-        .tr_ack       (tr_ack),
-        .tr_rdata     (tr_rdata)
+        .clk             (trace_clk),
+        .rst_n           (rst_n),
+        .trace_en        (trace_en),
+        .tr_valid        (tr_valid),
+        .tr_rec          (tr_rec),
+        .tr_lost         (tr_lost),
+        .walker_tr_valid (walker_tr_valid),
+        .walker_tr_rec   (walker_tr_rec),
+        .config_tr_valid (config_tr_valid),
+        .config_tr_rec   (config_tr_rec),
+        .ev_accept       (ev_accept),
+        .ev_chunk        (ev_chunk),
+        .ev_miss         (ev_miss),
+        .ev_fault        (ev_fault),
+        .ev_lost         (ev_lost),
+        .ev_walk         (ev_walk),
+        .ev_walk_port    (ev_walk_port),
+        .cfg_clk         (cfg_clk),
+        .cfg_en          (cfg_en),
+        .tr_req          (tr_req),
+        .tr_write        (tr_write),
+        .tr_addr         (tr_addr),
+        .tr_wdata        (tr_wdata),
+        .tr_ack          (tr_ack),
+        .tr_rdata        (tr_rdata)
     );
 
 endmodule

@@ -57,7 +57,11 @@ module barbet_walker #(
 
     // counters
     output reg         ev_walk,
-    output reg [2:0]   ev_walk_port
+    output reg [2:0]   ev_walk_port,
+
+    // trace records: walk start in [55:0], fill in [111:56]
+    output reg [1:0]   tr_valid,
+    output reg [111:0] tr_rec
 );
 
     // ------------------------------------------------------------------------
@@ -725,6 +729,7 @@ module barbet_walker #(
     wire       done_marked = mshr_marked[done_mshr] || inv_start;
     wire [2:0] done_owner  = mshr_owner[done_mshr];
     wire       free_event  = out_slot;
+    reg  [2:0] wr_owner;
 
     always @(posedge clk)
         if (!rst_n) begin
@@ -752,6 +757,7 @@ module barbet_walker #(
             wr_fault      <= 4'd0;
             wr_level      <= 2'd0;
         end else if (out_slot) begin
+            wr_owner      <= done_owner;
             wr_ports      <= mshr_ports[done_mshr];
             wr_status     <= done_marked ? STATUS_RETRY : done_status;
             wr_fill       <= !done_marked && done_status == STATUS_OK;
@@ -926,5 +932,16 @@ module barbet_walker #(
             ev_walk      <= dispatch;
             ev_walk_port <= cand_port;
         end
+
+    // A fill taken in the cycle of inv_start is marked by the L2 and
+    // written nowhere, so it is not traced.
+    always @(posedge clk) begin
+        if (!rst_n)
+            tr_valid <= 2'b00;
+        else
+            tr_valid <= {wr_valid && wr_ready && wr_fill && !inv_start, dispatch};
+        tr_rec[55:0]   <= {4'd4, cand_port, 1'b0, 4'd0, cand_key[39:36], cand_key[33:0], 6'd0};
+        tr_rec[111:56] <= {4'd5, wr_owner, 1'b0, 4'd0, wr_ctx, wr_vpn[33:0], 6'd0};
+    end
 
 endmodule

@@ -95,6 +95,7 @@ module barbet_fpga_top #(
     wire       usb_rst_n;
     wire [1:0] eth_tx_rst_n;
     wire [1:0] eth_rx_rst_n;
+    wire       usb_enable;
     wire [1:0] rgmii_link_up;
     wire [1:0] rgmii_rx_hold;
     wire [1:0] rgmii_tx_hold;
@@ -107,6 +108,7 @@ module barbet_fpga_top #(
         .clk25         (clk25),
         .btn_rst_n     (btn_rst_n),
         .usb_clk       (usb_clk),
+        .usb_enable    (usb_enable),
         .eth_rx_clk    ({rgmii1_rxc, rgmii0_rxc}),
         .eth_rx_enable (eth_rx_enable),
         .eth_tx_enable (eth_tx_enable),
@@ -387,44 +389,54 @@ module barbet_fpga_top #(
     // Host bridge and register bus split
     // ========================================================================
 
+    wire        usb_reset_toggle;
+    wire [15:0] usb_reset_delay;
+    wire        usb_reset_busy;
+    wire [7:0]  usb_reset_count;
+
     shell_host_bridge u_host (
-        .core_clk   (core_clk),
-        .core_rst_n (core_rst_n),
-        .usb_clk    (usb_clk),
-        .usb_rst_n  (usb_rst_n),
-        .cfg_clk    (cfg_clk),
-        .cfg_en     (cfg_en),
-        .rb_req     (rb_req),
-        .rb_write   (rb_write),
-        .rb_addr    (rb_addr),
-        .rb_wdata   (rb_wdata),
-        .rb_ack     (rb_ack),
-        .rb_rdata   (rb_rdata),
-        .hm_valid   (hm_valid),
-        .hm_ready   (hm_ready),
-        .hm_write   (hm_write),
-        .hm_line    (hm_line),
-        .hm_tag     (hm_tag),
-        .hm_wvalid  (hm_wvalid),
-        .hm_wready  (hm_wready),
-        .hm_wdata   (hm_wdata),
-        .hm_wstrb   (hm_wstrb),
-        .hm_wlast   (hm_wlast),
-        .hm_rvalid  (hm_rvalid),
-        .hm_rdata   (hm_rdata),
-        .hm_rlast   (hm_rlast),
-        .hm_rtag    (hm_rtag),
-        .hm_rerror  (hm_rerror),
-        .hm_dvalid  (hm_dvalid),
-        .hm_dtag    (hm_dtag),
-        .hm_derror  (hm_derror),
-        .usb_rxf_n  (usb_rxf_n),
-        .usb_txe_n  (usb_txe_n),
-        .usb_rd_n   (usb_rd_n),
-        .usb_wr_n   (usb_wr_n),
-        .usb_oe_n   (usb_oe_n),
-        .usb_data   (usb_data),
-        .usb_be     (usb_be)
+        .core_clk         (core_clk),
+        .core_rst_n       (core_rst_n),
+        .usb_clk          (usb_clk),
+        .usb_rst_n        (usb_rst_n),
+        .usb_enable       (usb_enable),
+        .usb_reset_toggle (usb_reset_toggle),
+        .usb_reset_delay  (usb_reset_delay),
+        .usb_reset_busy   (usb_reset_busy),
+        .usb_reset_count  (usb_reset_count),
+        .cfg_clk          (cfg_clk),
+        .cfg_en           (cfg_en),
+        .rb_req           (rb_req),
+        .rb_write         (rb_write),
+        .rb_addr          (rb_addr),
+        .rb_wdata         (rb_wdata),
+        .rb_ack           (rb_ack),
+        .rb_rdata         (rb_rdata),
+        .hm_valid         (hm_valid),
+        .hm_ready         (hm_ready),
+        .hm_write         (hm_write),
+        .hm_line          (hm_line),
+        .hm_tag           (hm_tag),
+        .hm_wvalid        (hm_wvalid),
+        .hm_wready        (hm_wready),
+        .hm_wdata         (hm_wdata),
+        .hm_wstrb         (hm_wstrb),
+        .hm_wlast         (hm_wlast),
+        .hm_rvalid        (hm_rvalid),
+        .hm_rdata         (hm_rdata),
+        .hm_rlast         (hm_rlast),
+        .hm_rtag          (hm_rtag),
+        .hm_rerror        (hm_rerror),
+        .hm_dvalid        (hm_dvalid),
+        .hm_dtag          (hm_dtag),
+        .hm_derror        (hm_derror),
+        .usb_rxf_n        (usb_rxf_n),
+        .usb_txe_n        (usb_txe_n),
+        .usb_rd_n         (usb_rd_n),
+        .usb_wr_n         (usb_wr_n),
+        .usb_oe_n         (usb_oe_n),
+        .usb_data         (usb_data),
+        .usb_be           (usb_be)
     );
 
     // Bit 16 of the byte address selects the shell. The address is held
@@ -484,6 +496,10 @@ module barbet_fpga_top #(
         .dropped_frames (dropped_frames),
         .replays     (replays),
         .tx_underruns (tx_underruns),
+        .usb_toggle  (usb_reset_toggle),
+        .usb_delay   (usb_reset_delay),
+        .usb_busy    (usb_reset_busy),
+        .usb_resets  (usb_reset_count),
         .pll_a_lock  (pll_a_lock),
         .pll_b_lock  (pll_b_lock),
         .sdram_up    (dm_up)

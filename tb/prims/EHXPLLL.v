@@ -15,6 +15,12 @@
 // edges later. RST, and STDBY when STDBY_ENABLE is set, stop the outputs and
 // clear LOCK. Dynamic phase shift, the trim delays and the ENCLK inputs are
 // not modelled, and a CLKI frequency change after lock is not tracked.
+//
+// The bench calls lose_lock(ns) on an instance to drop its LOCK for that
+// time. The outputs run on at their set frequency and phase meanwhile, as
+// from a VCO that keeps near its frequency through a short disturbance of
+// the reference. A real PLL's outputs drift while it is unlocked, and the
+// design must not rely on them then.
 
 `timescale 1ps/1ps
 
@@ -289,12 +295,27 @@ module EHXPLLL (
       wait (!running);
   end
 
+  // --------------------------------------------------------------------------
+  // Loss of lock
+  // --------------------------------------------------------------------------
+
+  reg lock_lost = 1'b0;
+
+  task lose_lock;
+    input real length_ns;
+    begin
+      lock_lost = 1'b1;
+      #(length_ns * 1000.0);
+      lock_lost = 1'b0;
+    end
+  endtask
+
   assign CLKOP    = clk_op;
   assign CLKOS    = clk_os;
   assign CLKOS2   = clk_os2;
   assign CLKOS3   = clk_os3;
-  assign LOCK     = locked;
-  assign INTLOCK  = locked;
+  assign LOCK     = locked & ~lock_lost;
+  assign INTLOCK  = locked & ~lock_lost;
   assign REFCLK   = CLKI;
   assign CLKINTFB = (FB_SEL == 0) ? clk_op : (FB_SEL == 1) ? clk_os :
                     (FB_SEL == 2) ? clk_os2 : clk_os3;

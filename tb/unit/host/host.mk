@@ -15,6 +15,7 @@ UNIT_HOST_SRC := $(sort $(wildcard tb/prims/*.v)) \
                  rtl/shell/shell_host_usb.v \
                  rtl/shell/shell_host_decoder.v \
                  rtl/shell/shell_host_regbus.v \
+                 rtl/shell/shell_host_reset.v \
                  rtl/shell/shell_host_bridge.v \
                  tb/unit/host/usb_device_model.v \
                  tb/unit/host/tb_host_bridge.v
@@ -41,8 +42,9 @@ unit-host-verilator:
 	tail -n 6 $(UNIT_HOST_DIR)/verilator.log
 	$(call UNIT_HOST_PASS,$(UNIT_HOST_DIR)/verilator.log)
 
-# A register write let through with memory writes outstanding, and read
-# chunks issued with no return slot, must each be caught.
+# A register write let through with memory writes outstanding, read chunks
+# issued with no return slot, and a requested usb reset that cuts its own
+# response must each be caught.
 unit-host-faults:
 	mkdir -p $(UNIT_HOST_DIR)
 	iverilog -g2012 -o $(UNIT_HOST_DIR)/tb.vvp -s tb_host_bridge $(UNIT_HOST_SRC)
@@ -52,4 +54,7 @@ unit-host-faults:
 	-vvp -n $(UNIT_HOST_DIR)/tb.vvp +fault_dr5 > $(UNIT_HOST_DIR)/fault-dr5.log 2>&1
 	grep -q '^0 passed, 1 failed' $(UNIT_HOST_DIR)/fault-dr5.log
 	grep -q 'more read chunks issued than reserved return space' $(UNIT_HOST_DIR)/fault-dr5.log
-	@echo "unit-host-faults: both planted faults caught"
+	-vvp -n $(UNIT_HOST_DIR)/tb.vvp +fault_usb_early > $(UNIT_HOST_DIR)/fault-usb-early.log 2>&1
+	grep -q '^0 passed, 1 failed' $(UNIT_HOST_DIR)/fault-usb-early.log
+	grep -q 'usb reset started before the device took its response' $(UNIT_HOST_DIR)/fault-usb-early.log
+	@echo "unit-host-faults: all three planted faults caught"

@@ -11,11 +11,14 @@
 // outstanding, at most 16 read chunks reserved plus what the transmit path
 // holds while the host takes nothing, register bus requests held stable, and
 // a usb domain reset and a core reset in mid-traffic each followed by a
-// packet in the first cycle of the link.
+// packet in the first cycle of the link. The host-requested usb reset is
+// timed against the last word of its response, and run once with the host
+// stalled and read chunks still out at the memory port.
 //
 // Fault runs force a decoder register from the bench and expect the matching
-// check to fire: +fault_dr3 holds the outstanding write count at zero, and
-// +fault_dr5 holds the return slots free.
+// check to fire: +fault_dr3 holds the outstanding write count at zero,
+// +fault_dr5 holds the return slots free, and +fault_usb_early lets the
+// requested usb reset start without waiting for its response to leave.
 
 `timescale 1ps/1ps
 
@@ -36,7 +39,9 @@ module tb_host_bridge;
   wire usb_rst_n;
 
   common_reset_sync u_core_rst (.clk(core_clk), .arst_n(core_arst_n), .rst_n(core_rst_n));
-  common_reset_sync u_usb_rst  (.clk(usb_clk),  .arst_n(usb_arst_n),  .rst_n(usb_rst_n));
+  wire usb_enable;
+
+  common_reset_sync u_usb_rst  (.clk(usb_clk),  .arst_n(usb_arst_n & usb_enable), .rst_n(usb_rst_n));
 
   // Configuration phase: one enabled cycle in two
   reg cfg_en;
@@ -81,45 +86,54 @@ module tb_host_bridge;
   wire        usb_oe_n;
   wire [31:0] usb_data;
   wire [3:0]  usb_be;
+  reg         usb_reset_toggle;
+  reg  [15:0] usb_reset_delay;
+  wire        usb_reset_busy;
+  wire [7:0]  usb_reset_count;
 
   shell_host_bridge u_dut (
-    .core_clk  (core_clk),
-    .core_rst_n(core_rst_n),
-    .usb_clk   (usb_clk),
-    .usb_rst_n (usb_rst_n),
-    .cfg_clk   (core_clk),
-    .cfg_en    (cfg_en),
-    .rb_req    (rb_req),
-    .rb_write  (rb_write),
-    .rb_addr   (rb_addr),
-    .rb_wdata  (rb_wdata),
-    .rb_ack    (rb_ack),
-    .rb_rdata  (rb_rdata),
-    .hm_valid  (hm_valid),
-    .hm_ready  (hm_ready),
-    .hm_write  (hm_write),
-    .hm_line   (hm_line),
-    .hm_tag    (hm_tag),
-    .hm_wvalid (hm_wvalid),
-    .hm_wready (hm_wready),
-    .hm_wdata  (hm_wdata),
-    .hm_wstrb  (hm_wstrb),
-    .hm_wlast  (hm_wlast),
-    .hm_rvalid (hm_rvalid),
-    .hm_rdata  (hm_rdata),
-    .hm_rlast  (hm_rlast),
-    .hm_rtag   (hm_rtag),
-    .hm_rerror (hm_rerror),
-    .hm_dvalid (hm_dvalid),
-    .hm_dtag   (hm_dtag),
-    .hm_derror (hm_derror),
-    .usb_rxf_n (usb_rxf_n),
-    .usb_txe_n (usb_txe_n),
-    .usb_rd_n  (usb_rd_n),
-    .usb_wr_n  (usb_wr_n),
-    .usb_oe_n  (usb_oe_n),
-    .usb_data  (usb_data),
-    .usb_be    (usb_be)
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .usb_clk          (usb_clk),
+    .usb_rst_n        (usb_rst_n),
+    .usb_enable       (usb_enable),
+    .usb_reset_toggle (usb_reset_toggle),
+    .usb_reset_delay  (usb_reset_delay),
+    .usb_reset_busy   (usb_reset_busy),
+    .usb_reset_count  (usb_reset_count),
+    .cfg_clk          (core_clk),
+    .cfg_en           (cfg_en),
+    .rb_req           (rb_req),
+    .rb_write         (rb_write),
+    .rb_addr          (rb_addr),
+    .rb_wdata         (rb_wdata),
+    .rb_ack           (rb_ack),
+    .rb_rdata         (rb_rdata),
+    .hm_valid         (hm_valid),
+    .hm_ready         (hm_ready),
+    .hm_write         (hm_write),
+    .hm_line          (hm_line),
+    .hm_tag           (hm_tag),
+    .hm_wvalid        (hm_wvalid),
+    .hm_wready        (hm_wready),
+    .hm_wdata         (hm_wdata),
+    .hm_wstrb         (hm_wstrb),
+    .hm_wlast         (hm_wlast),
+    .hm_rvalid        (hm_rvalid),
+    .hm_rdata         (hm_rdata),
+    .hm_rlast         (hm_rlast),
+    .hm_rtag          (hm_rtag),
+    .hm_rerror        (hm_rerror),
+    .hm_dvalid        (hm_dvalid),
+    .hm_dtag          (hm_dtag),
+    .hm_derror        (hm_derror),
+    .usb_rxf_n        (usb_rxf_n),
+    .usb_txe_n        (usb_txe_n),
+    .usb_rd_n         (usb_rd_n),
+    .usb_wr_n         (usb_wr_n),
+    .usb_oe_n         (usb_oe_n),
+    .usb_data         (usb_data),
+    .usb_be           (usb_be)
   );
 
   usb_device_model u_dev (
@@ -157,12 +171,19 @@ module tb_host_bridge;
   integer     mem_writes_open;
   reg         fault_dr3;
   reg         fault_dr5;
+  reg         fault_usb_early;
+
+  // USB_RESET at 0x12008 toggles the request with bit 31 set, as the shell
+  // register block does
+  localparam [19:0] USB_RESET = 20'h12008;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       rb_ack   <= 1'b0;
       req_seen = 1'b0;
       ack_wait = 0;
+      usb_reset_toggle <= 1'b0;
+      usb_reset_delay  <= 16'd0;
     end else if (cfg_en) begin
       rb_ack <= 1'b0;
       if (rb_req && !rb_ack) begin
@@ -182,6 +203,10 @@ module tb_host_bridge;
               fail("register write while a memory write chunk is outstanding");
             regs[req_addr[9:2]] = req_wdata;
             reg_writes = reg_writes + 1;
+            if ({req_addr, 2'b00} == USB_RESET && req_wdata[31]) begin
+              usb_reset_toggle <= !usb_reset_toggle;
+              usb_reset_delay  <= req_wdata[15:0];
+            end
           end
           rb_rdata <= regs[req_addr[9:2]];
           req_seen = 1'b0;
@@ -226,6 +251,9 @@ module tb_host_bridge;
   integer    derror_line;
   integer    ready_pct;
   integer    done_pct;
+  integer    read_allow;
+  integer    reads_completed;
+  integer    read_chunks_out;
 
   function [63:0] pattern;
     input integer index;
@@ -275,7 +303,8 @@ module tb_host_bridge;
           write_cmds      = write_cmds + 1;
           mem_writes_open = mem_writes_open + 1;
         end else begin
-          reads_issued = reads_issued + 1;
+          reads_issued    = reads_issued + 1;
+          read_chunks_out = read_chunks_out + 1;
           if (reads_issued - host_chunks_taken > max_reads_ahead)
             max_reads_ahead = reads_issued - host_chunks_taken;
         end
@@ -312,7 +341,8 @@ module tb_host_bridge;
               cq_head[c] = cq_head[c] + 1;
               ch_wait[c] = $urandom % 12;
             end
-          end else if (!beat_sent) begin
+          end else if (!beat_sent &&
+                       (ch_beat[c] != 0 || read_allow < 0 || reads_completed < read_allow)) begin
             beat_sent = 1'b1;
             hm_rvalid <= 1'b1;
             hm_rdata  <= mem[cq_line[c][cq_head[c] % CMDQ] * 8 + ch_beat[c]];
@@ -323,6 +353,8 @@ module tb_host_bridge;
             if (ch_beat[c] == 8) begin
               ch_beat[c] = 0;
               cq_head[c] = cq_head[c] + 1;
+              reads_completed = reads_completed + 1;
+              read_chunks_out = read_chunks_out - 1;
               ch_wait[c] = $urandom % 12;
             end
           end
@@ -502,11 +534,87 @@ module tb_host_bridge;
   endtask
 
   // --------------------------------------------------------------------------
+  // Host-requested usb reset
+  // --------------------------------------------------------------------------
+
+  localparam CORE_PS      = 20000;
+  localparam RESET_CYCLES = 256;
+  localparam START_MIN    = 3;
+  localparam START_MAX    = 10;
+
+  reg  [63:0] last_word_time;
+  reg  [63:0] word_time_at_fall;
+  reg  [63:0] reset_fall_time;
+  reg  [63:0] reset_rise_time;
+  integer     reset_falls;
+  integer     reset_rises;
+  integer     reads_out_at_fall;
+  integer     words_at_fall;
+  reg  [3:0]  state_at_fall;
+  reg         usb_rst_last;
+  reg         hm_valid_last;
+
+  always @(posedge usb_clk) begin
+    if (usb_wr_n === 1'b0 && usb_txe_n === 1'b0)
+      last_word_time = $time;
+    if (usb_rst_last === 1'b0 && (usb_rd_n !== 1'b1 || usb_wr_n !== 1'b1 || usb_oe_n !== 1'b1))
+      fail("usb strobe low while the usb domain is in reset");
+    usb_rst_last = usb_rst_n;
+  end
+
+  always @(negedge usb_rst_n) begin
+    reset_fall_time   = $time;
+    word_time_at_fall = last_word_time;
+    reads_out_at_fall = read_chunks_out;
+    words_at_fall     = u_dev.words_from_fpga;
+    state_at_fall     = u_dut.u_decoder.state;
+    reset_falls       = reset_falls + 1;
+  end
+
+  always @(posedge usb_rst_n) begin
+    reset_rise_time = $time;
+    reset_rises     = reset_rises + 1;
+  end
+
+  // A new chunk offer can only come from a packet, never from the flush
+  always @(posedge core_clk) begin
+    if (core_rst_n && hm_valid && !hm_valid_last && u_dut.u_decoder.state == 4'd12)
+      fail("memory chunk offered while the usb crossing is inactive");
+    hm_valid_last = hm_valid;
+  end
+
+  task wait_reset_cycle;
+    input integer falls_before;
+    begin
+      timeout = 0;
+      while ((reset_falls == falls_before || !usb_rst_n) && timeout < 400000) begin
+        @(posedge usb_clk);
+        timeout = timeout + 1;
+      end
+      if (timeout >= 400000)
+        fail("requested usb reset did not run");
+    end
+  endtask
+
+  task check_reset_length;
+    integer held;
+    begin
+      held = (reset_rise_time - reset_fall_time) / CORE_PS;
+      $display("INFO: usb reset held %0d core cycles", held);
+      if (held < RESET_CYCLES || held > RESET_CYCLES + 1)
+        fail("usb reset length");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
   integer i;
   integer t_first;
+  integer falls_before;
+  integer words_before;
+  integer start_cycles;
   reg [31:0] word;
 
   initial begin
@@ -522,6 +630,7 @@ module tb_host_bridge;
     done_pct          = 25;
     fault_dr3         = $test$plusargs("fault_dr3");
     fault_dr5         = $test$plusargs("fault_dr5");
+    fault_usb_early   = $test$plusargs("fault_usb_early");
     hm_rvalid         = 1'b0;
     hm_dvalid         = 1'b0;
     hm_rdata          = 64'd0;
@@ -531,6 +640,14 @@ module tb_host_bridge;
     hm_dtag           = 4'd0;
     hm_derror         = 1'b0;
     rb_rdata          = 32'd0;
+    read_allow        = -1;
+    reads_completed   = 0;
+    read_chunks_out   = 0;
+    reset_falls       = 0;
+    reset_rises       = 0;
+    last_word_time    = 0;
+    hm_valid_last     = 1'b0;
+    usb_rst_last      = 1'b0;
     for (i = 0; i < LINES * 8; i = i + 1)
       mem[i] = pattern(i);
     for (i = 0; i < LINES * 8; i = i + 1) begin
@@ -689,6 +806,69 @@ module tb_host_bridge;
     mem_read_send(2500, 32, 16'h0085);
     mem_read_receive(2500, 32, 4'd0, 16'h0085);
     $display("INFO: usb reset phase done");
+
+    // Requested usb reset with no delay: it starts once the device holds
+    // the whole response
+    wait_memory_idle;
+    falls_before = reset_falls;
+    words_before = u_dev.words_from_fpga;
+    if (fault_usb_early) begin
+      force u_dut.u_reset.drained      = 1'b1;
+      force u_dut.u_reset.tx_idle_sync = 1'b1;
+    end
+    reg_write(USB_RESET, 32'h8000_0000, 16'h00A0);
+    wait_reset_cycle(falls_before);
+    if (words_at_fall != words_before + 1)
+      fail("usb reset started before the device took its response");
+    if (fault_usb_early)
+      finish_run;
+    expect_header(OP_REG_WRITE, 4'd0, 8'd0, 16'h00A0);
+    start_cycles = (reset_fall_time - word_time_at_fall) / CORE_PS;
+    $display("INFO: requested usb reset started %0d core cycles after the response", start_cycles);
+    if (start_cycles < START_MIN || start_cycles > START_MAX)
+      fail("requested usb reset start against its response");
+    check_reset_length;
+    if (u_dut.usb_reset_count !== 8'd1)
+      fail("usb reset count after the first request");
+    reg_read_check(20'h00040, 32'hCAFE_0001, 16'h00A1);
+
+    // Requested usb reset with a delay of 2,000 cycles. A register read runs
+    // inside the delay, then the host stalls behind a 64-chunk read whose
+    // first 24 chunks return and whose others are still at the memory port
+    // when the reset starts. They return into the flush and are dropped.
+    falls_before = reset_falls;
+    reg_write(USB_RESET, 32'h8000_07D0, 16'h00B0);
+    expect_header(OP_REG_WRITE, 4'd0, 8'd0, 16'h00B0);
+    t_first = $time;
+    reg_read_check(20'h00010, 32'h0000_0001, 16'h00B1);
+    if (reset_falls != falls_before)
+      fail("usb reset started inside its delay");
+    read_allow         = reads_completed + 24;
+    u_dev.tx_stall_pct = 100;
+    mem_read_send(2500, 64, 16'h00B2);
+    wait_reset_cycle(falls_before);
+    read_allow = -1;
+    $display("INFO: reset under load: %0d read chunks out at the memory port, decoder state %0d, %0d us after the response",
+             reads_out_at_fall, state_at_fall, (reset_fall_time - t_first) / 1000000);
+    if (reads_out_at_fall == 0)
+      fail("no read chunk outstanding when the usb reset started");
+    if (state_at_fall != 4'd9)
+      fail("usb reset did not cut the stalled read");
+    check_reset_length;
+    u_dev.tx_stall_pct = 0;
+    wait_memory_idle;
+    if (read_chunks_out != 0)
+      fail("read chunks left at the memory port after the flush");
+    wait_usb(200);
+    if (u_dev.from_head != u_dev.from_tail)
+      fail("word from before the usb reset sent after it");
+    send_header(OP_NOP, 8'd0, 16'h00B3);
+    expect_header(OP_NOP, 4'd0, 8'd0, 16'h00B3);
+    mem_read_send(2500, 64, 16'h00B4);
+    mem_read_receive(2500, 64, 4'd0, 16'h00B4);
+    if (u_dut.usb_reset_count !== 8'd2)
+      fail("usb reset count after the second request");
+    $display("INFO: requested usb reset phase done");
 
     // Core reset in the middle of a write
     mem_write_send(3000, 40, 16'h0090);

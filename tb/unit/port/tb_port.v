@@ -28,6 +28,9 @@ module tb_port;
   localparam [35:0] V_BLK  = 36'h40200;   // 2 MB block at PA 2 MB
   localparam [35:0] V_FBLK = 36'h40600;   // block given as 4 KB pages, PA 0
   localparam [35:0] V_ALIAS = 36'h50000;  // same VPN[15:0] as V_BASE
+  localparam [35:0] V_256MB = 36'h10000;   // VA 0x1000_0000
+  localparam [35:0] V_512MB = 36'h20000;   // VA 0x2000_0000
+  localparam [35:0] V_TWIN  = 36'h40040E00; // same micro-TLB tag as V_BASE
   localparam [35:0] V_BLKRO = 36'h40800;  // read-only 2 MB block at PA 0
 
   reg clk = 1'b0;
@@ -138,6 +141,7 @@ module tb_port;
   wire         ev_accept, ev_chunk, ev_miss, ev_fault, ev_lost;
   wire         tr_valid;
   wire [71:0]  tr_rec;
+  wire [2:0]   tr_lost;
 
   barbet_port #(.PORT(PORT)) dut (
     .clk(clk), .rst_n(rst_n),
@@ -165,7 +169,7 @@ module tb_port;
     .dn1_valid(dn1_valid), .dn1_write(dn1_write), .dn1_burst(dn1_burst), .dn1_slot(dn1_slot), .dn1_error(dn1_error),
     .f_valid(f_valid), .f_ready(f_ready), .f_rec(f_rec),
     .ev_accept(ev_accept), .ev_chunk(ev_chunk), .ev_miss(ev_miss), .ev_fault(ev_fault), .ev_lost(ev_lost),
-    .tr_valid(tr_valid), .tr_rec(tr_rec)
+    .tr_valid(tr_valid), .tr_rec(tr_rec), .tr_lost(tr_lost)
   );
 
   // --------------------------------------------------------------------------
@@ -963,10 +967,129 @@ module tb_port;
       fail("drained with chunks outstanding in the crossbar");
 
   // --------------------------------------------------------------------------
+  // Trace records
+  // --------------------------------------------------------------------------
+  // Every event of the port is counted where the bench sees it, and each
+  // record is checked against the event that happened a fixed number of
+  // cycles before it: 4 for an accept, 3 for a chunk done, 2 for the rest.
+  // Every event must come out as a record or in tr_lost.
+  integer    te_seen = 0;
+  integer    tr_records = 0;
+  integer    tr_dropped = 0;
+  integer    tr_contended = 0;
+  integer    tr_kind [0:15];
+  integer    tk, tc;
+
+  reg        hs_valid [0:63];
+  reg        hs_write [0:63];
+  reg [3:0]  hs_id    [0:63];
+  reg [47:0] hs_addr  [0:63];
+  reg        ci_valid [0:63];
+  reg        ci_write [0:63];
+  reg [20:0] ci_line  [0:63];
+  reg        dn_valid [0:63];
+  reg        dn_write [0:63];
+  reg [5:0]  dn_chunk [0:63];
+  reg        lq_sent  [0:63];
+  reg [3:0]  lq_ctx_at [0:63];
+  reg [35:0] lq_vpn_at [0:63];
+  reg        fq_new   [0:63];
+  reg        fq_gone  [0:63];
+  reg [71:0] fq_word  [0:63];
+  reg [20:0] chunk_line [0:127];
+
+  initial
+    for (tk = 0; tk < 16; tk = tk + 1)
+      tr_kind[tk] = 0;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      for (tk = 0; tk < 64; tk = tk + 1) begin
+        hs_valid[tk] = 1'b0; ci_valid[tk] = 1'b0; dn_valid[tk] = 1'b0;
+        lq_sent[tk]  = 1'b0; fq_new[tk]   = 1'b0; fq_gone[tk]  = 1'b0;
+      end
+    end else begin
+      tc = cyc % 64;
+      hs_valid[tc]  = (s_awvalid && s_awready) || (s_arvalid && s_arready);
+      hs_write[tc]  = s_awvalid && s_awready;
+      hs_id[tc]     = hs_write[tc] ? s_awid : s_arid;
+      hs_addr[tc]   = hs_write[tc] ? s_awaddr : s_araddr;
+      ci_valid[tc]  = ck_valid && ck_ready;
+      ci_write[tc]  = ck_write;
+      ci_line[tc]   = ck_line;
+      if (ck_valid && ck_ready)
+        chunk_line[{ck_write, ck_slot}] = ck_line;
+      dn_valid[tc]  = dn0_valid || dn1_valid;
+      dn_write[tc]  = dn0_valid ? dn0_write : dn1_write;
+      dn_chunk[tc]  = dn0_valid ? dn0_slot : dn1_slot;
+      lq_sent[tc]   = lk_valid && lk_ready;
+      lq_ctx_at[tc] = lk_ctx;
+      lq_vpn_at[tc] = lk_vpn;
+      fq_new[tc]    = ev_fault;
+      fq_gone[tc]   = ev_lost;
+      fq_word[tc]   = f_rec;
+
+      te_seen = te_seen + hs_valid[tc] + (dut.t3_fire && dut.ut_hit) + lq_sent[tc] + ev_fault +
+                ev_lost + ci_valid[tc] + dn0_valid + dn1_valid;
+      tr_dropped = tr_dropped + tr_lost;
+      if (tr_lost != 3'd0)
+        tr_contended = tr_contended + 1;
+
+      if (tr_valid) begin
+        tr_records = tr_records + 1;
+        tr_kind[tr_rec[55:52]] = tr_kind[tr_rec[55:52]] + 1;
+        if (tr_rec[71:56] != 16'd0 || tr_rec[51:49] != 3'd0)
+          fail("trace timestamp or port field not zero");
+        case (tr_rec[55:52])
+          4'd1: begin
+            tk = (cyc + 60) % 64;
+            if (!hs_valid[tk] || tr_rec[48] != hs_write[tk] || tr_rec[47:44] != hs_id[tk] ||
+                tr_rec[39:0] != hs_addr[tk][45:6])
+              fail("accept record does not match the handshake four cycles before");
+          end
+          4'd2: ;
+          4'd3: begin
+            tk = (cyc + 62) % 64;
+            if (!lq_sent[tk] || tr_rec[48:44] != 5'd0 || tr_rec[43:40] != lq_ctx_at[tk] ||
+                tr_rec[39:0] != {lq_vpn_at[tk][33:0], 6'd0})
+              fail("miss record does not match the lookup two cycles before");
+          end
+          4'd6: begin
+            tk = (cyc + 63) % 64;
+            if (fq_new[tk]) begin
+              if (tr_rec[48] != fq_word[tk][4] || tr_rec[47:44] != fq_word[tk][21:18] ||
+                  tr_rec[43:40] != (fq_word[tk][17] ? fq_word[tk][16:13] : 4'd0) ||
+                  tr_rec[39:0] != fq_word[tk][69:30])
+                fail("fault record trace does not match the fault record");
+            end else if (!fq_gone[tk])
+              fail("fault trace with no record raised or given up");
+          end
+          4'd7: begin
+            tk = (cyc + 62) % 64;
+            if (!ci_valid[tk] || tr_rec[48] != ci_write[tk] || tr_rec[5:0] != ci_line[tk][5:0])
+              fail("chunk issue record does not match the chunk two cycles before");
+          end
+          4'd8: begin
+            tk = (cyc + 61) % 64;
+            if (!dn_valid[tk] || tr_rec[48] != dn_write[tk] ||
+                tr_rec[5:0] != chunk_line[{dn_write[tk], dn_chunk[tk]}][5:0])
+              fail("chunk done record does not match the done three cycles before");
+          end
+          default: fail("trace record with an unknown event");
+        endcase
+      end
+    end
+
+  // --------------------------------------------------------------------------
   // DR-4 probe: a fill or invalidation writes an entry that matched in the
   // compare stage of the same cycle
   // --------------------------------------------------------------------------
   integer collisions = 0;
+  integer strays = 0;
+  always @(posedge clk)
+    if (dut.u_utlb.stray)
+      strays = strays + 1;
+
   always @(posedge clk)
     if (dut.u_utlb.look_valid && !dut.u_utlb.inv_start &&
         |(dut.u_utlb.hit & dut.u_utlb.written))
@@ -975,6 +1098,27 @@ module tb_port;
   // --------------------------------------------------------------------------
   // Helpers
   // --------------------------------------------------------------------------
+  // Micro-TLB tag of a page, as the specification gives it
+  function [6:0] rotl7;
+    input [6:0]   value;
+    input integer amount;
+    begin
+      rotl7 = (value << amount) | (value >> (7 - amount));
+    end
+  endfunction
+
+  function [15:0] utlb_tag;
+    input [35:0] vpn;
+    reg   [6:0]  a, b, c;
+    begin
+      a = vpn[22:16];
+      b = vpn[29:23];
+      c = {1'b0, vpn[35:30]};
+      utlb_tag = {vpn[15:9] ^ a ^ rotl7(a, 1) ^ rotl7(a, 3) ^ b ^ rotl7(b, 2) ^ rotl7(b, 3) ^
+                  c ^ rotl7(c, 1) ^ rotl7(c, 2), vpn[8:0]};
+    end
+  endfunction
+
   function [47:0] va1;
     input integer page;
     input [11:0]  offset;
@@ -1125,6 +1269,9 @@ module tb_port;
     pt_add(4'd1, V_ALIAS + 36'd1, 36'h191, 2'd0, 1'b1, 1'b1);
     pt_add(4'd1, V_BLKRO, 36'h000, 2'd1, 1'b1, 1'b0);
     pt_add(4'd4, V_BASE + 36'd41, 36'h129, 2'd0, 1'b1, 1'b1);
+    pt_add(4'd1, V_256MB, 36'h1A0, 2'd0, 1'b1, 1'b1);
+    pt_add(4'd1, V_512MB, 36'h1A1, 2'd0, 1'b1, 1'b1);
+    pt_add(4'd1, V_TWIN, 36'h1A2, 2'd0, 1'b1, 1'b1);
 
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
@@ -1537,8 +1684,8 @@ module tb_port;
       pt_hold[pt_find(4'd1, V_BASE + 36'd32 + d)] = 1'b1;
       rd(4'd2, va1(32 + d, 12'h000), 8'd0, U_XLATE, OKAY, pa1(32 + d, 12'h000), t1);
       repeat (40) @(posedge clk);
-      victim = {dut.u_utlb.ent_data[dut.u_utlb.victim][38:19],
-                dut.u_utlb.ent_vpn[dut.u_utlb.victim*16 +: 16]};
+      victim = {dut.u_utlb.ent_data[dut.u_utlb.victim][38:19], 16'd0};
+      victim = victim | (dut.u_utlb.ent_vpn[dut.u_utlb.victim*16 +: 16] ^ utlb_tag(victim));
       gaps = 0;
       n = ar_accepts;
       rd(4'd3, {victim, 12'h008}, 8'd0, U_XLATE, OKAY, pa_of(4'd1, {victim, 12'h008}), t2);
@@ -1557,9 +1704,9 @@ module tb_port;
       $display("       %0d same-cycle collisions seen", collisions);
 
     // ------------------------------------------------------------------------
-    section("pages that share VPN[15:0]");
-    // Pages 256 MB apart meet in the micro-TLB comparators, and each must
-    // still get its own frame, one after the other and both in flight at once
+    section("pages 256 MB apart");
+    // Pages 256 MB apart each get their own frame, one after the other and
+    // both in flight at once
     for (n = 0; n < 4; n = n + 1) begin
       rd(4'd1, va1(n % 2, 12'h040), 8'd7, U_XLATE, OKAY, pa1(n % 2, 12'h040), t);
       wait_idle(20000);
@@ -1578,6 +1725,40 @@ module tb_port;
     wait_idle(20000);
     check_dram(pa_alias(0, 12'h000), 512);
     check_dram(pa1(0, 12'h000), 512);
+
+    // ------------------------------------------------------------------------
+    section("pages 256 MB apart held together");
+    // Once both pages are in the micro-TLB, a copy between them sends no
+    // further L2 lookup
+    invalidate(2'd0, 4'd0, 36'd0, 3);
+    rd(4'd1, {V_256MB, 12'h000}, 8'd7, U_XLATE, OKAY, {36'h1A0, 12'h000}, t);
+    wait_idle(20000);
+    rd(4'd2, {V_512MB, 12'h000}, 8'd7, U_XLATE, OKAY, {36'h1A1, 12'h000}, t);
+    wait_idle(20000);
+    looks0 = looks_total;
+    for (n = 0; n < 16; n = n + 1) begin
+      rd(n % 4, {V_256MB, n[5:0], 6'd0}, 8'd7, U_XLATE, OKAY, {36'h1A0, n[5:0], 6'd0}, t);
+      wr(4 + n % 4, {V_512MB, n[5:0], 6'd0}, 8'd7, U_XLATE, OKAY, {36'h1A1, n[5:0], 6'd0},
+         16'hD000 + n, t);
+    end
+    wait_idle(20000);
+    check_dram({36'h1A1, 12'h000}, 512);
+    if (looks_total != looks0) begin
+      $display("       %0d lookups for pages already held", looks_total - looks0);
+      fail("pages 256 MB apart displaced each other in the micro-TLB");
+    end
+
+    // Pages that share a tag still meet in the comparators and each gets its
+    // own frame
+    n = strays;
+    for (m = 0; m < 4; m = m + 1) begin
+      rd(4'd1, {V_BASE, 12'h000}, 8'd7, U_XLATE, OKAY, pa1(0, 12'h000), t);
+      wait_idle(20000);
+      rd(4'd2, {V_TWIN, 12'h000}, 8'd7, U_XLATE, OKAY, {36'h1A2, 12'h000}, t);
+      wait_idle(20000);
+    end
+    if (strays == n)
+      fail("pages that share a tag never met in the comparators");
 
     // ------------------------------------------------------------------------
     section("channel errors");
@@ -1699,6 +1880,48 @@ module tb_port;
     $display("       %0d fault records in all", fr_count);
 
     // ------------------------------------------------------------------------
+    section("decouple without a port clear");
+    // Reads are ended with chunks still in flight. Without a clear the
+    // reorder buffer must come out of the drain with every chunk flag even,
+    // so that later bursts in the same chunk slots wait for their own data.
+    for (n = 0; n < 8; n = n + 1)
+      rd(4'd1, va1(n, 12'h000), 8'd0, U_XLATE, OKAY, pa_of(4'd1, va1(n, 12'h000)), t);
+    wait_idle(20000);
+    xb_delay = 80;
+    r_ready_pct = 20;
+    for (n = 0; n < 6; n = n + 1)
+      rd(n % 3, va1(n, 12'h200), 8'd63, U_XLATE, OKAY, pa_of(4'd1, va1(n, 12'h200)), t);
+    repeat (60) @(posedge clk);
+    decouple <= 1'b1;
+    abandon  = 1'b1;
+    @(posedge clk);
+    xb_flush = 1'b1;
+    arq_head = arq_tail; awq_head = awq_tail; wq_head = wq_tail;
+    for (i = 0; i < 16; i = i + 1) begin
+      rx_head[i] = rx_tail[i]; rx_beat[i] = 0; bx_head[i] = bx_tail[i];
+    end
+    t = 0;
+    while (!drained && t < 5000) begin
+      @(posedge clk);
+      t = t + 1;
+    end
+    if (!drained)
+      fail("port did not drain");
+    $display("       drained %0d cycles after the decouple", t + 1);
+    xb_flush = 1'b0;
+    repeat (200) @(posedge clk);
+    if (outstanding_chunks(0) != 0)
+      fail("chunks outstanding after the drain");
+    abandon  = 1'b0;
+    decouple <= 1'b0;
+    r_ready_pct = 75;
+    xb_delay = 12;
+    repeat (10) @(posedge clk);
+    for (n = 0; n < 24; n = n + 1)
+      rd(n % 4, va1(n % 8, {n[2:0], 9'd0}), 8'd63, U_XLATE, OKAY, pa_of(4'd1, va1(n % 8, {n[2:0], 9'd0})), t);
+    wait_idle(40000);
+
+    // ------------------------------------------------------------------------
     section("read and write rate on hits");
     for (n = 0; n < 16; n = n + 1)
       rd(4'd1, va1(n, 12'h000), 8'd0, U_XLATE, OKAY, pa_of(4'd1, va1(n, 12'h000)), t);
@@ -1731,6 +1954,20 @@ module tb_port;
     repeat (20) @(posedge clk);
     $display("       %0d records given up in all, longest wait of a record outside the refusal %0d cycles",
              lost_count, longest_wait);
+
+    // ------------------------------------------------------------------------
+    section("trace records");
+    $display("       %0d events, %0d records, %0d counted in tr_lost in %0d cycles", te_seen, tr_records,
+             tr_dropped, tr_contended);
+    $display("       accept %0d, hit %0d, miss %0d, fault %0d, issue %0d, done %0d", tr_kind[1], tr_kind[2],
+             tr_kind[3], tr_kind[6], tr_kind[7], tr_kind[8]);
+    if (tr_records + tr_dropped != te_seen)
+      fail("trace records and tr_lost do not add up to the events");
+    if (tr_kind[1] == 0 || tr_kind[2] == 0 || tr_kind[3] == 0 || tr_kind[6] == 0 ||
+        tr_kind[7] == 0 || tr_kind[8] == 0)
+      fail("an event kind never produced a trace record");
+    if (tr_contended == 0)
+      fail("no cycle had more events than one record");
     if (errors == 0)
       $display("TEST PASSED");
     else

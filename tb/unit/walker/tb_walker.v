@@ -73,6 +73,8 @@ module tb_walker;
     wire         walk_inv_idle;
     wire         ev_walk;
     wire   [2:0] ev_walk_port;
+    wire   [1:0] tr_valid;
+    wire [111:0] tr_rec;
 
     barbet_walker #(
         .WALKS (WALKS)
@@ -116,7 +118,9 @@ module tb_walker;
         .inv_vpn       (inv_vpn),
         .walk_inv_idle (walk_inv_idle),
         .ev_walk       (ev_walk),
-        .ev_walk_port  (ev_walk_port)
+        .ev_walk_port  (ev_walk_port),
+        .tr_valid      (tr_valid),
+        .tr_rec        (tr_rec)
     );
 
     // ------------------------------------------------------------------------
@@ -447,6 +451,7 @@ module tb_walker;
     integer    fault_results  = 0;
     integer    retry_port [0:7];
     integer    inv_served     = 0;
+    integer    fills_traced   = 0;
     integer    p, i, slot, count, bits;
     reg        found;
     reg        busy_port;
@@ -460,6 +465,30 @@ module tb_walker;
                          cycle, text, wr_ctx, wr_vpn, wr_status, wr_fault);
         end
     endtask
+
+    // Trace records: a walk start with every counted walk, a fill one
+    // cycle after each result with a fill is taken outside inv_start.
+    reg        fill_taken = 1'b0;
+    reg  [3:0] fill_ctx;
+    reg [35:0] fill_vpn;
+
+    always @(posedge clk) begin
+        fill_taken <= rst_n && wr_valid && wr_ready && wr_fill && !inv_start;
+        fill_ctx   <= wr_ctx;
+        fill_vpn   <= wr_vpn;
+        if (rst_n) begin
+            if (tr_valid[0] != ev_walk ||
+                (ev_walk && (tr_rec[55:52] != 4'd4 || tr_rec[51:49] != ev_walk_port ||
+                             tr_rec[5:0] != 6'd0)))
+                port_fail("walk start trace record");
+            if (tr_valid[1] != fill_taken ||
+                (fill_taken && tr_rec[111:56] != {4'd5, tr_rec[107:105], 5'd0, fill_ctx,
+                                                  fill_vpn[33:0], 6'd0}))
+                port_fail("fill trace record");
+            if (tr_valid[1])
+                fills_traced = fills_traced + 1;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -1056,6 +1085,9 @@ module tb_walker;
             seq_fail("walk slots not all used at once");
         if (out_of_order == 0)
             seq_fail("no out-of-order return was exercised");
+        $display("                %0d walks, %0d fills traced", walks, fills_traced);
+        if (fills_traced == 0)
+            seq_fail("no fill was traced");
 
         errors = sequence_errors + port_errors + memory_errors;
         if (errors == 0)
