@@ -224,7 +224,7 @@ planted:
 # ============================================================================
 
 UNIT_TARGETS := unit-port unit-l2tlb unit-walker unit-xbar unit-config \
-                unit-sdram unit-host unit-engine unit-rgmii unit-framing
+                unit-sdram unit-host unit-engine unit-rgmii unit-framing unit-peer
 
 unit: $(UNIT_TARGETS)
 
@@ -238,6 +238,7 @@ include tb/unit/host/host.mk
 include tb/unit/engine/engine.mk
 include tb/unit/rgmii/rgmii.mk
 include tb/unit/framing/framing.mk
+include tb/unit/peer/peer.mk
 include tb/tb.mk
 include tb/netlist.mk
 include tb/four_state.mk

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 TB_BUILD        := $(BUILD)/tb
-TB_SOURCES      := tb/tb_top.v tb/tb_sdram_model.v tb/tb_usb_host.v
+TB_SOURCES      := tb/tb_top.v tb/tb_sdram_model.v tb/tb_usb_host.v tb/tb_rgmii_peer.v
 TB_HEADERS      := $(wildcard tb/tb_*.vh)
 TB_DUT_FILES    := $(PRIM_SIM_FILES) $(FPGA_FILES)
 TB_MODEL_CASES  := $(sort $(wildcard tests/cases/model_*.txt))

@@ -97,6 +97,7 @@
     reg [63:0] watchdog_deadline;
     integer sdram_errors_before [0:1];
     integer usb_errors_before;
+    integer peer_errors_before [0:1];
 
     task test_begin(input [8*40-1:0] name);
         begin
@@ -104,6 +105,10 @@
             test_errors  = 0;
             watchdog_deadline = $time + test_limit_ns;
             $display("%0.1f ns  %0s: start", $realtime, name);
+            rgmii0_running = 1'b1;
+            rgmii1_running = 1'b1;
+            u_peer0.peer_reset;
+            u_peer1.peer_reset;
             board_reset;
             tables_reset;
             faults_reset;
@@ -113,6 +118,8 @@
             sdram_errors_before[0] = u_sdram0.error_count;
             sdram_errors_before[1] = u_sdram1.error_count;
             usb_errors_before      = u_usb.error_count;
+            peer_errors_before[0]  = peer0_errors;
+            peer_errors_before[1]  = peer1_errors;
         end
     endtask
 
@@ -137,6 +144,11 @@
             end
             if (u_usb.error_count != usb_errors_before) begin
                 $sformat(message, "USB device reported %0d protocol errors", u_usb.error_count - usb_errors_before);
+                error(message);
+            end
+            if (peer0_errors != peer_errors_before[0] || peer1_errors != peer_errors_before[1]) begin
+                $sformat(message, "RGMII peers reported %0d and %0d protocol errors",
+                         peer0_errors - peer_errors_before[0], peer1_errors - peer_errors_before[1]);
                 error(message);
             end
             $sformat(message, "checked %0d read and %0d write bursts, %0d beats, %0d fault records",

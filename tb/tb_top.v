@@ -64,12 +64,12 @@ module tb_top;
     wire [31:0] sdram1_dq;
     wire [3:0]  sdram1_dqm;
 
-    reg         rgmii0_rxc;
-    reg         rgmii1_rxc;
-    wire        rgmii0_rx_ctl = 1'b0;
-    wire        rgmii1_rx_ctl = 1'b0;
-    wire [3:0]  rgmii0_rxd    = 4'd0;
-    wire [3:0]  rgmii1_rxd    = 4'd0;
+    wire        rgmii0_rxc;
+    wire        rgmii1_rxc;
+    wire        rgmii0_rx_ctl;
+    wire        rgmii1_rx_ctl;
+    wire [3:0]  rgmii0_rxd;
+    wire [3:0]  rgmii1_rxd;
     wire        rgmii0_txc;
     wire        rgmii1_txc;
     wire        rgmii0_tx_ctl;
@@ -194,48 +194,54 @@ module tb_top;
     );
 
     // ========================================================================
-    // RGMII receive clocks
+    // RGMII link peers
     // ========================================================================
 
-    // Each clock wanders between -100 and +100 ppm in steps of 1 ppm per
-    // microsecond. The edge times are kept in real arithmetic, so the drift
-    // accumulates correctly below the 1 ps time precision.
-    reg  rgmii0_running;
-    reg  rgmii1_running;
-
-    task automatic rgmii_clock(input integer port);
-        real    edge_time;
-        real    ppm;
-        real    step;
-        integer count;
-        begin
-            edge_time = $realtime;
-            ppm   = (port == 0) ? 37.0 : -61.0;
-            step  = (port == 0) ? 0.004 : -0.004;
-            count = 0;
-            forever begin
-                edge_time = edge_time + 4.0 * (1.0 + ppm * 1.0e-6);
-                #(edge_time - $realtime);
-                if (port == 0)
-                    rgmii0_rxc = rgmii0_running ? ~rgmii0_rxc : 1'b0;
-                else
-                    rgmii1_rxc = rgmii1_running ? ~rgmii1_rxc : 1'b0;
-                ppm = ppm + step;
-                if (ppm > 100.0 || ppm < -100.0) step = -step;
-            end
-        end
-    endtask
+    // Each receive clock wanders between -100 and +100 ppm at 1 ppm per
+    // microsecond, and stops while its running flag is low.
+    reg         rgmii0_running;
+    reg         rgmii1_running;
+    wire [31:0] peer0_replies;
+    wire [31:0] peer1_replies;
+    wire [31:0] peer0_errors;
+    wire [31:0] peer1_errors;
 
     initial begin
-        rgmii0_rxc     = 1'b0;
-        rgmii1_rxc     = 1'b0;
         rgmii0_running = 1'b1;
         rgmii1_running = 1'b1;
-        fork
-            rgmii_clock(0);
-            rgmii_clock(1);
-        join_none
     end
+
+    tb_rgmii_peer #(
+        .LINK      (0),
+        .PPM_START (37.0),
+        .PPM_RATE  (1.0)
+    ) u_peer0 (
+        .clock_run   (rgmii0_running),
+        .txc         (rgmii0_txc),
+        .tx_ctl      (rgmii0_tx_ctl),
+        .txd         (rgmii0_txd),
+        .rxc         (rgmii0_rxc),
+        .rx_ctl      (rgmii0_rx_ctl),
+        .rxd         (rgmii0_rxd),
+        .reply_count (peer0_replies),
+        .error_count (peer0_errors)
+    );
+
+    tb_rgmii_peer #(
+        .LINK      (1),
+        .PPM_START (-61.0),
+        .PPM_RATE  (-1.0)
+    ) u_peer1 (
+        .clock_run   (rgmii1_running),
+        .txc         (rgmii1_txc),
+        .tx_ctl      (rgmii1_tx_ctl),
+        .txd         (rgmii1_txd),
+        .rxc         (rgmii1_rxc),
+        .rx_ctl      (rgmii1_rx_ctl),
+        .rxd         (rgmii1_rxd),
+        .reply_count (peer1_replies),
+        .error_count (peer1_errors)
+    );
 
     // ========================================================================
     // Checking and tests

@@ -1,0 +1,288 @@
+// ----------------------------------------------------------------------------
+// tb_peer_protocol.v  Session, acknowledge and replay check of the peer
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module tb_peer_protocol;
+
+    // ------------------------------------------------------------------------
+    // Peer under test and a second peer in the FPGA's place
+    // ------------------------------------------------------------------------
+
+    // The second peer only logs what it receives and sends the frames that
+    // the bench writes field by field.
+    wire        a_rxc;
+    wire        a_rx_ctl;
+    wire [3:0]  a_rxd;
+    wire        b_rxc;
+    wire        b_rx_ctl;
+    wire [3:0]  b_rxd;
+    wire [31:0] a_replies;
+    wire [31:0] a_errors;
+    wire [31:0] b_replies;
+    wire [31:0] b_errors;
+
+    tb_rgmii_peer #(
+        .LINK      (0),
+        .PPM_START (-80.0),
+        .PPM_RATE  (1.0)
+    ) u_peer (
+        .clock_run   (1'b1),
+        .txc         (b_rxc),
+        .tx_ctl      (b_rx_ctl),
+        .txd         (b_rxd),
+        .rxc         (a_rxc),
+        .rx_ctl      (a_rx_ctl),
+        .rxd         (a_rxd),
+        .reply_count (a_replies),
+        .error_count (a_errors)
+    );
+
+    tb_rgmii_peer #(
+        .LINK      (0),
+        .PPM_START (0.0),
+        .PPM_RATE  (0.0)
+    ) u_fpga (
+        .clock_run   (1'b1),
+        .txc         (a_rxc),
+        .tx_ctl      (a_rx_ctl),
+        .txd         (a_rxd),
+        .rxc         (b_rxc),
+        .rx_ctl      (b_rx_ctl),
+        .rxd         (b_rxd),
+        .reply_count (b_replies),
+        .error_count (b_errors)
+    );
+
+    integer         errors;
+    reg [8*160-1:0] message;
+
+    task fail(input [8*160-1:0] text);
+        begin
+            errors = errors + 1;
+            $display("ERROR %0.1f ns: %0s", $realtime, text);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Frames the peer sent
+    // ------------------------------------------------------------------------
+
+    integer seen;
+
+    // waits for the next logged frame and checks its kind and numbers
+    task expect_sent(input [3:0] opcode, input [7:0] session, input [15:0] seq, input [15:0] ack,
+                     input integer serial);
+        integer waited;
+        begin
+            waited = 0;
+            while (u_fpga.log_count <= seen && waited < 120000) begin
+                #50;
+                waited = waited + 50;
+            end
+            if (u_fpga.log_count <= seen) begin
+                $sformat(message, "no frame %0d from the peer (opcode %0d seq %0d expected)", seen, opcode, seq);
+                fail(message);
+            end else begin
+                if (u_fpga.log_opcode[seen] != opcode || u_fpga.log_session[seen] != session ||
+                    u_fpga.log_seq[seen] != seq || u_fpga.log_ack[seen] != ack || !u_fpga.log_data_ok[seen] ||
+                    (serial >= 0 && (u_fpga.log_tag[seen] != serial[7:0] ||
+                                     u_fpga.log_va[seen] != u_peer.op_va[serial] ||
+                                     u_fpga.log_length[seen] != u_peer.op_length[serial]))) begin
+                    $sformat(message, "frame %0d: opcode %0d session %0d seq %0d ack %0d tag %0d, expected opcode %0d session %0d seq %0d ack %0d operation %0d",
+                             seen, u_fpga.log_opcode[seen], u_fpga.log_session[seen], u_fpga.log_seq[seen],
+                             u_fpga.log_ack[seen], u_fpga.log_tag[seen], opcode, session, seq, ack, serial);
+                    fail(message);
+                end
+                seen = seen + 1;
+            end
+        end
+    endtask
+
+    // ACK frames up to the one that carries ack, which must come
+    task expect_ack(input [7:0] session, input [15:0] ack);
+        reg     done;
+        integer waited;
+        begin
+            done   = 1'b0;
+            waited = 0;
+            while (!done && waited < 20000) begin
+                if (u_fpga.log_count > seen) begin
+                    if (u_fpga.log_opcode[seen] != 4'd0 || u_fpga.log_session[seen] != session ||
+                        u_fpga.log_ack[seen] > ack) begin
+                        $sformat(message, "frame %0d: opcode %0d session %0d ack %0d, expected ACK %0d in session %0d",
+                                 seen, u_fpga.log_opcode[seen], u_fpga.log_session[seen], u_fpga.log_ack[seen], ack,
+                                 session);
+                        fail(message);
+                    end
+                    done = u_fpga.log_ack[seen] >= ack;
+                    seen = seen + 1;
+                end else begin
+                    #50;
+                    waited = waited + 50;
+                end
+            end
+            if (!done) begin
+                $sformat(message, "no ACK %0d from the peer", ack);
+                fail(message);
+            end
+        end
+    endtask
+
+    // a reply from the FPGA's side with the request fields of an operation
+    task reply(input integer serial, input [3:0] status, input [7:0] session, input [15:0] seq,
+               input [15:0] ack);
+        begin
+            u_fpga.send_raw(u_peer.op_write_kind[serial] ? 4'd4 : 4'd3, status, session, seq, ack, serial[7:0],
+                            u_peer.op_stream[serial], u_peer.op_va[serial], u_peer.op_length[serial]);
+            while (u_fpga.raw_pending) #10;
+        end
+    endtask
+
+    task expect_state(input integer serial, input [2:0] state, input [3:0] status);
+        if (u_peer.op_state[serial] != state || (state == 3'd3 && u_peer.op_status[serial] != status)) begin
+            $sformat(message, "operation %0d in state %0d status %0d, expected state %0d status %0d", serial,
+                     u_peer.op_state[serial], u_peer.op_status[serial], state, status);
+            fail(message);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Read data check
+    // ------------------------------------------------------------------------
+
+    integer k;
+
+    always @(a_replies)
+        if (!u_peer.op_write_kind[u_peer.reply_serial] && u_peer.reply_status == 4'd0)
+            for (k = 0; k < u_peer.op_length[u_peer.reply_serial] / 8; k = k + 1)
+                if (u_peer.reply_data[k] != u_fpga.raw_word(u_peer.op_va[u_peer.reply_serial] + 8 * k)) begin
+                    $sformat(message, "read %0d word %0d is %h", u_peer.reply_serial, k, u_peer.reply_data[k]);
+                    fail(message);
+                end
+
+    // ------------------------------------------------------------------------
+    // Sequence
+    // ------------------------------------------------------------------------
+
+    integer s [0:7];
+    integer expected_errors;
+
+    initial begin
+        errors          = 0;
+        seen            = 0;
+        expected_errors = 0;
+        u_fpga.loopback = 1'b1;
+        #2000;
+
+        // session opened by SYNC, three operations in it
+        u_fpga.send_raw(4'd5, 4'd0, 8'd7, 16'd0, 16'd0, 8'd0, 8'd0, 48'd0, 16'd0);
+        expect_sent(4'd6, 8'd7, 16'd0, 16'd0, -1);
+        u_peer.op_write(48'h0000_1000_0040, 16'd64, 8'h31, s[0]);
+        u_peer.op_read(48'h0000_1000_0800, 16'd128, 8'h31, s[1]);
+        u_peer.op_write(48'h0000_1000_0F00, 16'd8, 8'h31, s[2]);
+        u_peer.op_expect[s[2]] = 4'd1;
+        expect_sent(4'd2, 8'd7, 16'd0, 16'd0, s[0]);
+        expect_sent(4'd1, 8'd7, 16'd1, 16'd0, s[1]);
+        expect_sent(4'd2, 8'd7, 16'd2, 16'd0, s[2]);
+
+        // replies in order, the last one SLVERR, then the peer's ACK
+        reply(s[0], 4'd0, 8'd7, 16'd0, 16'd3);
+        reply(s[1], 4'd0, 8'd7, 16'd1, 16'd3);
+        reply(s[2], 4'd1, 8'd7, 16'd2, 16'd3);
+        expect_ack(8'd7, 16'd3);
+        expect_state(s[0], 3'd3, 4'd0);
+        expect_state(s[1], 3'd3, 4'd0);
+        expect_state(s[2], 3'd3, 4'd1);
+        if (u_peer.rb_count != 0) fail("replay buffer not emptied by the acknowledge");
+
+        // a repeated reply is dropped, and a reply of another session is
+        // reported as an FPGA error
+        reply(s[0], 4'd0, 8'd7, 16'd0, 16'd3);
+        reply(s[1], 4'd0, 8'd6, 16'd3, 16'd3);
+        expect_ack(8'd7, 16'd3);
+        expected_errors = expected_errors + 1;
+        if (u_peer.rx_out_of_seq != 1) fail("repeated reply not dropped as out of sequence");
+        if (u_peer.rx_old_session != 1) fail("reply of another session not dropped");
+
+        // no acknowledge: the READ is sent again after the replay timeout
+        u_peer.op_read(48'h0000_1000_0200, 16'd64, 8'h31, s[3]);
+        expect_sent(4'd1, 8'd7, 16'd3, 16'd3, s[3]);
+        #60000;
+        if (u_fpga.log_count != seen) fail("frame sent again before the replay timeout");
+        expect_sent(4'd1, 8'd7, 16'd3, 16'd3, s[3]);
+        reply(s[3], 4'd0, 8'd7, 16'd3, 16'd4);
+        expect_ack(8'd7, 16'd4);
+        expect_state(s[3], 3'd3, 4'd0);
+
+        // RESTART until SYNC, the open operation is discarded, and the new
+        // session starts both sequences at 0
+        u_peer.op_write(48'h0000_1000_0100, 16'd16, 8'h31, s[4]);
+        expect_sent(4'd2, 8'd7, 16'd4, 16'd4, s[4]);
+        u_peer.restart;
+        expect_sent(4'd7, 8'd0, 16'd0, 16'd4, -1);
+        u_peer.op_read(48'h0000_1000_0300, 16'd24, 8'h31, s[5]);
+        expect_sent(4'd7, 8'd0, 16'd0, 16'd4, -1);
+        u_fpga.send_raw(4'd5, 4'd0, 8'd8, 16'd0, 16'd0, 8'd0, 8'd0, 48'd0, 16'd0);
+        expect_sent(4'd6, 8'd8, 16'd0, 16'd0, -1);
+        expect_state(s[4], 3'd4, 4'd0);
+        expect_sent(4'd1, 8'd8, 16'd0, 16'd0, s[5]);
+        reply(s[5], 4'd0, 8'd8, 16'd0, 16'd1);
+        expect_ack(8'd8, 16'd1);
+        expect_state(s[5], 3'd3, 4'd0);
+
+        // a lost reply is taken when it comes again, and a duplicated
+        // frame is sent twice with one sequence number
+        u_peer.op_write(48'h0000_1000_0400, 16'd32, 8'h31, s[6]);
+        u_peer.duplicate_tx(1);
+        expect_sent(4'd2, 8'd8, 16'd1, 16'd1, s[6]);
+        expect_sent(4'd2, 8'd8, 16'd1, 16'd1, s[6]);
+        u_peer.drop_rx(1);
+        reply(s[6], 4'd0, 8'd8, 16'd1, 16'd2);
+        #3000;
+        expect_state(s[6], 3'd2, 4'd0);
+        reply(s[6], 4'd0, 8'd8, 16'd1, 16'd2);
+        expect_ack(8'd8, 16'd2);
+        expect_state(s[6], 3'd3, 4'd0);
+
+        // first wrong reading: sequence 0 again in the same session, with
+        // the last two finished operations
+        u_peer.wrong_seq0(2);
+        expect_sent(4'd1, 8'd8, 16'd0, 16'd2, s[5]);
+        expect_sent(4'd2, 8'd8, 16'd1, 16'd2, s[6]);
+
+        // second wrong reading: unacknowledged frames kept across a SYNC and
+        // sent again with their old session and sequence numbers
+        u_peer.restart;
+        expect_sent(4'd7, 8'd0, 16'd0, 16'd2, -1);
+        u_fpga.send_raw(4'd5, 4'd0, 8'd9, 16'd0, 16'd0, 8'd0, 8'd0, 48'd0, 16'd0);
+        expect_sent(4'd6, 8'd9, 16'd0, 16'd0, -1);
+        u_peer.wrong_old_frames(1'b1);
+        u_peer.op_read(48'h0000_1000_0500, 16'd8, 8'h31, s[7]);
+        expect_sent(4'd1, 8'd9, 16'd0, 16'd0, s[7]);
+        u_fpga.send_raw(4'd5, 4'd0, 8'd10, 16'd0, 16'd0, 8'd0, 8'd0, 48'd0, 16'd0);
+        expect_sent(4'd6, 8'd10, 16'd0, 16'd0, -1);
+        expect_sent(4'd1, 8'd9, 16'd0, 16'd0, s[7]);
+        expect_state(s[7], 3'd4, 4'd0);
+        u_peer.wrong_old_frames(1'b0);
+        #70000;
+        expect_sent(4'd1, 8'd9, 16'd0, 16'd0, s[7]);
+
+        #5000;
+        if (u_fpga.log_count != seen) begin
+            $sformat(message, "%0d frames from the peer that the bench did not expect", u_fpga.log_count - seen);
+            fail(message);
+        end
+        if (a_errors != expected_errors) begin
+            $sformat(message, "peer reported %0d errors, %0d expected", a_errors, expected_errors);
+            fail(message);
+        end
+        if (u_peer.rx_bad_fcs != 0 || u_fpga.rx_bad_fcs != 0) fail("frames with a bad FCS");
+        $display("tb_peer_protocol: %0d frames checked, %0d replies", seen, a_replies);
+        if (errors == 0) $display("1 passed, 0 failed");
+        else $display("0 passed, 1 failed");
+        $finish;
+    end
+
+endmodule
