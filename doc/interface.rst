@@ -577,6 +577,10 @@ the response of a new burst that uses its ID.
 The data of the 64-bit beat at byte address VA (8-byte aligned) is
 ``{SEED[15:0], VA[47:0]}``, and a FIXED burst repeats the data of its first
 beat. Writes, directed ones included, use this pattern with all strobes set.
+A write beat takes SEED when it is generated, at most one beat ahead of its W
+handshake, and a read beat is checked against SEED as it arrives. A SEED write
+while STATUS.busy is 1 therefore changes the pattern of the bursts in flight,
+including a burst that still waits for its address handshake.
 The engine checks read data only for INCR bursts of size 3. A read burst or B
 that arrives with no burst outstanding on its ID counts as an error. The
 counters are cleared by the core reset and by CTRL bit 1.

@@ -979,8 +979,12 @@
             // offered in the first cycle after the reset ends.
             // The engine still counts the bursts whose responses the port
             // discarded, so its limit is raised and an unused ID is taken.
+            // SEED is left at the value of the load. A write of the load can
+            // still wait in the engine from before the decouple, and it takes
+            // SEED for its remaining beats only after the release, in the
+            // window that is read back later.
             if (port >= 2) begin
-                engine_directed_mode(port - 2, 16'hD00D);
+                engine_write(port - 2, E_CTRL, 32'h4);
                 engine_write(port - 2, E_OUTSTANDING, 32'd16);
                 accepts = port_accepts[port];
                 engine_issue(port - 2, engine_va(port - 2) + 48'h40, 8'd7, 4'd9, 1'b0, 3'd3, 2'd1,
@@ -1012,6 +1016,12 @@
                     note(message);
                 end
                 port_wait_idle(port, 100000);
+                engine_read(port - 2, E_D_STATUS, status);
+                if (status[3:0] != 4'd0) begin
+                    $sformat(message, "port %0d: the directed read after the release was not clean (D_STATUS %h)",
+                             port, status);
+                    error(message);
+                end
             end
             port_read(port, 8'h04, status);
             if (status[2]) error("port still decoupled after release");
