@@ -189,14 +189,27 @@ module shell_request_engine (
         shadow_wdata <= reg_wdata;
     end
 
-    wire [3:0]  valid_addr = init ? free_wr : shadow_waddr;
+    // Only the table setup after the core reset clears the marks. The setup
+    // after an abandon keeps them, because an abandon keeps every register.
+    reg         valid_clear;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid_clear <= 1'b1;
+        end else if (init && free_wr == 4'd15) begin
+            valid_clear <= 1'b0;
+        end
+    end
+
+    wire        clear_mark = init & valid_clear;
+    wire [3:0]  valid_addr = clear_mark ? free_wr : shadow_waddr;
 
     always @(posedge clk) begin
         if (shadow_we) begin
             shadow[shadow_waddr] <= shadow_wdata;
         end
-        if (init || shadow_we) begin
-            shadow_valid[valid_addr] <= ~init;
+        if (clear_mark || shadow_we) begin
+            shadow_valid[valid_addr] <= ~clear_mark;
         end
     end
 

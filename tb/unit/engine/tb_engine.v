@@ -1013,6 +1013,19 @@ module tb_engine;
         check_value(value, 32'd0, "D_CMD outside directed mode issues nothing");
         test_count = test_count + 1;
 
+        // ---------------- registers kept across an abandon
+        $display("tb_engine: test %0d, %0s", test_count + 1, "registers kept across an abandon");
+        write_reg(CTRL, 32'h0000_0008);
+        repeat (40) @(posedge clk);
+        for (log_start = 0; log_start < 14; log_start = log_start + 1) begin
+            if (sweep_offsets[log_start] != CTRL) begin
+                read_reg(sweep_offsets[log_start], value);
+                check_value(value, sweep_pattern(sweep_offsets[log_start]) & sweep_masks[log_start],
+                            "register keeps its value across an abandon");
+            end
+        end
+        test_count = test_count + 1;
+
         if (failures == 0) begin
             $display("tb_engine: PASSED %0d tests, %0d checks", test_count, checks);
         end else begin
