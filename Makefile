@@ -226,7 +226,11 @@ planted:
 UNIT_TARGETS := unit-port unit-l2tlb unit-walker unit-xbar unit-config \
                 unit-sdram unit-host unit-engine unit-rgmii unit-framing unit-peer
 
-unit: $(UNIT_TARGETS)
+# The unit benches build in folders of their own, so they run side by side.
+UNIT_JOBS ?= 6
+
+unit:
+	$(MAKE) --no-print-directory -j $(UNIT_JOBS) -O $(UNIT_TARGETS)
 
 include tb/unit/port/port.mk
 include tb/unit/l2tlb/l2tlb.mk

@@ -346,7 +346,7 @@ Address           Name          Access  Reset  Fields
 ================  ============  ======  =====  ==================================================================
 0x0100 + 0x20p    PORT_CTRL     RW             [0] decouple, [1] reset
 0x0104 + 0x20p    PORT_STATUS   RO             [0] drained, [1] link up, [2] decoupled, [3] cleared
-0x0108 + 0x20p    PORT_WEIGHT   RW      16     [7:0] token rate (DRR weight), 0 counts as 1
+0x0108 + 0x20p    PORT_WEIGHT   RW      16     [7:0] token rate (arbiter weight), 0 counts as 1
 ================  ============  ======  =====  ==================================================================
 
 The port status bits mean the following.
@@ -868,10 +868,13 @@ of that REG_WRITE. The rules are as follows.
    else.
 5. Read chunks of a cut MEM_READ keep their return slots. Their data is taken
    from the host memory port when it returns and is dropped, and no further
-   chunk is issued, so no channel waits on the bridge.
+   chunk is issued, so no channel waits on the bridge. A chunk command that
+   was offered on the host memory port before the reset started stays
+   offered until hm_ready and counts as issued.
 6. A packet sent during the delay is whole only if the device takes the last
    word of its response before the reset starts, and is cut as in rule 4
-   otherwise. A word that the device still holds when the reset starts is
+   otherwise. A word that the FPGA takes at the first usb_clk edge of the
+   reset is dropped. A word that the device still holds after that edge is
    read after the reset as the first word of a packet. The host therefore
    sends its next packet no earlier than D + 10 core cycles after it
    receives the response header, and that packet runs after the reset.

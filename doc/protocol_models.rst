@@ -577,3 +577,32 @@ The RTL must follow these rules:
 7. The model gives every session its own number. The session field in the
    frame must not wrap while a frame of an older session can still be in a
    queue, which holds when the receive path is cleared at link return.
+
+============================== ============= ==========================================
+Case                           Level         Result
+============================== ============= ==========================================
+``model_fence``                top           pass
+``model_held_translation``     top           pass, chunk 0 old frame, chunk 1 new frame
+``model_held_walk_result``     top           pass
+``model_host_write_before_inv`` top          pass
+``model_lookup_while_busy``    top           pass
+``model_marked_walk_fill``     top           pass
+``model_walks_during_inv``     top           pass
+``model_utlb_inv_compare``     unit port     pass
+``model_utlb_fill_compare``    unit port     pass
+``model_utlb_hit_inv_cycle``   unit port     pass
+``model_result_at_inv_start``  unit port     pass
+``model_retry_livelock``       unit port     pass
+``model_l2_fill_collision``    unit l2tlb    pass
+``model_l2_lookup_marking``    unit l2tlb    pass
+``model_link_*`` (five)        top           fail, they need the RGMII peer
+============================== ============= ==========================================
+
+``make tb-models-planted`` shows that the checks fail. It runs three case
+files with one planted error each (an expected frame that was never mapped,
+the old frame where the held chunk must use the new one, and the marked
+walk case without its DRAM hold) and the unit cases with a bench plant that
+moves the same-cycle event one cycle later, expects the wrong frame, or
+hides ``inv_busy`` from the port's lookup stage. Each of the ten runs fails.
+With ``inv_busy`` hidden, the retry case reproduces the livelock: the
+invalidation does not complete within 3,000 cycles.

@@ -53,7 +53,7 @@ No tenant's misses, faults or reset stall another           round-robin L2 and w
                                                             queue that drops, own buffers per port
 An invalidation covers every later access                   marking, retranslation and the fence                        10
 A decoupled port drains and blocks                          flush of queued chunks, drain of admitted ones              11
-Each tenant gets its token share within 5% per 100 us       one deficit counter per port across both channels           7.4
+Each tenant gets its token share within 5% per 100 us       one pass value per port across both channels                7.4
 ==========================================================  ==========================================================  =======
 
 Units
@@ -277,8 +277,7 @@ when ready rises, and it is never lost or taken twice. Every control output
 The effect of each reset on traffic is given in section 14.
 
 Every reset source and the top-level tests that apply it are given in the
-following table. A test named here as being written does not yet exist in
-the testbench, and until it does its source has no top-level test.
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -294,32 +293,32 @@ the testbench, and until it does its source has no top-level test.
    * - PLL A loss of lock
      - core and config, both sdram, and through the core both eth_tx and
        both eth_rx
-     - pll_a_loss, being written
+     - pll_a_loss
    * - PLL B loss of lock
      - both eth_tx
-     - pll_b_loss, being written
+     - pll_b_loss
    * - core reset from PLL A
      - every tenant port, engine, register and the core sides of every
        crossing
-     - pll_a_loss, being written. Apart from it, only the board reset at the
+     - pll_a_loss. Apart from it, only the board reset at the
        start of each test.
    * - SDRAM channel 0 and 1 (CHAN_CTRL bits 0 and 1)
      - the controller of channel c and both sides of its FIFOs
      - reset_each_domain and channel_reset_midtraffic, each channel in
-       turn. channel_reset_first_access, being written.
+       turn, and channel_reset_first_access.
    * - RGMII receiver hold, link 0 and 1 (RGMII_CTRL bit 2)
      - eth_rx p
-     - link_rx_hold, being written
+     - link_rx_hold
    * - RGMII transmitter hold, link 0 and 1 (RGMII_CTRL bit 3)
      - eth_tx p
-     - link_tx_hold, being written
+     - link_tx_hold
    * - link drop, link 0 and 1 (receive clock silent for 5 us)
      - eth_rx p, and tenant port p decoupled
      - reset_each_domain stops each receive clock with no traffic.
-       link_drop_midtraffic, being written.
+       link_drop_midtraffic, link_drop_all_missing and link_drop_low_share.
    * - usb reset (USB_RESET)
      - usb, and both sides of both usb FIFOs
-     - host_reset_under_load, being written. The host bridge unit bench
+     - host_reset_under_load. The host bridge unit bench
        applies it with read chunks outstanding.
    * - tenant port reset, ports 0 to 7 (PORT_CTRL bit 1)
      - port p (section 11)
@@ -327,11 +326,11 @@ the testbench, and until it does its source has no top-level test.
    * - tenant port decouple, ports 0 to 7 (PORT_CTRL bit 0)
      - None. The port drains and blocks.
      - reset_each_domain and decouple_drain, each before the port reset.
-       decouple_low_share_drain, a listed miss.
+       decouple_low_share_drain.
    * - request engine abandon (engine CTRL bit 3)
      - the engine's issue and response logic
      - decouple_drain, on engine 1 after its port reset.
-       abandon_during_decouple, being written.
+       abandon_during_decouple.
 
 Translation model
 =================
@@ -665,29 +664,88 @@ Arbitration
 
 Translated chunks wait in front of the two channel arbiters, in a queue of 16
 chunks for each port and channel. The two arbiters decide in alternate core
-cycles, so each admits at most one chunk every two cycles and sees the
-deficits and queues that the other has just updated. Walker reads come first
-and are not charged. The ports follow by deficit round robin weighted by their
-token rates, with the host port at the fixed weight 2. Each port has one
-deficit counter, charged one per chunk by both arbiters, so a port's share
-does not depend on how its traffic splits between the channels. When every
-source with demand has spent its deficit, each of them is loaded with its
-weight. The counter carries across measurement windows. At most eight chunks
-per channel are admitted and not yet retired (credits). A decoupled port takes
-no part in arbitration, and its queued chunks are flushed with an error. Past
-the arbiter each channel is one ordered queue into its DRAM port, so accesses
-to one address are served in the order of admission. Read data returns through
-a buffer per channel, so the crossbar never stalls a DRAM port. The host
-bridge reserves room in its own return buffer before it issues a read chunk,
-so a slow or stopped host never blocks a channel.
+cycles, so each admits at most one chunk every two cycles and sees the pass
+values and queues that the other has just updated. Walker reads come first and
+are not charged. The eight ports and the host port follow by stride
+scheduling. Each of these nine sources has one pass value, which both arbiters
+charge, so a port's share does not depend on how its traffic splits between
+the channels.
+
+A source is a candidate on a channel when the chunk at the head of its queue
+for that channel can be admitted (a write also needs the channel's write data
+copy) and its pass is near the virtual time. The arbiter admits the candidate
+with the least pass and adds the source's stride to that pass. The pass values
+follow the rules in the following table.
+
+======================  ==========================================================
+Item                    Rule
+======================  ==========================================================
+Stride                  2^16 / weight, rounded, 32,768 for the host port
+Pass                    20 bits, compared modulo 2^20 on bits 19 to 4, with equal
+                        values going to the lower port number and the host last
+Virtual time            the least pass of the sources with demand, one cycle late
+Slack                   2^17 / (sum of the weights of the sources with demand),
+                        at most 2^17
+Near                    pass below virtual time + slack, and the source was not
+                        admitted in the cycle before
+No demand               a pass below the virtual time is raised to it
+Weight change           the port's pass is set to the virtual time when its
+                        stride changes
+======================  ==========================================================
+
+One serial divider computes the eight strides and the slack in turn, 20 cycles
+each, so a written weight takes effect within 180 cycles. The slack is two
+chunks of all admitted traffic. It keeps one channel from serving ports well
+beyond their shares while the source with the least pass waits for the other
+channel. When a channel cannot carry the shares of its ports, the other channel
+is therefore left partly idle rather than serve beyond the shares. A source
+without demand is raised to the virtual time once the virtual time passes it,
+so it never banks credit while idle. Pass values are never cleared, so no
+credit is lost at the edges of measurement windows. Every pass stays within
+2^17 + 2^16 of the virtual time, inside the range of 2^19 that the comparison
+resolves.
+
+At most eight chunks per channel are admitted and not yet retired (credits). A
+decoupled port takes no part in arbitration, and its queued chunks are flushed
+with an error. Past the arbiter each channel is one ordered queue into its
+DRAM port, so accesses to one address are served in the order of admission.
+Read data returns through a buffer per channel, so the crossbar never stalls a
+DRAM port. The host bridge reserves room in its own return buffer before it
+issues a read chunk, so a slow or stopped host never blocks a channel.
 
 Token rates
 -----------
 
-Each port has one token rate, its DRR weight, set in PORT_WEIGHT. The weight
-is 1 to 255, and a written 0 counts as 1. The reset value is 16. For the
-budget of section 8 a host sets, for example, weight 84 on ports 0 and 1 and
-weight 10 on ports 2 to 7, which gives 36.8% and 4.4% of the tenant chunks.
+Each port has one token rate, its weight, set in PORT_WEIGHT. The weight is 1
+to 255, and a written 0 counts as 1. The reset value is 16, and the host port
+has the fixed weight 2. Under full demand a source of weight w is admitted
+w / W of the chunks, where W is the sum of the weights of the sources with
+demand. For the budget of section 8 a host sets, for example, weight 84 on
+ports 0 and 1 and weight 10 on ports 2 to 7, which gives 36.8% and 4.4% of the
+tenant chunks.
+
+The error of a share over a window is bounded as follows. Let M be the least
+pass of the sources with demand, S_p = 2^16 / w_p the stride of port p,
+f_p = w_p / W its share and L = 2^17 / W the slack. A source is admitted only
+while its pass is below M + L, and its pass then moves up one stride, so the
+pass P_p always lies between M and M + L + S_p. Over any interval port p is
+admitted (dM + d(P_p - M)) / S_p chunks, which differs from dM w_p / 2^16 by
+less than 1 + L / S_p = 1 + 2 f_p chunks. Over a window, A_p is port p's count
+and A the count of all n sources with demand, and
+
+``|A_p - A f_p| < (1 + 2 f_p)(1 - f_p) + f_p (n - 1 + 2 (1 - f_p)) < 1 + (n + 2) f_p <= 1 + 11 f_p``
+
+chunks, with n at most 9. When one arbiter makes every decision, or every
+source with demand has a chunk for whichever channel decides, the least pass
+always wins, the slack plays no part, and the bound is 1 + (n - 2) f_p. The
+one-cycle delay of the virtual time and the comparison on bits 19 to 4 are
+left out of both bounds.
+
+With the weights above and the host port active, an engine port has
+f = 10 / 230, so its error is below 1.48 chunks, 4.0% of its share of 37
+chunks in a window at the rate of section 8. The bound is 5% of a share or less
+whenever the share is at least 20 (1 + 11 f_p) chunks. Below that, one chunk
+is already a large part of the share, and only the bound in chunks holds.
 
 Share measurement
 -----------------
@@ -717,8 +775,15 @@ every port and the rule reads exactly as the requirement.
 
 At 560 MB/s a window moves 56,000 bytes, or 875 chunks. A request engine's
 share under the budget of section 8 is about 2,390 bytes, or 37 chunks, so one
-chunk of error is 2.7% of it and the arbiter must track shares to better than
-two chunks.
+chunk of error is 2.7% of it. The bound of section 7.3 allows it 1.48 chunks,
+or 4.0%.
+
+The arbiter's bound of 1 + 11 * w_p / W chunks is within 5% of a share only
+when the share is at least 20 * (1 + 11 * w_p / W) chunks, about 20 chunks
+or 1,300 bytes in a window. A port whose share is smaller can miss the 5%
+rule by one chunk in some windows with any arbiter that admits whole chunks.
+Every tenant of the budget of section 8 has a larger share. The rule above
+is the requirement and is not narrowed for such ports.
 
 Bandwidth budget
 ================
@@ -1204,7 +1269,9 @@ bit 6 a core-clock heartbeat.
      - During the loss
      - After LOCK rises
    * - PLL A
-     - LEDs 0 and 2 to 6 are low. On both channels CKE is low and CS_n high.
+     - LEDs 0 and 2 to 6 are low. On both channels CKE is low, CS_n high
+       and DQM high, so a write burst cut by the loss writes no further
+       word, and the chunks not done are partly written.
        On both links TXC, TX_CTL and TXD are held low. The FPGA reads no
        USB word and holds usb_rd_n and usb_oe_n high, so a packet sent
        during the loss waits in the device. The packet in progress is cut,

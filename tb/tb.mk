@@ -48,7 +48,7 @@ endef
 # The suite runs in shards, one simulator process each, because every test
 # starts from a board reset and no test depends on another. A run of one
 # named test uses one shard.
-TB_SHARDS       ?= 4
+TB_SHARDS       ?= 12
 TB_SHARD_COUNT  := $(if $(findstring +test=,$(TB_ARGS)),1,$(TB_SHARDS))
 
 define tb_sharded
@@ -65,7 +65,9 @@ endef
 
 # A planted error in the bench's own model or in an SDRAM timing figure must
 # make its test fail, which shows that the checks can fail at all.
-TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_trcd_ns=40
+TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_trcd_ns=40 \
+             host_reset_under_load:+plant=usb_write_run pll_a_loss:+plant=pll_usb_pins \
+             pll_b_loss:+plant=pll_txc_early
 
 .PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-list tb-planted coverage
 

@@ -835,8 +835,329 @@
         end
     endtask
 
+    // ========================================================================
+    // host_reset_under_load (DR-5)
+    // ========================================================================
+
+    // The host stalls and the reset cuts a MEM_READ with chunks in flight. The
+    // read follows the USB_RESET write in the device, the host takes the
+    // write's response and then no data, and the next packet waits in the
+    // device through the reset.
+    task host_reset_stalled(input integer round, input [15:0] delay, input [7:0] count_before);
+        reg [15:0] tag;
+        reg [31:0] value;
+        reg        ok;
+        reg        started;
+        reg [47:0] read_pa;
+        real       t0;
+        integer    reads_before;
+        integer    falls_before;
+        integer    rises_before;
+        integer    pins_before;
+        integer    down_before;
+        begin
+            read_pa      = HOST_AREA + 48'h1_0000 + 48'h2000 * round;
+            falls_before = usb_reset_falls;
+            rises_before = usb_reset_rises;
+            pins_before  = usb_pin_errors;
+            host_issued_blocked = 0;
+            host_count_returns  = 1'b1;
+
+            usb_acquire;
+            tag = usb_tag;
+            u_usb.tx_hold = 1'b1;
+            u_usb.send_word({OP_REG_WRITE, 4'd0, 8'd0, tag});
+            u_usb.send_word({12'd0, R_USB_RESET});
+            u_usb.send_word({!planted("usb_no_start"), 15'd0, planted("usb_delay") ? delay + 16'd20 : delay});
+            u_usb.send_word({OP_MEM_READ, 4'd0, planted("usb_outstanding") ? 8'd4 : 8'd128, tag + 16'd1});
+            u_usb.send_word(read_pa[31:0]);
+            u_usb.send_word({16'd0, read_pa[47:32]});
+
+            // nothing behind the write runs before T0
+            reads_before = host_reads_issued;
+            wait_ns(3000);
+            if (host_reads_issued != reads_before)
+                error("[usb t0] the MEM_READ behind the USB_RESET write issued chunks before T0");
+            if (usb_reset_falls != falls_before) error("[usb t0] the usb reset started before T0");
+
+            // the host takes the write's response and then nothing
+            u_usb.take_limit = 1;
+            u_usb.tx_hold    = 1'b0;
+            raw_expect({OP_REG_WRITE, 4'd0, 8'd0, tag}, "the USB_RESET write", 10000);
+            t0 = u_usb.taken_time;
+            progress_begin;
+            if (planted("usb_no_issue_window")) host_no_issue = 1'b1;
+            host_block_on_fall = 1'b1;
+
+            usb_reset_wait_start(falls_before, t0, delay, started);
+            if (started) begin
+                usb_reset_window_check(t0, delay);
+                if (usb_reads_at_fall == 0)
+                    error("[usb outstanding] no read chunk of the MEM_READ was in flight when the reset started");
+
+                // words taken up to the first edge of the reset are from before it
+                @(posedge usb_clk);
+                @(posedge usb_clk);
+                u_usb.up_head    = u_usb.up_tail;
+                u_usb.take_limit = 0;
+                u_usb.tx_hold    = 1'b0;
+
+                // the next packet, no earlier than D + 10 core cycles after T0
+                while ($realtime < t0 + (delay + 10) * CORE_NS || $realtime < usb_reset_fall_time + 500.0)
+                    @(posedge usb_clk);
+                down_before = u_usb.words_down;
+                u_usb.send_word({OP_REG_READ, 4'd0, 8'd0, tag + 16'd2});
+                u_usb.send_word({12'd0, R_USB_RESET});
+                if (planted("usb_twice")) begin
+                    u_usb.send_word({OP_REG_READ, 4'd0, 8'd0, tag + 16'd2});
+                    u_usb.send_word({12'd0, R_USB_RESET});
+                end
+
+                if (planted("usb_pins")) begin
+                    wait_ns(1000);
+                    force usb_oe_n = 1'b0;
+                    wait_ns(20);
+                    release usb_oe_n;
+                end
+                usb_reset_wait_end(rises_before);
+                usb_reset_end_check(pins_before);
+                if (planted("usb_stale_word")) begin
+                    u_usb.up_word[u_usb.up_tail] = 32'hDEAD_BEEF;
+                    u_usb.up_tail = (u_usb.up_tail + 1) % USB_DEPTH;
+                end
+
+                // the first word after the reset answers the packet sent in it
+                raw_expect({OP_REG_READ, 4'd0, 8'd0, tag + 16'd2}, "the first response after the reset", 20000);
+                raw_receive(value, ok, 2000);
+                if (value[8] || value[7:0] != count_before + (planted("usb_count") ? 8'd2 : 8'd1)) begin
+                    $sformat(message, "[usb count] USB_RESET reads %h after the reset, count before was %0d",
+                             value, count_before);
+                    error(message);
+                end
+                $sformat(message, "stalled round %0d: D %0d, reset %0.1f core cycles after T0, %0d read chunks in flight and %0d offered, %0.1f ns long, FPGA read the device %0.1f ns after the reset ended",
+                         round, delay, (usb_reset_fall_time - t0) / CORE_NS, usb_reads_at_fall, host_waiting_at_fall,
+                         usb_reset_rise_time - usb_reset_fall_time, usb_oe_time - usb_reset_rise_time);
+                note(message);
+                host_no_issue      = 1'b0;
+                host_block_on_fall = 1'b0;
+
+                // every read chunk came back, none issued since the cut
+                if (host_reads_returned != host_reads_issued) begin
+                    $sformat(message, "[usb returned] %0d read chunks issued to the host memory port, %0d returned",
+                             host_reads_issued, host_reads_returned);
+                    error(message);
+                end
+                if (host_issued_blocked != 0) begin
+                    $sformat(message, "[usb no issue] %0d read chunks offered on the host memory port after the cut", host_issued_blocked);
+                    error(message);
+                end
+
+                // the waiting packet was taken and answered once
+                wait_ns(2000);
+                if (u_usb.words_down - down_before != 2 || u_usb.up_count(0) != 0) begin
+                    $sformat(message, "[usb once] the device gave %0d words for a 2-word packet and holds %0d more response words",
+                             u_usb.words_down - down_before, u_usb.up_count(0));
+                    error(message);
+                end
+            end
+            progress_end("during the stalled round", $time - t0, 10000);
+            host_no_issue      = 1'b0;
+            host_block_on_fall = 1'b0;
+            host_count_returns = 1'b1;
+            u_usb.take_limit   = 0;
+            u_usb.tx_hold      = 1'b0;
+            u_usb.up_head      = u_usb.up_tail;
+            usb_release;
+        end
+    endtask
+
+    // A long delay in which a packet runs whole and a MEM_WRITE of NOP-shaped
+    // words is cut. The words the device still holds come back as NOP answers
+    // after the reset, and DRAM must hold a leading run of whole chunks.
+    task host_reset_cut_write(input integer round, input [15:0] delay, input [7:0] count_before);
+        reg [15:0] tag;
+        reg [31:0] word;
+        reg [31:0] value;
+        reg        ok;
+        reg        started;
+        reg        whole;
+        reg        run_ok;
+        reg [47:0] write_pa;
+        reg [63:0] data;
+        real       t0;
+        integer    i;
+        integer    c;
+        integer    fresh;
+        integer    stale;
+        integer    written;
+        integer    falls_before;
+        integer    rises_before;
+        integer    pins_before;
+        integer    down_before;
+        integer    writes_before;
+        integer    done_before;
+        integer    echo_errors;
+        begin
+            write_pa     = HOST_AREA + 48'h4_0000 + 48'h1_0000 * round;
+            falls_before = usb_reset_falls;
+            rises_before = usb_reset_rises;
+            pins_before  = usb_pin_errors;
+            for (i = 0; i < CUT_CHUNKS * 16; i = i + 1) host_buffer[i] = nop_data_word(i + 2048 * round);
+            for (i = 0; i < CUT_CHUNKS * 8; i = i + 1)
+                shadow_register(write_pa + 8 * i, {host_buffer[2*i+1], host_buffer[2*i]}, 8'hFF);
+
+            usb_acquire;
+            tag = usb_tag;
+            u_usb.send_word({OP_REG_WRITE, 4'd0, 8'd0, tag});
+            u_usb.send_word({12'd0, R_USB_RESET});
+            u_usb.send_word({1'b1, 15'd0, planted("usb_delay") ? delay + 16'd20 : delay});
+            raw_expect({OP_REG_WRITE, 4'd0, 8'd0, tag}, "the USB_RESET write", 10000);
+            t0 = u_usb.taken_time;
+            progress_begin;
+
+            // a whole packet in the delay sees the reset busy
+            u_usb.send_word({OP_REG_READ, 4'd0, 8'd0, tag + 16'd1});
+            u_usb.send_word({12'd0, R_USB_RESET});
+            raw_expect({OP_REG_READ, 4'd0, 8'd0, tag + 16'd1}, "a USB_RESET read in the delay", 10000);
+            raw_receive(value, ok, 2000);
+            if (value[8] == planted("usb_busy") || value[7:0] != count_before) begin
+                $sformat(message, "[usb busy] USB_RESET reads %h in the delay, count before was %0d", value,
+                         count_before);
+                error(message);
+            end
+
+            // a MEM_WRITE that the reset cuts about half way
+            while ($realtime < t0 + delay * CORE_NS - 5000.0) @(posedge usb_clk);
+            writes_before = host_writes_issued;
+            done_before   = host_writes_done;
+            u_usb.send_word({OP_MEM_WRITE, 4'd0, CUT_COUNT, tag + 16'd2});
+            u_usb.send_word(write_pa[31:0]);
+            u_usb.send_word({16'd0, write_pa[47:32]});
+            for (i = 0; i < CUT_CHUNKS * 16; i = i + 1) u_usb.send_word(host_buffer[i]);
+
+            usb_reset_wait_start(falls_before, t0, delay, started);
+            if (started) begin
+                usb_reset_window_check(t0, delay);
+                @(posedge usb_clk);
+                @(posedge usb_clk);
+                held_snapshot;
+                if (planted("usb_echo") && held_count > 0) u_usb.down_head = (u_usb.down_head + 1) % USB_DEPTH;
+
+                // words from before the reset: the write's response only if it ran whole
+                whole = 1'b0;
+                while (u_usb.up_count(0) != 0) begin
+                    u_usb.receive_word(word);
+                    if (word == {OP_MEM_WRITE, 4'd0, CUT_COUNT, tag + 16'd2}) whole = 1'b1;
+                end
+
+                // the next packet, no earlier than D + 10 core cycles after T0
+                while ($realtime < t0 + (delay + 10) * CORE_NS || $realtime < usb_reset_fall_time + 500.0)
+                    @(posedge usb_clk);
+                down_before = u_usb.words_down;
+                u_usb.send_word({OP_NOP, 4'd0, 8'd0, tag + 16'd3});
+                usb_reset_wait_end(rises_before);
+                usb_reset_end_check(pins_before);
+
+                // held words come back as NOP answers, then the NOP
+                echo_errors = test_errors;
+                for (i = 0; i < held_count && test_errors == echo_errors; i = i + 1)
+                    raw_expect(held_word[i], "a word the device held through the reset", 20000);
+                raw_expect({OP_NOP, 4'd0, 8'd0, tag + 16'd3}, "the first packet after the reset", 20000);
+                wait_ns(2000);
+                if (u_usb.words_down - down_before != held_count + 1 || u_usb.up_count(0) != 0) begin
+                    $sformat(message, "[usb once] the device gave %0d words for %0d held words and a NOP, and holds %0d more response words",
+                             u_usb.words_down - down_before, held_count, u_usb.up_count(0));
+                    error(message);
+                end
+                if (planted("usb_write_run")) dram_write64(write_pa + 8, shadow_value[shadow_index(write_pa + 8)]);
+
+                // DRAM holds a leading run of whole chunks and nothing else
+                written = 0;
+                run_ok  = 1'b1;
+                for (c = 0; c < CUT_CHUNKS; c = c + 1) begin
+                    fresh = 0;
+                    stale = 0;
+                    for (i = 8 * c; i < 8 * c + 8; i = i + 1) begin
+                        data = dram_read64(write_pa + 8 * i);
+                        if (data == {host_buffer[2*i+1], host_buffer[2*i]}) fresh = fresh + 1;
+                        if (data == shadow_value[shadow_index(write_pa + 8 * i)]) stale = stale + 1;
+                    end
+                    if (fresh == 8) begin
+                        if (c != written) run_ok = 1'b0;
+                        written = written + 1;
+                    end else if (stale != 8) begin
+                        $sformat(message, "[usb write] chunk %0d of the cut MEM_WRITE is partly written (%0d new words)",
+                                 c, fresh);
+                        error(message);
+                        run_ok = 1'b0;
+                    end
+                end
+                if (!run_ok) error("[usb write] the chunks of the cut MEM_WRITE in DRAM are not a leading run");
+                if (whole) error("[usb write] the MEM_WRITE ran whole, so the reset cut nothing");
+                if (host_writes_issued - writes_before != written || host_writes_done - done_before != written) begin
+                    $sformat(message, "[usb write] %0d write chunks issued and %0d done for %0d chunks in DRAM",
+                             host_writes_issued - writes_before, host_writes_done - done_before, written);
+                    error(message);
+                end
+                for (i = 0; i < CUT_CHUNKS * 8; i = i + 1)
+                    if (i < 8 * written) shadow_commit(write_pa + 8 * i, {host_buffer[2*i+1], host_buffer[2*i]}, 8'hFF);
+                    else shadow_release(write_pa + 8 * i);
+                $sformat(message, "write round %0d: D %0d, reset %0.1f core cycles after T0, %0d of %0d chunks written, %0d words taken at the first usb_clk edge of the reset, %0d held in the device",
+                         round, delay, (usb_reset_fall_time - t0) / CORE_NS, written, CUT_CHUNKS,
+                         usb_down_first_edge - usb_down_at_fall, held_count);
+                note(message);
+            end
+            progress_end("during the write round", $time - t0, 10000);
+            u_usb.up_head = u_usb.up_tail;
+            usb_release;
+
+            host_reg_read(R_USB_RESET, value);
+            if (value[8] || value[7:0] != count_before + (planted("usb_count") ? 8'd2 : 8'd1)) begin
+                $sformat(message, "[usb count] USB_RESET reads %h after the reset, count before was %0d", value,
+                         count_before);
+                error(message);
+            end
+        end
+    endtask
+
+    // DR-5 with the host in reset: engines 0 to 5 load every port while the
+    // host resets its own bridge, once stalled with a read cut and once in a
+    // long delay with a write cut.
     task test_host_reset_under_load;
-        error("test not written");
+        integer    round;
+        integer    rounds;
+        integer    e;
+        reg [31:0] value;
+        reg [7:0]  count;
+        begin
+            rounds = long_run ? 3 : 1;
+            host_watch = 1'b1;
+            load_start(0, 5, 8'h5A, 5'd8);
+            wait_ns(5000);
+            progress_measure_baseline(10000);
+            host_reg_read(R_USB_RESET, value);
+            count = value[7:0];
+            if (value[8]) error("[usb busy] USB_RESET reads busy before any write");
+
+            for (round = 0; round < rounds; round = round + 1) begin
+                host_reset_stalled(round, planted("usb_outstanding") ? 16'd3000 : 16'd40 + 16'd60 * round, count);
+                count = count + 8'd1;
+                wait_ns(3000);
+                host_reset_cut_write(round, 16'd1500 + 16'd500 * round, count);
+                count = count + 8'd1;
+                wait_ns(3000);
+            end
+
+            // the host works again
+            reg_expect(R_ID, 32'hFFFF_FFFF, 32'hBA4B_0100);
+            for (e = 0; e < 64; e = e + 1) host_buffer[e] = 32'h0D15_0000 + e;
+            host_mem_write(HOST_AREA + 48'h8_0000, 4, 4'd0);
+            host_mem_read(HOST_AREA + 48'h8_0000, 4, 4'd0);
+            host_mem_read(HOST_AREA + 48'h1_0000, 16, 4'd0);
+            load_stop(0, 5);
+            for (e = 0; e < 6; e = e + 1) engine_expect_clean(e);
+            host_watch = 1'b0;
+        end
     endtask
 
     // ========================================================================
@@ -1057,10 +1378,400 @@
         end
     endtask
 
+    // ========================================================================
+    // pll_a_loss
+    // ========================================================================
+
+    // PLL A drops LOCK while engines 0 to 5 run and a MEM_WRITE of NOP-shaped
+    // words is half read. Two register reads sent during the loss wait in the
+    // device behind the words it still holds. Afterwards every register is
+    // at its reset value and the bench sets up again what it uses.
     task test_pll_a_loss;
-        error("test not written");
+        integer    loss_ns;
+        integer    i;
+        integer    e;
+        integer    differ;
+        integer    marked;
+        integer    falls_before;
+        integer    down_window;
+        integer    down_rise;
+        integer    echo_errors;
+        integer    undefined;
+        reg [15:0] tag;
+        reg [31:0] value;
+        reg [31:0] first_status;
+        real       status_time;
+        reg        ok;
+        reg [47:0] write_pa;
+        real       fall;
+        real       rise;
+        real       answered;
+        real       start;
+        begin
+            loss_ns = long_run ? 40000 : 10000;
+            snap_list;
+            host_watch = 1'b1;
+            load_start(0, 5, 8'h5A, 5'd8);
+            registers_mark;
+            usb_reset_idle(16'd0);
+            snap_take;
+            marked = 0;
+            for (i = 0; i < snap_count; i = i + 1)
+                if ((snap_before[i] & snap_mask[i]) != (snap_reset[i] & snap_mask[i])) marked = marked + 1;
+            if (rgmii0_phy_rst_n !== 1'b1 || rgmii1_phy_rst_n !== 1'b1)
+                error("[phy reset] the PHY resets were not released before the loss");
+            falls_before = usb_reset_falls;
+
+            // a MEM_WRITE in progress when LOCK falls
+            write_pa = HOST_AREA + 48'hA_0000;
+            for (i = 0; i < 128; i = i + 1) host_buffer[i] = nop_data_word(i + 8192);
+            for (i = 0; i < 64; i = i + 1)
+                shadow_register(write_pa + 8 * i, {host_buffer[2*i+1], host_buffer[2*i]}, 8'hFF);
+            usb_acquire;
+            tag = usb_tag;
+            u_usb.send_word({OP_MEM_WRITE, 4'd0, 8'd8, tag});
+            u_usb.send_word(write_pa[31:0]);
+            u_usb.send_word({16'd0, write_pa[47:32]});
+            for (i = 0; i < 128; i = i + 1) u_usb.send_word(host_buffer[i]);
+            wait_ns(1000);
+
+            // the loss; requests in flight are lost with the core
+            monitor_enable = 1'b0;
+            shadow_inflight_undefined(undefined);
+            pin_watch_clear;
+            pin_led_mask   = 8'h7F;
+            pin_led_value  = 8'h02;
+            pin_sdram_idle = 1'b1;
+            pin_tx_low     = 1'b1;
+            pin_usb_idle   = 1'b1;
+            fall = $realtime;
+            fork
+                begin
+                    dut.u_clocks.u_pll_a.lose_lock(loss_ns);
+                    pin_watch = 1'b0;
+                    rise      = $realtime;
+                    down_rise = u_usb.words_down;
+                end
+                begin
+                    #(planted("pll_led_early") ? 1 : 61);
+                    pin_watch = 1'b1;
+                end
+                begin
+                    #61;
+                    down_window = u_usb.words_down;
+                    held_snapshot;
+                end
+                begin
+                    wait_ns(loss_ns / 2);
+                    u_usb.send_word({OP_REG_READ, 4'd0, 8'd0, tag + 16'd1});
+                    u_usb.send_word({12'd0, R_SHELL_STATUS});
+                    u_usb.send_word({OP_REG_READ, 4'd0, 8'd0, tag + 16'd2});
+                    u_usb.send_word({12'd0, planted("pll_first_access") ? R_CONFIG : R_ID});
+                    if (planted("usb_twice")) begin
+                        u_usb.send_word({OP_REG_READ, 4'd0, 8'd0, tag + 16'd2});
+                        u_usb.send_word({12'd0, R_ID});
+                    end
+                    if (planted("usb_echo") && held_count > 0) u_usb.down_head = (u_usb.down_head + 1) % USB_DEPTH;
+                    if (planted("pll_sdram_pins")) begin
+                        force sdram1_cke = 1'b1;
+                        wait_ns(20);
+                        release sdram1_cke;
+                    end
+                    if (planted("pll_tx_pins")) begin
+                        force rgmii1_txd = 4'hF;
+                        wait_ns(20);
+                        release rgmii1_txd;
+                    end
+                    if (planted("pll_usb_pins")) begin
+                        force usb_oe_n = 1'b0;
+                        wait_ns(20);
+                        release usb_oe_n;
+                    end
+                    if (planted("pll_usb_domain")) begin
+                        force dut.usb_rst_n = 1'b0;
+                        wait_ns(100);
+                        release dut.usb_rst_n;
+                    end
+                    if (planted("pll_link_down")) rgmii0_running = 1'b0;
+                end
+            join
+
+            // pins during the loss
+            if (pin_led_errors != 0) begin
+                $sformat(message, "[leds] LEDs read %b at %0d samples of the loss, expected %b under mask %b",
+                         pin_led_seen, pin_led_errors, pin_led_value, pin_led_mask);
+                error(message);
+            end
+            if (pin_sdram_errors != 0) begin
+                $sformat(message, "[sdram pins] CKE high or CS_n low at %0d samples of the loss", pin_sdram_errors);
+                error(message);
+            end
+            if (pin_tx_errors != 0) begin
+                $sformat(message, "[tx pins] TXC, TX_CTL or TXD not low at %0d samples or edges of the loss", pin_tx_errors);
+                error(message);
+            end
+            if (pin_usb_errors != 0 || down_rise != down_window) begin
+                $sformat(message, "[usb pins] usb_rd_n or usb_oe_n low at %0d samples, %0d words read during the loss",
+                         pin_usb_errors, down_rise - down_window);
+                error(message);
+            end
+
+            // held words come back as NOP answers, then the two reads
+            echo_errors = test_errors;
+            for (i = 0; i < held_count && test_errors == echo_errors; i = i + 1)
+                raw_expect(held_word[i], "a word the device held through the loss", 50000);
+            raw_expect({OP_REG_READ, 4'd0, 8'd0, tag + 16'd1}, "the SHELL_STATUS read sent in the loss", 50000);
+            status_time = u_usb.taken_time;
+            raw_receive(first_status, ok, 2000);
+            raw_expect({OP_REG_READ, 4'd0, 8'd0, tag + 16'd2}, "the ID read sent in the loss", 100000);
+            answered = u_usb.taken_time;
+            raw_receive(value, ok, 2000);
+            if (value != 32'hBA4B_0100) begin
+                $sformat(message, "[first access] the ID read sent in the loss returned %h", value);
+                error(message);
+            end
+            if (answered - core_release_time < (planted("pll_config_clear") ? 2048 : 1024) * CORE_NS) begin
+                $sformat(message, "[config clear] a subsystem register read was answered %0.1f ns after the core reset ended",
+                         answered - core_release_time);
+                error(message);
+            end
+            wait_ns(2000);
+            if (u_usb.words_down - down_window != held_count + 4 || u_usb.up_count(0) != 0) begin
+                $sformat(message, "[usb once] the device gave %0d words for %0d held words and two reads, and holds %0d more response words",
+                         u_usb.words_down - down_window, held_count, u_usb.up_count(0));
+                error(message);
+            end
+            u_usb.up_head = u_usb.up_tail;
+            usb_release;
+            $sformat(message, "%0d DRAM words with writes in flight left undefined; %0d words held through the loss; the core reset ended %0.1f ns after LOCK rose, SHELL_STATUS was answered %0.1f ns and the ID read %0.1f ns after that",
+                     undefined, held_count, core_release_time - rise, status_time - core_release_time,
+                     answered - core_release_time);
+            note(message);
+
+            // the bench follows the core reset
+            mirror_reset;
+            ref_sync;
+            monitor_reset;
+            faults_reset;
+            monitor_enable = 1'b1;
+
+            // SHELL_STATUS reads 0x3 until both channels are up, then 0xF
+            value = first_status;
+            start = $realtime;
+            while (1) begin
+                if (value[31:4] != 28'd0 || (value[3:0] != 4'h3 && value[3:0] != 4'hF) ||
+                    (planted("pll_status_values") && value[3:0] == 4'hF)) begin
+                    $sformat(message, "[shell status] SHELL_STATUS reads %h after the loss", value);
+                    error(message);
+                end
+                if (value[3:0] != 4'h3 || $realtime - start > 300000.0) break;
+                host_reg_read(R_SHELL_STATUS, value);
+            end
+            if (value[3:0] != 4'hF) error("[shell status] SHELL_STATUS did not reach 0xF after the loss");
+            $sformat(message, "SHELL_STATUS first read %h after the loss, 0xF seen by %0.1f ns after LOCK rose",
+                     first_status, $realtime - rise);
+            note(message);
+
+            // every register at its reset value, engines stopped
+            if (rgmii0_phy_rst_n !== 1'b0 || rgmii1_phy_rst_n !== 1'b0)
+                error("[phy reset] rgmii_phy_rst_n is not low after the loss");
+            if (planted("pll_register_write")) port_write(3, 8'h08, 32'd99);
+            snap_compare(1'b1, differ);
+            $sformat(message, "%0d of %0d registers held other values than their reset values before the loss, %0d differ after it",
+                     marked, snap_count, differ);
+            note(message);
+            snap_expect(R_FQ_STATUS, 32'd0);
+            for (e = 2; e < 8; e = e + 1) begin
+                snap_expect(R_COUNTERS + 20'h20 * e, 32'd0);
+                snap_expect(R_COUNTERS + 20'h20 * e + 4, 32'd0);
+            end
+            for (e = 0; e < 6; e = e + 1) begin
+                snap_expect(engine_address(e, E_STATUS), 32'd0);
+                snap_expect(engine_address(e, E_RD_BURSTS), 32'd0);
+                snap_expect(engine_address(e, E_WR_BURSTS), 32'd0);
+            end
+
+            // links up again with their receive clocks, PHY resets on the host's write
+            start = $realtime;
+            value = 32'd0;
+            while (!value[1] && $realtime - start < 100000.0) host_reg_read(R_RGMII0, value);
+            if (!value[1]) error("[links] RGMII_CTRL 0 does not read link up after the loss");
+            host_reg_read(R_RGMII1, value);
+            if (!value[1]) error("[links] RGMII_CTRL 1 does not read link up after the loss");
+            rgmii0_running = 1'b1;
+            if (!planted("pll_phy_write")) begin
+                host_reg_write(R_RGMII0, 32'h1);
+                host_reg_write(R_RGMII1, 32'h1);
+            end
+            wait_ns(1000);
+            if (rgmii0_phy_rst_n !== 1'b1 || rgmii1_phy_rst_n !== 1'b1)
+                error("[phy reset] rgmii_phy_rst_n did not follow the host's write of RGMII_CTRL bit 0");
+
+            // set up again and run
+            tables_reset;
+            load_start(0, 1, 8'h5A, 5'd8);
+            wait_ns(20000);
+            load_stop(0, 1);
+            engine_expect_clean(0);
+            engine_expect_clean(1);
+            for (i = 0; i < 32; i = i + 1) host_buffer[i] = 32'hA11A_0000 + i;
+            host_mem_write(HOST_AREA + 48'hC_0000, 2, 4'd0);
+            host_mem_read(HOST_AREA + 48'hC_0000, 2, 4'd0);
+            if (usb_reset_falls != falls_before) error("[usb domain] the usb domain was reset during the PLL A loss");
+            host_watch = 1'b0;
+        end
     endtask
 
+    // ========================================================================
+    // pll_b_loss
+    // ========================================================================
+
+    // PLL B drops LOCK inside a frame on link 0 while engines 0 to 5 and the
+    // host run. Only the transmitters may notice.
     task test_pll_b_loss;
-        error("test not written");
+        integer    loss_ns;
+        integer    link;
+        integer    e;
+        integer    differ;
+        integer    frames;
+        reg [31:0] value;
+        reg        cut;
+        real       fall;
+        real       rise;
+        real       start;
+        begin
+            loss_ns = long_run ? 40000 : 20000;
+            tx_decoder_clear;
+            tx_decode_on = 1'b1;
+            snap_list;
+            load_start(0, 5, 8'h5A, 5'd8);
+            registers_mark;
+            snap_take;
+            for (link = 0; link < 2; link = link + 1) begin
+                host_reg_read(link == 0 ? R_RGMII0 : R_RGMII1, value);
+                if (!value[1]) error("[links] a link is not up before the loss");
+            end
+            progress_measure_baseline(10000);
+
+            // LOCK falls inside a frame on link 0
+            start  = $realtime;
+            frames = tx_frames[0];
+            while (tx_frames[0] == frames && $realtime - start < 150000.0) #100;
+            if (tx_frames[0] == frames) error("[frames] link 0 sent no frame before the loss");
+            wait_ns(200);
+            cut = tx_in_frame[0];
+
+            pin_watch_clear;
+            pin_led_mask   = 8'h3F;
+            pin_led_value  = 8'h3D;
+            pin_sdram_idle = 1'b0;
+            pin_tx_low     = 1'b1;
+            pin_usb_idle   = 1'b0;
+            txc_resume_time[0] = -1.0;
+            txc_resume_time[1] = -1.0;
+            progress_begin;
+            fall = $realtime;
+            fork
+                begin
+                    if (planted("pll_swap")) dut.u_clocks.u_pll_a.lose_lock(loss_ns);
+                    else                     dut.u_clocks.u_pll_b.lose_lock(loss_ns);
+                    pin_watch = 1'b0;
+                    rise      = $realtime;
+                    txc_armed = 1'b1;
+                end
+                begin
+                    #(planted("pll_led_early") ? 1 : 61);
+                    pin_watch = 1'b1;
+                end
+                begin
+                    if (planted("pll_lock_stuck")) begin
+                        force dut.pll_b_lock = 1'b1;
+                        fork
+                            begin
+                                wait_ns(loss_ns - 200);
+                                release dut.pll_b_lock;
+                            end
+                        join_none
+                    end
+                    wait_ns(200);
+                    host_reg_read(R_SHELL_STATUS, value);
+                    if (value != 32'hD) begin
+                        $sformat(message, "[shell status] SHELL_STATUS reads %h during the loss", value);
+                        error(message);
+                    end
+                    host_reg_read(R_CHAN_STATUS, value);
+                    if (value[1:0] != 2'b11) error("[channels] a channel is down during the PLL B loss");
+                    if (planted("pll_tx_pins")) begin
+                        force rgmii1_txd = 4'hF;
+                        wait_ns(20);
+                        release rgmii1_txd;
+                    end
+                    if (planted("pll_link_down")) rgmii1_running = 1'b0;
+                    for (e = 0; e < 32; e = e + 1) host_buffer[e] = 32'hB10C_0000 + e;
+                    host_mem_write(HOST_AREA + 48'h9_0000, 2, 4'd0);
+                    host_mem_read(HOST_AREA + 48'h9_0000, 2, 4'd0);
+                end
+            join
+            wait_ns(100);
+            txc_armed = 1'b0;
+            progress_end("through the PLL B loss", $time - fall, 10000);
+
+            // pins during and after the loss
+            if (pin_led_errors != 0) begin
+                $sformat(message, "[leds] LEDs read %b at %0d samples of the loss, expected %b under mask %b",
+                         pin_led_seen, pin_led_errors, pin_led_value, pin_led_mask);
+                error(message);
+            end
+            if (pin_tx_errors != 0) begin
+                $sformat(message, "[tx pins] TXC, TX_CTL or TXD not low at %0d samples or edges of the loss", pin_tx_errors);
+                error(message);
+            end
+            for (link = 0; link < 2; link = link + 1)
+                if (txc_resume_time[link] < 0.0 ||
+                    txc_resume_time[link] - rise > (planted("pll_txc_early") ? 0.0 : 3.0 * ETH_TX_NS)) begin
+                    $sformat(message, "[txc] TXC of link %0d toggled again %0.1f ns after LOCK rose", link,
+                             txc_resume_time[link] - rise);
+                    error(message);
+                end
+            if ((leds & 8'h3F) !== 8'h3F) begin
+                $sformat(message, "[leds] LEDs read %b after the loss", leds);
+                error(message);
+            end
+
+            // status, links and every register as before
+            host_reg_read(R_SHELL_STATUS, value);
+            if (value != 32'hF) begin
+                $sformat(message, "[shell status] SHELL_STATUS reads %h after the loss", value);
+                error(message);
+            end
+            for (link = 0; link < 2; link = link + 1) begin
+                host_reg_read(link == 0 ? R_RGMII0 : R_RGMII1, value);
+                if (!value[1]) error("[links] RGMII_CTRL does not read link up after the loss");
+                port_read(link, 8'h04, value);
+                if (value[2:1] != 2'b01) begin
+                    $sformat(message, "[links] PORT_STATUS of port %0d reads %h after the loss", link, value);
+                    error(message);
+                end
+            end
+            rgmii1_running = 1'b1;
+            snap_compare(1'b0, differ);
+
+            // a good frame on each link after the loss
+            for (link = 0; link < 2; link = link + 1) begin
+                while (tx_good_time[link] < rise && $realtime - rise < 110000.0) #500;
+                if (tx_good_time[link] < rise) begin
+                    $sformat(message, "[frames] link %0d sent no good frame in 110 us after LOCK rose (%0d bad)",
+                             link, tx_bad[link]);
+                    error(message);
+                end
+            end
+            $sformat(message, "frame on link 0 %0s by the loss; TXC again %0.1f and %0.1f ns after LOCK rose; next good frames %0.1f and %0.1f us after; %0d and %0d bad frames",
+                     cut ? "cut" : "not cut", txc_resume_time[0] - rise, txc_resume_time[1] - rise,
+                     (tx_good_time[0] - rise) / 1000.0, (tx_good_time[1] - rise) / 1000.0, tx_bad[0], tx_bad[1]);
+            note(message);
+
+            tx_decode_on = 1'b0;
+            load_stop(0, 5);
+            for (e = 0; e < 6; e = e + 1) engine_expect_clean(e);
+        end
     endtask

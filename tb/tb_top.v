@@ -255,6 +255,7 @@ module tb_top;
 `include "tb_monitor.vh"
 `include "tb_host.vh"
 `include "tb_tests.vh"
+`include "tb_reset_tasks.vh"
 `include "tb_tests_ports.vh"
 `include "tb_tests_trace.vh"
 `include "tb_tests_link.vh"

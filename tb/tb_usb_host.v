@@ -41,6 +41,8 @@ module tb_usb_host #(
     integer     rx_stall_percent;
     integer     tx_stall_percent;
     reg         tx_hold;
+    integer     take_limit;
+    real        taken_time;
     reg         check_enable;
     reg  [31:0] random_state;
     integer     error_count;
@@ -70,6 +72,8 @@ module tb_usb_host #(
         rx_stall_percent = 0;
         tx_stall_percent = 0;
         tx_hold          = 1'b0;
+        take_limit       = 0;
+        taken_time       = 0.0;
         check_enable     = 1'b0;
         random_state     = 32'h1234_5678;
         error_count      = 0;
@@ -153,6 +157,13 @@ module tb_usb_host #(
                     up_word[up_tail] = sample_data;
                     up_tail  = (up_tail + 1) % DEPTH;
                     words_up = words_up + 1;
+                end
+                taken_time = $realtime;
+
+                // take_limit words, then hold
+                if (take_limit > 0) begin
+                    take_limit = take_limit - 1;
+                    if (take_limit == 0) tx_hold = 1'b1;
                 end
             end
             sample_oe_n_last = sample_oe_n;

@@ -480,7 +480,7 @@ module shell_sdram_ctrl #(
       we_n         <= 1'b1;
       ba           <= 2'b00;
       a            <= 13'd0;
-      dqm          <= 4'b0000;
+      dqm          <= 4'b1111;
       dq_oe        <= 4'b0000;
       burst_active <= 1'b0;
       burst_cnt    <= 4'd0;

@@ -5,7 +5,8 @@
 /* verilator lint_off DECLFILENAME */
 
 module barbet_xbar #(
-  parameter HOST_WEIGHT = 2
+  parameter HOST_WEIGHT = 2,
+  parameter SLACK_SHIFT = 1
 ) (
   input              clk,
   input              rst_n,
@@ -92,6 +93,12 @@ module barbet_xbar #(
   localparam [3:0] SRC_HOST   = 4'd8;
   localparam [3:0] SRC_WALKER = 4'd9;
 
+  // stride = 2^16 / weight, rounded
+  localparam integer HOST_ROUNDED = (131072 / HOST_WEIGHT + 1) / 2;
+  localparam [16:0]  HOST_STRIDE  = HOST_ROUNDED[16:0];
+  localparam [16:0]  STRIDE_RESET = 17'd4096;
+  localparam [18:0]  SLACK_RESET  = 19'h20000;
+
   genvar gp, gc;
   integer i, k;
 
@@ -100,9 +107,23 @@ module barbet_xbar #(
   // --------------------------------------------------------------------------
 
   reg          phase;
-  reg  [71:0]  deficit;
-  wire [71:0]  weight;
-  reg  [8:0]   deficit_pos;
+  wire [63:0]  weight;
+  reg  [135:0] stride;
+  wire [152:0] strides = {HOST_STRIDE, stride};
+  reg  [18:0]  slack;
+  reg  [8:0]   rebase;
+  reg  [10:0]  demand_weight, demand_weight_q;
+  reg  [3:0]   divide_slot;
+  reg  [4:0]   divide_step;
+  reg  [11:0]  divide_divisor;
+  reg  [11:0]  divide_remainder;
+  reg  [17:0]  divide_quotient;
+  reg  [179:0] pass;
+  reg  [19:0]  virtual_time;
+  wire [80:0]  precedes;
+  wire [8:0]   least, near, rejoin;
+  reg  [8:0]   near_q;
+  reg  [19:0]  least_pass;
   wire [8:0]   demand;
 
   wire [15:0]  q_push, q_pop, q_nonempty, q_full;
@@ -154,6 +175,7 @@ module barbet_xbar #(
   reg  [5:0]   win_beat;
 
   reg  [17:0]  eligible;
+  reg  [17:0]  winner;
   reg  [1:0]   found;
   reg  [7:0]   pick;
   reg  [1:0]   decide;
@@ -161,10 +183,6 @@ module barbet_xbar #(
   reg  [7:0]   copy_start_src;
   reg  [11:0]  copy_start_slot;
   reg  [8:0]   charge;
-  reg  [8:0]   upper;
-  reg  [17:0]  rr_after;
-  reg  [3:0]   winner;
-  reg  [30:0]  head;
   reg  [61:0]  chosen_head;
 
   // --------------------------------------------------------------------------
@@ -277,112 +295,192 @@ module barbet_xbar #(
   end
 
   // --------------------------------------------------------------------------
-  // Deficit counters
+  // Demand
   // --------------------------------------------------------------------------
 
-  // demand per source
+  // demand per source, as the share rule counts it
   generate
     for (gp = 0; gp < 8; gp = gp + 1) begin : port_demand
-      assign demand[gp] = !port_flush[gp] &&
-                          ((q_nonempty[gp*2] && ch_open[0]) || (q_nonempty[gp*2+1] && ch_open[1]));
+      wire offer_open = ck_valid[gp] && ch_open[^ck_line[gp*21 +: 21]];
+      assign demand[gp] = !port_flush[gp] && (offer_open ||
+                          (q_nonempty[gp*2] && ch_open[0]) || (q_nonempty[gp*2+1] && ch_open[1]));
       assign weight[gp*8 +: 8] = (port_weight[gp*8 +: 8] == 8'd0) ? 8'd1 : port_weight[gp*8 +: 8];
     end
   endgenerate
 
-  assign demand[8]      = host_eligible && ch_open[host_chan];
-  assign weight[71:64]  = HOST_WEIGHT;
+  assign demand[8] = host_eligible && ch_open[host_chan];
 
-  // Refill when every source with demand has spent its deficit. Those sources
-  // then hold zero, so the refill loads their weight.
-  wire refill = (|demand) && !(|(demand & deficit_pos));
+  always @* begin
+    demand_weight = {3'd0, HOST_WEIGHT[7:0] & {8{demand[8]}}};
+    for (i = 0; i < 8; i = i + 1)
+      demand_weight = demand_weight + {3'd0, weight[i*8 +: 8] & {8{demand[i]}}};
+  end
+
+  always @(posedge clk)
+    demand_weight_q <= demand_weight;
+
+  // --------------------------------------------------------------------------
+  // Strides and slack
+  // --------------------------------------------------------------------------
+
+  // One serial divider computes 2^16 / divisor, rounded, for each port's
+  // weight in turn and then for the weight of all sources with demand. It
+  // takes 20 cycles for each, so a written weight is used within 180 cycles.
+  wire [11:0] divide_next    = (divide_slot == 4'd8) ? ((demand_weight_q == 11'd0) ? 12'd1 : {1'b0, demand_weight_q})
+                                                     : {4'd0, weight[divide_slot[2:0]*8 +: 8]};
+  wire [12:0] divide_shifted = {divide_remainder, divide_step == 5'd1};
+  wire        divide_fits    = divide_shifted >= {1'b0, divide_divisor};
+  wire [16:0] divide_result  = divide_quotient[17:1] + {16'd0, divide_quotient[0]};
+  wire [19:0] slack_next     = {3'd0, divide_result} << SLACK_SHIFT;
+
+  always @(posedge clk) begin : divider
+    integer n;
+    rebase <= 9'd0;
+    if (!rst_n) begin
+      divide_slot <= 4'd0;
+      divide_step <= 5'd0;
+      slack       <= SLACK_RESET;
+      for (n = 0; n < 8; n = n + 1)
+        stride[n*17 +: 17] <= STRIDE_RESET;
+    end else begin
+      divide_step <= (divide_step == 5'd19) ? 5'd0 : divide_step + 5'd1;
+      if (divide_step == 5'd0) begin
+        divide_divisor   <= divide_next;
+        divide_remainder <= 12'd0;
+      end else if (divide_step != 5'd19) begin
+        divide_remainder <= divide_fits ? divide_shifted[11:0] - divide_divisor : divide_shifted[11:0];
+        divide_quotient  <= {divide_quotient[16:0], divide_fits};
+      end else begin
+        divide_slot <= (divide_slot == 4'd8) ? 4'd0 : divide_slot + 4'd1;
+        if (divide_slot == 4'd8) begin
+          slack <= (slack_next > 20'h20000) ? 19'h20000 : slack_next[18:0];
+        end else begin
+          stride[divide_slot[2:0]*17 +: 17] <= divide_result;
+          rebase[divide_slot] <= divide_result != stride[divide_slot[2:0]*17 +: 17];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pass values
+  // --------------------------------------------------------------------------
+
+  // Least pass first. Passes compare modulo 2^20 on bits 19 to 4 only, and
+  // equal values go to the lower source number.
+  generate
+    for (gp = 0; gp < 9; gp = gp + 1) begin : ranks
+      assign precedes[gp*9+gp] = 1'b1;
+      for (gc = gp + 1; gc < 9; gc = gc + 1) begin : against
+        wire [15:0] gap = pass[gc*20+4 +: 16] - pass[gp*20+4 +: 16];
+        wire        unused_low = &{1'b0, gap[14:0]};
+        assign precedes[gp*9+gc] = !gap[15];
+        assign precedes[gc*9+gp] = gap[15];
+      end
+    end
+  endgenerate
+
+  // The virtual time is the least pass of the sources with demand, one cycle
+  // late. A source without demand is brought up to it once it passes the
+  // source, so no credit is banked while idle, and a port whose stride has
+  // changed restarts there. A source may be chosen only
+  // while its pass is less than the slack ahead of the virtual time, so
+  // neither channel serves ports far ahead of one that waits for the other.
+  // The flag is registered, so a source just charged is held out of the next
+  // decision, which would still see its old pass.
+  generate
+    for (gp = 0; gp < 9; gp = gp + 1) begin : pass_checks
+      wire [19:0] gap = pass[gp*20 +: 20] - virtual_time;
+      assign least[gp]  = demand[gp] && &(precedes[gp*9 +: 9] | ~demand);
+      assign near[gp]   = gap[19] || gap[18:0] < slack;
+      assign rejoin[gp] = rebase[gp] || (!demand[gp] && gap[19]);
+    end
+  endgenerate
+
+  always @* begin
+    least_pass = 20'd0;
+    for (i = 0; i < 9; i = i + 1)
+      least_pass = least_pass | ({20{least[i]}} & pass[i*20 +: 20]);
+  end
+
+  always @(posedge clk) begin : pass_state
+    integer n;
+    reg [19:0] base;
+    if (!rst_n) begin
+      pass         <= 180'd0;
+      virtual_time <= 20'd0;
+      near_q       <= 9'h1FF;
+    end else begin
+      if (|demand)
+        virtual_time <= least_pass;
+      near_q <= near & ~charge;
+      for (n = 0; n < 9; n = n + 1) begin
+        base = rejoin[n] ? virtual_time : pass[n*20 +: 20];
+        pass[n*20 +: 20] <= charge[n] ? base + {3'd0, strides[n*17 +: 17]} : base;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Channel arbiters
   // --------------------------------------------------------------------------
 
-  // The two arbiters decide in alternate cycles, so each sees the deficits,
+  // The two arbiters decide in alternate cycles, so each sees the passes,
   // queues and write buffer locks already updated by the other. A walker read
   // always wins and is not charged.
   wire [1:0] walker_wins = wq_nonempty;
 
-  function [3:0] first_set(input [8:0] bits);
-    integer b;
-    begin
-      first_set = 4'd0;
-      for (b = 8; b >= 0; b = b - 1)
-        if (bits[b])
-          first_set = b[3:0];
-    end
-  endfunction
-
   always @* begin
     charge          = 9'd0;
     eligible        = 18'd0;
+    winner          = 18'd0;
     found           = 2'd0;
     pick            = 8'd0;
     decide          = 2'd0;
     copy_start      = 2'd0;
     copy_start_src  = 8'd0;
     copy_start_slot = 12'd0;
-    upper           = 9'd0;
-    winner          = 4'd0;
-    head            = 31'd0;
     chosen_head     = 62'd0;
     for (k = 0; k < 2; k = k + 1) begin
       for (i = 0; i < 8; i = i + 1)
-        eligible[k*9+i] = q_nonempty[i*2+k] && deficit_pos[i] && !port_flush[i] &&
+        eligible[k*9+i] = q_nonempty[i*2+k] && near_q[i] && !port_flush[i] &&
                           (!q_head[(i*2+k)*31+30] ||
                            (copy_free[k] && !(copy_lock[1-k] && copy_lock_src[(1-k)*4 +: 4] == i[3:0])));
-      eligible[k*9+8] = host_eligible && (host_chan == k[0]) && deficit_pos[8] &&
-                        (!host_write || copy_free[k]);
+      eligible[k*9+8] = host_eligible && near_q[8] && (host_chan == k[0]) && (!host_write || copy_free[k]);
 
-      // round robin: the first eligible source after the last winner
-      upper    = eligible[k*9 +: 9] & rr_after[k*9 +: 9];
+      // the eligible source that no other eligible source precedes
+      for (i = 0; i < 9; i = i + 1)
+        winner[k*9+i] = eligible[k*9+i] && &(precedes[i*9 +: 9] | ~eligible[k*9 +: 9]);
       found[k] = eligible[k*9 +: 9] != 9'd0;
-      winner   = (upper != 9'd0) ? first_set(upper) : first_set(eligible[k*9 +: 9]);
-      pick[k*4 +: 4] = winner;
-      head = q_head[({28'd0, winner[2:0], 1'b0} + k) * 31 +: 31];
-      chosen_head[k*31 +: 31] = head;
+      for (i = 0; i < 9; i = i + 1)
+        if (winner[k*9+i])
+          pick[k*4 +: 4] = pick[k*4 +: 4] | i[3:0];
+      for (i = 0; i < 8; i = i + 1)
+        chosen_head[k*31 +: 31] = chosen_head[k*31 +: 31] | ({31{winner[k*9+i]}} & q_head[(i*2+k)*31 +: 31]);
 
       decide[k] = (phase == k[0]) && ch_open[k] && ch_credit[k] && (wq_nonempty[k] || found[k]);
 
-      copy_start_src[k*4 +: 4] = winner;
+      copy_start_src[k*4 +: 4] = pick[k*4 +: 4];
       if (decide[k] && !walker_wins[k]) begin
-        charge[winner] = 1'b1;
-        if (winner == SRC_HOST) begin
+        charge = charge | winner[k*9 +: 9];
+        if (winner[k*9+8]) begin
           copy_start[k] = host_write;
         end else begin
-          copy_start[k]             = head[30];
-          copy_start_slot[k*6 +: 6] = head[9:4];
+          copy_start[k]             = chosen_head[k*31+30];
+          copy_start_slot[k*6 +: 6] = chosen_head[k*31+4 +: 6];
         end
       end
     end
   end
 
   always @(posedge clk) begin : arbiter_state
-    integer n, m;
+    integer m;
     if (!rst_n) begin
-      phase       <= 1'b0;
-      deficit     <= 72'd0;
-      deficit_pos <= 9'd0;
-      win_valid   <= 2'd0;
-      rr_after    <= {18{1'b1}};
+      phase     <= 1'b0;
+      win_valid <= 2'd0;
     end else begin
-      phase <= !phase;
-      for (n = 0; n <= 8; n = n + 1) begin
-        if (refill && demand[n]) begin
-          deficit[n*8 +: 8] <= weight[n*8 +: 8];
-          deficit_pos[n]    <= 1'b1;
-        end else if (charge[n]) begin
-          deficit[n*8 +: 8] <= deficit[n*8 +: 8] - 8'd1;
-          deficit_pos[n]    <= deficit[n*8 +: 8] != 8'd1;
-        end
-      end
+      phase     <= !phase;
       win_valid <= decide;
-      for (m = 0; m < 2; m = m + 1)
-        if (decide[m] && !walker_wins[m])
-          for (n = 0; n < 9; n = n + 1)
-            rr_after[m*9+n] <= n > pick[m*4 +: 4];
     end
 
     for (m = 0; m < 2; m = m + 1) begin

@@ -148,12 +148,13 @@ module tb_xbar;
 
   reg  [7:0]  port_enable;
   integer     write_percent [0:7];
-  integer     split_mode    [0:7];   // 0 address, 1 channel 0, 2 channel 1, 3 three to one
+  integer     split_mode    [0:7];   // 0 address, 1 channel 0, 2 channel 1, 3 and 4 three to one either way
   integer     stride        [0:7];   // in lines, 0 random
   integer     base_line     [0:7];
   reg         strict_order;
 
   integer     dram_service;          // cycles per chunk per channel
+  integer     dram_slow;             // extra cycles per chunk on channel 1
   integer     dram_latency;
   integer     dram_jitter;
   integer     dram_ready_percent;
@@ -357,7 +358,8 @@ module tb_xbar;
             want_chan = -1;
             if (split_mode[p] == 1) want_chan = 0;
             if (split_mode[p] == 2) want_chan = 1;
-            if (split_mode[p] == 3) want_chan = (($urandom % 4) == 0) ? 1 : 0;
+            if (split_mode[p] == 3) want_chan = (line_index[p] % 4 == 0) ? 1 : 0;
+            if (split_mode[p] == 4) want_chan = (line_index[p] % 4 == 0) ? 0 : 1;
             if (want_chan >= 0 && (^line) != want_chan[0])
               line[0] = ~line[0];
             burst_count[p] = burst_count[p] + 1;
@@ -489,7 +491,7 @@ module tb_xbar;
             cmd_write[dc*8+dj-1] = cmd_write[dc*8+dj];
           end
           cmd_count[dc] = cmd_count[dc] - 1;
-          busy_until[dc] = cycle + dram_service;
+          busy_until[dc] = cycle + dram_service + (dc == 1 ? dram_slow : 0);
         end
 
         // read data and done, in command order
@@ -689,6 +691,70 @@ module tb_xbar;
   end
 
   // --------------------------------------------------------------------------
+  // Share measurement
+  // --------------------------------------------------------------------------
+
+  // Admissions and cycles without demand of each port, as running counts
+  // logged before every cycle of a recording. A port has demand when it
+  // offers a chunk or has one queued.
+
+  // Icarus records a shorter run of each case to keep the bench within its
+  // time-out. Every window start of the recording is still checked.
+`ifdef __ICARUS__
+  localparam SHARE_CYCLES = 10000;
+`else
+  localparam SHARE_CYCLES = 20000;
+`endif
+
+  integer     share_admit [0:7];
+  integer     share_idle  [0:7];
+  integer     share_log_admit [0:8*SHARE_CYCLES-1];
+  integer     share_log_idle  [0:8*SHARE_CYCLES-1];
+  integer     share_cycle;
+  reg         share_record;
+  integer     sp;
+
+  integer     share_failures;
+  integer     share_plant_port;
+  integer     share_plant_weight;
+
+  initial begin
+    share_record       = 1'b0;
+    share_failures     = 0;
+    share_plant_port   = -1;
+    share_plant_weight = 0;
+  end
+
+  always @(posedge clk)
+    if (share_record && share_cycle < SHARE_CYCLES) begin
+      for (sp = 0; sp < 8; sp = sp + 1) begin
+        share_log_admit[8*share_cycle+sp] = share_admit[sp];
+        share_log_idle[8*share_cycle+sp]  = share_idle[sp];
+        if (dut.win_valid[0] && dut.win_src[3:0] == sp)
+          share_admit[sp] = share_admit[sp] + 1;
+        if (dut.win_valid[1] && dut.win_src[7:4] == sp)
+          share_admit[sp] = share_admit[sp] + 1;
+        if (!ck_valid[sp] && !dut.q_nonempty[2*sp] && !dut.q_nonempty[2*sp+1])
+          share_idle[sp] = share_idle[sp] + 1;
+      end
+      share_cycle = share_cycle + 1;
+    end
+
+  // A port that switches on and off every toggle_period cycles, to show that
+  // ports which keep demand hold their shares while it comes and goes.
+  reg  [7:0]  toggle_mask;
+  integer     toggle_period;
+
+  initial begin
+    toggle_mask   = 8'd0;
+    toggle_period = 0;
+  end
+
+  always @(posedge clk)
+    if (toggle_period > 0 && cycle % toggle_period == 0)
+      port_enable = port_enable ^ toggle_mask;
+
+  // --------------------------------------------------------------------------
   // Sequencing helpers
   // --------------------------------------------------------------------------
 
@@ -725,10 +791,12 @@ module tb_xbar;
     end
   endtask
 
+  // A planted weight goes to the crossbar only, so the checks expect the
+  // bench's own weight.
   task set_weights;
     begin
       for (k = 0; k < 8; k = k + 1)
-        port_weight[k*8 +: 8] = weights[k];
+        port_weight[k*8 +: 8] = (k == share_plant_port) ? share_plant_weight : weights[k];
     end
   endtask
 
@@ -796,11 +864,164 @@ module tb_xbar;
       strict_order = 1'b1;
       error_allowed = 1'b0;
       dram_service = 11;
+      dram_slow = 0;
       dram_latency = 12;
       dram_jitter = 0;
       dram_ready_percent = 100;
       walker_gap = 40;
       port_flush = 8'd0;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Share rule over sliding windows
+  // --------------------------------------------------------------------------
+
+  task share_record_run;
+    begin
+      for (k = 0; k < 8; k = k + 1) begin
+        share_admit[k] = 0;
+        share_idle[k]  = 0;
+      end
+      share_cycle  = 0;
+      share_record = 1'b1;
+      while (share_cycle < SHARE_CYCLES) @(negedge clk);
+      share_record = 1'b0;
+    end
+  endtask
+
+  // Every window of WINDOW cycles, at every start cycle, in which at least two
+  // ports have demand throughout (the set B) and A, their admissions, is at
+  // least 400. Each port in B must be within 1 + 11 w / W chunks of its
+  // share A w / W, and within 5% of it where that bound is 5% or less. With
+  // bound_check set, one arbiter makes every decision, and the bound is
+  // 1 + (n - 2) w / W, n being the size of B. 0.1 chunk is allowed for the
+  // compare resolution.
+  task share_evaluate(input [8*40-1:0] name, input bound_check);
+    integer s, p, members, total, weight_total, windows, skipped, worst_port, chunk_port;
+    real    total_sum;
+    integer amount [0:7];
+    reg [7:0] in_b;
+    real ideal, deviation, relative, bound, worst_relative, worst_chunks, worst_over, worst_general;
+    begin
+      windows = 0;
+      skipped = 0;
+      worst_relative = 0.0;
+      worst_chunks = 0.0;
+      worst_over = -100.0;
+      worst_general = -100.0;
+      worst_port = -1;
+      chunk_port = -1;
+      total_sum = 0.0;
+      for (s = 0; s + WINDOW < share_cycle; s = s + 1) begin
+        members = 0;
+        total = 0;
+        weight_total = 0;
+        for (p = 0; p < 8; p = p + 1) begin
+          amount[p] = share_log_admit[8*(s+WINDOW)+p] - share_log_admit[8*s+p];
+          in_b[p]   = share_log_idle[8*(s+WINDOW)+p] == share_log_idle[8*s+p];
+          if (in_b[p]) begin
+            members = members + 1;
+            total = total + amount[p];
+            weight_total = weight_total + (weights[p] == 0 ? 1 : weights[p]);
+          end
+        end
+        if (members < 2 || total < 400)
+          skipped = skipped + 1;
+        else begin
+          windows = windows + 1;
+          total_sum = total_sum + total;
+          for (p = 0; p < 8; p = p + 1)
+            if (in_b[p]) begin
+              w = weights[p] == 0 ? 1 : weights[p];
+              ideal = (1.0 * total * w) / weight_total;
+              deviation = amount[p] - ideal;
+              if (deviation < 0.0) deviation = -deviation;
+              if (deviation > worst_chunks) begin
+                worst_chunks = deviation;
+                chunk_port = p;
+              end
+              bound = 1.0 + 11.0 * w / weight_total + 0.1;
+              if (deviation - bound > worst_general) worst_general = deviation - bound;
+              if (deviation > bound) begin
+                share_failures = share_failures + 1;
+                if (share_failures < 6)
+                  $display("  window at cycle %0d: port %0d weight %0d off by %0.2f chunks, bound %0.2f",
+                           s, p, w, deviation, bound);
+                fail("share beyond the bound in chunks");
+              end
+              if (ideal >= 20.0 * (bound - 0.1)) begin
+                relative = deviation / ideal;
+                if (relative > worst_relative) begin
+                  worst_relative = relative;
+                  worst_port = p;
+                end
+                if (relative > 0.05) begin
+                  share_failures = share_failures + 1;
+                  if (share_failures < 6)
+                    $display("  window at cycle %0d: port %0d weight %0d got %0d of %0d chunks, ideal %0.1f",
+                             s, p, w, amount[p], total, ideal);
+                  fail("share beyond 5 percent in a window");
+                end
+              end
+              if (bound_check) begin
+                bound = 1.0 + (members - 2) * (1.0 * w / weight_total) + 0.1;
+                if (deviation - bound > worst_over) worst_over = deviation - bound;
+                if (deviation > bound) begin
+                  share_failures = share_failures + 1;
+                  if (share_failures < 6)
+                    $display("  window at cycle %0d: port %0d weight %0d off by %0.2f chunks, bound %0.2f",
+                             s, p, w, deviation, bound);
+                  fail("share beyond the bound in chunks");
+                end
+              end
+            end
+        end
+      end
+      $display("  %0s: %0d windows, %0d left out, mean A %0.1f chunks; worst %0.1f%% (port %0d), worst %0.2f chunks (port %0d)%0s",
+               name, windows, skipped, windows == 0 ? 0.0 : total_sum / windows, worst_relative * 100.0, worst_port,
+               worst_chunks, chunk_port, bound_check ? ", bound checked" : "");
+      $display("    closest approach to the bound 1 + 11 w / W: %0.2f chunks", worst_general);
+      if (bound_check)
+        $display("    closest approach to the bound 1 + (n - 2) w / W: %0.2f chunks", worst_over);
+      if (windows == 0)
+        fail("no window met the share rule's conditions");
+    end
+  endtask
+
+  // Sets the weights and splits of one case in the running traffic, waits
+  // out the change and records.
+  task share_case(input [8*40-1:0] name, input bound_check);
+    begin
+      set_weights;
+      wait_cycles(4000);
+      share_record_run;
+      share_evaluate(name, bound_check);
+    end
+  endtask
+
+  // Random weights 1 to 255, every port split evenly except two pairs of
+  // equal weight, each pair split in mirror image, so that the channels carry
+  // exactly half of the shares each.
+  task random_weights;
+    integer first_port, second_port, pair;
+    begin
+      for (k = 0; k < 8; k = k + 1) begin
+        weights[k]    = 1 + $urandom % 255;
+        split_mode[k] = 0;
+        stride[k]     = 1;
+      end
+      for (pair = 0; pair < 2; pair = pair + 1) begin
+        first_port  = pair * 4 + $urandom % 2;
+        second_port = pair * 4 + 2 + $urandom % 2;
+        weights[second_port]    = weights[first_port];
+        split_mode[first_port]  = ($urandom % 2) ? 1 : 3;
+        split_mode[second_port] = split_mode[first_port] + 1;
+      end
+      $display("  weights %0d %0d %0d %0d %0d %0d %0d %0d, splits %0d %0d %0d %0d %0d %0d %0d %0d",
+               weights[0], weights[1], weights[2], weights[3], weights[4], weights[5], weights[6], weights[7],
+               split_mode[0], split_mode[1], split_mode[2], split_mode[3],
+               split_mode[4], split_mode[5], split_mode[6], split_mode[7]);
     end
   endtask
 
@@ -881,6 +1102,78 @@ module tb_xbar;
     if (chan_count[1] != 0 || chan_count[2] != 0)
       fail("forced channel split not applied");
     drain(5000);
+
+    // share rule over sliding windows, one case after another in running
+    // traffic, each recorded after its weight change has settled
+    $display("test: share rule over sliding windows");
+    default_setup;
+    write_percent[0] = 0; write_percent[1] = 0;
+    for (k = 2; k < 8; k = k + 1) write_percent[k] = 0;
+    weights[0] = 1; weights[1] = 1;
+    weights[2] = 4; weights[3] = 8; weights[4] = 8;
+    weights[5] = 28; weights[6] = 40; weights[7] = 40;
+    split_mode[2] = 1; split_mode[3] = 2; split_mode[4] = 3;
+    for (k = 5; k < 8; k = k + 1) stride[k] = 1;
+    if ($test$plusargs("plant_share")) begin
+      share_plant_port   = 5;
+      share_plant_weight = 31;
+    end
+    port_enable = 8'hFC;
+    share_case("4 8 8 28 40 40, reads", 1'b0);
+    for (k = 2; k < 8; k = k + 1) write_percent[k] = 50;
+    share_case("4 8 8 28 40 40, half writes", 1'b0);
+    share_plant_port = -1;
+
+    // the specification's example, with walker reads and host chunks
+    for (k = 0; k < 8; k = k + 1) begin
+      weights[k] = k < 2 ? 84 : 10;
+      write_percent[k] = 25;
+      split_mode[k] = 0;
+      stride[k] = 1;
+    end
+    port_enable = 8'hFF;
+    walker_enable = 1'b1;
+    walker_gap = 60;
+    host_enable = 1'b1;
+    share_case("84 84 10 x 6, walker and host", 1'b0);
+    walker_enable = 1'b0;
+    host_enable = 1'b0;
+    split_mode[0] = 1; split_mode[1] = 2;
+    share_case("84 84 10 x 6, ports 0 and 1 split", 1'b0);
+
+    // port 4 leaves and returns every 1,500 cycles
+    split_mode[0] = 0; split_mode[1] = 0;
+    toggle_mask = 8'h10;
+    toggle_period = 1500;
+    share_case("84 84 10 x 6, port 4 on and off", 1'b0);
+    toggle_period = 0;
+    toggle_mask = 8'h00;
+    port_enable = 8'hFF;
+
+    // channel 1 a third slower, all ports split evenly
+    dram_slow = 5;
+    share_case("84 84 10 x 6, channel 1 slow", 1'b0);
+    dram_slow = 0;
+
+    // one channel, reads, where every port is eligible at every decision
+    for (k = 0; k < 8; k = k + 1) begin
+      write_percent[k] = 0;
+      split_mode[k] = 1;
+    end
+    weights[0] = 255; weights[1] = 128; weights[2] = 64; weights[3] = 40;
+    weights[4] = 30;  weights[5] = 20;  weights[6] = 12; weights[7] = 8;
+    share_case("one channel, 255 to 8", 1'b1);
+    for (k = 0; k < 8; k = k + 1) weights[k] = 1 + k;
+    share_case("one channel, 1 to 8", 1'b1);
+
+    // random weights and splits
+    for (j = 0; j < 4; j = j + 1) begin
+      random_weights;
+      for (k = 0; k < 8; k = k + 1) write_percent[k] = 25;
+      share_case("random", 1'b0);
+    end
+    $display("  %0d share failures", share_failures);
+    drain(8000);
 
     // walker priority and latency under full load
     $display("test: walker latency under load");

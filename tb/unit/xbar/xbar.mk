@@ -6,9 +6,9 @@ XBAR_BUILD   := build/unit/xbar
 XBAR_RTL     := rtl/subsystem/barbet_xbar.v
 XBAR_BENCH   := tb/unit/xbar/tb_xbar.v
 
-.PHONY: unit-xbar unit-xbar-lint unit-xbar-icarus unit-xbar-verilator
+.PHONY: unit-xbar unit-xbar-lint unit-xbar-icarus unit-xbar-verilator unit-xbar-planted
 
-unit-xbar: unit-xbar-lint unit-xbar-icarus unit-xbar-verilator
+unit-xbar: unit-xbar-lint unit-xbar-icarus unit-xbar-verilator unit-xbar-planted
 
 unit-xbar-lint:
 	verilator --lint-only -Wall --top-module barbet_xbar $(XBAR_RTL)
@@ -30,3 +30,11 @@ unit-xbar-verilator:
 	cat $(XBAR_BUILD)/verilator.log
 	! grep -q "^ERROR" $(XBAR_BUILD)/verilator.log
 	grep -q "^RESULT: PASS" $(XBAR_BUILD)/verilator.log
+
+# The crossbar is given weight 31 for a port that the share check expects at
+# 28, so the check must fail.
+unit-xbar-planted: unit-xbar-verilator
+	timeout 600 $(XBAR_BUILD)/verilator/tb_xbar +plant_share > $(XBAR_BUILD)/planted.log 2>&1 || true
+	grep -q "^ERROR.*share beyond 5 percent" $(XBAR_BUILD)/planted.log
+	grep -q "^RESULT: FAIL" $(XBAR_BUILD)/planted.log
+	echo "PASS planted share weight caught"
