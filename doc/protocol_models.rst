@@ -578,7 +578,6 @@ The RTL must follow these rules:
    frame must not wrap while a frame of an older session can still be in a
    queue, which holds when the receive path is cleared at link return.
 
-============================== ============= ==========================================
 Case                           Level         Result
 ============================== ============= ==========================================
 ``model_fence``                top           pass
@@ -597,6 +596,89 @@ Case                           Level         Result
 ``model_l2_lookup_marking``    unit l2tlb    pass
 ``model_link_*`` (five)        top           fail, they need the RGMII peer
 ============================== ============= ==========================================
+=======
+5 Counterexample cases
+======================
+
+5.1 Levels
+----------
+
+Each case runs at the lowest level that can drive its events in the order
+of the counterexample. ``make tb-models`` runs the nineteen cases, each on
+the bench that its ``level:`` line names, and fails unless every one
+passes. The top level drives the pins and makes a hold inside the
+subsystem with a Verilator force on the input ports of the two units
+concerned, so the order of events stays that of the counterexample. Where
+two events must fall in one core cycle, the case runs on the unit case
+bench of the block, which drives the block's inputs directly and checks
+that the events met in the cycle the case names.
+
+The cases, their levels and the way their events are made are given in the
+following table.
+
+================================ ============= ================================================
+Case                             Level         Event made by
+================================ ============= ================================================
+``model_fence``                  top           DRAM commands of both channels held from the
+                                               write's chunk until after ``inv_start``
+``model_held_translation``       top           port 1 ``ck_ready`` and crossbar ``ck_valid``
+                                               held from the cycle after the first chunk
+``model_held_walk_result``       top           walker ``wr_ready`` and L2 ``wr_valid`` held
+                                               from the level 3 descriptor read
+``model_host_write_before_inv``  top           DRAM commands held from the crossbar's
+                                               acceptance of the host write, with the table
+                                               write and invalidate-all sent back to back
+``model_lookup_while_busy``      top           none, pins only
+``model_marked_walk_fill``       top           descriptor return of the level 3 read kept by
+                                               the bench and shown to the walker on release
+``model_walks_during_inv``       top           none, pins only
+``model_utlb_inv_compare``       unit port     ``inv_start`` driven in the compare cycle
+``model_utlb_fill_compare``      unit port     L2 result driven so that its fill lands in the
+                                               compare cycle, on the entry of page 2
+``model_utlb_hit_inv_cycle``     unit port     ``inv_start`` driven in the encode cycle
+``model_result_at_inv_start``    unit port     result with status OK and ``inv_start`` driven
+                                               in one cycle
+``model_retry_livelock``         unit port     RETRY answers driven while ``inv_busy`` is high
+``model_l2_fill_collision``      unit l2tlb    lookup sent so that its set read meets the
+                                               fill's write of the set
+``model_l2_lookup_marking``      unit l2tlb    ``inv_start`` driven while the lookup is in
+                                               stage 1
+``model_link_*`` (five)          top           not run, they need the RGMII peer
+================================ ============= ================================================
+
+The port bench drives the result of ``model_result_at_inv_start`` with
+status OK, as if the L2 had not turned it into RETRY, so the port's own rule
+is what the case checks. In ``model_retry_livelock`` the bench stands in
+for the rest of the subsystem: every lookup open at ``inv_start`` or sent
+while ``inv_busy`` is high is a marked walk that answers RETRY, and
+completion comes once none is open. A port that looked up again on RETRY
+would hold the invalidation open, which is the livelock of the pipeline
+model's second draft.
+
+5.2 Results
+-----------
+
+The results of ``make tb-models`` are given in the following table.
+
+=============================== ============= ==========================================
+Case                            Level         Result
+=============================== ============= ==========================================
+``model_fence``                 top           pass
+``model_held_translation``      top           pass, chunk 0 old frame, chunk 1 new frame
+``model_held_walk_result``      top           pass
+``model_host_write_before_inv`` top           pass
+``model_lookup_while_busy``     top           pass
+``model_marked_walk_fill``      top           pass
+``model_walks_during_inv``      top           pass
+``model_utlb_inv_compare``      unit port     pass
+``model_utlb_fill_compare``     unit port     pass
+``model_utlb_hit_inv_cycle``    unit port     pass
+``model_result_at_inv_start``   unit port     pass
+``model_retry_livelock``        unit port     pass
+``model_l2_fill_collision``     unit l2tlb    pass
+``model_l2_lookup_marking``     unit l2tlb    pass
+``model_link_*`` (five)         top           fail, they need the RGMII peer
+=============================== ============= ==========================================
 
 ``make tb-models-planted`` shows that the checks fail. It runs three case
 files with one planted error each (an expected frame that was never mapped,

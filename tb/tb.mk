@@ -69,7 +69,7 @@ TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_t
              host_reset_under_load:+plant=usb_write_run pll_a_loss:+plant=pll_usb_pins \
              pll_b_loss:+plant=pll_txc_early
 
-.PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-list tb-planted coverage
+.PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-models-planted tb-list tb-planted coverage
 
 # ============================================================================
 # Model self-test
@@ -139,23 +139,79 @@ coverage: $(TB_BUILD)/coverage/tb_top
 tb-list: $(TB_BUILD)/verilator/tb_top
 	$(TB_BUILD)/verilator/tb_top +list
 
-# One run per protocol model counterexample. A case with a step that the top
-# level cannot make (a hold inside the subsystem, two steps in one cycle, an
-# RGMII peer) fails here and names the lines it could not run.
-tb-models: $(TB_BUILD)/verilator/tb_top
+# One run per protocol model counterexample, on the bench its level line
+# names: the top level, or the port or L2 unit case bench. A case passes only
+# when its bench printed its pass line; a line the bench cannot run, a missing
+# level line or a crash fails it, and the reason is printed.
+TB_CASE_BUILD   := $(BUILD)/unit/cases
+TB_CASE_VFLAGS  := --binary --timing -j 2 -Wno-fatal -Wno-INITIALDLY -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC
+TB_CASE_PORT    := $(TB_CASE_BUILD)/port/tb_port_cases
+TB_CASE_L2TLB   := $(TB_CASE_BUILD)/l2tlb/tb_l2tlb_cases
+
+$(TB_CASE_PORT): tb/unit/port/tb_port_cases.v $(PORT_RTL)
+	rm -rf $(TB_CASE_BUILD)/port && mkdir -p $(TB_CASE_BUILD)/port
+	verilator $(TB_CASE_VFLAGS) --top-module tb_port_cases -Mdir $(TB_CASE_BUILD)/port -o tb_port_cases \
+	    tb/unit/port/tb_port_cases.v $(PORT_RTL) > $(TB_CASE_BUILD).port.log 2>&1 || \
+	    { tail -20 $(TB_CASE_BUILD).port.log; exit 1; }
+
+$(TB_CASE_L2TLB): tb/unit/l2tlb/tb_l2tlb_cases.v $(L2TLB_RTL)
+	rm -rf $(TB_CASE_BUILD)/l2tlb && mkdir -p $(TB_CASE_BUILD)/l2tlb
+	verilator $(TB_CASE_VFLAGS) --top-module tb_l2tlb_cases -Mdir $(TB_CASE_BUILD)/l2tlb -o tb_l2tlb_cases \
+	    tb/unit/l2tlb/tb_l2tlb_cases.v $(L2TLB_RTL) > $(TB_CASE_BUILD).l2tlb.log 2>&1 || \
+	    { tail -20 $(TB_CASE_BUILD).l2tlb.log; exit 1; }
+
+# tb_case runs one case file as test $(2) and leaves PASS or FAIL in the
+# shell variable verdict, with the reason in why.
+define tb_case
+	level=$$(sed -n 's/^level: *//p' $(1)); log=$(TB_BUILD)/$(2).log; why=""; \
+	case "$$level" in \
+	    top) $(TB_BUILD)/verilator/tb_top +test=model_case +case=$(1) $(3) > $$log 2>&1 || true; \
+	         grep -Eq '^tb_top: 1 passed, 0 failed$$' $$log && verdict=PASS || { verdict=FAIL; \
+	         why="$$(grep -c 'not run at the top level' $$log || true) lines not run"; \
+	         grep -q 'needs the RGMII peer' $$log && why="$$why, needs the RGMII peer"; };; \
+	    "unit port") $(TB_CASE_PORT) +test=$(2) +case=$(1) $(3) > $$log 2>&1 || true; \
+	         grep -q "^TEST PASSED $(2)$$" $$log && ! grep -q ERROR $$log && verdict=PASS || verdict=FAIL;; \
+	    "unit l2tlb") $(TB_CASE_L2TLB) +test=$(2) +case=$(1) $(3) > $$log 2>&1 || true; \
+	         grep -q "^TEST PASSED $(2)$$" $$log && ! grep -q ERROR $$log && verdict=PASS || verdict=FAIL;; \
+	    *) verdict=FAIL; why="no level line";; \
+	esac
+endef
+
+tb-models: $(TB_BUILD)/verilator/tb_top $(TB_CASE_PORT) $(TB_CASE_L2TLB)
 	@if [ -z "$(TB_MODEL_CASES)" ]; then echo "tb: no tests/cases/model_*.txt files"; exit 1; fi
 	@passed=0; failed=0; \
 	for case in $(TB_MODEL_CASES); do \
-	    name=$$(basename $$case .txt); log=$(TB_BUILD)/$$name.log; \
-	    $(TB_BUILD)/verilator/tb_top +test=model_case +case=$$case > $$log 2>&1 || true; \
-	    if grep -Eq '^tb_top: 1 passed, 0 failed$$' $$log; then \
-	        passed=$$((passed + 1)); echo "PASS $$name"; \
-	    else \
-	        failed=$$((failed + 1)); \
-	        echo "FAIL $$name ($$(grep -c 'not run at the top level' $$log) lines not run, see $$log)"; \
-	    fi; \
+	    name=$$(basename $$case .txt); \
+	    $(call tb_case,$$case,$$name,); \
+	    if [ $$verdict = PASS ]; then passed=$$((passed + 1)); echo "PASS $$name ($$level)"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$name ($$level$${why:+, $$why}, see $(TB_BUILD)/$$name.log)"; fi; \
 	done; \
 	echo "tb-models: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Each planted error must fail its case: a case file with a wrong expected
+# frame or a missing hold, or a bench define that moves a same-cycle event,
+# expects the wrong frame or hides inv_busy from the port's lookup stage.
+TB_MODEL_PLANTS := \
+    tests/cases/planted_model_fence.txt:model_fence: \
+    tests/cases/planted_model_held_translation.txt:model_held_translation: \
+    tests/cases/planted_model_marked_walk_fill.txt:model_marked_walk_fill: \
+    tests/cases/model_utlb_inv_compare.txt:model_utlb_inv_compare:+plant=late \
+    tests/cases/model_utlb_fill_compare.txt:model_utlb_fill_compare:+plant=late \
+    tests/cases/model_utlb_hit_inv_cycle.txt:model_utlb_hit_inv_cycle:+plant=frame \
+    tests/cases/model_result_at_inv_start.txt:model_result_at_inv_start:+plant=late \
+    tests/cases/model_retry_livelock.txt:model_retry_livelock:+plant=nobusy \
+    tests/cases/model_l2_fill_collision.txt:model_l2_fill_collision:+plant=late \
+    tests/cases/model_l2_lookup_marking.txt:model_l2_lookup_marking:+plant=frame
+
+tb-models-planted: $(TB_BUILD)/verilator/tb_top $(TB_CASE_PORT) $(TB_CASE_L2TLB)
+	@for plant in $(TB_MODEL_PLANTS); do \
+	    file=$${plant%%:*}; rest=$${plant#*:}; name=$${rest%%:*}; args=$${rest#*:}; \
+	    $(call tb_case,$$file,$$name,$$args); \
+	    cp $(TB_BUILD)/$$name.log $(TB_BUILD)/planted_$$name.log; \
+	    if [ $$verdict = FAIL ] && grep -q ERROR $(TB_BUILD)/planted_$$name.log; \
+	    then echo "PASS planted $$(basename $$file) $$args caught"; \
+	    else echo "FAIL planted $$(basename $$file) $$args not caught, see $(TB_BUILD)/planted_$$name.log"; exit 1; fi; \
+	done
 
 # ============================================================================
 # Icarus

@@ -4,9 +4,9 @@
 
 Each `model_<name>.txt` file is one directed case. It comes from a
 counterexample that a protocol model in `models/` found when one rule was
-relaxed, and it exercises that rule at the top level. The model and the
-rule are named in the file, and the document "Protocol models" lists the
-counterexample behind each case.
+relaxed, and it exercises that rule at the lowest level that can drive it.
+The model, the rule and the level are named in the file, and the document
+"Protocol models" lists the counterexample behind each case.
 
 A file holds one item per line. Lines that begin with `#` and blank lines
 are ignored. The line kinds are given in the following table.
@@ -15,6 +15,7 @@ are ignored. The line kinds are given in the following table.
 |---|---|
 | `model: <file>[, <file>]` | model or models that produced the counterexample |
 | `rule: <text>` | the rule the case checks, in plain words |
+| `level: top`, `level: unit port`, `level: unit l2tlb` | the bench that runs the case: the top-level testbench, or the port or L2 TLB case bench |
 | `step: <actor> <action> [<key>=<value> ...]` | one stimulus or one event the bench waits for, in order |
 | `expect: <actor> <outcome>` | an outcome the bench checks once the steps above it are done |
 
@@ -42,8 +43,46 @@ The actions and arguments follow a few fixed patterns.
 | `<actor> hold <thing>`, `<actor> release <thing>` | the bench stalls the named transfer and later lets it go, by SDRAM model latency, back-pressure or a force in a unit bench |
 | `<actor> wait <event>` | the bench waits until the named event has happened |
 | `cycle=<n>` | core cycle relative to the other steps of the case with a `cycle` argument; equal numbers mean the same cycle |
+| `<port> wait first_chunk_issued` | the bench waits until the port's first chunk of the access is accepted by the crossbar |
+| `expect: <port> read page=<p> chunk=<n> frame=<f>` | chunk n of the access, counted from 0, used frame f |
+| `expect: <port> write page=<p> frame=<f> done before inv_done` | the write's chunk used frame f and was done in DRAM before INV_STATUS busy fell |
+| `expect: <port> lookup page=<p> after inv_done` | the port sent no L2 lookup of the page before the invalidation completed, and one after |
+| `expect: host inv_all takes effect after mem_write_done` | no invalidation starts while the table write is held, and it starts after the write is done |
 | `frame=<f>`, `frame=map(<p>)` | in an expect line, the frame the access must use; `map(p)` is the frame the tables give for page p at that time |
 
-Where two steps must fall in the same cycle, the top-level bench may not
-be able to arrange it, and the case is then run on the unit bench of the
-block named in the step.
+`make tb-models` runs every case on the bench of its level and passes only
+when each one passed. A line that its bench cannot run fails the case and
+is printed with the reason.
+
+At the top level a hold forces low, together, the ready seen by the sending
+unit and the valid seen by the receiving one, on their input ports inside
+the subsystem, so neither side takes a transfer the other has not. The
+holds are listed in the following table.
+
+| Hold | Forced signals |
+|---|---|
+| `dram hold port_chunk`, `dram hold host_write` | crossbar `dm_ready` and SDRAM channel `cmd_valid`, both channels |
+| `xbar hold chunk_issue port=<n>` | port `ck_ready` and crossbar `ck_valid` of that port |
+| `l2 hold wr_ready` | walker `wr_ready` and L2 `wr_valid` |
+| `dram hold walk_return page=<p>` | walker `wk_rvalid` for the tag of the page's level 3 read; the bench keeps the descriptor and shows it to the walker for one cycle on release |
+
+A hold line that follows an access, with only wait steps between, is armed
+before the access and takes effect in the cycle after its event: the first
+chunk of the port for a DRAM hold, the cycle after that chunk for a chunk
+issue hold, and the level 3 descriptor read of the page for the walker
+holds. A host write hold waits for the case ports to go idle and takes
+effect when the crossbar accepts the host write. While it is in place the
+table write and the invalidation after it are sent on the USB link back to
+back, and their responses are read after the release.
+
+A case whose steps must fall in one cycle runs on the unit case bench of
+the block concerned, which drives that block's inputs directly and checks
+that the events met in the cycle the case names. The bench runs each case
+as a fixed script and fails when a step or expect line of the file differs
+from the script's next line. Case page p is a virtual page of one context
+in the bench, and frames are named by the bench's tables.
+
+Files named `planted_model_<name>.txt` are copies of a case with one planted
+error. They are used only by `make tb-models-planted`, which also runs the
+unit cases with bench plants (`+plant=late`, `frame` or `nobusy`), and
+fails unless each planted run fails.
