@@ -1006,9 +1006,12 @@ follows.
    opens. Unless another frame carries it first, the FPGA starts an ACK frame
    1.0 to 1.2 us after the event, or at the end of a frame then being sent.
 6. The transmitter keeps each sequenced frame in its replay buffer until an
-   acknowledge covers it. The buffer holds at most 8 KB and 32 frames, and a
-   new sequenced frame waits for room. The FPGA reserves the room for a reply
-   before it issues the operation.
+   acknowledge covers it. The buffer holds at most 8 KB of operation headers
+   and data and 32 frames, and a new sequenced frame waits for room. The FPGA
+   reserves the room for a reply before it issues the operation. The peer
+   also keeps the data asked for by its unacknowledged READs within 4 KB, so
+   that the replies queued ahead of a READ never hold its acknowledge past
+   the replay timeout.
 7. When the oldest kept frame is not acknowledged 64 us after it last started
    to be sent, the transmitter sends it again followed by every later kept
    frame, in order. The FPGA starts the resend between 64 and 65 us after the
@@ -1069,9 +1072,11 @@ rules are as follows.
 1. When its link comes up, the FPGA sends SYNC with a new session number, and
    again with a new number 100 us after the end of each SYNC, until it
    receives SYNC_ACK with the number of its latest SYNC. The session is then
-   open, both sequence spaces start at 0, and the FPGA sends an ACK of the new
-   session within 1 us. The peer sends no operation before a frame of the new
-   session arrives.
+   open, both sequence spaces start at 0, and the FPGA owes an ACK of the new
+   session, which it starts as rule 5 of section 10.3 gives. The peer sends
+   no operation before a frame of the new session arrives, or before 10 us
+   have passed since its SYNC_ACK, because that ACK can be lost and the FPGA
+   sends it once.
 2. While it waits for SYNC_ACK, the FPGA drops every frame except SYNC_ACK and
    RESTART.
 3. A peer that receives SYNC discards its replay buffer and every unfinished
@@ -1158,11 +1163,12 @@ set, or when a RESTART arrives. The framing then drives link_up of tenant
 port p low, which decouples the port (Barbet Subsystem Specification,
 section 12). It discards its replay buffer, its receive buffer and every
 unfinished operation at once, and drops its AXI valid signals without
-waiting for responses, because the decoupled port answers nothing. Link_up
-rises again once it has been low for at least 64 core cycles, the MAC reports
-the link up, bit 2 is clear and PORT_STATUS.drained of the port is 1. The
-framing then proposes a new session. A transmit hold (bit 3) is not a link
-drop and keeps the session.
+waiting for responses, because the decoupled port answers nothing. A frame
+that it has begun to pass to the MAC is finished and keeps the old session
+number. Link_up rises again once it has been low for at least 64 core
+cycles, the MAC reports the link up, bit 2 is clear and PORT_STATUS.drained
+of the port is 1. The framing then proposes a new session. A transmit hold
+(bit 3) is not a link drop and keeps the session.
 
 Requests that meet
 ==================

@@ -995,6 +995,14 @@ W beats in at least 2.6 us, and its response takes about 1.5 us more when it
 hits in the micro-TLB (A). The peer's round trip is then about 33.6 us, and
 its 8 KB window allows 244 MB/s, still above the line rate.
 
+A READ is acknowledged only after it has run, and it runs only when its reply
+has room in the FPGA's replay buffer, so its acknowledge waits for the replies
+queued ahead of it. If the peer kept READs that ask for 8 KB, its last READ
+would wait for 60 us of replies and could time out. The peer therefore keeps
+at most 4 KB of READ data unacknowledged, which is 34.5 us of replies at the
+line rate. Over the 33.6 us round trip this still allows 122 MB/s of read
+data.
+
 The receive buffer holds an operation from acceptance until it is issued. A
 1 KB WRITE leaves it in 2.6 us while the next one takes 8.6 us on the wire,
 so at the line rate the buffer holds one or two frames. Its 4 KB holds three

@@ -48,6 +48,7 @@ module tb_rgmii_peer #(
     localparam ST_SENT   = 3'd2;
     localparam ST_DONE   = 3'd3;
     localparam ST_FAILED = 3'd4;
+    localparam ST_RAN    = 3'd5;
 
     localparam STATUS_ANY = 4'hF;
 
@@ -61,8 +62,10 @@ module tb_rgmii_peer #(
     real    ack_delay_ns;
     real    repeat_ns;
     real    settle_ns;
+    real    open_wait_ns;
     integer rb_frames_max;
     integer rb_bytes_max;
+    integer rb_read_bytes_max;
     integer op_window;
     reg     loopback;
     reg     verbose;
@@ -110,6 +113,7 @@ module tb_rgmii_peer #(
     integer     rb_count;
     integer     rb_sent_count;
     integer     rb_bytes;
+    integer     rb_read_bytes;
 
     integer     ghost_serial  [0:RB_SLOTS-1];
     reg  [15:0] ghost_seq     [0:RB_SLOTS-1];
@@ -177,6 +181,8 @@ module tb_rgmii_peer #(
     integer replies_ok;
     integer replies_error;
     integer failed_ops;
+    integer ran_ops;
+    integer requeued_ops;
 
     // delivered payload, write data at its WRITE_REPLY and read data at its
     // READ_REPLY, with the time and size of the first delivery in the window
@@ -265,7 +271,7 @@ module tb_rgmii_peer #(
 
     task replay_clear;
         begin
-            rb_head = 0; rb_count = 0; rb_sent_count = 0; rb_bytes = 0;
+            rb_head = 0; rb_count = 0; rb_sent_count = 0; rb_bytes = 0; rb_read_bytes = 0;
             ghost_count = 0; ghost_next = 0; ghost_rounds = 0;
             duplicate_slot = -1;
         end
@@ -296,6 +302,7 @@ module tb_rgmii_peer #(
             tx_ghosts = 0; tx_dropped = 0; tx_cut = 0;
             rx_frames = 0; rx_bad_fcs = 0; rx_old_session = 0; rx_out_of_seq = 0; rx_dropped = 0;
             rx_syncs = 0; replies_ok = 0; replies_error = 0; failed_ops = 0;
+            ran_ops = 0; requeued_ops = 0;
             raw_pending = 1'b0;
             fault_drop_tx = 0; fault_corrupt_tx = 0; fault_duplicate_tx = 0; fault_drop_rx = 0;
             tx_hold = 1'b0; wrong_old = 1'b0; wrong_mode = 1'b0;
@@ -541,8 +548,17 @@ module tb_rgmii_peer #(
     // Transmit scheduling
     // ========================================================================
 
+    // Stored frame content is the operation header and data, as the FPGA's
+    // 8 KB replay buffer counts it.
     function integer frame_store_bytes(input integer serial);
-        frame_store_bytes = 30 + (op_write_kind[serial] ? op_length[serial] : 0);
+        frame_store_bytes = 16 + (op_write_kind[serial] ? op_length[serial] : 0);
+    endfunction
+
+    // The FPGA acknowledges a READ only after it ran, and its reply leaves
+    // behind every earlier one, so the data asked for by kept READs is held
+    // within 4 KB to have each acknowledged inside the replay timeout.
+    function integer read_reply_bytes(input integer serial);
+        read_reply_bytes = op_write_kind[serial] ? 0 : op_length[serial];
     endfunction
 
     // a sequenced frame from the replay buffer, with the injected faults
@@ -588,6 +604,7 @@ module tb_rgmii_peer #(
             end else if (sync_ack_pending) begin
                 build_frame(OPC_SYNC_ACK, session, 16'd0, -1, 1'b0);
                 sync_ack_pending = 1'b0;
+                settle_until     = $realtime + open_wait_ns;
             end else if (restart_active && $realtime >= restart_due) begin
                 build_frame(OPC_RESTART, 8'd0, 16'd0, -1, 1'b0);
                 restart_due = $realtime + repeat_ns;
@@ -616,6 +633,7 @@ module tb_rgmii_peer #(
                     rb_sent_count = rb_sent_count + 1;
                 end else if (send_serial < next_serial && rb_count < rb_frames_max &&
                              rb_bytes + frame_store_bytes(send_serial) <= rb_bytes_max &&
+                             rb_read_bytes + read_reply_bytes(send_serial) <= rb_read_bytes_max &&
                              outstanding < op_window && !wrong_mode) begin
                     slot = (rb_head + rb_count) % RB_SLOTS;
                     rb_serial[slot]  = send_serial;
@@ -625,6 +643,7 @@ module tb_rgmii_peer #(
                     op_session[send_serial] = session;
                     op_state[send_serial]   = ST_SENT;
                     rb_bytes    = rb_bytes + frame_store_bytes(send_serial);
+                    rb_read_bytes = rb_read_bytes + read_reply_bytes(send_serial);
                     rb_count    = rb_count + 1;
                     tx_seq      = tx_seq + 16'd1;
                     outstanding = outstanding + 1;
@@ -700,8 +719,10 @@ module tb_rgmii_peer #(
         ack_delay_ns      = 1000.0;
         repeat_ns         = 100000.0;
         settle_ns         = 2000.0;
+        open_wait_ns      = 10000.0;
         rb_frames_max     = 32;
         rb_bytes_max      = 8192;
+        rb_read_bytes_max = 4096;
         op_window         = 16;
         loopback          = 1'b0;
         verbose           = $test$plusargs("peer_verbose");
@@ -926,7 +947,7 @@ module tb_rgmii_peer #(
             end
             case (opcode)
                 OPC_SYNC:
-                    take_sync(frame_session);
+                    take_sync(frame_session, tag, ack, va[47:32]);
                 OPC_ACK, OPC_READ_REPLY, OPC_WRITE_REPLY: begin
                     if (!session_open || frame_session != session) begin
                         rx_old_session = rx_old_session + 1;
@@ -936,6 +957,7 @@ module tb_rgmii_peer #(
                             peer_error(peer_message);
                         end
                     end else begin
+                        if (settle_until > $realtime) settle_until = $realtime;
                         take_ack(ack);
                         if (opcode != OPC_ACK) begin
                             if (seq != rx_expect) begin
@@ -946,7 +968,7 @@ module tb_rgmii_peer #(
                                 rx_expect = rx_expect + 16'd1;
                                 if (!ack_pending) ack_due = $realtime + ack_delay_ns;
                                 ack_pending = 1'b1;
-                                take_reply(opcode == OPC_WRITE_REPLY, status, tag, stream, va, length);
+                                take_reply(opcode == OPC_WRITE_REPLY, status, seq, tag, stream, va, length);
                             end
                         end
                     end
@@ -959,7 +981,43 @@ module tb_rgmii_peer #(
         end
     endtask
 
-    task take_sync(input [7:0] number);
+    // The report of a SYNC covers the session that the peer had open. Its
+    // operations before the acknowledge ran in full, and those from the
+    // issued number on never ran, so they are sent again in the new session.
+    // Those in between keep an unknown effect.
+    task settle_report(input [7:0] tag, input [15:0] executed, input [15:0] issued);
+        integer s;
+        integer first;
+        begin
+            if (tag != 8'd0 && session_open && tag == session && !restart_active) begin
+                if (executed > issued || issued > tx_seq || executed < rx_expect) begin
+                    $sformat(peer_message, "SYNC report of session %0d: executed %0d, issued %0d, %0d sent, %0d replies taken",
+                             tag, executed, issued, tx_seq, rx_expect);
+                    peer_error(peer_message);
+                end
+                first = -1;
+                for (s = oldest_serial; s < send_serial; s = s + 1)
+                    if (op_state[s] == ST_SENT && op_session[s] == tag) begin
+                        if (op_seq[s] < executed) begin
+                            op_state[s]  = ST_RAN;
+                            op_end_ns[s] = $time;
+                            ran_ops      = ran_ops + 1;
+                        end else if (op_seq[s] >= issued) begin
+                            op_state[s] = ST_QUEUED;
+                            op_sends[s] = 0;
+                            requeued_ops = requeued_ops + 1;
+                            if (first < 0) first = s;
+                        end
+                    end
+                if (first >= 0) send_serial = first;
+                $sformat(peer_message, "SYNC report of session %0d: executed %0d, issued %0d", tag, executed, issued);
+                peer_note(peer_message);
+            end
+        end
+    endtask
+
+    task take_sync(input [7:0] number, input [7:0] report_session, input [15:0] report_executed,
+                   input [15:0] report_issued);
         integer s;
         integer k;
         begin
@@ -980,6 +1038,7 @@ module tb_rgmii_peer #(
                     ghost_count = ghost_count + 1;
                 end
             end
+            settle_report(report_session, report_executed, report_issued);
             discard_sent;
             k = ghost_count;
             replay_clear;
@@ -996,7 +1055,9 @@ module tb_rgmii_peer #(
             restart_active   = 1'b0;
             wrong_mode       = 1'b0;
             sync_ack_pending = 1'b1;
-            settle_until     = $realtime + settle_ns;
+            // No operation goes before a frame of the new session arrives, or
+            // before 10 us after the SYNC_ACK in case the FPGA's ACK was lost.
+            settle_until     = 1.0e18;
             sync_time        = $realtime;
             $sformat(peer_message, "SYNC of session %0d answered", number);
             peer_note(peer_message);
@@ -1020,6 +1081,7 @@ module tb_rgmii_peer #(
                 for (k = rb_count - behind; k > 0; k = k - 1) begin
                     slot = rb_head;
                     rb_bytes = rb_bytes - frame_store_bytes(rb_serial[slot]);
+                    rb_read_bytes = rb_read_bytes - read_reply_bytes(rb_serial[slot]);
                     rb_head  = (rb_head + 1) % RB_SLOTS;
                     rb_count = rb_count - 1;
                     if (rb_sent_count > 0) rb_sent_count = rb_sent_count - 1;
@@ -1028,17 +1090,23 @@ module tb_rgmii_peer #(
         end
     endtask
 
-    // Read replies come in read order and write replies in write order.
-    task take_reply(input write, input [3:0] status, input [7:0] tag, input [7:0] stream, input [47:0] va,
-                    input [15:0] length);
+    // Replies come in operation order, so reply n answers operation n of
+    // the session, the oldest one still open.
+    task take_reply(input write, input [3:0] status, input [15:0] seq, input [7:0] tag, input [7:0] stream,
+                    input [47:0] va, input [15:0] length);
         integer s;
         integer found;
         real    latency;
         begin
             found = -1;
             for (s = oldest_serial; s < send_serial && found < 0; s = s + 1)
-                if (op_state[s] == ST_SENT && op_write_kind[s] == write) found = s;
-            if (found < 0) begin
+                if (op_state[s] == ST_SENT) found = s;
+            if (found >= 0 && (op_write_kind[found] != write || op_seq[found] != seq)) begin
+                $sformat(peer_message, "%0s reply of sequence %0d tag %0d, the oldest open operation is %0s %0d of sequence %0d",
+                         write ? "write" : "read", seq, tag, op_write_kind[found] ? "WRITE" : "READ", found,
+                         op_seq[found]);
+                peer_error(peer_message);
+            end else if (found < 0) begin
                 $sformat(peer_message, "%0s reply tag %0d with no operation outstanding",
                          write ? "write" : "read", tag);
                 peer_error(peer_message);
@@ -1061,7 +1129,8 @@ module tb_rgmii_peer #(
                 outstanding  = outstanding - 1;
                 if (status == 4'd0) replies_ok = replies_ok + 1; else replies_error = replies_error + 1;
                 while (oldest_serial < send_serial &&
-                       (op_state[oldest_serial] == ST_DONE || op_state[oldest_serial] == ST_FAILED))
+                       (op_state[oldest_serial] == ST_DONE || op_state[oldest_serial] == ST_FAILED ||
+                        op_state[oldest_serial] == ST_RAN))
                     oldest_serial = oldest_serial + 1;
 
                 latency = $realtime - op_queued_ns[s];

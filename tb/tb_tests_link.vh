@@ -141,8 +141,12 @@
     // Keeps gen_depth operations open on a link. A random operation reads
     // anywhere in its page and writes inside the page's write span. A stream
     // walks the pages in order, one gen_length operation after the other.
+    // Split traffic alternates READ and WRITE, reads the first half of the
+    // pages and writes the second half, at offsets aligned to the length, as
+    // a copy between two buffers does.
     reg         gen_on          [0:1];
     reg         gen_stream      [0:1];
+    reg         gen_split       [0:1];
     integer     gen_read_percent[0:1];
     integer     gen_length      [0:1];
     integer     gen_first_page  [0:1];
@@ -160,6 +164,7 @@
                     input integer write_span, input integer depth, input integer limit);
         begin
             gen_stream[link]       = 1'b0;
+            gen_split[link]        = 1'b0;
             gen_read_percent[link] = read_percent;
             gen_length[link]       = length;
             gen_first_page[link]   = first_page;
@@ -197,7 +202,13 @@
                 write  = ($unsigned($random(gen_seed)) % 100) >= gen_read_percent[link];
                 length = gen_length[link];
                 if (length == 0) length = 8 * (1 + $unsigned($random(gen_seed)) % 128);
-                if (gen_stream[link]) begin
+                if (gen_split[link]) begin
+                    write  = gen_issued[link] % 2;
+                    span   = gen_page_count[link] / 2;
+                    page   = gen_first_page[link] + (write ? span : 0) + $unsigned($random(gen_seed)) % span;
+                    offset = length * ($unsigned($random(gen_seed)) % (4096 / length));
+                    va     = link_va(link) + 48'h1000 * page + offset;
+                end else if (gen_stream[link]) begin
                     va = gen_next_va[link];
                     gen_next_va[link] = va + length;
                     if (gen_next_va[link] >= link_va(link) +
@@ -219,6 +230,7 @@
 
     initial begin
         gen_on[0] = 1'b0;     gen_on[1] = 1'b0;
+        gen_split[0] = 1'b0;  gen_split[1] = 1'b0;
         gen_seed  = 32'h1234;
     end
 
@@ -559,7 +571,9 @@
     // ========================================================================
 
     // A link drop decouples the port. Its open requests end with LINK
-    // records once it has drained, and the monitor is told so.
+    // records once it has drained, and the monitor is told so. The port
+    // returns nothing more for the bursts it had taken, so their entries in
+    // the execution queues are dropped.
     reg  [1:0]  link_decoupled;
     integer     link_decouples [0:1];
     reg  [63:0] link_decouple_ns [0:1];
@@ -581,6 +595,11 @@
                     link_decouple_ns[link_watch_index] = $time;
                     link_drained_ns[link_watch_index]  = 64'd0;
                     link_decouples[link_watch_index]   = link_decouples[link_watch_index] + 1;
+                    ar_head[link_watch_index]          = ar_tail[link_watch_index];
+                    rbeat[link_watch_index]            = 0;
+                    exec_aw_head[link_watch_index]     = exec_aw_tail[link_watch_index];
+                    exec_wbeat[link_watch_index]       = 0;
+                    b_head[link_watch_index]           = b_tail[link_watch_index];
                 end
                 if (link_decoupled[link_watch_index] && probe_drained[link_watch_index] &&
                     link_drained_ns[link_watch_index] == 64'd0) begin
@@ -619,10 +638,10 @@
         end
     endtask
 
-    // Every operation is finished. One that was answered OKAY ran exactly
-    // once, and one that was discarded ran at most once, and never after
-    // the peer discarded it. Each written word holds the data of the last
-    // WRITE that covered it.
+    // Every operation is finished. One that was answered OKAY or that a SYNC
+    // reported executed ran exactly once, and one of unknown effect ran at
+    // most once, and never after the peer discarded it. Each written word
+    // holds the data of the last WRITE that covered it.
     task link_final(input integer link, input check_memory);
         integer    s;
         integer    last;
@@ -646,6 +665,10 @@
                     open = open + 1;
                 else if (state == 3'd3 && status == 4'd0 && exec_count[link * PEER_OPS + s] != 1) begin
                     $sformat(message, "link %0d operation %0d answered OKAY after %0d executions", link, s,
+                             exec_count[link * PEER_OPS + s]);
+                    error(message);
+                end else if (state == 3'd5 && exec_count[link * PEER_OPS + s] != 1) begin
+                    $sformat(message, "link %0d operation %0d reported executed by a SYNC after %0d executions", link, s,
                              exec_count[link * PEER_OPS + s]);
                     error(message);
                 end else if (state == 3'd4 && exec_count[link * PEER_OPS + s] > 0 &&
@@ -680,10 +703,12 @@
                             end
                         end
                 end
-            $sformat(message, "link %0d: %0d operations, %0d OKAY, %0d with errors, %0d discarded, %0d frames resent, %0d reply words checked",
+            $sformat(message, "link %0d: %0d operations, %0d OKAY, %0d with errors, %0d ran unanswered, %0d unknown, %0d sent again, %0d frames resent, %0d reply words checked",
                      link, last, (link == 0) ? u_peer0.replies_ok : u_peer1.replies_ok,
-                     (link == 0) ? u_peer0.replies_error : u_peer1.replies_error, link_failed(link),
-                     link_replays(link), reply_words_checked);
+                     (link == 0) ? u_peer0.replies_error : u_peer1.replies_error,
+                     (link == 0) ? u_peer0.ran_ops : u_peer1.ran_ops, link_failed(link),
+                     (link == 0) ? u_peer0.requeued_ops : u_peer1.requeued_ops, link_replays(link),
+                     reply_words_checked);
             note(message);
         end
     endtask
@@ -885,7 +910,10 @@
 
     // Both links carry 1 KB reads and writes at once while the six engines
     // run. With the specification's example weights (84 for the links, 10
-    // for the engines) each link direction must deliver 100 MB/s.
+    // for the engines) each link direction must deliver 100 MB/s. The
+    // traffic is split: a random mix puts one direction above the line rate
+    // in some windows, and a READ and a WRITE to one page wait for each
+    // other, which the budget of 1 KB streaming operations does not allow for.
     task test_link_full_rate;
         integer link;
         integer window_ns;
@@ -899,6 +927,7 @@
                 load_start(0, 5, 8'h5A, 5'd8);
                 for (link = 0; link < 2; link = link + 1) begin
                     gen_config(link, 50, 1024, 0, 16, 0, 4096, 16, 0);
+                    gen_split[link] = 1'b1;
                     gen_on[link] = 1'b1;
                 end
                 wait_ns(30000);
@@ -1144,19 +1173,40 @@
     wire [1:0] probe_eth_rx_rst_n = dut.eth_rx_rst_n;
     wire [1:0] probe_eth_tx_rst_n = dut.eth_tx_rst_n;
 
+    // link_up of each link's port and the time the framing last drove it low
+    wire [1:0] probe_port_link_up = dut.rgmii_port_up;
+    reg  [63:0] link_down_ns [0:1];
+
+    initial begin
+        link_down_ns[0] = 64'd0;
+        link_down_ns[1] = 64'd0;
+    end
+
+    always @(negedge probe_port_link_up[0]) link_down_ns[0] = $time;
+    always @(negedge probe_port_link_up[1]) link_down_ns[1] = $time;
+
     // Holds one link domain in reset through RGMII_CTRL in mid-traffic. The
     // peer holds back its frames just before the release, resends every kept
     // frame at once, and starts the first in the first receive clock cycle
-    // after the held domain leaves reset. Those frames must be taken without
-    // a further replay.
+    // after the held domain leaves reset. A transmit hold (bit 3) keeps the
+    // session, so those frames must be taken without a further replay. A
+    // receive hold (bit 2) runs the link-down sequence: the port is
+    // decoupled and drained, the frames of the old session arrive intact
+    // and are dropped, and a new session opens.
     task link_hold_run(input integer bit_index);
         integer    link;
         integer    syncs;
         integer    replays;
         integer    failed;
         integer    kept;
+        integer    decouples;
         reg [31:0] value;
+        reg [31:0] bad_before;
+        reg [31:0] bad_after;
+        reg [31:0] frames_before;
+        reg [31:0] frames_after;
         reg [63:0] start;
+        reg [63:0] held;
         reg        ok;
         begin
             link_begin(4, 4, ok);
@@ -1167,13 +1217,28 @@
                 end
                 wait_ns(20000);
                 for (link = 0; link < 2; link = link + 1) begin
-                    syncs  = link_syncs(link);
-                    failed = link_failed(link);
+                    syncs     = link_syncs(link);
+                    failed    = link_failed(link);
+                    decouples = link_decouples[link];
                     host_reg_read(link == 0 ? R_RGMII0 : R_RGMII1, value);
+                    held = $time;
                     host_reg_write(link == 0 ? R_RGMII0 : R_RGMII1, value | (32'd1 << bit_index));
                     wait_ns(20000);
+                    if (bit_index == 2) begin
+                        if (link_decouples[link] == decouples || link_down_ns[link] < held ||
+                            link_drained_ns[link] < link_down_ns[link]) begin
+                            $sformat(message, "link %0d: port not decoupled and drained 20 us after the receive hold", link);
+                            error(message);
+                        end else begin
+                            $sformat(message, "link %0d: link_up low to drained port %0.1f us after the receive hold", link,
+                                     (link_drained_ns[link] - link_down_ns[link]) / 1000.0);
+                            note(message);
+                        end
+                    end
                     if (link == 0) u_peer0.hold_tx(1'b1); else u_peer1.hold_tx(1'b1);
                     wait_ns(2000);
+                    host_reg_read(link == 0 ? R_RGMII0 + 20'h0C : R_RGMII1 + 20'h0C, bad_before);
+                    host_reg_read(link == 0 ? R_RGMII0 + 20'h04 : R_RGMII1 + 20'h04, frames_before);
                     host_reg_write(link == 0 ? R_RGMII0 : R_RGMII1, value & ~(32'd1 << bit_index));
 
                     // first receive cycle after the release
@@ -1191,21 +1256,33 @@
                     else begin u_peer1.replay_now; u_peer1.hold_tx(1'b0); end
 
                     wait_ns(80000);
-                    // A transmit hold keeps the session. A receive hold may
-                    // run the link-down sequence, which the documents give
-                    // both ways, so that outcome is reported, not failed.
-                    if (link_syncs(link) != syncs) begin
-                        $sformat(message, "link %0d: the hold of RGMII_CTRL bit %0d was taken as a link drop", link,
-                                 bit_index);
-                        if (bit_index == 3) error(message); else note(message);
+                    if (bit_index == 2) begin
+                        if (link_syncs(link) == syncs) begin
+                            $sformat(message, "link %0d: the receive hold of RGMII_CTRL bit 2 opened no new session", link);
+                            error(message);
+                        end
                         link_wait_session(link, 400000, ok);
+                        if (kept > 0) begin
+                            host_reg_read(link == 0 ? R_RGMII0 + 20'h0C : R_RGMII1 + 20'h0C, bad_after);
+                            host_reg_read(link == 0 ? R_RGMII0 + 20'h04 : R_RGMII1 + 20'h04, frames_after);
+                            if (bad_after[15:0] != bad_before[15:0] || frames_after[15:0] == frames_before[15:0]) begin
+                                $sformat(message, "link %0d: %0d frames received and %0d bad after the receive hold, the first ones were not taken",
+                                         link, frames_after[15:0] - frames_before[15:0], bad_after[15:0] - bad_before[15:0]);
+                                error(message);
+                            end
+                        end
                     end else begin
+                        if (link_syncs(link) != syncs) begin
+                            $sformat(message, "link %0d: the transmit hold of RGMII_CTRL bit 3 was taken as a link drop", link);
+                            error(message);
+                            link_wait_session(link, 400000, ok);
+                        end
                         if (link_failed(link) != failed) begin
                             $sformat(message, "link %0d: %0d operations lost across the hold", link,
                                      link_failed(link) - failed);
                             error(message);
                         end
-                        if (link_replays(link) - replays > kept && bit_index == 2) begin
+                        if (link_replays(link) - replays > kept) begin
                             $sformat(message, "link %0d: %0d frames resent after the hold for %0d kept, the first ones were not taken",
                                      link, link_replays(link) - replays, kept);
                             error(message);

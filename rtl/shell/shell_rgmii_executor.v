@@ -287,7 +287,9 @@ module shell_rgmii_executor (
     // Address channels
     // ------------------------------------------------------------------------
 
-    wire issuing = state == E_ISSUE;
+    // Valid signals fall as soon as the session ends, without waiting for a
+    // handshake, because the decoupled port takes nothing more.
+    wire issuing = state == E_ISSUE && run;
 
     assign m_arid    = 4'd0;
     assign m_araddr  = op_addr;
@@ -308,7 +310,7 @@ module shell_rgmii_executor (
     assign m_wdata  = rx_read_data;
     assign m_wstrb  = 8'hFF;
     assign m_wlast  = w_left == 8'd1;
-    assign m_wvalid = state == E_WDATA && w_have;
+    assign m_wvalid = state == E_WDATA && w_have && run;
 
     // ------------------------------------------------------------------------
     // Responses

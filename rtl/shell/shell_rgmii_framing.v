@@ -102,6 +102,7 @@ module shell_rgmii_framing #(
     reg         sync_request;
     reg  [12:0] sync_wait;
     reg         opened;
+    reg         report_due;
 
     wire        restart_seen;
     wire        sync_ack_seen;
@@ -125,11 +126,21 @@ module shell_rgmii_framing #(
             sync_request  <= 1'b0;
             sync_wait     <= 13'd0;
             opened        <= 1'b0;
+            report_due    <= 1'b0;
         end else begin
             opened <= 1'b0;
             case (link_state)
                 S_DOWN: begin
                     sync_request <= 1'b0;
+
+                    // An operation can still be issued in the cycle of the
+                    // drop, so the counts are taken one cycle later, before
+                    // the clear takes effect.
+                    if (report_due) begin
+                        last_executed <= executed;
+                        last_issued   <= issued;
+                        report_due    <= 1'b0;
+                    end
                     if (down_count != DOWN_CYCLES) begin
                         down_count <= down_count + 8'd1;
                     end else if (mac_link_up && !rx_hold && port_drained) begin
@@ -159,11 +170,10 @@ module shell_rgmii_framing #(
                 end
                 default: begin
                     if (drop) begin
-                        link_state    <= S_DOWN;
-                        down_count    <= 8'd0;
-                        current       <= 8'd0;
-                        last_executed <= executed;
-                        last_issued   <= issued;
+                        link_state <= S_DOWN;
+                        down_count <= 8'd0;
+                        current    <= 8'd0;
+                        report_due <= 1'b1;
                     end
                 end
             endcase

@@ -351,6 +351,11 @@ module shell_rgmii_transmit #(
             sending_sync <= 1'b0;
         end else if (state != T_IDLE && !tx_active) begin
             state <= T_IDLE;
+        end else if (clear && (state == T_LOAD0 || state == T_LOAD1 || state == T_LOAD2)) begin
+            // A frame not yet patched when the session ends would go out
+            // with session 0 and acknowledge 0, so it is dropped. A frame
+            // already in the MAC's FIFO is finished as it stands.
+            state <= T_IDLE;
         end else begin
             case (state)
                 T_IDLE: begin

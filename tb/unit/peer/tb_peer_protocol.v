@@ -140,6 +140,14 @@ module tb_peer_protocol;
         end
     endtask
 
+    // the FPGA's first frame of a new session, after which the peer sends
+    task open_ack(input [7:0] session);
+        begin
+            u_fpga.send_raw(4'd0, 4'd0, session, 16'd0, 16'd0, 8'd0, 8'd0, 48'd0, 16'd0);
+            while (u_fpga.raw_pending) #10;
+        end
+    endtask
+
     task expect_state(input integer serial, input [2:0] state, input [3:0] status);
         if (u_peer.op_state[serial] != state || (state == 3'd3 && u_peer.op_status[serial] != status)) begin
             $sformat(message, "operation %0d in state %0d status %0d, expected state %0d status %0d", serial,
@@ -166,7 +174,7 @@ module tb_peer_protocol;
     // Sequence
     // ------------------------------------------------------------------------
 
-    integer s [0:7];
+    integer s [0:15];
     integer expected_errors;
 
     initial begin
@@ -179,6 +187,7 @@ module tb_peer_protocol;
         // session opened by SYNC, three operations in it
         u_fpga.send_raw(4'd5, 4'd0, 8'd7, 16'd0, 16'd0, 8'd0, 8'd0, 48'd0, 16'd0);
         expect_sent(4'd6, 8'd7, 16'd0, 16'd0, -1);
+        open_ack(8'd7);
         u_peer.op_write(48'h0000_1000_0040, 16'd64, 8'h31, s[0]);
         u_peer.op_read(48'h0000_1000_0800, 16'd128, 8'h31, s[1]);
         u_peer.op_write(48'h0000_1000_0F00, 16'd8, 8'h31, s[2]);
@@ -226,6 +235,7 @@ module tb_peer_protocol;
         expect_sent(4'd7, 8'd0, 16'd0, 16'd4, -1);
         u_fpga.send_raw(4'd5, 4'd0, 8'd8, 16'd0, 16'd0, 8'd0, 8'd0, 48'd0, 16'd0);
         expect_sent(4'd6, 8'd8, 16'd0, 16'd0, -1);
+        open_ack(8'd8);
         expect_state(s[4], 3'd4, 4'd0);
         expect_sent(4'd1, 8'd8, 16'd0, 16'd0, s[5]);
         reply(s[5], 4'd0, 8'd8, 16'd0, 16'd1);
@@ -258,16 +268,55 @@ module tb_peer_protocol;
         expect_sent(4'd7, 8'd0, 16'd0, 16'd2, -1);
         u_fpga.send_raw(4'd5, 4'd0, 8'd9, 16'd0, 16'd0, 8'd0, 8'd0, 48'd0, 16'd0);
         expect_sent(4'd6, 8'd9, 16'd0, 16'd0, -1);
+        open_ack(8'd9);
         u_peer.wrong_old_frames(1'b1);
         u_peer.op_read(48'h0000_1000_0500, 16'd8, 8'h31, s[7]);
         expect_sent(4'd1, 8'd9, 16'd0, 16'd0, s[7]);
         u_fpga.send_raw(4'd5, 4'd0, 8'd10, 16'd0, 16'd0, 8'd0, 8'd0, 48'd0, 16'd0);
         expect_sent(4'd6, 8'd10, 16'd0, 16'd0, -1);
+        open_ack(8'd10);
         expect_sent(4'd1, 8'd9, 16'd0, 16'd0, s[7]);
         expect_state(s[7], 3'd4, 4'd0);
         u_peer.wrong_old_frames(1'b0);
         #70000;
         expect_sent(4'd1, 8'd9, 16'd0, 16'd0, s[7]);
+
+        // SYNC report: the first operation ran and was answered, the second
+        // ran with its reply lost, and the third never ran, so it is sent
+        // again in the next session
+        u_fpga.send_raw(4'd5, 4'd0, 8'd11, 16'd0, 16'd0, 8'd0, 8'd0, 48'd0, 16'd0);
+        expect_sent(4'd6, 8'd11, 16'd0, 16'd0, -1);
+        open_ack(8'd11);
+        u_peer.op_write(48'h0000_1000_0600, 16'd16, 8'h31, s[8]);
+        u_peer.op_read(48'h0000_1000_0700, 16'd8, 8'h31, s[9]);
+        u_peer.op_write(48'h0000_1000_0900, 16'd8, 8'h31, s[10]);
+        expect_sent(4'd2, 8'd11, 16'd0, 16'd0, s[8]);
+        expect_sent(4'd1, 8'd11, 16'd1, 16'd0, s[9]);
+        expect_sent(4'd2, 8'd11, 16'd2, 16'd0, s[10]);
+        reply(s[8], 4'd0, 8'd11, 16'd0, 16'd1);
+        expect_ack(8'd11, 16'd1);
+        u_fpga.send_raw(4'd5, 4'd0, 8'd12, 16'd0, 16'd2, 8'd11, 8'd0, {16'd2, 32'd0}, 16'd0);
+        expect_sent(4'd6, 8'd12, 16'd0, 16'd0, -1);
+        expect_state(s[8], 3'd3, 4'd0);
+        expect_state(s[9], 3'd5, 4'd0);
+        expect_state(s[10], 3'd1, 4'd0);
+        open_ack(8'd12);
+        expect_sent(4'd2, 8'd12, 16'd0, 16'd0, s[10]);
+        reply(s[10], 4'd0, 8'd12, 16'd0, 16'd1);
+        expect_ack(8'd12, 16'd1);
+        expect_state(s[10], 3'd3, 4'd0);
+
+        // a report that claims fewer executed operations than replies sent
+        u_fpga.send_raw(4'd5, 4'd0, 8'd13, 16'd0, 16'd0, 8'd12, 8'd0, 48'd0, 16'd0);
+        expect_sent(4'd6, 8'd13, 16'd0, 16'd0, -1);
+        expected_errors = expected_errors + 1;
+
+        // no frame of the new session arrives, so the peer starts on its own
+        // 10 us after its SYNC_ACK
+        u_peer.op_read(48'h0000_1000_0A00, 16'd8, 8'h31, s[11]);
+        #8000;
+        if (u_fpga.log_count != seen) fail("operation sent before a frame of the new session or the wait");
+        expect_sent(4'd1, 8'd13, 16'd0, 16'd0, s[11]);
 
         #5000;
         if (u_fpga.log_count != seen) begin
