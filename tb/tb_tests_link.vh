@@ -16,6 +16,11 @@
     reg  [47:0] link_frame [0:2*LINK_PAGES-1];
     integer     link_pages [0:1];
 
+    // A link whose stream maps to a bypass context reaches PA = VA.
+    reg  [1:0]  link_bypass;
+
+    initial link_bypass = 2'b00;
+
     function [7:0] link_user(input integer link);
         link_user = 8'h30 + link;
     endfunction
@@ -28,7 +33,7 @@
         reg [47:0] page;
         begin
             page = (va - link_va(link)) >> 12;
-            link_pa = link_frame[link * LINK_PAGES + page[5:0]] + {36'd0, va[11:0]};
+            link_pa = link_bypass[link] ? va : link_frame[link * LINK_PAGES + page[5:0]] + {36'd0, va[11:0]};
         end
     endfunction
 
@@ -305,6 +310,19 @@
     endtask
 
     initial exec_reset;
+
+    // for tests in files included ahead of this one
+    function integer link_exec_count(input integer link, input integer serial);
+        link_exec_count = exec_count[link * PEER_OPS + serial];
+    endfunction
+
+    function [3:0] link_port_status(input integer link, input integer serial);
+        link_port_status = port_status[link * PEER_OPS + serial];
+    endfunction
+
+    task link_bypass_set(input [1:0] links);
+        link_bypass = links;
+    endtask
 
     function [63:0] beat_hash(input [63:0] hash, input [63:0] data);
         beat_hash = {hash[62:0], hash[63]} ^ data;
@@ -622,6 +640,7 @@
         reg ok1;
         begin
             exec_reset;
+            link_bypass = 2'b00;
             gen_on[0] = 1'b0;
             gen_on[1] = 1'b0;
             link_decouples[0] = 0;

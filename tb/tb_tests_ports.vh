@@ -149,10 +149,12 @@
     // fault_all_ports
     // ========================================================================
 
-    // Every driven port runs bypass traffic through context 9. One register
-    // write disables the context, so all ports fault CONTEXT from the same
-    // cycle, and a second write ends the faults. The host pops nothing while
-    // they run, so the fault queue fills and drops.
+    // The six engines and both links run bypass traffic through context 9.
+    // One register write disables the context, so all eight ports fault
+    // CONTEXT from the same cycle, and a second write ends the faults. The
+    // host pops nothing while they run, so the fault queue fills and drops.
+    // Each fault raised must end up in the queue, in its dropped count or in
+    // the port's CNT_LOST, and in only one of them.
     localparam FAULT_CONTEXT = 9;
 
     // The mirror takes a register write when the bridge answers it, some
@@ -173,8 +175,175 @@
             tx_repredict_all;
         end
 
+    // Record handover between the ports and the fault queue. A presented
+    // record waits at most 15 core cycles with all eight ports raising, and
+    // a port may give up a record only once the record it presents has
+    // waited that long. ev_lost follows the retire by one cycle, so it is
+    // compared with the wait as it stood one cycle earlier. +plant=handover
+    // blinds the watcher to f_ready and has it take ev_fault for ev_lost, and
+    // +fault_lost_wait=13 gives it a wrong limit, to show that its checks can
+    // fail.
+
+    wire [7:0]  probe_f_valid  = `TB_SUBSYSTEM.f_valid;
+    wire [7:0]  probe_f_ready  = `TB_SUBSYSTEM.f_ready;
+    wire [7:0]  probe_ev_lost  = `TB_SUBSYSTEM.ev_lost;
+    wire [7:0]  probe_ev_fault = `TB_SUBSYSTEM.ev_fault;
+    reg         handover_plant;
+    wire [7:0]  watch_f_ready  = handover_plant ? 8'd0 : probe_f_ready;
+    wire [7:0]  watch_ev_lost  = handover_plant ? probe_ev_fault : probe_ev_lost;
+
+    reg         handover_watch;
+    integer     handover_limit;
+    integer     handover_port;
+    integer     handover_wait      [0:7];
+    integer     handover_wait_last [0:7];
+    integer     handover_wait_max  [0:7];
+    integer     handover_taken     [0:7];
+    integer     handover_lost      [0:7];
+    integer     handover_early     [0:7];
+
+    initial begin
+        handover_watch = 1'b0;
+        handover_plant = $test$plusargs("plant=handover");
+        if (!$value$plusargs("fault_lost_wait=%d", handover_limit)) handover_limit = 15;
+    end
+
+    task handover_reset;
+        integer p;
+        for (p = 0; p < 8; p = p + 1) begin
+            handover_wait[p]      = 0;
+            handover_wait_last[p] = 0;
+            handover_wait_max[p]  = 0;
+            handover_taken[p]     = 0;
+            handover_lost[p]      = 0;
+            handover_early[p]     = 0;
+        end
+    endtask
+
+    always @(posedge core_clk)
+        if (handover_watch)
+            for (handover_port = 0; handover_port < 8; handover_port = handover_port + 1) begin
+                if (watch_ev_lost[handover_port]) begin
+                    handover_lost[handover_port] = handover_lost[handover_port] + 1;
+                    if (handover_wait_last[handover_port] < handover_limit)
+                        handover_early[handover_port] = handover_early[handover_port] + 1;
+                end
+                handover_wait_last[handover_port] = handover_wait[handover_port];
+                if (probe_f_valid[handover_port] && watch_f_ready[handover_port]) begin
+                    handover_taken[handover_port] = handover_taken[handover_port] + 1;
+                    handover_wait[handover_port]  = 0;
+                end else if (probe_f_valid[handover_port]) begin
+                    handover_wait[handover_port] = handover_wait[handover_port] + 1;
+                    if (handover_wait[handover_port] > handover_wait_max[handover_port])
+                        handover_wait_max[handover_port] = handover_wait[handover_port];
+                end else
+                    handover_wait[handover_port] = 0;
+            end
+
+    // Each link keeps FAULT_LINK_DEPTH operations open, READs and WRITEs of
+    // 8 to 128 bytes in its own 8 pages. One in four goes to the 8 pages
+    // from 128 MB instead, which answer DECERR (status 2) while the context
+    // is enabled. +plant=link_status makes the bench expect status 2 of a
+    // faulting operation, to show that the reply checks can fail.
+    localparam FAULT_LINK_DEPTH = 8;
+    localparam FAULT_LINK_MIN   = 4;
+
+    reg         fault_link_on;
+    integer     fault_link_seed;
+    reg  [47:0] fault_link_window [0:1];
+    reg  [3:0]  fault_link_code;
+
+    initial begin
+        fault_link_on = 1'b0;
+        if (!$value$plusargs("seed=%d", fault_link_seed)) fault_link_seed = 32'h0FA1;
+        fault_link_code = $test$plusargs("plant=link_status") ? 4'd2 : 4'd1;
+    end
+
+    task fault_link_step(input integer link);
+        integer    serial;
+        integer    length;
+        integer    page;
+        integer    offset;
+        reg        write;
+        reg [47:0] base;
+        begin
+            while (fault_link_on && link_session_up(link) && link_open_ops(link) < FAULT_LINK_DEPTH) begin
+                write  = $random(fault_link_seed);
+                length = 8 * (1 + $unsigned($random(fault_link_seed)) % 16);
+                page   = $unsigned($random(fault_link_seed)) % 8;
+                offset = 8 * ($unsigned($random(fault_link_seed)) % ((4096 - length) / 8 + 1));
+                base   = ($unsigned($random(fault_link_seed)) % 4 == 0) ? DRAM_BYTES : fault_link_window[link];
+                link_queue(link, write, base + 48'h1000 * page + offset, length, serial);
+                if (link == 0) u_peer0.op_expect[serial] = 4'hF;
+                else           u_peer1.op_expect[serial] = 4'hF;
+            end
+        end
+    endtask
+
+    always #200
+        if (fault_link_on) begin
+            fault_link_step(0);
+            fault_link_step(1);
+        end
+
+    // Every operation from first on has its reply and ran once at the port.
+    // One whose burst faulted answers status 1, and one above 128 MB that
+    // did not fault answers status 2. The status 1 replies of a link must
+    // match the monitor's count of faulting bursts on its port.
+    task fault_link_check(input integer round, input integer link, input integer first,
+                          input integer raised_count);
+        integer    s;
+        integer    last;
+        integer    faulted;
+        integer    decerr;
+        integer    okay;
+        reg [2:0]  state;
+        reg [3:0]  status;
+        reg [3:0]  outcome;
+        reg [47:0] va;
+        begin
+            faulted = 0;
+            decerr  = 0;
+            okay    = 0;
+            last    = (link == 0) ? u_peer0.next_serial : u_peer1.next_serial;
+            for (s = first; s < last; s = s + 1) begin
+                state   = (link == 0) ? u_peer0.op_state[s] : u_peer1.op_state[s];
+                status  = (link == 0) ? u_peer0.op_status[s] : u_peer1.op_status[s];
+                va      = (link == 0) ? u_peer0.op_va[s] : u_peer1.op_va[s];
+                outcome = link_port_status(link, s);
+                if (status == fault_link_code) faulted = faulted + 1;
+                if (status == 4'd2) decerr = decerr + 1;
+                if (status == 4'd0) okay = okay + 1;
+                if (state != 3'd3) begin
+                    $sformat(message, "round %0d link %0d: operation %0d at %h has no reply (peer state %0d)",
+                             round, link, s, va, state);
+                    error(message);
+                end else if (link_exec_count(link, s) != 1) begin
+                    $sformat(message, "round %0d link %0d: operation %0d at %h answered status %0d after %0d executions",
+                             round, link, s, va, status, link_exec_count(link, s));
+                    error(message);
+                end else if (outcome == 4'd1 ? status != fault_link_code :
+                             va >= DRAM_BYTES ? status != 4'd2 : status != 4'd0) begin
+                    $sformat(message, "round %0d link %0d: operation %0d at %h answered status %0d, its burst %0s",
+                             round, link, s, va, status,
+                             outcome == 4'd1 ? "faulted" : outcome == 4'd2 ? "got DECERR" : "was OKAY");
+                    error(message);
+                end
+            end
+            $sformat(message, "round %0d link %0d: %0d operations, %0d answered status %0d, %0d status 2, %0d OKAY",
+                     round, link, last - first, faulted, fault_link_code, decerr, okay);
+            note(message);
+            if (faulted != raised_count) begin
+                $sformat(message, "round %0d link %0d: %0d operations answered status %0d, the monitor saw %0d faulting bursts",
+                         round, link, faulted, fault_link_code, raised_count);
+                error(message);
+            end
+        end
+    endtask
+
     task test_fault_all_ports;
         integer    e;
+        integer    l;
         integer    p;
         integer    r;
         integer    round;
@@ -186,6 +355,7 @@
         integer    raised          [0:7];
         integer    popped          [0:7];
         integer    missing         [0:7];
+        integer    link_first      [0:1];
         reg [31:0] faults_before   [0:7];
         reg [31:0] lost_before     [0:7];
         reg [31:0] faults;
@@ -197,30 +367,42 @@
         reg [15:0] dropped;
         integer    extra;
         reg [47:0] window [0:7];
+        reg        ok;
         begin
             rounds  = long_run ? 4 : 1;
             hold_ns = 8000;
-            note("covers the six engine ports 2 to 7; ports 0 and 1 have no traffic source until the RGMII framing is built");
 
+            // Engines on ports 2 to 7, links on ports 0 and 1. The links get
+            // the specification's example weights. With equal shares their
+            // reads and writes are slow under the engine load, and the first
+            // faulting response of a link, held behind them by its ID, could
+            // come after the first half of the hold.
             context_bypass(FAULT_CONTEXT);
-            for (p = 0; p < 8; p = p + 1)
-                if (port_driven(p)) begin
-                    e = p - 2;
-                    stream_map(e, p, engine_user(e), 11'h7FF, FAULT_CONTEXT);
-                    frame_alloc(8, window[p]);
-                    memory_pattern(window[p], window[p], 48'h8000, 16'hF000 + e);
-                end
+            for (e = 0; e < 6; e = e + 1) begin
+                stream_map(e, e + 2, engine_user(e), 11'h7FF, FAULT_CONTEXT);
+                frame_alloc(8, window[e + 2]);
+                memory_pattern(window[e + 2], window[e + 2], 48'h8000, 16'hF000 + e);
+            end
+            for (l = 0; l < 2; l = l + 1) begin
+                stream_map(8 + l, l, link_user(l), 11'h7FF, FAULT_CONTEXT);
+                frame_alloc(8, window[l]);
+                fault_link_window[l] = window[l];
+                link_first[l] = 0;
+            end
+            link_weights(84, 10);
+            exec_reset;
+            link_bypass_set(2'b11);
             ref_sync;
+            link_wait_session(0, 400000, ok);
+            link_wait_session(1, 400000, ok);
+
             context_enable_last = 1'b1;
             context_follow      = 1'b1;
-            for (p = 0; p < 8; p = p + 1)
-                if (port_driven(p)) begin
-                    e = p - 2;
-                    engine_program(e, window[p], 32'h8000, 32'h40 * (e + 1), 8'd0, 8'h11, engine_user(e),
-                                   4'd0, 4'd4, 5'd4, 32'd0, 16'hF000 + e);
-                end
-            for (p = 0; p < 8; p = p + 1)
-                if (port_driven(p)) engine_start(p - 2);
+            for (e = 0; e < 6; e = e + 1)
+                engine_program(e, window[e + 2], 32'h8000, 32'h40 * (e + 1), 8'd0, 8'h11, engine_user(e),
+                               4'd0, 4'd4, 5'd4, 32'd0, 16'hF000 + e);
+            for (e = 0; e < 6; e = e + 1) engine_start(e);
+            fault_link_on = 1'b1;
             wait_ns(4000);
 
             for (round = 0; round < rounds; round = round + 1) begin
@@ -232,6 +414,8 @@
                 dropped_before = status[31:16];
                 if (status[5:0] != 0) error("fault queue not empty before the faults");
                 for (p = 0; p < 8; p = p + 1) expected_before[p] = port_records_expected[p];
+                handover_reset;
+                handover_watch = 1'b1;
 
                 // all ports fault together
                 context_register(FAULT_CONTEXT, 8'h00, 32'h2);
@@ -241,19 +425,20 @@
                 context_register(FAULT_CONTEXT, 8'h00, 32'h3);
                 wait_ns(3000);
                 for (p = 0; p < 8; p = p + 1)
-                    if (port_driven(p) && (expected_half[p] == expected_before[p] ||
-                                           port_records_expected[p] == expected_half[p])) begin
+                    if (expected_half[p] == expected_before[p] || port_records_expected[p] == expected_half[p]) begin
                         $sformat(message, "round %0d: port %0d did not fault in both halves of the %0d ns hold",
                                  round, p, hold_ns);
                         error(message);
                     end
 
                 // stop, then read the queue and the counters
-                for (p = 0; p < 8; p = p + 1)
-                    if (port_driven(p)) engine_stop(p - 2);
-                for (p = 0; p < 8; p = p + 1)
-                    if (port_driven(p)) engine_wait_idle(p - 2, 200000);
+                fault_link_on = 1'b0;
+                for (e = 0; e < 6; e = e + 1) engine_stop(e);
+                for (e = 0; e < 6; e = e + 1) engine_wait_idle(e, 200000);
+                link_wait_idle(0, 200000);
+                link_wait_idle(1, 200000);
                 wait_ns(2000);
+                handover_watch = 1'b0;
                 host_reg_read(R_FQ_STATUS, status);
                 dropped = status[31:16] - dropped_before;
                 $sformat(message, "round %0d: queue holds %0d records and dropped %0d", round, status[5:0], dropped);
@@ -289,14 +474,18 @@
                 for (p = 0; p < 8; p = p + 1) begin
                     counter_read(p, 8'h10, faults);
                     counter_read(p, 8'h14, lost);
+                    if (lost[31:16] != 16'd0) begin
+                        $sformat(message, "round %0d port %0d: CNT_LOST reads %h, bits 31:16 set", round, p, lost);
+                        error(message);
+                    end
                     faults = faults - faults_before[p];
                     lost   = lost - lost_before[p];
                     raised[p] = port_records_expected[p] - expected_before[p];
                     presented_total = presented_total + faults;
-                    $sformat(message, "round %0d port %0d: %0d faulting bursts seen, CNT_FAULTS %0d, CNT_LOST %0d, %0d records in the queue",
-                             round, p, raised[p], faults, lost, popped[p]);
+                    $sformat(message, "round %0d port %0d: %0d faulting bursts, CNT_FAULTS %0d, %0d in the queue, %0d dropped, CNT_LOST %0d, longest wait %0d cycles",
+                             round, p, raised[p], faults, popped[p], faults - popped[p], lost, handover_wait_max[p]);
                     note(message);
-                    if (port_driven(p) && raised[p] < 16) begin
+                    if (raised[p] < (p < 2 ? FAULT_LINK_MIN : 16)) begin
                         $sformat(message, "round %0d: port %0d raised only %0d faults", round, p, raised[p]);
                         error(message);
                     end
@@ -305,7 +494,22 @@
                                  round, p, faults, lost, raised[p]);
                         error(message);
                     end
-                    if (port_driven(p)) begin
+                    if (handover_taken[p] != faults) begin
+                        $sformat(message, "round %0d port %0d: the queue took %0d records, CNT_FAULTS %0d",
+                                 round, p, handover_taken[p], faults);
+                        error(message);
+                    end
+                    if (handover_wait_max[p] > handover_limit) begin
+                        $sformat(message, "round %0d port %0d: a presented record waited %0d core cycles, above %0d",
+                                 round, p, handover_wait_max[p], handover_limit);
+                        error(message);
+                    end
+                    if (handover_lost[p] != lost || handover_early[p] != 0) begin
+                        $sformat(message, "round %0d port %0d: CNT_LOST %0d, %0d records given up, %0d of them before the presented record waited %0d cycles",
+                                 round, p, lost, handover_lost[p], handover_early[p], handover_limit);
+                        error(message);
+                    end
+                    if (p >= 2) begin
                         engine_read(p - 2, E_RD_ERRORS, read_errors);
                         engine_read(p - 2, E_WR_ERRORS, write_errors);
                         if (read_errors + write_errors != raised[p]) begin
@@ -327,15 +531,27 @@
                 end
                 faults_reset;
 
+                // replies of the links
+                for (l = 0; l < 2; l = l + 1) begin
+                    fault_link_check(round, l, link_first[l], raised[l]);
+                    link_first[l] = (l == 0) ? u_peer0.next_serial : u_peer1.next_serial;
+                end
+
                 if (round + 1 < rounds) begin
-                    for (p = 0; p < 8; p = p + 1)
-                        if (port_driven(p)) engine_start(p - 2);
+                    for (e = 0; e < 6; e = e + 1) engine_start(e);
+                    fault_link_on = 1'b1;
                     wait_ns(4000);
                 end
             end
             context_follow = 1'b0;
+            link_final(0, 1'b1);
+            link_final(1, 1'b1);
+            link_bypass_set(2'b00);
 
-            // FQ_STATUS.dropped clears only with the core reset
+            // FQ_STATUS.dropped clears only with the core reset. The session
+            // numbers start again after it, so the peers start again too.
+            u_peer0.peer_reset;
+            u_peer1.peer_reset;
             board_reset;
         end
     endtask
