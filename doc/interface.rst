@@ -1092,7 +1092,10 @@ rules are as follows.
 
 Each SYNC reports on the last session that the FPGA opened, in the fields
 given in the following table. A SYNC sent after a second drop, before any
-SYNC_ACK, reports on the same session.
+SYNC_ACK, reports on the same session. A SYNC sent after a core reset,
+before any SYNC_ACK, has 0 in all three report fields, because the core reset
+clears the record of the last session. Its number counts from 1 again and
+can repeat an earlier proposal, and the peer takes it as a new session.
 
 ===================  =============================================================
 SYNC field           Content

@@ -1290,7 +1290,9 @@ bit 6 a core-clock heartbeat.
        their counters are 0, and the subsystem acknowledges nothing for 512
        configuration cycles. RGMII_CTRL reads link up once the receive clock
        is seen and PHY reset release 0, so rgmii_phy_rst_n is low until the
-       host writes bit 0 again. The host's next packet is answered as usual.
+       host writes bit 0 again. Each link proposes a new session numbered
+       from 1, and LINK_STATUS reads it open once the peer has answered. The
+       host's next packet is answered as usual.
    * - PLL B
      - LED 1 is low and SHELL_STATUS bit 1 reads 0 from three core cycles
        after LOCK falls. On both links TXC, TX_CTL and TXD are held low.

@@ -70,7 +70,8 @@ TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_t
              pll_b_loss:+plant=pll_txc_early trace_early_trigger:+trace_plant=content \
              trace_early_trigger:+trace_plant=drop trace_force:+trace_plant=order \
              trace_rearm:+trace_plant=stale trace_live_readback:+trace_plant=tear \
-             fault_all_ports:+plant=handover
+             fault_all_ports:+plant=handover pll_a_loss:+plant=pll_sync_repeat \
+             pll_b_loss:+plant=pll_peer_restart
 
 .PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-models-planted tb-list tb-planted coverage
 

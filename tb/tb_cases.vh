@@ -239,14 +239,14 @@
     wire        probe_wk_rerror   = `TB_SUBSYSTEM.wk_rerror;
     wire        probe_l2_inv_done = `TB_SUBSYSTEM.l2_inv_done;
     wire        probe_inv_pulse   = `TB_SUBSYSTEM.inv_start;
-    wire [7:0]  probe_ck_valid    = `TB_SUBSYSTEM.ck_valid;
+    wire [7:0]  case_ck_valid    = `TB_SUBSYSTEM.ck_valid;
     wire [7:0]  probe_ck_ready    = `TB_SUBSYSTEM.ck_ready;
     wire [8*21-1:0] probe_ck_line = `TB_SUBSYSTEM.ck_line;
     wire [7:0]  probe_ck_write    = `TB_SUBSYSTEM.ck_write;
     wire [8*36-1:0] probe_lk_vpn  = `TB_SUBSYSTEM.lk_vpn;
     wire        probe_hm_accept   = `TB_SUBSYSTEM.hm_valid && `TB_SUBSYSTEM.hm_ready &&
                                     `TB_SUBSYSTEM.hm_write;
-    wire        probe_hm_dvalid   = `TB_SUBSYSTEM.hm_dvalid;
+    wire        case_hm_dvalid   = `TB_SUBSYSTEM.hm_dvalid;
     wire [1:0]  probe_dm_done     = `TB_SUBSYSTEM.dm_done;
 
     // The events are logged as they happen, so a step can wait for one that
@@ -369,7 +369,7 @@
             case_hold_ck[arm_chunk_port] = 1'b1;
             arm_chunk_pending = 1'b0;
             arm_chunk_port    = -1;
-        end else if (arm_chunk_port >= 0 && probe_ck_valid[arm_chunk_port] &&
+        end else if (arm_chunk_port >= 0 && case_ck_valid[arm_chunk_port] &&
                      probe_ck_ready[arm_chunk_port]) begin
             if (arm_chunk_dram) begin
                 case_hold_dm   = 1'b1;
@@ -380,7 +380,7 @@
 
         // chunks and lookups of the two case ports
         for (p = 2; p < 4; p = p + 1) begin
-            fire = probe_ck_valid[p] && probe_ck_ready[p] && !case_hold_ck[p];
+            fire = case_ck_valid[p] && probe_ck_ready[p] && !case_hold_ck[p];
             if (fire && case_active) begin
                 $display("%0.1f ns  %0s: port %0d chunk to frame %h", $realtime, current_test, p,
                          probe_ck_line[p*21+6 +: 15]);
@@ -424,7 +424,7 @@
         end
         if (case_busy_last && !probe_inv_busy) case_inv_done_time = $time;
         case_busy_last = probe_inv_busy;
-        if (probe_hm_dvalid) case_host_done_time = $time;
+        if (case_hm_dvalid) case_host_done_time = $time;
         if (|probe_dm_done && case_dram_done_time < case_release_time) case_dram_done_time = $time;
     end
 

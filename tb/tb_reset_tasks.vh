@@ -521,6 +521,7 @@
     reg  [31:0] snap_mask    [0:SNAP_MAX-1];
     reg  [31:0] snap_reset   [0:SNAP_MAX-1];
     reg  [31:0] snap_before  [0:SNAP_MAX-1];
+    reg  [31:0] snap_status  [0:SNAP_MAX-1];
     integer     snap_count;
 
     task snap_add(input [19:0] address, input [31:0] mask, input [31:0] reset_value);
@@ -528,7 +529,18 @@
             snap_address[snap_count] = address;
             snap_mask[snap_count]    = mask;
             snap_reset[snap_count]   = reset_value;
+            snap_status[snap_count]  = 32'd0;
             snap_count = snap_count + 1;
+        end
+    endtask
+
+    // Status bits are compared with their value before a loss but not with
+    // their reset value, because the link sets them again soon after a core
+    // reset. The tests check them against the peer instead.
+    task snap_add_status(input [19:0] address, input [31:0] mask, input [31:0] status_bits);
+        begin
+            snap_add(address, mask, 32'd0);
+            snap_status[snap_count - 1] = status_bits;
         end
     endtask
 
@@ -547,8 +559,8 @@
             snap_add(20'h01008,               32'hFFFF_FFFF, 32'd0);
             snap_add(R_RGMII0,                32'hFFFF_FFFD, 32'd0);
             snap_add(R_RGMII1,                32'hFFFF_FFFD, 32'd0);
-            snap_add(R_RGMII0 + 20'h08,       32'hFFFF_FDFF, 32'd0);
-            snap_add(R_RGMII1 + 20'h08,       32'hFFFF_FDFF, 32'd0);
+            snap_add_status(R_RGMII0 + 20'h08, 32'hFFFF_FDFF, 32'h0000_01FF);
+            snap_add_status(R_RGMII1 + 20'h08, 32'hFFFF_FDFF, 32'h0000_01FF);
             snap_add(R_USB_RESET,             32'hFFFF_FFFF, 32'd0);
             for (i = 0; i < 8; i = i + 1) begin
                 snap_add(R_PORT_BASE + 20'h20 * i,        32'hFFFF_FFFF, 32'd0);
@@ -579,12 +591,14 @@
         integer    i;
         reg [31:0] value;
         reg [31:0] expected;
+        reg [31:0] mask;
         begin
             differ = 0;
             for (i = 0; i < snap_count; i = i + 1) begin
                 host_reg_read(snap_address[i], value);
                 expected = to_reset ? snap_reset[i] : snap_before[i];
-                if ((value & snap_mask[i]) != (expected & snap_mask[i])) begin
+                mask     = to_reset ? snap_mask[i] & ~snap_status[i] : snap_mask[i];
+                if ((value & mask) != (expected & mask)) begin
                     differ = differ + 1;
                     $sformat(message, "[registers] %h reads %h, expected %h (%0s)", snap_address[i], value,
                              expected, to_reset ? "reset value" : "value before the loss");
@@ -658,5 +672,66 @@
             raw_expect({OP_REG_WRITE, 4'd0, 8'd0, tag}, "the USB_RESET write", 10000);
             usb_release;
             wait_ns((delay + 10 + 256) * 20 + 2000);
+        end
+    endtask
+
+    // ========================================================================
+    // Link sessions and replays across a loss
+    // ========================================================================
+
+    wire [1:0]  probe_replay_event = {dut.u_rgmii1.u_framing.u_transmit.replay_event,
+                                      dut.u_rgmii0.u_framing.u_transmit.replay_event};
+    wire [1:0]  probe_replay_kept  = {dut.u_rgmii1.u_framing.u_transmit.kept,
+                                      dut.u_rgmii0.u_framing.u_transmit.kept};
+
+    // first replay that each link starts while replay_watch is set
+    reg         replay_watch;
+    real        replay_first [0:1];
+
+    initial begin
+        replay_watch    = 1'b0;
+        replay_first[0] = -1.0;
+        replay_first[1] = -1.0;
+    end
+
+    always @(posedge core_clk) begin
+        if (replay_watch && probe_replay_event[0] && replay_first[0] < 0.0) replay_first[0] = $realtime;
+        if (replay_watch && probe_replay_event[1] && replay_first[1] < 0.0) replay_first[1] = $realtime;
+    end
+
+    // the first SYNC in the peer's log from entry first on, with its report
+    // of the last session opened (tag, acknowledge, address bytes 8-9)
+    task peer_first_sync(input integer link, input integer first, output found, output [7:0] number,
+                         output [39:0] reported);
+        integer i;
+        integer count;
+        begin
+            found    = 1'b0;
+            number   = 8'd0;
+            reported = 40'd0;
+            count    = (link == 0) ? u_peer0.log_count : u_peer1.log_count;
+            for (i = count - 1; i >= first; i = i - 1)
+                if (((link == 0) ? u_peer0.log_opcode[i] : u_peer1.log_opcode[i]) == 4'd5) begin
+                    found    = 1'b1;
+                    number   = (link == 0) ? u_peer0.log_session[i] : u_peer1.log_session[i];
+                    reported = (link == 0) ? {u_peer0.log_tag[i], u_peer0.log_ack[i], u_peer0.log_va[i][47:32]}
+                                           : {u_peer1.log_tag[i], u_peer1.log_ack[i], u_peer1.log_va[i][47:32]};
+                end
+        end
+    endtask
+
+    // LINK_STATUS reads the peer's open session, the session open and the
+    // tenant port link up
+    task link_status_check(input integer link, input [8*24-1:0] when);
+        reg [31:0] value;
+        reg [31:0] expected;
+        begin
+            host_reg_read(link == 0 ? R_RGMII0 + 20'h08 : R_RGMII1 + 20'h08, value);
+            expected = {22'd0, 2'b11, link_session(link) + (planted("pll_link_status") ? 8'd1 : 8'd0)};
+            if (value != expected) begin
+                $sformat(message, "[session] LINK_STATUS of link %0d reads %h %0s, expected %h", link, value,
+                         when, expected);
+                error(message);
+            end
         end
     endtask

@@ -1023,7 +1023,9 @@ module tb_rgmii_peer #(
         begin
             rx_syncs = rx_syncs + 1;
             if (number == 8'd0) peer_error("SYNC proposes session 0");
-            if (number == last_sync) peer_error("SYNC repeats the previous proposal");
+            // A SYNC that reports no session opened may follow a core reset,
+            // which starts the numbering again from 1.
+            if (number == last_sync && report_session != 8'd0) peer_error("SYNC repeats the previous proposal");
             last_sync = number;
 
             // A wrong peer keeps its unacknowledged frames with their old

@@ -107,6 +107,7 @@
             $display("%0.1f ns  %0s: start", $realtime, name);
             rgmii0_running = 1'b1;
             rgmii1_running = 1'b1;
+            trace_log_on = 1'b0;
             u_peer0.peer_reset;
             u_peer1.peer_reset;
             board_reset;

@@ -1601,11 +1601,18 @@
     // PLL A drops LOCK while engines 0 to 5 run and a MEM_WRITE of NOP-shaped
     // words is half read. Two register reads sent during the loss wait in the
     // device behind the words it still holds. Afterwards every register is
-    // at its reset value and the bench sets up again what it uses.
+    // at its reset value, both links open a new session numbered from 1, and
+    // the bench sets up again what it uses and runs traffic on the links.
     task test_pll_a_loss;
         integer    loss_ns;
         integer    i;
         integer    e;
+        integer    link;
+        integer    syncs_before [0:1];
+        integer    log_first    [0:1];
+        reg        found;
+        reg [7:0]  number;
+        reg [39:0] reported;
         integer    differ;
         integer    marked;
         integer    falls_before;
@@ -1637,6 +1644,14 @@
             if (rgmii0_phy_rst_n !== 1'b1 || rgmii1_phy_rst_n !== 1'b1)
                 error("[phy reset] the PHY resets were not released before the loss");
             falls_before = usb_reset_falls;
+
+            // both sessions open before the loss
+            for (link = 0; link < 2; link = link + 1) begin
+                link_wait_session(link, 400000, ok);
+                if (ok) link_status_check(link, "before the loss");
+                syncs_before[link] = link_syncs(link);
+                log_first[link]    = (link == 0) ? u_peer0.log_count : u_peer1.log_count;
+            end
 
             // a MEM_WRITE in progress when LOCK falls
             write_pa = HOST_AREA + 48'hA_0000;
@@ -1709,6 +1724,13 @@
                         release dut.usb_rst_n;
                     end
                     if (planted("pll_link_down")) rgmii0_running = 1'b0;
+                end
+                if (planted("pll_sync_repeat")) begin
+                    wait (!probe_core_rst_n);
+                    wait (probe_core_rst_n);
+                    force dut.u_rgmii0.u_framing.last_session = 8'd1;
+                    wait (u_peer0.rx_syncs != syncs_before[0]);
+                    release dut.u_rgmii0.u_framing.last_session;
                 end
             join
 
@@ -1823,13 +1845,45 @@
             if (rgmii0_phy_rst_n !== 1'b1 || rgmii1_phy_rst_n !== 1'b1)
                 error("[phy reset] rgmii_phy_rst_n did not follow the host's write of RGMII_CTRL bit 0");
 
-            // set up again and run
+            // set up again; each link proposes a new session, counting from 1
+            // again, and reports no session opened since the core reset
             tables_reset;
+            if (planted("pll_link_traffic")) u_peer0.hold_tx(1'b1);
+            link_begin(2, 2, ok);
+            for (link = 0; link < 2; link = link + 1) begin
+                // The new link pages can hold words that the loss left
+                // undefined, so they are written again by the backdoor.
+                for (i = 0; i < 2; i = i + 1)
+                    memory_pattern(link_frame[link * LINK_PAGES + i], link_va(link) + 48'h1000 * i, 48'h1000,
+                                   16'hA000 + link);
+                peer_first_sync(link, log_first[link], found, number, reported);
+                if (!found || link_syncs(link) == syncs_before[link]) begin
+                    $sformat(message, "[session] link %0d: the peer received no SYNC after the loss", link);
+                    error(message);
+                end else if (number != (planted("pll_session_number") ? 8'd2 : 8'd1) || reported != 40'd0) begin
+                    $sformat(message, "[session] link %0d: the first SYNC after the loss proposed session %0d and reported session %0d, operations %0d and %0d",
+                             link, number, reported[39:32], reported[31:16], reported[15:0]);
+                    error(message);
+                end
+                if (link_session_up(link)) link_status_check(link, "after the loss");
+                gen_config(link, 50, 256, 0, 2, 0, 4096, 8, long_run ? 200 : 40);
+                gen_on[link] = 1'b1;
+            end
+            $sformat(message, "sessions %0d and %0d opened after the loss, %0d and %0d SYNC frames received since it",
+                     link_session(0), link_session(1), link_syncs(0) - syncs_before[0],
+                     link_syncs(1) - syncs_before[1]);
+            note(message);
+
+            // run the engines and both links
             load_start(0, 1, 8'h5A, 5'd8);
             wait_ns(20000);
             load_stop(0, 1);
             engine_expect_clean(0);
             engine_expect_clean(1);
+            gen_wait_done(0, 400000);
+            gen_wait_done(1, 400000);
+            link_final(0, 1'b1);
+            link_final(1, 1'b1);
             for (i = 0; i < 32; i = i + 1) host_buffer[i] = 32'hA11A_0000 + i;
             host_mem_write(HOST_AREA + 48'hC_0000, 2, 4'd0);
             host_mem_read(HOST_AREA + 48'hC_0000, 2, 4'd0);
@@ -1842,16 +1896,25 @@
     // pll_b_loss
     // ========================================================================
 
-    // PLL B drops LOCK inside a frame on link 0 while engines 0 to 5 and the
-    // host run. Only the transmitters may notice.
+    // PLL B drops LOCK inside a frame on link 0 while engines 0 to 5, the
+    // host and both links run. The loss is a transmit reset of both links,
+    // so each link keeps its session and resends its kept frames, and every
+    // link operation runs exactly once.
     task test_pll_b_loss;
         integer    loss_ns;
         integer    link;
         integer    e;
         integer    differ;
         integer    frames;
+        integer    syncs_before   [0:1];
+        integer    failed_before  [0:1];
+        integer    open_at_fall   [0:1];
+        reg [7:0]  session_before [0:1];
+        reg [15:0] replays_before [0:1];
+        reg [1:0]  kept;
         reg [31:0] value;
         reg        cut;
+        reg        ok;
         real       fall;
         real       rise;
         real       start;
@@ -1860,6 +1923,7 @@
             tx_decoder_clear;
             tx_decode_on = 1'b1;
             snap_list;
+            link_begin(4, 4, ok);
             load_start(0, 5, 8'h5A, 5'd8);
             registers_mark;
             snap_take;
@@ -1867,7 +1931,20 @@
                 host_reg_read(link == 0 ? R_RGMII0 : R_RGMII1, value);
                 if (!value[1]) error("[links] a link is not up before the loss");
             end
+
+            // link traffic from the peers across the loss
+            for (link = 0; link < 2; link = link + 1) begin
+                gen_config(link, 50, 512, 0, 4, 0, 4096, 8, 0);
+                gen_on[link] = ok;
+            end
             progress_measure_baseline(10000);
+            for (link = 0; link < 2; link = link + 1) begin
+                syncs_before[link]   = link_syncs(link);
+                session_before[link] = link_session(link);
+                failed_before[link]  = link_failed(link);
+                host_reg_read(link == 0 ? R_RGMII0 + 20'h14 : R_RGMII1 + 20'h14, value);
+                replays_before[link] = value[15:0];
+            end
 
             // LOCK falls inside a frame on link 0
             start  = $realtime;
@@ -1885,6 +1962,19 @@
             pin_usb_idle   = 1'b0;
             txc_resume_time[0] = -1.0;
             txc_resume_time[1] = -1.0;
+            if (planted("pll_links_idle")) begin
+                gen_on[0] = 1'b0;
+                gen_on[1] = 1'b0;
+                link_wait_idle(0, 400000);
+                link_wait_idle(1, 400000);
+            end
+            for (link = 0; link < 2; link = link + 1) begin
+                open_at_fall[link] = link_open_ops(link);
+                if (open_at_fall[link] == 0) begin
+                    $sformat(message, "[operations] link %0d had no operation open when LOCK fell", link);
+                    error(message);
+                end
+            end
             progress_begin;
             fall = $realtime;
             fork
@@ -1894,6 +1984,10 @@
                     pin_watch = 1'b0;
                     rise      = $realtime;
                     txc_armed = 1'b1;
+                    kept      = probe_replay_kept;
+                    replay_first[0] = -1.0;
+                    replay_first[1] = -1.0;
+                    replay_watch    = 1'b1;
                 end
                 begin
                     #(planted("pll_led_early") ? 1 : 61);
@@ -1923,6 +2017,7 @@
                         release rgmii1_txd;
                     end
                     if (planted("pll_link_down")) rgmii1_running = 1'b0;
+                    if (planted("pll_peer_restart")) u_peer0.restart;
                     for (e = 0; e < 32; e = e + 1) host_buffer[e] = 32'hB10C_0000 + e;
                     host_mem_write(HOST_AREA + 48'h9_0000, 2, 4'd0);
                     host_mem_read(HOST_AREA + 48'h9_0000, 2, 4'd0);
@@ -1985,6 +2080,46 @@
                      cut ? "cut" : "not cut", txc_resume_time[0] - rise, txc_resume_time[1] - rise,
                      (tx_good_time[0] - rise) / 1000.0, (tx_good_time[1] - rise) / 1000.0, tx_bad[0], tx_bad[1]);
             note(message);
+
+            // A link with kept frames when LOCK rose resends them as the
+            // reset ends, well before its 64 us replay timeout.
+            wait_ns(20000);
+            replay_watch = 1'b0;
+            for (link = 0; link < 2; link = link + 1) begin
+                host_reg_read(link == 0 ? R_RGMII0 + 20'h14 : R_RGMII1 + 20'h14, value);
+                if (kept[link] && (replay_first[link] < 0.0 || value[15:0] == replays_before[link] ||
+                                   replay_first[link] - rise > (planted("pll_replay_late") ? 0.0 : 10000.0))) begin
+                    $sformat(message, "[replay] link %0d held kept frames when LOCK rose, and its first replay started %0.1f ns after (REPLAYS %0d before, %0d after)",
+                             link, replay_first[link] - rise, replays_before[link], value[15:0]);
+                    error(message);
+                end
+                $sformat(message, "link %0d: %0s kept frames when LOCK rose, first replay %0.1f ns after, REPLAYS rose by %0d",
+                         link, kept[link] ? "held" : "no", replay_first[link] - rise,
+                         value[15:0] - replays_before[link]);
+                note(message);
+            end
+
+            // the sessions go on, and every operation ran exactly once
+            gen_on[0] = 1'b0;
+            gen_on[1] = 1'b0;
+            link_wait_idle(0, 400000);
+            link_wait_idle(1, 400000);
+            $sformat(message, "%0d and %0d link operations open when LOCK fell", open_at_fall[0], open_at_fall[1]);
+            note(message);
+            for (link = 0; link < 2; link = link + 1) begin
+                if (link_syncs(link) != syncs_before[link] || link_session(link) != session_before[link]) begin
+                    $sformat(message, "[session] link %0d: %0d SYNC frames across the loss, session %0d before and %0d after",
+                             link, link_syncs(link) - syncs_before[link], session_before[link], link_session(link));
+                    error(message);
+                end
+                if (link_failed(link) != failed_before[link]) begin
+                    $sformat(message, "[operations] link %0d: %0d operations discarded across the loss", link,
+                             link_failed(link) - failed_before[link]);
+                    error(message);
+                end
+                if (planted("pll_op_twice")) exec_count[link * PEER_OPS] = 2;
+                link_final(link, 1'b1);
+            end
 
             tx_decode_on = 1'b0;
             load_stop(0, 5);
