@@ -578,25 +578,6 @@ The RTL must follow these rules:
    frame must not wrap while a frame of an older session can still be in a
    queue, which holds when the receive path is cleared at link return.
 
-Case                           Level         Result
-============================== ============= ==========================================
-``model_fence``                top           pass
-``model_held_translation``     top           pass, chunk 0 old frame, chunk 1 new frame
-``model_held_walk_result``     top           pass
-``model_host_write_before_inv`` top          pass
-``model_lookup_while_busy``    top           pass
-``model_marked_walk_fill``     top           pass
-``model_walks_during_inv``     top           pass
-``model_utlb_inv_compare``     unit port     pass
-``model_utlb_fill_compare``    unit port     pass
-``model_utlb_hit_inv_cycle``   unit port     pass
-``model_result_at_inv_start``  unit port     pass
-``model_retry_livelock``       unit port     pass
-``model_l2_fill_collision``    unit l2tlb    pass
-``model_l2_lookup_marking``    unit l2tlb    pass
-``model_link_*`` (five)        top           fail, they need the RGMII peer
-============================== ============= ==========================================
-=======
 5 Counterexample cases
 ======================
 
@@ -608,7 +589,11 @@ of the counterexample. ``make tb-models`` runs the nineteen cases, each on
 the bench that its ``level:`` line names, and fails unless every one
 passes. The top level drives the pins and makes a hold inside the
 subsystem with a Verilator force on the input ports of the two units
-concerned, so the order of events stays that of the counterexample. Where
+concerned, so the order of events stays that of the counterexample. The
+link cases run on link 0 with the testbench's RGMII peer. Their hold of
+execute forces low the AR and AW ready seen by the link and the AR and AW
+valid seen by the subsystem, at the boundary of port 0, and a link drop
+stops the peer's receive clock until the port is decoupled and drained. Where
 two events must fall in one core cycle, the case runs on the unit case
 bench of the block, which drives the block's inputs directly and checks
 that the events met in the cycle the case names.
@@ -616,35 +601,46 @@ that the events met in the cycle the case names.
 The cases, their levels and the way their events are made are given in the
 following table.
 
-================================ ============= ================================================
-Case                             Level         Event made by
-================================ ============= ================================================
-``model_fence``                  top           DRAM commands of both channels held from the
-                                               write's chunk until after ``inv_start``
-``model_held_translation``       top           port 1 ``ck_ready`` and crossbar ``ck_valid``
-                                               held from the cycle after the first chunk
-``model_held_walk_result``       top           walker ``wr_ready`` and L2 ``wr_valid`` held
-                                               from the level 3 descriptor read
-``model_host_write_before_inv``  top           DRAM commands held from the crossbar's
-                                               acceptance of the host write, with the table
-                                               write and invalidate-all sent back to back
-``model_lookup_while_busy``      top           none, pins only
-``model_marked_walk_fill``       top           descriptor return of the level 3 read kept by
-                                               the bench and shown to the walker on release
-``model_walks_during_inv``       top           none, pins only
-``model_utlb_inv_compare``       unit port     ``inv_start`` driven in the compare cycle
-``model_utlb_fill_compare``      unit port     L2 result driven so that its fill lands in the
-                                               compare cycle, on the entry of page 2
-``model_utlb_hit_inv_cycle``     unit port     ``inv_start`` driven in the encode cycle
-``model_result_at_inv_start``    unit port     result with status OK and ``inv_start`` driven
-                                               in one cycle
-``model_retry_livelock``         unit port     RETRY answers driven while ``inv_busy`` is high
-``model_l2_fill_collision``      unit l2tlb    lookup sent so that its set read meets the
-                                               fill's write of the set
-``model_l2_lookup_marking``      unit l2tlb    ``inv_start`` driven while the lookup is in
-                                               stage 1
-``model_link_*`` (five)          top           not run, they need the RGMII peer
-================================ ============= ================================================
+=================================== ============= ================================================
+Case                                Level         Event made by
+=================================== ============= ================================================
+``model_fence``                     top           DRAM commands of both channels held from the
+                                                  write's chunk until after ``inv_start``
+``model_held_translation``          top           port 1 ``ck_ready`` and crossbar ``ck_valid``
+                                                  held from the cycle after the first chunk
+``model_held_walk_result``          top           walker ``wr_ready`` and L2 ``wr_valid`` held
+                                                  from the level 3 descriptor read
+``model_host_write_before_inv``     top           DRAM commands held from the crossbar's
+                                                  acceptance of the host write, with the table
+                                                  write and invalidate-all sent back to back
+``model_lookup_while_busy``         top           none, pins only
+``model_marked_walk_fill``          top           descriptor return of the level 3 read kept by
+                                                  the bench and shown to the walker on release
+``model_walks_during_inv``          top           none, pins only
+``model_utlb_inv_compare``          unit port     ``inv_start`` driven in the compare cycle
+``model_utlb_fill_compare``         unit port     L2 result driven so that its fill lands in the
+                                                  compare cycle, on the entry of page 2
+``model_utlb_hit_inv_cycle``        unit port     ``inv_start`` driven in the encode cycle
+``model_result_at_inv_start``       unit port     result with status OK and ``inv_start`` driven
+                                                  in one cycle
+``model_retry_livelock``            unit port     RETRY answers driven while ``inv_busy`` is high
+``model_l2_fill_collision``         unit l2tlb    lookup sent so that its set read meets the
+                                                  fill's write of the set
+``model_l2_lookup_marking``         unit l2tlb    ``inv_start`` driven while the lookup is in
+                                                  stage 1
+``model_link_ack_before_execute``   top           AR and AW of port 0 held at the subsystem
+                                                  boundary from before the send to the release
+``model_link_lost_ack_drop``        top           every FPGA frame lost at the peer from before
+                                                  the send, then the receive clock stopped
+``model_link_old_session_frame``    top           first frame kept off the wire by the peer,
+                                                  receive clock stopped, and the frame sent with
+                                                  its old session after the return
+``model_link_unfinished_op``        top           AR and AW of port 0 held from before the send,
+                                                  receive clock stopped during the hold
+``model_link_window``               top           every FPGA frame lost at the peer until after
+                                                  its replay timeout, peer window set to three
+                                                  frames with a fourth operation queued
+=================================== ============= ================================================
 
 The port bench drives the result of ``model_result_at_inv_start`` with
 status OK, as if the L2 had not turned it into RETRY, so the port's own rule
@@ -655,30 +651,56 @@ completion comes once none is open. A port that looked up again on RETRY
 would hold the invalidation open, which is the livelock of the pipeline
 model's second draft.
 
+Session numbers in a link case count from the session open when the first
+operation is sent, so case session 0 or 1 is the FPGA's session 1 and the
+next is its session 2. Frames from the FPGA are recorded at the peer's
+receive pins, including those that the peer loses on purpose. The peer
+settles its operations from the SYNC report, as the Barbet Interface
+Specification, section 10.5, requires of it. The traffic tests leave this
+off and fail every sent operation at a SYNC.
+
+The sequence number of the link is 16 bits wide, so the aliasing of the l2
+trace cannot occur in a case of three operations. ``model_link_window``
+therefore checks the two parts of the rule that can be seen at this size.
+The replayed frames must be dropped as duplicates, and the peer, with its
+window set to the model's modulus less one, must hold back a fourth
+operation until an acknowledge arrives. The second part checks the
+testbench's peer, not the RTL.
+
 5.2 Results
 -----------
 
 The results of ``make tb-models`` are given in the following table.
 
-=============================== ============= ==========================================
-Case                            Level         Result
-=============================== ============= ==========================================
-``model_fence``                 top           pass
-``model_held_translation``      top           pass, chunk 0 old frame, chunk 1 new frame
-``model_held_walk_result``      top           pass
-``model_host_write_before_inv`` top           pass
-``model_lookup_while_busy``     top           pass
-``model_marked_walk_fill``      top           pass
-``model_walks_during_inv``      top           pass
-``model_utlb_inv_compare``      unit port     pass
-``model_utlb_fill_compare``     unit port     pass
-``model_utlb_hit_inv_cycle``    unit port     pass
-``model_result_at_inv_start``   unit port     pass
-``model_retry_livelock``        unit port     pass
-``model_l2_fill_collision``     unit l2tlb    pass
-``model_l2_lookup_marking``     unit l2tlb    pass
-``model_link_*`` (five)         top           fail, they need the RGMII peer
-=============================== ============= ==========================================
+=================================== ============= ==============================================
+Case                                Level         Result
+=================================== ============= ==============================================
+``model_fence``                     top           pass
+``model_held_translation``          top           pass, chunk 0 old frame, chunk 1 new frame
+``model_held_walk_result``          top           pass
+``model_host_write_before_inv``     top           pass
+``model_lookup_while_busy``         top           pass
+``model_marked_walk_fill``          top           pass
+``model_walks_during_inv``          top           pass
+``model_utlb_inv_compare``          unit port     pass
+``model_utlb_fill_compare``         unit port     pass
+``model_utlb_hit_inv_cycle``        unit port     pass
+``model_result_at_inv_start``       unit port     pass
+``model_retry_livelock``            unit port     pass
+``model_l2_fill_collision``         unit l2tlb    pass
+``model_l2_lookup_marking``         unit l2tlb    pass
+``model_link_ack_before_execute``   top           pass, no FPGA frame in 10 us of the hold,
+                                                  first acknowledge of 1 after the B response
+``model_link_lost_ack_drop``        top           pass, SYNC reports session 1 with 1 executed
+                                                  and 1 issued, operation 0 settled as done
+``model_link_old_session_frame``    top           pass, DROPPED_FRAMES rose by 1, session 2
+                                                  stayed open, operation 0 never executed
+``model_link_unfinished_op``        top           pass, SYNC reports session 1 with 0 executed
+                                                  and 0 issued, operation 0 failed
+``model_link_window``               top           pass, the three replays dropped and
+                                                  acknowledged with 3, the fourth operation
+                                                  sent after the first acknowledge
+=================================== ============= ==============================================
 
 ``make tb-models-planted`` shows that the checks fail. It runs three case
 files with one planted error each (an expected frame that was never mapped,
@@ -688,3 +710,26 @@ moves the same-cycle event one cycle later, expects the wrong frame, or
 hides ``inv_busy`` from the port's lookup stage. Each of the ten runs fails.
 With ``inv_busy`` hidden, the retry case reproduces the livelock: the
 invalidation does not complete within 3,000 cycles.
+
+Six more runs plant an error in a link case, and each fails on the checks
+given in the following table.
+
+=================================== ==================== =================================================
+Case                                Plant                Checks that fail
+=================================== ==================== =================================================
+``model_link_ack_before_execute``   ``+plant=exec_late`` no acknowledge before execution, with the B
+                                                         response recorded 20 us late
+``model_link_lost_ack_drop``        ``+plant=nosettle``  peer operation done, with the peer not settling
+                                                         from the SYNC report (the l1 relaxation)
+``model_link_unfinished_op``        planted case file    announce fields (1 executed where 0 is
+                                                         expected), peer operation failed and never
+                                                         executed, with the hold released before the drop
+``model_link_old_session_frame``    ``+plant=session``   frame dropped and never executed, with the held
+                                                         frame sent again in the open session
+``model_link_window``               ``+plant=window``    no frame with sequence number 3 before an
+                                                         acknowledge, with the peer window at four frames
+``model_link_window``               ``+plant=alias``     replay dropped and executed once, with the
+                                                         replay carrying the sequence number that the
+                                                         FPGA expects next, and the window check, since
+                                                         that frame has sequence number 3
+=================================== ==================== =================================================

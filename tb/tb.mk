@@ -175,8 +175,7 @@ define tb_case
 	case "$$level" in \
 	    top) $(TB_BUILD)/verilator/tb_top +test=model_case +case=$(1) $(3) > $$log 2>&1 || true; \
 	         grep -Eq '^tb_top: 1 passed, 0 failed$$' $$log && verdict=PASS || { verdict=FAIL; \
-	         why="$$(grep -c 'not run at the top level' $$log || true) lines not run"; \
-	         grep -q 'needs the RGMII peer' $$log && why="$$why, needs the RGMII peer"; };; \
+	         why="$$(grep -c 'not run at the top level' $$log || true) lines not run"; };; \
 	    "unit port") $(TB_CASE_PORT) +test=$(2) +case=$(1) $(3) > $$log 2>&1 || true; \
 	         grep -q "^TEST PASSED $(2)$$" $$log && ! grep -q ERROR $$log && verdict=PASS || verdict=FAIL;; \
 	    "unit l2tlb") $(TB_CASE_L2TLB) +test=$(2) +case=$(1) $(3) > $$log 2>&1 || true; \
@@ -198,7 +197,9 @@ tb-models: $(TB_BUILD)/verilator/tb_top $(TB_CASE_PORT) $(TB_CASE_L2TLB)
 
 # Each planted error must fail its case: a case file with a wrong expected
 # frame or a missing hold, or a bench define that moves a same-cycle event,
-# expects the wrong frame or hides inv_busy from the port's lookup stage.
+# expects the wrong frame or hides inv_busy from the port's lookup stage. The
+# link plants record an execution late, keep the peer from settling at a
+# SYNC, resend a held or replayed frame as a new one, or widen the window.
 TB_MODEL_PLANTS := \
     tests/cases/planted_model_fence.txt:model_fence: \
     tests/cases/planted_model_held_translation.txt:model_held_translation: \
@@ -209,7 +210,13 @@ TB_MODEL_PLANTS := \
     tests/cases/model_result_at_inv_start.txt:model_result_at_inv_start:+plant=late \
     tests/cases/model_retry_livelock.txt:model_retry_livelock:+plant=nobusy \
     tests/cases/model_l2_fill_collision.txt:model_l2_fill_collision:+plant=late \
-    tests/cases/model_l2_lookup_marking.txt:model_l2_lookup_marking:+plant=frame
+    tests/cases/model_l2_lookup_marking.txt:model_l2_lookup_marking:+plant=frame \
+    tests/cases/model_link_ack_before_execute.txt:model_link_ack_before_execute:+plant=exec_late \
+    tests/cases/model_link_lost_ack_drop.txt:model_link_lost_ack_drop:+plant=nosettle \
+    tests/cases/planted_model_link_unfinished_op.txt:model_link_unfinished_op: \
+    tests/cases/model_link_old_session_frame.txt:model_link_old_session_frame:+plant=session \
+    tests/cases/model_link_window.txt:model_link_window:+plant=window \
+    tests/cases/model_link_window.txt:model_link_window:+plant=alias
 
 tb-models-planted: $(TB_BUILD)/verilator/tb_top $(TB_CASE_PORT) $(TB_CASE_L2TLB)
 	@for plant in $(TB_MODEL_PLANTS); do \

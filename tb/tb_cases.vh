@@ -239,14 +239,14 @@
     wire        probe_wk_rerror   = `TB_SUBSYSTEM.wk_rerror;
     wire        probe_l2_inv_done = `TB_SUBSYSTEM.l2_inv_done;
     wire        probe_inv_pulse   = `TB_SUBSYSTEM.inv_start;
-    wire [7:0]  case_ck_valid    = `TB_SUBSYSTEM.ck_valid;
+    wire [7:0]  probe_port_ck_valid = `TB_SUBSYSTEM.ck_valid;
     wire [7:0]  probe_ck_ready    = `TB_SUBSYSTEM.ck_ready;
     wire [8*21-1:0] probe_ck_line = `TB_SUBSYSTEM.ck_line;
     wire [7:0]  probe_ck_write    = `TB_SUBSYSTEM.ck_write;
     wire [8*36-1:0] probe_lk_vpn  = `TB_SUBSYSTEM.lk_vpn;
     wire        probe_hm_accept   = `TB_SUBSYSTEM.hm_valid && `TB_SUBSYSTEM.hm_ready &&
                                     `TB_SUBSYSTEM.hm_write;
-    wire        case_hm_dvalid   = `TB_SUBSYSTEM.hm_dvalid;
+    wire        probe_host_dvalid = `TB_SUBSYSTEM.hm_dvalid;
     wire [1:0]  probe_dm_done     = `TB_SUBSYSTEM.dm_done;
 
     // The events are logged as they happen, so a step can wait for one that
@@ -369,7 +369,7 @@
             case_hold_ck[arm_chunk_port] = 1'b1;
             arm_chunk_pending = 1'b0;
             arm_chunk_port    = -1;
-        end else if (arm_chunk_port >= 0 && case_ck_valid[arm_chunk_port] &&
+        end else if (arm_chunk_port >= 0 && probe_port_ck_valid[arm_chunk_port] &&
                      probe_ck_ready[arm_chunk_port]) begin
             if (arm_chunk_dram) begin
                 case_hold_dm   = 1'b1;
@@ -380,7 +380,7 @@
 
         // chunks and lookups of the two case ports
         for (p = 2; p < 4; p = p + 1) begin
-            fire = case_ck_valid[p] && probe_ck_ready[p] && !case_hold_ck[p];
+            fire = probe_port_ck_valid[p] && probe_ck_ready[p] && !case_hold_ck[p];
             if (fire && case_active) begin
                 $display("%0.1f ns  %0s: port %0d chunk to frame %h", $realtime, current_test, p,
                          probe_ck_line[p*21+6 +: 15]);
@@ -424,7 +424,7 @@
         end
         if (case_busy_last && !probe_inv_busy) case_inv_done_time = $time;
         case_busy_last = probe_inv_busy;
-        if (case_hm_dvalid) case_host_done_time = $time;
+        if (probe_host_dvalid) case_host_done_time = $time;
         if (|probe_dm_done && case_dram_done_time < case_release_time) case_dram_done_time = $time;
     end
 
@@ -574,6 +574,635 @@
     endtask
 
     // ========================================================================
+    // Link cases
+    // ========================================================================
+
+    // A link case runs on link 0, whose tenant port 0 executes the peer's
+    // operations. Case operation n is a 64-byte WRITE at link_va(0) + 0x100 n,
+    // and case session numbers count from the session that is open when the
+    // first operation is sent.
+    localparam LINK_CASE_OPS = 8;
+    localparam LINK_SERIALS  = 16;
+    localparam LINK_FRAMES   = 256;
+    localparam LINK_PROBE_OP = LINK_CASE_OPS - 1;
+
+    reg             link_case_open;
+    reg             link_armed;
+    reg             link_hold;
+    reg             link_losing;
+    reg             link_sent_any;
+    reg  [7:0]      link_base_session;
+    integer         link_first_session;
+    integer         link_op [0:LINK_CASE_OPS-1];
+    reg  [8*32-1:0] link_plant;
+    reg  [31:0]     link_dropped_before;
+    reg  [63:0]     link_release_time;
+
+    // standing checks, judged again when the case ends
+    reg             link_ack_armed;
+    reg  [7:0]      link_ack_session;
+    reg  [15:0]     link_ack_next;
+    integer         link_ack_serial;
+    reg             link_window_armed;
+    reg  [7:0]      link_window_session;
+    reg  [15:0]     link_window_seq;
+
+    initial begin
+        link_case_open    = 1'b0;
+        link_armed        = 1'b0;
+        link_hold         = 1'b0;
+        link_losing       = 1'b0;
+        link_sent_any     = 1'b0;
+        link_ack_armed    = 1'b0;
+        link_window_armed = 1'b0;
+        if (!$value$plusargs("plant=%s", link_plant)) link_plant = "";
+    end
+
+    function [7:0] link_case_session(input integer number);
+        link_case_session = link_base_session + number - link_first_session;
+    endfunction
+
+    // A hold of execute forces low the AR and AW ready seen by the link and
+    // the AR and AW valid seen by the subsystem, at the boundary of port 0.
+    task link_forces_on;
+        begin
+            @(posedge core_clk);
+            #2;
+            force dut.u_rgmii0.m_awready =
+                `TB_SUBSYSTEM.g_port[0].u_port.s_awready & ~link_hold & (case_tick != 2'd3);
+            force dut.u_rgmii0.m_arready =
+                `TB_SUBSYSTEM.g_port[0].u_port.s_arready & ~link_hold & (case_tick != 2'd3);
+            force `TB_SUBSYSTEM.t_awvalid =
+                {dut.g_engine[5].u_engine.m_awvalid, dut.g_engine[4].u_engine.m_awvalid,
+                 dut.g_engine[3].u_engine.m_awvalid, dut.g_engine[2].u_engine.m_awvalid,
+                 dut.g_engine[1].u_engine.m_awvalid, dut.g_engine[0].u_engine.m_awvalid,
+                 dut.u_rgmii1.m_awvalid, dut.u_rgmii0.m_awvalid & ~link_hold} & {8{case_tick != 2'd3}};
+            force `TB_SUBSYSTEM.t_arvalid =
+                {dut.g_engine[5].u_engine.m_arvalid, dut.g_engine[4].u_engine.m_arvalid,
+                 dut.g_engine[3].u_engine.m_arvalid, dut.g_engine[2].u_engine.m_arvalid,
+                 dut.g_engine[1].u_engine.m_arvalid, dut.g_engine[0].u_engine.m_arvalid,
+                 dut.u_rgmii1.m_arvalid, dut.u_rgmii0.m_arvalid & ~link_hold} & {8{case_tick != 2'd3}};
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Port 0 executions
+    // ------------------------------------------------------------------------
+
+    // A write is known by the serial in its data, and it is executed at its
+    // B handshake. B returns in AW order, which the W bursts follow.
+    integer     link_aw_count   [0:LINK_CASE_OPS-1];
+    integer     link_done_count [0:LINK_SERIALS-1];
+    reg  [63:0] link_done_time  [0:LINK_SERIALS-1];
+    integer     link_b_serial   [0:LINK_SERIALS-1];
+    integer     link_b_head;
+    integer     link_b_tail;
+    integer     link_wbeat;
+
+    // frames that reached the peer's receive pins, kept or lost
+    integer     link_frames;
+    reg  [7:0]  link_frame_session [0:LINK_FRAMES-1];
+    reg  [3:0]  link_frame_opcode  [0:LINK_FRAMES-1];
+    reg  [15:0] link_frame_ack     [0:LINK_FRAMES-1];
+    reg         link_frame_lost    [0:LINK_FRAMES-1];
+    reg  [63:0] link_frame_time    [0:LINK_FRAMES-1];
+    integer     link_logged;
+    integer     link_lost;
+
+    task link_monitor_reset;
+        integer i;
+        begin
+            for (i = 0; i < LINK_CASE_OPS; i = i + 1) begin
+                link_aw_count[i] = 0;
+                link_op[i]       = -1;
+            end
+            for (i = 0; i < LINK_SERIALS; i = i + 1) begin
+                link_done_count[i] = 0;
+                link_done_time[i]  = 64'd0;
+            end
+            link_b_head = 0;
+            link_b_tail = 0;
+            link_wbeat  = 0;
+            link_frames = 0;
+            link_logged = u_peer0.log_count;
+            link_lost   = u_peer0.rx_dropped;
+        end
+    endtask
+
+    task link_frame_add(input [7:0] session, input [3:0] opcode, input [15:0] ack, input lost);
+        begin
+            if (link_frames < LINK_FRAMES) begin
+                link_frame_session[link_frames] = session;
+                link_frame_opcode[link_frames]  = opcode;
+                link_frame_ack[link_frames]     = ack;
+                link_frame_lost[link_frames]    = lost;
+                link_frame_time[link_frames]    = $time;
+            end
+            link_frames = link_frames + 1;
+        end
+    endtask
+
+    // A lost frame is read from the peer's receive buffer, which holds it
+    // until the next frame reaches byte 22, many core cycles later.
+    always @(posedge core_clk) begin : link_monitor
+        reg [47:0] offset;
+        integer    s;
+
+        if (link_case_open) begin
+            if (probe_awvalid[0] && probe_awready[0]) begin
+                offset = probe_awaddr[47:0] - link_va(0);
+                if (offset < 48'h100 * LINK_CASE_OPS) link_aw_count[offset[10:8]] = link_aw_count[offset[10:8]] + 1;
+            end
+            if (probe_wvalid[0] && probe_wready[0]) begin
+                if (link_wbeat == 0) begin
+                    link_b_serial[link_b_tail % LINK_SERIALS] = probe_wdata[59:48];
+                    link_b_tail = link_b_tail + 1;
+                end
+                link_wbeat = probe_wlast[0] ? 0 : link_wbeat + 1;
+            end
+            if (probe_bvalid[0] && probe_bready[0] && link_b_head != link_b_tail) begin
+                s = link_b_serial[link_b_head % LINK_SERIALS];
+                link_b_head = link_b_head + 1;
+                if (s < LINK_SERIALS) begin
+                    link_done_count[s] = link_done_count[s] + 1;
+                    // planted: the bench records the execution 20 us late
+                    link_done_time[s]  = $time + (link_plant == "exec_late" ? 20000 : 0);
+                end
+            end
+
+            while (link_logged < u_peer0.log_count) begin
+                link_frame_add(u_peer0.log_session[link_logged], u_peer0.log_opcode[link_logged],
+                               u_peer0.log_ack[link_logged], 1'b0);
+                link_logged = link_logged + 1;
+            end
+            if (u_peer0.rx_dropped != link_lost) begin
+                link_frame_add(u_peer0.rx_buffer[22], u_peer0.rx_buffer[23][7:4],
+                               {u_peer0.rx_buffer[26], u_peer0.rx_buffer[27]}, 1'b1);
+                link_lost = u_peer0.rx_dropped;
+            end
+        end
+    end
+
+    // first time that a frame of the session, other than SYNC, carried an
+    // acknowledge of at least next, or 0
+    function [63:0] link_ack_time(input [7:0] session, input [15:0] next, input lost_too);
+        integer i;
+        begin
+            link_ack_time = 64'd0;
+            for (i = 0; i < link_frames && i < LINK_FRAMES; i = i + 1)
+                if (link_ack_time == 64'd0 && link_frame_session[i] == session && link_frame_opcode[i] != 4'd5 &&
+                    link_frame_ack[i] >= next && (lost_too || !link_frame_lost[i]))
+                    link_ack_time = link_frame_time[i];
+        end
+    endfunction
+
+    // first time that the peer sent a READ or WRITE of the session with the
+    // sequence number, or 0
+    function [63:0] link_sent_time(input [7:0] session, input [15:0] seq);
+        integer i;
+        begin
+            link_sent_time = 64'd0;
+            for (i = 0; i < u_peer0.sent_count; i = i + 1)
+                if (link_sent_time == 64'd0 && u_peer0.sent_session[i] == session && u_peer0.sent_seq[i] == seq &&
+                    (u_peer0.sent_opcode[i] == 4'd1 || u_peer0.sent_opcode[i] == 4'd2))
+                    link_sent_time = u_peer0.sent_time[i];
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    task link_check_ack;
+        reg [63:0] acked;
+        reg [63:0] done;
+        begin
+            acked = link_ack_time(link_ack_session, link_ack_next, 1'b1);
+            done  = link_done_time[link_ack_serial];
+            $sformat(message, "the FPGA acknowledged next=%0d at %0d ns, operation %0d executed at %0d ns",
+                     link_ack_next, acked, link_ack_serial, done);
+            if (acked != 64'd0 && (link_done_count[link_ack_serial] == 0 || acked < done)) error(message);
+            else note(message);
+        end
+    endtask
+
+    task link_check_window;
+        reg [63:0] sent;
+        reg [63:0] acked;
+        begin
+            sent  = link_sent_time(link_window_session, link_window_seq);
+            acked = link_ack_time(link_window_session, 16'd1, 1'b0);
+            $sformat(message, "the peer sent seq=%0d at %0d ns, first acknowledge at %0d ns", link_window_seq,
+                     sent, acked);
+            if (sent != 64'd0 && (acked == 64'd0 || sent < acked)) error(message);
+            else note(message);
+        end
+    endtask
+
+    task link_read(input [19:0] offset, output [31:0] value);
+        host_reg_read(R_RGMII0 + offset, value);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Arming
+    // ------------------------------------------------------------------------
+
+    // A hold or loss that follows a send, with only other sends or FPGA
+    // accept and execute steps between, is put in place before the send, so
+    // it catches the operation or acknowledge the steps between name.
+    task link_arm(input integer from);
+        integer        n;
+        reg            done;
+        reg [8*64-1:0] kind;
+        reg [8*64-1:0] actor;
+        reg [8*64-1:0] action;
+        begin
+            done = 1'b0;
+            for (n = from + 1; n < case_total && !done; n = n + 1)
+                if (case_meaningful(n)) begin
+                    case_line = case_text[n];
+                    case_tokenize(case_length[n]);
+                    kind   = case_token[0];
+                    actor  = case_token[1];
+                    action = case_token[2];
+                    if (kind == "step:" && ((actor == "peer" && action == "send") ||
+                                            (actor == "fpga" && (action == "accept" || action == "execute")))) begin
+                    end else begin
+                        done = 1'b1;
+                        if (kind == "step:" && actor == "fpga" && action == "hold" && case_token[3] == "execute") begin
+                            @(negedge core_clk);
+                            link_hold = 1'b1;
+                        end else if (kind == "step:" && actor == "link" && action == "lose" &&
+                                     case_token[3] == "ack") begin
+                            u_peer0.drop_rx(1 << 30);
+                            link_losing = 1'b1;
+                        end else if (kind == "step:" && actor == "link" && action == "hold" &&
+                                     case_token[3] == "frame") begin
+                            u_peer0.drop_tx(1);
+                        end
+                    end
+                end
+            case_line = case_text[from];
+            case_tokenize(case_length[from]);
+            link_armed = 1'b1;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Lines
+    // ------------------------------------------------------------------------
+
+    task link_case_begin;
+        reg ok;
+        begin
+            case_close_tables;
+            link_begin(1, 0, ok);
+            link_base_session  = u_peer0.session;
+            link_first_session = 0;
+            link_monitor_reset;
+            u_peer0.sent_clear;
+            u_peer0.settle_on_report(link_plant != "nosettle");
+            link_forces_on;
+            link_case_open = 1'b1;
+            $sformat(message, "link 0 session %0d open", link_base_session);
+            note(message);
+        end
+    endtask
+
+    task case_link_line(input integer line_index);
+        reg [8*64-1:0] kind;
+        reg [8*64-1:0] actor;
+        reg [8*64-1:0] action;
+        integer        op;
+        integer        serial;
+        integer        number;
+        integer        n;
+        reg [63:0]     start;
+        reg [63:0]     replay_time;
+        reg [31:0]     value;
+        reg [31:0]     dropped;
+        reg [7:0]      session;
+        reg [15:0]     seq;
+        reg            ok;
+        reg            found;
+        begin
+            kind   = case_token[0];
+            actor  = case_token[1];
+            action = case_token[2];
+            if (!link_case_open) link_case_begin;
+            op     = case_number(case_argument("op", 2)) % LINK_CASE_OPS;
+            serial = link_op[op];
+
+            // ---- operations
+            if (kind == "step:" && actor == "peer" && action == "send" && case_argument("op", 3) != 0) begin
+                if (!link_sent_any && case_argument("session", 3) != 0)
+                    link_first_session = case_number(case_argument("session", 3));
+                link_sent_any = 1'b1;
+                if (!link_armed) link_arm(line_index);
+                u_peer0.op_write(link_va(0) + 48'h100 * op, 16'd64, link_user(0), serial);
+                link_op[op] = serial;
+                start = $time;
+                while (u_peer0.op_state[serial] == 3'd1 && $time - start < 20000) #100;
+                if (u_peer0.op_state[serial] == 3'd1)
+                    error("the peer did not send the operation");
+                else if (case_argument("seq", 3) != 0 && u_peer0.op_seq[serial] != case_number(case_argument("seq", 3))) begin
+                    $sformat(message, "op=%0d went out with seq=%0d", op, u_peer0.op_seq[serial]);
+                    error(message);
+                end else if (case_argument("session", 3) != 0 &&
+                             u_peer0.op_session[serial] != link_case_session(case_number(case_argument("session", 3)))) begin
+                    $sformat(message, "op=%0d went out in session %0d", op, u_peer0.op_session[serial]);
+                    error(message);
+                end
+            end else if (serial < 0 && case_argument("op", 2) != 0) begin
+                case_skip(case_line, kind == "step:", "operation not sent");
+
+            end else if (kind == "step:" && actor == "fpga" && action == "accept") begin
+                // the receive framing takes the frame and expects the next
+                start = $time;
+                seq   = u_peer0.op_seq[serial];
+                while (!(dut.u_rgmii0.u_framing.current == u_peer0.op_session[serial] &&
+                         dut.u_rgmii0.u_framing.rx_expected - seq - 16'd1 < 16'd32768) && $time - start < 20000)
+                    @(posedge core_clk);
+                if (!(dut.u_rgmii0.u_framing.rx_expected - seq - 16'd1 < 16'd32768))
+                    error("the FPGA did not accept the operation");
+            end else if (kind == "step:" && actor == "fpga" && action == "execute") begin
+                start = $time;
+                while (link_done_count[serial] == 0 && $time - start < 100000) @(posedge core_clk);
+                if (link_done_count[serial] == 0) error("the operation was not executed at port 0");
+
+            // ---- execute hold
+            end else if (kind == "step:" && actor == "fpga" && action == "hold" && case_token[3] == "execute") begin
+                if (!link_hold) begin
+                    @(negedge core_clk);
+                    link_hold = 1'b1;
+                end
+                start = $time;
+                while (!dut.u_rgmii0.m_awvalid && !dut.u_rgmii0.m_arvalid && $time - start < 20000)
+                    @(posedge core_clk);
+                if (!dut.u_rgmii0.m_awvalid && !dut.u_rgmii0.m_arvalid)
+                    error("the link offered no operation to the held port");
+                else begin
+                    $sformat(message, "operation offered on port 0 and held, %0d executions so far",
+                             link_aw_count[op]);
+                    note(message);
+                end
+            end else if (kind == "step:" && actor == "fpga" && action == "release" && case_token[3] == "execute") begin
+                @(negedge core_clk);
+                link_hold = 1'b0;
+
+            // ---- acknowledges
+            end else if (kind == "expect:" && actor == "fpga" && action == "no" && case_token[3] == "ack" &&
+                         case_argument("next", 4) != 0 && case_token[5] == "before" &&
+                         case_argument("op", 6) != 0 && case_token[7] == "executed") begin
+                op     = case_number(case_argument("op", 6)) % LINK_CASE_OPS;
+                serial = link_op[op];
+                if (serial < 0)
+                    case_skip(case_line, 1'b0, "operation not sent");
+                else begin
+                    // longer than the acknowledge delay of 1.2 us
+                    n = link_frames;
+                    wait_ns(10000);
+                    link_ack_armed   = 1'b1;
+                    link_ack_session = u_peer0.op_session[serial];
+                    link_ack_next    = case_number(case_argument("next", 4));
+                    link_ack_serial  = serial;
+                    $sformat(message, "%0d FPGA frames in the 10 us after the check started, op=%0d executed %0d times",
+                             link_frames - n, op, link_done_count[serial]);
+                    note(message);
+                    link_check_ack;
+                end
+            end else if (kind == "step:" && actor == "link" && action == "lose" && case_token[3] == "ack") begin
+                if (!link_losing) begin
+                    u_peer0.drop_rx(1 << 30);
+                    link_losing = 1'b1;
+                end
+                if (case_argument("seq", 4) != 0) begin
+                    seq     = case_number(case_argument("seq", 4));
+                    session = u_peer0.session;
+                    start   = $time;
+                    found   = 1'b0;
+                    while (!found && $time - start < 20000) begin
+                        @(posedge core_clk);
+                        for (n = 0; n < link_frames && n < LINK_FRAMES; n = n + 1)
+                            if (link_frame_lost[n] && link_frame_session[n] == session && link_frame_ack[n] == seq)
+                                found = 1'b1;
+                    end
+                    if (!found) error("no frame with that acknowledge was lost");
+                    else begin
+                        $sformat(message, "a frame of session %0d with acknowledge %0d was lost at the peer", session, seq);
+                        note(message);
+                    end
+                end
+
+            // ---- link drop and return
+            end else if (kind == "step:" && actor == "link" && action == "drop") begin
+                link_clock(0, 1'b0);
+                start = $time;
+                while ((!link_decoupled[0] || link_drained_ns[0] < start) && $time - start < LINK_LIMIT_NS) #100;
+                if (!link_decoupled[0] || link_drained_ns[0] < start)
+                    error("port 0 not decoupled and drained 1 ms after the receive clock stopped");
+                link_b_head = link_b_tail;
+                link_wbeat  = 0;
+                wait_ns(20000);
+            end else if (kind == "step:" && actor == "link" && action == "up") begin
+                if (link_losing) begin
+                    u_peer0.drop_rx(0);
+                    link_losing = 1'b0;
+                end
+                number  = u_peer0.rx_syncs;
+                session = u_peer0.session;
+                link_clock(0, 1'b1);
+                start = $time;
+                while (u_peer0.rx_syncs == number && $time - start < 400000) #200;
+                link_wait_session(0, 400000, ok);
+                if (ok && u_peer0.session == session) error("the link returned in the session before the drop");
+                start = $time;
+                while (link_decoupled[0] && $time - start < 100000) #100;
+                if (link_decoupled[0]) error("port 0 still decoupled 100 us after the session opened");
+            end else if (kind == "step:" && actor == "fpga" && action == "announce" &&
+                         case_argument("session", 3) != 0 && case_argument("last", 3) != 0 &&
+                         case_argument("next", 3) != 0) begin
+                // the SYNC that the peer answered, from the peer's log
+                found = 1'b0;
+                for (n = 0; n < u_peer0.log_count; n = n + 1)
+                    if (u_peer0.log_opcode[n] == 4'd5 && u_peer0.log_session[n] == u_peer0.session) begin
+                        found = 1'b1;
+                        number = n;
+                    end
+                if (!found)
+                    error("the peer holds no SYNC of the open session");
+                else begin
+                    $sformat(message, "SYNC session %0d, last session %0d, first not executed %0d, first not issued %0d",
+                             u_peer0.log_session[number], u_peer0.log_tag[number], u_peer0.log_ack[number],
+                             u_peer0.log_va[number][47:32]);
+                    note(message);
+                    if (u_peer0.log_session[number] != link_case_session(case_number(case_argument("session", 3))) ||
+                        u_peer0.log_tag[number] != link_case_session(case_number(case_argument("last", 3))) ||
+                        u_peer0.log_ack[number] != case_number(case_argument("next", 3))) begin
+                        $sformat(message, "the case expects SYNC session %0d, last session %0d, first not executed %0d",
+                                 link_case_session(case_number(case_argument("session", 3))),
+                                 link_case_session(case_number(case_argument("last", 3))),
+                                 case_number(case_argument("next", 3)));
+                        error(message);
+                    end
+                end
+
+            // ---- peer outcomes
+            end else if (kind == "expect:" && actor == "peer" && case_argument("op", 2) != 0 &&
+                         (case_token[3] == "done" || case_token[3] == "failed")) begin
+                start = $time;
+                while (u_peer0.op_state[serial] != (case_token[3] == "done" ? 3'd3 : 3'd4) &&
+                       $time - start < (case_token[3] == "done" ? 100000 : 2000))
+                    #100;
+                if (u_peer0.op_state[serial] != (case_token[3] == "done" ? 3'd3 : 3'd4)) begin
+                    $sformat(message, "op=%0d ended in peer state %0d (3 done, 4 failed)", op, u_peer0.op_state[serial]);
+                    error(message);
+                end
+
+            // ---- executions
+            end else if (kind == "expect:" && actor == "fpga" && case_argument("op", 2) != 0 &&
+                         ((case_token[3] == "executed" && case_token[4] == "once") ||
+                          (case_token[3] == "never" && case_token[4] == "executed"))) begin
+                wait_ns(5000);
+                number = (case_token[3] == "never") ? 0 : 1;
+                if (link_aw_count[op] != number || exec_count[serial] != number ||
+                    link_done_count[serial] != number) begin
+                    $sformat(message, "op=%0d: %0d AW, %0d W bursts and %0d B at port 0, the case expects %0d",
+                             op, link_aw_count[op], exec_count[serial], link_done_count[serial], number);
+                    error(message);
+                end
+
+            // ---- frame held in the link
+            end else if (kind == "step:" && actor == "link" && action == "hold" && case_token[3] == "frame") begin
+                if (u_peer0.tx_dropped == 0) error("the frame was not held");
+                else if (dut.u_rgmii0.u_framing.rx_expected != u_peer0.op_seq[serial])
+                    error("the FPGA took the held frame");
+            end else if (kind == "step:" && actor == "link" && action == "release" && case_token[3] == "frame") begin
+                link_read(20'h10, link_dropped_before);
+                link_release_time = $time;
+                number = u_peer0.tx_ghosts;
+                if (link_plant == "session")
+                    // planted: the frame comes back in the open session
+                    u_peer0.send_frame_of(serial, u_peer0.session, u_peer0.tx_seq);
+                else
+                    u_peer0.send_frame_of(serial, u_peer0.op_session[serial], u_peer0.op_seq[serial]);
+                start = $time;
+                while (u_peer0.tx_ghosts == number && $time - start < 20000) #100;
+                if (u_peer0.tx_ghosts == number) error("the peer did not send the held frame");
+                wait_ns(5000);
+            end else if (kind == "expect:" && actor == "fpga" && action == "drop" && case_token[3] == "frame" &&
+                         case_argument("session", 4) != 0) begin
+                session = link_case_session(case_number(case_argument("session", 4)));
+                found = 1'b0;
+                for (n = 0; n < u_peer0.sent_count; n = n + 1)
+                    if (u_peer0.sent_session[n] == session && u_peer0.sent_time[n] > link_release_time)
+                        found = 1'b1;
+                link_read(20'h10, dropped);
+                link_read(20'h08, value);
+                if (!found) begin
+                    $sformat(message, "the peer sent no frame of session %0d after the release", session);
+                    error(message);
+                end
+                if (dropped[15:0] - link_dropped_before[15:0] != 16'd1) begin
+                    $sformat(message, "DROPPED_FRAMES rose by %0d, the case expects the frame dropped",
+                             dropped[15:0] - link_dropped_before[15:0]);
+                    error(message);
+                end
+                if (!value[8] || value[7:0] != u_peer0.session) begin
+                    $sformat(message, "LINK_STATUS %h after the frame, session %0d was open", value, u_peer0.session);
+                    error(message);
+                end
+                $sformat(message, "DROPPED_FRAMES rose by %0d after the frame of session %0d, session %0d still open",
+                         dropped[15:0] - link_dropped_before[15:0], session, value[7:0]);
+                note(message);
+
+            // ---- replay window
+            end else if (kind == "step:" && actor == "peer" && action == "timeout" && case_token[3] == "replay" &&
+                         case_argument("seq", 4) != 0) begin
+                link_read(20'h10, link_dropped_before);
+                seq = case_number(case_argument("seq", 4));
+                serial = -1;
+                for (n = 0; n < LINK_CASE_OPS; n = n + 1)
+                    if (link_op[n] >= 0 && u_peer0.op_seq[link_op[n]] == seq && u_peer0.op_session[link_op[n]] == u_peer0.session)
+                        serial = link_op[n];
+                if (serial < 0)
+                    error("no operation of the case went out with that sequence number");
+                else begin
+                    start = $time;
+                    while (u_peer0.op_sends[serial] < 2 && $time - start < 100000) @(posedge core_clk);
+                    link_release_time = $time;
+                    if (u_peer0.op_sends[serial] < 2) error("the peer did not resend the frame");
+                    if (link_plant == "alias")
+                        // planted: the replay carries the sequence number the FPGA expects next
+                        u_peer0.send_frame_of(serial, u_peer0.session, u_peer0.tx_seq);
+                end
+            end else if (kind == "expect:" && actor == "peer" && action == "sends" && case_token[3] == "no" &&
+                         case_token[4] == "frame" && case_argument("seq", 6) != 0 && case_token[7] == "before" &&
+                         case_token[9] == "acknowledge") begin
+                // The peer's window is set to seq frames, the model's modulus
+                // less one, and one more operation is queued behind.
+                link_window_seq     = case_number(case_argument("seq", 6));
+                link_window_session = u_peer0.session;
+                link_window_armed   = 1'b1;
+                u_peer0.frame_window(link_plant == "window" ? link_window_seq + 1 : link_window_seq);
+                u_peer0.op_write(link_va(0) + 48'h100 * LINK_PROBE_OP, 16'd64, link_user(0), serial);
+                link_op[LINK_PROBE_OP] = serial;
+                wait_ns(10000);
+                $sformat(message, "operation queued behind the window is in peer state %0d (1 queued, 2 sent)",
+                         u_peer0.op_state[serial]);
+                note(message);
+                link_check_window;
+            end else if (kind == "expect:" && actor == "fpga" && action == "drop" && case_argument("op", 3) != 0 &&
+                         case_token[4] == "replayed") begin
+                op     = case_number(case_argument("op", 3)) % LINK_CASE_OPS;
+                serial = link_op[op];
+                wait_ns(5000);
+                link_read(20'h10, dropped);
+                found = 1'b0;
+                for (n = 0; n < link_frames && n < LINK_FRAMES; n = n + 1)
+                    if (link_frame_time[n] > link_release_time && link_frame_session[n] == u_peer0.session &&
+                        link_frame_ack[n] != u_peer0.tx_seq)
+                        found = 1'b1;
+                if (serial < 0 || u_peer0.op_sends[serial] < 2) begin
+                    error("the operation was not resent");
+                end else begin
+                    if (dropped[15:0] == link_dropped_before[15:0]) error("DROPPED_FRAMES did not rise after the replay");
+                    if (found) begin
+                        $sformat(message, "after the replay the FPGA acknowledged other than next=%0d", u_peer0.tx_seq);
+                        error(message);
+                    end
+                    if (exec_count[serial] != 1) begin
+                        $sformat(message, "op=%0d ran %0d times after its replay", op, exec_count[serial]);
+                        error(message);
+                    end
+                    $sformat(message, "DROPPED_FRAMES rose by %0d after the replay", dropped[15:0] - link_dropped_before[15:0]);
+                    note(message);
+                end
+            end else
+                case_skip(case_line, kind == "step:", "no top-level action");
+        end
+    endtask
+
+    // Holds and the loss end, every operation of the peer must finish, and
+    // the standing checks are judged on the whole case.
+    task link_case_close;
+        begin
+            @(negedge core_clk);
+            link_hold = 1'b0;
+            if (link_losing) u_peer0.drop_rx(0);
+            link_losing = 1'b0;
+            link_wait_idle(0, 400000);
+            u_peer0.frame_window(32);
+            if (link_ack_armed) link_check_ack;
+            if (link_window_armed) link_check_window;
+            if (link_frames > LINK_FRAMES || u_peer0.sent_count >= 256)
+                error("the case frame logs overflowed");
+            u_peer0.settle_on_report(1'b0);
+            link_case_open = 1'b0;
+        end
+    endtask
+
+    // ========================================================================
     // Replay
     // ========================================================================
 
@@ -707,7 +1336,7 @@
                     end else if (case_abandoned) begin
                         case_skip(case_line, 1'b1, "after a line not run");
                     end else if (actor == "peer" || actor == "fpga" || actor == "link") begin
-                        case_skip(case_line, kind == "step:", "needs the RGMII peer");
+                        case_link_line(line_index);
 
                     // ---- host: tables and invalidation
                     end else if (kind == "step:" && actor == "host" && action == "map") begin
@@ -936,6 +1565,7 @@
                     end else
                         case_skip(case_line, kind == "step:", "no top-level action");
                 end
+                if (link_case_open) link_case_close;
                 port_wait_idle(2, 100000);
                 port_wait_idle(3, 100000);
                 case_hold_dm = 1'b0;

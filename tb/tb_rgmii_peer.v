@@ -1169,4 +1169,86 @@ module tb_rgmii_peer #(
                     ? 1000.0 * (read_bytes - read_first_bytes) / (read_last - read_first) : 0.0;
     endfunction
 
+    // ========================================================================
+    // Directed case controls
+    // ========================================================================
+
+    // A SYNC settles the operations of the session it reports (Barbet
+    // Interface Specification, section 10.5, rule 6). Those below its
+    // acknowledge ran in full, so they end as done, with a reply status that
+    // is not known.
+    reg     report_settle;
+    integer settled_ops;
+
+    initial begin
+        report_settle = 1'b0;
+        settled_ops   = 0;
+    end
+
+    task settle_on_report(input on);
+        report_settle = on;
+    endtask
+
+    // take_sync has already failed every sent operation in this time step
+    task settle_from_report;
+        integer    s;
+        reg [7:0]  reported;
+        reg [15:0] executed;
+        begin
+            reported = rx_buffer[28];
+            executed = rx_word16(26);
+            for (s = 0; s < send_serial; s = s + 1)
+                if (op_state[s] == ST_FAILED && op_end_ns[s] == $time && op_session[s] == reported &&
+                    executed - op_seq[s] - 16'd1 < 16'd32768) begin
+                    op_state[s]  = ST_DONE;
+                    op_status[s] = STATUS_ANY;
+                    failed_ops   = failed_ops - 1;
+                    settled_ops  = settled_ops + 1;
+                end
+        end
+    endtask
+
+    always @(rx_syncs) if (report_settle && rx_syncs != 0) settle_from_report;
+
+    // at most this many sequenced frames unacknowledged
+    task frame_window(input integer frames);
+        rb_frames_max = frames;
+    endtask
+
+    // The frame of one operation goes out once more, with the session and
+    // sequence number given, ahead of the replay buffer.
+    task send_frame_of(input integer serial, input [7:0] frame_session, input [15:0] seq);
+        begin
+            ghost_serial[0]  = serial;
+            ghost_seq[0]     = seq;
+            ghost_session[0] = frame_session;
+            ghost_count      = 1;
+            ghost_next       = 0;
+            ghost_rounds     = 1;
+            ghost_due        = $realtime;
+        end
+    endtask
+
+    // frames put on the wire, newest last
+    integer     sent_count;
+    reg  [7:0]  sent_session [0:LOG_MAX-1];
+    reg  [3:0]  sent_opcode  [0:LOG_MAX-1];
+    reg  [15:0] sent_seq     [0:LOG_MAX-1];
+    reg  [63:0] sent_time    [0:LOG_MAX-1];
+
+    initial sent_count = 0;
+
+    task sent_clear;
+        sent_count = 0;
+    endtask
+
+    always @(tx_frames)
+        if (tx_frames != 0 && sent_count < LOG_MAX) begin
+            sent_session[sent_count] = tx_buffer[22];
+            sent_opcode[sent_count]  = tx_buffer[23][7:4];
+            sent_seq[sent_count]     = {tx_buffer[24], tx_buffer[25]};
+            sent_time[sent_count]    = $time;
+            sent_count = sent_count + 1;
+        end
+
 endmodule

@@ -50,6 +50,43 @@ The actions and arguments follow a few fixed patterns.
 | `expect: host inv_all takes effect after mem_write_done` | no invalidation starts while the table write is held, and it starts after the write is done |
 | `frame=<f>`, `frame=map(<p>)` | in an expect line, the frame the access must use; `map(p)` is the frame the tables give for page p at that time |
 
+The link actions are listed in the following table. A link case runs on
+link 0 at the top level, and its peer is the bench's RGMII peer. Case
+operation n is a 64-byte WRITE at page offset 0x100 n of the link's page, and
+an operation is executed at its B response on tenant port 0.
+
+| Pattern | Meaning |
+|---|---|
+| `peer send op=<n> [session=<s>] seq=<q>` | the peer queues operation n, and the bench waits until its frame goes out with sequence number q, in session s when named |
+| `fpga accept op=<n>` | the bench waits until the receive framing has taken the operation's frame |
+| `fpga execute op=<n>` | the bench waits for the operation's B response at port 0 |
+| `fpga hold execute`, `fpga release execute` | the bench stalls AR and AW of port 0 and later lets them go |
+| `link lose ack [seq=<q>]` | the peer loses every frame from the FPGA until `link up` or the end of the case, and with `seq` the bench waits until a lost frame carried acknowledge q |
+| `link hold frame op=<n>`, `link release frame op=<n>` | the operation's first frame is kept off the wire, and on release it is sent once with its own session and sequence number |
+| `link drop`, `link up` | the peer's receive clock stops until port 0 is decoupled and drained, then 20 us later runs again until the peer has answered a SYNC |
+| `fpga announce session=<s> last=<l> next=<q>` | the SYNC that the peer answered proposes session s and reports l as the last session opened and q as its first operation not executed |
+| `peer timeout replay seq=<q>` | the bench waits until the peer's replay timeout has sent the frame with sequence number q again |
+| `expect: peer op=<n> done`, `expect: peer op=<n> failed` | the peer ended the operation as done (by its reply or the SYNC report) or as failed |
+| `expect: fpga op=<n> executed once`, `expect: fpga op=<n> never executed` | port 0 saw one AW, one W burst and one B of the operation, or none |
+| `expect: fpga no ack next=<q> before op=<n> executed` | no frame from the FPGA in the operation's session carries an acknowledge of q or more before the operation's B response |
+| `expect: fpga drop frame session=<s>` | the released frame was of session s, DROPPED_FRAMES rose by exactly one, and the open session is unchanged |
+| `expect: fpga drop op=<n> replayed` | after the replay DROPPED_FRAMES rose, every FPGA frame of the session acknowledges the peer's next sequence number, and the operation ran once |
+| `expect: peer sends no frame with seq=<q> before an acknowledge` | the peer's window is set to q frames and one more operation is queued, which must not go out with sequence number q before an acknowledge reaches the peer |
+
+Session numbers in a link case count from the session that is open when the
+first operation is sent. That session has the number that the first `peer
+send` names, or 0 when it names none, and each later session is one higher.
+
+Frames from the FPGA are recorded at the peer's receive pins, lost ones
+included. A hold of execute forces low, together, the AR and AW ready seen by
+the link and the AR and AW valid seen by the subsystem, at the subsystem
+boundary of port 0. A hold or loss line that follows a send, with only other
+sends or `fpga accept` or `fpga execute` steps between, is put in place before
+the first of those sends, so it catches the operation or the acknowledge
+that the steps name. The no-acknowledge and window expects are checked 10 us
+after their line and again when the case ends, after the holds and the loss
+are released and every operation of the peer has finished.
+
 `make tb-models` runs every case on the bench of its level and passes only
 when each one passed. A line that its bench cannot run fails the case and
 is printed with the reason.
@@ -84,5 +121,6 @@ in the bench, and frames are named by the bench's tables.
 
 Files named `planted_model_<name>.txt` are copies of a case with one planted
 error. They are used only by `make tb-models-planted`, which also runs the
-unit cases with bench plants (`+plant=late`, `frame` or `nobusy`), and
-fails unless each planted run fails.
+unit cases with bench plants (`+plant=late`, `frame` or `nobusy`) and the
+link cases with top-level plants (`+plant=exec_late`, `nosettle`, `session`,
+`window` or `alias`), and fails unless each planted run fails.
