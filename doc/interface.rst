@@ -693,7 +693,7 @@ Event  Name                    Source        Meaning and fields
 3      miss                    port          L2 lookup sent
 4      walk start              walker        walk dispatched. Port is the MSHR's first port, VA is the page.
 5      fill                    walker        walk result with a fill taken by the L2. Fields as for event 4.
-6      fault                   port          fault record raised (also when the queue drops it)
+6      fault                   port          fault record handed over (also when the queue drops it) or given up
 7      chunk issue             port          chunk accepted by the crossbar, VA is the line
 8      chunk done              port          done received for a chunk, VA is the line
 9      invalidation start      config        inv_start. AXI ID holds the kind as run, context and VA the command's.
@@ -708,11 +708,11 @@ cycles after its event, with two exceptions. An accept record falls due four
 cycles after the handshake, because its context is known only when the stream
 match has finished, and a chunk done record three cycles after the done on
 its lane. When several records of one port fall due in one cycle, the port
-offers the first of fault, miss, accept, micro-TLB hit, chunk issue, chunk
-done on lane 0 and chunk done on lane 1, and drops the others. Its tr_lost
-output gives the number dropped, 0 to 6, in the cycle of the record that was
-offered. The port keeps no queue of records, so a record is never offered
-late.
+offers the first of fault hand-over, fault give-up, miss, accept, micro-TLB
+hit, chunk issue, chunk done on lane 0 and chunk done on lane 1, and drops the
+others. Its tr_lost output gives the number dropped, 0 to 7, in the cycle of
+the record that was offered. The port keeps no queue of records, so a record
+is never offered late.
 
 The port's records carry the fields below.
 
@@ -722,7 +722,12 @@ The port's records carry the fields below.
 * A miss record carries the context and page of the L2 lookup, with direction
   and AXI ID 0, because one lookup can serve several requests.
 * A fault record is offered when the port hands a fault record to the fault
-  queue and when it gives one up (section 7).
+  queue (the cycle in which f_valid and f_ready are both high) and when it
+  gives one up (section 7). A handed-over record takes its fields from the
+  fault record, whose burst may have retired by then. The port gives up
+  records while the presented one has waited 15 cycles, so the queue can take
+  the presented record in the cycle of a give-up, and the two fall due
+  together.
 * A chunk issue or chunk done record carries the virtual address of the
   chunk's line. A done is traced for every chunk, flushed ones included.
 

@@ -577,6 +577,14 @@
     // Link cases
     // ========================================================================
 
+    // The case text is read ahead of the replay, so the link arming can look
+    // ahead in it.
+    localparam CASE_LINES = 64;
+    reg  [8*256-1:0] case_text   [0:CASE_LINES-1];
+    integer          case_length [0:CASE_LINES-1];
+    integer          case_total;
+
+
     // A link case runs on link 0, whose tenant port 0 executes the peer's
     // operations. Case operation n is a 64-byte WRITE at link_va(0) + 0x100 n,
     // and case session numbers count from the session that is open when the
@@ -1205,11 +1213,6 @@
     // ========================================================================
     // Replay
     // ========================================================================
-
-    localparam CASE_LINES = 64;
-    reg  [8*256-1:0] case_text   [0:CASE_LINES-1];
-    integer          case_length [0:CASE_LINES-1];
-    integer          case_total;
 
     // true when line n is a step or expect line
     function case_meaningful(input integer n);

@@ -256,10 +256,10 @@ module tb_top;
 `include "tb_host.vh"
 `include "tb_tests.vh"
 `include "tb_reset_tasks.vh"
+`include "tb_tests_link.vh"
 `include "tb_tests_ports.vh"
 `include "tb_trace_log.vh"
 `include "tb_tests_trace.vh"
-`include "tb_tests_link.vh"
 `include "tb_cases.vh"
 `include "tb_runner.vh"
 

@@ -1452,10 +1452,10 @@ module barbet_port #(
   localparam [3:0] E_DONE   = 4'd8;
 
   // Events of the cycle, registered with the burst slot each belongs to. A
-  // record is handed over and a record is given up in different cycles, so
-  // the two share one fault event.
-  reg         te_accept, te_hit, te_miss, te_fault, te_issue, te_done0, te_done1;
-  reg  [2:0]  te_accept_slot, te_hit_slot, te_fault_slot, te_issue_slot;
+  // give-up can fall in the cycle the kept record is taken, because the
+  // output's wait count still reads 15 in that cycle.
+  reg         te_accept, te_hit, te_miss, te_handover, te_giveup, te_issue, te_done0, te_done1;
+  reg  [2:0]  te_accept_slot, te_hit_slot, te_giveup_slot, te_issue_slot;
   reg  [2:0]  te_done0_slot, te_done1_slot;
   reg  [3:0]  te_miss_ctx;
   reg  [33:0] te_miss_page;
@@ -1464,25 +1464,27 @@ module barbet_port #(
 
   always @(posedge clk) begin
     if (!flush_n) begin
-      te_accept <= 1'b0;
-      te_hit    <= 1'b0;
-      te_miss   <= 1'b0;
-      te_fault  <= 1'b0;
-      te_issue  <= 1'b0;
-      te_done0  <= 1'b0;
-      te_done1  <= 1'b0;
+      te_accept   <= 1'b0;
+      te_hit      <= 1'b0;
+      te_miss     <= 1'b0;
+      te_handover <= 1'b0;
+      te_giveup   <= 1'b0;
+      te_issue    <= 1'b0;
+      te_done0    <= 1'b0;
+      te_done1    <= 1'b0;
     end else begin
-      te_accept <= chk_valid;
-      te_hit    <= t3_fire && ut_hit;
-      te_miss   <= lk_valid && lk_ready;
-      te_fault  <= f_load || (retire && slot_record[retire_slot]);
-      te_issue  <= ck_fire;
-      te_done0  <= dq0_valid;
-      te_done1  <= dq1_valid;
+      te_accept   <= chk_valid;
+      te_hit      <= t3_fire && ut_hit;
+      te_miss     <= lk_valid && lk_ready;
+      te_handover <= f_held && f_ready;
+      te_giveup   <= retire && slot_record[retire_slot];
+      te_issue    <= ck_fire;
+      te_done0    <= dq0_valid;
+      te_done1    <= dq1_valid;
     end
     te_accept_slot <= chk_slot;
     te_hit_slot    <= ut_tag;
-    te_fault_slot  <= f_load ? f_choice : retire_slot;
+    te_giveup_slot <= retire_slot;
     te_issue_slot  <= ck_burst_q;
     te_done0_slot  <= dq0_burst;
     te_done1_slot  <= dq1_burst;
@@ -1500,44 +1502,53 @@ module barbet_port #(
   localparam [1:0] L_CHUNK = 2'd2;
 
   reg  [3:0]  tp_event;
+  reg         tp_record;
   reg  [2:0]  tp_slot;
   reg  [1:0]  tp_line;
   reg  [5:0]  tp_chunk;
 
   always @* begin
-    tp_event = 4'd0;
-    tp_slot  = te_done1_slot;
-    tp_line  = L_CHUNK;
-    tp_chunk = te_done1_chunk;
-    if (te_fault) begin
-      tp_event = E_FAULT;
-      tp_slot  = te_fault_slot;
-      tp_line  = L_BURST;
+    tp_event  = 4'd0;
+    tp_record = 1'b0;
+    tp_slot   = te_done1_slot;
+    tp_line   = L_CHUNK;
+    tp_chunk  = te_done1_chunk;
+    if (te_handover) begin
+      tp_event  = E_FAULT;
+      tp_record = 1'b1;
+      tp_line   = L_BURST;
+    end else if (te_giveup) begin
+      tp_event  = E_FAULT;
+      tp_slot   = te_giveup_slot;
+      tp_line   = L_BURST;
     end else if (te_miss) begin
-      tp_event = E_MISS;
+      tp_event  = E_MISS;
     end else if (te_accept) begin
-      tp_event = E_ACCEPT;
-      tp_slot  = te_accept_slot;
-      tp_line  = L_BURST;
+      tp_event  = E_ACCEPT;
+      tp_slot   = te_accept_slot;
+      tp_line   = L_BURST;
     end else if (te_hit) begin
-      tp_event = E_HIT;
-      tp_slot  = te_hit_slot;
-      tp_line  = L_BURST;
+      tp_event  = E_HIT;
+      tp_slot   = te_hit_slot;
+      tp_line   = L_BURST;
     end else if (te_issue) begin
-      tp_event = E_ISSUE;
-      tp_slot  = te_issue_slot;
-      tp_line  = L_ISSUE;
+      tp_event  = E_ISSUE;
+      tp_slot   = te_issue_slot;
+      tp_line   = L_ISSUE;
     end else if (te_done0) begin
-      tp_event = E_DONE;
-      tp_slot  = te_done0_slot;
-      tp_chunk = te_done0_chunk;
+      tp_event  = E_DONE;
+      tp_slot   = te_done0_slot;
+      tp_chunk  = te_done0_chunk;
     end else if (te_done1) begin
-      tp_event = E_DONE;
+      tp_event  = E_DONE;
     end
   end
 
-  wire [2:0]  te_count = {2'd0, te_accept} + {2'd0, te_hit} + {2'd0, te_miss} + {2'd0, te_fault} +
-                         {2'd0, te_issue} + {2'd0, te_done0} + {2'd0, te_done1};
+  // Records dropped behind the offered one. A hand-over always wins, so the
+  // other seven are all dropped with it.
+  wire [2:0]  te_others = {2'd0, te_accept} + {2'd0, te_hit} + {2'd0, te_miss} + {2'd0, te_giveup} +
+                          {2'd0, te_issue} + {2'd0, te_done0} + {2'd0, te_done1};
+  wire [2:0]  te_dropped = te_handover || te_others == 3'd0 ? te_others : te_others - 3'd1;
 
   // Fields of the chosen burst
   wire [39:0] tp_va     = mem_info[tp_slot][45:6];
@@ -1562,7 +1573,7 @@ module barbet_port #(
       tr_dropped <= 3'd0;
     end else begin
       tr_held    <= tp_event != 4'd0;
-      tr_dropped <= te_count == 3'd0 ? 3'd0 : te_count - 3'd1;
+      tr_dropped <= te_dropped;
     end
     tr_event <= tp_event;
     if (tp_event == E_MISS) begin
@@ -1570,6 +1581,13 @@ module barbet_port #(
       tr_id    <= 4'd0;
       tr_ctx   <= te_miss_ctx;
       tr_va    <= {te_miss_page, 6'd0};
+    end else if (tp_record) begin
+      // The taken record is still in f_word here, because the next one can
+      // load only in this cycle. Its slot may already be retired or reused.
+      tr_write <= f_word[4];
+      tr_id    <= f_word[21:18];
+      tr_ctx   <= f_word[17] ? f_word[16:13] : 4'd0;
+      tr_va    <= f_word[69:30];
     end else begin
       tr_write <= slot_write[tp_slot];
       tr_id    <= tp_id;

@@ -136,7 +136,7 @@ module tb_port;
   reg          dn0_error, dn1_error;
 
   wire         f_valid;
-  reg          f_ready;
+  wire         f_ready;
   wire [71:0]  f_rec;
   wire         ev_accept, ev_chunk, ev_miss, ev_fault, ev_lost;
   wire         tr_valid;
@@ -884,8 +884,15 @@ module tb_port;
   reg [71:0] fr_rec [0:255];
   integer    fr_count = 0;
   integer    f_ready_pct = 90;
+  reg        f_ready_draw;
+  reg        f_ready_on_giveup = 1'b0;
+
+  // The give-up mode takes the record only in a cycle in which the port
+  // gives another one up, to make the two fault events meet.
+  assign f_ready = f_ready_on_giveup ? dut.retire && dut.slot_record[dut.retire_slot] : f_ready_draw;
+
   always @(posedge clk) begin
-    f_ready <= ($urandom % 100) < f_ready_pct;
+    f_ready_draw <= ($urandom % 100) < f_ready_pct;
     if (f_valid && f_ready) begin
       fr_rec[fr_count % 256] = f_rec;
       fr_count = fr_count + 1;
@@ -972,11 +979,14 @@ module tb_port;
   // Every event of the port is counted where the bench sees it, and each
   // record is checked against the event that happened a fixed number of
   // cycles before it: 4 for an accept, 3 for a chunk done, 2 for the rest.
-  // Every event must come out as a record or in tr_lost.
+  // Every event must come out as a record or in tr_lost. A fault event is a
+  // hand-over (f_valid and f_ready) or a give-up (ev_lost a cycle later), and
+  // it is offered ahead of every other event, the hand-over first.
   integer    te_seen = 0;
   integer    tr_records = 0;
   integer    tr_dropped = 0;
   integer    tr_contended = 0;
+  integer    tr_fault_meets = 0;
   integer    tr_kind [0:15];
   integer    tk, tc;
 
@@ -993,7 +1003,7 @@ module tb_port;
   reg        lq_sent  [0:63];
   reg [3:0]  lq_ctx_at [0:63];
   reg [35:0] lq_vpn_at [0:63];
-  reg        fq_new   [0:63];
+  reg        fq_taken [0:63];
   reg        fq_gone  [0:63];
   reg [71:0] fq_word  [0:63];
   reg [20:0] chunk_line [0:127];
@@ -1006,7 +1016,7 @@ module tb_port;
     if (!rst_n) begin
       for (tk = 0; tk < 64; tk = tk + 1) begin
         hs_valid[tk] = 1'b0; ci_valid[tk] = 1'b0; dn_valid[tk] = 1'b0;
-        lq_sent[tk]  = 1'b0; fq_new[tk]   = 1'b0; fq_gone[tk]  = 1'b0;
+        lq_sent[tk]  = 1'b0; fq_taken[tk] = 1'b0; fq_gone[tk]  = 1'b0;
       end
     end else begin
       tc = cyc % 64;
@@ -1025,12 +1035,22 @@ module tb_port;
       lq_sent[tc]   = lk_valid && lk_ready;
       lq_ctx_at[tc] = lk_ctx;
       lq_vpn_at[tc] = lk_vpn;
-      fq_new[tc]    = ev_fault;
+      fq_taken[tc]  = f_valid && f_ready;
       fq_gone[tc]   = ev_lost;
       fq_word[tc]   = f_rec;
 
-      te_seen = te_seen + hs_valid[tc] + (dut.t3_fire && dut.ut_hit) + lq_sent[tc] + ev_fault +
+      te_seen = te_seen + hs_valid[tc] + (dut.t3_fire && dut.ut_hit) + lq_sent[tc] + fq_taken[tc] +
                 ev_lost + ci_valid[tc] + dn0_valid + dn1_valid;
+
+      // Fault events two cycles back, which nothing may displace
+      tk = (cyc + 62) % 64;
+      if ((fq_taken[tk] || fq_gone[(cyc + 63) % 64]) && !(tr_valid && tr_rec[55:52] == 4'd6))
+        fail("fault event with no fault trace two cycles after");
+      if (fq_taken[tk] && fq_gone[(cyc + 63) % 64]) begin
+        tr_fault_meets = tr_fault_meets + 1;
+        if (tr_lost == 3'd0)
+          fail("a hand-over and a give-up in one cycle left tr_lost at 0");
+      end
       tr_dropped = tr_dropped + tr_lost;
       if (tr_lost != 3'd0)
         tr_contended = tr_contended + 1;
@@ -1055,14 +1075,14 @@ module tb_port;
               fail("miss record does not match the lookup two cycles before");
           end
           4'd6: begin
-            tk = (cyc + 63) % 64;
-            if (fq_new[tk]) begin
+            tk = (cyc + 62) % 64;
+            if (fq_taken[tk]) begin
               if (tr_rec[48] != fq_word[tk][4] || tr_rec[47:44] != fq_word[tk][21:18] ||
                   tr_rec[43:40] != (fq_word[tk][17] ? fq_word[tk][16:13] : 4'd0) ||
                   tr_rec[39:0] != fq_word[tk][69:30])
-                fail("fault record trace does not match the fault record");
-            end else if (!fq_gone[tk])
-              fail("fault trace with no record raised or given up");
+                fail("fault trace does not match the record handed over");
+            end else if (!fq_gone[(cyc + 63) % 64])
+              fail("fault trace with no fault event two cycles before");
           end
           4'd7: begin
             tk = (cyc + 62) % 64;
@@ -1489,6 +1509,30 @@ module tb_port;
       fail("given-up records counted as presented");
     if (lost_count - m != 79)
       fail("record given up after f_ready returned");
+
+    // ------------------------------------------------------------------------
+    section("hand-over in the cycle of a give-up");
+    queue_refused = 1'b1;
+    f_ready_pct = 0;
+    repeat (5) @(posedge clk);
+    records0 = fr_count;
+    m = lost_count;
+    d = tr_fault_meets;
+    rd(4'd2, va1(0, 12'h000), 8'd1, U_NONE, SLVERR, 48'd0, t);
+    repeat (20) @(posedge clk);
+    f_ready_on_giveup = 1'b1;
+    rd(4'd3, va1(0, 12'h000), 8'd1, U_NONE, SLVERR, 48'd0, t);
+    wait_idle(5000);
+    repeat (20) @(posedge clk);
+    f_ready_on_giveup = 1'b0;
+    f_ready_pct = 90;
+    queue_refused = 1'b0;
+    if (fr_count - records0 != 1 || lost_count - m != 1)
+      fail("the kept record and the given-up one did not leave one each");
+    else if (fr_rec[records0 % 256][21:18] != 4'd2)
+      fail("the record taken in the give-up cycle is not the kept one");
+    if (tr_fault_meets - d != 1)
+      fail("the hand-over and the give-up did not fall in one cycle");
 
     // ------------------------------------------------------------------------
     section("per-ID order");
@@ -1961,6 +2005,7 @@ module tb_port;
              tr_dropped, tr_contended);
     $display("       accept %0d, hit %0d, miss %0d, fault %0d, issue %0d, done %0d", tr_kind[1], tr_kind[2],
              tr_kind[3], tr_kind[6], tr_kind[7], tr_kind[8]);
+    $display("       %0d cycles with a hand-over and a give-up together", tr_fault_meets);
     if (tr_records + tr_dropped != te_seen)
       fail("trace records and tr_lost do not add up to the events");
     if (tr_kind[1] == 0 || tr_kind[2] == 0 || tr_kind[3] == 0 || tr_kind[6] == 0 ||
