@@ -14,24 +14,23 @@ Findings
 The plan was reviewed before design work by working concrete cases through it
 step by step and recomputing its budgets. Each row below is a fault that such
 a case showed. Rows DR-1 to DR-12 come from the first review and rows DR-13 to
-DR-18 from the second. Every fix is part of the design, and section numbers in
-the fix column refer to the Barbet Subsystem Specification. The fixes of DR-7
-and DR-16 belong to the RGMII framing, which is not yet built.
+DR-18 from the second. Rows DR-19 to DR-22 cover changes made after the
+reviews, each worked through the same way. Every fix is part of the design,
+and section numbers in the fix column refer to the Barbet Subsystem
+Specification.
 
 The budgets that were recomputed and found to hold were the SDRAM efficiency,
 the RGMII framing, the bank pin counts, the clock input balls, the PLL
 settings and the trace EBR count. A later change to the architecture is
 reviewed the same way, and its faults are added as new rows.
 
-A test named without a qualifier belongs to the top-level testbench, which
-runs 20 tests in Verilator. 19 pass, and decouple_low_share_drain fails and is
-a listed miss. A unit bench is named by its unit. The models are the Murphi
-protocol models, and all three pass under ``make model``. The status column
-reads "passes" when the top-level test passes, "fails" when it is written and
-fails, "model only" or "unit bench only" when no top-level test is written
-but the model or a unit bench passes, and "not written" when nothing that
-covers the row has been written. The RGMII framing is not yet built, so the
-rows that need it stay open until it is.
+A test named without a qualifier belongs to the top-level testbench. A unit
+bench is named by its unit, and a model case by its file in tests/cases,
+run by ``make tb-models``. The models are the Murphi protocol models, and all
+three pass under ``make model``. The status column reads "passes" when every
+top-level test named passes, "fails" when one of them is written and fails,
+and "unit bench only" when no top-level test is written but a unit bench or
+model case passes.
 
 The findings are given in the following table.
 
@@ -85,8 +84,10 @@ The findings are given in the following table.
        dropped and made again. An L2 lookup of the set being filled is
        replayed (sections 5 and 6).
      - model pipeline.m, port unit bench (same-cycle fill forced once per
-       run), L2 unit bench (same-set collision forced), test
-       l2_same_set_retry not written
+       run), L2 unit bench (same-set collision forced), model cases
+       model_utlb_fill_compare, model_utlb_inv_compare and
+       model_l2_fill_collision on the port and L2 case benches. The
+       collisions need two events in one cycle, which the pins cannot make.
      - unit bench only
    * - DR-5
      - The host reads 8 KB of DRAM and stops taking USB data. The data blocks
@@ -94,10 +95,12 @@ The findings are given in the following table.
      - high
      - The host bridge reserves return space before it issues each read
        chunk, and discards returning data while the usb side of its crossing
-       is inactive (sections 7.2 and 14). Only the board reset resets the
-       usb domain in this release.
-     - test host_stall_under_load, the stalled host only. The host in reset
-       is not tested, because the host cannot reset the bridge.
+       is inactive (sections 7.2 and 14). The host resets its own bridge
+       through USB_RESET, after the response and a host-set delay (Barbet
+       Interface Specification, section 9.3).
+     - tests host_stall_under_load (the stalled host) and
+       host_reset_under_load (the bridge reset with a MEM_READ cut and with
+       a MEM_WRITE cut, engines running)
      - passes
    * - DR-6
      - Writes are acknowledged on entry to the channel queue. A channel reset
@@ -117,9 +120,10 @@ The findings are given in the following table.
      - Sequence numbers, cumulative acknowledges and a replay buffer at each
        transmitter, with in-sequence acceptance (Barbet Interface
        Specification, section 10.3).
-     - model link.m, test link_loss not written (the RGMII framing is not
-       built)
-     - model only
+     - model link.m, framing unit bench, tests link_lost_frame,
+       link_lost_ack, link_crc_error, link_duplicate_frame and
+       link_replay_timeout (no write runs twice or out of order)
+     - passes
    * - DR-8
      - Engines striding by 128 B or 4 KB all map to channel 0 under a bit 6
        select, which overloads it and halves their share.
@@ -132,7 +136,8 @@ The findings are given in the following table.
      - An engine whose traffic sits on one channel gets half its share,
        because each channel keeps its own deficits.
      - high
-     - One deficit counter per port, charged by both arbiters (section 7.2).
+     - One share state per port, charged by both arbiters (section 7.2). It
+       is now a pass value, row DR-21.
      - test token_share_uneven_split, crossbar unit bench (share per window
        with uneven splits)
      - passes
@@ -144,17 +149,17 @@ The findings are given in the following table.
      - At most eight chunks per channel pass the arbiter, so a walker read
        waits at most 1.83 us (section 9.1).
      - crossbar unit bench (walker latency with 8 credits), test
-       rgmii_read_stream_walks not written (the RGMII framing is not built)
-     - unit bench only
+       link_page_cross_stream (a link read stream that walks every fourth
+       operation keeps 100 MB/s)
+     - passes
    * - DR-11
      - After a link drop the port's parked misses must be walked before it
        drains, which takes 1.05 ms with every port missing.
      - high
      - Parked and MSHR-waiting requests of a decoupled port end at once, and
        only admitted chunks drain (section 11).
-     - test link_drop_all_missing not written (the RGMII framing is not
-       built)
-     - not written
+     - test link_drop_all_missing (every port missing in the L2 at the drop)
+     - passes
    * - DR-12
      - Invalidation scans on the L2's second EBR port need true dual-port
        mode, which is at most 18 bits wide, so the L2 needs 16 EBRs instead
@@ -205,9 +210,11 @@ The findings are given in the following table.
        new session number is exchanged, sequences restart at 0, and frames of
        other sessions are dropped (section 12, and Barbet Interface
        Specification, section 10.5).
-     - model link.m, top-level session restart test not written (the RGMII
-       framing is not built)
-     - model only
+     - model link.m, tests link_session_old_frames and link_session_seq0
+       (the peer behaves as each wrong reading), link_drop_midtraffic (no
+       frame of the old session accepted after the return)
+     - fails, a listed miss. link_drop_midtraffic fails on its rate-window
+       check, not on the session rule, and the two session tests pass.
    * - DR-17
      - The host resets a channel while a write burst is on the pins. An
        asynchronous reset stops the controller mid-burst, leaves a bank open
@@ -230,13 +237,11 @@ The findings are given in the following table.
      - On decouple or link drop, chunks not yet admitted are flushed with an
        error, so only admitted chunks finish, at most eight per channel in
        about 1.9 us (section 11).
-     - crossbar unit bench (flush on decouple), test
-       decouple_low_share_drain. The flush works, but the port reports
-       drained 15.5 us after the decouple against the 2.6 us of section 11,
-       because its read reorder buffer steps through every beat of each ended
-       read burst before freeing the slot. The 1 ms link-drop limit holds.
-       Test decouple_drain, a port reset under engine load, passes.
-     - fails, a listed miss
+     - crossbar unit bench (flush on decouple), tests
+       decouple_low_share_drain (drained 1.4 us after the decouple against
+       2.6 us, since the reorder buffer passes an ended burst one chunk slot
+       per cycle), decouple_drain and link_drop_low_share
+     - passes
    * - DR-19
      - Architecture change after the first synthesis: a port keeps eight
        burst slots instead of sixteen, to fit eight ports in the device. The
@@ -250,4 +255,48 @@ The findings are given in the following table.
        allocation tag, which stalls only that port (section 5).
      - tests token_share_uneven_split and stride_channel_balance at full
        engine load with eight slots
+     - passes
+   * - DR-20
+     - Change after the review: the micro-TLB compared the context and
+       VPN[15:0] only. A port that copies between VA 0x1000_0000 and
+       0x2000_0000 of one context matches both pages in one entry, the
+       upper-bit check drops them, and every burst goes to the L2.
+     - medium
+     - The tag folds VPN[35:16] into bits 15:9 with a weight-three code, so
+       pages whose VPN[35:9] differ in three bits or fewer never share a tag
+       (section 5). Pages that differ in four or more of the folded bits can
+       still displace each other, with more L2 lookups and never a wrong
+       translation.
+     - port unit bench (pages 256 MB apart held together, a shared-tag
+       pair), test utlb_alias_copy (no miss and no walk in the copy)
+     - passes
+   * - DR-21
+     - Deficit round robin with one counter per port. With weights 4, 8, 8,
+       28, 40 and 40 a round is 128 chunks, 11% of a window, and a port of
+       small weight takes its whole quantum in the first turns of each
+       round, so a 100 us window that cuts rounds sees 7.9% (9.0% at full
+       length) on admitted chunks. With weights 84, 84 and six of 10 an
+       engine port is 17% off in the crossbar unit bench.
+     - high
+     - Stride scheduling on one pass value per source, charged by both
+       arbiters. The least pass wins within a slack of two chunks of all
+       traffic, an idle source rises to the least pass, and a weight change
+       restarts the port there (section 7.2). The error is below
+       1 + 11 w/W chunks, 4.0% of an engine share of the budget (section 7.3).
+     - crossbar unit bench (every window alignment, twelve weight sets and
+       splits, planted weight), tests token_share_uneven_split and
+       token_share_bytes
+     - fails, a listed miss. token_share_bytes fails on its per-direction
+       byte measures and passes on admitted chunks, and
+       token_share_uneven_split passes.
+   * - DR-22
+     - A trace capture of faults only under light load spaces its records
+       more than 65,536 core cycles apart, so the 16-bit timestamps cannot
+       order them and records of two wraps of the stamp interleave.
+     - medium
+     - The trace unit counts time in 48 bits and writes a time mark with
+       bits 47:16 before the first record of a capture and before any
+       record whose upper time bits differ from the last mark (Barbet
+       Interface Specification, section 8.5).
+     - trace unit bench (time marks), test trace_sparse_order
      - passes

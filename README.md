@@ -24,12 +24,13 @@ make ci
 `.ci/run` installs any missing tool and runs this command. It lints the FPGA
 and ASIC tops, synthesizes the ASIC wrapper with generic Yosys cells, checks
 the pin plan and clock constraints and shows that both checks fail on bad
-inputs, runs the unit benches, runs the top-level testbench in Verilator (20
-tests, one a listed miss, and three planted bench errors) and Icarus (7 tests), synthesizes the
-whole FPGA design and packs it with nextpnr, and runs the planted-fault table
-`tests/cases/planted_faults.tsv`. It also shows that the place-and-route
-report fails on a hold violation line and on a log with no hold figure. A
-clean clone took 10.2 minutes on this machine at commit 86e7799.
+inputs, shows that the place-and-route report reads hold correctly and that
+nextpnr's own hold check fires on a small design with a late capture clock
+(`make hold-check`), runs the unit benches side by side, runs the top-level
+testbench in Verilator (51 tests in twelve shards, the listed misses
+in `TB_KNOWN_MISSES`, and 14 planted bench errors) and Icarus (7 tests),
+synthesizes the whole FPGA design and packs it with nextpnr, and runs the
+planted-fault table `tests/cases/planted_faults.tsv`. @CITIME@
 
 ## Other targets
 
@@ -37,8 +38,10 @@ clean clone took 10.2 minutes on this machine at commit 86e7799.
 |---|---|
 | `make model` | Runs the three Murphi models with rumur, from Debian's `rumur` package |
 | `make tb-full` | Top-level testbench at full test lengths |
-| `make tb-models` | One top-level run per model counterexample file |
-| `make ooc` | Out-of-context place and route of the port front end, L2 TLB, walker, crossbar and SDRAM channel, each against a clock a third faster than its own |
+| `make tb-models` | Runs each model counterexample case on the bench its `level:` line names (top level, or the port or L2 case bench); `make tb-models-planted` shows its checks failing on planted errors |
+| `make ooc` | Out-of-context place and route of the port front end, L2 TLB, walker, crossbar, trace unit, request engine, RGMII framing, RGMII MAC and SDRAM channel, each against a clock a third faster than its own |
+| `make hold-check` | Places and routes a small design whose capture clock is routed in fabric (nextpnr must report hold violations) and the same design on the global clock (it must report none) |
+| `make placement-png` | Picture of the committed seed's placement by unit, with the used pins' banks, from the routed design that `make pnr` writes |
 | `make pnr` | Full place and route, four seeds side by side |
 | `make coverage` | The CI suite of the top-level testbench with Verilator line coverage; fails below 90% of the RTL's coverage lines |
 | `make netlist-smoke` | A pin-level smoke test (ID registers, register write, host DRAM writes and reads, two engine runs) on the synthesized netlist in Verilator, with the Yosys ECP5 cell library; `netlist-smoke-rtl` runs it on the RTL and `netlist-smoke-planted` shows it failing on a planted LUT fault |
@@ -65,35 +68,37 @@ Each row names the commit and run its figures come from.
 
 | Item | State |
 |---|---|
-| Documents | Specification, interface, review table and protocol models written |
+| Documents | Specification, interface, review table and protocol models written; they describe the RGMII framing, the usb reset, the trace capture and the stride arbiter as built |
 | Protocol models | Translation, pipeline and link models pass `make model`, each under 75 s (commit e73845d) |
-| Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks |
-| Shell | SDRAM channels, host bridge, request engines, clocks and pins built; RGMII framing is a placeholder |
-| Top-level testbench | 19 of 20 tests pass in Verilator and decouple_low_share_drain is a listed miss (known issue 16); 7 of 7 pass in Icarus; the three planted bench errors are caught (clean-clone CI run at commit 86e7799) |
-| Line coverage | The CI suite reaches 96.2% of the 3,225 RTL lines that carry a Verilator line-coverage point (bar 90%); barbet_trace is lowest at 67.1% and shell_regs at 87.8% (`make coverage`, commit 93c74d7) |
-| Netlist smoke test | 6 of 6 steps pass on the synthesized netlist of commit 93c74d7 (build about 17 minutes, run 21 s) and on the RTL; the planted LUT fault fails the ID register step |
-| Four-state reset check | `make four-state` passes: no output pin unknown after the board reset, 196 pin bits in Icarus; its planted fault is caught (commit 948314a) |
-| Synthesis and pack | 59,148 LUT4 equivalents (71% of the device), 97 EBR; packs for the device (commit 93c74d7) |
-| Unit timing | Port 81.2, L2 127.1, walker 91.1, crossbar 87.8 MHz against 66.7 MHz; SDRAM channel 135.3 MHz against 133.3 MHz on seed 1, 129.4 MHz on seed 3 (commit 821af11; `runs/08-sdram-timing.md`) |
-| Place and route | All four seeds routed at 76% logic fill; every clock met on every seed: core 53.2 to 59.7 MHz, SDRAM 128.7 to 133.0 MHz, USB and RGMII met; hold has no figure, so it is not met (commit 93c74d7; `runs/09-reset-synchronizers.md`) |
+| Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks, stride-scheduled arbiters, trace capture with eleven record sources |
+| Shell | SDRAM channels, host bridge with its self-timed usb reset, request engines, both RGMII links (MAC, framing, replay, sessions, link drop), clocks and pins built |
+| Top-level testbench | 46 of 51 tests pass in Verilator in twelve shards; token_share_bytes, link_drop_midtraffic, trace_force, trace_live_readback and trace_wrap fail and are listed misses (known issues 4, 5 and 13); 7 of 7 pass in Icarus; the 14 planted bench errors are caught (commit 38a0db4). Both links carry 105.7 to 108.6 MB/s each way at full length with the engines running, and a link drop ends every outstanding operation in 5.3 to 7.1 us |
+| Model counterexample cases | 19 of 19 pass `make tb-models`: seven translation cases at the top level with forced holds, seven on the port and L2 case benches, and the five link cases through the RGMII peer; `make tb-models-planted` catches 16 of 16 (@MODELCOMMIT@) |
+| Line coverage | Not rerun since commit 93c74d7, where the CI suite reached 96.2% of the 3,225 RTL lines that carry a Verilator line-coverage point (bar 90%). The RGMII, trace and reset RTL added since has no coverage figure |
+| Netlist smoke test | Not rerun since commit 93c74d7, where 6 of 6 steps passed on the synthesized netlist and its planted LUT fault failed |
+| Four-state reset check | `make four-state` passes with the RGMII links built: no output pin unknown after the board reset in Icarus; its planted fault is caught (commit 8632f11) |
+| Synthesis and pack | 72,758 LUT4 equivalents (87% of the device), 113 EBR (commit 8632f11, `make synth`); @PACK@ |
+| Unit timing | Out of context against a third above each clock, each run on its own change: port 101.6 MHz, trace 110.6, request engine 99.5, crossbar 83.5, RGMII framing 115.3, L2 127.1, walker 92.6 against 66.7 MHz; RGMII MAC eth_tx 170.9 to 176.7, eth_rx 186.7 to 199.4 and core 185.1 MHz against 166.7 and 66.7 MHz (pin cells excluded); SDRAM channel 129.4 to 138.2 MHz against 133.3 MHz (`runs/08`, `runs/11`, `runs/12`, `runs/13`). No single `make ooc` has run at one commit with all of them |
+| Place and route | No routed figure for the current design. The run at commit 59199b9 (91% of the logic cells) did not finish routing (known issue 2, `runs/15-congested-route.md`). The last complete run, at commit 93c74d7 without the links, met every clock on all four seeds (`runs/09-reset-synchronizers.md`) |
+| Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Read that way, the four seeds of commit 93c74d7 have 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
 | Planted faults | Five active rows caught, one listed as equivalent |
 
-The utilization per unit, from `make synth` at commit 93c74d7, is given in the
-following table.
+The utilization per unit, from `make synth` at commit 8632f11, is given in
+the following table.
 
 | Unit | Copies | LUT4 equivalent | FF | EBR | Estimate LUT | Estimate EBR |
 |---|---|---|---|---|---|---|
-| Port front end | 8 | 31,951 | 19,376 | 32 | 17,600 | 32 |
+| Port front end | 8 | 35,948 | 20,656 | 32 | 17,600 | 32 |
 | L2 TLB | 1 | 1,183 | 1,519 | 12 | 4,500 | 12 |
-| Walker | 1 | 5,041 | 2,324 | 0 | 5,000 | 6 |
-| Crossbar | 1 | 5,678 | 1,981 | 8 | 4,000 | 8 |
-| Register files and fault queue | 1 | 1,737 | 4,295 | 1 | 900 | 2 |
-| Trace and counters | 1 | 3,269 | 1,423 | 32 | 2,500 | 32 |
+| Walker | 1 | 5,071 | 2,410 | 0 | 5,000 | 6 |
+| Crossbar | 1 | 7,708 | 2,314 | 8 | 4,000 | 8 |
+| Register files and fault queue | 1 | 1,808 | 4,339 | 1 | 900 | 2 |
+| Trace and counters | 1 | 3,735 | 2,266 | 32 | 2,500 | 32 |
 | SDRAM channel | 2 | 1,698 | 1,448 | 8 | 4,000 | 8 |
-| Host bridge | 1 | 1,369 | 1,018 | 4 | 900 | 2 |
-| Request engine | 6 | 6,840 | 5,544 | 0 | 6,000 | 12 |
-| RGMII port (placeholder) | 2 | 84 | 76 | 0 | 6,000 | 16 |
-| Total with glue | | 59,148 | 39,078 | 97 | 51,400 | 130 |
+| Host bridge | 1 | 1,477 | 1,051 | 4 | 900 | 2 |
+| Request engine | 6 | 6,804 | 5,772 | 0 | 6,000 | 12 |
+| RGMII port | 2 | 6,895 | 3,660 | 16 | 6,000 | 16 |
+| Total with glue | | 72,758 | 45,526 | 113 | 51,400 | 130 |
 
 LUT4 equivalents count LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
 
@@ -101,65 +106,86 @@ LUT4 equivalents count LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
 
 Each item below is open, with its reason.
 
-1. The port front end is 4,000 LUTs a copy against the estimate of 2,200,
-   after one reduction from 9,300 (`runs/01-port-area.md`). The 32-entry
-   fully associative micro-TLB, eight burst slots with per-ID ordering and
-   the stream match set the floor of this design. The crossbar, walker, trace
-   unit, register files and engines are also above their estimates. With the
-   RGMII framing still to come, the device will be fuller than the planned 61%.
-2. Hold has no figure. nextpnr-ecp5 prints hold violations only when there
-   are some, none of the four routed logs has such a line, and a log without
-   one is not counted as a pass, so the release timing bar is not met. Every
-   clock meets its target on all four seeds (`runs/09-reset-synchronizers.md`).
-   The SDRAM channel alone is at its out-of-context target (129.4 to 138.2
-   MHz against 133.3 MHz, `runs/08-sdram-timing.md`), and the core clock has
-   6% margin on seed 2.
-3. The RGMII memory-operation framing, its replay buffer and session restart
-   are specified and model-checked but not built. Ports 0 and 1 carry no
-   traffic, and the review rows DR-7, DR-10, DR-11 and DR-16 have no
-   top-level test.
-4. The trace unit has no record sources connected, so a capture stores
-   nothing. The per-port counters work.
-5. The host bridge cannot be reset from the host, which the architecture
-   asks for, so the host-in-reset half of DR-5 is not tested.
-6. The USB FIFO pins are clocked straight from the device's clock with no
-   deskew; the clock insertion delay may exceed the interface's setup window.
-   The I/O timing of no interface has been checked after routing.
-7. The SDRAM read capture hold margin is 0.3 ns on assumed part figures with
-   the pin clock at 180 degrees.
-8. When all eight ports fault at once, fault records can be lost inside the
-   ports before the fault queue, as specified. Each port's CNT_LOST counts
-   them; the port and trace unit benches check the count, and no top-level
-   test drives that contention.
-9. Of the 19 model counterexample cases, only one can be driven through the
-   pins; `make tb-models` fails and lists the rest, which need a same-cycle
-   event or an RGMII peer. The port and L2 unit benches force the DR-4
-   collisions once a run.
-10. After a decouple or port reset the host must abandon the request
-    engine (CTRL bit 3) before it runs again. Only the recovery after a port
-    reset is tested (decouple_drain); an abandon during a decouple, and a late
-    response on a reused ID, are not.
-11. Two pages of one context that share VPN[15:0] and are used together on
-    one port displace each other in the micro-TLB.
-12. A MEM_READ response's status covers only its first 16 chunks.
-13. A write that re-translates after an invalidation and then faults keeps
-    the chunks it issued before, so part of it can land with a SLVERR
-    response.
-14. Not run yet: the clock crossing bounds in routed delays and the
-    full-length rate runs in Verilator. The netlist smoke test is short and
-    pin-level, so it does not run the top-level testbench's suite, whose
-    monitors read subsystem signals that the flattened netlist does not keep. Line coverage is
-    Verilator's line-coverage points, not every source line, and the trace
-    unit's capture logic is mostly unexercised because nothing feeds it. The
-    four-state run covers the board reset of an idle design only: no pin is
-    driven bidirectionally in it, and no channel, port or link reset is
-    applied.
-15. The token share test measures delivered read beats at the tenant ports;
-    its largest full-run window error was +5.0%, at the limit.
-16. decouple_low_share_drain fails and is a listed miss in `TB_KNOWN_MISSES`.
-    A decoupled low-share port flushes its queued chunks as specified, but
-    reports drained 15.5 us after the decouple against the specification's
-    2.6 us, because the port's read reorder buffer steps through every beat
-    of each ended read burst, two beats every three cycles, before it frees
-    the slot. The 1 ms link-drop limit holds, but the link-drop timeline of
-    the specification (7.7 us) does not.
+1. The design is 72,758 LUT4 equivalents against the estimate of 51,400, 87%
+   of the device (commit 8632f11). The port front end is 4,494 a copy
+   against 2,200: the 32-entry fully associative micro-TLB, eight burst
+   slots with per-ID order, the stream match and, since this release, the
+   registered acceptance and the trace records (`runs/01-port-area.md`).
+   The crossbar grew to 7,708 with the stride arbiter, and the trace unit,
+   register files, engines and RGMII ports are also above their estimates.
+   Neither is padded or cut to match.
+2. Place and route of commit 59199b9 (70,727 LUT4 equivalents, the links,
+   the trace sources and the registered acceptance, before the stride
+   arbiter) did not finish routing. After about 6,500 s of routing, 28,000
+   to 50,000 of 344,000 arcs were still unrouted on the four seeds with
+   about 500 overused wires, against 2,415 to 4,603 s for the whole route
+   at 76% fill (`runs/15-congested-route.md`). Seeds 1, 2 and 4 were
+   stopped to free the machine; @SEED3@ The placer's estimates put the core
+   at 46.2 to 52.2 MHz. No routed timing figure exists for the current
+   design, so the release timing bar is not met. The last complete run
+   (commit 93c74d7, without the links) met every clock on every seed.
+3. Hold is read from nextpnr's own check, whose model gives every flop on a
+   global clock zero skew, takes the slow pip delays as the minimum and does
+   not relate the PLL outputs, so there is no fast-corner hold figure and
+   I/O hold is not checked (`runs/10-hold-check.md`).
+4. token_share_bytes fails and is a listed miss. Its admitted-chunk measure,
+   the specification's, passes within 2.9% (3.1% at full length) after the
+   change to stride scheduling, but its per-direction byte measures at the
+   tenant ports exceed 5% in the write and mixed phases, because W data
+   enters the write buffer ahead of admission, a 512-byte burst is 3% of a
+   small share, and per-direction shares fall to 17 chunks. Shares under
+   about 20 chunks per window cannot meet 5% with any arbiter that admits
+   whole chunks (specification, section 7.4).
+5. link_drop_midtraffic fails and is a listed miss. Its check holds every
+   other port to its own delivered bytes in the 100 us before the drop, but
+   the links' demand follows the peer's random operations and the engines
+   take the share the links leave, so an engine's rate moves by up to 35%
+   with no drop while the share rule holds within 0.8% in every qualifying
+   window. The check does not follow from the specification and is to be
+   replaced by the share rule across the drop. The drop itself ends every
+   outstanding operation within 7.1 us.
+6. With a random 50/50 mix of 1 KB READs and WRITEs, a link carries only 55
+   to 89 MB/s per direction with the engines running, because a random
+   draw overloads one direction in some windows and a READ and a WRITE to
+   one page wait for each other. link_full_rate alternates READs and WRITEs
+   on separate pages and measures 105.7 to 108.6 MB/s each way.
+7. When all eight ports fault at once, the longest wait of a presented
+   fault record was 14 core cycles, one under the 15-cycle limit, so no
+   record was lost and CNT_LOST stayed 0. The loss path is checked only by
+   the port and trace unit benches.
+8. The USB FIFO pins are clocked straight from the device's clock with no
+   deskew, and no interface's I/O timing has been checked after routing.
+   The SDRAM read capture hold margin is 0.3 ns on assumed part figures.
+   The RGMII MAC's timing out of context excludes its pin cells, and its
+   transmit start entries cross through their own FIFO, which relies on a
+   routed-delay bound that is not checked.
+9. Pages of one context whose VPN[35:9] differ in four or more of the
+   folded bits can still share a micro-TLB tag and displace each other
+   (more L2 lookups, never a wrong translation).
+10. A loss of PLL A lock also resets both RGMII domains and clears
+    RGMII_CTRL, so the PHYs stay in reset until the host writes bit 0 again,
+    and the SDRAM controllers do not refresh during the loss, so DRAM
+    contents are not kept across it on a board. A packet that the host sends
+    during the delay of USB_RESET can be cut, and the reset's start logic
+    rests on two synchronized flags whose order is argued, not proven.
+11. A late response on a reused ID after an engine abandon is taken as the
+    new burst's response (tested by late_response_reused_id, as the
+    interface specification allows). A SEED written while an engine is busy
+    changes the bursts in flight.
+12. A MEM_READ response's status covers only its first 16 chunks. A write
+    that re-translates after an invalidation and then faults keeps the
+    chunks it issued before, so part of it can land with a SLVERR response.
+13. trace_force, trace_live_readback and trace_wrap pass alone but fail in
+    the sharded suite after the tests before them, and are listed misses.
+    trace_force reads TRACE_DROPPED one above the log's bound in its forced
+    capture with TRACE_POST 0, whose cause is not found. trace_live_readback
+    saw no live read meet the write of its entry, so it depends on timing
+    that the order of tests changes. trace_wrap's trigger did not stop the
+    capture within 200 us. The top-level trace tests use bypass contexts, so the hit, miss, walk,
+    fill and invalidation records are checked only by the unit benches, and
+    the fault give-up record only by the port unit bench.
+14. Not run at the current commit: line coverage, the netlist smoke test,
+    the full-length suite as a whole (`make tb-full`; the link, port and
+    reset tests were each run with +full on their own), one `make ooc` over
+    all units, the Murphi models (unchanged) and the clock-crossing bounds
+    in routed delays, which no run has checked.
