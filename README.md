@@ -79,7 +79,7 @@ Each row names the commit and run its figures come from.
 | Four-state reset check | `make four-state` passes with the RGMII links built: no output pin unknown after the board reset in Icarus; its planted fault is caught (commit 8632f11) |
 | Synthesis and pack | 72,758 LUT4 equivalents (87% of the device), 113 EBR (commit 8632f11, `make synth`); @PACK@ |
 | Unit timing | Out of context against a third above each clock, each run on its own change: port 101.6 MHz, trace 110.6, request engine 99.5, crossbar 83.5, RGMII framing 115.3, L2 127.1, walker 92.6 against 66.7 MHz; RGMII MAC eth_tx 170.9 to 176.7, eth_rx 186.7 to 199.4 and core 185.1 MHz against 166.7 and 66.7 MHz (pin cells excluded); SDRAM channel 129.4 to 138.2 MHz against 133.3 MHz (`runs/08`, `runs/11`, `runs/12`, `runs/13`). No single `make ooc` has run at one commit with all of them |
-| Place and route | No routed figure for the current design. The run at commit 59199b9 (91% of the logic cells) did not finish routing (known issue 2, `runs/15-congested-route.md`). The last complete run, at commit 93c74d7 without the links, met every clock on all four seeds (`runs/09-reset-synchronizers.md`) |
+| Place and route | No routed figure for the current design. The run at commit 59199b9 (91% of the logic cells) did not finish routing (known issue 2, `runs/15-congested-route.md`). The last complete run, at commit 93c74d7 without the links, met every clock on all four seeds (`runs/09-reset-synchronizers.md`, with its placement drawn by unit in `runs/09-placement-seed1-units.png`) |
 | Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Read that way, the four seeds of commit 93c74d7 have 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
 | Planted faults | Five active rows caught, one listed as equivalent |
 

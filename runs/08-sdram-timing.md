@@ -81,10 +81,9 @@ Info: Max frequency for clock                '$glbnet$sdram_clk': 106.92 MHz (PA
 Info: Max frequency for clock                  '$glbnet$cfg_clk': 59.57 MHz (PASS at 50.00 MHz)
 ```
 
-![Placement density, seed 1](08-placement-seed1.png)
-
-The picture is drawn from seed 1's text configuration by
-`scripts/placement_png.py`, which reports 10,358 of 10,455 logic tiles in use.
+The placement picture of this run, drawn from seed 1's text configuration,
+showed 10,358 of 10,455 logic tiles in use in one colour. It was replaced by
+the picture by unit in run 09.
 
 ## Not checked
 

@@ -44,6 +44,20 @@ Info: Max frequency for clock                  '$glbnet$cfg_clk': 55.53 MHz (PAS
 
 ## Not checked
 
-Hold, for the reason given in run 08, I/O timing, and the routed bounds of
-the clock crossings. No placement picture was drawn for this run; the one of
-run 08 is kept.
+Hold, for the reason given in run 08 (read again in run 10), I/O timing, and
+the routed bounds of the clock crossings.
+
+## Placement by unit
+
+The routed outputs of this run hold no cell names, so seed 1 was placed once
+more with the same netlist, constraints and seed (`--no-route --write`). The
+netlist and constraints hash to this run's input digest, the placer log
+matched to its last iteration (wire length 433,421), and its 10,313 occupied
+logic tiles are those of seed 1's configuration. `scripts/placement_png.py`
+draws it by unit, with the used pins and their banks.
+
+![Placement of seed 1 by unit](09-placement-seed1-units.png)
+
+The ports fill the middle and bottom of the device, the request engines sit
+on the right beside the SDRAM banks 2 and 3, and the crossbar between them.
+The RGMII links, then placeholders, take 20 tiles by banks 6 and 7.
