@@ -138,6 +138,8 @@ module tb_rgmii_peer #(
     reg         restart_active;
     real        restart_due;
     real        settle_until;
+    reg         report_settle;
+    integer     settled_ops;
     reg         wrong_old;
     reg         wrong_mode;
 
@@ -1040,7 +1042,7 @@ module tb_rgmii_peer #(
                     ghost_count = ghost_count + 1;
                 end
             end
-            settle_report(report_session, report_executed, report_issued);
+            if (!report_settle) settle_report(report_session, report_executed, report_issued);
             discard_sent;
             k = ghost_count;
             replay_clear;
@@ -1176,10 +1178,8 @@ module tb_rgmii_peer #(
     // A SYNC settles the operations of the session it reports (Barbet
     // Interface Specification, section 10.5, rule 6). Those below its
     // acknowledge ran in full, so they end as done, with a reply status that
-    // is not known.
-    reg     report_settle;
-    integer settled_ops;
-
+    // is not known. In this mode every other sent operation fails, as in the
+    // link model, in place of the resend that settle_report makes.
     initial begin
         report_settle = 1'b0;
         settled_ops   = 0;
