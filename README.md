@@ -30,7 +30,7 @@ nextpnr's own hold check fires on a small design with a late capture clock
 testbench in Verilator (51 tests in twelve shards, the listed misses
 in `TB_KNOWN_MISSES`, and 14 planted bench errors) and Icarus (7 tests),
 synthesizes the whole FPGA design and packs it with nextpnr, and runs the
-planted-fault table `tests/cases/planted_faults.tsv`. @CITIME@
+planted-fault table `tests/cases/planted_faults.tsv`. A clean clone took 13.9 minutes on this machine at commit 2fc802f, with its steps side by side.
 
 ## Other targets
 
@@ -72,13 +72,13 @@ Each row names the commit and run its figures come from.
 | Protocol models | Translation, pipeline and link models pass `make model`, each under 75 s (commit e73845d) |
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks, stride-scheduled arbiters, trace capture with eleven record sources |
 | Shell | SDRAM channels, host bridge with its self-timed usb reset, request engines, both RGMII links (MAC, framing, replay, sessions, link drop), clocks and pins built |
-| Top-level testbench | 46 of 51 tests pass in Verilator in twelve shards; token_share_bytes, link_drop_midtraffic, trace_force, trace_live_readback and trace_wrap fail and are listed misses (known issues 4, 5 and 13); 7 of 7 pass in Icarus; the 14 planted bench errors are caught (commit 38a0db4). Both links carry 105.7 to 108.6 MB/s each way at full length with the engines running, and a link drop ends every outstanding operation in 5.3 to 7.1 us |
-| Model counterexample cases | 19 of 19 pass `make tb-models`: seven translation cases at the top level with forced holds, seven on the port and L2 case benches, and the five link cases through the RGMII peer; `make tb-models-planted` catches 16 of 16 (@MODELCOMMIT@) |
+| Top-level testbench | 46 of 51 tests pass in Verilator in twelve shards; token_share_bytes, link_drop_midtraffic, trace_force, trace_live_readback and trace_wrap fail and are listed misses (known issues 4, 5 and 13); 7 of 7 pass in Icarus; the 14 planted bench errors are caught (commit 38a0db4, and the clean-clone CI run at commit 2fc802f). Both links carry 105.7 to 108.6 MB/s each way at full length with the engines running, and a link drop ends every outstanding operation in 5.3 to 7.1 us |
+| Model counterexample cases | 19 of 19 pass `make tb-models`: seven translation cases at the top level with forced holds, seven on the port and L2 case benches, and the five link cases through the RGMII peer; `make tb-models-planted` catches 16 of 16 (commit 1961a62) |
 | Line coverage | Not rerun since commit 93c74d7, where the CI suite reached 96.2% of the 3,225 RTL lines that carry a Verilator line-coverage point (bar 90%). The RGMII, trace and reset RTL added since has no coverage figure |
 | Netlist smoke test | Not rerun since commit 93c74d7, where 6 of 6 steps passed on the synthesized netlist and its planted LUT fault failed |
 | Four-state reset check | `make four-state` passes with the RGMII links built: no output pin unknown after the board reset in Icarus; its planted fault is caught (commit 8632f11) |
-| Synthesis and pack | 72,758 LUT4 equivalents (87% of the device), 113 EBR (commit 8632f11, `make synth`); @PACK@ |
-| Unit timing | Out of context against a third above each clock, each run on its own change: port 101.6 MHz, trace 110.6, request engine 99.5, crossbar 83.5, RGMII framing 115.3, L2 127.1, walker 92.6 against 66.7 MHz; RGMII MAC eth_tx 170.9 to 176.7, eth_rx 186.7 to 199.4 and core 185.1 MHz against 166.7 and 66.7 MHz (pin cells excluded); SDRAM channel 129.4 to 138.2 MHz against 133.3 MHz (`runs/08`, `runs/11`, `runs/12`, `runs/13`). No single `make ooc` has run at one commit with all of them |
+| Synthesis and pack | 72,758 LUT4 equivalents (87% of the device), 113 EBR (commit 8632f11, `make synth`); packs for the device in the clean-clone CI run at commit 2fc802f |
+| Unit timing | Out of context against a third above each clock, each run on its own change: port 106.7 MHz, trace 110.6, request engine 99.5, crossbar 83.5, RGMII framing 115.3, L2 127.1, walker 92.6 against 66.7 MHz; RGMII MAC eth_tx 170.9 to 176.7, eth_rx 186.7 to 199.4 and core 185.1 MHz against 166.7 and 66.7 MHz (pin cells excluded); SDRAM channel 129.4 to 138.2 MHz against 133.3 MHz (`runs/08`, `runs/11`, `runs/12`, `runs/13`). No single `make ooc` has run at one commit with all of them |
 | Place and route | No routed figure for the current design. The run at commit 59199b9 (91% of the logic cells) did not finish routing (known issue 2, `runs/15-congested-route.md`). The last complete run, at commit 93c74d7 without the links, met every clock on all four seeds (`runs/09-reset-synchronizers.md`, with its placement drawn by unit in `runs/09-placement-seed1-units.png`) |
 | Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Read that way, the four seeds of commit 93c74d7 have 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
 | Planted faults | Five active rows caught, one listed as equivalent |
@@ -120,8 +120,10 @@ Each item below is open, with its reason.
    to 50,000 of 344,000 arcs were still unrouted on the four seeds with
    about 500 overused wires, against 2,415 to 4,603 s for the whole route
    at 76% fill (`runs/15-congested-route.md`). Seeds 1, 2 and 4 were
-   stopped to free the machine; @SEED3@ The placer's estimates put the core
-   at 46.2 to 52.2 MHz. No routed timing figure exists for the current
+   stopped to free the machine, and seed 3 was still routing, with 11,920
+   arcs unrouted after 8,450 s, when this list was written. The placer's
+   estimates put the core at 46.2 to 52.2 MHz and eth_tx at 81.9 to 155.2
+   MHz against 125. No routed timing figure exists for the current
    design, so the release timing bar is not met. The last complete run
    (commit 93c74d7, without the links) met every clock on every seed.
 3. Hold is read from nextpnr's own check, whose model gives every flop on a

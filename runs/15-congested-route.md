@@ -39,7 +39,8 @@ seed 4:   884000 |  300455  581139 |  530  469 |  49895 |  23.55  6462.85
 
 Run 09 routed each seed completely in 2,415 to 4,603 s. Seeds 1, 2 and 4
 were stopped at the lines above to free the machine for the tests, and
-seed 3 was left to run on. @SEED3@
+seed 3 was left to run on. It still had 11,920 arcs unrouted after 8,450 s
+when this record was written.
 
 ## Cause and what follows
 
