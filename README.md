@@ -79,7 +79,7 @@ Each row names the commit and run its figures come from.
 | Four-state reset check | `make four-state` passes with the RGMII links built: no output pin unknown after the board reset in Icarus; its planted fault is caught (commit 8632f11) |
 | Synthesis and pack | 72,758 LUT4 equivalents (87% of the device), 113 EBR (commit 8632f11, `make synth`); packs for the device in the clean-clone CI run at commit 2fc802f |
 | Unit timing | Out of context against a third above each clock, each run on its own change: port 106.7 MHz, trace 110.6, request engine 99.5, crossbar 83.5, RGMII framing 115.3, L2 127.1, walker 92.6 against 66.7 MHz; RGMII MAC eth_tx 170.9 to 176.7, eth_rx 186.7 to 199.4 and core 185.1 MHz against 166.7 and 66.7 MHz (pin cells excluded); SDRAM channel 129.4 to 138.2 MHz against 133.3 MHz (`runs/08`, `runs/11`, `runs/12`, `runs/13`). No single `make ooc` has run at one commit with all of them |
-| Place and route | No routed figure for the current design. The run at commit 59199b9 (91% of the logic cells) did not finish routing (known issue 2, `runs/15-congested-route.md`). The last complete run, at commit 93c74d7 without the links, met every clock on all four seeds (`runs/09-reset-synchronizers.md`, with its placement drawn by unit in `runs/09-placement-seed1-units.png`) |
+| Place and route | The run at commit 59199b9 (91% of the logic cells, before the stride arbiter) routed only seed 3, in 9,873 s: core 68.05, SDRAM 132.3, USB 131.3, eth_tx 169.7, eth_rx 164.9 and 170.0 MHz, every clock met, 0 hold violations in nextpnr's model. Seeds 1, 2 and 4 were stopped unrouted, so the release bar is not met (known issue 2, `runs/15-congested-route.md`, placement by unit in `runs/15-placement-seed3-units.png`). The last four-seed run, at commit 93c74d7 without the links, met every clock on all seeds (`runs/09-reset-synchronizers.md`) |
 | Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Read that way, the four seeds of commit 93c74d7 have 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
 | Planted faults | Five active rows caught, one listed as equivalent |
 
@@ -116,16 +116,14 @@ Each item below is open, with its reason.
    Neither is padded or cut to match.
 2. Place and route of commit 59199b9 (70,727 LUT4 equivalents, the links,
    the trace sources and the registered acceptance, before the stride
-   arbiter) did not finish routing. After about 6,500 s of routing, 28,000
-   to 50,000 of 344,000 arcs were still unrouted on the four seeds with
-   about 500 overused wires, against 2,415 to 4,603 s for the whole route
-   at 76% fill (`runs/15-congested-route.md`). Seeds 1, 2 and 4 were
-   stopped to free the machine, and seed 3 was still routing, with 11,920
-   arcs unrouted after 8,450 s, when this list was written. The placer's
-   estimates put the core at 46.2 to 52.2 MHz and eth_tx at 81.9 to 155.2
-   MHz against 125. No routed timing figure exists for the current
-   design, so the release timing bar is not met. The last complete run
-   (commit 93c74d7, without the links) met every clock on every seed.
+   arbiter) congests at 91% of the logic cells. After about 6,500 s of
+   routing, 28,000 to 50,000 of 344,000 arcs were still unrouted on the four
+   seeds with about 500 overused wires, against 2,415 to 4,603 s for the
+   whole route at 76% fill. Seeds 1, 2 and 4 were stopped to free the
+   machine. Seed 3 finished after 9,873 s and met every clock (core 68.05
+   MHz), but the committed seed has no routed figure, so the release timing
+   bar is not met (`runs/15-congested-route.md`). The current design, with
+   the stride arbiter, has not been placed.
 3. Hold is read from nextpnr's own check, whose model gives every flop on a
    global clock zero skew, takes the slow pip delays as the minimum and does
    not relate the PLL outputs, so there is no fast-corner hold figure and

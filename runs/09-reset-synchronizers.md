@@ -54,10 +54,5 @@ more with the same netlist, constraints and seed (`--no-route --write`). The
 netlist and constraints hash to this run's input digest, the placer log
 matched to its last iteration (wire length 433,421), and its 10,313 occupied
 logic tiles are those of seed 1's configuration. `scripts/placement_png.py`
-draws it by unit, with the used pins and their banks.
-
-![Placement of seed 1 by unit](09-placement-seed1-units.png)
-
-The ports fill the middle and bottom of the device, the request engines sit
-on the right beside the SDRAM banks 2 and 3, and the crossbar between them.
-The RGMII links, then placeholders, take 20 tiles by banks 6 and 7.
+drew it by unit to check the script. The one committed picture is now that of
+run 15.

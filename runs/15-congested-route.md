@@ -1,4 +1,4 @@
-# 15 Place and route at 91% logic cells: the route does not finish
+# 15 Place and route at 91% of the logic cells: one seed of four routes
 
 ## Run
 
@@ -39,8 +39,29 @@ seed 4:   884000 |  300455  581139 |  530  469 |  49895 |  23.55  6462.85
 
 Run 09 routed each seed completely in 2,415 to 4,603 s. Seeds 1, 2 and 4
 were stopped at the lines above to free the machine for the tests, and
-seed 3 was left to run on. It still had 11,920 arcs unrouted after 8,450 s
-when this record was written.
+seed 3 was left to run on. It finished routing after 9,873 s and met every
+clock, with 0 hold violations in nextpnr's model (read as in run 10).
+
+| Domain | Target | Seed 3 routed |
+|---|---|---|
+| core (`$glbnet$cfg_clk`) | 50 | 68.05 |
+| sdram | 100 | 132.26 |
+| usb | 100 | 131.30 |
+| eth_tx | 125 | 169.66 |
+| eth_rx0 | 125 | 164.88 |
+| eth_rx1 | 125 | 170.01 |
+
+```
+Info: Routing complete.
+Info: Router1 time 9872.61s
+Info: Max frequency for clock                  '$glbnet$cfg_clk': 68.05 MHz (PASS at 50.00 MHz)
+```
+
+![Placement of seed 3 by unit](15-placement-seed3-units.png)
+
+The RGMII links sit on the left beside banks 6 and 7, the request engines
+on the right beside the SDRAM banks, the crossbar between them, and the
+ports fill the rest.
 
 ## Cause and what follows
 
@@ -55,5 +76,7 @@ followed this run adds about 2,000 LUT4 equivalents.
 
 ## Not checked
 
-No routed timing, hold figure, placement picture or bitstream exists for
-this run.
+Seeds 1, 2 and 4 have no routed figure, so the release bar (the committed
+seed and one other met) is not met. No bitstream was packed from seed 3, and
+the design that followed (the stride arbiter, about 2,000 more LUT4
+equivalents) has not been placed.
