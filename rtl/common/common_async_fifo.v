@@ -13,8 +13,9 @@
 // wr_level and rd_level are meaningful only while the side is active.
 
 module common_async_fifo #(
-  parameter WIDTH      = 8,
-  parameter DEPTH_LOG2 = 4
+  parameter WIDTH        = 8,
+  parameter DEPTH_LOG2   = 4,
+  parameter OUTPUT_STAGE = 0
 ) (
   input                   wr_clk,
   input                   wr_rst_n,
@@ -192,10 +193,13 @@ module common_async_fifo #(
 
   reg              out_valid;
   reg  [WIDTH-1:0] out_data;
+  reg              mem_valid;
+  reg  [WIDTH-1:0] mem_data;
 
   wire r_has   = (r_gray != w_gray_rs);
   wire r_pop   = rd_valid && rd_ready;
-  wire r_fetch = !r_held && r_has && (!out_valid || rd_ready);
+  wire r_move;
+  wire r_fetch = !r_held && r_has && (OUTPUT_STAGE ? (!mem_valid || r_move) : (!out_valid || rd_ready));
 
   always @(posedge rd_clk)
     if (r_flush) begin
@@ -208,21 +212,62 @@ module common_async_fifo #(
 
   always @(posedge rd_clk)
     if (r_fetch)
-      out_data <= mem[r_bin[A-1:0]];
+      mem_data <= mem[r_bin[A-1:0]];
 
-  always @(posedge rd_clk or negedge rd_rst_n)
-    if (!rd_rst_n)
-      out_valid <= 1'b0;
-    else if (r_flush)
-      out_valid <= 1'b0;
-    else if (r_fetch)
-      out_valid <= 1'b1;
-    else if (r_pop)
-      out_valid <= 1'b0;
+  // Output stage
+  // With OUTPUT_STAGE set, the memory's read register feeds a second
+  // register, so the reader's logic never sees the block RAM's slow
+  // clock-to-output. The stage adds one cycle of latency, not a bubble.
+  generate
+    if (OUTPUT_STAGE) begin : g_stage
+      assign r_move = mem_valid && !r_held && (!out_valid || rd_ready);
+
+      always @(posedge rd_clk or negedge rd_rst_n)
+        if (!rd_rst_n)
+          mem_valid <= 1'b0;
+        else if (r_flush)
+          mem_valid <= 1'b0;
+        else if (r_fetch)
+          mem_valid <= 1'b1;
+        else if (r_move)
+          mem_valid <= 1'b0;
+
+      always @(posedge rd_clk)
+        if (r_move)
+          out_data <= mem_data;
+
+      always @(posedge rd_clk or negedge rd_rst_n)
+        if (!rd_rst_n)
+          out_valid <= 1'b0;
+        else if (r_flush)
+          out_valid <= 1'b0;
+        else if (r_move)
+          out_valid <= 1'b1;
+        else if (r_pop)
+          out_valid <= 1'b0;
+    end else begin : g_direct
+      assign r_move = 1'b0;
+
+      always @(*) begin
+        mem_valid = 1'b0;
+        out_data  = mem_data;
+      end
+
+      always @(posedge rd_clk or negedge rd_rst_n)
+        if (!rd_rst_n)
+          out_valid <= 1'b0;
+        else if (r_flush)
+          out_valid <= 1'b0;
+        else if (r_fetch)
+          out_valid <= 1'b1;
+        else if (r_pop)
+          out_valid <= 1'b0;
+    end
+  endgenerate
 
   assign rd_valid  = out_valid && !r_held;
   assign rd_data   = out_data;
-  assign rd_level  = gray2bin(w_gray_rs) - r_bin + {{A{1'b0}}, out_valid};
+  assign rd_level  = gray2bin(w_gray_rs) - r_bin + {{A{1'b0}}, out_valid} + {{A{1'b0}}, mem_valid};
   assign rd_active = !r_held;
 
 endmodule

@@ -120,7 +120,7 @@ module shell_rgmii_mac #(
     else if (tx_push)
       tx_written <= tx_last ? 3'd0 : (tx_written == 3'd4) ? 3'd4 : tx_written + 3'd1;
 
-  common_async_fifo #(.WIDTH(TX_WIDTH), .DEPTH_LOG2(TX_DEPTH_LOG2)) u_tx_fifo (
+  common_async_fifo #(.WIDTH(TX_WIDTH), .DEPTH_LOG2(TX_DEPTH_LOG2), .OUTPUT_STAGE(1)) u_tx_fifo (
     .wr_clk    (core_clk),
     .wr_rst_n  (core_rst_n),
     .wr_valid  (tx_push),
@@ -531,12 +531,13 @@ module shell_rgmii_mac #(
   // keep the link up for the whole limit after the last edge.
   localparam [7:0] SILENCE_LAST = SILENCE_CYCLES + 2;
 
-  (* ASYNC_REG = "TRUE" *) reg [1:0] activity_sync;
-  reg                              activity_seen;
-  reg [7:0]                        silence;
-
-  always @(posedge core_clk)
-    activity_sync <= {activity_sync[0], rx_divider[3]};
+  // The activity, frame and underrun synchronizers carry no reset, so a
+  // core reset neither counts an edge nor loses one that is on its way.
+  wire      activity_sync;
+  wire      frame_sync;
+  wire      underrun_sync;
+  reg       activity_seen;
+  reg [7:0] silence;
 
   always @(posedge core_clk)
     if (!core_rst_n) begin
@@ -544,8 +545,8 @@ module shell_rgmii_mac #(
       silence       <= 8'd0;
       link_up       <= 1'b0;
     end else begin
-      activity_seen <= activity_sync[1];
-      if (activity_seen != activity_sync[1]) begin
+      activity_seen <= activity_sync;
+      if (activity_seen != activity_sync) begin
         silence <= 8'd0;
         link_up <= 1'b1;
       end else if (silence == SILENCE_LAST) begin
@@ -580,30 +581,30 @@ module shell_rgmii_mac #(
 
   // Frame starts and underruns are at least 84 byte times apart, far slower
   // than the three core cycles a toggle synchronizer needs.
-  (* ASYNC_REG = "TRUE" *) reg [1:0] frame_sync;
-  (* ASYNC_REG = "TRUE" *) reg [1:0] underrun_sync;
-  reg                              frame_seen;
-  reg                              underrun_seen;
-  reg [15:0]                       frame_count;
-  reg [15:0]                       underrun_count;
+  common_sync2 #(.WIDTH(3)) u_sync_events (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     ({rx_divider[3], rx_frame_toggle, tx_underrun_toggle}),
+    .q     ({activity_sync, frame_sync, underrun_sync})
+  );
 
-  always @(posedge core_clk) begin
-    frame_sync    <= {frame_sync[0], rx_frame_toggle};
-    underrun_sync <= {underrun_sync[0], tx_underrun_toggle};
-  end
+  reg        frame_seen;
+  reg        underrun_seen;
+  reg [15:0] frame_count;
+  reg [15:0] underrun_count;
 
   always @(posedge core_clk)
     if (!core_rst_n) begin
-      frame_seen     <= frame_sync[1];
-      underrun_seen  <= underrun_sync[1];
+      frame_seen     <= frame_sync;
+      underrun_seen  <= underrun_sync;
       frame_count    <= 16'd0;
       underrun_count <= 16'd0;
     end else begin
-      frame_seen    <= frame_sync[1];
-      underrun_seen <= underrun_sync[1];
-      if (frame_seen != frame_sync[1])
+      frame_seen    <= frame_sync;
+      underrun_seen <= underrun_sync;
+      if (frame_seen != frame_sync)
         frame_count <= frame_count + 16'd1;
-      if ((underrun_seen != underrun_sync[1]) && (underrun_count != 16'hFFFF))
+      if ((underrun_seen != underrun_sync) && (underrun_count != 16'hFFFF))
         underrun_count <= underrun_count + 16'd1;
     end
 
