@@ -296,8 +296,9 @@ In this release the subsystem raises rb_ack in the third configuration cycle
 of a transfer, counting the first cycle with rb_req, and in the sixth for
 0x1000 to 0x13FF, which it passes to the trace unit. The shell registers and
 the request engines raise it in the second. After the core reset the
-subsystem acknowledges nothing for 512 configuration cycles while it clears
-the RAM copy of the stream table and contexts that answers their reads.
+subsystem acknowledges nothing for 512 configuration cycles while it sets to
+their reset values the RAM copy that answers reads of its read-write
+registers and the RAM that holds the context page numbers.
 
 The host bridge drives a 20-bit byte address (rb_addr bits 19:2). The top
 sends addresses with bit 16 clear to the subsystem and addresses with bit 16

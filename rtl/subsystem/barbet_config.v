@@ -25,11 +25,12 @@ module barbet_config #(
   output [32*4-1:0]    smr_ctx,
   output [15:0]        ctx_enable,
   output [15:0]        ctx_bypass,
-  output [16*36-1:0]   ctx_root_ppn,
-  output [16*36-1:0]   ctx_vbase,
-  output [16*36-1:0]   ctx_vlimit,
-  output [16*36-1:0]   ctx_obase,
-  output [16*36-1:0]   ctx_olimit,
+  input  [3:0]         ctx_select,
+  output [35:0]        ctx_root_ppn,
+  output [35:0]        ctx_vbase,
+  output [35:0]        ctx_vlimit,
+  output [35:0]        ctx_obase,
+  output [35:0]        ctx_olimit,
 
   // ports
   output [7:0]         port_decouple,
@@ -91,7 +92,6 @@ module barbet_config #(
   reg  [32*4-1:0]  smr_ctx_r;
   reg  [15:0]      ctx_enable_r;
   reg  [15:0]      ctx_bypass_r;
-  reg  [16*36-1:0] ctx_root_r, ctx_vbase_r, ctx_vlimit_r, ctx_obase_r, ctx_olimit_r;
 
   reg  [7:0]       port_ctrl_decouple;
   reg  [7:0]       port_ctrl_reset;
@@ -147,6 +147,8 @@ module barbet_config #(
   wire        area_port     = access_addr[15:8]  == 8'h01;
   wire        area_smr      = access_addr[15:8]  == 8'h04;
   wire        area_ctx      = access_addr[15:10] == 6'b000010;
+  wire        area_misc_rw  = access_addr[7:0] == 8'h14 || access_addr[7:0] == 8'h18 ||
+                              access_addr[7:0] == 8'h40;
   wire [2:0]  port_index    = access_addr[7:5];
   wire [2:0]  port_reg      = access_addr[4:2];
   wire [4:0]  smr_index     = access_addr[7:3];
@@ -201,8 +203,6 @@ module barbet_config #(
     case (access_addr[7:0])
       8'h00:   misc_value = ID_VALUE;
       8'h04:   misc_value = CONFIG_VALUE;
-      8'h14:   misc_value = {inv_va_lo, 12'd0};
-      8'h18:   misc_value = {16'd0, inv_va_hi};
       8'h1C:   misc_value = {30'd0, inv_overrun, inv_busy_r};
       8'h20:   misc_value = {fq_dropped, 10'd0, fq_count};
       8'h24:   misc_value = {fq_head_valid, 4'd0, fq_head[23:22], fq_head[21:18], fq_head[17],
@@ -210,7 +210,6 @@ module barbet_config #(
                             & {32{fq_head_valid}};
       8'h28:   misc_value = fq_head[55:24] & {32{fq_head_valid}};
       8'h2C:   misc_value = {16'd0, fq_head[71:56]} & {32{fq_head_valid}};
-      8'h40:   misc_value = {30'd0, chan_ctrl};
       8'h44:   misc_value = {30'd0, chan_up};
       default: misc_value = 32'd0;
     endcase
@@ -220,17 +219,16 @@ module barbet_config #(
     port_value = 32'd0;
     for (i = 0; i < 8; i = i + 1)
       if (port_index == i[2:0])
-        case (port_reg)
-          3'd0:    port_value = {30'd0, port_ctrl_reset[i], port_ctrl_decouple[i]};
-          3'd1:    port_value = {28'd0, port_cleared[i], port_decouple_r[i], link_up[i], port_drained[i]};
-          3'd2:    port_value = {24'd0, port_weight_r[i*8 +: 8]};
-          default: port_value = 32'd0;
-        endcase
+        port_value = {28'd0, port_cleared[i], port_decouple_r[i], link_up[i], port_drained[i]};
 
-    if (area_misc)
+    if (area_misc && area_misc_rw)
+      read_value = shadow_q;
+    else if (area_misc)
       read_value = misc_value;
-    else if (area_port)
+    else if (area_port && port_reg == 3'd1)
       read_value = port_value;
+    else if (area_port && (port_reg == 3'd0 || port_reg == 3'd2))
+      read_value = shadow_q;
     else if (area_smr || area_ctx)
       read_value = shadow_q;
     else
@@ -238,29 +236,48 @@ module barbet_config #(
   end
 
   // --------------------------------------------------------------------------
-  // Table read-back copy
+  // Register read-back copy
   // --------------------------------------------------------------------------
 
-  // The stream table and contexts are also written into a RAM that answers
-  // reads, which avoids a read multiplexer over some 3,700 register bits. The
-  // RAM is cleared by a sweep after reset, and the bus waits for it.
+  // Every register that the host writes and reads back unchanged is also
+  // written into a RAM that answers its reads, which avoids a read
+  // multiplexer over the stream table, the contexts and the port registers.
+  // The RAM is swept to the reset values after reset, and the bus waits for
+  // it.
   reg  [31:0] shadow_mem [0:511];
   reg  [8:0]  init_index;
   reg  [8:0]  shadow_write_index;
   reg  [31:0] shadow_write_data;
   reg         shadow_write;
 
-  // word index: contexts at 256 + 16 * context + field, stream entries at 2 * entry + word
-  wire [8:0]  shadow_read_index = (byte_addr[15:10] == 6'b000010) ? {1'b1, byte_addr[9:2]}
-                                                                   : {3'b000, byte_addr[7:2]};
+  // word index: contexts at 256 + word, stream entries at 128 + word, port
+  // registers at 64 + word, subsystem registers at word
+  function [8:0] shadow_slot(input [11:2] address);
+    shadow_slot = address[11] ? {1'b1, address[9:2]} : {1'b0, address[10], address[8], address[7:2]};
+  endfunction
+
+  wire [8:0]  shadow_read_index = shadow_slot(byte_addr[11:2]);
+  wire        init_weight       = init_index[8:6] == 3'b001 && init_index[2:0] == 3'd2;
 
   always @* begin
     shadow_write       = 1'b0;
-    shadow_write_index = area_ctx ? {1'b1, ctx_index, ctx_field} : {3'b000, smr_index, access_addr[2]};
+    shadow_write_index = shadow_slot(access_addr[11:2]);
     shadow_write_data  = 32'd0;
     if (initializing) begin
       shadow_write       = 1'b1;
       shadow_write_index = init_index;
+      shadow_write_data  = init_weight ? 32'd16 : 32'd0;
+    end else if (write_now && area_misc && area_misc_rw) begin
+      shadow_write = 1'b1;
+      if (access_addr[7:0] == 8'h14)
+        shadow_write_data = {access_data[31:12], 12'd0};
+      else if (access_addr[7:0] == 8'h18)
+        shadow_write_data = {16'd0, access_data[15:0]};
+      else
+        shadow_write_data = {30'd0, access_data[1:0]};
+    end else if (write_now && area_port && (port_reg == 3'd0 || port_reg == 3'd2)) begin
+      shadow_write      = 1'b1;
+      shadow_write_data = port_reg[1] ? {24'd0, access_data[7:0]} : {30'd0, access_data[1:0]};
     end else if (write_now && area_smr) begin
       shadow_write      = 1'b1;
       shadow_write_data = access_addr[2] ? {28'd0, access_data[3:0]}
@@ -311,11 +328,6 @@ module barbet_config #(
         smr_ctx_r          <= {32*4{1'b0}};
         ctx_enable_r       <= 16'd0;
         ctx_bypass_r       <= 16'd0;
-        ctx_root_r         <= {16*36{1'b0}};
-        ctx_vbase_r        <= {16*36{1'b0}};
-        ctx_vlimit_r       <= {16*36{1'b0}};
-        ctx_obase_r        <= {16*36{1'b0}};
-        ctx_olimit_r       <= {16*36{1'b0}};
         port_ctrl_decouple <= 8'd0;
         port_ctrl_reset    <= 8'd0;
         port_weight_r      <= {8{8'd16}};
@@ -354,24 +366,10 @@ module barbet_config #(
           end
 
         for (n = 0; n < 16; n = n + 1)
-          if (area_ctx && ctx_index == n[3:0])
-            case (ctx_field)
-              4'd0: begin
-                ctx_enable_r[n] <= access_data[0];
-                ctx_bypass_r[n] <= access_data[1];
-              end
-              4'd1:  ctx_root_r[n*36 +: 20]        <= access_data[31:12];
-              4'd2:  ctx_root_r[n*36 + 20 +: 16]   <= access_data[15:0];
-              4'd3:  ctx_vbase_r[n*36 +: 20]       <= access_data[31:12];
-              4'd4:  ctx_vbase_r[n*36 + 20 +: 16]  <= access_data[15:0];
-              4'd5:  ctx_vlimit_r[n*36 +: 20]      <= access_data[31:12];
-              4'd6:  ctx_vlimit_r[n*36 + 20 +: 16] <= access_data[15:0];
-              4'd7:  ctx_obase_r[n*36 +: 20]       <= access_data[31:12];
-              4'd8:  ctx_obase_r[n*36 + 20 +: 16]  <= access_data[15:0];
-              4'd9:  ctx_olimit_r[n*36 +: 20]      <= access_data[31:12];
-              4'd10: ctx_olimit_r[n*36 + 20 +: 16] <= access_data[15:0];
-              default: ;
-            endcase
+          if (area_ctx && ctx_index == n[3:0] && ctx_field == 4'd0) begin
+            ctx_enable_r[n] <= access_data[0];
+            ctx_bypass_r[n] <= access_data[1];
+          end
       end
     end
   end
@@ -382,13 +380,45 @@ module barbet_config #(
   assign smr_ctx      = smr_ctx_r;
   assign ctx_enable   = ctx_enable_r;
   assign ctx_bypass   = ctx_bypass_r;
-  assign ctx_root_ppn = ctx_root_r;
-  assign ctx_vbase    = ctx_vbase_r;
-  assign ctx_vlimit   = ctx_vlimit_r;
-  assign ctx_obase    = ctx_obase_r;
-  assign ctx_olimit   = ctx_olimit_r;
   assign port_weight  = port_weight_r;
   assign chan_reset   = chan_ctrl;
+
+  // --------------------------------------------------------------------------
+  // Context page numbers
+  // --------------------------------------------------------------------------
+
+  // Root and window page numbers are read only by the walker, one context at
+  // a time, so they sit in LUT RAM with its read address. Each field is two
+  // RAMs, one per register word. The reset sweep writes them to zero, and no
+  // walk can start before it ends because every context is disabled.
+  wire        ctx_write      = initializing || (write_now && area_ctx);
+  wire [3:0]  ctx_write_slot = initializing ? init_index[3:0] : ctx_index;
+  wire [19:0] ctx_write_low  = initializing ? 20'd0 : access_data[31:12];
+  wire [15:0] ctx_write_high = initializing ? 16'd0 : access_data[15:0];
+  wire [5*36-1:0] ctx_pages;
+
+  genvar f;
+  generate
+    for (f = 0; f < 5; f = f + 1) begin : page
+      reg [19:0] low  [0:15];
+      reg [15:0] high [0:15];
+
+      always @(posedge cfg_clk) begin
+        if (cfg_en && ctx_write && (initializing || ctx_field == 2*f + 1))
+          low[ctx_write_slot] <= ctx_write_low;
+        if (cfg_en && ctx_write && (initializing || ctx_field == 2*f + 2))
+          high[ctx_write_slot] <= ctx_write_high;
+      end
+
+      assign ctx_pages[f*36 +: 36] = {high[ctx_select], low[ctx_select]};
+    end
+  endgenerate
+
+  assign ctx_root_ppn = ctx_pages[35:0];
+  assign ctx_vbase    = ctx_pages[71:36];
+  assign ctx_vlimit   = ctx_pages[107:72];
+  assign ctx_obase    = ctx_pages[143:108];
+  assign ctx_olimit   = ctx_pages[179:144];
 
   // --------------------------------------------------------------------------
   // Invalidation control
@@ -520,30 +550,41 @@ module barbet_config #(
   // Fault queue
   // --------------------------------------------------------------------------
 
+  // The queue sits in block RAM. A read of the entry being written occurs
+  // only when the queue is empty, and head valid is low in that cycle.
+  (* ram_style = "block", no_rw_check *)
   reg  [74:0] fq_mem [0:31];
   reg  [4:0]  fq_write_ptr;
   reg  [4:0]  fq_read_ptr;
   reg  [74:0] fq_head_r;
   reg         fq_head_valid_r;
   reg  [2:0]  fq_last;
+  reg  [7:0]  fq_pick;
   reg  [7:0]  fq_grant;
   reg  [2:0]  fq_port;
-  reg         fq_found;
-  reg  [2:0]  fq_index;
+  reg  [71:0] fq_record;
 
-  // round robin over the ports, one record per configuration cycle
-  always @* begin
-    fq_found = 1'b0;
-    fq_port  = 3'd0;
-    fq_index = 3'd0;
-    for (i = 1; i <= 8; i = i + 1) begin
-      fq_index = fq_last + i[2:0];
-      if (!fq_found && f_valid[fq_index] && !f_ready[fq_index]) begin
-        fq_found = 1'b1;
-        fq_port  = fq_index;
+  // Round robin over the ports, one record per configuration cycle. The pick
+  // is one-hot, so the record is selected by an AND-OR over the ports.
+  wire [7:0]  fq_offer = f_valid & ~f_ready;
+  wire        fq_found = |fq_offer;
+
+  always @* begin : fq_select
+    reg [7:0] above;
+    reg [7:0] masked;
+    for (i = 0; i < 8; i = i + 1)
+      above[i] = i > fq_last;
+    masked = fq_offer & above;
+    fq_pick = |masked ? masked & (~masked + 8'd1) : fq_offer & (~fq_offer + 8'd1);
+
+    fq_port   = 3'd0;
+    fq_record = 72'd0;
+    for (i = 0; i < 8; i = i + 1)
+      if (fq_pick[i]) begin
+        fq_port   = fq_port | i[2:0];
+        fq_record = fq_record | f_rec[i*72 +: 72];
       end
-    end
-    fq_grant = (fq_found && rst_n) ? (8'd1 << fq_port) : 8'd0;
+    fq_grant = rst_n ? fq_pick : 8'd0;
   end
 
   // A full queue still takes the record and counts it as dropped, so a port
@@ -556,7 +597,7 @@ module barbet_config #(
 
   always @(posedge cfg_clk) begin
     if (cfg_en && fq_push && rst_n)
-      fq_mem[fq_write_ptr] <= {fq_port, f_rec[fq_port*72 +: 72]};
+      fq_mem[fq_write_ptr] <= {fq_port, fq_record};
   end
 
   always @(posedge cfg_clk) begin

@@ -125,11 +125,12 @@ module barbet_subsystem #(
     wire [32*4-1:0]    smr_ctx;
     wire [15:0]        ctx_enable;
     wire [15:0]        ctx_bypass;
-    wire [16*36-1:0]   ctx_root_ppn;
-    wire [16*36-1:0]   ctx_vbase;
-    wire [16*36-1:0]   ctx_vlimit;
-    wire [16*36-1:0]   ctx_obase;
-    wire [16*36-1:0]   ctx_olimit;
+    wire [3:0]         ctx_select;
+    wire [35:0]        ctx_root_ppn;
+    wire [35:0]        ctx_vbase;
+    wire [35:0]        ctx_vlimit;
+    wire [35:0]        ctx_obase;
+    wire [35:0]        ctx_olimit;
 
     // port control
     wire [7:0]         port_decouple;
@@ -448,6 +449,7 @@ module barbet_subsystem #(
         .wr_write      (wr_write),
         .wr_fault      (wr_fault),
         .wr_level      (wr_level),
+        .ctx_select    (ctx_select),
         .ctx_root_ppn  (ctx_root_ppn),
         .ctx_vbase     (ctx_vbase),
         .ctx_vlimit    (ctx_vlimit),
@@ -569,6 +571,7 @@ module barbet_subsystem #(
         .smr_ctx        (smr_ctx),
         .ctx_enable     (ctx_enable),
         .ctx_bypass     (ctx_bypass),
+        .ctx_select     (ctx_select),
         .ctx_root_ppn   (ctx_root_ppn),
         .ctx_vbase      (ctx_vbase),
         .ctx_vlimit     (ctx_vlimit),

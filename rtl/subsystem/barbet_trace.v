@@ -81,35 +81,69 @@ module barbet_trace (
   // Counters
   // --------------------------------------------------------------------------
 
-  // CNT_BYTES is the chunk count times 64, which wraps the same way.
-  reg  [8*32-1:0] count_chunks;
-  reg  [8*32-1:0] count_misses;
-  reg  [8*32-1:0] count_walks;
-  reg  [8*32-1:0] count_faults;
+  // The chunk, miss, walk and fault counters of every port keep a 6-bit low
+  // part in flops and the rest in a LUT RAM. Each cycle one counter in turn
+  // has its low part added into the RAM, and a host read takes that cycle for
+  // the counter it reads, so the sum it returns is the whole count. A host
+  // read takes at most two core cycles in eight, so a low part gains at most
+  // 45 between two of its turns. CNT_LOST saturates and stays in flops.
+  wire [31:0]     count_event;
+  wire            count_host;
+  wire [4:0]      count_host_index;
+  reg  [4:0]      count_turn;
+  reg  [31:0]     count_known;
+  reg  [32*6-1:0] count_low;
+  reg  [31:0]     count_high [0:31];
+  reg  [5:0]      count_low_word;
   reg  [8*16-1:0] count_lost;
+  reg  [7:0]      walk_event;
+
+  always @* begin : walk_decode
+    integer n;
+    for (n = 0; n < 8; n = n + 1)
+      walk_event[n] = ev_walk && ev_walk_port == n[2:0];
+  end
+
+  assign count_event = {ev_fault, walk_event, ev_miss, ev_chunk};
+
+  wire [4:0] count_index = count_host ? count_host_index : count_turn;
+
+  always @* begin : low_select
+    integer n;
+    count_low_word = 6'd0;
+    for (n = 0; n < 32; n = n + 1)
+      if (count_index == n[4:0])
+        count_low_word = count_low[n*6 +: 6];
+  end
+
+  wire [31:0] count_base = count_known[count_index] ? count_high[count_index] : 32'd0;
+  wire [31:0] count_sum  = count_base + {26'd0, count_low_word};
+
+  always @(posedge clk) begin
+    if (trace_en && rst_n)
+      count_high[count_index] <= count_sum;
+  end
 
   always @(posedge clk) begin : counters
     integer n;
     if (trace_en) begin
       if (!rst_n) begin
-        count_chunks <= {8*32{1'b0}};
-        count_misses <= {8*32{1'b0}};
-        count_walks  <= {8*32{1'b0}};
-        count_faults <= {8*32{1'b0}};
-        count_lost   <= {8*16{1'b0}};
+        count_turn  <= 5'd0;
+        count_known <= 32'd0;
+        count_low   <= {32*6{1'b0}};
+        count_lost  <= {8*16{1'b0}};
       end else begin
-        for (n = 0; n < 8; n = n + 1) begin
-          if (ev_chunk[n])
-            count_chunks[n*32 +: 32] <= count_chunks[n*32 +: 32] + 32'd1;
-          if (ev_miss[n])
-            count_misses[n*32 +: 32] <= count_misses[n*32 +: 32] + 32'd1;
-          if (ev_walk && ev_walk_port == n[2:0])
-            count_walks[n*32 +: 32] <= count_walks[n*32 +: 32] + 32'd1;
-          if (ev_fault[n])
-            count_faults[n*32 +: 32] <= count_faults[n*32 +: 32] + 32'd1;
+        if (!count_host)
+          count_turn <= count_turn + 5'd1;
+        count_known[count_index] <= 1'b1;
+        for (n = 0; n < 32; n = n + 1)
+          if (count_index == n[4:0])
+            count_low[n*6 +: 6] <= {5'd0, count_event[n]};
+          else if (count_event[n])
+            count_low[n*6 +: 6] <= count_low[n*6 +: 6] + 6'd1;
+        for (n = 0; n < 8; n = n + 1)
           if (ev_lost[n] && count_lost[n*16 +: 16] != 16'hFFFF)
             count_lost[n*16 +: 16] <= count_lost[n*16 +: 16] + 16'd1;
-        end
       end
     end
   end
@@ -456,21 +490,36 @@ module barbet_trace (
   end
 
   // counter word, registered in the first access cycle
+  reg [1:0] count_host_kind;
+
+  always @* begin
+    case (counter_kind)
+      3'd2:    count_host_kind = 2'd1;
+      3'd3:    count_host_kind = 2'd2;
+      3'd4:    count_host_kind = 2'd3;
+      default: count_host_kind = 2'd0;
+    endcase
+  end
+
+  assign count_host       = state == S_SELECT && area_counters;
+  assign count_host_index = {count_host_kind, counter_port};
+
   always @(posedge cfg_clk) begin : counter_select
     integer n;
+    reg [15:0] lost_word;
     if (cfg_en && state == S_SELECT) begin
-      counter_word <= 32'd0;
+      lost_word = 16'd0;
       for (n = 0; n < 8; n = n + 1)
         if (counter_port == n[2:0])
-          case (counter_kind)
-            3'd0:    counter_word <= {count_chunks[n*32 +: 26], 6'd0};
-            3'd1:    counter_word <= count_chunks[n*32 +: 32];
-            3'd2:    counter_word <= count_misses[n*32 +: 32];
-            3'd3:    counter_word <= count_walks[n*32 +: 32];
-            3'd4:    counter_word <= count_faults[n*32 +: 32];
-            3'd5:    counter_word <= {16'd0, count_lost[n*16 +: 16]};
-            default: counter_word <= 32'd0;
-          endcase
+          lost_word = count_lost[n*16 +: 16];
+      // CNT_BYTES is the chunk count times 64, which wraps the same way.
+      case (counter_kind)
+        3'd0:    counter_word <= {count_sum[25:0], 6'd0};
+        3'd5:    counter_word <= {16'd0, lost_word};
+        3'd6,
+        3'd7:    counter_word <= 32'd0;
+        default: counter_word <= count_sum;
+      endcase
     end
   end
 

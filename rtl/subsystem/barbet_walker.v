@@ -29,12 +29,13 @@ module barbet_walker #(
     output reg [3:0]   wr_fault,
     output reg [1:0]   wr_level,
 
-    // context table, page numbers
-    input      [575:0] ctx_root_ppn,
-    input      [575:0] ctx_vbase,
-    input      [575:0] ctx_vlimit,
-    input      [575:0] ctx_obase,
-    input      [575:0] ctx_olimit,
+    // context table, page numbers of the context in stage 1
+    output     [3:0]   ctx_select,
+    input      [35:0]  ctx_root_ppn,
+    input      [35:0]  ctx_vbase,
+    input      [35:0]  ctx_vlimit,
+    input      [35:0]  ctx_obase,
+    input      [35:0]  ctx_olimit,
 
     // descriptor reads
     output reg         wk_valid,
@@ -383,52 +384,19 @@ module barbet_walker #(
     // ------------------------------------------------------------------------
     // Context fields for the step in stage 1
     // ------------------------------------------------------------------------
-    // Root and output window are muxed as DRAM page numbers plus a flag for a
-    // value beyond DRAM, which keeps the sixteen-way mux narrow.
-    reg [15:0] root_far;
-    reg [15:0] obase_far;
-    reg [15:0] olimit_far;
+    // The configuration unit reads the context's fields from its LUT RAM at
+    // e1_ctx. Root and output window go on as DRAM page numbers plus a flag
+    // for a value beyond DRAM.
+    assign ctx_select = e1_ctx;
 
-    always @(*) begin : far_flags
-        integer c;
-        for (c = 0; c < 16; c = c + 1) begin
-            root_far[c]   = |ctx_root_ppn[c*36+DRAM_PAGE_BITS +: 36-DRAM_PAGE_BITS];
-            obase_far[c]  = |ctx_obase[c*36+DRAM_PAGE_BITS +: 36-DRAM_PAGE_BITS];
-            olimit_far[c] = |ctx_olimit[c*36+DRAM_PAGE_BITS +: 36-DRAM_PAGE_BITS];
-        end
-    end
-
-    reg [DRAM_PAGE_BITS-1:0] ctx_field_root;
-    reg                      ctx_field_root_far;
-    reg               [35:0] ctx_field_vbase;
-    reg               [35:0] ctx_field_vlimit;
-    reg [DRAM_PAGE_BITS-1:0] ctx_field_obase;
-    reg                      ctx_field_obase_far;
-    reg [DRAM_PAGE_BITS-1:0] ctx_field_olimit;
-    reg                      ctx_field_olimit_far;
-
-    always @(*) begin : ctx_mux
-        integer c;
-        ctx_field_root       = {DRAM_PAGE_BITS{1'b0}};
-        ctx_field_root_far   = 1'b0;
-        ctx_field_vbase      = 36'd0;
-        ctx_field_vlimit     = 36'd0;
-        ctx_field_obase      = {DRAM_PAGE_BITS{1'b0}};
-        ctx_field_obase_far  = 1'b0;
-        ctx_field_olimit     = {DRAM_PAGE_BITS{1'b0}};
-        ctx_field_olimit_far = 1'b0;
-        for (c = 0; c < 16; c = c + 1)
-            if (e1_ctx == c[3:0]) begin
-                ctx_field_root       = ctx_root_ppn[c*36 +: DRAM_PAGE_BITS];
-                ctx_field_root_far   = root_far[c];
-                ctx_field_vbase      = ctx_vbase[c*36 +: 36];
-                ctx_field_vlimit     = ctx_vlimit[c*36 +: 36];
-                ctx_field_obase      = ctx_obase[c*36 +: DRAM_PAGE_BITS];
-                ctx_field_obase_far  = obase_far[c];
-                ctx_field_olimit     = ctx_olimit[c*36 +: DRAM_PAGE_BITS];
-                ctx_field_olimit_far = olimit_far[c];
-            end
-    end
+    wire [DRAM_PAGE_BITS-1:0] ctx_field_root       = ctx_root_ppn[DRAM_PAGE_BITS-1:0];
+    wire                      ctx_field_root_far   = |ctx_root_ppn[35:DRAM_PAGE_BITS];
+    wire               [35:0] ctx_field_vbase      = ctx_vbase;
+    wire               [35:0] ctx_field_vlimit     = ctx_vlimit;
+    wire [DRAM_PAGE_BITS-1:0] ctx_field_obase      = ctx_obase[DRAM_PAGE_BITS-1:0];
+    wire                      ctx_field_obase_far  = |ctx_obase[35:DRAM_PAGE_BITS];
+    wire [DRAM_PAGE_BITS-1:0] ctx_field_olimit     = ctx_olimit[DRAM_PAGE_BITS-1:0];
+    wire                      ctx_field_olimit_far = |ctx_olimit[35:DRAM_PAGE_BITS];
 
     // Stage 2 registers
     reg                      e2_valid;

@@ -39,7 +39,8 @@ module tb_config;
   wire [32*11-1:0] smr_stream, smr_mask;
   wire [32*4-1:0]  smr_ctx;
   wire [15:0]      ctx_enable, ctx_bypass;
-  wire [16*36-1:0] ctx_root_ppn, ctx_vbase, ctx_vlimit, ctx_obase, ctx_olimit;
+  reg  [3:0]       ctx_select;
+  wire [35:0]      ctx_root_ppn, ctx_vbase, ctx_vlimit, ctx_obase, ctx_olimit;
 
   wire [7:0]  port_decouple, port_link_down, port_clear;
   reg  [7:0]  port_drained;
@@ -76,7 +77,7 @@ module tb_config;
     .rb_ack (rb_ack), .rb_rdata (rb_rdata),
     .smr_valid (smr_valid), .smr_stream (smr_stream), .smr_mask (smr_mask), .smr_ctx (smr_ctx),
     .ctx_enable (ctx_enable), .ctx_bypass (ctx_bypass),
-    .ctx_root_ppn (ctx_root_ppn), .ctx_vbase (ctx_vbase), .ctx_vlimit (ctx_vlimit),
+    .ctx_select (ctx_select), .ctx_root_ppn (ctx_root_ppn), .ctx_vbase (ctx_vbase), .ctx_vlimit (ctx_vlimit),
     .ctx_obase (ctx_obase), .ctx_olimit (ctx_olimit),
     .port_decouple (port_decouple), .port_link_down (port_link_down), .port_clear (port_clear),
     .port_drained (port_drained), .link_up (link_up), .port_weight (port_weight),
@@ -337,6 +338,20 @@ module tb_config;
     end
   end
 
+  // every context's root and window outputs, read at the walker's index
+  task check_pages_clear(input [8*40-1:0] what);
+    integer c;
+    begin
+      for (c = 0; c < 16; c = c + 1) begin
+        ctx_select = c;
+        #1;
+        if (ctx_root_ppn !== 36'd0 || ctx_vbase !== 36'd0 || ctx_vlimit !== 36'd0 ||
+            ctx_obase !== 36'd0 || ctx_olimit !== 36'd0)
+          fail(what);
+      end
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------------
@@ -344,6 +359,7 @@ module tb_config;
   integer k, n, t, previous;
   reg [31:0] value;
   reg [35:0] page_number;
+  reg [35:0] ctx_page [0:79];
   reg [10:0] stream_value, mask_value;
 
   initial begin
@@ -379,6 +395,7 @@ module tb_config;
     expect_read(16'h0BE8, 32'd0, "context word reset value");
     if (port_weight !== {8{8'd16}}) fail("weight outputs after reset");
     if (smr_valid !== 32'd0 || ctx_enable !== 16'd0) fail("tables not cleared by reset");
+    check_pages_clear("context fields after reset");
 
     // stream match table
     $display("test: stream match table");
@@ -405,18 +422,31 @@ module tb_config;
         reg_write(16'h0808 + k*64 + n*8, {16'hFFFF, page_number[35:20]});
         expect_read(16'h0804 + k*64 + n*8, {page_number[19:0], 12'd0}, "context low word");
         expect_read(16'h0808 + k*64 + n*8, {16'd0, page_number[35:20]}, "context high word");
+        ctx_page[k*5 + n] = page_number;
+        ctx_select = k;
+        #1;
         case (n)
-          0: if (ctx_root_ppn[k*36 +: 36] !== page_number) fail("root output");
-          1: if (ctx_vbase[k*36 +: 36] !== page_number) fail("vbase output");
-          2: if (ctx_vlimit[k*36 +: 36] !== page_number) fail("vlimit output");
-          3: if (ctx_obase[k*36 +: 36] !== page_number) fail("obase output");
-          default: if (ctx_olimit[k*36 +: 36] !== page_number) fail("olimit output");
+          0: if (ctx_root_ppn !== page_number) fail("root output");
+          1: if (ctx_vbase !== page_number) fail("vbase output");
+          2: if (ctx_vlimit !== page_number) fail("vlimit output");
+          3: if (ctx_obase !== page_number) fail("obase output");
+          default: if (ctx_olimit !== page_number) fail("olimit output");
         endcase
       end
       expect_read(16'h0800 + k*64, k % 4, "context control");
       if (ctx_enable[k] !== k[0] || ctx_bypass[k] !== k[1]) fail("context control outputs");
     end
     expect_read(16'h082C, 32'd0, "context unused field");
+
+    // every context read at the walker's index after all were written
+    for (k = 15; k >= 0; k = k - 1) begin
+      ctx_select = k;
+      #1;
+      if (ctx_root_ppn !== ctx_page[k*5] || ctx_vbase !== ctx_page[k*5 + 1] ||
+          ctx_vlimit !== ctx_page[k*5 + 2] || ctx_obase !== ctx_page[k*5 + 3] ||
+          ctx_olimit !== ctx_page[k*5 + 4])
+        fail("context fields at the read index");
+    end
 
     // weights and channels
     $display("test: weights and channels");
@@ -574,6 +604,16 @@ module tb_config;
     repeat (6) @(posedge clk);
     #1;
     if (port_decouple[1] || port_link_down[1]) fail("link return not applied");
+
+    // a second core reset clears the context fields again
+    $display("test: core reset after writes");
+    @(posedge clk);
+    #1 rst_n = 1'b0;
+    repeat (6) @(posedge clk);
+    #1 rst_n = 1'b1;
+    expect_read(16'h0804, 32'd0, "context word after a second reset");
+    check_pages_clear("context fields after a second reset");
+    expect_read(16'h0108, 32'd16, "weight after a second reset");
 
     if (errors == 0)
       $display("RESULT: PASS");

@@ -438,6 +438,24 @@ module tb_trace;
     if (expect_chunks[0] == 0 || expect_walks[7] == 0 || expect_lost[3] == 0)
       fail("counter test sent no events");
 
+    // Every counter event in every cycle while the host reads counters back
+    // to back, which is the longest wait of a counter's low part for its turn.
+    $display("test: counters at full rate with back-to-back reads");
+    events_percent = 100;
+    events_on = 1'b1;
+    for (k = 0; k < 64; k = k + 1)
+      access(1'b0, 12'h104 + (k % 8)*32 + (k / 8 % 4)*4, 32'd0);
+    events_on = 1'b0;
+    events_percent = 30;
+    step(4);
+    for (k = 0; k < 8; k = k + 1) begin
+      expect_read(12'h104 + k*32, expect_chunks[k], "CNT_CHUNKS at full rate");
+      expect_read(12'h108 + k*32, expect_misses[k], "CNT_MISSES at full rate");
+      expect_read(12'h10C + k*32, expect_walks[k], "CNT_WALKS at full rate");
+      expect_read(12'h110 + k*32, expect_faults[k], "CNT_FAULTS at full rate");
+      expect_read(12'h114 + k*32, lost_value(expect_lost[k]), "CNT_LOST at full rate");
+    end
+
     // capture around a trigger on event 5 of port 3; the second record
     // follows the first in the next cycle and is lost to the time mark
     $display("test: trigger and post count");

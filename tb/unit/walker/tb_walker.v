@@ -58,6 +58,7 @@ module tb_walker;
     reg  [575:0] ctx_vlimit   = 576'd0;
     reg  [575:0] ctx_obase    = 576'd0;
     reg  [575:0] ctx_olimit   = 576'd0;
+    wire   [3:0] ctx_select;
     wire         wk_valid;
     reg          wk_ready  = 1'b0;
     wire  [26:3] wk_addr;
@@ -99,11 +100,12 @@ module tb_walker;
         .wr_write      (wr_write),
         .wr_fault      (wr_fault),
         .wr_level      (wr_level),
-        .ctx_root_ppn  (ctx_root_ppn),
-        .ctx_vbase     (ctx_vbase),
-        .ctx_vlimit    (ctx_vlimit),
-        .ctx_obase     (ctx_obase),
-        .ctx_olimit    (ctx_olimit),
+        .ctx_select    (ctx_select),
+        .ctx_root_ppn  (ctx_root_ppn[ctx_select*36 +: 36]),
+        .ctx_vbase     (ctx_vbase[ctx_select*36 +: 36]),
+        .ctx_vlimit    (ctx_vlimit[ctx_select*36 +: 36]),
+        .ctx_obase     (ctx_obase[ctx_select*36 +: 36]),
+        .ctx_olimit    (ctx_olimit[ctx_select*36 +: 36]),
         .wk_valid      (wk_valid),
         .wk_ready      (wk_ready),
         .wk_addr       (wk_addr),
