@@ -157,7 +157,7 @@ placement-png:
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(COMMITTED_SEED).config $(BUILD)/pnr/barbet.bit
 
-OOC_UNITS := barbet_port barbet_l2tlb barbet_walker barbet_xbar barbet_trace
+OOC_UNITS := barbet_port barbet_l2tlb barbet_walker barbet_xbar barbet_trace barbet_config
 OOC_FREQ  := 67
 
 ooc:

@@ -39,7 +39,7 @@ planted-fault table `tests/cases/planted_faults.tsv`. A clean clone took 13.9 mi
 | `make model` | Runs the three Murphi models with rumur, from Debian's `rumur` package |
 | `make tb-full` | Top-level testbench at full test lengths |
 | `make tb-models` | Runs each model counterexample case on the bench its `level:` line names (top level, or the port or L2 case bench); `make tb-models-planted` shows its checks failing on planted errors |
-| `make ooc` | Out-of-context place and route of the port front end, L2 TLB, walker, crossbar, trace unit, request engine, RGMII framing, RGMII MAC and SDRAM channel, each against a clock a third faster than its own |
+| `make ooc` | Out-of-context place and route of the port front end, L2 TLB, walker, crossbar, trace unit, configuration unit, request engine, RGMII framing, RGMII MAC and SDRAM channel, each against a clock a third faster than its own |
 | `make hold-check` | Places and routes a small design whose capture clock is routed in fabric (nextpnr must report hold violations) and the same design on the global clock (it must report none) |
 | `make placement-png` | Picture of the committed seed's placement by unit, with the used pins' banks, from the routed design that `make pnr` writes |
 | `make pnr` | Full place and route, four seeds side by side |
