@@ -172,8 +172,9 @@ module barbet_port #(
   // Own state is cleared by reset and by the clear pulse of a drained port
   wire flush_n = rst_n && !clear;
 
-  // The chunk flags of the reorder buffer hold no reset, so a sweep zeroes
-  // them after reset and clear, and no request is taken until it ends
+  // The chunk flags of the reorder buffer and the release flags of both
+  // buffer rings hold no reset, so a sweep writes them after reset and
+  // clear, and no request is taken until it ends
   reg         sweep;
   reg  [3:0]  sweep_word;
 
@@ -249,9 +250,16 @@ module barbet_port #(
   reg  [14:0]  mem_frame  [0:7];
   reg  [20:0]  mem_reader [0:7];
   reg  [3:0]   mem_id     [0:7];
-  reg  [3:0]   mem_tag    [0:7];
+  reg  [4:0]   mem_tag    [0:7];
 
   reg  [7:0]   st_free, st_check, st_xlate, st_pipe, st_park, st_issue, st_drain;
+
+  // Equality compares against every slot are made of kept two-bit
+  // compares, as in the micro-TLB, because the mapper otherwise spreads
+  // them over more LUTs.
+  (* keep *) wire [23:0] quiet_pairs;
+  (* keep *) wire [31:0] page_pairs;
+
   reg  [7:0]   quiet;
   reg  [7:0]   blocker;
 
@@ -264,7 +272,7 @@ module barbet_port #(
       st_park[i]  = slot_state[i*3 +: 3] == S_PARK;
       st_issue[i] = slot_state[i*3 +: 3] == S_ISSUE;
       st_drain[i] = slot_state[i*3 +: 3] == S_DRAIN;
-      quiet[i]    = slot_issued[i*6 +: 6] == slot_done[i*6 +: 6];
+      quiet[i]    = &quiet_pairs[i*3 +: 3];
       blocker[i]  = !st_free[i] && !st_drain[i];
     end
   end
@@ -276,8 +284,8 @@ module barbet_port #(
   wire [6:0]  wb_free;
   wire [5:0]  rob_base_new;
   wire [5:0]  wb_base_new;
-  wire [3:0]  rob_tag_new;
-  wire [3:0]  wb_tag_new;
+  wire [4:0]  rob_tag_new;
+  wire [4:0]  wb_tag_new;
   wire        rob_tags;
   wire        wb_tags;
 
@@ -361,7 +369,7 @@ module barbet_port #(
   reg  [7:0]  in_user;
   reg  [5:0]  in_chunks;
   reg  [5:0]  in_base;
-  reg  [3:0]  in_tag;
+  reg  [4:0]  in_tag;
 
   always @(posedge clk) begin
     if (!flush_n)
@@ -395,10 +403,19 @@ module barbet_port #(
   reg  [7:0]  same_page;
   always @*
     for (i = 0; i < 8; i = i + 1)
-      same_page[i] = in_write && blocker[i] && slot_page[i*8 +: 8] == in_addr[19:12];
+      same_page[i] = in_write && blocker[i] && &page_pairs[i*4 +: 4];
 
-  genvar g;
+  genvar g, b;
   generate
+    for (g = 0; g < 8; g = g + 1) begin : compare
+      for (b = 0; b < 4; b = b + 1) begin : page
+        assign page_pairs[g*4 + b] = slot_page[g*8 + 2*b +: 2] == in_addr[12 + 2*b +: 2];
+      end
+      for (b = 0; b < 3; b = b + 1) begin : count
+        assign quiet_pairs[g*3 + b] = slot_issued[g*6 + 2*b +: 2] == slot_done[g*6 + 2*b +: 2];
+      end
+    end
+
     for (g = 0; g < 8; g = g + 1) begin : order
       localparam [2:0] INDEX = g;
       always @(posedge clk)
@@ -465,13 +482,22 @@ module barbet_port #(
   wire         b_fire;
   reg  [2:0]   b_slot;
 
+  (* keep *) wire [15:0] id_pairs;
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : same
+      for (b = 0; b < 2; b = b + 1) begin : id
+        assign id_pairs[g*2 + b] = slot_id[g*4 + 2*b +: 2] == in_id[2*b +: 2];
+      end
+    end
+  endgenerate
+
   // Slots that respond in this cycle
   reg  [7:0]   responding;
   reg  [7:0]   same_id;
   always @*
     for (i = 0; i < 8; i = i + 1) begin
       responding[i] = (r_retire && r_slot == i[2:0]) || (b_fire && b_slot == i[2:0]);
-      same_id[i]    = slot_write[i] == in_write && slot_id[i*4 +: 4] == in_id;
+      same_id[i]    = slot_write[i] == in_write && &id_pairs[i*2 +: 2];
     end
 
   // At most one slot matches, so its index is the OR of the set bits
@@ -1172,7 +1198,7 @@ module barbet_port #(
   wire [7:0]  retire_cand = st_drain & slot_answered & quiet & (~slot_record | {8{f_stuck}});
   wire        retire      = |retire_cand;
   wire [2:0]  retire_slot = first8(retire_cand);
-  wire [3:0]  retire_tag  = mem_tag[retire_slot];
+  wire [4:0]  retire_tag  = mem_tag[retire_slot];
 
   barbet_port_ring u_rob_ring (
     .clk           (clk),
@@ -1184,6 +1210,8 @@ module barbet_port #(
     .alloc_room    (rob_tags),
     .release_valid (retire && !slot_write[retire_slot]),
     .release_tag   (retire_tag),
+    .sweep         (sweep),
+    .sweep_tag     (sweep_word),
     .free_count    (rob_free)
   );
 
@@ -1197,6 +1225,8 @@ module barbet_port #(
     .alloc_room    (wb_tags),
     .release_valid (retire && slot_write[retire_slot]),
     .release_tag   (retire_tag),
+    .sweep         (sweep),
+    .sweep_tag     (sweep_word),
     .free_count    (wb_free)
   );
 

@@ -42,14 +42,30 @@ module barbet_port_smatch #(
   // ------------------------------------------------------------------------
   // Compare stage
   // ------------------------------------------------------------------------
-  reg  [31:0] match;
+  // Each masked bit of the stream takes three inputs, so a LUT holds one
+  // bit and the running result. The bits of an entry are chained in kept
+  // nets to save the AND tree that the mapper builds over separate bit
+  // compares. The chain starts from the valid and port bits, which depend
+  // on the table alone.
+  wire [31:0] match;
   integer     e;
 
-  always @* begin
-    for (e = 0; e < 32; e = e + 1)
-      match[e] = smr_valid[e] &&
-                 (((stream ^ smr_stream[e*11 +: 11]) & smr_mask[e*11 +: 11]) == 11'd0);
-  end
+  genvar g, b;
+  generate
+    for (g = 0; g < 32; g = g + 1) begin : entry
+      wire [10:0] miss = (stream ^ smr_stream[g*11 +: 11]) & smr_mask[g*11 +: 11];
+      (* keep *) wire       port_ok = smr_valid[g] && miss[10:8] == 3'd0;
+      (* keep *) wire [7:0] run;
+      for (b = 0; b < 8; b = b + 1) begin : bits
+        if (b == 0) begin : head
+          assign run[b] = port_ok && !miss[b];
+        end else begin : link
+          assign run[b] = run[b-1] && !miss[b];
+        end
+      end
+      assign match[g] = run[7];
+    end
+  endgenerate
 
   reg         c1_valid;
   reg  [2:0]  c1_slot;

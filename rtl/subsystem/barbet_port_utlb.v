@@ -93,8 +93,15 @@ module barbet_port_utlb (
   wire [15:0] key_tag = inv_start ? tag_of(inv_vpn) : tag_of(look_vpn);
 
   wire [19:0] key = {key_ctx, key_tag};
+
+  // Lookups and invalidations share one match vector. A context
+  // invalidation ignores the tag, an invalidation of everything ignores the
+  // context too, and a page invalidation also takes entries filled from a
+  // 2 MB block.
+  wire        skip_all  = inv_start && inv_kind != INV_CONTEXT && inv_kind != INV_PAGE;
+  wire        skip_tag  = skip_all || (inv_start && inv_kind == INV_CONTEXT);
+  wire        inv_page  = inv_start && inv_kind == INV_PAGE;
   reg  [31:0] hit;
-  reg  [31:0] inv_hit;
   integer     e;
 
   // Each pair of tag bits is compared in one net that is kept, which stops
@@ -111,20 +118,16 @@ module barbet_port_utlb (
         assign pair[b] = tag[2*b +: 2] == key[2*b +: 2];
       end
       wire ctx_eq  = &pair[9:8];
-      wire base_eq = ent_valid[g] && ctx_eq && &pair[7:5] && tag[9] == key[9];
-      wire low_eq  = &pair[4:0];
-      always @* begin
-        hit[g]     = base_eq && (ent_block[g] || low_eq);
-        inv_hit[g] = inv_kind == INV_CONTEXT ? ent_valid[g] && ctx_eq :
-                     inv_kind == INV_PAGE    ? base_eq && (ent_block[g] || ent_from_block[g] || low_eq) :
-                                               ent_valid[g];
-      end
+      wire high_eq = &pair[7:5] && tag[9] == key[9];
+      wire low_ok  = &pair[4:0] || ent_block[g] || (inv_page && ent_from_block[g]);
+      always @*
+        hit[g] = ent_valid[g] && (ctx_eq || skip_all) && (high_eq || skip_tag) && (low_ok || skip_tag);
     end
   endgenerate
 
   // Fills replace entries in turn
   wire        fill_now = fill_valid && !inv_start;
-  wire [31:0] inv_vec  = inv_start ? inv_hit : 32'd0;
+  wire [31:0] inv_vec  = inv_start ? hit : 32'd0;
   wire [31:0] written  = fill_now ? (32'd1 << victim) : 32'd0;
 
   // ------------------------------------------------------------------------
@@ -173,7 +176,13 @@ module barbet_port_utlb (
   wire [38:0] hit_data  = ent_data[hit_index];
   wire [14:0] hit_frame = hit_data[17] ? {hit_data[14:9], t2_vpn[8:0]} : hit_data[14:0];
   wire        hit_any   = |t2_vec;
-  wire        hit_true  = hit_data[38:19] == t2_vpn[35:16];
+  (* keep *) wire [9:0] true_pairs;
+  generate
+    for (g = 0; g < 10; g = g + 1) begin : check
+      assign true_pairs[g] = hit_data[19 + 2*g +: 2] == t2_vpn[16 + 2*g +: 2];
+    end
+  endgenerate
+  wire        hit_true  = &true_pairs;
 
   // When the picked entry matched only in its tag, the request misses and
   // every entry that matched is dropped one cycle later. The L2 then
