@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 55;
+    localparam TEST_COUNT = 57;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -62,6 +62,8 @@
             52: test_name = "link_page_cross_stream";
             53: test_name = "link_session_old_frames";
             54: test_name = "link_session_seq0";
+            55: test_name = "link_drop_steady";
+            56: test_name = "token_share_all_ports";
             default: test_name = "";
         endcase
     endfunction
@@ -74,11 +76,11 @@
                 in_suite = index == 0 || index == 1 || index == 2 || index == 5 || index == 6 ||
                            index == 7 || index == 10;
             else if (suite == "ports")
-                in_suite = index >= 21 && index <= 29;
+                in_suite = (index >= 21 && index <= 29) || index == 56;
             else if (suite == "trace")
                 in_suite = index >= 30 && index <= 39;
             else if (suite == "link")
-                in_suite = index >= 40 && index <= 54;
+                in_suite = (index >= 40 && index <= 54) || index == 55;
             else
                 in_suite = index != 18;
         end
@@ -222,6 +224,8 @@
     event start_link_page_cross_stream;
     event start_link_session_old_frames;
     event start_link_session_seq0;
+    event start_link_drop_steady;
+    event start_token_share_all_ports;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -275,6 +279,8 @@
     always @(start_link_page_cross_stream) begin test_link_page_cross_stream; test_done = 1'b1; end
     always @(start_link_session_old_frames) begin test_link_session_old_frames; test_done = 1'b1; end
     always @(start_link_session_seq0) begin test_link_session_seq0; test_done = 1'b1; end
+    always @(start_link_drop_steady) begin test_link_drop_steady; test_done = 1'b1; end
+    always @(start_token_share_all_ports) begin test_token_share_all_ports; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -333,6 +339,8 @@
                 52: -> start_link_page_cross_stream;
                 53: -> start_link_session_old_frames;
                 54: -> start_link_session_seq0;
+                55: -> start_link_drop_steady;
+                56: -> start_token_share_all_ports;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

@@ -1120,6 +1120,148 @@
     endtask
 
     // ========================================================================
+    // link_drop_steady
+    // ========================================================================
+
+    // Per port, every 100 us window that starts in the 100 us before the
+    // drop sample carries at least 95% of the port's bytes in the 100 us
+    // before it. The bytes of each port per 10 us around the drop are shown.
+    task drop_rates_check(input integer dropped, input integer drop_sample);
+        integer p;
+        integer t;
+        integer k;
+        integer base;
+        integer got;
+        integer slices [0:19];
+        real    ratio;
+        real    lowest;
+        real    control;
+        begin
+            if (drop_sample < 200 || drop_sample + 100 >= sample_count)
+                error("too few byte samples around the drop for the 100 us windows");
+            else
+                for (p = 0; p < 8; p = p + 1)
+                    if (p != dropped) begin
+                        lowest = 10.0;
+                        base = sample_bytes[p * SAMPLES + drop_sample] - sample_bytes[p * SAMPLES + drop_sample - 100];
+                        for (t = drop_sample - 99; t <= drop_sample; t = t + 1) begin
+                            got   = sample_bytes[p * SAMPLES + t + 100] - sample_bytes[p * SAMPLES + t];
+                            ratio = (base == 0) ? 0.0 : (1.0 * got) / base;
+                            if (ratio < lowest) lowest = ratio;
+                        end
+                        // the same rule one window earlier, with no drop
+                        control = 10.0;
+                        base = sample_bytes[p * SAMPLES + drop_sample - 100] - sample_bytes[p * SAMPLES + drop_sample - 200];
+                        for (t = drop_sample - 199; t <= drop_sample - 100; t = t + 1) begin
+                            got   = sample_bytes[p * SAMPLES + t + 100] - sample_bytes[p * SAMPLES + t];
+                            ratio = (base == 0) ? 0.0 : (1.0 * got) / base;
+                            if (ratio < control) control = ratio;
+                        end
+                        base = sample_bytes[p * SAMPLES + drop_sample] - sample_bytes[p * SAMPLES + drop_sample - 100];
+                        for (k = 0; k < 20; k = k + 1)
+                            slices[k] = sample_bytes[p * SAMPLES + drop_sample - 100 + 10 * k + 10] -
+                                        sample_bytes[p * SAMPLES + drop_sample - 100 + 10 * k];
+                        $display("%0.1f ns  %0s: link %0d drop: port %0d moved %0d bytes in the 100 us before, lowest 100 us window after %0.3f of it, %0.3f one window earlier",
+                                 $realtime, current_test, dropped, p, base, lowest, control);
+                        $display("%0.1f ns  %0s: link %0d drop: port %0d bytes per 10 us: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d | %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+                                 $realtime, current_test, dropped, p,
+                                 slices[0], slices[1], slices[2], slices[3], slices[4], slices[5], slices[6], slices[7], slices[8],
+                                 slices[9], slices[10], slices[11], slices[12], slices[13], slices[14], slices[15], slices[16],
+                                 slices[17], slices[18], slices[19]);
+                        if (base == 0) begin
+                            $sformat(message, "port %0d carried no bytes in the 100 us before the drop", p);
+                            error(message);
+                        end else if (lowest < 0.95) begin
+                            $sformat(message, "port %0d fell to %0.3f of its rate in a 100 us window across the drop of link %0d",
+                                     p, lowest, dropped);
+                            error(message);
+                        end
+                    end
+        end
+    endtask
+
+    // Each link in turn loses its receive clock while both links run the
+    // split 1 KB traffic of link_full_rate and the engines run one-chunk
+    // bursts. At weight 40 against 16 for the engines a link carries about
+    // 80 MB/s each way, and about 100 MB/s while the other link is down, so
+    // both links hold full demand and the rate of a port before the drop is
+    // its share. The peers keep six operations open, which are acknowledged
+    // inside the 64 us replay timeout at that rate. Besides the
+    // delivered bytes, the admitted chunks of every window that spans the
+    // drop must meet the share rule.
+    task test_link_drop_steady;
+        integer link;
+        integer port;
+        integer drop_sample;
+        integer share_drop;
+        integer logged;
+        integer windows;
+        integer total;
+        real    end_ns;
+        real    worst;
+        reg     ok;
+        reg     drained;
+        begin
+            worst   = 0.0;
+            total   = 0;
+            drained = 1'b1;
+            link_begin(16, 16, ok);
+            if (ok) begin
+                share_engines_setup;
+                for (port = 0; port < 8; port = port + 1) share_weights_set(port, port < 2 ? 40 : 16);
+                share_engines_start;
+                for (link = 0; link < 2; link = link + 1) begin
+                    gen_config(link, 50, 1024, 0, 16, 0, 4096, 6, 0);
+                    gen_split[link] = 1'b1;
+                    gen_on[link]    = 1'b1;
+                end
+                wait_ns(40000);
+                for (link = 0; link < 2; link = link + 1) begin
+                    sample_count = 0;
+                    sample_on    = 1'b1;
+                    share_log_begin;
+                    wait_ns(201000);
+                    drop_sample = sample_count - 1;
+                    share_drop  = share_log_count(0) - 1;
+                    if (link == 0) u_peer0.wrong_old_frames(1'b1); else u_peer1.wrong_old_frames(1'b1);
+                    link_drop_return(link, long_run ? 100000 : 20000, end_ns);
+                    $sformat(message, "link %0d: last receive clock edge to drained port %0.1f ns", link, end_ns);
+                    note(message);
+                    if (end_ns < 0.0) drained = 1'b0;
+                    if (end_ns > worst) worst = end_ns;
+                    while (sample_count < drop_sample + 102 || share_log_count(0) < share_drop + 102) #1000;
+                    if (link == 0) u_peer0.wrong_old_frames(1'b0); else u_peer1.wrong_old_frames(1'b0);
+                    sample_on = 1'b0;
+                    share_log_end(logged);
+                    drop_rates_check(link, drop_sample);
+                    share_windows(link == 0 ? "link 0 drop" : "link 1 drop", share_drop - 99, share_drop, 3,
+                                  8'hFF, 1'b1, windows);
+                    share_profile(link == 0 ? "link 0 drop" : "link 1 drop", share_drop - 100, 20);
+                    $sformat(message, "link %0d drop: peers resent %0d and %0d frames so far", link, link_replays(0),
+                             link_replays(1));
+                    note(message);
+                    total = total + windows;
+                    wait_ns(20000);
+                end
+                $sformat(message, "%0d qualifying windows span a drop", total);
+                note(message);
+                $sformat(message, "worst time from the last receive clock edge to the last error: %0.1f us (limit 1 ms)",
+                         worst / 1000.0);
+                note(message);
+                if (!drained || worst > 1.0e6) error("a link drop took more than 1 ms to end its operations");
+                gen_on[0] = 1'b0;
+                gen_on[1] = 1'b0;
+                link_wait_idle(0, 400000);
+                link_wait_idle(1, 400000);
+                load_stop(0, 5);
+                link_final(0, 1'b0);
+                link_final(1, 1'b0);
+                faults_check(1'b0);
+            end
+        end
+    endtask
+
+    // ========================================================================
     // link_drop_all_missing (DR-11)
     // ========================================================================
 

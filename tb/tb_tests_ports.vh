@@ -1052,6 +1052,377 @@
     endtask
 
     // ========================================================================
+    // Share log of every port
+    // ========================================================================
+
+    // The log runs on its own microsecond ticks, so a test process that is
+    // busy with a link drop can keep it going.
+    reg         share_logging;
+    integer     share_logged;
+    integer     share_port;
+
+    initial begin
+        share_logging = 1'b0;
+        share_logged  = 0;
+    end
+
+    always #SHARE_SAMPLE_NS
+        if (share_logging && share_logged < SHARE_LOG) begin
+            for (share_port = 0; share_port < 8; share_port = share_port + 1) begin
+                share_log_read[8*share_logged+share_port]  = share_read[share_port];
+                share_log_write[8*share_logged+share_port] = share_write[share_port];
+                share_log_admit[8*share_logged+share_port] = share_admit[2*share_port] +
+                                                             share_admit[2*share_port+1];
+                share_log_idle[8*share_logged+share_port]  = share_no_demand[share_port];
+            end
+            share_logged = share_logged + 1;
+        end
+
+    task share_log_begin;
+        integer p;
+        begin
+            for (p = 0; p < 8; p = p + 1) begin
+                share_read[p]      = 0;
+                share_write[p]     = 0;
+                share_no_demand[p] = 0;
+                share_admit[2*p]   = 0;
+                share_admit[2*p+1] = 0;
+            end
+            share_logged  = 0;
+            share_watch   = 1'b1;
+            share_logging = 1'b1;
+        end
+    endtask
+
+    task share_log_end(output integer samples);
+        begin
+            share_watch   = 1'b0;
+            share_logging = 1'b0;
+            samples       = share_logged;
+        end
+    endtask
+
+    function integer share_log_count(input integer unused);
+        share_log_count = share_logged;
+    endfunction
+
+    task share_weights_set(input integer port, input integer weight);
+        begin
+            share_weight[port] = weight;
+            port_write(port, 8'h08, weight);
+        end
+    endtask
+
+    // Worst error of one measure over the windows that start at samples
+    // first to last, for the ports in mask: 0 read bytes, 1 write bytes, 2
+    // both, 3 admitted chunks. The byte measures take every port of the mask
+    // as the set, and the admission measure takes the specification's B. Each
+    // error is also given in chunks of 64 bytes, against the port's mean
+    // share of a window. +plant=share_weight doubles the weight that the
+    // check expects for port 2.
+    task share_windows(input [8*24-1:0] phase, input integer first, input integer last,
+                       input integer measure, input [7:0] mask, input checked, output integer windows);
+        integer    s;
+        integer    p;
+        integer    skipped;
+        integer    members;
+        integer    total;
+        integer    weights;
+        integer    amount [0:7];
+        integer    weight [0:7];
+        integer    b_windows [0:7];
+        reg [7:0]  in_b;
+        real       unit;
+        real       target;
+        real       err;
+        real       lead;
+        real       worst [0:7];
+        real       worst_chunks [0:7];
+        real       mean [0:7];
+        real       lead_max [0:7];
+        begin
+            unit = (measure == 3) ? 1.0 : 64.0;
+            for (p = 0; p < 8; p = p + 1) begin
+                worst[p]        = 0.0;
+                worst_chunks[p] = 0.0;
+                mean[p]         = 0.0;
+                lead_max[p]     = 0.0;
+                b_windows[p]    = 0;
+                weight[p]       = share_weight[p] * ((p == 2 && planted("share_weight")) ? 2 : 1);
+            end
+            windows = 0;
+            skipped = 0;
+            if (first < 0) first = 0;
+            if (last > share_logged - SHARE_WINDOW - 1) last = share_logged - SHARE_WINDOW - 1;
+            for (s = first; s <= last; s = s + 1) begin
+                total   = 0;
+                weights = 0;
+                members = 0;
+                in_b    = 8'd0;
+                for (p = 0; p < 8; p = p + 1)
+                    if (mask[p]) begin
+                        case (measure)
+                            0: amount[p] = 8 * (share_log_read[8*(s+SHARE_WINDOW)+p] - share_log_read[8*s+p]);
+                            1: amount[p] = 8 * (share_log_write[8*(s+SHARE_WINDOW)+p] - share_log_write[8*s+p]);
+                            2: amount[p] = 8 * (share_log_read[8*(s+SHARE_WINDOW)+p] - share_log_read[8*s+p] +
+                                                share_log_write[8*(s+SHARE_WINDOW)+p] - share_log_write[8*s+p]);
+                            default: amount[p] = share_log_admit[8*(s+SHARE_WINDOW)+p] - share_log_admit[8*s+p];
+                        endcase
+                        in_b[p] = share_log_idle[8*(s+SHARE_WINDOW)+p] == share_log_idle[8*s+p];
+                        if (measure != 3 || in_b[p]) begin
+                            total   = total + amount[p];
+                            weights = weights + weight[p];
+                            members = members + 1;
+                        end
+                    end
+                if (measure == 3 && (members < 2 || total < 400))
+                    skipped = skipped + 1;
+                else begin
+                    windows = windows + 1;
+                    for (p = 0; p < 8; p = p + 1)
+                        if (mask[p] && (measure != 3 || in_b[p])) begin
+                            b_windows[p] = b_windows[p] + 1;
+                            mean[p] = mean[p] + amount[p] / unit;
+                            target = (1.0 * total * weight[p]) / weights;
+                            err    = (target > 0.0) ? (amount[p] - target) / target : 0.0;
+                            if ((err < 0.0 ? -err : err) > (worst[p] < 0.0 ? -worst[p] : worst[p])) begin
+                                worst[p]        = err;
+                                worst_chunks[p] = (amount[p] - target) / unit;
+                            end
+
+                            // bytes that entered ahead of their admission or
+                            // left after it, in chunks
+                            if (measure == 2) begin
+                                lead = amount[p] / unit - (share_log_admit[8*(s+SHARE_WINDOW)+p] - share_log_admit[8*s+p]);
+                                if ((lead < 0.0 ? -lead : lead) > lead_max[p]) lead_max[p] = lead < 0.0 ? -lead : lead;
+                            end
+                        end
+                end
+            end
+            for (p = 0; p < 8; p = p + 1)
+                if (mask[p]) begin
+                    $display("%0.1f ns  %0s: %0s %0s port %0d weight %0d: worst window error %0.1f%% (%0.1f chunks) of a mean share of %0.1f chunks, in %0d of %0d windows",
+                             $realtime, current_test, phase,
+                             measure == 0 ? "read bytes" : measure == 1 ? "write bytes" :
+                             measure == 2 ? "read and write bytes" : "admitted chunks",
+                             p, share_weight[p], worst[p] * 100.0, worst_chunks[p],
+                             b_windows[p] == 0 ? 0.0 : mean[p] / b_windows[p], b_windows[p], windows);
+                    if (measure == 2)
+                        $display("%0.1f ns  %0s: %0s port %0d: bytes differ from its admitted chunks by up to %0.1f chunks in a window",
+                                 $realtime, current_test, phase, p, lead_max[p]);
+                    if (checked && (worst[p] > 0.05 || worst[p] < -0.05)) begin
+                        $sformat(message, "%0s: port %0d %0s share off by %0.1f%% in its worst 100 us window, beyond 5%%",
+                                 phase, p, measure == 0 ? "read byte" : measure == 1 ? "write byte" :
+                                 measure == 2 ? "byte" : "admission", worst[p] * 100.0);
+                        error(message);
+                    end
+                end
+            $display("%0.1f ns  %0s: %0s %0s: %0d windows evaluated, %0d left out with fewer than two ports in B or fewer than 400 chunks",
+                     $realtime, current_test, phase,
+                     measure == 0 ? "read bytes" : measure == 1 ? "write bytes" :
+                     measure == 2 ? "read and write bytes" : "admitted chunks", windows, skipped);
+            if (windows == 0) begin
+                $sformat(message, "%0s: no window to evaluate", phase);
+                error(message);
+            end
+        end
+    endtask
+
+    // Admitted chunks and cycles without demand of every port per 10 us,
+    // from sample first on
+    task share_profile(input [8*24-1:0] phase, input integer first, input integer count);
+        integer p;
+        integer k;
+        integer s;
+        integer admitted [0:19];
+        integer idle [0:19];
+        begin
+            for (p = 0; p < 8; p = p + 1) begin
+                for (k = 0; k < 20; k = k + 1) begin
+                    s = first + 10 * k;
+                    if (k < count && s >= 0 && s + 10 < share_logged) begin
+                        admitted[k] = share_log_admit[8*(s+10)+p] - share_log_admit[8*s+p];
+                        idle[k]     = share_log_idle[8*(s+10)+p] - share_log_idle[8*s+p];
+                    end else begin
+                        admitted[k] = -1;
+                        idle[k]     = -1;
+                    end
+                end
+                $display("%0.1f ns  %0s: %0s port %0d chunks per 10 us: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d | %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+                         $realtime, current_test, phase, p,
+                         admitted[0], admitted[1], admitted[2], admitted[3], admitted[4],
+                         admitted[5], admitted[6], admitted[7], admitted[8], admitted[9],
+                         admitted[10], admitted[11], admitted[12], admitted[13], admitted[14],
+                         admitted[15], admitted[16], admitted[17], admitted[18], admitted[19]);
+                $display("%0.1f ns  %0s: %0s port %0d cycles without demand per 10 us: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d | %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+                         $realtime, current_test, phase, p,
+                         idle[0], idle[1], idle[2], idle[3], idle[4], idle[5], idle[6], idle[7], idle[8], idle[9],
+                         idle[10], idle[11], idle[12], idle[13], idle[14], idle[15], idle[16], idle[17], idle[18],
+                         idle[19]);
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Engine load for the share tests with links
+    // ========================================================================
+
+    // Each engine gets 16 pages on fresh frames and reads each page once,
+    // so the windows see no walks.
+    task share_engines_setup;
+        integer    e;
+        integer    k;
+        reg [47:0] frame;
+        begin
+            for (e = 0; e < 6; e = e + 1) begin
+                engine_context(e);
+                for (k = 0; k < 16; k = k + 1) begin
+                    frame_alloc(1, frame);
+                    map_page(e + 2, engine_va(e) + 48'h1000 * k, frame, 1'b1, 1'b1);
+                    memory_pattern(frame, engine_va(e) + 48'h1000 * k, 48'h1000, 16'h5100 + e);
+                    if (k % 4 == 3) wait_ns(20);
+                end
+            end
+            tables_flush;
+            ref_sync;
+            for (e = 0; e < 6; e = e + 1) begin
+                engine_program(e, engine_va(e), 32'h1_0000, 32'h1000, 8'd7, 8'h00, engine_user(e),
+                               4'd0, 4'd1, 5'd4, 32'd16, 16'h5100 + e);
+                engine_start(e);
+            end
+            for (e = 0; e < 6; e = e + 1) engine_wait_done(e, 200000);
+        end
+    endtask
+
+    // One-chunk bursts follow each other without overlap, and every other
+    // one is a write, so no write waits for an older request of its page.
+    task share_engines_start;
+        integer e;
+        begin
+            for (e = 0; e < 6; e = e + 1) begin
+                engine_program(e, engine_va(e), 32'h1_0000, 32'h40, 8'd7, 8'h55, engine_user(e), 4'd0, 4'd8,
+                               5'd16, 32'd0, 16'h5100 + e);
+                engine_start(e);
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // token_share_all_ports
+    // ========================================================================
+
+    // Both links run 1 KB READs and WRITEs on separate pages through their
+    // peers while the six engines run, half of their bursts writes. Every
+    // port spreads its chunks evenly over the channels, so each channel
+    // carries exactly half of the shares. The weights sum to 368, which puts
+    // link 0 at about 80 MB/s each way, below its line rate, so it keeps
+    // full demand. The specification's admission measure is checked, and
+    // the byte measures at the tenant ports are reported beside it.
+    function integer share_all_weight(input integer port);
+        case (port)
+            0: share_all_weight = 84;
+            1: share_all_weight = 40;
+            2: share_all_weight = 20;
+            3: share_all_weight = 24;
+            4: share_all_weight = 32;
+            5: share_all_weight = 40;
+            6: share_all_weight = 56;
+            default: share_all_weight = 72;
+        endcase
+    endfunction
+
+    task test_token_share_all_ports;
+        integer    e;
+        integer    k;
+        integer    p;
+        integer    link;
+        integer    serial;
+        integer    samples;
+        integer    logged;
+        integer    windows;
+        integer    chunks;
+        integer    admitted [0:15];
+        integer    idle [0:7];
+        integer    moved [0:15];
+        integer    replays [0:1];
+        reg        ok;
+        begin
+            samples = long_run ? SHARE_LOG : SHARE_WINDOW + 151;
+            link_begin(16, 16, ok);
+            if (ok) begin
+                share_engines_setup;
+
+                // one READ on each link page, so the windows see no walks
+                for (link = 0; link < 2; link = link + 1)
+                    for (k = 0; k < 16; k = k + 1)
+                        link_queue(link, 1'b0, link_va(link) + 48'h1000 * k, 16'd8, serial);
+                link_wait_idle(0, 200000);
+                link_wait_idle(1, 200000);
+
+                for (p = 0; p < 8; p = p + 1) share_weights_set(p, share_all_weight(p));
+                share_engines_start;
+
+                // Link 1 carries about 38 MB/s each way, so its peer keeps
+                // three operations open, and the last of them is acknowledged
+                // after about 40 us. With four open that wait grows to about
+                // 54 us, close enough to the 64 us replay timeout that the
+                // peer can resend its whole window.
+                for (link = 0; link < 2; link = link + 1) begin
+                    gen_config(link, 50, 1024, 0, 16, 0, 4096, link == 0 ? 6 : 3, 0);
+                    gen_split[link] = 1'b1;
+                    gen_on[link]    = 1'b1;
+                end
+                wait_ns(30000);
+
+                replays[0] = link_replays(0);
+                replays[1] = link_replays(1);
+                share_log_begin;
+                while (share_log_count(0) < samples) #1000;
+                share_log_end(logged);
+                for (p = 0; p < 8; p = p + 1) begin
+                    admitted[2*p]   = share_admit[2*p];
+                    admitted[2*p+1] = share_admit[2*p+1];
+                    idle[p]         = share_no_demand[p];
+                    moved[2*p]      = 8 * share_read[p];
+                    moved[2*p+1]    = 8 * share_write[p];
+                end
+                replays[0] = link_replays(0) - replays[0];
+                replays[1] = link_replays(1) - replays[1];
+                gen_on[0] = 1'b0;
+                gen_on[1] = 1'b0;
+                load_stop(0, 5);
+                link_wait_idle(0, 400000);
+                link_wait_idle(1, 400000);
+
+                chunks = 0;
+                for (p = 0; p < 8; p = p + 1) begin
+                    chunks = chunks + admitted[2*p] + admitted[2*p+1];
+                    $display("%0.1f ns  %0s: port %0d weight %0d moved %0d read and %0d write bytes in %0d us, admitted %0d chunks on channel 0 and %0d on channel 1, %0d cycles without demand",
+                             $realtime, current_test, p, share_weight[p], moved[2*p], moved[2*p+1],
+                             logged * SHARE_SAMPLE_NS / 1000, admitted[2*p], admitted[2*p+1], idle[p]);
+                    if (idle[p] != 0) begin
+                        $sformat(message, "port %0d had no chunk offered or queued in %0d cycles, so full demand was not reached",
+                                 p, idle[p]);
+                        error(message);
+                    end
+                end
+                $sformat(message, "%0d windows of %0d us, %0d chunks admitted in a mean window, peers resent %0d and %0d frames while logged",
+                         logged - SHARE_WINDOW, SHARE_WINDOW * SHARE_SAMPLE_NS / 1000,
+                         chunks * SHARE_WINDOW / (logged - 1), replays[0], replays[1]);
+                note(message);
+                share_profile("all ports", 0, 20);
+                share_windows("all ports", 0, logged, 2, 8'hFF, 1'b0, windows);
+                share_windows("all ports", 0, logged, 0, 8'hFF, 1'b0, windows);
+                share_windows("all ports", 0, logged, 1, 8'hFF, 1'b0, windows);
+                share_windows("all ports", 0, logged, 3, 8'hFF, 1'b1, windows);
+                for (e = 0; e < 6; e = e + 1) engine_expect_clean(e);
+                link_final(0, 1'b1);
+                link_final(1, 1'b1);
+            end
+        end
+    endtask
+
+    // ========================================================================
     // host_reset_under_load (DR-5)
     // ========================================================================
 
