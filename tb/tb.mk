@@ -22,7 +22,7 @@ TB_ICARUS       := iverilog -g2012 -Itb
 # Tests that fail and are listed as misses in the README's known issues. They
 # still run and print FAIL; a failure of any other test, a crash or a missing
 # closing line fails the target.
-TB_KNOWN_MISSES ?= token_share_bytes token_share_all_ports link_drop_midtraffic link_drop_steady trace_force trace_live_readback trace_wrap
+TB_KNOWN_MISSES ?= token_share_bytes token_share_all_ports link_drop_midtraffic link_drop_steady
 
 # A run passes only when the bench printed its closing line and every test
 # that failed is a listed miss. tb_verdict reads a log and the simulator's
@@ -71,7 +71,8 @@ TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_t
              trace_early_trigger:+trace_plant=drop trace_force:+trace_plant=order \
              trace_rearm:+trace_plant=stale trace_live_readback:+trace_plant=tear \
              fault_all_ports:+plant=handover pll_a_loss:+plant=pll_sync_repeat \
-             pll_b_loss:+plant=pll_peer_restart token_share_all_ports:+plant=share_weight
+             pll_b_loss:+plant=pll_peer_restart token_share_all_ports:+plant=share_weight \
+             trace_translated:+trace_plant=inv
 
 .PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-models-planted tb-list tb-planted coverage
 

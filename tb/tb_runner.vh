@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 57;
+    localparam TEST_COUNT = 58;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -64,6 +64,7 @@
             54: test_name = "link_session_seq0";
             55: test_name = "link_drop_steady";
             56: test_name = "token_share_all_ports";
+            57: test_name = "trace_translated";
             default: test_name = "";
         endcase
     endfunction
@@ -78,7 +79,7 @@
             else if (suite == "ports")
                 in_suite = (index >= 21 && index <= 29) || index == 56;
             else if (suite == "trace")
-                in_suite = index >= 30 && index <= 39;
+                in_suite = (index >= 30 && index <= 39) || index == 57;
             else if (suite == "link")
                 in_suite = (index >= 40 && index <= 54) || index == 55;
             else
@@ -226,6 +227,7 @@
     event start_link_session_seq0;
     event start_link_drop_steady;
     event start_token_share_all_ports;
+    event start_trace_translated;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -281,6 +283,7 @@
     always @(start_link_session_seq0) begin test_link_session_seq0; test_done = 1'b1; end
     always @(start_link_drop_steady) begin test_link_drop_steady; test_done = 1'b1; end
     always @(start_token_share_all_ports) begin test_token_share_all_ports; test_done = 1'b1; end
+    always @(start_trace_translated) begin test_trace_translated; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -341,6 +344,7 @@
                 54: -> start_link_session_seq0;
                 55: -> start_link_drop_steady;
                 56: -> start_token_share_all_ports;
+                57: -> start_trace_translated;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

@@ -85,7 +85,9 @@
     // moved past its own tolerance), order (two read-back records swapped),
     // post (expected TRACE_POST one high), stale (one entry past the write
     // pointer read as part of the capture), tear (DATA1 of a live read taken
-    // from the read before) and mark (time mark values read one high).
+    // from the read before), mark (time mark values read one high) and inv
+    // (the access after the invalidation in trace_translated expected to hit
+    // in the L2).
     reg [8*16-1:0] trace_plant;
 
     initial if (!$value$plusargs("trace_plant=%s", trace_plant)) trace_plant = "";
@@ -123,6 +125,7 @@
     reg  [2:0]  offer_lost   [0:OFFER_MAX-1];
     integer     offer_count;
     reg         trace_log_on;
+    reg         log_offered;
     integer     port_compared;
     integer     port_mismatches;
     integer     log_collisions;
@@ -130,10 +133,35 @@
     initial begin
         offer_count     = 0;
         trace_log_on    = 1'b0;
+        log_offered     = 1'b0;
         port_compared   = 0;
         port_mismatches = 0;
         log_collisions  = 0;
     end
+
+    // tenant AR and AW handshakes while the log runs
+    localparam XACT_MAX = 64;
+    reg  [47:0] xact_time  [0:XACT_MAX-1];
+    reg  [2:0]  xact_port  [0:XACT_MAX-1];
+    reg         xact_write [0:XACT_MAX-1];
+    reg  [3:0]  xact_id    [0:XACT_MAX-1];
+    reg  [47:0] xact_addr  [0:XACT_MAX-1];
+    integer     xact_count;
+
+    initial xact_count = 0;
+
+    task xact_put(input [2:0] port, input write, input [3:0] id, input [47:0] addr);
+        begin
+            if (xact_count < XACT_MAX) begin
+                xact_time[xact_count]  = trace_now;
+                xact_port[xact_count]  = port;
+                xact_write[xact_count] = write;
+                xact_id[xact_count]    = id;
+                xact_addr[xact_count]  = addr;
+            end
+            xact_count = xact_count + 1;
+        end
+    endtask
 
     task trace_log_start;
         integer i;
@@ -143,7 +171,19 @@
             port_compared   = 0;
             port_mismatches = 0;
             log_collisions  = 0;
+            xact_count      = 0;
+            log_offered     = 1'b0;
             trace_log_on    = 1'b1;
+        end
+    endtask
+
+    // Port records as the ports offer them, for captures with translated
+    // contexts, whose hits and misses the calendar cannot place. The test
+    // then checks the records against its own accesses.
+    task trace_log_start_offered;
+        begin
+            trace_log_start;
+            log_offered = 1'b1;
         end
     endtask
 
@@ -229,6 +269,28 @@
     task trace_log_cycle;
         begin
             for (log_port = 0; log_port < 8; log_port = log_port + 1) begin
+                if (probe_arvalid[log_port] && probe_arready[log_port])
+                    xact_put(log_port, 1'b0, probe_arid[log_port*4 +: 4], probe_araddr[log_port*48 +: 48]);
+                if (probe_awvalid[log_port] && probe_awready[log_port])
+                    xact_put(log_port, 1'b1, probe_awid[log_port*4 +: 4], probe_awaddr[log_port*48 +: 48]);
+            end
+
+            if (log_offered)
+                for (log_port = 0; log_port < 8; log_port = log_port + 1) begin
+                    if (trace_tr_valid[log_port]) begin
+                        log_rec = trace_tr_rec[log_port*72 +: 56];
+                        log_rec[51:49] = log_port;
+                        offer_put(log_port, log_rec, trace_tr_lost[log_port*3 +: 3]);
+                        port_compared = port_compared + 1;
+                    end else if (trace_tr_lost[log_port*3 +: 3] != 3'd0) begin
+                        port_mismatches = port_mismatches + 1;
+                        $sformat(message, "port %0d reports %0d lost records at time %0d with no record offered",
+                                 log_port, trace_tr_lost[log_port*3 +: 3], trace_now);
+                        error(message);
+                    end
+                end
+
+            for (log_port = 0; log_port < 8 && !log_offered; log_port = log_port + 1) begin
                 if (probe_arvalid[log_port] && probe_arready[log_port]) begin
                     log_rec = port_record(TE_ACCEPT, log_port, 1'b0, probe_arid[log_port*4 +: 4],
                                           stream_context(log_port, probe_aruser[log_port*8 +: 8]),
@@ -834,9 +896,15 @@
                 start_late  = arm_ack_time + 1;
                 start_early = arm_req_time;
             end
+            // A forced trigger with TRACE_POST 0 stops the capture at some
+            // cycle of the force write, which can fall well after the last
+            // record when the sources are quiet, so the write brackets it.
             if (manual) begin
                 end_low  = stop_req_time - 2;
                 end_high = stop_ack_time + 2;
+            end else if (forced && post == 13'd0) begin
+                end_low  = force_req_time - 2;
+                end_high = force_ack_time + 2;
             end else begin
                 end_low  = last_time - 1;
                 end_high = last_time + 2;
