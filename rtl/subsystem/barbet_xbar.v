@@ -128,13 +128,12 @@ module barbet_xbar #(
 
   wire [15:0]  q_push, q_pop, q_nonempty, q_full;
   wire [16*31-1:0] q_head;
-  wire [16*5-1:0]  q_count;
-  reg  [16*5-1:0]  fence_count;
+  wire [15:0]  q_fenced;
   wire [15:0]  flush_pop, admit_pop, retire_hit;
 
   wire [1:0]   wq_push, wq_pop, wq_nonempty, wq_full;
   wire [2*27-1:0] wq_head;
-  wire [7:0]   wq_count;
+  wire [1:0]   wq_fenced;
 
   reg          host_valid;
   reg          host_write;
@@ -154,8 +153,9 @@ module barbet_xbar #(
 
   wire [1:0]   ret_want, ret_busy, ret_grant;
   wire [7:0]   ret_dest, ret_busy_dest;
-  wire [1:0]   out_valid, out_error, out_last;
-  wire [7:0]   out_dest, out_tag;
+  wire [19:0]  out_hit;
+  wire [1:0]   out_error, out_last;
+  wire [7:0]   out_tag;
   wire [11:0]  out_slot;
   wire [5:0]   out_beat;
   wire [127:0] out_data;
@@ -206,7 +206,8 @@ module barbet_xbar #(
           .head      (q_head[(gp*2+gc)*31 +: 31]),
           .nonempty  (q_nonempty[gp*2+gc]),
           .full      (q_full[gp*2+gc]),
-          .count     (q_count[(gp*2+gc)*5 +: 5])
+          .fence     (inv_start),
+          .fenced    (q_fenced[gp*2+gc])
         );
       end
     end
@@ -234,7 +235,8 @@ module barbet_xbar #(
         .head      (wq_head[gc*27 +: 27]),
         .nonempty  (wq_nonempty[gc]),
         .full      (wq_full[gc]),
-        .count     (wq_count[gc*4 +: 4])
+        .fence     (1'b0),
+        .fenced    (wq_fenced[gc])
       );
     end
   endgenerate
@@ -260,6 +262,11 @@ module barbet_xbar #(
     if (hm_wvalid && hm_wready)
       host_buffer[host_wcount[2:0]] <= {hm_wstrb, hm_wdata};
   end
+
+  // Only one channel copies host data at a time, so the buffer has one read
+  // port.
+  wire        host_copy1 = copy_data_valid[1] && copy_data_src[7:4] == SRC_HOST;
+  wire [71:0] host_data  = host_buffer[host_copy1 ? copy_data_beat[5:3] : copy_data_beat[2:0]];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -416,7 +423,7 @@ module barbet_xbar #(
       near_q <= near & ~charge;
       for (n = 0; n < 9; n = n + 1) begin
         base = rejoin[n] ? virtual_time : pass[n*20 +: 20];
-        pass[n*20 +: 20] <= charge[n] ? base + {3'd0, strides[n*17 +: 17]} : base;
+        pass[n*20 +: 20] <= base + {3'd0, strides[n*17 +: 17] & {17{charge[n]}}};
       end
     end
   end
@@ -510,7 +517,7 @@ module barbet_xbar #(
   end
 
   // --------------------------------------------------------------------------
-  // Queue pops, decouple flush and fence counts
+  // Queue pops, decouple flush and fence done
   // --------------------------------------------------------------------------
 
   generate
@@ -525,36 +532,7 @@ module barbet_xbar #(
     end
   endgenerate
 
-  // Chunks queued when the fence starts are counted down as they leave.
-  reg [79:0] count_next;
-  always @* begin
-    for (i = 0; i < 16; i = i + 1)
-      count_next[i*5 +: 5] = q_count[i*5 +: 5] + {4'd0, q_push[i]} - {4'd0, q_pop[i]};
-  end
-
-  always @(posedge clk) begin : fence
-    integer n;
-    if (!rst_n) begin
-      fence_count <= 80'd0;
-    end else begin
-      for (n = 0; n < 16; n = n + 1) begin
-        if (inv_start)
-          fence_count[n*5 +: 5] <= count_next[n*5 +: 5];
-        else if (q_pop[n] && fence_count[n*5 +: 5] != 5'd0)
-          fence_count[n*5 +: 5] <= fence_count[n*5 +: 5] - 5'd1;
-      end
-    end
-  end
-
-  reg fence_queued;
-  always @* begin
-    fence_queued = 1'b0;
-    for (i = 0; i < 16; i = i + 1)
-      if (fence_count[i*5 +: 5] != 5'd0)
-        fence_queued = 1'b1;
-  end
-
-  assign xb_fence_done = !inv_start && !fence_queued && !(|ch_mark_any);
+  assign xb_fence_done = !inv_start && q_fenced == 16'd0 && !(|ch_mark_any);
 
   // --------------------------------------------------------------------------
   // Channels
@@ -563,7 +541,7 @@ module barbet_xbar #(
   generate
     for (gc = 0; gc < 2; gc = gc + 1) begin : channels
       wire [3:0] src  = win_src[gc*4 +: 4];
-      wire       mark = !src[3] && fence_count[(src[2:0]*2+gc)*5 +: 5] != 5'd0;
+      wire       mark = !src[3] && q_fenced[src[2:0]*2+gc];
 
       barbet_xbar_channel channel (
         .clk               (clk),
@@ -612,8 +590,7 @@ module barbet_xbar #(
         .ret_busy          (ret_busy[gc]),
         .ret_busy_dest     (ret_busy_dest[gc*4 +: 4]),
         .ret_grant         (ret_grant[gc]),
-        .out_valid         (out_valid[gc]),
-        .out_dest          (out_dest[gc*4 +: 4]),
+        .out_hit           (out_hit[gc*10 +: 10]),
         .out_slot          (out_slot[gc*6 +: 6]),
         .out_beat          (out_beat[gc*3 +: 3]),
         .out_tag           (out_tag[gc*4 +: 4]),
@@ -644,7 +621,7 @@ module barbet_xbar #(
       reg [71:0] merged;
       always @* begin : copy_select
         integer n;
-        merged = {72{data_select[8]}} & host_buffer[copy_data_beat[gc*3 +: 3]];
+        merged = {72{data_select[8]}} & host_data;
         for (n = 0; n < 8; n = n + 1)
           merged = merged | ({72{data_select[n]}} & {wb_rstrb[n*8 +: 8], wb_rdata[n*64 +: 64]});
       end
@@ -694,24 +671,21 @@ module barbet_xbar #(
 
   generate
     for (gp = 0; gp < 8; gp = gp + 1) begin : rob_writes
-      wire from0 = out_valid[0] && out_dest[3:0] == gp;
-      wire from1 = out_valid[1] && out_dest[7:4] == gp;
-      assign rob_we[gp]             = from0 || from1;
+      wire from1 = out_hit[10+gp];
+      assign rob_we[gp]             = out_hit[gp] || from1;
       assign rob_waddr[gp*9 +: 9]   = from1 ? {out_slot[11:6], out_beat[5:3]} : {out_slot[5:0], out_beat[2:0]};
       assign rob_wdata[gp*64 +: 64] = from1 ? out_data[127:64] : out_data[63:0];
     end
   endgenerate
 
-  wire walker0 = out_valid[0] && out_dest[3:0] == SRC_WALKER;
-  wire walker1 = out_valid[1] && out_dest[7:4] == SRC_WALKER;
-  assign wk_rvalid = walker0 || walker1;
+  wire walker1 = out_hit[19];
+  assign wk_rvalid = out_hit[9] || walker1;
   assign wk_rdata  = walker1 ? out_data[127:64] : out_data[63:0];
   assign wk_rtag   = walker1 ? out_tag[7:4] : out_tag[3:0];
   assign wk_rerror = walker1 ? out_error[1] : out_error[0];
 
-  wire host0 = out_valid[0] && out_dest[3:0] == SRC_HOST;
-  wire host1 = out_valid[1] && out_dest[7:4] == SRC_HOST;
-  assign hm_rvalid = host0 || host1;
+  wire host1 = out_hit[18];
+  assign hm_rvalid = out_hit[8] || host1;
   assign hm_rdata  = host1 ? out_data[127:64] : out_data[63:0];
   assign hm_rlast  = host1 ? out_last[1] : out_last[0];
   assign hm_rtag   = host1 ? out_tag[7:4] : out_tag[3:0];
@@ -781,7 +755,7 @@ module barbet_xbar #(
   assign hm_derror = host_done_error;
 
   // Beat counts stand in for the last flags.
-  wire unused = &{1'b0, hm_wlast, dm_rlast, wq_count};
+  wire unused = &{1'b0, hm_wlast, dm_rlast, wq_fenced};
 
 endmodule
 
@@ -844,8 +818,7 @@ module barbet_xbar_channel (
   output            ret_busy,
   output     [3:0]  ret_busy_dest,
   input             ret_grant,
-  output reg        out_valid,
-  output reg [3:0]  out_dest,
+  output reg [9:0]  out_hit,
   output reg [5:0]  out_slot,
   output reg [2:0]  out_beat,
   output reg [3:0]  out_tag,
@@ -923,6 +896,9 @@ module barbet_xbar_channel (
   reg  [2:0]  delay1_beat,  delay2_beat;
   reg  [3:0]  delay1_src,   delay2_src;
   reg  [2:0]  delay1_index, delay2_index;
+  // An entry is never read while it is written, so the block RAM needs no
+  // collision logic.
+  (* no_rw_check *)
   reg  [71:0] stage_mem [0:63];
 
   assign copy_free       = !copy_active || copy_beat == 3'd7;
@@ -1028,6 +1004,7 @@ module barbet_xbar_channel (
   // DRAM read data
   // --------------------------------------------------------------------------
 
+  (* no_rw_check *)
   reg  [63:0] return_mem [0:63];
   reg  [2:0]  receive_beat;
   wire [2:0]  receive_index = read_order[read_head[2:0]];
@@ -1078,7 +1055,7 @@ module barbet_xbar_channel (
     if (!rst_n) begin
       r_active  <= 1'b0;
       r_count   <= 3'd0;
-      out_valid <= 1'b0;
+      out_hit   <= 10'd0;
     end else begin
       if (ret_grant) begin
         r_active <= 1'b1;
@@ -1088,7 +1065,7 @@ module barbet_xbar_channel (
         if (r_last)
           r_active <= 1'b0;
       end
-      out_valid <= r_active;
+      out_hit   <= r_active ? 10'd1 << r_dest : 10'd0;
     end
 
     if (ret_grant) begin
@@ -1100,7 +1077,6 @@ module barbet_xbar_channel (
       r_tag    <= e_tag[ri];
       r_error  <= e_error[ri];
     end
-    out_dest  <= r_dest;
     out_slot  <= r_slot;
     out_beat  <= r_beat;
     out_tag   <= r_tag;
@@ -1264,19 +1240,25 @@ module barbet_xbar_queue #(
   output [WIDTH-1:0]      head,
   output                  nonempty,
   output                  full,
-  output [DEPTH_LOG2:0]   count
+  input                   fence,
+  output                  fenced
 );
 
   localparam DEPTH = 1 << DEPTH_LOG2;
+  localparam [DEPTH_LOG2-1:0] ONE = 1;
 
   reg [WIDTH-1:0]      mem [0:DEPTH-1];
   reg [DEPTH_LOG2-1:0] write_ptr;
   reg [DEPTH_LOG2-1:0] read_ptr;
-  reg [DEPTH_LOG2:0]   used;
   reg                  nonempty_r;
   reg                  full_r;
+  reg                  fence_pending;
+  reg [DEPTH_LOG2-1:0] fence_end;
 
-  wire [DEPTH_LOG2:0] used_next = used + {{DEPTH_LOG2{1'b0}}, push} - {{DEPTH_LOG2{1'b0}}, pop};
+  // A push never meets a full queue and a pop never an empty one.
+  wire [DEPTH_LOG2-1:0] write_next    = write_ptr + ONE;
+  wire [DEPTH_LOG2-1:0] read_next     = read_ptr + ONE;
+  wire                  nonempty_next = push || (nonempty_r && !(pop && read_next == write_ptr));
 
   always @(posedge clk) begin
     if (push)
@@ -1285,25 +1267,33 @@ module barbet_xbar_queue #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr  <= {DEPTH_LOG2{1'b0}};
-      read_ptr   <= {DEPTH_LOG2{1'b0}};
-      used       <= {(DEPTH_LOG2+1){1'b0}};
-      nonempty_r <= 1'b0;
-      full_r     <= 1'b0;
+      write_ptr     <= {DEPTH_LOG2{1'b0}};
+      read_ptr      <= {DEPTH_LOG2{1'b0}};
+      nonempty_r    <= 1'b0;
+      full_r        <= 1'b0;
+      fence_pending <= 1'b0;
     end else begin
       if (push)
-        write_ptr <= write_ptr + {{(DEPTH_LOG2-1){1'b0}}, 1'b1};
+        write_ptr <= write_next;
       if (pop)
-        read_ptr <= read_ptr + {{(DEPTH_LOG2-1){1'b0}}, 1'b1};
-      used       <= used_next;
-      nonempty_r <= used_next != {(DEPTH_LOG2+1){1'b0}};
-      full_r     <= used_next == DEPTH;
+        read_ptr <= read_next;
+      nonempty_r <= nonempty_next;
+      full_r     <= !pop && (push ? write_next == read_ptr : full_r);
+
+      // The fence holds until the chunk queued last before it has left.
+      if (fence)
+        fence_pending <= nonempty_next;
+      else if (pop && read_next == fence_end)
+        fence_pending <= 1'b0;
     end
+
+    if (fence)
+      fence_end <= push ? write_next : write_ptr;
   end
 
   assign head     = mem[read_ptr];
   assign nonempty = nonempty_r;
   assign full     = full_r;
-  assign count    = used;
+  assign fenced   = fence_pending;
 
 endmodule

@@ -690,6 +690,31 @@ module tb_xbar;
       fail("both channels read one write buffer");
   end
 
+  // Each chunk queue's empty, full and fence flags against a count of its
+  // chunks and of those queued before the last fence start.
+  integer queue_used  [0:15];
+  integer queue_fence [0:15];
+  integer qn;
+
+  always @(posedge clk) begin
+    for (qn = 0; qn < 16; qn = qn + 1) begin
+      if (!rst_n) begin
+        queue_used[qn]  = 0;
+        queue_fence[qn] = 0;
+      end else begin
+        if ((queue_used[qn] != 0) != dut.q_nonempty[qn] || (queue_used[qn] == 16) != dut.q_full[qn])
+          fail("queue flags disagree with its count");
+        if ((queue_fence[qn] != 0) != dut.q_fenced[qn])
+          fail("fence flag disagrees with its count");
+        queue_used[qn] = queue_used[qn] + dut.q_push[qn] - dut.q_pop[qn];
+        if (inv_start)
+          queue_fence[qn] = queue_used[qn];
+        else if (dut.q_pop[qn] && queue_fence[qn] != 0)
+          queue_fence[qn] = queue_fence[qn] - 1;
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Share measurement
   // --------------------------------------------------------------------------
@@ -1318,5 +1343,30 @@ module tb_xbar;
       $display("RESULT: FAIL (%0d errors)", errors);
     $finish;
   end
+
+  // --------------------------------------------------------------------------
+  // Staging and return RAM collisions
+  // --------------------------------------------------------------------------
+
+  // Both RAMs are built without read-during-write logic, which is safe only
+  // while no address is read in the cycle it is written. The staging RAM is
+  // also read while no write is pending, and that data is never sent.
+  genvar rc;
+  generate
+    for (rc = 0; rc < 2; rc = rc + 1) begin : ram_checks
+      always @(posedge clk)
+        if (rst_n) begin
+          if (dut.channels[rc].channel.delay2_valid && dut.channels[rc].channel.send_advance &&
+              dut.channels[rc].channel.write_pending &&
+              {dut.channels[rc].channel.delay2_index, dut.channels[rc].channel.delay2_beat} ==
+              {dut.channels[rc].channel.send_index, dut.channels[rc].channel.send_beat})
+            fail("staging RAM read and written at one address");
+          if (dut.channels[rc].channel.receive && dut.channels[rc].channel.r_active &&
+              {dut.channels[rc].channel.receive_index, dut.channels[rc].channel.receive_beat} ==
+              {dut.channels[rc].channel.r_index, dut.channels[rc].channel.r_beat})
+            fail("return RAM read and written at one address");
+        end
+    end
+  endgenerate
 
 endmodule
