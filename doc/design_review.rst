@@ -211,10 +211,12 @@ The findings are given in the following table.
        other sessions are dropped (section 12, and Barbet Interface
        Specification, section 10.5).
      - model link.m, tests link_session_old_frames and link_session_seq0
-       (the peer behaves as each wrong reading), link_drop_midtraffic (no
-       frame of the old session accepted after the return)
-     - fails, a listed miss. link_drop_midtraffic fails on its rate-window
-       check, not on the session rule, and the two session tests pass.
+       (the peer behaves as each wrong reading), link_drop_midtraffic and
+       link_drop_steady (no frame of the old session accepted after the
+       return)
+     - fails, a listed miss. link_drop_midtraffic and link_drop_steady fail
+       on their delivered-bytes windows, not on the session rule, and the
+       two session tests pass.
    * - DR-17
      - The host resets a channel while a write burst is on the pins. An
        asynchronous reset stops the controller mid-burst, leaves a bank open
@@ -284,10 +286,12 @@ The findings are given in the following table.
        restarts the port there (section 7.2). The error is below
        1 + 11 w/W chunks, 4.0% of an engine share of the budget (section 7.3).
      - crossbar unit bench (every window alignment, twelve weight sets and
-       splits, planted weight), tests token_share_uneven_split and
-       token_share_bytes
+       splits, planted weight), tests token_share_uneven_split,
+       token_share_bytes and token_share_all_ports
      - fails, a listed miss. token_share_bytes fails on its per-direction
-       byte measures and passes on admitted chunks, and
+       byte measures and passes on admitted chunks. token_share_all_ports
+       passes short (admitted chunks within 1.6% on all eight ports) and
+       fails at full length, where link 1 runs out of demand.
        token_share_uneven_split passes.
    * - DR-22
      - A trace capture of faults only under light load spaces its records

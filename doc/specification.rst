@@ -315,7 +315,8 @@ following table.
    * - link drop, link 0 and 1 (receive clock silent for 5 us)
      - eth_rx p, and tenant port p decoupled
      - reset_each_domain stops each receive clock with no traffic.
-       link_drop_midtraffic, link_drop_all_missing and link_drop_low_share.
+       link_drop_midtraffic, link_drop_steady, link_drop_all_missing and
+       link_drop_low_share.
    * - usb reset (USB_RESET)
      - usb, and both sides of both usb FIFOs
      - host_reset_under_load. The host bridge unit bench
