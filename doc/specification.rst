@@ -996,6 +996,15 @@ W beats in at least 2.6 us, and its response takes about 1.5 us more when it
 hits in the micro-TLB (A). The peer's round trip is then about 33.6 us, and
 its 8 KB window allows 244 MB/s, still above the line rate.
 
+These figures hold while the link's tenant port runs at the line rate. When
+the port's token share is below the rate that the peer offers, each
+operation also waits for the operations ahead of it at the share's rate, so
+the peer must keep its unacknowledged operations within that rate times the
+replay timeout, or its oldest frame times out and the window is sent again.
+A share of 38 MB/s each way allows about 2.4 KB, two 1 KB operations. With
+six 1 KB operations open at that share, 12 frames were resent in
+token_share_all_ports, and with three none were.
+
 A READ is acknowledged only after it has run, and it runs only when its reply
 has room in the FPGA's replay buffer, so its acknowledge waits for the replies
 queued ahead of it. If the peer kept READs that ask for 8 KB, its last READ
