@@ -139,7 +139,7 @@ $(TB_BUILD)/coverage/tb_top: $(TB_BUILD)/verilator/inputs.sha256
 
 coverage: $(TB_BUILD)/coverage/tb_top
 	rm -f $(TB_BUILD)/coverage/coverage.dat
-	$(call tb_check,$(TB_BUILD)/coverage/tb_top +verilator+quiet +suite=all \
+	$(call tb_check,$(TB_BUILD)/coverage/tb_top +verilator+quiet +suite=all +finish_on_fail \
 	    +verilator+coverage+file+$(TB_BUILD)/coverage/coverage.dat $(TB_ARGS),$(TB_BUILD)/coverage/run.log)
 	verilator_coverage --write-info $(TB_BUILD)/coverage/coverage.info $(TB_BUILD)/coverage/coverage.dat
 	$(PYTHON) scripts/coverage_report.py $(TB_BUILD)/coverage/coverage.info \

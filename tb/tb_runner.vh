@@ -359,7 +359,10 @@
     task summary_and_exit;
         begin
             $display("tb_top: %0d passed, %0d failed", tests_passed, tests_failed);
-            if (tests_failed != 0 || tests_passed == 0) $fatal(1, "top-level testbench failed");
+            // A coverage run must end with $finish, which writes the
+            // coverage file, so the make target judges its failures.
+            if ((tests_failed != 0 || tests_passed == 0) && !$test$plusargs("finish_on_fail"))
+                $fatal(1, "top-level testbench failed");
             $finish;
         end
     endtask

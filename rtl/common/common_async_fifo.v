@@ -192,14 +192,11 @@ module common_async_fifo #(
   );
 
   reg              out_valid;
-  reg  [WIDTH-1:0] out_data;
-  reg              mem_valid;
   reg  [WIDTH-1:0] mem_data;
 
-  wire r_has   = (r_gray != w_gray_rs);
-  wire r_pop   = rd_valid && rd_ready;
-  wire r_move;
-  wire r_fetch = !r_held && r_has && (OUTPUT_STAGE ? (!mem_valid || r_move) : (!out_valid || rd_ready));
+  wire r_has = (r_gray != w_gray_rs);
+  wire r_pop = rd_valid && rd_ready;
+  wire r_fetch;
 
   always @(posedge rd_clk)
     if (r_flush) begin
@@ -220,7 +217,11 @@ module common_async_fifo #(
   // clock-to-output. The stage adds one cycle of latency, not a bubble.
   generate
     if (OUTPUT_STAGE) begin : g_stage
-      assign r_move = mem_valid && !r_held && (!out_valid || rd_ready);
+      reg              mem_valid;
+      reg  [WIDTH-1:0] stage_data;
+      wire             r_move = mem_valid && !r_held && (!out_valid || rd_ready);
+
+      assign r_fetch = !r_held && r_has && (!mem_valid || r_move);
 
       always @(posedge rd_clk or negedge rd_rst_n)
         if (!rd_rst_n)
@@ -234,7 +235,7 @@ module common_async_fifo #(
 
       always @(posedge rd_clk)
         if (r_move)
-          out_data <= mem_data;
+          stage_data <= mem_data;
 
       always @(posedge rd_clk or negedge rd_rst_n)
         if (!rd_rst_n)
@@ -245,13 +246,11 @@ module common_async_fifo #(
           out_valid <= 1'b1;
         else if (r_pop)
           out_valid <= 1'b0;
-    end else begin : g_direct
-      assign r_move = 1'b0;
 
-      always @(*) begin
-        mem_valid = 1'b0;
-        out_data  = mem_data;
-      end
+      assign rd_data  = stage_data;
+      assign rd_level = gray2bin(w_gray_rs) - r_bin + {{A{1'b0}}, out_valid} + {{A{1'b0}}, mem_valid};
+    end else begin : g_direct
+      assign r_fetch = !r_held && r_has && (!out_valid || rd_ready);
 
       always @(posedge rd_clk or negedge rd_rst_n)
         if (!rd_rst_n)
@@ -262,12 +261,13 @@ module common_async_fifo #(
           out_valid <= 1'b1;
         else if (r_pop)
           out_valid <= 1'b0;
+
+      assign rd_data  = mem_data;
+      assign rd_level = gray2bin(w_gray_rs) - r_bin + {{A{1'b0}}, out_valid};
     end
   endgenerate
 
   assign rd_valid  = out_valid && !r_held;
-  assign rd_data   = out_data;
-  assign rd_level  = gray2bin(w_gray_rs) - r_bin + {{A{1'b0}}, out_valid} + {{A{1'b0}}, mem_valid};
   assign rd_active = !r_held;
 
 endmodule
