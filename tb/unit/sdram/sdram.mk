@@ -73,6 +73,11 @@ unit-sdram-fifo:
 	-vvp -n $(UNIT_SDRAM_DIR)/fifo.vvp > $(UNIT_SDRAM_DIR)/fifo-icarus.log 2>&1
 	tail -n 2 $(UNIT_SDRAM_DIR)/fifo-icarus.log
 	$(call UNIT_SDRAM_PASS,$(UNIT_SDRAM_DIR)/fifo-icarus.log)
+	iverilog -g2012 -P tb_common_async_fifo.OUTPUT_STAGE=1 -o $(UNIT_SDRAM_DIR)/fifo-stage.vvp \
+	  -s tb_common_async_fifo $(UNIT_FIFO_SRC)
+	-vvp -n $(UNIT_SDRAM_DIR)/fifo-stage.vvp > $(UNIT_SDRAM_DIR)/fifo-stage-icarus.log 2>&1
+	tail -n 2 $(UNIT_SDRAM_DIR)/fifo-stage-icarus.log
+	$(call UNIT_SDRAM_PASS,$(UNIT_SDRAM_DIR)/fifo-stage-icarus.log)
 	verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_common_async_fifo -Mdir $(UNIT_SDRAM_DIR)/verilator-fifo -o vtb $(UNIT_FIFO_SRC) \
 	  > $(UNIT_SDRAM_DIR)/verilator-fifo-build.log 2>&1 || (tail -n 20 $(UNIT_SDRAM_DIR)/verilator-fifo-build.log; false)

@@ -8,11 +8,13 @@
 // Neither side may move a word while its own reset is asserted. Two clock
 // pairs are run, the write side faster and then slower. The fault run
 // (+fault_no_flush) keeps the read side from clearing its pointers and must
-// fail.
+// fail. The make target runs the bench once more with OUTPUT_STAGE set.
 
 `timescale 1ps/1ps
 
-module tb_common_async_fifo;
+module tb_common_async_fifo #(
+  parameter OUTPUT_STAGE = 0
+);
 
   reg  [31:0] wr_period;
   reg  [31:0] rd_period;
@@ -41,7 +43,7 @@ module tb_common_async_fifo;
   wire [4:0]  rd_level;
   wire        rd_active;
 
-  common_async_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) u_fifo (
+  common_async_fifo #(.WIDTH(32), .DEPTH_LOG2(4), .OUTPUT_STAGE(OUTPUT_STAGE)) u_fifo (
     .wr_clk    (wr_clk),
     .wr_rst_n  (wr_rst_n),
     .wr_valid  (wr_valid),
