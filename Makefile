@@ -114,7 +114,9 @@ $(BUILD)/pnr/routed: $(BUILD)/synth/barbet.json $(BUILD)/pnr/inputs.sha256
 
 # The report must count a hold violation line, read a complete log without
 # one as zero, and give no figure for a log without the post-route timing
-# report or with a hold count that its path reports do not match.
+# report or with a hold count that its path reports do not match. Its
+# crossing check must pass the routed crossings within their bound, and fail
+# on one over it, on an unknown clock, on none and on an unparsed line.
 pnr-report-selftest:
 	status=0; $(PYTHON) scripts/pnr_report.py --committed-seed 1 \
 	    $(foreach s,1 2 3 4,tests/cases/pnr/seed$(s).json) > $(BUILD)/pnr-report-selftest.log || status=$$?; \
@@ -125,6 +127,16 @@ pnr-report-selftest:
 	grep -q '^| 3 | hold | - | 0 violations | - | yes |$$' $(BUILD)/pnr-report-selftest.log && \
 	grep -q '^| 4 | hold | - | no hold figure, 3 hold paths against a count of 12 | - | no |$$' $(BUILD)/pnr-report-selftest.log && \
 	grep -q '^committed seed 1: not met; other seeds met: 3$$' $(BUILD)/pnr-report-selftest.log
+	$(PYTHON) scripts/pnr_report.py --crossings tests/cases/pnr/crossings_met.log
+	for bad in long unknown none unparsed; do \
+	    ! $(PYTHON) scripts/pnr_report.py --crossings tests/cases/pnr/crossings_$$bad.log \
+	        > $(BUILD)/pnr-report-crossings-$$bad.log || exit 1; \
+	    cat $(BUILD)/pnr-report-crossings-$$bad.log; \
+	done
+	grep -q '| 10.40 | 10.0 | no |$$' $(BUILD)/pnr-report-crossings-long.log
+	grep -q 'unknown clock in' $(BUILD)/pnr-report-crossings-unknown.log
+	grep -q 'no crossing in the post-route report' $(BUILD)/pnr-report-crossings-none.log
+	grep -q 'unparsed line' $(BUILD)/pnr-report-crossings-unparsed.log
 
 # Capture flops on a clock that is routed in fabric after a LUT must fail
 # nextpnr's hold check on the device, the same flops on the launch clock's

@@ -9,9 +9,11 @@
               domain's target (OOC_MARGIN); a subsystem unit's `clk` is core
 --hold        hold violations of routed runs, one log each; fails unless every
               log has a hold figure of zero
+--crossings   routed delay of each clock-domain crossing, one log each; fails
+              unless every crossing is within CROSSING_BOUND
 default       full runs (one report per seed): every clock against its target,
-              hold from the matching log; fails unless the committed seed and at
-              least one other meet every clock
+              hold and crossings from the matching log; fails unless the
+              committed seed and at least one other meet all of them
 """
 
 import argparse
@@ -101,6 +103,62 @@ def hold_violations(log_path):
     return count, None
 
 
+def crossing_bound(first, second):
+    """The specification's bound on a crossing: one period of the faster of
+    its two clocks, in ns (clock domains section)."""
+    return 1000.0 / max(first, second)
+
+
+CROSSING = re.compile(r"Info: Max delay (?:(?:posedge|negedge) )?(\S+)\s*-> "
+                      r"(?:(?:posedge|negedge) )?(\S+)\s*: (-?[0-9.]+) ns$")
+
+
+def crossing_delays(log_path):
+    """Post-route crossings of a routed run as (from, to, delay, bound) rows,
+    or None and the reason for none.
+
+    nextpnr-ecp5 prints "Max delay A -> B: D ns" after routing for every
+    pair of clock domains with a path between them, D being the longest
+    data path of the pair from clock-to-out to setup without clock skew.
+    It cannot be constrained on this device (no max-delay constraint), so
+    the bound is checked here on the worst path of each pair. The worst
+    path of a pair can be a FIFO data path, which needs no bound; a pair
+    over the bound is then a miss until its paths are read one by one.
+    """
+    if not os.path.exists(log_path):
+        return None, "log missing"
+    with open(log_path, errors="replace") as handle:
+        lines = handle.read().splitlines()
+    routed = [i for i, line in enumerate(lines) if line.startswith("Info: Routing complete.")]
+    if not routed:
+        return None, "not routed"
+    final = lines[routed[-1]:]
+    if not any(line.startswith("Info: Program finished normally.") for line in final):
+        return None, "run did not finish"
+    rows = []
+    for line in final:
+        if not line.startswith("Info: Max delay"):
+            continue
+        match = CROSSING.match(line.rstrip())
+        if not match:
+            return None, "unparsed line: %s" % line.strip()
+        first, second, delay = match.group(1), match.group(2), float(match.group(3))
+        if first == "<async>" or second == "<async>":
+            rows.append((first, second, delay, None))
+            continue
+        (_, first_target), (_, second_target) = classify(first), classify(second)
+        if first_target is None or second_target is None:
+            return None, "unknown clock in: %s" % line.strip()
+        rows.append((first, second, delay, crossing_bound(first_target, second_target)))
+    if not any(bound is not None for _, _, _, bound in rows):
+        return None, "no crossing in the post-route report"
+    return rows, None
+
+
+def crossings_met(rows):
+    return all(bound is None or delay <= bound for _, _, delay, bound in rows)
+
+
 def print_util(name, report):
     util = utilization(report)
     cells = ", ".join("%s %d/%d" % (k, v[0], v[1]) for k, v in util.items())
@@ -112,6 +170,7 @@ def main():
     parser.add_argument("--pack-only", action="store_true")
     parser.add_argument("--ooc", action="store_true")
     parser.add_argument("--hold", action="store_true")
+    parser.add_argument("--crossings", action="store_true")
     parser.add_argument("--committed-seed", type=int, default=1)
     parser.add_argument("reports", nargs="+")
     args = parser.parse_args()
@@ -137,6 +196,27 @@ def main():
             else:
                 print("| %s | %d | %s |" % (path, holds, "yes" if holds == 0 else "no"))
                 failures += 0 if holds == 0 else 1
+        return 0 if failures == 0 else 1
+
+    if args.crossings:
+        failures = 0
+        print("| Log | From | To | Delay ns | Bound ns | Met |")
+        print("|---|---|---|---|---|---|")
+        for path in args.reports:
+            rows, reason = crossing_delays(path)
+            if rows is None:
+                print("| %s | - | - | no crossing figure, %s | - | no |" % (path, reason))
+                failures += 1
+                continue
+            for first, second, delay, bound in rows:
+                if bound is None:
+                    print("| %s | %s | %s | %.2f | pin path, not a crossing | - |" % (
+                        path, first, second, delay))
+                    continue
+                met = delay <= bound
+                failures += 0 if met else 1
+                print("| %s | %s | %s | %.2f | %.1f | %s |" % (
+                    path, first, second, delay, bound, "yes" if met else "no"))
         return 0 if failures == 0 else 1
 
     if args.ooc:
@@ -200,6 +280,17 @@ def main():
             print("| %d | hold | - | %d violations | - | %s |" % (seed, holds,
                                                                "yes" if holds == 0 else "no"))
             all_met &= holds == 0
+        rows, reason = crossing_delays(path.replace(".json", ".log"))
+        if rows is None:
+            print("| %d | crossings | - | no crossing figure, %s | - | no |" % (seed, reason))
+            all_met = False
+        else:
+            worst = max(((delay / bound, first, second, delay, bound)
+                         for first, second, delay, bound in rows if bound is not None))
+            met = crossings_met(rows)
+            print("| %d | crossings | %s -> %s | worst %.2f ns | %.1f ns | %s |" % (
+                seed, worst[1], worst[2], worst[3], worst[4], "yes" if met else "no"))
+            all_met &= met
         seeds_met[seed] = all_met
         print_util("seed %d" % seed, report)
 

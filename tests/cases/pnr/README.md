@@ -12,3 +12,15 @@ is not met.
 | 2 | routing completed, no timing report after it | no hold figure |
 | 3 | complete post-route timing report, no hold line | 0 violations |
 | 4 | a count of 12 with three path reports | no hold figure |
+
+Seed 3 also has post-route crossing lines within the bound, so that it
+meets every figure. The crossing check (`--crossings`) reads the cases in the
+following table, each a copy of seed 3's log with one change.
+
+| Log | Change | Crossing reading |
+|---|---|---|
+| crossings_met.log | none | every crossing within one period of its faster clock, and a pin path listed apart |
+| crossings_long.log | core to sdram at 10.40 ns against 10.0 | fails on that pair |
+| crossings_unknown.log | a clock that no domain matches | no crossing figure |
+| crossings_none.log | no crossing line | no crossing figure |
+| crossings_unparsed.log | a crossing line in another format | no crossing figure |
