@@ -27,7 +27,9 @@ NETLIST_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style
 # wall-clock limit of one run, in seconds
 NETLIST_TIMEOUT := 1500
 
-# LUT4 of the top's register read mux that drives rb_rdata[30], held at 0
+# LUT4 of the top's register read mux named rb_rdata_LUT4_Z, held at 0. Which
+# bit of rb_rdata it drives depends on the synthesis run (bit 30 at commit
+# 93c74d7, bit 28 at commit c7aeed4), so the check below takes any bit.
 NETLIST_PLANT_CELL := rb_rdata_LUT4_Z
 NETLIST_PLANT_INIT := 16'h0000
 
@@ -99,13 +101,13 @@ netlist-smoke: $(NETLIST_BUILD)/verilator/tb_netlist_smoke
 netlist-smoke-rtl: $(NETLIST_BUILD)/rtl/tb_netlist_smoke
 	$(call netlist_run,$<,$(NETLIST_BUILD)/rtl/smoke.log)
 
-# The planted netlist must fail the register step on the shell ID, whose
-# bit 30 is set, and end with a failing closing line.
+# The planted netlist must fail the register step on the shell ID, which has
+# the driven bit set, and end with a failing closing line.
 netlist-smoke-planted: $(NETLIST_BUILD)/planted/tb_netlist_smoke
 	status=0; timeout $(NETLIST_TIMEOUT) $< +verilator+quiet > $(NETLIST_BUILD)/planted/smoke.log 2>&1 || status=$$?; \
 	grep -E ' (PASS|FAIL) | ERROR |^tb_netlist_smoke: ' $(NETLIST_BUILD)/planted/smoke.log || true; \
 	if [ $$status -ne 0 ] && \
 	   grep -Eq '^tb_netlist_smoke: [0-9]+ passed, [1-9][0-9]* failed$$' $(NETLIST_BUILD)/planted/smoke.log && \
-	   grep -Eq 'ERROR id_registers: register 12000 reads 1e110100, expected 5e110100' $(NETLIST_BUILD)/planted/smoke.log; \
-	then echo "PASS planted rb_rdata[30] stuck at 0 caught"; \
-	else echo "FAIL planted rb_rdata[30] stuck at 0 not caught, see $(NETLIST_BUILD)/planted/smoke.log"; exit 1; fi
+	   grep -Eq 'ERROR id_registers: register 12000 reads [0-9a-f]{8}, expected 5e110100' $(NETLIST_BUILD)/planted/smoke.log; \
+	then echo "PASS planted $(NETLIST_PLANT_CELL) stuck at 0 caught"; \
+	else echo "FAIL planted $(NETLIST_PLANT_CELL) stuck at 0 not caught, see $(NETLIST_BUILD)/planted/smoke.log"; exit 1; fi
