@@ -350,6 +350,8 @@ module tb_walker;
     integer    pend_due   [0:PENDING-1];
     reg  [3:0] pend_order [0:PENDING-1];
     integer    cycle          = 0;
+    integer    stall          = 0;   // cycles without a result, work pending
+    integer    stall_max      = 0;
     integer    memory_errors  = 0;
     integer    reads          = 0;
     integer    outstanding    = 0;
@@ -1091,6 +1093,8 @@ module tb_walker;
         if (fills_traced == 0)
             seq_fail("no fill was traced");
 
+        $display("                longest wait for a result with work pending: %0d cycles",
+                 stall_max);
         errors = sequence_errors + port_errors + memory_errors;
         if (errors == 0)
             $display("TEST PASSED tb_walker WALKS=%0d", WALKS);
@@ -1104,5 +1108,26 @@ module tb_walker;
         $display("TEST FAILED tb_walker: global time-out");
         $finish;
     end
+
+    // Progress watchdog: with work in the walker or the bench's queues, a
+    // result must come within STALL_LIMIT cycles, or the run ends at once
+    // instead of at the global time-out, which Icarus takes many minutes to
+    // reach. A walk takes at most four descriptor reads of 80 cycles each.
+    localparam integer STALL_LIMIT = 5000;
+
+    always @(posedge clk)
+        if (!rst_n || (wr_valid && wr_ready) || idle(1'b0))
+            stall <= 0;
+        else begin
+            stall <= stall + 1;
+            if (stall + 1 > stall_max)
+                stall_max <= stall + 1;
+            if (stall + 1 == STALL_LIMIT) begin
+                $display("ERROR cycle %0d: no result for %0d cycles with work pending", cycle,
+                         STALL_LIMIT);
+                $display("TEST FAILED tb_walker WALKS=%0d: no progress", WALKS);
+                $finish;
+            end
+        end
 
 endmodule
