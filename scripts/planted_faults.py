@@ -206,11 +206,12 @@ def command_run(args):
                 status = process.wait(timeout=args.timeout)
                 outcome = "check exit %d" % status
             except subprocess.TimeoutExpired:
-                # A check that hangs on the fault has failed, as it would in CI.
+                # A check that hangs on the fault has not shown that it
+                # catches it: the row is undecided, which fails the run.
                 os.killpg(process.pid, signal.SIGKILL)
                 process.wait()
-                status = -1
-                outcome = "check timed out after %d s" % args.timeout
+                return row, None, "line %d, check timed out after %d s, log %s" % (
+                    line_number, args.timeout, log_path)
         caught = status != 0
         return row, caught, "line %d, %s, log %s" % (line_number, outcome, log_path)
 
@@ -218,7 +219,7 @@ def command_run(args):
     failures = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for row, caught, note in pool.map(run_one, active):
-            word = "CAUGHT" if caught else "MISSED"
+            word = {True: "CAUGHT", False: "MISSED", None: "UNDECIDED"}[caught]
             if not caught:
                 failures += 1
             print("%s %s %s %s (%s): %s" % (word, row["id"], row["file"], row["operator"],
