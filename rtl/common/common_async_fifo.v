@@ -214,14 +214,17 @@ module common_async_fifo #(
   // Output stage
   // With OUTPUT_STAGE set, the memory's read register feeds a second
   // register, so the reader's logic never sees the block RAM's slow
-  // clock-to-output. The stage adds one cycle of latency, not a bubble.
+  // clock-to-output. The memory is read only when its register or the stage
+  // is empty, never on rd_ready, so the reader's logic does not reach the
+  // block RAM's enable either. The stage adds one cycle of latency; a reader
+  // that takes a word every cycle gets two in every three cycles.
   generate
     if (OUTPUT_STAGE) begin : g_stage
       reg              mem_valid;
       reg  [WIDTH-1:0] stage_data;
       wire             r_move = mem_valid && !r_held && (!out_valid || rd_ready);
 
-      assign r_fetch = !r_held && r_has && (!mem_valid || r_move);
+      assign r_fetch = !r_held && r_has && (!mem_valid || !out_valid);
 
       always @(posedge rd_clk or negedge rd_rst_n)
         if (!rd_rst_n)
