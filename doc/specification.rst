@@ -224,10 +224,14 @@ any                 any                 reset request and reset done         fou
 core                config              all                                  synchronous, section 2.3
 ==================  ==================  ===================================  ==============================
 
-Every Gray-coded pointer and every synchronizer input is constrained to a
-routed delay of at most one period of the faster of its two clocks (8 ns with
-an Ethernet clock, 10 ns otherwise). FIFO data is read only after its pointer
+Every Gray-coded pointer and every synchronizer input must have a routed
+delay of at most one period of the faster of its two clocks (8 ns with an
+Ethernet clock, 10 ns otherwise). FIFO data is read only after its pointer
 has passed two synchronizer flops, so the data paths need no tighter bound.
+nextpnr-ecp5 takes no max-delay constraint, so on the FPGA the bound is
+checked after routing: the place-and-route report holds the longest routed
+path between each pair of clock domains, FIFO data paths included, to it.
+An ASIC flow constrains the same paths with a max-delay constraint.
 
 The RGMII frame FIFOs come with the framing. In this release each link
 crosses from its receive domain to the core only an activity toggle and a
