@@ -155,32 +155,44 @@ module common_async_fifo #(
     .q     ({w_req_rs, w_ack_rs})
   );
 
-  wire r_flush = (r_req && w_ack_rs) ||
-                 (!r_ack && !r_ack_settle && w_req_rs);
+  // The read side's flags and its hold are registers, so the reader's logic
+  // starts from a flop: rd_valid and rd_active never depend on rd_rst_n or
+  // on the flags through gates. The far side's flush request passes one more
+  // register (w_req_rd) after its synchronizer, and the hold register takes
+  // the next value of every term of the hold, that request's included.
+  reg  w_req_rd;
+  reg  r_held;
+
+  wire r_req_start  = r_req && w_ack_rs;
+  wire r_ack_start  = !r_ack && !r_ack_settle && w_req_rd;
+  wire r_ack_end    = r_ack && !w_req_rd;
+  wire r_flush      = r_req_start || r_ack_start;
+
+  wire r_req_next        = r_req && !r_req_start;
+  wire r_req_wait_next   = r_req_start || (r_req_wait && w_ack_rs);
+  wire r_ack_next        = r_ack_start || (r_ack && !r_ack_end);
+  wire r_ack_settle_next = r_ack_end;
 
   always @(posedge rd_clk or negedge rd_rst_n)
     if (!rd_rst_n) begin
+      w_req_rd     <= 1'b0;
       r_req        <= 1'b1;
       r_req_wait   <= 1'b0;
       r_ack        <= 1'b0;
       r_ack_settle <= 1'b0;
+      r_held       <= 1'b1;
     end else begin
-      if (r_req && w_ack_rs) begin
-        r_req      <= 1'b0;
-        r_req_wait <= 1'b1;
-      end else if (r_req_wait && !w_ack_rs)
-        r_req_wait <= 1'b0;
-
-      if (!r_ack && !r_ack_settle && w_req_rs)
-        r_ack <= 1'b1;
-      else if (r_ack && !w_req_rs) begin
-        r_ack        <= 1'b0;
-        r_ack_settle <= 1'b1;
-      end else
-        r_ack_settle <= 1'b0;
+      w_req_rd     <= w_req_rs;
+      r_req        <= r_req_next;
+      r_req_wait   <= r_req_wait_next;
+      r_ack        <= r_ack_next;
+      r_ack_settle <= r_ack_settle_next;
+      r_held       <= r_req_next || r_req_wait_next || r_ack_next || r_ack_settle_next ||
+                      w_req_rs;
     end
 
-  wire r_held = !rd_rst_n || r_req || r_req_wait || r_ack || r_ack_settle || w_req_rs;
+  // The FIFO unit bench checks every cycle that the hold register equals
+  // the terms it replaces.
 
   wire [A:0] w_gray_rs;
 

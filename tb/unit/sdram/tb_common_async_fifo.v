@@ -126,12 +126,29 @@ module tb_common_async_fifo #(
     rd_ready <= ($urandom % 100) < 60;
   end
 
+  // The read side's hold register must equal the terms it was computed from
+  // one cycle early, in every cycle out of reset.
+  integer hold_cycles;
+  integer hold_set;
+
+  always @(posedge rd_clk)
+    if (rd_rst_n && errors !== 32'bx) begin
+      hold_cycles = hold_cycles + 1;
+      if (u_fifo.r_held)
+        hold_set = hold_set + 1;
+      if (u_fifo.r_held !== (u_fifo.r_req || u_fifo.r_req_wait || u_fifo.r_ack ||
+                             u_fifo.r_ack_settle || u_fifo.w_req_rd))
+        fail("read hold register differs from its terms");
+    end
+
   // Resets
   integer i;
   integer pass;
 
   initial begin
     errors        = 0;
+    hold_cycles   = 0;
+    hold_set      = 0;
     words         = 0;
     flushes       = 0;
     wr_gen        = 16'd0;
@@ -182,6 +199,9 @@ module tb_common_async_fifo #(
     end
 
     $display("INFO: %0d words read across %0d resets", words, flushes);
+    $display("INFO: read hold register compared in %0d cycles, set in %0d", hold_cycles, hold_set);
+    if (hold_set == 0 || hold_set == hold_cycles)
+      fail("read hold register never changed");
     if (words < 10000)
       fail("too few words moved");
     if (errors == 0)
