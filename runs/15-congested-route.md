@@ -57,7 +57,8 @@ Info: Router1 time 9872.61s
 Info: Max frequency for clock                  '$glbnet$cfg_clk': 68.05 MHz (PASS at 50.00 MHz)
 ```
 
-![Placement of seed 3 by unit](15-placement-seed3-units.png)
+The placement picture of this run was replaced by that of run 21, so that
+the repository keeps one.
 
 The RGMII links sit on the left beside banks 6 and 7, the request engines
 on the right beside the SDRAM banks, the crossbar between them, and the
