@@ -24,13 +24,17 @@ make ci
 `.ci/run` installs any missing tool and runs this command. It lints the FPGA
 and ASIC tops, synthesizes the ASIC wrapper with generic Yosys cells, checks
 the pin plan and clock constraints and shows that both checks fail on bad
-inputs, shows that the place-and-route report reads hold correctly and that
+inputs, shows that the place-and-route report reads hold and the routed
+clock-domain crossings correctly and that
 nextpnr's own hold check fires on a small design with a late capture clock
 (`make hold-check`), runs the unit benches side by side, runs the top-level
-testbench in Verilator (51 tests in twelve shards, the listed misses
-in `TB_KNOWN_MISSES`, and 14 planted bench errors) and Icarus (7 tests),
+testbench in Verilator (54 tests in twelve shards, the listed misses
+in `TB_KNOWN_MISSES`, and 16 planted bench errors) and Icarus (7 tests),
 synthesizes the whole FPGA design and packs it with nextpnr, and runs the
-planted-fault table `tests/cases/planted_faults.tsv`. A clean clone took 13.9 minutes on this machine at commit 2fc802f, with its steps side by side.
+planted-fault table `tests/cases/planted_faults.tsv`. A clean clone took 10.4 minutes on this
+machine at commit c7aeed4, with its steps side by side and four
+place-and-route runs beside them; its longest step, the planted faults at
+600 s, takes about 170 s since the walker bench's progress watchdog.
 
 ## Other targets
 
@@ -68,37 +72,38 @@ Each row names the commit and run its figures come from.
 
 | Item | State |
 |---|---|
-| Documents | Specification, interface, review table and protocol models written; they describe the RGMII framing, the usb reset, the trace capture and the stride arbiter as built |
-| Protocol models | Translation, pipeline and link models pass `make model`, each under 75 s (commit e73845d) |
+| Documents | Specification, interface, review table and protocol models written; they describe the RGMII framing, the usb reset, the trace capture, the stride arbiter and the crossing bound as built |
+| Protocol models | Translation, pipeline and link models pass `make model` in 55, 43 and 8 s (1,216,704, 214,312 and 754,122 states; models unchanged, run at commit 3554e79) |
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks, stride-scheduled arbiters, trace capture with eleven record sources |
 | Shell | SDRAM channels, host bridge with its self-timed usb reset, request engines, both RGMII links (MAC, framing, replay, sessions, link drop), clocks and pins built |
-| Top-level testbench | 46 of 51 tests pass in Verilator in twelve shards; token_share_bytes, link_drop_midtraffic, trace_force, trace_live_readback and trace_wrap fail and are listed misses (known issues 4, 5 and 13); 7 of 7 pass in Icarus; the 14 planted bench errors are caught (commit 38a0db4, and the clean-clone CI run at commit 2fc802f). Both links carry 105.7 to 108.6 MB/s each way at full length with the engines running, and a link drop ends every outstanding operation in 5.3 to 7.1 us |
-| Model counterexample cases | 19 of 19 pass `make tb-models`: seven translation cases at the top level with forced holds, seven on the port and L2 case benches, and the five link cases through the RGMII peer; `make tb-models-planted` catches 16 of 16 (commit 1961a62) |
-| Line coverage | Not rerun since commit 93c74d7, where the CI suite reached 96.2% of the 3,225 RTL lines that carry a Verilator line-coverage point (bar 90%). The RGMII, trace and reset RTL added since has no coverage figure |
-| Netlist smoke test | Not rerun since commit 93c74d7, where 6 of 6 steps passed on the synthesized netlist and its planted LUT fault failed |
-| Four-state reset check | `make four-state` passes with the RGMII links built: no output pin unknown after the board reset in Icarus; its planted fault is caught (commit 8632f11) |
-| Synthesis and pack | 72,758 LUT4 equivalents (87% of the device), 113 EBR (commit 8632f11, `make synth`); packs for the device in the clean-clone CI run at commit 2fc802f |
-| Unit timing | Out of context against a third above each clock, each run on its own change: port 106.7 MHz, trace 110.6, request engine 99.5, crossbar 83.5, RGMII framing 115.3, L2 127.1, walker 92.6 against 66.7 MHz; RGMII MAC eth_tx 170.9 to 176.7, eth_rx 186.7 to 199.4 and core 185.1 MHz against 166.7 and 66.7 MHz (pin cells excluded); SDRAM channel 129.4 to 138.2 MHz against 133.3 MHz (`runs/08`, `runs/11`, `runs/12`, `runs/13`). No single `make ooc` has run at one commit with all of them |
-| Place and route | The run at commit 59199b9 (91% of the logic cells, before the stride arbiter) routed only seed 3, in 9,873 s: core 68.05, SDRAM 132.3, USB 131.3, eth_tx 169.7, eth_rx 164.9 and 170.0 MHz, every clock met, 0 hold violations in nextpnr's model. Seeds 1, 2 and 4 were stopped unrouted, so the release bar is not met (known issue 2, `runs/15-congested-route.md`, placement by unit in `runs/15-placement-seed3-units.png`). The last four-seed run, at commit 93c74d7 without the links, met every clock on all seeds (`runs/09-reset-synchronizers.md`) |
-| Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Read that way, the four seeds of commit 93c74d7 have 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
-| Planted faults | Five active rows caught, one listed as equivalent |
+| Top-level testbench | 51 of 54 tests pass in Verilator in twelve shards; token_share_bytes, link_drop_midtraffic and link_drop_steady fail and are listed misses (known issues 4 and 6); 7 of 7 pass in Icarus; the 16 planted bench errors are caught (commit 3554e79). `make tb-full` at commit 3554e79: 50 of 54 pass, and token_share_all_ports is the fourth listed miss (known issue 5). Both links carry 108.8 to 109.5 MB/s each way at full length with the engines running, and a link drop ends every outstanding operation in 5.5 to 6.9 us |
+| Model counterexample cases | 19 of 19 pass `make tb-models`: seven translation cases at the top level with forced holds, seven on the port and L2 case benches, and the five link cases through the RGMII peer; `make tb-models-planted` catches 16 of 16 (commit 3554e79) |
+| Line coverage | The CI suite reaches 98.3% of the 4,094 RTL lines that carry a Verilator line-coverage point (bar 90%): subsystem 98.8%, shell 97.5%, crossing library and top 100% (`make coverage`, commit 3554e79) |
+| Netlist smoke test | 6 of 6 steps pass on the synthesized netlist of commit 3554e79 in Verilator, and its planted LUT fault fails the ID and register steps |
+| Four-state reset check | `make four-state` passes: no output pin unknown after the board reset in Icarus (49 pins); its planted fault is caught (commit 3554e79) |
+| Synthesis and pack | 67,011 LUT4 equivalents, 41,018 FF, 116 EBR (commit 3554e79, `make synth`); 72,618 of 83,640 TRELLIS_COMB (87%) after packing (run 21) |
+| Unit timing | Out of context against a third above each clock. `make ooc` at commit ff52566, whose subsystem, request engine and framing RTL is that of commit 3554e79: port 103.6 MHz, L2 127.1, walker 88.3, crossbar 86.7, trace 95.7 and 99.3, configuration 123.0, request engine 96.7, RGMII framing 120.1 against 66.7 MHz. RGMII MAC at commit 3554e79, seeds 1 to 4 and a run without a seed: eth_tx 171.9 to 191.3, eth_rx 185.6 to 199.5, core 192.0 to 202.7 MHz against 166.7 and 66.7 MHz (pin cells excluded). SDRAM channel at commit c7aeed4, whose channel RTL is that of commit 3554e79, seeds 1 to 4: 137.2, 139.9, 138.6 and 135.6 MHz against 133.3 MHz (`runs/08`, `runs/11`, `runs/12`, `runs/13`, `runs/18`) |
+| Place and route | Every seed routes at commits c7aeed4 and 3554e79 (87% of the logic cells). At commit 3554e79 seed 2 meets every clock (core 68.37, SDRAM 115.4, USB 125.8, eth_tx 140.9, eth_rx 166.0 and 138.5 MHz) and seeds 1, 3 and 4 miss eth_tx at 114.4 to 116.0 MHz, so the committed seed 1 is not met and the release bar is not (known issue 2, `runs/21-four-seeds-3554e79.md`, placement by unit in `runs/21-placement-seed2-units.png`; commit c7aeed4 in `runs/20-four-seeds-c7aeed4.md`). Every clock-domain crossing is within its bound on all eight seeds. The current commit, whose FIFO read hold is a register, has not been placed and routed |
+| Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Read that way, the four seeds of each of commits c7aeed4 and 3554e79 have 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
+| Planted faults | Five active rows caught, one listed as equivalent; a check that times out leaves its row undecided and fails the step (commit 3554e79) |
 
-The utilization per unit, from `make synth` at commit 8632f11, is given in
-the following table.
+The utilization per unit, from `make synth` at commit 3554e79, is given in
+the following table. The area passes of runs 16, 17 and 18 brought the
+total down from 73,184 LUT4 equivalents at commit 4bdbd6e.
 
 | Unit | Copies | LUT4 equivalent | FF | EBR | Estimate LUT | Estimate EBR |
 |---|---|---|---|---|---|---|
-| Port front end | 8 | 35,948 | 20,656 | 32 | 17,600 | 32 |
+| Port front end | 8 | 34,282 | 20,408 | 32 | 17,600 | 32 |
 | L2 TLB | 1 | 1,183 | 1,519 | 12 | 4,500 | 12 |
-| Walker | 1 | 5,071 | 2,410 | 0 | 5,000 | 6 |
-| Crossbar | 1 | 7,708 | 2,314 | 8 | 4,000 | 8 |
-| Register files and fault queue | 1 | 1,808 | 4,339 | 1 | 900 | 2 |
-| Trace and counters | 1 | 3,735 | 2,266 | 32 | 2,500 | 32 |
-| SDRAM channel | 2 | 1,698 | 1,448 | 8 | 4,000 | 8 |
-| Host bridge | 1 | 1,477 | 1,051 | 4 | 900 | 2 |
+| Walker | 1 | 3,374 | 2,410 | 0 | 5,000 | 6 |
+| Crossbar | 1 | 7,048 | 1,660 | 8 | 4,000 | 8 |
+| Register files and fault queue | 1 | 1,324 | 1,388 | 4 | 900 | 2 |
+| Trace and counters | 1 | 2,529 | 1,471 | 32 | 2,500 | 32 |
+| SDRAM channel | 2 | 1,690 | 1,448 | 8 | 4,000 | 8 |
+| Host bridge | 1 | 1,500 | 1,051 | 4 | 900 | 2 |
 | Request engine | 6 | 6,804 | 5,772 | 0 | 6,000 | 12 |
-| RGMII port | 2 | 6,895 | 3,660 | 16 | 6,000 | 16 |
-| Total with glue | | 72,758 | 45,526 | 113 | 51,400 | 130 |
+| RGMII port | 2 | 6,846 | 3,800 | 16 | 6,000 | 16 |
+| Total with glue | | 67,011 | 41,018 | 116 | 51,400 | 130 |
 
 LUT4 equivalents count LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
 
@@ -106,86 +111,129 @@ LUT4 equivalents count LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
 
 Each item below is open, with its reason.
 
-1. The design is 72,758 LUT4 equivalents against the estimate of 51,400, 87%
-   of the device (commit 8632f11). The port front end is 4,494 a copy
-   against 2,200: the 32-entry fully associative micro-TLB, eight burst
-   slots with per-ID order, the stream match and, since this release, the
-   registered acceptance and the trace records (`runs/01-port-area.md`).
-   The crossbar grew to 7,708 with the stride arbiter, and the trace unit,
-   register files, engines and RGMII ports are also above their estimates.
-   Neither is padded or cut to match.
-2. Place and route of commit 59199b9 (70,727 LUT4 equivalents, the links,
-   the trace sources and the registered acceptance, before the stride
-   arbiter) congests at 91% of the logic cells. After about 6,500 s of
-   routing, 28,000 to 50,000 of 344,000 arcs were still unrouted on the four
-   seeds with about 500 overused wires, against 2,415 to 4,603 s for the
-   whole route at 76% fill. Seeds 1, 2 and 4 were stopped to free the
-   machine. Seed 3 finished after 9,873 s and met every clock (core 68.05
-   MHz), but the committed seed has no routed figure, so the release timing
-   bar is not met (`runs/15-congested-route.md`). The current design, with
-   the stride arbiter, has not been placed.
+1. The design is 67,011 LUT4 equivalents against the estimate of 51,400,
+   and packs 72,618 of the device's 83,640 logic cells (87%, commit
+   3554e79). The port front end is 4,285 a copy against 2,200. Two area
+   passes on it (`runs/01-port-area.md`, `runs/16-port-area.md`) leave the
+   32-entry fully associative micro-TLB compare (about 925), the 32-entry
+   stream match (about 546) and the eight burst slots (about 755), whose
+   sizes the specification fixes. Going lower needs a change of
+   architecture, such as one stream matcher shared by the eight ports or
+   micro-TLB tags in LUT RAM with multi-cycle fills, which would change
+   timing at the ports and has not been reviewed. The crossbar (7,048
+   against 4,000, `runs/17-crossbar-area.md`) is mostly the write data
+   selects, the pass compare tree and pass values, and the return
+   multiplexers. The register files (1,324 and 4 EBRs against 900 and 2),
+   the trace unit (2,529 against 2,500, `runs/18-config-trace-area.md`),
+   the engines and the RGMII ports are also above their estimates. Neither
+   is padded or cut to match.
+2. The release timing bar (the committed seed and one other meet every
+   clock) is not met. At commit 3554e79 only seed 2 meets every clock;
+   seeds 1, 3 and 4 miss eth_tx at 114.4 to 116.0 MHz on a path from the
+   link 1 transmit reset flop through the transmit FIFO's gated hold, the
+   MAC's pop and the output stage's enable, 7 ns of it routing. At commit
+   c7aeed4 seeds 3 and 4 met every clock and seeds 1 and 2 missed eth_tx at
+   121.4 and 122.5 MHz at the FIFO's block RAM enable. The core keeps 24 to
+   37% margin (62.1 to 68.4 MHz). The current commit registers the FIFO's
+   read hold for this path and has not been placed and routed (runs 20 and
+   21).
 3. Hold is read from nextpnr's own check, whose model gives every flop on a
    global clock zero skew, takes the slow pip delays as the minimum and does
    not relate the PLL outputs, so there is no fast-corner hold figure and
    I/O hold is not checked (`runs/10-hold-check.md`).
 4. token_share_bytes fails and is a listed miss. Its admitted-chunk measure,
-   the specification's, passes within 2.9% (3.1% at full length) after the
-   change to stride scheduling, but its per-direction byte measures at the
-   tenant ports exceed 5% in the write and mixed phases, because W data
-   enters the write buffer ahead of admission, a 512-byte burst is 3% of a
-   small share, and per-direction shares fall to 17 chunks. Shares under
-   about 20 chunks per window cannot meet 5% with any arbiter that admits
-   whole chunks (specification, section 7.4).
-5. link_drop_midtraffic fails and is a listed miss. Its check holds every
-   other port to its own delivered bytes in the 100 us before the drop, but
-   the links' demand follows the peer's random operations and the engines
-   take the share the links leave, so an engine's rate moves by up to 35%
-   with no drop while the share rule holds within 0.8% in every qualifying
-   window. The check does not follow from the specification and is to be
-   replaced by the share rule across the drop. The drop itself ends every
-   outstanding operation within 7.1 us.
-6. With a random 50/50 mix of 1 KB READs and WRITEs, a link carries only 55
+   the specification's, passes within 2.9% (3.1% at full length), but its
+   per-direction byte measures at the tenant ports exceed 5% in the write
+   and mixed phases, because W data enters the write buffer ahead of
+   admission, a 512-byte burst is 3% of a small share, and per-direction
+   shares fall to 17 chunks. Shares under about 20 chunks per window cannot
+   meet 5% with any arbiter that admits whole chunks (specification,
+   section 7.4). token_share_all_ports runs both links and the six engines
+   at uneven weights and passes short, with admitted chunks within 1.6% on
+   every port in all 151 windows, and its byte measures are reported (up to
+   17.8% on a link, set by its 1 KB operations).
+5. token_share_all_ports fails at full length and is a listed miss. Link 1,
+   at a share of about 38 MB/s each way, runs out of demand in 303 of 1,100
+   windows with three operations open, and with six open its peer's oldest
+   frames time out and the window is sent again (12 frames). A link whose
+   share is below the rate its peer offers acknowledges each operation only
+   after those ahead of it have run at that share, so a peer must keep its
+   window within the share's rate times the 64 us replay timeout, about 2.4
+   KB here (specification, replay buffer section). No peer depth gives both
+   full demand and no resend at this share with 1 KB operations.
+6. link_drop_midtraffic and link_drop_steady fail and are listed misses.
+   Both hold every other port to its own delivered bytes in the 100 us
+   before a link drop. Under the peer's random operations an engine's rate
+   moves by up to 35% with no drop. Under the steady load of
+   link_drop_steady the specification's share rule on admitted chunks holds
+   within 1.2% in every window that spans a drop, and the engines keep 0.959
+   or more of their rate, but the delivered bytes of the other link fall to
+   0.922 and 0.917 of its rate at full length (0.943 and 0.932 short), while
+   the window one before gives 0.959 and 1.012. A link's delivered bytes per
+   10 us range from 472 to 2,336 with no drop, because it delivers in 1 KB
+   operations whose replies wait for the link; why the dip across a drop is
+   deeper than that spread has not been found. A drop ends every
+   outstanding operation within 6.9 us (5.5 us under random load; `make
+   tb-full` at commit 3554e79).
+7. With a random 50/50 mix of 1 KB READs and WRITEs, a link carries only 55
    to 89 MB/s per direction with the engines running, because a random
    draw overloads one direction in some windows and a READ and a WRITE to
    one page wait for each other. link_full_rate alternates READs and WRITEs
    on separate pages and measures 105.7 to 108.6 MB/s each way.
-7. When all eight ports fault at once, the longest wait of a presented
+8. When all eight ports fault at once, the longest wait of a presented
    fault record was 14 core cycles, one under the 15-cycle limit, so no
    record was lost and CNT_LOST stayed 0. The loss path is checked only by
    the port and trace unit benches.
-8. The USB FIFO pins are clocked straight from the device's clock with no
+9. The USB FIFO pins are clocked straight from the device's clock with no
    deskew, and no interface's I/O timing has been checked after routing.
    The SDRAM read capture hold margin is 0.3 ns on assumed part figures.
    The RGMII MAC's timing out of context excludes its pin cells, and its
    transmit start entries cross through their own FIFO, which relies on a
-   routed-delay bound that is not checked.
-9. Pages of one context whose VPN[35:9] differ in four or more of the
-   folded bits can still share a micro-TLB tag and displace each other
-   (more L2 lookups, never a wrong translation).
-10. A loss of PLL A lock also resets both RGMII domains and clears
+   routed-delay bound, which the place-and-route report now checks on the
+   worst path of each pair of clock domains (runs 20 and 21).
+10. Pages of one context whose VPN[35:9] differ in four or more of the
+    folded bits can still share a micro-TLB tag and displace each other
+    (more L2 lookups, never a wrong translation).
+11. A loss of PLL A lock also resets both RGMII domains and clears
     RGMII_CTRL, so the PHYs stay in reset until the host writes bit 0 again,
     and the SDRAM controllers do not refresh during the loss, so DRAM
     contents are not kept across it on a board. A packet that the host sends
     during the delay of USB_RESET can be cut, and the reset's start logic
     rests on two synchronized flags whose order is argued, not proven.
-11. A late response on a reused ID after an engine abandon is taken as the
+12. A late response on a reused ID after an engine abandon is taken as the
     new burst's response (tested by late_response_reused_id, as the
     interface specification allows). A SEED written while an engine is busy
     changes the bursts in flight.
-12. A MEM_READ response's status covers only its first 16 chunks. A write
+13. A MEM_READ response's status covers only its first 16 chunks. A write
     that re-translates after an invalidation and then faults keeps the
     chunks it issued before, so part of it can land with a SLVERR response.
-13. trace_force, trace_live_readback and trace_wrap pass alone but fail in
-    the sharded suite after the tests before them, and are listed misses.
-    trace_force reads TRACE_DROPPED one above the log's bound in its forced
-    capture with TRACE_POST 0, whose cause is not found. trace_live_readback
-    saw no live read meet the write of its entry, so it depends on timing
-    that the order of tests changes. trace_wrap's trigger did not stop the
-    capture within 200 us. The top-level trace tests use bypass contexts, so the hit, miss, walk,
-    fill and invalidation records are checked only by the unit benches, and
-    the fault give-up record only by the port unit bench.
-14. Not run at the current commit: line coverage, the netlist smoke test,
-    the full-length suite as a whole (`make tb-full`; the link, port and
-    reset tests were each run with +full on their own), one `make ooc` over
-    all units, the Murphi models (unchanged) and the clock-crossing bounds
-    in routed delays, which no run has checked.
+14. trace_translated checks the hit, miss, walk, fill and invalidation
+    records of two ports on one translated context, one access at a time,
+    so the loss of those records in a busy cycle is checked only by the
+    unit benches, and the fault give-up record only by the port unit bench.
+    Only its accept records are checked to the cycle. trace_force now
+    allows the dropped count the range that a stop inside the force write
+    permits, because the bench cannot know the stop cycle.
+15. Some area changes rest on arguments that no proof covers. The fault
+    queue in block RAM is never read at an entry in the cycle it is written
+    except when the queue is empty. A trace counter's low part gains at
+    most 45 between its turns because a host read takes at least four
+    configuration cycles, which the full-rate counter test exercises but no
+    assertion watches. The crossbar's RAM collision check runs in its unit
+    bench only. The port's lap-bit rings and shared micro-TLB match vector
+    were compared with the previous RTL cycle by cycle in simulation, not
+    proven equal.
+16. Not run or not done at the current commit: I/O timing of any interface
+    after routing; hold at a fast corner (known issue 3); the crossing bound
+    on each Gray pointer and synchronizer input path by itself, since
+    nextpnr prints only the worst path of each pair of domains; a proof of
+    the area arguments in known issue 15. The top-level testbench's three
+    case readers (`tb/tb_cases.vh` and the port and L2 case benches) repeat
+    one parser each, and the framing bench's `tb_link_memory.v` repeats most
+    of the engine bench's `tb_axi_memory.v`; neither has been merged.
+17. The TXC output cell of each link is clocked by eth_tx90 and reset from
+    the eth_tx domain's reset, with no synchronizer of its own in eth_tx90.
+    Its reset release can fall inside the cell's recovery window, which can
+    give one irregular TXC cycle after a transmitter reset while TX_CTL is
+    low. This pair is the worst clock-domain crossing in runs 20 and 21
+    (3.5 to 5.1 ns against the 8 ns bound) and no test covers the release.
