@@ -31,10 +31,8 @@ nextpnr's own hold check fires on a small design with a late capture clock
 testbench in Verilator (54 tests in twelve shards, the listed misses
 in `TB_KNOWN_MISSES`, and 16 planted bench errors) and Icarus (7 tests),
 synthesizes the whole FPGA design and packs it with nextpnr, and runs the
-planted-fault table `tests/cases/planted_faults.tsv`. A clean clone took 10.4 minutes on this
-machine at commit c7aeed4, with its steps side by side and four
-place-and-route runs beside them; its longest step, the planted faults at
-600 s, takes about 170 s since the walker bench's progress watchdog.
+planted-fault table `tests/cases/planted_faults.tsv`. A clean clone passed all 16 steps in 6.3
+minutes on this machine at commit 70b3c3b, with its steps side by side.
 
 ## Other targets
 
