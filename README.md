@@ -71,19 +71,19 @@ Each row names the commit and run its figures come from.
 | Item | State |
 |---|---|
 | Documents | Specification, interface, review table and protocol models written; they describe the RGMII framing, the usb reset, the trace capture, the stride arbiter and the crossing bound as built |
-| Protocol models | Translation, pipeline and link models pass `make model` in 55, 43 and 8 s (1,216,704, 214,312 and 754,122 states; models unchanged, run at commit 3554e79) |
+| Protocol models | Translation, pipeline and link models pass `make model` in 55, 43 and 8 s (1,216,704, 214,312 and 754,122 states; models unchanged, run at commit c7aeed4) |
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks, stride-scheduled arbiters, trace capture with eleven record sources |
 | Shell | SDRAM channels, host bridge with its self-timed usb reset, request engines, both RGMII links (MAC, framing, replay, sessions, link drop), clocks and pins built |
-| Top-level testbench | 51 of 54 tests pass in Verilator in twelve shards; token_share_bytes, link_drop_midtraffic and link_drop_steady fail and are listed misses (known issues 4 and 6); 7 of 7 pass in Icarus; the 16 planted bench errors are caught (commit 3554e79). `make tb-full` at commit 3554e79: 50 of 54 pass, and token_share_all_ports is the fourth listed miss (known issue 5). Both links carry 108.8 to 109.5 MB/s each way at full length with the engines running, and a link drop ends every outstanding operation in 5.5 to 6.9 us |
+| Top-level testbench | 51 of 54 tests pass in Verilator in twelve shards; token_share_bytes, link_drop_midtraffic and link_drop_steady fail and are listed misses (known issues 4 and 6); 7 of 7 pass in Icarus; the 16 planted bench errors are caught (commit 3554e79, and the clean-clone CI run at commit 70b3c3b). `make tb-full` at commit 3554e79: 50 of 54 pass, and token_share_all_ports is the fourth listed miss (known issue 5). Both links carry 108.8 to 109.5 MB/s each way at full length with the engines running, and a link drop ends every outstanding operation in 5.5 to 6.9 us |
 | Model counterexample cases | 19 of 19 pass `make tb-models`: seven translation cases at the top level with forced holds, seven on the port and L2 case benches, and the five link cases through the RGMII peer; `make tb-models-planted` catches 16 of 16 (commit 3554e79) |
 | Line coverage | The CI suite reaches 98.3% of the 4,094 RTL lines that carry a Verilator line-coverage point (bar 90%): subsystem 98.8%, shell 97.5%, crossing library and top 100% (`make coverage`, commit 3554e79) |
 | Netlist smoke test | 6 of 6 steps pass on the synthesized netlist of commit 3554e79 in Verilator, and its planted LUT fault fails the ID and register steps |
 | Four-state reset check | `make four-state` passes: no output pin unknown after the board reset in Icarus (49 pins); its planted fault is caught (commit 3554e79) |
 | Synthesis and pack | 67,011 LUT4 equivalents, 41,018 FF, 116 EBR (commit 3554e79, `make synth`); 72,618 of 83,640 TRELLIS_COMB (87%) after packing (run 21) |
-| Unit timing | Out of context against a third above each clock. `make ooc` at commit ff52566, whose subsystem, request engine and framing RTL is that of commit 3554e79: port 103.6 MHz, L2 127.1, walker 88.3, crossbar 86.7, trace 95.7 and 99.3, configuration 123.0, request engine 96.7, RGMII framing 120.1 against 66.7 MHz. RGMII MAC at commit 3554e79, seeds 1 to 4 and a run without a seed: eth_tx 171.9 to 191.3, eth_rx 185.6 to 199.5, core 192.0 to 202.7 MHz against 166.7 and 66.7 MHz (pin cells excluded). SDRAM channel at commit c7aeed4, whose channel RTL is that of commit 3554e79, seeds 1 to 4: 137.2, 139.9, 138.6 and 135.6 MHz against 133.3 MHz (`runs/08`, `runs/11`, `runs/12`, `runs/13`, `runs/18`) |
+| Unit timing | Out of context against a third above each clock, `make ooc` at commit 3554e79 (`runs/21-four-seeds-3554e79.md`): port 103.6 MHz, L2 127.1, walker 88.3, crossbar 86.7, trace 95.7 and 99.3, configuration 123.0, request engine 96.7, RGMII framing 120.1 against 66.7 MHz; SDRAM channel sdram_clk 140.6 against 133.3 MHz; RGMII MAC eth_tx 191.3, eth_rx 185.6 and core 194.6 MHz against 166.7 and 66.7 MHz (pin cells excluded), every unit met. The same record gives the MAC on seeds 1 to 4 (eth_tx 171.9 to 187.3 MHz) and the SDRAM channel on seeds 1 to 4 at commit c7aeed4, whose channel RTL is that of commit 3554e79 (135.6 to 139.9 MHz) |
 | Place and route | Every seed routes at commits c7aeed4 and 3554e79 (87% of the logic cells). At commit 3554e79 seed 2 meets every clock (core 68.37, SDRAM 115.4, USB 125.8, eth_tx 140.9, eth_rx 166.0 and 138.5 MHz) and seeds 1, 3 and 4 miss eth_tx at 114.4 to 116.0 MHz, so the committed seed 1 is not met and the release bar is not (known issue 2, `runs/21-four-seeds-3554e79.md`, placement by unit in `runs/21-placement-seed2-units.png`; commit c7aeed4 in `runs/20-four-seeds-c7aeed4.md`). Every clock-domain crossing is within its bound on all eight seeds. The current commit, whose FIFO read hold is a register, has not been placed and routed |
-| Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Read that way, the four seeds of each of commits c7aeed4 and 3554e79 have 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
-| Planted faults | Five active rows caught, one listed as equivalent; a check that times out leaves its row undecided and fails the step (commit 3554e79) |
+| Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Read that way, the four seeds of each of commits c7aeed4 and 3554e79 have 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`, `runs/20-four-seeds-c7aeed4.md`, `runs/21-four-seeds-3554e79.md`) |
+| Planted faults | Five active rows caught, one listed as equivalent; a check that times out leaves its row undecided and fails the step (clean-clone CI run at commit 70b3c3b) |
 
 The utilization per unit, from `make synth` at commit 3554e79, is given in
 the following table. The area passes of runs 16, 17 and 18 brought the

@@ -45,6 +45,30 @@ Info: 1.65 ns logic, 7.07 ns routing
 Seed 2 meets every clock. The worst crossing on every seed is again eth_tx
 to eth_tx90, the TXC output cell's reset.
 
+`make ooc` at the same commit met every unit's target (a third above its
+clock), in MHz:
+
+```
+| barbet_port | clk | 103.6 | 66.7 | yes |
+| barbet_l2tlb | clk | 127.1 | 66.7 | yes |
+| barbet_walker | clk | 88.3 | 66.7 | yes |
+| barbet_xbar | clk | 86.7 | 66.7 | yes |
+| barbet_trace | cfg_clk | 95.7 | 66.7 | yes |
+| barbet_trace | clk | 99.3 | 66.7 | yes |
+| barbet_config | cfg_clk | 123.0 | 66.7 | yes |
+| shell_request_engine | clk | 96.7 | 66.7 | yes |
+| shell_rgmii_framing | clk | 120.1 | 66.7 | yes |
+| shell_sdram_channel | sdram_clk | 140.6 | 133.3 | yes |
+| shell_rgmii_mac | eth_tx_clk | 191.3 | 166.7 | yes |
+| shell_rgmii_mac | eth_rx_clk | 185.6 | 166.7 | yes |
+| shell_rgmii_mac | core_clk | 194.6 | 66.7 | yes |
+```
+
+The MAC alone with `--seed` 1 to 4 at this commit gave eth_tx 171.9, 187.3,
+176.4 and 185.7 MHz (eth_rx 190.4 to 199.5, core 192.0 to 202.7). The SDRAM
+channel alone with `--seed` 1 to 4 at commit c7aeed4, whose channel RTL this
+commit keeps, gave sdram_clk 137.2, 139.9, 138.6 and 135.6 MHz.
+
 ![Placement of seed 2 by unit](21-placement-seed2-units.png)
 
 ## Fix that followed
