@@ -132,6 +132,8 @@ module shell_sdram_ctrl #(
   reg [31:0]          dq_in_q;
   reg [31:0]          low_hold;
   reg [6:0]           ret_pending;
+  reg [RET_LEVEL_BITS-1:0] ret_level_q;
+  reg                 ret_valid_q;
   reg [RET_LEVEL_BITS:0] ret_used;
   reg                 ret_room_rd;
   reg                 ret_room_wr;
@@ -443,15 +445,24 @@ module shell_sdram_ctrl #(
   // Registered space checks. The return room lags two cycles, which is safe
   // because the first bursts of two chunks are at least 16 cycles apart and
   // every other change in between only frees room.
+  //
+  // The FIFO level is registered before the sum, so its pointer synchronizer
+  // and subtraction do not share a cycle with the addition. The entry that
+  // left the pending count in the cycle before is added back (ret_valid_q),
+  // because the registered level does not hold it yet.
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      ret_level_q <= {RET_LEVEL_BITS{1'b0}};
+      ret_valid_q <= 1'b0;
       ret_used    <= {(RET_LEVEL_BITS + 1){1'b0}};
       ret_room_rd <= 1'b0;
       ret_room_wr <= 1'b0;
       wd_enough   <= 1'b0;
     end else begin
-      ret_used    <= ret_level + ret_pending;
+      ret_level_q <= ret_level;
+      ret_valid_q <= ret_valid;
+      ret_used    <= ret_level_q + ret_pending + ret_valid_q;
       ret_room_rd <= (ret_used + 8 <= RET_DEPTH);
       ret_room_wr <= (ret_used + 1 <= RET_DEPTH);
       wd_enough   <= (wd_level >= (wd_pop ? 9 : 8));
