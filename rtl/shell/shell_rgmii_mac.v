@@ -171,6 +171,7 @@ module shell_rgmii_mac #(
   reg [63:0] tx_shift;
   reg [2:0]  tx_lane;
   reg [2:0]  tx_lane_end;
+  reg        tx_lane_done;
   reg        tx_word_last;
   reg [5:0]  tx_sent;
   reg        tx_discard;
@@ -187,7 +188,6 @@ module shell_rgmii_mac #(
   wire tx_start   = tx_running && !tx_discard && tx_word_valid && tx_start_valid &&
                     (tx_state == T_IDLE);
 
-  wire tx_lane_done   = (tx_lane == tx_lane_end);
   wire tx_first_pop   = (tx_state == T_PREAMBLE) && (tx_step == 4'd7);
   wire tx_next_pop    = (tx_state == T_DATA) && tx_lane_done && !tx_word_last && tx_word_valid;
   wire tx_underrun    = (tx_state == T_DATA) && tx_lane_done && !tx_word_last && !tx_word_valid;
@@ -219,6 +219,7 @@ module shell_rgmii_mac #(
       tx_step      <= 4'd0;
       tx_lane      <= 3'd0;
       tx_lane_end  <= 3'd0;
+      tx_lane_done <= 1'b1;
       tx_word_last <= 1'b0;
       tx_sent      <= 6'd0;
       tx_discard   <= 1'b0;
@@ -278,12 +279,16 @@ module shell_rgmii_mac #(
           tx_state <= T_IDLE;
       endcase
 
+      // tx_lane_done is kept equal to (tx_lane == tx_lane_end) from the next
+      // values, so the pop starts at a flop rather than at a compare
       if (tx_load) begin
         tx_lane      <= 3'd0;
         tx_lane_end  <= tx_head_end;
+        tx_lane_done <= (tx_head_end == 3'd0);
         tx_word_last <= tx_head_last;
       end else if (tx_state == T_DATA) begin
-        tx_lane <= tx_lane + 3'd1;
+        tx_lane      <= tx_lane + 3'd1;
+        tx_lane_done <= (tx_lane + 3'd1 == tx_lane_end);
       end
 
       if (tx_discard_pop && tx_head_last)

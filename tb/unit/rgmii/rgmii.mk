@@ -2,8 +2,9 @@
 # rgmii.mk  RGMII MAC unit bench in Icarus and Verilator
 # ----------------------------------------------------------------------------
 # A run passes only when its log ends with the pass line and holds no ERROR
-# line. The fault run builds a copy of the CRC with one feedback bit changed,
-# and must fail on the wire FCS check.
+# line. The fault runs build a copy of the CRC with one feedback bit changed,
+# which must fail on the wire FCS check, and a copy of the MAC whose lane-done
+# register is loaded wrong, which must fail on its compare check.
 
 BUILD_DIR ?= build
 
@@ -51,4 +52,13 @@ unit-rgmii-faults:
 	-vvp -n $(UNIT_RGMII_DIR)/tb-fault.vvp +short > $(UNIT_RGMII_DIR)/fault-crc.log 2>&1
 	grep -q '^0 passed, 1 failed' $(UNIT_RGMII_DIR)/fault-crc.log
 	grep -q 'FCS on the wire does not match the reference CRC' $(UNIT_RGMII_DIR)/fault-crc.log
-	@echo "unit-rgmii-faults: planted fault caught"
+	sed 's/tx_lane_done <= (tx_head_end == 3'"'"'d0);/tx_lane_done <= 1'"'"'b0;/' rtl/shell/shell_rgmii_mac.v \
+	  > $(UNIT_RGMII_DIR)/shell_rgmii_mac_fault.v
+	! cmp -s rtl/shell/shell_rgmii_mac.v $(UNIT_RGMII_DIR)/shell_rgmii_mac_fault.v
+	iverilog -g2012 -o $(UNIT_RGMII_DIR)/tb-fault-lane.vvp -s tb_rgmii_mac $(UNIT_RGMII_TB) \
+	  $(filter-out rtl/shell/shell_rgmii_mac.v,$(UNIT_RGMII_RTL)) rtl/shell/shell_crc32.v \
+	  $(UNIT_RGMII_DIR)/shell_rgmii_mac_fault.v
+	-vvp -n $(UNIT_RGMII_DIR)/tb-fault-lane.vvp +short > $(UNIT_RGMII_DIR)/fault-lane.log 2>&1
+	grep -q '^0 passed, 1 failed' $(UNIT_RGMII_DIR)/fault-lane.log
+	grep -q 'tx_lane_done differs from the lane compare' $(UNIT_RGMII_DIR)/fault-lane.log
+	@echo "unit-rgmii-faults: both planted faults caught"
