@@ -1188,7 +1188,8 @@
     // its share. The peers keep six operations open, which are acknowledged
     // inside the 64 us replay timeout at that rate. Besides the
     // delivered bytes, the admitted chunks of every window that spans the
-    // drop must meet the share rule.
+    // drop must meet the share rule. With +nodrop the same traffic runs
+    // without the drop, as a control for the rate checks.
     task test_link_drop_steady;
         integer link;
         integer port;
@@ -1224,7 +1225,12 @@
                     drop_sample = sample_count - 1;
                     share_drop  = share_log_count(0) - 1;
                     if (link == 0) u_peer0.wrong_old_frames(1'b1); else u_peer1.wrong_old_frames(1'b1);
-                    link_drop_return(link, long_run ? 100000 : 20000, end_ns);
+                    if ($test$plusargs("nodrop")) begin
+                        note("+nodrop: the link is not dropped, so the rate checks measure the same traffic without a drop");
+                        wait_ns(long_run ? 100000 : 20000);
+                        end_ns = 0.0;
+                    end else
+                        link_drop_return(link, long_run ? 100000 : 20000, end_ns);
                     $sformat(message, "link %0d: last receive clock edge to drained port %0.1f ns", link, end_ns);
                     note(message);
                     if (end_ns < 0.0) drained = 1'b0;
