@@ -217,6 +217,7 @@ sdram (x2)          core                read data, done, channel up          asy
 eth_rx (x2)         core                received frames with status          asynchronous FIFO, Gray pointers
 eth_rx (x2)         core                activity toggle                      two-flop synchronizer
 core                eth_tx (x2)         transmit frames                      asynchronous FIFO, Gray pointers
+PLL B lock, core    eth_tx90 (x2)       TXC output cell reset release        two-flop synchronizer
 core                usb                 host response words                  asynchronous FIFO, Gray pointers
 usb                 core                host request words                   asynchronous FIFO, Gray pointers
 usb                 core                transmit path empty                  two-flop synchronizer
@@ -1312,9 +1313,10 @@ bit 6 a core-clock heartbeat.
        after LOCK falls. On both links TXC, TX_CTL and TXD are held low.
        Engines on ports 2 to 7 and the host keep running with no error and
        no fault record, and both channels stay up.
-     - SHELL_STATUS reads 0xF again and TXC toggles from two eth_tx cycles
-       after LOCK rises. No register has changed, and RGMII_CTRL still reads
-       link up on both links.
+     - SHELL_STATUS reads 0xF again and TXC toggles within four eth_tx
+       cycles after LOCK rises, because the TXC output cell's reset is
+       released by a synchronizer of its own in eth_tx90. No register has
+       changed, and RGMII_CTRL still reads link up on both links.
 
 The controllers do not refresh while they are in reset, and after it they
 wait the full power-up time (100 us on the board) before the next refresh,

@@ -11,8 +11,7 @@ PRIM_SIM_FILES  := $(sort $(wildcard tb/prims/*.v))
 CHANNEL_FILES   := rtl/common/common_sync2.v rtl/common/common_async_fifo.v \
                    rtl/shell/shell_sdram_timer.v rtl/shell/shell_sdram_ctrl.v \
                    rtl/shell/shell_sdram_phy.v rtl/shell/shell_sdram_channel.v
-MAC_FILES       := rtl/common/common_sync2.v rtl/common/common_reset_sync.v \
-                   rtl/common/common_async_fifo.v \
+MAC_FILES       := rtl/common/common_sync2.v rtl/common/common_async_fifo.v \
                    rtl/shell/shell_crc32.v rtl/shell/shell_rgmii_mac_pins.v \
                    rtl/shell/shell_rgmii_mac.v
 FRAMING_FILES   := rtl/shell/shell_rgmii_ram.v rtl/shell/shell_rgmii_executor.v \

@@ -2410,7 +2410,7 @@
             end
             for (link = 0; link < 2; link = link + 1)
                 if (txc_resume_time[link] < 0.0 ||
-                    txc_resume_time[link] - rise > (planted("pll_txc_early") ? 0.0 : 3.0 * ETH_TX_NS)) begin
+                    txc_resume_time[link] - rise > (planted("pll_txc_early") ? 0.0 : 4.0 * ETH_TX_NS)) begin
                     $sformat(message, "[txc] TXC of link %0d toggled again %0.1f ns after LOCK rose", link,
                              txc_resume_time[link] - rise);
                     error(message);

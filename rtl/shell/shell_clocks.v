@@ -26,6 +26,7 @@ module shell_clocks #(
     output [1:0] sdram_rst_n,
     output       usb_rst_n,
     output [1:0] eth_tx_rst_n,
+    output [1:0] eth_tx90_rst_n,
     output [1:0] eth_rx_rst_n
 );
 
@@ -218,6 +219,22 @@ module shell_clocks #(
         .clk    (eth_tx_clk),
         .arst_n (pll_b_arst_n & eth_tx_enable[1]),
         .rst_n  (eth_tx_rst_n[1])
+    );
+
+    // The TXC output cells run on eth_tx90, so each link's transmit reset is
+    // also released by a synchronizer of its own in that domain, from the
+    // same asynchronous source, to keep the release out of the cell's
+    // recovery window without delaying TXC behind the transmit domain.
+    common_reset_sync u_eth_tx90_0_reset (
+        .clk    (eth_tx90_clk),
+        .arst_n (pll_b_arst_n & eth_tx_enable[0]),
+        .rst_n  (eth_tx90_rst_n[0])
+    );
+
+    common_reset_sync u_eth_tx90_1_reset (
+        .clk    (eth_tx90_clk),
+        .arst_n (pll_b_arst_n & eth_tx_enable[1]),
+        .rst_n  (eth_tx90_rst_n[1])
     );
 
     common_reset_sync u_eth_rx0_reset (

@@ -13,6 +13,7 @@ module shell_rgmii_mac #(
   input         eth_tx_clk,
   input         eth_tx90_clk,
   input         eth_tx_rst_n,
+  input         eth_tx90_rst_n,
   input         eth_rx_clk,
   input         eth_rx_rst_n,
 
@@ -60,21 +61,22 @@ module shell_rgmii_mac #(
   wire       pin_rx_ctl_fall;
 
   shell_rgmii_mac_pins u_pins (
-    .eth_tx_clk   (eth_tx_clk),
-    .eth_tx90_clk (eth_tx90_clk),
-    .eth_tx_rst_n (eth_tx_rst_n),
-    .tx_byte      (txd_byte),
-    .tx_enable    (txd_enable),
-    .tx_error     (txd_error),
-    .eth_rx_clk   (eth_rx_clk),
-    .rx_byte      (pin_rx_byte),
-    .rx_ctl_rise  (pin_rx_ctl_rise),
-    .rx_ctl_fall  (pin_rx_ctl_fall),
-    .rgmii_txc    (rgmii_txc),
-    .rgmii_tx_ctl (rgmii_tx_ctl),
-    .rgmii_txd    (rgmii_txd),
-    .rgmii_rx_ctl (rgmii_rx_ctl),
-    .rgmii_rxd    (rgmii_rxd)
+    .eth_tx_clk     (eth_tx_clk),
+    .eth_tx90_clk   (eth_tx90_clk),
+    .eth_tx_rst_n   (eth_tx_rst_n),
+    .eth_tx90_rst_n (eth_tx90_rst_n),
+    .tx_byte        (txd_byte),
+    .tx_enable      (txd_enable),
+    .tx_error       (txd_error),
+    .eth_rx_clk     (eth_rx_clk),
+    .rx_byte        (pin_rx_byte),
+    .rx_ctl_rise    (pin_rx_ctl_rise),
+    .rx_ctl_fall    (pin_rx_ctl_fall),
+    .rgmii_txc      (rgmii_txc),
+    .rgmii_tx_ctl   (rgmii_tx_ctl),
+    .rgmii_txd      (rgmii_txd),
+    .rgmii_rx_ctl   (rgmii_rx_ctl),
+    .rgmii_rxd      (rgmii_rxd)
   );
 
   // ==========================================================================

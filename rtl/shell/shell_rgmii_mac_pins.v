@@ -6,6 +6,7 @@ module shell_rgmii_mac_pins (
   input        eth_tx_clk,
   input        eth_tx90_clk,
   input        eth_tx_rst_n,
+  input        eth_tx90_rst_n,
   input  [7:0] tx_byte,
   input        tx_enable,
   input        tx_error,
@@ -25,17 +26,6 @@ module shell_rgmii_mac_pins (
   // ==========================================================================
   // Transmit
   // ==========================================================================
-
-  // TXC reset release
-  // The TXC cell runs on eth_tx90, so its reset is released on an eth_tx90
-  // edge to keep the release out of the cell's recovery window.
-  wire eth_tx90_rst_n;
-
-  common_reset_sync u_tx90_reset (
-    .clk    (eth_tx90_clk),
-    .arst_n (eth_tx_rst_n),
-    .rst_n  (eth_tx90_rst_n)
-  );
 
   // TXC is the 90 degree clock through an output DDR cell, high in the first
   // half, so the PHY sees its edges in the middle of each nibble.

@@ -94,6 +94,7 @@ module barbet_fpga_top #(
     wire [1:0] sdram_rst_n;
     wire       usb_rst_n;
     wire [1:0] eth_tx_rst_n;
+    wire [1:0] eth_tx90_rst_n;
     wire [1:0] eth_rx_rst_n;
     wire       usb_enable;
     wire [1:0] rgmii_link_up;
@@ -105,25 +106,26 @@ module barbet_fpga_top #(
     shell_clocks #(
         .SDRAM_OUT_PHASE (SDRAM_CLK_PHASE)
     ) u_clocks (
-        .clk25         (clk25),
-        .btn_rst_n     (btn_rst_n),
-        .usb_clk       (usb_clk),
-        .usb_enable    (usb_enable),
-        .eth_rx_clk    ({rgmii1_rxc, rgmii0_rxc}),
-        .eth_rx_enable (eth_rx_enable),
-        .eth_tx_enable (eth_tx_enable),
-        .core_clk      (core_clk),
-        .sdram_clk     (sdram_clk),
-        .sdram_out_clk (sdram_out_clk),
-        .eth_tx_clk    (eth_tx_clk),
-        .eth_tx90_clk  (eth_tx90_clk),
-        .pll_a_lock    (pll_a_lock),
-        .pll_b_lock    (pll_b_lock),
-        .core_rst_n    (core_rst_n),
-        .sdram_rst_n   (sdram_rst_n),
-        .usb_rst_n     (usb_rst_n),
-        .eth_tx_rst_n  (eth_tx_rst_n),
-        .eth_rx_rst_n  (eth_rx_rst_n)
+        .clk25          (clk25),
+        .btn_rst_n      (btn_rst_n),
+        .usb_clk        (usb_clk),
+        .usb_enable     (usb_enable),
+        .eth_rx_clk     ({rgmii1_rxc, rgmii0_rxc}),
+        .eth_rx_enable  (eth_rx_enable),
+        .eth_tx_enable  (eth_tx_enable),
+        .core_clk       (core_clk),
+        .sdram_clk      (sdram_clk),
+        .sdram_out_clk  (sdram_out_clk),
+        .eth_tx_clk     (eth_tx_clk),
+        .eth_tx90_clk   (eth_tx90_clk),
+        .pll_a_lock     (pll_a_lock),
+        .pll_b_lock     (pll_b_lock),
+        .core_rst_n     (core_rst_n),
+        .sdram_rst_n    (sdram_rst_n),
+        .usb_rst_n      (usb_rst_n),
+        .eth_tx_rst_n   (eth_tx_rst_n),
+        .eth_tx90_rst_n (eth_tx90_rst_n),
+        .eth_rx_rst_n   (eth_rx_rst_n)
     );
 
     // The RGMII reset holds come from flops, so the asynchronous resets they
@@ -571,6 +573,7 @@ module barbet_fpga_top #(
         .eth_tx_clk      (eth_tx_clk),
         .eth_tx90_clk    (eth_tx90_clk),
         .eth_tx_rst_n    (eth_tx_rst_n[0]),
+        .eth_tx90_rst_n  (eth_tx90_rst_n[0]),
         .eth_rx_clk      (rgmii0_rxc),
         .eth_rx_rst_n    (eth_rx_rst_n[0]),
         .phy_release     (phy_release[0]),
@@ -635,6 +638,7 @@ module barbet_fpga_top #(
         .eth_tx_clk      (eth_tx_clk),
         .eth_tx90_clk    (eth_tx90_clk),
         .eth_tx_rst_n    (eth_tx_rst_n[1]),
+        .eth_tx90_rst_n  (eth_tx90_rst_n[1]),
         .eth_rx_clk      (rgmii1_rxc),
         .eth_rx_rst_n    (eth_rx_rst_n[1]),
         .phy_release     (phy_release[1]),

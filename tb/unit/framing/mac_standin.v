@@ -16,6 +16,7 @@ module shell_rgmii_mac (
     input             eth_tx_clk,
     input             eth_tx90_clk,
     input             eth_tx_rst_n,
+    input             eth_tx90_rst_n,
     input             eth_rx_clk,
     input             eth_rx_rst_n,
     output            rgmii_txc,

@@ -77,6 +77,7 @@ module tb_rgmii_framing;
         .eth_tx_clk      (1'b0),
         .eth_tx90_clk    (1'b0),
         .eth_tx_rst_n    (1'b0),
+        .eth_tx90_rst_n  (1'b0),
         .eth_rx_clk      (1'b0),
         .eth_rx_rst_n    (1'b0),
         .phy_release     (1'b1),

@@ -71,6 +71,7 @@ module tb_rgmii_mac;
   reg  [2:0] rx_enable;
   wire       core_rst_n;
   wire [2:0] eth_tx_rst_n;
+  wire [2:0] eth_tx90_rst_n;
   wire [2:0] eth_rx_rst_n;
   wire [2:0] rx_clk;
   wire [2:0] link_up;
@@ -87,6 +88,7 @@ module tb_rgmii_mac;
   generate
     for (m = 0; m < 3; m = m + 1) begin : g_reset
       common_reset_sync u_tx (.clk(eth_tx_clk), .arst_n(tx_arst_n[m]), .rst_n(eth_tx_rst_n[m]));
+      common_reset_sync u_tx90 (.clk(eth_tx90_clk), .arst_n(tx_arst_n[m]), .rst_n(eth_tx90_rst_n[m]));
       common_reset_sync u_rx (.clk(rx_clk[m]), .arst_n(rx_enable[m]), .rst_n(eth_rx_rst_n[m]));
     end
   endgenerate
@@ -128,33 +130,34 @@ module tb_rgmii_mac;
   generate
     for (m = 0; m < 3; m = m + 1) begin : g_mac
       shell_rgmii_mac u_mac (
-        .core_clk     (core_clk),
-        .core_rst_n   (core_rst_n),
-        .eth_tx_clk   (eth_tx_clk),
-        .eth_tx90_clk (eth_tx90_clk),
-        .eth_tx_rst_n (eth_tx_rst_n[m]),
-        .eth_rx_clk   (rx_clk[m]),
-        .eth_rx_rst_n (eth_rx_rst_n[m]),
-        .rgmii_txc    (txc[m]),
-        .rgmii_tx_ctl (tx_ctl[m]),
-        .rgmii_txd    (txd[m]),
-        .rgmii_rx_ctl (rx_ctl[m]),
-        .rgmii_rxd    (rxd[m]),
-        .link_up      (link_up[m]),
-        .rx_frames    (rx_frames[m]),
-        .rx_valid     (rx_valid[m]),
-        .rx_data      (rx_data[m]),
-        .rx_bytes     (rx_bytes[m]),
-        .rx_last      (rx_last[m]),
-        .rx_good      (rx_good[m]),
-        .rx_active    (rx_active[m]),
-        .tx_valid     (tx_valid[m]),
-        .tx_ready     (tx_ready[m]),
-        .tx_data      (tx_data[m]),
-        .tx_bytes     (tx_bytes[m]),
-        .tx_last      (tx_last[m]),
-        .tx_active    (tx_active[m]),
-        .tx_underruns (tx_underruns[m])
+        .core_clk       (core_clk),
+        .core_rst_n     (core_rst_n),
+        .eth_tx_clk     (eth_tx_clk),
+        .eth_tx90_clk   (eth_tx90_clk),
+        .eth_tx_rst_n   (eth_tx_rst_n[m]),
+        .eth_tx90_rst_n (eth_tx90_rst_n[m]),
+        .eth_rx_clk     (rx_clk[m]),
+        .eth_rx_rst_n   (eth_rx_rst_n[m]),
+        .rgmii_txc      (txc[m]),
+        .rgmii_tx_ctl   (tx_ctl[m]),
+        .rgmii_txd      (txd[m]),
+        .rgmii_rx_ctl   (rx_ctl[m]),
+        .rgmii_rxd      (rxd[m]),
+        .link_up        (link_up[m]),
+        .rx_frames      (rx_frames[m]),
+        .rx_valid       (rx_valid[m]),
+        .rx_data        (rx_data[m]),
+        .rx_bytes       (rx_bytes[m]),
+        .rx_last        (rx_last[m]),
+        .rx_good        (rx_good[m]),
+        .rx_active      (rx_active[m]),
+        .tx_valid       (tx_valid[m]),
+        .tx_ready       (tx_ready[m]),
+        .tx_data        (tx_data[m]),
+        .tx_bytes       (tx_bytes[m]),
+        .tx_last        (tx_last[m]),
+        .tx_active      (tx_active[m]),
+        .tx_underruns   (tx_underruns[m])
       );
     end
   endgenerate
