@@ -69,7 +69,7 @@ The MAC alone with `--seed` 1 to 4 at this commit gave eth_tx 171.9, 187.3,
 channel alone with `--seed` 1 to 4 at commit c7aeed4, whose channel RTL this
 commit keeps, gave sdram_clk 137.2, 139.9, 138.6 and 135.6 MHz.
 
-![Placement of seed 2 by unit](21-placement-seed2-units.png)
+The placement picture of seed 2 was replaced by that of run 22.
 
 ## Fix that followed
 
