@@ -215,8 +215,8 @@ The findings are given in the following table.
        link_drop_steady (no frame of the old session accepted after the
        return)
      - fails, a listed miss. link_drop_midtraffic and link_drop_steady fail
-       on their delivered-bytes windows, not on the session rule, and the
-       two session tests pass.
+       on their delivered-bytes windows, which fail with no drop as well,
+       not on the session rule, and the two session tests pass.
    * - DR-17
      - The host resets a channel while a write burst is on the pins. An
        asynchronous reset stops the controller mid-burst, leaves a bank open
