@@ -1192,6 +1192,7 @@
     // without the drop, as a control for the rate checks.
     task test_link_drop_steady;
         integer link;
+        integer down_ns;
         integer port;
         integer drop_sample;
         integer share_drop;
@@ -1206,6 +1207,7 @@
             worst   = 0.0;
             total   = 0;
             drained = 1'b1;
+            down_ns = long_run ? 100000 : 20000;
             link_begin(16, 16, ok);
             if (ok) begin
                 share_engines_setup;
@@ -1227,10 +1229,10 @@
                     if (link == 0) u_peer0.wrong_old_frames(1'b1); else u_peer1.wrong_old_frames(1'b1);
                     if ($test$plusargs("nodrop")) begin
                         note("+nodrop: the link is not dropped, so the rate checks measure the same traffic without a drop");
-                        wait_ns(long_run ? 100000 : 20000);
+                        wait_ns(down_ns);
                         end_ns = 0.0;
                     end else
-                        link_drop_return(link, long_run ? 100000 : 20000, end_ns);
+                        link_drop_return(link, down_ns, end_ns);
                     $sformat(message, "link %0d: last receive clock edge to drained port %0.1f ns", link, end_ns);
                     note(message);
                     if (end_ns < 0.0) drained = 1'b0;

@@ -185,6 +185,10 @@ module shell_clocks #(
     wire pll_a_arst_n = btn_rst_n & pll_a_lock;
     wire pll_b_arst_n = btn_rst_n & pll_b_lock;
 
+    // One asynchronous transmit reset per link, for its eth_tx and eth_tx90
+    // synchronizers
+    wire [1:0] eth_tx_arst_n = {2{pll_b_arst_n}} & eth_tx_enable;
+
     common_reset_sync u_core_reset (
         .clk    (core_clk),
         .arst_n (pll_a_arst_n),
@@ -211,29 +215,29 @@ module shell_clocks #(
 
     common_reset_sync u_eth_tx0_reset (
         .clk    (eth_tx_clk),
-        .arst_n (pll_b_arst_n & eth_tx_enable[0]),
+        .arst_n (eth_tx_arst_n[0]),
         .rst_n  (eth_tx_rst_n[0])
     );
 
     common_reset_sync u_eth_tx1_reset (
         .clk    (eth_tx_clk),
-        .arst_n (pll_b_arst_n & eth_tx_enable[1]),
+        .arst_n (eth_tx_arst_n[1]),
         .rst_n  (eth_tx_rst_n[1])
     );
 
     // The TXC output cells run on eth_tx90, so each link's transmit reset is
-    // also released by a synchronizer of its own in that domain, from the
-    // same asynchronous source, to keep the release out of the cell's
-    // recovery window without delaying TXC behind the transmit domain.
+    // also released by a synchronizer of its own in that domain, to keep the
+    // release out of the cells' recovery window without delaying TXC behind
+    // the transmit domain.
     common_reset_sync u_eth_tx90_0_reset (
         .clk    (eth_tx90_clk),
-        .arst_n (pll_b_arst_n & eth_tx_enable[0]),
+        .arst_n (eth_tx_arst_n[0]),
         .rst_n  (eth_tx90_rst_n[0])
     );
 
     common_reset_sync u_eth_tx90_1_reset (
         .clk    (eth_tx90_clk),
-        .arst_n (pll_b_arst_n & eth_tx_enable[1]),
+        .arst_n (eth_tx_arst_n[1]),
         .rst_n  (eth_tx90_rst_n[1])
     );
 

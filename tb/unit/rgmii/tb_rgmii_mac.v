@@ -226,12 +226,14 @@ module tb_rgmii_mac;
   endtask
 
   // The transmitter's lane-done register must equal the compare it replaces
-  always @(posedge eth_tx_clk) begin
-    if (eth_tx_rst_n[0] && g_mac[0].u_mac.tx_lane_done !== (g_mac[0].u_mac.tx_lane == g_mac[0].u_mac.tx_lane_end))
-      fail("tx_lane_done differs from the lane compare on MAC A");
-    if (eth_tx_rst_n[1] && g_mac[1].u_mac.tx_lane_done !== (g_mac[1].u_mac.tx_lane == g_mac[1].u_mac.tx_lane_end))
-      fail("tx_lane_done differs from the lane compare on MAC B");
-  end
+  generate
+    for (m = 0; m < 3; m = m + 1) begin : g_lane_check
+      always @(posedge eth_tx_clk)
+        if (eth_tx_rst_n[m] &&
+            g_mac[m].u_mac.tx_lane_done !== (g_mac[m].u_mac.tx_lane == g_mac[m].u_mac.tx_lane_end))
+          fail("tx_lane_done differs from the lane compare");
+    end
+  endgenerate
 
   // Every queued frame resolved on all three streams
   task drain;
