@@ -32,7 +32,7 @@ testbench in Verilator (54 tests in twelve shards, the listed misses
 in `TB_KNOWN_MISSES`, and 16 planted bench errors) and Icarus (7 tests),
 synthesizes the whole FPGA design and packs it with nextpnr, and runs the
 planted-fault table `tests/cases/planted_faults.tsv`. A clean clone passed all 16 steps in 6.5
-minutes on this machine at commit 1063505, with its steps side by side.
+minutes on this machine at commit 8a717f7, with its steps side by side.
 
 ## Other targets
 
@@ -66,7 +66,7 @@ minutes on this machine at commit 1063505, with its steps side by side.
 
 ## Status
 
-Each row names the commit and run its figures come from.
+Each row names the commit and run its figures come from. The one RTL change after commit 7815ab1 (commit 8a717f7) names each link's asynchronous transmit reset once in the clock unit, with the same logic. Only CI was run on it.
 
 | Item | State |
 |---|---|
@@ -74,16 +74,16 @@ Each row names the commit and run its figures come from.
 | Protocol models | Translation, pipeline and link models pass `make model` in 55, 43 and 8 s (1,216,704, 214,312 and 754,122 states; models unchanged, run at commit c7aeed4) |
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks, stride-scheduled arbiters, trace capture with eleven record sources |
 | Shell | SDRAM channels, host bridge with its self-timed usb reset, request engines, both RGMII links (MAC, framing, replay, sessions, link drop), clocks and pins built |
-| Top-level testbench | 51 of 54 tests pass in Verilator in twelve shards; token_share_bytes, link_drop_midtraffic and link_drop_steady fail and are listed misses (known issues 4 and 6); 7 of 7 pass in Icarus; the 16 planted bench errors are caught (clean-clone CI run at commit 1063505). `make tb-full` at commit 7815ab1: 50 of 54 pass, and token_share_all_ports is the fourth listed miss (known issue 5). Both links carry 108.8 to 109.5 MB/s each way at full length with the engines running, and a link drop ends every outstanding operation in 5.5 to 6.9 us. After a PLL B loss, TXC toggles again 25 ns after LOCK rises (limit four eth_tx cycles) |
+| Top-level testbench | 51 of 54 tests pass in Verilator in twelve shards; token_share_bytes, link_drop_midtraffic and link_drop_steady fail and are listed misses (known issues 4 and 6); 7 of 7 pass in Icarus; the 16 planted bench errors are caught (clean-clone CI run at commit 8a717f7). `make tb-full` at commit 7815ab1: 50 of 54 pass, and token_share_all_ports is the fourth listed miss (known issue 5). Both links carry 108.8 to 109.5 MB/s each way at full length with the engines running, and a link drop ends every outstanding operation in 5.5 to 6.9 us. After a PLL B loss, TXC toggles again 25 ns after LOCK rises (limit four eth_tx cycles) |
 | Model counterexample cases | 19 of 19 pass `make tb-models`: seven translation cases at the top level with forced holds, seven on the port and L2 case benches, and the five link cases through the RGMII peer; `make tb-models-planted` catches 16 of 16 (commit 7815ab1) |
 | Line coverage | The CI suite reaches 98.3% of the 4,098 RTL lines that carry a Verilator line-coverage point (bar 90%): subsystem 98.8%, shell 97.5%, crossing library and top 100% (`make coverage`, commit 7815ab1). In that single-process run token_share_all_ports fails as well as the three listed misses of the CI suite, because port 1 had no chunk offered for 190 cycles (known issue 5) |
 | Netlist smoke test | 6 of 6 steps pass on the synthesized netlist of commit 7815ab1 in Verilator, and its planted LUT fault fails the ID and register steps |
 | Four-state reset check | `make four-state` passes: no output pin unknown after the board reset in Icarus (49 pins); its planted fault is caught (commit 7815ab1) |
 | Synthesis and pack | 67,131 LUT4 equivalents, 41,068 FF, 116 EBR (commit 7815ab1, `make synth`); 72,746 of 83,640 TRELLIS_COMB (87%) after packing (run 24) |
 | Unit timing | Out of context against a third above each clock, `make ooc` at commit 7815ab1 (`runs/24-four-seeds-7815ab1.md`): port 103.6 MHz, L2 127.1, walker 88.3, crossbar 86.7, trace 95.7 and 99.3, configuration 123.0, request engine 96.7, RGMII framing 120.1 against 66.7 MHz; SDRAM channel sdram_clk 134.0 against 133.3 MHz; RGMII MAC eth_tx 186.6, eth_rx 191.9 and core 187.4 MHz against 166.7 and 66.7 MHz (pin cells excluded), every unit met. With `--seed` 1 to 4 the SDRAM channel gives 123.0, 141.5, 137.8 and 136.5 MHz, so seed 1 misses (known issue 18), and the MAC gives eth_tx 181.3 to 196.4 MHz |
-| Place and route | Every seed routes at 87% of the logic cells. At commit 7815ab1 seeds 2, 3 and 4 meet every clock (core 64.1 to 67.5 MHz, SDRAM 126.1 to 132.1, USB 116.2 to 133.2, eth_tx 141.6 to 152.9, eth_rx 132.8 to 158.8 MHz) and the committed seed 1 misses eth_tx at 124.5 MHz, so the release bar is not met at the current commit (known issue 2, `runs/24-four-seeds-7815ab1.md`). At commit f73c926 all four seeds met every clock, with eth_tx at 125.4 to 137.6 MHz (`runs/22-four-seeds-f73c926.md`, placement of seed 1 by unit in `runs/22-placement-seed1-units.png`). Every clock-domain crossing is within its bound on every seed of runs 20 to 24 |
+| Place and route | Every seed routes at 87% of the logic cells. At commit 7815ab1 seeds 2, 3 and 4 meet every clock (core 64.1 to 67.5 MHz, SDRAM 126.1 to 132.1, USB 116.2 to 133.2, eth_tx 141.6 to 152.9, eth_rx 132.8 to 158.8 MHz) and the committed seed 1 misses eth_tx at 124.5 MHz, so the release bar is not met at the current commit (known issue 2, `runs/24-four-seeds-7815ab1.md`, placement of seed 1 by unit in `runs/24-placement-seed1-units.png`). At commit f73c926 all four seeds met every clock, with eth_tx at 125.4 to 137.6 MHz (`runs/22-four-seeds-f73c926.md`). Every clock-domain crossing is within its bound on every seed of runs 20 to 24 |
 | Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Read that way, the four seeds of each of commits c7aeed4, 3554e79, f73c926 and 7815ab1 have 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md` and runs 20 to 24) |
-| Planted faults | Five active rows caught, one listed as equivalent; a check that times out leaves its row undecided and fails the step (clean-clone CI run at commit 1063505) |
+| Planted faults | Five active rows caught, one listed as equivalent; a check that times out leaves its row undecided and fails the step (clean-clone CI run at commit 8a717f7) |
 
 The utilization per unit, from `make synth` at commit 7815ab1, is given in
 the following table. The area passes of runs 16, 17 and 18 brought the

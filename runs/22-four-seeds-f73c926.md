@@ -47,7 +47,7 @@ Info: 1.65 ns logic, 6.25 ns routing
 The worst crossing on every seed is still eth_tx to eth_tx90, the reset of
 the TXC output cell (6.07 to 7.12 ns, within the 8 ns bound).
 
-![Placement of seed 1 by unit](22-placement-seed1-units.png)
+The placement picture of seed 1 was replaced by that of run 24.
 
 ## Fixes that followed
 
