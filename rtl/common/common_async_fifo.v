@@ -224,19 +224,23 @@ module common_async_fifo #(
       mem_data <= mem[r_bin[A-1:0]];
 
   // Output stage
-  // With OUTPUT_STAGE set, the memory's read register feeds a second
-  // register, so the reader's logic never sees the block RAM's slow
-  // clock-to-output. The memory is read only when its register or the stage
-  // is empty, never on rd_ready, so the reader's logic does not reach the
-  // block RAM's enable either. The stage adds one cycle of latency; a reader
-  // that takes a word every cycle gets two in every three cycles.
+  // With OUTPUT_STAGE set, the memory's read register feeds two stage slots
+  // that the reader takes in turn, so the reader's logic never sees the block
+  // RAM's slow clock-to-output. A slot is loaded only while it is known empty
+  // from registers, and a pop only clears its flag and moves the read select,
+  // so rd_ready reaches three flops and never the enables of the data
+  // registers or the memory. The stage adds one cycle of latency and keeps
+  // up with a reader that takes a word every cycle.
   generate
     if (OUTPUT_STAGE) begin : g_stage
       reg              mem_valid;
-      reg  [WIDTH-1:0] stage_data;
-      wire             r_move = mem_valid && !r_held && (!out_valid || rd_ready);
+      reg  [WIDTH-1:0] slot_data [0:1];
+      reg  [1:0]       slot_full;
+      reg              load_select;
+      reg              read_select;
+      wire             r_move = mem_valid && !r_held && !slot_full[load_select];
 
-      assign r_fetch = !r_held && r_has && (!mem_valid || !out_valid);
+      assign r_fetch = !r_held && r_has && (!mem_valid || r_move);
 
       always @(posedge rd_clk or negedge rd_rst_n)
         if (!rd_rst_n)
@@ -250,20 +254,36 @@ module common_async_fifo #(
 
       always @(posedge rd_clk)
         if (r_move)
-          stage_data <= mem_data;
+          slot_data[load_select] <= mem_data;
 
+      // A load and a pop never meet in one slot, since a load needs the slot
+      // empty and a pop needs it full.
       always @(posedge rd_clk or negedge rd_rst_n)
-        if (!rd_rst_n)
-          out_valid <= 1'b0;
-        else if (r_flush)
-          out_valid <= 1'b0;
-        else if (r_move)
-          out_valid <= 1'b1;
-        else if (r_pop)
-          out_valid <= 1'b0;
+        if (!rd_rst_n) begin
+          slot_full   <= 2'b00;
+          load_select <= 1'b0;
+          read_select <= 1'b0;
+        end else if (r_flush) begin
+          slot_full   <= 2'b00;
+          load_select <= 1'b0;
+          read_select <= 1'b0;
+        end else begin
+          if (r_move) begin
+            slot_full[load_select] <= 1'b1;
+            load_select            <= !load_select;
+          end
+          if (r_pop) begin
+            slot_full[read_select] <= 1'b0;
+            read_select            <= !read_select;
+          end
+        end
 
-      assign rd_data  = stage_data;
-      assign rd_level = gray2bin(w_gray_rs) - r_bin + {{A{1'b0}}, out_valid} + {{A{1'b0}}, mem_valid};
+      always @(*)
+        out_valid = slot_full[read_select];
+
+      assign rd_data  = slot_data[read_select];
+      assign rd_level = gray2bin(w_gray_rs) - r_bin + {{A{1'b0}}, slot_full[0]} +
+                        {{A{1'b0}}, slot_full[1]} + {{A{1'b0}}, mem_valid};
     end else begin : g_direct
       assign r_fetch = !r_held && r_has && (!out_valid || rd_ready);
 
