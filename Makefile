@@ -96,14 +96,17 @@ pnr: $(BUILD)/pnr/routed
 	$(PYTHON) scripts/pnr_report.py --committed-seed $(COMMITTED_SEED) \
 	    $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).json)
 
+FLOORPLAN     := flow/floorplan.py
+
 $(BUILD)/pnr/inputs.sha256: FORCE
-	$(PYTHON) scripts/content_stamp.py $@ $(BUILD)/synth/barbet.json $(LPF)
+	$(PYTHON) scripts/content_stamp.py $@ $(BUILD)/synth/barbet.json $(LPF) $(FLOORPLAN)
 
 $(BUILD)/pnr/routed: $(BUILD)/synth/barbet.json $(BUILD)/pnr/inputs.sha256
 	mkdir -p $(BUILD)/pnr
 	for seed in $(SEEDS); do \
 	    ( nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/synth/barbet.json \
 	        --lpf $(LPF) --placer static --seed $$seed \
+	        --pre-place $(FLOORPLAN) \
 	        --log $(BUILD)/pnr/seed$$seed.log \
 	        --report $(BUILD)/pnr/seed$$seed.json \
 	        --textcfg $(BUILD)/pnr/seed$$seed.config \
