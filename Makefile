@@ -25,7 +25,7 @@ all: ci
 ci:
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/ci \
 	    lint-fpga lint-asic asic-synth check-pins check-pins-selftest \
-	    check-clocks check-clocks-selftest pnr-report-selftest hold-check \
+	    check-clocks check-clocks-selftest pnr-report-selftest floorplan-check-selftest hold-check \
 	    unit tb-selftest tb-verilator tb-icarus 'synth>pack' planted
 
 # ============================================================================
@@ -111,9 +111,24 @@ $(BUILD)/pnr/routed: $(BUILD)/synth/barbet.json $(BUILD)/pnr/inputs.sha256
 	        --report $(BUILD)/pnr/seed$$seed.json \
 	        --textcfg $(BUILD)/pnr/seed$$seed.config \
 	        --write $(BUILD)/pnr/seed$$seed.routed.json \
-	        > /dev/null 2>&1 || true ) & \
+	        > $(BUILD)/pnr/seed$$seed.out 2>&1 || true ) & \
 	done; wait
 	touch $@
+
+# Every fabric cell that the floorplan names must be placed in its region.
+# The self-test passes a small placed case and fails one with a cell outside.
+.PHONY: floorplan-check floorplan-check-selftest
+
+floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN) \
+	    $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).routed.json)
+
+floorplan-check-selftest:
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN) tests/cases/floorplan/mac_inside.json
+	! $(PYTHON) scripts/check_floorplan.py $(FLOORPLAN) tests/cases/floorplan/mac_outside.json \
+	    > $(BUILD)/floorplan-selftest.log
+	cat $(BUILD)/floorplan-selftest.log
+	grep -q '| rgmii0_mac | 2 | 1 | no |$$' $(BUILD)/floorplan-selftest.log
 
 # The report must count a hold violation line, read a complete log without
 # one as zero, and give no figure for a log without the post-route timing
@@ -224,7 +239,7 @@ ooc-framing:
 
 release:
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release \
-	    ci tb-full coverage netlist-smoke four-state four-state-planted model ooc 'pnr>bitstream'
+	    ci tb-full coverage netlist-smoke four-state four-state-planted model ooc 'pnr>floorplan-check>bitstream'
 
 # ============================================================================
 # Planted faults
