@@ -18,4 +18,5 @@ Barbet Subsystem Specification      design, clocks, resets, budgets, sizes and r
 Barbet Interface Specification      ports, registers, formats and the order of requests
 Barbet Design Review                review findings, fixes and covering tests
 Protocol models                     findings of the Murphi protocol models
+Barbet FPGA Hand-off                pins and banks, clocks, resets, floorplan, release
 ==================================  ===================================================
