@@ -24,8 +24,9 @@ all: ci
 # closing line and exits non-zero on any failure.
 ci:
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/ci \
-	    lint-fpga lint-asic asic-synth check-pins check-pins-selftest \
-	    check-clocks check-clocks-selftest pnr-report-selftest floorplan-check-selftest hold-check \
+	    lint-fpga lint-asic asic-synth check-pins check-pins-selftest check-pin-table \
+	    check-pin-table-selftest check-clocks check-clocks-selftest pnr-report-selftest \
+	    floorplan-check-selftest routed-checks-selftest hold-check \
 	    unit tb-selftest tb-verilator tb-icarus 'synth>pack' planted
 
 # ============================================================================
@@ -237,9 +238,16 @@ ooc-framing:
 # Release: every full-size result from committed files
 # ============================================================================
 
+# CI runs first, because the later steps reuse its testbench build and its
+# synthesized netlist; the rest then run side by side.
 release:
-	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release \
-	    ci tb-full coverage netlist-smoke four-state four-state-planted model ooc 'pnr>floorplan-check>bitstream'
+	status=0; \
+	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release ci || status=1; \
+	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release --jobs 8 \
+	    'pnr>floorplan-check>crossings>io-budget>bitstream' tb-full coverage netlist-smoke \
+	    'four-state>four-state-planted' 'model>model-planted' 'tb-models>tb-models-planted' \
+	    ooc || status=1; \
+	exit $$status
 
 # ============================================================================
 # Planted faults
@@ -278,6 +286,7 @@ include tb/netlist.mk
 include tb/four_state.mk
 include models/model.mk
 include scripts/pins.mk
+include flow/routed.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -24,3 +24,9 @@ following table, each a copy of seed 3's log with one change.
 | crossings_unknown.log | a clock that no domain matches | no crossing figure |
 | crossings_none.log | no crossing line | no crossing figure |
 | crossings_unparsed.log | a crossing line in another format | no crossing figure |
+
+`io_figures_seed1.json` was written by `flow/routed_io.py` (`make
+io-budget`) from the routed design of seed 1 of run 24, at commit 7815ab1.
+`scripts/io_budget.py` must read its SDRAM input hold of 0.40 ns as within
+the assumed 0.5 ns, and fail with `io_budget_tight.txt`, which sets that
+assumed figure to 0.30 ns.
