@@ -211,10 +211,13 @@
         end
     endtask
 
-    // Reads chunks into host_buffer and checks them against the shadow.
+    // Reads chunks into host_buffer and checks them against the shadow. The
+    // header and the closing word must both carry the expected status.
     task serve_mem_read(input [47:0] pa, input integer chunks, input [3:0] expected_status);
         integer    i;
         reg [3:0]  status;
+        reg [3:0]  close_status;
+        reg [31:0] closing;
         reg [63:0] issued;
         reg [63:0] value;
         begin
@@ -224,9 +227,19 @@
             u_usb.send_word(pa[31:0]);
             u_usb.send_word({16'd0, pa[47:32]});
             usb_header_check(OP_MEM_READ, chunks[7:0], status);
-            if (status != 4'd2)
+            close_status = status;
+            if (status != 4'd2) begin
                 for (i = 0; i < chunks * 16; i = i + 1)
                     u_usb.receive_word(host_buffer[i]);
+                u_usb.receive_word(closing);
+                close_status = closing[27:24] ^ {3'd0, planted("mem_read_close")};
+                if (closing[31:28] != OP_MEM_READ || closing[23:16] != chunks[7:0] ||
+                    closing[15:0] != usb_tag) begin
+                    $sformat(message, "MEM_READ at %h closing word %h does not answer count %0d tag %h",
+                             pa, closing, chunks[7:0], usb_tag);
+                    error(message);
+                end
+            end
             usb_release;
 
             if (status != expected_status) begin
@@ -234,7 +247,12 @@
                          expected_status);
                 error(message);
             end
-            if (status == 4'd0)
+            if (close_status != expected_status) begin
+                $sformat(message, "MEM_READ at %h closed with status %0d, expected %0d", pa, close_status,
+                         expected_status);
+                error(message);
+            end
+            if (status == 4'd0 && close_status == 4'd0)
                 for (i = 0; i < chunks * 8; i = i + 1) begin
                     value = {host_buffer[2*i+1], host_buffer[2*i]};
                     if (!in_shadow(pa + 8*i))

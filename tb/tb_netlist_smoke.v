@@ -414,14 +414,22 @@ module tb_netlist_smoke;
     task mem_read(input [31:0] pa, input integer chunks, input [3:0] expected_status);
         integer   i;
         reg [3:0] status;
+        reg [3:0] close_status;
         begin
             tag = tag + 16'd1;
             u_usb.send_word({OP_MEM_READ, 4'd0, chunks[7:0], tag});
             u_usb.send_word(pa);
             u_usb.send_word(32'd0);
             response(OP_MEM_READ, chunks[7:0], status);
-            if (status != 4'd2)
+            if (status != 4'd2) begin
                 for (i = 0; i < chunks * 16; i = i + 1) receive(buffer[i]);
+                response(OP_MEM_READ, chunks[7:0], close_status);
+                if (close_status != expected_status) begin
+                    $sformat(message, "MEM_READ at %h closed with status %0d, expected %0d", pa,
+                             close_status, expected_status);
+                    error(message);
+                end
+            end
             if (status != expected_status) begin
                 $sformat(message, "MEM_READ at %h answered status %0d, expected %0d", pa, status,
                          expected_status);

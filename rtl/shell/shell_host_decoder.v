@@ -10,7 +10,8 @@
 // commands in order. MEM_READ reserves a slot of the 16-chunk return buffer
 // before it offers each read, so returning data is always taken. The header
 // of a MEM_READ leaves once its first min(count, 16) chunks are back, and its
-// status covers only those chunks.
+// status covers only those chunks. A closing word after the data carries the
+// status of every chunk.
 //
 // When either side of the USB crossing is inactive (usb domain in reset), the
 // decoder finishes what the memory port and register bus already hold,
@@ -181,6 +182,7 @@ module shell_host_decoder #(
   reg  [4:0]  hdr_scan;
   reg         hdr_sent;
   reg         rd_error;
+  reg         close_error;
 
   wire [3:0] send_tag      = mr_sent[3:0];
   wire       send_ready    = slot_busy[send_tag] && (slot_beats[send_tag] == 4'd8);
@@ -274,6 +276,7 @@ module shell_host_decoder #(
       hdr_scan       <= 5'd0;
       hdr_sent       <= 1'b0;
       rd_error       <= 1'b0;
+      close_error    <= 1'b0;
     end else begin
 
       // Packet sequence
@@ -359,6 +362,7 @@ module shell_host_decoder #(
             hdr_scan    <= 5'd0;
             hdr_sent    <= 1'b0;
             rd_error    <= 1'b0;
+            close_error <= 1'b0;
             if (op == OP_MEM_WRITE)
               state <= P_MW;
             else if ((rx_data != 32'd0) || (pa_lo[31:27] != 5'd0) || (pa_lo[5:0] != 6'd0) ||
@@ -380,8 +384,10 @@ module shell_host_decoder #(
           end
 
         P_MR:
-          if (mr_sent == chunks)
-            state <= P_HEADER;
+          if (mr_sent == chunks) begin
+            status <= close_error ? ST_MEM_ERROR : ST_OK;
+            state  <= P_RESP;
+          end
 
         P_RESP:
           if (push_header)
@@ -496,6 +502,8 @@ module shell_host_decoder #(
         if (mr_word == 4'd15) begin
           slot_busy[send_tag] <= 1'b0;
           mr_sent             <= mr_sent + 1'b1;
+          if (slot_error[send_tag])
+            close_error <= 1'b1;
         end
       end
     end

@@ -101,6 +101,8 @@ module shell_rgmii_executor (
     wire [7:0]  op_beats  = op_length[10:3];
     wire [7:0]  op_len    = op_beats - 8'd1;
     wire [35:0] op_page   = op_addr[47:12];
+    wire [8:0]  op_first  = op_addr[11:3];
+    wire [9:0]  op_end    = {1'b0, op_first} + {2'd0, op_beats};
 
     // Replies of bad operations and writes are header only.
     wire [7:0]  reply_words = (op_bad || op_write) ? 8'd2 : op_beats + 8'd2;
@@ -114,6 +116,8 @@ module shell_rgmii_executor (
     reg [7:0]  entry_valid;
     reg [7:0]  entry_write;
     reg [35:0] entry_page  [0:7];
+    reg [8:0]  entry_first [0:7];
+    reg [9:0]  entry_end   [0:7];
     reg [4:0]  entry_index [0:7];
     reg [9:0]  entry_start [0:7];
 
@@ -131,26 +135,28 @@ module shell_rgmii_executor (
     wire       read_open   = read_count != 4'd0;
     wire       write_open  = write_count != 4'd0;
 
-    // free entry and the same-page rule against the other kind
+    // Free entry, and overlap with an entry of the other kind. Ranges are
+    // in 8-byte words within the page, with an exclusive end.
     reg [2:0] free_entry;
-    reg       page_busy;
+    reg       range_busy;
     integer   k;
 
     always @(*) begin
         free_entry = 3'd0;
-        page_busy  = 1'b0;
+        range_busy = 1'b0;
         for (k = 7; k >= 0; k = k - 1) begin
             if (!entry_valid[k]) begin
                 free_entry = k[2:0];
             end
-            if (entry_valid[k] && entry_write[k] != op_write && entry_page[k] == op_page) begin
-                page_busy = 1'b1;
+            if (entry_valid[k] && entry_write[k] != op_write && entry_page[k] == op_page &&
+                {1'b0, entry_first[k]} < op_end && {1'b0, op_first} < entry_end[k]) begin
+                range_busy = 1'b1;
             end
         end
     end
 
     wire room      = replay_free_slot && replay_free_words >= {3'd0, reply_words};
-    wire can_issue = op_bad || (entry_valid != 8'hFF && !page_busy);
+    wire can_issue = op_bad || (entry_valid != 8'hFF && !range_busy);
 
     // ------------------------------------------------------------------------
     // Sequencing
@@ -381,6 +387,8 @@ module shell_rgmii_executor (
                 entry_valid[free_entry] <= 1'b1;
                 entry_write[free_entry] <= aw_fire;
                 entry_page[free_entry]  <= op_page;
+                entry_first[free_entry] <= op_first;
+                entry_end[free_entry]   <= op_end;
                 entry_index[free_entry] <= slot_index;
                 entry_start[free_entry] <= slot_start;
             end

@@ -5,9 +5,7 @@
 # line. The two fault runs force a decoder register from the bench and must
 # fail with the matching check.
 
-BUILD_DIR ?= build
-
-UNIT_HOST_DIR := $(BUILD_DIR)/unit-host
+UNIT_HOST_DIR := $(BUILD)/unit-host
 UNIT_HOST_SRC := $(sort $(wildcard tb/prims/*.v)) \
                  rtl/common/common_sync2.v \
                  rtl/common/common_reset_sync.v \
@@ -43,8 +41,9 @@ unit-host-verilator:
 	$(call UNIT_HOST_PASS,$(UNIT_HOST_DIR)/verilator.log)
 
 # A register write let through with memory writes outstanding, read chunks
-# issued with no return slot, and a requested usb reset that cuts its own
-# response must each be caught.
+# issued with no return slot, a requested usb reset that cuts its own
+# response and a closing word that misses a late chunk error must each be
+# caught.
 unit-host-faults:
 	mkdir -p $(UNIT_HOST_DIR)
 	iverilog -g2012 -o $(UNIT_HOST_DIR)/tb.vvp -s tb_host_bridge $(UNIT_HOST_SRC)
@@ -57,4 +56,7 @@ unit-host-faults:
 	-vvp -n $(UNIT_HOST_DIR)/tb.vvp +fault_usb_early > $(UNIT_HOST_DIR)/fault-usb-early.log 2>&1
 	grep -q '^0 passed, 1 failed' $(UNIT_HOST_DIR)/fault-usb-early.log
 	grep -q 'usb reset started before the device took its response' $(UNIT_HOST_DIR)/fault-usb-early.log
-	@echo "unit-host-faults: all three planted faults caught"
+	-vvp -n $(UNIT_HOST_DIR)/tb.vvp +fault_close > $(UNIT_HOST_DIR)/fault-close.log 2>&1
+	grep -q '^0 passed, 1 failed' $(UNIT_HOST_DIR)/fault-close.log
+	grep -q 'memory read closing word' $(UNIT_HOST_DIR)/fault-close.log
+	@echo "unit-host-faults: all four planted faults caught"

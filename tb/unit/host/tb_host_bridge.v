@@ -17,8 +17,9 @@
 //
 // Fault runs force a decoder register from the bench and expect the matching
 // check to fire: +fault_dr3 holds the outstanding write count at zero,
-// +fault_dr5 holds the return slots free, and +fault_usb_early lets the
-// requested usb reset start without waiting for its response to leave.
+// +fault_dr5 holds the return slots free, +fault_usb_early lets the
+// requested usb reset start without waiting for its response to leave, and
+// +fault_close holds the closing word's error flag clear.
 
 `timescale 1ps/1ps
 
@@ -172,6 +173,7 @@ module tb_host_bridge;
   reg         fault_dr3;
   reg         fault_dr5;
   reg         fault_usb_early;
+  reg         fault_close;
 
   // USB_RESET at 0x12008 toggles the request with bit 31 set, as the shell
   // register block does
@@ -489,10 +491,11 @@ module tb_host_bridge;
     end
   endtask
 
-  task mem_read_receive;
+  task mem_read_receive_split;
     input integer line;
     input integer count;
     input [3:0]   status;
+    input [3:0]   close_status;
     input [15:0]  tag;
     integer w;
     reg [31:0] word;
@@ -500,7 +503,7 @@ module tb_host_bridge;
       expect_header(OP_MEM_READ, status, count[7:0], tag);
       for (w = 0; w < count * 16; w = w + 1) begin
         host_recv(word);
-        if (word !== host_mem[line * 16 + w] && status == 4'd0) begin
+        if (word !== host_mem[line * 16 + w] && close_status == 4'd0) begin
           fail("memory read data");
           $display("       line %0d word %0d got %h expected %h", line + w / 16, w % 16, word,
                    host_mem[line * 16 + w]);
@@ -508,6 +511,21 @@ module tb_host_bridge;
         if (w % 16 == 15)
           host_chunks_taken = host_chunks_taken + 1;
       end
+      host_recv(word);
+      if (word !== {OP_MEM_READ, close_status, count[7:0], tag}) begin
+        fail("memory read closing word");
+        $display("       got %h expected %h", word, {OP_MEM_READ, close_status, count[7:0], tag});
+      end
+    end
+  endtask
+
+  task mem_read_receive;
+    input integer line;
+    input integer count;
+    input [3:0]   status;
+    input [15:0]  tag;
+    begin
+      mem_read_receive_split(line, count, status, status, tag);
     end
   endtask
 
@@ -631,6 +649,7 @@ module tb_host_bridge;
     fault_dr3         = $test$plusargs("fault_dr3");
     fault_dr5         = $test$plusargs("fault_dr5");
     fault_usb_early   = $test$plusargs("fault_usb_early");
+    fault_close       = $test$plusargs("fault_close");
     hm_rvalid         = 1'b0;
     hm_dvalid         = 1'b0;
     hm_rdata          = 64'd0;
@@ -737,6 +756,30 @@ module tb_host_bridge;
     expect_header(OP_MEM_WRITE, 4'd1, 8'd2, 16'h0041);
     rerror_line = -1;
     derror_line = -1;
+
+    // The header of a long read covers its first 16 chunks and the closing
+    // word all of them
+    mem_write_send(500, 255, 16'h0042);
+    expect_header(OP_MEM_WRITE, 4'd0, 8'd255, 16'h0042);
+    if (fault_close)
+      force u_dut.u_decoder.close_error = 1'b0;
+    rerror_line = 500 + 254;
+    mem_read_send(500, 255, 16'h0043);
+    mem_read_receive_split(500, 255, 4'd0, 4'd1, 16'h0043);
+    if (fault_close)
+      finish_run;
+    rerror_line = 500;
+    mem_read_send(500, 255, 16'h0044);
+    mem_read_receive_split(500, 255, 4'd1, 4'd1, 16'h0044);
+    rerror_line = 500 + 16;
+    mem_read_send(500, 17, 16'h0045);
+    mem_read_receive_split(500, 17, 4'd0, 4'd1, 16'h0045);
+    rerror_line = 500 + 15;
+    mem_read_send(500, 17, 16'h0046);
+    mem_read_receive_split(500, 17, 4'd1, 4'd1, 16'h0046);
+    rerror_line = -1;
+    mem_read_send(500, 255, 16'h0047);
+    mem_read_receive(500, 255, 4'd0, 16'h0047);
     $display("INFO: error phase done");
 
     // Host stops taking data during a long read
