@@ -13,7 +13,7 @@ NETLIST_SOURCES := tb/tb_netlist_smoke.v tb/tb_sdram_model.v tb/tb_usb_host.v
 # declaration of a module, so the library's own TRELLIS_IO is dropped.
 NETLIST_LIBRARY := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 NETLIST_PRIMS   := tb/prims/EHXPLLL.v tb/prims/ODDRX1F.v tb/prims/IDDRX1F.v \
-                   tb/prims/DP16KD.v tb/prims/TRELLIS_IO.v
+                   tb/prims/DP16KD.v tb/prims/TRELLIS_IO.v tb/prims/DELAYG.v
 NETLIST_MODELS  := $(NETLIST_PRIMS) $(NETLIST_LIBRARY)/common_sim.vh $(NETLIST_LIBRARY)/ccu2c_sim.vh
 
 # The netlist becomes one model class of about 200 MB of C++. Its files are

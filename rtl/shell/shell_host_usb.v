@@ -53,11 +53,20 @@ module shell_host_usb #(
   // Input capture
   // --------------------------------------------------------------------------
 
+  // Every input passes the I/O cell's zero-hold delay before its register.
+  // The bridge's clock reaches the registers through the global tree with no
+  // deskew, so without the delay the device's output hold does not cover the
+  // register's hold at the pad.
   wire rxf_cap;
   wire txe_cap;
+  wire rxf_delayed;
+  wire txe_delayed;
 
-  IFS1P3BX u_rxf (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(usb_rxf_n), .Q(rxf_cap));
-  IFS1P3BX u_txe (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(usb_txe_n), .Q(txe_cap));
+  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_rxf_delay (.A(usb_rxf_n), .Z(rxf_delayed));
+  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_txe_delay (.A(usb_txe_n), .Z(txe_delayed));
+
+  IFS1P3BX u_rxf (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(rxf_delayed), .Q(rxf_cap));
+  IFS1P3BX u_txe (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(txe_delayed), .Q(txe_cap));
 
   // --------------------------------------------------------------------------
   // Slot choice
@@ -221,12 +230,14 @@ module shell_host_usb #(
       wire pad_out;
       wire pad_tristate;
       wire pad_in;
+      wire pad_delayed;
       wire unused_fall;
 
-      ODDRX1F  u_out (.SCLK(clk), .RST(1'b0), .D0(data_next[i]), .D1(data_next[i]), .Q(pad_out));
-      OFS1P3BX u_oe  (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(!drive_next), .Q(pad_tristate));
-      BB       u_pad (.I(pad_out), .T(pad_tristate), .O(pad_in), .B(usb_data[i]));
-      IDDRX1F  u_in  (.D(pad_in), .SCLK(clk), .RST(1'b0), .Q0(rx_data[i]), .Q1(unused_fall));
+      ODDRX1F  u_out   (.SCLK(clk), .RST(1'b0), .D0(data_next[i]), .D1(data_next[i]), .Q(pad_out));
+      OFS1P3BX u_oe    (.SCLK(clk), .SP(1'b1), .PD(1'b0), .D(!drive_next), .Q(pad_tristate));
+      BB       u_pad   (.I(pad_out), .T(pad_tristate), .O(pad_in), .B(usb_data[i]));
+      DELAYG   #(.DEL_MODE("SCLK_ZEROHOLD")) u_delay (.A(pad_in), .Z(pad_delayed));
+      IDDRX1F  u_in    (.D(pad_delayed), .SCLK(clk), .RST(1'b0), .Q0(rx_data[i]), .Q1(unused_fall));
     end
 
     // Byte enables are driven all ones and not read back
