@@ -28,24 +28,42 @@ $(FOUR_STATE_BUILD)/tb_four_state.vvp: $(FOUR_STATE_SOURCES) $(PRIM_SIM_FILES) $
 	    { tail -40 $(FOUR_STATE_BUILD)/build.log; exit 1; }
 
 # ============================================================================
-# Planted fault
+# Planted faults
 # ============================================================================
 
-# A copy of the top whose heartbeat counter has lost its reset must fail on
-# LED 6. The target fails when the edit no longer applies.
+# Each plant runs a copy of one design file and must fail on the pins named.
+# A top whose heartbeat counter has lost its reset fails on LED 6 from the
+# board reset on. An SDRAM controller that puts the row of its first queue
+# slot, which has no reset, on the address pins at a refresh while the
+# channel is held in reset passes the board reset with no unknown sample and
+# fails only once a channel reset has run. A plant whose edit no longer
+# applies fails its target.
 FOUR_STATE_PLANT := $(FOUR_STATE_BUILD)/planted
 
-four-state-planted:
-	mkdir -p $(FOUR_STATE_PLANT)
-	sed '/heartbeat <= 25.d0;/d' rtl/top/barbet_fpga_top.v > $(FOUR_STATE_PLANT)/barbet_fpga_top.v
-	! cmp -s rtl/top/barbet_fpga_top.v $(FOUR_STATE_PLANT)/barbet_fpga_top.v
-	iverilog -g2012 -Itb -s tb_four_state -o $(FOUR_STATE_PLANT)/tb_four_state.vvp \
-	    $(FOUR_STATE_SOURCES) $(PRIM_SIM_FILES) $(filter-out rtl/top/barbet_fpga_top.v,$(FPGA_FILES)) \
-	    $(FOUR_STATE_PLANT)/barbet_fpga_top.v
-	status=0; timeout $(FOUR_STATE_TIMEOUT) vvp -n $(FOUR_STATE_PLANT)/tb_four_state.vvp \
-	    > $(FOUR_STATE_PLANT)/four_state.log 2>&1 || status=$$?; \
-	grep -E '^tb_four_state: |unknown in' $(FOUR_STATE_PLANT)/four_state.log || true; \
-	if [ $$status -ne 0 ] && grep -Eq '^tb_four_state: FAIL ' $(FOUR_STATE_PLANT)/four_state.log && \
-	   grep -Eq '^four_state: leds unknown in' $(FOUR_STATE_PLANT)/four_state.log; \
-	then echo "PASS planted heartbeat without reset caught on leds"; \
-	else echo "FAIL planted heartbeat without reset not caught, see $(FOUR_STATE_PLANT)/four_state.log"; exit 1; fi
+# four_state_plant: name, design file, sed script, pin, line the log must hold
+define four_state_plant
+	mkdir -p $(FOUR_STATE_PLANT)/$(1)
+	sed $(3) $(2) > $(FOUR_STATE_PLANT)/$(1)/$(notdir $(2))
+	! cmp -s $(2) $(FOUR_STATE_PLANT)/$(1)/$(notdir $(2))
+	iverilog -g2012 -Itb -s tb_four_state -o $(FOUR_STATE_PLANT)/$(1)/tb_four_state.vvp \
+	    $(FOUR_STATE_SOURCES) $(PRIM_SIM_FILES) $(filter-out $(2),$(FPGA_FILES)) \
+	    $(FOUR_STATE_PLANT)/$(1)/$(notdir $(2))
+	status=0; timeout $(FOUR_STATE_TIMEOUT) vvp -n $(FOUR_STATE_PLANT)/$(1)/tb_four_state.vvp \
+	    > $(FOUR_STATE_PLANT)/$(1)/four_state.log 2>&1 || status=$$?; \
+	grep -E '^tb_four_state: |unknown in|unknown samples before' $(FOUR_STATE_PLANT)/$(1)/four_state.log || true; \
+	if [ $$status -ne 0 ] && grep -Eq '^tb_four_state: FAIL ' $(FOUR_STATE_PLANT)/$(1)/four_state.log && \
+	   grep -Eq '^four_state: $(4) unknown in' $(FOUR_STATE_PLANT)/$(1)/four_state.log && \
+	   grep -Eq '$(5)' $(FOUR_STATE_PLANT)/$(1)/four_state.log; \
+	then echo "PASS planted $(1) caught on $(4)"; \
+	else echo "FAIL planted $(1) not caught on $(4), see $(FOUR_STATE_PLANT)/$(1)/four_state.log"; exit 1; fi
+endef
+
+.PHONY: four-state-planted-heartbeat four-state-planted-hold-refresh
+
+four-state-planted: four-state-planted-heartbeat four-state-planted-hold-refresh
+
+four-state-planted-heartbeat:
+	$(call four_state_plant,heartbeat,rtl/top/barbet_fpga_top.v,'/heartbeat <= 25.d0;/d',leds,^four_state: [1-9][0-9]* unknown samples before the domain resets$$)
+
+four-state-planted-hold-refresh:
+	$(call four_state_plant,hold_refresh,rtl/shell/shell_sdram_ctrl.v,'s/^      end else if (ref_issue) begin$$/&\n        if (state == ST_HOLD) a <= s0_row;/',sdram0_a,^four_state: 0 unknown samples before the domain resets$$)

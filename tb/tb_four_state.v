@@ -226,7 +226,10 @@ module tb_four_state;
 
     // Each PHY clock runs from time zero with its own fixed offset. Edge
     // times are kept in real arithmetic, so the offset is not lost to the
-    // 1 ps precision.
+    // 1 ps precision. A clock whose running bit is clear holds its level, as
+    // a PHY's does when its link drops.
+    reg  [1:0] rgmii_running;
+
     task automatic rgmii_clock(input integer port, input real ppm);
         real edge_time;
         begin
@@ -234,17 +237,18 @@ module tb_four_state;
             forever begin
                 edge_time = edge_time + 4.0 * (1.0 + ppm * 1.0e-6);
                 #(edge_time - $realtime);
-                if (port == 0)
+                if (port == 0 && rgmii_running[0])
                     rgmii0_rxc = ~rgmii0_rxc;
-                else
+                else if (port == 1 && rgmii_running[1])
                     rgmii1_rxc = ~rgmii1_rxc;
             end
         end
     endtask
 
     initial begin
-        rgmii0_rxc = 1'b0;
-        rgmii1_rxc = 1'b0;
+        rgmii_running = 2'b11;
+        rgmii0_rxc    = 1'b0;
+        rgmii1_rxc    = 1'b0;
         fork
             rgmii_clock(0, 37.0);
             rgmii_clock(1, -61.0);
@@ -502,12 +506,296 @@ module tb_four_state;
     end
 
     // ========================================================================
+    // Reset watch
+    // ========================================================================
+
+    // Falls of every domain reset, PLL lock and channel up, so that each
+    // reset applied below is seen to act and to end.
+    localparam W_CORE   = 0;
+    localparam W_SDRAM  = 1;
+    localparam W_ETH_TX = 3;
+    localparam W_ETH_RX = 5;
+    localparam W_USB    = 7;
+    localparam W_PLL_A  = 8;
+    localparam W_PLL_B  = 9;
+    localparam W_UP     = 10;
+    localparam WATCHED  = 12;
+
+    wire [WATCHED-1:0] watched = {dut.dm_up, dut.pll_b_lock, dut.pll_a_lock, dut.usb_rst_n,
+                                  dut.eth_rx_rst_n, dut.eth_tx_rst_n, dut.sdram_rst_n, dut.core_rst_n};
+    reg  [WATCHED-1:0] watched_last;
+    integer            falls [0:WATCHED-1];
+    integer            w;
+
+    initial begin
+        watched_last = {WATCHED{1'b0}};
+        for (w = 0; w < WATCHED; w = w + 1) falls[w] = 0;
+    end
+
+    always @(watched) begin : watch
+        integer b;
+        for (b = 0; b < WATCHED; b = b + 1)
+            if (watched_last[b] === 1'b1 && watched[b] === 1'b0) falls[b] = falls[b] + 1;
+        watched_last = watched;
+    end
+
+    // ========================================================================
+    // Host registers
+    // ========================================================================
+
+    localparam [19:0] R_CHAN_CTRL   = 20'h00040;
+    localparam [19:0] R_CHAN_STATUS = 20'h00044;
+    localparam [19:0] R_PORT_CTRL   = 20'h00100;
+    localparam [19:0] R_PORT_STATUS = 20'h00104;
+    localparam [19:0] R_RGMII_CTRL  = 20'h11000;
+    localparam [19:0] R_USB_RESET   = 20'h12008;
+    localparam real   CORE_NS       = 20.0;
+
+    reg  [15:0] host_tag;
+    integer     host_errors;
+
+    initial begin
+        host_tag    = 16'd0;
+        host_errors = 0;
+    end
+
+    // One REG_WRITE or REG_READ through the USB device, answered in order.
+    // A response that is not the expected header, an X in it included,
+    // counts as a host error.
+    task host_register(input write, input [19:0] address, input [31:0] data, output [31:0] value);
+        reg [3:0]  op;
+        reg [31:0] header;
+        begin
+            op       = write ? 4'd1 : 4'd2;
+            host_tag = host_tag + 16'd1;
+            u_usb.send_word({op, 4'd0, 8'd0, host_tag});
+            u_usb.send_word({12'd0, address});
+            if (write) u_usb.send_word(data);
+            u_usb.receive_word(header);
+            value = 32'd0;
+            if (!write) u_usb.receive_word(value);
+            if (header !== {op, 4'd0, 8'd0, host_tag}) begin
+                host_errors = host_errors + 1;
+                $display("%0.1f ns  four_state: ERROR register %h answered with header %h", $realtime,
+                         address, header);
+            end
+        end
+    endtask
+
+    task register_write(input [19:0] address, input [31:0] data);
+        reg [31:0] unused;
+        host_register(1'b1, address, data, unused);
+    endtask
+
+    task register_read(input [19:0] address, output [31:0] value);
+        host_register(1'b0, address, 32'd0, value);
+    endtask
+
+    // ========================================================================
+    // Domain resets
+    // ========================================================================
+
+    // Eight port resets, USB_RESET, two transmit and two receive holds, two
+    // link drops, two channel resets, both PLL losses and the board reset
+    localparam      DOMAIN_RESETS   = 20;
+    localparam real RESETS_LIMIT_NS = 1000000.0;
+
+    reg  [8*64-1:0] message;
+    integer         resets_applied;
+    integer         mark;
+    integer         other_mark;
+    integer         lock_mark;
+    reg  [31:0]     value;
+    real            start;
+
+    initial resets_applied = 0;
+
+    task reset_begin(input [8*64-1:0] what);
+        begin
+            resets_applied = resets_applied + 1;
+            $display("%0.1f ns  four_state: %0s, %0d unknown samples so far", $realtime, what,
+                     unknown_samples);
+        end
+    endtask
+
+    // A PLL A loss or a board reset takes the controllers through their
+    // power-up wait again, without refresh, so each part reports one refresh
+    // lapse. Those are counted apart and any other violation still fails.
+    integer refresh_lapses;
+    integer lapse_mark;
+
+    initial refresh_lapses = 0;
+
+    function integer lapses(input integer unused);
+        lapses = u_sdram0.error_kind[u_sdram0.E_REFRESH] + u_sdram1.error_kind[u_sdram1.E_REFRESH];
+    endfunction
+
+    task lapses_take(input [8*40-1:0] what);
+        begin
+            $sformat(message, "more than one refresh lapse a channel across the %0s", what);
+            expect_ready(lapses(0) - lapse_mark <= 2, message);
+            refresh_lapses = refresh_lapses + lapses(0) - lapse_mark;
+        end
+    endtask
+
+    // The watched signal fell at least once since before and is high again.
+    task expect_cycle(input integer index, input integer since, input [8*40-1:0] what);
+        begin
+            $sformat(message, "%0s: no fall, or not back high", what);
+            expect_ready(falls[index] > since && watched[index] === 1'b1, message);
+        end
+    endtask
+
+    task port_reset(input integer port);
+        begin
+            $sformat(message, "port %0d reset", port);
+            reset_begin(message);
+            register_write(R_PORT_CTRL + 20'h20 * port, 32'h2);
+            value = 32'd0;
+            start = $realtime;
+            while (value[3] !== 1'b1 && $realtime - start < 20000.0)
+                register_read(R_PORT_STATUS + 20'h20 * port, value);
+            $sformat(message, "port %0d reset not cleared", port);
+            expect_ready(value[3], message);
+            register_write(R_PORT_CTRL + 20'h20 * port, 32'h0);
+        end
+    endtask
+
+    // The host sends nothing from the USB_RESET response until the delay, the
+    // reset of 256 core cycles and a margin have passed.
+    task usb_reset;
+        begin
+            reset_begin("USB_RESET with a delay of 20 core cycles");
+            mark = falls[W_USB];
+            register_write(R_USB_RESET, {1'b1, 15'd0, 16'd20});
+            #((20 + 10 + 256) * CORE_NS + 2000.0);
+            expect_cycle(W_USB, mark, "usb reset");
+            register_read(R_USB_RESET, value);
+            expect_ready(value[8] === 1'b0 && value[7:0] === 8'd1, "USB_RESET does not count one reset");
+        end
+    endtask
+
+    // RGMII_CTRL bit 3 holds the transmitter in reset and bit 2 the receiver.
+    task rgmii_hold(input integer link, input [31:0] bits, input integer index, input [8*40-1:0] what);
+        begin
+            $sformat(message, "link %0d %0s", link, what);
+            reset_begin(message);
+            mark = falls[index];
+            register_write(R_RGMII_CTRL + 20'h100 * link, bits);
+            #(5000.0);
+            register_write(R_RGMII_CTRL + 20'h100 * link, 32'h0);
+            #(5000.0);
+            expect_cycle(index, mark, what);
+        end
+    endtask
+
+    // The link is declared down after 5 us without a receive clock edge.
+    task link_drop(input integer link);
+        begin
+            $sformat(message, "link %0d receive clock stopped for 20 us", link);
+            reset_begin(message);
+            mark = falls[W_ETH_RX + link];
+            rgmii_running[link] = 1'b0;
+            #(20000.0);
+            rgmii_running[link] = 1'b1;
+            #(5000.0);
+            expect_cycle(W_ETH_RX + link, mark, "link drop receive reset");
+        end
+    endtask
+
+    // The hold is longer than the refresh interval, so a refresh falls in it.
+    task channel_reset(input integer channel);
+        begin
+            $sformat(message, "SDRAM channel %0d reset for 10 us", channel);
+            reset_begin(message);
+            mark = falls[W_UP + channel];
+            register_write(R_CHAN_CTRL, 32'd1 << channel);
+            #(10000.0);
+            register_read(R_CHAN_STATUS, value);
+            expect_ready(value[channel] === 1'b0, "channel up while held in reset");
+            register_write(R_CHAN_CTRL, 32'd0);
+            start = $realtime;
+            while (value[channel] !== 1'b1 && $realtime - start < 50000.0)
+                register_read(R_CHAN_STATUS, value);
+            expect_cycle(W_UP + channel, mark, "channel up");
+        end
+    endtask
+
+    task pll_b_loss;
+        begin
+            reset_begin("PLL B loses lock for 2 us");
+            lock_mark  = falls[W_PLL_B];
+            mark       = falls[W_ETH_TX];
+            other_mark = falls[W_ETH_TX + 1];
+            dut.u_clocks.u_pll_b.lose_lock(2000.0);
+            #(2000.0);
+            expect_cycle(W_PLL_B, lock_mark, "PLL B lock");
+            expect_cycle(W_ETH_TX, mark, "eth_tx0 reset");
+            expect_cycle(W_ETH_TX + 1, other_mark, "eth_tx1 reset");
+        end
+    endtask
+
+    // PLL A and the board reset take the SDRAM parts through their power-up
+    // wait again.
+    task pll_a_loss;
+        begin
+            reset_begin("PLL A loses lock for 2 us");
+            lapse_mark = lapses(0);
+            lock_mark  = falls[W_PLL_A];
+            mark       = falls[W_CORE];
+            other_mark = falls[W_SDRAM] + falls[W_SDRAM + 1];
+            dut.u_clocks.u_pll_a.lose_lock(2000.0);
+            #(INIT_CYCLES * 10.0 + INIT_MARGIN_NS + 1000.0);
+            expect_cycle(W_PLL_A, lock_mark, "PLL A lock");
+            expect_cycle(W_CORE, mark, "core reset");
+            expect_ready(falls[W_SDRAM] + falls[W_SDRAM + 1] == other_mark + 2 && &dut.sdram_rst_n,
+                         "sdram resets did not both fall and rise");
+            expect_ready(&dut.dm_up, "SDRAM channels not up after the PLL A loss");
+            lapses_take("PLL A loss");
+        end
+    endtask
+
+    task board_reset;
+        begin
+            reset_begin("board reset");
+            lapse_mark = lapses(0);
+            mark       = falls[W_CORE];
+            other_mark = falls[W_USB];
+            btn_rst_n = 1'b0;
+            #(BUTTON_NS);
+            btn_rst_n = 1'b1;
+            #(INIT_CYCLES * 10.0 + INIT_MARGIN_NS + 1000.0);
+            expect_cycle(W_CORE, mark, "core reset");
+            expect_cycle(W_USB, other_mark, "usb reset");
+            expect_ready(&dut.dm_up, "SDRAM channels not up after the board reset");
+            lapses_take("board reset");
+        end
+    endtask
+
+    // Lightest first, so each reset starts from a design that has come back
+    // from the one before.
+    task domain_resets;
+        integer n;
+        begin
+            for (n = 0; n < 8; n = n + 1) port_reset(n);
+            usb_reset;
+            for (n = 0; n < 2; n = n + 1) rgmii_hold(n, 32'h8, W_ETH_TX + n, "RGMII_CTRL transmit hold");
+            for (n = 0; n < 2; n = n + 1) rgmii_hold(n, 32'h4, W_ETH_RX + n, "RGMII_CTRL receive hold");
+            for (n = 0; n < 2; n = n + 1) link_drop(n);
+            for (n = 0; n < 2; n = n + 1) channel_reset(n);
+            pll_b_loss;
+            pll_a_loss;
+            board_reset;
+        end
+    endtask
+
+    // ========================================================================
     // Sequence and verdict
     // ========================================================================
 
     integer not_ready;
 
-    task expect_ready(input condition, input [8*48-1:0] what);
+    task expect_ready(input condition, input [8*64-1:0] what);
         if (condition !== 1'b1) begin
             not_ready = not_ready + 1;
             $display("%0.1f ns  four_state: ERROR %0s", $realtime, what);
@@ -541,6 +829,12 @@ module tb_four_state;
         in_window = 1'b1;
 
         #(WINDOW_NS);
+        in_window = 1'b0;
+        $display("four_state: %0d unknown samples before the domain resets", unknown_samples);
+
+        // each domain reset alone, pins checked through it and after it
+        u_usb.check_enable = 1'b1;
+        domain_resets;
         checking = 1'b0;
 
         // verdict
@@ -555,20 +849,31 @@ module tb_four_state;
                 $display("four_state: %0s unknown in %0d samples, first at %0.1f ns",
                          pin_name[k], pin_errors[k], pin_first[k]);
         end
-        model_errors = u_sdram0.error_count + u_sdram1.error_count;
+        model_errors = u_sdram0.error_count + u_sdram1.error_count - refresh_lapses;
+        $display("four_state: %0d refresh lapses across the power-up waits, not counted", refresh_lapses);
         if (pins_seen != PIN_NAMES)
             $display("four_state: ERROR %0d of %0d pins sampled", pins_seen, PIN_NAMES);
+        if (resets_applied != DOMAIN_RESETS)
+            $display("four_state: ERROR %0d of %0d domain resets applied", resets_applied, DOMAIN_RESETS);
         if (unknown_samples == 0 && not_ready == 0 && model_errors == 0 && window_samples > 0 &&
-            pins_seen == PIN_NAMES) begin
-            $display("tb_four_state: PASS %0d pins (%0d bits), %0d bit samples, %0d in the window, %0d driven bidirectional, 0 unknown",
-                     pins_seen, pin_bits, bit_samples, window_samples, driven_samples);
+            pins_seen == PIN_NAMES && resets_applied == DOMAIN_RESETS && host_errors == 0 &&
+            u_usb.error_count == 0) begin
+            $display("tb_four_state: PASS %0d pins (%0d bits), %0d bit samples, %0d in the window, %0d driven bidirectional, %0d domain resets, 0 unknown",
+                     pins_seen, pin_bits, bit_samples, window_samples, driven_samples, resets_applied);
             $finish;
         end else begin
-            $display("tb_four_state: FAIL %0d pins (%0d bits), %0d bit samples, %0d in the window, %0d driven bidirectional, %0d unknown, %0d not ready, %0d SDRAM model errors",
-                     pins_seen, pin_bits, bit_samples, window_samples, driven_samples,
-                     unknown_samples, not_ready, model_errors);
+            $display("tb_four_state: FAIL %0d pins (%0d bits), %0d bit samples, %0d in the window, %0d driven bidirectional, %0d domain resets, %0d unknown, %0d not ready, %0d SDRAM model errors, %0d host errors, %0d USB device errors",
+                     pins_seen, pin_bits, bit_samples, window_samples, driven_samples, resets_applied,
+                     unknown_samples, not_ready, model_errors, host_errors, u_usb.error_count);
             $fatal(1, "four-state check failed");
         end
+    end
+
+    // A reset that never ends or a response that never comes stops the run.
+    initial begin
+        #(WINDOW_START_NS + WINDOW_NS + RESETS_LIMIT_NS);
+        $display("tb_four_state: FAIL time-out in the domain resets, %0d applied", resets_applied);
+        $fatal(1, "four-state check timed out");
     end
 
 endmodule

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 ENGINE_DIR   := $(BUILD)/unit/engine
-ENGINE_FILES := rtl/shell/shell_request_engine.v tb/unit/engine/tb_axi_memory.v \
+ENGINE_FILES := rtl/shell/shell_request_engine.v tb/unit/common/tb_axi_memory.v \
                 tb/unit/engine/tb_engine.v
 
 .PHONY: unit-engine unit-engine-icarus unit-engine-verilator

@@ -128,7 +128,9 @@ module tb_engine;
     tb_axi_memory u_memory (
         .clk            (clk),
         .rst_n          (rst_n),
-        .ready_percent  (ready_percent),
+        .decoupled      (1'b0),
+        .drained        (),
+        .ready_chance   (ready_percent),
         .response_delay (response_delay),
         .error_lo       (error_lo),
         .error_hi       (error_hi),

@@ -97,67 +97,15 @@ module tb_l2tlb_cases;
   // the bench fails instead of running something else.
   reg  [8*256-1:0] case_name;
   reg  [8*40-1:0]  test;
-  integer          case_handle = 0;
+  reg  [8*80-1:0]  problem;
 
-  function [8*256-1:0] trimmed;
-    input [8*256-1:0] text;
-    integer k;
-    begin
-      trimmed = text;
-      for (k = 0; k < 4; k = k + 1)
-        if (trimmed[7:0] == 8'h0A || trimmed[7:0] == 8'h0D || trimmed[7:0] == " ")
-          trimmed = {8'd0, trimmed[8*256-1:8]};
-    end
-  endfunction
-
-  // first blank-separated word of a line
-  function [8*16-1:0] head_word;
-    input [8*256-1:0] text;
-    integer k, top;
-    reg     stop;
-    begin
-      head_word = 0;
-      top = -1;
-      for (k = 0; k < 256; k = k + 1)
-        if (text[8*k +: 8] != 8'd0) top = k;
-      stop = 1'b0;
-      for (k = top; k >= 0 && k > top - 16; k = k - 1)
-        if (!stop) begin
-          if (text[8*k +: 8] == " ") stop = 1'b1;
-          else head_word = {head_word[8*15-1:0], text[8*k +: 8]};
-        end
-    end
-  endfunction
-
-  // next step, expect or level line of the file, or 0 at its end
-  task case_read;
-    output [8*256-1:0] line;
-    reg    [8*256-1:0] raw;
-    reg    [8*16-1:0]  word;
-    integer            length;
-    integer            tries;
-    begin
-      line = 0;
-      for (tries = 0; tries < 64; tries = tries + 1) begin
-        raw    = 0;
-        length = $fgets(raw, case_handle);
-        raw    = trimmed(raw);
-        word   = head_word(raw);
-        if (length == 0)
-          tries = 64;
-        else if (raw != 0 && word[7:0] != "#" && word != "model:" && word != "rule:") begin
-          line  = raw;
-          tries = 64;
-        end
-      end
-    end
-  endtask
+`include "tb_case_reader.vh"
 
   task line;
     input [8*128-1:0] want;
     reg   [8*256-1:0] got;
     begin
-      case_read(got);
+      case_next(got);
       if (got != want) begin
         $display("       case line \"%0s\", bench script \"%0s\"", got, want);
         fail("case file differs from the bench script");
@@ -169,7 +117,7 @@ module tb_l2tlb_cases;
   task case_end;
     reg [8*256-1:0] got;
     begin
-      case_read(got);
+      case_next(got);
       if (got != 0) begin
         $display("       case line \"%0s\" was not run", got);
         fail("case file has lines after the bench script");
@@ -465,9 +413,9 @@ module tb_l2tlb_cases;
       fail("the bench needs +case=FILE and +test=NAME");
       $finish;
     end
-    case_handle = $fopen(case_name, "r");
-    if (case_handle == 0) begin
-      fail("cannot open the case file");
+    case_load(case_name, problem);
+    if (problem != 0) begin
+      fail(problem);
       $finish;
     end
 

@@ -5,7 +5,7 @@
 
 PORT_RTL   := rtl/subsystem/barbet_ram_sdp.v $(sort $(wildcard rtl/subsystem/barbet_port*.v))
 PORT_TB    := tb/unit/port/tb_port.v
-PORT_BUILD := build/port
+PORT_BUILD := $(BUILD)/unit/port
 
 # Width and initial-block assignment warnings are waived for the testbench
 # only; the RTL is linted on its own with -Wall.

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tb_axi_memory.v  AXI4 slave memory model for the engine bench
+// tb_axi_memory.v  AXI4 slave memory model for the unit benches
 // ----------------------------------------------------------------------------
 
 `timescale 1ns / 1ps
@@ -10,15 +10,24 @@
 // verilator lint_off UNUSEDSIGNAL
 
 module tb_axi_memory #(
-    parameter WORDS_LOG2 = 13,
-    parameter PENDING    = 32,
-    parameter LOG_DEPTH  = 4096
+    parameter WORDS_LOG2  = 13,
+    parameter PENDING     = 32,
+    parameter LOG_DEPTH   = 4096,
+    // 1 when the model stands for a subsystem tenant port (link framing bench)
+    parameter TENANT_PORT = 0,
+    parameter READ_ID     = 0,
+    parameter WRITE_ID    = 1,
+    parameter OPEN_LIMIT  = 8
 ) (
     input             clk,
     input             rst_n,
 
-    // behaviour
-    input      [6:0]  ready_percent,      // chance of each ready and response
+    // tenant port only
+    input             decoupled,
+    output            drained,
+
+    // behaviour, driven by the engine bench and unused on a tenant port
+    input      [6:0]  ready_chance,       // chance of each ready and response
     input      [7:0]  response_delay,     // cycles a burst waits before it may respond
     input      [47:0] error_lo,           // bursts starting in [error_lo, error_hi] get SLVERR
     input      [47:0] error_hi,
@@ -63,6 +72,36 @@ module tb_axi_memory #(
 );
 
     // ------------------------------------------------------------------------
+    // Tenant port behaviour, set by name from the framing bench
+    // ------------------------------------------------------------------------
+
+    integer    ready_percent;
+    integer    delay_max;            // a burst waits up to this many more cycles, at random
+    reg [47:0] slverr_lo, slverr_hi; // beats in the range answer SLVERR
+    reg [47:0] decerr_lo, decerr_hi; // beats in the range answer DECERR
+    reg        hold_responses;       // no R beat or B starts while set
+
+    initial begin
+        ready_percent  = 60;
+        delay_max      = TENANT_PORT ? 40 : 0;
+        slverr_lo      = 48'hFFFF_FFFF_FFFF;
+        slverr_hi      = 48'd0;
+        decerr_lo      = 48'hFFFF_FFFF_FFFF;
+        decerr_hi      = 48'd0;
+        hold_responses = 1'b0;
+    end
+
+    // The tenant port leaves the engine bench's inputs open, so they are
+    // replaced by constants here rather than read as z.
+    wire [6:0]  chance_percent = TENANT_PORT ? ready_percent[6:0] : ready_chance;
+    wire [31:0] delay_least    = TENANT_PORT ? 32'd0 : {24'd0, response_delay};
+    wire [47:0] error_from     = TENANT_PORT ? 48'hFFFF_FFFF_FFFF : error_lo;
+    wire [47:0] error_to       = TENANT_PORT ? 48'd0 : error_hi;
+    wire        corrupt_on     = !TENANT_PORT && corrupt_enable;
+    wire        short_on       = !TENANT_PORT && short_enable;
+    wire        decouple_on    = TENANT_PORT && decoupled;
+
+    // ------------------------------------------------------------------------
     // Storage and observations
     // ------------------------------------------------------------------------
 
@@ -87,11 +126,30 @@ module tb_axi_memory #(
     integer    read_beats_sent;
     integer    reorders;
 
+    // bursts open at the end of each cycle, their peak, and the ERROR lines
+    // of a tenant port
+    integer    busy;
+    integer    peak;
+    integer    errors;
+    integer    reads;
+    integer    writes;
+    reg [7:0]  last_user;
+
     // responses for no burst, requested by the bench and sent when the
     // channel is free
     integer    stray_reads;
     integer    stray_writes;
     reg [3:0]  stray_id;
+
+    assign drained = decoupled && busy == 0;
+
+    initial begin
+        busy   = 0;
+        peak   = 0;
+        errors = 0;
+        reads  = 0;
+        writes = 0;
+    end
 
     // ------------------------------------------------------------------------
     // Pending bursts
@@ -106,12 +164,16 @@ module tb_axi_memory #(
     reg        rd_fixed [0:PENDING-1];
     integer    rd_seq   [0:PENDING-1];
     integer    rd_age   [0:PENDING-1];
+    integer    rd_extra [0:PENDING-1];
 
     reg        wb_valid [0:PENDING-1];
     reg [3:0]  wb_id    [0:PENDING-1];
     reg [1:0]  wb_resp  [0:PENDING-1];
+    reg [47:0] wb_addr  [0:PENDING-1];
+    reg [7:0]  wb_len   [0:PENDING-1];
     integer    wb_seq   [0:PENDING-1];
     integer    wb_age   [0:PENDING-1];
+    integer    wb_extra [0:PENDING-1];
 
     // accepted AW waiting for W data, in order
     reg [47:0] aw_addr  [0:PENDING-1];
@@ -136,6 +198,7 @@ module tb_axi_memory #(
     integer    id_oldest [0:15];
     reg [47:0] beat_addr;
     reg [63:0] beat_data;
+    reg [1:0]  resp;
 
     function chance;
         input [6:0] percent;
@@ -151,11 +214,23 @@ module tb_axi_memory #(
         begin
             if (size != 3'd3 || burst != 2'd1) begin
                 burst_response = 2'd2;
-            end else if (addr >= error_lo && addr <= error_hi) begin
+            end else if (addr >= error_from && addr <= error_to) begin
                 burst_response = 2'd2;
             end else begin
                 burst_response = 2'd0;
             end
+        end
+    endfunction
+
+    // the worse of a burst's response and the beat ranges' response
+    function [1:0] beat_response;
+        input [47:0] addr;
+        input [1:0]  burst_resp;
+        begin
+            if (addr >= decerr_lo && addr <= decerr_hi)      beat_response = 2'b11;
+            else if (addr >= slverr_lo && addr <= slverr_hi) beat_response = 2'b10;
+            else                                             beat_response = 2'b00;
+            if (burst_resp > beat_response) beat_response = burst_resp;
         end
     endfunction
 
@@ -169,6 +244,24 @@ module tb_axi_memory #(
         end
     endfunction
 
+    function overlaps;
+        input [47:0] addr;
+        input [7:0]  len;
+        input [47:0] other_addr;
+        input [7:0]  other_len;
+        begin
+            overlaps = addr < other_addr + {37'd0, other_len, 3'b000} + 48'd8 &&
+                       other_addr < addr + {37'd0, len, 3'b000} + 48'd8;
+        end
+    endfunction
+
+    function [31:0] extra_wait;
+        input integer limit;
+        begin
+            extra_wait = (limit > 0) ? $urandom % (limit + 1) : 0;
+        end
+    endfunction
+
     initial begin
         for (k = 0; k < (1 << WORDS_LOG2); k = k + 1) begin
             mem[k] = 64'd0;
@@ -176,11 +269,89 @@ module tb_axi_memory #(
     end
 
     // ------------------------------------------------------------------------
+    // Tenant port checks
+    // ------------------------------------------------------------------------
+
+    task complain;
+        input [8*80-1:0] what;
+        begin
+            if (TENANT_PORT) begin
+                $display("ERROR memory: %0s", what);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task protocol_error;
+        input [8*80-1:0] what;
+        begin
+            protocol_errors = protocol_errors + 1;
+            complain(what);
+        end
+    endtask
+
+    // The framing issues 8-byte INCR bursts inside one 4 KB page, reads on
+    // one ID and writes on another.
+    task check_form;
+        input [47:0]   addr;
+        input [7:0]    len;
+        input [2:0]    size;
+        input [1:0]    burst;
+        input [3:0]    id;
+        input [3:0]    want_id;
+        reg [8*80-1:0] message;
+        begin
+            if (crosses_page(addr, len)) begin
+                $sformat(message, "burst at %h crosses a 4 KB page", addr);
+                complain(message);
+            end
+            if (size != 3'd3 || burst != 2'd1 || id != want_id || addr[2:0] != 3'd0) begin
+                $sformat(message, "burst at %h size %0d burst %0d id %0d", addr, size, burst, id);
+                complain(message);
+            end
+        end
+    endtask
+
+    // A burst of one kind must not meet an unanswered burst of the other kind
+    // whose bytes overlap its own.
+    task check_overlap;
+        input [47:0]   addr;
+        input [7:0]    len;
+        input          is_write;
+        reg [8*80-1:0] message;
+        begin
+            if (is_write) begin
+                for (k = 0; k < PENDING; k = k + 1) begin
+                    if (rd_valid[k] && overlaps(addr, len, rd_addr[k], rd_len[k])) begin
+                        $sformat(message, "write at %h while an overlapping read is unanswered", addr);
+                        complain(message);
+                    end
+                end
+            end else begin
+                for (k = 0; k < aw_count; k = k + 1) begin
+                    if (overlaps(addr, len, aw_addr[(aw_head + k) % PENDING], aw_len[(aw_head + k) % PENDING])) begin
+                        $sformat(message, "read at %h while an overlapping write is unanswered", addr);
+                        complain(message);
+                    end
+                end
+                for (k = 0; k < PENDING; k = k + 1) begin
+                    if (wb_valid[k] && overlaps(addr, len, wb_addr[k], wb_len[k])) begin
+                        $sformat(message, "read at %h while an overlapping write is unanswered", addr);
+                        complain(message);
+                    end
+                end
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Model
     // ------------------------------------------------------------------------
 
+    reg [8*80-1:0] note;
+
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n || decouple_on) begin
             s_awready         <= 1'b0;
             s_wready          <= 1'b0;
             s_arready         <= 1'b0;
@@ -192,37 +363,48 @@ module tb_axi_memory #(
             s_rdata           <= 64'd0;
             s_rresp           <= 2'd0;
             s_rlast           <= 1'b0;
-            log_count         = 0;
             outstanding       = 0;
-            max_outstanding   = 0;
-            page_crossings    = 0;
-            write_data_errors = 0;
-            protocol_errors   = 0;
-            read_beats_sent   = 0;
-            reorders          = 0;
-            stray_reads       = 0;
-            stray_writes      = 0;
-            stray_id          = 4'd0;
+            busy              = 0;
             aw_head           = 0;
             aw_tail           = 0;
             aw_count          = 0;
             w_beat            = 0;
-            arrival          = 0;
+            arrival           = 0;
             r_current         = -1;
             b_current         = -1;
             for (k = 0; k < PENDING; k = k + 1) begin
                 rd_valid[k] = 1'b0;
                 wb_valid[k] = 1'b0;
             end
+            if (!rst_n) begin
+                log_count         = 0;
+                max_outstanding   = 0;
+                page_crossings    = 0;
+                write_data_errors = 0;
+                protocol_errors   = 0;
+                read_beats_sent   = 0;
+                reorders          = 0;
+                stray_reads       = 0;
+                stray_writes      = 0;
+                stray_id          = 4'd0;
+                peak              = 0;
+                errors            = 0;
+                reads             = 0;
+                writes            = 0;
+            end
         end else begin
             // address channels
             if (s_arvalid && s_arready) begin
+                if (TENANT_PORT) begin
+                    check_form(s_araddr, s_arlen, s_arsize, s_arburst, s_arid, READ_ID);
+                    check_overlap(s_araddr, s_arlen, 1'b0);
+                end
                 slot = -1;
                 for (k = PENDING - 1; k >= 0; k = k - 1) begin
                     if (!rd_valid[k]) slot = k;
                 end
                 if (slot < 0) begin
-                    protocol_errors = protocol_errors + 1;
+                    protocol_error("no free read slot");
                 end else begin
                     rd_valid[slot] = 1'b1;
                     rd_id[slot]    = s_arid;
@@ -233,6 +415,7 @@ module tb_axi_memory #(
                     rd_fixed[slot] = (s_arburst == 2'd0);
                     rd_seq[slot]   = arrival;
                     rd_age[slot]   = 0;
+                    rd_extra[slot] = extra_wait(delay_max);
                 end
                 arrival = arrival + 1;
                 if (crosses_page(s_araddr, s_arlen)) page_crossings = page_crossings + 1;
@@ -248,11 +431,17 @@ module tb_axi_memory #(
                 end
                 log_count   = log_count + 1;
                 outstanding = outstanding + 1;
+                reads       = reads + 1;
+                last_user   = s_aruser;
             end
 
             if (s_awvalid && s_awready) begin
+                if (TENANT_PORT) begin
+                    check_form(s_awaddr, s_awlen, s_awsize, s_awburst, s_awid, WRITE_ID);
+                    check_overlap(s_awaddr, s_awlen, 1'b1);
+                end
                 if (aw_count == PENDING) begin
-                    protocol_errors = protocol_errors + 1;
+                    protocol_error("write address queue full");
                 end else begin
                     aw_addr[aw_tail]  = {s_awaddr[47:3], 3'b000};
                     aw_len[aw_tail]   = s_awlen;
@@ -275,6 +464,8 @@ module tb_axi_memory #(
                 end
                 log_count   = log_count + 1;
                 outstanding = outstanding + 1;
+                writes      = writes + 1;
+                last_user   = s_awuser;
             end
 
             if (outstanding > max_outstanding) max_outstanding = outstanding;
@@ -282,18 +473,25 @@ module tb_axi_memory #(
             // write data
             if (s_wvalid && s_wready) begin
                 if (aw_count == 0) begin
-                    protocol_errors = protocol_errors + 1;
+                    protocol_error("W beat with no write address");
                 end else begin
                     beat_addr = aw_fixed[aw_head] ? aw_addr[aw_head]
                                                   : aw_addr[aw_head] + {37'd0, w_beat[7:0], 3'b000};
-                    if (s_wdata != {expect_seed, beat_addr} || s_wstrb != 8'hFF) begin
+                    if ((!TENANT_PORT && s_wdata != {expect_seed, beat_addr}) || s_wstrb != 8'hFF) begin
                         write_data_errors = write_data_errors + 1;
                     end
-                    if (aw_resp[aw_head] == 2'd0) begin
+                    if (s_wstrb != 8'hFF) begin
+                        $sformat(note, "write strobes %h", s_wstrb);
+                        complain(note);
+                    end
+                    resp = beat_response(beat_addr, aw_resp[aw_head]);
+                    if (resp == 2'd0) begin
                         mem[beat_addr[WORDS_LOG2+2:3]] = s_wdata;
                     end
+                    aw_resp[aw_head] = resp;
                     if (s_wlast != (w_beat[7:0] == aw_len[aw_head])) begin
-                        protocol_errors = protocol_errors + 1;
+                        $sformat(note, "WLAST on beat %0d of %0d", w_beat, aw_len[aw_head] + 1);
+                        protocol_error(note);
                     end
                     if (w_beat[7:0] == aw_len[aw_head]) begin
                         slot = -1;
@@ -303,8 +501,11 @@ module tb_axi_memory #(
                         wb_valid[slot] = 1'b1;
                         wb_id[slot]    = aw_id[aw_head];
                         wb_resp[slot]  = aw_resp[aw_head];
+                        wb_addr[slot]  = aw_addr[aw_head];
+                        wb_len[slot]   = aw_len[aw_head];
                         wb_seq[slot]   = arrival;
                         wb_age[slot]   = 0;
+                        wb_extra[slot] = extra_wait(delay_max);
                         arrival = arrival + 1;
                         aw_head  = (aw_head + 1) % PENDING;
                         aw_count = aw_count - 1;
@@ -339,7 +540,7 @@ module tb_axi_memory #(
                 stray_reads = stray_reads - 1;
                 r_current   = -2;
             end
-            if (r_current == -1 && chance(ready_percent)) begin
+            if (r_current == -1 && !hold_responses && chance(chance_percent)) begin
                 eligible   = 0;
                 pick       = -1;
                 oldest_seq = -1;
@@ -350,7 +551,8 @@ module tb_axi_memory #(
                     end
                 end
                 for (k = 0; k < PENDING; k = k + 1) begin
-                    if (rd_valid[k] && rd_seq[k] == id_oldest[rd_id[k]] && rd_age[k] > response_delay) begin
+                    if (rd_valid[k] && rd_seq[k] == id_oldest[rd_id[k]] &&
+                        rd_age[k] > delay_least + rd_extra[k]) begin
                         eligible = eligible + 1;
                         if (($urandom % eligible) == 0) pick = k;
                         if (oldest_seq < 0 || rd_seq[k] < oldest_seq) oldest_seq = rd_seq[k];
@@ -361,14 +563,15 @@ module tb_axi_memory #(
                     beat_addr = rd_fixed[pick] ? rd_addr[pick]
                                                : rd_addr[pick] + {37'd0, rd_beat[pick], 3'b000};
                     beat_data = mem[beat_addr[WORDS_LOG2+2:3]];
-                    if (corrupt_enable && beat_addr == {corrupt_addr[47:3], 3'b000}) begin
+                    resp      = beat_response(beat_addr, rd_resp[pick]);
+                    if (corrupt_on && beat_addr == {corrupt_addr[47:3], 3'b000}) begin
                         beat_data[0] = ~beat_data[0];
                     end
                     s_rvalid  <= 1'b1;
                     s_rid     <= rd_id[pick];
-                    s_rdata   <= (rd_resp[pick] == 2'd0) ? beat_data : 64'hDEAD_DEAD_DEAD_DEAD;
-                    s_rresp   <= rd_resp[pick];
-                    if (short_enable && rd_addr[pick] == {short_addr[47:3], 3'b000}) begin
+                    s_rdata   <= (resp == 2'd0) ? beat_data : 64'hDEAD_DEAD_DEAD_DEAD;
+                    s_rresp   <= resp;
+                    if (short_on && rd_addr[pick] == {short_addr[47:3], 3'b000}) begin
                         s_rlast <= 1'b1;
                         rd_beat[pick] = rd_len[pick];
                     end else begin
@@ -395,7 +598,7 @@ module tb_axi_memory #(
                 stray_writes = stray_writes - 1;
                 b_current    = -2;
             end
-            if (b_current == -1 && chance(ready_percent)) begin
+            if (b_current == -1 && !hold_responses && chance(chance_percent)) begin
                 eligible = 0;
                 pick     = -1;
                 for (j = 0; j < 16; j = j + 1) id_oldest[j] = -1;
@@ -405,7 +608,8 @@ module tb_axi_memory #(
                     end
                 end
                 for (k = 0; k < PENDING; k = k + 1) begin
-                    if (wb_valid[k] && wb_seq[k] == id_oldest[wb_id[k]] && wb_age[k] > response_delay) begin
+                    if (wb_valid[k] && wb_seq[k] == id_oldest[wb_id[k]] &&
+                        wb_age[k] > delay_least + wb_extra[k]) begin
                         eligible = eligible + 1;
                         if (($urandom % eligible) == 0) pick = k;
                     end
@@ -418,11 +622,19 @@ module tb_axi_memory #(
                 end
             end
 
+            // bursts left open after this cycle's handshakes
+            busy = outstanding;
+            if (busy > peak) peak = busy;
+            if (busy > OPEN_LIMIT) begin
+                $sformat(note, "%0d bursts unanswered", busy);
+                complain(note);
+            end
+
             // ready signals for the next cycle
-            s_arready <= chance(ready_percent);
-            s_awready <= chance(ready_percent) && (aw_count < PENDING - 1);
+            s_arready <= chance(chance_percent);
+            s_awready <= chance(chance_percent) && (aw_count < PENDING - 1);
             // W is taken only behind an accepted AW, which AXI allows a slave.
-            s_wready  <= chance(ready_percent) && (aw_count > 0);
+            s_wready  <= chance(chance_percent) && (aw_count > 0);
         end
     end
 
