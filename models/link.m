@@ -13,6 +13,7 @@ const
   DROPS      : 2;
   DATA_DEPTH : 3;
   ACK_DEPTH  : 2;
+  CAPACITY   : 3;
 
 type
   Op        : 0..OPS-1;
@@ -25,6 +26,9 @@ type
   DataCount : 0..DATA_DEPTH;
   AckIndex  : 0..ACK_DEPTH-1;
   AckCount  : 0..ACK_DEPTH;
+  Units     : 0..CAPACITY;
+  RxIndex   : 0..CAPACITY-1;
+  Cost      : 1..2;
 
   OpStatus  : enum { Unsent, Outstanding, Done, Failed };
   SendState : enum { SendDown, SendConfirm, SendUp };
@@ -40,13 +44,16 @@ type
   end;
 
   -- An acknowledge carries the sequence number that follows the last
-  -- operation the receiver executed. An announce of a new session carries
-  -- the same number for the last session the receiver started, and that
-  -- session in last.
+  -- operation the receiver executed, the one that follows the last
+  -- operation it took into its receive buffer, and the free space of that
+  -- buffer. An announce of a new session carries the executed number for
+  -- the last session the receiver started, and that session in last.
   AckFrame: record
     kind     : AckKind;
     session  : Session;
     next     : Seq;
+    received : Seq;
+    credit   : Units;
     last     : Session;
   end;
 
@@ -64,6 +71,8 @@ var
   replay      : array [BufIndex] of Op;
   replayCount : BufCount;
   base        : Seq;
+  received    : BufCount;
+  credit      : Units;
   sendPointer : BufCount;
   nextOp      : OpCount;
 
@@ -73,8 +82,11 @@ var
   lastStarted : Session;
   expected    : Seq;
   executedSeq : Seq;
-  pending     : boolean;
-  pendingOp   : Op;
+  rxBuffer    : array [RxIndex] of Op;
+  rxCount     : Units;
+  rxUsed      : Units;
+  issued      : boolean;
+  issuedOp    : Op;
 
   -- frames on the wire and in the buffers on either side of it
   dataFrames : array [DataIndex] of DataFrame;
@@ -85,6 +97,8 @@ var
   -- checker
   status       : array [Op] of OpStatus;
   executed     : array [Op] of boolean;
+  taken        : array [Op] of boolean;
+  reported     : array [Op] of boolean;
   lastExecuted : 0..OPS;
 
 -- ============================================================================
@@ -99,6 +113,24 @@ end;
 function Distance(first: Seq; last: Seq): 0..MODULUS-1;
 begin
   return (last + MODULUS - first) % MODULUS;
+end;
+
+-- Operations alternate between two sizes, so a small one can fit where a
+-- large one cannot.
+function Size(o: Op): Cost;
+begin
+  return 2 - o % 2;
+end;
+
+-- space taken by frames sent and not yet reported received
+function InFlight(): 0..2*WINDOW;
+var total: 0..2*WINDOW;
+begin
+  total := 0;
+  for i: BufIndex do
+    if i >= received & i < sendPointer then total := total + Size(replay[i]); endif;
+  endfor;
+  return total;
 end;
 
 procedure DropData(k: DataIndex);
@@ -140,12 +172,17 @@ begin
     ackFrames[ackCount].next := next;
     if kind = AckAnnounce then
       ackFrames[ackCount].last := lastStarted;
+    else
+      ackFrames[ackCount].received := expected;
+      ackFrames[ackCount].credit := CAPACITY - rxUsed;
     endif;
     ackCount := ackCount + 1;
   endif;
 end;
 
--- the first n operations of the replay buffer were executed
+-- The first n operations of the replay buffer were executed. The checker
+-- flags of a retired operation are cleared, since no rule reads them again,
+-- which keeps the state count down.
 procedure Retire(n: BufCount; outcome: OpStatus);
 begin
   for i: BufIndex do
@@ -157,6 +194,8 @@ begin
         error "operation reported failed that was executed";
       endif;
       status[replay[i]] := outcome;
+      taken[replay[i]] := false;
+      reported[replay[i]] := false;
     endif;
   endfor;
   for i: BufIndex do
@@ -174,6 +213,11 @@ begin
   else
     sendPointer := 0;
   endif;
+  if received >= n then
+    received := received - n;
+  else
+    received := 0;
+  endif;
 end;
 
 -- ============================================================================
@@ -190,20 +234,28 @@ begin
   nextOp := nextOp + 1;
 end;
 
+-- The frames from the received number up to this one are charged against
+-- the credit, because they may still reach the receive buffer.
 rule "transmitter sends the next frame of the replay buffer"
-  sendState = SendUp & sendPointer < replayCount & dataCount < DATA_DEPTH
+  sendState = SendUp & sendPointer < replayCount & dataCount < DATA_DEPTH &
+  InFlight() + Size(replay[sendPointer]) <= credit
 ==>
 begin
+  if reported[replay[sendPointer]] then
+    error "operation reported received sent again";
+  endif;
   SendData(DataOp, Add(base, sendPointer), replay[sendPointer]);
   sendPointer := sendPointer + 1;
 end;
 
-rule "transmitter times out and replays from the oldest frame"
-  sendState = SendUp & replayCount > 0 & sendPointer > 0
+-- The timer covers only frames not yet reported received.
+rule "transmitter times out and replays from the oldest frame not received"
+  sendState = SendUp & sendPointer > received
 ==>
 begin
   cover "replay after a timeout with the first frame still unacknowledged" true;
-  sendPointer := 0;
+  cover "replay after a timeout behind a frame received and not executed" received > 0;
+  sendPointer := received;
 end;
 
 rule "transmitter repeats its session confirm"
@@ -218,6 +270,7 @@ rule "transmitter takes an acknowledge or announce"
 ==>
 var frame: AckFrame;
     n: 0..MODULUS-1;
+    r: 0..MODULUS-1;
 begin
   frame := ackFrames[0];
   DropAck(0);
@@ -234,19 +287,43 @@ begin
         Retire(n, Done);
       endif;
       cover "operation reported failed at a new session" replayCount > 0;
+      cover "operation reported received fails at a new session" received > 0;
       Retire(replayCount, Failed);
       sendSession := frame.session;
       base := 0;
       sendPointer := 0;
+      received := 0;
+      credit := CAPACITY;
       sendState := SendConfirm;
     endif;
   else
     if frame.session = sendSession & sendState != SendDown then
       if sendState = SendConfirm then sendState := SendUp; endif;
       n := Distance(base, frame.next);
-      if n > replayCount then
-        error "acknowledge beyond the replay buffer";
+      r := Distance(base, frame.received);
+      if r > replayCount then
+        error "received number beyond the replay buffer";
       endif;
+      if n > r then
+        error "acknowledge beyond the received number";
+      endif;
+      for i: BufIndex do
+        if i < r then
+          if !taken[replay[i]] then
+            error "operation reported received that the receiver never took";
+          endif;
+          reported[replay[i]] := true;
+        endif;
+      endfor;
+      if r < received then
+        error "received number moved back";
+      endif;
+      cover "received report passes the next frame to resend" r > sendPointer;
+      received := r;
+      credit := frame.credit;
+      if sendPointer < received then sendPointer := received; endif;
+      cover "send held back by the credit"
+        sendPointer < replayCount & InFlight() + Size(replay[sendPointer]) > credit;
       Retire(n, Done);
     endif;
   endif;
@@ -273,37 +350,61 @@ begin
         expected := 0;
         executedSeq := 0;
       endif;
-    elsif started & !pending & frame.seq = expected then
+    elsif started & frame.seq = expected then
+      if rxUsed + Size(frame.op) > CAPACITY then
+        error "operation frame dropped for lack of room";
+      endif;
       cover "sequence number wraps" frame.seq = MODULUS - 1;
-      pending := true;
-      pendingOp := frame.op;
+      cover "receive buffer filled by the frame" rxUsed + Size(frame.op) = CAPACITY;
+      rxBuffer[rxCount] := frame.op;
+      rxCount := rxCount + 1;
+      rxUsed := rxUsed + Size(frame.op);
+      taken[frame.op] := true;
       expected := Add(expected, 1);
     endif;
   endif;
 end;
 
-rule "receiver executes an operation"
-  pending
+-- An operation's space is freed when it is issued to the tenant port.
+rule "receiver issues the oldest operation of its buffer"
+  rxCount > 0 & !issued
 ==>
 begin
-  if executed[pendingOp] then
+  issued := true;
+  issuedOp := rxBuffer[0];
+  rxUsed := rxUsed - Size(rxBuffer[0]);
+  for i: RxIndex do
+    if i + 1 < rxCount then rxBuffer[i] := rxBuffer[i + 1]; endif;
+  endfor;
+  rxCount := rxCount - 1;
+  undefine rxBuffer[rxCount];
+end;
+
+rule "receiver executes an operation"
+  issued
+==>
+begin
+  if executed[issuedOp] then
     error "operation executed twice";
   endif;
-  if status[pendingOp] = Failed then
+  if status[issuedOp] = Failed then
     error "operation executed after it was reported failed";
   endif;
-  if pendingOp < lastExecuted
-     | exists o: Op do o < pendingOp & !executed[o] & status[o] != Failed end then
+  if issuedOp < lastExecuted
+     | exists o: Op do o < issuedOp & !executed[o] & status[o] != Failed end then
     error "operation executed out of order";
   endif;
-  executed[pendingOp] := true;
-  lastExecuted := pendingOp + 1;
-  pending := false;
-  undefine pendingOp;
+  executed[issuedOp] := true;
+  lastExecuted := issuedOp + 1;
+  issued := false;
+  undefine issuedOp;
   executedSeq := Add(executedSeq, 1);
   SendAck(AckNext, executedSeq);
 end;
 
+-- The reply direction is left out. This rule stands for the ACK frames and
+-- for the replies, which the receiver resends until they are acknowledged,
+-- each carrying the receiver's current numbers and credit.
 rule "receiver repeats its acknowledge"
   linkUp & started & ackCount < ACK_DEPTH
 ==>
@@ -341,7 +442,8 @@ ruleset k: AckIndex do
 end;
 
 -- Frames already in the buffers survive a drop and are removed by the
--- session check.
+-- session check. The receive buffer and the issued operation are
+-- discarded.
 rule "link drops"
   linkUp & drops < DROPS
 ==>
@@ -349,8 +451,11 @@ begin
   linkUp := false;
   drops := drops + 1;
   sendState := SendDown;
-  pending := false;
-  undefine pendingOp;
+  undefine rxBuffer;
+  rxCount := 0;
+  rxUsed := 0;
+  issued := false;
+  undefine issuedOp;
 end;
 
 rule "link returns and the receiver opens a new session"
@@ -377,6 +482,8 @@ begin
   undefine replay;
   replayCount := 0;
   base := 0;
+  received := 0;
+  credit := CAPACITY;
   sendPointer := 0;
   nextOp := 0;
 
@@ -385,8 +492,11 @@ begin
   lastStarted := 0;
   expected := 0;
   executedSeq := 0;
-  pending := false;
-  undefine pendingOp;
+  undefine rxBuffer;
+  rxCount := 0;
+  rxUsed := 0;
+  issued := false;
+  undefine issuedOp;
 
   undefine dataFrames;
   dataCount := 0;
@@ -396,6 +506,8 @@ begin
   for o: Op do
     status[o] := Unsent;
     executed[o] := false;
+    taken[o] := false;
+    reported[o] := false;
   endfor;
   lastExecuted := 0;
 end;

@@ -29,3 +29,42 @@ $(addprefix model-,$(MODEL_NAMES)): model-%: models/%.m | model-tools
 	@grep -q 'No error found' $(MODEL_DIR)/$*.log || \
 	    { echo "model $*: FAIL (no verdict in $(MODEL_DIR)/$*.log)"; exit 1; }
 	@echo "model $*: PASS, $$(grep -E '^[[:space:]]+[0-9]+ states' $(MODEL_DIR)/$*.log | tail -n 1 | sed 's/^[[:space:]]*//')"
+
+# ----------------------------------------------------------------------------
+# Planted link model errors
+# ----------------------------------------------------------------------------
+
+# Each plant rewrites one rule of a copy of link.m: the transmitter ignores
+# the credit, the receiver reports the frame at the head of its queue as
+# received, or the time-out resends from the oldest kept frame. The verifier
+# must stop on the error given with the plant. A rewrite that leaves the
+# copy unchanged, a pass, a time-out or another error fails the target.
+.PHONY: model-planted
+
+model-planted: models/link.m | model-tools
+	mkdir -p $(MODEL_DIR)/planted
+	@failed=0; \
+	for plant in credit early timer; do \
+	    case $$plant in \
+	    credit) edit='s/^  InFlight\(\) \+ Size\(replay\[sendPointer\]\) <= credit$$/  true/m'; \
+	            error='operation frame dropped for lack of room' ;; \
+	    early)  edit='s/^(      ackFrames\[ackCount\]\.received := )expected;$$/$$1(dataCount > 0 & started & dataFrames[0].kind = DataOp & dataFrames[0].seq = expected ? Add(expected, 1) : expected);/m'; \
+	            error='operation reported received that the receiver never took' ;; \
+	    timer)  edit='s/sendPointer > received\n==>/sendPointer > 0\n==>/; s/^  sendPointer := received;$$/  sendPointer := 0;/m'; \
+	            error='operation reported received sent again' ;; \
+	    esac; \
+	    copy=$(MODEL_DIR)/planted/link_$$plant; \
+	    perl -0pe "$$edit" $< > $$copy.m; \
+	    if cmp -s $< $$copy.m; then echo "model-planted $$plant: FAIL (rewrite did not apply)"; failed=1; continue; fi; \
+	    $(RUMUR) --threads 2 --colour off --output $$copy.c $$copy.m > /dev/null && \
+	    $(MODEL_CC) -O2 -mcx16 -o $$copy $$copy.c -lpthread || { echo "model-planted $$plant: FAIL (build)"; failed=1; continue; }; \
+	    timeout 300 $$copy > $$copy.log 2>&1 || true; \
+	    if grep -q 'No error found' $$copy.log; then \
+	        echo "model-planted $$plant: FAIL (no error found)"; failed=1; \
+	    elif grep -A2 'error trace for' $$copy.log | grep -qF "$$error"; then \
+	        echo "model-planted $$plant: caught, $$error"; \
+	    else \
+	        echo "model-planted $$plant: FAIL (not stopped on \"$$error\", see $$copy.log)"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0

@@ -2,67 +2,7 @@
 // tb_cases.vh  Replay of protocol model counterexample files
 // ----------------------------------------------------------------------------
 
-    // ========================================================================
-    // Line tokens
-    // ========================================================================
-
-    localparam CASE_TOKENS = 12;
-
-    reg  [8*256-1:0] case_line;
-    reg  [8*64-1:0]  case_token [0:CASE_TOKENS-1];
-    integer          case_count;
-
-    // splits case_line, right-justified as $fgets leaves it, at blanks
-    task case_tokenize(input integer length);
-        integer    i;
-        reg [7:0]  ch;
-        reg        in_word;
-        begin
-            case_count = 0;
-            in_word     = 1'b0;
-            for (i = 0; i < CASE_TOKENS; i = i + 1) case_token[i] = 0;
-            for (i = length - 1; i >= 0; i = i - 1) begin
-                ch = case_line[8*i +: 8];
-                if (ch == " " || ch == 8'h09 || ch == 8'h0A || ch == 8'h0D || ch == 8'h00) begin
-                    if (in_word) case_count = case_count + 1;
-                    in_word = 1'b0;
-                end else if (case_count < CASE_TOKENS) begin
-                    case_token[case_count] = {case_token[case_count][8*63-1:0], ch};
-                    in_word = 1'b1;
-                end
-            end
-            if (in_word && case_count < CASE_TOKENS) case_count = case_count + 1;
-        end
-    endtask
-
-    // value of key=value among the tokens from index first on, or 0
-    function [8*64-1:0] case_argument(input [8*64-1:0] key, input integer first);
-        integer    t;
-        integer    i;
-        integer    split;
-        reg [8*64-1:0] word;
-        begin
-            case_argument = 0;
-            for (t = first; t < case_count; t = t + 1) begin
-                word = case_token[t];
-                split = -1;
-                for (i = 63; i >= 0; i = i - 1)
-                    if (split < 0 && word[8*i +: 8] == "=") split = i;
-                if (split >= 0 && (word >> (8 * (split + 1))) == key)
-                    case_argument = word & ((({8*64{1'b0}} | 1'b1) << (8 * split)) - 1);
-            end
-        end
-    endfunction
-
-    function integer case_number(input [8*64-1:0] text);
-        integer i;
-        begin
-            case_number = 0;
-            for (i = 63; i >= 0; i = i - 1)
-                if (text[8*i +: 8] >= "0" && text[8*i +: 8] <= "9")
-                    case_number = case_number * 10 + (text[8*i +: 8] - "0");
-        end
-    endfunction
+`include "tb_case_reader.vh"
 
     // ========================================================================
     // Case state
@@ -113,7 +53,7 @@
             case_unsupported = case_unsupported + 1;
             if (is_step) case_abandoned = 1'b1;
             $display("%0.1f ns  %0s: not run at the top level (%0s): %0s", $realtime, current_test,
-                     reason, line >> 8);
+                     reason, line);
         end
     endtask
 
@@ -577,18 +517,10 @@
     // Link cases
     // ========================================================================
 
-    // The case text is read ahead of the replay, so the link arming can look
-    // ahead in it.
-    localparam CASE_LINES = 64;
-    reg  [8*256-1:0] case_text   [0:CASE_LINES-1];
-    integer          case_length [0:CASE_LINES-1];
-    integer          case_total;
-
-
     // A link case runs on link 0, whose tenant port 0 executes the peer's
-    // operations. Case operation n is a 64-byte WRITE at link_va(0) + 0x100 n,
-    // and case session numbers count from the session that is open when the
-    // first operation is sent.
+    // operations. Case operation n is a WRITE at link_va(0) + 0x100 n, of 64
+    // bytes unless its send names a length, and case session numbers count
+    // from the session that is open when the first operation is sent.
     localparam LINK_CASE_OPS = 8;
     localparam LINK_SERIALS  = 16;
     localparam LINK_FRAMES   = 256;
@@ -604,6 +536,7 @@
     integer         link_op [0:LINK_CASE_OPS-1];
     reg  [8*32-1:0] link_plant;
     reg  [31:0]     link_dropped_before;
+    reg  [31:0]     link_dropped_start;
     reg  [63:0]     link_release_time;
 
     // standing checks, judged again when the case ends
@@ -614,6 +547,15 @@
     reg             link_window_armed;
     reg  [7:0]      link_window_session;
     reg  [15:0]     link_window_seq;
+    reg             link_credit_armed;
+    reg  [15:0]     link_credit_seq;
+    reg  [15:0]     link_credit_words;
+    reg             link_early_armed;
+    integer         link_early_op;
+    reg  [15:0]     link_early_received;
+    reg             link_resend_armed;
+    reg  [15:0]     link_resend_seq;
+    reg  [7:0]      link_report_session;
 
     initial begin
         link_case_open    = 1'b0;
@@ -623,8 +565,15 @@
         link_sent_any     = 1'b0;
         link_ack_armed    = 1'b0;
         link_window_armed = 1'b0;
+        link_credit_armed = 1'b0;
+        link_early_armed  = 1'b0;
+        link_resend_armed = 1'b0;
         if (!$value$plusargs("plant=%s", link_plant)) link_plant = "";
     end
+
+    function [15:0] link_case_length(input integer first);
+        link_case_length = (case_argument("length", first) != 0) ? case_number(case_argument("length", first)) : 16'd64;
+    endfunction
 
     function [7:0] link_case_session(input integer number);
         link_case_session = link_base_session + number - link_first_session;
@@ -660,6 +609,7 @@
     // A write is known by the serial in its data, and it is executed at its
     // B handshake. B returns in AW order, which the W bursts follow.
     integer     link_aw_count   [0:LINK_CASE_OPS-1];
+    reg  [63:0] link_accept_time [0:LINK_CASE_OPS-1];
     integer     link_done_count [0:LINK_SERIALS-1];
     reg  [63:0] link_done_time  [0:LINK_SERIALS-1];
     integer     link_b_serial   [0:LINK_SERIALS-1];
@@ -672,6 +622,8 @@
     reg  [7:0]  link_frame_session [0:LINK_FRAMES-1];
     reg  [3:0]  link_frame_opcode  [0:LINK_FRAMES-1];
     reg  [15:0] link_frame_ack     [0:LINK_FRAMES-1];
+    reg  [15:0] link_frame_received [0:LINK_FRAMES-1];
+    reg  [15:0] link_frame_credit  [0:LINK_FRAMES-1];
     reg         link_frame_lost    [0:LINK_FRAMES-1];
     reg  [63:0] link_frame_time    [0:LINK_FRAMES-1];
     integer     link_logged;
@@ -681,8 +633,9 @@
         integer i;
         begin
             for (i = 0; i < LINK_CASE_OPS; i = i + 1) begin
-                link_aw_count[i] = 0;
-                link_op[i]       = -1;
+                link_aw_count[i]    = 0;
+                link_op[i]          = -1;
+                link_accept_time[i] = 64'd0;
             end
             for (i = 0; i < LINK_SERIALS; i = i + 1) begin
                 link_done_count[i] = 0;
@@ -697,14 +650,17 @@
         end
     endtask
 
-    task link_frame_add(input [7:0] session, input [3:0] opcode, input [15:0] ack, input lost);
+    task link_frame_add(input [7:0] session, input [3:0] opcode, input [15:0] ack, input [15:0] received,
+                        input [15:0] credit, input [63:0] time_ns, input lost);
         begin
             if (link_frames < LINK_FRAMES) begin
                 link_frame_session[link_frames] = session;
                 link_frame_opcode[link_frames]  = opcode;
                 link_frame_ack[link_frames]     = ack;
+                link_frame_received[link_frames] = received;
+                link_frame_credit[link_frames]  = credit;
                 link_frame_lost[link_frames]    = lost;
-                link_frame_time[link_frames]    = $time;
+                link_frame_time[link_frames]    = time_ns;
             end
             link_frames = link_frames + 1;
         end
@@ -740,14 +696,25 @@
 
             while (link_logged < u_peer0.log_count) begin
                 link_frame_add(u_peer0.log_session[link_logged], u_peer0.log_opcode[link_logged],
-                               u_peer0.log_ack[link_logged], 1'b0);
+                               u_peer0.log_ack[link_logged], u_peer0.log_received[link_logged],
+                               u_peer0.log_credit[link_logged], u_peer0.log_time[link_logged], 1'b0);
                 link_logged = link_logged + 1;
             end
             if (u_peer0.rx_dropped != link_lost) begin
                 link_frame_add(u_peer0.rx_buffer[22], u_peer0.rx_buffer[23][7:4],
-                               {u_peer0.rx_buffer[26], u_peer0.rx_buffer[27]}, 1'b1);
+                               {u_peer0.rx_buffer[26], u_peer0.rx_buffer[27]},
+                               {u_peer0.rx_buffer[30], u_peer0.rx_buffer[31]},
+                               {u_peer0.rx_buffer[32], u_peer0.rx_buffer[33]}, $time, 1'b1);
                 link_lost = u_peer0.rx_dropped;
             end
+
+            // the cycle in which the receive framing takes each operation
+            for (s = 0; s < LINK_CASE_OPS; s = s + 1)
+                if (link_op[s] >= 0 && link_accept_time[s] == 64'd0 &&
+                    u_peer0.op_state[link_op[s]] != 3'd1 &&
+                    dut.u_rgmii0.u_framing.current == u_peer0.op_session[link_op[s]] &&
+                    dut.u_rgmii0.u_framing.rx_expected - u_peer0.op_seq[link_op[s]] - 16'd1 < 16'd32768)
+                    link_accept_time[s] = $time;
         end
     end
 
@@ -807,6 +774,72 @@
         end
     endtask
 
+    // first time that a frame of the session, kept by the peer when kept
+    // is set, reported a received number of at least received and a credit
+    // of at least credit, or 0
+    function [63:0] link_report_time(input [7:0] session, input [15:0] received, input [15:0] credit,
+                                     input kept);
+        integer i;
+        begin
+            link_report_time = 64'd0;
+            for (i = 0; i < link_frames && i < LINK_FRAMES; i = i + 1)
+                if (link_report_time == 64'd0 && link_frame_session[i] == session && link_frame_opcode[i] != 4'd5 &&
+                    link_frame_received[i] >= received && link_frame_credit[i] >= credit &&
+                    !(kept && link_frame_lost[i]))
+                    link_report_time = link_frame_time[i];
+        end
+    endfunction
+
+    // times that the peer sent a READ or WRITE of the session with the
+    // sequence number
+    function integer link_sends(input [7:0] session, input [15:0] seq);
+        integer i;
+        begin
+            link_sends = 0;
+            for (i = 0; i < u_peer0.sent_count; i = i + 1)
+                if (u_peer0.sent_session[i] == session && u_peer0.sent_seq[i] == seq &&
+                    (u_peer0.sent_opcode[i] == 4'd1 || u_peer0.sent_opcode[i] == 4'd2))
+                    link_sends = link_sends + 1;
+        end
+    endfunction
+
+    // The frame with the sequence number waits for a report that lets its
+    // words in, from that number on.
+    task link_check_credit;
+        reg [63:0] sent;
+        reg [63:0] admitted;
+        begin
+            sent     = link_sent_time(link_report_session, link_credit_seq);
+            admitted = link_report_time(link_report_session, link_credit_seq, link_credit_words, 1'b1);
+            $sformat(message, "the peer sent seq=%0d at %0d ns, first report of received=%0d credit=%0d or more at %0d ns",
+                     link_credit_seq, sent, link_credit_seq, link_credit_words, admitted);
+            if (sent != 64'd0 && (admitted == 64'd0 || sent < admitted)) error(message);
+            else note(message);
+        end
+    endtask
+
+    task link_check_early;
+        reg [63:0] reported;
+        reg [63:0] accepted;
+        begin
+            reported = link_report_time(link_report_session, link_early_received, 16'd0, 1'b0);
+            accepted = link_accept_time[link_early_op];
+            $sformat(message, "first report of received=%0d at %0d ns, op=%0d accepted at %0d ns",
+                     link_early_received, reported, link_early_op, accepted);
+            if (reported != 64'd0 && (accepted == 64'd0 || reported < accepted)) error(message);
+            else note(message);
+        end
+    endtask
+
+    task link_check_resend;
+        begin
+            $sformat(message, "the peer sent seq=%0d %0d times", link_resend_seq,
+                     link_sends(link_report_session, link_resend_seq));
+            if (link_sends(link_report_session, link_resend_seq) != 1) error(message);
+            else note(message);
+        end
+    endtask
+
     task link_read(input [19:0] offset, output [31:0] value);
         host_reg_read(R_RGMII0 + offset, value);
     endtask
@@ -836,7 +869,10 @@
                     if (kind == "step:" && ((actor == "peer" && action == "send") ||
                                             (actor == "fpga" && (action == "accept" || action == "execute")))) begin
                     end else begin
-                        done = 1'b1;
+                        // holds and losses in a row are all put in place
+                        done = !(kind == "step:" && ((actor == "fpga" && action == "hold") ||
+                                                     (actor == "link" && (action == "lose" || action == "hold" ||
+                                                                          action == "corrupt"))));
                         if (kind == "step:" && actor == "fpga" && action == "hold" && case_token[3] == "execute") begin
                             @(negedge core_clk);
                             link_hold = 1'b1;
@@ -847,6 +883,9 @@
                         end else if (kind == "step:" && actor == "link" && action == "hold" &&
                                      case_token[3] == "frame") begin
                             u_peer0.drop_tx(1);
+                        end else if (kind == "step:" && actor == "link" && action == "corrupt" &&
+                                     case_token[3] == "frame") begin
+                            u_peer0.corrupt_tx(1);
                         end
                     end
                 end
@@ -871,6 +910,7 @@
             u_peer0.sent_clear;
             u_peer0.settle_on_report(link_plant != "nosettle");
             link_forces_on;
+            link_read(20'h10, link_dropped_start);
             link_case_open = 1'b1;
             $sformat(message, "link 0 session %0d open", link_base_session);
             note(message);
@@ -907,7 +947,7 @@
                     link_first_session = case_number(case_argument("session", 3));
                 link_sent_any = 1'b1;
                 if (!link_armed) link_arm(line_index);
-                u_peer0.op_write(link_va(0) + 48'h100 * op, 16'd64, link_user(0), serial);
+                u_peer0.op_write(link_va(0) + 48'h100 * op, link_case_length(3), link_user(0), serial);
                 link_op[op] = serial;
                 start = $time;
                 while (u_peer0.op_state[serial] == 3'd1 && $time - start < 20000) #100;
@@ -921,6 +961,9 @@
                     $sformat(message, "op=%0d went out in session %0d", op, u_peer0.op_session[serial]);
                     error(message);
                 end
+            end else if (kind == "step:" && actor == "peer" && action == "queue" && case_argument("op", 3) != 0) begin
+                u_peer0.op_write(link_va(0) + 48'h100 * op, link_case_length(3), link_user(0), serial);
+                link_op[op] = serial;
             end else if (serial < 0 && case_argument("op", 2) != 0) begin
                 case_skip(case_line, kind == "step:", "operation not sent");
 
@@ -1071,6 +1114,10 @@
             end else if (kind == "expect:" && actor == "fpga" && case_argument("op", 2) != 0 &&
                          ((case_token[3] == "executed" && case_token[4] == "once") ||
                           (case_token[3] == "never" && case_token[4] == "executed"))) begin
+                // a 1 KB WRITE takes its W beats and response after the ones ahead of it
+                start = $time;
+                while (case_token[3] == "executed" && link_done_count[serial] == 0 && $time - start < 100000)
+                    @(posedge core_clk);
                 wait_ns(5000);
                 number = (case_token[3] == "never") ? 0 : 1;
                 if (link_aw_count[op] != number || exec_count[serial] != number ||
@@ -1186,6 +1233,110 @@
                     $sformat(message, "DROPPED_FRAMES rose by %0d after the replay", dropped[15:0] - link_dropped_before[15:0]);
                     note(message);
                 end
+
+            // ---- receive buffer credit
+            end else if (kind == "step:" && actor == "peer" && action == "credit" && case_token[3] == "ignore") begin
+                // planted: the peer keeps to the credit
+                u_peer0.ignore_credit(link_plant != "credit_kept");
+            end else if (kind == "expect:" && actor == "fpga" && action == "report" &&
+                         case_argument("received", 3) != 0 && case_argument("credit", 3) != 0) begin
+                // every report of that received number so far carries the credit
+                seq     = case_number(case_argument("received", 3));
+                number  = case_number(case_argument("credit", 3));
+                session = u_peer0.session;
+                start   = $time;
+                found   = 1'b0;
+                while (!found && $time - start < 20000) begin
+                    @(posedge core_clk);
+                    for (n = 0; n < link_frames && n < LINK_FRAMES; n = n + 1)
+                        if (link_frame_session[n] == session && link_frame_opcode[n] != 4'd5 &&
+                            link_frame_received[n] == seq)
+                            found = 1'b1;
+                end
+                if (!found) begin
+                    $sformat(message, "no FPGA frame of session %0d reported received=%0d", session, seq);
+                    error(message);
+                end
+                for (n = 0; n < link_frames && n < LINK_FRAMES; n = n + 1)
+                    if (link_frame_session[n] == session && link_frame_opcode[n] != 4'd5 &&
+                        link_frame_received[n] == seq && link_frame_credit[n] != number) begin
+                        $sformat(message, "FPGA frame %0d (opcode %0d) reported received=%0d with credit=%0d, the case expects %0d",
+                                 n, link_frame_opcode[n], seq, link_frame_credit[n], number);
+                        error(message);
+                    end
+                $sformat(message, "the FPGA reported received=%0d credit=%0d", seq, number);
+                if (found) note(message);
+            end else if (kind == "expect:" && actor == "fpga" && action == "drop" && case_argument("op", 3) != 0 &&
+                         case_token[4] == "no" && case_token[5] == "room") begin
+                // the frame has left the peer and reached the FPGA's buffer
+                seq   = u_peer0.op_seq[serial];
+                start = link_sent_time(u_peer0.session, seq) + 8 * (u_peer0.op_length[serial] + 80) + 2000;
+                if ($time < start) wait_ns(start - $time);
+                link_read(20'h10, dropped);
+                if (dropped[15:0] == link_dropped_start[15:0]) error("DROPPED_FRAMES did not rise");
+                if (dut.u_rgmii0.u_framing.rx_expected != seq) begin
+                    $sformat(message, "the FPGA expects seq=%0d, so it took op=%0d of seq=%0d",
+                             dut.u_rgmii0.u_framing.rx_expected, op, seq);
+                    error(message);
+                end
+                if (link_report_time(u_peer0.session, seq + 16'd1, 16'd0, 1'b0) != 64'd0) begin
+                    $sformat(message, "an FPGA frame reported op=%0d of seq=%0d received", op, seq);
+                    error(message);
+                end
+                $sformat(message, "op=%0d dropped for lack of room, DROPPED_FRAMES rose by %0d", op,
+                         dropped[15:0] - link_dropped_start[15:0]);
+                note(message);
+            end else if (kind == "expect:" && actor == "fpga" && action == "dropped" &&
+                         case_argument("frames", 3) != 0) begin
+                wait_ns(5000);
+                link_read(20'h10, dropped);
+                number = case_number(case_argument("frames", 3));
+                $sformat(message, "DROPPED_FRAMES rose by %0d in the case, the case expects %0d",
+                         dropped[15:0] - link_dropped_start[15:0], number);
+                if (dropped[15:0] - link_dropped_start[15:0] != number) error(message);
+                else note(message);
+            end else if (kind == "expect:" && actor == "peer" && action == "sends" && case_token[3] == "no" &&
+                         case_token[4] == "frame" && case_argument("seq", 6) != 0 && case_token[7] == "before" &&
+                         case_argument("credit", 8) != 0) begin
+                link_credit_seq     = case_number(case_argument("seq", 6));
+                link_credit_words   = case_number(case_argument("credit", 8));
+                link_report_session = u_peer0.session;
+                link_credit_armed   = 1'b1;
+                // planted: the peer sends beyond the credit
+                if (link_plant == "credit_ignore") u_peer0.ignore_credit(1'b1);
+                wait_ns(10000);
+                link_check_credit;
+            end else if (kind == "step:" && actor == "link" && action == "corrupt" && case_token[3] == "frame") begin
+                if (u_peer0.fault_corrupt_tx != 0) error("the frame was not corrupted");
+            end else if (kind == "expect:" && actor == "fpga" && action == "no" && case_token[3] == "report" &&
+                         case_argument("received", 4) != 0 && case_token[5] == "before" &&
+                         case_argument("op", 6) != 0 && case_token[7] == "accepted") begin
+                link_early_received = case_number(case_argument("received", 4));
+                link_early_op       = op;
+                link_report_session = u_peer0.session;
+                link_early_armed    = 1'b1;
+                wait_ns(10000);
+                link_check_early;
+            end else if (kind == "expect:" && actor == "peer" && case_argument("op", 2) != 0 && case_token[3] == "open") begin
+                if (u_peer0.op_state[serial] != 3'd2) begin
+                    $sformat(message, "op=%0d in peer state %0d, the case expects it open (2)", op,
+                             u_peer0.op_state[serial]);
+                    error(message);
+                end
+            end else if (kind == "expect:" && actor == "peer" && action == "resends" && case_token[3] == "no" &&
+                         case_token[4] == "frame" && case_argument("seq", 6) != 0) begin
+                // longer than the replay timeout after the first send
+                link_resend_seq     = case_number(case_argument("seq", 6));
+                link_report_session = u_peer0.session;
+                link_resend_armed   = 1'b1;
+                // planted: the peer resends from its oldest kept frame
+                if (link_plant == "resend") u_peer0.rb_sent_count = 0;
+                start = link_sent_time(link_report_session, link_resend_seq);
+                if ($time < start + 70000) wait_ns(start + 70000 - $time);
+                link_check_resend;
+            end else if (kind == "step:" && actor == "link" && action == "keep" && case_token[3] == "ack") begin
+                u_peer0.drop_rx(0);
+                link_losing = 1'b0;
             end else
                 case_skip(case_line, kind == "step:", "no top-level action");
         end
@@ -1200,9 +1351,13 @@
             if (link_losing) u_peer0.drop_rx(0);
             link_losing = 1'b0;
             link_wait_idle(0, 400000);
-            u_peer0.frame_window(32);
+            u_peer0.set_window(8192, 32);
+            u_peer0.ignore_credit(1'b0);
             if (link_ack_armed) link_check_ack;
             if (link_window_armed) link_check_window;
+            if (link_credit_armed) link_check_credit;
+            if (link_early_armed) link_check_early;
+            if (link_resend_armed) link_check_resend;
             if (link_frames > LINK_FRAMES || u_peer0.sent_count >= 256)
                 error("the case frame logs overflowed");
             u_peer0.settle_on_report(1'b0);
@@ -1213,15 +1368,6 @@
     // ========================================================================
     // Replay
     // ========================================================================
-
-    // true when line n is a step or expect line
-    function case_meaningful(input integer n);
-        reg [7:0] first;
-        begin
-            first = case_text[n][8*(case_length[n]-1) +: 8];
-            case_meaningful = case_length[n] > 1 && first != "#" && first != 8'h0A;
-        end
-    endfunction
 
     // Arms the hold named by the first line after an access that is not a
     // wait, so it takes effect in the cycle after its event even when that
@@ -1260,7 +1406,7 @@
     endtask
 
     task case_run(input [8*256-1:0] file_name);
-        integer    handle;
+        reg [8*80-1:0] problem;
         integer    length;
         integer    line_index;
         integer    page;
@@ -1279,23 +1425,11 @@
         reg [8*64-1:0] action;
         reg [8*64-1:0] value;
         begin
-            handle = $fopen(file_name, "r");
-            if (handle == 0) begin
-                $sformat(message, "cannot open %0s", file_name);
+            case_load(file_name, problem);
+            if (problem != 0) begin
+                $sformat(message, "%0s: %0s", file_name, problem);
                 error(message);
             end else begin
-                case_total = 0;
-                while (!$feof(handle) && case_total < CASE_LINES) begin
-                    case_line = 0;
-                    length = $fgets(case_line, handle);
-                    if (length > 0) begin
-                        case_text[case_total]   = case_line;
-                        case_length[case_total] = length;
-                        case_total = case_total + 1;
-                    end
-                end
-                $fclose(handle);
-
                 case_active      = 1'b1;
                 case_frames      = 0;
                 case_unsupported = 0;
@@ -1328,12 +1462,12 @@
                     action = case_token[2];
                     page   = case_number(case_argument("page", 3)) % CASE_PAGES;
                     port   = (actor == "port1") ? 1 : 0;
-                    if (case_count == 0 || case_line[8*(length-1) +: 8] == "#") begin
+                    if (!case_meaningful(line_index)) begin
                     end else if (kind == "model:" || kind == "rule:") begin
-                        $display("%0.1f ns  %0s: %0s", $realtime, current_test, case_line >> 8);
+                        $display("%0.1f ns  %0s: %0s", $realtime, current_test, case_line);
                     end else if (kind == "level:") begin
                         if (actor != "top") begin
-                            $sformat(message, "the case names another bench: %0s", case_line >> 8);
+                            $sformat(message, "the case names another bench: %0s", case_line);
                             error(message);
                         end
                     end else if (case_abandoned) begin

@@ -52,6 +52,10 @@ module tb_rgmii_peer #(
 
     localparam STATUS_ANY = 4'hF;
 
+    localparam RX_WORDS      = 512;
+    localparam WINDOW_BYTES  = 8192;
+    localparam WINDOW_FRAMES = 32;
+
     // ========================================================================
     // Settings
     // ========================================================================
@@ -65,8 +69,7 @@ module tb_rgmii_peer #(
     real    open_wait_ns;
     integer rb_frames_max;
     integer rb_bytes_max;
-    integer rb_read_bytes_max;
-    integer op_window;
+    reg     credit_ignore;
     reg     loopback;
     reg     verbose;
 
@@ -113,7 +116,12 @@ module tb_rgmii_peer #(
     integer     rb_count;
     integer     rb_sent_count;
     integer     rb_bytes;
-    integer     rb_read_bytes;
+    integer     rb_words;
+
+    // The first rb_received kept frames are covered by the FPGA's received
+    // number. They hold covered_words of its receive buffer at most.
+    integer     rb_received;
+    integer     covered_words;
 
     integer     ghost_serial  [0:RB_SLOTS-1];
     reg  [15:0] ghost_seq     [0:RB_SLOTS-1];
@@ -132,6 +140,8 @@ module tb_rgmii_peer #(
     reg  [7:0]  last_sync;
     reg  [15:0] tx_seq;
     reg  [15:0] rx_expect;
+    reg  [15:0] rx_received;
+    integer     rx_credit;
     reg         ack_pending;
     real        ack_due;
     reg         sync_ack_pending;
@@ -158,6 +168,7 @@ module tb_rgmii_peer #(
     reg  [7:0]  raw_stream;
     reg  [47:0] raw_va;
     reg  [15:0] raw_length;
+    reg  [47:0] raw_data_va;
 
     integer fault_drop_tx;
     integer fault_corrupt_tx;
@@ -185,6 +196,9 @@ module tb_rgmii_peer #(
     integer failed_ops;
     integer ran_ops;
     integer requeued_ops;
+    integer credit_holds;
+    integer credit_low;
+    reg     credit_held;
 
     // delivered payload, write data at its WRITE_REPLY and read data at its
     // READ_REPLY, with the time and size of the first delivery in the window
@@ -214,6 +228,9 @@ module tb_rgmii_peer #(
     reg  [7:0]  log_stream  [0:LOG_MAX-1];
     reg  [47:0] log_va      [0:LOG_MAX-1];
     reg  [15:0] log_length  [0:LOG_MAX-1];
+    reg  [15:0] log_received [0:LOG_MAX-1];
+    reg  [15:0] log_credit   [0:LOG_MAX-1];
+    reg  [63:0] log_time     [0:LOG_MAX-1];
     reg         log_data_ok [0:LOG_MAX-1];
     integer     log_gap     [0:LOG_MAX-1];
 
@@ -268,12 +285,14 @@ module tb_rgmii_peer #(
             read_bytes  = 0; read_first  = 0.0; read_last  = 0.0; read_first_bytes  = 0;
             latency_max[0] = 0.0; latency_sum[0] = 0.0; latency_count[0] = 0;
             latency_max[1] = 0.0; latency_sum[1] = 0.0; latency_count[1] = 0;
+            credit_holds = 0; credit_low = RX_WORDS;
         end
     endtask
 
     task replay_clear;
         begin
-            rb_head = 0; rb_count = 0; rb_sent_count = 0; rb_bytes = 0; rb_read_bytes = 0;
+            rb_head = 0; rb_count = 0; rb_sent_count = 0; rb_bytes = 0; rb_words = 0;
+            rb_received = 0; covered_words = 0; credit_held = 1'b0;
             ghost_count = 0; ghost_next = 0; ghost_rounds = 0;
             duplicate_slot = -1;
         end
@@ -306,6 +325,9 @@ module tb_rgmii_peer #(
             rx_syncs = 0; replies_ok = 0; replies_error = 0; failed_ops = 0;
             ran_ops = 0; requeued_ops = 0;
             raw_pending = 1'b0;
+            rb_frames_max = WINDOW_FRAMES;
+            rb_bytes_max  = WINDOW_BYTES;
+            credit_ignore = 1'b0;
             fault_drop_tx = 0; fault_corrupt_tx = 0; fault_duplicate_tx = 0; fault_drop_rx = 0;
             tx_hold = 1'b0; wrong_old = 1'b0; wrong_mode = 1'b0;
             log_count = 0;
@@ -317,6 +339,8 @@ module tb_rgmii_peer #(
             last_sync        = 8'd0;
             tx_seq           = 16'd0;
             rx_expect        = 16'd0;
+            rx_received      = 16'd0;
+            rx_credit        = RX_WORDS;
             ack_pending      = 1'b0;
             sync_ack_pending = 1'b0;
             restart_active   = 1'b0;
@@ -340,9 +364,30 @@ module tb_rgmii_peer #(
     task hold_tx(input on);                 tx_hold            = on;    endtask
     task wrong_old_frames(input on);        wrong_old          = on;    endtask
 
-    // every kept frame is sent again from the oldest, without the timeout
+    // every kept frame that is not reported received is sent again, without
+    // the timeout
     task replay_now;
-        rb_sent_count = 0;
+        rb_sent_count = rb_received;
+    endtask
+
+    // The peer sends beyond the FPGA's credit, so frames meet a full receive
+    // buffer and are recovered by the timeout.
+    task ignore_credit(input on);
+        credit_ignore = on;
+    endtask
+
+    // operation headers and data kept, and frames kept, at most
+    task set_window(input integer bytes, input integer frames);
+        begin
+            if (bytes > WINDOW_BYTES || frames > WINDOW_FRAMES || bytes < 16 || frames < 1) begin
+                $sformat(peer_message, "window of %0d bytes and %0d frames, the limits are %0d and %0d",
+                         bytes, frames, WINDOW_BYTES, WINDOW_FRAMES);
+                peer_error(peer_message);
+            end else begin
+                rb_bytes_max  = bytes;
+                rb_frames_max = frames;
+            end
+        end
     endtask
 
     // The peer has lost its state: it forgets the session and asks for a
@@ -390,6 +435,7 @@ module tb_rgmii_peer #(
                   input [15:0] ack, input [7:0] tag, input [7:0] stream, input [47:0] va,
                   input [15:0] length);
         begin
+            raw_data_va = va;
             raw_opcode  = opcode;
             raw_status  = status;
             raw_session = frame_session;
@@ -407,6 +453,18 @@ module tb_rgmii_peer #(
         raw_word = {16'h5EED, va};
     endfunction
 
+    // A reply from the FPGA's side carries the received number and the
+    // credit in place of the address, and read data of its operation's
+    // address.
+    task send_raw_reply(input [3:0] opcode, input [3:0] status, input [7:0] frame_session, input [15:0] seq,
+                        input [15:0] ack, input [7:0] tag, input [7:0] stream, input [15:0] received,
+                        input [15:0] credit, input [47:0] data_va, input [15:0] length);
+        begin
+            send_raw(opcode, status, frame_session, seq, ack, tag, stream, {received, credit, 16'd0}, length);
+            raw_data_va = data_va;
+        end
+    endtask
+
     // loopback bench only
     task loopback_open(input [7:0] number);
         begin
@@ -414,6 +472,8 @@ module tb_rgmii_peer #(
             session_open = 1'b1;
             tx_seq       = 16'd0;
             rx_expect    = 16'd0;
+            rx_received  = 16'd0;
+            rx_credit    = RX_WORDS;
             settle_until = 0.0;
         end
     endtask
@@ -529,7 +589,8 @@ module tb_rgmii_peer #(
             // data in address order, then pad to the minimum frame
             data_bytes = (opcode == OPC_WRITE || (opcode == OPC_READ_REPLY && status == 4'd0)) ? length : 0;
             for (k = 0; k < data_bytes; k = k + 1) begin
-                word = (opcode == OPC_WRITE) ? write_word(serial, va + 8 * (k / 8)) : raw_word(va + 8 * (k / 8));
+                word = (opcode == OPC_WRITE) ? write_word(serial, va + 8 * (k / 8))
+                                             : raw_word(raw_data_va + 8 * (k / 8));
                 put_byte(n, word[8 * (k % 8) +: 8]);
             end
             while (n < 8 + 60) put_byte(n, 8'h00);
@@ -556,12 +617,34 @@ module tb_rgmii_peer #(
         frame_store_bytes = 16 + (op_write_kind[serial] ? op_length[serial] : 0);
     endfunction
 
-    // The FPGA acknowledges a READ only after it ran, and its reply leaves
-    // behind every earlier one, so the data asked for by kept READs is held
-    // within 4 KB to have each acknowledged inside the replay timeout.
-    function integer read_reply_bytes(input integer serial);
-        read_reply_bytes = op_write_kind[serial] ? 0 : op_length[serial];
+    // Words of the FPGA's receive buffer that a frame is charged. A WRITE
+    // that fails the FPGA's checks is charged its data as well.
+    function integer frame_words(input integer serial);
+        frame_words = 2 + (op_write_kind[serial] ? op_length[serial] / 8 : 0);
     endfunction
+
+    // words of the kept frames from the received number up to kept frame
+    // index last, that frame included
+    function integer words_through(input integer last);
+        integer k;
+        begin
+            words_through = 0;
+            for (k = rb_received; k <= last; k = k + 1)
+                words_through = words_through + frame_words(rb_serial[(rb_head + k) % RB_SLOTS]);
+        end
+    endfunction
+
+    // A send that the credit holds back is counted once per wait.
+    function fits_credit(input integer words);
+        fits_credit = credit_ignore || words <= rx_credit;
+    endfunction
+
+    task credit_hold;
+        begin
+            if (!credit_held) credit_holds = credit_holds + 1;
+            credit_held = 1'b1;
+        end
+    endtask
 
     // a sequenced frame from the replay buffer, with the injected faults
     task send_entry(input integer slot, input replay);
@@ -597,8 +680,23 @@ module tb_rgmii_peer #(
     task schedule;
         integer slot;
         integer s;
+        reg     resend_due;
+        reg     resend_fits;
+        reg     new_due;
+        reg     new_fits;
         begin
             tx_length = 0;
+
+            // Kept frames go again before a new one, and each send is
+            // charged against the credit from the received number on.
+            resend_due  = rb_sent_count < rb_count;
+            resend_fits = resend_due && fits_credit(words_through(rb_sent_count));
+            new_due     = send_serial < next_serial && rb_count < rb_frames_max &&
+                          rb_bytes + frame_store_bytes(send_serial) <= rb_bytes_max && !wrong_mode;
+            new_fits    = new_due && fits_credit(rb_words - covered_words + frame_words(send_serial));
+            if (session_open && !tx_hold && ((resend_due && !resend_fits) || (!resend_due && new_due && !new_fits)))
+                credit_hold;
+
             if (raw_pending) begin
                 build_fields(raw_opcode, raw_status, raw_session, raw_seq, raw_ack, raw_tag, raw_stream, raw_va,
                              raw_length, 0, 1'b0, 1'b1);
@@ -629,14 +727,13 @@ module tb_rgmii_peer #(
                         ghost_next   = 0;
                         ghost_due    = $realtime + replay_timeout_ns;
                     end
-                end else if (rb_sent_count < rb_count) begin
+                end else if (resend_due && resend_fits) begin
                     slot = (rb_head + rb_sent_count) % RB_SLOTS;
                     send_entry(slot, op_sends[rb_serial[slot]] > 0);
                     rb_sent_count = rb_sent_count + 1;
-                end else if (send_serial < next_serial && rb_count < rb_frames_max &&
-                             rb_bytes + frame_store_bytes(send_serial) <= rb_bytes_max &&
-                             rb_read_bytes + read_reply_bytes(send_serial) <= rb_read_bytes_max &&
-                             outstanding < op_window && !wrong_mode) begin
+                    credit_held = 1'b0;
+                end else if (!resend_due && new_due && new_fits) begin
+                    credit_held = 1'b0;
                     slot = (rb_head + rb_count) % RB_SLOTS;
                     rb_serial[slot]  = send_serial;
                     rb_seq[slot]     = tx_seq;
@@ -645,7 +742,7 @@ module tb_rgmii_peer #(
                     op_session[send_serial] = session;
                     op_state[send_serial]   = ST_SENT;
                     rb_bytes    = rb_bytes + frame_store_bytes(send_serial);
-                    rb_read_bytes = rb_read_bytes + read_reply_bytes(send_serial);
+                    rb_words    = rb_words + frame_words(send_serial);
                     rb_count    = rb_count + 1;
                     tx_seq      = tx_seq + 16'd1;
                     outstanding = outstanding + 1;
@@ -660,13 +757,15 @@ module tb_rgmii_peer #(
         end
     endtask
 
-    // go-back-N once the oldest kept frame has waited the replay timeout
+    // Go-back-N once the oldest frame that is not reported received has
+    // waited the replay timeout. Frames that the received number covers wait
+    // only for their execution and are never sent again.
     task replay_timer;
         begin
-            if (rb_count > 0 && rb_sent_count > 0 &&
-                $realtime - rb_sent[rb_head] >= replay_timeout_ns) begin
-                rb_sent_count = 0;
-                peer_note("replay timeout, sending every kept frame again");
+            if (rb_received < rb_count && rb_sent_count > rb_received &&
+                $realtime - rb_sent[(rb_head + rb_received) % RB_SLOTS] >= replay_timeout_ns) begin
+                rb_sent_count = rb_received;
+                peer_note("replay timeout, sending every kept frame not reported received again");
             end
         end
     endtask
@@ -722,10 +821,6 @@ module tb_rgmii_peer #(
         repeat_ns         = 100000.0;
         settle_ns         = 2000.0;
         open_wait_ns      = 10000.0;
-        rb_frames_max     = 32;
-        rb_bytes_max      = 8192;
-        rb_read_bytes_max = 4096;
-        op_window         = 16;
         loopback          = 1'b0;
         verbose           = $test$plusargs("peer_verbose");
         tx_length         = 0;
@@ -923,6 +1018,9 @@ module tb_rgmii_peer #(
                         log_stream[log_count]  = stream;
                         log_va[log_count]      = va;
                         log_length[log_count]  = length;
+                        log_received[log_count] = va[47:32];
+                        log_credit[log_count]   = va[31:16];
+                        log_time[log_count]     = $time;
                         log_data_ok[log_count] = data_ok && pad_ok;
                         log_gap[log_count]     = gap;
                         log_count = log_count + 1;
@@ -960,7 +1058,13 @@ module tb_rgmii_peer #(
                         end
                     end else begin
                         if (settle_until > $realtime) settle_until = $realtime;
+                        if (va[15:0] != 16'd0) begin
+                            $sformat(peer_message, "opcode %0d carries %h in bytes 12 and 13, not 0", opcode, va[15:0]);
+                            peer_error(peer_message);
+                        end
+                        take_report(va[47:32], va[31:16]);
                         take_ack(ack);
+                        credit_check(va[31:16]);
                         if (opcode != OPC_ACK) begin
                             if (seq != rx_expect) begin
                                 rx_out_of_seq = rx_out_of_seq + 1;
@@ -970,7 +1074,7 @@ module tb_rgmii_peer #(
                                 rx_expect = rx_expect + 16'd1;
                                 if (!ack_pending) ack_due = $realtime + ack_delay_ns;
                                 ack_pending = 1'b1;
-                                take_reply(opcode == OPC_WRITE_REPLY, status, seq, tag, stream, va, length);
+                                take_reply(opcode == OPC_WRITE_REPLY, status, seq, tag, stream, length);
                             end
                         end
                     end
@@ -1055,6 +1159,8 @@ module tb_rgmii_peer #(
             session_open     = 1'b1;
             tx_seq           = 16'd0;
             rx_expect        = 16'd0;
+            rx_received      = 16'd0;
+            rx_credit        = RX_WORDS;
             ack_pending      = 1'b0;
             restart_active   = 1'b0;
             wrong_mode       = 1'b0;
@@ -1084,8 +1190,15 @@ module tb_rgmii_peer #(
             end else
                 for (k = rb_count - behind; k > 0; k = k - 1) begin
                     slot = rb_head;
+                    if (rb_received > 0) begin
+                        rb_received   = rb_received - 1;
+                        covered_words = covered_words - frame_words(rb_serial[slot]);
+                    end else if (!wrong_mode) begin
+                        $sformat(peer_message, "acknowledge %0d passes the received number %0d", ack, rx_received);
+                        peer_error(peer_message);
+                    end
                     rb_bytes = rb_bytes - frame_store_bytes(rb_serial[slot]);
-                    rb_read_bytes = rb_read_bytes - read_reply_bytes(rb_serial[slot]);
+                    rb_words = rb_words - frame_words(rb_serial[slot]);
                     rb_head  = (rb_head + 1) % RB_SLOTS;
                     rb_count = rb_count - 1;
                     if (rb_sent_count > 0) rb_sent_count = rb_sent_count - 1;
@@ -1094,10 +1207,61 @@ module tb_rgmii_peer #(
         end
     endtask
 
+    // The received number and the credit are taken together, and only when
+    // the number lies from the latest one used up to the next new frame. A
+    // number outside that range is an error of the FPGA.
+    task take_report(input [15:0] received, input [15:0] credit);
+        reg [15:0] step;
+        reg [15:0] reach;
+        reg [15:0] ahead;
+        integer    covered;
+        begin
+            step  = received - rx_received;
+            reach = tx_seq - rx_received;
+            ahead = tx_seq - received;
+            if (step > reach) begin
+                if (!wrong_mode) begin
+                    $sformat(peer_message, "received number %0d outside %0d to %0d", received, rx_received, tx_seq);
+                    peer_error(peer_message);
+                end
+            end else begin
+                rx_received = received;
+                rx_credit   = credit;
+                if (credit > RX_WORDS) begin
+                    $sformat(peer_message, "credit %0d above the %0d words of the receive buffer", credit, RX_WORDS);
+                    peer_error(peer_message);
+                end
+                if (credit < credit_low) credit_low = credit;
+
+                // kept frames that the number now covers
+                covered = rb_count - ahead;
+                while (rb_received < covered) begin
+                    covered_words = covered_words + frame_words(rb_serial[(rb_head + rb_received) % RB_SLOTS]);
+                    rb_received   = rb_received + 1;
+                end
+                if (rb_sent_count < rb_received) rb_sent_count = rb_received;
+            end
+        end
+    endtask
+
+    // The words reserved in the FPGA belong to operations that it has
+    // received and not yet executed, so the credit can be no lower than the
+    // free space those frames leave.
+    task credit_check(input [15:0] credit);
+        begin
+            if (!wrong_mode && ghost_count == 0 && credit + covered_words < RX_WORDS) begin
+                $sformat(peer_message, "credit %0d with %0d words received and not acknowledged", credit,
+                         covered_words);
+                peer_error(peer_message);
+            end
+        end
+    endtask
+
     // Replies come in operation order, so reply n answers operation n of
-    // the session, the oldest one still open.
+    // the session, the oldest one still open. Replies carry no address, so
+    // the sequence number and the tag name the operation.
     task take_reply(input write, input [3:0] status, input [15:0] seq, input [7:0] tag, input [7:0] stream,
-                    input [47:0] va, input [15:0] length);
+                    input [15:0] length);
         integer s;
         integer found;
         real    latency;
@@ -1116,15 +1280,15 @@ module tb_rgmii_peer #(
                 peer_error(peer_message);
             end else begin
                 s = found;
-                if (tag != s[7:0] || stream != op_stream[s] || va != op_va[s] || length != op_length[s]) begin
-                    $sformat(peer_message, "%0s reply tag %0d stream %h va %h length %0d, oldest is tag %0d stream %h va %h length %0d",
-                             write ? "write" : "read", tag, stream, va, length, s[7:0], op_stream[s], op_va[s],
+                if (tag != s[7:0] || stream != op_stream[s] || length != op_length[s]) begin
+                    $sformat(peer_message, "%0s reply of sequence %0d: tag %0d stream %h length %0d, operation %0d has tag %0d stream %h length %0d",
+                             write ? "write" : "read", seq, tag, stream, length, s, s[7:0], op_stream[s],
                              op_length[s]);
                     peer_error(peer_message);
                 end
                 if (op_expect[s] != STATUS_ANY && status != op_expect[s]) begin
-                    $sformat(peer_message, "%0s tag %0d va %h status %0d, expected %0d", write ? "write" : "read",
-                             tag, va, status, op_expect[s]);
+                    $sformat(peer_message, "%0s tag %0d at %h status %0d, expected %0d", write ? "write" : "read",
+                             tag, op_va[s], status, op_expect[s]);
                     peer_error(peer_message);
                 end
                 op_state[s]  = ST_DONE;

@@ -1608,3 +1608,88 @@
             end
         end
     endtask
+
+    // ========================================================================
+    // link_credit_ignored
+    // ========================================================================
+
+    // Both links carry 1 KB WRITEs at a share of about 17 MB/s against the
+    // engines, so their receive buffers fill. Link 0's peer ignores the
+    // credit and link 1's keeps to it. Every frame that a peer sends in the
+    // session is either accepted once or dropped, and every operation is
+    // accepted once, so DROPPED_FRAMES rises by exactly the number of frames
+    // that the peer sent again. Link 1 drops and resends nothing. Each peer
+    // acknowledges a reply within about 2 us, far inside the 64 us timeout,
+    // so REPLAYS does not rise on either link. +plant=credit_kept leaves
+    // link 0's peer within the credit, and +plant=credit_lost_frame loses
+    // one of its frames on the wire, which it resends without a drop.
+    task test_link_credit_ignored;
+        integer    link;
+        integer    limit;
+        integer    resent [0:1];
+        integer    sent [0:1];
+        reg [31:0] dropped [0:3];
+        reg [31:0] replays [0:3];
+        reg [31:0] bad [0:3];
+        integer    dropped_rise;
+        integer    replays_rise;
+        integer    bad_rise;
+        reg        ok;
+        begin
+            limit = long_run ? 60 : 12;
+            link_begin(8, 8, ok);
+            if (ok) begin
+                link_weights(16, 84);
+                load_start(0, 5, 8'h5A, 5'd8);
+                u_peer0.ignore_credit(!planted("credit_kept"));
+                for (link = 0; link < 2; link = link + 1) begin
+                    host_reg_read((link == 0 ? R_RGMII0 : R_RGMII1) + 20'h0C, bad[link]);
+                    host_reg_read((link == 0 ? R_RGMII0 : R_RGMII1) + 20'h10, dropped[link]);
+                    host_reg_read((link == 0 ? R_RGMII0 : R_RGMII1) + 20'h14, replays[link]);
+                    resent[link] = link_replays(link);
+                    sent[link]   = (link == 0) ? u_peer0.tx_seq_frames : u_peer1.tx_seq_frames;
+                    gen_config(link, 0, 1024, 0, 8, 0, 4096, 32, limit);
+                    gen_on[link] = 1'b1;
+                end
+                if (planted("credit_lost_frame")) u_peer0.drop_tx(1);
+                gen_wait_done(0, long_run ? 6000000 : 2000000);
+                gen_wait_done(1, long_run ? 6000000 : 2000000);
+
+                for (link = 0; link < 2; link = link + 1) begin
+                    host_reg_read((link == 0 ? R_RGMII0 : R_RGMII1) + 20'h0C, bad[2 + link]);
+                    host_reg_read((link == 0 ? R_RGMII0 : R_RGMII1) + 20'h10, dropped[2 + link]);
+                    host_reg_read((link == 0 ? R_RGMII0 : R_RGMII1) + 20'h14, replays[2 + link]);
+                    resent[link] = link_replays(link) - resent[link];
+                    sent[link]   = ((link == 0) ? u_peer0.tx_seq_frames : u_peer1.tx_seq_frames) - sent[link];
+                    dropped_rise = dropped[2 + link][15:0] - dropped[link][15:0];
+                    replays_rise = replays[2 + link][15:0] - replays[link][15:0];
+                    bad_rise     = bad[2 + link][15:0] - bad[link][15:0];
+                    $sformat(message, "link %0d, credit %0s: %0d operations in %0d sequenced frames, %0d sent again, DROPPED_FRAMES rose by %0d, REPLAYS by %0d, BAD_FRAMES by %0d, %0d waits for credit",
+                             link, (link == 0 && !planted("credit_kept")) ? "ignored" : "kept", limit, sent[link],
+                             resent[link], dropped_rise, replays_rise, bad_rise,
+                             link == 0 ? u_peer0.credit_holds : u_peer1.credit_holds);
+                    note(message);
+                    if (link == 0 && dropped_rise == 0) error("link 0: the peer ignored the credit and no frame was dropped");
+                    if (dropped_rise != resent[link]) begin
+                        $sformat(message, "link %0d: DROPPED_FRAMES rose by %0d, the peer sent %0d frames again",
+                                 link, dropped_rise, resent[link]);
+                        error(message);
+                    end
+                    if (link == 1 && (dropped_rise != 0 || resent[link] != 0)) begin
+                        $sformat(message, "link 1: %0d frames dropped and %0d sent again within the credit",
+                                 dropped_rise, resent[link]);
+                        error(message);
+                    end
+                    if (replays_rise != 0 || bad_rise != 0) begin
+                        $sformat(message, "link %0d: REPLAYS rose by %0d and BAD_FRAMES by %0d, where neither may",
+                                 link, replays_rise, bad_rise);
+                        error(message);
+                    end
+                end
+                load_stop(0, 5);
+                link_final(0, 1'b1);
+                link_final(1, 1'b1);
+                faults_check(1'b0);
+            end
+        end
+    endtask

@@ -1317,7 +1317,10 @@
     // carries exactly half of the shares. The weights sum to 368, which puts
     // link 0 at about 80 MB/s each way, below its line rate, so it keeps
     // full demand. The specification's admission measure is checked, and
-    // the byte measures at the tenant ports are reported beside it.
+    // the byte measures at the tenant ports are reported beside it. Each
+    // peer has its largest window (8 KB, 32 frames) and more operations
+    // queued than the window holds, so the window and the credit set its
+    // pace. No frame may be sent again or dropped on either link.
     function integer share_all_weight(input integer port);
         case (port)
             0: share_all_weight = 84;
@@ -1330,6 +1333,21 @@
             default: share_all_weight = 72;
         endcase
     endfunction
+
+    // Samples in which a link's peer had no operation queued behind its
+    // window and the credit, so the link took all that was offered
+    integer share_link_dry [0:1];
+
+    initial begin
+        share_link_dry[0] = 0;
+        share_link_dry[1] = 0;
+    end
+
+    always #SHARE_SAMPLE_NS
+        if (share_logging) begin
+            if (u_peer0.send_serial == u_peer0.next_serial) share_link_dry[0] = share_link_dry[0] + 1;
+            if (u_peer1.send_serial == u_peer1.next_serial) share_link_dry[1] = share_link_dry[1] + 1;
+        end
 
     task test_token_share_all_ports;
         integer    e;
@@ -1345,6 +1363,10 @@
         integer    idle [0:7];
         integer    moved [0:15];
         integer    replays [0:1];
+        integer    resent [0:1];
+        reg [31:0] dropped [0:3];
+        reg [31:0] fpga_replays [0:3];
+        real       rate [0:3];
         reg        ok;
         begin
             samples = long_run ? SHARE_LOG : SHARE_WINDOW + 151;
@@ -1362,13 +1384,22 @@
                 for (p = 0; p < 8; p = p + 1) share_weights_set(p, share_all_weight(p));
                 share_engines_start;
 
-                // Link 1 carries about 38 MB/s each way, so its peer keeps
-                // three operations open, and the last of them is acknowledged
-                // after about 40 us. With four open that wait grows to about
-                // 54 us, close enough to the 64 us replay timeout that the
-                // peer can resend its whole window.
+                // Link 1 carries about 38 MB/s each way, so its operations
+                // wait in the receive buffer. They are reported received
+                // as they arrive, and the peer's timer does not cover them.
+                // +plant=share_shallow keeps two operations open on link 1,
+                // and +plant=share_lost_frame loses one of its frames.
+                u_peer0.set_window(8192, 32);
+                u_peer1.set_window(8192, 32);
+                host_reg_read(R_RGMII0 + 20'h10, dropped[0]);
+                host_reg_read(R_RGMII1 + 20'h10, dropped[1]);
+                host_reg_read(R_RGMII0 + 20'h14, fpga_replays[0]);
+                host_reg_read(R_RGMII1 + 20'h14, fpga_replays[1]);
+                resent[0] = link_replays(0);
+                resent[1] = link_replays(1);
                 for (link = 0; link < 2; link = link + 1) begin
-                    gen_config(link, 50, 1024, 0, 16, 0, 4096, link == 0 ? 6 : 3, 0);
+                    gen_config(link, 50, 1024, 0, 16, 0, 4096,
+                               (link == 1 && planted("share_shallow")) ? 2 : 40, 0);
                     gen_split[link] = 1'b1;
                     gen_on[link]    = 1'b1;
                 end
@@ -1376,9 +1407,18 @@
 
                 replays[0] = link_replays(0);
                 replays[1] = link_replays(1);
+                share_link_dry[0] = 0;
+                share_link_dry[1] = 0;
+                u_peer0.stats_reset;
+                u_peer1.stats_reset;
                 share_log_begin;
+                if (planted("share_lost_frame")) u_peer1.drop_tx(1);
                 while (share_log_count(0) < samples) #1000;
                 share_log_end(logged);
+                rate[0] = u_peer0.write_rate(0);
+                rate[1] = u_peer0.read_rate(0);
+                rate[2] = u_peer1.write_rate(0);
+                rate[3] = u_peer1.read_rate(0);
                 for (p = 0; p < 8; p = p + 1) begin
                     admitted[2*p]   = share_admit[2*p];
                     admitted[2*p+1] = share_admit[2*p+1];
@@ -1393,6 +1433,37 @@
                 load_stop(0, 5);
                 link_wait_idle(0, 400000);
                 link_wait_idle(1, 400000);
+
+                // no frame dropped or sent again on either link, from the
+                // start of the link traffic to its end
+                host_reg_read(R_RGMII0 + 20'h10, dropped[2]);
+                host_reg_read(R_RGMII1 + 20'h10, dropped[3]);
+                host_reg_read(R_RGMII0 + 20'h14, fpga_replays[2]);
+                host_reg_read(R_RGMII1 + 20'h14, fpga_replays[3]);
+                for (link = 0; link < 2; link = link + 1) begin
+                    resent[link] = link_replays(link) - resent[link];
+                    $sformat(message, "link %0d: %0.1f MB/s to the FPGA (writes) and %0.1f MB/s from it (reads) while logged, peer resent %0d frames, DROPPED_FRAMES rose by %0d, REPLAYS by %0d, %0d waits for credit, lowest credit %0d words",
+                             link, rate[2 * link], rate[2 * link + 1], resent[link],
+                             dropped[2 + link][15:0] - dropped[link][15:0],
+                             fpga_replays[2 + link][15:0] - fpga_replays[link][15:0],
+                             link == 0 ? u_peer0.credit_holds : u_peer1.credit_holds,
+                             link == 0 ? u_peer0.credit_low : u_peer1.credit_low);
+                    note(message);
+                    if (resent[link] != 0 || dropped[2 + link][15:0] != dropped[link][15:0] ||
+                        fpga_replays[2 + link][15:0] != fpga_replays[link][15:0]) begin
+                        $sformat(message, "link %0d: the peer resent %0d frames, DROPPED_FRAMES rose by %0d and REPLAYS by %0d, where none may",
+                                 link, resent[link], dropped[2 + link][15:0] - dropped[link][15:0],
+                                 fpga_replays[2 + link][15:0] - fpga_replays[link][15:0]);
+                        error(message);
+                    end
+
+                    // the window and the credit, not the traffic, limit the link
+                    if (share_link_dry[link] != 0) begin
+                        $sformat(message, "link %0d: the peer had no operation queued in %0d of %0d samples, so demand was not continuous",
+                                 link, share_link_dry[link], logged);
+                        error(message);
+                    end
+                end
 
                 chunks = 0;
                 for (p = 0; p < 8; p = p + 1) begin

@@ -257,10 +257,11 @@ module shell_rgmii_framing #(
                 rx_word  <= rx_word == 8'hFF ? rx_word : rx_word + 8'd1;
                 rx_count <= rx_total[10:0] < rx_count ? 11'h7FF : rx_total;
             end
-            if (rx_word == 8'd0) begin
-                rx_room <= rx_free;
-            end
+            // The room is taken at the second word. The frame before can end
+            // in the cycle ahead of the first word, and its words are
+            // reserved two cycles after its end.
             if (rx_word == 8'd1) begin
+                rx_room      <= rx_free;
                 rx_ethertype <= rx_data[39:32] == 8'h88 && rx_data[47:40] == 8'hB5;
             end
             if (rx_word == 8'd2) begin
@@ -488,6 +489,8 @@ module shell_rgmii_framing #(
         .peer_ack              (f_ack),
         .ack_again             (duplicate || opened),
         .executed              (executed),
+        .received              (rx_expected),
+        .credit                (rx_free),
         .sync_request          (sync_request),
         .sync_session          (proposal),
         .sync_last_session     (last_session),

@@ -6,7 +6,8 @@ module shell_rgmii_transmit #(
     parameter [7:0] LINK         = 8'd0,
     parameter       US_CYCLES    = 50,
     parameter       ACK_US       = 1,
-    parameter       REPLAY_US    = 64
+    parameter       REPLAY_US    = 64,
+    parameter       CREDIT_LOW   = 130
 ) (
     input             clk,
     input             rst_n,
@@ -40,6 +41,10 @@ module shell_rgmii_transmit #(
     input      [15:0] peer_ack,
     input             ack_again,
     output reg [15:0] executed,
+
+    // receive buffer state
+    input      [15:0] received,
+    input      [9:0]  credit,
 
     // session proposal
     input             sync_request,
@@ -179,11 +184,17 @@ module shell_rgmii_transmit #(
     // ------------------------------------------------------------------------
 
     reg [15:0] ack_carried;
+    reg [15:0] received_carried;
+    reg [9:0]  credit_carried;
     reg        ack_repeat;
     reg [7:0]  ack_wait;
     reg        replay_pending;
 
-    wire ack_pending = open && (executed != ack_carried || ack_repeat);
+    // A rise of the credit is owed only while the peer may hold back a
+    // largest WRITE for want of it.
+    wire credit_owed = credit > credit_carried && credit_carried < CREDIT_LOW;
+    wire ack_pending = open && (executed != ack_carried || received != received_carried ||
+                                credit_owed || ack_repeat);
     wire ack_due     = ack_pending && ack_wait >= ACK_US * US_CYCLES;
 
     // Stamps are in microseconds and wrap at 256 us. The oldest frame is
@@ -228,7 +239,7 @@ module shell_rgmii_transmit #(
 
     wire consume = state == T_SEND && tx_ready;
     wire finish  = consume && word == length + 8'd1;
-    wire carry   = state == T_LOAD2 && !sending_sync;
+    wire carry   = state == T_LOAD2 && !sending_sync && tx_active;
 
     // ------------------------------------------------------------------------
     // Pointers
@@ -243,21 +254,23 @@ module shell_rgmii_transmit #(
 
     always @(posedge clk) begin
         if (!rst_n || clear) begin
-            alloc_seq      <= 16'd0;
-            alloc_addr     <= 10'd0;
-            executed       <= 16'd0;
-            send_seq       <= 16'd0;
-            send_addr      <= 10'd0;
-            sent_high      <= 16'd0;
-            ack_seq        <= 16'd0;
-            ack_addr       <= 10'd0;
-            ack_target     <= 16'd0;
-            used_words     <= 11'd0;
-            ack_carried    <= 16'd0;
-            ack_repeat     <= 1'b0;
-            ack_wait       <= 8'd0;
-            replay_pending <= 1'b0;
-            replay_event   <= 1'b0;
+            alloc_seq        <= 16'd0;
+            alloc_addr       <= 10'd0;
+            executed         <= 16'd0;
+            send_seq         <= 16'd0;
+            send_addr        <= 10'd0;
+            sent_high        <= 16'd0;
+            ack_seq          <= 16'd0;
+            ack_addr         <= 10'd0;
+            ack_target       <= 16'd0;
+            used_words       <= 11'd0;
+            ack_carried      <= 16'd0;
+            received_carried <= 16'd0;
+            credit_carried   <= 10'd512;
+            ack_repeat       <= 1'b0;
+            ack_wait         <= 8'd0;
+            replay_pending   <= 1'b0;
+            replay_event     <= 1'b0;
         end else begin
             replay_event <= 1'b0;
 
@@ -306,14 +319,17 @@ module shell_rgmii_transmit #(
                 end
             end
 
-            // acknowledge carried by each frame
+            // Acknowledge, received number and credit are carried together,
+            // and the ACK delay runs from the first change after a start.
             if (carry) begin
-                ack_carried <= executed;
-                ack_repeat  <= 1'b0;
+                ack_carried      <= executed;
+                received_carried <= received;
+                credit_carried   <= credit;
+                ack_repeat       <= 1'b0;
             end else if (ack_again || (state != T_IDLE && !tx_active)) begin
                 ack_repeat <= 1'b1;
             end
-            if (!ack_pending) begin
+            if (carry || !ack_pending) begin
                 ack_wait <= 8'd0;
             end else if (ack_wait != 8'hFF) begin
                 ack_wait <= ack_wait + 8'd1;
@@ -333,7 +349,16 @@ module shell_rgmii_transmit #(
     wire [63:0] sync_word0 = {8'd0, sync_last_session, sync_last_executed[7:0],
                               sync_last_executed[15:8], 16'd0, OP_SYNC, 4'd0, sync_session};
     wire [63:0] sync_word1 = {48'd0, sync_last_issued[7:0], sync_last_issued[15:8]};
-    wire [63:0] next_word  = from_ram ? ram_data : sending_sync ? sync_word1 : 64'd0;
+
+    // Header bytes 8 to 15 of a reply or ACK: received number, credit, two
+    // zero bytes and the stored length, in place of the operation's address.
+    wire [15:0] length_field = from_ram ? ram_data[63:48] : 16'd0;
+    wire [63:0] report_word  = {length_field, 16'd0, credit_carried[7:0], 6'd0, credit_carried[9:8],
+                                received_carried[7:0], received_carried[15:8]};
+
+    wire [63:0] next_word  = sending_sync ? sync_word1 :
+                             word == 8'd1 ? report_word :
+                             from_ram     ? ram_data : 64'd0;
 
     wire [63:0] patched = {newer[63:48], executed[7:0], executed[15:8], newer[31:16],
                            head_byte, session};

@@ -3,21 +3,24 @@
 # ----------------------------------------------------------------------------
 # A run passes only when its log holds the pass line and no ERROR line. The
 # planted runs must fail on their own check: the bench expects a DECERR reply
-# as SLVERR, and a copy of the transmitter acknowledges operations when their
-# replies are reserved, before execution.
+# as SLVERR, a copy of the transmitter acknowledges operations when their
+# replies are reserved, before execution, and two copies of the executor
+# issue an operation past an overlapping one of the other kind or hold it
+# behind any one on its page.
 
 FRAMING_DIR   := $(BUILD)/unit/framing
 FRAMING_BENCH := tb/prims/BB.v tb/prims/IDDRX1F.v tb/prims/ODDRX1F.v \
                  $(FRAMING_FILES) rtl/shell/shell_rgmii_port.v \
-                 tb/unit/framing/mac_standin.v tb/unit/framing/tb_link_memory.v \
+                 tb/unit/framing/mac_standin.v tb/unit/common/tb_axi_memory.v \
                  tb/unit/framing/tb_rgmii_framing.v
 
 FRAMING_PASS = grep -q '^tb_rgmii_framing: PASSED$$' $(1) && ! grep -q '^ERROR' $(1)
 
 .PHONY: unit-framing unit-framing-lint unit-framing-icarus unit-framing-verilator \
-        unit-framing-planted
+        unit-framing-planted unit-framing-faults
 
-unit-framing: unit-framing-lint unit-framing-icarus unit-framing-verilator unit-framing-planted
+unit-framing: unit-framing-lint unit-framing-icarus unit-framing-verilator unit-framing-planted \
+              unit-framing-faults
 
 unit-framing-lint:
 	verilator --lint-only -Wall --top-module shell_rgmii_framing $(FRAMING_FILES)
@@ -52,4 +55,41 @@ unit-framing-planted: unit-framing-icarus
 	-vvp -n $(FRAMING_DIR)/early_ack/tb.vvp > $(FRAMING_DIR)/early_ack/planted.log 2>&1
 	grep -q '^tb_rgmii_framing: FAILED' $(FRAMING_DIR)/early_ack/planted.log
 	grep -q 'acknowledged before its response' $(FRAMING_DIR)/early_ack/planted.log
-	@echo "unit-framing-planted: both planted errors caught"
+	mkdir -p $(FRAMING_DIR)/range_free $(FRAMING_DIR)/page_wait
+	sed "s/!range_busy/1'b1/" rtl/shell/shell_rgmii_executor.v > $(FRAMING_DIR)/range_free/shell_rgmii_executor.v
+	sed "s/{1'b0, entry_first\[k\]} < op_end && {1'b0, op_first} < entry_end\[k\]/1'b1/" \
+	    rtl/shell/shell_rgmii_executor.v > $(FRAMING_DIR)/page_wait/shell_rgmii_executor.v
+	for plant in range_free page_wait; do \
+	    ! cmp -s rtl/shell/shell_rgmii_executor.v $(FRAMING_DIR)/$$plant/shell_rgmii_executor.v || exit 1; \
+	    iverilog -g2012 -Wno-timescale -s tb_rgmii_framing -o $(FRAMING_DIR)/$$plant/tb.vvp \
+	        $(subst rtl/shell/shell_rgmii_executor.v,$(FRAMING_DIR)/$$plant/shell_rgmii_executor.v,$(FRAMING_BENCH)) || exit 1; \
+	    vvp -n $(FRAMING_DIR)/$$plant/tb.vvp > $(FRAMING_DIR)/$$plant/planted.log 2>&1; \
+	    grep -q '^tb_rgmii_framing: FAILED' $(FRAMING_DIR)/$$plant/planted.log || exit 1; \
+	done
+	grep -q 'overlapping write is unanswered' $(FRAMING_DIR)/range_free/planted.log
+	grep -q 'READ overlapping an unanswered WRITE was issued' $(FRAMING_DIR)/range_free/planted.log
+	grep -q 'READ disjoint from an unanswered WRITE on its page did not run beside it' $(FRAMING_DIR)/page_wait/planted.log
+	@echo "unit-framing-planted: all four planted errors caught"
+
+# Two faults planted in copies of the RTL must each fail the bench on its own
+# check: a credit taken from the room of the last frame received, which lags
+# that frame's reservation, and an ACK owed for every rise of the credit.
+unit-framing-faults:
+	mkdir -p $(FRAMING_DIR)/stale_credit $(FRAMING_DIR)/every_rise
+	sed 's/\.credit                (rx_free)/.credit                (rx_room)/' \
+	    rtl/shell/shell_rgmii_framing.v > $(FRAMING_DIR)/stale_credit/shell_rgmii_framing.v
+	! cmp -s rtl/shell/shell_rgmii_framing.v $(FRAMING_DIR)/stale_credit/shell_rgmii_framing.v
+	iverilog -g2012 -Wno-timescale -s tb_rgmii_framing -o $(FRAMING_DIR)/stale_credit/tb.vvp \
+	    $(subst rtl/shell/shell_rgmii_framing.v,$(FRAMING_DIR)/stale_credit/shell_rgmii_framing.v,$(FRAMING_BENCH))
+	-vvp -n $(FRAMING_DIR)/stale_credit/tb.vvp > $(FRAMING_DIR)/stale_credit/planted.log 2>&1
+	grep -q '^tb_rgmii_framing: FAILED' $(FRAMING_DIR)/stale_credit/planted.log
+	grep -q 'credit does not match the receive buffer' $(FRAMING_DIR)/stale_credit/planted.log
+	sed 's/credit > credit_carried && credit_carried < CREDIT_LOW/credit > credit_carried/' \
+	    rtl/shell/shell_rgmii_transmit.v > $(FRAMING_DIR)/every_rise/shell_rgmii_transmit.v
+	! cmp -s rtl/shell/shell_rgmii_transmit.v $(FRAMING_DIR)/every_rise/shell_rgmii_transmit.v
+	iverilog -g2012 -Wno-timescale -s tb_rgmii_framing -o $(FRAMING_DIR)/every_rise/tb.vvp \
+	    $(subst rtl/shell/shell_rgmii_transmit.v,$(FRAMING_DIR)/every_rise/shell_rgmii_transmit.v,$(FRAMING_BENCH))
+	-vvp -n $(FRAMING_DIR)/every_rise/tb.vvp > $(FRAMING_DIR)/every_rise/planted.log 2>&1
+	grep -q '^tb_rgmii_framing: FAILED' $(FRAMING_DIR)/every_rise/planted.log
+	grep -q 'ACK sent for a credit rise above the threshold' $(FRAMING_DIR)/every_rise/planted.log
+	@echo "unit-framing-faults: both planted faults caught"

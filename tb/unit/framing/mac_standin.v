@@ -73,6 +73,7 @@ module shell_rgmii_mac (
 
     localparam RX_BYTES  = 65536;
     localparam RX_FRAMES = 256;
+    localparam RX_DONE   = 4096;
 
     reg [7:0] rx_mem [0:RX_BYTES-1];
     integer   rx_frame_len  [0:RX_FRAMES-1];
@@ -86,6 +87,10 @@ module shell_rgmii_mac (
     integer   rx_gap;
     reg [63:0] rx_word;
     integer   b;
+
+    // time at which the last word of queued frame n was handed over, by n
+    // modulo RX_DONE, 0 until then
+    integer   rx_done_ns [0:RX_DONE-1];
 
     initial begin
         rx_put_ptr   = 0;
@@ -110,6 +115,7 @@ module shell_rgmii_mac (
         begin
             rx_frame_len[rx_tail % RX_FRAMES]  = rx_put_ptr - rx_put_start;
             rx_frame_good[rx_tail % RX_FRAMES] = good;
+            rx_done_ns[rx_tail % RX_DONE]      = 0;
             rx_tail      = rx_tail + 1;
             rx_put_start = rx_put_ptr;
         end
@@ -159,6 +165,7 @@ module shell_rgmii_mac (
                     rx_bytes   <= rx_frame_len[rx_head % RX_FRAMES] - rx_pos;
                     rx_last    <= 1'b1;
                     rx_good    <= rx_frame_good[rx_head % RX_FRAMES];
+                    rx_done_ns[rx_head % RX_DONE] = $time;
                     rx_get_ptr = rx_get_ptr + rx_frame_len[rx_head % RX_FRAMES] - rx_pos;
                     rx_head    = rx_head + 1;
                     rx_pos     = 0;
@@ -189,6 +196,8 @@ module shell_rgmii_mac (
     integer   tx_head;
     integer   tx_tail;
     reg       tx_in_frame;
+    reg       tx_offered;
+    integer   tx_offer_ns;
     reg       tx_ready_q;
     integer   tx_gaps;
     integer   tx_cut;
@@ -199,21 +208,29 @@ module shell_rgmii_mac (
         tx_head     = 0;
         tx_tail     = 0;
         tx_in_frame = 1'b0;
+        tx_offered  = 1'b0;
+        tx_offer_ns = 0;
         tx_gaps     = 0;
         tx_cut      = 0;
     end
 
     // A frame whose words are not back to back would run the real MAC's
-    // FIFO dry, so every gap with tx_ready high is counted.
+    // FIFO dry, so every gap with tx_ready high is counted. A frame's time
+    // is the cycle in which its first word is offered, whatever tx_ready.
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             tx_ready     <= 1'b0;
             tx_underruns <= 16'd0;
             tx_ready_q   = 1'b0;
         end else begin
+            if (tx_on && tx_valid && !tx_in_frame && !tx_offered) begin
+                tx_offered  = 1'b1;
+                tx_offer_ns = $time;
+            end
             if (!tx_on) begin
                 if (tx_in_frame) tx_cut = tx_cut + 1;
                 tx_in_frame = 1'b0;
+                tx_offered  = 1'b0;
                 tx_put_ptr  = tx_start;
             end else if (tx_valid && tx_ready) begin
                 for (b = 0; b < 8; b = b + 1) begin
@@ -223,7 +240,7 @@ module shell_rgmii_mac (
                     end
                 end
                 if (tx_bytes != 4'd8 && !tx_last) tx_gaps = tx_gaps + 1;
-                if (!tx_in_frame) tx_frame_time[tx_tail % TX_FRAMES] = $time;
+                if (!tx_in_frame) tx_frame_time[tx_tail % TX_FRAMES] = tx_offer_ns;
                 tx_in_frame = 1'b1;
                 if (tx_last) begin
                     tx_frame_start[tx_tail % TX_FRAMES] = tx_start;
@@ -231,6 +248,7 @@ module shell_rgmii_mac (
                     tx_tail     = tx_tail + 1;
                     tx_start    = tx_put_ptr;
                     tx_in_frame = 1'b0;
+                    tx_offered  = 1'b0;
                 end
             end else if (tx_in_frame && tx_ready && !tx_valid) begin
                 tx_gaps      = tx_gaps + 1;

@@ -140,7 +140,7 @@ module tb_rgmii_framing;
     always @(posedge clk) down_pipe <= {down_pipe[2:0], !port_link_up};
     wire decoupled = down_pipe[3] || !port_link_up && down_pipe[2] || host_decouple;
 
-    tb_link_memory u_mem (
+    tb_axi_memory #(.PENDING(16), .TENANT_PORT(1)) u_mem (
         .clk       (clk),
         .rst_n     (rst_n),
         .decoupled (decoupled),
@@ -207,7 +207,10 @@ module tb_rgmii_framing;
     reg  [15:0] p_acked;
     reg  [15:0] p_rx_expected;
     reg         p_ack_owed;
-    integer     p_progress_ns;
+    reg  [15:0] p_received;
+    integer     p_credit;
+    reg  [15:0] p_issue;
+    reg  [15:0] p_write_seq;
 
     // operations of the current session, by sequence number
     reg  [1:0]  op_kind   [0:OPS-1];
@@ -218,10 +221,13 @@ module tb_rgmii_framing;
     reg  [3:0]  op_status [0:OPS-1];
     reg         op_replied[0:OPS-1];
     integer     op_first_ns [0:OPS-1];
+    integer     op_copy     [0:OPS-1];   // receive queue number of the first good copy
+    integer     op_freed_ns [0:OPS-1];   // AR handshake or last W beat, 0 before
 
-    // frames kept for replay, with their bytes
+    // frames kept for replay, with their bytes and last send
     reg  [7:0]  kept_byte [0:64*1100-1];
     integer     kept_len  [0:63];
+    integer     kept_sent_ns [0:63];
 
     // shadow of the tenant memory, 8-byte words, with words of unknown value
     reg  [63:0] shadow  [0:8191];
@@ -233,6 +239,7 @@ module tb_rgmii_framing;
     reg         bad_next_op;
     reg         lose_acks;
     reg         peer_replay_on;
+    reg         peer_ignore_credit;
     integer     peer_window;
 
     // observations
@@ -262,13 +269,17 @@ module tb_rgmii_framing;
         p_acked       = 16'd0;
         p_rx_expected = 16'd0;
         p_ack_owed    = 1'b0;
-        p_progress_ns = 0;
+        p_received    = 16'd0;
+        p_credit      = 512;
+        p_issue       = 16'd0;
+        p_write_seq   = 16'd0;
         auto_sync_ack = 1'b1;
         lose_next_op  = 1'b0;
         bad_next_op   = 1'b0;
         lose_acks     = 1'b0;
         peer_replay_on = 1'b1;
-        peer_window   = 4096;
+        peer_ignore_credit = 1'b0;
+        peer_window   = 8192;
         syncs_seen    = 0;
         replies_seen  = 0;
         reply_duplicates   = 0;
@@ -327,6 +338,8 @@ module tb_rgmii_framing;
             kept_byte[base + 19] = p_rx_expected[7:0];
             for (n = 0; n < kept_len[seq % 64]; n = n + 1) u_port.u_mac.rx_put(kept_byte[base + n]);
             u_port.u_mac.rx_end(good);
+            kept_sent_ns[seq % 64] = $time;
+            if (good && op_copy[seq % OPS] < 0) op_copy[seq % OPS] = u_port.u_mac.rx_tail - 1;
             p_ack_owed = 1'b0;
         end
     endtask
@@ -384,15 +397,38 @@ module tb_rgmii_framing;
         end
     endfunction
 
-    // Receive buffer space of the operations not yet acknowledged
-    function integer stored_bytes;
+    // Replay buffer bytes of the operations not yet acknowledged
+    function integer kept_bytes;
         input dummy;
         integer s;
         begin
-            stored_bytes = 0;
+            kept_bytes = 0;
             for (s = p_acked; s != p_tx_seq; s = (s + 1) % 65536) begin
-                stored_bytes = stored_bytes + 16;
-                if (op_kind[s % OPS] == 2'd2 && op_status[s % OPS] != 4'd3) stored_bytes = stored_bytes + op_length[s % OPS];
+                kept_bytes = kept_bytes + 16;
+                if (op_kind[s % OPS] == 2'd2 && op_status[s % OPS] != 4'd3) kept_bytes = kept_bytes + op_length[s % OPS];
+            end
+        end
+    endfunction
+
+    // Receive buffer words of an operation, as the FPGA reserves them
+    function integer buffer_words;
+        input integer s;
+        begin
+            if (op_kind[s % OPS] == 2'd2 && op_status[s % OPS] != 4'd3) buffer_words = 2 + op_length[s % OPS] / 8;
+            else                                                         buffer_words = 2;
+        end
+    endfunction
+
+    // Words that the peer charges against the credit for the frames sent
+    // after the latest received number. Every WRITE counts its length.
+    function integer credit_words;
+        input dummy;
+        integer s;
+        begin
+            credit_words = 0;
+            for (s = p_received; s != p_tx_seq; s = (s + 1) % 65536) begin
+                credit_words = credit_words + 2;
+                if (op_kind[s % OPS] == 2'd2) credit_words = credit_words + op_length[s % OPS] / 8;
             end
         end
     endfunction
@@ -415,7 +451,10 @@ module tb_rgmii_framing;
         begin
             cost = 16 + (is_write ? (mismatch ? length - 8 : length) : 0);
             if (cost > 1040) cost = 16;
-            while (!p_can_send || (p_tx_seq - p_acked) >= 16'd32 || stored_bytes(0) + cost > peer_window) @(posedge clk);
+            while (!p_can_send || (p_tx_seq - p_acked) >= 16'd32 || kept_bytes(0) + cost > peer_window ||
+                   (!peer_ignore_credit && credit_words(0) + 2 + (is_write ? length / 8 : 0) > p_credit)) begin
+                @(posedge clk);
+            end
             slot = p_tx_seq % OPS;
             op_kind[slot]    = is_write ? 2'd2 : 2'd1;
             op_addr[slot]    = addr;
@@ -425,6 +464,8 @@ module tb_rgmii_framing;
             op_status[slot]  = expect_status(is_write, addr, length, mismatch);
             op_replied[slot] = 1'b0;
             op_first_ns[slot] = 0;
+            op_copy[slot]     = -1;
+            op_freed_ns[slot] = 0;
             base = (p_tx_seq % 64) * 1100;
             for (n = 0; n < 14; n = n + 1) kept_byte[base + n] = 8'h00;
             kept_byte[base + 0]  = 8'h02;
@@ -455,9 +496,9 @@ module tb_rgmii_framing;
                 kept_byte[base + kept_len[p_tx_seq % 64]] = 8'h00;
                 kept_len[p_tx_seq % 64] = kept_len[p_tx_seq % 64] + 1;
             end
-            if (p_tx_seq == p_acked) p_progress_ns = $time;
             if (lose_next_op) begin
                 lose_next_op = 1'b0;
+                kept_sent_ns[p_tx_seq % 64] = $time;
             end else begin
                 send_kept(p_tx_seq, !bad_next_op);
                 bad_next_op = 1'b0;
@@ -478,18 +519,17 @@ module tb_rgmii_framing;
         end
     end
 
-    // The peer resends every kept frame 64 us after the oldest one's last
-    // send or the last acknowledge progress.
+    // The peer's timer covers only frames that the received number does
+    // not cover. It resends from the oldest of them 64 us after its last
+    // send, with every later frame.
     integer resend;
     always @(posedge clk) begin
-        if (!p_open || p_acked == p_tx_seq || !peer_replay_on) begin
-            p_progress_ns = $time;
-        end else if ($time - p_progress_ns >= 64000) begin
+        if (p_open && p_received != p_tx_seq && peer_replay_on &&
+            $time - kept_sent_ns[p_received % 64] >= 64000) begin
             peer_replays = peer_replays + 1;
-            for (resend = p_acked; resend != p_tx_seq; resend = (resend + 1) % 65536) begin
+            for (resend = p_received; resend != p_tx_seq; resend = (resend + 1) % 65536) begin
                 send_kept(resend, 1'b1);
             end
-            p_progress_ns = $time;
         end
     end
 
@@ -507,12 +547,121 @@ module tb_rgmii_framing;
     reg  [15:0] f_ack;
     reg  [7:0]  f_tag;
     reg  [7:0]  f_stream;
+    reg  [15:0] f_received;
+    reg  [15:0] f_credit;
     reg  [47:0] f_addr;
     reg  [15:0] f_length;
     integer     slot;
     integer     w;
     integer     n;
     reg  [63:0] word;
+    integer     last_ack_ns;
+
+    // reports of the open session, in the order the frames started
+    localparam LOG = 256;
+    integer     fr_count;
+    integer     fr_start_ns [0:LOG-1];
+    reg  [3:0]  fr_opcode   [0:LOG-1];
+    reg  [15:0] fr_received [0:LOG-1];
+    reg  [15:0] fr_credit   [0:LOG-1];
+
+    integer     reports_checked;
+
+    initial begin
+        fr_count        = 0;
+        last_ack_ns     = 0;
+        reports_checked = 0;
+    end
+
+    // ------------------------------------------------------------------------
+    // Received number and credit
+    // ------------------------------------------------------------------------
+
+    // Operations leave the receive buffer in sequence order, so each burst
+    // belongs to the next operation that passed the checks. A READ frees its
+    // words at the AR handshake and a WRITE at its last W beat.
+    task take_issue;
+        input is_write;
+        begin
+            while (p_issue < p_tx_seq && op_status[p_issue % OPS] == 4'd3) p_issue = p_issue + 16'd1;
+            if (p_issue >= p_tx_seq || op_kind[p_issue % OPS] != (is_write ? 2'd2 : 2'd1)) begin
+                fail("burst does not belong to the next operation in sequence");
+            end else if (is_write) begin
+                p_write_seq = p_issue;
+            end else begin
+                op_freed_ns[p_issue % OPS] = $time;
+            end
+            p_issue = p_issue + 16'd1;
+        end
+    endtask
+
+    always @(posedge clk) begin
+        if (p_open && !decoupled) begin
+            if (arvalid && arready) take_issue(1'b0);
+            if (awvalid && awready) take_issue(1'b1);
+            if (wvalid && wready && wlast) op_freed_ns[p_write_seq % OPS] = $time;
+        end
+    end
+
+    // The report of a frame is taken in the cycle before its first word is
+    // offered. Frees up to 100 ns before the offer must be in its credit,
+    // and none after it. An operation with status 3 is freed at some point
+    // between the operation before it and the next one issued.
+    task check_report;
+        integer s;
+        integer f;
+        integer low;
+        integer high;
+        integer words;
+        integer done_ns;
+        reg     found;
+        begin
+            if (f_byte[26] != 8'd0 || f_byte[27] != 8'd0) fail("header bytes 12 and 13 of a report are not 0");
+            if (f_credit > 16'd512) fail("credit above 512 words");
+            if (f_received - p_received > p_tx_seq - p_received) begin
+                $display("  received %0d, latest %0d, sent %0d", f_received, p_received, p_tx_seq);
+                fail("received number moved back or past the frames sent");
+            end else begin
+                if (f_received != p_received) begin
+                    s = (f_received - 16'd1) % OPS;
+                    done_ns = op_copy[s] < 0 ? 0 : u_port.u_mac.rx_done_ns[op_copy[s] % 4096];
+                    if (done_ns == 0 || done_ns > f_start_ns) fail("received number counts a frame not yet delivered");
+                end
+                low  = 0;
+                high = 0;
+                for (s = 0; s < f_received; s = s + 1) begin
+                    if (op_status[s % OPS] != 4'd3 && op_freed_ns[s % OPS] != 0) begin
+                        if (op_freed_ns[s % OPS] <= f_start_ns - 100) low = s + 1;
+                        if (op_freed_ns[s % OPS] <= f_start_ns) high = s + 1;
+                    end
+                end
+                while (high < f_received && op_status[high % OPS] == 4'd3) high = high + 1;
+                words = 0;
+                for (s = high; s < f_received; s = s + 1) words = words + buffer_words(s);
+                found = 512 - words == f_credit;
+                for (f = high - 1; f >= low; f = f - 1) begin
+                    words = words + buffer_words(f);
+                    if (512 - words == f_credit) found = 1'b1;
+                end
+                if (!found) begin
+                    $display("  received %0d credit %0d, freed %0d to %0d operations", f_received, f_credit, low, high);
+                    fail("credit does not match the receive buffer");
+                end
+                p_received = f_received;
+                p_credit   = f_credit;
+            end
+            fr_start_ns[fr_count % LOG] = f_start_ns;
+            fr_opcode[fr_count % LOG]   = f_opcode;
+            fr_received[fr_count % LOG] = f_received;
+            fr_credit[fr_count % LOG]   = f_credit;
+            fr_count = fr_count + 1;
+            reports_checked = reports_checked + 1;
+            if (f_opcode == 4'd0) begin
+                if (last_ack_ns != 0 && f_start_ns - last_ack_ns < 1000) fail("ACK frames less than 1.0 us apart");
+                last_ack_ns = f_start_ns;
+            end
+        end
+    endtask
 
     // Settle the operations of the session that a SYNC reports on: those
     // before next ran, those from issued on never did.
@@ -556,7 +705,9 @@ module tb_rgmii_framing;
             f_ack     = {f_byte[18], f_byte[19]};
             f_tag     = f_byte[20];
             f_stream  = f_byte[21];
-            f_addr    = {f_byte[22], f_byte[23], f_byte[24], f_byte[25], f_byte[26], f_byte[27]};
+            f_received = {f_byte[22], f_byte[23]};
+            f_credit  = {f_byte[24], f_byte[25]};
+            f_addr    = op_addr[f_seq % OPS];
             f_length  = {f_byte[28], f_byte[29]};
             if (f_opcode == 4'd5) begin
                 sync_ns[syncs_seen % 8] = $time;
@@ -575,6 +726,10 @@ module tb_rgmii_framing;
                     p_acked       = 16'd0;
                     p_rx_expected = 16'd0;
                     p_ack_owed    = 1'b0;
+                    p_received    = 16'd0;
+                    p_credit      = 512;
+                    p_issue       = 16'd0;
+                    last_ack_ns   = 0;
                     send_control(f_session, 4'd6, 16'd0);
                 end
             end else if (f_opcode == 4'd0 || f_opcode == 4'd3 || f_opcode == 4'd4) begin
@@ -586,8 +741,8 @@ module tb_rgmii_framing;
                         ack_start_ns = f_start_ns;
                     end
                     if (f_opcode == 4'd0 && (f_seq != 0 || f_len != 30)) fail("ACK frame with a sequence or data");
+                    check_report;
                     if (f_ack - p_acked <= p_tx_seq - p_acked) begin
-                        if (f_ack != p_acked) p_progress_ns = $time;
                         p_acked = f_ack;
                     end else begin
                         fail("acknowledge beyond the operations sent");
@@ -606,8 +761,7 @@ module tb_rgmii_framing;
                             replies_seen  = replies_seen + 1;
                             op_replied[slot] = 1'b1;
                             if (f_opcode != op_kind[slot] + 2) fail("reply code does not match the operation");
-                            if (f_tag != op_tag[slot] || f_stream != op_stream[slot] ||
-                                f_addr != op_addr[slot] || f_length != op_length[slot]) begin
+                            if (f_tag != op_tag[slot] || f_stream != op_stream[slot] || f_length != op_length[slot]) begin
                                 fail("reply fields differ from the request");
                             end
                             if (f_status != op_status[slot]) begin
@@ -692,6 +846,60 @@ module tb_rgmii_framing;
         end
     endtask
 
+    function integer acks_since;
+        input integer first;
+        integer k;
+        begin
+            acks_since = 0;
+            for (k = first; k < fr_count; k = k + 1) begin
+                if (fr_opcode[k % LOG] == 4'd0) acks_since = acks_since + 1;
+            end
+        end
+    endfunction
+
+    // With every response held, only a new received number can be owed, so
+    // each logged frame from first on must be an ACK that reports one, and
+    // must start 1.0 to 1.2 us after the oldest frame that it newly covers
+    // was taken, with a few cycles for the hand-over.
+    task check_ack_delays;
+        input integer first;
+        input integer received_before;
+        integer k;
+        integer r;
+        integer taken_ns;
+        begin
+            r = received_before;
+            for (k = first; k < fr_count; k = k + 1) begin
+                if (fr_opcode[k % LOG] != 4'd0) begin
+                    fail("reply sent while every response is held");
+                end else if (fr_received[k % LOG] == r) begin
+                    fail("ACK sent with nothing owed");
+                end else begin
+                    taken_ns = u_port.u_mac.rx_done_ns[op_copy[r % OPS] % 4096];
+                    if (fr_start_ns[k % LOG] - taken_ns < 1000 || fr_start_ns[k % LOG] - taken_ns > 1300) begin
+                        $display("  ACK reporting %0d started %0d ns after frame %0d arrived",
+                                 fr_received[k % LOG], fr_start_ns[k % LOG] - taken_ns, r);
+                        fail("ACK does not start 1.0 to 1.2 us after the first change it carries");
+                    end
+                    r = fr_received[k % LOG];
+                end
+            end
+        end
+    endtask
+
+    task wait_delivered;
+        input [15:0] seq;
+        integer t;
+        begin
+            t = 0;
+            while ((op_copy[seq % OPS] < 0 || u_port.u_mac.rx_done_ns[op_copy[seq % OPS] % 4096] == 0) && t < 5000) begin
+                @(posedge clk);
+                t = t + 1;
+            end
+            if (t == 5000) fail("frame not delivered within 100 us");
+        end
+    endtask
+
     task step;
         input [8*48-1:0] name;
         begin
@@ -755,6 +963,40 @@ module tb_rgmii_framing;
         wait_replies(2000);
         check_bursts;
         if (u_mem.peak < 3) fail("fewer than three operations were in execution at once");
+
+        // --------------------------------------------------------------------
+        // Responses are held, so an operation that issues runs beside every
+        // earlier one. Ranges that only touch at a word boundary are disjoint.
+        step("READ and WRITE on one page, by byte range");
+        u_mem.hold_responses = 1'b1;
+        mark  = u_mem.reads;
+        mark2 = u_mem.writes;
+        send_op(1, 48'hA000, 256, 8'hC1, 8'h10, 0);
+        send_op(0, 48'hA100, 256, 8'hC2, 8'h10, 0);
+        wait_us(20);
+        if (u_mem.writes != mark2 + 1 || u_mem.reads != mark + 1)
+            fail("READ disjoint from an unanswered WRITE on its page did not run beside it");
+        send_op(0, 48'hA0F8, 16, 8'hC3, 8'h10, 0);
+        wait_us(20);
+        if (u_mem.reads > mark + 1) fail("READ overlapping an unanswered WRITE was issued");
+        u_mem.hold_responses = 1'b0;
+        wait_replies(200);
+        if (u_mem.reads != mark + 2) fail("READ overlapping a WRITE did not run after its response");
+        u_mem.hold_responses = 1'b1;
+        mark  = u_mem.reads;
+        mark2 = u_mem.writes;
+        send_op(0, 48'hA200, 256, 8'hC4, 8'h10, 0);
+        send_op(1, 48'hA300, 64, 8'hC5, 8'h10, 0);
+        wait_us(20);
+        if (u_mem.reads != mark + 1 || u_mem.writes != mark2 + 1)
+            fail("WRITE disjoint from an unanswered READ on its page did not run beside it");
+        send_op(1, 48'hA2F8, 8, 8'hC6, 8'h10, 0);
+        wait_us(20);
+        if (u_mem.writes > mark2 + 1) fail("WRITE overlapping an unanswered READ was issued");
+        u_mem.hold_responses = 1'b0;
+        wait_replies(200);
+        if (u_mem.writes != mark2 + 2) fail("WRITE overlapping a READ did not run after its response");
+        check_bursts;
 
         // --------------------------------------------------------------------
         step("status codes");
@@ -848,6 +1090,110 @@ module tb_rgmii_framing;
         u_mem.hold_responses = 1'b0;
         wait_replies(200);
         if (p_acked != seq_mark + 1) fail("operation not acknowledged after its response");
+
+        // --------------------------------------------------------------------
+        // Responses are held, so no reply is ready and every report goes out
+        // in an ACK. Each READ is issued at once, and the credit stays above
+        // the threshold.
+        step("received number and ACK spacing");
+        u_port.u_mac.tx_ready_percent = 100;
+        u_mem.hold_responses = 1'b1;
+        wait_us(5);
+        seq_mark = p_tx_seq;
+        mark = fr_count;
+        for (i = 0; i < 6; i = i + 1) send_op(0, 48'h4C00 + i * 64, 64, 8'hD0 + i, 8'h0F, 0);
+        wait_us(10);
+        check_ack_delays(mark, seq_mark);
+        if (fr_count - mark < 2) fail("one ACK for six frames over more than 1 us");
+        if (p_received != seq_mark + 6) fail("received number does not cover six READs");
+        u_mem.hold_responses = 1'b0;
+        wait_replies(200);
+
+        // --------------------------------------------------------------------
+        step("credit rise above the threshold");
+        u_mem.ready_percent = 0;
+        u_mem.hold_responses = 1'b1;
+        wait_us(5);
+        seq_mark = p_tx_seq;
+        send_op(0, 48'hD000, 64, 8'hE0, 8'h11, 0);
+        wait_us(3);
+        if (p_received != seq_mark + 1 || p_credit != 510) fail("report of a READ that waits to issue");
+        mark = fr_count;
+        u_mem.ready_percent = 60;
+        wait_us(5);
+        if (op_freed_ns[seq_mark % OPS] == 0) fail("READ not issued");
+        if (acks_since(mark) != 0) fail("ACK sent for a credit rise above the threshold");
+        u_mem.hold_responses = 1'b0;
+        wait_replies(200);
+        if (p_credit != 512) fail("credit not 512 after the READ was issued");
+
+        // --------------------------------------------------------------------
+        // With AR and AW refused, three 1 KB WRITEs hold 390 words and leave
+        // 122, less than a fourth needs. The peer then ignores the credit
+        // once, and its timer sends the dropped frame again later.
+        step("credit below the threshold, frame beyond it");
+        u_mem.ready_percent = 0;
+        u_mem.hold_responses = 1'b1;
+        wait_us(5);
+        seq_mark = p_tx_seq;
+        for (i = 0; i < 3; i = i + 1) send_op(1, 48'hD000 + i * 4096, 1024, 8'hE1 + i, 8'h11, 0);
+        wait_delivered(seq_mark + 2);
+        wait_us(3);
+        if (p_received != seq_mark + 3 || p_credit != 122) fail("credit after three 1 KB WRITEs is not 122 words");
+        mark = dropped_frames;
+        mark2 = fr_count;
+        peer_ignore_credit = 1'b1;
+        send_op(1, 48'hC000, 1024, 8'hE4, 8'h11, 0);
+        peer_ignore_credit = 1'b0;
+        wait_delivered(seq_mark + 3);
+        wait_us(3);
+        if (dropped_frames != mark + 1) fail("frame beyond the credit not dropped and counted");
+        if (acks_since(mark2) != 1) fail("frame beyond the credit not answered by one ACK");
+        if (p_received != seq_mark + 3 || p_credit != 122) fail("report after a frame beyond the credit");
+        mark2 = fr_count;
+        u_mem.ready_percent = 100;
+        i = 0;
+        while (op_freed_ns[seq_mark % OPS] == 0 && i < 5000) begin
+            @(posedge clk);
+            i = i + 1;
+        end
+        drop_ns = op_freed_ns[seq_mark % OPS];
+        wait_us(8);
+        if (acks_since(mark2) != 1 || fr_opcode[mark2 % LOG] != 4'd0) begin
+            fail("credit rise below the threshold not answered by one ACK");
+        end else begin
+            if (fr_start_ns[mark2 % LOG] - drop_ns < 1000 || fr_start_ns[mark2 % LOG] - drop_ns > 1300) begin
+                $display("  ACK started %0d ns after the first WRITE left", fr_start_ns[mark2 % LOG] - drop_ns);
+                fail("ACK of a credit rise does not start 1.0 to 1.2 us after it");
+            end
+            if (fr_credit[mark2 % LOG] != 16'd252) fail("credit after the first WRITE left is not 252 words");
+            $display("  ACK %0d ns after the first WRITE left, credit %0d", fr_start_ns[mark2 % LOG] - drop_ns,
+                     fr_credit[mark2 % LOG]);
+        end
+        if (op_freed_ns[(seq_mark + 2) % OPS] == 0) fail("third WRITE did not leave the receive buffer");
+        u_mem.hold_responses = 1'b0;
+        u_mem.ready_percent = 60;
+        wait_replies(200);
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        step("a ready reply carries the report before an ACK");
+        u_mem.hold_responses = 1'b1;
+        u_mem.delay_max = 0;
+        wait_us(5);
+        seq_mark = p_tx_seq;
+        mark = fr_count;
+        send_op(0, 48'hD400, 64, 8'hE5, 8'h12, 0);
+        wait_delivered(seq_mark);
+        #300;
+        u_mem.hold_responses = 1'b0;
+        wait_us(4);
+        if (acks_since(mark) != 0) fail("ACK sent ahead of a ready reply");
+        if (fr_count == mark || fr_opcode[mark % LOG] != 4'd3 || fr_received[mark % LOG] != seq_mark + 1)
+            fail("reply does not carry the received number of its own READ");
+        u_mem.delay_max = 40;
+        u_port.u_mac.tx_ready_percent = 70;
+        wait_replies(200);
 
         // --------------------------------------------------------------------
         step("transmit hold");
@@ -995,6 +1341,7 @@ module tb_rgmii_framing;
                  bad_frames, dropped_frames, replays, peer_replays, reply_duplicates, old_session_frames);
         $display("ACK %0d ns after a duplicate, replay %0d ns after the first send, %0d operations at most in execution",
                  ack_start_ns_dup, reply_resent_ns, u_mem.peak);
+        $display("%0d reports of received number and credit checked", reports_checked);
         if (errors == 0) $display("tb_rgmii_framing: PASSED");
         else             $display("tb_rgmii_framing: FAILED, %0d errors", errors);
         $finish;

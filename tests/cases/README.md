@@ -52,16 +52,21 @@ The actions and arguments follow a few fixed patterns.
 
 The link actions are listed in the following table. A link case runs on
 link 0 at the top level, and its peer is the bench's RGMII peer. Case
-operation n is a 64-byte WRITE at page offset 0x100 n of the link's page, and
-an operation is executed at its B response on tenant port 0.
+operation n is a WRITE at page offset 0x100 n of the link's page, of 64 bytes
+unless its `length` argument gives another, and an operation is executed at
+its B response on tenant port 0.
 
 | Pattern | Meaning |
 |---|---|
-| `peer send op=<n> [session=<s>] seq=<q>` | the peer queues operation n, and the bench waits until its frame goes out with sequence number q, in session s when named |
+| `peer send op=<n> [session=<s>] seq=<q> [length=<b>]` | the peer queues operation n, and the bench waits until its frame goes out with sequence number q, in session s when named |
+| `peer queue op=<n> [length=<b>]` | the peer queues operation n, and the bench goes on without waiting for its frame |
+| `peer credit ignore` | the peer sends beyond the FPGA's credit until the case ends |
 | `fpga accept op=<n>` | the bench waits until the receive framing has taken the operation's frame |
 | `fpga execute op=<n>` | the bench waits for the operation's B response at port 0 |
 | `fpga hold execute`, `fpga release execute` | the bench stalls AR and AW of port 0 and later lets them go |
-| `link lose ack [seq=<q>]` | the peer loses every frame from the FPGA until `link up` or the end of the case, and with `seq` the bench waits until a lost frame carried acknowledge q |
+| `link lose ack [seq=<q>]` | the peer loses every frame from the FPGA until `link keep ack`, `link up` or the end of the case, and with `seq` the bench waits until a lost frame carried acknowledge q |
+| `link keep ack` | the peer takes the FPGA's frames again, without a drop |
+| `link corrupt frame op=<n>` | the operation's first frame goes out with a bad FCS |
 | `link hold frame op=<n>`, `link release frame op=<n>` | the operation's first frame is kept off the wire, and on release it is sent once with its own session and sequence number |
 | `link drop`, `link up` | the peer's receive clock stops until port 0 is decoupled and drained, then 20 us later runs again until the peer has answered a SYNC |
 | `fpga announce session=<s> last=<l> next=<q>` | the SYNC that the peer answered proposes session s and reports l as the last session opened and q as its first operation not executed |
@@ -72,6 +77,13 @@ an operation is executed at its B response on tenant port 0.
 | `expect: fpga drop frame session=<s>` | the released frame was of session s, DROPPED_FRAMES rose by exactly one, and the open session is unchanged |
 | `expect: fpga drop op=<n> replayed` | after the replay DROPPED_FRAMES rose, every FPGA frame of the session acknowledges the peer's next sequence number, and the operation ran once |
 | `expect: peer sends no frame with seq=<q> before an acknowledge` | the peer's window is set to q frames and one more operation is queued, which must not go out with sequence number q before an acknowledge reaches the peer |
+| `expect: fpga report received=<r> credit=<c>` | an FPGA frame of the session has reported received number r, and every one that did so far carried credit c |
+| `expect: fpga drop op=<n> no room` | once the operation's frame has reached the FPGA, DROPPED_FRAMES has risen since the case began, the FPGA still expects the frame's sequence number, and no FPGA frame reported it received |
+| `expect: fpga dropped frames=<k>` | DROPPED_FRAMES has risen by exactly k since the case began |
+| `expect: peer sends no frame with seq=<q> before credit=<c>` | the peer does not send sequence number q before an FPGA frame reports a received number of q or more with a credit of c or more |
+| `expect: fpga no report received=<r> before op=<n> accepted` | no FPGA frame reports a received number of r or more before the receive framing takes the operation's frame |
+| `expect: peer op=<n> open` | the peer has sent the operation and holds it, neither done nor failed |
+| `expect: peer resends no frame with seq=<q>` | the peer has sent sequence number q once, checked 70 us after that send, past the replay timeout |
 
 Session numbers in a link case count from the session that is open when the
 first operation is sent. That session has the number that the first `peer
@@ -80,16 +92,22 @@ send` names, or 0 when it names none, and each later session is one higher.
 Frames from the FPGA are recorded at the peer's receive pins, lost ones
 included. A hold of execute forces low, together, the AR and AW ready seen by
 the link and the AR and AW valid seen by the subsystem, at the subsystem
-boundary of port 0. A hold or loss line that follows a send, with only other
-sends or `fpga accept` or `fpga execute` steps between, is put in place before
-the first of those sends, so it catches the operation or the acknowledge
-that the steps name. The no-acknowledge and window expects are checked 10 us
-after their line and again when the case ends, after the holds and the loss
-are released and every operation of the peer has finished.
+boundary of port 0. A hold, loss or corrupt line that follows a send, with
+only other sends, `fpga accept` or `fpga execute` steps, or other such lines
+between, is put in place before the first of those sends, so it catches the
+operation or the acknowledge that the steps name. The no-acknowledge,
+window, credit and early-report expects are checked 10 us after their line,
+the resend expect 70 us after the frame's first send, and each again when
+the case ends, after the holds and the loss are released and every
+operation of the peer has finished. Frame times are those at which the peer
+took each frame.
 
 `make tb-models` runs every case on the bench of its level and passes only
 when each one passed. A line that its bench cannot run fails the case and
-is printed with the reason.
+is printed with the reason. Every bench reads a case through one reader,
+which fails a file of more than 128 lines, a line of more than 255
+characters, and a step, expect or level line of more than 16 words or with a
+word of more than 64 characters.
 
 At the top level a hold forces low, together, the ready seen by the sending
 unit and the valid seen by the receiving one, on their input ports inside
@@ -123,4 +141,5 @@ Files named `planted_model_<name>.txt` are copies of a case with one planted
 error. They are used only by `make tb-models-planted`, which also runs the
 unit cases with bench plants (`+plant=late`, `frame` or `nobusy`) and the
 link cases with top-level plants (`+plant=exec_late`, `nosettle`, `session`,
-`window` or `alias`), and fails unless each planted run fails.
+`window`, `alias`, `credit_kept`, `credit_ignore` or `resend`), and fails
+unless each planted run fails.
