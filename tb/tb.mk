@@ -22,7 +22,8 @@ TB_ICARUS       := iverilog -g2012 -Itb
 # Tests that fail and are listed as misses in the README's known issues. They
 # still run and print FAIL; a failure of any other test, a crash or a missing
 # closing line fails the target.
-TB_KNOWN_MISSES ?= token_share_bytes token_share_all_ports link_drop_midtraffic link_drop_steady
+TB_KNOWN_MISSES ?= token_share_bytes token_share_all_ports link_drop_midtraffic link_drop_steady \
+                   link_random_mix
 
 # A run passes only when the bench printed its closing line and every test
 # that failed is a listed miss. tb_verdict reads a log and the simulator's
@@ -72,7 +73,22 @@ TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_t
              trace_rearm:+trace_plant=stale trace_live_readback:+trace_plant=tear \
              fault_all_ports:+plant=handover pll_a_loss:+plant=pll_sync_repeat \
              pll_b_loss:+plant=pll_peer_restart token_share_all_ports:+plant=share_weight \
-             trace_translated:+trace_plant=inv
+             trace_translated:+trace_plant=inv full_load_rates:+plant=light_load \
+             full_load_rates:+plant=share_weight sdram_worst_patterns:+plant=spread_banks \
+             sdram_worst_patterns:+plant=meter_burst \
+             txc_reset_release:+plant=txc_hold_glitch txc_reset_release:+plant=tx_release_corrupt \
+             txc_reset_release:+plant=txc_release_late \
+             link_random_mix:+plant=mix_order host_read_status:+plant=read_error_missing \
+             mem_access:+plant=mem_read_close \
+             token_share_all_ports:+plant=share_shallow token_share_all_ports:+plant=share_lost_frame \
+             link_credit_ignored:+plant=credit_kept link_credit_ignored:+plant=credit_lost_frame
+
+# Each design assertion of the bench must fail on a violation planted in the
+# design by forcing its signals.
+TB_PLANTS += fault_all_ports:+plant=fq_same_entry reg_access:+plant=count_turn \
+             hit_miss:+plant=xbar_return hit_miss:+plant=xbar_staging \
+             inv_page_in_block:+plant=utlb_match hit_miss:+plant=lookup_key \
+             reg_access:+plant=ring_lap hit_miss:+plant=ring_reclaim
 
 .PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-models-planted tb-list tb-planted coverage
 
@@ -153,17 +169,17 @@ tb-list: $(TB_BUILD)/verilator/tb_top
 # when its bench printed its pass line; a line the bench cannot run, a missing
 # level line or a crash fails it, and the reason is printed.
 TB_CASE_BUILD   := $(BUILD)/unit/cases
-TB_CASE_VFLAGS  := --binary --timing -j 2 -Wno-fatal -Wno-INITIALDLY -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC
+TB_CASE_VFLAGS  := --binary --timing -j 2 -Wno-fatal -Wno-INITIALDLY -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Itb
 TB_CASE_PORT    := $(TB_CASE_BUILD)/port/tb_port_cases
 TB_CASE_L2TLB   := $(TB_CASE_BUILD)/l2tlb/tb_l2tlb_cases
 
-$(TB_CASE_PORT): tb/unit/port/tb_port_cases.v $(PORT_RTL)
+$(TB_CASE_PORT): tb/unit/port/tb_port_cases.v tb/tb_case_reader.vh $(PORT_RTL)
 	rm -rf $(TB_CASE_BUILD)/port && mkdir -p $(TB_CASE_BUILD)/port
 	verilator $(TB_CASE_VFLAGS) --top-module tb_port_cases -Mdir $(TB_CASE_BUILD)/port -o tb_port_cases \
 	    tb/unit/port/tb_port_cases.v $(PORT_RTL) > $(TB_CASE_BUILD).port.log 2>&1 || \
 	    { tail -20 $(TB_CASE_BUILD).port.log; exit 1; }
 
-$(TB_CASE_L2TLB): tb/unit/l2tlb/tb_l2tlb_cases.v $(L2TLB_RTL)
+$(TB_CASE_L2TLB): tb/unit/l2tlb/tb_l2tlb_cases.v tb/tb_case_reader.vh $(L2TLB_RTL)
 	rm -rf $(TB_CASE_BUILD)/l2tlb && mkdir -p $(TB_CASE_BUILD)/l2tlb
 	verilator $(TB_CASE_VFLAGS) --top-module tb_l2tlb_cases -Mdir $(TB_CASE_BUILD)/l2tlb -o tb_l2tlb_cases \
 	    tb/unit/l2tlb/tb_l2tlb_cases.v $(L2TLB_RTL) > $(TB_CASE_BUILD).l2tlb.log 2>&1 || \
@@ -201,7 +217,14 @@ tb-models: $(TB_BUILD)/verilator/tb_top $(TB_CASE_PORT) $(TB_CASE_L2TLB)
 # expects the wrong frame or hides inv_busy from the port's lookup stage. The
 # link plants record an execution late, keep the peer from settling at a
 # SYNC, resend a held or replayed frame as a new one, or widen the window.
+# The credit plants keep a peer within the credit where the case ignores it,
+# send beyond it, resend a frame reported received, or expect a stale credit.
+# The reader plants give a bench a line of too many words, a line too long
+# and a file of too many lines.
 TB_MODEL_PLANTS := \
+    tests/cases/planted_model_fence_words.txt:model_fence: \
+    tests/cases/planted_model_utlb_inv_compare_long.txt:model_utlb_inv_compare: \
+    tests/cases/planted_model_l2_fill_collision_lines.txt:model_l2_fill_collision: \
     tests/cases/planted_model_fence.txt:model_fence: \
     tests/cases/planted_model_held_translation.txt:model_held_translation: \
     tests/cases/planted_model_marked_walk_fill.txt:model_marked_walk_fill: \
@@ -217,7 +240,11 @@ TB_MODEL_PLANTS := \
     tests/cases/planted_model_link_unfinished_op.txt:model_link_unfinished_op: \
     tests/cases/model_link_old_session_frame.txt:model_link_old_session_frame:+plant=session \
     tests/cases/model_link_window.txt:model_link_window:+plant=window \
-    tests/cases/model_link_window.txt:model_link_window:+plant=alias
+    tests/cases/model_link_window.txt:model_link_window:+plant=alias \
+    tests/cases/model_link_beyond_credit.txt:model_link_beyond_credit:+plant=credit_kept \
+    tests/cases/model_link_credit_in_flight.txt:model_link_credit_in_flight:+plant=credit_ignore \
+    tests/cases/model_link_received_resent.txt:model_link_received_resent:+plant=resend \
+    tests/cases/planted_model_link_stale_credit.txt:model_link_stale_credit:
 
 tb-models-planted: $(TB_BUILD)/verilator/tb_top $(TB_CASE_PORT) $(TB_CASE_L2TLB)
 	@for plant in $(TB_MODEL_PLANTS); do \

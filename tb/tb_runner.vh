@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 58;
+    localparam TEST_COUNT = 66;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -65,6 +65,12 @@
             55: test_name = "link_drop_steady";
             56: test_name = "token_share_all_ports";
             57: test_name = "trace_translated";
+            60: test_name = "full_load_rates";
+            61: test_name = "sdram_worst_patterns";
+            62: test_name = "txc_reset_release";
+            63: test_name = "link_random_mix";
+            64: test_name = "host_read_status";
+            65: test_name = "link_credit_ignored";
             default: test_name = "";
         endcase
     endfunction
@@ -81,7 +87,7 @@
             else if (suite == "trace")
                 in_suite = (index >= 30 && index <= 39) || index == 57;
             else if (suite == "link")
-                in_suite = (index >= 40 && index <= 54) || index == 55;
+                in_suite = (index >= 40 && index <= 54) || index == 55 || index == 65;
             else
                 in_suite = index != 18;
         end
@@ -228,6 +234,12 @@
     event start_link_drop_steady;
     event start_token_share_all_ports;
     event start_trace_translated;
+    event start_full_load_rates;
+    event start_sdram_worst_patterns;
+    event start_txc_reset_release;
+    event start_link_random_mix;
+    event start_host_read_status;
+    event start_link_credit_ignored;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -284,6 +296,12 @@
     always @(start_link_drop_steady) begin test_link_drop_steady; test_done = 1'b1; end
     always @(start_token_share_all_ports) begin test_token_share_all_ports; test_done = 1'b1; end
     always @(start_trace_translated) begin test_trace_translated; test_done = 1'b1; end
+    always @(start_full_load_rates) begin test_full_load_rates; test_done = 1'b1; end
+    always @(start_sdram_worst_patterns) begin test_sdram_worst_patterns; test_done = 1'b1; end
+    always @(start_txc_reset_release) begin test_txc_reset_release; test_done = 1'b1; end
+    always @(start_link_random_mix) begin test_link_random_mix; test_done = 1'b1; end
+    always @(start_host_read_status) begin test_host_read_status; test_done = 1'b1; end
+    always @(start_link_credit_ignored) begin test_link_credit_ignored; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -345,6 +363,12 @@
                 55: -> start_link_drop_steady;
                 56: -> start_token_share_all_ports;
                 57: -> start_trace_translated;
+                60: -> start_full_load_rates;
+                61: -> start_sdram_worst_patterns;
+                62: -> start_txc_reset_release;
+                63: -> start_link_random_mix;
+                64: -> start_host_read_status;
+                65: -> start_link_credit_ignored;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

@@ -260,7 +260,10 @@ module tb_top;
 `include "tb_tests_ports.vh"
 `include "tb_trace_log.vh"
 `include "tb_tests_trace.vh"
+`include "tb_tests_rates.vh"
 `include "tb_cases.vh"
+`include "tb_tests_extra.vh"
+`include "tb_assertions.vh"
 `include "tb_runner.vh"
 
 endmodule
