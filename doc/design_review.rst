@@ -14,7 +14,7 @@ Findings
 The plan was reviewed before design work by working concrete cases through it
 step by step and recomputing its budgets. Each row below is a fault that such
 a case showed. Rows DR-1 to DR-12 come from the first review and rows DR-13 to
-DR-18 from the second. Rows DR-19 to DR-22 cover changes made after the
+DR-18 from the second. Rows DR-19 to DR-23 cover changes made after the
 reviews, each worked through the same way. Every fix is part of the design,
 and section numbers in the fix column refer to the Barbet Subsystem
 Specification.
@@ -304,3 +304,33 @@ The findings are given in the following table.
        Interface Specification, section 8.5).
      - trace unit bench (time marks), test trace_sparse_order
      - passes
+   * - DR-23
+     - A link whose token share is below the rate its peer offers
+       acknowledges each operation only after the operations ahead of it
+       have run at that share, and the peer's replay timer runs all that
+       time. In token_share_all_ports at full length, link 1 at about
+       38 MB/s each way runs out of demand in 303 of 1,100 windows with
+       three 1 KB operations open, and with six open its oldest frames time
+       out and 12 frames are sent again. A peer cannot size its window to
+       the share, which the host changes while traffic runs, and a frame
+       that finds the receive buffer full waits a whole timeout.
+     - high
+     - Receipt is reported apart from execution. Every ACK, READ_REPLY and
+       WRITE_REPLY carries the received number and the free words of the
+       receive buffer (credit) in place of the address. The peer sends only
+       within the credit, times only frames not reported received, and keeps
+       each operation until it is executed, so the SYNC report still settles
+       it. The FPGA owes an ACK when the received number moves or a low
+       credit rises, at least 1.0 us apart and only when no reply is ready
+       (Barbet Interface Specification, section 10.3, and sections 9.7 and
+       9.8).
+     - Murphi link model (runs l8 to l14) and its seven credit cases, tests
+       token_share_all_ports at full length with the peer's window at 8 KB
+       and 32 frames, link_full_rate, link_crc_error, link_lost_frame,
+       link_lost_ack, link_duplicate_frame, link_replay_timeout and
+       link_drop_midtraffic unchanged, and link_credit_ignored, in which a
+       peer that ignores the credit has frames dropped and resent, shown by
+       DROPPED_FRAMES and the peer's resend count
+     - fails, a listed miss. token_share_all_ports fails at full length.
+       The framing RTL, the testbench's peer, the seven cases' bench steps
+       and link_credit_ignored are not yet written.

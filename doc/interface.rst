@@ -810,25 +810,33 @@ A host packet starts with a header word. Bits 31:28 hold the operation, bits
 27:24 are 0, bits 23:16 the count and bits 15:0 a tag that the response
 returns. The operations are given in the following table.
 
-==  =========  =============================================================  ======================================
+==  =========  =============================================================  ============================================
 Op  Name       Words after the header                                         Response
-==  =========  =============================================================  ======================================
+==  =========  =============================================================  ============================================
 0   NOP        none                                                           header
 1   REG_WRITE  byte address ([19:0]), data                                    header, after the write is acknowledged
 2   REG_READ   byte address ([19:0])                                          header, data
 3   MEM_WRITE  PA[31:0], PA[47:32] in [15:0], then count x 16 data words      header, after every chunk is done
-4   MEM_READ   PA[31:0], PA[47:32] in [15:0]                                  header, then count x 16 data words
-==  =========  =============================================================  ======================================
+4   MEM_READ   PA[31:0], PA[47:32] in [15:0]                                  header, count x 16 data words, closing word
+==  =========  =============================================================  ============================================
 
 The response header holds the operation in bits 31:28, the status in bits
 27:24, and the count and tag of the request. The status codes are 0 (OK), 1
-(a chunk ended by a channel reset) and 2 (bad operation or address). The rules
+(a chunk ended by a channel reset) and 2 (bad operation or address).
+
+A MEM_READ response with status 0 or 1 ends with a closing word after its
+last data word. The closing word has the layout of the response header and
+repeats its operation, count and tag. Its status is 1 when any chunk of the
+read was ended by a channel reset, and 0 otherwise, so it is 1 whenever the
+header's status is 1. The closing word is needed because the header of a
+read longer than 16 chunks leaves before its later chunks are back. The rules
 are as follows.
 
 1. For MEM_WRITE and MEM_READ the count is the number of 64-byte chunks, and 0
    means 256. The words of a chunk are in address order.
 2. A response with status 0 or 1 has the length given in the table for its
-   operation and count. A response with status 2 is the header alone.
+   operation and count, which is count x 16 + 2 words for MEM_READ. A
+   response with status 2 is the header alone.
 3. A register address with bits 1:0 set, or with any of bits 31:20 set, gives
    status 2, and nothing is done. The data word of such a REG_WRITE is still
    consumed. Addresses from 0x20000 to 0xFFFFF reach the register bus and
@@ -844,9 +852,9 @@ are as follows.
    of every earlier MEM_WRITE is done in DRAM.
 8. MEM_READ reserves a slot of its 16-chunk return buffer before it issues
    each chunk. Its header is sent once its first 16 chunks, or all of them
-   when there are fewer, are back, and status 1 reports a channel reset only
-   among those chunks. The words of a chunk ended by a channel reset are
-   undefined.
+   when there are fewer, are back, and its status reports a channel reset
+   only among those chunks. A chunk is ended by a channel reset when any of
+   its beats returns with hm_rerror, and its words are then undefined.
 9. The usb domain is reset by the board reset and by USB_RESET (section 9.3).
 
 Bridge reset
@@ -954,23 +962,38 @@ Byte   Bits   Field        Content
 4-5           acknowledge  next sequence number expected from the other end
 6             tag          chosen by the requester, returned in the reply
 7             stream       stream ID, sent on AxUSER
-8-13          address      48-bit virtual byte address
+8-13          address      48-bit virtual byte address, in READ and WRITE
+8-9           received     from the FPGA, sequence number after the last operation taken
+                           into the receive buffer
+10-11         credit       from the FPGA, free space of the receive buffer in 8-byte words
 14-15         length       payload length in bytes
 =====  =====  ===========  ================================================================
 
-A SYNC uses its tag, acknowledge and address fields for the report of section
-10.5. Fields that a frame does not use are sent as 0 and ignored on receive.
+Every ACK, READ_REPLY and WRITE_REPLY from the FPGA carries the received
+number and the credit in bytes 8 to 11 and 0 in bytes 12 and 13. A SYNC uses
+its tag, acknowledge and bytes 8 and 9 for the report of section 10.5. Fields
+that a frame does not use are sent as 0 and ignored on receive.
+
+The received number and the credit take the place of the address in frames
+from the FPGA, and the header keeps its 16 bytes. A reply needs no copy of
+its operation's address, because the reply with sequence number n answers
+operation n and still returns the tag, stream and length. Frame sizes, the
+wire budget and the 8-byte alignment of data in both buffers are therefore
+unchanged. A 24-byte header would add 8 bytes to every READ_REPLY with data
+and raise the smallest average operation that fits the line rate from 552 to
+584 bytes (Barbet Subsystem Specification, bandwidth budget).
 
 The operation codes are given in the following table.
 
 ======  ===========  ===========  ===========  ==================================================
 Code    Name         Direction    Sequenced    Content
 ======  ===========  ===========  ===========  ==================================================
-0       ACK          both         no           acknowledge only
+0       ACK          both         no           acknowledge, and from the FPGA received number and credit
 1       READ         to FPGA      yes          address, length, tag, stream
 2       WRITE        to FPGA      yes          address, length, tag, stream and data
-3       READ_REPLY   from FPGA    yes          request fields, status, data when status is 0
-4       WRITE_REPLY  from FPGA    yes          request fields and status
+3       READ_REPLY   from FPGA    yes          tag, stream, length, status, received number, credit, and
+                                               data when status is 0
+4       WRITE_REPLY  from FPGA    yes          tag, stream, length, status, received number and credit
 5       SYNC         from FPGA    no           proposed session number
 6       SYNC_ACK     to FPGA      no           accepted session number
 7       RESTART      to FPGA      no           request for a new session, session field ignored
@@ -996,7 +1019,11 @@ follows.
    peer sends the number of the next reply it expects. The FPGA sends the
    number of its first operation not yet executed, so it acknowledges an
    operation only after the operation's response has returned from the
-   tenant port.
+   tenant port. Every frame from the FPGA other than SYNC also carries the
+   received number, which follows the last operation taken into the receive
+   buffer, and the credit of rule 8. The FPGA takes the acknowledge, the
+   received number and the credit in one core cycle as the frame starts, so
+   the three describe one state of the buffer.
 3. A receiver accepts a sequenced frame only when its CRC is good, its session
    is the current open session, its sequence number is the one expected and
    the receiver has room for it (section 10.6). Otherwise the frame is
@@ -1005,36 +1032,64 @@ follows.
    current session is used, even when the frame itself is dropped. The FPGA
    uses a value only when it lies after the latest value used and not after
    the sequence number that follows its last reply sent. It ignores any other
-   value.
+   value. In the same way the peer uses the acknowledge, the received number
+   and the credit of every ACK, READ_REPLY and WRITE_REPLY with a good CRC and
+   its current session. It takes the received number and the credit together,
+   and only when the received number lies at or after the latest one used and
+   not after the sequence number that follows its last new frame sent.
 5. A receiver carries its acknowledge in the next frame that it starts. The
-   FPGA owes an acknowledge when its value changes, when it drops a sequenced
-   frame of the open session (a duplicate, for example) and when a session
-   opens. Unless another frame carries it first, the FPGA starts an ACK frame
-   1.0 to 1.2 us after the event, or at the end of a frame then being sent.
+   FPGA owes an ACK when its acknowledge or its received number changes, when
+   its credit rises while the credit carried by the last frame it started is
+   below 130 words (one largest WRITE), when it drops a sequenced frame of the
+   open session (a duplicate or a frame without room, for example) and when
+   a session opens. Unless another frame carries the values first, the FPGA
+   starts an ACK frame 1.0 to 1.2 us after the first change that no started
+   frame has carried, or at the end of a frame then being sent. A reply that
+   is ready to start goes before the ACK and carries the values instead. ACK
+   frames therefore start at least 1.0 us apart and use only time that
+   replies leave idle.
 6. The transmitter keeps each sequenced frame in its replay buffer until an
-   acknowledge covers it. The buffer holds at most 8 KB of operation headers
-   and data and 32 frames, and a new sequenced frame waits for room. The FPGA
-   reserves the room for a reply before it issues the operation. The peer
-   also keeps the data asked for by its unacknowledged READs within 4 KB, so
-   that the replies queued ahead of a READ never hold its acknowledge past
-   the replay timeout.
-7. When the oldest kept frame is not acknowledged 64 us after it last started
-   to be sent, the transmitter sends it again followed by every later kept
-   frame, in order. The FPGA starts the resend between 64 and 65 us after the
-   last start. A resent frame carries the current acknowledge.
-8. A frame that finds no room in the FPGA's receive buffer is dropped and is
-   recovered only by the peer's replay timeout. The buffer counts 16 bytes
-   for each operation and the data of each WRITE, 4,096 bytes in all, and
-   frees an operation's space when the operation is issued. A peer that keeps
-   its unacknowledged operations within 4,096 bytes never meets a full
-   buffer.
+   acknowledge covers it, so the peer keeps an operation that is reported
+   received until it is reported executed. The buffer holds at most 8 KB of
+   operation headers and data and 32 frames, and a new sequenced frame waits
+   for room. The FPGA reserves the room for a reply before it issues the
+   operation.
+7. The FPGA's timer covers its oldest kept reply. When that reply is not
+   acknowledged 64 us after it last started to be sent, the FPGA sends it
+   again followed by every later kept frame, in order, and starts the resend
+   between 64 and 65 us after the last start. The peer's timer covers only
+   frames that the received number does not cover. When the oldest such frame
+   is not reported received 64 us after it last started to be sent, the peer
+   sends it again followed by every later frame that it had sent, in order
+   and within the credit. A frame that the received number covers is never
+   sent again, and a received number that arrives during a resend moves the
+   resend on to the first frame that it does not cover. A resent frame carries
+   the current acknowledge, and one from the FPGA the current received number
+   and credit.
+8. The receive buffer holds 512 words of 8 bytes, and the credit is the
+   number of free words, 0 to 512. A READ, and an operation that fails the
+   checks of section 10.4, take 2 words, and a WRITE takes 2 + length / 8
+   words. A frame's words are reserved in the cycle in which it is accepted,
+   which is the cycle in which the received number passes it, and are freed
+   when the operation is issued: a READ at its AR handshake, a WRITE when its
+   last W beat leaves the buffer, and an operation with status 3 when its
+   reply is reserved. The peer starts a sequenced frame only when the words of
+   the frames from the latest received number up to that frame, that frame
+   included, are no more than the latest credit, so after a resend begins
+   each frame is counted once. It counts every WRITE at 2 + length / 8
+   words, one that fails the checks included. When a session opens the
+   buffer is empty, and the peer starts with received number 0 and credit
+   512. A peer that keeps to the credit never meets a full buffer. A frame
+   that finds no room is dropped, counted in DROPPED_FRAMES and recovered by
+   the peer's time-out.
 9. A transmit reset (RGMII_CTRL bit 3) cuts the frame on the wire. When the
    reset ends, the FPGA resends every kept frame from the oldest, counted as
    one replay, and the session goes on.
 
 Each operation therefore runs exactly once and in sequence order within a
 session, and a lost frame is resent together with every frame that followed
-it.
+it. A frame that is reported received is never resent, however long its
+operation then waits for the tenant port.
 
 Operations
 ----------
@@ -1052,13 +1107,16 @@ Burst                    AxADDR = address, AxLEN = length / 8 - 1, AxSIZE 3, INC
 Stream and ID            AxUSER = stream, AxID 0 for reads and 1 for writes
 Operations in execution  at most 8, the burst slots of the port
 Order                    an operation waits until every earlier operation of the other
-                         kind to the same 4 KB page has its response
+                         kind whose byte range overlaps its own has its response
 Replies                  one for each operation, in operation order, so the reply with
                          sequence number n answers operation n of the session
 =======================  ==================================================================
 
-An operation is executed when its last R beat or its B response has been
-taken. A reply copies the tag, stream, address and length of its operation.
+The byte range of an operation runs from its address to its address plus
+its length minus one. A READ and a WRITE whose ranges are disjoint can be in
+execution together, on one page as well, so their order at the tenant port is
+free. An operation is executed when its last R beat or its B response has been
+taken. A reply copies the tag, stream and length of its operation.
 A READ_REPLY carries the data only when its status is 0, and is header only
 otherwise. An operation with status 3 is not issued and is answered in its
 place in the order.
@@ -1115,7 +1173,9 @@ address bytes 8-9    first operation of that session not issued to the tenant po
 Operations before the acknowledge were executed in full, although their
 replies may be lost. Operations from the acknowledge up to the issued number
 were issued and have an unknown effect, so a write among them may be partly
-done. Later operations were never executed.
+done. Later operations were never executed. The report does not depend on
+the received number, so the peer settles an operation that was reported
+received and not executed by this report like any other.
 
 The host does not decouple or reset port 0 or 1 while its link has an open
 session, because the port would stop answering operations in execution. It
@@ -1124,19 +1184,20 @@ writes RGMII_CTRL bit 2 instead, which runs the link-down sequence of section
 
 The constants of the framing are given in the following table.
 
-====================================  ================
+====================================  ==========================
 Constant                              Value
-====================================  ================
+====================================  ==========================
 EtherType                             0x88B5
 Operation header                      16 bytes
 Replay buffer                         8 KB, 32 frames
-Receive buffer                        4 KB
+Receive buffer                        4 KB, 512 words of 8 bytes
+Credit threshold for an ACK           130 words
 Replay timeout                        64 us
 Acknowledge delay                     1 us
 SYNC and RESTART repeat               100 us
 Receive clock silence to link down    5 us
 Link-down time before return          64 core cycles at least
-====================================  ================
+====================================  ==========================
 
 Receive
 -------
@@ -1153,16 +1214,16 @@ EtherType other than 0x88B5                                    dropped
 RESTART, link not down                                         link drop, section 10.7
 SYNC_ACK with the latest SYNC's number, while waiting          session opens
 ACK of the open session                                        acknowledge used
-READ or WRITE of the open session, expected sequence, room     accepted, acknowledge used
+READ or WRITE of the open session, expected sequence, room     accepted, acknowledge used, received number moves
 READ or WRITE of the open session otherwise                    dropped, acknowledge used, ACK sent
 Any other frame                                                dropped
 =============================================================  ==============================================
 
-The receive buffer holds 512 words of 8 bytes. A READ and an operation that
-fails the checks of section 10.4 take 2 words, and a WRITE takes 2 words
-plus its length / 8. A frame has room when its words fit the space free at
-its first word. Space is freed as each operation is issued, so an accepted
-operation holds it until its AXI burst has been given to the tenant port.
+A frame has room when its words, counted as in rule 8 of section 10.3, fit
+the space free at its first word, after the words of every frame accepted
+before it have been reserved. Space is freed as each operation is issued, so
+an accepted operation holds it until its AXI burst has been given to the
+tenant port.
 
 Link drop
 ---------
@@ -1283,12 +1344,15 @@ address or resource, or states that their order is free.
    * - Link drop against operations in flight
      - Every accepted request of the port ends with a LINK record, and both
        ends discard unfinished operations.
-   * - Link READ and WRITE on one 4 KB page
+   * - Link READ and WRITE with overlapping byte ranges
      - The later one waits until the earlier one has its response. Operations
        of one kind are issued in sequence order with one AXI ID.
+   * - Link READ and WRITE with disjoint byte ranges, on one page or not
+     - Free order at the tenant port. Their replies keep operation order.
    * - Link acknowledge against a replay in progress
-     - Frames that the acknowledge covers and that have not been resent are
-       not resent. The replay goes on from the first frame not covered.
+     - Frames that the acknowledge covers, or at the peer the received
+       number, and that have not been resent are not resent. The replay goes
+       on from the first frame not covered.
    * - Port reset against the port's lookups in the L2 or walker
      - Drained does not wait for them. A result that returns after the clear
        is ignored, or answers a new lookup of the port for the same context

@@ -21,7 +21,10 @@ verifier is generated with ``rumur --threads 2``, compiled with
 ``cc -O2 -mcx16`` and run under ``timeout 300``. The target fails when rumur
 or cc is missing, when a verifier reports an error, when it runs past
 300 s, and when its log does not hold the verdict line. It is not part of
-CI.
+CI. ``make model-planted`` builds three copies of ``link.m``, each with one
+rule rewritten as in runs l8, l10 and l12 of section 4.5, and fails unless
+each verifier stops on the error that the run found. A rewrite that leaves
+the copy unchanged fails it too.
 
 Every model checks safety invariants, a liveness property and a set of
 cover statements. The liveness property of rumur requires that from every
@@ -32,14 +35,14 @@ collisions the model exists for do happen in the explored space.
 
 The results of the committed models under ``make model`` are given in the
 following table. The times were observed on two threads of the shared build
-machine and varied by a few seconds between runs.
+machine and varied with its load.
 
 ========================= ========== ============ ========
 Model                     States     Rules fired  Time
 ========================= ========== ============ ========
-``translation.m``         1,216,704  6,285,049    69 s
-``pipeline.m``            214,312    3,080,160    41 s
-``link.m``                754,122    5,252,488    9 s
+``translation.m``         1,216,704  6,285,049    51 s
+``pipeline.m``            214,312    3,080,160    28 s
+``link.m``                3,711,477  26,662,393   45 s
 ========================= ========== ============ ========
 
 Each model was also run with one of its rules relaxed, one run per rule.
@@ -445,57 +448,79 @@ which has been checked in a model.
 ---------
 
 ``link.m`` models one direction of operations on an RGMII link and the
-acknowledges that return. The transmitter is the far end, and the receiver
-is the near end, which executes operations on its tenant port. Each
-operation frame carries a session number and a sequence number. The
-transmitter keeps unacknowledged operations in its replay buffer, sends
-them in order, and after a time-out sends them again from the oldest. The
-receiver takes only the frame with the next sequence number of its
-current session, holds one operation until it is executed, and then
-acknowledges it with the sequence number that follows. Acknowledges are
-cumulative. The receiver also repeats its latest acknowledge at any time.
+reports that return. The transmitter is the far end, and the receiver is the
+near end, which executes operations on its tenant port. Each operation frame
+carries a session number and a sequence number. The transmitter keeps
+unacknowledged operations in its replay buffer and sends them in order. The
+receiver takes only the frame with the next sequence number of its current
+session, and only when its receive buffer has room. It issues the oldest
+buffered operation to the tenant port, which frees the operation's space,
+then executes it and acknowledges it with the sequence number that follows.
+Acknowledges are cumulative.
+
+Every acknowledge also carries the received number, the sequence number
+after the last operation taken into the receive buffer, and the credit, the
+free space of that buffer. The transmitter sends a frame only when the
+frames from the latest received number up to that frame, that frame
+included, fit in the latest credit. After a time-out it sends
+again from the first frame that the received number does not cover. A
+received number that passes the next frame to be sent moves the send
+pointer past it. The reply direction is left out. Its place is taken by a
+rule that lets the receiver repeat its current report at any time, which
+stands for the ACK frames and for the replies that the FPGA resends until
+they are acknowledged.
 
 Frames travel in order, in a queue each way, and any frame can be lost or
 fail its CRC, which is the same to the protocol. The link can drop at any
-time while it is up. The receiver then discards its unfinished operation,
-the transmitter stops sending, and frames already in the queues stay there.
-When
-the link returns, the receiver opens a new session and repeats an announce
-that carries the new session number, the last session it started and the
-sequence number after the last operation it executed in that session. The
-transmitter accepts an announce only for a session newer than its own. It
-reports the operations of its replay buffer up to that sequence number as
-done and the rest as failed, empties the buffer, adopts the session, starts
-its sequence at zero and repeats a confirm. The receiver starts the session when the
-confirm arrives, and the transmitter sends operations after the first
-acknowledge of the new session. Each end drops frames of other sessions.
+time while it is up. The receiver then discards its receive buffer and the
+operation it has issued and not executed, the transmitter stops sending,
+and frames already in the queues stay there. When the link returns, the
+receiver opens a new session and repeats an announce that carries the new
+session number, the last session it started and the sequence number after
+the last operation it executed in that session. The transmitter accepts an
+announce only for a session newer than its own. It reports the operations
+of its replay buffer up to that sequence number as done and the rest as
+failed, whatever was reported received, empties the buffer, adopts the
+session, starts its sequence at zero with the whole buffer as credit and
+repeats a confirm. The receiver starts the session when the confirm
+arrives, and the transmitter sends operations after the first acknowledge
+of the new session. Each end drops frames of other sessions.
 
 4.2 Size
 --------
 
 The model's dimensions are listed in the following table.
 
-=============================================== =======
+=============================================== ==========================
 Item                                            Value
-=============================================== =======
+=============================================== ==========================
 Operations                                      5
+Operation sizes, in order                       2, 1, 2, 1, 2 units
+Receive buffer                                  3 units
+Operations issued and not executed              1
 Sequence number modulus                         4
 Replay window                                   3
 Link drops                                      2
 Frames in flight, operation direction           3
 Frames in flight, acknowledge direction         2
 Session numbers                                 3
-=============================================== =======
+=============================================== ==========================
 
-The smallest size at which the sequence wraps (4 operations, modulus 3,
-window 2, two frames each way) has 56,259 states and passed in under 1 s.
-The committed size was chosen because it still runs in seconds.
+Two sizes are the fewest at which a small operation fits where a large one
+does not, and three units hold one of each but not two large ones. The
+checker's record of which operations were taken and reported received is
+cleared when the transmitter retires the operation, because no rule reads it
+afterwards. Kept to the end, it raised the state count to 11.6 million and
+the run time to 174 s. The smallest size without credit at which the
+sequence wraps (4 operations, modulus 3, window 2, two frames each way) has
+56,259 states and passed in under 1 s.
 
 4.3 Properties
 --------------
 
 The checks are listed in the following table. They are errors raised in the
-rules where the event happens, apart from the liveness property.
+rules where the event happens, apart from the invariant and the liveness
+property.
 
 =========================================================== ==========
 Check                                                       Kind
@@ -507,13 +532,29 @@ An operation reported failed is never executed, before or   error
 after the report
 An operation reported done was executed                     error
 An acknowledge or announce never counts past the replay     error
-buffer
+buffer, and an acknowledge never past the received number
+A frame in sequence finds room in the receive buffer        error
+Every operation reported received was taken into the        error
+receive buffer
+The received number never moves back within a session       error
+No operation reported received is sent again, in its        error
+session or a later one
+The replay buffer stays within the window                   invariant
 Every operation is reported done or failed: reachable from  liveness
 every state, so no deadlock while the link is up
 A lost acknowledge settled by an announce, a failure at a   covers
-new session, a time-out replay, a frame of an older
-session, a sequence number wrap
+new session, an operation reported received that fails at
+a new session, a time-out replay, a time-out behind a frame
+received and not executed, a received number that passes
+the send pointer, a send held back by the credit, a full
+receive buffer, a frame of an older session, a sequence
+number wrap
 =========================================================== ==========
+
+The transmitter never sends an operation again in a later session, because
+the announce settles its whole replay buffer. The check that no frame
+reported received is sent again therefore holds across drops without an
+exception.
 
 4.4 Left out
 ------------
@@ -521,51 +562,112 @@ session, a sequence number wrap
 The model leaves out the reply direction, which carries data and status
 under the same rules, frame reordering, a corruption that the CRC misses,
 the payload and the AXI side of the receiver, an operation that is partly
-executed when the link drops, the 5 us silence and the 1 ms limit.
+executed when the link drops, the 5 us silence and the 1 ms limit. It has
+no time, so the ACK delay, the rules that make the FPGA owe an ACK, the
+credit threshold and the 64 us timer are not modelled. A report can be
+repeated at any time and a time-out can fire at any time, which covers every
+order of these events but checks no bound on their delay. Every operation
+issued is executed, so a tenant port that stalls is not modelled either.
 
 4.5 Runs with one rule relaxed
 ------------------------------
 
 The runs are listed in the following table. The first row is the run kept
-to show that the model fails on a bad rule.
+to show that the model fails on a bad rule, and runs l8, l10 and l12 are
+kept in ``make model-planted``. Runs l1 to l7 repeat the runs of the model
+before the credit was added, on the committed model.
 
-====== ====================================== ============================================= =============== ==================================
-Run    Rule relaxed                           Rumur report                                  States          Case
-====== ====================================== ============================================= =============== ==================================
-l1     The announce does not settle the       "operation reported failed that was           2,399           ``model_link_lost_ack_drop``
+====== ====================================== ============================================= ================= ===================================
+Run    Rule relaxed                           Rumur report                                  States            Case
+====== ====================================== ============================================= ================= ===================================
+l1     The announce does not settle the       "operation reported failed that was           5,514             ``model_link_lost_ack_drop``
        replay buffer, all of it fails         executed"
-l2     Window equal to the modulus (4)        "operation executed twice"                    136,192         ``model_link_window``
-l3     The receiver keeps its unfinished      "operation executed after it was reported     2,001           ``model_link_unfinished_op``
+l2b    Window equal to the modulus (4), with  "operation frame dropped for lack of room"    63,232            ``model_link_window``
+       a receive buffer of 6 units
+l3     The receiver keeps its unfinished      "operation executed after it was reported     3,179             ``model_link_unfinished_op``
        operation across a drop                failed"
-l4     The receiver ignores the session of    same error                                    44,825          ``model_link_old_session_frame``
-       an operation frame
-l7     The receiver acknowledges on           "operation reported done that was never       43              ``model_link_ack_before_execute``
+l4     The receiver ignores the session of    same error                                    8,123             ``model_link_old_session_frame``
+       every frame
+l7     The receiver acknowledges on           "operation reported done that was never       108               ``model_link_ack_before_execute``
        acceptance, before execution           executed"
-l6     The transmitter ignores the session    no error                                      754,122 in 11 s none
+l8     The transmitter ignores the credit     "operation frame dropped for lack of room"    1,335             ``model_link_beyond_credit``
+l9     The transmitter charges only the       same error                                    1,424             ``model_link_credit_in_flight``
+       frame it sends against the credit,
+       not those sent before it
+l10    The received number counts the frame   "operation reported received that the         48                ``model_link_received_early``
+       at the head of the receive queue       receiver never took"
+       before it is taken
+l11    The credit of a report lags the        "operation frame dropped for lack of room"    7,580             ``model_link_stale_credit``
+       reservation of an accepted frame
+l12    The time-out resends from the oldest   "operation reported received sent again"      2,455             ``model_link_received_resent``
+       kept frame
+l13    A received number beyond the send      same error                                    1,084             ``model_link_resend_past_report``
+       pointer does not move it
+l14    The transmitter reports an operation   "operation reported done that was never       108               ``model_link_received_not_done``
+       done when it is reported received      executed"
+l2     Window equal to the modulus (4)        no error                                      4,616,014 in 61 s none
+l6     The transmitter ignores the session    no error                                      3,711,477 in 49 s none
        of an acknowledge
-====== ====================================== ============================================= =============== ==================================
+l15    The time-out of a frame restarts at    not run                                       none              none
+       each received number
+====== ====================================== ============================================= ================= ===================================
 
 In the l1 trace operation 0 is executed, its acknowledge is lost and the
 link drops. Without the announce's count, the transmitter reports it
-failed although it ran. In the l4 trace operation 0 is sent in session 1
-and stays in the queue through a drop. The transmitter reports it failed
-when session 2 is announced, and the receiver then takes a leftover confirm
-and the frame of session 1 and executes the operation.
+failed although it ran. In the l4 trace operation 3 is sent in session 1
+and stays in the queue through a drop, behind a leftover confirm of session
+1. The transmitter reports it failed when session 2 is announced, and the
+receiver takes the confirm and then the frame and executes the operation.
+
+In the l8 and l9 traces the transmitter sends operations 0, 1 and 2 (5
+units) on a credit of 3. The receiver takes the first two and fills its
+buffer, and operation 2 arrives with no room. In the l11 trace the receiver
+takes operations 0 and 1 (3 units), and its report carries received number 2
+with the credit of 3 from before the reservation. The transmitter counts
+nothing in flight and sends operation 2, which finds no room. In the l10
+trace the report says received while operation 0 is still in the queue, so
+a loss of that frame would leave the transmitter waiting for an operation
+that its timer no longer covers. In the l12 trace operation 0 is taken,
+issued and reported received, and the time-out sends it again. In the l13
+trace the time-out fires while the first copy of operation 0 is on its
+way, and the report of that copy arrives before the second copy is sent.
+
+Run l2 passes at the committed buffer of 3 units, because the credit keeps
+at most three frames beyond the received number, fewer than the modulus.
+Run l2b raises the buffer to 6 units so that four frames fit. A time-out
+then sends operation 0 again while the receiver expects sequence number 0
+of the next lap. The receiver takes it as a new frame, and since the
+transmitter counted that copy as one already charged, it finds no room.
+With more room it would execute twice, which is the l2 error of the model
+without credit.
+
+Run l4 with the session still checked on confirms passes, because frames
+keep their order and an operation frame of an old session cannot follow the
+confirm of a new one. Run l15 was not run, because a time-out in this model
+can fire in any state, so a timer that restarts later reaches no state that
+the committed model does not. The rule bounds how late a lost frame is sent
+again, which the replay budget of the specification and the top-level tests
+cover.
 
 4.6 Decisions
 -------------
 
 The RTL must follow these rules:
 
-1. At most modulus minus one operations are unacknowledged (l2).
-2. The receiver acknowledges an operation only after executing it (l7).
-3. At a drop the receiver discards every operation it has accepted and not
-   executed (l3). The transmitter sends nothing from its replay buffer
-   again, and empties it when the announce settles it.
+1. At most modulus minus one operations are unacknowledged, and the credit
+   admits fewer frames beyond the received number than the modulus (l2,
+   l2b).
+2. The receiver acknowledges an operation only after executing it (l7), and
+   the transmitter keeps an operation reported received in its replay buffer
+   until it is acknowledged or settled by an announce (l14).
+3. At a drop the receiver discards its receive buffer and every operation it
+   has accepted and not executed (l3). The transmitter sends nothing from
+   its replay buffer again, and empties it when the announce settles it.
 4. The announce carries the new session, the last session the receiver
    started and the sequence number after its last executed operation in
    that session. The transmitter reports the first operations of its replay
-   buffer up to that number as done and the rest as failed (l1).
+   buffer up to that number as done and the rest as failed (l1), whatever
+   the received number was.
 5. The receiver drops every frame whose session is not its current one
    (l4). The transmitter ignores acknowledges while the link is down, and
    with frames in order that makes its own session check redundant (l6);
@@ -577,6 +679,17 @@ The RTL must follow these rules:
 7. The model gives every session its own number. The session field in the
    frame must not wrap while a frame of an older session can still be in a
    queue, which holds when the receive path is cleared at link return.
+8. The received number moves only when a frame is in the receive buffer
+   (l10), and the credit and the received number of a report are taken
+   together, with the space of every frame before that number reserved
+   (l11).
+9. The transmitter sends a frame only when the frames from the latest
+   received number up to that frame, that frame included, fit the latest
+   credit (l8, l9). At a new session it starts with the whole buffer as
+   credit.
+10. The transmitter's time-out resends only from the first frame that the
+    received number does not cover (l12), and a received number that passes
+    the next frame to be sent moves the send pointer past it (l13).
 
 5 Counterexample cases
 ======================
@@ -585,7 +698,7 @@ The RTL must follow these rules:
 ----------
 
 Each case runs at the lowest level that can drive its events in the order
-of the counterexample. ``make tb-models`` runs the nineteen cases, each on
+of the counterexample. ``make tb-models`` runs the twenty-six cases, each on
 the bench that its ``level:`` line names, and fails unless every one
 passes. The top level drives the pins and makes a hold inside the
 subsystem with a Verilator force on the input ports of the two units
@@ -640,6 +753,20 @@ Case                                Level         Event made by
 ``model_link_window``               top           every FPGA frame lost at the peer until after
                                                   its replay timeout, peer window set to three
                                                   frames with a fourth operation queued
+``model_link_beyond_credit``        top           peer set to ignore the credit, AR and AW of
+                                                  port 0 held while four 1 KB WRITEs arrive
+``model_link_credit_in_flight``     top           AR and AW of port 0 held while three 1 KB
+                                                  WRITEs arrive and a fourth is queued
+``model_link_received_early``       top           first frame sent by the peer with a bad FCS
+``model_link_stale_credit``         top           AR and AW of port 0 held while three 1 KB
+                                                  WRITEs arrive
+``model_link_received_resent``      top           AR and AW of port 0 held for longer than the
+                                                  replay timeout
+``model_link_resend_past_report``   top           AR and AW of port 0 held and every FPGA frame
+                                                  lost at the peer until its time-out has begun
+                                                  to resend three 1 KB WRITEs
+``model_link_received_not_done``    top           AR and AW of port 0 held from before the send,
+                                                  receive clock stopped during the hold
 =================================== ============= ================================================
 
 The port bench drives the result of ``model_result_at_inv_start`` with
@@ -666,6 +793,16 @@ The replayed frames must be dropped as duplicates, and the peer, with its
 window set to the model's modulus less one, must hold back a fourth
 operation until an acknowledge arrives. The second part checks the
 testbench's peer, not the RTL.
+
+The cases of the credit use 1 KB WRITEs, which take 130 words of the
+receive buffer, where a model unit stands for one operation's size. With
+port 0 held, three of them leave a credit of 122 words, and a fourth does
+not fit. A 64-byte WRITE takes 10 words and leaves 502. The cases
+``model_link_credit_in_flight`` and ``model_link_resend_past_report`` check
+the testbench's peer as well as the RTL. ``model_link_stale_credit`` reads
+each report about 1 us after the frame it counts was accepted, so a credit
+that lags the reservation by a few cycles would pass it. The order of the
+two within a cycle is left to the framing unit bench.
 
 5.2 Results
 -----------
@@ -700,6 +837,13 @@ Case                                Level         Result
 ``model_link_window``               top           pass, the three replays dropped and
                                                   acknowledged with 3, the fourth operation
                                                   sent after the first acknowledge
+``model_link_beyond_credit``        top           pass
+``model_link_credit_in_flight``     top           pass
+``model_link_received_early``       top           pass
+``model_link_stale_credit``         top           pass
+``model_link_received_resent``      top           pass
+``model_link_resend_past_report``   top           pass
+``model_link_received_not_done``    top           pass
 =================================== ============= ==============================================
 
 ``make tb-models-planted`` shows that the checks fail. It runs three case
@@ -711,25 +855,35 @@ hides ``inv_busy`` from the port's lookup stage. Each of the ten runs fails.
 With ``inv_busy`` hidden, the retry case reproduces the livelock: the
 invalidation does not complete within 3,000 cycles.
 
-Six more runs plant an error in a link case, and each fails on the checks
-given in the following table.
+Ten more runs plant an error in a link case, and each fails on the checks
+given in the following table. Three further case files break the case
+format itself (a step of too many words, a line too long and a file of too
+many lines), and each fails its bench on loading.
 
-=================================== ==================== =================================================
-Case                                Plant                Checks that fail
-=================================== ==================== =================================================
-``model_link_ack_before_execute``   ``+plant=exec_late`` no acknowledge before execution, with the B
-                                                         response recorded 20 us late
-``model_link_lost_ack_drop``        ``+plant=nosettle``  peer operation done, with the peer not settling
-                                                         from the SYNC report (the l1 relaxation)
-``model_link_unfinished_op``        planted case file    announce fields (1 executed where 0 is
-                                                         expected), peer operation failed and never
-                                                         executed, with the hold released before the drop
-``model_link_old_session_frame``    ``+plant=session``   frame dropped and never executed, with the held
-                                                         frame sent again in the open session
-``model_link_window``               ``+plant=window``    no frame with sequence number 3 before an
-                                                         acknowledge, with the peer window at four frames
-``model_link_window``               ``+plant=alias``     replay dropped and executed once, with the
-                                                         replay carrying the sequence number that the
-                                                         FPGA expects next, and the window check, since
-                                                         that frame has sequence number 3
-=================================== ==================== =================================================
+=================================== ========================== =================================================
+Case                                Plant                      Checks that fail
+=================================== ========================== =================================================
+``model_link_ack_before_execute``   ``+plant=exec_late``       no acknowledge before execution, with the B
+                                                               response recorded 20 us late
+``model_link_lost_ack_drop``        ``+plant=nosettle``        peer operation done, with the peer not settling
+                                                               from the SYNC report (the l1 relaxation)
+``model_link_unfinished_op``        planted case file          announce fields (1 executed where 0 is
+                                                               expected), peer operation failed and never
+                                                               executed, with the hold released before the drop
+``model_link_old_session_frame``    ``+plant=session``         frame dropped and never executed, with the held
+                                                               frame sent again in the open session
+``model_link_window``               ``+plant=window``          no frame with sequence number 3 before an
+                                                               acknowledge, with the peer window at four frames
+``model_link_window``               ``+plant=alias``           replay dropped and executed once, with the
+                                                               replay carrying the sequence number that the
+                                                               FPGA expects next, and the window check, since
+                                                               that frame has sequence number 3
+``model_link_beyond_credit``        ``+plant=credit_kept``     frame dropped for lack of room, with the peer
+                                                               keeping to the credit
+``model_link_credit_in_flight``     ``+plant=credit_ignore``   no frame sent before the credit allows it, with
+                                                               the peer ignoring the credit
+``model_link_received_resent``      ``+plant=resend``          no resend of a frame reported received, with the
+                                                               peer resending it
+``model_link_stale_credit``         planted case file          credit carried at the received number, with a
+                                                               stale credit of 382 expected
+=================================== ========================== =================================================

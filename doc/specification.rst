@@ -207,32 +207,179 @@ Crossings
 ---------
 
 The clock crossings are listed in the following table. Each asynchronous FIFO
-resets both of its sides through a handshake.
+resets both of its sides through a handshake, and each synchronizer is a
+``common_sync2`` or ``common_reset_sync`` instance. The capture column names
+the synchronizer or FIFO memory instances whose flops take the crossing, and
+the bound is one period of the faster of the two clocks. The routed column
+gives the longest path of the row in the routed design of the committed seed
+1 at commit 7815ab1 (run 24), and it is refreshed by each full run.
 
-==================  ==================  ===================================  ==============================
-From                To                  Content                              Method
-==================  ==================  ===================================  ==============================
-core                sdram (x2)          commands, write data                 asynchronous FIFO, Gray pointers
-sdram (x2)          core                read data, done, channel up          asynchronous FIFO, Gray pointers
-eth_rx (x2)         core                received frames with status          asynchronous FIFO, Gray pointers
-eth_rx (x2)         core                activity toggle                      two-flop synchronizer
-core                eth_tx (x2)         transmit frames                      asynchronous FIFO, Gray pointers
-PLL B lock, core    eth_tx90 (x2)       TXC output cell reset release        two-flop synchronizer
-core                usb                 host response words                  asynchronous FIFO, Gray pointers
-usb                 core                host request words                   asynchronous FIFO, Gray pointers
-usb                 core                transmit path empty                  two-flop synchronizer
-any                 any                 reset request and reset done         four-phase handshake, two-flop synchronizers
-core                config              all                                  synchronous, section 2.3
-==================  ==================  ===================================  ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 24 30 8 8
+
+   * - From
+     - To
+     - Content
+     - Capture flops
+     - Bound ns
+     - Routed ns
+   * - core
+     - sdram (x2)
+     - command, write data and return FIFO pointers (Gray) and flush handshakes
+     - ``u_sdram*.u_*_fifo.u_sync_*``
+     - 10.0
+     - 1.39
+   * - sdram (x2)
+     - core
+     - command, write data and return FIFO pointers (Gray) and flush handshakes
+     - ``u_sdram*.u_*_fifo.u_sync_*``
+     - 10.0
+     - 1.41
+   * - core
+     - sdram (x2)
+     - command words, LUT RAM
+     - ``u_sdram*.u_cmd_fifo.mem``
+     - 10.0
+     - 0.12
+   * - core
+     - sdram (x2)
+     - write data words
+     - ``u_sdram*.u_wd_fifo.mem``
+     - block RAM
+     - inside the block RAM
+   * - sdram (x2)
+     - core
+     - read data and done
+     - ``u_sdram*.u_ret_fifo.mem``
+     - block RAM
+     - inside the block RAM
+   * - sdram (x2)
+     - core
+     - channel up and channel status
+     - ``u_sdram*.u_sync_status``
+     - 10.0
+     - 1.33
+   * - core
+     - sdram (x2)
+     - channel down request
+     - ``u_sdram*.u_sync_down``
+     - 10.0
+     - 0.98
+   * - eth_rx (x2)
+     - core
+     - receive FIFO write pointer (Gray) and flush handshake
+     - ``u_rgmii*.u_mac.u_rx_fifo.u_sync_*``
+     - 8.0
+     - 1.17
+   * - core
+     - eth_rx (x2)
+     - receive FIFO read pointer (Gray) and flush handshake
+     - ``u_rgmii*.u_mac.u_rx_fifo.u_sync_*``
+     - 8.0
+     - 1.44
+   * - eth_rx (x2)
+     - core
+     - received frames with status, LUT RAM
+     - ``u_rgmii*.u_mac.u_rx_fifo.mem``
+     - 8.0
+     - 0.12
+   * - core
+     - eth_tx (x2)
+     - transmit frames
+     - ``u_rgmii*.u_mac.u_tx_fifo.mem``
+     - block RAM
+     - inside the block RAM
+   * - core
+     - usb
+     - host response words
+     - ``u_host.u_tx_fifo.mem``
+     - block RAM
+     - inside the block RAM
+   * - usb
+     - core
+     - host request words
+     - ``u_host.u_rx_fifo.mem``
+     - block RAM
+     - inside the block RAM
+   * - eth_rx (x2), eth_tx
+     - core
+     - activity and frame-start toggles, transmit underrun toggle
+     - ``u_rgmii*.u_mac.u_sync_events``
+     - 8.0
+     - 1.26
+   * - core
+     - eth_tx (x2)
+     - transmit and start FIFO write pointers (Gray) and flush handshakes
+     - ``u_rgmii*.u_mac.u_tx_fifo.u_sync_*``, ``u_rgmii*.u_mac.u_tx_start_fifo.u_sync_*``
+     - 8.0
+     - 1.60
+   * - eth_tx (x2)
+     - core
+     - transmit and start FIFO read pointers (Gray) and flush handshakes
+     - ``u_rgmii*.u_mac.u_tx_fifo.u_sync_*``, ``u_rgmii*.u_mac.u_tx_start_fifo.u_sync_*``
+     - 8.0
+     - 1.37
+   * - core
+     - usb
+     - host FIFO pointers (Gray) and flush handshakes
+     - ``u_host.u_*x_fifo.u_sync_*``
+     - 10.0
+     - 1.38
+   * - usb
+     - core
+     - host FIFO pointers (Gray) and flush handshakes
+     - ``u_host.u_*x_fifo.u_sync_*``
+     - 10.0
+     - 1.20
+   * - usb
+     - core
+     - transmit path empty
+     - ``u_host.u_reset.u_sync_tx_idle``
+     - 10.0
+     - 1.11
+   * - core
+     - eth_tx, eth_tx90, eth_rx (x2)
+     - reset enables from RGMII_CTRL and the link state, asynchronous assertion, synchronized release
+     - ``u_clocks.u_eth_*_reset``
+     - 8.0
+     - 2.98
+   * - core
+     - usb
+     - reset enable from USB_RESET
+     - ``u_clocks.u_usb_reset``
+     - 10.0
+     - 2.21
+   * - asynchronous
+     - every domain
+     - board reset and PLL lock into every reset synchronizer
+     - ``u_clocks.u_*_reset``
+     - none
+     - 11.82
+   * - asynchronous
+     - core
+     - PLL A and PLL B lock status
+     - ``u_shell_regs.pll_a_sync``, ``u_shell_regs.pll_b_sync``
+     - none
+     - 4.31
 
 Every Gray-coded pointer and every synchronizer input must have a routed
 delay of at most one period of the faster of its two clocks (8 ns with an
 Ethernet clock, 10 ns otherwise). FIFO data is read only after its pointer
-has passed two synchronizer flops, so the data paths need no tighter bound.
-nextpnr-ecp5 takes no max-delay constraint, so on the FPGA the bound is
-checked after routing: the place-and-route report holds the longest routed
-path between each pair of clock domains, FIFO data paths included, to it.
-An ASIC flow constrains the same paths with a max-delay constraint.
+has passed two synchronizer flops, so the data paths need no tighter bound
+and are held to the same one. Where the FIFO memory is a block RAM, the
+crossing is inside the RAM and no routed path may reach it. A path from the board reset pin or a PLL lock
+output has no launch clock and is listed without a bound. nextpnr-ecp5 takes
+no max-delay constraint, so on the FPGA the bound is checked after routing
+by ``make crossings``. It reads every path into a flop whose data, enable or
+reset comes from another clock domain out of the routed design of each seed,
+and fails on a path over its row's bound, on a crossing flop that no row
+names and on a row that no path matches. A path is the launch flop's
+clock-to-output, the routing and logic of nextpnr's model and the capture
+setup. The write-to-read time of a LUT RAM is not in that model, so a FIFO
+data figure starts at the RAM output. An ASIC flow constrains the same paths
+with a max-delay constraint. The configuration group is synchronous to the
+core clock (section 2.3) and has no crossing.
 
 The RGMII frame FIFOs come with the framing. In this release each link
 crosses from its receive domain to the core only an activity toggle and a
@@ -970,8 +1117,12 @@ Replay buffer
 -------------
 
 The replay buffer at each link transmitter must hold every frame from its
-first bit until its acknowledge arrives. The round trip is derived in the
-following table. Figures marked (A) are assumptions.
+first bit until the report that releases it arrives. At the FPGA that report
+is the peer's acknowledge of a reply, and at the peer it is the FPGA's
+received number for the timer and its acknowledge for the buffer. The round
+trip from the start of a frame to the end of the frame that carries its
+report is derived in the following table. Figures marked (A) are
+assumptions.
 
 ====================================================================  =========
 Step                                                                  Time
@@ -982,48 +1133,86 @@ PHY transmit latency (A)                                              0.30 us
 100 m of cable (A)                                                    0.50 us
 PHY receive latency (A)                                               0.40 us
 Receive path, CRC check and crossing (A)                              0.30 us
-Peer finishes a largest frame already started                         8.62 us
-Peer sends the frame that carries the acknowledge                     8.62 us
+Other end finishes a largest frame already started                    8.62 us
+Other end sends the frame that carries the report                     8.62 us
 Return path, the same five figures                                    1.80 us
 Round trip                                                            29.5 us
 ====================================================================  =========
 
-At 125 MB/s the wire carries 3,684 bytes in 29.5 us, of which 3,554 bytes are
-stored frame content. The replay buffer holds 8 KB and at most 32 frames,
-which is a margin of 2.3 on bytes. An 8 KB window over a 29.5 us round trip
-allows 278 MB/s, so the buffer never limits the 125 MB/s link. The replay
-timeout is 64 us, more than twice the round trip.
+The round trip is the same at both ends. When the FPGA has no frame to send,
+its ACK starts at most 1.2 us after the event and lasts 0.67 us, which is
+less than the two frame times in the table. At 125 MB/s the wire carries 3,684
+bytes in 29.5 us, of which 3,554 bytes are stored frame content. The replay
+buffer holds 8 KB and at most 32 frames, which is a margin of 2.3 on bytes,
+and an 8 KB window over a 29.5 us round trip allows 278 MB/s.
 
-The FPGA acknowledges an operation only after its response has returned, so
-the peer keeps each operation frame for the round trip plus the operation's
-time in the receive buffer and on the tenant port. A 1 KB WRITE gives its 128
-W beats in at least 2.6 us, and its response takes about 1.5 us more when it
-hits in the micro-TLB (A). The peer's round trip is then about 33.6 us, and
-its 8 KB window allows 244 MB/s, still above the line rate.
+The replay timeout of 64 us must exceed the round trip of every frame that
+reaches the other end. At the FPGA a reply is acknowledged as the peer
+receives it, so the FPGA's timer runs for at most 29.5 us on a reply that
+arrives. At the peer the timer runs only until the received number covers
+the frame. A peer that keeps to the credit finds room for every frame, so
+each frame that arrives is accepted at its end and reported within the same
+29.5 us, however long the operation then waits for the tenant port. The
+timeout is thus 2.2 times the longest report time at both ends, and no frame
+that arrives is ever sent again.
 
-These figures hold while the link's tenant port runs at the line rate. When
-the port's token share is below the rate that the peer offers, each
-operation also waits for the operations ahead of it at the share's rate, so
-the peer must keep its unacknowledged operations within that rate times the
-replay timeout, or its oldest frame times out and the window is sent again.
-A share of 38 MB/s each way allows about 2.4 KB, two 1 KB operations. With
-six 1 KB operations open at that share, 12 frames were resent in
-token_share_all_ports, and with three none were.
+The peer still keeps each operation until it is executed, so its window must
+cover the round trip plus the operation's time in the receive buffer and on
+the tenant port. A 1 KB WRITE gives its 128 W beats in at least 2.6 us, and
+its response takes about 1.5 us more when it hits in the micro-TLB (A). At
+the line rate the peer's window therefore covers 33.6 us, and 8 KB allows
+244 MB/s. When the port's token share is below the rate that the peer
+offers, operations wait in the receive buffer and fill the peer's window
+instead. The peer then sends at the share's rate, and the full window keeps
+up to 8 KB of work queued for the port, which at a share of 38 MB/s is
+216 us of demand.
 
-A READ is acknowledged only after it has run, and it runs only when its reply
-has room in the FPGA's replay buffer, so its acknowledge waits for the replies
-queued ahead of it. If the peer kept READs that ask for 8 KB, its last READ
-would wait for 60 us of replies and could time out. The peer therefore keeps
-at most 4 KB of READ data unacknowledged, which is 34.5 us of replies at the
-line rate. Over the 33.6 us round trip this still allows 122 MB/s of read
-data.
+The FPGA reserves a reply's room in its replay buffer before it issues the
+operation, so a READ can wait behind the replies queued ahead of it. That
+READ is reported received when it arrives, so its wait is not timed, and the
+peer needs no limit on the data that its READs ask for beyond its window.
 
-The receive buffer holds an operation from acceptance until it is issued. A
-1 KB WRITE leaves it in 2.6 us while the next one takes 8.6 us on the wire,
-so at the line rate the buffer holds one or two frames. Its 4 KB holds three
-largest WRITEs and serves a tenant port that holds back write data for up to
-about 17 us. A frame that finds the buffer full is dropped and is resent by
-the peer after its replay timeout.
+Receive buffer and credit
+-------------------------
+
+The peer may have sent frames beyond the latest received number up to the
+credit, so the receive buffer must hold the words that arrive during one
+round trip and the operation that is being issued. The following table
+derives the need for 100 MB/s each way in 1 KB operations.
+
+====================================================================  ===============
+Item                                                                  Value
+====================================================================  ===============
+Words of a 1 KB WRITE, 2 + 1,024 / 8                                  130 (1,040 B)
+Buffer fill at 100 MB/s of payload, 100 x 1,040 / 1,024               101.6 MB/s
+Buffer fill at the line rate, 1,040 B per 8.62 us                     120.6 MB/s
+Report round trip, from the table above                               29.5 us
+Time a WRITE holds its words while issued, 128 beats at 50 MHz        2.6 us
+Buffer needed at 100 MB/s, 101.6 MB/s x 32.1 us                       3,261 bytes
+Buffer needed at the line rate, 120.6 MB/s x 32.1 us                  3,871 bytes
+Receive buffer                                                        4,096 bytes
+====================================================================  ===============
+
+The 4 KB buffer carries 100 MB/s with a margin of 1.26 and the line rate
+with a margin of 1.06, so the credit does not limit a link whose tenant port
+keeps up. A READ takes 2 words, so the 32 frames of a peer's window hold at
+most 64 words of READs. When the port falls behind, the buffer fills and the
+peer waits for credit rather than losing frames. A rise of the credit is
+then reported within the round trip, and 4 KB is 41 us of work at 100 MB/s
+and 108 us at 38 MB/s, so the port keeps its demand while the credit
+travels.
+
+The received number and credit cost ACK frames. The FPGA owes an ACK for
+every operation it accepts, and one for a rise of the credit while the last
+credit it sent was below one largest WRITE. Each ACK is an 84-byte minimum
+frame, and ACKs start at least 1.0 us apart and only when no reply is ready.
+With 1 KB operations at 100 MB/s one way, the FPGA sends at most 97,656
+ACKs a second, 8.2 MB/s beside the 8.2 MB/s of WRITE_REPLY frames. With
+100 MB/s each way the replies load the FPGA's direction to 113.5 MB/s
+(section 8), and the ACKs fill at most the 11.5 MB/s left, since a report
+that finds a reply ready rides on it. A credit rise at a share of 38 MB/s
+adds at most one ACK per issued operation, 3.1 MB/s. No ACK delays a reply by
+more than the 0.67 us of one ACK frame.
 
 Invalidation
 ============
@@ -1241,10 +1430,14 @@ flight and to the far side of each of its crossings.
      - The core side sees dm_ready and dm_up low, and the arbiter admits
        nothing for channel c.
    * - eth_tx, link p
-     - The frame on the wire is cut and the peer drops it on its CRC. Frames in
-       the replay buffer are kept. When the reset ends, the framing resends
-       every kept frame from the oldest, so the session goes on and no
-       operation is lost.
+     - The frame on the wire is cut and the peer drops it on its CRC. TXC,
+       TX_CTL and TXD are held low during the reset. Frames in the replay
+       buffer are kept. When the reset ends, the framing resends every kept
+       frame from the oldest, so the session goes on and no operation is
+       lost. After the host clears RGMII_CTRL bit 3, TXC toggles again within
+       52 ns, which is one core cycle for the registered enable, one eth_tx
+       cycle for the synchronizer to see the release, its two stages and the
+       output cell's next cycle.
      - The core-side framing stops at the hold and sends nothing while the
        FIFO is not ready.
    * - eth_rx, link p
@@ -1330,8 +1523,32 @@ Timing budgets
 
 Every output and capture register on the SDRAM, RGMII and USB pins is placed
 in the I/O cell, so the budgets depend on fixed delays. Figures marked (A) are
-assumptions. The FPGA figures are replaced at release by those of the routed
-design, and the board figures assume length-matched traces.
+assumptions, and the board figures assume length-matched traces.
+
+``make io-budget`` reads the FPGA part of each budget from the routed design
+of every seed. In the routed design of seed 1 at commit 7815ab1 (run 24), and
+identically on seeds 2 to 4, nextpnr's model gives the figures in the
+following table. The model gives the I/O buffers no delay and every global
+clock pip 0.05 ns, so each routed figure is a part of the assumed figure
+that contains it, and the budgets below take the larger of the two.
+
+==========================================  ======  ===========  =========
+Figure                                      SDRAM   RGMII        USB FIFO
+==========================================  ======  ===========  =========
+Clock insertion to every I/O register       0.45    0.45, rx     0.55
+                                                    0.55
+Clock to output pad, without buffer         1.05    1.05         1.15
+Skew across a bus, and to its clock pin     0       0            0
+Input hold needed at the pad                0.40    0.50         0.50
+==========================================  ======  ===========  =========
+
+In run 24 the USB inputs were captured with no input delay
+(``DELAY.DEL_VALUE`` 0), so their hold at the pad was 0.50 ns against the 0 ns
+assumed below, and the device's hold margin fell to 0.2 ns. Each USB input
+now passes the I/O cell's delay in its zero-hold mode (DELAYG, SCLK_ZEROHOLD)
+before its register. nextpnr's model gives that delay no figure, so the
+budget check reads the delay setting of every USB input register from the
+routed design and takes the zero-hold figure only when every one is set.
 
 SDRAM
 -----
