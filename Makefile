@@ -99,13 +99,17 @@ pnr: $(BUILD)/pnr/routed
 
 FLOORPLAN     := flow/floorplan.py
 
+# A seed that has not finished in three hours is stopped, and its report then
+# gives no figure, which fails the target.
+PNR_TIMEOUT   := 3h
+
 $(BUILD)/pnr/inputs.sha256: FORCE
 	$(PYTHON) scripts/content_stamp.py $@ $(BUILD)/synth/barbet.json $(LPF) $(FLOORPLAN)
 
 $(BUILD)/pnr/routed: $(BUILD)/synth/barbet.json $(BUILD)/pnr/inputs.sha256
 	mkdir -p $(BUILD)/pnr
 	for seed in $(SEEDS); do \
-	    ( nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/synth/barbet.json \
+	    ( timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/synth/barbet.json \
 	        --lpf $(LPF) --placer static --seed $$seed \
 	        --pre-place $(FLOORPLAN) \
 	        --log $(BUILD)/pnr/seed$$seed.log \

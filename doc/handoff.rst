@@ -200,10 +200,14 @@ Regions
 
 The fabric logic of each pin interface that runs at 100 or 125 MHz is held
 beside its bank by a placement region. The regions are created by
-``flow/floorplan.py``, which nextpnr runs before placement (--pre-place). Only
-logic cells, flip-flops, LUT RAM and EBRs take a region. Pads and I/O
-registers stay where the pin constraints put them. A region is not reserved,
-so the placer may also put other logic inside it.
+``flow/floorplan.py``, which nextpnr runs before placement (--pre-place). A
+region takes the flip-flops under its instance names that are clocked by the
+interface's own clocks, and the LUTs under those names whose outputs reach
+only such flip-flops, other such LUTs or I/O cells. The core side of each
+crossing FIFO stays free, so the core logic that writes or reads it is placed
+with the rest of the core. Pads and I/O registers stay where the pin
+constraints put them. A region is not reserved, so the placer may also put
+other logic inside it.
 
 The regions are given in the following table. X and Y are the tile columns
 and rows of the device grid, both ends included, with the I/O ring at columns
@@ -211,32 +215,23 @@ and rows of the device grid, both ends included, with the I/O ring at columns
 each rectangle, and each LUT4 site has a flip-flop beside it.
 
 ==========  ========  =====  =====  ===  ==========================================  ===============================
-Region      X         Y      LUT4   EBR  Cells                                       Pins beside it
+Region      X         Y      LUT4   EBR  Clocks and cells                            Pins beside it
 ==========  ========  =====  =====  ===  ==========================================  ===============================
-rgmii0_mac  1-16      22-46  2,640  12   MAC of link 0, and its eth_tx, eth_tx90     bank 7, rows 29 to 44
-                                         and eth_rx reset synchronizers
-rgmii1_mac  1-16      47-70  2,640  6    MAC of link 1, and its eth_tx, eth_tx90     bank 6, rows 47 to 62
-                                         and eth_rx reset synchronizers
-sdram0      104-125   1-44   6,720  8    SDRAM channel 0 and its reset               bank 2 and upper bank 3, rows
+rgmii0_mac  1-28      22-46  4,752  24   eth_tx, eth_tx90 and rgmii0_rxc logic of    bank 7, rows 29 to 44
+                                         link 0's MAC, and its reset synchronizers
+rgmii1_mac  1-28      47-70  4,752  12   eth_tx, eth_tx90 and rgmii1_rxc logic of    bank 6, rows 47 to 62
+                                         link 1's MAC, and its reset synchronizers
+sdram0      104-125   1-64   9,744  16   sdram_clk logic of channel 0 and its reset  bank 2 and upper bank 3, rows
                                          synchronizer                                11 to 65
-sdram1      100-125   66-94  5,200  20   SDRAM channel 1 and its reset               lower bank 3 and bank 4, rows
+sdram1      100-125   66-94  5,200  20   sdram_clk logic of channel 1 and its reset  lower bank 3 and bank 4, rows
                                          synchronizer                                68 to 95
-usb         40-104    1-12   5,200  0    usb-domain logic of the host bridge         banks 0 and 1, columns 40 to
-                                         (u_host.u_usb) and its reset synchronizer   101
+usb         40-104    1-12   5,200  0    usb_clk logic of the host bridge and its    banks 0 and 1, columns 40 to
+                                         reset synchronizer                          101
 ==========  ========  =====  =====  ===  ==========================================  ===============================
 
-The cells that each region takes, counted after packing at commit e9838bb,
-are given in the following table. Every region is filled to a third or less.
-
-==========  ====  ===  ===  ==========
-Region      LUT4  FF   EBR  LUT4 fill
-==========  ====  ===  ===  ==========
-rgmii0_mac  857   622  2    32%
-rgmii1_mac  865   623  2    33%
-sdram0      872   707  4    13%
-sdram1      872   707  4    17%
-usb         134   117  0    3%
-==========  ====  ===  ===  ==========
+The script reports the cells that each region takes. On the netlist of run 25
+they were 942 and 940 for the two MACs, 1,131 for each SDRAM channel and 239
+for the usb logic, so every region is filled to a quarter or less.
 
 Reasons
 -------
@@ -244,26 +239,33 @@ Reasons
 Without regions, run 24 placed the MAC of link 0 on the committed seed along
 the top edge, 30 to 80 columns from its pins in bank 7. The eth_tx path that
 missed on that seed ran from the transmitter state to the enables of the
-output stage registers with 6.56 ns of routing. With each MAC beside its bank,
-the routes between its I/O registers and the logic that feeds them stay short
-on every seed.
+output stage registers with 6.56 ns of routing. With each MAC's pin-side
+logic beside its bank, the routes between its I/O registers and the logic that
+feeds them do not depend on the seed.
 
 The command and address registers of an SDRAM channel are in its I/O cells,
 and their enables come from the command choice, which is the channel's
 limiting path when it is timed alone. The usb side of the host bridge is
-clocked straight from the bridge's clock with no deskew. Both are held
-beside their pins so that the routes between the fabric and these I/O
-registers do not depend on the seed.
+clocked from the bridge's clock pin. Both are held beside their pins for the
+same reason.
+
+The MAC regions are 28 columns wide. The static placer's solver does not see
+regions, and its legaliser ripped up and replaced cells for over 40 minutes on
+two of four seeds when the MAC regions were 16 columns wide and took every
+cell under the MAC's instance name (run 25). With the pin-side logic alone and
+28 columns, both of those seeds were placed in the usual time.
 
 Checks
 ------
 
-The floorplan script stops the run when a region's name prefix matches no
-cell, so a renamed instance cannot drop a region without notice.
-``make floorplan-check`` reads the routed design of every seed and fails when
-a cell that a region names lies outside it. ``make floorplan-check-selftest``
-runs in CI and shows the check failing on a small placed case with one MAC
-cell outside its region.
+The floorplan script stops the run when a region takes no cell, so a
+renamed instance or clock cannot drop a region without notice. It marks each
+cell that it puts in a region with the attribute FLOORPLAN_REGION, which the
+routed design keeps. ``make floorplan-check`` reads the routed design of every
+seed, lists every marked cell outside its region and fails a region with more
+than 1% of its cells outside. ``make floorplan-check-selftest`` runs in CI and
+shows the check failing on a small placed case with a MAC cell outside its
+region.
 
 Build and release
 =================
@@ -302,42 +304,49 @@ From a clean checkout, ``.ci/run`` installs the tools and runs ``make ci``, and
 ``make release`` then builds every full-size result. Every target writes below
 the build folder, which is ``build`` unless BUILD is set on the command line.
 The README describes every target in its tables of the test command and other
-targets. The steps of ``make release`` are given in the following table, in
-the order in which they are started.
+targets. The steps of ``make release`` are given in the following table.
+CI runs first, because the later steps reuse its testbench build and its
+synthesized netlist. The others then start side by side, place and route
+first.
 
-==================  =====================================================  ==========================================
-Step                Runs                                                   Writes
-==================  =====================================================  ==========================================
-ci                  every CI step, as ``make ci``                          ``ci/``, ``synth/``, ``tb/``, ``unit/``,
-                                                                           ``pins/``, ``planted/`` and the others of
-                                                                           its steps
-tb-full             top-level testbench at full test lengths               ``tb/full_*.log``
-coverage            CI suite with line coverage against its bar            ``tb/coverage/``
-netlist-smoke       pin-level smoke test on the synthesized netlist        ``netlist/``
-four-state          Icarus run of the FPGA top from reset                  ``four_state/four_state.log``
-four-state-planted  the same run on a top with a planted fault             ``four_state/planted/``
-model               the three Murphi models                                ``model/``
-ooc                 out-of-context place and route of each unit            ``ooc/``
-pnr                 four place-and-route seeds and their report            ``pnr/seed*.log``, ``.out``, ``.json``,
-                                                                           ``.config``, ``.routed.json``
-floorplan-check     region check on the routed design of every seed        no file
-bitstream           ecppack on the committed seed                          ``pnr/barbet.bit``
-==================  =====================================================  ==========================================
+===================  =====================================================  ==========================================
+Step                 Runs                                                   Writes
+===================  =====================================================  ==========================================
+ci                   every CI step, as ``make ci``                          ``ci/``, ``synth/``, ``tb/``, ``unit/``,
+                                                                            ``pins/``, ``planted/`` and the others of
+                                                                            its steps
+pnr                  four place-and-route seeds and their report            ``pnr/seed*.log``, ``.out``, ``.json``,
+                                                                            ``.config``, ``.routed.json``
+floorplan-check      region check on the routed design of every seed        no file
+crossings            every crossing path of every seed against its bound    ``pnr/seed*.crossings.md``
+io-budget            routed I/O figures and budget margins of every seed    ``pnr/seed*.io.md``, ``.io.json``
+bitstream            ecppack on the committed seed                          ``pnr/barbet.bit``
+tb-full              top-level testbench at full test lengths               ``tb/full_*.log``
+coverage             CI suite with line coverage against its bar            ``tb/coverage/``
+netlist-smoke        pin-level smoke test on the synthesized netlist        ``netlist/``
+four-state           Icarus run of the FPGA top from reset and through      ``four_state/four_state.log``
+                     each domain reset
+four-state-planted   the same run on tops with planted faults               ``four_state/planted/``
+model                the three Murphi models                                ``model/``
+model-planted        the link model with three rules relaxed                ``model/``
+tb-models            every model counterexample case on its bench           ``tb/model_*.log``
+tb-models-planted    the case benches with planted errors                   logs in ``tb/``
+ooc                  out-of-context place and route of each unit            ``ooc/``
+===================  =====================================================  ==========================================
 
-The release driver runs up to six steps side by side and keeps a log of each
-in ``release/``. Every step runs to its end, and the driver exits non-zero
-when any step fails. Place and route, the floorplan check and the bitstream
-run in that order as one step, and each runs only when the one before it
-passed. Place and route passes only when the committed seed and one other
-seed meet every clock, hold and the crossing bound. No bitstream, netlist or log is committed.
+The release driver keeps a log of each step in ``release/``. Every step runs
+to its end, and ``make release`` exits non-zero when any step fails. Place and
+route, the floorplan, crossing and I/O checks and the bitstream run in that
+order as one step, and each runs only when the one before it passed. Place and
+route passes only when the committed seed and one other seed meet every clock
+and hold, and a seed that has not finished in three hours is stopped and
+counts as not met. No bitstream, netlist or log is committed.
 
 Known issues
 ============
 
 The issues open at the release commit are those of the known issues list in
 the README, each with its reason and best figure. The items that bear on this
-hand-off are the release timing bar on the committed seed, hold without a fast
-corner, the interface I/O timing that has not been checked after routing, and
-the state of the RGMII domains and DRAM after a loss of PLL A lock. At commit
-7815ab1 the committed seed missed eth_tx, and while that holds
-``make release`` fails at place and route and packs no bitstream.
+hand-off are hold without a fast corner, the I/O budgets whose FPGA figures
+nextpnr's model gives only in part, and the state of the RGMII domains and
+DRAM after a loss of PLL A lock.

@@ -3,45 +3,102 @@
 # ----------------------------------------------------------------------------
 
 # Regions are in tile columns (X) and rows (Y) of the device grid, both ends
-# included. The I/O ring is column 0 and 126 and row 0 and 95.
+# included. The I/O ring is column 0 and 126 and row 0 and 95. A region takes
+# the flip-flops under its prefixes that are clocked by one of its clocks, and
+# the LUTs under its prefixes whose outputs reach only those flip-flops, other
+# such LUTs or I/O cells. The core side of each crossing stays free.
+#
+# The static placer's solver does not see regions, and its legaliser ripped up
+# and replaced cells for over 40 minutes on seeds 2 and 4 of run 25 when the
+# MAC regions were 16 columns wide. At 28 columns both seeds were placed in the
+# usual time.
 REGIONS = [
-    # name            x0   y0   x1   y1   cell name prefixes
-    ("rgmii0_mac",     1,  22,  16,  46, ["u_rgmii0.u_mac.",
-                                          "u_clocks.u_eth_tx0_reset.",
-                                          "u_clocks.u_eth_tx90_0_reset.",
-                                          "u_clocks.u_eth_rx0_reset."]),
-    ("rgmii1_mac",     1,  47,  16,  70, ["u_rgmii1.u_mac.",
-                                          "u_clocks.u_eth_tx1_reset.",
-                                          "u_clocks.u_eth_tx90_1_reset.",
-                                          "u_clocks.u_eth_rx1_reset."]),
-    ("sdram0",       104,   1, 125,  44, ["u_sdram0.",
-                                          "u_clocks.u_sdram0_reset."]),
-    ("sdram1",       100,  66, 125,  94, ["u_sdram1.",
-                                          "u_clocks.u_sdram1_reset."]),
-    ("usb",           40,   1, 104,  12, ["u_host.u_usb.",
-                                          "u_clocks.u_usb_reset."]),
+    # name            x0   y0   x1   y1   clocks                          prefixes
+    ("rgmii0_mac",     1,  22,  28,  46, ["eth_tx_clk", "eth_tx90_clk",
+                                          "rgmii0_rxc"],                 ["u_rgmii0.u_mac.",
+                                                                          "u_clocks.u_eth_tx0_reset.",
+                                                                          "u_clocks.u_eth_tx90_0_reset.",
+                                                                          "u_clocks.u_eth_rx0_reset."]),
+    ("rgmii1_mac",     1,  47,  28,  70, ["eth_tx_clk", "eth_tx90_clk",
+                                          "rgmii1_rxc"],                 ["u_rgmii1.u_mac.",
+                                                                          "u_clocks.u_eth_tx1_reset.",
+                                                                          "u_clocks.u_eth_tx90_1_reset.",
+                                                                          "u_clocks.u_eth_rx1_reset."]),
+    ("sdram0",       104,   1, 125,  64, ["sdram_clk"],                  ["u_sdram0.",
+                                                                          "u_clocks.u_sdram0_reset."]),
+    ("sdram1",       100,  66, 125,  94, ["sdram_clk"],                  ["u_sdram1.",
+                                                                          "u_clocks.u_sdram1_reset."]),
+    ("usb",           40,   1, 104,  12, ["usb_clk"],                    ["u_host.u_usb.",
+                                                                          "u_clocks.u_usb_reset."]),
 ]
 
-# Only fabric cells take a region; pads and I/O registers are placed by the
-# pin plan.
-FABRIC_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
+PIN_CELL_TYPES = {"IOLOGIC", "SIOLOGIC", "TRELLIS_IO"}
 
 # ============================================================================
-# Regions and their cells
+# Cells of each region
 # ============================================================================
 
-for name, x0, y0, x1, y1, prefixes in REGIONS:
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+def clock_name(cell):
+    for port_name, port in cell.ports:
+        if port_name == "CLK" and port.net is not None:
+            return port.net.name
+    return ""
 
-    for prefix in prefixes:
-        count = 0
+
+def output_users(cell):
+    users = []
+    for port_name, port in cell.ports:
+        if port_name in ("F", "OFX") and port.net is not None:
+            for user in port.net.users:
+                users.append(user.cell)
+    return users
+
+
+members = {}
+
+for name, x0, y0, x1, y1, clocks, prefixes in REGIONS:
+    chosen = set()
+
+    # Flip-flops on the region's clocks
+    for cell_name, cell in ctx.cells:
+        if cell.type != "TRELLIS_FF":
+            continue
+        if not any(cell_name.startswith(prefix) for prefix in prefixes):
+            continue
+        clock = clock_name(cell)
+        if any(wanted in clock for wanted in clocks):
+            chosen.add(cell_name)
+
+    # LUTs that feed only chosen cells or pins, until nothing is added
+    added = True
+    while added:
+        added = False
         for cell_name, cell in ctx.cells:
-            if cell_name.startswith(prefix) and cell.type in FABRIC_TYPES:
-                ctx.constrainCellToRegion(cell_name, name)
-                count += 1
+            if cell.type != "TRELLIS_COMB" or cell_name in chosen:
+                continue
+            if not any(cell_name.startswith(prefix) for prefix in prefixes):
+                continue
+            users = output_users(cell)
+            if not users:
+                continue
+            inside = True
+            for user in users:
+                if user.name not in chosen and user.type not in PIN_CELL_TYPES:
+                    inside = False
+            if inside:
+                chosen.add(cell_name)
+                added = True
 
-        # A prefix that matches nothing means the design's names changed.
-        if count == 0:
-            raise RuntimeError("floorplan: no fabric cell matches %s" % prefix)
-        print("floorplan: region %s (X%d-%d, Y%d-%d) takes %d cells of %s"
-              % (name, x0, x1, y0, y1, count, prefix))
+    # A region that takes no flip-flop means the design's names changed.
+    if not chosen:
+        raise RuntimeError("floorplan: region %s takes no cell" % name)
+    members[name] = chosen
+
+for name, x0, y0, x1, y1, clocks, prefixes in REGIONS:
+    ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    for cell_name, cell in ctx.cells:
+        if cell_name in members[name]:
+            ctx.constrainCellToRegion(cell_name, name)
+            cell.setAttr("FLOORPLAN_REGION", name)
+    print("floorplan: region %s (X%d-%d, Y%d-%d) takes %d cells"
+          % (name, x0, x1, y0, y1, len(members[name])))
