@@ -129,11 +129,11 @@ floorplan-check:
 	    $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).routed.json)
 
 floorplan-check-selftest:
-	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN) tests/cases/floorplan/mac_inside.json
-	! $(PYTHON) scripts/check_floorplan.py $(FLOORPLAN) tests/cases/floorplan/mac_outside.json \
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN) tests/cases/floorplan/usb_inside.json
+	! $(PYTHON) scripts/check_floorplan.py $(FLOORPLAN) tests/cases/floorplan/usb_outside.json \
 	    > $(BUILD)/floorplan-selftest.log
 	cat $(BUILD)/floorplan-selftest.log
-	grep -q '| rgmii0_mac | 2 | 1 | no |$$' $(BUILD)/floorplan-selftest.log
+	grep -q '| usb | 2 | 1 | no |$$' $(BUILD)/floorplan-selftest.log
 
 # The report must count a hold violation line, read a complete log without
 # one as zero, and give no figure for a log without the post-route timing

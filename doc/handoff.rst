@@ -198,8 +198,8 @@ Floorplan
 Regions
 -------
 
-The fabric logic of each pin interface that runs at 100 or 125 MHz is held
-beside its bank by a placement region. The regions are created by
+The fabric logic of the SDRAM channels and of the usb side of the host bridge
+is held beside its bank by a placement region. The regions are created by
 ``flow/floorplan.py``, which nextpnr runs before placement (--pre-place). A
 region takes the flip-flops under its instance names that are clocked by the
 interface's own clocks, and the LUTs under those names whose outputs reach
@@ -217,10 +217,6 @@ each rectangle, and each LUT4 site has a flip-flop beside it.
 ==========  ========  =====  =====  ===  ==========================================  ===============================
 Region      X         Y      LUT4   EBR  Clocks and cells                            Pins beside it
 ==========  ========  =====  =====  ===  ==========================================  ===============================
-rgmii0_mac  1-28      22-46  4,752  24   eth_tx, eth_tx90 and rgmii0_rxc logic of    bank 7, rows 29 to 44
-                                         link 0's MAC, and its reset synchronizers
-rgmii1_mac  1-28      47-70  4,752  12   eth_tx, eth_tx90 and rgmii1_rxc logic of    bank 6, rows 47 to 62
-                                         link 1's MAC, and its reset synchronizers
 sdram0      104-125   1-64   9,744  16   sdram_clk logic of channel 0 and its reset  bank 2 and upper bank 3, rows
                                          synchronizer                                11 to 65
 sdram1      100-125   66-94  5,200  20   sdram_clk logic of channel 1 and its reset  lower bank 3 and bank 4, rows
@@ -229,31 +225,33 @@ usb         40-104    1-12   5,200  0    usb_clk logic of the host bridge and it
                                          reset synchronizer                          101
 ==========  ========  =====  =====  ===  ==========================================  ===============================
 
-The script reports the cells that each region takes. On the netlist of run 25
-they were 942 and 940 for the two MACs, 1,131 for each SDRAM channel and 239
-for the usb logic, so every region is filled to a quarter or less.
+The script reports the cells that each region takes. On the netlist of run 26
+they were 1,131 for each SDRAM channel and 235 for the usb logic, so every
+region is filled to a quarter or less.
 
 Reasons
 -------
 
-Without regions, run 24 placed the MAC of link 0 on the committed seed along
-the top edge, 30 to 80 columns from its pins in bank 7. The eth_tx path that
-missed on that seed ran from the transmitter state to the enables of the
-output stage registers with 6.56 ns of routing. With each MAC's pin-side
-logic beside its bank, the routes between its I/O registers and the logic that
-feeds them do not depend on the seed.
-
 The command and address registers of an SDRAM channel are in its I/O cells,
 and their enables come from the command choice, which is the channel's
 limiting path when it is timed alone. The usb side of the host bridge is
-clocked from the bridge's clock pin. Both are held beside their pins for the
-same reason.
+clocked from the bridge's clock pin. Both are held beside their pins so that
+the routes between the fabric and these I/O registers do not depend on the
+seed.
 
-The MAC regions are 28 columns wide. The static placer's solver does not see
-regions, and its legaliser ripped up and replaced cells for over 40 minutes on
-two of four seeds when the MAC regions were 16 columns wide and took every
-cell under the MAC's instance name (run 25). With the pin-side logic alone and
-28 columns, both of those seeds were placed in the usual time.
+The RGMII MACs have no region. Without regions, run 24 placed the MAC of
+link 0 on the committed seed along the top edge, 30 to 80 columns from its
+pins in bank 7, and its eth_tx path missed on the enables of the transmit
+FIFO's output stage. That stage now moves a select flop instead, which takes
+the path away. Two floorplans
+with a region beside each MAC's bank were tried. The first took every cell
+under the MAC's instance name into a region 16 columns wide (run 25), the
+second only the MAC's pin-side logic into a region 28 columns wide (run 26).
+With both, the static placer's final legalisation ran for more than 25
+minutes without finishing on two of the four seeds, because its solver does
+not see regions and its legaliser then rips up and replaces cells until each
+finds room in its region. The seeds that finished met every clock, with
+eth_tx at 174.0 and 175.9 MHz in run 25.
 
 Checks
 ------
@@ -264,7 +262,7 @@ cell that it puts in a region with the attribute FLOORPLAN_REGION, which the
 routed design keeps. ``make floorplan-check`` reads the routed design of every
 seed, lists every marked cell outside its region and fails a region with more
 than 1% of its cells outside. ``make floorplan-check-selftest`` runs in CI and
-shows the check failing on a small placed case with a MAC cell outside its
+shows the check failing on a small placed case with a usb cell outside its
 region.
 
 Build and release

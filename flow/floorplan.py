@@ -8,28 +8,14 @@
 # the LUTs under its prefixes whose outputs reach only those flip-flops, other
 # such LUTs or I/O cells. The core side of each crossing stays free.
 #
-# The static placer's solver does not see regions, and its legaliser ripped up
-# and replaced cells for over 40 minutes on seeds 2 and 4 of run 25 when the
-# MAC regions were 16 columns wide. At 28 columns both seeds were placed in the
-# usual time.
+# The RGMII MACs have no region. The static placer's solver does not see
+# regions, and with a region beside each MAC's bank its final legalisation did
+# not finish on two of four seeds in each of two trials (runs 25 and 26).
 REGIONS = [
-    # name            x0   y0   x1   y1   clocks                          prefixes
-    ("rgmii0_mac",     1,  22,  28,  46, ["eth_tx_clk", "eth_tx90_clk",
-                                          "rgmii0_rxc"],                 ["u_rgmii0.u_mac.",
-                                                                          "u_clocks.u_eth_tx0_reset.",
-                                                                          "u_clocks.u_eth_tx90_0_reset.",
-                                                                          "u_clocks.u_eth_rx0_reset."]),
-    ("rgmii1_mac",     1,  47,  28,  70, ["eth_tx_clk", "eth_tx90_clk",
-                                          "rgmii1_rxc"],                 ["u_rgmii1.u_mac.",
-                                                                          "u_clocks.u_eth_tx1_reset.",
-                                                                          "u_clocks.u_eth_tx90_1_reset.",
-                                                                          "u_clocks.u_eth_rx1_reset."]),
-    ("sdram0",       104,   1, 125,  64, ["sdram_clk"],                  ["u_sdram0.",
-                                                                          "u_clocks.u_sdram0_reset."]),
-    ("sdram1",       100,  66, 125,  94, ["sdram_clk"],                  ["u_sdram1.",
-                                                                          "u_clocks.u_sdram1_reset."]),
-    ("usb",           40,   1, 104,  12, ["usb_clk"],                    ["u_host.u_usb.",
-                                                                          "u_clocks.u_usb_reset."]),
+    # name            x0   y0   x1   y1   clocks          prefixes
+    ("sdram0",       104,   1, 125,  64, ["sdram_clk"],  ["u_sdram0.", "u_clocks.u_sdram0_reset."]),
+    ("sdram1",       100,  66, 125,  94, ["sdram_clk"],  ["u_sdram1.", "u_clocks.u_sdram1_reset."]),
+    ("usb",           40,   1, 104,  12, ["usb_clk"],    ["u_host.u_usb.", "u_clocks.u_usb_reset."]),
 ]
 
 PIN_CELL_TYPES = {"IOLOGIC", "SIOLOGIC", "TRELLIS_IO"}
