@@ -23,7 +23,7 @@ TB_ICARUS       := iverilog -g2012 -Itb
 # still run and print FAIL; a failure of any other test, a crash or a missing
 # closing line fails the target.
 TB_KNOWN_MISSES ?= token_share_bytes token_share_all_ports link_drop_midtraffic link_drop_steady \
-                   link_random_mix
+                   link_random_mix link_burst_mix
 
 # A run passes only when the bench printed its closing line and every test
 # that failed is a listed miss. tb_verdict reads a log and the simulator's
@@ -120,6 +120,7 @@ tb-verilator: $(TB_BUILD)/verilator/tb_top
 	rm -f $(TB_BUILD)/verilator_*.log $(TB_BUILD)/verilator_*.status
 	$(call tb_sharded,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=$(TB_SUITE) $(TB_ARGS),$(TB_BUILD)/verilator)
 	$(MAKE) --no-print-directory tb-planted
+	$(MAKE) --no-print-directory tb-burst-planted
 
 tb-planted: $(TB_BUILD)/verilator/tb_top
 	@for plant in $(TB_PLANTS); do \
@@ -134,6 +135,20 @@ tb-planted: $(TB_BUILD)/verilator/tb_top
 	    then echo "PASS planted $$args in $$test"; \
 	    else echo "FAIL planted $$args in $$test was not caught, see $$log"; exit 1; fi; \
 	done
+
+# link_burst_mix fails without a plant, so its planted run is judged by the
+# rate check's own message: with the peers given nothing in the second phase,
+# that phase must report 0.0 MB/s each way on both links.
+.PHONY: tb-burst-planted
+
+tb-burst-planted: $(TB_BUILD)/verilator/tb_top
+	@log=$(TB_BUILD)/planted_link_burst_mix.burst_silent.log; status=0; \
+	$(TB_BUILD)/verilator/tb_top +test=link_burst_mix +plant=burst_silent > $$log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -Eq '^tb_top: 0 passed, 1 failed$$' $$log && \
+	   grep -q ' ERROR link_burst_mix: bursts of 12: link 0 carried 0.0 and 0.0 MB/s' $$log && \
+	   grep -q ' ERROR link_burst_mix: bursts of 12: link 1 carried 0.0 and 0.0 MB/s' $$log; \
+	then echo "PASS planted +plant=burst_silent in link_burst_mix"; \
+	else echo "FAIL planted +plant=burst_silent in link_burst_mix was not caught, see $$log"; exit 1; fi
 
 tb-full: $(TB_BUILD)/verilator/tb_top
 	rm -f $(TB_BUILD)/full_*.log $(TB_BUILD)/full_*.status

@@ -541,6 +541,12 @@ module tb_rgmii_peer #(
         end
     endtask
 
+    // A WRITE longer than the largest operation carries 1,024 bytes of
+    // data, which keeps its frame within FRAME_MAX.
+    function integer write_data_bytes(input [15:0] length);
+        write_data_bytes = (length > 16'd1024) ? 1024 : length;
+    endfunction
+
     task build_frame(input [3:0] opcode, input [7:0] frame_session, input [15:0] seq,
                      input integer serial, input corrupt);
         begin
@@ -587,7 +593,8 @@ module tb_rgmii_peer #(
             put_byte(n, length[7:0]);
 
             // data in address order, then pad to the minimum frame
-            data_bytes = (opcode == OPC_WRITE || (opcode == OPC_READ_REPLY && status == 4'd0)) ? length : 0;
+            data_bytes = (opcode == OPC_WRITE) ? write_data_bytes(length)
+                         : (opcode == OPC_READ_REPLY && status == 4'd0) ? length : 0;
             for (k = 0; k < data_bytes; k = k + 1) begin
                 word = (opcode == OPC_WRITE) ? write_word(serial, va + 8 * (k / 8))
                                              : raw_word(raw_data_va + 8 * (k / 8));
@@ -614,13 +621,18 @@ module tb_rgmii_peer #(
     // Stored frame content is the operation header and data, as the FPGA's
     // 8 KB replay buffer counts it.
     function integer frame_store_bytes(input integer serial);
-        frame_store_bytes = 16 + (op_write_kind[serial] ? op_length[serial] : 0);
+        frame_store_bytes = 16 + (op_write_kind[serial] ? write_data_bytes(op_length[serial]) : 0);
+    endfunction
+
+    function length_ok(input [15:0] length);
+        length_ok = length >= 16'd8 && length <= 16'd1024 && length[2:0] == 3'd0;
     endfunction
 
     // Words of the FPGA's receive buffer that a frame is charged. A WRITE
-    // that fails the FPGA's checks is charged its data as well.
+    // whose length fails the checks takes 2 words, as a READ does, because
+    // the FPGA answers it with status 3 and keeps no data.
     function integer frame_words(input integer serial);
-        frame_words = 2 + (op_write_kind[serial] ? op_length[serial] / 8 : 0);
+        frame_words = 2 + ((op_write_kind[serial] && length_ok(op_length[serial])) ? op_length[serial] / 8 : 0);
     endfunction
 
     // words of the kept frames from the received number up to kept frame

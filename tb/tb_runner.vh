@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 66;
+    localparam TEST_COUNT = 67;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -71,6 +71,7 @@
             63: test_name = "link_random_mix";
             64: test_name = "host_read_status";
             65: test_name = "link_credit_ignored";
+            66: test_name = "link_burst_mix";
             default: test_name = "";
         endcase
     endfunction
@@ -240,6 +241,7 @@
     event start_link_random_mix;
     event start_host_read_status;
     event start_link_credit_ignored;
+    event start_link_burst_mix;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -302,6 +304,7 @@
     always @(start_link_random_mix) begin test_link_random_mix; test_done = 1'b1; end
     always @(start_host_read_status) begin test_host_read_status; test_done = 1'b1; end
     always @(start_link_credit_ignored) begin test_link_credit_ignored; test_done = 1'b1; end
+    always @(start_link_burst_mix) begin test_link_burst_mix; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -369,6 +372,7 @@
                 63: -> start_link_random_mix;
                 64: -> start_host_read_status;
                 65: -> start_link_credit_ignored;
+                66: -> start_link_burst_mix;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

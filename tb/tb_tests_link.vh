@@ -862,7 +862,8 @@
     // host writes bytes 1024 to 2047 of every page, and the link writes only
     // bytes 2048 to 4095 and reads the whole page.
     task test_link_read_write;
-        integer    bad [0:4];
+        integer    bad [0:5];
+        integer    good [0:1];
         integer    link;
         integer    round;
         integer    rounds;
@@ -905,12 +906,25 @@
                 link_queue(0, 1'b0, link_va(0), 16'd1032, bad[2]);
                 link_queue(0, 1'b1, link_va(0) + 48'h800, 16'd12, bad[3]);
                 link_queue(0, 1'b0, link_va(0), 16'd0, bad[4]);
-                for (i = 0; i < 5; i = i + 1) u_peer0.op_expect[bad[i]] = 4'd3;
+                link_queue(0, 1'b1, link_va(0), 16'd4096, bad[5]);
+                for (i = 0; i < 6; i = i + 1) u_peer0.op_expect[bad[i]] = 4'd3;
+
+                // A WRITE of 4,096 bytes is counted at 2 words, so the
+                // session goes on past it.
+                link_queue(0, 1'b1, link_va(0) + 48'h800, 16'd1024, good[0]);
+                link_queue(0, 1'b0, link_va(0), 16'd1024, good[1]);
                 link_wait_idle(0, 400000);
-                for (i = 0; i < 5; i = i + 1)
+                for (i = 0; i < 6; i = i + 1)
                     if (exec_count[bad[i]] != 0 || u_peer0.op_status[bad[i]] != 4'd3) begin
                         $sformat(message, "operation %0d outside the limits: status %0d after %0d executions", i,
                                  u_peer0.op_status[bad[i]], exec_count[bad[i]]);
+                        error(message);
+                    end
+                for (i = 0; i < 2; i = i + 1)
+                    if (exec_count[good[i]] != 1 || u_peer0.op_state[good[i]] != 3'd3 ||
+                        u_peer0.op_status[good[i]] != 4'd0) begin
+                        $sformat(message, "operation %0d after the bad ones: state %0d, status %0d after %0d executions",
+                                 i, u_peer0.op_state[good[i]], u_peer0.op_status[good[i]], exec_count[good[i]]);
                         error(message);
                     end
 
@@ -971,6 +985,171 @@
                 gen_on[1] = 1'b0;
                 link_wait_idle(0, 400000);
                 link_wait_idle(1, 400000);
+                load_stop(0, 5);
+                link_final(0, 1'b1);
+                link_final(1, 1'b1);
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // link_burst_mix
+    // ========================================================================
+
+    // Both links carry paced bursts while the six engines run as in
+    // link_full_rate. Every period the peer is given a burst of 1 KB READs
+    // and then as many 1 KB WRITEs, and the period is the burst's time at
+    // 100 MB/s each way. The first phase runs bursts of 8 and the second
+    // bursts of 12, with the peer's window at 8 KB and 32 frames. A
+    // direction's rate is the payload of every burst after the first over
+    // the time from the last reply of the first burst to the last reply of
+    // the last, so a link that falls behind shows the rate it carries.
+    // +plant=burst_silent gives the peers nothing to send in the second
+    // phase.
+    localparam BURST_GROUPS = 16;
+    localparam BURST_STRIDE = BURST_GROUPS + 1;
+
+    integer burst_serial [0:2*BURST_STRIDE-1];
+    integer burst_room_cycles [0:1];
+    integer burst_credit_samples [0:1];
+    reg     burst_probe_on;
+
+    initial burst_probe_on = 1'b0;
+
+    // Reply room held: the executor has an operation in its decide state and
+    // the replay buffer has no room for the reply. Credit held: the peer has
+    // a frame due that the credit keeps back.
+    always @(posedge core_clk)
+        if (burst_probe_on) begin
+            if (dut.u_rgmii0.u_framing.u_executor.state == 3'd3 && !dut.u_rgmii0.u_framing.u_executor.room)
+                burst_room_cycles[0] = burst_room_cycles[0] + 1;
+            if (dut.u_rgmii1.u_framing.u_executor.state == 3'd3 && !dut.u_rgmii1.u_framing.u_executor.room)
+                burst_room_cycles[1] = burst_room_cycles[1] + 1;
+        end
+
+    always #100
+        if (burst_probe_on) begin
+            if (u_peer0.credit_held) burst_credit_samples[0] = burst_credit_samples[0] + 1;
+            if (u_peer1.credit_held) burst_credit_samples[1] = burst_credit_samples[1] + 1;
+        end
+
+    // end of the last reply of one kind among count operations from first
+    function [63:0] burst_end(input integer link, input integer first, input integer count, input write);
+        integer    s;
+        reg [63:0] ended;
+        begin
+            burst_end = 64'd0;
+            for (s = first; s < first + count; s = s + 1) begin
+                ended = (link == 0) ? u_peer0.op_end_ns[s] : u_peer1.op_end_ns[s];
+                if (((link == 0) ? u_peer0.op_write_kind[s] : u_peer1.op_write_kind[s]) == write &&
+                    ended > burst_end)
+                    burst_end = ended;
+            end
+        end
+    endfunction
+
+    task test_link_burst_mix;
+        integer    phase;
+        integer    size;
+        integer    groups;
+        integer    group;
+        integer    link;
+        integer    k;
+        integer    n;
+        integer    s;
+        integer    serial;
+        integer    period_ns;
+        integer    bad;
+        reg        write;
+        reg [47:0] va;
+        reg [63:0] start;
+        reg [63:0] first_end;
+        reg [63:0] last_end;
+        real       rate [0:3];
+        reg        ok;
+        begin
+            link_begin(16, 16, ok);
+            if (ok) begin
+                link_weights(84, 10);
+                load_start(0, 5, 8'h5A, 5'd8);
+                u_peer0.set_window(8192, 32);
+                u_peer1.set_window(8192, 32);
+                for (phase = 0; phase < 2; phase = phase + 1) begin
+                    size      = (phase == 0) ? 8 : 12;
+                    groups    = (phase == 0) ? (long_run ? 16 : 4) : (long_run ? 11 : 3);
+                    period_ns = size * 10240;
+                    u_peer0.stats_reset;
+                    u_peer1.stats_reset;
+                    burst_room_cycles[0]    = 0;
+                    burst_room_cycles[1]    = 0;
+                    burst_credit_samples[0] = 0;
+                    burst_credit_samples[1] = 0;
+                    burst_probe_on = 1'b1;
+
+                    // paced bursts, reads from pages 0 to 7 and writes to
+                    // pages 8 to 15
+                    start = $time;
+                    for (group = 0; group < groups; group = group + 1) begin
+                        for (link = 0; link < 2; link = link + 1) begin
+                            burst_serial[link * BURST_STRIDE + group] =
+                                (link == 0) ? u_peer0.next_serial : u_peer1.next_serial;
+                            if (!(phase == 1 && planted("burst_silent")))
+                                for (k = 0; k < 2 * size; k = k + 1) begin
+                                    write = k >= size;
+                                    n     = group * size + k % size;
+                                    va    = link_va(link) + 48'h1000 * ((write ? 8 : 0) + n % 8) +
+                                            48'h400 * ((n / 8) % 4);
+                                    link_queue(link, write, va, 16'd1024, serial);
+                                end
+                        end
+                        #(start + (group + 1) * period_ns - $time);
+                    end
+                    link_wait_idle(0, 2000000);
+                    link_wait_idle(1, 2000000);
+                    burst_probe_on = 1'b0;
+
+                    for (link = 0; link < 2; link = link + 1) begin
+                        burst_serial[link * BURST_STRIDE + groups] =
+                            (link == 0) ? u_peer0.next_serial : u_peer1.next_serial;
+                        bad = 0;
+                        for (s = burst_serial[link * BURST_STRIDE]; s < burst_serial[link * BURST_STRIDE + groups];
+                             s = s + 1)
+                            if (((link == 0) ? u_peer0.op_state[s] : u_peer1.op_state[s]) != 3'd3 ||
+                                ((link == 0) ? u_peer0.op_status[s] : u_peer1.op_status[s]) != 4'd0)
+                                bad = bad + 1;
+                        if (bad != 0) begin
+                            $sformat(message, "bursts of %0d: link %0d has %0d operations not answered OKAY", size,
+                                     link, bad);
+                            error(message);
+                        end
+
+                        // writes first, to the FPGA, then reads from it
+                        for (k = 0; k < 2; k = k + 1) begin
+                            first_end = burst_end(link, burst_serial[link * BURST_STRIDE],
+                                                  burst_serial[link * BURST_STRIDE + 1] -
+                                                  burst_serial[link * BURST_STRIDE], k == 0);
+                            last_end  = burst_end(link, burst_serial[link * BURST_STRIDE + groups - 1],
+                                                  burst_serial[link * BURST_STRIDE + groups] -
+                                                  burst_serial[link * BURST_STRIDE + groups - 1], k == 0);
+                            rate[2 * link + k] = (first_end != 64'd0 && last_end > first_end)
+                                ? 1000.0 * (groups - 1) * size * 1024 / (last_end - first_end) : 0.0;
+                        end
+
+                        $sformat(message, "bursts of %0d over %0d periods of %0.2f us, link %0d: %0.1f MB/s to the FPGA (writes), %0.1f MB/s from it (reads)",
+                                 size, groups - 1, period_ns / 1000.0, link, rate[2 * link], rate[2 * link + 1]);
+                        note(message);
+                        $sformat(message, "bursts of %0d, link %0d: reply room held %0.1f us, credit held %0.1f us, %0d waits for credit, lowest credit %0d words, over %0.1f us",
+                                 size, link, burst_room_cycles[link] * 0.02, burst_credit_samples[link] * 0.1,
+                                 (link == 0) ? u_peer0.credit_holds : u_peer1.credit_holds,
+                                 (link == 0) ? u_peer0.credit_low : u_peer1.credit_low, ($time - start) / 1000.0);
+                        note(message);
+                        if (rate[2 * link] < 100.0 || rate[2 * link + 1] < 100.0) begin
+                            $sformat(message, "bursts of %0d: link %0d carried %0.1f and %0.1f MB/s, below 100 MB/s each way",
+                                     size, link, rate[2 * link], rate[2 * link + 1]);
+                            error(message);
+                        end
+                    end
+                end
                 load_stop(0, 5);
                 link_final(0, 1'b1);
                 link_final(1, 1'b1);
