@@ -15,7 +15,9 @@ The plan was reviewed before design work by working concrete cases through it
 step by step and recomputing its budgets. Each row below is a fault that such
 a case showed. Rows DR-1 to DR-12 come from the first review and rows DR-13 to
 DR-18 from the second. Rows DR-19 to DR-23 cover changes made after the
-reviews, each worked through the same way. Every fix is part of the design,
+reviews, each worked through the same way. Rows DR-24 to DR-27 come from a
+review of the change of DR-23, made from its documents alone with cases
+worked through a simple model of its rules. Every fix is part of the design,
 and section numbers in the fix column refer to the Barbet Subsystem
 Specification.
 
@@ -331,6 +333,58 @@ The findings are given in the following table.
        link_drop_midtraffic unchanged, and link_credit_ignored, in which a
        peer that ignores the credit has frames dropped and resent, shown by
        DROPPED_FRAMES and the peer's resend count
-     - fails, a listed miss. token_share_all_ports fails at full length.
-       The framing RTL, the testbench's peer, the seven cases' bench steps
-       and link_credit_ignored are not yet written.
+     - fails, a listed miss. token_share_all_ports fails at full length on
+       a 53-cycle demand gap of port 0, with no frame resent or dropped and
+       every port's admitted chunks within 1.9% of its share. The model, the
+       seven cases, link_credit_ignored and the other tests named pass.
+   * - DR-24
+     - The interface gave the peer no duty to send an ACK. A peer at a
+       38 MB/s share sends 1 KB READs 16 to 23 and WRITEs 24 to 26. Reply 23
+       waits for an acknowledge to free reply room, WRITE 27 waits for credit,
+       WRITE 26 carried acknowledge 16, and neither end then has a rule that
+       makes it send. The FPGA resends reply 16 every 64 us until the link is
+       dropped.
+     - medium
+     - The peer owes an ACK when it receives a reply, new or a duplicate,
+       whose acknowledge no frame it has started since carries, 1.0 to
+       1.2 us later unless a sequenced frame carries it (Barbet Interface
+       Specification, section 10.3, rule 5).
+     - The testbench's peer sends an ACK 1 us after every reply. No test has
+       a peer without that ACK, and the link model has no reply direction.
+     - unit bench only. The rule is in the interface and the bench's peer
+       keeps it. A peer that breaks it is not tested.
+   * - DR-25
+     - The replay and receive buffers do not carry 100 MB/s each way when
+       READs come in bursts. Eight 1 KB READs then eight 1 KB WRITEs at
+       100 MB/s each way fill the 8 KB of reply room, the eighth READ waits
+       for an acknowledge, the WRITEs behind it hold the credit at 122 words
+       against the next WRITE's 130, and a model of the rules gives
+       85.1 MB/s (83.3 MB/s for bursts of twelve). At the line rate only
+       3,120 bytes of the 4 KB buffer can hold 1 KB WRITEs.
+     - high
+     - None built. A reply room of 16 KB, or READs issued without waiting for
+       reply room, removes the hold, and a receive buffer of 1,024 words adds
+       margin at the line rate (sections 9.7 and 9.8 give the case).
+     - link_burst_mix, bursts of 8 and 12 READs and WRITEs at 100 MB/s each
+       way
+     - fails, a listed miss
+   * - DR-26
+     - The peer counted every WRITE at 2 + length / 8 words, also one whose
+       length fails the checks, which the FPGA answers with status 3 and
+       counts at 2. A WRITE of length 4,096 needs 514 words, more than the
+       largest credit, and holds the session for good.
+     - low
+     - The peer counts a WRITE with a bad length at 2 words, as the FPGA
+       does (section 10.3, rule 8).
+     - The bad-operation link test with a WRITE of length 4,096
+     - passes
+   * - DR-27
+     - "After" was not defined for 16-bit numbers that wrap. With 65,534 the
+       latest received number used and frames 65,534, 65,535 and 0 sent, a
+       report of 0 fails a plain comparison, every later report is ignored,
+       and the peer resends frames that the FPGA holds.
+     - low
+     - A number lies after another when it is 1 to 32,767 ahead of it,
+       modulo 65,536 (section 10.3, rule 1).
+     - Not tested near the wrap. The bench's peer compares modulo 65,536.
+     - not tested

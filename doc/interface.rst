@@ -1013,7 +1013,9 @@ Each direction of a link has its own 16-bit sequence space. The rules are as
 follows.
 
 1. The first sequenced frame of a session carries sequence 0, and each next
-   sequenced frame carries the previous number plus 1, modulo 65,536.
+   sequenced frame carries the previous number plus 1, modulo 65,536. A
+   sequence, acknowledge or received number lies after another when it is 1
+   to 32,767 ahead of it, modulo 65,536.
 2. Every frame carries in its acknowledge field the sequence number that its
    sender expects next, and every frame before that number is settled. The
    peer sends the number of the next reply it expects. The FPGA sends the
@@ -1047,7 +1049,12 @@ follows.
    frame has carried, or at the end of a frame then being sent. A reply that
    is ready to start goes before the ACK and carries the values instead. ACK
    frames therefore start at least 1.0 us apart and use only time that
-   replies leave idle.
+   replies leave idle. The peer owes an ACK when it receives a reply, new or
+   a duplicate, whose acknowledge no frame that it has started since carries,
+   and starts it 1.0 to 1.2 us later unless a sequenced frame carries the
+   value first. Without this duty a peer that the credit holds and the FPGA,
+   which waits for an acknowledge before it has room for the next reply, can
+   both stop sending.
 6. The transmitter keeps each sequenced frame in its replay buffer until an
    acknowledge covers it, so the peer keeps an operation that is reported
    received until it is reported executed. The buffer holds at most 8 KB of
@@ -1076,8 +1083,10 @@ follows.
    reply is reserved. The peer starts a sequenced frame only when the words of
    the frames from the latest received number up to that frame, that frame
    included, are no more than the latest credit, so after a resend begins
-   each frame is counted once. It counts every WRITE at 2 + length / 8
-   words, one that fails the checks included. When a session opens the
+   each frame is counted once. It counts a WRITE at 2 + length / 8 words,
+   and one whose length fails the checks of section 10.4 at 2 words as the
+   FPGA does, so that a bad length never holds the session. When a session
+   opens the
    buffer is empty, and the peer starts with received number 0 and credit
    512. A peer that keeps to the credit never meets a full buffer. A frame
    that finds no room is dropped, counted in DROPPED_FRAMES and recovered by

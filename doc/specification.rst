@@ -1169,8 +1169,18 @@ up to 8 KB of work queued for the port, which at a share of 38 MB/s is
 
 The FPGA reserves a reply's room in its replay buffer before it issues the
 operation, so a READ can wait behind the replies queued ahead of it. That
-READ is reported received when it arrives, so its wait is not timed, and the
-peer needs no limit on the data that its READs ask for beyond its window.
+READ is reported received when it arrives, so its wait is not timed. Its wait
+does hold every later operation in the receive buffer, because operations are
+issued in order. A peer that sends eight 1 KB READs and then eight 1 KB
+WRITEs at 100 MB/s each way fills the 8 KB of reply room with the first
+eight replies, and the WRITEs behind the eighth READ then hold the credit at
+122 words, below the 130 of the next WRITE, until an acknowledge frees reply
+room. A model of these rules gives 85.1 MB/s for such bursts of eight and
+83.3 MB/s for bursts of twelve, so the replay and receive buffers of this
+release do not carry 100 MB/s each way when READs come in bursts. A reply
+room of 16 KB, or READs issued without waiting for reply room, removes the
+hold, and a receive buffer of 1,024 words adds margin at the line rate. None
+of these is built.
 
 Receive buffer and credit
 -------------------------
@@ -1193,14 +1203,16 @@ Buffer needed at the line rate, 120.6 MB/s x 32.1 us                  3,871 byte
 Receive buffer                                                        4,096 bytes
 ====================================================================  ===============
 
-The 4 KB buffer carries 100 MB/s with a margin of 1.26 and the line rate
-with a margin of 1.06, so the credit does not limit a link whose tenant port
-keeps up. A READ takes 2 words, so the 32 frames of a peer's window hold at
+The 4 KB buffer carries 100 MB/s with a margin of 1.26 when READs and
+WRITEs alternate. At the line rate only 3,120 bytes of it can hold 1 KB
+WRITEs, since four of them need 520 words, so a cycle of six READs and six
+WRITEs is held by the credit to about 100 MB/s, and the buffer does not carry
+the line rate in every mix. A READ takes 2 words, so the 32 frames of a peer's window hold at
 most 64 words of READs. When the port falls behind, the buffer fills and the
 peer waits for credit rather than losing frames. A rise of the credit is
-then reported within the round trip, and 4 KB is 41 us of work at 100 MB/s
-and 108 us at 38 MB/s, so the port keeps its demand while the credit
-travels.
+then reported within the round trip. The buffer holds three whole 1 KB
+WRITEs, 30.7 us of work at 100 MB/s and 81 us at 38 MB/s, which is above the
+29.5 us round trip, so the port keeps its demand while the credit travels.
 
 The received number and credit cost ACK frames. The FPGA owes an ACK for
 every operation it accepts, and one for a rise of the credit while the last
