@@ -376,6 +376,8 @@
     integer     live_index [0:LIVE_MAX-1];
     reg  [47:0] live_req   [0:LIVE_MAX-1];
     reg  [47:0] live_ack   [0:LIVE_MAX-1];
+    reg  [12:0] lap_pointer;
+    reg  [47:0] lap_time;
 
     // place of the write of entry r against its live read: -1 before the
     // read, 0 during it, 1 after it or not yet written, 2 not known
@@ -410,6 +412,23 @@
         end
     endtask
 
+    // The capture can pass the end of the buffer again before the stop, which
+    // TRACE_STATUS does not show. A lap is counted where the write pointer
+    // falls between two status reads. At most one entry is written per
+    // cycle, so reads less than 4,096 cycles apart cannot miss a lap.
+    task live_lap(input [31:0] status);
+        begin
+            if (trace_now - lap_time >= TRACE_ENTRIES / 2) begin
+                $sformat(message, "TRACE_STATUS read %0d cycles after the one before, so a lap can be missed",
+                         trace_now - lap_time);
+                error(message);
+            end
+            if (status[28:16] < lap_pointer) trace_laps = trace_laps + 1;
+            lap_pointer = status[28:16];
+            lap_time    = trace_now;
+        end
+    endtask
+
     task test_trace_live_readback;
         integer    reads;
         integer    r;
@@ -432,12 +451,15 @@
             wait_ns(3000);
             trace_arm(TRIGGER_NEVER, 13'd0);
             trace_wait_wrapped(1000000);
+            lap_pointer = trace_status[28:16];
+            lap_time    = trace_now;
 
             lead = 32;
             met  = 0;
             r    = 0;
             while (r < LIVE_MAX && (r < reads || met == 0)) begin
                 host_reg_read(R_TRACE_STATUS, status);
+                live_lap(status);
                 live_index[r] = (status[28:16] + lead) % TRACE_ENTRIES;
                 trace_read(live_index[r], entry);
                 if (trace_plant == "tear" && r > 0) entry[63:32] = live_entry[r - 1][63:32];
@@ -458,6 +480,8 @@
             trace_ctrl_write(32'h0);
             stop_req_time = ctrl_req_time;
             stop_ack_time = ctrl_ack_time;
+            host_reg_read(R_TRACE_STATUS, status);
+            live_lap(status);
             load_stop(0, 5);
 
             collisions = 0;
@@ -486,8 +510,8 @@
                     if (place == 0) collisions = collisions + 1;
                 end
             end
-            $sformat(message, "%0d live reads (%0d met the write at the second read, lead at the end %0d), %0d compared with the entry after the stop, %0d written during their read",
-                     reads, met, lead, compared, collisions);
+            $sformat(message, "%0d live reads (%0d met the write at the second read, lead at the end %0d), %0d compared with the entry after the stop, %0d written during their read, laps %0d",
+                     reads, met, lead, compared, collisions, trace_laps);
             note(message);
             if (met == 0) error("no live read met the write of its entry, so the collision rule was not reached");
 

@@ -527,6 +527,9 @@
     reg  [47:0] stop_ack_time;
     reg  [47:0] force_req_time;
     reg  [47:0] force_ack_time;
+    integer     trace_laps;
+
+    initial trace_laps = 1;
 
     task trace_read(input integer index, output [71:0] entry);
         reg [31:0] word0;
@@ -570,6 +573,7 @@
             trace_ctrl_write(32'h1);
             arm_req_time = ctrl_req_time;
             arm_ack_time = ctrl_ack_time;
+            trace_laps   = 1;
         end
     endtask
 
@@ -914,11 +918,13 @@
                 if (read_known[k] && read_time[k] >= end_low && read_time[k] <= end_high)
                     end_records = end_records + 1;
 
-            // A wrapped capture wrote 8,192 + wp entries, one mark for its
-            // first record and one for each change of the upper time bits.
+            // A wrapped capture wrote 8,192 entries in each lap and wp after
+            // them, one mark for its first record and one for each change of
+            // the upper time bits. TRACE_STATUS shows no lap after the first,
+            // so a test that lets the capture run on counts them in trace_laps.
             if (wrapped) begin
-                records_low  = TRACE_ENTRIES + wp - (1 + last_time[47:16] - start_early[47:16]);
-                records_high = TRACE_ENTRIES + wp - (1 + last_time[47:16] - start_late[47:16]);
+                records_low  = TRACE_ENTRIES * trace_laps + wp - (1 + last_time[47:16] - start_early[47:16]);
+                records_high = TRACE_ENTRIES * trace_laps + wp - (1 + last_time[47:16] - start_late[47:16]);
             end else begin
                 records_low  = records;
                 records_high = records;
