@@ -386,5 +386,7 @@ The findings are given in the following table.
      - low
      - A number lies after another when it is 1 to 32,767 ahead of it,
        modulo 65,536 (section 10.3, rule 1).
-     - Not tested near the wrap. The bench's peer compares modulo 65,536.
+     - Not tested near the wrap. The framing RTL and the bench's peer
+       compare received numbers and acknowledges modulo 65,536; the peer's
+       SYNC report settling compares plainly, which no test reaches.
      - not tested
