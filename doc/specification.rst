@@ -980,6 +980,18 @@ The 100 MB/s payload figure is external and is kept. It holds only when
 operations average at least 552 bytes, so streaming traffic on the links uses
 1 KB operations, which load each direction to 113.5 MB/s.
 
+The figure also needs READs and WRITEs in equal numbers over each window. With
+a fraction r of 1 KB operations being READs and n operations a second, the
+FPGA's direction carries n (1,078 r + 84 (1 - r)) bytes and the peer's
+direction n (1,078 (1 - r) + 84 r) bytes, and the busier one is held to
+125 MB/s. At r = 0.5 both carry 581 n, so n = 215,000 and each direction moves
+110 MB/s of payload. The 200 us over which link_random_mix measures holds
+about 32 operations on a link at the offered rate, and a random 50/50 draw
+of 32 operations gives 14 or fewer READs with a chance of about 30%. At r = 14 / 32 the peer's direction carries 643 n, so
+n = 194,000 and the READs move 87 MB/s. A random mix therefore misses 100 MB/s
+in one direction in many windows because of the draw, and executing the
+operations in order adds no wait when their byte ranges do not overlap.
+
 The walk figure is consistent with the walk cache. A walk whose upper levels
 hit in the walk cache reads one 64-byte line per 4 KB page, which is 1.6% of
 streaming traffic. The 3% figure allows about one more descriptor read per

@@ -197,10 +197,11 @@ Each item below is open, with its reason.
    1 KB READs and WRITEs and the engines running, a link carried 99.1 and
    90.7 MB/s (link 0) and 101.8 and 69.7 MB/s (link 1) to and from the FPGA
    at full length (run 26), against 103 to 104 MB/s for the split traffic of
-   link_full_rate. A 200 us window holds only about 32 operations per link,
-   so a random draw overloads one direction, and the two directions together
-   carry 172 to 186 MB/s against about 220 MB/s at line rate; where the rest
-   goes is not found. Operations now wait only on overlapping byte ranges,
+   link_full_rate. The 200 us measure holds only about 32 operations per
+   link, and a draw of 14 READs in 32 holds the READs to 87 MB/s at the line
+   rate (the specification's bandwidth budget gives the arithmetic). The two
+   directions together carried 172 to 186 MB/s in an earlier run against
+   about 220 MB/s at line rate, and where the rest goes is not found. Operations now wait only on overlapping byte ranges,
    which took the order waits of link 0 from 365 cycles to 0 but did not
    change the figures, and the read-after-write data check holds on every
    word.
