@@ -295,3 +295,8 @@ Each item below is open, with its reason.
     direction, and no test runs the sequence numbers across their wrap
     (DR-27). The testbench's peer settles its SYNC report with plain
     comparisons, which would be wrong after a wrap that no test reaches.
+22. In full_load_rates at full length the walker read 23.6 MB/s, 3.35% of
+    the bytes at the SDRAM pins, above the specification's 3% walk budget
+    (16.8 MB/s), with 58 and 59 walks on the two link ports as their
+    operations cross pages. The test reports the figure and does not check
+    it, and every other rate bar was met with it (run 26).
