@@ -97,7 +97,7 @@ floorplan (the MACs lost their regions), tests and documents.
 | Assertions | The area arguments of known issue 15 are asserted in every top-level test, and each assertion fails on a planted violation |
 | Synthesis and pack | 67,757 LUT4 equivalents, 41,295 FF, 116 EBR (commit 841241a); 73,604 of 83,640 TRELLIS_COMB (88%) after packing |
 | Unit timing | `make ooc` at commit 841241a (run 26): every unit meets a third above its clock; RGMII framing 109.1 MHz against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 183.5 against 166.7 |
-| Place and route | Not met at the current commit: no seed of it has been routed (known issue 2). With the two-slot output stage and MAC regions, run 25 (commit df2ee25) met every clock on seeds 1 and 3 (eth_tx 174.0 and 175.9 MHz, core 68.8 and 67.0, SDRAM 141.9 and 137.3, USB 124.4 and 131.8), and its seeds 2 and 4 did not finish placement; the release attempt (run 26) stalled seeds 1 and 4 the same way. At commit f73c926 all four seeds met every clock (run 22) |
+| Place and route | Not met at the current commit: no seed of it has been routed (known issue 2). With the two-slot output stage and MAC regions, run 25 (commit df2ee25) met every clock on seeds 1 and 3 (eth_tx 174.0 and 175.9 MHz, core 68.8 and 67.0, SDRAM 141.9 and 137.3, USB 124.4 and 131.8; placement of seed 1 by unit in `runs/25-placement-seed1-units.png`), and its seeds 2 and 4 did not finish placement; the release attempt (run 26) stalled seeds 1 and 4 the same way. Without MAC regions all four seeds of commit c7095a4 were placed, and none had finished routing when the session stopped (run 27). At commit f73c926 all four seeds met every clock (run 22) |
 | Floorplan | Regions for each SDRAM channel and the usb side of the host bridge in `flow/floorplan.py`; the MACs have none (known issue 19). `make floorplan-check` on run 25's seeds: every region within its 1% bar |
 | Routed crossings and I/O | `make crossings` passed on every seed of run 24 (commit 7815ab1), worst crossing 2.98 to 4.22 ns against 8 ns; `make io-budget` on run 24 failed only on the USB input hold, which the input delay added since fixes (known issue 9); neither has run on a routed design of the current RTL |
 | Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Seeds of runs 20 to 25 that routed had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
@@ -153,8 +153,9 @@ Each item below is open, with its reason.
    that run the static placer did not finish seeds 2 and 4. The release
    attempt at commit 841241a (run 26) stalled seeds 1 and 4 with wider MAC
    regions and was stopped. The MACs then lost their regions (known issue
-   19); a four-seed run of the current commit was started but its figures
-   are not recorded here. The committed seed is 1.
+   19). A four-seed run of commit c7095a4 placed all four seeds without a
+   stall, but none had finished routing when the session stopped (run 27).
+   The committed seed is 1.
 3. Hold is read from nextpnr's own check, whose model gives every flop on a
    global clock zero skew, takes the slow pip delays as the minimum and does
    not relate the PLL outputs, so there is no fast-corner hold figure and

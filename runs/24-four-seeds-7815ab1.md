@@ -48,7 +48,7 @@ synchronizers. The worst crossing is the asynchronous enable of those
 synchronizers from RGMII_CTRL in the core domain (2.97 to 4.21 ns); the
 eth_tx to eth_tx90 crossing of runs 20 to 22 is gone.
 
-![Placement of seed 1 by unit](24-placement-seed1-units.png)
+The placement picture of this run was replaced by that of run 25, the latest routed run.
 
 `make ooc` at the same commit met every unit's target, in MHz:
 
