@@ -42,54 +42,39 @@ unit-framing-verilator:
 	tail -n 6 $(FRAMING_DIR)/verilator.log
 	$(call FRAMING_PASS,$(FRAMING_DIR)/verilator.log)
 
+# A planted copy of one RTL file replaces it in the bench, which must fail
+# with the message given: name, RTL file, sed script, message.
+define framing_plant
+	mkdir -p $(FRAMING_DIR)/$(1)
+	sed $(3) $(2) > $(FRAMING_DIR)/$(1)/$(notdir $(2))
+	! cmp -s $(2) $(FRAMING_DIR)/$(1)/$(notdir $(2))
+	iverilog -g2012 -Wno-timescale -s tb_rgmii_framing -o $(FRAMING_DIR)/$(1)/tb.vvp \
+	    $(subst $(2),$(FRAMING_DIR)/$(1)/$(notdir $(2)),$(FRAMING_BENCH))
+	-vvp -n $(FRAMING_DIR)/$(1)/tb.vvp > $(FRAMING_DIR)/$(1)/planted.log 2>&1
+	grep -q '^tb_rgmii_framing: FAILED' $(FRAMING_DIR)/$(1)/planted.log
+	grep -q $(4) $(FRAMING_DIR)/$(1)/planted.log
+endef
+
+PLANT_EARLY_ACK    := 's/executed\[7:0\], executed\[15:8\], newer/alloc_seq[7:0], alloc_seq[15:8], newer/'
+PLANT_RANGE_FREE   := "s/!range_busy/1'b1/"
+PLANT_PAGE_WAIT    := "s/{1'b0, entry_first\[k\]} < op_end && {1'b0, op_first} < entry_end\[k\]/1'b1/"
+PLANT_STALE_CREDIT := 's/\.credit                (rx_free)/.credit                (rx_room)/'
+PLANT_EVERY_RISE   := 's/credit > credit_carried && credit_carried < CREDIT_LOW/credit > credit_carried/'
+
 unit-framing-planted: unit-framing-icarus
 	-vvp -n $(FRAMING_DIR)/tb.vvp +plant_status > $(FRAMING_DIR)/planted.log 2>&1
 	grep -q '^tb_rgmii_framing: FAILED' $(FRAMING_DIR)/planted.log
 	grep -q 'reply status' $(FRAMING_DIR)/planted.log
-	mkdir -p $(FRAMING_DIR)/early_ack
-	sed 's/executed\[7:0\], executed\[15:8\], newer/alloc_seq[7:0], alloc_seq[15:8], newer/' \
-	    rtl/shell/shell_rgmii_transmit.v > $(FRAMING_DIR)/early_ack/shell_rgmii_transmit.v
-	! cmp -s rtl/shell/shell_rgmii_transmit.v $(FRAMING_DIR)/early_ack/shell_rgmii_transmit.v
-	iverilog -g2012 -Wno-timescale -s tb_rgmii_framing -o $(FRAMING_DIR)/early_ack/tb.vvp \
-	    $(subst rtl/shell/shell_rgmii_transmit.v,$(FRAMING_DIR)/early_ack/shell_rgmii_transmit.v,$(FRAMING_BENCH))
-	-vvp -n $(FRAMING_DIR)/early_ack/tb.vvp > $(FRAMING_DIR)/early_ack/planted.log 2>&1
-	grep -q '^tb_rgmii_framing: FAILED' $(FRAMING_DIR)/early_ack/planted.log
-	grep -q 'acknowledged before its response' $(FRAMING_DIR)/early_ack/planted.log
-	mkdir -p $(FRAMING_DIR)/range_free $(FRAMING_DIR)/page_wait
-	sed "s/!range_busy/1'b1/" rtl/shell/shell_rgmii_executor.v > $(FRAMING_DIR)/range_free/shell_rgmii_executor.v
-	sed "s/{1'b0, entry_first\[k\]} < op_end && {1'b0, op_first} < entry_end\[k\]/1'b1/" \
-	    rtl/shell/shell_rgmii_executor.v > $(FRAMING_DIR)/page_wait/shell_rgmii_executor.v
-	for plant in range_free page_wait; do \
-	    ! cmp -s rtl/shell/shell_rgmii_executor.v $(FRAMING_DIR)/$$plant/shell_rgmii_executor.v || exit 1; \
-	    iverilog -g2012 -Wno-timescale -s tb_rgmii_framing -o $(FRAMING_DIR)/$$plant/tb.vvp \
-	        $(subst rtl/shell/shell_rgmii_executor.v,$(FRAMING_DIR)/$$plant/shell_rgmii_executor.v,$(FRAMING_BENCH)) || exit 1; \
-	    vvp -n $(FRAMING_DIR)/$$plant/tb.vvp > $(FRAMING_DIR)/$$plant/planted.log 2>&1; \
-	    grep -q '^tb_rgmii_framing: FAILED' $(FRAMING_DIR)/$$plant/planted.log || exit 1; \
-	done
-	grep -q 'overlapping write is unanswered' $(FRAMING_DIR)/range_free/planted.log
+	$(call framing_plant,early_ack,rtl/shell/shell_rgmii_transmit.v,$(PLANT_EARLY_ACK),'acknowledged before its response')
+	$(call framing_plant,range_free,rtl/shell/shell_rgmii_executor.v,$(PLANT_RANGE_FREE),'overlapping write is unanswered')
 	grep -q 'READ overlapping an unanswered WRITE was issued' $(FRAMING_DIR)/range_free/planted.log
-	grep -q 'READ disjoint from an unanswered WRITE on its page did not run beside it' $(FRAMING_DIR)/page_wait/planted.log
+	$(call framing_plant,page_wait,rtl/shell/shell_rgmii_executor.v,$(PLANT_PAGE_WAIT),'READ disjoint from an unanswered WRITE on its page did not run beside it')
 	@echo "unit-framing-planted: all four planted errors caught"
 
 # Two faults planted in copies of the RTL must each fail the bench on its own
 # check: a credit taken from the room of the last frame received, which lags
 # that frame's reservation, and an ACK owed for every rise of the credit.
 unit-framing-faults:
-	mkdir -p $(FRAMING_DIR)/stale_credit $(FRAMING_DIR)/every_rise
-	sed 's/\.credit                (rx_free)/.credit                (rx_room)/' \
-	    rtl/shell/shell_rgmii_framing.v > $(FRAMING_DIR)/stale_credit/shell_rgmii_framing.v
-	! cmp -s rtl/shell/shell_rgmii_framing.v $(FRAMING_DIR)/stale_credit/shell_rgmii_framing.v
-	iverilog -g2012 -Wno-timescale -s tb_rgmii_framing -o $(FRAMING_DIR)/stale_credit/tb.vvp \
-	    $(subst rtl/shell/shell_rgmii_framing.v,$(FRAMING_DIR)/stale_credit/shell_rgmii_framing.v,$(FRAMING_BENCH))
-	-vvp -n $(FRAMING_DIR)/stale_credit/tb.vvp > $(FRAMING_DIR)/stale_credit/planted.log 2>&1
-	grep -q '^tb_rgmii_framing: FAILED' $(FRAMING_DIR)/stale_credit/planted.log
-	grep -q 'credit does not match the receive buffer' $(FRAMING_DIR)/stale_credit/planted.log
-	sed 's/credit > credit_carried && credit_carried < CREDIT_LOW/credit > credit_carried/' \
-	    rtl/shell/shell_rgmii_transmit.v > $(FRAMING_DIR)/every_rise/shell_rgmii_transmit.v
-	! cmp -s rtl/shell/shell_rgmii_transmit.v $(FRAMING_DIR)/every_rise/shell_rgmii_transmit.v
-	iverilog -g2012 -Wno-timescale -s tb_rgmii_framing -o $(FRAMING_DIR)/every_rise/tb.vvp \
-	    $(subst rtl/shell/shell_rgmii_transmit.v,$(FRAMING_DIR)/every_rise/shell_rgmii_transmit.v,$(FRAMING_BENCH))
-	-vvp -n $(FRAMING_DIR)/every_rise/tb.vvp > $(FRAMING_DIR)/every_rise/planted.log 2>&1
-	grep -q '^tb_rgmii_framing: FAILED' $(FRAMING_DIR)/every_rise/planted.log
-	grep -q 'ACK sent for a credit rise above the threshold' $(FRAMING_DIR)/every_rise/planted.log
+	$(call framing_plant,stale_credit,rtl/shell/shell_rgmii_framing.v,$(PLANT_STALE_CREDIT),'credit does not match the receive buffer')
+	$(call framing_plant,every_rise,rtl/shell/shell_rgmii_transmit.v,$(PLANT_EVERY_RISE),'ACK sent for a credit rise above the threshold')
 	@echo "unit-framing-faults: both planted faults caught"
