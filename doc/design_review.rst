@@ -335,8 +335,10 @@ The findings are given in the following table.
        DROPPED_FRAMES and the peer's resend count
      - fails, a listed miss. token_share_all_ports fails at full length on
        a 53-cycle demand gap of port 0, with no frame resent or dropped and
-       every port's admitted chunks within 1.9% of its share. The model, the
-       seven cases, link_credit_ignored and the other tests named pass.
+       every port's admitted chunks within 1.9% of its share, although it
+       passed at full length in a later run. The model, the seven cases,
+       link_credit_ignored and the other tests named pass, except
+       link_drop_midtraffic, a listed miss on its byte check.
    * - DR-24
      - The interface gave the peer no duty to send an ACK. A peer at a
        38 MB/s share sends 1 KB READs 16 to 23 and WRITEs 24 to 26. Reply 23
@@ -376,7 +378,8 @@ The findings are given in the following table.
      - low
      - The peer counts a WRITE with a bad length at 2 words, as the FPGA
        does (section 10.3, rule 8).
-     - The bad-operation link test with a WRITE of length 4,096
+     - link_read_write, with a WRITE of length 4,096 answered with status 3
+       and the session going on
      - passes
    * - DR-27
      - "After" was not defined for 16-bit numbers that wrap. With 65,534 the

@@ -94,7 +94,7 @@ floorplan (the MACs lost their regions), tests and documents.
 | Line coverage | The CI suite reaches 98.3% of the 4,121 RTL lines that carry a Verilator line-coverage point (bar 90%, run 26) |
 | Netlist smoke test | 6 of 6 steps pass on the synthesized netlist, and its planted LUT fault is caught (run 26) |
 | Four-state reset check | No output pin unknown through the board reset and 20 domain resets applied one at a time, 49 pins; both planted faults caught (run 26) |
-| Assertions | The area arguments of known issue 15 are asserted in every top-level test, and each assertion fails on a planted violation |
+| Assertions | The area arguments of known issue 15 are asserted in every top-level test, and each assertion fails on a planted violation (clean-clone CI at commit c7095a4) |
 | Synthesis and pack | 67,757 LUT4 equivalents, 41,295 FF, 116 EBR (commit 841241a); 73,604 of 83,640 TRELLIS_COMB (88%) after packing |
 | Unit timing | `make ooc` at commit 841241a (run 26): every unit meets a third above its clock; RGMII framing 109.1 MHz against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 183.5 against 166.7 |
 | Place and route | Not met at the current commit: no seed of it has been routed (known issue 2). With the two-slot output stage and MAC regions, run 25 (commit df2ee25) met every clock on seeds 1 and 3 (eth_tx 174.0 and 175.9 MHz, core 68.8 and 67.0, SDRAM 141.9 and 137.3, USB 124.4 and 131.8; placement of seed 1 by unit in `runs/25-placement-seed1-units.png`), and its seeds 2 and 4 did not finish placement; the release attempt (run 26) stalled seeds 1 and 4 the same way. Without MAC regions all four seeds of commit c7095a4 were placed, and none had finished routing when the session stopped (run 27). At commit f73c926 all four seeds met every clock (run 22) |
