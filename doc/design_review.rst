@@ -351,10 +351,20 @@ The findings are given in the following table.
        whose acknowledge no frame it has started since carries, 1.0 to
        1.2 us later unless a sequenced frame carries it (Barbet Interface
        Specification, section 10.3, rule 5).
-     - The testbench's peer sends an ACK 1 us after every reply. No test has
-       a peer without that ACK, and the link model has no reply direction.
-     - unit bench only. The rule is in the interface and the bench's peer
-       keeps it. A peer that breaks it is not tested.
+     - The testbench's peer sends an ACK 1 us after every reply. The
+       framing unit's wrap bench (``make unit-framing-wrap``) has a peer that
+       sends sixteen 1 KB READs and seven 1 KB WRITEs, each carrying
+       acknowledge 0, and then no ACK for 290 us. The sixteenth READ waits
+       for reply room and the credit stays at 112 words. The FPGA resends
+       its 15 kept replies in order four times, 64.12 to 65.00 us after the
+       last start of the oldest, REPLAYS counts four, no frame is dropped and
+       the session stays open. Once the peer's ACK arrives, the held READ,
+       the WRITEs and a WRITE that waited for credit each run once, and no
+       reply is resent. A copy of the transmitter that stamps a reply only
+       at its first send fails the bench (``make
+       unit-framing-wrap-planted``). The link model has no reply direction.
+     - unit bench only. A peer that breaks the rule is tested in the wrap
+       bench only, and no top-level test has one.
    * - DR-25
      - The replay and receive buffers do not carry 100 MB/s each way when
        READs come in bursts. Eight 1 KB READs then eight 1 KB WRITEs at
@@ -364,12 +374,26 @@ The findings are given in the following table.
        85.1 MB/s (83.3 MB/s for bursts of twelve). At the line rate only
        3,120 bytes of the 4 KB buffer can hold 1 KB WRITEs.
      - high
-     - None built. A reply room of 16 KB, or READs issued without waiting for
-       reply room, removes the hold, and a receive buffer of 1,024 words adds
-       margin at the line rate (sections 9.7 and 9.8 give the case).
+     - Each link transmitter has 16 KB of reply room, and the receive buffer
+       holds 1,024 words with a credit of 0 to 1,024 (Barbet Interface
+       Specification, section 10.3, rules 6 and 8). Bursts of eight and
+       twelve need 1,056 and 1,584 of the 2,048 words of reply room, and
+       seven 1 KB WRITEs fit the receive buffer (sections 9.7 and 9.8).
      - link_burst_mix, bursts of 8 and 12 READs and WRITEs at 100 MB/s each
-       way
-     - fails, a listed miss
+       way. The framing unit bench holds fifteen 1 KB READ replies and makes
+       a sixteenth READ wait, and fails on copies of the RTL with either
+       buffer at half its size.
+     - fails, a listed miss. At full length no READ waits for reply room and
+       the credit holds no frame, and the links carry 89.0 to 91.1 MB/s for
+       bursts of eight and 84.1 to 85.1 MB/s for bursts of twelve (about 71
+       and 66 MB/s with the 8 KB room). The FPGA takes its acknowledge and
+       credit as a frame starts, and a reply in a burst starts about 33 us
+       before it reaches the peer, behind three queued replies. The peer's
+       8 KB window therefore holds the eighth WRITE of a burst for 21 us
+       (35 us in bursts of twelve). With the peer's window at 16 KB, in a
+       bench copy that is not committed, bursts of eight carried 100.6 to
+       101.6 MB/s and bursts of twelve 91.0 to 95.5 MB/s, held by the late
+       credit instead.
    * - DR-26
      - The peer counted every WRITE at 2 + length / 8 words, also one whose
        length fails the checks, which the FPGA answers with status 3 and
@@ -389,7 +413,20 @@ The findings are given in the following table.
      - low
      - A number lies after another when it is 1 to 32,767 ahead of it,
        modulo 65,536 (section 10.3, rule 1).
-     - Not tested near the wrap. The framing RTL and the bench's peer
-       compare received numbers and acknowledges modulo 65,536; the peer's
-       SYNC report settling compares plainly, which no test reaches.
-     - not tested
+     - The framing unit's wrap bench runs 133,255 operations of 8 to
+       24 bytes in two sessions, so every sequence, received and acknowledge
+       number passes 65,535 to 0. At the first wrap the peer loses operation
+       65,535 once, the first copy of reply 65,535 and its ACK of 1, the first
+       acknowledge past the wrap. The FPGA drops operation 0, the peer
+       resends from 65,535 once, and the FPGA resends from 65,535 twice,
+       64.9 to 65.0 us after the last start, and no more. Every burst is
+       matched to its operation, every write beat and read word is checked,
+       and all 133,334 reports of received number and credit are checked,
+       512 of them at 65,024 to 65,535 and 514 at 0 to 511 after the wrap. A
+       link drop with operations 65,534 to 5 in execution gives a SYNC
+       report of 65,534 executed and 6 issued. A copy of the transmitter
+       that takes the peer's acknowledge by a plain comparison fails the
+       bench (``make unit-framing-wrap-planted``). The testbench's peer
+       settles its SYNC report modulo 65,536.
+     - unit bench only. No top-level test reaches the wrap, because the
+       testbench's peer holds 4,096 operations.

@@ -1057,10 +1057,11 @@ follows.
    both stop sending.
 6. The transmitter keeps each sequenced frame in its replay buffer until an
    acknowledge covers it, so the peer keeps an operation that is reported
-   received until it is reported executed. The buffer holds at most 8 KB of
-   operation headers and data and 32 frames, and a new sequenced frame waits
-   for room. The FPGA reserves the room for a reply before it issues the
-   operation.
+   received until it is reported executed. The FPGA's buffer holds at most
+   16 KB of reply headers and data and 32 frames, and the peer's at most
+   8 KB of operation headers and data and 32 frames. A new sequenced frame
+   waits for room. The FPGA reserves the room for a reply before it issues
+   the operation.
 7. The FPGA's timer covers its oldest kept reply. When that reply is not
    acknowledged 64 us after it last started to be sent, the FPGA sends it
    again followed by every later kept frame, in order, and starts the resend
@@ -1073,8 +1074,8 @@ follows.
    resend on to the first frame that it does not cover. A resent frame carries
    the current acknowledge, and one from the FPGA the current received number
    and credit.
-8. The receive buffer holds 512 words of 8 bytes, and the credit is the
-   number of free words, 0 to 512. A READ, and an operation that fails the
+8. The receive buffer holds 1,024 words of 8 bytes, and the credit is the
+   number of free words, 0 to 1,024. A READ, and an operation that fails the
    checks of section 10.4, take 2 words, and a WRITE takes 2 + length / 8
    words. A frame's words are reserved in the cycle in which it is accepted,
    which is the cycle in which the received number passes it, and are freed
@@ -1086,11 +1087,10 @@ follows.
    each frame is counted once. It counts a WRITE at 2 + length / 8 words,
    and one whose length fails the checks of section 10.4 at 2 words as the
    FPGA does, so that a bad length never holds the session. When a session
-   opens the
-   buffer is empty, and the peer starts with received number 0 and credit
-   512. A peer that keeps to the credit never meets a full buffer. A frame
-   that finds no room is dropped, counted in DROPPED_FRAMES and recovered by
-   the peer's time-out.
+   opens the buffer is empty, and the peer starts with received number 0
+   and credit 1,024. A peer that keeps to the credit never meets a full
+   buffer. A frame that finds no room is dropped, counted in DROPPED_FRAMES
+   and recovered by the peer's time-out.
 9. A transmit reset (RGMII_CTRL bit 3) cuts the frame on the wire. When the
    reset ends, the FPGA resends every kept frame from the oldest, counted as
    one replay, and the session goes on.
@@ -1198,8 +1198,9 @@ Constant                              Value
 ====================================  ==========================
 EtherType                             0x88B5
 Operation header                      16 bytes
-Replay buffer                         8 KB, 32 frames
-Receive buffer                        4 KB, 512 words of 8 bytes
+Replay buffer of the FPGA             16 KB, 32 frames
+Replay buffer of the peer             8 KB, 32 frames at most
+Receive buffer                        8 KB, 1,024 words of 8 bytes
 Credit threshold for an ACK           130 words
 Replay timeout                        64 us
 Acknowledge delay                     1 us
@@ -1244,7 +1245,7 @@ section 12). It discards its replay buffer, its receive buffer and every
 unfinished operation at once, and drops its AXI valid signals without
 waiting for responses, because the decoupled port answers nothing. A frame
 that it has begun to pass to the MAC is finished and keeps the old session
-number. Link_up rises again once it has been low for at least 64 core
+number, acknowledge, received number and credit. Link_up rises again once it has been low for at least 64 core
 cycles, the MAC reports the link up, bit 2 is clear and PORT_STATUS.drained
 of the port is 1. The framing then proposes a new session. A transmit hold
 (bit 3) is not a link drop and keeps the session.

@@ -753,10 +753,12 @@ Case                                Level         Event made by
 ``model_link_window``               top           every FPGA frame lost at the peer until after
                                                   its replay timeout, peer window set to three
                                                   frames with a fourth operation queued
-``model_link_beyond_credit``        top           peer set to ignore the credit, AR and AW of
-                                                  port 0 held while four 1 KB WRITEs arrive
-``model_link_credit_in_flight``     top           AR and AW of port 0 held while three 1 KB
-                                                  WRITEs arrive and a fourth is queued
+``model_link_beyond_credit``        top           peer set to ignore the credit with a 16 KB
+                                                  window, AR and AW of port 0 held while eight
+                                                  1 KB WRITEs arrive
+``model_link_credit_in_flight``     top           peer window of 16 KB, AR and AW of port 0
+                                                  held while seven 1 KB WRITEs arrive and an
+                                                  eighth is queued
 ``model_link_received_early``       top           first frame sent by the peer with a bad FCS
 ``model_link_stale_credit``         top           AR and AW of port 0 held while three 1 KB
                                                   WRITEs arrive
@@ -795,9 +797,13 @@ operation until an acknowledge arrives. The second part checks the
 testbench's peer, not the RTL.
 
 The cases of the credit use 1 KB WRITEs, which take 130 words of the
-receive buffer, where a model unit stands for one operation's size. With
-port 0 held, three of them leave a credit of 122 words, and a fourth does
-not fit. A 64-byte WRITE takes 10 words and leaves 502. The cases
+1,024-word receive buffer, where a model unit stands for one operation's
+size. With port 0 held, seven of them leave a credit of 114 words, and an
+eighth does not fit. A 64-byte WRITE takes 10 words and leaves 1,014. The
+peer's 8 KB window holds as many words as the buffer, so it alone would keep
+the eighth back. The two cases that need a full buffer therefore raise the
+peer's window to 16 KB with a ``peer window`` step, so that only the credit
+decides. The cases
 ``model_link_credit_in_flight`` and ``model_link_resend_past_report`` check
 the testbench's peer as well as the RTL. ``model_link_stale_credit`` reads
 each report about 1 us after the frame it counts was accepted, so a credit
@@ -885,5 +891,5 @@ Case                                Plant                      Checks that fail
 ``model_link_received_resent``      ``+plant=resend``          no resend of a frame reported received, with the
                                                                peer resending it
 ``model_link_stale_credit``         planted case file          credit carried at the received number, with a
-                                                               stale credit of 382 expected
+                                                               stale credit of 894 expected
 =================================== ========================== =================================================

@@ -97,15 +97,17 @@ L2 TLB way                     512 x 108, pseudo dual-port   4      3     80-bit
 Walker                         parameter sized               1      6     MSHR data, walk slot state, walk cache
 Crossbar return buffers        two channels                  1      8     read data of admitted chunks, write staging
 SDRAM crossing FIFOs           per channel                   2      4     command, write data and read data
-RGMII replay buffer            8 KB per link                 2      4     replies reserved and not yet acknowledged
-RGMII receive buffer           4 KB per link                 2      2     operations accepted and not yet issued
+RGMII replay buffer            2,048 x 64 (2,048 x 9)        2      8     16 KB of replies reserved, not acknowledged
+RGMII receive buffer           1,024 x 64 (1,024 x 18)       2      4     8 KB of operations accepted, not issued
 RGMII crossing FIFOs           per link                      2      2     transmit and receive bytes
 Request engine buffers         per engine                    6      2     data check and command buffers
 Trace buffer                   8,192 x 72 (1,024 x 18)       1      32    circular buffer of trace records
 Host bridge and fault queue    shared                        1      4     host FIFOs, return buffer, fault queue
 =============================  ============================  =====  ====  ===========================================
 
-The EBR column is per instance, and the total over all instances is 130.
+The EBR column is per instance, and the total over all instances is 142.
+The link buffers take 12 EBRs more than the unit budget gives, because both
+were doubled to carry bursts of READs (section 9.7).
 
 An L2 entry holds valid, context, the 36-bit virtual page, the 36-bit frame,
 read, write and from-block, 80 bits in all. The way word is 108 bits because a
@@ -1154,9 +1156,13 @@ Round trip                                                            29.5 us
 The round trip is the same at both ends. When the FPGA has no frame to send,
 its ACK starts at most 1.2 us after the event and lasts 0.67 us, which is
 less than the two frame times in the table. At 125 MB/s the wire carries 3,684
-bytes in 29.5 us, of which 3,554 bytes are stored frame content. The replay
-buffer holds 8 KB and at most 32 frames, which is a margin of 2.3 on bytes,
-and an 8 KB window over a 29.5 us round trip allows 278 MB/s.
+bytes in 29.5 us, of which 3,554 bytes are stored frame content. The FPGA's
+replay buffer holds 16 KB and at most 32 frames, a margin of 4.6 on bytes,
+and the peer's holds 8 KB and 32 frames, a margin of 2.3. An 8 KB window over
+a 29.5 us round trip allows 278 MB/s. The FPGA's buffer is the larger because
+it also holds the replies that wait behind a burst of READs, as derived
+below. Its frame table has one entry per sequence number modulo 32, which
+does not depend on the bytes, so the frame limit stays 32.
 
 The replay timeout of 64 us must exceed the round trip of every frame that
 reaches the other end. At the FPGA a reply is acknowledged as the peer
@@ -1183,16 +1189,32 @@ The FPGA reserves a reply's room in its replay buffer before it issues the
 operation, so a READ can wait behind the replies queued ahead of it. That
 READ is reported received when it arrives, so its wait is not timed. Its wait
 does hold every later operation in the receive buffer, because operations are
-issued in order. A peer that sends eight 1 KB READs and then eight 1 KB
-WRITEs at 100 MB/s each way fills the 8 KB of reply room with the first
-eight replies, and the WRITEs behind the eighth READ then hold the credit at
-122 words, below the 130 of the next WRITE, until an acknowledge frees reply
-room. A model of these rules gives 85.1 MB/s for such bursts of eight and
-83.3 MB/s for bursts of twelve, so the replay and receive buffers of this
-release do not carry 100 MB/s each way when READs come in bursts. A reply
-room of 16 KB, or READs issued without waiting for reply room, removes the
-hold, and a receive buffer of 1,024 words adds margin at the line rate. None
-of these is built.
+issued in order. The reply room is 2,048 words of 8 bytes. A 1 KB READ_REPLY
+takes 130 words and a WRITE_REPLY 2, so the room holds fifteen 1 KB READ
+replies. The reply room needed by bursts of 1 KB READs followed by as many
+1 KB WRITEs, at 100 MB/s each way, is derived in the following table.
+
+====================================================================  =========  =========
+Item                                                                  Burst 8    Burst 12
+====================================================================  =========  =========
+Reply room reserved, 130 words per READ and 2 per WRITE               1,056      1,584
+Margin of the 2,048 words                                             1.94       1.29
+Replies on the wire, 1,078 bytes per READ and 84 per WRITE at 8 ns    74.4 us    111.6 us
+Burst period at 100 MB/s, 10.24 us per operation                      81.9 us    122.9 us
+====================================================================  =========  =========
+
+The replies of a burst leave the wire within its period, so the room is free
+again before the next burst, and no READ of such a burst waits for reply
+room. A READ still waits when more than fifteen 1 KB READ replies are
+reserved and not acknowledged, for example in a burst of sixteen READs sent
+back to back. The bursts of eight and twelve still fall short of 100 MB/s
+each way, because the acknowledge that frees the peer's window is taken as a
+reply starts, about 33 us before that reply reaches the peer when three
+replies are queued ahead of it. The peer's 8 KB window then holds the
+eighth WRITE of a burst for 21 to 35 us. With the earlier 8 KB of reply room the eighth READ of a burst
+waited, the WRITEs behind it held the credit of a 512-word receive buffer at
+122 words, below the 130 of the next WRITE, and a model of these rules gave
+85.1 MB/s for bursts of eight and 83.3 MB/s for bursts of twelve.
 
 Receive buffer and credit
 -------------------------
@@ -1212,19 +1234,27 @@ Report round trip, from the table above                               29.5 us
 Time a WRITE holds its words while issued, 128 beats at 50 MHz        2.6 us
 Buffer needed at 100 MB/s, 101.6 MB/s x 32.1 us                       3,261 bytes
 Buffer needed at the line rate, 120.6 MB/s x 32.1 us                  3,871 bytes
-Receive buffer                                                        4,096 bytes
+Receive buffer, 1,024 words                                           8,192 bytes
 ====================================================================  ===============
 
-The 4 KB buffer carries 100 MB/s with a margin of 1.26 when READs and
-WRITEs alternate. At the line rate only 3,120 bytes of it can hold 1 KB
-WRITEs, since four of them need 520 words, so a cycle of six READs and six
-WRITEs is held by the credit to about 100 MB/s, and the buffer does not carry
-the line rate in every mix. A READ takes 2 words, so the 32 frames of a peer's window hold at
-most 64 words of READs. When the port falls behind, the buffer fills and the
-peer waits for credit rather than losing frames. A rise of the credit is
-then reported within the round trip. The buffer holds three whole 1 KB
-WRITEs, 30.7 us of work at 100 MB/s and 81 us at 38 MB/s, which is above the
-29.5 us round trip, so the port keeps its demand while the credit travels.
+The 8 KB buffer carries 100 MB/s with a margin of 2.51 when READs and
+WRITEs alternate. At the line rate 7,280 bytes of it can hold 1 KB WRITEs,
+since seven of them need 910 words and an eighth would need 1,040, which is
+a margin of 1.88 over the 3,871 bytes needed, so the credit does not hold
+1 KB WRITEs below the line rate. A READ takes 2 words, so the 32 frames of a
+peer's window hold at most 64 words of READs. When the port falls behind, the
+buffer fills and the peer waits rather than losing frames. The buffer holds
+seven whole 1 KB WRITEs, 71.7 us of work at 100 MB/s and 189 us at 38 MB/s,
+which is above the 29.5 us round trip, so the port keeps its demand while a
+rise of the credit travels.
+
+A frame takes as many words of the receive buffer as its header and data
+fill in the peer's replay buffer, or fewer for a WRITE with a bad length, and
+it leaves the receive buffer when its operation is issued, before an
+acknowledge removes it from the peer's buffer. A peer that keeps to its 8 KB
+therefore never waits for credit, and the credit holds back only a peer that
+keeps more. The testbench's peer keeps 8 KB, and the tests of the credit
+raise it to 16 KB.
 
 The received number and credit cost ACK frames. The FPGA owes an ACK for
 every operation it accepts, and one for a rise of the credit while the last

@@ -1238,6 +1238,11 @@
             end else if (kind == "step:" && actor == "peer" && action == "credit" && case_token[3] == "ignore") begin
                 // planted: the peer keeps to the credit
                 u_peer0.ignore_credit(link_plant != "credit_kept");
+            end else if (kind == "step:" && actor == "peer" && action == "window" &&
+                         case_argument("bytes", 3) != 0) begin
+                // The receive buffer holds as many words as an 8 KB window,
+                // so a case that outruns it keeps more than the interface allows.
+                u_peer0.overrun_window(case_number(case_argument("bytes", 3)));
             end else if (kind == "expect:" && actor == "fpga" && action == "report" &&
                          case_argument("received", 3) != 0 && case_argument("credit", 3) != 0) begin
                 // every report of that received number so far carries the credit

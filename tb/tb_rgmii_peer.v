@@ -52,7 +52,7 @@ module tb_rgmii_peer #(
 
     localparam STATUS_ANY = 4'hF;
 
-    localparam RX_WORDS      = 512;
+    localparam RX_WORDS      = 1024;
     localparam WINDOW_BYTES  = 8192;
     localparam WINDOW_FRAMES = 32;
 
@@ -376,6 +376,13 @@ module tb_rgmii_peer #(
         credit_ignore = on;
     endtask
 
+    // The FPGA's receive buffer holds as many words as a window of 8 KB, so
+    // only a peer that keeps more than the interface allows can meet a full
+    // buffer. Tests of a peer that breaks the credit raise the window here.
+    task overrun_window(input integer bytes);
+        rb_bytes_max = bytes;
+    endtask
+
     // operation headers and data kept, and frames kept, at most
     task set_window(input integer bytes, input integer frames);
         begin
@@ -619,7 +626,7 @@ module tb_rgmii_peer #(
     // ========================================================================
 
     // Stored frame content is the operation header and data, as the FPGA's
-    // 8 KB replay buffer counts it.
+    // replay buffer counts its replies.
     function integer frame_store_bytes(input integer serial);
         frame_store_bytes = 16 + (op_write_kind[serial] ? write_data_bytes(op_length[serial]) : 0);
     endfunction
@@ -1103,12 +1110,22 @@ module tb_rgmii_peer #(
     // operations before the acknowledge ran in full, and those from the
     // issued number on never ran, so they are sent again in the new session.
     // Those in between keep an unknown effect.
+    // A number lies after another when it is 1 to 32,767 ahead of it,
+    // modulo 65,536.
+    function seq_after(input [15:0] later, input [15:0] earlier);
+        reg [15:0] ahead;
+        begin
+            ahead     = later - earlier;
+            seq_after = ahead != 16'd0 && !ahead[15];
+        end
+    endfunction
+
     task settle_report(input [7:0] tag, input [15:0] executed, input [15:0] issued);
         integer s;
         integer first;
         begin
             if (tag != 8'd0 && session_open && tag == session && !restart_active) begin
-                if (executed > issued || issued > tx_seq || executed < rx_expect) begin
+                if (seq_after(executed, issued) || seq_after(issued, tx_seq) || seq_after(rx_expect, executed)) begin
                     $sformat(peer_message, "SYNC report of session %0d: executed %0d, issued %0d, %0d sent, %0d replies taken",
                              tag, executed, issued, tx_seq, rx_expect);
                     peer_error(peer_message);
@@ -1116,11 +1133,11 @@ module tb_rgmii_peer #(
                 first = -1;
                 for (s = oldest_serial; s < send_serial; s = s + 1)
                     if (op_state[s] == ST_SENT && op_session[s] == tag) begin
-                        if (op_seq[s] < executed) begin
+                        if (seq_after(executed, op_seq[s])) begin
                             op_state[s]  = ST_RAN;
                             op_end_ns[s] = $time;
                             ran_ops      = ran_ops + 1;
-                        end else if (op_seq[s] >= issued) begin
+                        end else if (!seq_after(issued, op_seq[s])) begin
                             op_state[s] = ST_QUEUED;
                             op_sends[s] = 0;
                             requeued_ops = requeued_ops + 1;

@@ -1794,7 +1794,10 @@
 
     // Both links carry 1 KB WRITEs at a share of about 17 MB/s against the
     // engines, so their receive buffers fill. Link 0's peer ignores the
-    // credit and link 1's keeps to it. Every frame that a peer sends in the
+    // credit and link 1's keeps to it. The receive buffer holds as many
+    // words as the interface's 8 KB window, so both peers keep up to 16 KB,
+    // which lets link 0 outrun the buffer and leaves link 1 held by the
+    // credit alone. Every frame that a peer sends in the
     // session is either accepted once or dropped, and every operation is
     // accepted once, so DROPPED_FRAMES rises by exactly the number of frames
     // that the peer sent again. Link 1 drops and resends nothing. Each peer
@@ -1821,6 +1824,8 @@
                 link_weights(16, 84);
                 load_start(0, 5, 8'h5A, 5'd8);
                 u_peer0.ignore_credit(!planted("credit_kept"));
+                u_peer0.overrun_window(16384);
+                u_peer1.overrun_window(16384);
                 for (link = 0; link < 2; link = link + 1) begin
                     host_reg_read((link == 0 ? R_RGMII0 : R_RGMII1) + 20'h0C, bad[link]);
                     host_reg_read((link == 0 ? R_RGMII0 : R_RGMII1) + 20'h10, dropped[link]);
@@ -1865,6 +1870,8 @@
                         error(message);
                     end
                 end
+                u_peer0.set_window(8192, 32);
+                u_peer1.set_window(8192, 32);
                 load_stop(0, 5);
                 link_final(0, 1'b1);
                 link_final(1, 1'b1);

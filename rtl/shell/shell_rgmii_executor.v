@@ -2,31 +2,34 @@
 // shell_rgmii_executor.v  Link operation executor, AXI4 master
 // ----------------------------------------------------------------------------
 
-module shell_rgmii_executor (
+module shell_rgmii_executor #(
+    parameter RX_DEPTH_LOG2     = 10,
+    parameter REPLAY_DEPTH_LOG2 = 11
+) (
     input             clk,
     input             rst_n,
     input             clear,
     input             run,
 
     // receive buffer
-    input      [9:0]  rx_write_ptr,
-    output     [9:0]  rx_read_ptr,
-    output            rx_read_enable,
-    output     [8:0]  rx_read_addr,
-    input      [63:0] rx_read_data,
+    input      [RX_DEPTH_LOG2:0]       rx_write_ptr,
+    output     [RX_DEPTH_LOG2:0]       rx_read_ptr,
+    output                             rx_read_enable,
+    output     [RX_DEPTH_LOG2-1:0]     rx_read_addr,
+    input      [63:0]                  rx_read_data,
 
     // replay buffer allocation and writes
-    input      [10:0] replay_free_words,
-    input             replay_free_slot,
-    input      [9:0]  alloc_addr,
-    input      [15:0] alloc_seq,
-    output            alloc,
-    output     [7:0]  alloc_words,
-    output            alloc_write,
-    output            alloc_done,
-    output            replay_write_enable,
-    output     [9:0]  replay_write_addr,
-    output     [63:0] replay_write_data,
+    input      [REPLAY_DEPTH_LOG2:0]   replay_free_words,
+    input                              replay_free_slot,
+    input      [REPLAY_DEPTH_LOG2-1:0] alloc_addr,
+    input      [15:0]                  alloc_seq,
+    output                             alloc,
+    output     [7:0]                   alloc_words,
+    output                             alloc_write,
+    output                             alloc_done,
+    output                             replay_write_enable,
+    output     [REPLAY_DEPTH_LOG2-1:0] replay_write_addr,
+    output     [63:0]                  replay_write_data,
 
     // completions
     output            read_complete,
@@ -83,8 +86,8 @@ module shell_rgmii_executor (
     localparam [2:0] E_ISSUE  = 3'd6;
     localparam [2:0] E_WDATA  = 3'd7;
 
-    reg [2:0]  state;
-    reg [9:0]  read_ptr;
+    reg [2:0]               state;
+    reg [RX_DEPTH_LOG2:0]   read_ptr;
     reg [63:0] head0;
     reg [63:0] head1;
 
@@ -119,7 +122,8 @@ module shell_rgmii_executor (
     reg [8:0]  entry_first [0:7];
     reg [9:0]  entry_end   [0:7];
     reg [4:0]  entry_index [0:7];
-    reg [9:0]  entry_start [0:7];
+
+    reg [REPLAY_DEPTH_LOG2-1:0] entry_start [0:7];
 
     reg [2:0]  read_order  [0:7];
     reg [2:0]  write_order [0:7];
@@ -155,7 +159,8 @@ module shell_rgmii_executor (
         end
     end
 
-    wire room      = replay_free_slot && replay_free_words >= {3'd0, reply_words};
+    wire room      = replay_free_slot &&
+                     replay_free_words >= {{(REPLAY_DEPTH_LOG2-7){1'b0}}, reply_words};
     wire can_issue = op_bad || (entry_valid != 8'hFF && !range_busy);
 
     // ------------------------------------------------------------------------
@@ -163,10 +168,12 @@ module shell_rgmii_executor (
     // ------------------------------------------------------------------------
 
     reg [4:0]  slot_index;
-    reg [9:0]  slot_start;
     reg [7:0]  w_left;
     reg [7:0]  w_fetch;
-    reg [8:0]  w_addr;
+
+    reg [REPLAY_DEPTH_LOG2-1:0] slot_start;
+    reg [RX_DEPTH_LOG2-1:0]     w_addr;
+
     reg        w_have;
     reg [7:0]  r_beat;
     reg [1:0]  r_status;
@@ -182,16 +189,16 @@ module shell_rgmii_executor (
     always @(posedge clk) begin
         if (!rst_n || clear) begin
             state    <= E_IDLE;
-            read_ptr <= 10'd0;
+            read_ptr <= 0;
             head0    <= 64'd0;
             head1    <= 64'd0;
             issued   <= 16'd0;
             w_left   <= 8'd0;
             w_fetch  <= 8'd0;
-            w_addr   <= 9'd0;
+            w_addr   <= 0;
             w_have   <= 1'b0;
             slot_index <= 5'd0;
-            slot_start <= 10'd0;
+            slot_start <= 0;
         end else begin
             case (state)
                 E_IDLE: begin
@@ -219,7 +226,7 @@ module shell_rgmii_executor (
                 end
                 E_REPLY1: begin
                     if (op_bad) begin
-                        read_ptr <= read_ptr + 10'd2;
+                        read_ptr <= read_ptr + 2;
                         issued   <= issued + 16'd1;
                         state    <= E_IDLE;
                     end else begin
@@ -228,7 +235,7 @@ module shell_rgmii_executor (
                 end
                 E_ISSUE: begin
                     if (ar_fire) begin
-                        read_ptr <= read_ptr + 10'd2;
+                        read_ptr <= read_ptr + 2;
                         issued   <= issued + 16'd1;
                         state    <= E_IDLE;
                     end
@@ -236,7 +243,7 @@ module shell_rgmii_executor (
                         issued  <= issued + 16'd1;
                         w_left  <= op_beats;
                         w_fetch <= op_beats;
-                        w_addr  <= read_ptr[8:0] + 9'd2;
+                        w_addr  <= read_ptr[RX_DEPTH_LOG2-1:0] + 2;
                         w_have  <= 1'b0;
                         state   <= E_WDATA;
                     end
@@ -244,7 +251,7 @@ module shell_rgmii_executor (
                 E_WDATA: begin
                     if (w_read) begin
                         w_fetch <= w_fetch - 8'd1;
-                        w_addr  <= w_addr + 9'd1;
+                        w_addr  <= w_addr + 1;
                         w_have  <= 1'b1;
                     end else if (w_fire) begin
                         w_have <= 1'b0;
@@ -252,7 +259,7 @@ module shell_rgmii_executor (
                     if (w_fire) begin
                         w_left <= w_left - 8'd1;
                         if (w_left == 8'd1) begin
-                            read_ptr <= read_ptr + {2'd0, op_beats} + 10'd2;
+                            read_ptr <= read_ptr + {{(RX_DEPTH_LOG2-7){1'b0}}, op_beats} + 2;
                             state    <= E_IDLE;
                         end
                     end
@@ -265,7 +272,8 @@ module shell_rgmii_executor (
     assign rx_read_ptr    = read_ptr;
     assign rx_read_enable = state == E_IDLE || state == E_FETCH0 || w_read;
     assign rx_read_addr   = state == E_WDATA ? w_addr :
-                            state == E_FETCH0 ? read_ptr[8:0] + 9'd1 : read_ptr[8:0];
+                            state == E_FETCH0 ? read_ptr[RX_DEPTH_LOG2-1:0] + 1 :
+                                                read_ptr[RX_DEPTH_LOG2-1:0];
 
     // ------------------------------------------------------------------------
     // Reply headers
@@ -279,8 +287,8 @@ module shell_rgmii_executor (
     assign replay_write_enable = state == E_REPLY0 || state == E_REPLY1 ||
                                  (r_fire && read_open);
     assign replay_write_addr   = state == E_REPLY0 ? alloc_addr :
-                                 state == E_REPLY1 ? slot_start + 10'd1 :
-                                 entry_start[read_entry] + {2'd0, r_beat} + 10'd2;
+                                 state == E_REPLY1 ? slot_start + 1 :
+                                 entry_start[read_entry] + {{(REPLAY_DEPTH_LOG2-8){1'b0}}, r_beat} + 2;
     assign replay_write_data   = state == E_REPLY0 ? reply_head0 :
                                  state == E_REPLY1 ? head1 : m_rdata;
 

@@ -84,6 +84,12 @@ module shell_rgmii_framing #(
     localparam DOWN_CYCLES = 64;
     localparam SYNC_US     = 100;
 
+    // buffer sizes in 8-byte words, receive 1,024 and replay 2,048
+    localparam RX_DEPTH_LOG2     = 10;
+    localparam REPLAY_DEPTH_LOG2 = 11;
+
+    localparam [RX_DEPTH_LOG2:0] RX_WORDS = 1 << RX_DEPTH_LOG2;
+
     // ========================================================================
     // Session control
     // ========================================================================
@@ -202,15 +208,15 @@ module shell_rgmii_framing #(
     reg         rx_ethertype;
     reg  [15:0] rx_length;
     reg         rx_bad_op;
-    reg  [9:0]  rx_room;
 
-    reg  [9:0]  rx_write_ptr;
-    reg  [15:0] rx_expected;
-    wire [9:0]  rx_read_ptr;
+    reg  [RX_DEPTH_LOG2:0] rx_room;
+    reg  [RX_DEPTH_LOG2:0] rx_write_ptr;
+    reg  [15:0]            rx_expected;
+    wire [RX_DEPTH_LOG2:0] rx_read_ptr;
+    wire [RX_DEPTH_LOG2:0] rx_used = rx_write_ptr - rx_read_ptr;
+    wire [RX_DEPTH_LOG2:0] rx_free = RX_WORDS - rx_used;
 
     wire [63:0] stored     = {rx_data[47:0], rx_prev};
-    wire [9:0]  rx_used    = rx_write_ptr - rx_read_ptr;
-    wire [9:0]  rx_free    = 10'd512 - rx_used;
 
     wire [3:0]  f_opcode   = rx_head0[15:12];
     wire [7:0]  f_session  = rx_head0[7:0];
@@ -230,13 +236,16 @@ module shell_rgmii_framing #(
     // data word j = rx_word - 2 of a WRITE
     wire [7:0]  data_index = rx_word - 8'd2;
     wire        data_store = rx_word >= 8'd4 && f_write && !rx_bad_op &&
-                             data_index < f_beats + 8'd2 && {2'd0, data_index} < rx_room;
+                             data_index < f_beats + 8'd2 &&
+                             {{(RX_DEPTH_LOG2-7){1'b0}}, data_index} < rx_room;
 
     wire        rx_take    = rx_valid && rx_active;
     wire [10:0] rx_total   = rx_count + {7'd0, rx_bytes};
 
-    wire        rx_store   = rx_take && ((rx_word == 8'd3 && rx_room >= 10'd2) || data_store);
-    wire [8:0]  rx_store_addr = rx_write_ptr[8:0] + (rx_word == 8'd3 ? 9'd1 : {1'b0, data_index});
+    wire        rx_store   = rx_take && ((rx_word == 8'd3 && rx_room >= 2) || data_store);
+
+    wire [RX_DEPTH_LOG2-1:0] rx_store_addr = rx_write_ptr[RX_DEPTH_LOG2-1:0] +
+                                             (rx_word == 8'd3 ? 1 : {{(RX_DEPTH_LOG2-8){1'b0}}, data_index});
 
     always @(posedge clk) begin
         if (!rst_n || !rx_active) begin
@@ -247,7 +256,7 @@ module shell_rgmii_framing #(
             rx_ethertype <= 1'b0;
             rx_length    <= 16'd0;
             rx_bad_op    <= 1'b0;
-            rx_room      <= 10'd0;
+            rx_room      <= 0;
         end else if (rx_take) begin
             rx_prev <= rx_data[63:48];
             if (rx_last) begin
@@ -305,7 +314,7 @@ module shell_rgmii_framing #(
     wire        f_op       = f_opcode == OP_READ || f_opcode == OP_WRITE;
     wire        f_acked    = f_current && (f_op || f_opcode == OP_ACK);
     wire        f_accept   = f_current && f_op && f_seq == rx_expected &&
-                             {2'd0, f_need} <= rx_room;
+                             {{(RX_DEPTH_LOG2-7){1'b0}}, f_need} <= rx_room;
 
     wire        f_end      = end_valid && f_ours;
     assign restart_seen    = f_end && f_opcode == OP_RESTART && link_state != S_DOWN;
@@ -318,10 +327,10 @@ module shell_rgmii_framing #(
 
     always @(posedge clk) begin
         if (!rst_n || clear) begin
-            rx_write_ptr <= 10'd0;
+            rx_write_ptr <= 0;
             rx_expected  <= 16'd0;
         end else if (accepted) begin
-            rx_write_ptr <= rx_write_ptr + {2'd0, f_need};
+            rx_write_ptr <= rx_write_ptr + {{(RX_DEPTH_LOG2-7){1'b0}}, f_need};
             rx_expected  <= rx_expected + 16'd1;
         end
     end
@@ -332,16 +341,17 @@ module shell_rgmii_framing #(
     wire [63:0] head_word  = {rx_head0[63:12], f_status, rx_head0[7:0]};
     wire        ram_write  = accepted || rx_store;
     wire        unused     = &{1'b0, rx_head0[11:8]};
-    wire [8:0]  ram_addr   = accepted ? rx_write_ptr[8:0] : rx_store_addr;
     wire [63:0] ram_data   = accepted ? head_word : stored;
 
-    wire        rx_read_enable;
-    wire [8:0]  rx_read_addr;
-    wire [63:0] rx_read_data;
+    wire [RX_DEPTH_LOG2-1:0] ram_addr = accepted ? rx_write_ptr[RX_DEPTH_LOG2-1:0] : rx_store_addr;
+
+    wire                     rx_read_enable;
+    wire [RX_DEPTH_LOG2-1:0] rx_read_addr;
+    wire [63:0]              rx_read_data;
 
     shell_rgmii_ram #(
         .WIDTH        (64),
-        .DEPTH_LOG2   (9)
+        .DEPTH_LOG2   (RX_DEPTH_LOG2)
     ) u_receive_buffer (
         .clk          (clk),
         .write_enable (ram_write),
@@ -380,17 +390,17 @@ module shell_rgmii_framing #(
     // Executor and transmitter
     // ========================================================================
 
-    wire [10:0] free_words;
-    wire        free_slot;
-    wire [9:0]  alloc_addr;
+    wire [REPLAY_DEPTH_LOG2:0]   free_words;
+    wire                         free_slot;
+    wire [REPLAY_DEPTH_LOG2-1:0] alloc_addr;
     wire [15:0] alloc_seq;
     wire        alloc;
     wire [7:0]  alloc_words;
     wire        alloc_write;
     wire        alloc_done;
-    wire        replay_write_enable;
-    wire [9:0]  replay_write_addr;
-    wire [63:0] replay_write_data;
+    wire                         replay_write_enable;
+    wire [REPLAY_DEPTH_LOG2-1:0] replay_write_addr;
+    wire [63:0]                  replay_write_data;
     wire        read_complete;
     wire [4:0]  read_complete_index;
     wire [1:0]  read_complete_status;
@@ -398,7 +408,10 @@ module shell_rgmii_framing #(
     wire [4:0]  write_complete_index;
     wire [1:0]  write_complete_status;
 
-    shell_rgmii_executor u_executor (
+    shell_rgmii_executor #(
+        .RX_DEPTH_LOG2         (RX_DEPTH_LOG2),
+        .REPLAY_DEPTH_LOG2     (REPLAY_DEPTH_LOG2)
+    ) u_executor (
         .clk                   (clk),
         .rst_n                 (rst_n),
         .clear                 (clear),
@@ -461,7 +474,9 @@ module shell_rgmii_framing #(
 
     shell_rgmii_transmit #(
         .LINK                  (LINK),
-        .US_CYCLES             (US_CYCLES)
+        .US_CYCLES             (US_CYCLES),
+        .RX_DEPTH_LOG2         (RX_DEPTH_LOG2),
+        .REPLAY_DEPTH_LOG2     (REPLAY_DEPTH_LOG2)
     ) u_transmit (
         .clk                   (clk),
         .rst_n                 (rst_n),

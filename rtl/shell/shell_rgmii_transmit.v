@@ -3,11 +3,13 @@
 // ----------------------------------------------------------------------------
 
 module shell_rgmii_transmit #(
-    parameter [7:0] LINK         = 8'd0,
-    parameter       US_CYCLES    = 50,
-    parameter       ACK_US       = 1,
-    parameter       REPLAY_US    = 64,
-    parameter       CREDIT_LOW   = 130
+    parameter [7:0] LINK              = 8'd0,
+    parameter       US_CYCLES         = 50,
+    parameter       ACK_US            = 1,
+    parameter       REPLAY_US         = 64,
+    parameter       CREDIT_LOW        = 130,
+    parameter       RX_DEPTH_LOG2     = 10,
+    parameter       REPLAY_DEPTH_LOG2 = 11
 ) (
     input             clk,
     input             rst_n,
@@ -16,17 +18,17 @@ module shell_rgmii_transmit #(
     input      [7:0]  session,
 
     // allocation and writes from the executor
-    output     [10:0] free_words,
-    output            free_slot,
-    output reg [9:0]  alloc_addr,
-    output reg [15:0] alloc_seq,
-    input             alloc,
-    input      [7:0]  alloc_words,
-    input             alloc_write,
-    input             alloc_done,
-    input             write_enable,
-    input      [9:0]  write_addr,
-    input      [63:0] write_data,
+    output     [REPLAY_DEPTH_LOG2:0]   free_words,
+    output                             free_slot,
+    output reg [REPLAY_DEPTH_LOG2-1:0] alloc_addr,
+    output reg [15:0]                  alloc_seq,
+    input                              alloc,
+    input      [7:0]                   alloc_words,
+    input                              alloc_write,
+    input                              alloc_done,
+    input                              write_enable,
+    input      [REPLAY_DEPTH_LOG2-1:0] write_addr,
+    input      [63:0]                  write_data,
 
     // completions
     input             read_complete,
@@ -43,8 +45,8 @@ module shell_rgmii_transmit #(
     output reg [15:0] executed,
 
     // receive buffer state
-    input      [15:0] received,
-    input      [9:0]  credit,
+    input      [15:0]              received,
+    input      [RX_DEPTH_LOG2:0]   credit,
 
     // session proposal
     input             sync_request,
@@ -69,6 +71,9 @@ module shell_rgmii_transmit #(
     localparam [3:0] OP_READ_REPLY  = 4'd3;
     localparam [3:0] OP_WRITE_REPLY = 4'd4;
     localparam [3:0] OP_SYNC        = 4'd5;
+
+    localparam [REPLAY_DEPTH_LOG2:0] REPLAY_WORDS = 1 << REPLAY_DEPTH_LOG2;
+    localparam [RX_DEPTH_LOG2:0]     RX_WORDS     = 1 << RX_DEPTH_LOG2;
 
     // ------------------------------------------------------------------------
     // Time base
@@ -104,19 +109,20 @@ module shell_rgmii_transmit #(
     reg [31:0] frame_done;
 
     reg [15:0] send_seq;
-    reg [9:0]  send_addr;
     reg [15:0] sent_high;
     reg [15:0] ack_seq;
-    reg [9:0]  ack_addr;
     reg [15:0] ack_target;
-    reg [10:0] used_words;
+
+    reg [REPLAY_DEPTH_LOG2-1:0] send_addr;
+    reg [REPLAY_DEPTH_LOG2-1:0] ack_addr;
+    reg [REPLAY_DEPTH_LOG2:0]   used_words;
 
     // Every pointer lies within 32 frames of ack_seq, so differences between
     // them are taken on the low six bits.
     wire [5:0] kept_slots = alloc_seq[5:0] - ack_seq[5:0];
     wire       unused     = &{1'b0, kept_slots[4:0]};
 
-    assign free_words = 11'd1024 - used_words;
+    assign free_words = REPLAY_WORDS - used_words;
     assign free_slot  = !kept_slots[5];
 
     always @(posedge clk) begin
@@ -162,13 +168,13 @@ module shell_rgmii_transmit #(
     // Buffer RAM
     // ------------------------------------------------------------------------
 
-    wire        ram_read;
-    wire [9:0]  ram_read_addr;
-    wire [63:0] ram_data;
+    wire                         ram_read;
+    wire [REPLAY_DEPTH_LOG2-1:0] ram_read_addr;
+    wire [63:0]                  ram_data;
 
     shell_rgmii_ram #(
         .WIDTH        (64),
-        .DEPTH_LOG2   (10)
+        .DEPTH_LOG2   (REPLAY_DEPTH_LOG2)
     ) u_buffer (
         .clk          (clk),
         .write_enable (write_enable),
@@ -185,7 +191,8 @@ module shell_rgmii_transmit #(
 
     reg [15:0] ack_carried;
     reg [15:0] received_carried;
-    reg [9:0]  credit_carried;
+
+    reg [RX_DEPTH_LOG2:0] credit_carried;
     reg        ack_repeat;
     reg [7:0]  ack_wait;
     reg        replay_pending;
@@ -218,13 +225,14 @@ module shell_rgmii_transmit #(
 
     reg [2:0]  state;
     reg        from_ram;
-    reg [9:0]  read_addr;
     reg [7:0]  length;
     reg [7:0]  word;
     reg [7:0]  head_byte;
     reg [47:0] older;
     reg [63:0] newer;
     reg        sending_sync;
+
+    reg [REPLAY_DEPTH_LOG2-1:0] read_addr;
 
     wire [4:0]  send_index = send_seq[4:0];
     wire        behind     = (sent_high[5:0] - send_seq[5:0]) > (sent_high[5:0] - ack_seq[5:0]);
@@ -255,35 +263,40 @@ module shell_rgmii_transmit #(
     always @(posedge clk) begin
         if (!rst_n || clear) begin
             alloc_seq        <= 16'd0;
-            alloc_addr       <= 10'd0;
+            alloc_addr       <= 0;
             executed         <= 16'd0;
             send_seq         <= 16'd0;
-            send_addr        <= 10'd0;
+            send_addr        <= 0;
             sent_high        <= 16'd0;
             ack_seq          <= 16'd0;
-            ack_addr         <= 10'd0;
+            ack_addr         <= 0;
             ack_target       <= 16'd0;
-            used_words       <= 11'd0;
-            ack_carried      <= 16'd0;
-            received_carried <= 16'd0;
-            credit_carried   <= 10'd512;
+            used_words       <= 0;
             ack_repeat       <= 1'b0;
             ack_wait         <= 8'd0;
             replay_pending   <= 1'b0;
             replay_event     <= 1'b0;
+
+            // A frame being sent when the session ends goes out with its old
+            // session, so the values it reports are kept until it has gone.
+            if (!rst_n || state == T_IDLE) begin
+                ack_carried      <= 16'd0;
+                received_carried <= 16'd0;
+                credit_carried   <= RX_WORDS;
+            end
         end else begin
             replay_event <= 1'b0;
 
             // allocation and freeing
             if (alloc) begin
                 alloc_seq  <= alloc_seq + 16'd1;
-                alloc_addr <= alloc_addr + {2'd0, alloc_words};
+                alloc_addr <= alloc_addr + {{(REPLAY_DEPTH_LOG2-8){1'b0}}, alloc_words};
             end
-            used_words <= used_words + (alloc ? {3'd0, alloc_words} : 11'd0)
-                                     - (freeing ? {3'd0, frame_words[free_index]} : 11'd0);
+            used_words <= used_words + (alloc ? {{(REPLAY_DEPTH_LOG2-7){1'b0}}, alloc_words} : 0)
+                                     - (freeing ? {{(REPLAY_DEPTH_LOG2-7){1'b0}}, frame_words[free_index]} : 0);
             if (freeing) begin
                 ack_seq  <= ack_seq + 16'd1;
-                ack_addr <= ack_addr + {2'd0, frame_words[free_index]};
+                ack_addr <= ack_addr + {{(REPLAY_DEPTH_LOG2-8){1'b0}}, frame_words[free_index]};
             end
             if (ack_moves) begin
                 ack_target <= peer_ack;
@@ -313,7 +326,7 @@ module shell_rgmii_transmit #(
             end
             if (start_ram) begin
                 send_seq                <= send_seq + 16'd1;
-                send_addr               <= send_addr + {2'd0, frame_words[send_index]};
+                send_addr               <= send_addr + {{(REPLAY_DEPTH_LOG2-8){1'b0}}, frame_words[send_index]};
                 if (send_seq == sent_high) begin
                     sent_high <= sent_high + 16'd1;
                 end
@@ -353,7 +366,8 @@ module shell_rgmii_transmit #(
     // Header bytes 8 to 15 of a reply or ACK: received number, credit, two
     // zero bytes and the stored length, in place of the operation's address.
     wire [15:0] length_field = from_ram ? ram_data[63:48] : 16'd0;
-    wire [63:0] report_word  = {length_field, 16'd0, credit_carried[7:0], 6'd0, credit_carried[9:8],
+    wire [15:0] credit_field = {{(15-RX_DEPTH_LOG2){1'b0}}, credit_carried};
+    wire [63:0] report_word  = {length_field, 16'd0, credit_field[7:0], credit_field[15:8],
                                 received_carried[7:0], received_carried[15:8]};
 
     wire [63:0] next_word  = sending_sync ? sync_word1 :
@@ -367,7 +381,7 @@ module shell_rgmii_transmit #(
         if (!rst_n) begin
             state        <= T_IDLE;
             from_ram     <= 1'b0;
-            read_addr    <= 10'd0;
+            read_addr    <= 0;
             length       <= 8'd0;
             word         <= 8'd0;
             head_byte    <= 8'd0;
@@ -407,13 +421,13 @@ module shell_rgmii_transmit #(
                     end
                 end
                 T_LOAD0: begin
-                    read_addr <= read_addr + 10'd1;
+                    read_addr <= read_addr + 1;
                     state     <= T_LOAD1;
                 end
                 T_LOAD1: begin
                     if (from_ram) begin
                         newer     <= ram_data;
-                        read_addr <= read_addr + 10'd1;
+                        read_addr <= read_addr + 1;
                     end else begin
                         newer <= sending_sync ? sync_word0 : 64'd0;
                     end
@@ -432,7 +446,7 @@ module shell_rgmii_transmit #(
                             older <= newer[63:16];
                             newer <= next_word;
                             if (from_ram) begin
-                                read_addr <= read_addr + 10'd1;
+                                read_addr <= read_addr + 1;
                             end
                         end
                         if (finish) begin

@@ -20,7 +20,7 @@ FRAMING_PASS = grep -q '^tb_rgmii_framing: PASSED$$' $(1) && ! grep -q '^ERROR' 
         unit-framing-planted unit-framing-faults
 
 unit-framing: unit-framing-lint unit-framing-icarus unit-framing-verilator unit-framing-planted \
-              unit-framing-faults
+              unit-framing-faults unit-framing-wrap unit-framing-wrap-planted
 
 unit-framing-lint:
 	verilator --lint-only -Wall --top-module shell_rgmii_framing $(FRAMING_FILES)
@@ -60,6 +60,8 @@ PLANT_RANGE_FREE   := "s/!range_busy/1'b1/"
 PLANT_PAGE_WAIT    := "s/{1'b0, entry_first\[k\]} < op_end && {1'b0, op_first} < entry_end\[k\]/1'b1/"
 PLANT_STALE_CREDIT := 's/\.credit                (rx_free)/.credit                (rx_room)/'
 PLANT_EVERY_RISE   := 's/credit > credit_carried && credit_carried < CREDIT_LOW/credit > credit_carried/'
+PLANT_SMALL_REPLAY := 's/localparam REPLAY_DEPTH_LOG2 = 11;/localparam REPLAY_DEPTH_LOG2 = 10;/'
+PLANT_SMALL_RX     := 's/localparam RX_DEPTH_LOG2     = 10;/localparam RX_DEPTH_LOG2     = 9;/'
 
 unit-framing-planted: unit-framing-icarus
 	-vvp -n $(FRAMING_DIR)/tb.vvp +plant_status > $(FRAMING_DIR)/planted.log 2>&1
@@ -71,10 +73,61 @@ unit-framing-planted: unit-framing-icarus
 	$(call framing_plant,page_wait,rtl/shell/shell_rgmii_executor.v,$(PLANT_PAGE_WAIT),'READ disjoint from an unanswered WRITE on its page did not run beside it')
 	@echo "unit-framing-planted: all four planted errors caught"
 
-# Two faults planted in copies of the RTL must each fail the bench on its own
-# check: a credit taken from the room of the last frame received, which lags
-# that frame's reservation, and an ACK owed for every rise of the credit.
+# Four faults planted in copies of the RTL must each fail the bench on its
+# own check: a credit taken from the room of the last frame received, which
+# lags that frame's reservation, an ACK owed for every rise of the credit,
+# and replay and receive buffers of half their size.
 unit-framing-faults:
 	$(call framing_plant,stale_credit,rtl/shell/shell_rgmii_framing.v,$(PLANT_STALE_CREDIT),'credit does not match the receive buffer')
 	$(call framing_plant,every_rise,rtl/shell/shell_rgmii_transmit.v,$(PLANT_EVERY_RISE),'ACK sent for a credit rise above the threshold')
-	@echo "unit-framing-faults: both planted faults caught"
+	$(call framing_plant,small_replay,rtl/shell/shell_rgmii_framing.v,$(PLANT_SMALL_REPLAY),'reply room does not hold fifteen')
+	$(call framing_plant,small_rx,rtl/shell/shell_rgmii_framing.v,$(PLANT_SMALL_RX),'credit does not match the receive buffer')
+	@echo "unit-framing-faults: all four planted faults caught"
+
+# ----------------------------------------------------------------------------
+# Sequence wrap and a peer without its ACK duty
+# ----------------------------------------------------------------------------
+# The wrap bench runs over 130,000 operations in two sessions, so it is built
+# in Verilator. Each planted copy of the transmitter must fail on its own
+# check: the peer's acknowledge taken by a plain comparison in place of one
+# modulo 65,536, and a reply's replay time stamped only at its first send.
+
+WRAP_DIR   := $(BUILD)/unit/framing-wrap
+WRAP_BENCH := $(subst tb/unit/framing/tb_rgmii_framing.v,tb/unit/framing/tb_framing_wrap.v,$(FRAMING_BENCH))
+
+WRAP_PASS = grep -q '^tb_framing_wrap: PASSED$$' $(1) && ! grep -q '^ERROR' $(1)
+
+# sources, build folder
+define wrap_build
+	mkdir -p $(2)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module tb_framing_wrap -Mdir $(2)/obj -o tb_framing_wrap \
+	    $(1) > $(2)/verilator_build.log 2>&1 || (tail -n 20 $(2)/verilator_build.log; false)
+endef
+
+# name, RTL file, sed script, message
+define framing_wrap_plant
+	mkdir -p $(WRAP_DIR)/$(1)
+	sed $(3) $(2) > $(WRAP_DIR)/$(1)/$(notdir $(2))
+	! cmp -s $(2) $(WRAP_DIR)/$(1)/$(notdir $(2))
+	$(call wrap_build,$(subst $(2),$(WRAP_DIR)/$(1)/$(notdir $(2)),$(WRAP_BENCH)),$(WRAP_DIR)/$(1))
+	-$(WRAP_DIR)/$(1)/obj/tb_framing_wrap > $(WRAP_DIR)/$(1)/planted.log 2>&1
+	grep -q '^tb_framing_wrap: FAILED' $(WRAP_DIR)/$(1)/planted.log
+	grep -q $(4) $(WRAP_DIR)/$(1)/planted.log
+endef
+
+PLANT_PLAIN_ACK   := "s/ack_step != 16'd0 \&\& ack_step <= ack_reach/peer_ack > ack_target \&\& peer_ack <= sent_high/"
+PLANT_FIRST_STAMP := 's/frame_stamp\[send_index\] <= now_us;/if (send_seq == sent_high) frame_stamp[send_index] <= now_us;/'
+
+.PHONY: unit-framing-wrap unit-framing-wrap-planted
+
+unit-framing-wrap:
+	$(call wrap_build,$(WRAP_BENCH),$(WRAP_DIR))
+	-$(WRAP_DIR)/obj/tb_framing_wrap > $(WRAP_DIR)/verilator.log 2>&1
+	tail -n 8 $(WRAP_DIR)/verilator.log
+	$(call WRAP_PASS,$(WRAP_DIR)/verilator.log)
+
+unit-framing-wrap-planted:
+	$(call framing_wrap_plant,plain_ack,rtl/shell/shell_rgmii_transmit.v,$(PLANT_PLAIN_ACK),'FPGA did not resend across the wrap exactly twice')
+	$(call framing_wrap_plant,first_stamp,rtl/shell/shell_rgmii_transmit.v,$(PLANT_FIRST_STAMP),'resend of the oldest reply does not start 64 to 65 us after its last start')
+	@echo "unit-framing-wrap-planted: both planted faults caught"

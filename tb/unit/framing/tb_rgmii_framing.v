@@ -200,6 +200,10 @@ module tb_rgmii_framing;
 
     localparam OPS = 1024;
 
+    // receive buffer and replay buffer of the framing, in 8-byte words
+    localparam RX_WORDS     = 1024;
+    localparam REPLAY_WORDS = 2048;
+
     reg  [7:0]  p_session;
     reg         p_open;
     reg         p_can_send;
@@ -270,7 +274,7 @@ module tb_rgmii_framing;
         p_rx_expected = 16'd0;
         p_ack_owed    = 1'b0;
         p_received    = 16'd0;
-        p_credit      = 512;
+        p_credit      = RX_WORDS;
         p_issue       = 16'd0;
         p_write_seq   = 16'd0;
         auto_sync_ack = 1'b1;
@@ -617,7 +621,7 @@ module tb_rgmii_framing;
         reg     found;
         begin
             if (f_byte[26] != 8'd0 || f_byte[27] != 8'd0) fail("header bytes 12 and 13 of a report are not 0");
-            if (f_credit > 16'd512) fail("credit above 512 words");
+            if (f_credit > RX_WORDS) fail("credit above the receive buffer");
             if (f_received - p_received > p_tx_seq - p_received) begin
                 $display("  received %0d, latest %0d, sent %0d", f_received, p_received, p_tx_seq);
                 fail("received number moved back or past the frames sent");
@@ -638,10 +642,10 @@ module tb_rgmii_framing;
                 while (high < f_received && op_status[high % OPS] == 4'd3) high = high + 1;
                 words = 0;
                 for (s = high; s < f_received; s = s + 1) words = words + buffer_words(s);
-                found = 512 - words == f_credit;
+                found = RX_WORDS - words == f_credit;
                 for (f = high - 1; f >= low; f = f - 1) begin
                     words = words + buffer_words(f);
-                    if (512 - words == f_credit) found = 1'b1;
+                    if (RX_WORDS - words == f_credit) found = 1'b1;
                 end
                 if (!found) begin
                     $display("  received %0d credit %0d, freed %0d to %0d operations", f_received, f_credit, low, high);
@@ -727,7 +731,7 @@ module tb_rgmii_framing;
                     p_rx_expected = 16'd0;
                     p_ack_owed    = 1'b0;
                     p_received    = 16'd0;
-                    p_credit      = 512;
+                    p_credit      = RX_WORDS;
                     p_issue       = 16'd0;
                     last_ack_ns   = 0;
                     send_control(f_session, 4'd6, 16'd0);
@@ -1117,7 +1121,7 @@ module tb_rgmii_framing;
         seq_mark = p_tx_seq;
         send_op(0, 48'hD000, 64, 8'hE0, 8'h11, 0);
         wait_us(3);
-        if (p_received != seq_mark + 1 || p_credit != 510) fail("report of a READ that waits to issue");
+        if (p_received != seq_mark + 1 || p_credit != RX_WORDS - 2) fail("report of a READ that waits to issue");
         mark = fr_count;
         u_mem.ready_percent = 60;
         wait_us(5);
@@ -1125,31 +1129,34 @@ module tb_rgmii_framing;
         if (acks_since(mark) != 0) fail("ACK sent for a credit rise above the threshold");
         u_mem.hold_responses = 1'b0;
         wait_replies(200);
-        if (p_credit != 512) fail("credit not 512 after the READ was issued");
+        if (p_credit != RX_WORDS) fail("credit not the whole buffer after the READ was issued");
 
         // --------------------------------------------------------------------
-        // With AR and AW refused, three 1 KB WRITEs hold 390 words and leave
-        // 122, less than a fourth needs. The peer then ignores the credit
-        // once, and its timer sends the dropped frame again later.
+        // With AR and AW refused, seven 1 KB WRITEs hold 910 words and leave
+        // 114, less than an eighth needs. The eighth does not fit a window of
+        // 8 KB either, so the peer's window is raised for the step. The peer
+        // then ignores the credit once, and its timer sends the dropped frame
+        // again later.
         step("credit below the threshold, frame beyond it");
         u_mem.ready_percent = 0;
         u_mem.hold_responses = 1'b1;
+        peer_window = 16384;
         wait_us(5);
         seq_mark = p_tx_seq;
-        for (i = 0; i < 3; i = i + 1) send_op(1, 48'hD000 + i * 4096, 1024, 8'hE1 + i, 8'h11, 0);
-        wait_delivered(seq_mark + 2);
+        for (i = 0; i < 7; i = i + 1) send_op(1, 48'hC000 + i * 1024, 1024, 8'hE1 + i, 8'h11, 0);
+        wait_delivered(seq_mark + 6);
         wait_us(3);
-        if (p_received != seq_mark + 3 || p_credit != 122) fail("credit after three 1 KB WRITEs is not 122 words");
+        if (p_received != seq_mark + 7 || p_credit != 114) fail("credit after seven 1 KB WRITEs is not 114 words");
         mark = dropped_frames;
         mark2 = fr_count;
         peer_ignore_credit = 1'b1;
-        send_op(1, 48'hC000, 1024, 8'hE4, 8'h11, 0);
+        send_op(1, 48'hE000, 1024, 8'hE8, 8'h11, 0);
         peer_ignore_credit = 1'b0;
-        wait_delivered(seq_mark + 3);
+        wait_delivered(seq_mark + 7);
         wait_us(3);
         if (dropped_frames != mark + 1) fail("frame beyond the credit not dropped and counted");
         if (acks_since(mark2) != 1) fail("frame beyond the credit not answered by one ACK");
-        if (p_received != seq_mark + 3 || p_credit != 122) fail("report after a frame beyond the credit");
+        if (p_received != seq_mark + 7 || p_credit != 114) fail("report after a frame beyond the credit");
         mark2 = fr_count;
         u_mem.ready_percent = 100;
         i = 0;
@@ -1166,14 +1173,39 @@ module tb_rgmii_framing;
                 $display("  ACK started %0d ns after the first WRITE left", fr_start_ns[mark2 % LOG] - drop_ns);
                 fail("ACK of a credit rise does not start 1.0 to 1.2 us after it");
             end
-            if (fr_credit[mark2 % LOG] != 16'd252) fail("credit after the first WRITE left is not 252 words");
+            if (fr_credit[mark2 % LOG] != 16'd244) fail("credit after the first WRITE left is not 244 words");
             $display("  ACK %0d ns after the first WRITE left, credit %0d", fr_start_ns[mark2 % LOG] - drop_ns,
                      fr_credit[mark2 % LOG]);
         end
-        if (op_freed_ns[(seq_mark + 2) % OPS] == 0) fail("third WRITE did not leave the receive buffer");
+        wait_us(12);
+        if (op_freed_ns[(seq_mark + 6) % OPS] == 0) fail("seventh WRITE did not leave the receive buffer");
         u_mem.hold_responses = 1'b0;
         u_mem.ready_percent = 60;
         wait_replies(200);
+        peer_window = 8192;
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        // No reply leaves while the MAC takes no word, so none is
+        // acknowledged. Fifteen 1 KB READ replies of 130 words fill 1,950 of
+        // the 2,048 words of reply room, and the sixteenth READ waits for an
+        // acknowledge.
+        step("reply room of 2,048 words");
+        u_port.u_mac.tx_ready_percent = 0;
+        u_mem.ready_percent = 100;
+        wait_us(5);
+        seq_mark = p_tx_seq;
+        for (i = 0; i < 16; i = i + 1) send_op(0, 48'h9400 + (i % 3) * 1024, 1024, 8'hF0 + i, 8'h13, 0);
+        wait_us(55);
+        mark = 0;
+        for (i = 0; i < 16; i = i + 1) if (op_freed_ns[(seq_mark + i) % OPS] != 0) mark = mark + 1;
+        if (mark != REPLAY_WORDS / 130) begin
+            $display("  %0d of 16 READs issued with no reply acknowledged", mark);
+            fail("reply room does not hold fifteen 1 KB READ replies");
+        end
+        u_port.u_mac.tx_ready_percent = 70;
+        u_mem.ready_percent = 60;
+        wait_replies(400);
         check_bursts;
 
         // --------------------------------------------------------------------

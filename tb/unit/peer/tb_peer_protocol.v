@@ -145,7 +145,7 @@ module tb_peer_protocol;
 
     task reply(input integer serial, input [3:0] status, input [7:0] session, input [15:0] seq,
                input [15:0] ack);
-        reply_report(serial, status, session, seq, ack, u_peer.tx_seq, 16'd512);
+        reply_report(serial, status, session, seq, ack, u_peer.tx_seq, 16'd1024);
     endtask
 
     task report(input [7:0] session, input [15:0] ack, input [15:0] received, input [15:0] credit);
@@ -157,7 +157,7 @@ module tb_peer_protocol;
 
     // the FPGA's first frame of a new session, after which the peer sends
     task open_ack(input [7:0] session);
-        report(session, 16'd0, 16'd0, 16'd512);
+        report(session, 16'd0, 16'd0, 16'd1024);
     endtask
 
     // no frame from the peer for the time given
@@ -200,7 +200,7 @@ module tb_peer_protocol;
     // ------------------------------------------------------------------------
 
     integer s [0:15];
-    integer c [0:15];
+    integer c [0:23];
     integer expected_errors;
 
     initial begin
@@ -344,28 +344,34 @@ module tb_peer_protocol;
         if (u_fpga.log_count != seen) fail("operation sent before a frame of the new session or the wait");
         expect_sent(4'd1, 8'd13, 16'd0, 16'd0, s[11]);
 
-        // the credit of a new session is the whole buffer, so three 1 KB
-        // WRITEs of 130 words go and the fourth waits
+        // The credit of a new session is the whole buffer, and every frame
+        // after the latest received number is charged against the latest
+        // credit, so seven 1 KB WRITEs of 130 words go and the eighth waits.
+        // Seven frames take 58 us on the wire, so the first four are
+        // reported received before the replay timer runs out. The window is
+        // raised past 8 KB for the credit steps, since 8 KB would hold the
+        // eighth as well.
         u_fpga.send_raw(4'd5, 4'd0, 8'd14, 16'd0, 16'd0, 8'd0, 8'd0, 48'd0, 16'd0);
         expect_sent(4'd6, 8'd14, 16'd0, 16'd0, -1);
         open_ack(8'd14);
+        u_peer.overrun_window(16384);
         if ($test$plusargs("plant_credit")) u_peer.ignore_credit(1'b1);
-        for (k = 0; k < 5; k = k + 1) u_peer.op_write(48'h0000_2000_0000 + 48'h400 * k, 16'd1024, 8'h31, c[k]);
-        expect_sent(4'd2, 8'd14, 16'd0, 16'd0, c[0]);
-        expect_sent(4'd2, 8'd14, 16'd1, 16'd0, c[1]);
-        expect_sent(4'd2, 8'd14, 16'd2, 16'd0, c[2]);
-        expect_quiet(10000, "frame sent beyond the credit of 512 words");
+        for (k = 0; k < 9; k = k + 1) u_peer.op_write(48'h0000_2000_0000 + 48'h400 * k, 16'd1024, 8'h31, c[k]);
+        for (k = 0; k < 4; k = k + 1) expect_sent(4'd2, 8'd14, k, 16'd0, c[k]);
+        report(8'd14, 16'd0, 16'd4, 16'd504);
+        for (k = 4; k < 7; k = k + 1) expect_sent(4'd2, 8'd14, k, 16'd0, c[k]);
+        expect_quiet(10000, "frame sent beyond the credit of 504 words");
 
         // credit counted from the received number, each frame once
-        report(8'd14, 16'd0, 16'd3, 16'd122);
-        expect_quiet(10000, "frame sent beyond the credit of 122 words");
-        report(8'd14, 16'd0, 16'd3, 16'd252);
-        expect_sent(4'd2, 8'd14, 16'd3, 16'd0, c[3]);
-        expect_quiet(10000, "frame sent beyond the credit of 252 words with 130 not yet received");
-        report(8'd14, 16'd0, 16'd4, 16'd122);
-        expect_quiet(5000, "frame sent beyond the credit of 122 words");
-        reply_report(c[0], 4'd0, 8'd14, 16'd0, 16'd1, 16'd4, 16'd252);
-        expect_sent(4'd2, 8'd14, 16'd4, 16'd1, c[4]);
+        report(8'd14, 16'd0, 16'd7, 16'd114);
+        expect_quiet(10000, "frame sent beyond the credit of 114 words");
+        report(8'd14, 16'd0, 16'd7, 16'd244);
+        expect_sent(4'd2, 8'd14, 16'd7, 16'd0, c[7]);
+        expect_quiet(10000, "frame sent beyond the credit of 244 words with 130 not yet received");
+        report(8'd14, 16'd0, 16'd8, 16'd114);
+        expect_quiet(5000, "frame sent beyond the credit of 114 words");
+        reply_report(c[0], 4'd0, 8'd14, 16'd0, 16'd1, 16'd8, 16'd244);
+        expect_sent(4'd2, 8'd14, 16'd8, 16'd1, c[8]);
         if (u_peer.credit_holds != 2) begin
             $sformat(message, "%0d waits for credit, 2 expected", u_peer.credit_holds);
             fail(message);
@@ -374,8 +380,8 @@ module tb_peer_protocol;
         // The timer covers only the frame not reported received, and a
         // frame reported received is never sent again.
         k = u_peer.tx_replays;
-        expect_sent(4'd2, 8'd14, 16'd4, 16'd1, c[4]);
-        report(8'd14, 16'd1, 16'd5, 16'd122);
+        expect_sent(4'd2, 8'd14, 16'd8, 16'd1, c[8]);
+        report(8'd14, 16'd1, 16'd9, 16'd114);
 
         // planted: the peer resends from its oldest kept frame
         if ($test$plusargs("plant_timer")) begin
@@ -388,58 +394,60 @@ module tb_peer_protocol;
             fail(message);
         end
         expect_state(c[1], 3'd2, 4'd0);
-        reply_report(c[1], 4'd0, 8'd14, 16'd1, 16'd2, 16'd5, 16'd252);
-        reply_report(c[2], 4'd0, 8'd14, 16'd2, 16'd3, 16'd5, 16'd382);
-        reply_report(c[3], 4'd0, 8'd14, 16'd3, 16'd4, 16'd5, 16'd512);
-        reply_report(c[4], 4'd0, 8'd14, 16'd4, 16'd5, 16'd5, 16'd512);
-        expect_ack(8'd14, 16'd5);
+        for (k = 1; k < 9; k = k + 1)
+            reply_report(c[k], 4'd0, 8'd14, k, k + 1, 16'd9, (k < 7) ? 114 + 130 * k : 1024);
+        expect_ack(8'd14, 16'd9);
 
         // a received number that arrives during a resend moves it on
-        for (k = 0; k < 3; k = k + 1) u_peer.op_write(48'h0000_2000_2000 + 48'h400 * k, 16'd1024, 8'h31, c[5 + k]);
-        expect_sent(4'd2, 8'd14, 16'd5, 16'd5, c[5]);
-        expect_sent(4'd2, 8'd14, 16'd6, 16'd5, c[6]);
-        expect_sent(4'd2, 8'd14, 16'd7, 16'd5, c[7]);
+        for (k = 0; k < 3; k = k + 1) u_peer.op_write(48'h0000_2000_2400 + 48'h400 * k, 16'd1024, 8'h31, c[9 + k]);
+        expect_sent(4'd2, 8'd14, 16'd9, 16'd9, c[9]);
+        expect_sent(4'd2, 8'd14, 16'd10, 16'd9, c[10]);
+        expect_sent(4'd2, 8'd14, 16'd11, 16'd9, c[11]);
         k = 0;
-        while (u_peer.op_sends[c[5]] < 2 && k < 100000) begin
+        while (u_peer.op_sends[c[9]] < 2 && k < 100000) begin
             #100;
             k = k + 100;
         end
-        report(8'd14, 16'd5, 16'd7, 16'd252);
-        expect_sent(4'd2, 8'd14, 16'd5, 16'd5, c[5]);
-        expect_sent(4'd2, 8'd14, 16'd7, 16'd5, c[7]);
-        report(8'd14, 16'd5, 16'd8, 16'd122);
-        reply_report(c[5], 4'd0, 8'd14, 16'd5, 16'd6, 16'd8, 16'd252);
-        reply_report(c[6], 4'd0, 8'd14, 16'd6, 16'd7, 16'd8, 16'd382);
-        reply_report(c[7], 4'd0, 8'd14, 16'd7, 16'd8, 16'd8, 16'd512);
-        expect_ack(8'd14, 16'd8);
+        report(8'd14, 16'd9, 16'd11, 16'd764);
+        expect_sent(4'd2, 8'd14, 16'd9, 16'd9, c[9]);
+        expect_sent(4'd2, 8'd14, 16'd11, 16'd9, c[11]);
+        report(8'd14, 16'd9, 16'd12, 16'd634);
+        reply_report(c[9], 4'd0, 8'd14, 16'd9, 16'd10, 16'd12, 16'd764);
+        reply_report(c[10], 4'd0, 8'd14, 16'd10, 16'd11, 16'd12, 16'd894);
+        reply_report(c[11], 4'd0, 8'd14, 16'd11, 16'd12, 16'd12, 16'd1024);
+        expect_ack(8'd14, 16'd12);
 
-        // with the credit ignored, five 1 KB WRITEs go back to back
+        // with the credit ignored, eight 1 KB WRITEs go back to back, the
+        // first four reported received within the replay timeout
         u_peer.ignore_credit(1'b1);
-        for (k = 0; k < 5; k = k + 1) u_peer.op_write(48'h0000_2000_3000 + 48'h100 * k, 16'd1024, 8'h31, c[8 + k]);
-        for (k = 0; k < 5; k = k + 1) expect_sent(4'd2, 8'd14, 16'd8 + k, 16'd8, c[8 + k]);
+        for (k = 0; k < 8; k = k + 1) u_peer.op_write(48'h0000_2000_3000 + 48'h100 * k, 16'd1024, 8'h31, c[12 + k]);
+        for (k = 0; k < 4; k = k + 1) expect_sent(4'd2, 8'd14, 16'd12 + k, 16'd12, c[12 + k]);
+        report(8'd14, 16'd12, 16'd16, 16'd504);
+        for (k = 4; k < 8; k = k + 1) expect_sent(4'd2, 8'd14, 16'd12 + k, 16'd12, c[12 + k]);
         u_peer.ignore_credit(1'b0);
-        for (k = 0; k < 5; k = k + 1) reply(c[8 + k], 4'd0, 8'd14, 16'd8 + k, 16'd9 + k);
-        expect_ack(8'd14, 16'd13);
+        for (k = 0; k < 8; k = k + 1) reply(c[12 + k], 4'd0, 8'd14, 16'd12 + k, 16'd13 + k);
+        expect_ack(8'd14, 16'd20);
+        u_peer.set_window(8192, 32);
 
         // reports that the FPGA must never give, each an error: a received
         // number beyond the last frame sent, a credit above the buffer,
         // bytes 12 and 13 not 0, an acknowledge past the received number
         // and a credit below the space of the frames received and not
         // executed
-        report(8'd14, 16'd13, 16'd20, 16'd512);
-        report(8'd14, 16'd13, 16'd13, 16'd600);
-        u_fpga.send_raw(4'd0, 4'd0, 8'd14, 16'd0, 16'd13, 8'd0, 8'd0, {16'd13, 16'd512, 16'h00FF}, 16'd0);
+        report(8'd14, 16'd20, 16'd27, 16'd1024);
+        report(8'd14, 16'd20, 16'd20, 16'd1100);
+        u_fpga.send_raw(4'd0, 4'd0, 8'd14, 16'd0, 16'd20, 8'd0, 8'd0, {16'd20, 16'd1024, 16'h00FF}, 16'd0);
         while (u_fpga.raw_pending) #10;
-        u_peer.op_read(48'h0000_2000_4000, 16'd8, 8'h31, c[13]);
-        expect_sent(4'd1, 8'd14, 16'd13, 16'd13, c[13]);
-        report(8'd14, 16'd14, 16'd13, 16'd512);
-        reply(c[13], 4'd0, 8'd14, 16'd13, 16'd14);
-        expect_ack(8'd14, 16'd14);
-        u_peer.op_read(48'h0000_2000_4008, 16'd8, 8'h31, c[14]);
-        expect_sent(4'd1, 8'd14, 16'd14, 16'd14, c[14]);
-        report(8'd14, 16'd14, 16'd15, 16'd100);
-        reply(c[14], 4'd0, 8'd14, 16'd14, 16'd15);
-        expect_ack(8'd14, 16'd15);
+        u_peer.op_read(48'h0000_2000_4000, 16'd8, 8'h31, c[20]);
+        expect_sent(4'd1, 8'd14, 16'd20, 16'd20, c[20]);
+        report(8'd14, 16'd21, 16'd20, 16'd1024);
+        reply(c[20], 4'd0, 8'd14, 16'd20, 16'd21);
+        expect_ack(8'd14, 16'd21);
+        u_peer.op_read(48'h0000_2000_4008, 16'd8, 8'h31, c[21]);
+        expect_sent(4'd1, 8'd14, 16'd21, 16'd21, c[21]);
+        report(8'd14, 16'd21, 16'd22, 16'd100);
+        reply(c[21], 4'd0, 8'd14, 16'd21, 16'd22);
+        expect_ack(8'd14, 16'd22);
         #2000;
         expected_errors = expected_errors + 5;
         if (a_errors != expected_errors) begin
@@ -453,26 +461,26 @@ module tb_peer_protocol;
         expected_errors = expected_errors + 1;
         u_peer.set_window(2048, 32);
         for (k = 0; k < 3; k = k + 1) u_peer.op_write(48'h0000_2000_5000 + 48'h400 * k, 16'd1024, 8'h31, s[12 + k]);
-        expect_sent(4'd2, 8'd14, 16'd15, 16'd15, s[12]);
+        expect_sent(4'd2, 8'd14, 16'd22, 16'd22, s[12]);
         expect_quiet(10000, "second 1 KB WRITE sent in a 2 KB window");
-        reply(s[12], 4'd0, 8'd14, 16'd15, 16'd16);
-        expect_sent(4'd2, 8'd14, 16'd16, 16'd16, s[13]);
-        reply(s[13], 4'd0, 8'd14, 16'd16, 16'd17);
-        expect_sent(4'd2, 8'd14, 16'd17, 16'd17, s[14]);
-        reply(s[14], 4'd0, 8'd14, 16'd17, 16'd18);
-        expect_ack(8'd14, 16'd18);
+        reply(s[12], 4'd0, 8'd14, 16'd22, 16'd23);
+        expect_sent(4'd2, 8'd14, 16'd23, 16'd23, s[13]);
+        reply(s[13], 4'd0, 8'd14, 16'd23, 16'd24);
+        expect_sent(4'd2, 8'd14, 16'd24, 16'd24, s[14]);
+        reply(s[14], 4'd0, 8'd14, 16'd24, 16'd25);
+        expect_ack(8'd14, 16'd25);
 
         // window of two frames
         u_peer.set_window(8192, 2);
         for (k = 0; k < 3; k = k + 1) u_peer.op_read(48'h0000_2000_6000 + 48'h8 * k, 16'd8, 8'h31, c[k]);
-        expect_sent(4'd1, 8'd14, 16'd18, 16'd18, c[0]);
-        expect_sent(4'd1, 8'd14, 16'd19, 16'd18, c[1]);
+        expect_sent(4'd1, 8'd14, 16'd25, 16'd25, c[0]);
+        expect_sent(4'd1, 8'd14, 16'd26, 16'd25, c[1]);
         expect_quiet(5000, "third frame sent in a window of two");
-        reply(c[0], 4'd0, 8'd14, 16'd18, 16'd19);
-        expect_sent(4'd1, 8'd14, 16'd20, 16'd19, c[2]);
-        reply(c[1], 4'd0, 8'd14, 16'd19, 16'd20);
-        reply(c[2], 4'd0, 8'd14, 16'd20, 16'd21);
-        expect_ack(8'd14, 16'd21);
+        reply(c[0], 4'd0, 8'd14, 16'd25, 16'd26);
+        expect_sent(4'd1, 8'd14, 16'd27, 16'd26, c[2]);
+        reply(c[1], 4'd0, 8'd14, 16'd26, 16'd27);
+        reply(c[2], 4'd0, 8'd14, 16'd27, 16'd28);
+        expect_ack(8'd14, 16'd28);
         u_peer.set_window(8192, 32);
 
         #5000;

@@ -89,14 +89,14 @@ floorplan (the MACs lost their regions), tests and documents.
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks, stride-scheduled arbiters, trace capture with eleven record sources |
 | Shell | SDRAM channels, host bridge with its self-timed usb reset and MEM_READ closing status, request engines, both RGMII links (MAC, framing with receive credits, replay, sessions, link drop), clocks and pins built |
 | Top-level testbench | CI suite: 57 of 61 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_midtraffic, link_random_mix and link_burst_mix fail as listed misses, 39 planted bench errors are caught, and 7 of 7 pass in Icarus (clean-clone CI at commit c7095a4). `make tb-full` at commit 841241a (run 26): 55 of 60 pass; token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix are listed misses, and trace_live_readback failed on a bench model error fixed in commit c7095a4. token_share_all_ports now passes at full length with no frame resent |
-| Stated rates | full_load_rates at full length (run 26): SDRAM data cycles 88.0% and 87.9% at the pins (bar 70%), 703.7 MB/s for both channels (bar 560), each link 103.1 to 103.2 MB/s each way (bar 100), the six engines 264.0 MB/s (bar 143), every port within its share; sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix and READ bursts miss 100 MB/s (known issues 7 and 19) |
+| Stated rates | full_load_rates at full length (run 26): SDRAM data cycles 88.0% and 87.9% at the pins (bar 70%), 703.7 MB/s for both channels (bar 560), each link 103.1 to 103.2 MB/s each way (bar 100), the six engines 264.0 MB/s (bar 143), every port within its share; sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix and READ bursts miss 100 MB/s (known issues 7 and 20) |
 | Model counterexample cases | 26 of 26 pass `make tb-models`, 12 of them link cases through the RGMII peer, and `make tb-models-planted` catches 23 of 23 (run 26) |
 | Line coverage | The CI suite reaches 98.3% of the 4,121 RTL lines that carry a Verilator line-coverage point (bar 90%, run 26) |
 | Netlist smoke test | 6 of 6 steps pass on the synthesized netlist, and its planted LUT fault is caught (run 26) |
 | Four-state reset check | No output pin unknown through the board reset and 20 domain resets applied one at a time, 49 pins; both planted faults caught (run 26) |
 | Assertions | The area arguments of known issue 15 are asserted in every top-level test, and each assertion fails on a planted violation (clean-clone CI at commit c7095a4) |
-| Synthesis and pack | 67,757 LUT4 equivalents, 41,295 FF, 116 EBR (commit 841241a); 73,604 of 83,640 TRELLIS_COMB (88%) after packing |
-| Unit timing | `make ooc` at commit 841241a (run 26): every unit meets a third above its clock; RGMII framing 109.1 MHz against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 183.5 against 166.7 |
+| Synthesis and pack | 67,757 LUT4 equivalents, 41,295 FF, 116 EBR (commit 841241a); 73,604 of 83,640 TRELLIS_COMB (88%) after packing. With the link buffers doubled, `make synth` gives 67,887 LUT4 equivalents, 41,317 FF and 128 EBR, which has not been packed |
+| Unit timing | `make ooc` at commit 841241a (run 26): every unit meets a third above its clock; RGMII framing 109.1 MHz against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 183.5 against 166.7. With the link buffers doubled, `make ooc-framing` gives the framing 104.2 MHz against 66.7, with 12 EBRs for one link in place of 6 |
 | Place and route | Not met at the current commit: no seed of it has been routed (known issue 2). With the two-slot output stage and MAC regions, run 25 (commit df2ee25) met every clock on seeds 1 and 3 (eth_tx 174.0 and 175.9 MHz, core 68.8 and 67.0, SDRAM 141.9 and 137.3, USB 124.4 and 131.8; placement of seed 1 by unit in `runs/25-placement-seed1-units.png`), and its seeds 2 and 4 did not finish placement; the release attempt (run 26) stalled seeds 1 and 4 the same way. Without MAC regions all four seeds of commit c7095a4 were placed, and none had finished routing when the session stopped (run 27). At commit f73c926 all four seeds met every clock (run 22) |
 | Floorplan | Regions for each SDRAM channel and the usb side of the host bridge in `flow/floorplan.py`; the MACs have none (known issue 19). `make floorplan-check` on run 25's seeds: every region within its 1% bar |
 | Routed crossings and I/O | `make crossings` passed on every seed of run 24 (commit 7815ab1), worst crossing 2.98 to 4.22 ns against 8 ns; `make io-budget` on run 24 failed only on the USB input hold, which the input delay added since fixes (known issue 9); neither has run on a routed design of the current RTL |
@@ -104,7 +104,8 @@ floorplan (the MACs lost their regions), tests and documents.
 | Planted faults | Five active rows caught, one listed as equivalent (clean-clone CI at commit c7095a4) |
 | Release | Not made. `make release` at commit 841241a passed every step but place and route (run 26) |
 
-The utilization per unit, from `make synth` at commit 841241a, is given in
+The utilization per unit, from `make synth` at commit 841241a with the
+RGMII port row from `make synth` after its buffers were doubled, is given in
 the following table. The area passes of runs 16, 17 and 18 brought the
 total down from 73,184 LUT4 equivalents at commit 4bdbd6e.
 
@@ -119,8 +120,8 @@ total down from 73,184 LUT4 equivalents at commit 4bdbd6e.
 | SDRAM channel | 2 | 1,704 | 1,476 | 8 | 4,000 | 8 |
 | Host bridge | 1 | 1,520 | 1,056 | 4 | 900 | 2 |
 | Request engine | 6 | 6,804 | 5,772 | 0 | 6,000 | 12 |
-| RGMII port | 2 | 7,556 | 4,040 | 16 | 6,000 | 16 |
-| Total with glue | | 67,757 | 41,295 | 116 | 51,400 | 130 |
+| RGMII port | 2 | 7,686 | 4,062 | 28 | 6,000 | 16 |
+| Total with glue | | 67,887 | 41,317 | 128 | 51,400 | 130 |
 
 LUT4 equivalents count LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
 
@@ -286,16 +287,26 @@ Each item below is open, with its reason.
     cells outside; run 25 left up to 6 MAC cells up to six tiles outside.
 20. link_burst_mix fails and is a listed miss. Bursts of eight and of
     twelve 1 KB READs and then as many WRITEs at 100 MB/s each way carry
-    about 71 and 66 MB/s at full length. A READ that waits for reply room in
-    the 8 KB replay buffer holds the WRITEs behind it in the receive buffer,
-    whose credit then stays below one 1 KB WRITE (design review DR-25). A
-    16 KB reply room, or READs issued before their reply room is reserved,
-    and a 1,024-word receive buffer are the proposed fixes; none is built.
-21. A peer that does not send the ACK that the interface now requires
-    after a reply (DR-24) is not tested, the link model has no reply
-    direction, and no test runs the sequence numbers across their wrap
-    (DR-27). The testbench's peer settles its SYNC report with plain
-    comparisons, which would be wrong after a wrap that no test reaches.
+    89.0 to 91.1 and 84.1 to 85.1 MB/s per link and direction at full
+    length (`make tb-full TB_ARGS=+test=link_burst_mix`), against about 71
+    and 66 MB/s before the reply room was raised to 16 KB and the receive
+    buffer to 1,024 words (design review DR-25). No READ now waits for reply
+    room and the credit holds no frame. The time goes to the reports of
+    the FPGA, which are taken as a frame starts: during a burst a reply
+    starts about 33 us before it reaches the peer, behind three queued
+    replies, so the peer's 8 KB window holds the eighth WRITE of a burst for
+    21 us (35 us in bursts of twelve) until the acknowledge of the first
+    WRITE arrives. A bench copy with the peer's window at 16 KB, not
+    committed, carried 100.6 to 101.6 MB/s in bursts of eight and 91.0 to
+    95.5 MB/s in bursts of twelve, where the late credit then held the
+    peer. Taking the reports as a frame leaves the transmit queue would
+    shorten that delay, and has not been written.
+21. A peer that breaks its ACK duty after a reply (DR-24) and the sequence
+    numbers across their wrap (DR-27) are tested only in the framing unit's
+    wrap bench, and the link model has no reply direction. No top-level
+    test reaches the wrap, because the testbench's peer holds 4,096
+    operations, so its SYNC report settling, which compares modulo
+    65,536, has not run on numbers that wrap.
 22. In full_load_rates at full length the walker read 23.6 MB/s, 3.35% of
     the bytes at the SDRAM pins, above the specification's 3% walk budget
     (16.8 MB/s), with 58 and 59 walks on the two link ports as their

@@ -61,6 +61,7 @@ its B response on tenant port 0.
 | `peer send op=<n> [session=<s>] seq=<q> [length=<b>]` | the peer queues operation n, and the bench waits until its frame goes out with sequence number q, in session s when named |
 | `peer queue op=<n> [length=<b>]` | the peer queues operation n, and the bench goes on without waiting for its frame |
 | `peer credit ignore` | the peer sends beyond the FPGA's credit until the case ends |
+| `peer window bytes=<b>` | the peer keeps up to b bytes of operation headers and data unacknowledged, above the interface's 8 KB when b is larger, until the case ends |
 | `fpga accept op=<n>` | the bench waits until the receive framing has taken the operation's frame |
 | `fpga execute op=<n>` | the bench waits for the operation's B response at port 0 |
 | `fpga hold execute`, `fpga release execute` | the bench stalls AR and AW of port 0 and later lets them go |
