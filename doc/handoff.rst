@@ -198,14 +198,14 @@ Floorplan
 Regions
 -------
 
-The fabric logic of the SDRAM channels and of the usb side of the host bridge
-is held beside its bank by a placement region. The regions are created by
-``flow/floorplan.py``, which nextpnr runs before placement (--pre-place). A
-region takes the flip-flops under its instance names that are clocked by the
-interface's own clocks, and the LUTs under those names whose outputs reach
-only such flip-flops, other such LUTs or I/O cells. The core side of each
-crossing FIFO stays free, so the core logic that writes or reads it is placed
-with the rest of the core. Pads and I/O registers stay where the pin
+The fabric logic of each RGMII MAC, of the SDRAM channels and of the usb side
+of the host bridge is held beside its bank by a placement region. The regions
+are created by ``flow/floorplan.py``, which nextpnr runs before placement
+(--pre-place). A region takes the flip-flops under its instance names that are
+clocked by the interface's own clocks, and the LUTs under those names whose
+outputs reach only such flip-flops, other such LUTs or I/O cells. The core side
+of each crossing FIFO stays free, so the core logic that writes or reads it is
+placed with the rest of the core. Pads and I/O registers stay where the pin
 constraints put them. A region is not reserved, so the placer may also put
 other logic inside it.
 
@@ -217,6 +217,10 @@ each rectangle, and each LUT4 site has a flip-flop beside it.
 ==========  ========  =====  =====  ===  ==========================================  ===============================
 Region      X         Y      LUT4   EBR  Clocks and cells                            Pins beside it
 ==========  ========  =====  =====  ===  ==========================================  ===============================
+rgmii0_mac  1-28      22-46  4,752  24   eth_tx, eth_tx90 and rgmii0_rxc logic of    bank 7, rows 29 to 44
+                                         link 0's MAC and their reset synchronizers
+rgmii1_mac  1-28      47-70  4,752  12   eth_tx, eth_tx90 and rgmii1_rxc logic of    bank 6, rows 47 to 62
+                                         link 1's MAC and their reset synchronizers
 sdram0      104-125   1-64   9,744  16   sdram_clk logic of channel 0 and its reset  bank 2 and upper bank 3, rows
                                          synchronizer                                11 to 65
 sdram1      100-125   66-94  5,200  20   sdram_clk logic of channel 1 and its reset  lower bank 3 and bank 4, rows
@@ -225,33 +229,36 @@ usb         40-104    1-12   5,200  0    usb_clk logic of the host bridge and it
                                          reset synchronizer                          101
 ==========  ========  =====  =====  ===  ==========================================  ===============================
 
-The script reports the cells that each region takes. On the netlist of run 26
-they were 1,131 for each SDRAM channel and 235 for the usb logic, so every
-region is filled to a quarter or less.
+The script reports the cells that each region takes. On the netlist of
+commit c35f036 they were 823 and 828 for the two MACs, 1,131 for each SDRAM
+channel and 235 for the usb logic, so every region is filled to a quarter or
+less. A further 22 cells of each MAC belong to carry or RAM clusters, which
+the script does not bind (below), and stay free.
 
 Reasons
 -------
 
-The command and address registers of an SDRAM channel are in its I/O cells,
-and their enables come from the command choice, which is the channel's
+Without regions, run 24 placed the MAC of link 0 on the committed seed along
+the top edge, 30 to 80 columns from its pins in bank 7, and its eth_tx path
+missed. The command and address registers of an SDRAM channel are in its I/O
+cells, and their enables come from the command choice, which is the channel's
 limiting path when it is timed alone. The usb side of the host bridge is
-clocked from the bridge's clock pin. Both are held beside their pins so that
-the routes between the fabric and these I/O registers do not depend on the
-seed.
+clocked from the bridge's clock pin. Each is held beside its pins so that the
+routes between the fabric and the I/O registers do not depend on the seed.
 
-The RGMII MACs have no region. Without regions, run 24 placed the MAC of
-link 0 on the committed seed along the top edge, 30 to 80 columns from its
-pins in bank 7, and its eth_tx path missed on the enables of the transmit
-FIFO's output stage. That stage now moves a select flop instead, which takes
-the path away. Two floorplans
-with a region beside each MAC's bank were tried. The first took every cell
-under the MAC's instance name into a region 16 columns wide (run 25), the
-second only the MAC's pin-side logic into a region 28 columns wide (run 26).
-With both, the static placer's final legalisation ran for more than 25
-minutes without finishing on two of the four seeds, because its solver does
-not see regions and its legaliser then rips up and replaces cells until each
-finds room in its region. The seeds that finished met every clock, with
-eth_tx at 174.0 and 175.9 MHz in run 25.
+The static placer's solver does not see regions, and its legaliser looks for
+a bel inside the region outward from the solver's position. For the MACs,
+whose logic the solver puts far from their banks, that search ran for more
+than 25 minutes without finishing on two of four seeds, both with every cell
+under the MAC's name in a region 16 columns wide (run 25) and with its
+pin-side logic in 28 columns (run 26). The script therefore binds each MAC
+cell of its region to a bel inside the region before placement, the nearest
+tiles to the pins first, in breadth-first order of the netlist from the pin
+cells, and leaves two of the eight LUT sites of each tile free. A LUT and the
+flip-flop that the packer paired with it are bound together. The solver takes
+the bound cells as fixed, and the bindings are weak, so the annealer that
+refines the placement still moves them within the region. The SDRAM and usb
+regions lie where the solver puts their logic anyway and are not bound.
 
 Checks
 ------

@@ -1147,13 +1147,16 @@ PHY transmit latency (A)                                              0.30 us
 100 m of cable (A)                                                    0.50 us
 PHY receive latency (A)                                               0.40 us
 Receive path, CRC check and crossing (A)                              0.30 us
-Other end finishes a largest frame already started                    8.62 us
+Other end finishes the frames queued ahead, at most a largest frame   8.62 us
 Other end sends the frame that carries the report                     8.62 us
 Return path, the same five figures                                    1.80 us
 Round trip                                                            29.5 us
 ====================================================================  =========
 
-The round trip is the same at both ends. When the FPGA has no frame to send,
+The FPGA starts the frame that carries its report only while less than
+3.38 us of earlier frames waits in its transmit queue (section 9.9), which
+the 8.62 us allowed for the frames queued ahead covers. The round trip is the
+same at both ends. When the FPGA has no frame to send,
 its ACK starts at most 1.2 us after the event and lasts 0.67 us, which is
 less than the two frame times in the table. At 125 MB/s the wire carries 3,684
 bytes in 29.5 us, of which 3,554 bytes are stored frame content. The FPGA's
@@ -1267,6 +1270,50 @@ ACKs a second, 8.2 MB/s beside the 8.2 MB/s of WRITE_REPLY frames. With
 that finds a reply ready rides on it. A credit rise at a share of 38 MB/s
 adds at most one ACK per issued operation, 3.1 MB/s. No ACK delays a reply by
 more than the 0.67 us of one ACK frame.
+
+Transmit queue
+--------------
+
+Each link's MAC carries its frames into the eth_tx domain through a FIFO of
+512 words of 8 bytes. The framing writes one word per core cycle after four
+cycles that start a frame and load its first words. A 1 KB READ_REPLY of
+1,054 bytes is 132 words, written in 2.72 us and sent in 8.62 us, and an ACK
+of 4 words is written in 0.16 us and sent in 0.67 us. The FIFO therefore
+fills faster than the wire empties it, and a frame once started never runs
+it dry.
+
+The acknowledge, received number and credit are taken as a frame starts, so
+a frame that starts behind three queued replies carries values that are
+about 33 us old when it reaches the peer. The transmitter therefore starts a frame only
+while the FIFO's write-side level is below 16 words (TX_QUEUE_WORDS). The
+level is registered in the MAC from a read pointer that passes two
+synchronizer flops, so it is up to four core cycles old and reads up to two
+words high, never low. It does not count the three words in the FIFO's read
+register and output stage. The threshold must keep the wire busy while the
+next frame starts, as derived in the following table.
+
+====================================================================  =========
+Step                                                                  Value
+====================================================================  =========
+Start, three load cycles and four words for the start entry           0.16 us
+Start entry across its FIFO, up to four eth_tx cycles                 0.03 us
+Time from the start to the transmitter                                0.19 us
+Words on the wire in that time, at 64 ns each                         3.0
+Words left at the start, 15 read less 2 read high                     13
+Time they keep the wire busy                                          0.83 us
+Margin                                                                4.4
+====================================================================  =========
+
+The output stage is left out of the words at the start. Its three words and
+the FCS and gap of the frame ahead add 0.32 us, which the margin does not
+count either. A threshold of 6 words would just keep the line rate, and 16
+leaves room for a slower core clock or a late start.
+
+A frame starts with at most 15 counted words, the three of the output stage
+and the word being sent ahead of it. These 19 words take 1.22 us on the wire
+as the tail of one frame. As minimum frames of 4 words and 84 byte times,
+after the end of the frame before them, they take at most 3.38 us, so a
+report reaches the wire at most 3.38 us after it is taken.
 
 Invalidation
 ============
@@ -1734,6 +1781,34 @@ Without the input delay the FPGA's hold requirement exceeds the 0.7 ns that
 the device leaves, so the USB inputs use it. The FPGA releases usb_data and
 usb_be in the cycle before it drives usb_oe_n low, and drives them again only
 in the cycle after usb_oe_n returns high.
+
+Placement regions
+-----------------
+
+The fabric logic on each interface's own clocks is placed in a region beside
+the interface's bank, so that the routes between it and the I/O registers do
+not depend on the seed. The regions are given in the following table, in
+tile columns (X) and rows (Y) of the device grid. A region takes the
+interface's flip-flops and the LUTs that feed only them or the pins, and the
+core side of every crossing stays free.
+
+==========  ========  =====  =====  ==========================================================
+Region      X         Y      LUT4   Reason
+==========  ========  =====  =====  ==========================================================
+rgmii0_mac  1-28      22-46  4,752  Without a region the MAC of link 0 was placed 30 to 80
+                                    columns from bank 7, and eth_tx missed
+rgmii1_mac  1-28      47-70  4,752  The same for link 1 beside bank 6
+sdram0      104-125   1-64   9,744  The command choice drives the enables of the command and
+                                    address registers in the I/O cells of banks 2 and 3
+sdram1      100-125   66-94  5,200  The same for channel 1 beside banks 3 and 4
+usb         40-104    1-12   5,200  The usb logic is clocked from the bridge's clock pin in
+                                    banks 0 and 1
+==========  ========  =====  =====  ==========================================================
+
+The placer's solver does not see regions, so the MAC cells, which it would put
+far from their banks, are bound inside their regions before placement and
+may then move only within them. The Barbet FPGA Hand-off, section Floorplan,
+gives the cells that each region takes and how the binding is done.
 
 Protocol models
 ===============

@@ -7,16 +7,42 @@
 # the flip-flops under its prefixes that are clocked by one of its clocks, and
 # the LUTs under its prefixes whose outputs reach only those flip-flops, other
 # such LUTs or I/O cells. The core side of each crossing stays free.
-#
-# The RGMII MACs have no region. The static placer's solver does not see
-# regions, and with a region beside each MAC's bank its final legalisation did
-# not finish on two of four seeds in each of two trials (runs 25 and 26).
 REGIONS = [
-    # name            x0   y0   x1   y1   clocks          prefixes
-    ("sdram0",       104,   1, 125,  64, ["sdram_clk"],  ["u_sdram0.", "u_clocks.u_sdram0_reset."]),
-    ("sdram1",       100,  66, 125,  94, ["sdram_clk"],  ["u_sdram1.", "u_clocks.u_sdram1_reset."]),
-    ("usb",           40,   1, 104,  12, ["usb_clk"],    ["u_host.u_usb.", "u_clocks.u_usb_reset."]),
+    # name            x0   y0   x1   y1   clocks                          prefixes
+    ("rgmii0_mac",     1,  22,  28,  46, ["eth_tx_clk", "eth_tx90_clk",
+                                          "rgmii0_rxc"],                 ["u_rgmii0.u_mac.",
+                                                                          "u_clocks.u_eth_tx0_reset.",
+                                                                          "u_clocks.u_eth_tx90_0_reset.",
+                                                                          "u_clocks.u_eth_rx0_reset."]),
+    ("rgmii1_mac",     1,  47,  28,  70, ["eth_tx_clk", "eth_tx90_clk",
+                                          "rgmii1_rxc"],                 ["u_rgmii1.u_mac.",
+                                                                          "u_clocks.u_eth_tx1_reset.",
+                                                                          "u_clocks.u_eth_tx90_1_reset.",
+                                                                          "u_clocks.u_eth_rx1_reset."]),
+    ("sdram0",       104,   1, 125,  64, ["sdram_clk"],                  ["u_sdram0.",
+                                                                          "u_clocks.u_sdram0_reset."]),
+    ("sdram1",       100,  66, 125,  94, ["sdram_clk"],                  ["u_sdram1.",
+                                                                          "u_clocks.u_sdram1_reset."]),
+    ("usb",           40,   1, 104,  12, ["usb_clk"],                    ["u_host.u_usb.",
+                                                                          "u_clocks.u_usb_reset."]),
 ]
+
+# The static placer's solver does not see regions, so its legaliser searches
+# outward from the solver's position for a bel inside the region. For the MAC
+# regions, far from where the solver puts their logic, that search ran for
+# over 25 minutes on two of four seeds in runs 25 and 26. Their cells are
+# therefore bound to bels inside the region before placement, nearest the
+# pins first, which the solver takes as fixed. The bindings are weak, so the
+# annealer that follows still moves them within the region.
+BOUND_REGIONS = ["rgmii0_mac", "rgmii1_mac"]
+
+# A bound tile keeps two of its eight LUT sites free for the annealer.
+BOUND_SLOTS_PER_TILE = 6
+
+# Nets wider than this are clocks, resets and enables, not neighbours.
+NEIGHBOUR_FANOUT = 16
+
+import re
 
 PIN_CELL_TYPES = {"IOLOGIC", "SIOLOGIC", "TRELLIS_IO"}
 
@@ -38,6 +64,14 @@ def output_users(cell):
             for user in port.net.users:
                 users.append(user.cell)
     return users
+
+
+# A string parameter keeps a trailing space that marks it as a string.
+def param(cell, key):
+    for name, value in cell.params:
+        if name == key:
+            return str(value).strip()
+    return ""
 
 
 members = {}
@@ -80,11 +114,209 @@ for name, x0, y0, x1, y1, clocks, prefixes in REGIONS:
         raise RuntimeError("floorplan: region %s takes no cell" % name)
     members[name] = chosen
 
+# ============================================================================
+# Bound regions
+# ============================================================================
+
+# The packer pairs a flip-flop with the LUT that drives its data input (SD 1)
+# into one cluster, the flip-flop one site above the LUT. Carry and RAM cells
+# form longer clusters, which stay unbound and outside the region.
+def paired_lut(cell):
+    if cell.type != "TRELLIS_FF" or param(cell, "SD") != "1":
+        return None
+    for port_name, port in cell.ports:
+        if port_name == "DI" and port.net is not None and port.net.driver.cell is not None:
+            return port.net.driver.cell
+    return None
+
+
+# Pins are bound from their BEL attribute when placement starts.
+def pin_location(cell):
+    if cell.bel is not None:
+        location = ctx.getBelLocation(cell.bel)
+        return (location.x, location.y)
+    for name, value in cell.attrs:
+        if name == "BEL":
+            match = re.match(r"X(\d+)/Y(\d+)/", str(value))
+            if match:
+                return (int(match.group(1)), int(match.group(2)))
+    return None
+
+
+def single_lut(cell):
+    if param(cell, "MODE") not in ("", "LOGIC"):
+        return False
+    for port_name, port in cell.ports:
+        if port_name in ("OFX", "FXA", "FXB") and port.net is not None:
+            return False
+    return True
+
+
+def bind_region(name, x0, y0, x1, y1):
+    cells = {}
+    for cell_name, cell in ctx.cells:
+        if cell_name in members[name]:
+            cells[cell_name] = cell
+
+    # Units of one LUT and its flip-flop, or one cell alone. A pair is bound
+    # whole, also when only one of the two is in the region.
+    units = {}
+    unit_of = {}
+    for cell_name, cell in cells.items():
+        if cell.type == "TRELLIS_COMB":
+            lut = cell
+            flop = flop_of.get(cell_name)
+        else:
+            flop = cell
+            lut = paired_lut(cell)
+        if lut is not None and not single_lut(lut):
+            continue
+        key = lut.name if lut is not None else flop.name
+        units[key] = [lut, flop]
+        for member in (lut, flop):
+            if member is not None:
+                unit_of[member.name] = key
+
+    # Neighbours through narrow nets, and the pins' mean position
+    neighbours = {}
+    pin_x = []
+    pin_y = []
+    for key in units:
+        neighbours[key] = []
+    starts = []
+    for key, (lut, flop) in units.items():
+        for cell in (lut, flop):
+            if cell is None:
+                continue
+            for port_name, port in cell.ports:
+                net = port.net
+                if net is None or len(net.users) > NEIGHBOUR_FANOUT:
+                    continue
+                ends = [net.driver.cell]
+                for user in net.users:
+                    ends.append(user.cell)
+                for other in ends:
+                    if other is None:
+                        continue
+                    if other.type in PIN_CELL_TYPES:
+                        location = pin_location(other)
+                        if location is None:
+                            continue
+                        pin_x.append(location[0])
+                        pin_y.append(location[1])
+                        if key not in starts:
+                            starts.append(key)
+                    elif other.name in unit_of and unit_of[other.name] != key:
+                        neighbours[key].append(unit_of[other.name])
+    if not pin_x:
+        raise RuntimeError("floorplan: region %s reaches no pin" % name)
+    anchor_x = sum(pin_x) / len(pin_x)
+    anchor_y = sum(pin_y) / len(pin_y)
+
+    # Breadth-first order from the units at the pins
+    order = []
+    seen = set()
+    queue = sorted(starts)
+    for key in queue:
+        seen.add(key)
+    position = 0
+    while True:
+        while position < len(queue):
+            key = queue[position]
+            position += 1
+            order.append(key)
+            for other in neighbours[key]:
+                if other not in seen:
+                    seen.add(other)
+                    queue.append(other)
+        remaining = [key for key in sorted(units) if key not in seen]
+        if not remaining:
+            break
+        seen.add(remaining[0])
+        queue.append(remaining[0])
+
+    # Logic tiles of the region, nearest the pins first
+    sites = {}
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
+            continue
+        kind = ctx.getBelType(bel)
+        if kind not in ("TRELLIS_COMB", "TRELLIS_FF"):
+            continue
+        sites[(location.x, location.y, location.z)] = bel
+    tiles = sorted(set((x, y) for x, y, z in sites),
+                   key=lambda tile: (tile[0] - anchor_x) ** 2 + (tile[1] - anchor_y) ** 2)
+
+    # Fill the tiles in order
+    used = {}
+    first_open = 0
+    bound = 0
+    for key in order:
+        lut, flop = units[key]
+        placed = False
+        index = first_open
+        while index < len(tiles) and not placed:
+            tile = tiles[index]
+            if used.get(tile, 0) >= BOUND_SLOTS_PER_TILE:
+                if index == first_open:
+                    first_open += 1
+                index += 1
+                continue
+            for slot in range(0, 32, 4):
+                lut_bel = sites.get((tile[0], tile[1], slot))
+                flop_bel = sites.get((tile[0], tile[1], slot + 1))
+                if lut_bel is None or flop_bel is None:
+                    continue
+                if lut is not None and not ctx.checkBelAvail(lut_bel):
+                    continue
+                if flop is not None and not ctx.checkBelAvail(flop_bel):
+                    continue
+                if lut is not None:
+                    ctx.bindBel(lut_bel, lut, STRENGTH_WEAK)
+                if flop is not None:
+                    ctx.bindBel(flop_bel, flop, STRENGTH_WEAK)
+                valid = ctx.isBelLocationValid(lut_bel, False) and ctx.isBelLocationValid(flop_bel, False)
+                if valid:
+                    placed = True
+                    used[tile] = used.get(tile, 0) + 1
+                    break
+                if lut is not None:
+                    ctx.unbindBel(lut_bel)
+                if flop is not None:
+                    ctx.unbindBel(flop_bel)
+            index += 1
+        if not placed:
+            raise RuntimeError("floorplan: region %s has no room for %s" % (name, key))
+        bound += 1
+
+    # Cells of clusters that are not bound leave the region.
+    left = 0
+    for cell_name in list(members[name]):
+        if cell_name not in unit_of:
+            members[name].discard(cell_name)
+            left += 1
+    return bound, left
+
+
+flop_of = {}
+for cell_name, cell in ctx.cells:
+    lut = paired_lut(cell)
+    if lut is not None:
+        flop_of[lut.name] = cell
+
 for name, x0, y0, x1, y1, clocks, prefixes in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    bound = 0
+    left = 0
+    if name in BOUND_REGIONS:
+        bound, left = bind_region(name, x0, y0, x1, y1)
     for cell_name, cell in ctx.cells:
         if cell_name in members[name]:
             ctx.constrainCellToRegion(cell_name, name)
             cell.setAttr("FLOORPLAN_REGION", name)
-    print("floorplan: region %s (X%d-%d, Y%d-%d) takes %d cells"
-          % (name, x0, x1, y0, y1, len(members[name])))
+    print("floorplan: region %s (X%d-%d, Y%d-%d) takes %d cells, binds %d units, leaves %d "
+          "cells of longer clusters free" % (name, x0, x1, y0, y1, len(members[name]), bound, left))
+    for cell_name, cell in ctx.cells:
+        if name in BOUND_REGIONS and cell_name in members[name] and cell.bel is None:
+            raise RuntimeError("floorplan: %s of region %s is not bound" % (cell_name, name))
