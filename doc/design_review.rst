@@ -378,22 +378,25 @@ The findings are given in the following table.
        holds 1,024 words with a credit of 0 to 1,024 (Barbet Interface
        Specification, section 10.3, rules 6 and 8). Bursts of eight and
        twelve need 1,056 and 1,584 of the 2,048 words of reply room, and
-       seven 1 KB WRITEs fit the receive buffer (sections 9.7 and 9.8).
+       seven 1 KB WRITEs fit the receive buffer (sections 9.7 and 9.8). A
+       frame starts only while fewer than 16 words wait in the MAC's
+       transmit FIFO, so the acknowledge and credit that it takes reach the
+       wire at most 3.38 us later, and the line rate holds with a margin of
+       4.4 (section 9.9).
      - link_burst_mix, bursts of 8 and 12 READs and WRITEs at 100 MB/s each
        way. The framing unit bench holds fifteen 1 KB READ replies and makes
        a sixteenth READ wait, and fails on copies of the RTL with either
-       buffer at half its size.
-     - fails, a listed miss. At full length no READ waits for reply room and
-       the credit holds no frame, and the links carry 89.0 to 91.1 MB/s for
-       bursts of eight and 84.1 to 85.1 MB/s for bursts of twelve (about 71
-       and 66 MB/s with the 8 KB room). The FPGA takes its acknowledge and
-       credit as a frame starts, and a reply in a burst starts about 33 us
-       before it reaches the peer, behind three queued replies. The peer's
-       8 KB window therefore holds the eighth WRITE of a burst for 21 us
-       (35 us in bursts of twelve). With the peer's window at 16 KB, in a
-       bench copy that is not committed, bursts of eight carried 100.6 to
-       101.6 MB/s and bursts of twelve 91.0 to 95.5 MB/s, held by the late
-       credit instead.
+       buffer at half its size. At the line rate its MAC model fails a frame
+       that starts with 16 or more words queued ahead, which a copy of the
+       RTL without the level check does with up to 498.
+     - fails, a listed miss. At full length the links carry 100.6 to
+       101.7 MB/s each way in bursts of eight and 99.7 to 99.8 MB/s in
+       bursts of twelve (89.0 to 91.1 and 84.1 to 85.1 MB/s with the whole
+       FIFO in the report's path). No READ waits for reply room and the
+       credit holds no frame. A burst of twelve ends 119.7 to 123.0 us
+       after it starts, against its period of 122.88 us, and in the last
+       two bursts the peer's window holds its WRITEs for up to 2.9 us, so
+       their writes end up to 2.9 us later than those of the first burst.
    * - DR-26
      - The peer counted every WRITE at 2 + length / 8 words, also one whose
        length fails the checks, which the FPGA answers with status 3 and

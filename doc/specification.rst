@@ -1210,14 +1210,14 @@ The replies of a burst leave the wire within its period, so the room is free
 again before the next burst, and no READ of such a burst waits for reply
 room. A READ still waits when more than fifteen 1 KB READ replies are
 reserved and not acknowledged, for example in a burst of sixteen READs sent
-back to back. The bursts of eight and twelve still fall short of 100 MB/s
-each way, because the acknowledge that frees the peer's window is taken as a
-reply starts, about 33 us before that reply reaches the peer when three
-replies are queued ahead of it. The peer's 8 KB window then holds the
-eighth WRITE of a burst for 21 to 35 us. With the earlier 8 KB of reply room the eighth READ of a burst
-waited, the WRITEs behind it held the credit of a 512-word receive buffer at
-122 words, below the 130 of the next WRITE, and a model of these rules gave
-85.1 MB/s for bursts of eight and 83.3 MB/s for bursts of twelve.
+back to back. The acknowledge that frees the peer's window is taken as a
+reply starts, and with the transmit queue held below 16 words (section 9.9)
+it reaches the wire at most 3.38 us later, in place of about 33 us when three
+replies were queued ahead of it. With the earlier 8 KB of reply room the
+eighth READ of a burst waited, the WRITEs behind it held the credit of a
+512-word receive buffer at 122 words, below the 130 of the next WRITE, and a
+model of these rules gave 85.1 MB/s for bursts of eight and 83.3 MB/s for
+bursts of twelve.
 
 Receive buffer and credit
 -------------------------

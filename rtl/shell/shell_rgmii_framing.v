@@ -31,6 +31,7 @@ module shell_rgmii_framing #(
     output     [3:0]  tx_bytes,
     output            tx_last,
     input             tx_active,
+    input      [9:0]  tx_level,
 
     // tenant AXI4 master
     output     [3:0]  m_awid,
@@ -518,7 +519,8 @@ module shell_rgmii_framing #(
         .tx_data               (tx_data),
         .tx_bytes              (tx_bytes),
         .tx_last               (tx_last),
-        .tx_active             (tx_active && !tx_hold)
+        .tx_active             (tx_active && !tx_hold),
+        .tx_level              (tx_level)
     );
 
 endmodule

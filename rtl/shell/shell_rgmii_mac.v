@@ -39,6 +39,7 @@ module shell_rgmii_mac #(
   input  [3:0]  tx_bytes,
   input         tx_last,
   output        tx_active,
+  output reg [TX_DEPTH_LOG2:0] tx_level,
   output [15:0] tx_underruns
 );
 
@@ -92,7 +93,7 @@ module shell_rgmii_mac #(
   wire                     word_wr_active;
   wire                     start_wr_ready;
   wire                     start_wr_active;
-  wire [TX_DEPTH_LOG2:0]   unused_word_wr_level;
+  wire [TX_DEPTH_LOG2:0]   word_wr_level;
   wire [TX_DEPTH_LOG2:0]   unused_word_rd_level;
   wire [2:0]               unused_start_wr_level;
   wire [2:0]               unused_start_rd_level;
@@ -128,7 +129,7 @@ module shell_rgmii_mac #(
     .wr_valid  (tx_push),
     .wr_ready  (word_wr_ready),
     .wr_data   ({tx_last, tx_bytes[2:0], tx_data}),
-    .wr_level  (unused_word_wr_level),
+    .wr_level  (word_wr_level),
     .wr_active (word_wr_active),
     .rd_clk    (eth_tx_clk),
     .rd_rst_n  (eth_tx_rst_n),
@@ -138,6 +139,14 @@ module shell_rgmii_mac #(
     .rd_level  (unused_word_rd_level),
     .rd_active (tx_word_active)
   );
+
+  // The read pointer reaches the core side late, so the level can read high
+  // but never low. Words already in the output stage are not counted.
+  always @(posedge core_clk)
+    if (!core_rst_n)
+      tx_level <= {(TX_DEPTH_LOG2 + 1){1'b0}};
+    else
+      tx_level <= word_wr_level;
 
   common_async_fifo #(.WIDTH(1), .DEPTH_LOG2(2)) u_tx_start_fifo (
     .wr_clk    (core_clk),

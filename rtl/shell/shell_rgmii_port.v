@@ -89,6 +89,7 @@ module shell_rgmii_port #(
     wire [3:0]  tx_bytes;
     wire        tx_last;
     wire        tx_active;
+    wire [9:0]  tx_level;
 
     shell_rgmii_mac u_mac (
         .core_clk       (core_clk),
@@ -118,6 +119,7 @@ module shell_rgmii_port #(
         .tx_bytes       (tx_bytes),
         .tx_last        (tx_last),
         .tx_active      (tx_active),
+        .tx_level       (tx_level),
         .tx_underruns   (tx_underruns)
     );
 
@@ -147,6 +149,7 @@ module shell_rgmii_port #(
         .tx_bytes       (tx_bytes),
         .tx_last        (tx_last),
         .tx_active      (tx_active),
+        .tx_level       (tx_level),
         .m_awid         (m_awid),
         .m_awaddr       (m_awaddr),
         .m_awlen        (m_awlen),

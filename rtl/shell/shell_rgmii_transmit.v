@@ -64,7 +64,8 @@ module shell_rgmii_transmit #(
     output     [63:0] tx_data,
     output     [3:0]  tx_bytes,
     output            tx_last,
-    input             tx_active
+    input             tx_active,
+    input      [9:0]  tx_level
 );
 
     localparam [3:0] OP_ACK         = 4'd0;
@@ -223,6 +224,12 @@ module shell_rgmii_transmit #(
     localparam [2:0] T_LOAD2 = 3'd3;
     localparam [2:0] T_SEND  = 3'd4;
 
+    // A frame starts only while fewer than 16 words wait in the MAC's
+    // transmit FIFO, so the report it takes is not held behind queued
+    // replies. Six words keep the wire busy through a start and the level's
+    // lag, and the rest is margin.
+    localparam [9:0] TX_QUEUE_WORDS = 10'd16;
+
     reg [2:0]  state;
     reg        from_ram;
     reg [7:0]  length;
@@ -239,7 +246,7 @@ module shell_rgmii_transmit #(
     wire        rewind     = replay_pending && !freeing;
     wire        ram_ready  = send_seq != alloc_seq && frame_done[send_index];
     wire        ram_short  = !frame_write[send_index] && frame_status[send_index] != 2'd0;
-    wire        idle       = state == T_IDLE && tx_active;
+    wire        idle       = state == T_IDLE && tx_active && tx_level < TX_QUEUE_WORDS;
 
     wire start_sync = idle && sync_request;
     wire start_ram  = idle && !sync_request && open && !rewind && !behind && ram_ready;

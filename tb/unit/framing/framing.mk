@@ -62,6 +62,7 @@ PLANT_STALE_CREDIT := 's/\.credit                (rx_free)/.credit              
 PLANT_EVERY_RISE   := 's/credit > credit_carried && credit_carried < CREDIT_LOW/credit > credit_carried/'
 PLANT_SMALL_REPLAY := 's/localparam REPLAY_DEPTH_LOG2 = 11;/localparam REPLAY_DEPTH_LOG2 = 10;/'
 PLANT_SMALL_RX     := 's/localparam RX_DEPTH_LOG2     = 10;/localparam RX_DEPTH_LOG2     = 9;/'
+PLANT_QUEUE_FREE   := 's/ \&\& tx_level < TX_QUEUE_WORDS;/;/'
 
 unit-framing-planted: unit-framing-icarus
 	-vvp -n $(FRAMING_DIR)/tb.vvp +plant_status > $(FRAMING_DIR)/planted.log 2>&1
@@ -73,16 +74,18 @@ unit-framing-planted: unit-framing-icarus
 	$(call framing_plant,page_wait,rtl/shell/shell_rgmii_executor.v,$(PLANT_PAGE_WAIT),'READ disjoint from an unanswered WRITE on its page did not run beside it')
 	@echo "unit-framing-planted: all four planted errors caught"
 
-# Four faults planted in copies of the RTL must each fail the bench on its
+# Five faults planted in copies of the RTL must each fail the bench on its
 # own check: a credit taken from the room of the last frame received, which
 # lags that frame's reservation, an ACK owed for every rise of the credit,
-# and replay and receive buffers of half their size.
+# replay and receive buffers of half their size, and frames started whatever
+# the MAC's transmit FIFO holds.
 unit-framing-faults:
 	$(call framing_plant,stale_credit,rtl/shell/shell_rgmii_framing.v,$(PLANT_STALE_CREDIT),'credit does not match the receive buffer')
 	$(call framing_plant,every_rise,rtl/shell/shell_rgmii_transmit.v,$(PLANT_EVERY_RISE),'ACK sent for a credit rise above the threshold')
 	$(call framing_plant,small_replay,rtl/shell/shell_rgmii_framing.v,$(PLANT_SMALL_REPLAY),'reply room does not hold fifteen')
 	$(call framing_plant,small_rx,rtl/shell/shell_rgmii_framing.v,$(PLANT_SMALL_RX),'credit does not match the receive buffer')
-	@echo "unit-framing-faults: all four planted faults caught"
+	$(call framing_plant,queue_free,rtl/shell/shell_rgmii_transmit.v,$(PLANT_QUEUE_FREE),'words queued ahead of it in the transmit FIFO')
+	@echo "unit-framing-faults: all five planted faults caught"
 
 # ----------------------------------------------------------------------------
 # Sequence wrap and a peer without its ACK duty

@@ -5,7 +5,8 @@
 `timescale 1ns / 1ps
 
 // The bench fills the receive queue and empties the transmit queue through
-// the tasks below, and sets link, rx_on, tx_on and tx_ready_percent.
+// the tasks below, and sets link, rx_on, tx_on, tx_ready_percent and
+// tx_line_rate.
 // verilator lint_off BLKSEQ
 // verilator lint_off UNUSEDSIGNAL
 // verilator lint_off WIDTHTRUNC
@@ -38,6 +39,7 @@ module shell_rgmii_mac (
     input      [3:0]  tx_bytes,
     input             tx_last,
     output            tx_active,
+    output reg [9:0]  tx_level,
     output reg [15:0] tx_underruns
 );
 
@@ -52,6 +54,7 @@ module shell_rgmii_mac (
     reg        link;
     reg        rx_on;
     reg        tx_on;
+    reg        tx_line_rate;
     integer    tx_ready_percent;
     integer    rx_gap_max;
 
@@ -59,6 +62,7 @@ module shell_rgmii_mac (
         link             = 1'b0;
         rx_on            = 1'b1;
         tx_on            = 1'b1;
+        tx_line_rate     = 1'b0;
         tx_ready_percent = 70;
         rx_gap_max       = 3;
     end
@@ -191,6 +195,7 @@ module shell_rgmii_mac (
     integer   tx_frame_start [0:TX_FRAMES-1];
     integer   tx_frame_len   [0:TX_FRAMES-1];
     integer   tx_frame_time  [0:TX_FRAMES-1];
+    integer   tx_frame_queued [0:TX_FRAMES-1];
     integer   tx_put_ptr;
     integer   tx_start;
     integer   tx_head;
@@ -202,6 +207,15 @@ module shell_rgmii_mac (
     integer   tx_gaps;
     integer   tx_cut;
 
+    // FIFO model, words of each frame not yet on the wire
+    localparam FIFO_FRAMES = 64;
+
+    integer   fifo_words;
+    integer   fifo_frame_words [0:FIFO_FRAMES-1];
+    integer   fifo_head;
+    integer   fifo_tail;
+    integer   wire_ns;
+
     initial begin
         tx_put_ptr  = 0;
         tx_start    = 0;
@@ -212,7 +226,48 @@ module shell_rgmii_mac (
         tx_offer_ns = 0;
         tx_gaps     = 0;
         tx_cut      = 0;
+        fifo_words  = 0;
+        fifo_head   = 0;
+        fifo_tail   = 0;
+        wire_ns     = 0;
+        fifo_frame_words[0] = 0;
     end
+
+    // With tx_line_rate set, the words taken wait in a model of the MAC's
+    // FIFO that the wire empties at 125 MB/s, a word in 64 ns and 24 byte
+    // times between frames, tx_ready follows its room and tx_level its
+    // words. Otherwise tx_level stays 0. Each frame keeps the words queued
+    // ahead of its first one.
+    task fifo_drain;
+        reg more;
+        begin
+            wire_ns = wire_ns + 20;
+            more    = 1'b1;
+            while (more) begin
+                if (fifo_head != fifo_tail && fifo_frame_words[fifo_head % FIFO_FRAMES] == 0) begin
+                    fifo_head = fifo_head + 1;
+                    wire_ns   = wire_ns - 192;
+                end else if (wire_ns >= 64 && fifo_frame_words[fifo_head % FIFO_FRAMES] > 0) begin
+                    wire_ns    = wire_ns - 64;
+                    fifo_words = fifo_words - 1;
+                    fifo_frame_words[fifo_head % FIFO_FRAMES] = fifo_frame_words[fifo_head % FIFO_FRAMES] - 1;
+                end else begin
+                    more = 1'b0;
+                end
+            end
+            if (fifo_words == 0 && wire_ns > 0) wire_ns = 0;
+        end
+    endtask
+
+    task fifo_clear;
+        begin
+            fifo_words = 0;
+            fifo_head  = 0;
+            fifo_tail  = 0;
+            wire_ns    = 0;
+            fifo_frame_words[0] = 0;
+        end
+    endtask
 
     // A frame whose words are not back to back would run the real MAC's
     // FIFO dry, so every gap with tx_ready high is counted. A frame's time
@@ -220,9 +275,12 @@ module shell_rgmii_mac (
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             tx_ready     <= 1'b0;
+            tx_level     <= 10'd0;
             tx_underruns <= 16'd0;
             tx_ready_q   = 1'b0;
+            fifo_clear;
         end else begin
+            fifo_drain;
             if (tx_on && tx_valid && !tx_in_frame && !tx_offered) begin
                 tx_offered  = 1'b1;
                 tx_offer_ns = $time;
@@ -232,6 +290,7 @@ module shell_rgmii_mac (
                 tx_in_frame = 1'b0;
                 tx_offered  = 1'b0;
                 tx_put_ptr  = tx_start;
+                fifo_clear;
             end else if (tx_valid && tx_ready) begin
                 for (b = 0; b < 8; b = b + 1) begin
                     if (b < tx_bytes) begin
@@ -240,8 +299,19 @@ module shell_rgmii_mac (
                     end
                 end
                 if (tx_bytes != 4'd8 && !tx_last) tx_gaps = tx_gaps + 1;
-                if (!tx_in_frame) tx_frame_time[tx_tail % TX_FRAMES] = tx_offer_ns;
+                if (!tx_in_frame) begin
+                    tx_frame_time[tx_tail % TX_FRAMES]   = tx_offer_ns;
+                    tx_frame_queued[tx_tail % TX_FRAMES] = fifo_words;
+                end
                 tx_in_frame = 1'b1;
+                if (tx_line_rate) begin
+                    fifo_words = fifo_words + 1;
+                    fifo_frame_words[fifo_tail % FIFO_FRAMES] = fifo_frame_words[fifo_tail % FIFO_FRAMES] + 1;
+                    if (tx_last) begin
+                        fifo_tail = fifo_tail + 1;
+                        fifo_frame_words[fifo_tail % FIFO_FRAMES] = 0;
+                    end
+                end
                 if (tx_last) begin
                     tx_frame_start[tx_tail % TX_FRAMES] = tx_start;
                     tx_frame_len[tx_tail % TX_FRAMES]   = tx_put_ptr - tx_start;
@@ -254,7 +324,11 @@ module shell_rgmii_mac (
                 tx_gaps      = tx_gaps + 1;
                 tx_underruns <= tx_underruns + 16'd1;
             end
-            tx_ready <= tx_on && (($urandom % 100) < tx_ready_percent);
+            if (tx_line_rate)
+                tx_ready <= tx_on && fifo_words < 500;
+            else
+                tx_ready <= tx_on && (($urandom % 100) < tx_ready_percent);
+            tx_level <= tx_line_rate ? fifo_words : 0;
         end
     end
 
@@ -283,6 +357,13 @@ module shell_rgmii_mac (
         input dummy;
         begin
             tx_time = tx_frame_time[tx_head % TX_FRAMES];
+        end
+    endfunction
+
+    function integer tx_queued;
+        input dummy;
+        begin
+            tx_queued = tx_frame_queued[tx_head % TX_FRAMES];
         end
     endfunction
 

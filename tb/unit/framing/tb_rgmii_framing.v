@@ -204,6 +204,10 @@ module tb_rgmii_framing;
     localparam RX_WORDS     = 1024;
     localparam REPLAY_WORDS = 2048;
 
+    // words of earlier frames in the MAC's transmit FIFO when a frame
+    // starts, below
+    localparam TX_QUEUE_WORDS = 16;
+
     reg  [7:0]  p_session;
     reg         p_open;
     reg         p_can_send;
@@ -544,6 +548,8 @@ module tb_rgmii_framing;
     reg  [7:0]  f_byte [0:2047];
     integer     f_len;
     integer     f_start_ns;
+    integer     f_queued;
+    integer     queued_max = 0;
     reg  [7:0]  f_session;
     reg  [3:0]  f_opcode;
     reg  [3:0]  f_status;
@@ -696,8 +702,14 @@ module tb_rgmii_framing;
         while (u_port.u_mac.tx_pending(0) > 0) begin
             f_len = u_port.u_mac.tx_length(0);
             f_start_ns = u_port.u_mac.tx_time(0);
+            f_queued   = u_port.u_mac.tx_queued(0);
             for (n = 0; n < f_len && n < 2048; n = n + 1) f_byte[n] = u_port.u_mac.tx_byte(n);
             u_port.u_mac.tx_pop;
+            if (f_queued > queued_max) queued_max = f_queued;
+            if (f_queued >= TX_QUEUE_WORDS) begin
+                $display("  %0d words queued", f_queued);
+                fail("frame started with 16 or more words queued ahead of it in the transmit FIFO");
+            end
             if (f_len < 30 || f_byte[0] != 8'h02 || f_byte[4] != 8'h01 || f_byte[5] != 8'h00 ||
                 f_byte[6] != 8'h02 || f_byte[12] != 8'h88 || f_byte[13] != 8'hB5) begin
                 fail("frame from the FPGA with a bad Ethernet header");
@@ -1343,10 +1355,10 @@ module tb_rgmii_framing;
         check_bursts;
 
         // --------------------------------------------------------------------
-        // The MAC drains 125 MB/s, 0.31 words a cycle, and delivers a word
+        // The MAC's FIFO empties at 125 MB/s, and the MAC delivers a word
         // every one to five cycles. The peer keeps up to 8 KB unacknowledged.
         step("READ and WRITE streams of 1 KB at the line rate");
-        u_port.u_mac.tx_ready_percent = 31;
+        u_port.u_mac.tx_line_rate = 1'b1;
         u_port.u_mac.rx_gap_max = 4;
         u_mem.ready_percent = 100;
         u_mem.delay_max = 20;
@@ -1360,7 +1372,8 @@ module tb_rgmii_framing;
         for (i = 0; i < 40; i = i + 1) send_op(1, 48'hB000 + (i % 4) * 4096, 1024, i, 8'h0E, 0);
         wait_replies(2000);
         write_rate = 40.0 * 1024 * 1000 / ($time - mark);
-        $display("  READ payload %0.1f MB/s, WRITE payload %0.1f MB/s", read_rate, write_rate);
+        $display("  READ payload %0.1f MB/s, WRITE payload %0.1f MB/s, at most %0d words queued ahead of a frame",
+                 read_rate, write_rate, queued_max);
         if (read_rate < 100.0) fail("READ stream below 100 MB/s");
         if (write_rate < 100.0) fail("WRITE stream below 100 MB/s");
         if (peer_replays != mark2) fail("WRITE stream needed a replay");

@@ -96,7 +96,7 @@ floorplan (the MACs lost their regions), tests and documents.
 | Four-state reset check | No output pin unknown through the board reset and 20 domain resets applied one at a time, 49 pins; both planted faults caught (run 26) |
 | Assertions | The area arguments of known issue 15 are asserted in every top-level test, and each assertion fails on a planted violation (clean-clone CI at commit c7095a4) |
 | Synthesis and pack | 67,757 LUT4 equivalents, 41,295 FF, 116 EBR (commit 841241a); 73,604 of 83,640 TRELLIS_COMB (88%) after packing. With the link buffers doubled, `make synth` gives 67,887 LUT4 equivalents, 41,317 FF and 128 EBR, which has not been packed |
-| Unit timing | `make ooc` at commit 841241a (run 26): every unit meets a third above its clock; RGMII framing 109.1 MHz against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 183.5 against 166.7. With the link buffers doubled, `make ooc-framing` gives the framing 104.2 MHz against 66.7, with 12 EBRs for one link in place of 6 |
+| Unit timing | `make ooc` at commit 841241a (run 26): every unit meets a third above its clock; RGMII framing 109.1 MHz against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 183.5 against 166.7. With the link buffers doubled, `make ooc-framing` gives the framing 104.2 MHz against 66.7, with 12 EBRs for one link in place of 6, and 100.7 MHz with the transmit FIFO level check, where the MAC alone gives core 194.5, eth_tx 184.1 and eth_rx 184.5 MHz against 66.7, 166.7 and 166.7 |
 | Place and route | Not met at the current commit: no seed of it has been routed (known issue 2). With the two-slot output stage and MAC regions, run 25 (commit df2ee25) met every clock on seeds 1 and 3 (eth_tx 174.0 and 175.9 MHz, core 68.8 and 67.0, SDRAM 141.9 and 137.3, USB 124.4 and 131.8; placement of seed 1 by unit in `runs/25-placement-seed1-units.png`), and its seeds 2 and 4 did not finish placement; the release attempt (run 26) stalled seeds 1 and 4 the same way. Without MAC regions all four seeds of commit c7095a4 were placed, and none had finished routing when the session stopped (run 27). At commit f73c926 all four seeds met every clock (run 22) |
 | Floorplan | Regions for each SDRAM channel and the usb side of the host bridge in `flow/floorplan.py`; the MACs have none (known issue 19). `make floorplan-check` on run 25's seeds: every region within its 1% bar |
 | Routed crossings and I/O | `make crossings` passed on every seed of run 24 (commit 7815ab1), worst crossing 2.98 to 4.22 ns against 8 ns; `make io-budget` on run 24 failed only on the USB input hold, which the input delay added since fixes (known issue 9); neither has run on a routed design of the current RTL |
@@ -287,20 +287,19 @@ Each item below is open, with its reason.
     cells outside; run 25 left up to 6 MAC cells up to six tiles outside.
 20. link_burst_mix fails and is a listed miss. Bursts of eight and of
     twelve 1 KB READs and then as many WRITEs at 100 MB/s each way carry
-    89.0 to 91.1 and 84.1 to 85.1 MB/s per link and direction at full
-    length (`make tb-full TB_ARGS=+test=link_burst_mix`), against about 71
-    and 66 MB/s before the reply room was raised to 16 KB and the receive
-    buffer to 1,024 words (design review DR-25). No READ now waits for reply
-    room and the credit holds no frame. The time goes to the reports of
-    the FPGA, which are taken as a frame starts: during a burst a reply
-    starts about 33 us before it reaches the peer, behind three queued
-    replies, so the peer's 8 KB window holds the eighth WRITE of a burst for
-    21 us (35 us in bursts of twelve) until the acknowledge of the first
-    WRITE arrives. A bench copy with the peer's window at 16 KB, not
-    committed, carried 100.6 to 101.6 MB/s in bursts of eight and 91.0 to
-    95.5 MB/s in bursts of twelve, where the late credit then held the
-    peer. Taking the reports as a frame leaves the transmit queue would
-    shorten that delay, and has not been written.
+    100.6 to 101.7 MB/s per link and direction in bursts of eight and 99.7
+    to 99.8 MB/s in bursts of twelve at full length
+    (`make tb-full TB_ARGS=+test=link_burst_mix`), against 89.0 to 91.1
+    and 84.1 to 85.1 MB/s when the reports waited behind up to 4 KB in the
+    MAC's transmit FIFO. A frame now starts only while fewer than 16 words
+    wait there (design review DR-25), no READ waits for reply room and the
+    credit holds no frame. A burst of twelve ends 119.7 to 123.0 us after it
+    starts, against its period of 122.88 us. In most bursts the peer sends
+    its last WRITE 102.9 us in, back to back. In some, the last two among
+    them, its 8 KB window, not the credit, holds the WRITEs for up to
+    2.9 us, so they end up to 2.9 us later than the first burst, and the
+    rate over the bursts falls just below 100 MB/s. Why the acknowledge
+    comes late in those bursts is not found.
 21. A peer that breaks its ACK duty after a reply (DR-24) and the sequence
     numbers across their wrap (DR-27) are tested only in the framing unit's
     wrap bench, and the link model has no reply direction. No top-level
