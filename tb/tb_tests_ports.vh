@@ -797,6 +797,10 @@
     integer     share_log_write [0:8*SHARE_LOG-1];
     integer     share_log_admit [0:8*SHARE_LOG-1];
     integer     share_log_idle  [0:8*SHARE_LOG-1];
+
+    // A measure with no window that the share rule applies to fails, unless
+    // the test clears this for a short run and judges shares at full length.
+    reg         share_need_window = 1'b1;
     integer     share_index;
 
     initial share_watch = 1'b0;
@@ -1221,9 +1225,12 @@
                      $realtime, current_test, phase,
                      measure == 0 ? "read bytes" : measure == 1 ? "write bytes" :
                      measure == 2 ? "read and write bytes" : "admitted chunks", windows, skipped);
-            if (windows == 0) begin
+            if (windows == 0 && share_need_window) begin
                 $sformat(message, "%0s: no window to evaluate", phase);
                 error(message);
+            end else if (windows == 0) begin
+                $display("%0.1f ns  %0s: %0s: no window to evaluate, shares not checked in this run",
+                         $realtime, current_test, phase);
             end
         end
     endtask
