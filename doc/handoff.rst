@@ -229,11 +229,9 @@ usb         40-104    1-12   5,200  0    usb_clk logic of the host bridge and it
                                          reset synchronizer                          101
 ==========  ========  =====  =====  ===  ==========================================  ===============================
 
-The script reports the cells that each region takes. On the netlist of
-commit c35f036 they were 823 and 828 for the two MACs, 1,131 for each SDRAM
-channel and 235 for the usb logic, so every region is filled to a quarter or
-less. A further 22 cells of each MAC belong to carry or RAM clusters, which
-the script does not bind (below), and stay free.
+The script reports the cells that each region takes and binds, and the
+cells under the region's names that belong to carry or RAM clusters, which it
+does not bind (below) and leaves free.
 
 Reasons
 -------
@@ -247,18 +245,19 @@ clocked from the bridge's clock pin. Each is held beside its pins so that the
 routes between the fabric and the I/O registers do not depend on the seed.
 
 The static placer's solver does not see regions, and its legaliser looks for
-a bel inside the region outward from the solver's position. For the MACs,
-whose logic the solver puts far from their banks, that search ran for more
-than 25 minutes without finishing on two of four seeds, both with every cell
-under the MAC's name in a region 16 columns wide (run 25) and with its
-pin-side logic in 28 columns (run 26). The script therefore binds each MAC
-cell of its region to a bel inside the region before placement, the nearest
-tiles to the pins first, in breadth-first order of the netlist from the pin
-cells, and leaves two of the eight LUT sites of each tile free. A LUT and the
-flip-flop that the packer paired with it are bound together. The solver takes
-the bound cells as fixed, and the bindings are weak, so the annealer that
-refines the placement still moves them within the region. The SDRAM and usb
-regions lie where the solver puts their logic anyway and are not bound.
+a bel inside the region outward from the solver's position, among bels that
+other logic may already hold. For the MACs, whose logic the solver puts far
+from their banks, that search ran for more than 25 minutes without finishing
+on two of four seeds, both with every cell under the MAC's name in a region
+16 columns wide (run 25) and with its pin-side logic in 28 columns (run 26),
+and with only the MAC regions bound it stalled one of four seeds (run 29).
+The script therefore binds each region's cells to bels inside the region
+before placement, the nearest tiles to the pins first, in breadth-first order
+of the netlist from the pin cells, and leaves two of the eight LUT sites of
+each tile free. A LUT and the flip-flop that the packer paired with it are
+bound together. The solver takes the bound cells as fixed, and the bindings
+are weak, so the annealer that refines the placement still moves them within
+the region.
 
 Checks
 ------

@@ -1805,9 +1805,9 @@ usb         40-104    1-12   5,200  The usb logic is clocked from the bridge's c
                                     banks 0 and 1
 ==========  ========  =====  =====  ==========================================================
 
-The placer's solver does not see regions, so the MAC cells, which it would put
-far from their banks, are bound inside their regions before placement and
-may then move only within them. The Barbet FPGA Hand-off, section Floorplan,
+The placer's solver does not see regions, so every region's cells are bound
+inside it before placement and may then move only within it. Cells of carry
+and RAM clusters are not bound and stay free. The Barbet FPGA Hand-off, section Floorplan,
 gives the cells that each region takes and how the binding is done.
 
 Protocol models

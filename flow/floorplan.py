@@ -28,13 +28,14 @@ REGIONS = [
 ]
 
 # The static placer's solver does not see regions, so its legaliser searches
-# outward from the solver's position for a bel inside the region. For the MAC
-# regions, far from where the solver puts their logic, that search ran for
-# over 25 minutes on two of four seeds in runs 25 and 26. Their cells are
-# therefore bound to bels inside the region before placement, nearest the
-# pins first, which the solver takes as fixed. The bindings are weak, so the
-# annealer that follows still moves them within the region.
-BOUND_REGIONS = ["rgmii0_mac", "rgmii1_mac"]
+# outward from the solver's position for a bel inside the region, and other
+# logic that the solver put there may already hold the region's bels. With
+# the MAC regions that search ran for over 25 minutes on two of four seeds in
+# runs 25 and 26, and with only the MACs bound on one of four in run 29. Every
+# region's cells are therefore bound to bels inside it before placement,
+# nearest the pins first, which the solver takes as fixed. The bindings are
+# weak, so the annealer that follows still moves them within the region.
+BOUND_REGIONS = ["rgmii0_mac", "rgmii1_mac", "sdram0", "sdram1", "usb"]
 
 # A bound tile keeps two of its eight LUT sites free for the annealer.
 BOUND_SLOTS_PER_TILE = 6
