@@ -6,7 +6,7 @@
 # which must fail on the wire FCS check, and a copy of the MAC whose lane-done
 # register is loaded wrong, which must fail on its compare check.
 
-BUILD_DIR ?= build
+BUILD_DIR ?= $(BUILD)
 
 UNIT_RGMII_DIR := $(BUILD_DIR)/unit-rgmii
 UNIT_RGMII_RTL := rtl/common/common_sync2.v \

@@ -4,7 +4,7 @@
 # A run passes only when its log ends with the pass line and holds no ERROR
 # line. The two fault runs must fail, each with its own kind of error.
 
-BUILD_DIR ?= build
+BUILD_DIR ?= $(BUILD)
 
 UNIT_SDRAM_DIR := $(BUILD_DIR)/unit-sdram
 UNIT_SDRAM_SRC := $(sort $(wildcard tb/prims/*.v)) \
