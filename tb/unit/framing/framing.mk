@@ -27,14 +27,14 @@ unit-framing-lint:
 
 unit-framing-icarus:
 	mkdir -p $(FRAMING_DIR)
-	iverilog -g2012 -Wno-timescale -s tb_rgmii_framing -o $(FRAMING_DIR)/tb.vvp $(FRAMING_BENCH)
+	iverilog -g2012 -Wno-timescale -Itb/unit/framing -s tb_rgmii_framing -o $(FRAMING_DIR)/tb.vvp $(FRAMING_BENCH)
 	-vvp -n $(FRAMING_DIR)/tb.vvp > $(FRAMING_DIR)/icarus.log 2>&1
 	tail -n 2 $(FRAMING_DIR)/icarus.log
 	$(call FRAMING_PASS,$(FRAMING_DIR)/icarus.log)
 
 unit-framing-verilator:
 	mkdir -p $(FRAMING_DIR)
-	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb/unit/framing \
 	    --top-module tb_rgmii_framing -Mdir $(FRAMING_DIR)/obj -o tb_rgmii_framing \
 	    $(FRAMING_BENCH) > $(FRAMING_DIR)/verilator_build.log 2>&1 || \
 	    (tail -n 20 $(FRAMING_DIR)/verilator_build.log; false)
@@ -48,7 +48,7 @@ define framing_plant
 	mkdir -p $(FRAMING_DIR)/$(1)
 	sed $(3) $(2) > $(FRAMING_DIR)/$(1)/$(notdir $(2))
 	! cmp -s $(2) $(FRAMING_DIR)/$(1)/$(notdir $(2))
-	iverilog -g2012 -Wno-timescale -s tb_rgmii_framing -o $(FRAMING_DIR)/$(1)/tb.vvp \
+	iverilog -g2012 -Wno-timescale -Itb/unit/framing -s tb_rgmii_framing -o $(FRAMING_DIR)/$(1)/tb.vvp \
 	    $(subst $(2),$(FRAMING_DIR)/$(1)/$(notdir $(2)),$(FRAMING_BENCH))
 	-vvp -n $(FRAMING_DIR)/$(1)/tb.vvp > $(FRAMING_DIR)/$(1)/planted.log 2>&1
 	grep -q '^tb_rgmii_framing: FAILED' $(FRAMING_DIR)/$(1)/planted.log
@@ -103,7 +103,7 @@ WRAP_PASS = grep -q '^tb_framing_wrap: PASSED$$' $(1) && ! grep -q '^ERROR' $(1)
 # sources, build folder
 define wrap_build
 	mkdir -p $(2)
-	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb/unit/framing \
 	    --top-module tb_framing_wrap -Mdir $(2)/obj -o tb_framing_wrap \
 	    $(1) > $(2)/verilator_build.log 2>&1 || (tail -n 20 $(2)/verilator_build.log; false)
 endef
