@@ -389,10 +389,10 @@ The findings are given in the following table.
        buffer at half its size. At the line rate its MAC model fails a frame
        that starts with 16 or more words queued ahead, which a copy of the
        RTL without the level check does with up to 498.
-     - fails, a listed miss. At full length the links carry 100.6 to
-       101.7 MB/s each way in bursts of eight and 99.7 to 99.8 MB/s in
-       bursts of twelve (89.0 to 91.1 and 84.1 to 85.1 MB/s with the whole
-       FIFO in the report's path). No READ waits for reply room and the
+     - fails, a listed miss. At full length in run 30 the links carry 100.6
+       to 101.2 MB/s each way in bursts of eight and 100.0 MB/s in bursts of
+       twelve, link 0 just below 100 (89.0 to 91.1 and 84.1 to 85.1 MB/s
+       with the whole FIFO in the report's path, run 29). No READ waits for reply room and the
        credit holds no frame. A burst of twelve ends 119.7 to 123.0 us
        after it starts, against its period of 122.88 us, and in the last
        two bursts the peer's window holds its WRITEs for up to 2.9 us, so

@@ -231,7 +231,16 @@ usb         40-104    1-12   5,200  0    usb_clk logic of the host bridge and it
 
 The script reports the cells that each region takes and binds, and the
 cells under the region's names that belong to carry or RAM clusters, which it
-does not bind (below) and leaves free.
+does not bind (below) and leaves free. On the netlist of commit 9e260b5
+(run 30) the MAC regions took 825 and 823 cells and left 114 each free, the
+SDRAM regions 946 each with 185 free, and the usb region 231 with 4 free, so
+every region is filled to a quarter or less.
+
+The placement of seed 2 of that run is shown by unit in the following
+picture, with the used pins' banks. The committed seed 1 did not finish
+routing in that run.
+
+.. image:: ../runs/30-placement-seed2-units.png
 
 Reasons
 -------
@@ -253,11 +262,11 @@ on two of four seeds, both with every cell under the MAC's name in a region
 and with only the MAC regions bound it stalled one of four seeds (run 29).
 The script therefore binds each region's cells to bels inside the region
 before placement, the nearest tiles to the pins first, in breadth-first order
-of the netlist from the pin cells, and leaves two of the eight LUT sites of
-each tile free. A LUT and the flip-flop that the packer paired with it are
-bound together. The solver takes the bound cells as fixed, and the bindings
-are weak, so the annealer that refines the placement still moves them within
-the region.
+of the netlist from the pin cells, and leaves four of the eight LUT sites of
+each tile free (two in run 30). A LUT and the flip-flop that the packer paired
+with it are bound together. The solver takes the bound cells as fixed, and the
+bindings are weak, so the annealer that refines the placement still moves them
+within the region.
 
 Checks
 ------

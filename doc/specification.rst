@@ -213,8 +213,9 @@ resets both of its sides through a handshake, and each synchronizer is a
 ``common_sync2`` or ``common_reset_sync`` instance. The capture column names
 the synchronizer or FIFO memory instances whose flops take the crossing, and
 the bound is one period of the faster of the two clocks. The routed column
-gives the longest path of the row in the routed design of the committed seed
-1 at commit 7815ab1 (run 24), and it is refreshed by each full run.
+gives the longest path of the row in the routed design of seed 2 at commit
+9e260b5 (run 30), where the committed seed 1 did not finish routing, and it is
+refreshed by each full run.
 
 .. list-table::
    :header-rows: 1
@@ -231,13 +232,13 @@ gives the longest path of the row in the routed design of the committed seed
      - command, write data and return FIFO pointers (Gray) and flush handshakes
      - ``u_sdram*.u_*_fifo.u_sync_*``
      - 10.0
-     - 1.39
+     - 1.91
    * - sdram (x2)
      - core
      - command, write data and return FIFO pointers (Gray) and flush handshakes
      - ``u_sdram*.u_*_fifo.u_sync_*``
      - 10.0
-     - 1.41
+     - 1.65
    * - core
      - sdram (x2)
      - command words, LUT RAM
@@ -261,25 +262,25 @@ gives the longest path of the row in the routed design of the committed seed
      - channel up and channel status
      - ``u_sdram*.u_sync_status``
      - 10.0
-     - 1.33
+     - 1.38
    * - core
      - sdram (x2)
      - channel down request
      - ``u_sdram*.u_sync_down``
      - 10.0
-     - 0.98
+     - 1.33
    * - eth_rx (x2)
      - core
      - receive FIFO write pointer (Gray) and flush handshake
      - ``u_rgmii*.u_mac.u_rx_fifo.u_sync_*``
      - 8.0
-     - 1.17
+     - 1.86
    * - core
      - eth_rx (x2)
      - receive FIFO read pointer (Gray) and flush handshake
      - ``u_rgmii*.u_mac.u_rx_fifo.u_sync_*``
      - 8.0
-     - 1.44
+     - 1.88
    * - eth_rx (x2)
      - core
      - received frames with status, LUT RAM
@@ -309,61 +310,61 @@ gives the longest path of the row in the routed design of the committed seed
      - activity and frame-start toggles, transmit underrun toggle
      - ``u_rgmii*.u_mac.u_sync_events``
      - 8.0
-     - 1.26
+     - 1.22
    * - core
      - eth_tx (x2)
      - transmit and start FIFO write pointers (Gray) and flush handshakes
      - ``u_rgmii*.u_mac.u_tx_fifo.u_sync_*``, ``u_rgmii*.u_mac.u_tx_start_fifo.u_sync_*``
      - 8.0
-     - 1.60
+     - 1.84
    * - eth_tx (x2)
      - core
      - transmit and start FIFO read pointers (Gray) and flush handshakes
      - ``u_rgmii*.u_mac.u_tx_fifo.u_sync_*``, ``u_rgmii*.u_mac.u_tx_start_fifo.u_sync_*``
      - 8.0
-     - 1.37
+     - 1.54
    * - core
      - usb
      - host FIFO pointers (Gray) and flush handshakes
      - ``u_host.u_*x_fifo.u_sync_*``
      - 10.0
-     - 1.38
+     - 1.46
    * - usb
      - core
      - host FIFO pointers (Gray) and flush handshakes
      - ``u_host.u_*x_fifo.u_sync_*``
      - 10.0
-     - 1.20
+     - 1.31
    * - usb
      - core
      - transmit path empty
      - ``u_host.u_reset.u_sync_tx_idle``
      - 10.0
-     - 1.11
+     - 1.25
    * - core
      - eth_tx, eth_tx90, eth_rx (x2)
      - reset enables from RGMII_CTRL and the link state, asynchronous assertion, synchronized release
      - ``u_clocks.u_eth_*_reset``
      - 8.0
-     - 2.98
+     - 3.46
    * - core
      - usb
      - reset enable from USB_RESET
      - ``u_clocks.u_usb_reset``
      - 10.0
-     - 2.21
+     - 2.25
    * - asynchronous
      - every domain
      - board reset and PLL lock into every reset synchronizer
      - ``u_clocks.u_*_reset``
      - none
-     - 11.82
+     - 13.07
    * - asynchronous
      - core
      - PLL A and PLL B lock status
      - ``u_shell_regs.pll_a_sync``, ``u_shell_regs.pll_b_sync``
      - none
-     - 4.31
+     - 5.01
 
 Every Gray-coded pointer and every synchronizer input must have a routed
 delay of at most one period of the faster of its two clocks (8 ns with an
@@ -1627,11 +1628,13 @@ in the I/O cell, so the budgets depend on fixed delays. Figures marked (A) are
 assumptions, and the board figures assume length-matched traces.
 
 ``make io-budget`` reads the FPGA part of each budget from the routed design
-of every seed. In the routed design of seed 1 at commit 7815ab1 (run 24), and
-identically on seeds 2 to 4, nextpnr's model gives the figures in the
-following table. The model gives the I/O buffers no delay and every global
-clock pip 0.05 ns, so each routed figure is a part of the assumed figure
-that contains it, and the budgets below take the larger of the two.
+of every seed. In the routed designs of seeds 2 and 3 at commit 9e260b5
+(run 30), where the committed seed 1 did not finish routing, nextpnr's model
+gives the figures in the following table, the same on both seeds and the
+same as in run 24. The model gives the I/O buffers no delay and every global
+clock pip 0.05 ns, so each routed figure is a part of the assumed figure that
+contains it, and the budgets below take the larger of the two. The part, PHY
+and board figures of each budget stay assumed.
 
 ==========================================  ======  ===========  =========
 Figure                                      SDRAM   RGMII        USB FIFO
@@ -1640,16 +1643,16 @@ Clock insertion to every I/O register       0.45    0.45, rx     0.55
                                                     0.55
 Clock to output pad, without buffer         1.05    1.05         1.15
 Skew across a bus, and to its clock pin     0       0            0
-Input hold needed at the pad                0.40    0.50         0.50
+Input hold needed at the pad                0.40    0.50         0
 ==========================================  ======  ===========  =========
 
-In run 24 the USB inputs were captured with no input delay
-(``DELAY.DEL_VALUE`` 0), so their hold at the pad was 0.50 ns against the 0 ns
-assumed below, and the device's hold margin fell to 0.2 ns. Each USB input
-now passes the I/O cell's delay in its zero-hold mode (DELAYG, SCLK_ZEROHOLD)
-before its register. nextpnr's model gives that delay no figure, so the
-budget check reads the delay setting of every USB input register from the
-routed design and takes the zero-hold figure only when every one is set.
+Each USB input passes the I/O cell's delay in its zero-hold mode (DELAYG,
+SCLK_ZEROHOLD) before its register, because without it the hold needed at
+the pad was 0.50 ns against the 0 ns assumed below (run 24). nextpnr's model
+gives that delay no figure, so the budget check reads the delay setting of
+every USB input register from the routed design and takes the zero-hold
+figure only when every one is set, as it was on both seeds. Every budget
+below is met on both seeds with the margins given.
 
 SDRAM
 -----
@@ -1698,8 +1701,8 @@ Read capture setup                     10 - 7.3 = 2.7 ns                0.5 ns  
 Read capture hold                      10.8 - 10 = 0.8 ns               0.5 ns     0.3 ns
 =====================================  ===============================  =========  ========
 
-The read capture hold margin of 0.3 ns is the smallest in these budgets and
-rests on assumed figures.
+The read capture hold margin of 0.3 ns is the smallest of the SDRAM budgets
+and rests on assumed figures.
 
 The efficiency needed is 70%. Per 64-byte chunk the controller spends 16 data
 cycles and the bubbles in the following table. The next chunk goes either to a

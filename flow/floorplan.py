@@ -37,8 +37,10 @@ REGIONS = [
 # weak, so the annealer that follows still moves them within the region.
 BOUND_REGIONS = ["rgmii0_mac", "rgmii1_mac", "sdram0", "sdram1", "usb"]
 
-# A bound tile keeps two of its eight LUT sites free for the annealer.
-BOUND_SLOTS_PER_TILE = 6
+# A bound tile keeps half its eight LUT sites free, for the annealer and for
+# routing beside the pins, where the bound cells are packed. At six of eight
+# the committed seed stalled in routing congestion (run 30).
+BOUND_SLOTS_PER_TILE = 4
 
 # Nets wider than this are clocks, resets and enables, not neighbours.
 NEIGHBOUR_FANOUT = 16

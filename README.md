@@ -78,36 +78,38 @@ its steps side by side.
 
 ## Status
 
-Each row names the commit and run its figures come from. The RTL is the same
-from commit 841241a to the current commit; later commits change the
-floorplan (the MACs lost their regions), tests and documents.
+Each row names the commit and run its figures come from. The release run of
+this state is run 30 at commit 9e260b5; the commits after it change the
+floorplan's bound density (untested), the framing benches' layout, two unit
+bench makefiles, run records and documents. Release 1.0 is not made
+(section Release).
 
 | Item | State |
 |---|---|
-| Documents | Specification, interface, review table (DR-1 to DR-27), protocol models and hand-off written; they describe the link credits, the MEM_READ closing word, the byte-range operation order, the USB input delay, the floorplan and the crossing table as built |
-| Protocol models | Translation, pipeline and link models pass `make model` in 112, 69 and 84 s (1,216,704, 214,312 and 3,711,477 states), and `make model-planted` catches three relaxed link rules (run 26, commit 841241a) |
+| Documents | Specification, interface, review table (DR-1 to DR-27), protocol models and hand-off written; they describe the link credits, the 16 KB reply room, the 1,024-word receive buffer, the transmit queue check, the MEM_READ closing word, the USB input delay, the bound floorplan regions and the crossing table as built |
+| Protocol models | Translation, pipeline and link models pass `make model` in 108, 72 and 95 s (1,216,704, 214,312 and 3,711,477 states), and `make model-planted` catches three relaxed link rules (run 30) |
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks, stride-scheduled arbiters, trace capture with eleven record sources |
-| Shell | SDRAM channels, host bridge with its self-timed usb reset and MEM_READ closing status, request engines, both RGMII links (MAC, framing with receive credits, replay, sessions, link drop), clocks and pins built |
-| Top-level testbench | CI suite: 57 of 61 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_midtraffic, link_random_mix and link_burst_mix fail as listed misses, 39 planted bench errors are caught, and 7 of 7 pass in Icarus (clean-clone CI at commit c7095a4). `make tb-full` at commit 841241a (run 26): 55 of 60 pass; token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix are listed misses, and trace_live_readback failed on a bench model error fixed in commit c7095a4. token_share_all_ports now passes at full length with no frame resent |
-| Stated rates | full_load_rates at full length (run 26): SDRAM data cycles 88.0% and 87.9% at the pins (bar 70%), 703.7 MB/s for both channels (bar 560), each link 103.1 to 103.2 MB/s each way (bar 100), the six engines 264.0 MB/s (bar 143), every port within its share; sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix and READ bursts miss 100 MB/s (known issues 7 and 20) |
-| Model counterexample cases | 26 of 26 pass `make tb-models`, 12 of them link cases through the RGMII peer, and `make tb-models-planted` catches 23 of 23 (run 26) |
-| Line coverage | The CI suite reaches 98.3% of the 4,121 RTL lines that carry a Verilator line-coverage point (bar 90%, run 26) |
-| Netlist smoke test | 6 of 6 steps pass on the synthesized netlist, and its planted LUT fault is caught (run 26) |
-| Four-state reset check | No output pin unknown through the board reset and 20 domain resets applied one at a time, 49 pins; both planted faults caught (run 26) |
-| Assertions | The area arguments of known issue 15 are asserted in every top-level test, and each assertion fails on a planted violation (clean-clone CI at commit c7095a4) |
-| Synthesis and pack | 67,757 LUT4 equivalents, 41,295 FF, 116 EBR (commit 841241a); 73,604 of 83,640 TRELLIS_COMB (88%) after packing. With the link buffers doubled, `make synth` gives 67,887 LUT4 equivalents, 41,317 FF and 128 EBR, which has not been packed |
-| Unit timing | `make ooc` at commit 841241a (run 26): every unit meets a third above its clock; RGMII framing 109.1 MHz against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 183.5 against 166.7. With the link buffers doubled, `make ooc-framing` gives the framing 104.2 MHz against 66.7, with 12 EBRs for one link in place of 6, and 100.7 MHz with the transmit FIFO level check, where the MAC alone gives core 194.5, eth_tx 184.1 and eth_rx 184.5 MHz against 66.7, 166.7 and 166.7 |
-| Place and route | Not met at the current commit: no seed of it has been routed (known issue 2). With the two-slot output stage and MAC regions, run 25 (commit df2ee25) met every clock on seeds 1 and 3 (eth_tx 174.0 and 175.9 MHz, core 68.8 and 67.0, SDRAM 141.9 and 137.3, USB 124.4 and 131.8; placement of seed 1 by unit in `runs/25-placement-seed1-units.png`), and its seeds 2 and 4 did not finish placement; the release attempt (run 26) stalled seeds 1 and 4 the same way. Without MAC regions all four seeds of commit c7095a4 were placed, and none had finished routing when the session stopped (run 27). At commit f73c926 all four seeds met every clock (run 22) |
-| Floorplan | Regions for each SDRAM channel and the usb side of the host bridge in `flow/floorplan.py`; the MACs have none (known issue 19). `make floorplan-check` on run 25's seeds: every region within its 1% bar |
-| Routed crossings and I/O | `make crossings` passed on every seed of run 24 (commit 7815ab1), worst crossing 2.98 to 4.22 ns against 8 ns; `make io-budget` on run 24 failed only on the USB input hold, which the input delay added since fixes (known issue 9); neither has run on a routed design of the current RTL |
-| Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Seeds of runs 20 to 25 that routed had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
-| Planted faults | Five active rows caught, one listed as equivalent (clean-clone CI at commit c7095a4) |
-| Release | Not made. `make release` at commit 841241a passed every step but place and route (run 26) |
+| Shell | SDRAM channels, host bridge with its self-timed usb reset and MEM_READ closing status, request engines, both RGMII links (MAC, framing with receive credits, 16 KB reply room, 1,024-word receive buffer, transmit queue check, replay, sessions, link drop), clocks and pins built |
+| Top-level testbench | CI suite: 57 of 61 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses, 39 planted bench errors are caught, and 7 of 7 pass in Icarus (run 30). `make tb-full` (run 30): 56 of 61 pass; token_share_bytes, link_burst_mix, link_drop_steady, link_drop_midtraffic and link_random_mix are listed misses; token_share_all_ports passes |
+| Stated rates | full_load_rates at full length (run 30): SDRAM data cycles 88.4% and 88.4% at the pins (bar 70%), 707.0 MB/s for both channels (bar 560), each link 110.0 and 109.9 MB/s each way (bar 100), the six engines 250.4 MB/s (bar 143), walker 2.64% of the pin bytes (budget 3%), every port within its share in the 95 windows the share rule applies to (the links never have demand through a whole window); sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix misses 100 MB/s, and READ bursts of twelve reach 100.0 MB/s with link 0 just below (known issues 7 and 20) |
+| Model counterexample cases | 26 of 26 pass `make tb-models`, 12 of them link cases through the RGMII peer, and `make tb-models-planted` catches 23 of 23 (run 30) |
+| Link unit benches | The framing bench and the wrap bench (133,255 operations across the 16-bit wrap twice, a peer without its ACK duty for 290 us) pass in `make unit-framing`, with 4 planted errors, 5 planted faults and 2 wrap plants caught (run 30's CI) |
+| Line coverage | The CI suite reaches 98.4% of the 4,127 RTL lines that carry a Verilator line-coverage point (bar 90%, run 30) |
+| Netlist smoke test | 6 of 6 steps pass on the synthesized netlist, and its planted LUT fault is caught (run 30) |
+| Four-state reset check | No output pin unknown through the board reset and 20 domain resets applied one at a time, 49 pins; both planted faults caught (run 30) |
+| Assertions | The area arguments of known issue 15 are asserted in every top-level test, and each assertion fails on a planted violation (run 30's CI) |
+| Synthesis and pack | 67,917 LUT4 equivalents, 41,329 FF, 128 EBR; 73,780 of 83,640 TRELLIS_COMB (88%) after packing (run 30) |
+| Unit timing | `make ooc` (run 30): every unit meets a third above its clock; RGMII framing 100.7 MHz against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 184.1 against 166.7 |
+| Place and route | Not met (known issue 2). In run 30 all four seeds were placed with no stall; seeds 2 and 3 met every clock with no hold violation (core 66.6 and 64.4 MHz, eth_tx 182.0 and 175.8, SDRAM 131.3 and 128.3, USB 115.4 and 117.2), and seed 4 was still routing with about 19,000 arcs left after 5,900 s. The committed seed 1 did not finish routing: its arcs left stopped falling at about 48,000 after 5,700 s |
+| Floorplan | Every region in `flow/floorplan.py` (each RGMII MAC, each SDRAM channel and the usb side of the host bridge) is bound before placement. `make floorplan-check`'s script on the routed seeds of run 30: every region cell inside its region (2 and 3) |
+| Routed crossings and I/O | By hand with the release flow's scripts on the routed seeds of run 30 (2 and 3): 473 crossing paths, 0 failures, worst 2.98 to 3.46 ns against 8 ns; every I/O budget met, the smallest margins 0.20 ns (RGMII transmit) and 0.30 ns (SDRAM read capture hold), both resting on assumed part and board figures (known issue 9). The release driver did not run them, because place and route failed its bar |
+| Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Every seed of runs 28 and 30 that routed had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
+| Planted faults | Five active rows caught, one listed as equivalent (run 30's CI) |
+| Release | Not made. `make release` at commit 9e260b5 (run 30) passed every step but place and route, whose committed seed did not finish routing, so the bitstream was not packed. Earlier attempts: runs 26, 28 and 29 |
 
-The utilization per unit, from `make synth` at commit 841241a with the
-RGMII port row from `make synth` after its buffers were doubled, is given in
-the following table. The area passes of runs 16, 17 and 18 brought the
-total down from 73,184 LUT4 equivalents at commit 4bdbd6e.
+The utilization per unit, from `make synth` at commit 9e260b5 (run 30), is
+given in the following table. The area passes of runs 16, 17 and 18 brought
+the total down from 73,184 LUT4 equivalents at commit 4bdbd6e.
 
 | Unit | Copies | LUT4 equivalent | FF | EBR | Estimate LUT | Estimate EBR |
 |---|---|---|---|---|---|---|
@@ -120,43 +122,56 @@ total down from 73,184 LUT4 equivalents at commit 4bdbd6e.
 | SDRAM channel | 2 | 1,704 | 1,476 | 8 | 4,000 | 8 |
 | Host bridge | 1 | 1,520 | 1,056 | 4 | 900 | 2 |
 | Request engine | 6 | 6,804 | 5,772 | 0 | 6,000 | 12 |
-| RGMII port | 2 | 7,686 | 4,062 | 28 | 6,000 | 16 |
-| Total with glue | | 67,887 | 41,317 | 128 | 51,400 | 130 |
+| RGMII port | 2 | 7,716 | 4,074 | 28 | 6,000 | 16 |
+| Total with glue | | 67,917 | 41,329 | 128 | 51,400 | 130 |
 
 LUT4 equivalents count LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
+
+## Release
+
+Release 1.0 is not made. Its run, `make release` from a clean clone, passed
+every step at commit 9e260b5 (run 30) except place and route, where the
+committed seed 1 did not finish routing (known issue 2), so the routed
+checks were run by hand on the other seeds and no bitstream was packed. The
+next release run carries the committed floorplan, whose bound regions leave
+half of each tile's LUT sites free.
 
 ## Known issues
 
 Each item below is open, with its reason.
 
-1. The design is 67,757 LUT4 equivalents against the estimate of 51,400,
-   and packs 73,604 of the device's 83,640 logic cells (88%, commit
-   841241a). The port front end is 4,285 a copy against 2,200. Two area
-   passes on it (`runs/01-port-area.md`, `runs/16-port-area.md`) leave the
-   32-entry fully associative micro-TLB compare (about 925), the 32-entry
-   stream match (about 546) and the eight burst slots (about 755), whose
-   sizes the specification fixes. Going lower needs a change of
-   architecture, such as one stream matcher shared by the eight ports or
-   micro-TLB tags in LUT RAM with multi-cycle fills, which would change
-   timing at the ports and has not been reviewed. The crossbar (7,048
-   against 4,000, `runs/17-crossbar-area.md`) is mostly the write data
-   selects, the pass compare tree and pass values, and the return
-   multiplexers. The register files (1,324 and 4 EBRs against 900 and 2),
-   the trace unit (2,529 against 2,500, `runs/18-config-trace-area.md`),
-   the engines and the RGMII ports are also above their estimates. Neither
-   is padded or cut to match.
-2. The release timing bar (the committed seed and one other meet every
-   clock with hold, all four reported) is not met at the current commit,
-   because no seed of it has been routed. The two-slot output stage of the
-   transmit FIFO removed the path on which run 24's committed seed missed
-   eth_tx: with it, run 25 met every clock on seeds 1 and 3 with eth_tx at
-   174.0 and 175.9 MHz (124.5 MHz in run 24), but with the MAC regions of
-   that run the static placer did not finish seeds 2 and 4. The release
-   attempt at commit 841241a (run 26) stalled seeds 1 and 4 with wider MAC
-   regions and was stopped. The MACs then lost their regions (known issue
-   19). A four-seed run of commit c7095a4 placed all four seeds without a
-   stall, but none had finished routing when the session stopped (run 27).
-   The committed seed is 1.
+1. The design is 67,917 LUT4 equivalents against the estimate of 51,400,
+   and packs 73,780 of the device's 83,640 logic cells (88%, run 30). The
+   port front end is 4,285 a copy against 2,200. Two area passes on it
+   (`runs/01-port-area.md`, `runs/16-port-area.md`) leave the 32-entry
+   fully associative micro-TLB compare (about 925), the 32-entry stream
+   match (about 546) and the eight burst slots (about 755), whose sizes the
+   specification fixes. Going lower needs a change of architecture, such as
+   one stream matcher shared by the eight ports or micro-TLB tags in LUT RAM
+   with multi-cycle fills, which would change timing at the ports and has
+   not been reviewed. The crossbar (7,048 against 4,000,
+   `runs/17-crossbar-area.md`) is mostly the write data selects, the pass
+   compare tree and pass values, and the return multiplexers. The register
+   files (1,324 and 4 EBRs against 900 and 2), the trace unit (2,529 against
+   2,500, `runs/18-config-trace-area.md`), the engines and the RGMII ports
+   (28 EBRs against 16, with the larger link buffers) are also above their
+   estimates. Neither is padded or cut to match. At this fill some seeds
+   route in 2,600 to 4,100 s and others stall in congestion (known issue 2).
+2. The release timing bar (the committed seed and one other meet every clock
+   with hold, all four reported) is not met. In run 30 (commit 9e260b5)
+   every region was bound before placement and all four seeds were placed
+   with no stall. Seeds 2 and 3 met every clock with no hold violation (core
+   66.6 and 64.4 MHz, eth_tx 182.0 and 175.8, SDRAM 131.3 and 128.3, USB
+   115.4 and 117.2), and seed 4 was still routing with about 19,000 arcs
+   left after 5,900 s. The committed seed 1 did not finish routing: its arcs
+   left stopped falling at about 48,000 after 5,700 s, with each batch of
+   router iterations taking 20 to 134 s, so router1 was held by congestion
+   and not by a timing path. Seed 1 of run 28, with no bound region, also
+   had 21,529 arcs left after 5,890 s. The committed floorplan now binds
+   four of each tile's eight LUT sites in place of six, to leave routing
+   room beside the pins, and has not been placed or routed; router2 at this
+   fill (it diverged at 94% in run 19) has not been tried. The committed
+   seed is 1.
 3. Hold is read from nextpnr's own check, whose model gives every flop on a
    global clock zero skew, takes the slow pip delays as the minimum and does
    not relate the PLL outputs, so there is no fast-corner hold figure and
@@ -172,20 +187,21 @@ Each item below is open, with its reason.
    at uneven weights and passes short, with admitted chunks within 1.6% on
    every port in all 151 windows, and its byte measures are reported (up to
    17.8% on a link, set by its 1 KB operations).
-5. token_share_all_ports stays a listed miss. Since the link credits it
-   passed at full length in run 26, with no frame resent or dropped on
-   either link and the links at 80.3 and 37.7 MB/s each way, but one earlier
-   full-length run of the same RTL failed it on a 53-cycle demand gap of
-   port 0 while link 0's executor passed the W beats of a 1 KB WRITE, with
-   work waiting in the receive buffer. The cause of that gap is not found.
+5. token_share_all_ports stays a listed miss. It passed at full length in
+   runs 26, 28 and 30 and at CI length in run 30's CI, with no frame resent
+   or dropped, but one earlier full-length run of an earlier RTL failed it
+   on a 53-cycle demand gap of port 0 while link 0's executor passed the W
+   beats of a 1 KB WRITE, with work waiting in the receive buffer, and a
+   run of the test alone at CI length after the link buffer change failed
+   the same way. The cause of that gap is not found.
 6. link_drop_midtraffic and link_drop_steady fail and are listed misses,
    because their byte check fails with no drop as well. Both hold every
    other port to 95% of its own delivered bytes in the 100 us before a link
    drop. Under the peer's random operations an engine's rate moves by up to
    35% with no drop. Under the steady load of link_drop_steady the other
-   link falls to 0.891 and 0.906 at full length, and under random operations
-   to 0.764 (`make tb-full`, run 26), while the specification's share rule on admitted chunks holds
-   within 1.3% on every port. Run with `+nodrop`, the same traffic gives
+   link falls to 0.918 at full length, and under random operations to 0.789
+   and an engine to 0.856 (`make tb-full`, run 30); in run 26 the share rule
+   on admitted chunks held within 1.3% on every port. Run with `+nodrop`, the same traffic gives
    0.848 for that link and 0.942 for an engine in the short run, lower than
    with the drop (0.943 and 0.971). A link's bytes at its tenant port differ
    from its admitted chunks by the W data taken ahead of admission and the
@@ -196,17 +212,16 @@ Each item below is open, with its reason.
    drop ended every outstanding operation within 6.9 us (5.5 us under random
    load) at that commit.
 7. link_random_mix fails and is a listed miss. With a random 50/50 mix of
-   1 KB READs and WRITEs and the engines running, a link carried 99.1 and
-   90.7 MB/s (link 0) and 101.8 and 69.7 MB/s (link 1) to and from the FPGA
-   at full length (run 26), against 103 to 104 MB/s for the split traffic of
-   link_full_rate. The 200 us measure holds only about 32 operations per
-   link, and a draw of 14 READs in 32 holds the READs to 87 MB/s at the line
-   rate (the specification's bandwidth budget gives the arithmetic). The two
-   directions together carried 172 to 186 MB/s in an earlier run against
-   about 220 MB/s at line rate, and where the rest goes is not found. Operations now wait only on overlapping byte ranges,
-   which took the order waits of link 0 from 365 cycles to 0 but did not
-   change the figures, and the read-after-write data check holds on every
-   word.
+   1 KB READs and WRITEs and the engines running, a link carried 122.0 and
+   89.6 MB/s (link 0) and 78.7 and 112.9 MB/s (link 1) to and from the FPGA
+   at full length (run 30), against 109 to 110 MB/s for the split traffic of
+   link_full_rate. The 200 us measure holds only 35 to 39 operations per
+   link, and the draw sets how the bytes split between the directions: a
+   draw of 14 READs in 32 holds the READs to 87 MB/s at the line rate (the
+   specification's bandwidth budget gives the arithmetic). The two
+   directions together now carry 191.6 to 211.6 MB/s against about 220 MB/s
+   at the line rate. Operations wait only on overlapping byte ranges, and
+   the read-after-write data check holds on every word.
 8. When all eight ports fault at once, the longest wait of a presented
    fault record was 14 core cycles, one under the 15-cycle limit, so no
    record was lost and CNT_LOST stayed 0. The loss path is checked only by
@@ -218,8 +233,10 @@ Each item below is open, with its reason.
    in zero-hold mode, whose delay the model does not give, and the check
    reads its setting from the routed design. The SDRAM read capture hold
    margin stays 0.3 ns on assumed tOH and clock-to-pad figures, and the
-   RGMII transmit margin of 0.2 ns is the size of its assumed terms.
-   Neither check has run on a routed design of the current RTL.
+   RGMII transmit margin of 0.2 ns is the size of its assumed terms. In
+   run 30 both were met on the routed seeds (2 and 3), with the USB
+   input delay set on every input; they have not run on the committed seed
+   of the current RTL, which did not finish routing.
 10. Pages of one context whose VPN[35:9] differ in four or more of the
     folded bits can still share a micro-TLB tag and displace each other
     (more L2 lookups, never a wrong translation).
@@ -256,10 +273,10 @@ Each item below is open, with its reason.
     equal separate compares computed in the bench. Each check fails on a
     violation planted in the design. They see only the states that the
     tests reach.
-16. Not run or not done at the current commit: four-seed place and route,
-    the routed crossing and I/O checks and the bitstream (known issue 2);
-    hold at a fast corner (known issue 3); a formal proof of the area
-    arguments in known issue 15.
+16. Not run or not done at the current commit: four-seed place and route
+    of the committed floorplan, the routed checks on the committed seed and
+    the bitstream (known issue 2); hold at a fast corner (known issue 3); a
+    formal proof of the area arguments in known issue 15.
 17. The TXC output cell of each link is reset through a synchronizer of
     its own in eth_tx90. TXC starts 25 ns after PLL B's LOCK rises in
     pll_b_loss (limit four eth_tx cycles), and 42 to 46 ns after the host
@@ -275,30 +292,22 @@ Each item below is open, with its reason.
     to nine LUT levels, 5.5 to 6.3 ns of routing). The return-room sum was
     registered ahead of it (commit 56346b2). The channel meets 100 MHz in
     the full design with 27 to 32% margin (run 22).
-19. The RGMII MACs have no floorplan region. Two floorplans with a region
-    beside each MAC's bank stalled the static placer's final legalisation
-    on two of four seeds each (run 25 with every cell under the MAC's name
-    in 16 columns, run 26 with only its pin-side logic in 28 columns),
-    because the solver does not see regions and the legaliser rips up and
-    replaces cells until each finds room. HeAP, which honours regions,
-    placed them but routed far slower (run 25). Binding the region cells
-    inside their regions before placement is the next step, and has not been
-    written. A floorplan check fails a region with more than 1% of its
-    cells outside; run 25 left up to 6 MAC cells up to six tiles outside.
-20. link_burst_mix fails and is a listed miss. Bursts of eight and of
-    twelve 1 KB READs and then as many WRITEs at 100 MB/s each way carry
-    100.6 to 101.7 MB/s per link and direction in bursts of eight and 99.7
-    to 99.8 MB/s in bursts of twelve at full length
-    (`make tb-full TB_ARGS=+test=link_burst_mix`), against 89.0 to 91.1
-    and 84.1 to 85.1 MB/s when the reports waited behind up to 4 KB in the
-    MAC's transmit FIFO. A frame now starts only while fewer than 16 words
-    wait there (design review DR-25), no READ waits for reply room and the
-    credit holds no frame. A burst of twelve ends 119.7 to 123.0 us after it
-    starts, against its period of 122.88 us. In most bursts the peer sends
-    its last WRITE 102.9 us in, back to back. In some, the last two among
-    them, its 8 KB window, not the credit, holds the WRITEs for up to
-    2.9 us, so they end up to 2.9 us later than the first burst, and the
-    rate over the bursts falls just below 100 MB/s. Why the acknowledge
+19. The floorplan binds only single LUTs, flip-flops and the LUT and
+    flip-flop pairs of the packer. The cells of carry and RAM clusters under
+    a region's names (114 per MAC, 185 per SDRAM channel and 4 of the usb
+    logic in run 30) have no region and are placed where the solver puts
+    them. The floorplan check covers only the cells that the script puts in
+    a region.
+20. link_burst_mix fails and is a listed miss. Bursts of eight 1 KB READs
+    then eight WRITEs at 100 MB/s each way carry 100.6 to 101.2 MB/s per
+    link and direction at full length, and bursts of twelve 100.0 MB/s, with
+    link 0 just below 100 in both directions (run 30). With an 8 KB reply
+    room they carried about 71 and 66 MB/s (run 28), and with the larger
+    buffers but reports queued behind the MAC's transmit FIFO 84 to 91 MB/s
+    (run 29). No READ now waits for reply room and the credit holds no
+    frame. In some bursts of twelve the peer's 8 KB window, not the credit,
+    holds its last WRITEs for up to 2.9 us, so the last bursts end late and
+    the rate over the bursts falls just under 100 MB/s. Why the acknowledge
     comes late in those bursts is not found.
 21. A peer that breaks its ACK duty after a reply (DR-24) and the sequence
     numbers across their wrap (DR-27) are tested only in the framing unit's
@@ -306,8 +315,3 @@ Each item below is open, with its reason.
     test reaches the wrap, because the testbench's peer holds 4,096
     operations, so its SYNC report settling, which compares modulo
     65,536, has not run on numbers that wrap.
-22. In full_load_rates at full length the walker read 23.6 MB/s, 3.35% of
-    the bytes at the SDRAM pins, above the specification's 3% walk budget
-    (16.8 MB/s), with 58 and 59 walks on the two link ports as their
-    operations cross pages. The test reports the figure and does not check
-    it, and every other rate bar was met with it (run 26).

@@ -33,7 +33,8 @@ The routed designs of seeds 1 and 3 hold 5 and 1 of link 0's 1,512 MAC cells
 and 1 and 0 of link 1's outside their regions, up to six tiles over the edge,
 and every SDRAM and usb cell inside.
 
-![Placement of seed 1 by unit](25-placement-seed1-units.png)
+The placement picture of this run was replaced by that of the latest routed
+run, `30-placement-seed2-units.png`.
 
 ## Cause and fix
 
