@@ -12,7 +12,7 @@ include flow/files.mk
 
 .PHONY: all ci lint lint-fpga lint-asic asic-synth unit tb synth pack pnr ooc \
         release clean model check-pins check-pins-selftest planted planted-draw \
-        report-synth pnr-report-selftest hold-check placement-png
+        report-synth pnr-report-selftest hold-check placement-png placed-png
 
 all: ci
 
@@ -104,14 +104,16 @@ FLOORPLAN     := flow/floorplan.py
 PNR_TIMEOUT   := 3h
 
 $(BUILD)/pnr/inputs.sha256: FORCE
-	$(PYTHON) scripts/content_stamp.py $@ $(BUILD)/synth/barbet.json $(LPF) $(FLOORPLAN)
+	$(PYTHON) scripts/content_stamp.py $@ $(BUILD)/synth/barbet.json $(LPF) $(FLOORPLAN) \
+	    flow/placed_cells.py
 
 $(BUILD)/pnr/routed: $(BUILD)/synth/barbet.json $(BUILD)/pnr/inputs.sha256
 	mkdir -p $(BUILD)/pnr
 	for seed in $(SEEDS); do \
-	    ( timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/synth/barbet.json \
+	    ( PLACED_REPORT=$(BUILD)/pnr/seed$$seed.placed.json \
+	      timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/synth/barbet.json \
 	        --lpf $(LPF) --placer static --seed $$seed \
-	        --pre-place $(FLOORPLAN) \
+	        --pre-place $(FLOORPLAN) --pre-route flow/placed_cells.py \
 	        --log $(BUILD)/pnr/seed$$seed.log \
 	        --report $(BUILD)/pnr/seed$$seed.json \
 	        --textcfg $(BUILD)/pnr/seed$$seed.config \
@@ -188,6 +190,14 @@ hold-check:
 placement-png:
 	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/seed$(COMMITTED_SEED).routed.json \
 	    $(BUILD)/pnr/seed$(COMMITTED_SEED)-units.png --title "seed $(COMMITTED_SEED)"
+
+# The placement of any seed as written before routing, also of one that
+# did not finish routing
+SEED ?= $(COMMITTED_SEED)
+
+placed-png:
+	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/seed$(SEED).placed.json \
+	    $(BUILD)/pnr/seed$(SEED)-placed.png --title "seed $(SEED), placed"
 
 bitstream: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(COMMITTED_SEED).config $(BUILD)/pnr/barbet.bit

@@ -329,7 +329,8 @@ ci                   every CI step, as ``make ci``                          ``ci
                                                                             ``pins/``, ``planted/`` and the others of
                                                                             its steps
 pnr                  four place-and-route seeds and their report            ``pnr/seed*.log``, ``.out``, ``.json``,
-                                                                            ``.config``, ``.routed.json``
+                                                                            ``.config``, ``.routed.json``, and
+                                                                            ``.placed.json`` before routing
 floorplan-check      region check on the routed design of every seed        no file
 crossings            every crossing path of every seed against its bound    ``pnr/seed*.crossings.md``
 io-budget            routed I/O figures and budget margins of every seed    ``pnr/seed*.io.md``, ``.io.json``

@@ -52,7 +52,7 @@ its steps side by side.
 | `make floorplan-check` | Fails a floorplan region with more than 1% of its cells placed outside it, on every seed's routed design |
 | `make crossings` | Reads every clock-domain crossing path of every seed from its routed design and checks it against the specification's crossing table |
 | `make io-budget` | Reads the clock insertion, clock-to-pad and pad-to-register delays of every SDRAM, RGMII and USB I/O register from each seed's routed design and computes the specification's budget margins |
-| `make placement-png` | Picture of the committed seed's placement by unit, with the used pins' banks |
+| `make placement-png` | Picture of the committed seed's placement by unit, with the used pins' banks; `make placed-png SEED=N` draws any seed's placement as written before routing, also for a seed that did not finish routing |
 | `make pin-table` | Regenerates the hand-off's pin and bank table from the pin constraints; `make check-pin-table` fails when the committed table differs |
 | `make coverage` | The CI suite of the top-level testbench with Verilator line coverage; fails below 90% of the RTL's coverage lines |
 | `make netlist-smoke` | A pin-level smoke test (ID registers, register write, host DRAM writes and reads, two engine runs) on the synthesized netlist in Verilator, with the Yosys ECP5 cell library; `netlist-smoke-rtl` runs it on the RTL and `netlist-smoke-planted` shows it failing on a planted LUT fault |

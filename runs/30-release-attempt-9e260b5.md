@@ -69,7 +69,9 @@ release attempt at commit c35f036 (run 28), without any bound region, also
 had 21,529 arcs left after 5,890 s, so the binding is not the only cause.
 The design fills 88% of the logic cells; at 94% no seed routed (run 19).
 Where seed 1 congests was not found, because nextpnr reports no location
-and writes the design only when routing ends. The next run carries a lower
+and writes the design only when routing ends. `make pnr` now also writes
+each seed's placement before routing (`flow/placed_cells.py`), and
+`make placed-png SEED=N` draws it. The next run carries a lower
 density of the bound regions, four of the eight LUT sites of each tile in
 place of six, to leave routing room beside the pins where the bound cells
 are packed. It is committed and has not been placed or routed. Router2 at
