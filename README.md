@@ -36,7 +36,7 @@ top-level testbench in Verilator (61 tests in twelve shards, the listed
 misses in `TB_KNOWN_MISSES`, and 39 planted bench errors) and Icarus (7
 tests), synthesizes the whole FPGA design and packs it with nextpnr, and runs
 the planted-fault table `tests/cases/planted_faults.tsv`. A clean clone
-passed all 20 steps in 9.8 minutes at commit c7095a4 on this machine, with
+passed all 20 steps in 8.3 minutes at commit cfd4991 on this machine, with
 its steps side by side.
 
 ## Other targets
