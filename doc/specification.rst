@@ -1628,10 +1628,10 @@ in the I/O cell, so the budgets depend on fixed delays. Figures marked (A) are
 assumptions, and the board figures assume length-matched traces.
 
 ``make io-budget`` reads the FPGA part of each budget from the routed design
-of every seed. In the routed designs of seeds 2 and 3 at commit 9e260b5
+of every seed. In the routed designs of seeds 2, 3 and 4 at commit 9e260b5
 (run 30), where the committed seed 1 did not finish routing, nextpnr's model
-gives the figures in the following table, the same on both seeds and the
-same as in run 24. The model gives the I/O buffers no delay and every global
+gives the figures in the following table, the same on the three seeds and
+the same as in run 24. The model gives the I/O buffers no delay and every global
 clock pip 0.05 ns, so each routed figure is a part of the assumed figure that
 contains it, and the budgets below take the larger of the two. The part, PHY
 and board figures of each budget stay assumed.
@@ -1651,8 +1651,8 @@ SCLK_ZEROHOLD) before its register, because without it the hold needed at
 the pad was 0.50 ns against the 0 ns assumed below (run 24). nextpnr's model
 gives that delay no figure, so the budget check reads the delay setting of
 every USB input register from the routed design and takes the zero-hold
-figure only when every one is set, as it was on both seeds. Every budget
-below is met on both seeds with the margins given.
+figure only when every one is set, as it was on the three seeds. Every
+budget below is met on them with the margins given.
 
 SDRAM
 -----

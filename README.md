@@ -100,9 +100,9 @@ bench makefiles, run records and documents. Release 1.0 is not made
 | Assertions | The area arguments of known issue 15 are asserted in every top-level test, and each assertion fails on a planted violation (run 30's CI) |
 | Synthesis and pack | 67,917 LUT4 equivalents, 41,329 FF, 128 EBR; 73,780 of 83,640 TRELLIS_COMB (88%) after packing (run 30) |
 | Unit timing | `make ooc` (run 30): every unit meets a third above its clock; RGMII framing 100.7 MHz against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 184.1 against 166.7 |
-| Place and route | Not met (known issue 2). In run 30 all four seeds were placed with no stall; seeds 2 and 3 met every clock with no hold violation (core 66.6 and 64.4 MHz, eth_tx 182.0 and 175.8, SDRAM 131.3 and 128.3, USB 115.4 and 117.2), and seed 4 was still routing with about 19,000 arcs left after 5,900 s. The committed seed 1 did not finish routing: its arcs left stopped falling at about 48,000 after 5,700 s |
-| Floorplan | Every region in `flow/floorplan.py` (each RGMII MAC, each SDRAM channel and the usb side of the host bridge) is bound before placement. `make floorplan-check`'s script on the routed seeds of run 30: every region cell inside its region (2 and 3) |
-| Routed crossings and I/O | By hand with the release flow's scripts on the routed seeds of run 30 (2 and 3): 473 crossing paths, 0 failures, worst 2.98 to 3.46 ns against 8 ns; every I/O budget met, the smallest margins 0.20 ns (RGMII transmit) and 0.30 ns (SDRAM read capture hold), both resting on assumed part and board figures (known issue 9). The release driver did not run them, because place and route failed its bar |
+| Place and route | Not met (known issue 2). In run 30 all four seeds were placed with no stall; seeds 2, 3 and 4 met every clock with no hold violation (core 66.6, 64.4 and 65.7 MHz, eth_tx 182.0, 175.8 and 174.2, SDRAM 131.3, 128.3 and 124.5, USB 115.4, 117.2 and 132.0), seed 4 after 7,775 s of routing. The committed seed 1 did not finish routing: its arcs left stayed at about 48,000 from 5,700 to 6,000 s of routing and were about 29,000 at 8,300 s |
+| Floorplan | Every region in `flow/floorplan.py` (each RGMII MAC, each SDRAM channel and the usb side of the host bridge) is bound before placement. `make floorplan-check`'s script on the routed seeds of run 30: every region cell inside its region on seeds 2 and 3, and on seed 4 all but 3 of sdram0's 946, up to 12 tiles outside, within the check's 1% bar |
+| Routed crossings and I/O | By hand with the release flow's scripts on the routed seeds of run 30 (2, 3 and 4): 473 crossing paths each, 0 failures, worst 2.99 to 3.46 ns against 8 ns; every I/O budget met, the smallest margins 0.20 ns (RGMII transmit) and 0.30 ns (SDRAM read capture hold), both resting on assumed part and board figures (known issue 9). The release driver did not run them, because place and route failed its bar |
 | Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Every seed of runs 28 and 30 that routed had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
 | Planted faults | Five active rows caught, one listed as equivalent (run 30's CI) |
 | Release | Not made. `make release` at commit 9e260b5 (run 30) passed every step but place and route, whose committed seed did not finish routing, so the bitstream was not packed. Earlier attempts: runs 26, 28 and 29 |
@@ -160,18 +160,18 @@ Each item below is open, with its reason.
 2. The release timing bar (the committed seed and one other meet every clock
    with hold, all four reported) is not met. In run 30 (commit 9e260b5)
    every region was bound before placement and all four seeds were placed
-   with no stall. Seeds 2 and 3 met every clock with no hold violation (core
-   66.6 and 64.4 MHz, eth_tx 182.0 and 175.8, SDRAM 131.3 and 128.3, USB
-   115.4 and 117.2), and seed 4 was still routing with about 19,000 arcs
-   left after 5,900 s. The committed seed 1 did not finish routing: its arcs
-   left stopped falling at about 48,000 after 5,700 s, with each batch of
-   router iterations taking 20 to 134 s, so router1 was held by congestion
-   and not by a timing path. Seed 1 of run 28, with no bound region, also
-   had 21,529 arcs left after 5,890 s. The committed floorplan now binds
-   four of each tile's eight LUT sites in place of six, to leave routing
-   room beside the pins, and has not been placed or routed; router2 at this
-   fill (it diverged at 94% in run 19) has not been tried. The committed
-   seed is 1.
+   with no stall. Seeds 2, 3 and 4 met every clock with no hold violation
+   (core 66.6, 64.4 and 65.7 MHz, eth_tx 182.0, 175.8 and 174.2, SDRAM
+   131.3, 128.3 and 124.5, USB 115.4, 117.2 and 132.0), seed 4 after 7,775 s
+   of routing. The committed seed 1 did not finish routing: its arcs left
+   stayed at about 48,000 from 5,700 to 6,000 s and were about 29,000 at
+   8,300 s, with each batch of router iterations taking 20 to 134 s, so
+   router1 was held by congestion and not by a timing path. Seed 1 of run
+   28, with no bound region, also had 21,529 arcs left after 5,890 s. The
+   committed floorplan now binds four of each tile's eight LUT sites in
+   place of six, to leave routing room beside the pins, and has not been
+   placed or routed; router2 at this fill (it diverged at 94% in run 19) has
+   not been tried. The committed seed is 1.
 3. Hold is read from nextpnr's own check, whose model gives every flop on a
    global clock zero skew, takes the slow pip delays as the minimum and does
    not relate the PLL outputs, so there is no fast-corner hold figure and
@@ -234,7 +234,7 @@ Each item below is open, with its reason.
    reads its setting from the routed design. The SDRAM read capture hold
    margin stays 0.3 ns on assumed tOH and clock-to-pad figures, and the
    RGMII transmit margin of 0.2 ns is the size of its assumed terms. In
-   run 30 both were met on the routed seeds (2 and 3), with the USB
+   run 30 both were met on the routed seeds (2, 3 and 4), with the USB
    input delay set on every input; they have not run on the committed seed
    of the current RTL, which did not finish routing.
 10. Pages of one context whose VPN[35:9] differ in four or more of the
@@ -297,7 +297,9 @@ Each item below is open, with its reason.
     a region's names (114 per MAC, 185 per SDRAM channel and 4 of the usb
     logic in run 30) have no region and are placed where the solver puts
     them. The floorplan check covers only the cells that the script puts in
-    a region.
+    a region. On seed 4 of run 30, 3 of sdram0's 946 region cells were placed
+    up to 12 tiles outside it although each was bound and constrained, which
+    the check's 1% bar allows; why the placer moved them is not found.
 20. link_burst_mix fails and is a listed miss. Bursts of eight 1 KB READs
     then eight WRITEs at 100 MB/s each way carry 100.6 to 101.2 MB/s per
     link and direction at full length, and bursts of twelve 100.0 MB/s, with

@@ -7,13 +7,13 @@
 check of each link, and every floorplan region bound before placement. CI
 ended at 06:43 and the other steps ran side by side. The steps other than
 place and route had ended by 07:14. All four seeds were placed with no
-stall. Seeds 2 and 3 finished routing. Seed 1, the committed seed, still had
-about 48,000 arcs left, and seed 4 about 19,000, after 5,900 s of routing,
-when the run had to be stopped before the three-hour limit of each seed.
-Place and route therefore fails its bar, so the chain's floorplan, crossing
-and I/O checks and the bitstream did not run in the release driver. The
-floorplan, crossing and I/O checks were run by hand on the routed designs of
-seeds 2 and 3 with the same scripts and settings.
+stall. Seeds 2, 3 and 4 finished routing, seed 4 after 7,775 s. Seed 1, the
+committed seed, still had about 29,000 arcs left after 8,300 s of routing,
+and the three-hour limit of the flow stops it at 09:43, so place and route
+fails its bar and the chain's floorplan, crossing and I/O checks and the
+bitstream did not run in the release driver. The floorplan, crossing and I/O
+checks were run by hand on the routed designs of seeds 2, 3 and 4 with the
+same scripts and settings.
 
 ## Result
 
@@ -28,9 +28,9 @@ seeds 2 and 3 with the same scripts and settings.
 | tb-models, tb-models-planted | 26 of 26 cases pass; 23 of 23 plants caught |
 | ooc | every unit meets its target; framing 100.7 MHz against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 184.1 against 166.7 |
 | pnr | not met: the committed seed 1 did not finish routing |
-| floorplan check, by hand | every region cell inside its region on seeds 2 and 3 |
-| crossings, by hand | 473 paths, 0 failures on each of seeds 2 and 3 |
-| io-budget, by hand | every budget met on seeds 2 and 3, margins as in the specification |
+| floorplan check, by hand | every region cell inside its region on seeds 2 and 3; on seed 4, 3 of sdram0's 946 cells up to 12 tiles outside, within the 1% bar |
+| crossings, by hand | 473 paths, 0 failures on each of seeds 2, 3 and 4; worst bounded path 3.46, 2.99 and 3.40 ns against 8 ns |
+| io-budget, by hand | every budget met on seeds 2, 3 and 4, margins as in the specification |
 | bitstream | not made, because it is packed from the committed seed |
 
 Synthesis gave 67,917 LUT4 equivalents, 41,329 FF and 128 EBR, and packing
@@ -40,10 +40,11 @@ of the two MACs, 699 of each SDRAM channel and 188 of the usb logic, and left
 
 The routed seeds (MHz, hold in nextpnr's model):
 
-| Seed | core | eth_tx | eth_tx90 | eth_rx0 | eth_rx1 | sdram | usb | Hold | Worst crossing | Router1 |
+| Seed | core | eth_tx | eth_tx90 | eth_rx0 | eth_rx1 | sdram | usb | Hold | nextpnr's worst crossing | Router1 |
 |---|---|---|---|---|---|---|---|---|---|---|
 | 2 | 66.6 | 182.0 | 378.9 | 154.8 | 164.0 | 131.3 | 115.4 | 0 violations | 3.45 ns | 2,690 s |
 | 3 | 64.4 | 175.8 | 620.0 | 153.5 | 149.5 | 128.3 | 117.2 | 0 violations | 2.98 ns | 3,117 s |
+| 4 | 65.7 | 174.2 | 414.4 | 158.7 | 155.2 | 124.5 | 132.0 | 0 violations | 3.39 ns | 7,775 s |
 
 Placement estimates of seed 1 before routing: core 53.7, eth_tx 159.4,
 sdram 105.9 MHz.
@@ -62,9 +63,10 @@ Figures of tb-full at full length:
 
 ## Cause and fix
 
-Seed 1 routed slowly from the start and its arcs left stopped falling at
-about 48,000 after 5,700 s, while each batch of 1,000 iterations took 20 to
-31 s: router1 is held by congestion, not by a timing path. Seed 1 of the
+Seed 1 routed slowly from the start. Its arcs left stayed at about 48,000
+from 5,700 to 6,000 s, while each batch of 1,000 iterations took 20 to
+134 s, and were about 29,000 at 8,300 s: router1 is held by congestion, not
+by a timing path. Seed 4 was slow the same way and finished at 7,775 s. Seed 1 of the
 release attempt at commit c35f036 (run 28), without any bound region, also
 had 21,529 arcs left after 5,890 s, so the binding is not the only cause.
 The design fills 88% of the logic cells; at 94% no seed routed (run 19).
