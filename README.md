@@ -79,10 +79,11 @@ its steps side by side.
 ## Status
 
 Each row names the commit and run its figures come from. The release run of
-this state is run 30 at commit 9e260b5; the commits after it change the
-floorplan's bound density (untested), the framing benches' layout, two unit
-bench makefiles, run records and documents. Release 1.0 is not made
-(section Release).
+this state is run 30 at commit 9e260b5. The commits after it change the
+floorplan's bound density (not yet placed or routed), add a dump of each
+seed's placement before routing, share the framing benches' scaffold, build
+two unit benches under BUILD, and add run records and documents; CI passed
+on them at commit cfd4991. Release 1.0 is not made (section Release).
 
 | Item | State |
 |---|---|
