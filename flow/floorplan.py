@@ -223,6 +223,7 @@ def bind_region(name, x0, y0, x1, y1):
     for key in queue:
         seen.add(key)
     position = 0
+    unvisited = iter(sorted(units))
     while True:
         while position < len(queue):
             key = queue[position]
@@ -232,22 +233,17 @@ def bind_region(name, x0, y0, x1, y1):
                 if other not in seen:
                     seen.add(other)
                     queue.append(other)
-        remaining = [key for key in sorted(units) if key not in seen]
-        if not remaining:
+        restart = next((key for key in unvisited if key not in seen), None)
+        if restart is None:
             break
-        seen.add(remaining[0])
-        queue.append(remaining[0])
+        seen.add(restart)
+        queue.append(restart)
 
     # Logic tiles of the region, nearest the pins first
     sites = {}
-    for bel in ctx.getBels():
-        location = ctx.getBelLocation(bel)
-        if not (x0 <= location.x <= x1 and y0 <= location.y <= y1):
-            continue
-        kind = ctx.getBelType(bel)
-        if kind not in ("TRELLIS_COMB", "TRELLIS_FF"):
-            continue
-        sites[(location.x, location.y, location.z)] = bel
+    for (x, y, z), bel in logic_sites.items():
+        if x0 <= x <= x1 and y0 <= y <= y1:
+            sites[(x, y, z)] = bel
     tiles = sorted(set((x, y) for x, y, z in sites),
                    key=lambda tile: (tile[0] - anchor_x) ** 2 + (tile[1] - anchor_y) ** 2)
 
@@ -308,6 +304,13 @@ for cell_name, cell in ctx.cells:
     if lut is not None:
         flop_of[lut.name] = cell
 
+# LUT and flip-flop sites of the device
+logic_sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) in ("TRELLIS_COMB", "TRELLIS_FF"):
+        location = ctx.getBelLocation(bel)
+        logic_sites[(location.x, location.y, location.z)] = bel
+
 for name, x0, y0, x1, y1, clocks, prefixes in REGIONS:
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     bound = 0
@@ -316,10 +319,9 @@ for name, x0, y0, x1, y1, clocks, prefixes in REGIONS:
         bound, left = bind_region(name, x0, y0, x1, y1)
     for cell_name, cell in ctx.cells:
         if cell_name in members[name]:
+            if name in BOUND_REGIONS and cell.bel is None:
+                raise RuntimeError("floorplan: %s of region %s is not bound" % (cell_name, name))
             ctx.constrainCellToRegion(cell_name, name)
             cell.setAttr("FLOORPLAN_REGION", name)
     print("floorplan: region %s (X%d-%d, Y%d-%d) takes %d cells, binds %d units, leaves %d "
           "cells of longer clusters free" % (name, x0, x1, y0, y1, len(members[name]), bound, left))
-    for cell_name, cell in ctx.cells:
-        if name in BOUND_REGIONS and cell_name in members[name] and cell.bel is None:
-            raise RuntimeError("floorplan: %s of region %s is not bound" % (cell_name, name))
