@@ -36,7 +36,7 @@ top-level testbench in Verilator (61 tests in twelve shards, the listed
 misses in `TB_KNOWN_MISSES`, and 39 planted bench errors) and Icarus (7
 tests), synthesizes the whole FPGA design and packs it with nextpnr, and runs
 the planted-fault table `tests/cases/planted_faults.tsv`. A clean clone
-passed all 20 steps in 8.3 minutes at commit cfd4991 on this machine, with
+passed all 20 steps in 8.2 minutes at commit b9ae9f3 on this machine, with
 its steps side by side.
 
 ## Other targets
@@ -80,10 +80,10 @@ its steps side by side.
 
 Each row names the commit and run its figures come from. The release run of
 this state is run 30 at commit 9e260b5. The commits after it change the
-floorplan's bound density (not yet placed or routed), add a dump of each
-seed's placement before routing, share the framing benches' scaffold, build
-two unit benches under BUILD, and add run records and documents; CI passed
-on them at commit cfd4991. Release 1.0 is not made (section Release).
+floorplan's bound density (not yet placed or routed) and tidy its script
+with the same bindings, add a dump of each seed's placement before routing,
+share the framing benches' scaffold, build two unit benches under BUILD, and
+add run records and documents; CI passed on them at commit b9ae9f3. Release 1.0 is not made (section Release).
 
 | Item | State |
 |---|---|
