@@ -3,8 +3,9 @@
 // ----------------------------------------------------------------------------
 
 module shell_rgmii_framing #(
-    parameter [7:0] LINK      = 8'd0,
-    parameter       US_CYCLES = 50
+    parameter [7:0] LINK          = 8'd0,
+    parameter       US_CYCLES     = 50,
+    parameter       TX_DEPTH_LOG2 = 9
 ) (
     input             clk,
     input             rst_n,
@@ -31,7 +32,7 @@ module shell_rgmii_framing #(
     output     [3:0]  tx_bytes,
     output            tx_last,
     input             tx_active,
-    input      [9:0]  tx_level,
+    input      [TX_DEPTH_LOG2:0] tx_level,
 
     // tenant AXI4 master
     output     [3:0]  m_awid,
@@ -477,7 +478,8 @@ module shell_rgmii_framing #(
         .LINK                  (LINK),
         .US_CYCLES             (US_CYCLES),
         .RX_DEPTH_LOG2         (RX_DEPTH_LOG2),
-        .REPLAY_DEPTH_LOG2     (REPLAY_DEPTH_LOG2)
+        .REPLAY_DEPTH_LOG2     (REPLAY_DEPTH_LOG2),
+        .TX_DEPTH_LOG2         (TX_DEPTH_LOG2)
     ) u_transmit (
         .clk                   (clk),
         .rst_n                 (rst_n),

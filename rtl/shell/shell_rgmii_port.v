@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module shell_rgmii_port #(
-    parameter [7:0] LINK = 8'd0
+    parameter [7:0] LINK          = 8'd0,
+    parameter       TX_DEPTH_LOG2 = 9
 ) (
     input         core_clk,
     input         core_rst_n,
@@ -89,9 +90,11 @@ module shell_rgmii_port #(
     wire [3:0]  tx_bytes;
     wire        tx_last;
     wire        tx_active;
-    wire [9:0]  tx_level;
+    wire [TX_DEPTH_LOG2:0] tx_level;
 
-    shell_rgmii_mac u_mac (
+    shell_rgmii_mac #(
+        .TX_DEPTH_LOG2  (TX_DEPTH_LOG2)
+    ) u_mac (
         .core_clk       (core_clk),
         .core_rst_n     (core_rst_n),
         .eth_tx_clk     (eth_tx_clk),
@@ -128,7 +131,8 @@ module shell_rgmii_port #(
     // ------------------------------------------------------------------------
 
     shell_rgmii_framing #(
-        .LINK           (LINK)
+        .LINK           (LINK),
+        .TX_DEPTH_LOG2  (TX_DEPTH_LOG2)
     ) u_framing (
         .clk            (core_clk),
         .rst_n          (core_rst_n),

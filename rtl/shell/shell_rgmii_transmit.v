@@ -9,7 +9,8 @@ module shell_rgmii_transmit #(
     parameter       REPLAY_US         = 64,
     parameter       CREDIT_LOW        = 130,
     parameter       RX_DEPTH_LOG2     = 10,
-    parameter       REPLAY_DEPTH_LOG2 = 11
+    parameter       REPLAY_DEPTH_LOG2 = 11,
+    parameter       TX_DEPTH_LOG2     = 9
 ) (
     input             clk,
     input             rst_n,
@@ -65,7 +66,7 @@ module shell_rgmii_transmit #(
     output     [3:0]  tx_bytes,
     output            tx_last,
     input             tx_active,
-    input      [9:0]  tx_level
+    input      [TX_DEPTH_LOG2:0] tx_level
 );
 
     localparam [3:0] OP_ACK         = 4'd0;
@@ -228,7 +229,7 @@ module shell_rgmii_transmit #(
     // transmit FIFO, so the report it takes is not held behind queued
     // replies. Six words keep the wire busy through a start and the level's
     // lag, and the rest is margin.
-    localparam [9:0] TX_QUEUE_WORDS = 10'd16;
+    localparam [TX_DEPTH_LOG2:0] TX_QUEUE_WORDS = 16;
 
     reg [2:0]  state;
     reg        from_ram;

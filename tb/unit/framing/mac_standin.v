@@ -11,7 +11,9 @@
 // verilator lint_off UNUSEDSIGNAL
 // verilator lint_off WIDTHTRUNC
 
-module shell_rgmii_mac (
+module shell_rgmii_mac #(
+    parameter TX_DEPTH_LOG2 = 9
+) (
     input             core_clk,
     input             core_rst_n,
     input             eth_tx_clk,
@@ -39,7 +41,7 @@ module shell_rgmii_mac (
     input      [3:0]  tx_bytes,
     input             tx_last,
     output            tx_active,
-    output reg [9:0]  tx_level,
+    output reg [TX_DEPTH_LOG2:0] tx_level,
     output reg [15:0] tx_underruns
 );
 
@@ -275,7 +277,7 @@ module shell_rgmii_mac (
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             tx_ready     <= 1'b0;
-            tx_level     <= 10'd0;
+            tx_level     <= 0;
             tx_underruns <= 16'd0;
             tx_ready_q   = 1'b0;
             fifo_clear;
