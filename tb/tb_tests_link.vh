@@ -1422,7 +1422,7 @@
                     share_log_end(logged);
                     drop_rates_check(link, drop_sample);
                     share_windows(link == 0 ? "link 0 drop" : "link 1 drop", share_drop - 99, share_drop, 3,
-                                  8'hFF, 1'b1, windows);
+                                  8'hFF, 1'b1, 1'b1, windows);
                     share_profile(link == 0 ? "link 0 drop" : "link 1 drop", share_drop - 100, 20);
                     $sformat(message, "link %0d drop: peers resent %0d and %0d frames so far", link, link_replays(0),
                              link_replays(1));

@@ -798,9 +798,6 @@
     integer     share_log_admit [0:8*SHARE_LOG-1];
     integer     share_log_idle  [0:8*SHARE_LOG-1];
 
-    // A measure with no window that the share rule applies to fails, unless
-    // the test clears this for a short run and judges shares at full length.
-    reg         share_need_window = 1'b1;
     integer     share_index;
 
     initial share_watch = 1'b0;
@@ -1122,10 +1119,12 @@
     // both, 3 admitted chunks. The byte measures take every port of the mask
     // as the set, and the admission measure takes the specification's B. Each
     // error is also given in chunks of 64 bytes, against the port's mean
-    // share of a window. +plant=share_weight doubles the weight that the
-    // check expects for port 2.
+    // share of a window. A measure with no window that the share rule
+    // applies to fails when need_window is set. +plant=share_weight doubles
+    // the weight that the check expects for port 2.
     task share_windows(input [8*24-1:0] phase, input integer first, input integer last,
-                       input integer measure, input [7:0] mask, input checked, output integer windows);
+                       input integer measure, input [7:0] mask, input checked, input need_window,
+                       output integer windows);
         integer    s;
         integer    p;
         integer    skipped;
@@ -1225,7 +1224,7 @@
                      $realtime, current_test, phase,
                      measure == 0 ? "read bytes" : measure == 1 ? "write bytes" :
                      measure == 2 ? "read and write bytes" : "admitted chunks", windows, skipped);
-            if (windows == 0 && share_need_window) begin
+            if (windows == 0 && need_window) begin
                 $sformat(message, "%0s: no window to evaluate", phase);
                 error(message);
             end else if (windows == 0) begin
@@ -1489,10 +1488,10 @@
                          chunks * SHARE_WINDOW / (logged - 1), replays[0], replays[1]);
                 note(message);
                 share_profile("all ports", 0, 20);
-                share_windows("all ports", 0, logged, 2, 8'hFF, 1'b0, windows);
-                share_windows("all ports", 0, logged, 0, 8'hFF, 1'b0, windows);
-                share_windows("all ports", 0, logged, 1, 8'hFF, 1'b0, windows);
-                share_windows("all ports", 0, logged, 3, 8'hFF, 1'b1, windows);
+                share_windows("all ports", 0, logged, 2, 8'hFF, 1'b0, 1'b1, windows);
+                share_windows("all ports", 0, logged, 0, 8'hFF, 1'b0, 1'b1, windows);
+                share_windows("all ports", 0, logged, 1, 8'hFF, 1'b0, 1'b1, windows);
+                share_windows("all ports", 0, logged, 3, 8'hFF, 1'b1, 1'b1, windows);
                 for (e = 0; e < 6; e = e + 1) engine_expect_clean(e);
                 link_final(0, 1'b1);
                 link_final(1, 1'b1);

@@ -305,9 +305,7 @@
                 // The link ports offer less than their shares, so they leave B
                 // in every window, and the engines alone reach the rule's 400
                 // chunks only in some windows of the full-length run.
-                share_need_window = long_run;
-                share_windows("full load", 0, logged, 3, 8'hFF, 1'b1, windows);
-                share_need_window = 1'b1;
+                share_windows("full load", 0, logged, 3, 8'hFF, 1'b1, long_run, windows);
 
                 for (e = 0; e < 6; e = e + 1) engine_expect_clean(e);
                 link_final(0, 1'b1);
