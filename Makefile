@@ -126,9 +126,9 @@ $(BUILD)/pnr/routed: $(BUILD)/synth/barbet.json $(BUILD)/pnr/inputs.sha256
 # The self-test passes a small placed case and fails one with a cell outside.
 .PHONY: floorplan-check floorplan-check-selftest
 
-floorplan-check:
+floorplan-check: routed-seeds
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN) \
-	    $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).routed.json)
+	    $(foreach s,$(ROUTED_SEEDS),$(BUILD)/pnr/seed$(s).routed.json)
 
 floorplan-check-selftest:
 	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN) tests/cases/floorplan/usb_inside.json

@@ -132,7 +132,8 @@ none                               core to configuration group, one clock
 
 Each Gray pointer and synchronizer input must meet the routed-delay bound of
 section 2.4. nextpnr takes no max-delay constraint, so the bound is checked
-on the routed design of every seed, as that section describes.
+on the routed design of every seed that finished routing, as that section
+describes.
 
 Resets
 ======
@@ -331,9 +332,9 @@ ci                   every CI step, as ``make ci``                          ``ci
 pnr                  four place-and-route seeds and their report            ``pnr/seed*.log``, ``.out``, ``.json``,
                                                                             ``.config``, ``.routed.json``, and
                                                                             ``.placed.json`` before routing
-floorplan-check      region check on the routed design of every seed        no file
-crossings            every crossing path of every seed against its bound    ``pnr/seed*.crossings.md``
-io-budget            routed I/O figures and budget margins of every seed    ``pnr/seed*.io.md``, ``.io.json``
+floorplan-check      region check on the routed design of each routed seed  no file
+crossings            every crossing path of each routed seed and its bound  ``pnr/seed*.crossings.md``
+io-budget            routed I/O figures and budget margins of routed seeds  ``pnr/seed*.io.md``, ``.io.json``
 bitstream            ecppack on the committed seed                          ``pnr/barbet.bit``
 tb-full              top-level testbench at full test lengths               ``tb/full_*.log``
 coverage             CI suite with line coverage against its bar            ``tb/coverage/``

@@ -375,8 +375,8 @@ crossing is inside the RAM and no routed path may reach it. A path from the boar
 output has no launch clock and is listed without a bound. nextpnr-ecp5 takes
 no max-delay constraint, so on the FPGA the bound is checked after routing
 by ``make crossings``. It reads every path into a flop whose data, enable or
-reset comes from another clock domain out of the routed design of each seed,
-and fails on a path over its row's bound, on a crossing flop that no row
+reset comes from another clock domain out of the routed design of each seed
+that finished routing, and fails on a path over its row's bound, on a crossing flop that no row
 names and on a row that no path matches. A path is the launch flop's
 clock-to-output, the routing and logic of nextpnr's model and the capture
 setup. The write-to-read time of a LUT RAM is not in that model, so a FIFO

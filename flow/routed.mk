@@ -2,40 +2,56 @@
 # routed.mk  Crossing and I/O checks on the routed designs
 # ----------------------------------------------------------------------------
 
-.PHONY: crossings io-budget routed-checks-selftest
+.PHONY: crossings io-budget routed-seeds routed-checks-selftest
 
 # ============================================================================
-# Crossings and I/O figures of every seed
+# Crossings and I/O figures of every routed seed
 # ============================================================================
+
+# The checks after place and route read every seed that has a routed design.
+# A seed stopped by the time limit has none; it is named in the output and
+# fails the place-and-route bar, not these checks. The committed seed, when
+# it is among SEEDS, must have a routed design, and so must one seed at least.
+ROUTED_SEEDS   = $(strip $(foreach s,$(SEEDS),$(if $(wildcard $(BUILD)/pnr/seed$(s).routed.json),$(s))))
+UNROUTED_SEEDS = $(filter-out $(ROUTED_SEEDS),$(SEEDS))
+
+routed-seeds:
+	@for seed in $(UNROUTED_SEEDS); do \
+	    echo "seed $$seed: no routed design, place and route did not finish, not checked"; \
+	done
+	@test -n "$(ROUTED_SEEDS)" || { echo "routed seeds: none"; exit 1; }
+	@test -z "$(filter $(COMMITTED_SEED),$(UNROUTED_SEEDS))" || \
+	    { echo "committed seed $(COMMITTED_SEED): no routed design"; exit 1; }
+	@echo "routed seeds: $(ROUTED_SEEDS)"
 
 # Each seed's routed design is loaded by a nextpnr process of its own, about
 # 3.5 GB and 40 s each, so the seeds run side by side. A seed passes only
 # with a zero exit status and the closing line of its report.
-ROUTED_RUN = for seed in $(SEEDS); do \
+ROUTED_RUN = for seed in $(ROUTED_SEEDS); do \
 	    ( status=0; $(2)=$(BUILD)/pnr/seed$$seed.$(1).md \
 	      nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/pnr/seed$$seed.routed.json \
 	        --run flow/routed_$(1).py > $(BUILD)/pnr/seed$$seed.$(1).log 2>&1 || status=$$?; \
 	      echo $$status > $(BUILD)/pnr/seed$$seed.$(1).status ) & \
 	done; wait
 
-crossings:
+crossings: routed-seeds
 	rm -f $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).crossings.md)
 	export CROSSING_TABLE=doc/specification.rst; $(call ROUTED_RUN,crossings,CROSSING_REPORT)
-	status=0; for seed in $(SEEDS); do \
+	status=0; for seed in $(ROUTED_SEEDS); do \
 	    echo "seed $$seed"; cat $(BUILD)/pnr/seed$$seed.crossings.md || status=1; \
 	    test "$$(cat $(BUILD)/pnr/seed$$seed.crossings.status)" = 0 || status=1; \
 	    grep -q '^crossings: .* met$$' $(BUILD)/pnr/seed$$seed.crossings.md || status=1; \
 	done; exit $$status
 
-io-budget:
+io-budget: routed-seeds
 	rm -f $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).io.md $(BUILD)/pnr/seed$(s).io.json)
 	$(call ROUTED_RUN,io,IO_REPORT)
-	for seed in $(SEEDS); do \
+	for seed in $(ROUTED_SEEDS); do \
 	    test "$$(cat $(BUILD)/pnr/seed$$seed.io.status)" = 0 || \
 	        { tail -5 $(BUILD)/pnr/seed$$seed.io.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/io_budget.py \
-	    $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).io.json)
+	    $(foreach s,$(ROUTED_SEEDS),$(BUILD)/pnr/seed$(s).io.json)
 
 # ============================================================================
 # Selftest on small routed designs
@@ -47,7 +63,9 @@ io-budget:
 # flop that samples an sdram flop directly. The budget step reads the I/O
 # figures of run 24, whose USB inputs had no input delay. It must fail on
 # them, pass on a copy with the delay set on the USB inputs, and fail on that
-# copy with one tighter assumed figure.
+# copy with one tighter assumed figure. The seed guard must pass with an
+# unrouted seed other than the committed one, and fail without the committed
+# seed's routed design and with no routed design.
 ROUTED_CASES := tests/cases/crossings
 ROUTED_TEST  := $(BUILD)/routed-selftest
 
@@ -83,3 +101,17 @@ routed-checks-selftest:
 	! $(PYTHON) scripts/io_budget.py --assumed tests/cases/pnr/io_budget_tight.txt \
 	    $(ROUTED_TEST)/io_delayed.json > $(ROUTED_TEST)/io_tight.md
 	grep -q '^| sdram_input_hold | 0.40 | 0.30 | no |$$' $(ROUTED_TEST)/io_tight.md
+	mkdir -p $(ROUTED_TEST)/seeds/pnr
+	! $(MAKE) --no-print-directory -s routed-seeds BUILD=$(ROUTED_TEST)/seeds SEEDS="1 2" \
+	    > $(ROUTED_TEST)/seeds-none.log 2>&1
+	grep -q '^routed seeds: none$$' $(ROUTED_TEST)/seeds-none.log
+	touch $(ROUTED_TEST)/seeds/pnr/seed2.routed.json
+	! $(MAKE) --no-print-directory -s routed-seeds BUILD=$(ROUTED_TEST)/seeds SEEDS="1 2" \
+	    > $(ROUTED_TEST)/seeds-committed.log 2>&1
+	grep -q '^committed seed 1: no routed design$$' $(ROUTED_TEST)/seeds-committed.log
+	touch $(ROUTED_TEST)/seeds/pnr/seed1.routed.json
+	$(MAKE) --no-print-directory -s routed-seeds BUILD=$(ROUTED_TEST)/seeds SEEDS="1 2 3" \
+	    > $(ROUTED_TEST)/seeds-met.log
+	grep -q '^seed 3: no routed design, place and route did not finish, not checked$$' \
+	    $(ROUTED_TEST)/seeds-met.log
+	grep -q '^routed seeds: 1 2$$' $(ROUTED_TEST)/seeds-met.log

@@ -52,6 +52,10 @@ its steps side by side.
 | `make floorplan-check` | Fails a floorplan region with more than 1% of its cells placed outside it, on every seed's routed design |
 | `make crossings` | Reads every clock-domain crossing path of every seed from its routed design and checks it against the specification's crossing table |
 | `make io-budget` | Reads the clock insertion, clock-to-pad and pad-to-register delays of every SDRAM, RGMII and USB I/O register from each seed's routed design and computes the specification's budget margins |
+
+These three checks read the seeds that have a routed design and name each
+seed that has none (a seed that the three-hour limit of place and route
+stopped). They fail when the committed seed or every seed has none.
 | `make placement-png` | Picture of the committed seed's placement by unit, with the used pins' banks; `make placed-png SEED=N` draws any seed's placement as written before routing, also for a seed that did not finish routing |
 | `make pin-table` | Regenerates the hand-off's pin and bank table from the pin constraints; `make check-pin-table` fails when the committed table differs |
 | `make coverage` | The CI suite of the top-level testbench with Verilator line coverage; fails below 90% of the RTL's coverage lines |
