@@ -20,7 +20,8 @@ FRAMING_PASS = grep -q '^tb_rgmii_framing: PASSED$$' $(1) && ! grep -q '^ERROR' 
         unit-framing-planted unit-framing-faults
 
 unit-framing: unit-framing-lint unit-framing-icarus unit-framing-verilator unit-framing-planted \
-              unit-framing-faults unit-framing-wrap unit-framing-wrap-planted
+              unit-framing-faults unit-framing-wrap unit-framing-wrap-planted \
+              unit-framing-session unit-framing-session-planted
 
 unit-framing-lint:
 	verilator --lint-only -Wall --top-module shell_rgmii_framing $(FRAMING_FILES)
@@ -134,3 +135,45 @@ unit-framing-wrap-planted:
 	$(call framing_wrap_plant,plain_ack,rtl/shell/shell_rgmii_transmit.v,$(PLANT_PLAIN_ACK),'FPGA did not resend across the wrap exactly twice')
 	$(call framing_wrap_plant,first_stamp,rtl/shell/shell_rgmii_transmit.v,$(PLANT_FIRST_STAMP),'resend of the oldest reply does not start 64 to 65 us after its last start')
 	@echo "unit-framing-wrap-planted: both planted faults caught"
+
+# ----------------------------------------------------------------------------
+# Link drop while a reply passes to the MAC, and the next session
+# ----------------------------------------------------------------------------
+# The planted copies must fail on their own check: a transmitter whose
+# carried report is cleared at the drop although a frame is still being
+# sent, and one that keeps the ACK of a session opening owed until a frame
+# carries a received number equal to the one carried before.
+
+SESSION_DIR   := $(BUILD)/unit/framing-session
+SESSION_BENCH := $(subst tb/unit/framing/tb_rgmii_framing.v,tb/unit/framing/tb_framing_session.v,$(FRAMING_BENCH))
+
+SESSION_PASS = grep -q '^tb_framing_session: PASSED$$' $(1) && ! grep -q '^ERROR' $(1)
+
+# name, RTL file, sed script, message
+define framing_session_plant
+	mkdir -p $(SESSION_DIR)/$(1)
+	sed $(3) $(2) > $(SESSION_DIR)/$(1)/$(notdir $(2))
+	! cmp -s $(2) $(SESSION_DIR)/$(1)/$(notdir $(2))
+	iverilog -g2012 -Wno-timescale -Itb/unit/framing -s tb_framing_session -o $(SESSION_DIR)/$(1)/tb.vvp \
+	    $(subst $(2),$(SESSION_DIR)/$(1)/$(notdir $(2)),$(SESSION_BENCH))
+	-vvp -n $(SESSION_DIR)/$(1)/tb.vvp > $(SESSION_DIR)/$(1)/planted.log 2>&1
+	grep -q '^tb_framing_session: FAILED' $(SESSION_DIR)/$(1)/planted.log
+	grep -q $(4) $(SESSION_DIR)/$(1)/planted.log
+endef
+
+PLANT_CARRIED_CLEAR := "s/if (!rst_n || state == T_IDLE) begin/if (1'b1) begin/"
+PLANT_OPEN_TWICE    := "/credit_carried   <= credit;/{n;s/<= 1'b0;/<= received != received_carried;/;}"
+
+.PHONY: unit-framing-session unit-framing-session-planted
+
+unit-framing-session:
+	mkdir -p $(SESSION_DIR)
+	iverilog -g2012 -Wno-timescale -Itb/unit/framing -s tb_framing_session -o $(SESSION_DIR)/tb.vvp $(SESSION_BENCH)
+	-vvp -n $(SESSION_DIR)/tb.vvp > $(SESSION_DIR)/icarus.log 2>&1
+	tail -n 3 $(SESSION_DIR)/icarus.log
+	$(call SESSION_PASS,$(SESSION_DIR)/icarus.log)
+
+unit-framing-session-planted:
+	$(call framing_session_plant,carried_clear,rtl/shell/shell_rgmii_transmit.v,$(PLANT_CARRIED_CLEAR),'reply received number is not that of its start')
+	$(call framing_session_plant,open_twice,rtl/shell/shell_rgmii_transmit.v,$(PLANT_OPEN_TWICE),'ACK sent in the new session that rule 5 does not owe')
+	@echo "unit-framing-session-planted: both planted faults caught"

@@ -98,7 +98,7 @@ add run records and documents; CI passed on them at commit b9ae9f3. Release 1.0 
 | Top-level testbench | CI suite: 57 of 61 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses, 39 planted bench errors are caught, and 7 of 7 pass in Icarus (run 30). `make tb-full` (run 30): 56 of 61 pass; token_share_bytes, link_burst_mix, link_drop_steady, link_drop_midtraffic and link_random_mix are listed misses; token_share_all_ports passes |
 | Stated rates | full_load_rates at full length (run 30): SDRAM data cycles 88.4% and 88.4% at the pins (bar 70%), 707.0 MB/s for both channels (bar 560), each link 110.0 and 109.9 MB/s each way (bar 100), the six engines 250.4 MB/s (bar 143), walker 2.64% of the pin bytes (budget 3%), every port within its share in the 95 windows the share rule applies to (the links never have demand through a whole window); sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix misses 100 MB/s, and READ bursts of twelve reach 100.0 MB/s with link 0 just below (known issues 7 and 20) |
 | Model counterexample cases | 26 of 26 pass `make tb-models`, 12 of them link cases through the RGMII peer, and `make tb-models-planted` catches 23 of 23 (run 30) |
-| Link unit benches | The framing bench and the wrap bench (133,255 operations across the 16-bit wrap twice, a peer without its ACK duty for 290 us) pass in `make unit-framing`, with 4 planted errors, 5 planted faults and 2 wrap plants caught (run 30's CI) |
+| Link unit benches | The framing bench and the wrap bench (133,255 operations across the 16-bit wrap twice, a peer without its ACK duty for 290 us) pass in `make unit-framing`, with 4 planted errors, 5 planted faults and 2 wrap plants caught (run 30's CI). The session bench drops the link for one core cycle, by RGMII_CTRL bit 2 or the MAC's link detect, while a 1 KB reply passes to the MAC; the reply leaves whole with the session and reports of its start, and each new session sends exactly one ACK, with received number 0 and credit 1,024, 1.12 us after SYNC_ACK. Its two plants (reports cleared at the drop, an opening ACK owed twice) are caught (`make unit-framing` at commit 7a35ad7 with the bench added) |
 | Line coverage | The CI suite reaches 98.4% of the 4,127 RTL lines that carry a Verilator line-coverage point (bar 90%, run 30) |
 | Netlist smoke test | 6 of 6 steps pass on the synthesized netlist, and its planted LUT fault is caught (run 30) |
 | Four-state reset check | No output pin unknown through the board reset and 20 domain resets applied one at a time, 49 pins; both planted faults caught (run 30) |
