@@ -2,7 +2,7 @@
 # routed.mk  Crossing and I/O checks on the routed designs
 # ----------------------------------------------------------------------------
 
-.PHONY: crossings io-budget routed-seeds routed-checks-selftest
+.PHONY: crossings crossing-table io-budget routed-seeds routed-checks-selftest
 
 # ============================================================================
 # Crossings and I/O figures of every routed seed
@@ -42,6 +42,12 @@ crossings: routed-seeds
 	    test "$$(cat $(BUILD)/pnr/seed$$seed.crossings.status)" = 0 || status=1; \
 	    grep -q '^crossings: .* met$$' $(BUILD)/pnr/seed$$seed.crossings.md || status=1; \
 	done; exit $$status
+
+# The specification's crossing table gives the committed seed's worst routed
+# path of each row, written by this target after make crossings.
+crossing-table:
+	$(PYTHON) scripts/crossing_routed_column.py doc/specification.rst \
+	    $(BUILD)/pnr/seed$(COMMITTED_SEED).crossings.md
 
 io-budget: routed-seeds
 	rm -f $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).io.md $(BUILD)/pnr/seed$(s).io.json)

@@ -51,6 +51,7 @@ its steps side by side.
 | `make pnr` | Full place and route, four seeds side by side, with the floorplan of `flow/floorplan.py`; a seed is stopped after three hours |
 | `make floorplan-check` | Fails a floorplan region with more than 1% of its cells placed outside it, on every seed's routed design |
 | `make crossings` | Reads every clock-domain crossing path of every seed from its routed design and checks it against the specification's crossing table |
+| `make crossing-table` | Writes the committed seed's worst routed path of each row into the routed column of the specification's crossing table, from its `make crossings` report |
 | `make io-budget` | Reads the clock insertion, clock-to-pad and pad-to-register delays of every SDRAM, RGMII and USB I/O register from each seed's routed design and computes the specification's budget margins |
 
 These three checks read the seeds that have a routed design and name each
