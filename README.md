@@ -313,10 +313,23 @@ Each item below is open, with its reason.
     room they carried about 71 and 66 MB/s (run 28), and with the larger
     buffers but reports queued behind the MAC's transmit FIFO 84 to 91 MB/s
     (run 29). No READ now waits for reply room and the credit holds no
-    frame. In some bursts of twelve the peer's 8 KB window, not the credit,
-    holds its last WRITEs for up to 2.9 us, so the last bursts end late and
-    the rate over the bursts falls just under 100 MB/s. Why the acknowledge
-    comes late in those bursts is not found.
+    frame. Probes of the test run alone at commit 5c86d03 (at full length
+    it gave 99.8/99.7 and 99.8/99.8 MB/s for bursts of twelve) show that
+    the peer never holds an unsent operation at a period boundary, so the
+    links keep up with the offered load, with 0 to 3 us of slack a period.
+    In every burst of twelve the peer's 8 KB window, not its 32 frames or
+    the credit, holds its eighth WRITE for 7.3 to 11.5 us, because the
+    burst's last READ is acknowledged about 60 us after it was sent: the
+    port takes four 1 KB reads at once (its 4 KB reorder room) and the
+    others wait to be issued, the READ runs about 15.5 us, its acknowledge
+    waits for the reply then being sent, and the peer uses it at the end of
+    the 1 KB reply that carries it. The rate is payload over the time from
+    the first burst's last reply to the last burst's, so where the last
+    reply falls decides a pass at the bar. A measure of offered bytes minus
+    the growth of the peer's unsent backlog would give 100.0 everywhere,
+    but it does not count operations sent and not answered, which would
+    hide a shortfall of up to about 7 MB/s at full length, so it was not
+    taken and the test stays as it is.
 21. A peer that breaks its ACK duty after a reply (DR-24) and the sequence
     numbers across their wrap (DR-27) are tested only in the framing unit's
     wrap bench, and the link model has no reply direction. No top-level
