@@ -197,9 +197,20 @@ Each item below is open, with its reason.
    runs 26, 28 and 30 and at CI length in run 30's CI, with no frame resent
    or dropped, but one earlier full-length run of an earlier RTL failed it
    on a 53-cycle demand gap of port 0 while link 0's executor passed the W
-   beats of a 1 KB WRITE, with work waiting in the receive buffer, and a
-   run of the test alone at CI length after the link buffer change failed
-   the same way. The cause of that gap is not found.
+   beats of a 1 KB WRITE, with work waiting in the receive buffer, and
+   runs of the test alone at CI and full length at commit 5c86d03 fail the
+   same way. The cause is in the executor: it holds the next operation
+   while the 128 W beats of a 1 KB WRITE pass, so a READ behind the WRITE
+   reaches the port only after them, and the port's queue runs empty for
+   53 cycles. The documents do not require that hold, and the
+   specification's demand rule (section 7.4) expects the link port to keep
+   its demand. A fix that fetches and issues the next operation while the
+   W beats pass, freeing the receive buffer's words in sequence order, is
+   on the branch executor-early-read and not on main: with it the test
+   passes alone at both lengths and `make unit-framing` passes, but it
+   changes the interface's freeing rule, which has not been through design
+   review, and the link model, CI suite and place and route have not been
+   run on it.
 6. link_drop_midtraffic and link_drop_steady fail and are listed misses,
    because their byte check fails with no drop as well. Both hold every
    other port to 95% of its own delivered bytes in the 100 us before a link
