@@ -69,7 +69,9 @@ io-budget: routed-seeds
 # flop that samples an sdram flop directly. The budget step reads the I/O
 # figures of run 24, whose USB inputs had no input delay. It must fail on
 # them, pass on a copy with the delay set on the USB inputs, and fail on that
-# copy with one tighter assumed figure. The seed guard must pass with an
+# copy with one tighter assumed figure. The crossing-table script must write
+# the routed column of a case table from plant 0's report and stop on a
+# report without one of its rows. The seed guard must pass with an
 # unrouted seed other than the committed one, and fail without the committed
 # seed's routed design and with no routed design.
 ROUTED_CASES := tests/cases/crossings
@@ -107,6 +109,13 @@ routed-checks-selftest:
 	! $(PYTHON) scripts/io_budget.py --assumed tests/cases/pnr/io_budget_tight.txt \
 	    $(ROUTED_TEST)/io_delayed.json > $(ROUTED_TEST)/io_tight.md
 	grep -q '^| sdram_input_hold | 0.40 | 0.30 | no |$$' $(ROUTED_TEST)/io_tight.md
+	cp $(ROUTED_CASES)/crossing_table_routed.rst $(ROUTED_TEST)/table.rst
+	$(PYTHON) scripts/crossing_routed_column.py $(ROUTED_TEST)/table.rst $(ROUTED_TEST)/plant0.md
+	! cmp -s $(ROUTED_CASES)/crossing_table_routed.rst $(ROUTED_TEST)/table.rst
+	grep -v '| toggle flag' $(ROUTED_TEST)/plant0.md > $(ROUTED_TEST)/plant0_short.md
+	! $(PYTHON) scripts/crossing_routed_column.py $(ROUTED_TEST)/table.rst $(ROUTED_TEST)/plant0_short.md \
+	    > $(ROUTED_TEST)/table-short.log 2>&1
+	grep -q 'the report has no row sdram | core | toggle flag and shifted bit' $(ROUTED_TEST)/table-short.log
 	mkdir -p $(ROUTED_TEST)/seeds/pnr
 	! $(MAKE) --no-print-directory -s routed-seeds BUILD=$(ROUTED_TEST)/seeds SEEDS="1 2" \
 	    > $(ROUTED_TEST)/seeds-none.log 2>&1

@@ -11,3 +11,7 @@ readings in the following table.
 | 0 | none | every crossing named and within 10 ns |
 | 1 | the `u_sync_long` input passes a chain of 40 LUTs | that path over its bound |
 | 2 | a core flop samples an sdram flop directly | a crossing flop that no row names |
+
+`crossing_table_routed.rst` is the same table with a routed column, into
+which `scripts/crossing_routed_column.py` must write plant 0's figures, and
+from which it must stop when the report lacks one of the table's rows.
