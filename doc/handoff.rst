@@ -237,11 +237,11 @@ does not bind (below) and leaves free. On the netlist of commit 9e260b5
 SDRAM regions 946 each with 185 free, and the usb region 231 with 4 free, so
 every region is filled to a quarter or less.
 
-The placement of seed 2 of that run is shown by unit in the following
-picture, with the used pins' banks. The committed seed 1 did not finish
-routing in that run.
+The placement of the committed seed 1 of the release run (run 32, commit
+7a35ad7) is shown by unit in the following picture, with the used pins'
+banks. Its regions took the same cells as in run 30.
 
-.. image:: ../runs/30-placement-seed2-units.png
+.. image:: ../runs/32-placement-seed1-units.png
 
 Reasons
 -------

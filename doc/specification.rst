@@ -213,8 +213,8 @@ resets both of its sides through a handshake, and each synchronizer is a
 ``common_sync2`` or ``common_reset_sync`` instance. The capture column names
 the synchronizer or FIFO memory instances whose flops take the crossing, and
 the bound is one period of the faster of the two clocks. The routed column
-gives the longest path of the row in the routed design of seed 2 at commit
-9e260b5 (run 30), where the committed seed 1 did not finish routing, and it is
+gives the longest path of the row in the routed design of the committed seed
+1 at commit 7a35ad7 (run 32), written by ``make crossing-table``, and it is
 refreshed by each full run.
 
 .. list-table::
@@ -232,13 +232,13 @@ refreshed by each full run.
      - command, write data and return FIFO pointers (Gray) and flush handshakes
      - ``u_sdram*.u_*_fifo.u_sync_*``
      - 10.0
-     - 1.91
+     - 1.46
    * - sdram (x2)
      - core
      - command, write data and return FIFO pointers (Gray) and flush handshakes
      - ``u_sdram*.u_*_fifo.u_sync_*``
      - 10.0
-     - 1.65
+     - 1.86
    * - core
      - sdram (x2)
      - command words, LUT RAM
@@ -262,25 +262,25 @@ refreshed by each full run.
      - channel up and channel status
      - ``u_sdram*.u_sync_status``
      - 10.0
-     - 1.38
+     - 1.65
    * - core
      - sdram (x2)
      - channel down request
      - ``u_sdram*.u_sync_down``
      - 10.0
-     - 1.33
+     - 1.45
    * - eth_rx (x2)
      - core
      - receive FIFO write pointer (Gray) and flush handshake
      - ``u_rgmii*.u_mac.u_rx_fifo.u_sync_*``
      - 8.0
-     - 1.86
+     - 1.64
    * - core
      - eth_rx (x2)
      - receive FIFO read pointer (Gray) and flush handshake
      - ``u_rgmii*.u_mac.u_rx_fifo.u_sync_*``
      - 8.0
-     - 1.88
+     - 1.73
    * - eth_rx (x2)
      - core
      - received frames with status, LUT RAM
@@ -310,61 +310,61 @@ refreshed by each full run.
      - activity and frame-start toggles, transmit underrun toggle
      - ``u_rgmii*.u_mac.u_sync_events``
      - 8.0
-     - 1.22
+     - 1.15
    * - core
      - eth_tx (x2)
      - transmit and start FIFO write pointers (Gray) and flush handshakes
      - ``u_rgmii*.u_mac.u_tx_fifo.u_sync_*``, ``u_rgmii*.u_mac.u_tx_start_fifo.u_sync_*``
      - 8.0
-     - 1.84
+     - 1.81
    * - eth_tx (x2)
      - core
      - transmit and start FIFO read pointers (Gray) and flush handshakes
      - ``u_rgmii*.u_mac.u_tx_fifo.u_sync_*``, ``u_rgmii*.u_mac.u_tx_start_fifo.u_sync_*``
      - 8.0
-     - 1.54
+     - 1.70
    * - core
      - usb
      - host FIFO pointers (Gray) and flush handshakes
      - ``u_host.u_*x_fifo.u_sync_*``
      - 10.0
-     - 1.46
+     - 1.43
    * - usb
      - core
      - host FIFO pointers (Gray) and flush handshakes
      - ``u_host.u_*x_fifo.u_sync_*``
      - 10.0
-     - 1.31
+     - 1.13
    * - usb
      - core
      - transmit path empty
      - ``u_host.u_reset.u_sync_tx_idle``
      - 10.0
-     - 1.25
+     - 0.91
    * - core
      - eth_tx, eth_tx90, eth_rx (x2)
      - reset enables from RGMII_CTRL and the link state, asynchronous assertion, synchronized release
      - ``u_clocks.u_eth_*_reset``
      - 8.0
-     - 3.46
+     - 3.41
    * - core
      - usb
      - reset enable from USB_RESET
      - ``u_clocks.u_usb_reset``
      - 10.0
-     - 2.25
+     - 2.88
    * - asynchronous
      - every domain
      - board reset and PLL lock into every reset synchronizer
      - ``u_clocks.u_*_reset``
      - none
-     - 13.07
+     - 12.27
    * - asynchronous
      - core
      - PLL A and PLL B lock status
      - ``u_shell_regs.pll_a_sync``, ``u_shell_regs.pll_b_sync``
      - none
-     - 5.01
+     - 5.00
 
 Every Gray-coded pointer and every synchronizer input must have a routed
 delay of at most one period of the faster of its two clocks (8 ns with an
@@ -1628,10 +1628,10 @@ in the I/O cell, so the budgets depend on fixed delays. Figures marked (A) are
 assumptions, and the board figures assume length-matched traces.
 
 ``make io-budget`` reads the FPGA part of each budget from the routed design
-of every seed. In the routed designs of seeds 2, 3 and 4 at commit 9e260b5
-(run 30), where the committed seed 1 did not finish routing, nextpnr's model
-gives the figures in the following table, the same on the three seeds and
-the same as in run 24. The model gives the I/O buffers no delay and every global
+of every seed that finished routing. In the routed designs of the committed
+seed 1 and seed 3 at commit 7a35ad7 (run 32), nextpnr's model gives the
+figures in the following table, the same on both seeds and the same as in
+runs 24 and 30. The model gives the I/O buffers no delay and every global
 clock pip 0.05 ns, so each routed figure is a part of the assumed figure that
 contains it, and the budgets below take the larger of the two. The part, PHY
 and board figures of each budget stay assumed.
@@ -1651,8 +1651,8 @@ SCLK_ZEROHOLD) before its register, because without it the hold needed at
 the pad was 0.50 ns against the 0 ns assumed below (run 24). nextpnr's model
 gives that delay no figure, so the budget check reads the delay setting of
 every USB input register from the routed design and takes the zero-hold
-figure only when every one is set, as it was on the three seeds. Every
-budget below is met on them with the margins given.
+figure only when every one is set, as it was on both seeds. Every budget
+below is met on them with the margins given.
 
 SDRAM
 -----

@@ -83,37 +83,36 @@ stopped). They fail when the committed seed or every seed has none.
 
 ## Status
 
-Each row names the commit and run its figures come from. The release run of
-this state is run 30 at commit 9e260b5. The commits after it change the
-floorplan's bound density (not yet placed or routed) and tidy its script
-with the same bindings, add a dump of each seed's placement before routing,
-share the framing benches' scaffold, build two unit benches under BUILD, and
-add run records and documents; CI passed on them at commit b9ae9f3. Release 1.0 is not made (section Release).
+Each row names the commit and run its figures come from. Release 1.0 is
+commit 7a35ad7, whose release run is run 32 (section Release). The commits
+after it change no RTL. They add the framing session bench, the script that
+writes the crossing table's routed column, the routed figures of run 32 in
+the documents, run records and README text.
 
 | Item | State |
 |---|---|
 | Documents | Specification, interface, review table (DR-1 to DR-27), protocol models and hand-off written; they describe the link credits, the 16 KB reply room, the 1,024-word receive buffer, the transmit queue check, the MEM_READ closing word, the USB input delay, the bound floorplan regions and the crossing table as built |
-| Protocol models | Translation, pipeline and link models pass `make model` in 108, 72 and 95 s (1,216,704, 214,312 and 3,711,477 states), and `make model-planted` catches three relaxed link rules (run 30) |
+| Protocol models | Translation, pipeline and link models pass `make model` in 111, 69 and 99 s (1,216,704, 214,312 and 3,711,477 states), and `make model-planted` catches three relaxed link rules (run 32) |
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks, stride-scheduled arbiters, trace capture with eleven record sources |
 | Shell | SDRAM channels, host bridge with its self-timed usb reset and MEM_READ closing status, request engines, both RGMII links (MAC, framing with receive credits, 16 KB reply room, 1,024-word receive buffer, transmit queue check, replay, sessions, link drop), clocks and pins built |
-| Top-level testbench | CI suite: 57 of 61 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses, 39 planted bench errors are caught, and 7 of 7 pass in Icarus (run 30). `make tb-full` (run 30): 56 of 61 pass; token_share_bytes, link_burst_mix, link_drop_steady, link_drop_midtraffic and link_random_mix are listed misses; token_share_all_ports passes |
-| Stated rates | full_load_rates at full length (run 30): SDRAM data cycles 88.4% and 88.4% at the pins (bar 70%), 707.0 MB/s for both channels (bar 560), each link 110.0 and 109.9 MB/s each way (bar 100), the six engines 250.4 MB/s (bar 143), walker 2.64% of the pin bytes (budget 3%), every port within its share in the 95 windows the share rule applies to (the links never have demand through a whole window); sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix misses 100 MB/s, and READ bursts of twelve reach 100.0 MB/s with link 0 just below (known issues 7 and 20) |
-| Model counterexample cases | 26 of 26 pass `make tb-models`, 12 of them link cases through the RGMII peer, and `make tb-models-planted` catches 23 of 23 (run 30) |
+| Top-level testbench | CI suite: 57 of 61 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses, 39 planted bench errors are caught, and 7 of 7 pass in Icarus (run 32). `make tb-full` (run 32): 56 of 61 pass; token_share_bytes, link_burst_mix, link_drop_steady, link_drop_midtraffic and link_random_mix are listed misses; token_share_all_ports passes |
+| Stated rates | full_load_rates at full length (run 32): SDRAM data cycles 88.4% and 88.4% at the pins (bar 70%), 707.0 MB/s for both channels (bar 560), each link 110.0 and 109.9 MB/s each way (bar 100), the six engines 250.4 MB/s (bar 143), walker 2.64% of the pin bytes (budget 3%), every port within its share in the 95 windows the share rule applies to (the links never have demand through a whole window); sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix misses 100 MB/s, and READ bursts of twelve reach 100.0 MB/s with link 0 just below (known issues 7 and 20) |
+| Model counterexample cases | 26 of 26 pass `make tb-models`, 12 of them link cases through the RGMII peer, and `make tb-models-planted` catches 23 of 23 (run 32) |
 | Link unit benches | The framing bench and the wrap bench (133,255 operations across the 16-bit wrap twice, a peer without its ACK duty for 290 us) pass in `make unit-framing`, with 4 planted errors, 5 planted faults and 2 wrap plants caught (run 30's CI). The session bench drops the link for one core cycle, by RGMII_CTRL bit 2 or the MAC's link detect, while a 1 KB reply passes to the MAC; the reply leaves whole with the session and reports of its start, and each new session sends exactly one ACK, with received number 0 and credit 1,024, 1.12 us after SYNC_ACK. Its two plants (reports cleared at the drop, an opening ACK owed twice) are caught (`make unit-framing` at commit 7a35ad7 with the bench added) |
-| Line coverage | The CI suite reaches 98.4% of the 4,127 RTL lines that carry a Verilator line-coverage point (bar 90%, run 30) |
-| Netlist smoke test | 6 of 6 steps pass on the synthesized netlist, and its planted LUT fault is caught (run 30) |
-| Four-state reset check | No output pin unknown through the board reset and 20 domain resets applied one at a time, 49 pins; both planted faults caught (run 30) |
-| Assertions | The area arguments of known issue 15 are asserted in every top-level test, and each assertion fails on a planted violation (run 30's CI) |
-| Synthesis and pack | 67,917 LUT4 equivalents, 41,329 FF, 128 EBR; 73,780 of 83,640 TRELLIS_COMB (88%) after packing (run 30) |
-| Unit timing | `make ooc` (run 30): every unit meets a third above its clock; RGMII framing 100.7 MHz against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 184.1 against 166.7 |
-| Place and route | Not met (known issue 2). In run 30 all four seeds were placed with no stall; seeds 2, 3 and 4 met every clock with no hold violation (core 66.6, 64.4 and 65.7 MHz, eth_tx 182.0, 175.8 and 174.2, SDRAM 131.3, 128.3 and 124.5, USB 115.4, 117.2 and 132.0), seed 4 after 7,775 s of routing. The committed seed 1 did not finish routing: its arcs left stayed at about 48,000 from 5,700 to 6,000 s of routing and were about 29,000 at 8,300 s |
-| Floorplan | Every region in `flow/floorplan.py` (each RGMII MAC, each SDRAM channel and the usb side of the host bridge) is bound before placement. `make floorplan-check`'s script on the routed seeds of run 30: every region cell inside its region on seeds 2 and 3, and on seed 4 all but 3 of sdram0's 946, up to 12 tiles outside, within the check's 1% bar |
-| Routed crossings and I/O | By hand with the release flow's scripts on the routed seeds of run 30 (2, 3 and 4): 473 crossing paths each, 0 failures, worst 2.99 to 3.46 ns against 8 ns; every I/O budget met, the smallest margins 0.20 ns (RGMII transmit) and 0.30 ns (SDRAM read capture hold), both resting on assumed part and board figures (known issue 9). The release driver did not run them, because place and route failed its bar |
-| Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Every seed of runs 28 and 30 that routed had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
-| Planted faults | Five active rows caught, one listed as equivalent (run 30's CI) |
-| Release | Not made. `make release` at commit 9e260b5 (run 30) passed every step but place and route, whose committed seed did not finish routing, so the bitstream was not packed. Earlier attempts: runs 26, 28 and 29 |
+| Line coverage | The CI suite reaches 98.4% of the 4,127 RTL lines that carry a Verilator line-coverage point (bar 90%, run 32) |
+| Netlist smoke test | 6 of 6 steps pass on the synthesized netlist, and its planted LUT fault is caught (run 32) |
+| Four-state reset check | No output pin unknown through the board reset and 20 domain resets applied one at a time, 49 pins; both planted faults caught (run 32) |
+| Assertions | The area arguments of known issue 15 are asserted in every top-level test, and each assertion fails on a planted violation (run 32's CI) |
+| Synthesis and pack | 67,917 LUT4 equivalents, 41,329 FF, 128 EBR; 73,780 of 83,640 TRELLIS_COMB (88%) after packing (run 32) |
+| Unit timing | `make ooc` (run 32): every unit meets a third above its clock; RGMII framing 100.7 MHz against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 184.1 against 166.7 |
+| Place and route | Met at commit 7a35ad7 (run 32): the committed seed 1 and seed 3 met every clock with no hold violation (core 66.2 and 67.8 MHz, eth_tx 175.5 and 165.9, SDRAM 124.2 and 125.1, USB 122.5 and 129.1) after 5,183 and 2,984 s of routing. Seed 2 stayed in the static placer's legaliser and seed 4 in routing congestion (1,443 arcs left after 9,941 s of routing) until the three-hour limit, so two of the four seeds have no routed design (known issue 2) |
+| Floorplan | Every region in `flow/floorplan.py` (each RGMII MAC, each SDRAM channel and the usb side of the host bridge) is bound before placement. `make floorplan-check` in run 32: every region cell inside its region on seed 1, and on seed 3 all but 2 of sdram0's 946, 11 tiles outside, within the check's 1% bar |
+| Routed crossings and I/O | `make crossings` and `make io-budget` in run 32, on the routed seeds 1 and 3: 473 crossing paths each, 0 failures, worst 3.41 and 3.38 ns against 8 ns; every I/O budget met, the smallest margins 0.20 ns (RGMII transmit) and 0.30 ns (SDRAM read capture hold), both resting on assumed part and board figures (known issue 9), with the USB input delay set on every input. The specification's crossing table and I/O figures are those of seed 1 |
+| Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Every seed of runs 28, 30, 31 and 32 that routed had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
+| Planted faults | Five active rows caught, one listed as equivalent (run 32's CI) |
+| Release | Made: release 1.0 is commit 7a35ad7. `make release` from a clean clone (run 32) passed every step, and the bitstream was packed from the committed seed. Earlier attempts: runs 26, 28, 29, 30 and 31 |
 
-The utilization per unit, from `make synth` at commit 9e260b5 (run 30), is
+The utilization per unit, from `make synth` at commit 7a35ad7 (run 32), is
 given in the following table. The area passes of runs 16, 17 and 18 brought
 the total down from 73,184 LUT4 equivalents at commit 4bdbd6e.
 
@@ -135,12 +134,29 @@ LUT4 equivalents count LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
 
 ## Release
 
-Release 1.0 is not made. Its run, `make release` from a clean clone, passed
-every step at commit 9e260b5 (run 30) except place and route, where the
-committed seed 1 did not finish routing (known issue 2), so the routed
-checks were run by hand on the other seeds and no bitstream was packed. The
-next release run carries the committed floorplan, whose bound regions leave
-half of each tile's LUT sites free.
+Release 1.0 is commit 7a35ad7. Its run, `make release` from a clean clone
+(run 32, `runs/32-release-7a35ad7.md`), passed every step at full size: CI,
+`make tb-full` with its listed misses, line coverage, the netlist smoke
+test, the four-state run with each domain reset, the models and their
+plants, `make ooc`, four-seed place and route, the floorplan, crossing and
+I/O checks on the routed seeds, and the bitstream, packed from the committed
+seed 1. The bars of the release are given in the following table.
+
+| Bar | At 7a35ad7 | Run |
+|---|---|---|
+| Committed seed and one other meet every clock with hold | Met, seeds 1 and 3; seeds 2 and 4 not routed in three hours | 32 |
+| SDRAM at the pins, 560 MB/s (70%) | Met, 707.0 MB/s (88.4% each channel) | 32 |
+| Each link 100 MB/s each way | Met under full load (110.0 and 109.9) and split traffic (109.3 to 109.7); missed by bursts of twelve (100.0, just below) and a random mix (known issues 7 and 20) | 32 |
+| Engines together 143 MB/s | Met, 250.4 MB/s | 32 |
+| Every port within its token share | Met on admitted chunks in the 95 windows of full_load_rates that the share rule applies to, and in token_share_all_ports, which fails run alone (known issue 5); the byte measures of token_share_bytes miss (known issue 4) | 32 |
+| Worst SDRAM patterns against the efficiency table | Met, 75.48% against 75%, 77.33% against 77% | 32 |
+| Routed I/O budgets | Met on seeds 1 and 3, on assumed part and board figures (known issue 9) | 32 |
+| Every crossing within its bound | Met, 473 paths on each routed seed | 32 |
+| Line coverage 90% | Met, 98.4% | 32 |
+
+The bitstream is not committed; `make release` rebuilds it from committed
+files. The known issues below are those open at the release commit; the
+commits after it change no RTL.
 
 ## Known issues
 
@@ -161,23 +177,23 @@ Each item below is open, with its reason.
    files (1,324 and 4 EBRs against 900 and 2), the trace unit (2,529 against
    2,500, `runs/18-config-trace-area.md`), the engines and the RGMII ports
    (28 EBRs against 16, with the larger link buffers) are also above their
-   estimates. Neither is padded or cut to match. At this fill some seeds
-   route in 2,600 to 4,100 s and others stall in congestion (known issue 2).
-2. The release timing bar (the committed seed and one other meet every clock
-   with hold, all four reported) is not met. In run 30 (commit 9e260b5)
-   every region was bound before placement and all four seeds were placed
-   with no stall. Seeds 2, 3 and 4 met every clock with no hold violation
-   (core 66.6, 64.4 and 65.7 MHz, eth_tx 182.0, 175.8 and 174.2, SDRAM
-   131.3, 128.3 and 124.5, USB 115.4, 117.2 and 132.0), seed 4 after 7,775 s
-   of routing. The committed seed 1 did not finish routing: its arcs left
-   stayed at about 48,000 from 5,700 to 6,000 s and were about 29,000 at
-   8,300 s, with each batch of router iterations taking 20 to 134 s, so
-   router1 was held by congestion and not by a timing path. Seed 1 of run
-   28, with no bound region, also had 21,529 arcs left after 5,890 s. The
-   committed floorplan now binds four of each tile's eight LUT sites in
-   place of six, to leave routing room beside the pins, and has not been
-   placed or routed; router2 at this fill (it diverged at 94% in run 19) has
-   not been tried. The committed seed is 1.
+   estimates. Neither is padded or cut to match. At this fill seeds route
+   in 2,690 to 7,775 s or not in three hours (known issue 2).
+2. The release timing bar (the committed seed and one other meet every
+   clock with hold, all four reported) is met at commit 7a35ad7 with two of
+   the four seeds. With four of each tile's eight LUT sites bound, the
+   committed seed 1 routed in 5,183 s (run 32) where, with six, it had not
+   finished in three hours (run 30). Seed 2 stays in the static placer's
+   strict legaliser and seed 4 in routing congestion (1,443 arcs left after 9,941 s of routing in run 32, about 14,000 in run 31) until the
+   three-hour limit, in runs 31 and 32 alike, so two of four seeds give no
+   routed design at 88% fill. Router2 on seed 1's placement diverged after
+   its eighth iteration (27,828 overused wires, 47,986 at the seventeenth),
+   with 44% of the overuse in rows 40 to 55 across the device. A floorplan
+   that binds slices D and C of each tile first, keeping slices A and B
+   (the LUT RAM slices) free, placed seed 2 in 625 s; it has not been
+   routed and is not committed, since it changes every seed's placement
+   (`runs/31-release-attempt-949a64f.md`). The area of known issue 1 is the
+   fix of the fill itself. The committed seed is 1.
 3. Hold is read from nextpnr's own check, whose model gives every flop on a
    global clock zero skew, takes the slow pip delays as the minimum and does
    not relate the PLL outputs, so there is no fast-corner hold figure and
@@ -251,9 +267,8 @@ Each item below is open, with its reason.
    reads its setting from the routed design. The SDRAM read capture hold
    margin stays 0.3 ns on assumed tOH and clock-to-pad figures, and the
    RGMII transmit margin of 0.2 ns is the size of its assumed terms. In
-   run 30 both were met on the routed seeds (2, 3 and 4), with the USB
-   input delay set on every input; they have not run on the committed seed
-   of the current RTL, which did not finish routing.
+   run 32 both were met on the committed seed 1 and on seed 3, with the USB
+   input delay set on every input.
 10. Pages of one context whose VPN[35:9] differ in four or more of the
     folded bits can still share a micro-TLB tag and displace each other
     (more L2 lookups, never a wrong translation).
@@ -315,8 +330,9 @@ Each item below is open, with its reason.
     logic in run 30) have no region and are placed where the solver puts
     them. The floorplan check covers only the cells that the script puts in
     a region. On seed 4 of run 30, 3 of sdram0's 946 region cells were placed
-    up to 12 tiles outside it although each was bound and constrained, which
-    the check's 1% bar allows; why the placer moved them is not found.
+    up to 12 tiles outside it, and on seed 3 of run 32, 2 were placed 11
+    tiles outside, although each was bound and constrained, which the
+    check's 1% bar allows; why the placer moved them is not found.
 20. link_burst_mix fails and is a listed miss. Bursts of eight 1 KB READs
     then eight WRITEs at 100 MB/s each way carry 100.6 to 101.2 MB/s per
     link and direction at full length, and bursts of twelve 100.0 MB/s, with

@@ -34,7 +34,7 @@ and 1 and 0 of link 1's outside their regions, up to six tiles over the edge,
 and every SDRAM and usb cell inside.
 
 The placement picture of this run was replaced by that of the latest routed
-run, `30-placement-seed2-units.png`.
+run, `32-placement-seed1-units.png`.
 
 ## Cause and fix
 
