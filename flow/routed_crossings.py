@@ -12,6 +12,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 sys.setrecursionlimit(20000)
 
+from crossing_table import TableError, table_rows
 from routed_netlist import (CARRY_IN_TO_CO, CARRY_IN_TO_F, CARRY_INPUT_TO_CO,
                             CARRY_INPUT_TO_F, CONSTANT_NETS, FF_CLOCK_TO_Q,
                             FF_SETUP, IOLOGIC_CLOCK_TO_Q, IOLOGIC_SETUP,
@@ -30,29 +31,10 @@ def read_table(path):
     content, capture instances, bound in ns and the routed figure."""
     with open(path) as handle:
         lines = handle.read().splitlines()
-    starts = [i for i, line in enumerate(lines[:-1])
-              if line.strip() == "Crossings" and set(lines[i + 1].strip()) == {"-"}]
-    if not starts:
-        raise RoutedError("no Crossings section in %s" % path)
-    rows = []
-    table = False
-    for line in lines[starts[0] + 2:]:
-        if line.startswith(".. list-table::"):
-            table = True
-            continue
-        if table and line and not line.startswith(" "):
-            break
-        if not table:
-            continue
-        cell = re.match(r"^   (\*| ) - (.*)$", line)
-        if cell:
-            if cell.group(1) == "*":
-                rows.append([])
-            rows[-1].append(cell.group(2).strip())
-        elif line.startswith("       ") and rows:
-            rows[-1][-1] += " " + line.strip()
-    if len(rows) < 2:
-        raise RoutedError("no crossing rows in %s" % path)
+    try:
+        rows = [[text for index, text in row] for row in table_rows(lines, path)]
+    except TableError as error:
+        raise RoutedError(str(error))
     header = [name.lower() for name in rows[0]]
     wanted = ["from", "to", "content", "capture flops", "bound ns"]
     if header[:5] != wanted:

@@ -11,10 +11,14 @@ report does not give, or a report row that the table does not hold, is an
 error and nothing is written.
 """
 
+import os
 import re
 import sys
 
-ROW_START = "   * - "
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+
+from crossing_table import TableError, table_rows
+
 CELL = "     - "
 
 
@@ -45,51 +49,30 @@ def main():
     spec_path, report_path = sys.argv[1], sys.argv[2]
     figures = report_rows(report_path)
     lines = open(spec_path).read().split("\n")
-
-    # The list-table that follows the Crossings heading
-    start = next((i for i in range(1, len(lines))
-                  if lines[i] == "Crossings" and set(lines[i + 1]) == {"-"}), None)
-    if start is None:
-        raise SystemExit("crossing_routed_column: no Crossings section in %s" % spec_path)
-    table = next(i for i in range(start, len(lines)) if lines[i].startswith(".. list-table::"))
+    try:
+        rows = table_rows(lines, spec_path)
+    except TableError as error:
+        raise SystemExit("crossing_routed_column: %s" % error)
 
     used = set()
-    index = table
-    rows = 0
-    while index < len(lines):
-        if lines[index].startswith(ROW_START):
-            cells = [index]
-            probe = index + 1
-            while probe < len(lines) and lines[probe].startswith(CELL):
-                cells.append(probe)
-                probe += 1
-            if len(cells) != 6:
-                raise SystemExit("crossing_routed_column: row at line %d has %d cells" % (index + 1, len(cells)))
-            key = (lines[cells[0]][len(ROW_START):], lines[cells[1]][len(CELL):],
-                   lines[cells[2]][len(CELL):])
-            if key == ("From", "To", "Content"):
-                index = probe
-                continue
-            if key not in figures:
-                raise SystemExit("crossing_routed_column: the report has no row %s" % " | ".join(key))
-            used.add(key)
-            worst = figures[key]
-            if worst != "-":
-                if not re.fullmatch(r"\d+\.\d\d", worst):
-                    raise SystemExit("crossing_routed_column: unparsed figure %s" % worst)
-                lines[cells[5]] = CELL + worst
-            rows += 1
-            index = probe
-        elif lines[index].strip() == "" or lines[index].startswith("   :") or index == table:
-            index += 1
-        else:
-            break
+    for row in rows[1:]:
+        if len(row) != 6:
+            raise SystemExit("crossing_routed_column: row at line %d has %d cells" % (row[0][0] + 1, len(row)))
+        key = (row[0][1], row[1][1], row[2][1])
+        if key not in figures:
+            raise SystemExit("crossing_routed_column: the report has no row %s" % " | ".join(key))
+        used.add(key)
+        worst = figures[key]
+        if worst != "-":
+            if not re.fullmatch(r"\d+\.\d\d", worst):
+                raise SystemExit("crossing_routed_column: unparsed figure %s" % worst)
+            lines[row[5][0]] = CELL + worst
 
     extra = set(figures) - used
     if extra:
         raise SystemExit("crossing_routed_column: the table has no row %s" % " | ".join(sorted(extra)[0]))
     open(spec_path, "w").write("\n".join(lines))
-    print("crossing_routed_column: %d rows written from %s" % (rows, report_path))
+    print("crossing_routed_column: %d rows written from %s" % (len(rows) - 1, report_path))
 
 
 if __name__ == "__main__":
