@@ -87,8 +87,10 @@ Each row names the commit and run its figures come from. Release 1.0 is
 commit 7a35ad7, whose release run is run 32 (section Release). The commits
 after it change no RTL. They add the framing session bench, the script that
 writes the crossing table's routed column, the routed figures of run 32 in
-the documents, run records and README text. A clean-clone CI run passed
-all 20 steps in 8.9 minutes at commit f9a656e; only a README commit follows
+the documents, one parser of the crossing table shared by the crossing
+check and that script (run 32's seed 1 gives a byte-identical crossing
+report with it), run records and README text. A clean-clone CI run passed
+all 20 steps in 9.0 minutes at commit 4be93b3; only a README commit follows
 it.
 
 | Item | State |
