@@ -149,7 +149,8 @@ The findings are given in the following table.
        page and the port carries 56 MB/s.
      - high
      - At most eight chunks per channel pass the arbiter, so a walker read
-       waits at most 1.83 us (section 9.1).
+       waits at most for them and five other walker reads, 3.0 us with six
+       walks (section 9.1).
      - crossbar unit bench (walker latency with 8 credits), test
        link_page_cross_stream (a link read stream that walks every fourth
        operation keeps 100 MB/s)

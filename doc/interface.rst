@@ -323,7 +323,7 @@ The subsystem registers are given in the following table.
 Address       Name           Access  Reset        Fields
 ============  =============  ======  ===========  ==============================================================
 0x0000        ID             RO      0xBA4B0100   identification
-0x0004        CONFIG         RO      0x001B0907   [3:0] ports minus 1 (7), [8:4] contexts (16), [12:9] walks (4), [20:16] DRAM address bits (27)
+0x0004        CONFIG         RO      0x001B0D07   [3:0] ports minus 1 (7), [8:4] contexts (16), [12:9] walks (6), [20:16] DRAM address bits (27)
 0x0010        INV_CMD        WO                   [1:0] kind (0 all, 1 context, 2 page, 3 reserved, runs as all), [7:4] context. A write starts the command, a write while busy is dropped and sets overrun.
 0x0014        INV_VA_LO      RW                   [31:12] VA[31:12] of the page
 0x0018        INV_VA_HI      RW                   [15:0] VA[47:32] of the page
@@ -1346,7 +1346,8 @@ address or resource, or states that their order is free.
        dropped.
    * - Walker read against tenant chunks at an arbiter
      - The walker read is admitted first. It waits only for the chunks
-       already admitted, at most eight.
+       already admitted, at most eight, and for the walker reads queued
+       ahead of it on its channel, at most five.
    * - Channel reset against admitted, queued, walk and host chunks
      - Admitted chunks end with an error. Queued chunks wait for the channel.
        A tenant burst with an ended chunk issues no further chunk. A walk

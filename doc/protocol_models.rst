@@ -104,6 +104,18 @@ Host descriptor writes                    1
 Invalidations (page or all)               2
 ========================================= =======
 
+The model checks two concurrent walks, as many as it has MSHRs, so no MSHR
+ever waits for a walk slot. The design runs six walks over 16 MSHRs, and its
+slot limit only delays the start of a queued walk. The checker already lets a
+queued MSHR wait through any interleaving, so a smaller walk count removes
+behaviours and adds none, and a larger one adds nothing while every MSHR has
+a walk. Walks meet only through their MSHRs, the walk result register and
+the L2. Two MSHRs are enough for the collisions on one page, because a page
+holds at most one unmarked MSHR, marked MSHRs exist only while an
+invalidation runs, and a second invalidation cannot start before the first
+completes. The model therefore holds for six walks, and it was not
+extended.
+
 A first version with two host writes, two walk result slots and micro-TLB
 eviction explored 11 million states without an error and did not finish in
 300 s. It was cut to the size above. A second run at that size, with an
@@ -311,6 +323,14 @@ L2 pipeline                                  read stage, compare stage
 Walk result register                         1
 Invalidations                                any number, one at a time
 ============================================ =========================
+
+The model checks two concurrent walks, one for each request slot. The L2
+sees the walker only through its single result register, which the design
+fills from one finished walk at a time whatever the walk count, and a walk in
+the model completes after any number of cycles. Six walks that finish
+together only make results wait longer for the write port, which the model
+already allows, so the pipeline does not depend on the walk count and the
+model was not extended.
 
 3.3 Properties
 --------------

@@ -790,10 +790,11 @@ each port, so 8 are reserved and 8 shared. A miss that can neither merge nor
 allocate is answered RETRY at once from a queue of refusals, and the port
 looks up again.
 
-The walker runs four walks at once and dispatches MSHRs to free walk slots
-round robin by the port that allocated them. The walk count is the parameter
-WALKS, to be raised to six after the first release. A walk first checks the
-virtual window. The walk cache holds 16 entries, each a level 1, 2 or 3 table
+The walker runs up to six walks at once, one in each walk slot, and
+dispatches MSHRs to free walk slots round robin by the port that allocated
+them. The walk count is the subsystem parameter WALKS, which is 6 and which
+neither top-level wrapper overrides, and CONFIG reports it. A walk first
+checks the virtual window. The walk cache holds 16 entries, each a level 1, 2 or 3 table
 address or a level 2 block descriptor, tagged with the context and the
 virtual page bits that index the levels above it. A walk resumes from its
 deepest walk cache hit, and a block hit needs no descriptor read. A new entry
@@ -802,6 +803,46 @@ takes the lowest free entry, else the next in turn. The walker reads one
 arbiters ahead of every tenant chunk. A completed walk fills the L2 and is
 sent on the result bus to every port waiting on its MSHR. A finished walk that
 waits for the L2 to take its result accepts no merge.
+
+Walk slot rules
+---------------
+
+The rules that a walk follows through its slot are listed in the following
+table.
+
+=================================  ==========================================================
+Event                              Behaviour
+=================================  ==========================================================
+All six slots busy                 Further MSHRs wait. A miss on the page of a waiting MSHR
+                                   merges into it, and the MSHR starts when a slot frees and
+                                   its port has the turn.
+Dispatch                           At most one walk starts every second cycle. The turn
+                                   passes to the next port after every start and after every
+                                   cycle in which the port in turn has no waiting MSHR.
+Descriptor read                    A slot has at most one read outstanding, so at most six
+                                   are outstanding. The read's 4-bit tag is the slot number.
+                                   Each channel queues up to eight walker reads, so the
+                                   walker is never held by a full queue.
+Walk finished                      The slot holds the result until it moves to the walker's
+                                   result register, which the L2 empties at most once a
+                                   cycle, and then frees. Slot results alternate with
+                                   queued refusals when both wait.
+inv_start                          Every MSHR, and with it every running walk, is marked. A
+                                   walk ends at its next pass through the walker pipeline.
+                                   A descriptor read that it has already requested is still
+                                   made, and the walk then ends without a further read. It
+                                   fills neither the L2 nor the walk cache and answers its
+                                   waiters RETRY. INV_STATUS.busy stays high until every
+                                   marked MSHR is free.
+Channel reset                      A walker read admitted to the channel and not done ends
+                                   the walk with a CHANNEL fault for its waiters. A walker
+                                   read still in the channel's walker queue waits for the
+                                   channel and is then made.
+Port reset or decouple             The port's waiters end at once. Walks and MSHRs that the
+                                   port allocated run on and answer any other waiters, and
+                                   the MSHRs count against the port's cap until they free.
+Core reset                         Every slot, MSHR and queued refusal is cleared.
+=================================  ==========================================================
 
 Crossbar, arbiters and token rates
 ==================================
@@ -1013,10 +1054,18 @@ Post-arbiter credits
 --------------------
 
 Each channel admits at most eight chunks that are not yet done. A walker read
-has priority at the arbiter but waits behind the admitted chunks, so it waits
-at most 8 x 64 B / 280 MB/s = 1.83 us, plus its own access. A four-level walk
-without walk cache hits therefore takes about 8 us and a walk with upper
-levels cached about 2 us.
+has priority at the arbiter but waits behind the admitted chunks and behind
+the other walker reads. With six walks, all of whose reads can fall on one
+channel, a read waits for five other walker reads and eight admitted chunks,
+13 x 0.229 us = 2.98 us, plus its own access, 3.2 us a level. A four-level
+walk without walk cache hits therefore takes about 12.8 us and a walk with
+upper levels cached about 3.2 us.
+
+Walker reads hold at most six of a channel's eight credits, because each
+walk has at most one read outstanding, so tenant chunks keep at least two. A
+tenant chunk at the head of its queue waits for at most six walker reads,
+which are admitted first, and the eight admitted chunks, 14 x 0.229 us =
+3.2 us, before a credit frees for it.
 
 Eight credits also keep a channel busy. The loop from admission through the
 command FIFO, row activation, 16 data cycles and the done report back through
@@ -1037,25 +1086,26 @@ Each port has a 4 KB read reorder buffer (512 beats, 64 chunk slots) and a
 Need                                                Figure
 ==================================================  ===================================================
 RGMII read stream                                   100 MB/s per port
-Latency of a read across a page, cold walk          8.3 us walk + 1.8 us data = about 10 us
-Buffer needed for that latency at 100 MB/s          1.0 KB
+Latency of a read across a page, cold walk          12.8 us walk + 1.8 us data = about 15 us
+Buffer needed for that latency at 100 MB/s          1.5 KB
 Time one 4 KB page lasts at 100 MB/s                41 us
 Largest burst                                       256 beats, 2 KB
 ==================================================  ===================================================
 
 A stream can keep one whole page in flight, so the walk for the next page
-overlaps the data of the current page with a margin of four. Space is reserved
-in whole chunk slots, so the buffer holds two largest bursts when they are
+overlaps the data of the current page. The buffer covers the latency of a
+read across a page with a margin of 4 KB / 1.5 KB, about 2.7. Space is
+reserved in whole chunk slots, so the buffer holds two largest bursts when they are
 line aligned and one otherwise. The write buffer holds W data from AW
-acceptance until every chunk is done. At 100 MB/s with about 12 us from AW to
-the last done under a miss, a write stream needs about 1.2 KB, so 4 KB gives a
-margin of three. Each buffer takes two EBRs, which is the port budget of four
-EBRs. The request engines need far less, but every port is the same module.
+acceptance until every chunk is done. At 100 MB/s with about 17 us from AW to
+the last done under a cold miss, a write stream needs about 1.7 KB, so 4 KB
+gives a margin of about 2.4. Each buffer takes two EBRs, which is the port
+budget of four EBRs. The request engines need far less, but every port is the same module.
 
 Each port has eight burst slots. An RGMII stream with 1 KB operations
-(section 8) needs about 1 KB in flight to cover a cold walk at 100 MB/s, which
-is one or two bursts. A request engine at 23.9 MB/s with 64-byte bursts needs
-about 240 bytes over the same 10 us, which is four bursts. Eight slots cover
+(section 8) needs about 1.5 KB in flight to cover a cold walk at 100 MB/s,
+which is two bursts. A request engine at 23.9 MB/s with 64-byte bursts needs
+about 360 bytes over the same 15 us, which is six bursts. Eight slots cover
 both.
 
 MSHRs
@@ -1065,18 +1115,25 @@ There are 16 MSHRs, one reserved for each port and eight shared, with a cap of
 four per port. The cap equals the port's limit of four outstanding L2 lookups.
 A port that holds no MSHR can always allocate one, because the other ports
 hold at most 7 reserved and 8 shared MSHRs, so one tenant's misses never stall
-another's. With four walks running, the other twelve MSHRs hold misses that
-wait for a walk slot or merge into a running walk.
+another's. The walk count does not change this. With six walks running, the
+other ten MSHRs hold misses that wait for a walk slot or merge into a running
+walk or a waiting MSHR.
 
 Walk slots
 ----------
 
 Tenant traffic of 543 MB/s crosses a 4 KB page about every 7.5 us on average.
-A walk takes 2 us with upper levels cached and about 8 us cold, so on average
-0.3 to 1.1 walks run at once. Four slots cover bursts of page crossings on
-four ports at once. When all eight ports cross a page together, the second four
-walks wait 2 to 8 us, which the 41 us of a page at 100 MB/s absorbs. The slot
-count is a parameter so that it can be raised to six.
+A walk takes up to 3.2 us with upper levels cached and up to 12.8 us cold, so
+on average 0.4 to 1.7 walks run at once. Six slots cover page crossings on six
+ports at once. When all eight ports cross a page together, the last two walks
+wait one walk time, 3.2 to 12.8 us, before they start, which the 41 us of a
+page at 100 MB/s absorbs.
+
+Walk results enter the L2 one per cycle, behind a replay and the invalidation
+scan, and the walker alternates its results with queued refusals when both
+wait. The last of six walks that finish together therefore waits for five
+results and five refusals, about ten cycles (0.2 us), plus one cycle for each
+replay that goes ahead. While the scan runs no result enters (section 10).
 
 Fault queue
 -----------

@@ -6,6 +6,8 @@
 -- Sizes
 -- ============================================================================
 
+-- One walk per request slot, two at once. The walker shows the L2 one result
+-- at a time whatever its walk count, and a walk may take any number of cycles.
 const
   TAGS    : 2;
   SLOTS   : 2;

@@ -6,6 +6,9 @@
 -- Sizes
 -- ============================================================================
 
+-- WALKS equals MSHRS, so no MSHR is ever held back for a slot. A smaller
+-- count only delays walk starts, which the free rule order already covers,
+-- so the design's six walks behave as a subset of these runs.
 const
   PORTS         : 2;
   PAGES         : 2;

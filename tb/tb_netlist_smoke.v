@@ -517,7 +517,7 @@ module tb_netlist_smoke;
         begin
             step_begin("id_registers", 50000);
             reg_expect(R_ID,          32'hFFFF_FFFF, 32'hBA4B_0100);
-            reg_expect(R_CONFIG,      32'hFFFF_FFFF, 32'h001B_0907);
+            reg_expect(R_CONFIG,      32'hFFFF_FFFF, 32'h001B_0D07);
             reg_expect(R_SHELL_ID,    32'hFFFF_FFFF, 32'h5E11_0100);
             reg_expect(R_CHAN_STATUS, 32'h0000_0003, 32'h0000_0003);
             reg_expect(R_FQ_STATUS,   32'hFFFF_003F, 32'h0000_0000);

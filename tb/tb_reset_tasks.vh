@@ -549,7 +549,7 @@
         begin
             snap_count = 0;
             snap_add(R_ID,                    32'hFFFF_FFFF, 32'hBA4B_0100);
-            snap_add(R_CONFIG,                32'hFFFF_FFFF, 32'h001B_0907);
+            snap_add(R_CONFIG,                32'hFFFF_FFFF, 32'h001B_0D07);
             snap_add(R_SHELL_ID,              32'hFFFF_FFFF, 32'h5E11_0100);
             snap_add(R_INV_VA_LO,             32'hFFFF_FFFF, 32'd0);
             snap_add(R_INV_VA_HI,             32'hFFFF_FFFF, 32'd0);

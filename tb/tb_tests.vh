@@ -88,7 +88,7 @@
         reg [31:0] header;
         begin
             reg_expect(R_ID, 32'hFFFF_FFFF, 32'hBA4B_0100);
-            reg_expect(R_CONFIG, 32'h001F_1FFF, {11'd0, 5'd27, 3'd0, 4'd4, 5'd16, 4'd7});
+            reg_expect(R_CONFIG, 32'h001F_1FFF, {11'd0, 5'd27, 3'd0, 4'd6, 5'd16, 4'd7});
             reg_expect(R_SHELL_ID, 32'hFFFF_FFFF, 32'h5E11_0100);
             reg_expect(R_CHAN_CTRL, 32'h3, 32'h0);
             reg_expect(R_CHAN_STATUS, 32'h3, 32'h3);
@@ -1424,14 +1424,15 @@
     // shares its 512 cycles. The last set is written in the sixth cycle after
     // it enters, and at most one replay per pipeline stage, five, goes ahead
     // of the scan. Walk results cannot enter during the scan, so the marked
-    // walks end after it. The 16 MSHRs leave through the four walk slots in
-    // four waves, taken as 8 cycles a wave because the specification gives
-    // no cycle count for a walk step, 32 cycles. The configuration group
-    // samples the done levels on its next two edges, 4 cycles. The fence is
-    // shorter than the scan. The four engines hold at most 28 chunks in the
-    // crossbar, which drain in 6.4 us at 0.229 us a chunk even on one
-    // channel.
-    localparam INV_BOUND_CYCLES = 512 + 6 + 5 + 32 + 4;
+    // walks end after it. The 16 MSHRs leave through the walk slots that
+    // CONFIG reports in waves, three with six slots, taken as 8 cycles a wave
+    // because the specification gives no cycle count for a walk step. The
+    // configuration group samples the done levels on its next two edges, 4
+    // cycles. The fence is shorter than the scan. The four engines hold at
+    // most 28 chunks in the crossbar, which drain in 6.4 us at 0.229 us a
+    // chunk even on one channel.
+    localparam INV_FIXED_CYCLES = 512 + 6 + 5 + 4;
+    integer    inv_bound_cycles;
 
     reg         inv_watch;
     reg         inv_open;
@@ -1575,6 +1576,9 @@
         reg [63:0] host_ns;
         begin
             rounds = long_run ? 18 : 6;
+            host_reg_read(R_CONFIG, value);
+            if (value[12:9] == 4'd0) error("CONFIG reports no walk slots");
+            inv_bound_cycles = INV_FIXED_CYCLES + 8 * ((16 + value[12:9] - 1) / (value[12:9] == 4'd0 ? 1 : value[12:9]));
             for (k = 0; k < 3; k = k + 1) begin
                 busy_max[k] = 0;
                 host_max[k] = 0;
@@ -1692,7 +1696,7 @@
                 end else begin
                     busy_cycles = (inv_done_time[first] - inv_start_time[first]) / 20;
                     $sformat(message, "round %0d kind %0d: busy %0d cycles (%0d ns), bound %0d, INV_STATUS idle %0d ns after the write was acknowledged, %0d lookups while busy, beats while busy %0d %0d %0d %0d",
-                             round, kind, busy_cycles, busy_cycles * 20, INV_BOUND_CYCLES, host_ns,
+                             round, kind, busy_cycles, busy_cycles * 20, inv_bound_cycles, host_ns,
                              inv_busy_lookups[first],
                              inv_done_beats[8*first+2] - inv_start_beats[8*first+2],
                              inv_done_beats[8*first+3] - inv_start_beats[8*first+3],
@@ -1706,9 +1710,9 @@
                     note(message);
                     if (busy_cycles > busy_max[kind]) busy_max[kind] = busy_cycles;
                     if (host_ns > host_max[kind]) host_max[kind] = host_ns;
-                    if (busy_cycles > INV_BOUND_CYCLES) begin
+                    if (busy_cycles > inv_bound_cycles) begin
                         $sformat(message, "round %0d: invalidation busy for %0d cycles, more than the bound of %0d",
-                                 round, busy_cycles, INV_BOUND_CYCLES);
+                                 round, busy_cycles, inv_bound_cycles);
                         error(message);
                     end
                     if (inv_busy_lookups[first] != 0) begin
@@ -1759,7 +1763,7 @@
                 walks = walks + value;
             end
             $sformat(message, "%0d rounds: longest busy %0d, %0d and %0d cycles for page, context and all, bound %0d",
-                     rounds, busy_max[2], busy_max[1], busy_max[0], INV_BOUND_CYCLES);
+                     rounds, busy_max[2], busy_max[1], busy_max[0], inv_bound_cycles);
             note(message);
             $sformat(message, "longest INV_STATUS idle after the command %0d, %0d and %0d ns, %0d walks, %0d poison beats",
                      host_max[2], host_max[1], host_max[0], walks, poison_beats);

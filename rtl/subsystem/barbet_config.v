@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module barbet_config #(
-  parameter WALKS = 4
+  parameter WALKS = 6
 ) (
   input                clk,
   input                rst_n,

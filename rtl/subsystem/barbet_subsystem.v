@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module barbet_subsystem #(
-    parameter WALKS = 4
+    parameter WALKS = 6
 ) (
     input              clk,
     input              rst_n,
@@ -554,7 +554,9 @@ module barbet_subsystem #(
     // Register bus, fault queue and invalidation control
     // ------------------------------------------------------------------------
 
-    barbet_config u_config (
+    barbet_config #(
+        .WALKS (WALKS)
+    ) u_config (
         .clk            (clk),
         .rst_n          (rst_n),
         .cfg_clk        (cfg_clk),

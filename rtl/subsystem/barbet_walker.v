@@ -2,7 +2,7 @@
 // barbet_walker.v  MSHRs, walk slots, walk cache and descriptor checks
 // ----------------------------------------------------------------------------
 module barbet_walker #(
-    parameter WALKS = 4
+    parameter WALKS = 6
 ) (
     input              clk,
     input              rst_n,

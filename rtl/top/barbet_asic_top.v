@@ -2,9 +2,7 @@
 // barbet_asic_top.v  ASIC wrapper of the subsystem
 // ----------------------------------------------------------------------------
 
-module barbet_asic_top #(
-    parameter WALKS = 4
-) (
+module barbet_asic_top (
     input              clk,
     input              rst_n,
 
@@ -94,9 +92,7 @@ module barbet_asic_top #(
     // The accelerator reads the drained flags through PORT_STATUS.
     wire [7:0] unused_drained;
 
-    barbet_subsystem #(
-        .WALKS      (WALKS)
-    ) u_subsystem (
+    barbet_subsystem u_subsystem (
         .clk        (clk),
         .rst_n      (rst_n),
         .t_awid     (t_awid),

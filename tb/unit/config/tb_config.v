@@ -381,7 +381,7 @@ module tb_config;
     // identity and reset values
     $display("test: identity and reset values");
     expect_read(16'h0000, 32'hBA4B_0100, "ID");
-    expect_read(16'h0004, 32'h001B_0907, "CONFIG");
+    expect_read(16'h0004, 32'h001B_0D07, "CONFIG");
     for (k = 0; k < 8; k = k + 1) begin
       expect_read(16'h0108 + k*32, 32'd16, "weight reset value");
       expect_read(16'h0100 + k*32, 32'd0, "port control reset value");

@@ -91,13 +91,14 @@ the documents, one parser of the crossing table shared by the crossing
 check and that script (run 32's seed 1 gives a byte-identical crossing
 report with it), run records and README text. A clean-clone CI run passed
 all 20 steps in 9.0 minutes at commit 4be93b3; only a README commit follows
-it.
+it. Release 2.0 starts with six concurrent walks (run 33), which change the
+walk count and the CONFIG value and leave every other unit as it was.
 
 | Item | State |
 |---|---|
 | Documents | Specification, interface, review table (DR-1 to DR-27), protocol models and hand-off written; they describe the link credits, the 16 KB reply room, the 1,024-word receive buffer, the transmit queue check, the MEM_READ closing word, the USB input delay, the bound floorplan regions and the crossing table as built |
 | Protocol models | Translation, pipeline and link models pass `make model` in 111, 69 and 99 s (1,216,704, 214,312 and 3,711,477 states), and `make model-planted` catches three relaxed link rules (run 32) |
-| Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks, stride-scheduled arbiters, trace capture with eleven record sources |
+| Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, six walks (run 33: 67,969 LUT4 equivalents, 41,338 FF, 128 EBR after `make synth`; the walker meets 66.7 MHz out of context at 86.3 MHz), stride-scheduled arbiters, trace capture with eleven record sources |
 | Shell | SDRAM channels, host bridge with its self-timed usb reset and MEM_READ closing status, request engines, both RGMII links (MAC, framing with receive credits, 16 KB reply room, 1,024-word receive buffer, transmit queue check, replay, sessions, link drop), clocks and pins built |
 | Top-level testbench | CI suite: 57 of 61 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses, 39 planted bench errors are caught, and 7 of 7 pass in Icarus (run 32). `make tb-full` (run 32): 56 of 61 pass; token_share_bytes, link_burst_mix, link_drop_steady, link_drop_midtraffic and link_random_mix are listed misses; token_share_all_ports passes |
 | Stated rates | full_load_rates at full length (run 32): SDRAM data cycles 88.4% and 88.4% at the pins (bar 70%), 707.0 MB/s for both channels (bar 560), each link 110.0 and 109.9 MB/s each way (bar 100), the six engines 250.4 MB/s (bar 143), walker 2.64% of the pin bytes (budget 3%), every port within its share in the 95 windows the share rule applies to (the links never have demand through a whole window); sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix misses 100 MB/s, and READ bursts of twelve reach 100.0 MB/s with link 0 just below (known issues 7 and 20) |
@@ -312,7 +313,10 @@ Each item below is open, with its reason.
 16. Not run or not done at the current commit: four-seed place and route
     of the committed floorplan, the routed checks on the committed seed and
     the bitstream (known issue 2); hold at a fast corner (known issue 3); a
-    formal proof of the area arguments in known issue 15.
+    formal proof of the area arguments in known issue 15; top-level tests
+    that hold six walks at once (the walker unit bench reaches six
+    outstanding reads, and the rules that such tests check are the
+    specification's walk slot rules).
 17. The TXC output cell of each link is reset through a synchronizer of
     its own in eth_tx90. TXC starts 25 ns after PLL B's LOCK rises in
     pll_b_loss (limit four eth_tx cycles), and 42 to 46 ns after the host
