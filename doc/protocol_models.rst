@@ -110,11 +110,13 @@ slot limit only delays the start of a queued walk. The checker already lets a
 queued MSHR wait through any interleaving, so a smaller walk count removes
 behaviours and adds none, and a larger one adds nothing while every MSHR has
 a walk. Walks meet only through their MSHRs, the walk result register and
-the L2. Two MSHRs are enough for the collisions on one page, because a page
-holds at most one unmarked MSHR, marked MSHRs exist only while an
-invalidation runs, and a second invalidation cannot start before the first
-completes. The model therefore holds for six walks, and it was not
-extended.
+the L2. Outside an invalidation a page holds at most one MSHR whose walk
+has not finished, because a second miss merges into it. While one runs, a marked and an unmarked MSHR of
+one page never exist together (section 2.6, point 7), and every marked MSHR
+answers its waiters RETRY and fills nothing, so further marked MSHRs of the
+page behave alike and add no new order. A second invalidation cannot start
+before the first completes. Two MSHRs and two walks therefore show every
+collision on one page, and the model was not extended for six walks.
 
 A first version with two host writes, two walk result slots and micro-TLB
 eviction explored 11 million states without an error and did not finish in
