@@ -41,12 +41,25 @@ flow with `-chparam WALKS 4`, run beside it on the shared machine.
 The walker unit bench passes with four and six slots in Icarus and
 Verilator (`make unit-walker`), and its six-slot run reaches six descriptor
 reads outstanding. The top-level suite gives the same result as run 32: 57
-of 61 tests pass in Verilator, and token_share_bytes, link_random_mix,
-link_drop_midtraffic and link_drop_steady fail as listed misses. Both
+of 61 tests pass in Verilator in four shards, and token_share_bytes,
+link_random_mix, link_drop_midtraffic and link_drop_steady fail as listed
+misses. All 39 planted bench errors are caught, 7 of 7 tests pass in Icarus,
+and the 26 model cases pass `make tb-models`. Lint, the ASIC synthesis, the
+configuration unit benches and the planted-fault table pass. Both
 translation models pass `make model-translation` and `make model-pipeline`
 unchanged apart from comments (1,216,704 and 214,312 states).
 
+inv_under_lookup_load took its invalidation busy bound from four walk slots
+in four waves of 8 cycles. It now reads the slot count from CONFIG, so the
+bound with six slots and three waves is 551 cycles instead of 559. The
+longest busy time in its six rounds was 530 cycles.
+
+The netlist smoke test passes its 6 steps on the synthesized netlist, whose
+CONFIG reads 0x001B0D07, and the four-state run shows no unknown output pin
+through the board reset and 20 domain resets.
+
 ## Not run
 
-The other units of `make ooc`, four-seed place and route, coverage, the
-netlist smoke test and the four-state run were not run at this change.
+The other units of `make ooc`, four-seed place and route, line coverage and
+the full-length tests were not run at this change. No top-level test yet
+holds six walks at once.
