@@ -21,8 +21,8 @@ verifier is generated with ``rumur --threads 2``, compiled with
 ``cc -O2 -mcx16`` and run under ``timeout 300``. The target fails when rumur
 or cc is missing, when a verifier reports an error, when it runs past
 300 s, and when its log does not hold the verdict line. It is not part of
-CI. ``make model-planted`` builds three copies of ``link.m``, each with one
-rule rewritten as in runs l8, l10 and l12 of section 4.5, and fails unless
+CI. ``make model-planted`` builds four copies of ``link.m``, each with one
+rule rewritten as in runs l8, l10, l12 and l16 of section 4.5, and fails unless
 each verifier stops on the error that the run found. A rewrite that leaves
 the copy unchanged fails it too.
 
@@ -42,7 +42,7 @@ Model                     States     Rules fired  Time
 ========================= ========== ============ ========
 ``translation.m``         1,216,704  6,285,049    51 s
 ``pipeline.m``            214,312    3,080,160    28 s
-``link.m``                3,711,477  26,662,393   45 s
+``link.m``                5,429,218  39,917,523   83 s
 ========================= ========== ============ ========
 
 Each model was also run with one of its rules relaxed, one run per rule.
@@ -453,10 +453,19 @@ near end, which executes operations on its tenant port. Each operation frame
 carries a session number and a sequence number. The transmitter keeps
 unacknowledged operations in its replay buffer and sends them in order. The
 receiver takes only the frame with the next sequence number of its current
-session, and only when its receive buffer has room. It issues the oldest
-buffered operation to the tenant port, which frees the operation's space,
-then executes it and acknowledges it with the sequence number that follows.
-Acknowledges are cumulative.
+session, and only when its receive buffer has room. It issues its buffered
+operations to the tenant port in order, executes them in order and
+acknowledges each with the sequence number that follows. Acknowledges are
+cumulative.
+
+Every third operation is a WRITE, which carries its data, and the others are
+READs. A WRITE keeps its space while its data passes to the tenant port, and
+the receiver issues the operations behind it meanwhile, up to two operations
+issued and not executed, but never a second WRITE. Space is freed from the
+head of the buffer only. A READ issued with no WRITE data passing is freed at
+its issue. A READ issued behind a WRITE whose data is passing keeps its space
+until the WRITE's last beat, which frees the WRITE and every READ issued
+behind it together. A WRITE is executed only after its last beat.
 
 Every acknowledge also carries the received number, the sequence number
 after the last operation taken into the receive buffer, and the credit, the
@@ -495,9 +504,10 @@ The model's dimensions are listed in the following table.
 Item                                            Value
 =============================================== ==========================
 Operations                                      5
-Operation sizes, in order                       2, 1, 2, 1, 2 units
+Operation sizes, in order                       2, 1, 1, 2, 1 units
+Operation kinds, in order                       WRITE, READ, READ, WRITE, READ
 Receive buffer                                  3 units
-Operations issued and not executed              1
+Operations issued and not executed              2
 Sequence number modulus                         4
 Replay window                                   3
 Link drops                                      2
@@ -507,7 +517,11 @@ Session numbers                                 3
 =============================================== ==========================
 
 Two sizes are the fewest at which a small operation fits where a large one
-does not, and three units hold one of each but not two large ones. The
+does not, and three units hold one of each but not two large ones. The two
+READs after each WRITE are the fewest at which a READ held behind a WRITE's
+data leaves room that the next frame could take if it were counted free.
+With the earlier order of 2, 1, 2, 1, 2 units and one operation issued, the
+model had 3,711,477 states. The
 checker's record of which operations were taken and reported received is
 cleared when the transmitter retires the operation, because no rule reads it
 afterwards. Kept to the end, it raised the state count to 11.6 million and
@@ -533,7 +547,9 @@ after the report
 An operation reported done was executed                     error
 An acknowledge or announce never counts past the replay     error
 buffer, and an acknowledge never past the received number
-A frame in sequence finds room in the receive buffer        error
+A frame in sequence finds room in the receive buffer, with   error
+the space of every operation not yet freed in sequence order
+counted as used
 Every operation reported received was taken into the        error
 receive buffer
 The received number never moves back within a session       error
@@ -548,7 +564,8 @@ a new session, a time-out replay, a time-out behind a frame
 received and not executed, a received number that passes
 the send pointer, a send held back by the credit, a full
 receive buffer, a frame of an older session, a sequence
-number wrap
+number wrap, a READ issued while a WRITE's data passes, a
+WRITE's last beat that frees a READ issued behind it
 =========================================================== ==========
 
 The transmitter never sends an operation again in a later session, because
@@ -561,7 +578,10 @@ exception.
 
 The model leaves out the reply direction, which carries data and status
 under the same rules, frame reordering, a corruption that the CRC misses,
-the payload and the AXI side of the receiver, an operation that is partly
+the payload and the AXI side of the receiver (so a word that is read after
+it is freed is not seen, only the room that the credit offers), the
+execution of a READ ahead of an earlier WRITE on a disjoint range, an
+operation that is partly
 executed when the link drops, the 5 us silence and the 1 ms limit. It has
 no time, so the ACK delay, the rules that make the FPGA owe an ACK, the
 credit threshold and the 64 us timer are not modelled. A report can be
@@ -573,9 +593,13 @@ issued is executed, so a tenant port that stalls is not modelled either.
 ------------------------------
 
 The runs are listed in the following table. The first row is the run kept
-to show that the model fails on a bad rule, and runs l8, l10 and l12 are
-kept in ``make model-planted``. Runs l1 to l7 repeat the runs of the model
-before the credit was added, on the committed model.
+to show that the model fails on a bad rule, and runs l8, l10, l12 and l16
+are kept in ``make model-planted``. Runs l1 to l7 repeat the runs of the model
+before the credit was added, on the model with the credit. Runs l1 to l15 were
+made before the model issued operations while a WRITE's data passes, and
+their state counts are those of that model. Runs l8, l10 and l12 were
+repeated on the committed model by ``make model-planted`` and stop on the
+same errors.
 
 ====== ====================================== ============================================= ================= ===================================
 Run    Rule relaxed                           Rumur report                                  States            Case
@@ -605,6 +629,8 @@ l13    A received number beyond the send      same error                        
        pointer does not move it
 l14    The transmitter reports an operation   "operation reported done that was never       108               ``model_link_received_not_done``
        done when it is reported received      executed"
+l16    The credit counts a READ issued behind "operation frame dropped for lack of room"    16,637            none
+       a WRITE's data as free at its issue
 l2     Window equal to the modulus (4)        no error                                      4,616,014 in 61 s none
 l6     The transmitter ignores the session    no error                                      3,711,477 in 49 s none
        of an acknowledge
@@ -631,6 +657,12 @@ that its timer no longer covers. In the l12 trace operation 0 is taken,
 issued and reported received, and the time-out sends it again. In the l13
 trace the time-out fires while the first copy of operation 0 is on its
 way, and the report of that copy arrives before the second copy is sent.
+In the l16 trace the receiver takes WRITE 0 and READ 1 (3 units), issues
+the WRITE and, while its data passes, the READ. Its report carries a credit
+of 1 where 0 is free in sequence order, so the transmitter sends READ 2,
+which finds no room. Run l16 has no case of its own. The rule is covered by
+the framing unit bench with wready stalls and by the top-level WRITE and
+READ test named in the design review table.
 
 Run l2 passes at the committed buffer of 3 units, because the credit keeps
 at most three frames beyond the received number, fewer than the modulus.
@@ -690,6 +722,10 @@ The RTL must follow these rules:
 10. The transmitter's time-out resends only from the first frame that the
     received number does not cover (l12), and a received number that passes
     the next frame to be sent moves the send pointer past it (l13).
+11. The receiver may issue operations while a WRITE's data passes, but frees
+    receive buffer space in sequence order only. An operation issued behind
+    a WRITE whose last beat has not passed keeps its space, and the credit
+    counts it as used, until that beat (l16).
 
 5 Counterexample cases
 ======================

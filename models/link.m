@@ -14,6 +14,7 @@ const
   DATA_DEPTH : 3;
   ACK_DEPTH  : 2;
   CAPACITY   : 3;
+  EXEC_DEPTH : 2;
 
 type
   Op        : 0..OPS-1;
@@ -29,6 +30,8 @@ type
   Units     : 0..CAPACITY;
   RxIndex   : 0..CAPACITY-1;
   Cost      : 1..2;
+  ExecIndex : 0..EXEC_DEPTH-1;
+  ExecCount : 0..EXEC_DEPTH;
 
   OpStatus  : enum { Unsent, Outstanding, Done, Failed };
   SendState : enum { SendDown, SendConfirm, SendUp };
@@ -85,8 +88,11 @@ var
   rxBuffer    : array [RxIndex] of Op;
   rxCount     : Units;
   rxUsed      : Units;
-  issued      : boolean;
-  issuedOp    : Op;
+  rxIssued    : Units;
+  writePassing : boolean;
+  writeOp     : Op;
+  execQueue   : array [ExecIndex] of Op;
+  execCount   : ExecCount;
 
   -- frames on the wire and in the buffers on either side of it
   dataFrames : array [DataIndex] of DataFrame;
@@ -115,11 +121,16 @@ begin
   return (last + MODULUS - first) % MODULUS;
 end;
 
--- Operations alternate between two sizes, so a small one can fit where a
--- large one cannot.
+-- Every third operation is a WRITE, which carries its data and takes two
+-- units. A READ takes one, so a small one can fit where a large one cannot.
+function IsWrite(o: Op): boolean;
+begin
+  return o % 3 = 0;
+end;
+
 function Size(o: Op): Cost;
 begin
-  return 2 - o % 2;
+  return (IsWrite(o) ? 2 : 1);
 end;
 
 -- space taken by frames sent and not yet reported received
@@ -365,39 +376,80 @@ begin
   endif;
 end;
 
--- An operation's space is freed when it is issued to the tenant port.
-rule "receiver issues the oldest operation of its buffer"
-  rxCount > 0 & !issued
+-- Space is freed from the head of the buffer only, so an operation issued
+-- behind a WRITE whose data is still passing keeps its space until the
+-- WRITE's last beat.
+procedure FreeIssued(n: Units);
+begin
+  for i: RxIndex do
+    if i < n then rxUsed := rxUsed - Size(rxBuffer[i]); endif;
+  endfor;
+  for i: RxIndex do
+    if i + n < rxCount then rxBuffer[i] := rxBuffer[i + n]; endif;
+  endfor;
+  for i: RxIndex do
+    if i >= rxCount - n then undefine rxBuffer[i]; endif;
+  endfor;
+  rxCount := rxCount - n;
+  rxIssued := rxIssued - n;
+end;
+
+-- The executor issues the next operation while a WRITE's data passes, but
+-- a second WRITE waits for the first one's last beat. A READ is freed at
+-- its issue unless it is held behind a WRITE's data.
+rule "receiver issues the next operation of its buffer"
+  rxIssued < rxCount & execCount < EXEC_DEPTH &
+  !(writePassing & IsWrite(rxBuffer[rxIssued]))
+==>
+var o: Op;
+begin
+  o := rxBuffer[rxIssued];
+  execQueue[execCount] := o;
+  execCount := execCount + 1;
+  rxIssued := rxIssued + 1;
+  if IsWrite(o) then
+    writePassing := true;
+    writeOp := o;
+  elsif writePassing then
+    cover "READ issued while a WRITE's data passes" true;
+  else
+    FreeIssued(rxIssued);
+  endif;
+end;
+
+rule "last data beat of a WRITE leaves the receive buffer"
+  writePassing
 ==>
 begin
-  issued := true;
-  issuedOp := rxBuffer[0];
-  rxUsed := rxUsed - Size(rxBuffer[0]);
-  for i: RxIndex do
-    if i + 1 < rxCount then rxBuffer[i] := rxBuffer[i + 1]; endif;
-  endfor;
-  rxCount := rxCount - 1;
-  undefine rxBuffer[rxCount];
+  cover "WRITE's last beat frees a READ issued behind it" rxIssued > 1;
+  FreeIssued(rxIssued);
+  writePassing := false;
+  undefine writeOp;
 end;
 
 rule "receiver executes an operation"
-  issued
+  execCount > 0 & !(writePassing & execQueue[0] = writeOp)
 ==>
+var o: Op;
 begin
-  if executed[issuedOp] then
+  o := execQueue[0];
+  if executed[o] then
     error "operation executed twice";
   endif;
-  if status[issuedOp] = Failed then
+  if status[o] = Failed then
     error "operation executed after it was reported failed";
   endif;
-  if issuedOp < lastExecuted
-     | exists o: Op do o < issuedOp & !executed[o] & status[o] != Failed end then
+  if o < lastExecuted
+     | exists p: Op do p < o & !executed[p] & status[p] != Failed end then
     error "operation executed out of order";
   endif;
-  executed[issuedOp] := true;
-  lastExecuted := issuedOp + 1;
-  issued := false;
-  undefine issuedOp;
+  executed[o] := true;
+  lastExecuted := o + 1;
+  for i: ExecIndex do
+    if i + 1 < execCount then execQueue[i] := execQueue[i + 1]; endif;
+  endfor;
+  execCount := execCount - 1;
+  undefine execQueue[execCount];
   executedSeq := Add(executedSeq, 1);
   SendAck(AckNext, executedSeq);
 end;
@@ -442,7 +494,7 @@ ruleset k: AckIndex do
 end;
 
 -- Frames already in the buffers survive a drop and are removed by the
--- session check. The receive buffer and the issued operation are
+-- session check. The receive buffer and the issued operations are
 -- discarded.
 rule "link drops"
   linkUp & drops < DROPS
@@ -454,8 +506,11 @@ begin
   undefine rxBuffer;
   rxCount := 0;
   rxUsed := 0;
-  issued := false;
-  undefine issuedOp;
+  rxIssued := 0;
+  writePassing := false;
+  undefine writeOp;
+  undefine execQueue;
+  execCount := 0;
 end;
 
 rule "link returns and the receiver opens a new session"
@@ -495,8 +550,11 @@ begin
   undefine rxBuffer;
   rxCount := 0;
   rxUsed := 0;
-  issued := false;
-  undefine issuedOp;
+  rxIssued := 0;
+  writePassing := false;
+  undefine writeOp;
+  undefine execQueue;
+  execCount := 0;
 
   undefine dataFrames;
   dataCount := 0;

@@ -36,7 +36,9 @@ $(addprefix model-,$(MODEL_NAMES)): model-%: models/%.m | model-tools
 
 # Each plant rewrites one rule of a copy of link.m: the transmitter ignores
 # the credit, the receiver reports the frame at the head of its queue as
-# received, or the time-out resends from the oldest kept frame. The verifier
+# received, the time-out resends from the oldest kept frame, or the credit
+# counts a READ issued behind a WRITE's data as free before the WRITE's last
+# beat frees the words ahead of it. The verifier
 # must stop on the error given with the plant. A rewrite that leaves the
 # copy unchanged, a pass, a time-out or another error fails the target.
 .PHONY: model-planted
@@ -44,7 +46,7 @@ $(addprefix model-,$(MODEL_NAMES)): model-%: models/%.m | model-tools
 model-planted: models/link.m | model-tools
 	mkdir -p $(MODEL_DIR)/planted
 	@failed=0; \
-	for plant in credit early timer; do \
+	for plant in credit early timer order; do \
 	    case $$plant in \
 	    credit) edit='s/^  InFlight\(\) \+ Size\(replay\[sendPointer\]\) <= credit$$/  true/m'; \
 	            error='operation frame dropped for lack of room' ;; \
@@ -52,6 +54,8 @@ model-planted: models/link.m | model-tools
 	            error='operation reported received that the receiver never took' ;; \
 	    timer)  edit='s/sendPointer > received\n==>/sendPointer > 0\n==>/; s/^  sendPointer := received;$$/  sendPointer := 0;/m'; \
 	            error='operation reported received sent again' ;; \
+	    order)  edit='s/^(      ackFrames\[ackCount\]\.credit := CAPACITY - rxUsed);$$/$$1 + (writePassing & rxIssued > 1 ? Size(rxBuffer[1]) : 0);/m'; \
+	            error='operation frame dropped for lack of room' ;; \
 	    esac; \
 	    copy=$(MODEL_DIR)/planted/link_$$plant; \
 	    perl -0pe "$$edit" $< > $$copy.m; \
