@@ -17,7 +17,8 @@ a case showed. Rows DR-1 to DR-12 come from the first review and rows DR-13 to
 DR-18 from the second. Rows DR-19 to DR-23 cover changes made after the
 reviews, each worked through the same way. Rows DR-24 to DR-27 come from a
 review of the change of DR-23, made from its documents alone with cases
-worked through a simple model of its rules. Every fix is part of the design,
+worked through a simple model of its rules. Row R2-3 comes from the review of the
+second release's changes. Every fix is part of the design,
 and section numbers in the fix column refer to the Barbet Subsystem
 Specification.
 
@@ -433,3 +434,29 @@ The findings are given in the following table.
        settles its SYNC report modulo 65,536.
      - unit bench only. No top-level test reaches the wrap, because the
        testbench's peer holds 4,096 operations.
+   * - R2-3
+     - The link executor fetches the next operation while beat 0 of a WRITE
+       is held by wready low. The receive buffer has one read port and the
+       W data came straight from its RAM output, so the tenant port would
+       take a header word of the next operation as beat 0.
+     - medium
+     - W data passes through a two-word holding register. W reads have
+       priority on the read port, and the header fetch reads only in cycles
+       without one. A READ can be issued during the W beats, a second WRITE
+       waits for the first one's last W handshake, and receive buffer words
+       are freed in sequence order, so a READ issued during the beats keeps
+       its 2 words until that handshake (section 10.3, rule 8). No word is
+       held longer than with the executor waiting for the beats, so the
+       receive buffer margin stays 1.88 (section 9.8).
+     - A top-level test of an unaligned 1 KB WRITE followed by a READ,
+       checked against the shadow memory, and the framing unit bench with
+       wready stalls of 1 to 10 cycles. The link model issues operations
+       behind a WRITE's data and fails when the credit counts a READ issued
+       behind it as free (``make model-planted``). The framing unit bench
+       fails on copies of the RTL in which the header fetch takes the read
+       port from a W read or the W data comes straight from the RAM output,
+       and on one that holds a READ until the W beats ahead of it pass.
+       token_share_all_ports keeps the link port's demand.
+     - unit bench only. The top-level WRITE and READ test and the bench's
+       stalls of 1 to 10 cycles are not written, and the framing unit bench
+       passes with wready asserted at random in 10% and 60% of cycles.

@@ -1078,10 +1078,17 @@ follows.
    number of free words, 0 to 1,024. A READ, and an operation that fails the
    checks of section 10.4, take 2 words, and a WRITE takes 2 + length / 8
    words. A frame's words are reserved in the cycle in which it is accepted,
-   which is the cycle in which the received number passes it, and are freed
-   when the operation is issued: a READ at its AR handshake, a WRITE when its
-   last W beat leaves the buffer, and an operation with status 3 when its
-   reply is reserved. The peer starts a sequenced frame only when the words of
+   which is the cycle in which the received number passes it. Words are
+   freed in sequence order. An operation's words are freed at the later of
+   two events, its own release and the freeing of the operation before it,
+   and count as free in the credit from the next cycle. A READ is released
+   at its AR handshake, a WRITE at the handshake of its last W beat, and an
+   operation with status 3 when its reply is reserved. A READ or an
+   operation with status 3 that is released while the W beats of an earlier
+   WRITE pass therefore keeps its words until that WRITE's last W handshake
+   and is freed with it, so the credit stays level while it is issued and
+   then rises at once by the words of the WRITE and of every operation
+   released behind it. The peer starts a sequenced frame only when the words of
    the frames from the latest received number up to that frame, that frame
    included, are no more than the latest credit, so after a resend begins
    each frame is counted once. It counts a WRITE at 2 + length / 8 words,
@@ -1120,6 +1127,15 @@ Order                    an operation waits until every earlier operation of the
 Replies                  one for each operation, in operation order, so the reply with
                          sequence number n answers operation n of the session
 =======================  ==================================================================
+
+The FPGA fetches and issues the next operation while the W beats of a
+WRITE pass. A READ can therefore be issued, and an operation with status 3
+answered, before the last W beat of the WRITE ahead of it, subject to the
+order rule of the table. A WRITE is issued only after the last W handshake
+of the WRITE before it, so the W beats of two WRITEs never interleave. WVALID
+can fall between beats, for one cycle for each header word fetched while the
+beats pass, and a beat's data is the word of the WRITE frame at that beat
+whatever the pattern of WREADY.
 
 The byte range of an operation runs from its address to its address plus
 its length minus one. A READ and a WRITE whose ranges are disjoint can be in

@@ -1235,16 +1235,28 @@ Words of a 1 KB WRITE, 2 + 1,024 / 8                                  130 (1,040
 Buffer fill at 100 MB/s of payload, 100 x 1,040 / 1,024               101.6 MB/s
 Buffer fill at the line rate, 1,040 B per 8.62 us                     120.6 MB/s
 Report round trip, from the table above                               29.5 us
-Time a WRITE holds its words while issued, 128 beats at 50 MHz        2.6 us
-Buffer needed at 100 MB/s, 101.6 MB/s x 32.1 us                       3,261 bytes
-Buffer needed at the line rate, 120.6 MB/s x 32.1 us                  3,871 bytes
+Time a WRITE holds its words while issued, 134 cycles at 50 MHz       2.68 us
+Buffer needed at 100 MB/s, 101.6 MB/s x 32.18 us                      3,270 bytes
+Buffer needed at the line rate, 120.6 MB/s x 32.18 us                 3,881 bytes
 Receive buffer, 1,024 words                                           8,192 bytes
 ====================================================================  ===============
+
+A WRITE holds its words from its AW handshake through its 128 W beats, the
+two cycles in which its first word reaches the W holding register, and one
+cycle for each header word fetched while its beats pass (Barbet Interface
+Specification, section 10.4). In a stream of 1 KB WRITEs only the next
+header is fetched. When READs and WRITEs alternate, the headers of the READ
+and of the next WRITE are fetched, so a WRITE holds its words for at most
+134 cycles in either stream. Words are freed in sequence order, so an operation issued during the
+beats keeps its words until the WRITE's last W handshake. At most seven
+operations can be issued behind one WRITE, because eight are in execution
+at most, which adds up to 14 cycles (0.28 us) to the WRITE's hold and keeps
+14 words, and seven 1 KB WRITEs (910 words) still fit beside those words.
 
 The 8 KB buffer carries 100 MB/s with a margin of 2.51 when READs and
 WRITEs alternate. At the line rate 7,280 bytes of it can hold 1 KB WRITEs,
 since seven of them need 910 words and an eighth would need 1,040, which is
-a margin of 1.88 over the 3,871 bytes needed, so the credit does not hold
+a margin of 1.88 over the 3,881 bytes needed, so the credit does not hold
 1 KB WRITEs below the line rate. A READ takes 2 words, so the 32 frames of a
 peer's window hold at most 64 words of READs. When the port falls behind, the
 buffer fills and the peer waits rather than losing frames. The buffer holds

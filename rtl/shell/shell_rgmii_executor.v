@@ -84,10 +84,11 @@ module shell_rgmii_executor #(
     localparam [2:0] E_REPLY0 = 3'd4;
     localparam [2:0] E_REPLY1 = 3'd5;
     localparam [2:0] E_ISSUE  = 3'd6;
-    localparam [2:0] E_WDATA  = 3'd7;
+    localparam [2:0] E_READ1  = 3'd7;
 
     reg [2:0]               state;
     reg [RX_DEPTH_LOG2:0]   read_ptr;
+    reg [RX_DEPTH_LOG2:0]   write_start;
     reg [63:0] head0;
     reg [63:0] head1;
 
@@ -163,6 +164,10 @@ module shell_rgmii_executor #(
                      replay_free_words >= {{(REPLAY_DEPTH_LOG2-7){1'b0}}, reply_words};
     wire can_issue = op_bad || (entry_valid != 8'hFF && !range_busy);
 
+    // One WRITE's data at a time
+    reg  w_busy;
+    wire w_free = op_bad || !op_write || !w_busy;
+
     // ------------------------------------------------------------------------
     // Sequencing
     // ------------------------------------------------------------------------
@@ -174,7 +179,10 @@ module shell_rgmii_executor #(
     reg [REPLAY_DEPTH_LOG2-1:0] slot_start;
     reg [RX_DEPTH_LOG2-1:0]     w_addr;
 
-    reg        w_have;
+    reg [63:0] w_hold0;
+    reg [63:0] w_hold1;
+    reg [1:0]  w_count;
+    reg        w_pending;
     reg [7:0]  r_beat;
     reg [1:0]  r_status;
 
@@ -184,38 +192,56 @@ module shell_rgmii_executor #(
     wire r_fire  = m_rvalid && m_rready;
     wire b_fire  = m_bvalid && m_bready;
 
-    wire w_read = state == E_WDATA && w_fetch != 8'd0 && (!w_have || m_wready);
+    // The receive buffer has one read port, so W data passes through a
+    // two-word holding register. A W read that the register has room for
+    // goes first. The header fetch takes the other cycles, also one in which
+    // a full register would only refill behind a taken beat, so it never
+    // waits for a whole WRITE and costs the W stream a cycle per header word.
+    wire [1:0] w_occupied = w_count + {1'b0, w_pending};
+    wire       w_room     = w_busy && w_fetch != 8'd0 && w_occupied != 2'd2;
+    wire       w_refill   = w_busy && w_fetch != 8'd0 && w_fire;
+    wire       fetch0_due = state == E_IDLE && run && read_ptr != rx_write_ptr;
+    wire       fetch1_due = state == E_FETCH0 || state == E_READ1;
+    wire       fetch0     = fetch0_due && !w_room;
+    wire       fetch1     = fetch1_due && !w_room;
+    wire       w_read     = w_room || (w_refill && !fetch0_due && !fetch1_due);
 
     always @(posedge clk) begin
         if (!rst_n || clear) begin
             state    <= E_IDLE;
             read_ptr <= 0;
+            write_start <= 0;
             head0    <= 64'd0;
             head1    <= 64'd0;
             issued   <= 16'd0;
             w_left   <= 8'd0;
             w_fetch  <= 8'd0;
             w_addr   <= 0;
-            w_have   <= 1'b0;
+            w_busy   <= 1'b0;
             slot_index <= 5'd0;
             slot_start <= 0;
         end else begin
             case (state)
                 E_IDLE: begin
-                    if (run && read_ptr != rx_write_ptr) begin
+                    if (fetch0) begin
                         state <= E_FETCH0;
                     end
                 end
                 E_FETCH0: begin
                     head0 <= rx_read_data;
-                    state <= E_FETCH1;
+                    state <= fetch1 ? E_FETCH1 : E_READ1;
+                end
+                E_READ1: begin
+                    if (fetch1) begin
+                        state <= E_FETCH1;
+                    end
                 end
                 E_FETCH1: begin
                     head1 <= rx_read_data;
                     state <= E_DECIDE;
                 end
                 E_DECIDE: begin
-                    if (room && can_issue) begin
+                    if (room && can_issue && w_free) begin
                         state <= E_REPLY0;
                     end
                 end
@@ -240,40 +266,69 @@ module shell_rgmii_executor #(
                         state    <= E_IDLE;
                     end
                     if (aw_fire) begin
-                        issued  <= issued + 16'd1;
-                        w_left  <= op_beats;
-                        w_fetch <= op_beats;
-                        w_addr  <= read_ptr[RX_DEPTH_LOG2-1:0] + 2;
-                        w_have  <= 1'b0;
-                        state   <= E_WDATA;
-                    end
-                end
-                E_WDATA: begin
-                    if (w_read) begin
-                        w_fetch <= w_fetch - 8'd1;
-                        w_addr  <= w_addr + 1;
-                        w_have  <= 1'b1;
-                    end else if (w_fire) begin
-                        w_have <= 1'b0;
-                    end
-                    if (w_fire) begin
-                        w_left <= w_left - 8'd1;
-                        if (w_left == 8'd1) begin
-                            read_ptr <= read_ptr + {{(RX_DEPTH_LOG2-7){1'b0}}, op_beats} + 2;
-                            state    <= E_IDLE;
-                        end
+                        issued      <= issued + 16'd1;
+                        read_ptr    <= read_ptr + {{(RX_DEPTH_LOG2-7){1'b0}}, op_beats} + 2;
+                        write_start <= read_ptr;
+                        w_left      <= op_beats;
+                        w_fetch     <= op_beats;
+                        w_addr      <= read_ptr[RX_DEPTH_LOG2-1:0] + 2;
+                        w_busy      <= 1'b1;
+                        state       <= E_IDLE;
                     end
                 end
                 default: state <= E_IDLE;
             endcase
+
+            // W reads
+            if (w_read) begin
+                w_fetch <= w_fetch - 8'd1;
+                w_addr  <= w_addr + 1;
+            end
+
+            // W beats
+            if (w_fire) begin
+                w_left <= w_left - 8'd1;
+                if (w_left == 8'd1) begin
+                    w_busy <= 1'b0;
+                end
+            end
         end
     end
 
-    assign rx_read_ptr    = read_ptr;
-    assign rx_read_enable = state == E_IDLE || state == E_FETCH0 || w_read;
-    assign rx_read_addr   = state == E_WDATA ? w_addr :
-                            state == E_FETCH0 ? read_ptr[RX_DEPTH_LOG2-1:0] + 1 :
-                                                read_ptr[RX_DEPTH_LOG2-1:0];
+    // ------------------------------------------------------------------------
+    // W holding register
+    // ------------------------------------------------------------------------
+
+    // w_hold0 is the beat on the bus and w_hold1 the one behind it. A word
+    // enters the cycle after its read.
+    always @(posedge clk) begin
+        if (!rst_n || clear) begin
+            w_count   <= 2'd0;
+            w_pending <= 1'b0;
+        end else begin
+            w_pending <= w_read;
+            w_count   <= w_count + {1'b0, w_pending} - {1'b0, w_fire};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (w_fire) begin
+            w_hold0 <= w_count == 2'd2 ? w_hold1 : rx_read_data;
+        end else if (w_pending && w_count == 2'd0) begin
+            w_hold0 <= rx_read_data;
+        end
+        if (w_pending && w_count == 2'd1 && !w_fire) begin
+            w_hold1 <= rx_read_data;
+        end
+    end
+
+    // Words are freed in sequence order, so an operation issued while W beats
+    // pass keeps its words until the WRITE's last beat is taken.
+    assign rx_read_ptr    = w_busy ? write_start : read_ptr;
+    assign rx_read_enable = w_read || fetch0 || fetch1;
+    assign rx_read_addr   = w_read ? w_addr :
+                            fetch1 ? read_ptr[RX_DEPTH_LOG2-1:0] + 1 :
+                                     read_ptr[RX_DEPTH_LOG2-1:0];
 
     // ------------------------------------------------------------------------
     // Reply headers
@@ -321,10 +376,10 @@ module shell_rgmii_executor #(
     assign m_awuser  = head0[63:56];
     assign m_awvalid = issuing && op_write;
 
-    assign m_wdata  = rx_read_data;
+    assign m_wdata  = w_hold0;
     assign m_wstrb  = 8'hFF;
     assign m_wlast  = w_left == 8'd1;
-    assign m_wvalid = state == E_WDATA && w_have && run;
+    assign m_wvalid = w_count != 2'd0 && run;
 
     // ------------------------------------------------------------------------
     // Responses

@@ -4,9 +4,12 @@
 # A run passes only when its log holds the pass line and no ERROR line. The
 # planted runs must fail on their own check: the bench expects a DECERR reply
 # as SLVERR, a copy of the transmitter acknowledges operations when their
-# replies are reserved, before execution, and two copies of the executor
-# issue an operation past an overlapping one of the other kind or hold it
-# behind any one on its page.
+# replies are reserved, before execution, and five copies of the executor
+# issue an operation past an overlapping one of the other kind, hold it
+# behind any one on its page, hold a READ until the W beats of the WRITE
+# ahead of it have passed, let the header fetch take the receive buffer's
+# read port in a cycle that a W read needs, or drive W data straight from
+# the RAM output.
 
 FRAMING_DIR   := $(BUILD)/unit/framing
 FRAMING_BENCH := tb/prims/BB.v tb/prims/IDDRX1F.v tb/prims/ODDRX1F.v \
@@ -44,14 +47,15 @@ unit-framing-verilator:
 	$(call FRAMING_PASS,$(FRAMING_DIR)/verilator.log)
 
 # A planted copy of one RTL file replaces it in the bench, which must fail
-# with the message given: name, RTL file, sed script, message.
+# with the message given: name, RTL file, sed script, message and any
+# plusargs of the run.
 define framing_plant
 	mkdir -p $(FRAMING_DIR)/$(1)
 	sed $(3) $(2) > $(FRAMING_DIR)/$(1)/$(notdir $(2))
 	! cmp -s $(2) $(FRAMING_DIR)/$(1)/$(notdir $(2))
 	iverilog -g2012 -Wno-timescale -Itb/unit/framing -s tb_rgmii_framing -o $(FRAMING_DIR)/$(1)/tb.vvp \
 	    $(subst $(2),$(FRAMING_DIR)/$(1)/$(notdir $(2)),$(FRAMING_BENCH))
-	-vvp -n $(FRAMING_DIR)/$(1)/tb.vvp > $(FRAMING_DIR)/$(1)/planted.log 2>&1
+	-vvp -n $(FRAMING_DIR)/$(1)/tb.vvp $(5) > $(FRAMING_DIR)/$(1)/planted.log 2>&1
 	grep -q '^tb_rgmii_framing: FAILED' $(FRAMING_DIR)/$(1)/planted.log
 	grep -q $(4) $(FRAMING_DIR)/$(1)/planted.log
 endef
@@ -59,6 +63,9 @@ endef
 PLANT_EARLY_ACK    := 's/executed\[7:0\], executed\[15:8\], newer/alloc_seq[7:0], alloc_seq[15:8], newer/'
 PLANT_RANGE_FREE   := "s/!range_busy/1'b1/"
 PLANT_PAGE_WAIT    := "s/{1'b0, entry_first\[k\]} < op_end && {1'b0, op_first} < entry_end\[k\]/1'b1/"
+PLANT_W_HOLD       := "s/wire w_free = op_bad || !op_write || !w_busy;/wire w_free = !w_busy;/"
+PLANT_FETCH_FIRST  := 's/fetch1_due && !w_room;/fetch1_due;/'
+PLANT_NO_HOLDING   := 's/assign m_wdata  = w_hold0;/assign m_wdata  = rx_read_data;/'
 PLANT_STALE_CREDIT := 's/\.credit                (rx_free)/.credit                (rx_room)/'
 PLANT_EVERY_RISE   := 's/credit > credit_carried && credit_carried < CREDIT_LOW/credit > credit_carried/'
 PLANT_SMALL_REPLAY := 's/localparam REPLAY_DEPTH_LOG2 = 11;/localparam REPLAY_DEPTH_LOG2 = 10;/'
@@ -73,7 +80,10 @@ unit-framing-planted: unit-framing-icarus
 	$(call framing_plant,range_free,rtl/shell/shell_rgmii_executor.v,$(PLANT_RANGE_FREE),'overlapping write is unanswered')
 	grep -q 'READ overlapping an unanswered WRITE was issued' $(FRAMING_DIR)/range_free/planted.log
 	$(call framing_plant,page_wait,rtl/shell/shell_rgmii_executor.v,$(PLANT_PAGE_WAIT),'READ disjoint from an unanswered WRITE on its page did not run beside it')
-	@echo "unit-framing-planted: all four planted errors caught"
+	$(call framing_plant,w_hold,rtl/shell/shell_rgmii_executor.v,$(PLANT_W_HOLD),"READ behind a WRITE waited for the WRITE's last W beat")
+	$(call framing_plant,fetch_first,rtl/shell/shell_rgmii_executor.v,$(PLANT_FETCH_FIRST),'reply fields differ from the request',+first_error)
+	$(call framing_plant,no_holding,rtl/shell/shell_rgmii_executor.v,$(PLANT_NO_HOLDING),'read data',+first_error)
+	@echo "unit-framing-planted: all seven planted errors caught"
 
 # Five faults planted in copies of the RTL must each fail the bench on its
 # own check: a credit taken from the room of the last frame received, which

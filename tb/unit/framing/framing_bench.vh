@@ -201,6 +201,7 @@
     integer     p_credit;
     reg  [15:0] p_issue;
     reg  [15:0] p_write_seq;
+    reg         p_write_open;
 
     // operations of the current session, by sequence number modulo OPS
     reg  [1:0]  op_kind     [0:OPS-1];
@@ -244,6 +245,7 @@
         p_received    = 16'd0;
         p_issue       = 16'd0;
         p_write_seq   = 16'd0;
+        p_write_open  = 1'b0;
         auto_sync_ack = 1'b1;
         syncs_seen    = 0;
         replies_seen  = 0;
@@ -414,6 +416,7 @@
             p_received    = 16'd0;
             p_credit      = credit;
             p_issue       = 16'd0;
+            p_write_open  = 1'b0;
         end
     endtask
 

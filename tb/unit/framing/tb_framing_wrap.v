@@ -314,7 +314,8 @@ module tb_framing_wrap;
                 if (is_write) begin
                     p_write_seq  = p_issue;
                     p_write_beat = 0;
-                end else begin
+                    p_write_open = 1'b1;
+                end else if (!p_write_open) begin
                     op_freed_ns[slot] = $time;
                 end
                 p_issue = p_issue + 16'd1;
@@ -324,6 +325,7 @@ module tb_framing_wrap;
     endtask
 
     reg [63:0] expected_word;
+    reg [15:0] free_seq;
     always @(posedge clk) begin
         if (p_open && !decoupled) begin
             if (arvalid && arready) take_issue(1'b0, araddr, arlen);
@@ -332,7 +334,11 @@ module tb_framing_wrap;
                 expected_word = pattern(op_addr[p_write_seq[9:0]] + p_write_beat * 8, op_serial[p_write_seq[9:0]]);
                 if (wdata !== expected_word) fail("write data differs from its operation's");
                 p_write_beat = p_write_beat + 1;
-                if (wlast) op_freed_ns[p_write_seq[9:0]] = $time;
+                if (wlast) begin
+                    for (free_seq = p_write_seq; free_seq != p_issue; free_seq = free_seq + 16'd1)
+                        op_freed_ns[free_seq[9:0]] = $time;
+                    p_write_open = 1'b0;
+                end
             end
         end
     end

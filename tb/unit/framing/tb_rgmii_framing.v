@@ -296,7 +296,8 @@ module tb_rgmii_framing;
 
     // Operations leave the receive buffer in sequence order, so each burst
     // belongs to the next operation that passed the checks. A READ frees its
-    // words at the AR handshake and a WRITE at its last W beat.
+    // words at the AR handshake and a WRITE at its last W beat. A READ issued
+    // while the W beats of a WRITE pass frees its words with the last beat.
     task take_issue;
         input is_write;
         begin
@@ -304,19 +305,28 @@ module tb_rgmii_framing;
             if (p_issue >= p_tx_seq || op_kind[p_issue % OPS] != (is_write ? 2'd2 : 2'd1)) begin
                 fail("burst does not belong to the next operation in sequence");
             end else if (is_write) begin
-                p_write_seq = p_issue;
-            end else begin
+                p_write_seq  = p_issue;
+                p_write_open = 1'b1;
+            end else if (!p_write_open) begin
                 op_freed_ns[p_issue % OPS] = $time;
             end
             p_issue = p_issue + 16'd1;
         end
     endtask
 
+    reg [15:0] free_seq;
+    integer    reads_in_w = 0;
+
     always @(posedge clk) begin
         if (p_open && !decoupled) begin
+            if (arvalid && arready && p_write_open) reads_in_w = reads_in_w + 1;
             if (arvalid && arready) take_issue(1'b0);
             if (awvalid && awready) take_issue(1'b1);
-            if (wvalid && wready && wlast) op_freed_ns[p_write_seq % OPS] = $time;
+            if (wvalid && wready && wlast) begin
+                for (free_seq = p_write_seq; free_seq != p_issue; free_seq = free_seq + 16'd1)
+                    op_freed_ns[free_seq % OPS] = $time;
+                p_write_open = 1'b0;
+            end
         end
     end
 
@@ -652,6 +662,19 @@ module tb_rgmii_framing;
         u_mem.hold_responses = 1'b0;
         wait_replies(200);
         if (u_mem.writes != mark2 + 2) fail("WRITE overlapping a READ did not run after its response");
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        // W beats are slowed to a tenth, so the READ behind a 1 KB WRITE
+        // arrives while the WRITE's data passes and must not wait for it.
+        step("READ issued while the W beats of a WRITE pass");
+        u_mem.ready_percent = 10;
+        mark = reads_in_w;
+        send_op(1, 48'hB000, 1024, 8'hC7, 8'h10, 0);
+        send_op(0, 48'hB800, 64, 8'hC8, 8'h10, 0);
+        wait_replies(400);
+        if (reads_in_w != mark + 1) fail("READ behind a WRITE waited for the WRITE's last W beat");
+        u_mem.ready_percent = 60;
         check_bursts;
 
         // --------------------------------------------------------------------
@@ -1037,6 +1060,15 @@ module tb_rgmii_framing;
         fail("time-out");
         $display("tb_rgmii_framing: FAILED, %0d errors", errors);
         $finish;
+    end
+
+    // A planted run that corrupts every later frame would otherwise run to
+    // the time-out, so +first_error ends it at its first error.
+    always @(posedge clk) begin
+        if (errors != 0 && $test$plusargs("first_error")) begin
+            $display("tb_rgmii_framing: FAILED, stopped at the first error");
+            $finish;
+        end
     end
 
 endmodule
