@@ -660,9 +660,8 @@ way, and the report of that copy arrives before the second copy is sent.
 In the l16 trace the receiver takes WRITE 0 and READ 1 (3 units), issues
 the WRITE and, while its data passes, the READ. Its report carries a credit
 of 1 where 0 is free in sequence order, so the transmitter sends READ 2,
-which finds no room. Run l16 has no case of its own. The rule is covered by
-the framing unit bench with wready stalls and by the top-level WRITE and
-READ test named in the design review table.
+which finds no room. Run l16 has no case of its own, and the tests that
+cover the rule are named in the design review table under R2-3.
 
 Run l2 passes at the committed buffer of 3 units, because the credit keeps
 at most three frames beyond the received number, fewer than the modulus.
