@@ -17,8 +17,8 @@ a case showed. Rows DR-1 to DR-12 come from the first review and rows DR-13 to
 DR-18 from the second. Rows DR-19 to DR-23 cover changes made after the
 reviews, each worked through the same way. Rows DR-24 to DR-27 come from a
 review of the change of DR-23, made from its documents alone with cases
-worked through a simple model of its rules. Row R2-3 comes from the review of the
-second release's changes. Every fix is part of the design,
+worked through a simple model of its rules. Row R2-3 comes from the review
+of the second release's changes. Every fix is part of the design,
 and section numbers in the fix column refer to the Barbet Subsystem
 Specification.
 
@@ -440,14 +440,16 @@ The findings are given in the following table.
        W data came straight from its RAM output, so the tenant port would
        take a header word of the next operation as beat 0.
      - medium
-     - W data passes through a two-word holding register. W reads have
-       priority on the read port, and the header fetch reads only in cycles
-       without one. A READ can be issued during the W beats, a second WRITE
-       waits for the first one's last W handshake, and receive buffer words
-       are freed in sequence order, so a READ issued during the beats keeps
-       its 2 words until that handshake (section 10.3, rule 8). No word is
-       held longer than with the executor waiting for the beats, so the
-       receive buffer margin stays 1.88 (section 9.8).
+     - W data passes through a two-word holding register. A W read that
+       the register has room for takes the read port first, and the header
+       fetch reads only in cycles without a W read, at the cost of one W
+       cycle per header word. A READ can be issued during the W beats, a
+       second WRITE waits for the first one's last W handshake, and receive
+       buffer words are freed in sequence order, so a READ issued during the
+       beats keeps its 2 words until that handshake (section 10.3, rule 8).
+       In a stream of 1 KB WRITEs, or of READs and WRITEs in turn, a WRITE
+       then holds its words for at most 134 cycles, and the receive buffer
+       margin stays 1.88 (section 9.8).
      - A top-level test of an unaligned 1 KB WRITE followed by a READ,
        checked against the shadow memory, and the framing unit bench with
        wready stalls of 1 to 10 cycles. The link model issues operations
