@@ -382,21 +382,24 @@ The findings are given in the following table.
        frame starts only while fewer than 16 words wait in the MAC's
        transmit FIFO, so the acknowledge and credit that it takes reach the
        wire at most 3.38 us later, and the line rate holds with a margin of
-       4.4 (section 9.9).
+       4.4 (section 9.9). The peer's window holds 16 KB and 32 frames, a
+       whole burst of up to fifteen READs and fifteen WRITEs (section 10.3,
+       rule 6, and section 9.7).
      - link_burst_mix, bursts of 8 and 12 READs and WRITEs at 100 MB/s each
        way. The framing unit bench holds fifteen 1 KB READ replies and makes
        a sixteenth READ wait, and fails on copies of the RTL with either
        buffer at half its size. At the line rate its MAC model fails a frame
        that starts with 16 or more words queued ahead, which a copy of the
        RTL without the level check does with up to 498.
-     - fails, a listed miss. At full length in run 30 the links carry 100.6
-       to 101.2 MB/s each way in bursts of eight and 100.0 MB/s in bursts of
-       twelve, link 0 just below 100 (89.0 to 91.1 and 84.1 to 85.1 MB/s
-       with the whole FIFO in the report's path, run 29). No READ waits for reply room and the
-       credit holds no frame. A burst of twelve ends 119.7 to 123.0 us
-       after it starts, against its period of 122.88 us, and in the last
-       two bursts the peer's window holds its WRITEs for up to 2.9 us, so
-       their writes end up to 2.9 us later than those of the first burst.
+     - fails at full length, a listed miss. Run alone with the peer's 16 KB
+       window, the links carry 100.6 to 101.7 MB/s each way in bursts of
+       eight, and in bursts of twelve 99.9 and 99.8 MB/s on link 0 and
+       100.0 each way on link 1 (99.8 and 99.7 on link 0 with an 8 KB
+       window, which held WRITEs for up to 2.9 us). At CI length it passes.
+       No frame waits for reply room, credit or window, and a burst of
+       twelve ends 119.7 to 121.9 us after it starts, against its period of
+       122.88 us. The first READ of a burst varies by 3.2 us, which moves a
+       rate taken between the first and last bursts by about 0.26%.
    * - DR-26
      - The peer counted every WRITE at 2 + length / 8 words, also one whose
        length fails the checks, which the FPGA answers with status 3 and

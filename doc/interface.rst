@@ -1059,7 +1059,7 @@ follows.
    acknowledge covers it, so the peer keeps an operation that is reported
    received until it is reported executed. The FPGA's buffer holds at most
    16 KB of reply headers and data and 32 frames, and the peer's at most
-   8 KB of operation headers and data and 32 frames. A new sequenced frame
+   16 KB of operation headers and data and 32 frames. A new sequenced frame
    waits for room. The FPGA reserves the room for a reply before it issues
    the operation.
 7. The FPGA's timer covers its oldest kept reply. When that reply is not
@@ -1199,7 +1199,7 @@ Constant                              Value
 EtherType                             0x88B5
 Operation header                      16 bytes
 Replay buffer of the FPGA             16 KB, 32 frames
-Replay buffer of the peer             8 KB, 32 frames at most
+Replay buffer of the peer             16 KB, 32 frames at most
 Receive buffer                        8 KB, 1,024 words of 8 bytes
 Credit threshold for an ACK           130 words
 Replay timeout                        64 us

@@ -507,7 +507,10 @@ Session numbers                                 3
 =============================================== ==========================
 
 Two sizes are the fewest at which a small operation fits where a large one
-does not, and three units hold one of each but not two large ones. The
+does not, and three units hold one of each but not two large ones. A window
+of three frames can hold five units, more than the receive buffer, as the
+peer's 16 KB window holds twice the FPGA's 8 KB buffer, so the credit and
+not the window keeps the transmitter within the buffer. The
 checker's record of which operations were taken and reported received is
 cleared when the transmitter retires the operation, because no rule reads it
 afterwards. Kept to the end, it raised the state count to 11.6 million and
@@ -800,10 +803,10 @@ The cases of the credit use 1 KB WRITEs, which take 130 words of the
 1,024-word receive buffer, where a model unit stands for one operation's
 size. With port 0 held, seven of them leave a credit of 114 words, and an
 eighth does not fit. A 64-byte WRITE takes 10 words and leaves 1,014. The
-peer's 8 KB window holds as many words as the buffer, so it alone would keep
-the eighth back. The two cases that need a full buffer therefore raise the
-peer's window to 16 KB with a ``peer window`` step, so that only the credit
-decides. The cases
+peer's 16 KB window holds twice the buffer, so only the credit keeps the
+eighth back. The two cases that need a full buffer still set the window to
+16 KB with a ``peer window`` step, so that they do not rest on the
+testbench's default. The cases
 ``model_link_credit_in_flight`` and ``model_link_resend_past_report`` check
 the testbench's peer as well as the RTL. ``model_link_stale_credit`` reads
 each report about 1 us after the frame it counts was accepted, so a credit

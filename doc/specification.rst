@@ -1160,13 +1160,12 @@ the 8.62 us allowed for the frames queued ahead covers. The round trip is the
 same at both ends. When the FPGA has no frame to send,
 its ACK starts at most 1.2 us after the event and lasts 0.67 us, which is
 less than the two frame times in the table. At 125 MB/s the wire carries 3,684
-bytes in 29.5 us, of which 3,554 bytes are stored frame content. The FPGA's
+bytes in 29.5 us, of which 3,554 bytes are stored frame content. Each end's
 replay buffer holds 16 KB and at most 32 frames, a margin of 4.6 on bytes,
-and the peer's holds 8 KB and 32 frames, a margin of 2.3. An 8 KB window over
-a 29.5 us round trip allows 278 MB/s. The FPGA's buffer is the larger because
-it also holds the replies that wait behind a burst of READs, as derived
-below. Its frame table has one entry per sequence number modulo 32, which
-does not depend on the bytes, so the frame limit stays 32.
+and a 16 KB window over a 29.5 us round trip allows 555 MB/s. Both buffers
+are this large because they also hold the frames of a burst of READs, as
+derived below. The FPGA's frame table has one entry per sequence number
+modulo 32, which does not depend on the bytes, so the frame limit stays 32.
 
 The replay timeout of 64 us must exceed the round trip of every frame that
 reaches the other end. At the FPGA a reply is acknowledged as the peer
@@ -1182,12 +1181,12 @@ The peer still keeps each operation until it is executed, so its window must
 cover the round trip plus the operation's time in the receive buffer and on
 the tenant port. A 1 KB WRITE gives its 128 W beats in at least 2.6 us, and
 its response takes about 1.5 us more when it hits in the micro-TLB (A). At
-the line rate the peer's window therefore covers 33.6 us, and 8 KB allows
-244 MB/s. When the port's token share is below the rate that the peer
-offers, operations wait in the receive buffer and fill the peer's window
-instead. The peer then sends at the share's rate, and the full window keeps
-up to 8 KB of work queued for the port, which at a share of 38 MB/s is
-216 us of demand.
+the line rate the peer's window therefore covers 33.6 us, and 16 KB allows
+488 MB/s. When the port's token share is below the rate that the peer
+offers, operations wait in the receive buffer until the credit holds the
+peer (section 9.8). The peer then sends at the share's rate, and the full
+receive buffer keeps up to 8 KB of work queued for the port, which at a
+share of 38 MB/s is 216 us of demand.
 
 The FPGA reserves a reply's room in its replay buffer before it issues the
 operation, so a READ can wait behind the replies queued ahead of it. That
@@ -1219,6 +1218,58 @@ eighth READ of a burst waited, the WRITEs behind it held the credit of a
 512-word receive buffer at 122 words, below the 130 of the next WRITE, and a
 model of these rules gave 85.1 MB/s for bursts of eight and 83.3 MB/s for
 bursts of twelve.
+
+The peer's window must hold the frames of such a burst as well. The FPGA
+acknowledges an operation only when it and every earlier operation have
+executed, and the port reads the 1 KB READs four at a time through its 4 KB
+reorder buffer, so no WRITE of a burst is acknowledged before every READ of
+the burst has been read. That acknowledge rides on the reply that starts
+next and is used at the end of that reply, by which time the peer has sent
+most of the burst's WRITEs. The window is therefore sized to hold a whole
+burst, as derived in the following table.
+
+====================================================================  =========  =========
+Item                                                                  Burst 8    Burst 12
+====================================================================  =========  =========
+Frames of a whole burst                                               16         24
+Margin of the 32 frames                                               2.00       1.33
+Window bytes of a whole burst, 16 per READ and 1,040 per WRITE        8,448      12,672
+Margin of the 16,384 bytes                                            1.94       1.29
+====================================================================  =========  =========
+
+A whole burst of fifteen 1 KB READs and fifteen 1 KB WRITEs fits, in
+15,840 bytes and 30 frames, as fifteen READ replies fit the reply room. An
+8 KB window held the eighth WRITE of a burst of twelve, which needs
+192 + 8 x 1,040 = 8,512 bytes, until the acknowledge arrived. At full length
+in link_burst_mix it held WRITEs in 4 of the 11 bursts of twelve on link 0
+and 7 on link 1, for at most 2.9 us each time.
+
+The rate of a burst pattern is set by the FPGA's direction, which carries
+every reply of the burst in operation order. The first reply can start only
+when the burst's first READ has executed, and the replies then leave back to
+back. The time of one burst is given in the following table, with the
+figures measured in link_burst_mix at full length marked (M).
+
+====================================================================  ================  =================
+Item                                                                  Burst 8           Burst 12
+====================================================================  ================  =================
+First READ, from the burst's start to the start of its reply (M)      7.3 to 22.6 us    7.1 to 10.3 us
+READ replies, 1,078 bytes at 8 ns each                                69.0 us           103.5 us
+WRITE replies, 84 bytes at 8 ns each                                  5.4 us            8.1 us
+Last reply, after the start of the burst (M)                          82.9 to 104.5 us  119.7 to 121.9 us
+Burst period at 100 MB/s                                              81.9 us           122.9 us
+Margin of the period over the replies on the wire                     1.10              1.10
+====================================================================  ================  =================
+
+The replies fit the period with the line rate's margin of 1.10 (section 8),
+so both patterns are carried. Where a burst runs past its period, as bursts
+of eight do, the next burst's first READ overlaps its WRITE replies. The
+longest first READs are those of the first bursts of eight, whose pages miss
+in the TLBs. A burst of twelve ends 1.0 to 3.2 us before the next one
+starts. Its last READ reply falls 110.6 to 113.8 us after its start, a
+spread of 3.2 us that follows the first READ's time, so a rate taken between
+the last replies of two bursts ten periods apart varies by about 0.26%
+either way.
 
 Receive buffer and credit
 -------------------------
@@ -1255,10 +1306,13 @@ rise of the credit travels.
 A frame takes as many words of the receive buffer as its header and data
 fill in the peer's replay buffer, or fewer for a WRITE with a bad length, and
 it leaves the receive buffer when its operation is issued, before an
-acknowledge removes it from the peer's buffer. A peer that keeps to its 8 KB
-therefore never waits for credit, and the credit holds back only a peer that
-keeps more. The testbench's peer keeps 8 KB, and the tests of the credit
-raise it to 16 KB.
+acknowledge removes it from the peer's buffer. The peer's 16 KB window is
+twice the buffer, so the credit, not the window, holds back a peer whose
+operations wait for the tenant port. A burst of twelve 1 KB READs and twelve
+1 KB WRITEs would take 1,584 words if none were issued, but each operation
+leaves the buffer when it is issued, long before its acknowledge, and in
+link_burst_mix at full length the credit fell no lower than 632 words and
+held no frame.
 
 The received number and credit cost ACK frames. The FPGA owes an ACK for
 every operation it accepts, and one for a rise of the credit while the last

@@ -1240,8 +1240,7 @@
                 u_peer0.ignore_credit(link_plant != "credit_kept");
             end else if (kind == "step:" && actor == "peer" && action == "window" &&
                          case_argument("bytes", 3) != 0) begin
-                // The receive buffer holds as many words as an 8 KB window,
-                // so a case that outruns it keeps more than the interface allows.
+                // a window without the interface's limit
                 u_peer0.overrun_window(case_number(case_argument("bytes", 3)));
             end else if (kind == "expect:" && actor == "fpga" && action == "report" &&
                          case_argument("received", 3) != 0 && case_argument("credit", 3) != 0) begin
@@ -1356,7 +1355,7 @@
             if (link_losing) u_peer0.drop_rx(0);
             link_losing = 1'b0;
             link_wait_idle(0, 400000);
-            u_peer0.set_window(8192, 32);
+            u_peer0.set_window(16384, 32);
             u_peer0.ignore_credit(1'b0);
             if (link_ack_armed) link_check_ack;
             if (link_window_armed) link_check_window;

@@ -53,7 +53,7 @@ module tb_rgmii_peer #(
     localparam STATUS_ANY = 4'hF;
 
     localparam RX_WORDS      = 1024;
-    localparam WINDOW_BYTES  = 8192;
+    localparam WINDOW_BYTES  = 16384;
     localparam WINDOW_FRAMES = 32;
 
     // ========================================================================
@@ -199,6 +199,10 @@ module tb_rgmii_peer #(
     integer credit_holds;
     integer credit_low;
     reg     credit_held;
+    integer window_holds;
+    real    window_hold_start;
+    real    window_hold_max;
+    reg     window_held;
 
     // delivered payload, write data at its WRITE_REPLY and read data at its
     // READ_REPLY, with the time and size of the first delivery in the window
@@ -286,13 +290,14 @@ module tb_rgmii_peer #(
             latency_max[0] = 0.0; latency_sum[0] = 0.0; latency_count[0] = 0;
             latency_max[1] = 0.0; latency_sum[1] = 0.0; latency_count[1] = 0;
             credit_holds = 0; credit_low = RX_WORDS;
+            window_holds = 0; window_hold_max = 0.0;
         end
     endtask
 
     task replay_clear;
         begin
             rb_head = 0; rb_count = 0; rb_sent_count = 0; rb_bytes = 0; rb_words = 0;
-            rb_received = 0; covered_words = 0; credit_held = 1'b0;
+            rb_received = 0; covered_words = 0; credit_held = 1'b0; window_held = 1'b0;
             ghost_count = 0; ghost_next = 0; ghost_rounds = 0;
             duplicate_slot = -1;
         end
@@ -376,9 +381,8 @@ module tb_rgmii_peer #(
         credit_ignore = on;
     endtask
 
-    // The FPGA's receive buffer holds as many words as a window of 8 KB, so
-    // only a peer that keeps more than the interface allows can meet a full
-    // buffer. Tests of a peer that breaks the credit raise the window here.
+    // window without the interface's limit, for tests of a peer that breaks
+    // the credit
     task overrun_window(input integer bytes);
         rb_bytes_max = bytes;
     endtask
@@ -665,6 +669,20 @@ module tb_rgmii_peer #(
         end
     endtask
 
+    // A new frame that the window keeps back, counted once per wait, with
+    // the longest wait.
+    task window_watch(input held);
+        begin
+            if (held && !window_held) begin
+                window_holds      = window_holds + 1;
+                window_hold_start = $realtime;
+            end
+            if (!held && window_held && $realtime - window_hold_start > window_hold_max)
+                window_hold_max = $realtime - window_hold_start;
+            window_held = held;
+        end
+    endtask
+
     // a sequenced frame from the replay buffer, with the injected faults
     task send_entry(input integer slot, input replay);
         integer serial;
@@ -715,6 +733,8 @@ module tb_rgmii_peer #(
             new_fits    = new_due && fits_credit(rb_words - covered_words + frame_words(send_serial));
             if (session_open && !tx_hold && ((resend_due && !resend_fits) || (!resend_due && new_due && !new_fits)))
                 credit_hold;
+            window_watch(session_open && !tx_hold && !resend_due && send_serial < next_serial && !new_due &&
+                         !wrong_mode);
 
             if (raw_pending) begin
                 build_fields(raw_opcode, raw_status, raw_session, raw_seq, raw_ack, raw_tag, raw_stream, raw_va,

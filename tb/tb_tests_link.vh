@@ -1000,7 +1000,7 @@
     // link_full_rate. Every period the peer is given a burst of 1 KB READs
     // and then as many 1 KB WRITEs, and the period is the burst's time at
     // 100 MB/s each way. The first phase runs bursts of 8 and the second
-    // bursts of 12, with the peer's window at 8 KB and 32 frames. A
+    // bursts of 12, with the peer's window at 16 KB and 32 frames. A
     // direction's rate is the payload of every burst after the first over
     // the time from the last reply of the first burst to the last reply of
     // the last, so a link that falls behind shows the rate it carries.
@@ -1012,13 +1012,15 @@
     integer burst_serial [0:2*BURST_STRIDE-1];
     integer burst_room_cycles [0:1];
     integer burst_credit_samples [0:1];
+    integer burst_window_samples [0:1];
     reg     burst_probe_on;
 
     initial burst_probe_on = 1'b0;
 
     // Reply room held: the executor has an operation in its decide state and
     // the replay buffer has no room for the reply. Credit held: the peer has
-    // a frame due that the credit keeps back.
+    // a frame due that the credit keeps back. Window held: the peer has a new
+    // frame that its window keeps back.
     always @(posedge core_clk)
         if (burst_probe_on) begin
             if (dut.u_rgmii0.u_framing.u_executor.state == 3'd3 && !dut.u_rgmii0.u_framing.u_executor.room)
@@ -1031,6 +1033,8 @@
         if (burst_probe_on) begin
             if (u_peer0.credit_held) burst_credit_samples[0] = burst_credit_samples[0] + 1;
             if (u_peer1.credit_held) burst_credit_samples[1] = burst_credit_samples[1] + 1;
+            if (u_peer0.window_held) burst_window_samples[0] = burst_window_samples[0] + 1;
+            if (u_peer1.window_held) burst_window_samples[1] = burst_window_samples[1] + 1;
         end
 
     // end of the last reply of one kind among count operations from first
@@ -1072,8 +1076,8 @@
             if (ok) begin
                 link_weights(84, 10);
                 load_start(0, 5, 8'h5A, 5'd8);
-                u_peer0.set_window(8192, 32);
-                u_peer1.set_window(8192, 32);
+                u_peer0.set_window(16384, 32);
+                u_peer1.set_window(16384, 32);
                 for (phase = 0; phase < 2; phase = phase + 1) begin
                     size      = (phase == 0) ? 8 : 12;
                     groups    = (phase == 0) ? (long_run ? 16 : 4) : (long_run ? 11 : 3);
@@ -1084,6 +1088,8 @@
                     burst_room_cycles[1]    = 0;
                     burst_credit_samples[0] = 0;
                     burst_credit_samples[1] = 0;
+                    burst_window_samples[0] = 0;
+                    burst_window_samples[1] = 0;
                     burst_probe_on = 1'b1;
 
                     // paced bursts, reads from pages 0 to 7 and writes to
@@ -1142,6 +1148,11 @@
                                  size, link, burst_room_cycles[link] * 0.02, burst_credit_samples[link] * 0.1,
                                  (link == 0) ? u_peer0.credit_holds : u_peer1.credit_holds,
                                  (link == 0) ? u_peer0.credit_low : u_peer1.credit_low, ($time - start) / 1000.0);
+                        note(message);
+                        $sformat(message, "bursts of %0d, link %0d: window held %0.1f us in %0d waits, longest %0.2f us",
+                                 size, link, burst_window_samples[link] * 0.1,
+                                 (link == 0) ? u_peer0.window_holds : u_peer1.window_holds,
+                                 ((link == 0) ? u_peer0.window_hold_max : u_peer1.window_hold_max) / 1000.0);
                         note(message);
                         if (rate[2 * link] < 100.0 || rate[2 * link + 1] < 100.0) begin
                             $sformat(message, "bursts of %0d: link %0d carried %0.1f and %0.1f MB/s, below 100 MB/s each way",
@@ -1794,10 +1805,9 @@
 
     // Both links carry 1 KB WRITEs at a share of about 17 MB/s against the
     // engines, so their receive buffers fill. Link 0's peer ignores the
-    // credit and link 1's keeps to it. The receive buffer holds as many
-    // words as the interface's 8 KB window, so both peers keep up to 16 KB,
-    // which lets link 0 outrun the buffer and leaves link 1 held by the
-    // credit alone. Every frame that a peer sends in the
+    // credit and link 1's keeps to it. Both peers keep up to 16 KB, twice
+    // the receive buffer, which lets link 0 outrun the buffer and leaves
+    // link 1 held by the credit alone. Every frame that a peer sends in the
     // session is either accepted once or dropped, and every operation is
     // accepted once, so DROPPED_FRAMES rises by exactly the number of frames
     // that the peer sent again. Link 1 drops and resends nothing. Each peer
@@ -1870,8 +1880,8 @@
                         error(message);
                     end
                 end
-                u_peer0.set_window(8192, 32);
-                u_peer1.set_window(8192, 32);
+                u_peer0.set_window(16384, 32);
+                u_peer1.set_window(16384, 32);
                 load_stop(0, 5);
                 link_final(0, 1'b1);
                 link_final(1, 1'b1);

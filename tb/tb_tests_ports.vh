@@ -1324,7 +1324,7 @@
     // link 0 at about 80 MB/s each way, below its line rate, so it keeps
     // full demand. The specification's admission measure is checked, and
     // the byte measures at the tenant ports are reported beside it. Each
-    // peer has its largest window (8 KB, 32 frames) and more operations
+    // peer keeps a window of 8 KB and 32 frames and more operations
     // queued than the window holds, so the window and the credit set its
     // pace. No frame may be sent again or dropped on either link.
     function integer share_all_weight(input integer port);

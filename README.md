@@ -100,7 +100,7 @@ it.
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks, stride-scheduled arbiters, trace capture with eleven record sources |
 | Shell | SDRAM channels, host bridge with its self-timed usb reset and MEM_READ closing status, request engines, both RGMII links (MAC, framing with receive credits, 16 KB reply room, 1,024-word receive buffer, transmit queue check, replay, sessions, link drop), clocks and pins built |
 | Top-level testbench | CI suite: 57 of 61 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses, 39 planted bench errors are caught, and 7 of 7 pass in Icarus (run 32). `make tb-full` (run 32): 56 of 61 pass; token_share_bytes, link_burst_mix, link_drop_steady, link_drop_midtraffic and link_random_mix are listed misses; token_share_all_ports passes |
-| Stated rates | full_load_rates at full length (run 32): SDRAM data cycles 88.4% and 88.4% at the pins (bar 70%), 707.0 MB/s for both channels (bar 560), each link 110.0 and 109.9 MB/s each way (bar 100), the six engines 250.4 MB/s (bar 143), walker 2.64% of the pin bytes (budget 3%), every port within its share in the 95 windows the share rule applies to (the links never have demand through a whole window); sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix misses 100 MB/s, and READ bursts of twelve reach 100.0 MB/s with link 0 just below (known issues 7 and 20) |
+| Stated rates | full_load_rates at full length (run 32): SDRAM data cycles 88.4% and 88.4% at the pins (bar 70%), 707.0 MB/s for both channels (bar 560), each link 110.0 and 109.9 MB/s each way (bar 100), the six engines 250.4 MB/s (bar 143), walker 2.64% of the pin bytes (budget 3%), every port within its share in the 95 windows the share rule applies to (the links never have demand through a whole window); sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix misses 100 MB/s, and READ bursts of twelve reach 99.8 to 100.0 MB/s at full length with the peer's 16 KB window, link 0 just below (known issues 7 and 20) |
 | Model counterexample cases | 26 of 26 pass `make tb-models`, 12 of them link cases through the RGMII peer, and `make tb-models-planted` catches 23 of 23 (run 32) |
 | Link unit benches | The framing bench and the wrap bench (133,255 operations across the 16-bit wrap twice, a peer without its ACK duty for 290 us) pass in `make unit-framing`, with 4 planted errors, 5 planted faults and 2 wrap plants caught (run 30's CI). The session bench drops the link for one core cycle, by RGMII_CTRL bit 2 or the MAC's link detect, while a 1 KB reply passes to the MAC; the reply leaves whole with the session and reports of its start, and each new session sends exactly one ACK, with received number 0 and credit 1,024, 1.12 us after SYNC_ACK. Its two plants (reports cleared at the drop, an opening ACK owed twice) are caught (`make unit-framing` at commit 7a35ad7 with the bench added) |
 | Line coverage | The CI suite reaches 98.4% of the 4,127 RTL lines that carry a Verilator line-coverage point (bar 90%, run 32) |
@@ -337,30 +337,28 @@ Each item below is open, with its reason.
     up to 12 tiles outside it, and on seed 3 of run 32, 2 were placed 11
     tiles outside, although each was bound and constrained, which the
     check's 1% bar allows; why the placer moved them is not found.
-20. link_burst_mix fails and is a listed miss. Bursts of eight 1 KB READs
-    then eight WRITEs at 100 MB/s each way carry 100.6 to 101.2 MB/s per
-    link and direction at full length, and bursts of twelve 100.0 MB/s, with
-    link 0 just below 100 in both directions (run 30). With an 8 KB reply
-    room they carried about 71 and 66 MB/s (run 28), and with the larger
-    buffers but reports queued behind the MAC's transmit FIFO 84 to 91 MB/s
-    (run 29). No READ now waits for reply room and the credit holds no
-    frame. Probes of the test run alone at commit 5c86d03 (at full length
-    it gave 99.8/99.7 and 99.8/99.8 MB/s for bursts of twelve) show that
-    the peer never holds an unsent operation at a period boundary, so the
-    links keep up with the offered load, with 0 to 3 us of slack a period.
-    In every burst of twelve the peer's 8 KB window, not its 32 frames or
-    the credit, holds its eighth WRITE for 7.3 to 11.5 us, because the
-    burst's last READ is acknowledged about 60 us after it was sent: the
-    port takes four 1 KB reads at once (its 4 KB reorder room) and the
-    others wait to be issued, the READ runs about 15.5 us, its acknowledge
-    waits for the reply then being sent, and the peer uses it at the end of
-    the 1 KB reply that carries it. The rate is payload over the time from
-    the first burst's last reply to the last burst's, so where the last
-    reply falls decides a pass at the bar. A measure of offered bytes minus
-    the growth of the peer's unsent backlog would give 100.0 everywhere,
-    but it does not count operations sent and not answered, which would
-    hide a shortfall of up to about 7 MB/s at full length, so it was not
-    taken and the test stays as it is.
+20. link_burst_mix fails at full length and is a listed miss. Run alone,
+    bursts of eight 1 KB READs then eight WRITEs at 100 MB/s each way carry
+    100.6 to 101.7 MB/s per link and direction at full length, and bursts
+    of twelve 99.9 and 99.8 MB/s on link 0 and 100.0 each way on link 1. At
+    CI length every figure passes (100.0 to 109.5 MB/s).
+    The peer's replay window is now 16 KB and 32 frames, as the FPGA's. With
+    8 KB it held the eighth WRITE of a burst of twelve in 4 and 7 of the 11
+    bursts, for at most 2.9 us, and the figures for bursts of twelve were
+    99.8/99.7 and 99.8/99.8 MB/s (`runs/33-link-burst-window.md`). With
+    16 KB neither the window, the credit nor the reply room holds a frame,
+    and every burst of twelve ends 1.0 to 3.2 us before the next starts, so
+    the links keep up. The rate is payload over the time from the first
+    burst's last reply to the last burst's, and the time from a burst's
+    start to its last READ reply varies by 3.2 us with its first READ
+    (7.1 to 10.3 us before that READ's reply starts), which moves the rate
+    by about 0.26% either way over ten periods (specification, section 9.7).
+    Link 0's first burst of twelve had the shortest first READ of the run,
+    so its rate falls just below 100. A measure of offered bytes minus the
+    growth of the peer's unsent backlog would give 100.0 everywhere, but it
+    does not count operations sent and not answered, which would hide a
+    shortfall of up to about 7 MB/s at full length, so it was not taken and
+    the test stays as it is.
 21. A peer that breaks its ACK duty after a reply (DR-24) and the sequence
     numbers across their wrap (DR-27) are tested only in the framing unit's
     wrap bench, and the link model has no reply direction. No top-level
