@@ -65,10 +65,10 @@
     wire [7:0]      trace_dn1_valid    = `TB_SUBSYSTEM.dn1_valid;
     wire [7:0]      trace_dn1_write    = `TB_SUBSYSTEM.dn1_write;
     wire [8*6-1:0]  trace_dn1_slot     = `TB_SUBSYSTEM.dn1_slot;
-    wire [31:0]     trace_smr_valid    = `TB_SUBSYSTEM.smr_valid;
-    wire [32*11-1:0] trace_smr_stream  = `TB_SUBSYSTEM.smr_stream;
-    wire [32*11-1:0] trace_smr_mask    = `TB_SUBSYSTEM.smr_mask;
-    wire [32*4-1:0] trace_smr_ctx      = `TB_SUBSYSTEM.smr_ctx;
+    wire [31:0]     trace_smr_valid    = `TB_SUBSYSTEM.u_config.smr_valid_r;
+    wire [32*11-1:0] trace_smr_stream  = `TB_SUBSYSTEM.u_config.smr_stream_r;
+    wire [32*11-1:0] trace_smr_mask    = `TB_SUBSYSTEM.u_config.smr_mask_r;
+    wire [32*4-1:0] trace_smr_ctx      = `TB_SUBSYSTEM.u_config.smr_ctx_r;
     wire            trace_cfg_en       = `TB_SUBSYSTEM.cfg_en;
     wire            trace_rb_req       = `TB_SUBSYSTEM.rb_req;
     wire            trace_rb_write     = `TB_SUBSYSTEM.rb_write;

@@ -18,11 +18,13 @@ module barbet_config #(
   output               rb_ack,
   output [31:0]        rb_rdata,
 
-  // stream table and contexts
-  output [31:0]        smr_valid,
-  output [32*11-1:0]   smr_stream,
-  output [32*11-1:0]   smr_mask,
-  output [32*4-1:0]    smr_ctx,
+  // stream tables of the ports
+  output reg [7:0]     table_we,
+  output reg [7:0]     table_waddr,
+  output reg [4:0]     table_wdata,
+  output reg           table_ready,
+
+  // contexts
   output [15:0]        ctx_enable,
   output [15:0]        ctx_bypass,
   input  [3:0]         ctx_select,
@@ -75,10 +77,11 @@ module barbet_config #(
   localparam [31:0] ID_VALUE     = 32'hBA4B_0100;
   localparam [31:0] CONFIG_VALUE = {11'd0, 5'd27, 3'd0, WALKS[3:0], 5'd16, 4'd7};
 
-  localparam [1:0] S_IDLE    = 2'd0;
-  localparam [1:0] S_ACCESS  = 2'd1;
-  localparam [1:0] S_FORWARD = 2'd2;
-  localparam [1:0] S_ACK     = 2'd3;
+  localparam [2:0] S_IDLE    = 3'd0;
+  localparam [2:0] S_ACCESS  = 3'd1;
+  localparam [2:0] S_FORWARD = 3'd2;
+  localparam [2:0] S_ACK     = 3'd3;
+  localparam [2:0] S_REBUILD = 3'd4;
 
   integer i;
 
@@ -133,7 +136,7 @@ module barbet_config #(
   // Bus slave
   // --------------------------------------------------------------------------
 
-  reg  [1:0]  state;
+  reg  [2:0]  state;
   reg         access_write;
   reg  [15:0] access_addr;
   reg  [31:0] access_data;
@@ -158,6 +161,11 @@ module barbet_config #(
 
   wire        write_inv_cmd = write_now && area_misc && access_addr[7:0] == 8'h10;
   wire        write_fq_pop  = write_now && area_misc && access_addr[7:0] == 8'h30;
+  wire        write_smr     = write_now && area_smr;
+
+  // A stream entry write is acknowledged once its table rebuild is done
+  reg         rebuild_toggle;
+  reg         rebuild_done;
 
   always @(posedge cfg_clk) begin
     if (cfg_en) begin
@@ -173,7 +181,10 @@ module barbet_config #(
               state        <= trace_window ? S_FORWARD : S_ACCESS;
             end
           S_ACCESS:
-            state <= S_ACK;
+            state <= access_write && area_smr ? S_REBUILD : S_ACK;
+          S_REBUILD:
+            if (rebuild_done == rebuild_toggle)
+              state <= S_ACK;
           S_FORWARD:
             if (tr_ack) begin
               read_data <= tr_rdata;
@@ -374,14 +385,137 @@ module barbet_config #(
     end
   end
 
-  assign smr_valid    = smr_valid_r;
-  assign smr_stream   = smr_stream_r;
-  assign smr_mask     = smr_mask_r;
-  assign smr_ctx      = smr_ctx_r;
   assign ctx_enable   = ctx_enable_r;
   assign ctx_bypass   = ctx_bypass_r;
   assign port_weight  = port_weight_r;
   assign chan_reset   = chan_ctrl;
+
+  // --------------------------------------------------------------------------
+  // Stream table rebuild
+  // --------------------------------------------------------------------------
+
+  // Ports whose streams an entry value can match
+  function [7:0] entry_ports(input valid, input [2:0] port, input [2:0] mask);
+    integer n;
+    for (n = 0; n < 8; n = n + 1)
+      entry_ports[n] = valid && ((n[2:0] ^ port) & mask) == 3'd0;
+  endfunction
+
+  // Rebuild request with the ports of the old and the new value
+  wire [7:0] old_ports = entry_ports(smr_valid_r[smr_index], smr_stream_r[smr_index*11 + 8 +: 3],
+                                     smr_mask_r[smr_index*11 + 8 +: 3]);
+  wire [7:0] new_ports = access_addr[2] ? old_ports
+                                        : entry_ports(access_data[31], access_data[10:8], access_data[26:24]);
+  reg  [7:0] rebuild_ports;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_en) begin
+      if (!rst_n) begin
+        rebuild_toggle <= 1'b0;
+      end else if (write_smr) begin
+        rebuild_toggle <= !rebuild_toggle;
+        rebuild_ports  <= old_ports | new_ports;
+      end
+    end
+  end
+
+  // Scan of every AxUSER value of each port to rebuild, lowest port first.
+  // The core clock reads the entry registers directly. They hold still
+  // through a rebuild, because the bus takes no other access until the
+  // write that started it is acknowledged.
+  reg         clearing;
+  reg         rebuild_seen;
+  reg  [7:0]  rebuild_left;
+  reg  [7:0]  scan_user;
+  reg  [2:0]  scan_port;
+  wire        scan_busy = rebuild_left != 8'd0;
+  wire        table_idle;
+
+  always @* begin
+    scan_port = 3'd0;
+    for (i = 7; i >= 0; i = i - 1)
+      if (rebuild_left[i])
+        scan_port = i[2:0];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rebuild_seen <= 1'b0;
+      rebuild_done <= 1'b0;
+      rebuild_left <= 8'd0;
+      scan_user    <= 8'd0;
+    end else if (scan_busy) begin
+      scan_user <= scan_user + 8'd1;
+      if (scan_user == 8'd255)
+        rebuild_left[scan_port] <= 1'b0;
+    end else if (!clearing && rebuild_toggle != rebuild_seen) begin
+      rebuild_seen <= rebuild_toggle;
+      rebuild_left <= rebuild_ports;
+    end else if (table_idle) begin
+      rebuild_done <= rebuild_seen;
+    end
+  end
+
+  // Matcher, lowest matching entry wins
+  reg         match_valid;
+  reg  [2:0]  match_port;
+  reg  [7:0]  match_user;
+  reg  [31:0] match;
+  wire [10:0] scan_stream = {scan_port, scan_user};
+
+  always @(posedge clk) begin : matcher
+    integer e;
+    match_valid <= rst_n && scan_busy;
+    match_port  <= scan_port;
+    match_user  <= scan_user;
+    for (e = 0; e < 32; e = e + 1)
+      match[e] <= smr_valid_r[e] &&
+                  ((scan_stream ^ smr_stream_r[e*11 +: 11]) & smr_mask_r[e*11 +: 11]) == 11'd0;
+  end
+
+  reg  [31:0]  pick_any;
+  reg  [127:0] pick_ctx;
+  integer      level;
+
+  always @* begin
+    pick_any = match;
+    pick_ctx = smr_ctx_r;
+    for (level = 16; level >= 1; level = level / 2)
+      for (i = 0; i < level; i = i + 1) begin
+        pick_ctx[i*4 +: 4] = pick_any[2*i] ? pick_ctx[8*i +: 4] : pick_ctx[8*i+4 +: 4];
+        pick_any[i]        = pick_any[2*i] || pick_any[2*i+1];
+      end
+  end
+
+  // Table writes. After reset every word of every table is written invalid
+  // before any port may accept a request.
+  reg  [7:0]  clear_user;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      clearing    <= 1'b1;
+      clear_user  <= 8'd0;
+      table_we    <= 8'd0;
+      table_ready <= 1'b0;
+    end else begin
+      table_ready <= !clearing;
+      if (clearing) begin
+        clear_user  <= clear_user + 8'd1;
+        clearing    <= clear_user != 8'd255;
+        table_we    <= 8'hFF;
+        table_waddr <= clear_user;
+        table_wdata <= 5'd0;
+      end else begin
+        table_we    <= match_valid ? 8'd1 << match_port : 8'd0;
+        table_waddr <= match_user;
+        table_wdata <= pick_any[0] ? {1'b1, pick_ctx[3:0]} : 5'd0;
+      end
+    end
+  end
+
+  // The acknowledge waits until the last write of the rebuild has reached
+  // every table.
+  assign table_idle = !clearing && !match_valid && table_we == 8'd0;
 
   // --------------------------------------------------------------------------
   // Context page numbers

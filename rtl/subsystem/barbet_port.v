@@ -44,10 +44,10 @@ module barbet_port #(
   input              s_rready,
 
   // configuration
-  input      [31:0]  smr_valid,
-  input      [351:0] smr_stream,
-  input      [351:0] smr_mask,
-  input      [127:0] smr_ctx,
+  input              table_we,
+  input      [7:0]   table_waddr,
+  input      [4:0]   table_wdata,
+  input              table_ready,
   input      [15:0]  ctx_enable,
   input      [15:0]  ctx_bypass,
   input              decouple,
@@ -314,8 +314,8 @@ module barbet_port #(
   reg         ar_fits, aw_fits;
   reg  [5:0]  ar_count, aw_count;
 
-  wire ar_ok    = flush_n && !decouple && !sweep && slot_avail && ar_seen && ar_fits;
-  wire aw_ok    = flush_n && !decouple && !sweep && slot_avail && aw_seen && aw_fits;
+  wire ar_ok    = flush_n && table_ready && !decouple && !sweep && slot_avail && ar_seen && ar_fits;
+  wire aw_ok    = flush_n && table_ready && !decouple && !sweep && slot_avail && aw_seen && aw_fits;
   wire aw_first = aw_turn || !ar_ok;
 
   assign s_awready = aw_ok && aw_first;
@@ -438,9 +438,7 @@ module barbet_port #(
   wire        chk_ctx_valid;
   wire        chk_bypass;
 
-  barbet_port_smatch #(
-    .PORT          (PORT)
-  ) u_smatch (
+  barbet_port_smatch u_smatch (
     .clk           (clk),
     .rst_n         (flush_n),
     .in_valid      (take),
@@ -449,10 +447,9 @@ module barbet_port #(
     .in_burst_ok   (acc_ok),
     .in_cross      (acc_cross),
     .in_beyond     (acc_beyond),
-    .smr_valid     (smr_valid),
-    .smr_stream    (smr_stream),
-    .smr_mask      (smr_mask),
-    .smr_ctx       (smr_ctx),
+    .table_we      (table_we),
+    .table_waddr   (table_waddr),
+    .table_wdata   (table_wdata),
     .ctx_enable    (ctx_enable),
     .ctx_bypass    (ctx_bypass),
     .out_valid     (chk_valid),
@@ -604,6 +601,8 @@ module barbet_port #(
     .raddr      (wb_raddr),
     .out_enable (1'b1),
     .out_zero   (1'b0),
+    .out_load   (1'b0),
+    .load_data  (72'd0),
     .rdata      (wb_word)
   );
 
@@ -1060,6 +1059,8 @@ module barbet_port #(
     .raddr      (r_ptr),
     .out_enable (p_move),
     .out_zero   (p1_resp != RESP_OKAY),
+    .out_load   (1'b0),
+    .load_data  (64'd0),
     .rdata      (rob_word)
   );
 

@@ -1,9 +1,7 @@
 // ----------------------------------------------------------------------------
-// barbet_port_smatch.v  Stream match and request checks
+// barbet_port_smatch.v  Stream table lookup and request checks
 // ----------------------------------------------------------------------------
-module barbet_port_smatch #(
-  parameter PORT = 0
-) (
+module barbet_port_smatch (
   input              clk,
   input              rst_n,
   // accepted request
@@ -13,11 +11,11 @@ module barbet_port_smatch #(
   input              in_burst_ok,
   input              in_cross,
   input              in_beyond,
-  // configuration
-  input      [31:0]  smr_valid,
-  input      [351:0] smr_stream,
-  input      [351:0] smr_mask,
-  input      [127:0] smr_ctx,
+  // stream table write
+  input              table_we,
+  input      [7:0]   table_waddr,
+  input      [4:0]   table_wdata,
+  // contexts
   input      [15:0]  ctx_enable,
   input      [15:0]  ctx_bypass,
   // check result
@@ -25,9 +23,9 @@ module barbet_port_smatch #(
   output reg [2:0]   out_slot,
   output reg [3:0]   out_fault,
   output reg         out_decerr,
-  output reg [3:0]   out_ctx,
-  output reg         out_ctx_valid,
-  output reg         out_bypass
+  output     [3:0]   out_ctx,
+  output             out_ctx_valid,
+  output             out_bypass
 );
 
   localparam [3:0] F_STREAM      = 4'd1;
@@ -35,109 +33,99 @@ module barbet_port_smatch #(
   localparam [3:0] F_UNSUPPORTED = 4'd3;
   localparam [3:0] F_PAGE_CROSS  = 4'd4;
 
-  localparam [2:0] PORT_ID = PORT;
-
-  wire [10:0] stream = {PORT_ID, in_user};
-
   // ------------------------------------------------------------------------
-  // Compare stage
+  // Read stage
   // ------------------------------------------------------------------------
-  // Each masked bit of the stream takes three inputs, so a LUT holds one
-  // bit and the running result. The bits of an entry are chained in kept
-  // nets to save the AND tree that the mapper builds over separate bit
-  // compares. The chain starts from the valid and port bits, which depend
-  // on the table alone.
-  wire [31:0] match;
-  integer     e;
-
-  genvar g, b;
-  generate
-    for (g = 0; g < 32; g = g + 1) begin : entry
-      wire [10:0] miss = (stream ^ smr_stream[g*11 +: 11]) & smr_mask[g*11 +: 11];
-      (* keep *) wire       port_ok = smr_valid[g] && miss[10:8] == 3'd0;
-      (* keep *) wire [7:0] run;
-      for (b = 0; b < 8; b = b + 1) begin : bits
-        if (b == 0) begin : head
-          assign run[b] = port_ok && !miss[b];
-        end else begin : link
-          assign run[b] = run[b-1] && !miss[b];
-        end
-      end
-      assign match[g] = run[7];
-    end
-  endgenerate
+  // A read of the word that the rebuild writes in the same cycle returns
+  // an undefined word, so the write data is loaded into the output
+  // register in its place.
+  wire forward_hit = table_we && in_valid && table_waddr == in_user;
 
   reg         c1_valid;
   reg  [2:0]  c1_slot;
-  reg  [31:0] c1_match;
   reg         c1_burst_ok;
   reg         c1_cross;
   reg         c1_beyond;
+  reg         c1_forward;
+  reg  [4:0]  c1_forward_word;
 
   always @(posedge clk) begin
     if (!rst_n)
       c1_valid <= 1'b0;
     else
       c1_valid <= in_valid;
-    c1_slot     <= in_slot;
-    c1_match    <= match;
-    c1_burst_ok <= in_burst_ok;
-    c1_cross    <= in_cross;
-    c1_beyond   <= in_beyond;
+    c1_slot         <= in_slot;
+    c1_burst_ok     <= in_burst_ok;
+    c1_cross        <= in_cross;
+    c1_beyond       <= in_beyond;
+    c1_forward      <= forward_hit;
+    c1_forward_word <= table_wdata;
   end
 
-  // ------------------------------------------------------------------------
-  // Select stage
-  // ------------------------------------------------------------------------
-  // Lowest matching entry wins, chosen pairwise in five levels
-  reg  [31:0]  pick_any;
-  reg  [127:0] pick_ctx;
-  integer      level;
+  // valid bit over the context
+  wire [4:0] table_word;
 
-  always @* begin
-    pick_any = c1_match;
-    pick_ctx = smr_ctx;
-    for (level = 16; level >= 1; level = level / 2)
-      for (e = 0; e < level; e = e + 1) begin
-        pick_ctx[e*4 +: 4] = pick_any[2*e] ? pick_ctx[8*e +: 4] : pick_ctx[8*e+4 +: 4];
-        pick_any[e]        = pick_any[2*e] || pick_any[2*e+1];
-      end
-  end
+  barbet_ram_sdp #(
+    .WIDTH      (5),
+    .DEPTH_LOG2 (8)
+  ) u_table (
+    .clk        (clk),
+    .we         (table_we),
+    .waddr      (table_waddr),
+    .wdata      (table_wdata),
+    .re         (in_valid),
+    .raddr      (in_user),
+    .out_enable (c1_valid),
+    .out_zero   (1'b0),
+    .out_load   (c1_forward),
+    .load_data  (c1_forward_word),
+    .rdata      (table_word)
+  );
 
-  wire [3:0]  ctx     = pick_ctx[3:0];
-  wire        matched = pick_any[0];
-  wire        enabled = ctx_enable[ctx];
-  wire        bypass  = ctx_bypass[ctx];
-
-  reg  [3:0] fault;
-  reg        decerr;
-
-  always @* begin
-    fault  = 4'd0;
-    decerr = 1'b0;
-    if (!matched)
-      fault = F_STREAM;
-    else if (!enabled)
-      fault = F_CONTEXT;
-    else if (!c1_burst_ok)
-      fault = F_UNSUPPORTED;
-    else if (bypass)
-      decerr = c1_beyond;
-    else if (c1_cross)
-      fault = F_PAGE_CROSS;
-  end
+  reg         c2_valid;
+  reg  [2:0]  c2_slot;
+  reg         c2_burst_ok;
+  reg         c2_cross;
+  reg         c2_beyond;
 
   always @(posedge clk) begin
     if (!rst_n)
-      out_valid <= 1'b0;
+      c2_valid <= 1'b0;
     else
-      out_valid <= c1_valid;
-    out_slot      <= c1_slot;
-    out_fault     <= fault;
-    out_decerr    <= decerr;
-    out_ctx       <= ctx;
-    out_ctx_valid <= matched;
-    out_bypass    <= matched && enabled && bypass;
+      c2_valid <= c1_valid;
+    c2_slot     <= c1_slot;
+    c2_burst_ok <= c1_burst_ok;
+    c2_cross    <= c1_cross;
+    c2_beyond   <= c1_beyond;
   end
+
+  // ------------------------------------------------------------------------
+  // Check stage
+  // ------------------------------------------------------------------------
+  wire [3:0]  ctx     = table_word[3:0];
+  wire        matched = table_word[4];
+  wire        enabled = ctx_enable[ctx];
+  wire        bypass  = ctx_bypass[ctx];
+
+  always @* begin
+    out_valid  = c2_valid;
+    out_slot   = c2_slot;
+    out_fault  = 4'd0;
+    out_decerr = 1'b0;
+    if (!matched)
+      out_fault = F_STREAM;
+    else if (!enabled)
+      out_fault = F_CONTEXT;
+    else if (!c2_burst_ok)
+      out_fault = F_UNSUPPORTED;
+    else if (bypass)
+      out_decerr = c2_beyond;
+    else if (c2_cross)
+      out_fault = F_PAGE_CROSS;
+  end
+
+  assign out_ctx       = ctx;
+  assign out_ctx_valid = matched;
+  assign out_bypass    = matched && enabled && bypass;
 
 endmodule

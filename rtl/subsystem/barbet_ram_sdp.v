@@ -13,6 +13,8 @@ module barbet_ram_sdp #(
   input      [DEPTH_LOG2-1:0] raddr,
   input                       out_enable,
   input                       out_zero,
+  input                       out_load,
+  input      [WIDTH-1:0]      load_data,
   output reg [WIDTH-1:0]      rdata
 );
 
@@ -26,15 +28,34 @@ module barbet_ram_sdp #(
     if (we)
       mem[waddr] <= wdata;
 
-  // A read of the word being written in the same cycle returns the old word.
+  // Read port
   always @(posedge clk)
-    if (re)
+    if (re) begin
       read_word <= mem[raddr];
+`ifndef SYNTHESIS
+      // A block RAM returns an undefined word when one word is read and
+      // written in the same cycle. The model gives x in four-state
+      // simulators and random bits in Verilator, so a user that relies on
+      // either word shows up.
+      if (we && waddr == raddr) begin : collision
+        integer bit_index;
+        for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1)
+`ifdef VERILATOR
+          read_word[bit_index] <= ^$urandom;
+`else
+          read_word[bit_index] <= 1'bx;
+`endif
+      end
+`endif
+    end
 
-  // Output register, which can hold its word or load zero in its place
+  // Output register, which can hold its word or load zero or a given word
+  // in its place
   always @(posedge clk)
     if (out_enable && out_zero)
       rdata <= {WIDTH{1'b0}};
+    else if (out_enable && out_load)
+      rdata <= load_data;
     else if (out_enable)
       rdata <= read_word;
 

@@ -119,10 +119,10 @@ module barbet_subsystem #(
     // ------------------------------------------------------------------------
 
     // configuration broadcast
-    wire [31:0]        smr_valid;
-    wire [32*11-1:0]   smr_stream;
-    wire [32*11-1:0]   smr_mask;
-    wire [32*4-1:0]    smr_ctx;
+    wire [7:0]         table_we;
+    wire [7:0]         table_waddr;
+    wire [4:0]         table_wdata;
+    wire               table_ready;
     wire [15:0]        ctx_enable;
     wire [15:0]        ctx_bypass;
     wire [3:0]         ctx_select;
@@ -297,10 +297,10 @@ module barbet_subsystem #(
                 .s_rvalid      (t_rvalid[p]),
                 .s_rready      (t_rready[p]),
 
-                .smr_valid     (smr_valid),
-                .smr_stream    (smr_stream),
-                .smr_mask      (smr_mask),
-                .smr_ctx       (smr_ctx),
+                .table_we      (table_we[p]),
+                .table_waddr   (table_waddr),
+                .table_wdata   (table_wdata),
+                .table_ready   (table_ready),
                 .ctx_enable    (ctx_enable),
                 .ctx_bypass    (ctx_bypass),
                 .decouple      (port_decouple[p]),
@@ -565,10 +565,10 @@ module barbet_subsystem #(
         .rb_wdata       (rb_wdata),
         .rb_ack         (rb_ack),
         .rb_rdata       (rb_rdata),
-        .smr_valid      (smr_valid),
-        .smr_stream     (smr_stream),
-        .smr_mask       (smr_mask),
-        .smr_ctx        (smr_ctx),
+        .table_we       (table_we),
+        .table_waddr    (table_waddr),
+        .table_wdata    (table_wdata),
+        .table_ready    (table_ready),
         .ctx_enable     (ctx_enable),
         .ctx_bypass     (ctx_bypass),
         .ctx_select     (ctx_select),

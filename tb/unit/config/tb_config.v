@@ -35,9 +35,10 @@ module tb_config;
   wire        rb_ack;
   wire [31:0] rb_rdata;
 
-  wire [31:0]      smr_valid;
-  wire [32*11-1:0] smr_stream, smr_mask;
-  wire [32*4-1:0]  smr_ctx;
+  wire [7:0]       table_we;
+  wire [7:0]       table_waddr;
+  wire [4:0]       table_wdata;
+  wire             table_ready;
   wire [15:0]      ctx_enable, ctx_bypass;
   reg  [3:0]       ctx_select;
   wire [35:0]      ctx_root_ppn, ctx_vbase, ctx_vlimit, ctx_obase, ctx_olimit;
@@ -75,7 +76,7 @@ module tb_config;
     .clk (clk), .rst_n (rst_n), .cfg_clk (cfg_clk), .cfg_en (cfg_en),
     .rb_req (rb_req), .rb_write (rb_write), .rb_addr (rb_addr), .rb_wdata (rb_wdata),
     .rb_ack (rb_ack), .rb_rdata (rb_rdata),
-    .smr_valid (smr_valid), .smr_stream (smr_stream), .smr_mask (smr_mask), .smr_ctx (smr_ctx),
+    .table_we (table_we), .table_waddr (table_waddr), .table_wdata (table_wdata), .table_ready (table_ready),
     .ctx_enable (ctx_enable), .ctx_bypass (ctx_bypass),
     .ctx_select (ctx_select), .ctx_root_ppn (ctx_root_ppn), .ctx_vbase (ctx_vbase), .ctx_vlimit (ctx_vlimit),
     .ctx_obase (ctx_obase), .ctx_olimit (ctx_olimit),
@@ -107,7 +108,9 @@ module tb_config;
     end
   endtask
 
+  // A stream entry write waits for its rebuild, at most 2,048 core cycles.
   integer bus_wait;
+  integer bus_limit;
   task reg_write(input [15:0] address, input [31:0] data);
     begin
       rb_req   = 1'b1;
@@ -116,7 +119,8 @@ module tb_config;
       rb_wdata = data;
       bus_wait = 0;
       ack_seen = 1'b0;
-      while (!ack_seen && bus_wait < 1000) begin
+      bus_limit = address[15:8] == 8'h04 ? 2100 : 1000;
+      while (!ack_seen && bus_wait < bus_limit) begin
         config_edge;
         bus_wait = bus_wait + 1;
       end
@@ -163,6 +167,96 @@ module tb_config;
     if (rst_n && cfg_en && rb_ack && !rb_req)
       fail("acknowledge without request");
   end
+
+  // --------------------------------------------------------------------------
+  // Stream tables of the ports
+  // --------------------------------------------------------------------------
+  // The bench keeps every port's table as written, and its own copy of the
+  // stream match entries that it wrote, so a check can compare the tables
+  // with the lowest matching entry of each stream.
+  reg  [4:0]  table_copy [0:2047];
+  integer     table_writes = 0;
+  integer     tw;
+
+  always @(posedge clk) begin
+    for (tw = 0; tw < 8; tw = tw + 1)
+      if (table_we[tw]) begin
+        table_copy[tw*256 + table_waddr] <= table_wdata;
+        table_writes = table_writes + 1;
+      end
+    if (table_ready && table_we == 8'hFF)
+      fail("reset build while the tables are ready");
+  end
+
+  reg  [31:0]  entry_valid;
+  reg  [351:0] entry_stream;
+  reg  [351:0] entry_mask;
+  reg  [127:0] entry_ctx;
+
+  function [7:0] ports_of(input valid, input [10:0] stream, input [10:0] mask);
+    integer q;
+    for (q = 0; q < 8; q = q + 1)
+      ports_of[q] = valid && ((q[2:0] ^ stream[10:8]) & mask[10:8]) == 3'd0;
+  endfunction
+
+  function integer count8(input [7:0] v);
+    integer q;
+    begin
+      count8 = 0;
+      for (q = 0; q < 8; q = q + 1)
+        count8 = count8 + v[q];
+    end
+  endfunction
+
+  task check_tables(input [8*40-1:0] what);
+    integer word, entry, wrong;
+    reg [4:0] value;
+    begin
+      wrong = 0;
+      for (word = 0; word < 2048; word = word + 1) begin
+        value = 5'd0;
+        for (entry = 31; entry >= 0; entry = entry - 1)
+          if (entry_valid[entry] &&
+              ((word[10:0] ^ entry_stream[entry*11 +: 11]) & entry_mask[entry*11 +: 11]) == 11'd0)
+            value = {1'b1, entry_ctx[entry*4 +: 4]};
+        if (table_copy[word] !== value) begin
+          if (wrong == 0)
+            $display("  port %0d AxUSER 0x%02h holds %b, expected %b",
+                     word / 256, word % 256, table_copy[word], value);
+          wrong = wrong + 1;
+        end
+      end
+      if (wrong != 0) fail(what);
+    end
+  endtask
+
+  // A stream entry write is acknowledged only after it has rewritten, once,
+  // every table that its old or new value can match.
+  task smr_write(input integer index, input word_ctx, input [31:0] data);
+    reg [7:0] ports;
+    integer   writes_before;
+    begin
+      if (word_ctx)
+        ports = ports_of(entry_valid[index], entry_stream[index*11 +: 11], entry_mask[index*11 +: 11]);
+      else
+        ports = ports_of(entry_valid[index], entry_stream[index*11 +: 11], entry_mask[index*11 +: 11]) |
+                ports_of(data[31], data[10:0], data[26:16]);
+      writes_before = table_writes;
+      reg_write(16'h0400 + index*8 + (word_ctx ? 4 : 0), data);
+      if (word_ctx) begin
+        entry_ctx[index*4 +: 4] = data[3:0];
+      end else begin
+        entry_valid[index]           = data[31];
+        entry_stream[index*11 +: 11] = data[10:0];
+        entry_mask[index*11 +: 11]   = data[26:16];
+      end
+      if (table_writes - writes_before != 256 * count8(ports)) begin
+        $display("  entry %0d: %0d table writes before the acknowledge, expected %0d",
+                 index, table_writes - writes_before, 256 * count8(ports));
+        fail("rebuild writes at the acknowledge");
+      end
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Trace window slave
@@ -394,7 +488,13 @@ module tb_config;
     expect_read(16'h04FC, 32'd0, "stream context reset value");
     expect_read(16'h0BE8, 32'd0, "context word reset value");
     if (port_weight !== {8{8'd16}}) fail("weight outputs after reset");
-    if (smr_valid !== 32'd0 || ctx_enable !== 16'd0) fail("tables not cleared by reset");
+    if (ctx_enable !== 16'd0) fail("contexts not cleared by reset");
+    if (!table_ready) fail("stream tables not ready after reset");
+    entry_valid  = 32'd0;
+    entry_stream = 352'd0;
+    entry_mask   = 352'd0;
+    entry_ctx    = 128'd0;
+    check_tables("stream tables not cleared by reset");
     check_pages_clear("context fields after reset");
 
     // stream match table
@@ -403,11 +503,9 @@ module tb_config;
       stream_value = $urandom;
       mask_value = $urandom;
       value = {k[0], 4'd0, mask_value, 5'd0, stream_value};
-      reg_write(16'h0400 + k*8, value);
-      reg_write(16'h0404 + k*8, k % 16);
-      if (smr_stream[k*11 +: 11] !== stream_value || smr_mask[k*11 +: 11] !== mask_value ||
-          smr_valid[k] !== k[0] || smr_ctx[k*4 +: 4] !== k % 16)
-        fail("stream match outputs");
+      smr_write(k, 0, value);
+      smr_write(k, 1, k % 16);
+      check_tables("stream tables after an entry write");
       expect_read(16'h0400 + k*8, value, "stream match read back");
       expect_read(16'h0404 + k*8, k % 16, "stream context read back");
     end
@@ -611,7 +709,16 @@ module tb_config;
     #1 rst_n = 1'b0;
     repeat (6) @(posedge clk);
     #1 rst_n = 1'b1;
+    repeat (200) @(posedge clk);
+    #1;
+    if (table_ready) fail("stream tables ready during the reset build");
     expect_read(16'h0804, 32'd0, "context word after a second reset");
+    if (!table_ready) fail("stream tables not ready after a second reset");
+    entry_valid  = 32'd0;
+    entry_stream = 352'd0;
+    entry_mask   = 352'd0;
+    entry_ctx    = 128'd0;
+    check_tables("stream tables after a second reset");
     check_pages_clear("context fields after a second reset");
     expect_read(16'h0108, 32'd16, "weight after a second reset");
 

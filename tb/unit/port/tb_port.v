@@ -143,6 +143,57 @@ module tb_port;
   wire [71:0]  tr_rec;
   wire [2:0]   tr_lost;
 
+  // --------------------------------------------------------------------------
+  // Stream table
+  // --------------------------------------------------------------------------
+  // The bench writes the port's table from its stream match entries, as the
+  // configuration unit's rebuild does: lowest matching entry wins.
+  localparam [2:0] PORT_NUMBER = PORT;
+
+  reg          table_we = 1'b0;
+  reg  [7:0]   table_waddr = 8'd0;
+  reg  [4:0]   table_wdata = 5'd0;
+  reg          table_ready = 1'b0;
+
+  // A table write can be forced into the cycle of an AR handshake, so the
+  // request reads the word that is being written.
+  reg          collide_armed = 1'b0;
+  reg  [4:0]   collide_word  = 5'd0;
+  integer      collide_count = 0;
+
+  always @(negedge clk)
+    if (collide_armed && s_arvalid && s_arready && s_aruser == U_NONE) begin
+      table_we      = 1'b1;
+      table_waddr   = U_NONE;
+      table_wdata   = collide_word;
+      collide_armed = 1'b0;
+      collide_count = collide_count + 1;
+      @(posedge clk);
+      #1 table_we = 1'b0;
+    end
+
+  task table_build;
+    integer word, entry;
+    reg [10:0] stream;
+    reg [4:0]  value;
+    begin
+      for (word = 0; word < 256; word = word + 1) begin
+        stream = {PORT_NUMBER, word[7:0]};
+        value  = 5'd0;
+        for (entry = 31; entry >= 0; entry = entry - 1)
+          if (smr_valid[entry] && ((stream ^ smr_stream[entry*11 +: 11]) & smr_mask[entry*11 +: 11]) == 11'd0)
+            value = {1'b1, smr_ctx[entry*4 +: 4]};
+        @(posedge clk);
+        table_we    <= 1'b1;
+        table_waddr <= word[7:0];
+        table_wdata <= value;
+      end
+      @(posedge clk);
+      table_we    <= 1'b0;
+      table_ready <= 1'b1;
+    end
+  endtask
+
   barbet_port #(.PORT(PORT)) dut (
     .clk(clk), .rst_n(rst_n),
     .s_awid(s_awid), .s_awaddr(s_awaddr), .s_awlen(s_awlen), .s_awsize(s_awsize),
@@ -153,7 +204,7 @@ module tb_port;
     .s_arburst(s_arburst), .s_aruser(s_aruser), .s_arvalid(s_arvalid), .s_arready(s_arready),
     .s_rid(s_rid), .s_rdata(s_rdata), .s_rresp(s_rresp), .s_rlast(s_rlast), .s_rvalid(s_rvalid),
     .s_rready(s_rready),
-    .smr_valid(smr_valid), .smr_stream(smr_stream), .smr_mask(smr_mask), .smr_ctx(smr_ctx),
+    .table_we(table_we), .table_waddr(table_waddr), .table_wdata(table_wdata), .table_ready(table_ready),
     .ctx_enable(ctx_enable), .ctx_bypass(ctx_bypass),
     .decouple(decouple), .link_down(link_down), .clear(clear), .drained(drained),
     .inv_start(inv_start), .inv_kind(inv_kind), .inv_ctx(inv_ctx), .inv_vpn(inv_vpn), .inv_busy(inv_busy),
@@ -1293,6 +1344,7 @@ module tb_port;
     pt_add(4'd1, V_512MB, 36'h1A1, 2'd0, 1'b1, 1'b1);
     pt_add(4'd1, V_TWIN, 36'h1A2, 2'd0, 1'b1, 1'b1);
 
+    table_build;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);
@@ -1993,6 +2045,22 @@ module tb_port;
     r_ready_pct = 75;
     b_ready_pct = 75;
     xb_delay = 12;
+
+    // ------------------------------------------------------------------------
+    section("table write in the handshake cycle");
+    wait_idle(20000);
+    collide_word  = {1'b1, 4'd1};
+    collide_armed = 1'b1;
+    rd(4'd3, va1(0, 12'h000), 8'd0, U_NONE, OKAY, pa1(0, 12'h000), t);
+    wait_idle(20000);
+    if (collide_count != 1)
+      fail("no table write met the handshake");
+    @(posedge clk);
+    table_we    <= 1'b1;
+    table_waddr <= U_NONE;
+    table_wdata <= 5'd0;
+    @(posedge clk);
+    table_we    <= 1'b0;
 
     // ------------------------------------------------------------------------
     repeat (20) @(posedge clk);

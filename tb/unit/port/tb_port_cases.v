@@ -90,6 +90,40 @@ module tb_port_cases;
   wire         tr_valid;
   wire [71:0]  tr_rec;
 
+  // --------------------------------------------------------------------------
+  // Stream table
+  // --------------------------------------------------------------------------
+  // The bench writes the port's table from its stream match entries, as the
+  // configuration unit's rebuild does: lowest matching entry wins.
+  localparam [2:0] PORT_NUMBER = PORT;
+
+  reg          table_we = 1'b0;
+  reg  [7:0]   table_waddr = 8'd0;
+  reg  [4:0]   table_wdata = 5'd0;
+  reg          table_ready = 1'b0;
+
+  task table_build;
+    integer word, entry;
+    reg [10:0] stream;
+    reg [4:0]  value;
+    begin
+      for (word = 0; word < 256; word = word + 1) begin
+        stream = {PORT_NUMBER, word[7:0]};
+        value  = 5'd0;
+        for (entry = 31; entry >= 0; entry = entry - 1)
+          if (smr_valid[entry] && ((stream ^ smr_stream[entry*11 +: 11]) & smr_mask[entry*11 +: 11]) == 11'd0)
+            value = {1'b1, smr_ctx[entry*4 +: 4]};
+        @(posedge clk);
+        table_we    <= 1'b1;
+        table_waddr <= word[7:0];
+        table_wdata <= value;
+      end
+      @(posedge clk);
+      table_we    <= 1'b0;
+      table_ready <= 1'b1;
+    end
+  endtask
+
   barbet_port #(.PORT(PORT)) dut (
     .clk(clk), .rst_n(rst_n),
     .s_awid(4'd0), .s_awaddr(48'd0), .s_awlen(8'd0), .s_awsize(3'd3), .s_awburst(2'd1),
@@ -100,7 +134,7 @@ module tb_port_cases;
     .s_aruser(USER), .s_arvalid(s_arvalid), .s_arready(s_arready),
     .s_rid(s_rid), .s_rdata(s_rdata), .s_rresp(s_rresp), .s_rlast(s_rlast), .s_rvalid(s_rvalid),
     .s_rready(1'b1),
-    .smr_valid(smr_valid), .smr_stream(smr_stream), .smr_mask(smr_mask), .smr_ctx(smr_ctx),
+    .table_we(table_we), .table_waddr(table_waddr), .table_wdata(table_wdata), .table_ready(table_ready),
     .ctx_enable(16'h0002), .ctx_bypass(16'h0000),
     .decouple(1'b0), .link_down(1'b0), .clear(1'b0), .drained(drained),
     .inv_start(inv_start), .inv_kind(inv_kind), .inv_ctx(CTX), .inv_vpn(inv_vpn), .inv_busy(inv_busy),
@@ -729,6 +763,7 @@ module tb_port_cases;
       $finish;
     end
 
+    table_build;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (40) @(posedge clk);
