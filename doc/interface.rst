@@ -90,6 +90,8 @@ arready                                 high only with a free slot, the burst's 
 awready                                 high only with a free slot, the burst's write buffer chunk
                                         slots free and a free tag
 After reset or a port clear             arready and awready low for 16 cycles
+After the core reset                    arready and awready also low until the stream tables are built,
+                                        at least 256 cycles
 First cycle of a request                arready or awready low in the first cycle that a request is
                                         offered, so one channel accepts at most every second cycle
 wready                                  low until the burst's AW has been accepted, rises no earlier
@@ -295,8 +297,12 @@ slave drive and sample every rb signal only at edges where cfg_en is high.
 In this release the subsystem raises rb_ack in the third configuration cycle
 of a transfer, counting the first cycle with rb_req, and in the sixth for
 0x1000 to 0x13FF, which it passes to the trace unit. The shell registers and
-the request engines raise it in the second. After the core reset the
-subsystem acknowledges nothing for 512 configuration cycles while it sets to
+the request engines raise it in the second. A write to SMR_i or SMR_CTX_i is
+acknowledged only after the stream tables of every port that the entry's old
+or new value can match have been rebuilt. The rebuild adds 256 core cycles
+(5.1 us) per port, so 256 cycles for values that name one port and 2,048
+cycles (41 us) for a value whose mask has bits 10:8 clear. After the core
+reset the subsystem acknowledges nothing for 512 configuration cycles while it sets to
 their reset values the RAM copy that answers reads of its read-write
 registers and the RAM that holds the context page numbers.
 
@@ -395,9 +401,12 @@ Address               Name             Access  Fields
 
 The full stream of a request is ``{port[2:0], AxUSER[7:0]}``. Entry i matches
 when it is valid and ``((stream ^ SMR_i.stream) & SMR_i.mask) == 0``. The
-lowest matching entry wins. A request uses the stream table as it is in the
-cycle it is accepted, and the context's enable and bypass bits as they are in
-the cycle after. The walker reads the root and the windows when a walk runs.
+lowest matching entry wins. A request accepted after the acknowledge of a
+write to SMR_i or SMR_CTX_i uses the new entry, and a request accepted
+between the write's rb_req and its acknowledge uses either the old or the new
+result for its stream.
+A request uses the context's enable and bypass bits as they are two cycles
+after it is accepted. The walker reads the root and the windows when a walk runs.
 Translations already cached stay in use until an invalidation removes them,
 so the host follows a change of root, window or bypass with
 invalidate-context.

@@ -93,6 +93,7 @@ Memory                         Organization                  Count  EBRs  Use
 =============================  ============================  =====  ====  ===========================================
 Read reorder buffer            512 x 64                      8      2     64 chunk slots of read data, 4 KB per port
 Write data buffer              512 x 72                      8      2     64 chunk slots of data and strobes, 4 KB
+Stream table                   256 x 5                       8      1     valid and context for each AxUSER value
 L2 TLB way                     512 x 108, pseudo dual-port   4      3     80-bit entry, the rest spare
 Walker                         parameter sized               1      6     MSHR data, walk slot state, walk cache
 Crossbar return buffers        two channels                  1      8     read data of admitted chunks, write staging
@@ -105,7 +106,7 @@ Trace buffer                   8,192 x 72 (1,024 x 18)       1      32    circul
 Host bridge and fault queue    shared                        1      4     host FIFOs, return buffer, fault queue
 =============================  ============================  =====  ====  ===========================================
 
-The EBR column is per instance, and the total over all instances is 142.
+The EBR column is per instance, and the total over all instances is 150.
 The link buffers take 12 EBRs more than the unit budget gives, because both
 were doubled to carry bursts of READs (section 9.7).
 
@@ -516,6 +517,51 @@ selects. An entry whose mask has bits 10:8 clear matches streams from every
 port. The host uses this only for a region that tenants share, as in the
 shared regions described in the same section 7.2.
 
+Because a port's number is fixed, the result of the match depends only on
+AxUSER. Each port therefore holds a stream table of 256 words in one EBR,
+indexed by AxUSER. A word holds a valid bit and the 4-bit context of the
+winning entry, and a word with no matching entry holds 0. The 32 entries and
+one matcher sit in the register bus unit, which writes the tables.
+
+A write to SMR_i or SMR_CTX_i starts a rebuild on the core clock. The rebuild
+covers every port that the entry's old or new value can match, that is, every
+port p for which the value is valid and ``(p ^ stream[10:8]) & mask[10:8]``
+is 0. It takes these ports in ascending order and, for each, every AxUSER
+value from 0 to 255 in ascending order. One word per core cycle is run through
+the matcher, with the registers as they are after the write, and written into
+that port's table. A port that neither value can match keeps its table,
+because its result cannot change.
+
+The register write is acknowledged only after the last word of its rebuild
+has been written. A request accepted after the acknowledge therefore uses the
+new entry, and a request accepted while the rebuild runs uses either the old
+or the new result for its stream. A rebuild takes 256 core cycles per port,
+as in the examples of the following table, in addition to the usual time of a
+register write.
+
+=============  ================================================  ===========  =======
+Ports rebuilt  Example                                           Core cycles  Time
+=============  ================================================  ===========  =======
+0              both values invalid                               0            0
+1              both values name one port (mask bits 10:8 set)    256          5.1 us
+2              the old and the new value name different ports    512          10.2 us
+8              either value has mask bits 10:8 clear             2,048        41.0 us
+=============  ================================================  ===========  =======
+
+A full setup of the 64 stream registers therefore takes at most 2.6 ms.
+
+A port reads its table in the cycle that it accepts AR or AW, through the
+RAM's output register. An EBR returns an undefined word when the word being
+read is written in the same cycle, so the port compares the rebuild's write
+address and its own write enable with its read address. On a match it loads
+the write data into the output register in place of the RAM's word, and the
+request uses the new result.
+
+After the core reset the register bus unit writes every word of all eight
+tables to 0, the eight tables in parallel, in 256 core cycles. No port accepts
+a request until this build has ended, and a rebuild requested meanwhile waits
+for it. A port reset leaves the port's table unchanged.
+
 Contexts
 --------
 
@@ -657,7 +703,8 @@ its buffer, and reservations are released in the order they were made, so the
 space of a finished burst stays reserved while an older burst is still held. A
 request waits at the handshake until a burst slot, the space and a tag are
 free. For 16 cycles after reset or a port clear the port takes no request while
-it clears its chunk flags.
+it clears its chunk flags, and after the core reset it also waits for the
+stream table build of section 4.1.
 
 W data is taken only for an accepted AW, in AW order. The beat count comes
 from AWLEN, and WLAST is ignored. The write buffer is written in whole lines,

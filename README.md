@@ -172,10 +172,13 @@ Each item below is open, with its reason.
    (`runs/01-port-area.md`, `runs/16-port-area.md`) leave the 32-entry
    fully associative micro-TLB compare (about 925), the 32-entry stream
    match (about 546) and the eight burst slots (about 755), whose sizes the
-   specification fixes. Going lower needs a change of architecture, such as
-   one stream matcher shared by the eight ports or micro-TLB tags in LUT RAM
-   with multi-cycle fills, which would change timing at the ports and has
-   not been reviewed. The crossbar (7,048 against 4,000,
+   specification fixes. The stream match has since been replaced by a
+   256-word stream table per port in one EBR, written by a single matcher
+   in the register bus unit, which brings synthesis to 65,234 LUT4
+   equivalents and 136 EBRs (`runs/33-stream-tables.md`). Going lower needs
+   another change of architecture, such as micro-TLB tags in LUT RAM with
+   multi-cycle fills, which would change timing at the ports and has not
+   been reviewed. The crossbar (7,048 against 4,000,
    `runs/17-crossbar-area.md`) is mostly the write data selects, the pass
    compare tree and pass values, and the return multiplexers. The register
    files (1,324 and 4 EBRs against 900 and 2), the trace unit (2,529 against
