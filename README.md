@@ -176,7 +176,7 @@ Each item below is open, with its reason.
    specification fixes. The stream match has since been replaced by a
    256-word stream table per port in one EBR, written by a single matcher
    in the register bus unit, which brings synthesis to 65,234 LUT4
-   equivalents and 136 EBRs (`runs/33-stream-tables.md`). Going lower needs
+   equivalents and 136 EBRs (`runs/35-stream-tables.md`). Going lower needs
    another change of architecture, such as micro-TLB tags in LUT RAM with
    multi-cycle fills, which would change timing at the ports and has not
    been reviewed. The crossbar (7,048 against 4,000,

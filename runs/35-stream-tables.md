@@ -1,4 +1,4 @@
-# 33 Stream tables in block RAM
+# 35 Stream tables in block RAM
 
 ## Cause
 
