@@ -42,6 +42,12 @@ BOUND_REGIONS = ["rgmii0_mac", "rgmii1_mac", "sdram0", "sdram1", "usb"]
 # the committed seed stalled in routing congestion (run 30).
 BOUND_SLOTS_PER_TILE = 4
 
+# Bound cells take slices D and C of a tile first and leave slices A and
+# B, the only ones that hold LUT RAM, to the placer. With A and B bound
+# first the static placer's legaliser ran for three hours on one seed of
+# four (runs 31 and 32); with D and C first every seed placed (run 36).
+SLOT_ORDER = range(28, -4, -4)
+
 # Nets wider than this are clocks, resets and enables, not neighbours.
 NEIGHBOUR_FANOUT = 16
 
@@ -262,7 +268,7 @@ def bind_region(name, x0, y0, x1, y1):
                     first_open += 1
                 index += 1
                 continue
-            for slot in range(0, 32, 4):
+            for slot in SLOT_ORDER:
                 lut_bel = sites.get((tile[0], tile[1], slot))
                 flop_bel = sites.get((tile[0], tile[1], slot + 1))
                 if lut_bel is None or flop_bel is None:
