@@ -96,7 +96,7 @@ TB_PLANTS += fault_all_ports:+plant=fq_same_entry reg_access:+plant=count_turn \
 # Model self-test
 # ============================================================================
 
-tb-selftest:
+tb-selftest: tb-alone-selftest
 	mkdir -p $(TB_BUILD)/selftest
 	$(TB_ICARUS) -o $(TB_BUILD)/selftest/sdram.vvp tb/tb_sdram_model.v tb/tb_sdram_selftest.v
 	status=0; vvp -n $(TB_BUILD)/selftest/sdram.vvp > $(TB_BUILD)/selftest/sdram.log 2>&1 || status=$$?; \
@@ -282,3 +282,36 @@ $(TB_BUILD)/icarus/tb_top.vvp: $(TB_SOURCES) $(TB_HEADERS) $(TB_DUT_FILES) tb/tb
 
 tb-icarus: $(TB_BUILD)/icarus/tb_top.vvp
 	$(call tb_check,vvp -n $(TB_BUILD)/icarus/tb_top.vvp +suite=$(TB_ICARUS_SUITE) $(TB_ARGS),$(TB_BUILD)/icarus.log)
+
+# ============================================================================
+# Tests alone against their shards
+# ============================================================================
+
+# Every test of the CI suite runs alone, one process each, and the suite runs
+# in the CI's shards, at most TB_ALONE_JOBS processes at a time. A test that
+# fails alone and is not a listed miss, or whose verdict alone differs from
+# its verdict in its shard, fails the target.
+TB_ALONE_JOBS   ?= 6
+TB_ALONE_CASES  := tests/cases/tb_alone_verdicts.tsv
+
+.PHONY: tb-alone tb-alone-selftest
+
+tb-alone: $(TB_BUILD)/verilator/tb_top
+	rm -rf $(TB_BUILD)/alone
+	$(PYTHON) scripts/tb_alone.py --binary $(TB_BUILD)/verilator/tb_top --out $(TB_BUILD)/alone \
+	    --suite $(TB_SUITE) --shards $(TB_SHARDS) --jobs $(TB_ALONE_JOBS) --args "$(TB_ARGS)" \
+	    --misses "$(TB_KNOWN_MISSES)"
+
+# The case table holds a test that differs between its runs, one that fails
+# alone without being a listed miss, one without a verdict alone and one
+# missing from its shard; each must be reported, and the run must fail.
+tb-alone-selftest:
+	@mkdir -p $(TB_BUILD); status=0; $(PYTHON) scripts/tb_alone.py --judge $(TB_ALONE_CASES) --misses "$(TB_KNOWN_MISSES)" \
+	    > $(TB_BUILD)/tb_alone_selftest.log 2>&1 || status=$$?; \
+	for expected in "reg_access differs" "hit_miss fails" "mem_access no verdict alone" \
+	                "block_2mb no verdict in shard" "6 tests, 4 failed"; do \
+	    grep -q "tb_alone: $$expected" $(TB_BUILD)/tb_alone_selftest.log || \
+	        { echo "FAIL tb-alone-selftest: '$$expected' not reported, see $(TB_BUILD)/tb_alone_selftest.log"; exit 1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "FAIL tb-alone-selftest: the case table passed"; exit 1; fi; \
+	echo "PASS tb-alone-selftest: four planted rows caught"

@@ -430,9 +430,12 @@
         test_limit_ns = test_limit_ns * 1000;
         if ($value$plusargs("seed=%d", seed)) u_usb.random_state = seed;
 
+        // +list with +suite names only that suite's tests
         if ($test$plusargs("list")) begin
+            if (!$value$plusargs("suite=%s", suite)) suite = "";
             for (index = 0; index < TEST_COUNT; index = index + 1)
-                if (test_name(index) != "") $display("%0s", test_name(index));
+                if (test_name(index) != "" && (suite == "" || in_suite(suite, index)))
+                    $display("%0s", test_name(index));
             $finish;
         end
 
