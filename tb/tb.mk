@@ -46,9 +46,10 @@ define tb_check
 	$(call tb_verdict,$(2),$$status)
 endef
 
-# The suite runs in shards, one simulator process each, because every test
-# starts from a board reset and no test depends on another. A run of one
-# named test uses one shard.
+# The suite runs in shards, one simulator process each. Every test starts on
+# a 10 us boundary with the peers powered up, the DRAM refilled, the bench
+# modes cleared, a seed of its own and a board reset, so no test depends on
+# another (make tb-alone checks it). A run of one named test uses one shard.
 TB_SHARDS       ?= 12
 TB_SHARD_COUNT  := $(if $(findstring +test=,$(TB_ARGS)),1,$(TB_SHARDS))
 

@@ -827,27 +827,24 @@ module tb_rgmii_peer #(
     reg     byte_valid;
     reg [7:0] byte_data;
 
+    // A power-up request restarts the clock and the whole peer at a given
+    // time, as at time 0, so that a test sees the same peer whichever tests
+    // ran before it.
+    real    power_up_at;
+
+    task power_up(input real at);
+        power_up_at = at;
+    endtask
+
     initial begin
         rxc          = 1'b0;
         rx_ctl       = 1'b0;
         rxd          = 4'd0;
         reply_count  = 0;
         error_count  = 0;
-        ppm          = PPM_START;
-        ppm_rate     = PPM_RATE;
-        replay_timeout_ns = 64000.0;
-        ack_delay_ns      = 1000.0;
-        repeat_ns         = 100000.0;
-        settle_ns         = 2000.0;
-        open_wait_ns      = 10000.0;
-        loopback          = 1'b0;
-        verbose           = $test$plusargs("peer_verbose");
-        tx_length         = 0;
-        tx_position       = 0;
-        tx_gap            = 0;
-        last_rxc_edge     = 0.0;
-        sync_time         = 0.0;
-        peer_reset;
+        verbose      = $test$plusargs("peer_verbose");
+        power_up_at  = -1.0;
+        power_up_state;
         edge_time = 0.0;
         forever begin
             half = 4.0 * (1.0 + ppm * 1.0e-6);
@@ -869,6 +866,14 @@ module tb_rgmii_peer #(
             ppm = ppm + ppm_rate * 2.0 * half * 1.0e-3;
             if (ppm > 100.0) begin ppm = 100.0; ppm_rate = -ppm_rate; end
             if (ppm < -100.0) begin ppm = -100.0; ppm_rate = -ppm_rate; end
+
+            // power-up request
+            if (power_up_at >= $realtime) begin
+                #(power_up_at - $realtime);
+                edge_time   = power_up_at;
+                power_up_at = -1.0;
+                power_up_state;
+            end
         end
     end
 
@@ -1443,5 +1448,35 @@ module tb_rgmii_peer #(
             sent_time[sent_count]    = $time;
             sent_count = sent_count + 1;
         end
+
+    // ========================================================================
+    // Power-up state
+    // ========================================================================
+
+    task power_up_state;
+        begin
+            ppm               = PPM_START;
+            ppm_rate          = PPM_RATE;
+            replay_timeout_ns = 64000.0;
+            ack_delay_ns      = 1000.0;
+            repeat_ns         = 100000.0;
+            settle_ns         = 2000.0;
+            open_wait_ns      = 10000.0;
+            loopback          = 1'b0;
+            report_settle     = 1'b0;
+            settled_ops       = 0;
+            sent_count        = 0;
+            tx_length         = 0;
+            tx_position       = 0;
+            tx_gap            = 0;
+            last_rxc_edge     = 0.0;
+            sync_time         = 0.0;
+            rx_length         = 0;
+            rx_idle           = 100;
+            rx_in_frame       = 1'b0;
+            rx_after_cut      = 1'b1;
+            peer_reset;
+        end
+    endtask
 
 endmodule

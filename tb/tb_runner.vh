@@ -109,17 +109,104 @@
     integer usb_errors_before;
     integer peer_errors_before [0:1];
 
+    // ------------------------------------------------------------------------
+    // Start state of every test
+    // ------------------------------------------------------------------------
+
+    // Every periodic process of the bench and every fixed clock repeats
+    // within 10 us, so a test that starts on a 10 us boundary with the peers
+    // powered up there sees the same clocks whichever tests ran before it.
+    localparam [63:0] TEST_ALIGN_NS = 10000;
+
+    integer seed_offset;
+
+    initial if (!$value$plusargs("seed=%d", seed_offset)) seed_offset = 0;
+
+    // seed of one test, from its name and +seed
+    function [31:0] test_seed(input [8*40-1:0] name, input [31:0] base);
+        integer k;
+        begin
+            test_seed = base ^ seed_offset;
+            for (k = 0; k < 10; k = k + 1)
+                test_seed = {test_seed[26:0], test_seed[31:27]} ^ name[32*k +: 32];
+            if (test_seed == 32'd0) test_seed = base;
+        end
+    endfunction
+
+    // Bench models and modes back to their power-up values. Counters that
+    // the tests read as differences are left alone.
+    task bench_clear(input [8*40-1:0] name);
+        begin
+            u_usb.random_state  = test_seed(name, 32'h1234_5678);
+            u_usb.tx_hold       = 1'b0;
+            u_usb.take_limit    = 0;
+            gen_seed            = test_seed(name, 32'h0000_1234);
+            fault_link_seed     = test_seed(name, 32'h0000_0FA1);
+            gen_on[0]           = 1'b0;
+            gen_on[1]           = 1'b0;
+            gen_split[0]        = 1'b0;
+            gen_split[1]        = 1'b0;
+            fault_link_on       = 1'b0;
+            stream_on[0]        = 1'b0;
+            stream_on[1]        = 1'b0;
+            stream_depth        = 16;
+            share_logging       = 1'b0;
+            share_watch         = 1'b0;
+            meter_logging       = 1'b0;
+            walker_watch        = 1'b0;
+            mix_order_on        = 1'b0;
+            chunk_watch         = 1'b0;
+            chunk_error_on      = 1'b0;
+            chunk_error_forced  = 1'b0;
+            release_watch       = 1'b0;
+            release_pins_on     = 1'b0;
+            drain_watch         = 1'b0;
+            drain_armed         = 8'd0;
+            inv_watch           = 1'b0;
+            inv_open            = 1'b0;
+            host_watch          = 1'b0;
+            host_no_issue       = 1'b0;
+            host_block_on_fall  = 1'b0;
+            host_count_returns  = 1'b1;
+            host_offer_waiting  = 1'b0;
+            usb_oe_armed        = 1'b0;
+            pin_watch           = 1'b0;
+            replay_watch        = 1'b0;
+            handover_watch      = 1'b0;
+            dm_watch            = 1'b0;
+            sample_on           = 1'b0;
+            link_bypass         = 2'b00;
+            link_decoupled      = 2'b00;
+            context_follow      = 1'b0;
+            burst_probe_on      = 1'b0;
+            tx_decode_on        = 1'b0;
+            txc_armed           = 1'b0;
+            progress_watch      = 1'b0;
+            read_whole          = 1'b0;
+            watch_low           = 48'd0;
+            watch_high          = 48'd0;
+            watch_count         = 0;
+        end
+    endtask
+
     task test_begin(input [8*40-1:0] name);
+        reg [63:0] start;
         begin
             current_test = name;
             test_errors  = 0;
-            watchdog_deadline = $time + test_limit_ns;
-            $display("%0.1f ns  %0s: start", $realtime, name);
             rgmii0_running = 1'b1;
             rgmii1_running = 1'b1;
+            start = ($time / TEST_ALIGN_NS + 1) * TEST_ALIGN_NS;
+            if (start - $time < 100) start = start + TEST_ALIGN_NS;
+            u_peer0.power_up(start);
+            u_peer1.power_up(start);
+            #(start - $time);
+
+            watchdog_deadline = $time + test_limit_ns;
+            $display("%0.1f ns  %0s: start", $realtime, name);
             trace_log_on = 1'b0;
-            u_peer0.peer_reset;
-            u_peer1.peer_reset;
+            bench_clear(name);
+            memory_fill;
             board_reset;
             tables_reset;
             faults_reset;
@@ -415,7 +502,6 @@
     reg [8*40-1:0] suite;
     integer        index;
     integer        found;
-    integer        seed;
     integer        shards;
     integer        shard;
     integer        position;
@@ -428,7 +514,6 @@
         long_run          = $test$plusargs("full") ? 1'b1 : 1'b0;
         if (!$value$plusargs("limit_us=%d", test_limit_ns)) test_limit_ns = long_run ? 20000 : 5000;
         test_limit_ns = test_limit_ns * 1000;
-        if ($value$plusargs("seed=%d", seed)) u_usb.random_state = seed;
 
         // +list with +suite names only that suite's tests
         if ($test$plusargs("list")) begin
@@ -439,7 +524,6 @@
             $finish;
         end
 
-        memory_fill;
         if ($value$plusargs("test=%s", requested)) begin
             found = 0;
             for (index = 0; index < TEST_COUNT; index = index + 1)

@@ -45,6 +45,7 @@ its steps side by side.
 |---|---|
 | `make model` | Runs the three Murphi models with rumur, from Debian's `rumur` package; `make model-planted` shows the link model failing with three of its rules relaxed |
 | `make tb-full` | Top-level testbench at full test lengths |
+| `make tb-alone` | Runs every test of the CI suite alone, one process each, and the suite in its twelve shards, at most `TB_ALONE_JOBS` processes at a time (6), and writes a table of each test's verdict alone and in its shard; fails when a test that is not a listed miss fails alone or a verdict alone differs from the sharded one. `make tb-alone-selftest`, part of `make tb-selftest`, shows it failing on a case table |
 | `make tb-models` | Runs each model counterexample case on the bench its `level:` line names (top level, or the port or L2 case bench); `make tb-models-planted` shows its checks failing on planted errors |
 | `make ooc` | Out-of-context place and route of the port front end, L2 TLB, walker, crossbar, trace unit, configuration unit, request engine, RGMII framing, RGMII MAC and SDRAM channel, each against a clock a third faster than its own |
 | `make hold-check` | Places and routes a small design whose capture clock is routed in fabric (nextpnr must report hold violations) and the same design on the global clock (it must report none) |
