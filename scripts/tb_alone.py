@@ -123,6 +123,8 @@ def main():
     parser.add_argument("--args", default="", help="plusargs given to every run")
     parser.add_argument("--misses", default="", help="listed misses, separated by blanks")
     parser.add_argument("--judge", help="table of test, shard, alone and sharded verdicts to judge")
+    parser.add_argument("--resume", action="store_true",
+                        help="keep the logs in --out that reached their closing line")
     options = parser.parse_args()
     misses = set(options.misses.split())
 
@@ -151,6 +153,8 @@ def main():
     for test in tests:
         command = [options.binary, "+verilator+quiet", "+test=" + test] + extra
         jobs.append((command, os.path.join(options.out, "alone_%s.log" % test)))
+    if options.resume:
+        jobs = [job for job in jobs if not read_log(job[1])[1]]
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
         list(pool.map(lambda job: run(*job), jobs))
 

@@ -796,6 +796,7 @@
     integer     share_log_read  [0:8*SHARE_LOG-1];
     integer     share_log_write [0:8*SHARE_LOG-1];
     integer     share_log_admit [0:8*SHARE_LOG-1];
+    integer     share_log_first [0:8*SHARE_LOG-1];
     integer     share_log_idle  [0:8*SHARE_LOG-1];
 
     integer     share_index;
@@ -1010,6 +1011,7 @@
                         share_log_read[8*s+p]  = share_read[p];
                         share_log_write[8*s+p] = share_write[p];
                         share_log_admit[8*s+p] = share_admit[2*p] + share_admit[2*p+1];
+                        share_log_first[8*s+p] = share_admit[2*p];
                         share_log_idle[8*s+p]  = share_no_demand[p];
                     end
                     wait_ns(SHARE_SAMPLE_NS);
@@ -1074,6 +1076,7 @@
                 share_log_write[8*share_logged+share_port] = share_write[share_port];
                 share_log_admit[8*share_logged+share_port] = share_admit[2*share_port] +
                                                              share_admit[2*share_port+1];
+                share_log_first[8*share_logged+share_port] = share_admit[2*share_port];
                 share_log_idle[8*share_logged+share_port]  = share_no_demand[share_port];
             end
             share_logged = share_logged + 1;
@@ -1122,6 +1125,15 @@
     // share of a window. A measure with no window that the share rule
     // applies to fails when need_window is set. +plant=share_weight doubles
     // the weight that the check expects for port 2.
+    //
+    // For admitted chunks the task also gives the worst error over every
+    // window with two ports in B, whatever its A, and the range of the
+    // weighted share of B on channel 0 over the judged windows. The rule's
+    // channel condition is not applied to the measured admissions: the two
+    // channels' weighted shares add up to one, so the condition holds on
+    // both only at exactly one half. The loads of the share tests split each
+    // port's chunks evenly by address, and the printed range shows how far
+    // a window's admissions stray from one half.
     task share_windows(input [8*24-1:0] phase, input integer first, input integer last,
                        input integer measure, input [7:0] mask, input checked, input need_window,
                        output integer windows);
@@ -1143,8 +1155,22 @@
         real       worst_chunks [0:7];
         real       mean [0:7];
         real       lead_max [0:7];
+        integer    paired;
+        integer    whole;
+        integer    first_amount;
+        real       paired_worst;
+        real       judged_worst;
+        real       channel_share;
+        real       channel_low;
+        real       channel_high;
         begin
             unit = (measure == 3) ? 1.0 : 64.0;
+            paired        = 0;
+            whole         = 0;
+            paired_worst  = 0.0;
+            judged_worst  = 0.0;
+            channel_low   = 1.0;
+            channel_high  = 0.0;
             for (p = 0; p < 8; p = p + 1) begin
                 worst[p]        = 0.0;
                 worst_chunks[p] = 0.0;
@@ -1178,10 +1204,33 @@
                             members = members + 1;
                         end
                     end
+                // windows with two ports in B, whatever their A
+                if (measure == 3 && members >= 2) begin
+                    paired = paired + 1;
+                    for (p = 0; p < 8; p = p + 1)
+                        if (mask[p] && in_b[p]) begin
+                            target = (1.0 * total * weight[p]) / weights;
+                            err    = (target > 0.0) ? (amount[p] - target) / target : 0.0;
+                            if (err < 0.0) err = -err;
+                            if (err > paired_worst) paired_worst = err;
+                        end
+                end
+
                 if (measure == 3 && (members < 2 || total < 400))
                     skipped = skipped + 1;
                 else begin
                     windows = windows + 1;
+                    if (measure == 3 && in_b == mask) whole = whole + 1;
+                    if (measure == 3) begin
+                        channel_share = 0.0;
+                        for (p = 0; p < 8; p = p + 1)
+                            if (mask[p] && in_b[p] && amount[p] > 0) begin
+                                first_amount  = share_log_first[8*(s+SHARE_WINDOW)+p] - share_log_first[8*s+p];
+                                channel_share = channel_share + (1.0 * weight[p] / weights) * first_amount / amount[p];
+                            end
+                        if (channel_share < channel_low) channel_low = channel_share;
+                        if (channel_share > channel_high) channel_high = channel_share;
+                    end
                     for (p = 0; p < 8; p = p + 1)
                         if (mask[p] && (measure != 3 || in_b[p])) begin
                             b_windows[p] = b_windows[p] + 1;
@@ -1192,6 +1241,7 @@
                                 worst[p]        = err;
                                 worst_chunks[p] = (amount[p] - target) / unit;
                             end
+                            if ((err < 0.0 ? -err : err) > judged_worst) judged_worst = err < 0.0 ? -err : err;
 
                             // bytes that entered ahead of their admission or
                             // left after it, in chunks
@@ -1224,6 +1274,13 @@
                      $realtime, current_test, phase,
                      measure == 0 ? "read bytes" : measure == 1 ? "write bytes" :
                      measure == 2 ? "read and write bytes" : "admitted chunks", windows, skipped);
+            if (measure == 3) begin
+                $display("%0.1f ns  %0s: %0s admitted chunks: worst share error %0.2f%% over the %0d judged windows, %0.2f%% over the %0d windows with at least two ports in B",
+                         $realtime, current_test, phase, judged_worst * 100.0, windows, paired_worst * 100.0, paired);
+                if (windows > 0)
+                    $display("%0.1f ns  %0s: %0s admitted chunks: every port of the set in B in %0d judged windows, weighted share of B on channel 0 from %0.4f to %0.4f",
+                             $realtime, current_test, phase, whole, channel_low, channel_high);
+            end
             if (windows == 0 && need_window) begin
                 $sformat(message, "%0s: no window to evaluate", phase);
                 error(message);

@@ -102,16 +102,25 @@
 
     // Both links stream 1 KB operations each way, and the six engines
     // alternate 512-byte READs and WRITEs with sixteen bursts in flight,
-    // forward through sixteen pages each, with the example weights of the
-    // specification (84 for the links, 10 for the engines). Every port walks
-    // once for each page it enters. The bars are the release targets: 70% of
-    // the cycles of each channel carry data at the SDRAM pins, both channels
-    // move 560 MB/s, each link carries 100 MB/s each way, the engines
-    // together 143 MB/s, and every port in B keeps its share of admitted
-    // chunks within 5% in every 100 us window. +plant=light_load runs two
-    // engines with one 64-byte burst in flight and the links with one
-    // operation open, which must miss every rate bar.
-    localparam RATES_ENGINE_PAGES = 16;
+    // forward through sixteen pages each. Every port walks once for each
+    // page it enters. The bars are the release targets: 70% of the cycles of
+    // each channel carry data at the SDRAM pins, both channels move 560
+    // MB/s, each link carries 100 MB/s each way, the engines together 143
+    // MB/s, and every port in B keeps its share of admitted chunks within 5%
+    // in every 100 us window. +plant=light_load runs two engines with one
+    // 64-byte burst in flight and the links with one operation open, which
+    // must miss every rate bar.
+    //
+    // The links have weight 84 and the engines 16, so a link's share, 31.8%
+    // of the tenant chunks, is a little below what its line brings in. Its
+    // port then keeps a queue, B holds all eight ports and the share rule
+    // applies as the requirement reads. With the specification's example
+    // weight of 10 for the engines, the links offer less than their shares
+    // and leave B, and the engines alone reach the rule's 400 chunks in
+    // about one window in ten.
+    localparam RATES_ENGINE_PAGES  = 16;
+    localparam RATES_LINK_WEIGHT   = 84;
+    localparam RATES_ENGINE_WEIGHT = 16;
 
     // Lists the microseconds of the measured span in which a port lost its
     // demand, and profiles every port over the 200 us up to the first.
@@ -174,7 +183,7 @@
                 tables_flush;
                 ref_sync;
 
-                for (p = 0; p < 8; p = p + 1) share_weights_set(p, p < 2 ? 84 : 10);
+                for (p = 0; p < 8; p = p + 1) share_weights_set(p, p < 2 ? RATES_LINK_WEIGHT : RATES_ENGINE_WEIGHT);
                 for (e = 0; e < 6; e = e + 1) begin
                     engine_program(e, engine_va(e), 32'h1000 * RATES_ENGINE_PAGES, light ? 32'h40 : 32'h200,
                                    light ? 8'd7 : 8'd63, 8'h55,
@@ -302,10 +311,14 @@
                         demand_gaps(p, logged);
                     end
                 end
-                // The link ports offer less than their shares, so they leave B
-                // in every window, and the engines alone reach the rule's 400
-                // chunks only in some windows of the full-length run.
-                share_windows("full load", 0, logged, 3, 8'hFF, 1'b1, long_run, windows);
+                // The load is there to show the share rule, so most windows
+                // must be judged.
+                share_windows("full load", 0, logged, 3, 8'hFF, 1'b1, 1'b1, windows);
+                if (2 * windows < logged - SHARE_WINDOW) begin
+                    $sformat(message, "the share rule applies in only %0d of %0d windows", windows,
+                             logged - SHARE_WINDOW);
+                    error(message);
+                end
 
                 for (e = 0; e < 6; e = e + 1) engine_expect_clean(e);
                 link_final(0, 1'b1);
