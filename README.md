@@ -100,8 +100,8 @@ it.
 | Protocol models | Translation, pipeline and link models pass `make model` in 111, 69 and 99 s (1,216,704, 214,312 and 3,711,477 states), and `make model-planted` catches three relaxed link rules (run 32) |
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, four walks, stride-scheduled arbiters, trace capture with eleven record sources |
 | Shell | SDRAM channels, host bridge with its self-timed usb reset and MEM_READ closing status, request engines, both RGMII links (MAC, framing with receive credits, 16 KB reply room, 1,024-word receive buffer, transmit queue check, replay, sessions, link drop), clocks and pins built |
-| Top-level testbench | CI suite: 57 of 61 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses, 39 planted bench errors are caught, and 7 of 7 pass in Icarus (run 32). `make tb-full` (run 32): 56 of 61 pass; token_share_bytes, link_burst_mix, link_drop_steady, link_drop_midtraffic and link_random_mix are listed misses; token_share_all_ports passes |
-| Stated rates | full_load_rates at full length (run 32): SDRAM data cycles 88.4% and 88.4% at the pins (bar 70%), 707.0 MB/s for both channels (bar 560), each link 110.0 and 109.9 MB/s each way (bar 100), the six engines 250.4 MB/s (bar 143), walker 2.64% of the pin bytes (budget 3%), every port within its share in the 95 windows the share rule applies to (the links never have demand through a whole window); sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix misses 100 MB/s, and READ bursts of twelve reach 100.0 MB/s with link 0 just below (known issues 7 and 20) |
+| Top-level testbench | CI suite: 57 of 61 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses, 39 planted bench errors are caught, and 7 of 7 pass in Icarus (run 32). `make tb-full` (run 32): 56 of 61 pass; token_share_bytes, link_burst_mix, link_drop_steady, link_drop_midtraffic and link_random_mix are listed misses; token_share_all_ports passes. Every test now starts from the same state, and `make tb-alone` at commit 9ac00cd gives each of the 61 tests the same verdict alone as in its shard (run 33): 56 pass, and token_share_bytes, token_share_all_ports, link_drop_midtraffic, link_random_mix and link_burst_mix fail as listed misses in both runs |
+| Stated rates | full_load_rates at full length (run 33, commit 9ac00cd, engine weight 16): SDRAM data cycles 87.9% and 87.8% at the pins (bar 70%), 702.6 MB/s for both channels (bar 560), the links 107.2 and 106.2 MB/s each way (bar 100), the six engines 247.9 MB/s (bar 143), walker 3.09% of the pin bytes (budget 3%, known issue 22), all eight ports in B in each of the 1,000 windows and every port within 1.93% of its share; sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix misses 100 MB/s, and READ bursts of twelve reach 100.0 MB/s with link 0 just below (known issues 7 and 20) |
 | Model counterexample cases | 26 of 26 pass `make tb-models`, 12 of them link cases through the RGMII peer, and `make tb-models-planted` catches 23 of 23 (run 32) |
 | Link unit benches | The framing bench and the wrap bench (133,255 operations across the 16-bit wrap twice, a peer without its ACK duty for 290 us) pass in `make unit-framing`, with 4 planted errors, 5 planted faults and 2 wrap plants caught (run 30's CI). The session bench drops the link for one core cycle, by RGMII_CTRL bit 2 or the MAC's link detect, while a 1 KB reply passes to the MAC; the reply leaves whole with the session and reports of its start, and each new session sends exactly one ACK, with received number 0 and credit 1,024, 1.12 us after SYNC_ACK. Its two plants (reports cleared at the drop, an opening ACK owed twice) are caught (`make unit-framing` at commit 7a35ad7 with the bench added) |
 | Line coverage | The CI suite reaches 98.4% of the 4,127 RTL lines that carry a Verilator line-coverage point (bar 90%, run 32) |
@@ -153,7 +153,7 @@ seed 1. The bars of the release are given in the following table.
 | SDRAM at the pins, 560 MB/s (70%) | Met, 707.0 MB/s (88.4% each channel) | 32 |
 | Each link 100 MB/s each way | Met under full load (110.0 and 109.9) and split traffic (109.3 to 109.7); missed by bursts of twelve (100.0, just below) and a random mix (known issues 7 and 20) | 32 |
 | Engines together 143 MB/s | Met, 250.4 MB/s | 32 |
-| Every port within its token share | Met on admitted chunks in the 95 windows of full_load_rates that the share rule applies to, and in token_share_all_ports, which fails run alone (known issue 5); the byte measures of token_share_bytes miss (known issue 4) | 32 |
+| Every port within its token share | Met on admitted chunks in the 95 windows of full_load_rates that the share rule applies to, and in token_share_all_ports, which fails run alone (known issue 5); the byte measures of token_share_bytes miss (known issue 4). At commit 9ac00cd full_load_rates judges all 1,000 windows, with every port in B, and the worst error is 1.93% (run 33) | 32 |
 | Worst SDRAM patterns against the efficiency table | Met, 75.48% against 75%, 77.33% against 77% | 32 |
 | Routed I/O budgets | Met on seeds 1 and 3, on assumed part and board figures (known issue 9) | 32 |
 | Every crossing within its bound | Met, 473 paths on each routed seed | 32 |
@@ -220,7 +220,8 @@ Each item below is open, with its reason.
    on a 53-cycle demand gap of port 0 while link 0's executor passed the W
    beats of a 1 KB WRITE, with work waiting in the receive buffer, and
    runs of the test alone at CI and full length at commit 5c86d03 fail the
-   same way. The cause is in the executor: it holds the next operation
+   same way. Since every test starts from the same state (run 33), it fails
+   the same way in its shard of the CI suite as well. The cause is in the executor: it holds the next operation
    while the 128 W beats of a 1 KB WRITE pass, so a READ behind the WRITE
    reaches the port only after them, and the port's queue runs empty for
    53 cycles. The documents do not require that hold, and the
@@ -248,7 +249,9 @@ Each item below is open, with its reason.
    and the drop raises the other link's admitted chunks rather than
    lowering them (`runs/23-link-drop-steady-control.md`, commit 7815ab1). A
    drop ended every outstanding operation within 6.9 us (5.5 us under random
-   load) at that commit.
+   load) at that commit. From the common start state of run 33,
+   link_drop_steady passes at CI length, alone and in its shard; it stays
+   listed because the full-length run has not been repeated.
 7. link_random_mix fails and is a listed miss. With a random 50/50 mix of
    1 KB READs and WRITEs and the engines running, a link carried 122.0 and
    89.6 MB/s (link 0) and 78.7 and 112.9 MB/s (link 1) to and from the FPGA
@@ -361,10 +364,25 @@ Each item below is open, with its reason.
     the growth of the peer's unsent backlog would give 100.0 everywhere,
     but it does not count operations sent and not answered, which would
     hide a shortfall of up to about 7 MB/s at full length, so it was not
-    taken and the test stays as it is.
+    taken and the test stays as it is. From the common start state of run
+    33 it also fails at CI length, alone and in its shard, with bursts of
+    twelve at 99.2 and 98.8 MB/s on link 0 and 99.2 and 99.1 on link 1.
 21. A peer that breaks its ACK duty after a reply (DR-24) and the sequence
     numbers across their wrap (DR-27) are tested only in the framing unit's
     wrap bench, and the link model has no reply direction. No top-level
     test reaches the wrap, because the testbench's peer holds 4,096
     operations, so its SYNC report settling, which compares modulo
     65,536, has not run on numbers that wrap.
+22. The walker's reads in full_load_rates at full length are 3.09% of the
+    pin bytes at commit 9ac00cd (run 33), above the 3% of the bandwidth
+    budget. The test prints the figure and does not check it. With the
+    engine weight of 10 the same start state gives 3.24%, and release 1.0's
+    binary run alone gives 3.22%, so the figure depends on where the walks
+    fall against the load and not on the weights. Run 32's 2.64% came from
+    a shard in which earlier tests had set the start state.
+23. Design state that no reset clears is left as it is between tests: the
+    contents of the block and distributed RAMs. bypass_ctx ends 40 ns later
+    when reg_access ran before it in the same process than when it runs
+    alone, with the same verdict and checks (run 33); the state that
+    carries this was not found. The other six tests of the quick suite end
+    at the same nanosecond in one process as alone.
