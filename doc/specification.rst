@@ -85,8 +85,9 @@ the shell.
 Memories
 --------
 
-The memories are listed in the following table. Each EBR is used as 512 words
-of 36 bits unless stated.
+The memories in block RAM are listed in the following table, with the EBRs
+that synthesis gives each instance. An EBR is 18 Kbit, used as 512 x 36 in
+pseudo dual-port mode unless the organization gives another shape.
 
 =============================  ============================  =====  ====  ===========================================
 Memory                         Organization                  Count  EBRs  Use
@@ -94,21 +95,37 @@ Memory                         Organization                  Count  EBRs  Use
 Read reorder buffer            512 x 64                      8      2     64 chunk slots of read data, 4 KB per port
 Write data buffer              512 x 72                      8      2     64 chunk slots of data and strobes, 4 KB
 Stream table                   256 x 5                       8      1     valid and context for each AxUSER value
-L2 TLB way                     512 x 108, pseudo dual-port   4      3     80-bit entry, the rest spare
-Walker                         parameter sized               1      6     MSHR data, walk slot state, walk cache
-Crossbar return buffers        two channels                  1      8     read data of admitted chunks, write staging
-SDRAM crossing FIFOs           per channel                   2      4     command, write data and read data
+L2 TLB way                     512 x 108                     4      3     80-bit entry, the rest spare
+Crossbar staging buffer        64 x 72                       2      2     write data of admitted chunks, per channel
+Crossbar return buffer         64 x 64                       2      2     read data of admitted chunks, per channel
+SDRAM write data FIFO          64 x 72, two clocks           2      2     write beats and strobes to the channel
+SDRAM read data FIFO           64 x 66, two clocks           2      2     read beats and status from the channel
 RGMII replay buffer            2,048 x 64 (2,048 x 9)        2      8     16 KB of replies reserved, not acknowledged
 RGMII receive buffer           1,024 x 64 (1,024 x 18)       2      4     8 KB of operations accepted, not issued
-RGMII crossing FIFOs           per link                      2      2     transmit and receive bytes
-Request engine buffers         per engine                    6      2     data check and command buffers
+RGMII transmit FIFO            512 x 68, two clocks          2      2     MAC transmit bytes, core to eth_tx
 Trace buffer                   8,192 x 72 (1,024 x 18)       1      32    circular buffer of trace records
-Host bridge and fault queue    shared                        1      4     host FIFOs, return buffer, fault queue
+Register read-back copy        512 x 32                      1      1     read values of the port, stream and context registers
+Fault queue                    32 x 75                       1      3     fault records
+Host return buffer             128 x 64                      1      2     read data of host DRAM reads
+Host FIFOs                     512 x 32, two clocks          2      1     USB receive and transmit words
 =============================  ============================  =====  ====  ===========================================
 
-The EBR column is per instance, and the total over all instances is 150.
-The link buffers take 12 EBRs more than the unit budget gives, because both
-were doubled to carry bursts of READs (section 9.7).
+The total over all instances is 136 of the device's 208. The unit budget
+gives 130 and 8 more for the stream tables. The link buffers take 12 EBRs
+more than the budget, because both were doubled to carry bursts of READs
+(section 9.7). The walker and the request engines, which the budget gives 6
+and 12, use none.
+
+Every other memory is small and is in LUT RAM (TRELLIS_DPR16X4), as
+synthesis maps it. Most of them are read in the cycle that their address is
+formed, which the registered read of an EBR cannot do, and an EBR would
+leave most of its 512 words unused. These are the walker's MSHR keys, walk
+steps, walk cache and refusal queue, the request engines' tag, read order
+and data check tables, the crossbar's port and walker queues and chunk
+order, the ports' chunk tags, frames and micro-TLB data, the link
+executor's order tables and frame stamps, the MAC receive FIFOs, the SDRAM
+command FIFOs and bank rows, the context page numbers and the trace
+counters' high halves.
 
 An L2 entry holds valid, context, the 36-bit virtual page, the 36-bit frame,
 read, write and from-block, 80 bits in all. The way word is 108 bits because a
