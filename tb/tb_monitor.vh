@@ -6,6 +6,12 @@
     // Tenant port probes, for checking only
     // ========================================================================
 
+    // A test that holds port 0's W channel forces both of its ends, and the
+    // probe sees the hold as wready low.
+    reg             probe_w0_hold;
+
+    initial probe_w0_hold = 1'b0;
+
     wire [8*4-1:0]  probe_awid    = `TB_SUBSYSTEM.t_awid;
     wire [8*48-1:0] probe_awaddr  = `TB_SUBSYSTEM.t_awaddr;
     wire [8*8-1:0]  probe_awlen   = `TB_SUBSYSTEM.t_awlen;
@@ -18,7 +24,7 @@
     wire [8*8-1:0]  probe_wstrb   = `TB_SUBSYSTEM.t_wstrb;
     wire [7:0]      probe_wlast   = `TB_SUBSYSTEM.t_wlast;
     wire [7:0]      probe_wvalid  = `TB_SUBSYSTEM.t_wvalid;
-    wire [7:0]      probe_wready  = `TB_SUBSYSTEM.t_wready;
+    wire [7:0]      probe_wready  = `TB_SUBSYSTEM.t_wready & {7'h7F, !probe_w0_hold};
     wire [8*4-1:0]  probe_bid     = `TB_SUBSYSTEM.t_bid;
     wire [8*2-1:0]  probe_bresp   = `TB_SUBSYSTEM.t_bresp;
     wire [7:0]      probe_bvalid  = `TB_SUBSYSTEM.t_bvalid;

@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 67;
+    localparam TEST_COUNT = 68;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -72,6 +72,7 @@
             64: test_name = "host_read_status";
             65: test_name = "link_credit_ignored";
             66: test_name = "link_burst_mix";
+            67: test_name = "link_write_fetch";
             default: test_name = "";
         endcase
     endfunction
@@ -88,7 +89,7 @@
             else if (suite == "trace")
                 in_suite = (index >= 30 && index <= 39) || index == 57;
             else if (suite == "link")
-                in_suite = (index >= 40 && index <= 54) || index == 55 || index == 65;
+                in_suite = (index >= 40 && index <= 54) || index == 55 || index == 65 || index == 67;
             else
                 in_suite = index != 18;
         end
@@ -242,6 +243,7 @@
     event start_host_read_status;
     event start_link_credit_ignored;
     event start_link_burst_mix;
+    event start_link_write_fetch;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -305,6 +307,7 @@
     always @(start_host_read_status) begin test_host_read_status; test_done = 1'b1; end
     always @(start_link_credit_ignored) begin test_link_credit_ignored; test_done = 1'b1; end
     always @(start_link_burst_mix) begin test_link_burst_mix; test_done = 1'b1; end
+    always @(start_link_write_fetch) begin test_link_write_fetch; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -373,6 +376,7 @@
                 64: -> start_host_read_status;
                 65: -> start_link_credit_ignored;
                 66: -> start_link_burst_mix;
+                67: -> start_link_write_fetch;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

@@ -257,6 +257,7 @@ module tb_top;
 `include "tb_tests.vh"
 `include "tb_reset_tasks.vh"
 `include "tb_tests_link.vh"
+`include "tb_tests_link_fetch.vh"
 `include "tb_tests_ports.vh"
 `include "tb_trace_log.vh"
 `include "tb_tests_trace.vh"

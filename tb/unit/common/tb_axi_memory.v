@@ -81,7 +81,19 @@ module tb_axi_memory #(
     reg [47:0] decerr_lo, decerr_hi; // beats in the range answer DECERR
     reg        hold_responses;       // no R beat or B starts while set
 
+    // W stall script: the beat at w_stall_at of every write burst (-2 for
+    // the last beat, -1 for none) is held with wready low for exactly
+    // w_stall_cycles cycles of wvalid, and then taken in the next cycle.
+    integer    w_stall_at;
+    integer    w_stall_cycles;
+    integer    w_stall_seen;
+    integer    w_stalls;
+
     initial begin
+        w_stall_at     = -1;
+        w_stall_cycles = 0;
+        w_stall_seen   = 0;
+        w_stalls       = 0;
         ready_percent  = 60;
         delay_max      = TENANT_PORT ? 40 : 0;
         slverr_lo      = 48'hFFFF_FFFF_FFFF;
@@ -255,6 +267,15 @@ module tb_axi_memory #(
         end
     endfunction
 
+    // the next beat to take is the scripted one
+    function w_stall_due;
+        input dummy;
+        begin
+            w_stall_due = TENANT_PORT && aw_count > 0 &&
+                          (w_stall_at == -2 ? w_beat[7:0] == aw_len[aw_head] : w_stall_at >= 0 && w_beat == w_stall_at);
+        end
+    endfunction
+
     function [31:0] extra_wait;
         input integer limit;
         begin
@@ -369,6 +390,7 @@ module tb_axi_memory #(
             aw_tail           = 0;
             aw_count          = 0;
             w_beat            = 0;
+            w_stall_seen      = 0;
             arrival           = 0;
             r_current         = -1;
             b_current         = -1;
@@ -471,7 +493,14 @@ module tb_axi_memory #(
             if (outstanding > max_outstanding) max_outstanding = outstanding;
 
             // write data
+            if (s_wvalid && !s_wready && w_stall_due(0)) begin
+                w_stall_seen = w_stall_seen + 1;
+            end
+            if (s_wvalid && s_wready && w_stall_due(0) && w_stall_seen > 0) begin
+                w_stalls = w_stalls + 1;
+            end
             if (s_wvalid && s_wready) begin
+                w_stall_seen = 0;
                 if (aw_count == 0) begin
                     protocol_error("W beat with no write address");
                 end else begin
@@ -634,7 +663,11 @@ module tb_axi_memory #(
             s_arready <= chance(chance_percent);
             s_awready <= chance(chance_percent) && (aw_count < PENDING - 1);
             // W is taken only behind an accepted AW, which AXI allows a slave.
-            s_wready  <= chance(chance_percent) && (aw_count > 0);
+            if (w_stall_due(0)) begin
+                s_wready <= w_stall_seen >= w_stall_cycles;
+            end else begin
+                s_wready <= chance(chance_percent) && (aw_count > 0);
+            end
         end
     end
 

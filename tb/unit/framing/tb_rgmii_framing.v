@@ -46,6 +46,7 @@ module tb_rgmii_framing;
     reg  [3:0]  op_status [0:OPS-1];
     reg         op_replied[0:OPS-1];
     integer     op_first_ns [0:OPS-1];
+    integer     op_issue_ns [0:OPS-1];   // AR or AW handshake
 
     // behaviour
     reg         lose_next_op;
@@ -212,6 +213,7 @@ module tb_rgmii_framing;
             op_status[slot]  = expect_status(is_write, addr, length, mismatch);
             op_replied[slot] = 1'b0;
             op_first_ns[slot] = 0;
+            op_issue_ns[slot] = 0;
             op_copy[slot]     = -1;
             op_freed_ns[slot] = 0;
             base = (p_tx_seq % 64) * 1100;
@@ -295,8 +297,25 @@ module tb_rgmii_framing;
     // ------------------------------------------------------------------------
 
     // Operations leave the receive buffer in sequence order, so each burst
-    // belongs to the next operation that passed the checks. A READ frees its
-    // words at the AR handshake and a WRITE at its last W beat.
+    // belongs to the next operation that passed the checks. A READ is done
+    // with its words at the AR handshake and a WRITE at its last W beat, and
+    // the words are freed in sequence order (check_report).
+    localparam W_QUEUE = 16;
+
+    reg  [15:0] w_queue [0:W_QUEUE-1];
+    integer     w_head;
+    integer     w_tail;
+    integer     w_beat;
+    integer     w_beats_checked;
+    reg  [63:0] w_expected;
+
+    initial begin
+        w_head = 0;
+        w_tail = 0;
+        w_beat = 0;
+        w_beats_checked = 0;
+    end
+
     task take_issue;
         input is_write;
         begin
@@ -304,26 +323,60 @@ module tb_rgmii_framing;
             if (p_issue >= p_tx_seq || op_kind[p_issue % OPS] != (is_write ? 2'd2 : 2'd1)) begin
                 fail("burst does not belong to the next operation in sequence");
             end else if (is_write) begin
-                p_write_seq = p_issue;
+                w_queue[w_tail % W_QUEUE] = p_issue;
+                w_tail = w_tail + 1;
             end else begin
                 op_freed_ns[p_issue % OPS] = $time;
             end
+            op_issue_ns[p_issue % OPS] = $time;
             p_issue = p_issue + 16'd1;
         end
     endtask
 
+    // Each W beat must carry the word that the WRITE frame held for it.
+    task take_beat;
+        reg [15:0] seq;
+        begin
+            if (w_head == w_tail) begin
+                fail("W beat with no WRITE issued ahead of it");
+            end else begin
+                seq = w_queue[w_head % W_QUEUE];
+                w_expected = pattern(op_addr[seq % OPS] + w_beat * 8, seq);
+                if (wdata !== w_expected) begin
+                    $display("  seq %0d beat %0d: %h, expected %h", seq, w_beat, wdata, w_expected);
+                    fail("W beat differs from the data of its WRITE frame");
+                end
+                if (wlast != (w_beat == op_length[seq % OPS] / 8 - 1)) fail("WLAST on the wrong beat");
+                w_beats_checked = w_beats_checked + 1;
+                if (wlast) begin
+                    op_freed_ns[seq % OPS] = $time;
+                    w_head = w_head + 1;
+                    w_beat = 0;
+                end else begin
+                    w_beat = w_beat + 1;
+                end
+            end
+        end
+    endtask
+
     always @(posedge clk) begin
-        if (p_open && !decoupled) begin
+        if (!p_open || decoupled) begin
+            w_head = w_tail;
+            w_beat = 0;
+        end else begin
             if (arvalid && arready) take_issue(1'b0);
             if (awvalid && awready) take_issue(1'b1);
-            if (wvalid && wready && wlast) op_freed_ns[p_write_seq % OPS] = $time;
+            if (wvalid && wready) take_beat;
         end
     end
 
     // The report of a frame is taken in the cycle before its first word is
     // offered. Frees up to 100 ns before the offer must be in its credit,
-    // and none after it. An operation with status 3 is freed at some point
-    // between the operation before it and the next one issued.
+    // and none after it. An operation's words are free only once every
+    // earlier operation's are, so a READ issued while the W beats of the
+    // WRITE ahead of it pass is freed at that WRITE's last beat. An
+    // operation with status 3 is freed at some point between the operation
+    // before it and the next one issued.
     task check_report;
         integer s;
         integer f;
@@ -331,6 +384,7 @@ module tb_rgmii_framing;
         integer high;
         integer words;
         integer done_ns;
+        integer freed_ns;
         reg     found;
         begin
             if (f_byte[26] != 8'd0 || f_byte[27] != 8'd0) fail("header bytes 12 and 13 of a report are not 0");
@@ -344,12 +398,18 @@ module tb_rgmii_framing;
                     done_ns = op_copy[s] < 0 ? 0 : u_port.u_mac.rx_done_ns[op_copy[s] % 4096];
                     if (done_ns == 0 || done_ns > f_start_ns) fail("received number counts a frame not yet delivered");
                 end
-                low  = 0;
-                high = 0;
-                for (s = 0; s < f_received; s = s + 1) begin
-                    if (op_status[s % OPS] != 4'd3 && op_freed_ns[s % OPS] != 0) begin
-                        if (op_freed_ns[s % OPS] <= f_start_ns - 100) low = s + 1;
-                        if (op_freed_ns[s % OPS] <= f_start_ns) high = s + 1;
+                low      = 0;
+                high     = 0;
+                freed_ns = 0;
+                for (s = 0; s < f_received && freed_ns >= 0; s = s + 1) begin
+                    if (op_status[s % OPS] != 4'd3) begin
+                        if (op_freed_ns[s % OPS] == 0) begin
+                            freed_ns = -1;
+                        end else begin
+                            if (op_freed_ns[s % OPS] > freed_ns) freed_ns = op_freed_ns[s % OPS];
+                            if (freed_ns <= f_start_ns - 100) low = s + 1;
+                            if (freed_ns <= f_start_ns) high = s + 1;
+                        end
                     end
                 end
                 while (high < f_received && op_status[high % OPS] == 4'd3) high = high + 1;
@@ -652,6 +712,45 @@ module tb_rgmii_framing;
         u_mem.hold_responses = 1'b0;
         wait_replies(200);
         if (u_mem.writes != mark2 + 2) fail("WRITE overlapping a READ did not run after its response");
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        // The tenant port takes nothing until all four operations are in the
+        // receive buffer, so the READ behind each WRITE waits there while the
+        // WRITE's beats pass. The port then holds beat 0, a middle beat or the
+        // last beat of each WRITE for 1 to 10 cycles and takes every other
+        // beat at once. The second READ covers the first WRITE's range and
+        // returns its data.
+        step("W beats held 1 to 10 cycles, operation waiting");
+        mark  = u_mem.w_stalls;
+        mark2 = w_beats_checked;
+        for (i = 0; i < 30; i = i + 1) begin
+            u_mem.ready_percent = 0;
+            wait_us(1);
+            seq_mark = p_tx_seq;
+            addr = 48'hE000 + 8 * (1 + (i * 37) % 380);
+            send_op(1, addr, 1024, 8'h80 + i, 8'h14, 0);
+            send_op(0, 48'hF000 + (i % 4) * 1024, 1024, 8'hA0 + i, 8'h14, 0);
+            send_op(1, 48'hF000 + ((i + 2) % 4) * 1024, 1024, 8'hC0 + i, 8'h14, 0);
+            send_op(0, addr, 1024, 8'hE0 + i, 8'h14, 0);
+            wait_delivered(seq_mark + 3);
+            u_mem.w_stall_at     = i / 10 == 0 ? 0 : i / 10 == 1 ? 61 : -2;
+            u_mem.w_stall_cycles = 1 + i % 10;
+            u_mem.ready_percent  = 100;
+            wait_replies(200);
+            if (i % 10 == 9 && i / 10 < 2 && op_issue_ns[(seq_mark + 1) % OPS] > op_freed_ns[seq_mark % OPS]) begin
+                $display("  beat %0d held 10 cycles: READ issued %0d ns after the WRITE's last beat",
+                         u_mem.w_stall_at, op_issue_ns[(seq_mark + 1) % OPS] - op_freed_ns[seq_mark % OPS]);
+                fail("READ behind a WRITE was not issued while the WRITE's beats passed");
+            end
+        end
+        u_mem.w_stall_at    = -1;
+        u_mem.ready_percent = 60;
+        if (u_mem.w_stalls - mark != 60) begin
+            $display("  %0d of 60 scripted W stalls seen", u_mem.w_stalls - mark);
+            fail("scripted W stalls did not all happen");
+        end
+        if (w_beats_checked - mark2 != 60 * 128) fail("W beats checked are not those of sixty 1 KB WRITEs");
         check_bursts;
 
         // --------------------------------------------------------------------
@@ -1026,7 +1125,8 @@ module tb_rgmii_framing;
                  bad_frames, dropped_frames, replays, peer_replays, reply_duplicates, old_session_frames);
         $display("ACK %0d ns after a duplicate, replay %0d ns after the first send, %0d operations at most in execution",
                  ack_start_ns_dup, reply_resent_ns, u_mem.peak);
-        $display("%0d reports of received number and credit checked", reports_checked);
+        $display("%0d reports of received number and credit checked, %0d W beats checked", reports_checked,
+                 w_beats_checked);
         if (errors == 0) $display("tb_rgmii_framing: PASSED");
         else             $display("tb_rgmii_framing: FAILED, %0d errors", errors);
         $finish;
