@@ -297,24 +297,15 @@ module tb_rgmii_framing;
     // ------------------------------------------------------------------------
 
     // Operations leave the receive buffer in sequence order, so each burst
-    // belongs to the next operation that passed the checks. A READ is done
-    // with its words at the AR handshake and a WRITE at its last W beat, and
-    // the words are freed in sequence order (check_report).
-    localparam W_QUEUE = 16;
-
-    reg  [15:0] w_queue [0:W_QUEUE-1];
-    integer     w_head;
-    integer     w_tail;
-    integer     w_beat;
-    integer     w_beats_checked;
-    reg  [63:0] w_expected;
-
-    initial begin
-        w_head = 0;
-        w_tail = 0;
-        w_beat = 0;
-        w_beats_checked = 0;
-    end
+    // belongs to the next operation that passed the checks. A READ frees its
+    // words at the AR handshake and a WRITE at its last W beat. A READ issued
+    // while the W beats of a WRITE pass frees its words with the last beat.
+    // A WRITE is issued only after the last W beat of the one before it.
+    reg [15:0] free_seq;
+    integer    reads_in_w = 0;
+    integer    w_beat = 0;
+    integer    w_beats_checked = 0;
+    reg [63:0] w_expected;
 
     task take_issue;
         input is_write;
@@ -323,9 +314,11 @@ module tb_rgmii_framing;
             if (p_issue >= p_tx_seq || op_kind[p_issue % OPS] != (is_write ? 2'd2 : 2'd1)) begin
                 fail("burst does not belong to the next operation in sequence");
             end else if (is_write) begin
-                w_queue[w_tail % W_QUEUE] = p_issue;
-                w_tail = w_tail + 1;
-            end else begin
+                if (p_write_open) fail("WRITE issued before the last W beat of the WRITE ahead of it");
+                p_write_seq  = p_issue;
+                p_write_open = 1'b1;
+                w_beat       = 0;
+            end else if (!p_write_open) begin
                 op_freed_ns[p_issue % OPS] = $time;
             end
             op_issue_ns[p_issue % OPS] = $time;
@@ -335,35 +328,30 @@ module tb_rgmii_framing;
 
     // Each W beat must carry the word that the WRITE frame held for it.
     task take_beat;
-        reg [15:0] seq;
         begin
-            if (w_head == w_tail) begin
+            if (!p_write_open) begin
                 fail("W beat with no WRITE issued ahead of it");
             end else begin
-                seq = w_queue[w_head % W_QUEUE];
-                w_expected = pattern(op_addr[seq % OPS] + w_beat * 8, seq);
+                w_expected = pattern(op_addr[p_write_seq % OPS] + w_beat * 8, p_write_seq);
                 if (wdata !== w_expected) begin
-                    $display("  seq %0d beat %0d: %h, expected %h", seq, w_beat, wdata, w_expected);
+                    $display("  seq %0d beat %0d: %h, expected %h", p_write_seq, w_beat, wdata, w_expected);
                     fail("W beat differs from the data of its WRITE frame");
                 end
-                if (wlast != (w_beat == op_length[seq % OPS] / 8 - 1)) fail("WLAST on the wrong beat");
+                if (wlast != (w_beat == op_length[p_write_seq % OPS] / 8 - 1)) fail("WLAST on the wrong beat");
                 w_beats_checked = w_beats_checked + 1;
+                w_beat = w_beat + 1;
                 if (wlast) begin
-                    op_freed_ns[seq % OPS] = $time;
-                    w_head = w_head + 1;
-                    w_beat = 0;
-                end else begin
-                    w_beat = w_beat + 1;
+                    for (free_seq = p_write_seq; free_seq != p_issue; free_seq = free_seq + 16'd1)
+                        op_freed_ns[free_seq % OPS] = $time;
+                    p_write_open = 1'b0;
                 end
             end
         end
     endtask
 
     always @(posedge clk) begin
-        if (!p_open || decoupled) begin
-            w_head = w_tail;
-            w_beat = 0;
-        end else begin
+        if (p_open && !decoupled) begin
+            if (arvalid && arready && p_write_open) reads_in_w = reads_in_w + 1;
             if (arvalid && arready) take_issue(1'b0);
             if (awvalid && awready) take_issue(1'b1);
             if (wvalid && wready) take_beat;
@@ -712,6 +700,19 @@ module tb_rgmii_framing;
         u_mem.hold_responses = 1'b0;
         wait_replies(200);
         if (u_mem.writes != mark2 + 2) fail("WRITE overlapping a READ did not run after its response");
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        // W beats are slowed to a tenth, so the READ behind a 1 KB WRITE
+        // arrives while the WRITE's data passes and must not wait for it.
+        step("READ issued while the W beats of a WRITE pass");
+        u_mem.ready_percent = 10;
+        mark = reads_in_w;
+        send_op(1, 48'hB000, 1024, 8'hC7, 8'h10, 0);
+        send_op(0, 48'hB800, 64, 8'hC8, 8'h10, 0);
+        wait_replies(400);
+        if (reads_in_w != mark + 1) fail("READ behind a WRITE waited for the WRITE's last W beat");
+        u_mem.ready_percent = 60;
         check_bursts;
 
         // --------------------------------------------------------------------
@@ -1137,6 +1138,15 @@ module tb_rgmii_framing;
         fail("time-out");
         $display("tb_rgmii_framing: FAILED, %0d errors", errors);
         $finish;
+    end
+
+    // A planted run that corrupts every later frame would otherwise run to
+    // the time-out, so +first_error ends it at its first error.
+    always @(posedge clk) begin
+        if (errors != 0 && $test$plusargs("first_error")) begin
+            $display("tb_rgmii_framing: FAILED, stopped at the first error");
+            $finish;
+        end
     end
 
 endmodule
