@@ -448,15 +448,22 @@ The findings are given in the following table.
        its 2 words until that handshake (section 10.3, rule 8). No word is
        held longer than with the executor waiting for the beats, so the
        receive buffer margin stays 1.88 (section 9.8).
-     - A top-level test of an unaligned 1 KB WRITE followed by a READ,
-       checked against the shadow memory, and the framing unit bench with
-       wready stalls of 1 to 10 cycles. The link model issues operations
+     - link_write_fetch sends unaligned 1 KB WRITEs, each followed at once
+       by a READ of its range, a READ of another page or a second WRITE,
+       while the bench holds the tenant port's W channel on beat 0 (until
+       the next frame has arrived), a middle beat, the last beat or beats of
+       1 to 10 cycles. Every W beat, every READ of a WRITE's range and the
+       final memory are checked, and the test fails when the hold releases
+       the port's end only. The framing unit bench checks every W beat
+       against its frame and holds beat 0, a middle beat or the last beat of
+       1 KB WRITEs for 1 to 10 cycles, each with a READ, a WRITE and a READ
+       of its range waiting, and a READ behind a beat held 10 cycles must
+       be issued before the WRITE's last beat. The link model issues operations
        behind a WRITE's data and fails when the credit counts a READ issued
        behind it as free (``make model-planted``). The framing unit bench
        fails on copies of the RTL in which the header fetch takes the read
-       port from a W read or the W data comes straight from the RAM output,
-       and on one that holds a READ until the W beats ahead of it pass.
+       port from a W read, the W data comes straight from the RAM output or
+       a full holding register loses its second word, and on one that holds
+       a READ until the W beats ahead of it pass.
        token_share_all_ports keeps the link port's demand.
-     - unit bench only. The top-level WRITE and READ test and the bench's
-       stalls of 1 to 10 cycles are not written, and the framing unit bench
-       passes with wready asserted at random in 10% and 60% of cycles.
+     - passes

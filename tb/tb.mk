@@ -81,7 +81,8 @@ TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_t
              link_random_mix:+plant=mix_order host_read_status:+plant=read_error_missing \
              mem_access:+plant=mem_read_close \
              token_share_all_ports:+plant=share_shallow token_share_all_ports:+plant=share_lost_frame \
-             link_credit_ignored:+plant=credit_kept link_credit_ignored:+plant=credit_lost_frame
+             link_credit_ignored:+plant=credit_kept link_credit_ignored:+plant=credit_lost_frame \
+             link_write_fetch:+plant=fetch_hold_one_end
 
 # Each design assertion of the bench must fail on a violation planted in the
 # design by forcing its signals.

@@ -4,12 +4,12 @@
 # A run passes only when its log holds the pass line and no ERROR line. The
 # planted runs must fail on their own check: the bench expects a DECERR reply
 # as SLVERR, a copy of the transmitter acknowledges operations when their
-# replies are reserved, before execution, and five copies of the executor
+# replies are reserved, before execution, and six copies of the executor
 # issue an operation past an overlapping one of the other kind, hold it
 # behind any one on its page, hold a READ until the W beats of the WRITE
 # ahead of it have passed, let the header fetch take the receive buffer's
-# read port in a cycle that a W read needs, or drive W data straight from
-# the RAM output.
+# read port in a cycle that a W read needs, drive W data straight from the
+# RAM output, or lose the second word of a full W holding register.
 
 FRAMING_DIR   := $(BUILD)/unit/framing
 FRAMING_BENCH := tb/prims/BB.v tb/prims/IDDRX1F.v tb/prims/ODDRX1F.v \
@@ -66,6 +66,7 @@ PLANT_PAGE_WAIT    := "s/{1'b0, entry_first\[k\]} < op_end && {1'b0, op_first} <
 PLANT_W_HOLD       := "s/wire w_free = op_bad || !op_write || !w_busy;/wire w_free = !w_busy;/"
 PLANT_FETCH_FIRST  := 's/fetch1_due && !w_room;/fetch1_due;/'
 PLANT_NO_HOLDING   := 's/assign m_wdata  = w_hold0;/assign m_wdata  = rx_read_data;/'
+PLANT_HOLD_SKIP    := "s/w_hold0 <= w_count == 2'd2 ? w_hold1 : rx_read_data;/w_hold0 <= rx_read_data;/"
 PLANT_STALE_CREDIT := 's/\.credit                (rx_free)/.credit                (rx_room)/'
 PLANT_EVERY_RISE   := 's/credit > credit_carried && credit_carried < CREDIT_LOW/credit > credit_carried/'
 PLANT_SMALL_REPLAY := 's/localparam REPLAY_DEPTH_LOG2 = 11;/localparam REPLAY_DEPTH_LOG2 = 10;/'
@@ -81,9 +82,11 @@ unit-framing-planted: unit-framing-icarus
 	grep -q 'READ overlapping an unanswered WRITE was issued' $(FRAMING_DIR)/range_free/planted.log
 	$(call framing_plant,page_wait,rtl/shell/shell_rgmii_executor.v,$(PLANT_PAGE_WAIT),'READ disjoint from an unanswered WRITE on its page did not run beside it')
 	$(call framing_plant,w_hold,rtl/shell/shell_rgmii_executor.v,$(PLANT_W_HOLD),"READ behind a WRITE waited for the WRITE's last W beat")
+	grep -q "READ behind a WRITE was not issued while the WRITE's beats passed" $(FRAMING_DIR)/w_hold/planted.log
 	$(call framing_plant,fetch_first,rtl/shell/shell_rgmii_executor.v,$(PLANT_FETCH_FIRST),'reply fields differ from the request',+first_error)
-	$(call framing_plant,no_holding,rtl/shell/shell_rgmii_executor.v,$(PLANT_NO_HOLDING),'read data',+first_error)
-	@echo "unit-framing-planted: all seven planted errors caught"
+	$(call framing_plant,no_holding,rtl/shell/shell_rgmii_executor.v,$(PLANT_NO_HOLDING),'W beat differs from the data of its WRITE frame',+first_error)
+	$(call framing_plant,hold_skip,rtl/shell/shell_rgmii_executor.v,$(PLANT_HOLD_SKIP),'W beat differs from the data of its WRITE frame',+first_error)
+	@echo "unit-framing-planted: all eight planted errors caught"
 
 # Five faults planted in copies of the RTL must each fail the bench on its
 # own check: a credit taken from the room of the last frame received, which
