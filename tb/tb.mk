@@ -90,7 +90,21 @@ TB_PLANTS += fault_all_ports:+plant=fq_same_entry reg_access:+plant=count_turn \
              inv_page_in_block:+plant=utlb_match hit_miss:+plant=lookup_key \
              reg_access:+plant=ring_lap hit_miss:+plant=ring_reclaim
 
-.PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-models-planted tb-list tb-planted coverage
+# The stream table forwarding is removed by forcing its match low in every
+# port, so stream_rebuild_collision must see a collision go wrong.
+TB_PLANTS += stream_rebuild_collision:+plant=stream_forward_off
+
+# Each stream table check must fail on a planted bench error.
+TB_PLANTS += stream_rebuild_collision:+plant=stream_no_collision \
+             stream_move_context:+plant=stream_keep_old stream_all_ports:+plant=stream_keep_old \
+             stream_lowest_index:+plant=stream_highest \
+             stream_core_reset_first_access:+plant=stream_reset_kept \
+             stream_core_reset_first_access:+plant=stream_build_bound \
+             stream_port_reset_rebuild:+plant=stream_clear_window \
+             stream_port_reset_rebuild:+plant=stream_keep_old
+
+.PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-models-planted tb-list tb-planted coverage \
+        tb tb-stream-planted
 
 # ============================================================================
 # Model self-test
@@ -121,6 +135,12 @@ tb-verilator: $(TB_BUILD)/verilator/tb_top
 	$(call tb_sharded,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=$(TB_SUITE) $(TB_ARGS),$(TB_BUILD)/verilator)
 	$(MAKE) --no-print-directory tb-planted
 	$(MAKE) --no-print-directory tb-burst-planted
+
+# A run of the suite or of one test, make tb TB_ARGS=+test=NAME, without the
+# planted runs
+tb: $(TB_BUILD)/verilator/tb_top
+	rm -f $(TB_BUILD)/run_*.log $(TB_BUILD)/run_*.status
+	$(call tb_sharded,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=$(TB_SUITE) $(TB_ARGS),$(TB_BUILD)/run)
 
 tb-planted: $(TB_BUILD)/verilator/tb_top
 	@for plant in $(TB_PLANTS); do \
@@ -282,3 +302,33 @@ $(TB_BUILD)/icarus/tb_top.vvp: $(TB_SOURCES) $(TB_HEADERS) $(TB_DUT_FILES) tb/tb
 
 tb-icarus: $(TB_BUILD)/icarus/tb_top.vvp
 	$(call tb_check,vvp -n $(TB_BUILD)/icarus/tb_top.vvp +suite=$(TB_ICARUS_SUITE) $(TB_ARGS),$(TB_BUILD)/icarus.log)
+
+# ============================================================================
+# Stream table forwarding removed from the RTL
+# ============================================================================
+
+# A copy of the port's stream table lookup loses the line that forwards the
+# rebuild's write data, and stream_rebuild_collision must fail on a bench
+# built with it. The sed must change exactly one line. The build takes as
+# long as the bench's own, so this runs outside CI, where the forced plant
+# stream_forward_off stands in for it.
+STREAM_PLANT_DIR  := $(TB_BUILD)/stream_planted
+STREAM_PLANT_FILE := rtl/subsystem/barbet_port_smatch.v
+STREAM_PLANT_SED  := s/^( *wire +forward_hit *= ).*;/\11'b0;/
+
+tb-stream-planted:
+	rm -rf $(STREAM_PLANT_DIR) && mkdir -p $(STREAM_PLANT_DIR)
+	sed -E '$(STREAM_PLANT_SED)' $(STREAM_PLANT_FILE) > $(STREAM_PLANT_DIR)/$(notdir $(STREAM_PLANT_FILE))
+	changed=$$(diff $(STREAM_PLANT_FILE) $(STREAM_PLANT_DIR)/$(notdir $(STREAM_PLANT_FILE)) | grep -c '^>' || true); \
+	diff $(STREAM_PLANT_FILE) $(STREAM_PLANT_DIR)/$(notdir $(STREAM_PLANT_FILE)) || true; \
+	test "$$changed" -eq 1 || { echo "tb-stream-planted: the sed changed $$changed lines, not 1"; exit 1; }
+	$(TB_VERILATOR) --top-module tb_top -Mdir $(STREAM_PLANT_DIR)/obj -o tb_top \
+	    $(TB_SOURCES) $(filter-out $(STREAM_PLANT_FILE),$(TB_DUT_FILES)) \
+	    $(STREAM_PLANT_DIR)/$(notdir $(STREAM_PLANT_FILE)) > $(STREAM_PLANT_DIR)/build.log 2>&1 || \
+	    { tail -40 $(STREAM_PLANT_DIR)/build.log; exit 1; }
+	@log=$(STREAM_PLANT_DIR)/run.log; status=0; \
+	$(STREAM_PLANT_DIR)/obj/tb_top +test=stream_rebuild_collision > $$log 2>&1 || status=$$?; \
+	grep -E ' ERROR | PASS | FAIL |same-word collisions in' $$log | head -12; \
+	if [ $$status -ne 0 ] && grep -Eq '^tb_top: 0 passed, 1 failed$$' $$log && grep -q ' ERROR ' $$log; \
+	then echo "PASS planted forwarding removal in stream_rebuild_collision"; \
+	else echo "FAIL planted forwarding removal in stream_rebuild_collision was not caught, see $$log"; exit 1; fi

@@ -112,6 +112,7 @@
         reg [3:0] status;
         begin
             usb_acquire;
+            smr_begin(address, data);
             u_usb.send_word({OP_REG_WRITE, 4'd0, 8'd0, usb_tag});
             u_usb.send_word({12'd0, address});
             u_usb.send_word(data);
@@ -122,6 +123,7 @@
             end
             usb_release;
             mirror_write(address, data);
+            smr_pending = 1'b0;
         end
     endtask
 

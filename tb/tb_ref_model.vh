@@ -31,6 +31,9 @@
     task mirror_reset;
         integer i;
         begin
+            smr_pending        = 1'b0;
+            smr_ack_time       = 64'd0;
+            stream_plant_armed = 1'b0;
             for (i = 0; i < 32; i = i + 1) begin
                 mirror_smr_valid[i]  = 1'b0;
                 mirror_smr_stream[i] = 11'd0;
@@ -55,7 +58,8 @@
         integer ctx;
         integer offset;
         begin
-            if (address >= 20'h00400 && address < 20'h00500) begin
+            if (is_smr_address(address) && smr_keep_old(0)) begin
+            end else if (is_smr_address(address)) begin
                 index = (address - 20'h00400) >> 3;
                 if (address[2] == 1'b0) begin
                     mirror_smr_stream[index] = data[10:0];
@@ -272,10 +276,114 @@
         end
     endtask
 
+    // ========================================================================
+    // Stream entry writes in flight
+    // ========================================================================
+
+    // A request accepted while an SMR_i or SMR_CTX_i write waits for its
+    // acknowledge may use the old or the new entry, because the stream
+    // tables are rewritten one word a cycle. A request accepted after the
+    // acknowledge edge uses the new entry only. The acknowledge is taken
+    // from the register bus at the subsystem, which the host sees later.
+    reg         smr_pending;
+    reg  [19:0] smr_pending_address;
+    reg  [31:0] smr_pending_data;
+    reg  [63:0] smr_ack_time;
+    reg  [63:0] smr_request_time;
+    integer     smr_ack_cycles;
+    reg         plant_stream_highest;
+    reg         plant_stream_keep_old;
+
+    wire        probe_cfg_clk  = `TB_SUBSYSTEM.cfg_clk;
+    wire        probe_cfg_en   = `TB_SUBSYSTEM.cfg_en;
+    wire        probe_rb_req   = `TB_SUBSYSTEM.rb_req;
+    wire        probe_rb_write = `TB_SUBSYSTEM.rb_write;
+    wire        probe_rb_ack   = `TB_SUBSYSTEM.rb_ack;
+    wire [15:2] probe_rb_addr  = `TB_SUBSYSTEM.rb_addr;
+
+    function is_smr_address(input [19:0] address);
+        is_smr_address = address >= 20'h00400 && address < 20'h00500;
+    endfunction
+
+    task smr_begin(input [19:0] address, input [31:0] data);
+        if (is_smr_address(address)) begin
+            smr_pending         = 1'b1;
+            smr_pending_address = address;
+            smr_pending_data    = data;
+            smr_request_time    = 64'd0;
+            smr_ack_time        = 64'd0;
+        end
+    endtask
+
+    always @(posedge probe_cfg_clk)
+        if (probe_cfg_en && smr_pending && probe_rb_req && probe_rb_write &&
+            {probe_rb_addr, 2'b00} == smr_pending_address[15:0]) begin
+            if (smr_request_time == 64'd0) smr_request_time = $time;
+            if (probe_rb_ack && smr_ack_time == 64'd0) begin
+                smr_ack_time   = $time;
+                smr_ack_cycles = ($time - smr_request_time) / 20;
+            end
+        end
+
+    // lowest matching entry, taking the write in flight when use_new is set
+    function integer smr_match(input [10:0] stream, input use_new);
+        integer    i;
+        integer    index;
+        reg        valid;
+        reg [10:0] entry;
+        reg [10:0] mask;
+        begin
+            smr_match = -1;
+            for (i = 31; i >= 0; i = i - 1) begin
+                index = plant_stream_highest ? 31 - i : i;
+                valid = mirror_smr_valid[index];
+                entry = mirror_smr_stream[index];
+                mask  = mirror_smr_mask[index];
+                if (use_new && smr_pending && (smr_pending_address - 20'h00400) >> 3 == index &&
+                    !smr_pending_address[2]) begin
+                    valid = smr_pending_data[31];
+                    entry = smr_pending_data[10:0];
+                    mask  = smr_pending_data[26:16];
+                end
+                if (valid && ((stream ^ entry) & mask) == 11'd0) smr_match = index;
+            end
+        end
+    endfunction
+
+    function [3:0] smr_context(input integer index, input use_new);
+        if (use_new && smr_pending && (smr_pending_address - 20'h00400) >> 3 == index &&
+            smr_pending_address[2])
+            smr_context = smr_pending_data[3:0];
+        else
+            smr_context = mirror_smr_ctx[index];
+    endfunction
+
+    // The planted model ignores the stream entry writes of a test once the
+    // test arms it, so a request that uses the new entry is reported.
+    reg         stream_plant_armed;
+
+    function smr_keep_old(input unused);
+        smr_keep_old = plant_stream_keep_old && stream_plant_armed;
+    endfunction
+
     task predict(input [2:0] port, input write, input [47:0] addr, input [7:0] len,
                  input [2:0] size, input [1:0] burst, input [7:0] user);
+        reg acked;
+        begin
+            pred_count     = 0;
+            pred_ctx       = 4'd0;
+            pred_ctx_valid = 1'b0;
+            acked = smr_pending && smr_ack_time != 64'd0 && smr_ack_time < $time;
+            if (!acked || smr_keep_old(0))
+                predict_view(port, write, addr, len, size, burst, user, 0);
+            if (smr_pending && !smr_keep_old(0))
+                predict_view(port, write, addr, len, size, burst, user, 1);
+        end
+    endtask
+
+    task predict_view(input [2:0] port, input write, input [47:0] addr, input [7:0] len,
+                      input [2:0] size, input [1:0] burst, input [7:0] user, input integer view);
         reg [10:0] stream;
-        integer    i;
         integer    match;
         integer    ctx;
         reg [47:0] last_byte;
@@ -285,21 +393,15 @@
         reg [35:0] vbase;
         reg [35:0] vlimit;
         begin
-            pred_count     = 0;
-            pred_ctx       = 4'd0;
-            pred_ctx_valid = 1'b0;
             stream = {port, user};
-            match  = -1;
-            for (i = 31; i >= 0; i = i - 1)
-                if (mirror_smr_valid[i] && ((stream ^ mirror_smr_stream[i]) & mirror_smr_mask[i]) == 11'd0)
-                    match = i;
+            match  = smr_match(stream, view != 0);
             last_byte = {addr[47:3], 3'b000} + ({40'd0, len} + 48'd1) * 48'd8 - 48'd1;
             vpn = addr[47:12];
 
             if (match < 0)
                 pred_add(RESP_SLVERR, 48'd0, F_STREAM, 2'd0, 1'b1);
             else begin
-                ctx            = mirror_smr_ctx[match];
+                ctx            = smr_context(match, view != 0);
                 pred_ctx       = ctx;
                 pred_ctx_valid = 1'b1;
                 if (!mirror_enable[ctx])
@@ -338,5 +440,12 @@
         pred_overflow = 0;
         plant_pa      = $test$plusargs("plant=pa");
         plant_fault   = $test$plusargs("plant=fault");
+        plant_stream_highest  = $test$plusargs("plant=stream_highest");
+        plant_stream_keep_old = $test$plusargs("plant=stream_keep_old");
+        smr_pending      = 1'b0;
+        stream_plant_armed = 1'b0;
+        smr_ack_cycles   = 0;
+        smr_ack_time     = 64'd0;
+        smr_request_time = 64'd0;
         mirror_reset;
     end

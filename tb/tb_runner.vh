@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 67;
+    localparam TEST_COUNT = 73;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -72,6 +72,12 @@
             64: test_name = "host_read_status";
             65: test_name = "link_credit_ignored";
             66: test_name = "link_burst_mix";
+            67: test_name = "stream_rebuild_collision";
+            68: test_name = "stream_move_context";
+            69: test_name = "stream_lowest_index";
+            70: test_name = "stream_all_ports";
+            71: test_name = "stream_core_reset_first_access";
+            72: test_name = "stream_port_reset_rebuild";
             default: test_name = "";
         endcase
     endfunction
@@ -242,6 +248,12 @@
     event start_host_read_status;
     event start_link_credit_ignored;
     event start_link_burst_mix;
+    event start_stream_rebuild_collision;
+    event start_stream_move_context;
+    event start_stream_lowest_index;
+    event start_stream_all_ports;
+    event start_stream_core_reset_first_access;
+    event start_stream_port_reset_rebuild;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -305,6 +317,12 @@
     always @(start_host_read_status) begin test_host_read_status; test_done = 1'b1; end
     always @(start_link_credit_ignored) begin test_link_credit_ignored; test_done = 1'b1; end
     always @(start_link_burst_mix) begin test_link_burst_mix; test_done = 1'b1; end
+    always @(start_stream_rebuild_collision) begin test_stream_rebuild_collision; test_done = 1'b1; end
+    always @(start_stream_move_context) begin test_stream_move_context; test_done = 1'b1; end
+    always @(start_stream_lowest_index) begin test_stream_lowest_index; test_done = 1'b1; end
+    always @(start_stream_all_ports) begin test_stream_all_ports; test_done = 1'b1; end
+    always @(start_stream_core_reset_first_access) begin test_stream_core_reset_first_access; test_done = 1'b1; end
+    always @(start_stream_port_reset_rebuild) begin test_stream_port_reset_rebuild; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -373,6 +391,12 @@
                 64: -> start_host_read_status;
                 65: -> start_link_credit_ignored;
                 66: -> start_link_burst_mix;
+                67: -> start_stream_rebuild_collision;
+                68: -> start_stream_move_context;
+                69: -> start_stream_lowest_index;
+                70: -> start_stream_all_ports;
+                71: -> start_stream_core_reset_first_access;
+                72: -> start_stream_port_reset_rebuild;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);
