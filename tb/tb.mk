@@ -318,7 +318,7 @@ STREAM_PLANT_SED  := s/^( *wire +forward_hit *= ).*;/\11'b0;/
 
 tb-stream-planted:
 	rm -rf $(STREAM_PLANT_DIR) && mkdir -p $(STREAM_PLANT_DIR)
-	sed -E '$(STREAM_PLANT_SED)' $(STREAM_PLANT_FILE) > $(STREAM_PLANT_DIR)/$(notdir $(STREAM_PLANT_FILE))
+	sed -E "$(STREAM_PLANT_SED)" $(STREAM_PLANT_FILE) > $(STREAM_PLANT_DIR)/$(notdir $(STREAM_PLANT_FILE))
 	changed=$$(diff $(STREAM_PLANT_FILE) $(STREAM_PLANT_DIR)/$(notdir $(STREAM_PLANT_FILE)) | grep -c '^>' || true); \
 	diff $(STREAM_PLANT_FILE) $(STREAM_PLANT_DIR)/$(notdir $(STREAM_PLANT_FILE)) || true; \
 	test "$$changed" -eq 1 || { echo "tb-stream-planted: the sed changed $$changed lines, not 1"; exit 1; }
