@@ -20,6 +20,20 @@
     reg  [35:0] mirror_obase      [0:15];
     reg  [35:0] mirror_olimit     [0:15];
 
+    // SMR write in flight and its acknowledge on the register bus
+    reg         smr_pending;
+    reg  [19:0] smr_pending_address;
+    reg  [31:0] smr_pending_data;
+    reg  [63:0] smr_ack_time;
+    reg  [63:0] smr_request_time;
+    integer     smr_ack_cycles;
+
+    // The planted model picks the highest matching entry, or ignores the
+    // stream entry writes of a test once the test arms it.
+    reg         plant_stream_highest;
+    reg         plant_stream_keep_old;
+    reg         stream_plant_armed;
+
     // context values before the last change, kept until an invalidation ends
     reg         stale_valid       [0:15];
     reg  [35:0] stale_root        [0:15];
@@ -285,14 +299,6 @@
     // tables are rewritten one word a cycle. A request accepted after the
     // acknowledge edge uses the new entry only. The acknowledge is taken
     // from the register bus at the subsystem, which the host sees later.
-    reg         smr_pending;
-    reg  [19:0] smr_pending_address;
-    reg  [31:0] smr_pending_data;
-    reg  [63:0] smr_ack_time;
-    reg  [63:0] smr_request_time;
-    integer     smr_ack_cycles;
-    reg         plant_stream_highest;
-    reg         plant_stream_keep_old;
 
     wire        probe_cfg_clk  = `TB_SUBSYSTEM.cfg_clk;
     wire        probe_cfg_en   = `TB_SUBSYSTEM.cfg_en;
@@ -357,10 +363,6 @@
         else
             smr_context = mirror_smr_ctx[index];
     endfunction
-
-    // The planted model ignores the stream entry writes of a test once the
-    // test arms it, so a request that uses the new entry is reported.
-    reg         stream_plant_armed;
 
     function smr_keep_old(input unused);
         smr_keep_old = plant_stream_keep_old && stream_plant_armed;
