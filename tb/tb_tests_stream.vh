@@ -651,7 +651,9 @@
     // PORT_CTRL.reset and the SMR write back to back, so the port drains and
     // is cleared while the rebuild runs. The rebuild must complete and be
     // acknowledged, the port's table must hold the rebuilt words and its
-    // other words after the reset, and the other ports run on.
+    // other words after the reset, and the other ports run on. The word of
+    // AxUSER 0x05 is rewritten in the first cycles of a one-port rebuild,
+    // before the clear, so it shows that the reset left the table alone.
     wire [7:0]  probe_port_clear = `TB_SUBSYSTEM.port_clear;
     reg  [63:0] clear_time;
 
@@ -682,6 +684,7 @@
             tables_flush;
             ref_sync;
             stream_map(10, 3'd3, 8'h55, 11'h7FF, 4'd3);
+            stream_map(12, 3'd3, 8'h05, 11'h7FF, 4'd3);
             wait_ns(4000);
 
             for (round = 0; round < rounds; round = round + 1) begin
@@ -772,6 +775,7 @@
                 engine_access(1, engine_va(1) + 48'h1080, 8'd7, 4'd10, 1'b1, engine_user(1));
                 engine_access(1, engine_va(1) + 48'h1080, 8'd7, 4'd10, 1'b0, engine_user(1));
                 engine_access(1, engine_va(1) + 48'h2000, 8'd7, 4'd11, 1'b0, 8'h55);
+                engine_access(1, engine_va(1) + 48'h2000, 8'd7, 4'd11, 1'b0, 8'h05);
                 engine_access(1, engine_va(1) + 48'h2000, 8'd7, 4'd11, 1'b0, 8'h66);
                 engine_access(1, engine_va(1) + 48'h2000, 8'd7, 4'd11, 1'b0, 8'h90 + round[7:0]);
                 engine_abandon(1);
