@@ -328,7 +328,8 @@ tb-stream-planted:
 	    { tail -40 $(STREAM_PLANT_DIR)/build.log; exit 1; }
 	@log=$(STREAM_PLANT_DIR)/run.log; status=0; \
 	$(STREAM_PLANT_DIR)/obj/tb_top +test=stream_rebuild_collision > $$log 2>&1 || status=$$?; \
-	grep -E ' ERROR | PASS | FAIL |same-word collisions in' $$log | head -12; \
+	grep -m 12 -E ' ERROR ' $$log || true; \
+	grep -E 'same-word collisions in| (PASS|FAIL) ' $$log || true; \
 	if [ $$status -ne 0 ] && grep -Eq '^tb_top: 0 passed, 1 failed$$' $$log && grep -q ' ERROR ' $$log; \
 	then echo "PASS planted forwarding removal in stream_rebuild_collision"; \
 	else echo "FAIL planted forwarding removal in stream_rebuild_collision was not caught, see $$log"; exit 1; fi

@@ -828,7 +828,8 @@
                 if (w[3:0] == exp_type[6*e+k] &&
                     (!exp_level_known[6*e+k] || w[26:25] == exp_level[6*e+k]) &&
                     (w[3:0] == F_STREAM ? w[20] == 1'b0
-                                        : (w[20] == exp_ctx_valid[e] && w[19:16] == exp_ctx[e])))
+                                        : ((w[20] == exp_ctx_valid[e] && w[19:16] == exp_ctx[e]) ||
+                                           (w[20] == exp_ctx_old_valid[e] && w[19:16] == exp_ctx_old[e]))))
                     type_ok = 1'b1;
             record_matches = type_ok && w[6:4] == exp_port[e] && w[7] == exp_write[e] &&
                              w[15:8] == exp_user[e] && w[24:21] == exp_id[e] &&

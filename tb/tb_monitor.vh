@@ -66,6 +66,8 @@
     integer     tx_cands     [0:TX_MAX-1];
     reg  [3:0]  tx_ctx       [0:TX_MAX-1];
     reg         tx_ctx_valid [0:TX_MAX-1];
+    reg  [3:0]  tx_ctx_old       [0:TX_MAX-1];
+    reg         tx_ctx_old_valid [0:TX_MAX-1];
     reg  [1:0]  cand_resp        [0:4*TX_MAX-1];
     reg  [47:0] cand_pa          [0:4*TX_MAX-1];
     reg  [3:0]  cand_type        [0:4*TX_MAX-1];
@@ -125,6 +127,8 @@
     reg  [47:0] exp_va        [0:EXP_MAX-1];
     reg  [3:0]  exp_ctx       [0:EXP_MAX-1];
     reg         exp_ctx_valid [0:EXP_MAX-1];
+    reg  [3:0]  exp_ctx_old       [0:EXP_MAX-1];
+    reg         exp_ctx_old_valid [0:EXP_MAX-1];
     integer     exp_types     [0:EXP_MAX-1];
     reg  [3:0]  exp_type      [0:6*EXP_MAX-1];
     reg  [1:0]  exp_level     [0:6*EXP_MAX-1];
@@ -230,6 +234,8 @@
             end
             tx_ctx[t]       = pred_ctx;
             tx_ctx_valid[t] = pred_ctx_valid;
+            tx_ctx_old[t]       = pred_ctx_old;
+            tx_ctx_old_valid[t] = pred_ctx_old_valid;
         end
     endtask
 
@@ -315,6 +321,8 @@
                 exp_va[e]        = tx_addr[t];
                 exp_ctx[e]       = tx_ctx[t];
                 exp_ctx_valid[e] = tx_ctx_valid[t];
+                exp_ctx_old[e]       = tx_ctx_old[t];
+                exp_ctx_old_valid[e] = tx_ctx_old_valid[t];
                 n = 0;
                 for (c = 0; c < tx_cands[t]; c = c + 1)
                     if (tx_mask[t][c] && cand_resp[4*t+c] == RESP_SLVERR) begin

@@ -258,6 +258,8 @@
     reg         pred_level_known [0:3];
     reg  [3:0]  pred_ctx;
     reg         pred_ctx_valid;
+    reg  [3:0]  pred_ctx_old;
+    reg         pred_ctx_old_valid;
     integer     pred_overflow;
     reg         plant_pa;
     reg         plant_fault;
@@ -378,8 +380,14 @@
             acked = smr_pending && smr_ack_time != 64'd0 && smr_ack_time < $time;
             if (!acked || smr_keep_old(0))
                 predict_view(port, write, addr, len, size, burst, user, 0);
+            pred_ctx_old       = pred_ctx;
+            pred_ctx_old_valid = pred_ctx_valid;
             if (smr_pending && !smr_keep_old(0))
                 predict_view(port, write, addr, len, size, burst, user, 1);
+            if (acked && !smr_keep_old(0)) begin
+                pred_ctx_old       = pred_ctx;
+                pred_ctx_old_valid = pred_ctx_valid;
+            end
         end
     endtask
 
@@ -395,6 +403,8 @@
         reg [35:0] vbase;
         reg [35:0] vlimit;
         begin
+            pred_ctx       = 4'd0;
+            pred_ctx_valid = 1'b0;
             stream = {port, user};
             match  = smr_match(stream, view != 0);
             last_byte = {addr[47:3], 3'b000} + ({40'd0, len} + 48'd1) * 48'd8 - 48'd1;

@@ -772,13 +772,16 @@
                 port_write(3, 8'h00, 32'h0);
                 directed_wait_accept(1, accepts);
                 port_wait_idle(3, 100000);
+
+                // The engine can still hold W beats of a write that the
+                // reset ended, so it forgets its bursts before new writes.
+                engine_write(1, E_CTRL, 32'hC);
                 engine_access(1, engine_va(1) + 48'h1080, 8'd7, 4'd10, 1'b1, engine_user(1));
                 engine_access(1, engine_va(1) + 48'h1080, 8'd7, 4'd10, 1'b0, engine_user(1));
                 engine_access(1, engine_va(1) + 48'h2000, 8'd7, 4'd11, 1'b0, 8'h55);
                 engine_access(1, engine_va(1) + 48'h2000, 8'd7, 4'd11, 1'b0, 8'h05);
                 engine_access(1, engine_va(1) + 48'h2000, 8'd7, 4'd11, 1'b0, 8'h66);
                 engine_access(1, engine_va(1) + 48'h2000, 8'd7, 4'd11, 1'b0, 8'h90 + round[7:0]);
-                engine_abandon(1);
             end
             load_stop(0, 3);
         end
