@@ -460,7 +460,8 @@ following table.
    * - SDRAM channel 0 and 1 (CHAN_CTRL bits 0 and 1)
      - the controller of channel c and both sides of its FIFOs
      - reset_each_domain and channel_reset_midtraffic, each channel in
-       turn, and channel_reset_first_access.
+       turn, and channel_reset_first_access. walks_channel_reset, each
+       channel while six walks have descriptor reads open.
    * - RGMII receiver hold, link 0 and 1 (RGMII_CTRL bit 2)
      - eth_rx p
      - link_rx_hold
@@ -471,14 +472,17 @@ following table.
      - eth_rx p, and tenant port p decoupled
      - reset_each_domain stops each receive clock with no traffic.
        link_drop_midtraffic, link_drop_steady, link_drop_all_missing and
-       link_drop_low_share.
+       link_drop_low_share. walks_link_drop, link 0 with walks of its own
+       and of other ports running.
    * - usb reset (USB_RESET)
      - usb, and both sides of both usb FIFOs
      - host_reset_under_load. The host bridge unit bench
        applies it with read chunks outstanding.
    * - tenant port reset, ports 0 to 7 (PORT_CTRL bit 1)
      - port p (section 11)
-     - reset_each_domain on every port, decouple_drain on port 3
+     - reset_each_domain on every port, decouple_drain on port 3.
+       walks_port_reset on port 3 with walks of its own and of other
+       ports running.
    * - tenant port decouple, ports 0 to 7 (PORT_CTRL bit 0)
      - None. The port drains and blocks.
      - reset_each_domain and decouple_drain, each before the port reset.

@@ -7,6 +7,8 @@ TB_SOURCES      := tb/tb_top.v tb/tb_sdram_model.v tb/tb_usb_host.v tb/tb_rgmii_
 TB_HEADERS      := $(wildcard tb/tb_*.vh)
 TB_DUT_FILES    := $(PRIM_SIM_FILES) $(FPGA_FILES)
 TB_MODEL_CASES  := $(sort $(wildcard tests/cases/model_*.txt))
+TB_WALKS4       := $(TB_BUILD)/walks4/tb_top
+TB_WALKS4_RTL   := $(TB_BUILD)/walks4/barbet_subsystem.v
 
 # suites: all (every test, short lengths), quick (register, memory,
 # translation, fault, bypass, same-ID order and block invalidation tests)
@@ -83,6 +85,11 @@ TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_t
              token_share_all_ports:+plant=share_shallow token_share_all_ports:+plant=share_lost_frame \
              link_credit_ignored:+plant=credit_kept link_credit_ignored:+plant=credit_lost_frame
 
+# The invalidation of walks_inv_each_kind left out, and the port to be reset
+# left idle, must fail the checks of later accesses and of walks in flight.
+TB_PLANTS += walks_inv_each_kind:+plant=walks_no_inv walks_port_reset:+plant=walks_idle_port \
+             walks_link_drop:+plant=walks_idle_port
+
 # Each design assertion of the bench must fail on a violation planted in the
 # design by forcing its signals.
 TB_PLANTS += fault_all_ports:+plant=fq_same_entry reg_access:+plant=count_turn \
@@ -116,11 +123,12 @@ $(TB_BUILD)/verilator/tb_top: $(TB_BUILD)/verilator/inputs.sha256
 	    $(TB_SOURCES) $(TB_DUT_FILES) > $(TB_BUILD)/verilator/build.log 2>&1 || \
 	    { tail -40 $(TB_BUILD)/verilator/build.log; exit 1; }
 
-tb-verilator: $(TB_BUILD)/verilator/tb_top
+tb-verilator: $(TB_BUILD)/verilator/tb_top $(TB_WALKS4)
 	rm -f $(TB_BUILD)/verilator_*.log $(TB_BUILD)/verilator_*.status
 	$(call tb_sharded,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=$(TB_SUITE) $(TB_ARGS),$(TB_BUILD)/verilator)
 	$(MAKE) --no-print-directory tb-planted
 	$(MAKE) --no-print-directory tb-burst-planted
+	$(MAKE) --no-print-directory tb-walks-planted
 
 tb-planted: $(TB_BUILD)/verilator/tb_top
 	@for plant in $(TB_PLANTS); do \
@@ -149,6 +157,38 @@ tb-burst-planted: $(TB_BUILD)/verilator/tb_top
 	   grep -q ' ERROR link_burst_mix: bursts of 12: link 1 carried 0.0 and 0.0 MB/s' $$log; \
 	then echo "PASS planted +plant=burst_silent in link_burst_mix"; \
 	else echo "FAIL planted +plant=burst_silent in link_burst_mix was not caught, see $$log"; exit 1; fi
+
+# ============================================================================
+# Four walk slots
+# ============================================================================
+
+# A copy of the subsystem with WALKS = 4 must fail each check that six walks
+# ran at once, each with its own message. The bench builds beside the main
+# one, so tb-verilator waits for both.
+TB_WALKS4_CHECKS := \
+    walks_eight_ports:'walk slots were busy with eight ports missing, not 6' \
+    walks_inv_each_kind:'walks busy at inv_start, not 6' \
+    walks_channel_reset:'never went down with 6 walks reading'
+
+$(TB_WALKS4): $(TB_BUILD)/verilator/inputs.sha256
+	mkdir -p $(TB_BUILD)/walks4
+	sed -E 's/^( *parameter +WALKS *= *)6( *)$$/\14\2/' rtl/subsystem/barbet_subsystem.v > $(TB_WALKS4_RTL)
+	grep -Eq '^ *parameter +WALKS *= *4 *$$' $(TB_WALKS4_RTL) || \
+	    { echo "tb: rtl/subsystem/barbet_subsystem.v has no WALKS = 6 line to plant"; exit 1; }
+	$(TB_VERILATOR) --top-module tb_top -Mdir $(TB_BUILD)/walks4 -o tb_top $(TB_SOURCES) \
+	    $(filter-out rtl/subsystem/barbet_subsystem.v,$(TB_DUT_FILES)) $(TB_WALKS4_RTL) \
+	    > $(TB_BUILD)/walks4/build.log 2>&1 || { tail -40 $(TB_BUILD)/walks4/build.log; exit 1; }
+
+.PHONY: tb-walks-planted
+
+tb-walks-planted: $(TB_WALKS4)
+	@for check in $(TB_WALKS4_CHECKS); do \
+	    test=$${check%%:*}; text=$${check#*:}; log=$(TB_BUILD)/planted_walks4_$$test.log; status=0; \
+	    $(TB_WALKS4) +test=$$test > $$log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ] && grep -Eq '^tb_top: 0 passed, 1 failed$$' $$log && grep -q " ERROR $$test: .*$$text" $$log; \
+	    then echo "PASS planted WALKS = 4 in $$test"; \
+	    else echo "FAIL planted WALKS = 4 in $$test was not caught, see $$log"; exit 1; fi; \
+	done
 
 tb-full: $(TB_BUILD)/verilator/tb_top
 	rm -f $(TB_BUILD)/full_*.log $(TB_BUILD)/full_*.status

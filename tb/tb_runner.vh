@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 67;
+    localparam TEST_COUNT = 72;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -72,6 +72,11 @@
             64: test_name = "host_read_status";
             65: test_name = "link_credit_ignored";
             66: test_name = "link_burst_mix";
+            67: test_name = "walks_eight_ports";
+            68: test_name = "walks_inv_each_kind";
+            69: test_name = "walks_channel_reset";
+            70: test_name = "walks_port_reset";
+            71: test_name = "walks_link_drop";
             default: test_name = "";
         endcase
     endfunction
@@ -87,6 +92,8 @@
                 in_suite = (index >= 21 && index <= 29) || index == 56;
             else if (suite == "trace")
                 in_suite = (index >= 30 && index <= 39) || index == 57;
+            else if (suite == "walks")
+                in_suite = index >= 67 && index <= 71;
             else if (suite == "link")
                 in_suite = (index >= 40 && index <= 54) || index == 55 || index == 65;
             else
@@ -242,6 +249,11 @@
     event start_host_read_status;
     event start_link_credit_ignored;
     event start_link_burst_mix;
+    event start_walks_eight_ports;
+    event start_walks_inv_each_kind;
+    event start_walks_channel_reset;
+    event start_walks_port_reset;
+    event start_walks_link_drop;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -305,6 +317,11 @@
     always @(start_host_read_status) begin test_host_read_status; test_done = 1'b1; end
     always @(start_link_credit_ignored) begin test_link_credit_ignored; test_done = 1'b1; end
     always @(start_link_burst_mix) begin test_link_burst_mix; test_done = 1'b1; end
+    always @(start_walks_eight_ports) begin test_walks_eight_ports; test_done = 1'b1; end
+    always @(start_walks_inv_each_kind) begin test_walks_inv_each_kind; test_done = 1'b1; end
+    always @(start_walks_channel_reset) begin test_walks_channel_reset; test_done = 1'b1; end
+    always @(start_walks_port_reset) begin test_walks_port_reset; test_done = 1'b1; end
+    always @(start_walks_link_drop) begin test_walks_link_drop; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -373,6 +390,11 @@
                 64: -> start_host_read_status;
                 65: -> start_link_credit_ignored;
                 66: -> start_link_burst_mix;
+                67: -> start_walks_eight_ports;
+                68: -> start_walks_inv_each_kind;
+                69: -> start_walks_channel_reset;
+                70: -> start_walks_port_reset;
+                71: -> start_walks_link_drop;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

@@ -263,6 +263,7 @@ module tb_top;
 `include "tb_tests_rates.vh"
 `include "tb_cases.vh"
 `include "tb_tests_extra.vh"
+`include "tb_tests_walks.vh"
 `include "tb_assertions.vh"
 `include "tb_runner.vh"
 

@@ -32,9 +32,10 @@ outside its region, that the routed crossing check fails on a long and on an
 unnamed crossing and the I/O budget on a tight figure, and that nextpnr's own
 hold check fires on a small design with a late capture clock
 (`make hold-check`). It then runs the unit benches side by side, the
-top-level testbench in Verilator (61 tests in twelve shards, the listed
-misses in `TB_KNOWN_MISSES`, and 39 planted bench errors) and Icarus (7
-tests), synthesizes the whole FPGA design and packs it with nextpnr, and runs
+top-level testbench in Verilator (66 tests in twelve shards, the listed
+misses in `TB_KNOWN_MISSES`, 42 planted bench errors, and the three checks
+that six walks ran at once on a copy of the subsystem with four walk slots)
+and Icarus (7 tests), synthesizes the whole FPGA design and packs it with nextpnr, and runs
 the planted-fault table `tests/cases/planted_faults.tsv`. A clean clone
 passed all 20 steps in 8.2 minutes at commit b9ae9f3 on this machine, with
 its steps side by side.
@@ -45,6 +46,7 @@ its steps side by side.
 |---|---|
 | `make model` | Runs the three Murphi models with rumur, from Debian's `rumur` package; `make model-planted` shows the link model failing with three of its rules relaxed |
 | `make tb-full` | Top-level testbench at full test lengths |
+| `make tb-walks-planted` | Builds the testbench on a copy of the subsystem with WALKS = 4 and shows walks_eight_ports, walks_inv_each_kind and walks_channel_reset failing on it, each with its own message (also run by `make tb-verilator`) |
 | `make tb-models` | Runs each model counterexample case on the bench its `level:` line names (top level, or the port or L2 case bench); `make tb-models-planted` shows its checks failing on planted errors |
 | `make ooc` | Out-of-context place and route of the port front end, L2 TLB, walker, crossbar, trace unit, configuration unit, request engine, RGMII framing, RGMII MAC and SDRAM channel, each against a clock a third faster than its own |
 | `make hold-check` | Places and routes a small design whose capture clock is routed in fabric (nextpnr must report hold violations) and the same design on the global clock (it must report none) |
