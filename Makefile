@@ -302,6 +302,12 @@ include models/model.mk
 include scripts/pins.mk
 include flow/routed.mk
 
+# The top-level testbench in Verilator with TB_ARGS, without the planted
+# runs (make tb TB_ARGS=+test=NAME runs one test)
+tb: $(TB_BUILD)/verilator/tb_top
+	rm -f $(TB_BUILD)/verilator_*.log $(TB_BUILD)/verilator_*.status
+	$(call tb_sharded,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=$(TB_SUITE) $(TB_ARGS),$(TB_BUILD)/verilator)
+
 clean:
 	rm -rf $(BUILD)/*
 

@@ -32,6 +32,11 @@
     integer     walk_reads_max;
     integer     walk_mshrs;
     integer     walk_reads_ended;
+    integer     walk_start_gap;
+    integer     walk_start_gap_min;
+    reg  [15:0] inv_marked;
+    integer     inv_left_max;
+    reg         inv_busy_before;
     reg  [2:0]  walk_slot_port [0:15];
     integer     walk_slot;
 
@@ -55,6 +60,8 @@
             walks_mshrs_at_max   = 0;
             walk_reads_max       = 0;
             walk_reads_ended     = 0;
+            walk_start_gap_min   = 1000;
+            inv_left_max         = 0;
             inv_walks            = -1;
             inv_reads            = -1;
             inv_count            = 0;
@@ -69,6 +76,9 @@
     initial begin
         walks_busy          = 0;
         walk_reads_open     = 0;
+        walk_start_gap      = 1000;
+        inv_marked          = 16'd0;
+        inv_busy_before     = 1'b0;
         decouple_watch_port = -1;
         channel_up_before   = 2'b00;
         decouple_before     = 1'b0;
@@ -102,17 +112,31 @@
         end else if (walks_busy == walks_busy_max && walk_mshrs > walks_mshrs_at_max)
             walks_mshrs_at_max = walk_mshrs;
 
-        if (probe_walk_start) walk_slot_port[probe_walk_slot] = probe_walk_port;
+        if (probe_walk_start) begin
+            walk_slot_port[probe_walk_slot] = probe_walk_port;
+            if (walk_start_gap < walk_start_gap_min) walk_start_gap_min = walk_start_gap;
+            walk_start_gap = 0;
+        end
+        if (walk_start_gap < 1000) walk_start_gap = walk_start_gap + 1;
         if (probe_read_issue) walk_reads_open = walk_reads_open + 1;
         if (probe_read_return) walk_reads_open = walk_reads_open - 1;
         if (probe_read_return && probe_read_error) walk_reads_ended = walk_reads_ended + 1;
         if (walk_reads_open > walk_reads_max) walk_reads_max = walk_reads_open;
 
+        // MSHRs marked at inv_start, each until it is first seen free
+        inv_marked = inv_marked & probe_mshr_valid;
         if (probe_inv_start) begin
-            inv_walks = walks_busy;
-            inv_reads = walk_reads_open;
-            inv_count = inv_count + 1;
+            inv_walks  = walks_busy;
+            inv_reads  = walk_reads_open;
+            inv_count  = inv_count + 1;
+            inv_marked = probe_mshr_valid;
         end
+        if (inv_busy_before && !probe_inv_busy) begin
+            for (walk_slot = 0; walk_slot < 16; walk_slot = walk_slot + 1)
+                if (inv_marked[walk_slot]) inv_left_max = inv_left_max + 1;
+            inv_marked = 16'd0;
+        end
+        inv_busy_before = probe_inv_busy;
 
         if (decouple_watch_port >= 0) begin
             if (probe_decouple[decouple_watch_port] && !decouple_before && !decouple_seen) begin
@@ -168,6 +192,27 @@
                 engine_program(e, engine_va(e), 32'h1000 * WALK_LOAD_PAGES, 32'h1000 + 32'h40 * e, len,
                                8'h00, engine_user(e), 4'd0, 4'd4, 5'd16, 32'd0, 16'h8000 + e);
                 engine_start(e);
+            end
+        end
+    endtask
+
+    // Walk slot rules that hold in every test: at most one start every
+    // second cycle, at most one read per slot, and INV_STATUS.busy high until
+    // every MSHR marked at inv_start is free.
+    task walks_rules_check;
+        begin
+            if (walk_start_gap_min < 2) begin
+                $sformat(message, "two walks started %0d cycle apart", walk_start_gap_min);
+                error(message);
+            end
+            if (walk_reads_max > SPEC_WALKS) begin
+                $sformat(message, "%0d descriptor reads open at once, above one per slot", walk_reads_max);
+                error(message);
+            end
+            if (inv_left_max != 0) begin
+                $sformat(message, "INV_STATUS.busy fell with %0d MSHRs marked at inv_start not yet free",
+                         inv_left_max);
+                error(message);
             end
         end
     endtask
@@ -248,6 +293,12 @@
             $sformat(message, "page %0d: at most %0d walks busy at once, with %0d MSHRs valid, %0d descriptor reads open at most",
                      page, walks_busy_max, walks_mshrs_at_max, walk_reads_max);
             note(message);
+            if (walk_reads_ended != 0) begin
+                $sformat(message, "page %0d: %0d descriptor reads that waited in the walker queues ended with an error",
+                         page, walk_reads_ended);
+                error(message);
+            end
+            walks_rules_check;
         end
     endtask
 
@@ -417,6 +468,7 @@
                 $sformat(message, "%0d invalidations, at most %0d walks busy, %0d descriptor reads open at most",
                          inv_count, walks_busy_max, walk_reads_max);
                 note(message);
+                walks_rules_check;
                 link_final(0, 1'b0);
                 link_final(1, 1'b0);
             end
@@ -468,6 +520,7 @@
                     ended = ended + walk_reads_ended;
                     wait_ns(8000);
                     faults_check(1'b0);
+                    walks_rules_check;
                 end
                 if (!done) begin
                     $sformat(message, "channel %0d never went down with %0d walks reading", channel, SPEC_WALKS);
@@ -535,6 +588,7 @@
             engine_abandon_rerun(1);
             load_stop(0, 5);
             faults_check(1'b0);
+            walks_rules_check;
         end
     endtask
 
@@ -592,6 +646,7 @@
                 load_stop(0, 5);
                 link_final(0, 1'b0);
                 faults_check(1'b0);
+                walks_rules_check;
             end
         end
     endtask

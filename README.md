@@ -35,8 +35,8 @@ hold check fires on a small design with a late capture clock
 top-level testbench in Verilator (66 tests in twelve shards, the listed
 misses in `TB_KNOWN_MISSES`, 42 planted bench errors, and the three checks
 that six walks ran at once on a copy of the subsystem with four walk slots)
-and Icarus (7 tests), synthesizes the whole FPGA design and packs it with nextpnr, and runs
-the planted-fault table `tests/cases/planted_faults.tsv`. A clean clone
+and Icarus (7 tests), synthesizes the whole FPGA design and packs it with
+nextpnr, and runs the planted-fault table `tests/cases/planted_faults.tsv`. A clean clone
 passed all 20 steps in 8.2 minutes at commit b9ae9f3 on this machine, with
 its steps side by side.
 
@@ -315,10 +315,7 @@ Each item below is open, with its reason.
 16. Not run or not done at the current commit: four-seed place and route
     of the committed floorplan, the routed checks on the committed seed and
     the bitstream (known issue 2); hold at a fast corner (known issue 3); a
-    formal proof of the area arguments in known issue 15; top-level tests
-    that hold six walks at once (the walker unit bench reaches six
-    outstanding reads, and the rules that such tests check are the
-    specification's walk slot rules).
+    formal proof of the area arguments in known issue 15.
 17. The TXC output cell of each link is reset through a synchronizer of
     its own in eth_tx90. TXC starts 25 ns after PLL B's LOCK rises in
     pll_b_loss (limit four eth_tx cycles), and 42 to 46 ns after the host
