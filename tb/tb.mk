@@ -90,6 +90,11 @@ TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_t
 TB_PLANTS += walks_inv_each_kind:+plant=walks_no_inv walks_port_reset:+plant=walks_idle_port \
              walks_link_drop:+plant=walks_idle_port
 
+# Each walk slot rule of the six-walk tests must fail on a violation forced
+# in the design.
+TB_PLANTS += walks_eight_ports:+plant=walks_double_start walks_eight_ports:+plant=walks_held_read_error \
+             walks_inv_each_kind:+plant=walks_inv_early walks_eight_ports:+plant=walks_extra_reads
+
 # Each design assertion of the bench must fail on a violation planted in the
 # design by forcing its signals.
 TB_PLANTS += fault_all_ports:+plant=fq_same_entry reg_access:+plant=count_turn \

@@ -33,6 +33,7 @@
     integer     walk_mshrs;
     integer     walk_reads_ended;
     integer     walk_start_gap;
+    reg         walks_checking;
     integer     walk_start_gap_min;
     reg  [15:0] inv_marked;
     integer     inv_left_max;
@@ -61,6 +62,7 @@
             walk_reads_max       = 0;
             walk_reads_ended     = 0;
             walk_start_gap_min   = 1000;
+            walks_checking       = 1'b1;
             inv_left_max         = 0;
             inv_walks            = -1;
             inv_reads            = -1;
@@ -97,7 +99,10 @@
     // The walker is reset with the board, so the open read count restarts
     // there.
     always @(posedge core_clk) begin
-        if (!probe_core_rst_n) walk_reads_open = 0;
+        if (!probe_core_rst_n) begin
+            walk_reads_open = 0;
+            walks_checking  = 1'b0;
+        end
 
         walks_busy = 0;
         for (walk_slot = 0; walk_slot < 16; walk_slot = walk_slot + 1)
@@ -115,12 +120,20 @@
         if (probe_walk_start) begin
             walk_slot_port[probe_walk_slot] = probe_walk_port;
             if (walk_start_gap < walk_start_gap_min) walk_start_gap_min = walk_start_gap;
+            if (walks_checking && walk_start_gap < 2) begin
+                $sformat(message, "two walks started %0d cycle apart", walk_start_gap);
+                error(message);
+            end
             walk_start_gap = 0;
         end
         if (walk_start_gap < 1000) walk_start_gap = walk_start_gap + 1;
         if (probe_read_issue) walk_reads_open = walk_reads_open + 1;
         if (probe_read_return) walk_reads_open = walk_reads_open - 1;
         if (probe_read_return && probe_read_error) walk_reads_ended = walk_reads_ended + 1;
+        if (walks_checking && walk_reads_open > SPEC_WALKS && walk_reads_max <= SPEC_WALKS) begin
+            $sformat(message, "%0d descriptor reads open at once, above one per slot", walk_reads_open);
+            error(message);
+        end
         if (walk_reads_open > walk_reads_max) walk_reads_max = walk_reads_open;
 
         // MSHRs marked at inv_start, each until it is first seen free
@@ -196,19 +209,12 @@
         end
     endtask
 
-    // Walk slot rules that hold in every test: at most one start every
-    // second cycle, at most one read per slot, and INV_STATUS.busy high until
-    // every MSHR marked at inv_start is free.
+    // Walk slot rules that hold in every walks test: at most one start
+    // every second cycle, at most one read per slot, and INV_STATUS.busy
+    // high until every MSHR marked at inv_start is free. The first two are
+    // checked in every cycle above.
     task walks_rules_check;
         begin
-            if (walk_start_gap_min < 2) begin
-                $sformat(message, "two walks started %0d cycle apart", walk_start_gap_min);
-                error(message);
-            end
-            if (walk_reads_max > SPEC_WALKS) begin
-                $sformat(message, "%0d descriptor reads open at once, above one per slot", walk_reads_max);
-                error(message);
-            end
             if (inv_left_max != 0) begin
                 $sformat(message, "INV_STATUS.busy fell with %0d MSHRs marked at inv_start not yet free",
                          inv_left_max);
@@ -650,3 +656,60 @@
             end
         end
     endtask
+
+    // ========================================================================
+    // Planted walker faults
+    // ========================================================================
+
+    // +plant=NAME breaks one walk slot rule inside the design for a cycle or
+    // a few, so that its check is seen to fail: a second walk start in the
+    // cycle after the first, a descriptor read that waited in a held channel
+    // returned with an error, INV_STATUS.busy taken low in the cycle after
+    // inv_start, and two descriptor reads issued beyond the slots.
+`ifdef VERILATOR
+    initial begin
+        wait (monitor_enable === 1'b1);
+
+        if (planted("walks_double_start")) begin
+            wait (walks_checking === 1'b1);
+            @(negedge core_clk);
+            while (!probe_walk_start) @(negedge core_clk);
+            @(negedge core_clk);
+            force `TB_SUBSYSTEM.u_walker.take_start = 1'b1;
+            @(negedge core_clk);
+            release `TB_SUBSYSTEM.u_walker.take_start;
+        end
+
+        if (planted("walks_held_read_error")) begin
+            wait (walks_checking === 1'b1 && probe_channel_up == 2'b00);
+            wait (probe_channel_up == 2'b11);
+            @(negedge core_clk);
+            while (!probe_read_return) @(negedge core_clk);
+            force `TB_SUBSYSTEM.wk_rerror = 1'b1;
+            @(negedge core_clk);
+            release `TB_SUBSYSTEM.wk_rerror;
+        end
+
+        if (planted("walks_inv_early")) begin
+            wait (walks_checking === 1'b1);
+            @(negedge core_clk);
+            while (!probe_inv_start) @(negedge core_clk);
+            @(negedge core_clk);
+            repeat (40) begin
+                force `TB_SUBSYSTEM.inv_busy = 1'b0;
+                @(negedge core_clk);
+            end
+            release `TB_SUBSYSTEM.inv_busy;
+        end
+
+        if (planted("walks_extra_reads")) begin
+            wait (walks_checking === 1'b1 && walk_reads_open == SPEC_WALKS);
+            @(negedge core_clk);
+            force `TB_SUBSYSTEM.wk_valid = 1'b1;
+            force `TB_SUBSYSTEM.wk_ready = 1'b1;
+            repeat (2) @(negedge core_clk);
+            release `TB_SUBSYSTEM.wk_valid;
+            release `TB_SUBSYSTEM.wk_ready;
+        end
+    end
+`endif
