@@ -33,7 +33,7 @@ unnamed crossing and the I/O budget on a tight figure, and that nextpnr's own
 hold check fires on a small design with a late capture clock
 (`make hold-check`). It then runs the unit benches side by side, the
 top-level testbench in Verilator (66 tests in twelve shards, the listed
-misses in `TB_KNOWN_MISSES`, 42 planted bench errors, and the three checks
+misses in `TB_KNOWN_MISSES`, 46 planted bench errors, and the three checks
 that six walks ran at once on a copy of the subsystem with four walk slots)
 and Icarus (7 tests), synthesizes the whole FPGA design and packs it with
 nextpnr, and runs the planted-fault table `tests/cases/planted_faults.tsv`. A clean clone
