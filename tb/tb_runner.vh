@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 74;
+    localparam TEST_COUNT = 79;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -79,6 +79,11 @@
             71: test_name = "stream_all_ports";
             72: test_name = "stream_core_reset_first_access";
             73: test_name = "stream_port_reset_rebuild";
+            74: test_name = "walks_eight_ports";
+            75: test_name = "walks_inv_each_kind";
+            76: test_name = "walks_channel_reset";
+            77: test_name = "walks_port_reset";
+            78: test_name = "walks_link_drop";
             default: test_name = "";
         endcase
     endfunction
@@ -94,6 +99,8 @@
                 in_suite = (index >= 21 && index <= 29) || index == 56;
             else if (suite == "trace")
                 in_suite = (index >= 30 && index <= 39) || index == 57;
+            else if (suite == "walks")
+                in_suite = index >= 74 && index <= 78;
             else if (suite == "link")
                 in_suite = (index >= 40 && index <= 54) || index == 55 || index == 65 || index == 67;
             else
@@ -343,6 +350,11 @@
     event start_stream_all_ports;
     event start_stream_core_reset_first_access;
     event start_stream_port_reset_rebuild;
+    event start_walks_eight_ports;
+    event start_walks_inv_each_kind;
+    event start_walks_channel_reset;
+    event start_walks_port_reset;
+    event start_walks_link_drop;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -413,6 +425,11 @@
     always @(start_stream_all_ports) begin test_stream_all_ports; test_done = 1'b1; end
     always @(start_stream_core_reset_first_access) begin test_stream_core_reset_first_access; test_done = 1'b1; end
     always @(start_stream_port_reset_rebuild) begin test_stream_port_reset_rebuild; test_done = 1'b1; end
+    always @(start_walks_eight_ports) begin test_walks_eight_ports; test_done = 1'b1; end
+    always @(start_walks_inv_each_kind) begin test_walks_inv_each_kind; test_done = 1'b1; end
+    always @(start_walks_channel_reset) begin test_walks_channel_reset; test_done = 1'b1; end
+    always @(start_walks_port_reset) begin test_walks_port_reset; test_done = 1'b1; end
+    always @(start_walks_link_drop) begin test_walks_link_drop; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -488,6 +505,11 @@
                 71: -> start_stream_all_ports;
                 72: -> start_stream_core_reset_first_access;
                 73: -> start_stream_port_reset_rebuild;
+                74: -> start_walks_eight_ports;
+                75: -> start_walks_inv_each_kind;
+                76: -> start_walks_channel_reset;
+                77: -> start_walks_port_reset;
+                78: -> start_walks_link_drop;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

@@ -32,10 +32,12 @@ outside its region, that the routed crossing check fails on a long and on an
 unnamed crossing and the I/O budget on a tight figure, and that nextpnr's own
 hold check fires on a small design with a late capture clock
 (`make hold-check`). It then runs the unit benches side by side, the
-top-level testbench in Verilator (67 tests in twelve shards, the listed
-misses in `TB_KNOWN_MISSES`, and 49 planted bench errors) and Icarus (7
-tests), synthesizes the whole FPGA design and packs it with nextpnr, and runs
-the planted-fault table `tests/cases/planted_faults.tsv`. A clean clone
+top-level testbench in Verilator (78 tests in twelve shards, the listed
+misses in `TB_KNOWN_MISSES`, the planted bench errors of `TB_PLANTS`, and
+the three checks that six walks ran at once on a copy of the subsystem with
+four walk slots) and Icarus (7 tests), synthesizes the whole FPGA design and
+packs it with nextpnr, and runs the planted-fault table
+`tests/cases/planted_faults.tsv`. A clean clone
 passed all 20 steps in 8.2 minutes at commit b9ae9f3 on this machine, with
 its steps side by side.
 
@@ -48,6 +50,7 @@ its steps side by side.
 | `make tb-full` | Top-level testbench at full test lengths |
 | `make tb-alone` | Runs every test of the CI suite alone, one process each, and the suite in its twelve shards, at most `TB_ALONE_JOBS` processes at a time (6), and writes a table of each test's verdict alone and in its shard; fails when a test that is not a listed miss fails alone or a verdict alone differs from the sharded one. `make tb-alone-selftest`, part of `make tb-selftest`, shows it failing on a case table |
 | `make tb-stream-planted` | Builds the testbench on a copy of the RTL whose stream table forwarding line is removed, and requires stream_rebuild_collision to fail |
+| `make tb-walks-planted` | Builds the testbench on a copy of the subsystem with WALKS = 4 and shows walks_eight_ports, walks_inv_each_kind and walks_channel_reset failing on it, each with its own message (also run by `make tb-verilator`) |
 | `make tb-models` | Runs each model counterexample case on the bench its `level:` line names (top level, or the port or L2 case bench); `make tb-models-planted` shows its checks failing on planted errors |
 | `make ooc` | Out-of-context place and route of the port front end, L2 TLB, walker, crossbar, trace unit, configuration unit, request engine, RGMII framing, RGMII MAC and SDRAM channel, each against a clock a third faster than its own |
 | `make hold-check` | Places and routes a small design whose capture clock is routed in fabric (nextpnr must report hold violations) and the same design on the global clock (it must report none) |
@@ -322,10 +325,7 @@ Each item below is open, with its reason.
 16. Not run or not done at the current commit: four-seed place and route
     of the committed floorplan, the routed checks on the committed seed and
     the bitstream (known issue 2); hold at a fast corner (known issue 3); a
-    formal proof of the area arguments in known issue 15; top-level tests
-    that hold six walks at once (the walker unit bench reaches six
-    outstanding reads, and the rules that such tests check are the
-    specification's walk slot rules).
+    formal proof of the area arguments in known issue 15.
 17. The TXC output cell of each link is reset through a synchronizer of
     its own in eth_tx90. TXC starts 25 ns after PLL B's LOCK rises in
     pll_b_loss (limit four eth_tx cycles), and 42 to 46 ns after the host
