@@ -456,8 +456,9 @@ module tb_peer_protocol;
             fail(message);
         end
 
-        // window of 2 KB: a second 1 KB WRITE waits for the acknowledge
-        u_peer.set_window(9000, 32);
+        // a window above the 16 KB limit is refused; in a window of 2 KB a
+        // second 1 KB WRITE waits for the acknowledge
+        u_peer.set_window(17000, 32);
         expected_errors = expected_errors + 1;
         u_peer.set_window(2048, 32);
         for (k = 0; k < 3; k = k + 1) u_peer.op_write(48'h0000_2000_5000 + 48'h400 * k, 16'd1024, 8'h31, s[12 + k]);
