@@ -1392,6 +1392,10 @@ spread of 3.2 us that follows the first READ's time, so a rate taken between
 the last replies of two bursts ten periods apart varies by about 0.26%
 either way.
 
+The margin is checked by link_burst_margin, which offers both patterns at
+105 MB/s each way (periods of 78.0 and 117.0 us) and requires each direction
+of both links to carry at least 100 MB/s, measured as in link_burst_mix.
+
 Receive buffer and credit
 -------------------------
 

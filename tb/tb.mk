@@ -83,6 +83,7 @@ TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_t
              mem_access:+plant=mem_read_close \
              token_share_all_ports:+plant=share_shallow token_share_all_ports:+plant=share_lost_frame \
              link_credit_ignored:+plant=credit_kept link_credit_ignored:+plant=credit_lost_frame \
+             link_burst_margin:+plant=margin_slow \
              link_write_fetch:+plant=fetch_hold_one_end
 
 # Each design assertion of the bench must fail on a violation planted in the

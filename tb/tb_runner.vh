@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 74;
+    localparam TEST_COUNT = 75;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -79,6 +79,7 @@
             71: test_name = "stream_all_ports";
             72: test_name = "stream_core_reset_first_access";
             73: test_name = "stream_port_reset_rebuild";
+            74: test_name = "link_burst_margin";
             default: test_name = "";
         endcase
     endfunction
@@ -336,6 +337,7 @@
     event start_host_read_status;
     event start_link_credit_ignored;
     event start_link_burst_mix;
+    event start_link_burst_margin;
     event start_link_write_fetch;
     event start_stream_rebuild_collision;
     event start_stream_move_context;
@@ -406,6 +408,7 @@
     always @(start_host_read_status) begin test_host_read_status; test_done = 1'b1; end
     always @(start_link_credit_ignored) begin test_link_credit_ignored; test_done = 1'b1; end
     always @(start_link_burst_mix) begin test_link_burst_mix; test_done = 1'b1; end
+    always @(start_link_burst_margin) begin test_link_burst_margin; test_done = 1'b1; end
     always @(start_link_write_fetch) begin test_link_write_fetch; test_done = 1'b1; end
     always @(start_stream_rebuild_collision) begin test_stream_rebuild_collision; test_done = 1'b1; end
     always @(start_stream_move_context) begin test_stream_move_context; test_done = 1'b1; end
@@ -488,6 +491,7 @@
                 71: -> start_stream_all_ports;
                 72: -> start_stream_core_reset_first_access;
                 73: -> start_stream_port_reset_rebuild;
+                74: -> start_link_burst_margin;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

@@ -999,13 +999,13 @@
     // Both links carry paced bursts while the six engines run as in
     // link_full_rate. Every period the peer is given a burst of 1 KB READs
     // and then as many 1 KB WRITEs, and the period is the burst's time at
-    // 100 MB/s each way. The first phase runs bursts of 8 and the second
-    // bursts of 12, with the peer's window at 16 KB and 32 frames. A
-    // direction's rate is the payload of every burst after the first over
-    // the time from the last reply of the first burst to the last reply of
-    // the last, so a link that falls behind shows the rate it carries.
-    // +plant=burst_silent gives the peers nothing to send in the second
-    // phase.
+    // the offered rate each way (100 MB/s in link_burst_mix). The first
+    // phase runs bursts of 8 and the second bursts of 12, with the peer's
+    // window at 16 KB and 32 frames. A direction's rate is the payload of
+    // every burst after the first over the time from the last reply of the
+    // first burst to the last reply of the last, so a link that falls behind
+    // shows the rate it carries. +plant=burst_silent gives the peers nothing
+    // to send in the second phase.
     localparam BURST_GROUPS = 16;
     localparam BURST_STRIDE = BURST_GROUPS + 1;
 
@@ -1052,7 +1052,7 @@
         end
     endfunction
 
-    task test_link_burst_mix;
+    task burst_pattern_run(input integer offered);
         integer    phase;
         integer    size;
         integer    groups;
@@ -1081,7 +1081,7 @@
                 for (phase = 0; phase < 2; phase = phase + 1) begin
                     size      = (phase == 0) ? 8 : 12;
                     groups    = (phase == 0) ? (long_run ? 16 : 4) : (long_run ? 11 : 3);
-                    period_ns = size * 10240;
+                    period_ns = size * 1024000 / offered;
                     u_peer0.stats_reset;
                     u_peer1.stats_reset;
                     burst_room_cycles[0]    = 0;
@@ -1141,8 +1141,9 @@
                                 ? 1000.0 * (groups - 1) * size * 1024 / (last_end - first_end) : 0.0;
                         end
 
-                        $sformat(message, "bursts of %0d over %0d periods of %0.2f us, link %0d: %0.1f MB/s to the FPGA (writes), %0.1f MB/s from it (reads)",
-                                 size, groups - 1, period_ns / 1000.0, link, rate[2 * link], rate[2 * link + 1]);
+                        $sformat(message, "bursts of %0d over %0d periods of %0.2f us, link %0d: offered %0.1f MB/s each way, carried %0.1f MB/s to the FPGA (writes), %0.1f MB/s from it (reads)",
+                                 size, groups - 1, period_ns / 1000.0, link, 1000.0 * size * 1024 / period_ns,
+                                 rate[2 * link], rate[2 * link + 1]);
                         note(message);
                         $sformat(message, "bursts of %0d, link %0d: reply room held %0.1f us, credit held %0.1f us, %0d waits for credit, lowest credit %0d words, over %0.1f us",
                                  size, link, burst_room_cycles[link] * 0.02, burst_credit_samples[link] * 0.1,
@@ -1166,6 +1167,24 @@
                 link_final(1, 1'b1);
             end
         end
+    endtask
+
+    task test_link_burst_mix;
+        burst_pattern_run(100);
+    endtask
+
+    // ========================================================================
+    // link_burst_margin
+    // ========================================================================
+
+    // The replies of a burst of 8 or 12 fill 74.4 or 111.6 us of wire, 1/1.10
+    // of the burst's period at 100 MB/s, so the line carries the pattern up
+    // to 110 MB/s. The bursts are offered at 105 MB/s, half that margin
+    // (periods of 78.02 and 117.03 us, the replies 95.4% of each), and every
+    // link direction must still carry 100 MB/s. +plant=margin_slow offers
+    // 95 MB/s instead.
+    task test_link_burst_margin;
+        burst_pattern_run(planted("margin_slow") ? 95 : 105);
     endtask
 
     // ========================================================================
