@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 79;
+    localparam TEST_COUNT = 80;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -84,6 +84,7 @@
             76: test_name = "walks_channel_reset";
             77: test_name = "walks_port_reset";
             78: test_name = "walks_link_drop";
+            79: test_name = "link_burst_margin";
             default: test_name = "";
         endcase
     endfunction
@@ -343,6 +344,7 @@
     event start_host_read_status;
     event start_link_credit_ignored;
     event start_link_burst_mix;
+    event start_link_burst_margin;
     event start_link_write_fetch;
     event start_stream_rebuild_collision;
     event start_stream_move_context;
@@ -418,6 +420,7 @@
     always @(start_host_read_status) begin test_host_read_status; test_done = 1'b1; end
     always @(start_link_credit_ignored) begin test_link_credit_ignored; test_done = 1'b1; end
     always @(start_link_burst_mix) begin test_link_burst_mix; test_done = 1'b1; end
+    always @(start_link_burst_margin) begin test_link_burst_margin; test_done = 1'b1; end
     always @(start_link_write_fetch) begin test_link_write_fetch; test_done = 1'b1; end
     always @(start_stream_rebuild_collision) begin test_stream_rebuild_collision; test_done = 1'b1; end
     always @(start_stream_move_context) begin test_stream_move_context; test_done = 1'b1; end
@@ -510,6 +513,7 @@
                 76: -> start_walks_channel_reset;
                 77: -> start_walks_port_reset;
                 78: -> start_walks_link_drop;
+                79: -> start_link_burst_margin;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);
