@@ -37,16 +37,17 @@ REGIONS = [
 # weak, so the annealer that follows still moves them within the region.
 BOUND_REGIONS = ["rgmii0_mac", "rgmii1_mac", "sdram0", "sdram1", "usb"]
 
-# A bound tile keeps half its eight LUT sites free, for the annealer and for
-# routing beside the pins, where the bound cells are packed. At six of eight
-# the committed seed stalled in routing congestion (run 30).
-BOUND_SLOTS_PER_TILE = 4
-
-# Bound cells take slices D and C of a tile first and leave slices A and
-# B, the only ones that hold LUT RAM, to the placer. With A and B bound
-# first the static placer's legaliser ran for three hours on one seed of
-# four (runs 31 and 32); with D and C first every seed placed (run 36).
-SLOT_ORDER = range(28, -4, -4)
+# A bound tile takes region cells in slice D only, two of its eight LUT
+# sites. Slices A and B are the only ones that hold LUT RAM and slice C
+# takes its write port, so a bound cell in any of them takes room from the
+# RAM clusters of other logic. With four sites bound the static placer's
+# legaliser stalled on one seed of four, for three hours with slices A and
+# B first (runs 31 and 32) and for the 25 minutes that it was let run with
+# C and D first (run 38); with slice D alone all four seeds placed (run
+# 39). At six of eight sites the committed seed stalled in routing
+# congestion (run 30).
+BOUND_SLOTS_PER_TILE = 2
+SLOT_ORDER = [24, 28]
 
 # Nets wider than this are clocks, resets and enables, not neighbours.
 NEIGHBOUR_FANOUT = 16
