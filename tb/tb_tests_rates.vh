@@ -111,16 +111,20 @@
     // 64-byte burst in flight and the links with one operation open, which
     // must miss every rate bar.
     //
-    // The links have weight 84 and the engines 16, so a link's share, 31.8%
-    // of the tenant chunks, is a little below what its line brings in. Its
-    // port then keeps a queue, B holds all eight ports and the share rule
-    // applies as the requirement reads. With the specification's example
-    // weight of 10 for the engines, the links offer less than their shares
-    // and leave B, and the engines alone reach the rule's 400 chunks in
-    // about one window in ten.
+    // The links have weight 84 and the engines 17. The pins carry about
+    // 1,070 tenant chunks in a window, and a link's line alone brings in
+    // about 110 MB/s each way (348 chunks). At engine weight 16 a link's
+    // share of 84/264 is 340 to 348 chunks, as much as its line brings in,
+    // so its queue drains now and then and the port leaves B in the 100
+    // windows that hold the gap. At 17 the share of 84/270 is about 333
+    // chunks, or 106 MB/s each way at the port (the peer counts about 1%
+    // less), which stays above the 100 MB/s bar and about 4% below the
+    // line, so the port keeps a queue and B holds all eight ports. With the specification's example
+    // weight of 10 the links leave B, and the six engines alone admit close
+    // to the rule's 400 chunks in a window.
     localparam RATES_ENGINE_PAGES  = 16;
     localparam RATES_LINK_WEIGHT   = 84;
-    localparam RATES_ENGINE_WEIGHT = 16;
+    localparam RATES_ENGINE_WEIGHT = 17;
 
     // Lists the microseconds of the measured span in which a port lost its
     // demand, and profiles every port over the 200 us up to the first.

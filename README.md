@@ -107,7 +107,7 @@ walk count and the CONFIG value and leave every other unit as it was.
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, six walks (run 33: 67,969 LUT4 equivalents, 41,338 FF, 128 EBR after `make synth`; the walker meets 66.7 MHz out of context at 86.3 MHz), stride-scheduled arbiters, trace capture with eleven record sources |
 | Shell | SDRAM channels, host bridge with its self-timed usb reset and MEM_READ closing status, request engines, both RGMII links (MAC, framing with receive credits, 16 KB reply room, 1,024-word receive buffer, transmit queue check, replay, sessions, link drop), clocks and pins built |
 | Top-level testbench | CI suite: 57 of 61 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses, 39 planted bench errors are caught, and 7 of 7 pass in Icarus (run 32). `make tb-full` (run 32): 56 of 61 pass; token_share_bytes, link_burst_mix, link_drop_steady, link_drop_midtraffic and link_random_mix are listed misses; token_share_all_ports passes. Every test now starts from the same state, and `make tb-alone` at commit 9ac00cd gives each of the 61 tests the same verdict alone as in its shard (run 37): 56 pass, and token_share_bytes, token_share_all_ports, link_drop_midtraffic, link_random_mix and link_burst_mix fail as listed misses in both runs |
-| Stated rates | full_load_rates at full length (run 37, commit 9ac00cd, engine weight 16): SDRAM data cycles 87.9% and 87.8% at the pins (bar 70%), 702.6 MB/s for both channels (bar 560), the links 107.2 and 106.2 MB/s each way (bar 100), the six engines 247.9 MB/s (bar 143), walker 3.09% of the pin bytes (budget 3%, known issue 22), all eight ports in B in each of the 1,000 windows and every port within 1.93% of its share; sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix misses 100 MB/s, and READ bursts of twelve reach 100.0 MB/s with link 0 just below (known issues 7 and 20) |
+| Stated rates | full_load_rates at full length (engine weight 17): SDRAM data cycles 88.3% and 88.3% at the pins (bar 70%), 706.7 MB/s for both channels (bar 560), the links 104.3 and 105.1 MB/s each way (bar 100), the six engines 260.3 MB/s (bar 143), walker 2.80% of the pin bytes (budget 3%), the share rule applied in all 1,000 windows, all eight ports in B in 896 of them, and every port within 1.87% of its share; sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix misses 100 MB/s, and READ bursts of twelve reach 100.0 MB/s with link 0 just below (known issues 7 and 20) |
 | Model counterexample cases | 26 of 26 pass `make tb-models`, 12 of them link cases through the RGMII peer, and `make tb-models-planted` catches 23 of 23 (run 32) |
 | Link unit benches | The framing bench and the wrap bench (133,255 operations across the 16-bit wrap twice, a peer without its ACK duty for 290 us) pass in `make unit-framing`, with 4 planted errors, 5 planted faults and 2 wrap plants caught (run 30's CI). The session bench drops the link for one core cycle, by RGMII_CTRL bit 2 or the MAC's link detect, while a 1 KB reply passes to the MAC; the reply leaves whole with the session and reports of its start, and each new session sends exactly one ACK, with received number 0 and credit 1,024, 1.12 us after SYNC_ACK. Its two plants (reports cleared at the drop, an opening ACK owed twice) are caught (`make unit-framing` at commit 7a35ad7 with the bench added) |
 | Line coverage | The CI suite reaches 98.4% of the 4,127 RTL lines that carry a Verilator line-coverage point (bar 90%, run 32) |
@@ -159,7 +159,7 @@ seed 1. The bars of the release are given in the following table.
 | SDRAM at the pins, 560 MB/s (70%) | Met, 707.0 MB/s (88.4% each channel) | 32 |
 | Each link 100 MB/s each way | Met under full load (110.0 and 109.9) and split traffic (109.3 to 109.7); missed by bursts of twelve (100.0, just below) and a random mix (known issues 7 and 20) | 32 |
 | Engines together 143 MB/s | Met, 250.4 MB/s | 32 |
-| Every port within its token share | Met on admitted chunks in the 95 windows of full_load_rates that the share rule applies to, and in token_share_all_ports, which fails run alone (known issue 5); the byte measures of token_share_bytes miss (known issue 4). At commit 9ac00cd full_load_rates judges all 1,000 windows, with every port in B, and the worst error is 1.93% (run 37) | 32 |
+| Every port within its token share | Met on admitted chunks in the 95 windows of full_load_rates that the share rule applies to, and in token_share_all_ports, which fails run alone (known issue 5); the byte measures of token_share_bytes miss (known issue 4). With engine weight 17 full_load_rates judges all 151 windows at CI length and all 1,000 at full length, and the worst error is 1.69% and 1.87% | 32 |
 | Worst SDRAM patterns against the efficiency table | Met, 75.48% against 75%, 77.33% against 77% | 32 |
 | Routed I/O budgets | Met on seeds 1 and 3, on assumed part and board figures (known issue 9) | 32 |
 | Every crossing within its bound | Met, 473 paths on each routed seed | 32 |
