@@ -17,8 +17,12 @@ a case showed. Rows DR-1 to DR-12 come from the first review and rows DR-13 to
 DR-18 from the second. Rows DR-19 to DR-23 cover changes made after the
 reviews, each worked through the same way. Rows DR-24 to DR-27 come from a
 review of the change of DR-23, made from its documents alone with cases
-worked through a simple model of its rules. Row R2-3 comes from the review
-of the second release's changes. Every fix is part of the design,
+worked through a simple model of its rules. Rows R2-1 to R2-3 come from the
+review of the second release's changes (six walks, stream tables in block
+RAM and the link executor's early fetch), which also recomputed the rebuild
+time, the EBR count, the walker read wait and cold walk, the tenant chunk
+wait behind walker reads, the MSHR reserve, the wait of finished walks for
+the L2 and the link receive credit and found them to hold. Every fix is part of the design,
 and section numbers in the fix column refer to the Barbet Subsystem
 Specification.
 
@@ -438,6 +442,43 @@ The findings are given in the following table.
        settles its SYNC report modulo 65,536.
      - unit bench only. No top-level test reaches the wrap, because the
        testbench's peer holds 4,096 operations.
+   * - R2-1
+     - A port reads its stream table word in the cycle that the rebuild
+       writes it. An EBR then returns an undefined word, which can carry the
+       valid bit and another tenant's context, and a RAM model that returns
+       the old word hides it in simulation.
+     - high
+     - Each port compares the rebuild's write address and enable with its
+       read and loads the write data into the table's output register in
+       place of the RAM word. The subsystem RAM model returns unknown data
+       (random bits in Verilator) on any read of a word written in the same
+       cycle (section 4.1).
+     - stream_rebuild_collision rewrites one-port and all-port entries while
+       engines stream on the AxUSER values that each rebuild rewrites, and
+       checks every response against the reference model and that the
+       same-cycle collisions are counted and not zero. It fails with the
+       forwarding forced off in every port (``+plant=stream_forward_off``)
+       and on a copy of the RTL without the forwarding line
+       (``make tb-stream-planted``). The port unit bench forces a table write
+       into an AR handshake cycle.
+     - passes
+   * - R2-2
+     - The host moves a stream from context A to B, gives A a new root and
+       invalidates A. If the SMR write were acknowledged before the rebuild
+       had written every table, requests of a port rebuilt late would still
+       use A's new tables, another tenant's, after the invalidation ended.
+     - medium
+     - The SMR write is acknowledged only when its rebuild has written every
+       table, and only the ports that the old or new entry can match are
+       rebuilt, 256 cycles a port (section 4.1).
+     - stream_move_context makes that sequence under traffic and checks
+       that no request accepted after the acknowledge uses context A;
+       stream_all_ports, stream_lowest_index, stream_port_reset_rebuild and
+       stream_core_reset_first_access check the rebuild's coverage, order,
+       a port reset during a rebuild and the table build after the core
+       reset. The configuration unit bench checks all 2,048 table words
+       after every SMR write and fails with the acknowledge not held.
+     - passes
    * - R2-3
      - The link executor fetches the next operation while beat 0 of a WRITE
        is held by wready low. The receive buffer has one read port and the
