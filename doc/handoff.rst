@@ -263,9 +263,12 @@ on two of four seeds, both with every cell under the MAC's name in a region
 and with only the MAC regions bound it stalled one of four seeds (run 29).
 The script therefore binds each region's cells to bels inside the region
 before placement, the nearest tiles to the pins first, in breadth-first order
-of the netlist from the pin cells, and leaves four of the eight LUT sites of
-each tile free (two in run 30). A LUT and the flip-flop that the packer paired
-with it are bound together. The solver takes the bound cells as fixed, and the
+of the netlist from the pin cells. It binds only the two LUT sites of slice
+D in each tile and leaves slices A, B and C, which hold LUT RAM and its write
+port, to the placer. With four sites a tile bound, in either slice order,
+the legaliser stalled on one seed of four (runs 31, 32 and 38), and with
+six the committed seed stalled in routing (run 30). A LUT and the flip-flop
+that the packer paired with it are bound together. The solver takes the bound cells as fixed, and the
 bindings are weak, so the annealer that refines the placement still moves them
 within the region.
 
