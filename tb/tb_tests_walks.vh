@@ -487,11 +487,53 @@
 
     // Each channel is reset while six walks have descriptor reads open. A
     // walk whose read the reset ends answers its waiters SLVERR with a
-    // CHANNEL record. Bursts of 512 bytes keep both channels full, so each
-    // descriptor read waits behind admitted chunks and the walks spend most
-    // of their time reading. A try whose reset lands when fewer reads are
-    // open is repeated, up to eight times a channel, and the records of each
-    // try are collected before the next, so the fault queue never fills.
+    // CHANNEL record. Bursts of 512 bytes keep both channels full. Before
+    // each reset the channel's command handshake is held low on both sides,
+    // so the walks whose reads go to the other channel move on until all six
+    // wait on this one, and the hold is released once the channel is down.
+    // The reset's register write takes several microseconds from the host,
+    // longer than a descriptor read, so without the hold the count of open
+    // reads at the reset depended on the bench's timing. A try whose reset
+    // lands when fewer reads are open is repeated, up to eight times a
+    // channel, and the records of each try are collected before the next,
+    // so the fault queue never fills.
+    // Six walks busy and six reads open for 3 us without a change, longer
+    // than a read on the channel that is not held takes, so every open read
+    // waits on the held channel.
+    task walks_wait_held(input integer timeout_ns, output ok);
+        reg [63:0] start;
+        reg [63:0] steady_since;
+        begin
+            start = $time;
+            steady_since = $time;
+            ok = 1'b0;
+            while (!ok && $time - start < timeout_ns) begin
+                @(posedge core_clk);
+                if (walks_busy != SPEC_WALKS || walk_reads_open != SPEC_WALKS)
+                    steady_since = $time;
+                ok = $time - steady_since >= 3000;
+            end
+        end
+    endtask
+
+    task channel_command_hold(input integer channel, input hold);
+        begin
+            if (channel == 0 && hold) begin
+                force dut.u_sdram0.cmd_valid = 1'b0;
+                force dut.u_sdram0.cmd_ready = 1'b0;
+            end else if (channel == 0) begin
+                release dut.u_sdram0.cmd_valid;
+                release dut.u_sdram0.cmd_ready;
+            end else if (hold) begin
+                force dut.u_sdram1.cmd_valid = 1'b0;
+                force dut.u_sdram1.cmd_ready = 1'b0;
+            end else begin
+                release dut.u_sdram1.cmd_valid;
+                release dut.u_sdram1.cmd_ready;
+            end
+        end
+    endtask
+
     task test_walks_channel_reset;
         integer channel;
         integer attempt;
@@ -508,14 +550,23 @@
                 done = 1'b0;
                 for (attempt = 0; attempt < 8 && !done; attempt = attempt + 1) begin
                     walks_watch_reset;
-                    walks_wait_busy(SPEC_WALKS, SPEC_WALKS, 100000, ok);
+                    channel_command_hold(channel, 1'b1);
+                    walks_wait_held(100000, ok);
                     if (!ok) begin
                         $sformat(message, "no %0d walks with reads open in 100 us (at most %0d walks busy)",
                                  SPEC_WALKS, walks_busy_max);
                         note(message);
                         attempt = 8;
                     end
-                    channel_reset(channel, 4000);
+                    fork
+                        channel_reset(channel, 4000);
+                        begin : hold_until_down
+                            reg [63:0] hold_start;
+                            hold_start = $time;
+                            while (!down_seen[channel] && $time - hold_start < 50000) #100;
+                            channel_command_hold(channel, 1'b0);
+                        end
+                    join
                     if (!down_seen[channel]) error("the channel reset did not take the channel down");
                     else begin
                         $sformat(message, "channel %0d down with %0d walks busy and %0d descriptor reads open, %0d reads ended",
