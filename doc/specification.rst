@@ -82,6 +82,31 @@ EBR fill is 63%. The port front ends, L2 TLB, walker, crossbar, register bus
 with fault queue and trace unit form the subsystem. Everything else belongs to
 the shell.
 
+The units as synthesized (``make synth``, synth_ecp5 -nowidelut with unit
+boundaries kept) are given in the following table, for the six walks and
+stream tables of the second release. LUT4 equivalents count each LUT4, two
+for each carry cell and four for each 16 x 4 LUT RAM.
+
+==========================================  =====  ===============  ======  ====
+Unit                                        Count  LUT4 equivalent  FF      EBRs
+==========================================  =====  ===============  ======  ====
+Port front end                              8      30,743           20,184  40
+L2 TLB                                      1      1,183            1,519   12
+Walker                                      1      3,428            2,419   0
+Crossbar and channel arbiters               1      7,027            1,660   8
+Register files, fault queue, stream match   1      2,156            1,491   4
+Trace capture, trigger, counters            1      2,529            1,471   32
+SDRAM channel                               2      1,704            1,476   8
+Host bridge                                 1      1,520            1,056   4
+Request engine                              6      6,804            5,772   0
+RGMII port                                  2      7,804            4,358   28
+Total with the top and glue                        65,331           41,501  136
+==========================================  =====  ===============  ======  ====
+
+After packing, the design takes 71,198 of the device's 83,640 logic cells
+(85%). The port front ends, the crossbar and the RGMII ports are above the
+budget, and the walker, L2 TLB and SDRAM channels below it.
+
 Memories
 --------
 
