@@ -256,9 +256,9 @@ TB_CASE_VFLAGS  := --binary --timing -j 2 -Wno-fatal -Wno-INITIALDLY -Wno-WIDTHE
 TB_CASE_PORT    := $(TB_CASE_BUILD)/port/tb_port_cases
 TB_CASE_L2TLB   := $(TB_CASE_BUILD)/l2tlb/tb_l2tlb_cases
 
-$(TB_CASE_PORT): tb/unit/port/tb_port_cases.v tb/tb_case_reader.vh $(PORT_RTL)
+$(TB_CASE_PORT): tb/unit/port/tb_port_cases.v tb/unit/port/port_stream_table.vh tb/tb_case_reader.vh $(PORT_RTL)
 	rm -rf $(TB_CASE_BUILD)/port && mkdir -p $(TB_CASE_BUILD)/port
-	verilator $(TB_CASE_VFLAGS) --top-module tb_port_cases -Mdir $(TB_CASE_BUILD)/port -o tb_port_cases \
+	verilator $(TB_CASE_VFLAGS) -Itb/unit/port --top-module tb_port_cases -Mdir $(TB_CASE_BUILD)/port -o tb_port_cases \
 	    tb/unit/port/tb_port_cases.v $(PORT_RTL) > $(TB_CASE_BUILD).port.log 2>&1 || \
 	    { tail -20 $(TB_CASE_BUILD).port.log; exit 1; }
 

@@ -21,14 +21,14 @@ unit-port-lint:
 
 unit-port-icarus:
 	mkdir -p $(PORT_BUILD)/iv
-	iverilog -g2012 -o $(PORT_BUILD)/iv/tb_port.vvp $(PORT_TB) $(PORT_RTL)
+	iverilog -g2012 -Itb/unit/port -o $(PORT_BUILD)/iv/tb_port.vvp $(PORT_TB) $(PORT_RTL)
 	vvp -n $(PORT_BUILD)/iv/tb_port.vvp > $(PORT_BUILD)/iv/tb_port.log
 	grep -q "^TEST PASSED" $(PORT_BUILD)/iv/tb_port.log
 	! grep -q "ERROR" $(PORT_BUILD)/iv/tb_port.log
 
 unit-port-verilator:
 	mkdir -p $(PORT_BUILD)/vl
-	verilator $(PORT_VFLAGS) --top-module tb_port -Mdir $(PORT_BUILD)/vl -o tb_port $(PORT_TB) $(PORT_RTL)
+	verilator $(PORT_VFLAGS) -Itb/unit/port --top-module tb_port -Mdir $(PORT_BUILD)/vl -o tb_port $(PORT_TB) $(PORT_RTL)
 	$(PORT_BUILD)/vl/tb_port > $(PORT_BUILD)/vl/tb_port.log
 	grep -q "^TEST PASSED" $(PORT_BUILD)/vl/tb_port.log
 	! grep -q "ERROR" $(PORT_BUILD)/vl/tb_port.log

@@ -102,27 +102,7 @@ module tb_port_cases;
   reg  [4:0]   table_wdata = 5'd0;
   reg          table_ready = 1'b0;
 
-  task table_build;
-    integer word, entry;
-    reg [10:0] stream;
-    reg [4:0]  value;
-    begin
-      for (word = 0; word < 256; word = word + 1) begin
-        stream = {PORT_NUMBER, word[7:0]};
-        value  = 5'd0;
-        for (entry = 31; entry >= 0; entry = entry - 1)
-          if (smr_valid[entry] && ((stream ^ smr_stream[entry*11 +: 11]) & smr_mask[entry*11 +: 11]) == 11'd0)
-            value = {1'b1, smr_ctx[entry*4 +: 4]};
-        @(posedge clk);
-        table_we    <= 1'b1;
-        table_waddr <= word[7:0];
-        table_wdata <= value;
-      end
-      @(posedge clk);
-      table_we    <= 1'b0;
-      table_ready <= 1'b1;
-    end
-  endtask
+`include "port_stream_table.vh"
 
   barbet_port #(.PORT(PORT)) dut (
     .clk(clk), .rst_n(rst_n),
