@@ -782,6 +782,9 @@
                 engine_access(1, engine_va(1) + 48'h2000, 8'd7, 4'd11, 1'b0, 8'h05);
                 engine_access(1, engine_va(1) + 48'h2000, 8'd7, 4'd11, 1'b0, 8'h66);
                 engine_access(1, engine_va(1) + 48'h2000, 8'd7, 4'd11, 1'b0, 8'h90 + round[7:0]);
+
+                // the round's records, so that the fault queue never fills
+                faults_check(1'b0);
             end
             load_stop(0, 3);
         end
