@@ -123,16 +123,38 @@
 
     always @(posedge core_clk) #1 case_tick = case_tick ^ 2'd1;
 
+    // The channel command handshakes, held on both sides by a case or by a
+    // test through bench_dm_hold. Verilator takes one force statement per
+    // net, so every hold of these nets goes through these two tasks.
+    reg  [1:0] bench_dm_hold;
+
+    initial bench_dm_hold = 2'b00;
+
+    task dm_forces_on;
+        begin
+            force `TB_SUBSYSTEM.u_xbar.dm_ready =
+                {dut.u_sdram1.cmd_ready, dut.u_sdram0.cmd_ready} & ~{2{case_hold_dm}} & ~bench_dm_hold &
+                {2{case_tick != 2'd3}};
+            force dut.u_sdram0.cmd_valid =
+                `TB_SUBSYSTEM.u_xbar.dm_valid[0] & ~case_hold_dm & ~bench_dm_hold[0] & (case_tick != 2'd3);
+            force dut.u_sdram1.cmd_valid =
+                `TB_SUBSYSTEM.u_xbar.dm_valid[1] & ~case_hold_dm & ~bench_dm_hold[1] & (case_tick != 2'd3);
+        end
+    endtask
+
+    task dm_forces_off;
+        begin
+            release `TB_SUBSYSTEM.u_xbar.dm_ready;
+            release dut.u_sdram0.cmd_valid;
+            release dut.u_sdram1.cmd_valid;
+        end
+    endtask
+
     task case_forces_on;
         begin
             @(posedge core_clk);
             #2;
-            force `TB_SUBSYSTEM.u_xbar.dm_ready =
-                {dut.u_sdram1.cmd_ready, dut.u_sdram0.cmd_ready} & ~{2{case_hold_dm}} & {2{case_tick != 2'd3}};
-            force dut.u_sdram0.cmd_valid =
-                `TB_SUBSYSTEM.u_xbar.dm_valid[0] & ~case_hold_dm & (case_tick != 2'd3);
-            force dut.u_sdram1.cmd_valid =
-                `TB_SUBSYSTEM.u_xbar.dm_valid[1] & ~case_hold_dm & (case_tick != 2'd3);
+            dm_forces_on;
             force `TB_SUBSYSTEM.u_xbar.ck_valid =
                 {`TB_SUBSYSTEM.g_port[7].u_port.ck_valid, `TB_SUBSYSTEM.g_port[6].u_port.ck_valid,
                  `TB_SUBSYSTEM.g_port[5].u_port.ck_valid, `TB_SUBSYSTEM.g_port[4].u_port.ck_valid,

@@ -518,19 +518,11 @@
 
     task channel_command_hold(input integer channel, input hold);
         begin
-            if (channel == 0 && hold) begin
-                force dut.u_sdram0.cmd_valid = 1'b0;
-                force dut.u_sdram0.cmd_ready = 1'b0;
-            end else if (channel == 0) begin
-                release dut.u_sdram0.cmd_valid;
-                release dut.u_sdram0.cmd_ready;
-            end else if (hold) begin
-                force dut.u_sdram1.cmd_valid = 1'b0;
-                force dut.u_sdram1.cmd_ready = 1'b0;
-            end else begin
-                release dut.u_sdram1.cmd_valid;
-                release dut.u_sdram1.cmd_ready;
-            end
+            bench_dm_hold[channel] = hold;
+            if (hold)
+                dm_forces_on;
+            else if (bench_dm_hold == 2'b00)
+                dm_forces_off;
         end
     endtask
 
