@@ -90,15 +90,29 @@ stopped). They fail when the committed seed or every seed has none.
 ## Status
 
 Each row names the commit and run its figures come from. Release 1.0 is
-commit 7a35ad7, whose release run is run 32 (section Release). The commits
-after it change no RTL. They add the framing session bench, the script that
-writes the crossing table's routed column, the routed figures of run 32 in
-the documents, one parser of the crossing table shared by the crossing
-check and that script (run 32's seed 1 gives a byte-identical crossing
-report with it), run records and README text. A clean-clone CI run passed
-all 20 steps in 9.0 minutes at commit 4be93b3; only a README commit follows
-it. Release 2.0 starts with six concurrent walks (run 33), which change the
-walk count and the CONFIG value and leave every other unit as it was.
+commit 7a35ad7 (run 32). Release 2.0 is not made. Its changes are on main:
+six concurrent walks, a 256-word stream table per port in one EBR with one
+matcher and rebuild sequencer in the register bus unit, the link executor's
+fetch during WRITE data with a two-word W holding register, the peer's 16 KB
+window, a common start state for every test with `make tb-alone`, and the
+slice D floorplan binding. The release run from a clean clone of a14db2d
+(run 41, `runs/41-release-attempt-a14db2d.md`) passed CI (20 of 20), `make
+ooc`, the models and their plants, the four-state run and its plants, the
+netlist smoke test and line coverage (98.6% of 4,211 lines), and failed
+tb-full, tb-models and place and route:
+
+| Step of run 41 | Result | Cause, and what followed |
+|---|---|---|
+| tb-full | token_share_all_ports and stream_port_reset_rebuild failed besides the listed misses | The first is a listed miss again (known issue 5); the second dropped 8 fault records in its four rounds, and commit 47fd827 collects them each round (passes at full length alone) |
+| tb-models | every top-level case timed out | walks_channel_reset forced the channel handshake nets a second time, which Verilator does not support; commit be66700 holds them through the cases' one force statement, and `make tb-models` then passed 26 of 26 and its plants |
+| pnr | no seed routed in three hours: 27,804, 46,840, 3,930 and 67,049 arcs left after about 9,500 s of routing on seeds 1 to 4; all four placed (known issue 2) | open |
+
+The commits after a14db2d change benches, documents and run records only.
+`make tb-alone` at a14db2d gave 71 of 74 tests the same verdict alone as in
+their shard; inv_under_lookup_load and walks_inv_each_kind fail alone and
+pass in their shards, and link_burst_mix passes alone (known issue 24). A
+clean-clone CI run of the final commit was started before the stop; its
+result is not recorded here.
 
 | Item | State |
 |---|---|
@@ -193,21 +207,17 @@ Each item below is open, with its reason.
    (28 EBRs against 16, with the larger link buffers) are also above their
    estimates. Neither is padded or cut to match. At this fill seeds route
    in 2,690 to 7,775 s or not in three hours (known issue 2).
-2. The release timing bar (the committed seed and one other meet every
-   clock with hold, all four reported) is met at commit 7a35ad7 with two of
-   the four seeds. With four of each tile's eight LUT sites bound, the
-   committed seed 1 routed in 5,183 s (run 32) where, with six, it had not
-   finished in three hours (run 30). Seed 2 stays in the static placer's
-   strict legaliser and seed 4 in routing congestion (1,443 arcs left after 9,941 s of routing in run 32, about 14,000 in run 31) until the
-   three-hour limit, in runs 31 and 32 alike, so two of four seeds give no
-   routed design at 88% fill. Router2 on seed 1's placement diverged after
-   its eighth iteration (27,828 overused wires, 47,986 at the seventeenth),
-   with 44% of the overuse in rows 40 to 55 across the device. A floorplan
-   that binds slices D and C of each tile first, keeping slices A and B
-   (the LUT RAM slices) free, placed seed 2 in 625 s; it has not been
-   routed and is not committed, since it changes every seed's placement
-   (`runs/31-release-attempt-949a64f.md`). The area of known issue 1 is the
-   fix of the fill itself. The committed seed is 1.
+2. Place and route of the release 2.0 netlist (65,331 LUT4 equivalents,
+   71,198 of 83,640 logic cells, 85%) gave no routed design in three hours
+   on any seed in run 41, with region cells bound to slice D alone. All four
+   seeds placed in about 15 minutes; with four sites a tile bound, seed 3
+   stalled in the static placer's legaliser (run 38), as seed 2 did in runs
+   31 and 32. Routing ran with many simulations beside it. The release 1.0
+   netlist with slices D and C bound routed seeds 2 and 3 with every clock
+   met (run 36). The attempts so far are the binding density (runs 30 and
+   31), the slice order (runs 36 and 38) and slice D alone (runs 39 and 41);
+   the area of known issue 1 is the remaining lever. The release timing bar
+   is met only at release 1.0 (run 32).
 3. Hold is read from nextpnr's own check, whose model gives every flop on a
    global clock zero skew, takes the slow pip delays as the minimum and does
    not relate the PLL outputs, so there is no fast-corner hold figure and
@@ -223,25 +233,16 @@ Each item below is open, with its reason.
    at uneven weights and passes short, with admitted chunks within 1.6% on
    every port in all 151 windows, and its byte measures are reported (up to
    17.8% on a link, set by its 1 KB operations).
-5. token_share_all_ports stays a listed miss. It passed at full length in
-   runs 26, 28 and 30 and at CI length in run 30's CI, with no frame resent
-   or dropped, but one earlier full-length run of an earlier RTL failed it
-   on a 53-cycle demand gap of port 0 while link 0's executor passed the W
-   beats of a 1 KB WRITE, with work waiting in the receive buffer, and
-   runs of the test alone at CI and full length at commit 5c86d03 fail the
-   same way. Since every test starts from the same state (run 37), it fails
-   the same way in its shard of the CI suite as well. The cause is in the executor: it holds the next operation
-   while the 128 W beats of a 1 KB WRITE pass, so a READ behind the WRITE
-   reaches the port only after them, and the port's queue runs empty for
-   53 cycles. The documents do not require that hold, and the
-   specification's demand rule (section 7.4) expects the link port to keep
-   its demand. A fix that fetches and issues the next operation while the
-   W beats pass, freeing the receive buffer's words in sequence order, is
-   on the branch executor-early-read and not on main: with it the test
-   passes alone at both lengths and `make unit-framing` passes, but it
-   changes the interface's freeing rule, which has not been through design
-   review, and the link model, CI suite and place and route have not been
-   run on it.
+5. token_share_all_ports is a listed miss. The link executor now fetches
+   and issues during WRITE data, which removed port 0's 53-cycle gap, and
+   the test passes at CI length, but at full length port 1 (link 1, weight
+   40) has one 88-cycle demand gap at 1,318 us: four 1 KB WRITEs fill the
+   port's 4 KB write buffer, a fifth waits at AW at the head of the receive
+   buffer with READs behind it, and the port has nothing offered until the
+   oldest WRITE's response frees room. A 16 KB peer window gives the same
+   gap. Removing it needs a READ issued past a WRITE held at AW, or write
+   buffer room freed per chunk, each a change of the interface not yet
+   reviewed.
 6. link_drop_midtraffic and link_drop_steady fail and are listed misses,
    because their byte check fails with no drop as well. Both hold every
    other port to 95% of its own delivered bytes in the 100 us before a link
@@ -391,3 +392,7 @@ Each item below is open, with its reason.
     alone, with the same verdict and checks (run 37); the state that
     carries this was not found. The other six tests of the quick suite end
     at the same nanosecond in one process as alone.
+24. `make tb-alone` at a14db2d: inv_under_lookup_load and
+    walks_inv_each_kind fail run alone and pass in their shards, and
+    link_burst_mix passes alone and fails in its shard, so some verdicts
+    still depend on the tests before them. The causes are not found.
