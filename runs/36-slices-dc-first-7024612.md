@@ -6,7 +6,7 @@
 one change to `flow/floorplan.py` that is not committed in this form: the
 bound region cells take each tile's LUT sites from slice D down
 (`range(28, -4, -4)`) instead of from slice A up, still four sites a tile.
-Synthesis ended at 18:56. The machine ran eight helper jobs beside it, with
+Synthesis ended at 18:56. The machine ran eight other simulation and build jobs beside it, with
 a load of 14 to 27.
 
 Seeds 1, 2 and 4 were ended at about 19:28 by a SIGTERM from outside the
