@@ -253,11 +253,13 @@ ooc-framing:
 # ============================================================================
 
 # CI runs first, because the later steps reuse its testbench build and its
-# synthesized netlist; the rest then run side by side.
+# synthesized netlist; the rest then run side by side. Every step but place
+# and route runs at niceness 10, because the simulations alone can fill the
+# machine and each seed's nextpnr runs on one core.
 release:
 	status=0; \
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release ci || status=1; \
-	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release --jobs 8 \
+	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release --jobs 8 --nice 10 --nice-except pnr \
 	    'pnr>floorplan-check>crossings>io-budget>bitstream' tb-full coverage netlist-smoke \
 	    'four-state>four-state-planted' 'model>model-planted' 'tb-models>tb-models-planted' \
 	    ooc || status=1; \

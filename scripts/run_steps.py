@@ -5,7 +5,9 @@
 """Run make targets side by side, each with its own log.
 
 A step written "a>b" runs b after a in the same job, and b is skipped as a
-failure when a fails. Every step runs to its end; the closing line counts
+failure when a fails. With --nice every chain but the one that starts with
+--nice-except runs at that niceness, so that a long single-threaded step
+keeps its cores while the others share the rest. Every step runs to its end; the closing line counts
 passed and failed steps, and the exit status is non-zero on any failure.
 """
 
@@ -17,7 +19,7 @@ import sys
 import time
 
 
-def run_chain(chain, log_dir, make_jobs):
+def run_chain(chain, log_dir, make_jobs, niceness):
     results = []
     failed = False
     for target in chain.split(">"):
@@ -27,8 +29,11 @@ def run_chain(chain, log_dir, make_jobs):
             continue
         start = time.time()
         with open(log_path, "w") as log:
+            command = ["make", "--no-print-directory", "-j", str(make_jobs), target]
+            if niceness:
+                command = ["nice", "-n", str(niceness)] + command
             status = subprocess.call(
-                ["make", "--no-print-directory", "-j", str(make_jobs), target],
+                command,
                 stdout=log, stderr=subprocess.STDOUT)
         elapsed = time.time() - start
         ok = status == 0
@@ -50,14 +55,18 @@ def main():
     parser.add_argument("--log-dir", required=True)
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--make-jobs", type=int, default=2)
+    parser.add_argument("--nice", type=int, default=0)
+    parser.add_argument("--nice-except", default="")
     parser.add_argument("steps", nargs="+")
     args = parser.parse_args()
 
     os.makedirs(args.log_dir, exist_ok=True)
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(run_chain, chain, args.log_dir, args.make_jobs): chain
-                   for chain in args.steps}
+        futures = {}
+        for chain in args.steps:
+            niceness = 0 if chain.split(">")[0] == args.nice_except else args.nice
+            futures[pool.submit(run_chain, chain, args.log_dir, args.make_jobs, niceness)] = chain
         for future in concurrent.futures.as_completed(futures):
             for target, ok, elapsed, log_path, note in future.result():
                 results.append((target, ok))
