@@ -26,7 +26,7 @@ ci:
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/ci \
 	    lint-fpga lint-asic asic-synth check-pins check-pins-selftest check-pin-table \
 	    check-pin-table-selftest check-clocks check-clocks-selftest pnr-report-selftest \
-	    floorplan-check-selftest routed-checks-selftest hold-check \
+	    routed-checks-selftest hold-check \
 	    unit tb-selftest tb-verilator tb-icarus 'synth>pack' planted
 
 # ============================================================================
@@ -97,15 +97,15 @@ pnr: $(BUILD)/pnr/routed
 	$(PYTHON) scripts/pnr_report.py --committed-seed $(COMMITTED_SEED) \
 	    $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).json)
 
-FLOORPLAN     := flow/floorplan.py
-
-# A seed that has not finished in three hours is stopped, and its report then
-# gives no figure, which fails the target.
+# The fabric has no placement regions. Regions beside the MAC, SDRAM and usb
+# banks left three or four seeds unrouted after three hours (runs 41 and 42),
+# and without them the placement takes 5 to 16% less wire and the clocks are
+# met (run 42). A seed that has not finished in three hours is stopped, and
+# its report then gives no figure, which fails the target.
 PNR_TIMEOUT   := 3h
 
 $(BUILD)/pnr/inputs.sha256: FORCE
-	$(PYTHON) scripts/content_stamp.py $@ $(BUILD)/synth/barbet.json $(LPF) $(FLOORPLAN) \
-	    flow/placed_cells.py
+	$(PYTHON) scripts/content_stamp.py $@ $(BUILD)/synth/barbet.json $(LPF) flow/placed_cells.py
 
 $(BUILD)/pnr/routed: $(BUILD)/synth/barbet.json $(BUILD)/pnr/inputs.sha256
 	mkdir -p $(BUILD)/pnr
@@ -113,7 +113,7 @@ $(BUILD)/pnr/routed: $(BUILD)/synth/barbet.json $(BUILD)/pnr/inputs.sha256
 	    ( PLACED_REPORT=$(BUILD)/pnr/seed$$seed.placed.json \
 	      timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/synth/barbet.json \
 	        --lpf $(LPF) --placer static --seed $$seed \
-	        --pre-place $(FLOORPLAN) --pre-route flow/placed_cells.py \
+	        --pre-route flow/placed_cells.py \
 	        --log $(BUILD)/pnr/seed$$seed.log \
 	        --report $(BUILD)/pnr/seed$$seed.json \
 	        --textcfg $(BUILD)/pnr/seed$$seed.config \
@@ -121,21 +121,6 @@ $(BUILD)/pnr/routed: $(BUILD)/synth/barbet.json $(BUILD)/pnr/inputs.sha256
 	        > $(BUILD)/pnr/seed$$seed.out 2>&1 || true ) & \
 	done; wait
 	touch $@
-
-# Every fabric cell that the floorplan names must be placed in its region.
-# The self-test passes a small placed case and fails one with a cell outside.
-.PHONY: floorplan-check floorplan-check-selftest
-
-floorplan-check: routed-seeds
-	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN) \
-	    $(foreach s,$(ROUTED_SEEDS),$(BUILD)/pnr/seed$(s).routed.json)
-
-floorplan-check-selftest:
-	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN) tests/cases/floorplan/usb_inside.json
-	! $(PYTHON) scripts/check_floorplan.py $(FLOORPLAN) tests/cases/floorplan/usb_outside.json \
-	    > $(BUILD)/floorplan-selftest.log
-	cat $(BUILD)/floorplan-selftest.log
-	grep -q '| usb | 2 | 1 | no |$$' $(BUILD)/floorplan-selftest.log
 
 # The report must count a hold violation line, read a complete log without
 # one as zero, and give no figure for a log without the post-route timing
@@ -260,7 +245,7 @@ release:
 	status=0; \
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release ci || status=1; \
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release --jobs 8 --nice 10 --nice-except pnr \
-	    'pnr>floorplan-check>crossings>io-budget>bitstream' tb-full coverage netlist-smoke \
+	    'pnr>crossings>io-budget>bitstream' tb-full coverage netlist-smoke \
 	    'four-state>four-state-planted' 'model>model-planted' 'tb-models>tb-models-planted' \
 	    ooc || status=1; \
 	exit $$status

@@ -196,93 +196,41 @@ and after each loss is given in section 14.1, Loss of PLL lock.
 Floorplan
 =========
 
-Regions
--------
+Placement
+---------
 
-The fabric logic of each RGMII MAC, of the SDRAM channels and of the usb side
-of the host bridge is held beside its bank by a placement region. The regions
-are created by ``flow/floorplan.py``, which nextpnr runs before placement
-(--pre-place). A region takes the flip-flops under its instance names that are
-clocked by the interface's own clocks, and the LUTs under those names whose
-outputs reach only such flip-flops, other such LUTs or I/O cells. The core side
-of each crossing FIFO stays free, so the core logic that writes or reads it is
-placed with the rest of the core. Pads and I/O registers stay where the pin
-constraints put them. A region is not reserved, so the placer may also put
-other logic inside it.
+The fabric has no placement regions. The static placer places every cell
+from the netlist and the pin constraints alone, and the pads and I/O
+registers stay where the pin constraints put them. The SDRAM, RGMII and USB
+pins are registered in their I/O cells, so the I/O budgets do not depend on
+where the fabric logic behind them is placed, and the paths from that logic
+to the I/O registers are timed in their own clock domains.
 
-The regions are given in the following table. X and Y are the tile columns
-and rows of the device grid, both ends included, with the I/O ring at columns
-0 and 126 and rows 0 and 95. The LUT4 and EBR columns give the sites inside
-each rectangle, and each LUT4 site has a flip-flop beside it.
+The placement of the committed seed 1 in run 42 is shown by unit in the
+following picture, with the used pins' banks.
 
-==========  ========  =====  =====  ===  ==========================================  ===============================
-Region      X         Y      LUT4   EBR  Clocks and cells                            Pins beside it
-==========  ========  =====  =====  ===  ==========================================  ===============================
-rgmii0_mac  1-28      22-46  4,752  24   eth_tx, eth_tx90 and rgmii0_rxc logic of    bank 7, rows 29 to 44
-                                         link 0's MAC and their reset synchronizers
-rgmii1_mac  1-28      47-70  4,752  12   eth_tx, eth_tx90 and rgmii1_rxc logic of    bank 6, rows 47 to 62
-                                         link 1's MAC and their reset synchronizers
-sdram0      104-125   1-64   9,744  16   sdram_clk logic of channel 0 and its reset  bank 2 and upper bank 3, rows
-                                         synchronizer                                11 to 65
-sdram1      100-125   66-94  5,200  20   sdram_clk logic of channel 1 and its reset  lower bank 3 and bank 4, rows
-                                         synchronizer                                68 to 95
-usb         40-104    1-12   5,200  0    usb_clk logic of the host bridge and its    banks 0 and 1, columns 40 to
-                                         reset synchronizer                          101
-==========  ========  =====  =====  ===  ==========================================  ===============================
-
-The script reports the cells that each region takes and binds, and the
-cells under the region's names that belong to carry or RAM clusters, which it
-does not bind (below) and leaves free. On the netlist of commit 9e260b5
-(run 30) the MAC regions took 825 and 823 cells and left 114 each free, the
-SDRAM regions 946 each with 185 free, and the usb region 231 with 4 free, so
-every region is filled to a quarter or less.
-
-The placement of the committed seed 1 of the release run (run 32, commit
-7a35ad7) is shown by unit in the following picture, with the used pins'
-banks. Its regions took the same cells as in run 30.
-
-.. image:: ../runs/32-placement-seed1-units.png
+.. image:: ../runs/42-placement-seed1-units.png
 
 Reasons
 -------
 
-Without regions, run 24 placed the MAC of link 0 on the committed seed along
-the top edge, 30 to 80 columns from its pins in bank 7, and its eth_tx path
-missed. The command and address registers of an SDRAM channel are in its I/O
-cells, and their enables come from the command choice, which is the channel's
-limiting path when it is timed alone. The usb side of the host bridge is
-clocked from the bridge's clock pin. Each is held beside its pins so that the
-routes between the fabric and the I/O registers do not depend on the seed.
+From commit df2ee25 (run 25) to commit 1dd6063 the fabric logic of each
+RGMII MAC, each SDRAM channel and the usb side of the host bridge was held
+beside its bank by a region, and from run 30 its cells were bound inside it
+before placement, because the static placer's legaliser did not finish with
+unbound regions. The MAC regions were made after run 24, in which the MAC of
+link 0 was placed 30 to 80 columns from its pins and eth_tx missed on one
+seed, and the SDRAM and usb regions with them. The transmit FIFO's output
+stage of commit 45e9132, made at the same time, removed that long eth_tx
+path.
 
-The static placer's solver does not see regions, and its legaliser looks for
-a bel inside the region outward from the solver's position, among bels that
-other logic may already hold. For the MACs, whose logic the solver puts far
-from their banks, that search ran for more than 25 minutes without finishing
-on two of four seeds, both with every cell under the MAC's name in a region
-16 columns wide (run 25) and with its pin-side logic in 28 columns (run 26),
-and with only the MAC regions bound it stalled one of four seeds (run 29).
-The script therefore binds each region's cells to bels inside the region
-before placement, the nearest tiles to the pins first, in breadth-first order
-of the netlist from the pin cells. It binds only the two LUT sites of slice
-D in each tile and leaves slices A, B and C, which hold LUT RAM and its write
-port, to the placer. With four sites a tile bound, in either slice order,
-the legaliser stalled on one seed of four (runs 31, 32 and 38), and with
-six the committed seed stalled in routing (run 30). A LUT and the flip-flop
-that the packer paired with it are bound together. The solver takes the bound cells as fixed, and the
-bindings are weak, so the annealer that refines the placement still moves them
-within the region.
-
-Checks
-------
-
-The floorplan script stops the run when a region takes no cell, so a
-renamed instance or clock cannot drop a region without notice. It marks each
-cell that it puts in a region with the attribute FLOORPLAN_REGION, which the
-routed design keeps. ``make floorplan-check`` reads the routed design of every
-seed, lists every marked cell outside its region and fails a region with more
-than 1% of its cells outside. ``make floorplan-check-selftest`` runs in CI and
-shows the check failing on a small placed case with a usb cell outside its
-region.
+On the release 2.0 netlist the regions cost routing. With every region bound
+to slice D, three hours of routing left 3,930 to 67,049 arcs on the four
+seeds of run 41, and 62,000 to 87,000 arcs after about 65 minutes on an
+machine with fewer running processes than cores in run 42. The same netlist without regions placed
+with 5 to 16% less wire on each seed and routed seeds 1, 2 and 3 in 2,555 to
+3,521 s with every clock and hold met in the same run. The figures of the
+release run are given in the README.
 
 Build and release
 =================
@@ -324,7 +272,8 @@ The README describes every target in its tables of the test command and other
 targets. The steps of ``make release`` are given in the following table.
 CI runs first, because the later steps reuse its testbench build and its
 synthesized netlist. The others then start side by side, place and route
-first.
+first, and every step but place and route runs at niceness 10 so that each
+seed's single-threaded nextpnr keeps its core.
 
 ===================  =====================================================  ==========================================
 Step                 Runs                                                   Writes
@@ -335,7 +284,6 @@ ci                   every CI step, as ``make ci``                          ``ci
 pnr                  four place-and-route seeds and their report            ``pnr/seed*.log``, ``.out``, ``.json``,
                                                                             ``.config``, ``.routed.json``, and
                                                                             ``.placed.json`` before routing
-floorplan-check      region check on the routed design of each routed seed  no file
 crossings            every crossing path of each routed seed and its bound  ``pnr/seed*.crossings.md``
 io-budget            routed I/O figures and budget margins of routed seeds  ``pnr/seed*.io.md``, ``.io.json``
 bitstream            ecppack on the committed seed                          ``pnr/barbet.bit``
@@ -354,7 +302,7 @@ ooc                  out-of-context place and route of each unit            ``oo
 
 The release driver keeps a log of each step in ``release/``. Every step runs
 to its end, and ``make release`` exits non-zero when any step fails. Place and
-route, the floorplan, crossing and I/O checks and the bitstream run in that
+route, the crossing and I/O checks and the bitstream run in that
 order as one step, and each runs only when the one before it passed. Place and
 route passes only when the committed seed and one other seed meet every clock
 and hold, and a seed that has not finished in three hours is stopped and

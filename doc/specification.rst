@@ -2005,33 +2005,16 @@ the device leaves, so the USB inputs use it. The FPGA releases usb_data and
 usb_be in the cycle before it drives usb_oe_n low, and drives them again only
 in the cycle after usb_oe_n returns high.
 
-Placement regions
------------------
+Placement
+---------
 
-The fabric logic on each interface's own clocks is placed in a region beside
-the interface's bank, so that the routes between it and the I/O registers do
-not depend on the seed. The regions are given in the following table, in
-tile columns (X) and rows (Y) of the device grid. A region takes the
-interface's flip-flops and the LUTs that feed only them or the pins, and the
-core side of every crossing stays free.
-
-==========  ========  =====  =====  ==========================================================
-Region      X         Y      LUT4   Reason
-==========  ========  =====  =====  ==========================================================
-rgmii0_mac  1-28      22-46  4,752  Without a region the MAC of link 0 was placed 30 to 80
-                                    columns from bank 7, and eth_tx missed
-rgmii1_mac  1-28      47-70  4,752  The same for link 1 beside bank 6
-sdram0      104-125   1-64   9,744  The command choice drives the enables of the command and
-                                    address registers in the I/O cells of banks 2 and 3
-sdram1      100-125   66-94  5,200  The same for channel 1 beside banks 3 and 4
-usb         40-104    1-12   5,200  The usb logic is clocked from the bridge's clock pin in
-                                    banks 0 and 1
-==========  ========  =====  =====  ==========================================================
-
-The placer's solver does not see regions, so every region's cells are bound
-inside it before placement and may then move only within it. Cells of carry
-and RAM clusters are not bound and stay free. The Barbet FPGA Hand-off, section Floorplan,
-gives the cells that each region takes and how the binding is done.
+The fabric logic has no placement regions. Every interface pin is
+registered in its I/O cell, so the I/O budgets above do not depend on the
+placement of the logic behind the pins, and the paths from that logic to the
+I/O registers are timed in their clock domains like any other. Regions beside
+the MAC, SDRAM and usb banks were used up to commit 1dd6063 and cost the
+release 2.0 netlist its routing. The Barbet FPGA Hand-off, section Floorplan,
+gives the figures.
 
 Protocol models
 ===============

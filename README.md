@@ -27,8 +27,7 @@ make ci
 and ASIC tops, synthesizes the ASIC wrapper with generic Yosys cells, checks
 the pin plan, the generated pin table and the clock constraints and shows
 that each check fails on bad inputs, shows that the place-and-route report
-reads hold and crossings correctly, that the floorplan check fails on a cell
-outside its region, that the routed crossing check fails on a long and on an
+reads hold and crossings correctly, that the routed crossing check fails on a long and on an
 unnamed crossing and the I/O budget on a tight figure, and that nextpnr's own
 hold check fires on a small design with a late capture clock
 (`make hold-check`). It then runs the unit benches side by side, the
@@ -54,8 +53,7 @@ its steps side by side.
 | `make tb-models` | Runs each model counterexample case on the bench its `level:` line names (top level, or the port or L2 case bench); `make tb-models-planted` shows its checks failing on planted errors |
 | `make ooc` | Out-of-context place and route of the port front end, L2 TLB, walker, crossbar, trace unit, configuration unit, request engine, RGMII framing, RGMII MAC and SDRAM channel, each against a clock a third faster than its own |
 | `make hold-check` | Places and routes a small design whose capture clock is routed in fabric (nextpnr must report hold violations) and the same design on the global clock (it must report none) |
-| `make pnr` | Full place and route, four seeds side by side, with the floorplan of `flow/floorplan.py`; a seed is stopped after three hours |
-| `make floorplan-check` | Fails a floorplan region with more than 1% of its cells placed outside it, on every seed's routed design |
+| `make pnr` | Full place and route, four seeds side by side, with no placement regions; a seed is stopped after three hours |
 | `make crossings` | Reads every clock-domain crossing path of every seed from its routed design and checks it against the specification's crossing table |
 | `make crossing-table` | Writes the committed seed's worst routed path of each row into the routed column of the specification's crossing table, from its `make crossings` report |
 | `make io-budget` | Reads the clock insertion, clock-to-pad and pad-to-register delays of every SDRAM, RGMII and USB I/O register from each seed's routed design and computes the specification's budget margins |
@@ -68,7 +66,7 @@ stopped). They fail when the committed seed or every seed has none.
 | `make coverage` | The CI suite of the top-level testbench with Verilator line coverage; fails below 90% of the RTL's coverage lines |
 | `make netlist-smoke` | A pin-level smoke test (ID registers, register write, host DRAM writes and reads, two engine runs) on the synthesized netlist in Verilator, with the Yosys ECP5 cell library; `netlist-smoke-rtl` runs it on the RTL and `netlist-smoke-planted` shows it failing on a planted LUT fault |
 | `make four-state` | Icarus run of the FPGA top from the board reset, then through each domain reset alone (port resets, USB_RESET, RGMII transmit and receive holds, link drops, SDRAM channel resets, PLL B and PLL A loss, board reset); fails on any unknown output pin (`make four-state-planted` shows it failing on two planted faults, one seen only after a channel reset) |
-| `make release` | CI, then side by side: place and route with the floorplan, crossing and I/O checks and the bitstream, full-length tests, line coverage, the netlist smoke test, the four-state check, the models and their cases, and unit timing, all from committed files |
+| `make release` | CI, then side by side: place and route, crossing and I/O checks and the bitstream, full-length tests, line coverage, the netlist smoke test, the four-state check, the models and their cases, and unit timing, all from committed files |
 
 ## Layout
 
@@ -82,7 +80,7 @@ stopped). They fail when the committed seed or every seed has none.
 | `tb/` | Top-level testbench, models, unit benches and primitive models |
 | `models/` | Murphi protocol models |
 | `doc/` | Specification, interface, review table, protocol models and hand-off |
-| `flow/` | Synthesis scripts, the floorplan and the routed crossing and I/O scripts that nextpnr runs |
+| `flow/` | Synthesis scripts and the placed-cell, routed crossing and I/O scripts that nextpnr runs |
 | `scripts/` | Pin plan, report, check and plant scripts |
 | `tests/cases/` | Test inputs written for this project |
 | `runs/` | Records of the runs that decided something |
