@@ -240,14 +240,16 @@ ooc-framing:
 # CI runs first, because the later steps reuse its testbench build and its
 # synthesized netlist; the rest then run side by side. Every step but place
 # and route runs at niceness 10, because the simulations alone can fill the
-# machine and each seed's nextpnr runs on one core.
+# machine and each seed's nextpnr runs on one core. The steps with a time
+# limit start beside place and route, and the sharded simulations take their
+# slots only as those end: in run 43 the link model and the four-state run
+# passed their limits at a load of 38 on 15 cores.
 release:
 	status=0; \
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release ci || status=1; \
-	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release --jobs 8 --nice 10 --nice-except pnr \
-	    'pnr>crossings>io-budget>bitstream' tb-full coverage netlist-smoke \
-	    'four-state>four-state-planted' 'model>model-planted' 'tb-models>tb-models-planted' \
-	    ooc || status=1; \
+	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release --jobs 5 --nice 10 --nice-except pnr \
+	    'pnr>crossings>io-budget>bitstream' 'model>model-planted' 'four-state>four-state-planted' \
+	    netlist-smoke ooc 'tb-models>tb-models-planted' tb-full coverage || status=1; \
 	exit $$status
 
 # ============================================================================

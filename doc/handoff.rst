@@ -271,9 +271,11 @@ the build folder, which is ``build`` unless BUILD is set on the command line.
 The README describes every target in its tables of the test command and other
 targets. The steps of ``make release`` are given in the following table.
 CI runs first, because the later steps reuse its testbench build and its
-synthesized netlist. The others then start side by side, place and route
-first, and every step but place and route runs at niceness 10 so that each
-seed's single-threaded nextpnr keeps its core.
+synthesized netlist. The others then run five at a time in the order of
+the table, so that the steps with a time limit start beside place and route
+and the sharded simulations only as those end. Every step but place and
+route runs at niceness 10, so that each seed's single-threaded nextpnr keeps
+its core.
 
 ===================  =====================================================  ==========================================
 Step                 Runs                                                   Writes
@@ -287,17 +289,17 @@ pnr                  four place-and-route seeds and their report            ``pn
 crossings            every crossing path of each routed seed and its bound  ``pnr/seed*.crossings.md``
 io-budget            routed I/O figures and budget margins of routed seeds  ``pnr/seed*.io.md``, ``.io.json``
 bitstream            ecppack on the committed seed                          ``pnr/barbet.bit``
-tb-full              top-level testbench at full test lengths               ``tb/full_*.log``
-coverage             CI suite with line coverage against its bar            ``tb/coverage/``
-netlist-smoke        pin-level smoke test on the synthesized netlist        ``netlist/``
+model                the three Murphi models                                ``model/``
+model-planted        the link model with three rules relaxed                ``model/``
 four-state           Icarus run of the FPGA top from reset and through      ``four_state/four_state.log``
                      each domain reset
 four-state-planted   the same run on tops with planted faults               ``four_state/planted/``
-model                the three Murphi models                                ``model/``
-model-planted        the link model with three rules relaxed                ``model/``
+netlist-smoke        pin-level smoke test on the synthesized netlist        ``netlist/``
+ooc                  out-of-context place and route of each unit            ``ooc/``
 tb-models            every model counterexample case on its bench           ``tb/model_*.log``
 tb-models-planted    the case benches with planted errors                   logs in ``tb/``
-ooc                  out-of-context place and route of each unit            ``ooc/``
+tb-full              top-level testbench at full test lengths               ``tb/full_*.log``
+coverage             CI suite with line coverage against its bar            ``tb/coverage/``
 ===================  =====================================================  ==========================================
 
 The release driver keeps a log of each step in ``release/``. Every step runs
