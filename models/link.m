@@ -89,6 +89,7 @@ var
   rxCount     : Units;
   rxUsed      : Units;
   rxIssued    : Units;
+  writeHeld   : boolean;
   writePassing : boolean;
   writeOp     : Op;
   execQueue   : array [ExecIndex] of Op;
@@ -131,6 +132,25 @@ end;
 function Size(o: Op): Cost;
 begin
   return (IsWrite(o) ? 2 : 1);
+end;
+
+-- Byte ranges are two disjoint blocks. READ 1 lies beside WRITE 0 and can
+-- pass it, READ 2 overlaps WRITE 0, WRITE 3 overlaps READ 1, and READ 4
+-- overlaps WRITE 3 and must wait behind it.
+function Block(o: Op): 0..1;
+begin
+  return (o = 1 | o = 3 | o = 4 ? 1 : 0);
+end;
+
+-- an earlier operation of the other kind on the same block, not executed
+function Overlapped(o: Op): boolean;
+begin
+  for i: ExecIndex do
+    if i < execCount & IsWrite(execQueue[i]) != IsWrite(o) & Block(execQueue[i]) = Block(o) then
+      return true;
+    endif;
+  endfor;
+  return false;
 end;
 
 -- space taken by frames sent and not yet reported received
@@ -394,27 +414,49 @@ begin
   rxIssued := rxIssued - n;
 end;
 
--- The executor issues the next operation while a WRITE's data passes, but
--- a second WRITE waits for the first one's last beat. A READ is freed at
--- its issue unless it is held behind a WRITE's data.
+-- The executor takes a WRITE once the last beat of the WRITE before it has
+-- passed, and holds it at AW until the tenant port takes it. While the WRITE
+-- is held or its data passes, the executor issues the READs behind it that
+-- no open operation of the other kind overlaps, but never a second WRITE.
+-- A READ is freed at its issue unless a WRITE is held or passing ahead of
+-- it, in which case it keeps its space until that WRITE's last beat.
 rule "receiver issues the next operation of its buffer"
   rxIssued < rxCount & execCount < EXEC_DEPTH &
-  !(writePassing & IsWrite(rxBuffer[rxIssued]))
+  !((writeHeld | writePassing) & IsWrite(rxBuffer[rxIssued])) &
+  !Overlapped(rxBuffer[rxIssued])
 ==>
 var o: Op;
 begin
   o := rxBuffer[rxIssued];
+  if exists p: Op do
+       p < o & IsWrite(p) != IsWrite(o) & Block(p) = Block(o) & !executed[p] & status[p] != Failed
+     end then
+    error "operation issued before an earlier overlapping one of the other kind was executed";
+  endif;
   execQueue[execCount] := o;
   execCount := execCount + 1;
   rxIssued := rxIssued + 1;
   if IsWrite(o) then
-    writePassing := true;
+    writeHeld := true;
     writeOp := o;
+  elsif writeHeld then
+    cover "READ issued past a WRITE held at AW" true;
   elsif writePassing then
     cover "READ issued while a WRITE's data passes" true;
   else
     FreeIssued(rxIssued);
   endif;
+end;
+
+rule "tenant port takes the AW of the held WRITE"
+  writeHeld
+==>
+begin
+  cover "WRITE held at AW with an overlapping READ waiting behind it"
+    rxIssued < rxCount & !IsWrite(rxBuffer[rxIssued]) & Block(rxBuffer[rxIssued]) = Block(writeOp);
+  cover "AW of a held WRITE taken after a READ passed it" rxIssued > 1;
+  writeHeld := false;
+  writePassing := true;
 end;
 
 rule "last data beat of a WRITE leaves the receive buffer"
@@ -428,7 +470,7 @@ begin
 end;
 
 rule "receiver executes an operation"
-  execCount > 0 & !(writePassing & execQueue[0] = writeOp)
+  execCount > 0 & !((writeHeld | writePassing) & execQueue[0] = writeOp)
 ==>
 var o: Op;
 begin
@@ -507,6 +549,7 @@ begin
   rxCount := 0;
   rxUsed := 0;
   rxIssued := 0;
+  writeHeld := false;
   writePassing := false;
   undefine writeOp;
   undefine execQueue;
@@ -551,6 +594,7 @@ begin
   rxCount := 0;
   rxUsed := 0;
   rxIssued := 0;
+  writeHeld := false;
   writePassing := false;
   undefine writeOp;
   undefine execQueue;
