@@ -1093,11 +1093,12 @@ follows.
    and count as free in the credit from the next cycle. A READ is released
    at its AR handshake, a WRITE at the handshake of its last W beat, and an
    operation with status 3 when its reply is reserved. A READ or an
-   operation with status 3 that is released while the W beats of an earlier
-   WRITE pass therefore keeps its words until that WRITE's last W handshake
-   and is freed with it, so the credit stays level while it is issued and
-   then rises at once by the words of the WRITE and of every operation
-   released behind it. The peer starts a sequenced frame only when the words of
+   operation with status 3 that is released while an earlier WRITE waits
+   for its AW handshake, or while the W beats of an earlier WRITE pass,
+   therefore keeps its words until that WRITE's last W handshake and is
+   freed with it, so the credit stays level while it is issued and then
+   rises at once by the words of the WRITE and of every operation released
+   behind it. The peer starts a sequenced frame only when the words of
    the frames from the latest received number up to that frame, that frame
    included, are no more than the latest credit, so after a resend begins
    each frame is counted once. It counts a WRITE at 2 + length / 8 words,
@@ -1119,8 +1120,8 @@ operation then waits for the tenant port.
 Operations
 ----------
 
-The FPGA executes accepted operations in sequence order on the link's tenant
-port, one AXI burst per operation. The mapping and limits are given in the
+The FPGA takes accepted operations in sequence order and executes each on
+the link's tenant port, one AXI burst per operation. The mapping and limits are given in the
 following table.
 
 =======================  ==================================================================
@@ -1130,21 +1131,36 @@ Length                   8 to 1,024 bytes, a multiple of 8, else status 3
 Address                  8-byte aligned and the whole range in one 4 KB page, else status 3
 Burst                    AxADDR = address, AxLEN = length / 8 - 1, AxSIZE 3, INCR
 Stream and ID            AxUSER = stream, AxID 0 for reads and 1 for writes
-Operations in execution  at most 8, the burst slots of the port
+Operations in execution  at most 8, the burst slots of the port, counting a WRITE from
+                         the reservation of its reply, so one that waits at AW is included
 Order                    an operation waits until every earlier operation of the other
-                         kind whose byte range overlaps its own has its response
+                         kind whose byte range overlaps its own has its response, a WRITE
+                         that waits at AW included
 Replies                  one for each operation, in operation order, so the reply with
                          sequence number n answers operation n of the session
 =======================  ==================================================================
 
-The FPGA fetches and issues the next operation while the W beats of a
-WRITE pass. A READ can therefore be issued, and an operation with status 3
-answered, before the last W beat of the WRITE ahead of it, subject to the
-order rule of the table. A WRITE is issued only after the last W handshake
-of the WRITE before it, so the W beats of two WRITEs never interleave. WVALID
-can fall between beats, for one cycle for each header word fetched while the
+The FPGA takes the operations of its receive buffer in sequence order and
+reserves the reply of each. It then issues a READ on AR, answers an
+operation with status 3, or raises AWVALID for a WRITE, which keeps AWVALID
+and its fields until the AW handshake or a link drop. The FPGA takes the next operation
+without waiting for that handshake or for the W beats of the WRITE. A READ
+can therefore be issued, and an operation with status 3 answered, while an
+earlier WRITE waits at AW or its W beats pass, subject to the order rule
+and the limit of the table. A READ whose range overlaps that of the waiting
+WRITE, and every operation behind it, waits for the WRITE's B response. A
+WRITE is taken only after the last W handshake of the WRITE before it, so
+at most one WRITE waits at AW or sends W beats, its W beats follow its own
+AW handshake, and the W beats of two WRITEs never interleave. WVALID can
+fall between beats, for one cycle for each header word fetched while the
 beats pass, and a beat's data is the word of the WRITE frame at that beat
 whatever the pattern of WREADY.
+
+A WRITE waits at AW when the tenant port has no room for it, for example
+while four 1 KB WRITEs fill the port's 4 KB write data buffer until the B
+response of the oldest. The READs behind it keep the port's read demand in
+that time. Their replies still leave after the WRITE's reply, and their
+words stay reserved until the WRITE's last W handshake.
 
 The byte range of an operation runs from its address to its address plus
 its length minus one. A READ and a WRITE whose ranges are disjoint can be in
@@ -1207,7 +1223,9 @@ address bytes 8-9    first operation of that session not issued to the tenant po
 Operations before the acknowledge were executed in full, although their
 replies may be lost. Operations from the acknowledge up to the issued number
 were issued and have an unknown effect, so a write among them may be partly
-done. Later operations were never executed. The report does not depend on
+done. Later operations changed nothing. When the first of them is a WRITE
+that was waiting at AW, READs behind it may have been issued, but their data
+is never sent, and no later WRITE was issued. The report does not depend on
 the received number, so the peer settles an operation that was reported
 received and not executed by this report like any other.
 
@@ -1256,9 +1274,9 @@ Any other frame                                                dropped
 
 A frame has room when its words, counted as in rule 8 of section 10.3, fit
 the space free at its first word, after the words of every frame accepted
-before it have been reserved. Space is freed as each operation is issued, so
-an accepted operation holds it until its AXI burst has been given to the
-tenant port.
+before it have been reserved. Space is freed as rule 8 of section 10.3
+gives, so an accepted operation holds it at least until its AXI burst has
+been given to the tenant port.
 
 Link drop
 ---------
@@ -1385,6 +1403,11 @@ address or resource, or states that their order is free.
        of one kind are issued in sequence order with one AXI ID.
    * - Link READ and WRITE with disjoint byte ranges, on one page or not
      - Free order at the tenant port. Their replies keep operation order.
+   * - Link READ behind a WRITE that waits at AW
+     - With disjoint ranges the READ is issued before the WRITE's AW
+       handshake, and with overlapping ranges it waits for the WRITE's B
+       response. Either way its reply follows the WRITE's, and its words stay
+       reserved until the WRITE's last W handshake.
    * - Link acknowledge against a replay in progress
      - Frames that the acknowledge covers, or at the peer the received
        number, and that have not been resent are not resent. The replay goes
