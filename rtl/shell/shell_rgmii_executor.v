@@ -38,7 +38,7 @@ module shell_rgmii_executor #(
     output            write_complete,
     output     [4:0]  write_complete_index,
     output     [1:0]  write_complete_status,
-    output reg [15:0] issued,
+    output     [15:0] issued,
 
     // tenant AXI4 master
     output     [3:0]  m_awid,
@@ -116,7 +116,9 @@ module shell_rgmii_executor #(
     // ------------------------------------------------------------------------
 
     // One entry per operation in execution. Reads and writes each answer in
-    // their own order, which two queues of entry numbers keep.
+    // their own order, which two queues of entry numbers keep. A WRITE takes
+    // its entry when its reply is reserved, so a READ behind a WRITE held at
+    // AW meets its range.
     reg [7:0]  entry_valid;
     reg [7:0]  entry_write;
     reg [35:0] entry_page  [0:7];
@@ -160,24 +162,33 @@ module shell_rgmii_executor #(
         end
     end
 
+    // One WRITE at AW or in its data at a time
+    reg  w_busy;
+    reg  aw_held;
+    wire w_free = op_bad || !op_write || (!w_busy && !aw_held);
+
     wire room      = replay_free_slot &&
                      replay_free_words >= {{(REPLAY_DEPTH_LOG2-7){1'b0}}, reply_words};
     wire can_issue = op_bad || (entry_valid != 8'hFF && !range_busy);
-
-    // One WRITE's data at a time
-    reg  w_busy;
-    wire w_free = op_bad || !op_write || !w_busy;
 
     // ------------------------------------------------------------------------
     // Sequencing
     // ------------------------------------------------------------------------
 
     reg [4:0]  slot_index;
+    reg [15:0] reserved;
+    reg [15:0] issued_last;
     reg [7:0]  w_left;
     reg [7:0]  w_fetch;
 
     reg [REPLAY_DEPTH_LOG2-1:0] slot_start;
     reg [RX_DEPTH_LOG2-1:0]     w_addr;
+
+    reg [47:0]              aw_addr;
+    reg [7:0]               aw_len;
+    reg [7:0]               aw_user;
+    reg [RX_DEPTH_LOG2:0]   aw_start;
+    reg [15:0]              aw_position;
 
     reg [63:0] w_hold0;
     reg [63:0] w_hold1;
@@ -186,11 +197,12 @@ module shell_rgmii_executor #(
     reg [7:0]  r_beat;
     reg [1:0]  r_status;
 
-    wire ar_fire = m_arvalid && m_arready;
-    wire aw_fire = m_awvalid && m_awready;
-    wire w_fire  = m_wvalid && m_wready;
-    wire r_fire  = m_rvalid && m_rready;
-    wire b_fire  = m_bvalid && m_bready;
+    wire take_write = state == E_REPLY1 && op_write && !op_bad;
+    wire ar_fire    = m_arvalid && m_arready;
+    wire aw_fire    = m_awvalid && m_awready;
+    wire w_fire     = m_wvalid && m_wready;
+    wire r_fire     = m_rvalid && m_rready;
+    wire b_fire     = m_bvalid && m_bready;
 
     // The receive buffer has one read port, so W data passes through a
     // two-word holding register. A W read that the register has room for
@@ -213,7 +225,14 @@ module shell_rgmii_executor #(
             write_start <= 0;
             head0    <= 64'd0;
             head1    <= 64'd0;
-            issued   <= 16'd0;
+            reserved    <= 16'd0;
+            issued_last <= 16'd0;
+            aw_held     <= 1'b0;
+            aw_addr     <= 48'd0;
+            aw_len      <= 8'd0;
+            aw_user     <= 8'd0;
+            aw_start    <= 0;
+            aw_position <= 16'd0;
             w_left   <= 8'd0;
             w_fetch  <= 8'd0;
             w_addr   <= 0;
@@ -221,6 +240,19 @@ module shell_rgmii_executor #(
             slot_index <= 5'd0;
             slot_start <= 0;
         end else begin
+            // AW of the held WRITE
+            if (aw_fire) begin
+                aw_held     <= 1'b0;
+                write_start <= aw_start;
+                w_left      <= aw_len + 8'd1;
+                w_fetch     <= aw_len + 8'd1;
+                w_addr      <= aw_start[RX_DEPTH_LOG2-1:0] + 2;
+                w_busy      <= 1'b1;
+                if (issued_last == aw_position) begin
+                    issued_last <= aw_position + 16'd1;
+                end
+            end
+
             case (state)
                 E_IDLE: begin
                     if (fetch0) begin
@@ -251,28 +283,28 @@ module shell_rgmii_executor #(
                     state      <= E_REPLY1;
                 end
                 E_REPLY1: begin
+                    reserved <= reserved + 16'd1;
                     if (op_bad) begin
-                        read_ptr <= read_ptr + 2;
-                        issued   <= issued + 16'd1;
-                        state    <= E_IDLE;
+                        read_ptr    <= read_ptr + 2;
+                        issued_last <= reserved + 16'd1;
+                        state       <= E_IDLE;
+                    end else if (op_write) begin
+                        read_ptr    <= read_ptr + {{(RX_DEPTH_LOG2-7){1'b0}}, op_beats} + 2;
+                        aw_held     <= 1'b1;
+                        aw_addr     <= op_addr;
+                        aw_len      <= op_len;
+                        aw_user     <= head0[63:56];
+                        aw_start    <= read_ptr;
+                        aw_position <= reserved;
+                        state       <= E_IDLE;
                     end else begin
                         state <= E_ISSUE;
                     end
                 end
                 E_ISSUE: begin
                     if (ar_fire) begin
-                        read_ptr <= read_ptr + 2;
-                        issued   <= issued + 16'd1;
-                        state    <= E_IDLE;
-                    end
-                    if (aw_fire) begin
-                        issued      <= issued + 16'd1;
-                        read_ptr    <= read_ptr + {{(RX_DEPTH_LOG2-7){1'b0}}, op_beats} + 2;
-                        write_start <= read_ptr;
-                        w_left      <= op_beats;
-                        w_fetch     <= op_beats;
-                        w_addr      <= read_ptr[RX_DEPTH_LOG2-1:0] + 2;
-                        w_busy      <= 1'b1;
+                        read_ptr    <= read_ptr + 2;
+                        issued_last <= reserved;
                         state       <= E_IDLE;
                     end
                 end
@@ -322,9 +354,16 @@ module shell_rgmii_executor #(
         end
     end
 
-    // Words are freed in sequence order, so an operation issued while W beats
-    // pass keeps its words until the WRITE's last beat is taken.
-    assign rx_read_ptr    = w_busy ? write_start : read_ptr;
+    // The SYNC report names the first operation not issued. That is the held
+    // WRITE while it waits at AW, even when READs behind it have been issued,
+    // because those changed nothing and the WRITE never ran.
+    assign issued = aw_held ? aw_position : issued_last;
+
+    // Words are freed in sequence order, so an operation released while a
+    // WRITE waits at AW or its W beats pass keeps its words until the WRITE's
+    // last beat is taken.
+    assign rx_read_ptr    = w_busy  ? write_start :
+                            aw_held ? aw_start : read_ptr;
     assign rx_read_enable = w_read || fetch0 || fetch1;
     assign rx_read_addr   = w_read ? w_addr :
                             fetch1 ? read_ptr[RX_DEPTH_LOG2-1:0] + 1 :
@@ -357,7 +396,9 @@ module shell_rgmii_executor #(
     // ------------------------------------------------------------------------
 
     // Valid signals fall as soon as the session ends, without waiting for a
-    // handshake, because the decoupled port takes nothing more.
+    // handshake, because the decoupled port takes nothing more. A WRITE waits
+    // for AW in its own registers, so READs behind it are fetched and issued
+    // meanwhile.
     wire issuing = state == E_ISSUE && run;
 
     assign m_arid    = 4'd0;
@@ -366,15 +407,15 @@ module shell_rgmii_executor #(
     assign m_arsize  = 3'd3;
     assign m_arburst = 2'd1;
     assign m_aruser  = head0[63:56];
-    assign m_arvalid = issuing && !op_write;
+    assign m_arvalid = issuing;
 
     assign m_awid    = 4'd1;
-    assign m_awaddr  = op_addr;
-    assign m_awlen   = op_len;
+    assign m_awaddr  = aw_addr;
+    assign m_awlen   = aw_len;
     assign m_awsize  = 3'd3;
     assign m_awburst = 2'd1;
-    assign m_awuser  = head0[63:56];
-    assign m_awvalid = issuing && op_write;
+    assign m_awuser  = aw_user;
+    assign m_awvalid = aw_held && run;
 
     assign m_wdata  = w_hold0;
     assign m_wstrb  = 8'hFF;
@@ -446,9 +487,9 @@ module shell_rgmii_executor #(
             read_count  <= 4'd0;
             write_count <= 4'd0;
         end else begin
-            if (ar_fire || aw_fire) begin
+            if (ar_fire || take_write) begin
                 entry_valid[free_entry] <= 1'b1;
-                entry_write[free_entry] <= aw_fire;
+                entry_write[free_entry] <= take_write;
                 entry_page[free_entry]  <= op_page;
                 entry_first[free_entry] <= op_first;
                 entry_end[free_entry]   <= op_end;
@@ -459,7 +500,7 @@ module shell_rgmii_executor #(
                 read_order[read_tail] <= free_entry;
                 read_tail             <= read_tail + 3'd1;
             end
-            if (aw_fire) begin
+            if (take_write) begin
                 write_order[write_tail] <= free_entry;
                 write_tail              <= write_tail + 3'd1;
             end
@@ -472,7 +513,7 @@ module shell_rgmii_executor #(
                 write_head               <= write_head + 3'd1;
             end
             read_count  <= read_count + {3'd0, ar_fire} - {3'd0, r_end};
-            write_count <= write_count + {3'd0, aw_fire} - {3'd0, b_end};
+            write_count <= write_count + {3'd0, take_write} - {3'd0, b_end};
         end
     end
 

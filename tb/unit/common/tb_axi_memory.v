@@ -80,6 +80,7 @@ module tb_axi_memory #(
     reg [47:0] slverr_lo, slverr_hi; // beats in the range answer SLVERR
     reg [47:0] decerr_lo, decerr_hi; // beats in the range answer DECERR
     reg        hold_responses;       // no R beat or B starts while set
+    reg        hold_aw;              // AWREADY stays low while set
 
     // W stall script: the beat at w_stall_at of every write burst (-2 for
     // the last beat, -1 for none) is held with wready low for exactly
@@ -101,6 +102,7 @@ module tb_axi_memory #(
         decerr_lo      = 48'hFFFF_FFFF_FFFF;
         decerr_hi      = 48'd0;
         hold_responses = 1'b0;
+        hold_aw        = 1'b0;
     end
 
     // The tenant port leaves the engine bench's inputs open, so they are
@@ -661,7 +663,7 @@ module tb_axi_memory #(
 
             // ready signals for the next cycle
             s_arready <= chance(chance_percent);
-            s_awready <= chance(chance_percent) && (aw_count < PENDING - 1);
+            s_awready <= chance(chance_percent) && (aw_count < PENDING - 1) && !hold_aw;
             // W is taken only behind an accepted AW, which AXI allows a slave.
             if (w_stall_due(0)) begin
                 s_wready <= w_stall_seen >= w_stall_cycles;

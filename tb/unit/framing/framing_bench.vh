@@ -201,6 +201,7 @@
     integer     p_credit;
     reg  [15:0] p_issue;
     reg  [15:0] p_write_seq;
+    reg         p_write_held;
     reg         p_write_open;
 
     // operations of the current session, by sequence number modulo OPS
@@ -245,6 +246,7 @@
         p_received    = 16'd0;
         p_issue       = 16'd0;
         p_write_seq   = 16'd0;
+        p_write_held  = 1'b0;
         p_write_open  = 1'b0;
         auto_sync_ack = 1'b1;
         syncs_seen    = 0;
@@ -416,6 +418,7 @@
             p_received    = 16'd0;
             p_credit      = credit;
             p_issue       = 16'd0;
+            p_write_held  = 1'b0;
             p_write_open  = 1'b0;
         end
     endtask

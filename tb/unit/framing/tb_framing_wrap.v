@@ -293,8 +293,10 @@ module tb_framing_wrap;
     // Tenant port
     // ========================================================================
 
-    // Operations are issued in sequence order, so each burst must be the
-    // next operation sent, with its address and length.
+    // Operations are taken in sequence order, so each burst must be the next
+    // operation sent, with its address and length. A WRITE is taken when
+    // AWVALID rises, and READs behind it can be issued before its AW
+    // handshake.
     task take_issue;
         input        is_write;
         input [47:0] addr;
@@ -314,12 +316,12 @@ module tb_framing_wrap;
                 if (is_write) begin
                     p_write_seq  = p_issue;
                     p_write_beat = 0;
-                    p_write_open = 1'b1;
-                end else if (!p_write_open) begin
+                    p_write_held = 1'b1;
+                end else if (!p_write_open && !p_write_held) begin
                     op_freed_ns[slot] = $time;
                 end
                 p_issue = p_issue + 16'd1;
-                bursts  = bursts + 1;
+                if (!is_write) bursts = bursts + 1;
             end
         end
     endtask
@@ -329,7 +331,12 @@ module tb_framing_wrap;
     always @(posedge clk) begin
         if (p_open && !decoupled) begin
             if (arvalid && arready) take_issue(1'b0, araddr, arlen);
-            if (awvalid && awready) take_issue(1'b1, awaddr, awlen);
+            if (awvalid && !p_write_held) take_issue(1'b1, awaddr, awlen);
+            if (awvalid && awready) begin
+                p_write_held = 1'b0;
+                p_write_open = 1'b1;
+                bursts       = bursts + 1;
+            end
             if (wvalid && wready) begin
                 expected_word = pattern(op_addr[p_write_seq[9:0]] + p_write_beat * 8, op_serial[p_write_seq[9:0]]);
                 if (wdata !== expected_word) fail("write data differs from its operation's");
@@ -505,7 +512,8 @@ module tb_framing_wrap;
                 fail("SYNC reports an acknowledged or answered operation as not executed");
             if (lies_after(sync_next, sync_issued) || lies_after(sync_issued, p_tx_seq))
                 fail("SYNC issued number outside the executed number and the frames sent");
-            if (sync_issued != p_issue) fail("SYNC issued number differs from the bursts at the tenant port");
+            if (sync_issued != (p_write_held ? p_write_seq : p_issue))
+                fail("SYNC issued number differs from the bursts at the tenant port");
             for (s = p_rx_expected; s != p_tx_seq; s = s + 16'd1) begin
                 if (lies_after(sync_next, s)) settled_ran = settled_ran + 1;
                 else if (lies_after(sync_issued, s)) settled_unknown = settled_unknown + 1;

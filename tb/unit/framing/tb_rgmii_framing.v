@@ -297,12 +297,15 @@ module tb_rgmii_framing;
     // ------------------------------------------------------------------------
 
     // Operations leave the receive buffer in sequence order, so each burst
-    // belongs to the next operation that passed the checks. A READ frees its
-    // words at the AR handshake and a WRITE at its last W beat. A READ issued
-    // while the W beats of a WRITE pass frees its words with the last beat.
-    // A WRITE is issued only after the last W beat of the one before it.
+    // belongs to the next operation that passed the checks. A WRITE is taken
+    // when AWVALID rises and is held there until the AW handshake, and the
+    // READs behind it can be issued meanwhile. A READ frees its words at the
+    // AR handshake and a WRITE at its last W beat. A READ issued while a
+    // WRITE waits at AW or its W beats pass frees its words with the last
+    // beat. A WRITE is taken only after the last W beat of the one before it.
     reg [15:0] free_seq;
     integer    reads_in_w = 0;
+    integer    reads_past_aw = 0;
     integer    w_beat = 0;
     integer    w_beats_checked = 0;
     reg [63:0] w_expected;
@@ -314,15 +317,33 @@ module tb_rgmii_framing;
             if (p_issue >= p_tx_seq || op_kind[p_issue % OPS] != (is_write ? 2'd2 : 2'd1)) begin
                 fail("burst does not belong to the next operation in sequence");
             end else if (is_write) begin
-                if (p_write_open) fail("WRITE issued before the last W beat of the WRITE ahead of it");
+                if (p_write_open || p_write_held) fail("WRITE issued before the last W beat of the WRITE ahead of it");
                 p_write_seq  = p_issue;
-                p_write_open = 1'b1;
+                p_write_held = 1'b1;
                 w_beat       = 0;
-            end else if (!p_write_open) begin
-                op_freed_ns[p_issue % OPS] = $time;
+            end else begin
+                if (p_write_held) begin
+                    reads_past_aw = reads_past_aw + 1;
+                    if (op_addr[p_issue % OPS] < op_addr[p_write_seq % OPS] + op_length[p_write_seq % OPS] &&
+                        op_addr[p_write_seq % OPS] < op_addr[p_issue % OPS] + op_length[p_issue % OPS])
+                        fail("READ overlapping a WRITE held at AW was issued");
+                end
+                if (!p_write_open && !p_write_held) op_freed_ns[p_issue % OPS] = $time;
+                op_issue_ns[p_issue % OPS] = $time;
             end
-            op_issue_ns[p_issue % OPS] = $time;
             p_issue = p_issue + 16'd1;
+        end
+    endtask
+
+    task take_aw;
+        begin
+            if (!p_write_held) begin
+                fail("AW handshake with no WRITE taken");
+            end else begin
+                p_write_held = 1'b0;
+                p_write_open = 1'b1;
+                op_issue_ns[p_write_seq % OPS] = $time;
+            end
         end
     endtask
 
@@ -351,9 +372,10 @@ module tb_rgmii_framing;
 
     always @(posedge clk) begin
         if (p_open && !decoupled) begin
-            if (arvalid && arready && p_write_open) reads_in_w = reads_in_w + 1;
+            if (arvalid && arready && (p_write_held || p_write_open)) reads_in_w = reads_in_w + 1;
             if (arvalid && arready) take_issue(1'b0);
-            if (awvalid && awready) take_issue(1'b1);
+            if (awvalid && !p_write_held) take_issue(1'b1);
+            if (awvalid && awready) take_aw;
             if (wvalid && wready) take_beat;
         end
     end
@@ -429,14 +451,17 @@ module tb_rgmii_framing;
     endtask
 
     // Settle the operations of the session that a SYNC reports on: those
-    // before next ran, those from issued on never did.
+    // before next ran, those from issued on changed nothing. A READ issued
+    // past a WRITE held at AW lies after the issued number but made its
+    // burst.
     task settle;
         integer s;
         integer b;
         begin
             if (p_acked > sync_next) fail("operation acknowledged that the SYNC reports not executed");
             for (s = 0; s < p_tx_seq; s = s + 1) begin
-                if (!op_replied[s] && s < sync_issued && op_status[s] != 4'd3) expected_bursts = expected_bursts + 1;
+                if (!op_replied[s] && (s < sync_issued || op_issue_ns[s] != 0) && op_status[s] != 4'd3)
+                    expected_bursts = expected_bursts + 1;
                 if (!op_replied[s] && op_kind[s] == 2'd2 && op_status[s] == 4'd0) begin
                     for (b = 0; b < op_length[s] / 8; b = b + 1) begin
                         w = (op_addr[s] / 8 + b) % 8192;
@@ -713,6 +738,55 @@ module tb_rgmii_framing;
         wait_replies(400);
         if (reads_in_w != mark + 1) fail("READ behind a WRITE waited for the WRITE's last W beat");
         u_mem.ready_percent = 60;
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        // AWREADY stays low for 40 us, so the 1 KB WRITE waits at AW. The two
+        // READs beside its range are issued past it, the READ over its last
+        // word waits for its B response, and the READ behind that one waits
+        // in order. No reply leaves ahead of the WRITE's, and the credit
+        // counts every word from the WRITE on as used.
+        step("READs issued past a WRITE held at AW");
+        u_mem.hold_aw = 1'b1;
+        mark     = u_mem.reads;
+        mark2    = reads_past_aw;
+        seq_mark = p_tx_seq;
+        send_op(1, 48'hA800, 1024, 8'hB1, 8'h15, 0);
+        send_op(0, 48'hAC00, 1024, 8'hB2, 8'h15, 0);
+        send_op(0, 48'hA400, 64, 8'hB3, 8'h15, 0);
+        send_op(0, 48'hABF8, 16, 8'hB4, 8'h15, 0);
+        send_op(0, 48'hA440, 64, 8'hB5, 8'h15, 0);
+        wait_us(40);
+        if (u_mem.reads != mark + 2 || reads_past_aw != mark2 + 2) begin
+            $display("  %0d READs issued, %0d past the WRITE", u_mem.reads - mark, reads_past_aw - mark2);
+            fail("READs beside a WRITE held at AW were not issued past it");
+        end
+        if (p_rx_expected != seq_mark) fail("reply sent ahead of the reply of a WRITE held at AW");
+        if (p_received != seq_mark + 5 || p_credit != RX_WORDS - 138) begin
+            $display("  received %0d credit %0d", p_received - seq_mark, p_credit);
+            fail("credit counts a READ issued past a WRITE held at AW as free");
+        end
+        u_mem.hold_aw = 1'b0;
+        wait_replies(200);
+        if (u_mem.reads != mark + 4) fail("READs behind a WRITE held at AW did not run after it");
+        check_bursts;
+
+        // The held WRITE counts among the eight operations in execution.
+        step("WRITE held at AW and seven READs in execution");
+        u_mem.hold_aw = 1'b1;
+        u_mem.hold_responses = 1'b1;
+        mark = u_mem.reads;
+        send_op(1, 48'hA800, 64, 8'hB6, 8'h15, 0);
+        for (i = 0; i < 8; i = i + 1) send_op(0, 48'hB000 + i * 64, 64, 8'hB7 + i, 8'h15, 0);
+        wait_us(30);
+        if (u_mem.reads != mark + 7) begin
+            $display("  %0d READs issued", u_mem.reads - mark);
+            fail("a WRITE held at AW and seven READs are not the eight operations in execution");
+        end
+        u_mem.hold_aw = 1'b0;
+        wait_us(5);
+        u_mem.hold_responses = 1'b0;
+        wait_replies(200);
         check_bursts;
 
         // --------------------------------------------------------------------
@@ -1054,6 +1128,28 @@ module tb_rgmii_framing;
         u_port.u_mac.link = 1'b1;
         wait_open(300);
         if (sync_next != seq_mark || sync_issued != seq_mark) fail("SYNC counts an operation never issued");
+        check_bursts;
+
+        // --------------------------------------------------------------------
+        // The READ passed the WRITE and made its burst, but the WRITE never
+        // ran, so the SYNC names the WRITE as the first operation not issued.
+        step("WRITE held at AW and a READ past it at a drop");
+        u_mem.hold_aw = 1'b1;
+        mark     = reads_past_aw;
+        seq_mark = p_tx_seq;
+        send_op(1, 48'h7400, 64, 8'h82, 8'h0A, 0);
+        send_op(0, 48'h7600, 64, 8'h83, 8'h0A, 0);
+        wait_us(10);
+        if (reads_past_aw != mark + 1) fail("READ not issued past the WRITE held at AW");
+        u_port.u_mac.link = 1'b0;
+        wait_us(5);
+        u_mem.hold_aw = 1'b0;
+        u_port.u_mac.link = 1'b1;
+        wait_open(300);
+        if (sync_next != seq_mark || sync_issued != seq_mark) begin
+            $display("  SYNC executed %0d issued %0d, WRITE %0d", sync_next, sync_issued, seq_mark);
+            fail("SYNC counts a WRITE held at AW as issued");
+        end
         check_bursts;
 
         // --------------------------------------------------------------------
