@@ -1095,10 +1095,10 @@ follows.
    operation with status 3 when its reply is reserved. A READ or an
    operation with status 3 that is released while an earlier WRITE waits
    for its AW handshake, or while the W beats of an earlier WRITE pass,
-   therefore keeps its words until that WRITE's last W handshake and is
-   freed with it, so the credit stays level while it is issued and then
-   rises at once by the words of the WRITE and of every operation released
-   behind it. The peer starts a sequenced frame only when the words of
+   therefore keeps its words until the last W handshake of the WRITE ahead
+   of it and is freed with it, so the credit stays level while it is issued
+   and then rises at once by the words of that WRITE and of every operation
+   released behind it up to the next WRITE. The peer starts a sequenced frame only when the words of
    the frames from the latest received number up to that frame, that frame
    included, are no more than the latest credit, so after a resend begins
    each frame is counted once. It counts a WRITE at 2 + length / 8 words,
@@ -1132,35 +1132,36 @@ Address                  8-byte aligned and the whole range in one 4 KB page, el
 Burst                    AxADDR = address, AxLEN = length / 8 - 1, AxSIZE 3, INCR
 Stream and ID            AxUSER = stream, AxID 0 for reads and 1 for writes
 Operations in execution  at most 8, the burst slots of the port, counting a WRITE from
-                         the reservation of its reply, so one that waits at AW is included
+                         the reservation of its reply, so WRITEs that wait for AW are included
 Order                    an operation waits until every earlier operation of the other
-                         kind whose byte range overlaps its own has its response, a WRITE
-                         that waits at AW included
+                         kind whose byte range overlaps its own has its response, WRITEs
+                         that wait for AW included
 Replies                  one for each operation, in operation order, so the reply with
                          sequence number n answers operation n of the session
 =======================  ==================================================================
 
 The FPGA takes the operations of its receive buffer in sequence order and
 reserves the reply of each. It then issues a READ on AR, answers an
-operation with status 3, or raises AWVALID for a WRITE, which keeps AWVALID
-and its fields until the AW handshake or a link drop. The FPGA takes the next operation
-without waiting for that handshake or for the W beats of the WRITE. A READ
-can therefore be issued, and an operation with status 3 answered, while an
-earlier WRITE waits at AW or its W beats pass, subject to the order rule
-and the limit of the table. A READ whose range overlaps that of the waiting
-WRITE, and every operation behind it, waits for the WRITE's B response. A
-WRITE is taken only after the last W handshake of the WRITE before it, so
-at most one WRITE waits at AW or sends W beats, its W beats follow its own
-AW handshake, and the W beats of two WRITEs never interleave. WVALID can
-fall between beats, for one cycle for each header word fetched while the
-beats pass, and a beat's data is the word of the WRITE frame at that beat
-whatever the pattern of WREADY.
+operation with status 3, or holds a WRITE for AW. Held WRITEs are offered
+on AW one at a time in sequence order. A WRITE raises AWVALID only after
+the last W handshake of the WRITE before it, and keeps AWVALID and its
+fields until the AW handshake or a link drop. Its W beats follow its own AW
+handshake, so the W beats of two WRITEs never interleave. The FPGA takes the
+next operation without waiting for any AW handshake or W beat. A READ can
+therefore be issued, and an operation with status 3 answered, while earlier
+WRITEs wait for AW or pass their W beats, subject to the order rule and the
+limit of the table. A READ whose range overlaps that of a waiting WRITE,
+and every operation behind it, waits for that WRITE's B response. WVALID
+can fall between beats, for one cycle for each header word fetched while
+the beats pass, and a beat's data is the word of the WRITE frame at that
+beat whatever the pattern of WREADY.
 
 A WRITE waits at AW when the tenant port has no room for it, for example
 while four 1 KB WRITEs fill the port's 4 KB write data buffer until the B
-response of the oldest. The READs behind it keep the port's read demand in
-that time. Their replies still leave after the WRITE's reply, and their
-words stay reserved until the WRITE's last W handshake.
+response of the oldest, and the WRITE behind it waits too. The READs behind
+either keep the port's read demand in that time. Their replies still leave
+in operation order, and their words stay reserved until the last W
+handshake of the WRITE ahead of them.
 
 The byte range of an operation runs from its address to its address plus
 its length minus one. A READ and a WRITE whose ranges are disjoint can be in
