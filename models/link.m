@@ -11,10 +11,10 @@ const
   MODULUS    : 4;
   WINDOW     : 3;
   DROPS      : 2;
-  DATA_DEPTH : 3;
+  DATA_DEPTH : 2;
   ACK_DEPTH  : 2;
-  CAPACITY   : 3;
-  EXEC_DEPTH : 2;
+  CAPACITY   : 4;
+  EXEC_DEPTH : 3;
 
 type
   Op        : 0..OPS-1;
@@ -89,9 +89,8 @@ var
   rxCount     : Units;
   rxUsed      : Units;
   rxIssued    : Units;
-  writeHeld   : boolean;
+  awCount     : ExecCount;
   writePassing : boolean;
-  writeOp     : Op;
   execQueue   : array [ExecIndex] of Op;
   execCount   : ExecCount;
 
@@ -122,11 +121,11 @@ begin
   return (last + MODULUS - first) % MODULUS;
 end;
 
--- Every third operation is a WRITE, which carries its data and takes two
+-- Operations 0 and 1 are WRITEs, which carry their data and take two
 -- units. A READ takes one, so a small one can fit where a large one cannot.
 function IsWrite(o: Op): boolean;
 begin
-  return o % 3 = 0;
+  return o < 2;
 end;
 
 function Size(o: Op): Cost;
@@ -134,12 +133,34 @@ begin
   return (IsWrite(o) ? 2 : 1);
 end;
 
--- Byte ranges are two disjoint blocks. READ 1 lies beside WRITE 0 and can
--- pass it, READ 2 overlaps WRITE 0, WRITE 3 overlaps READ 1, and READ 4
--- overlaps WRITE 3 and must wait behind it.
+-- Byte ranges are two disjoint blocks. READ 2 lies beside WRITE 1 and can
+-- pass it once WRITE 0, on its block, has executed. READ 3 overlaps WRITE 1
+-- and waits behind it, and READ 4 lies beside it.
 function Block(o: Op): 0..1;
 begin
-  return (o = 1 | o = 3 | o = 4 ? 1 : 0);
+  return (o = 1 | o = 3 ? 1 : 0);
+end;
+
+-- WRITEs in execution, and whether the one at queue index i is held at AW:
+-- the first awCount WRITEs of the queue have had their AW handshake.
+function WritesQueued(): ExecCount;
+var n: ExecCount;
+begin
+  n := 0;
+  for i: ExecIndex do
+    if i < execCount & IsWrite(execQueue[i]) then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function Held(k: ExecIndex): boolean;
+var n: ExecCount;
+begin
+  n := 0;
+  for i: ExecIndex do
+    if i < k & IsWrite(execQueue[i]) then n := n + 1; endif;
+  endfor;
+  return IsWrite(execQueue[k]) & n >= awCount;
 end;
 
 -- an earlier operation of the other kind on the same block, not executed
@@ -414,18 +435,18 @@ begin
   rxIssued := rxIssued - n;
 end;
 
--- The executor takes a WRITE once the last beat of the WRITE before it has
--- passed, and holds it at AW until the tenant port takes it. While the WRITE
--- is held or its data passes, the executor issues the READs behind it that
--- no open operation of the other kind overlaps, but never a second WRITE.
--- A READ is freed at its issue unless a WRITE is held or passing ahead of
--- it, in which case it keeps its space until that WRITE's last beat.
+-- The executor takes the operations of its buffer in order. A WRITE is held
+-- at AW until the WRITE before it has passed its last beat and the tenant
+-- port takes it, and its data then passes. The READs behind held or passing
+-- WRITEs are issued meanwhile, each once no operation in execution of the
+-- other kind covers its block. A READ is freed at its issue when nothing
+-- ahead of it is still unfreed, and otherwise with the last beat of the
+-- WRITE ahead of it, which frees every operation up to the next WRITE.
 rule "receiver issues the next operation of its buffer"
-  rxIssued < rxCount & execCount < EXEC_DEPTH &
-  !((writeHeld | writePassing) & IsWrite(rxBuffer[rxIssued])) &
-  !Overlapped(rxBuffer[rxIssued])
+  rxIssued < rxCount & execCount < EXEC_DEPTH & !Overlapped(rxBuffer[rxIssued])
 ==>
 var o: Op;
+    first: boolean;
 begin
   o := rxBuffer[rxIssued];
   if exists p: Op do
@@ -433,48 +454,59 @@ begin
      end then
     error "operation issued before an earlier overlapping one of the other kind was executed";
   endif;
-  execQueue[execCount] := o;
-  execCount := execCount + 1;
-  rxIssued := rxIssued + 1;
+  first := rxIssued = 0;
   if IsWrite(o) then
-    writeHeld := true;
-    writeOp := o;
-  elsif writeHeld then
+    cover "WRITE taken while the WRITE before it passes its data" writePassing;
+    cover "WRITE taken while the WRITE before it is held at AW" WritesQueued() > awCount;
+  elsif WritesQueued() > awCount then
     cover "READ issued past a WRITE held at AW" true;
   elsif writePassing then
     cover "READ issued while a WRITE's data passes" true;
-  else
-    FreeIssued(rxIssued);
+  endif;
+  execQueue[execCount] := o;
+  execCount := execCount + 1;
+  rxIssued := rxIssued + 1;
+  if !IsWrite(o) & first then
+    FreeIssued(1);
   endif;
 end;
 
-rule "tenant port takes the AW of the held WRITE"
-  writeHeld
+rule "tenant port takes the AW of the oldest held WRITE"
+  WritesQueued() > awCount & !writePassing
 ==>
 begin
-  cover "WRITE held at AW with an overlapping READ waiting behind it"
-    rxIssued < rxCount & !IsWrite(rxBuffer[rxIssued]) & Block(rxBuffer[rxIssued]) = Block(writeOp);
   cover "AW of a held WRITE taken after a READ passed it" rxIssued > 1;
-  writeHeld := false;
+  cover "WRITE held at AW with an overlapping READ waiting behind it"
+    rxIssued < rxCount & !IsWrite(rxBuffer[rxIssued]) & Overlapped(rxBuffer[rxIssued]);
+  awCount := awCount + 1;
   writePassing := true;
 end;
 
+-- The passing WRITE is the oldest unfreed operation. Its last beat frees it
+-- and every operation behind it up to the next WRITE, which is held.
 rule "last data beat of a WRITE leaves the receive buffer"
   writePassing
 ==>
+var n: Units;
 begin
-  cover "WRITE's last beat frees a READ issued behind it" rxIssued > 1;
-  FreeIssued(rxIssued);
+  n := rxIssued;
+  for i: RxIndex do
+    if i > 0 & i < n & IsWrite(rxBuffer[i]) then n := i; endif;
+  endfor;
+  cover "WRITE's last beat frees a READ issued behind it" n > 1;
+  cover "WRITE's last beat leaves the held WRITE behind it unfreed" n < rxIssued;
+  FreeIssued(n);
   writePassing := false;
-  undefine writeOp;
 end;
 
 rule "receiver executes an operation"
-  execCount > 0 & !((writeHeld | writePassing) & execQueue[0] = writeOp)
+  execCount > 0 &
+  (!IsWrite(execQueue[0]) | (awCount >= 1 & !(writePassing & awCount = 1)))
 ==>
 var o: Op;
 begin
   o := execQueue[0];
+  if IsWrite(o) then awCount := awCount - 1; endif;
   if executed[o] then
     error "operation executed twice";
   endif;
@@ -549,9 +581,8 @@ begin
   rxCount := 0;
   rxUsed := 0;
   rxIssued := 0;
-  writeHeld := false;
+  awCount := 0;
   writePassing := false;
-  undefine writeOp;
   undefine execQueue;
   execCount := 0;
 end;
@@ -594,9 +625,8 @@ begin
   rxCount := 0;
   rxUsed := 0;
   rxIssued := 0;
-  writeHeld := false;
+  awCount := 0;
   writePassing := false;
-  undefine writeOp;
   undefine execQueue;
   execCount := 0;
 

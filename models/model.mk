@@ -37,17 +37,18 @@ $(addprefix model-,$(MODEL_NAMES)): model-%: models/%.m | model-tools
 # Each plant rewrites one rule of a copy of link.m: the transmitter ignores
 # the credit, the receiver reports the frame at the head of its queue as
 # received, the time-out resends from the oldest kept frame, the credit
-# counts a READ issued behind a WRITE's data, or past a WRITE held at AW, as
-# free before the WRITE's last beat frees the words ahead of it, or a READ
-# passes a held WRITE whose range it overlaps. The verifier must stop on the
-# error given with the plant. A rewrite that leaves the copy unchanged, a
-# pass, a time-out or another error fails the target.
+# counts an operation issued behind a WRITE's data, a READ issued past a
+# WRITE held at AW, or a WRITE held behind a passing one as free before the
+# words ahead of it are freed, or a READ passes a held WRITE whose range it
+# overlaps. The verifier must stop on the error given with the plant. A
+# rewrite that leaves the copy unchanged, a pass, a time-out or another error
+# fails the target.
 .PHONY: model-planted
 
 model-planted: models/link.m | model-tools
 	mkdir -p $(MODEL_DIR)/planted
 	@failed=0; \
-	for plant in credit early timer order held overlap; do \
+	for plant in credit early timer order held behind overlap; do \
 	    case $$plant in \
 	    credit) edit='s/^  InFlight\(\) \+ Size\(replay\[sendPointer\]\) <= credit$$/  true/m'; \
 	            error='operation frame dropped for lack of room' ;; \
@@ -57,9 +58,11 @@ model-planted: models/link.m | model-tools
 	            error='operation reported received sent again' ;; \
 	    order)  edit='s/^(      ackFrames\[ackCount\]\.credit := CAPACITY - rxUsed);$$/$$1 + (writePassing & rxIssued > 1 ? Size(rxBuffer[1]) : 0);/m'; \
 	            error='operation frame dropped for lack of room' ;; \
-	    held)   edit='s/^(      ackFrames\[ackCount\]\.credit := CAPACITY - rxUsed);$$/$$1 + (writeHeld & rxIssued > 1 ? Size(rxBuffer[1]) : 0);/m'; \
+	    held)   edit='s/^(      ackFrames\[ackCount\]\.credit := CAPACITY - rxUsed);$$/$$1 + (WritesQueued() > awCount \& !writePassing \& rxIssued > 1 ? Size(rxBuffer[1]) : 0);/m'; \
 	            error='operation frame dropped for lack of room' ;; \
-	    overlap) edit='s/^(    if i < execCount) (& IsWrite\(execQueue\[i\]\) != IsWrite\(o\))/$$1 & !(writeHeld & execQueue[i] = writeOp) $$2/m'; \
+	    behind) edit='s/^(      ackFrames\[ackCount\]\.credit := CAPACITY - rxUsed);$$/$$1 + (writePassing \& rxIssued > 1 \& IsWrite(rxBuffer[1]) ? Size(rxBuffer[1]) : 0);/m'; \
+	            error='operation frame dropped for lack of room' ;; \
+	    overlap) edit='s/^(    if i < execCount) (& IsWrite\(execQueue\[i\]\) != IsWrite\(o\))/$$1 \& !Held(i) $$2/m'; \
 	            error='operation issued before an earlier overlapping one of the other kind was executed' ;; \
 	    esac; \
 	    copy=$(MODEL_DIR)/planted/link_$$plant; \
