@@ -117,8 +117,8 @@ module shell_rgmii_executor #(
 
     // One entry per operation in execution. Reads and writes each answer in
     // their own order, which two queues of entry numbers keep. A WRITE takes
-    // its entry when its reply is reserved, so a READ behind a WRITE held at
-    // AW meets its range.
+    // its entry when its reply is reserved and waits there for its AW, so a
+    // READ behind a held WRITE meets its range.
     reg [7:0]  entry_valid;
     reg [7:0]  entry_write;
     reg [35:0] entry_page  [0:7];
@@ -128,14 +128,20 @@ module shell_rgmii_executor #(
 
     reg [REPLAY_DEPTH_LOG2-1:0] entry_start [0:7];
 
+    reg [7:0]               entry_user     [0:7];
+    reg [RX_DEPTH_LOG2:0]   entry_rx       [0:7];
+    reg [15:0]              entry_position [0:7];
+
     reg [2:0]  read_order  [0:7];
     reg [2:0]  write_order [0:7];
     reg [2:0]  read_head;
     reg [2:0]  read_tail;
     reg [2:0]  write_head;
     reg [2:0]  write_tail;
+    reg [2:0]  aw_next;
     reg [3:0]  read_count;
     reg [3:0]  write_count;
+    reg [3:0]  aw_count;
 
     wire [2:0] read_entry  = read_order[read_head];
     wire [2:0] write_entry = write_order[write_head];
@@ -162,10 +168,9 @@ module shell_rgmii_executor #(
         end
     end
 
-    // One WRITE at AW or in its data at a time
+    // WRITEs wait for AW in order, and one passes its W beats at a time
     reg  w_busy;
-    reg  aw_held;
-    wire w_free = op_bad || !op_write || (!w_busy && !aw_held);
+    wire aw_held = aw_count != 4'd0;
 
     wire room      = replay_free_slot &&
                      replay_free_words >= {{(REPLAY_DEPTH_LOG2-7){1'b0}}, reply_words};
@@ -189,6 +194,10 @@ module shell_rgmii_executor #(
     reg [7:0]               aw_user;
     reg [RX_DEPTH_LOG2:0]   aw_start;
     reg [15:0]              aw_position;
+
+    // held WRITE that takes the AW registers after the oldest
+    wire [2:0] aw_following     = write_order[aw_next + 3'd1];
+    wire [7:0] aw_following_len = entry_end[aw_following][7:0] - entry_first[aw_following][7:0] - 8'd1;
 
     reg [63:0] w_hold0;
     reg [63:0] w_hold1;
@@ -227,7 +236,6 @@ module shell_rgmii_executor #(
             head1    <= 64'd0;
             reserved    <= 16'd0;
             issued_last <= 16'd0;
-            aw_held     <= 1'b0;
             aw_addr     <= 48'd0;
             aw_len      <= 8'd0;
             aw_user     <= 8'd0;
@@ -240,9 +248,8 @@ module shell_rgmii_executor #(
             slot_index <= 5'd0;
             slot_start <= 0;
         end else begin
-            // AW of the held WRITE
+            // AW of the oldest held WRITE, and the next one into its place
             if (aw_fire) begin
-                aw_held     <= 1'b0;
                 write_start <= aw_start;
                 w_left      <= aw_len + 8'd1;
                 w_fetch     <= aw_len + 8'd1;
@@ -250,6 +257,13 @@ module shell_rgmii_executor #(
                 w_busy      <= 1'b1;
                 if (issued_last == aw_position) begin
                     issued_last <= aw_position + 16'd1;
+                end
+                if (aw_count != 4'd1) begin
+                    aw_addr     <= {entry_page[aw_following], entry_first[aw_following], 3'b000};
+                    aw_len      <= aw_following_len;
+                    aw_user     <= entry_user[aw_following];
+                    aw_start    <= entry_rx[aw_following];
+                    aw_position <= entry_position[aw_following];
                 end
             end
 
@@ -273,7 +287,7 @@ module shell_rgmii_executor #(
                     state <= E_DECIDE;
                 end
                 E_DECIDE: begin
-                    if (room && can_issue && w_free) begin
+                    if (room && can_issue) begin
                         state <= E_REPLY0;
                     end
                 end
@@ -289,14 +303,15 @@ module shell_rgmii_executor #(
                         issued_last <= reserved + 16'd1;
                         state       <= E_IDLE;
                     end else if (op_write) begin
-                        read_ptr    <= read_ptr + {{(RX_DEPTH_LOG2-7){1'b0}}, op_beats} + 2;
-                        aw_held     <= 1'b1;
-                        aw_addr     <= op_addr;
-                        aw_len      <= op_len;
-                        aw_user     <= head0[63:56];
-                        aw_start    <= read_ptr;
-                        aw_position <= reserved;
-                        state       <= E_IDLE;
+                        read_ptr <= read_ptr + {{(RX_DEPTH_LOG2-7){1'b0}}, op_beats} + 2;
+                        state    <= E_IDLE;
+                        if (!aw_held || (aw_fire && aw_count == 4'd1)) begin
+                            aw_addr     <= op_addr;
+                            aw_len      <= op_len;
+                            aw_user     <= head0[63:56];
+                            aw_start    <= read_ptr;
+                            aw_position <= reserved;
+                        end
                     end else begin
                         state <= E_ISSUE;
                     end
@@ -396,9 +411,10 @@ module shell_rgmii_executor #(
     // ------------------------------------------------------------------------
 
     // Valid signals fall as soon as the session ends, without waiting for a
-    // handshake, because the decoupled port takes nothing more. A WRITE waits
-    // for AW in its own registers, so READs behind it are fetched and issued
-    // meanwhile.
+    // handshake, because the decoupled port takes nothing more. The oldest
+    // held WRITE waits in the AW registers and the others in their entries,
+    // so the operations behind them are fetched and issued meanwhile. AW is
+    // offered only once the W beats of the WRITE before it have passed.
     wire issuing = state == E_ISSUE && run;
 
     assign m_arid    = 4'd0;
@@ -415,7 +431,7 @@ module shell_rgmii_executor #(
     assign m_awsize  = 3'd3;
     assign m_awburst = 2'd1;
     assign m_awuser  = aw_user;
-    assign m_awvalid = aw_held && run;
+    assign m_awvalid = aw_held && !w_busy && run;
 
     assign m_wdata  = w_hold0;
     assign m_wstrb  = 8'hFF;
@@ -484,8 +500,10 @@ module shell_rgmii_executor #(
             read_tail   <= 3'd0;
             write_head  <= 3'd0;
             write_tail  <= 3'd0;
+            aw_next     <= 3'd0;
             read_count  <= 4'd0;
             write_count <= 4'd0;
+            aw_count    <= 4'd0;
         end else begin
             if (ar_fire || take_write) begin
                 entry_valid[free_entry] <= 1'b1;
@@ -501,8 +519,14 @@ module shell_rgmii_executor #(
                 read_tail             <= read_tail + 3'd1;
             end
             if (take_write) begin
-                write_order[write_tail] <= free_entry;
-                write_tail              <= write_tail + 3'd1;
+                entry_user[free_entry]     <= head0[63:56];
+                entry_rx[free_entry]       <= read_ptr;
+                entry_position[free_entry] <= reserved;
+                write_order[write_tail]    <= free_entry;
+                write_tail                 <= write_tail + 3'd1;
+            end
+            if (aw_fire) begin
+                aw_next <= aw_next + 3'd1;
             end
             if (r_end) begin
                 entry_valid[read_entry] <= 1'b0;
@@ -514,6 +538,7 @@ module shell_rgmii_executor #(
             end
             read_count  <= read_count + {3'd0, ar_fire} - {3'd0, r_end};
             write_count <= write_count + {3'd0, take_write} - {3'd0, b_end};
+            aw_count    <= aw_count + {3'd0, take_write} - {3'd0, aw_fire};
         end
     end
 

@@ -4,14 +4,15 @@
 # A run passes only when its log holds the pass line and no ERROR line. The
 # planted runs must fail on their own check: the bench expects a DECERR reply
 # as SLVERR, a copy of the transmitter acknowledges operations when their
-# replies are reserved, before execution, and ten copies of the executor
+# replies are reserved, before execution, and eleven copies of the executor
 # issue an operation past an overlapping one of the other kind, hold it
 # behind any one on its page, hold a READ until the W beats of the WRITE
 # ahead of it have passed, let the header fetch take the receive buffer's
 # read port in a cycle that a W read needs, drive W data straight from the
 # RAM output, lose the second word of a full W holding register, hold every
 # operation behind a WRITE waiting at AW, give that WRITE an empty range,
-# free its words before its AW, or report it issued in the SYNC.
+# free its words before its AW, report it issued in the SYNC, or take no
+# second WRITE while one waits at AW.
 
 FRAMING_DIR   := $(BUILD)/unit/framing
 FRAMING_BENCH := tb/prims/BB.v tb/prims/IDDRX1F.v tb/prims/ODDRX1F.v \
@@ -65,7 +66,7 @@ endef
 PLANT_EARLY_ACK    := 's/executed\[7:0\], executed\[15:8\], newer/alloc_seq[7:0], alloc_seq[15:8], newer/'
 PLANT_RANGE_FREE   := "s/!range_busy/1'b1/"
 PLANT_PAGE_WAIT    := "s/{1'b0, entry_first\[k\]} < op_end && {1'b0, op_first} < entry_end\[k\]/1'b1/"
-PLANT_W_HOLD       := "s/wire w_free = op_bad || !op_write || (!w_busy && !aw_held);/wire w_free = !w_busy \&\& !aw_held;/"
+PLANT_W_HOLD       := "s/if (room && can_issue) begin/if (room \&\& can_issue \&\& !w_busy \&\& !aw_held) begin/"
 PLANT_FETCH_FIRST  := 's/fetch1_due && !w_room;/fetch1_due;/'
 PLANT_NO_HOLDING   := 's/assign m_wdata  = w_hold0;/assign m_wdata  = rx_read_data;/'
 PLANT_HOLD_SKIP    := "s/w_hold0 <= w_count == 2'd2 ? w_hold1 : rx_read_data;/w_hold0 <= rx_read_data;/"
@@ -73,6 +74,7 @@ PLANT_AW_WAIT      := 's/wire room      = replay_free_slot \&\&/wire room      =
 PLANT_AW_RANGE     := "s/entry_end\[free_entry\]   <= op_end;/entry_end[free_entry]   <= take_write ? {1'b0, op_first} : op_end;/"
 PLANT_AW_FREE      := 's/aw_held ? aw_start : read_ptr;/read_ptr;/'
 PLANT_AW_ISSUED    := 's/assign issued = aw_held ? aw_position : issued_last;/assign issued = issued_last;/'
+PLANT_AW_ONE       := "s/if (room && can_issue) begin/if (room \&\& can_issue \&\& !(op_write \&\& aw_held)) begin/"
 PLANT_STALE_CREDIT := 's/\.credit                (rx_free)/.credit                (rx_room)/'
 PLANT_EVERY_RISE   := 's/credit > credit_carried && credit_carried < CREDIT_LOW/credit > credit_carried/'
 PLANT_SMALL_REPLAY := 's/localparam REPLAY_DEPTH_LOG2 = 11;/localparam REPLAY_DEPTH_LOG2 = 10;/'
@@ -96,7 +98,8 @@ unit-framing-planted: unit-framing-icarus
 	$(call framing_plant,aw_range,rtl/shell/shell_rgmii_executor.v,$(PLANT_AW_RANGE),'READ overlapping a WRITE held at AW was issued')
 	$(call framing_plant,aw_free,rtl/shell/shell_rgmii_executor.v,$(PLANT_AW_FREE),'credit does not match the receive buffer')
 	$(call framing_plant,aw_issued,rtl/shell/shell_rgmii_executor.v,$(PLANT_AW_ISSUED),'SYNC counts a WRITE held at AW as issued')
-	@echo "unit-framing-planted: all twelve planted errors caught"
+	$(call framing_plant,aw_one,rtl/shell/shell_rgmii_executor.v,$(PLANT_AW_ONE),'READs beside two WRITEs held at AW were not issued past them')
+	@echo "unit-framing-planted: all thirteen planted errors caught"
 
 # Five faults planted in copies of the RTL must each fail the bench on its
 # own check: a credit taken from the room of the last frame received, which

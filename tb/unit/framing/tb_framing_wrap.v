@@ -294,46 +294,89 @@ module tb_framing_wrap;
     // ========================================================================
 
     // Operations are taken in sequence order, so each burst must be the next
-    // operation sent, with its address and length. A WRITE is taken when
-    // AWVALID rises, and READs behind it can be issued before its AW
-    // handshake.
-    task take_issue;
+    // operation sent, with its address and length. WRITEs are taken in order
+    // and held until their AW handshakes, and a READ behind held WRITEs can
+    // be issued first, so an AR also takes the WRITEs ahead of its READ.
+    localparam HELD = 8;
+    reg [15:0] held_seq [0:HELD-1];
+    integer    held_head;
+    integer    held_tail;
+    reg        aw_offered;
+
+    initial begin
+        held_head  = 0;
+        held_tail  = 0;
+        aw_offered = 1'b0;
+    end
+
+    task check_burst;
         input        is_write;
+        input [15:0] seq;
         input [47:0] addr;
         input [7:0]  len;
-        reg   [9:0]  slot;
         begin
-            slot = p_issue[9:0];
+            if (op_kind[seq[9:0]] != (is_write ? 2'd2 : 2'd1) || op_addr[seq[9:0]] != addr ||
+                op_length[seq[9:0]] != ({8'd0, len} + 16'd1) * 16'd8) begin
+                $display("  burst %h len %0d, operation %0d at %h length %0d", addr, len, seq,
+                         op_addr[seq[9:0]], op_length[seq[9:0]]);
+                fail("burst does not belong to the next operation in sequence");
+            end
+        end
+    endtask
+
+    task take_read;
+        input [47:0] addr;
+        input [7:0]  len;
+        begin
+            while (p_issue != p_tx_seq && op_kind[p_issue[9:0]] == 2'd2) begin
+                held_seq[held_tail % HELD] = p_issue;
+                held_tail = held_tail + 1;
+                p_issue   = p_issue + 16'd1;
+            end
             if (p_issue == p_tx_seq) begin
                 fail("burst with no operation left to issue");
             end else begin
-                if (op_kind[slot] != (is_write ? 2'd2 : 2'd1) || op_addr[slot] != addr ||
-                    op_length[slot] != ({8'd0, len} + 16'd1) * 16'd8) begin
-                    $display("  burst %h len %0d, operation %0d at %h length %0d", addr, len, p_issue,
-                             op_addr[slot], op_length[slot]);
-                    fail("burst does not belong to the next operation in sequence");
-                end
-                if (is_write) begin
-                    p_write_seq  = p_issue;
-                    p_write_beat = 0;
-                    p_write_held = 1'b1;
-                end else if (!p_write_open && !p_write_held) begin
-                    op_freed_ns[slot] = $time;
-                end
+                check_burst(1'b0, p_issue, addr, len);
+                if (!p_write_open && held_tail == held_head) op_freed_ns[p_issue[9:0]] = $time;
                 p_issue = p_issue + 16'd1;
-                if (!is_write) bursts = bursts + 1;
+                bursts  = bursts + 1;
             end
+            p_write_held = held_tail != held_head;
+        end
+    endtask
+
+    task offer_aw;
+        input [47:0] addr;
+        input [7:0]  len;
+        begin
+            if (held_tail == held_head) begin
+                if (p_issue == p_tx_seq) begin
+                    fail("burst with no operation left to issue");
+                end else begin
+                    held_seq[held_tail % HELD] = p_issue;
+                    held_tail = held_tail + 1;
+                    p_issue   = p_issue + 16'd1;
+                end
+            end
+            if (held_tail != held_head) check_burst(1'b1, held_seq[held_head % HELD], addr, len);
+            if (p_write_open) fail("AW offered before the last W beat of the WRITE ahead of it");
+            p_write_held = held_tail != held_head;
         end
     endtask
 
     reg [63:0] expected_word;
     reg [15:0] free_seq;
+    reg [15:0] free_stop;
     always @(posedge clk) begin
         if (p_open && !decoupled) begin
-            if (arvalid && arready) take_issue(1'b0, araddr, arlen);
-            if (awvalid && !p_write_held) take_issue(1'b1, awaddr, awlen);
-            if (awvalid && awready) begin
-                p_write_held = 1'b0;
+            if (arvalid && arready) take_read(araddr, arlen);
+            if (awvalid && !aw_offered) offer_aw(awaddr, awlen);
+            aw_offered = awvalid && !awready;
+            if (awvalid && awready && held_tail != held_head) begin
+                p_write_seq  = held_seq[held_head % HELD];
+                held_head    = held_head + 1;
+                p_write_held = held_tail != held_head;
+                p_write_beat = 0;
                 p_write_open = 1'b1;
                 bursts       = bursts + 1;
             end
@@ -342,7 +385,8 @@ module tb_framing_wrap;
                 if (wdata !== expected_word) fail("write data differs from its operation's");
                 p_write_beat = p_write_beat + 1;
                 if (wlast) begin
-                    for (free_seq = p_write_seq; free_seq != p_issue; free_seq = free_seq + 16'd1)
+                    free_stop = held_tail != held_head ? held_seq[held_head % HELD] : p_issue;
+                    for (free_seq = p_write_seq; free_seq != free_stop; free_seq = free_seq + 16'd1)
                         op_freed_ns[free_seq[9:0]] = $time;
                     p_write_open = 1'b0;
                 end
@@ -512,7 +556,7 @@ module tb_framing_wrap;
                 fail("SYNC reports an acknowledged or answered operation as not executed");
             if (lies_after(sync_next, sync_issued) || lies_after(sync_issued, p_tx_seq))
                 fail("SYNC issued number outside the executed number and the frames sent");
-            if (sync_issued != (p_write_held ? p_write_seq : p_issue))
+            if (sync_issued != (held_tail != held_head ? held_seq[held_head % HELD] : p_issue))
                 fail("SYNC issued number differs from the bursts at the tenant port");
             for (s = p_rx_expected; s != p_tx_seq; s = s + 16'd1) begin
                 if (lies_after(sync_next, s)) settled_ran = settled_ran + 1;
@@ -539,6 +583,8 @@ module tb_framing_wrap;
             if (auto_sync_ack) begin
                 if (p_session != 8'd0 && sync_last == p_session) settle;
                 open_session(rx_words);
+                held_head  = held_tail;
+                aw_offered = 1'b0;
                 p_ack_carried = 16'd0;
                 p_kept_bytes  = 0;
                 p_unreported  = 0;

@@ -296,57 +296,97 @@ module tb_rgmii_framing;
     // Received number and credit
     // ------------------------------------------------------------------------
 
-    // Operations leave the receive buffer in sequence order, so each burst
-    // belongs to the next operation that passed the checks. A WRITE is taken
-    // when AWVALID rises and is held there until the AW handshake, and the
-    // READs behind it can be issued meanwhile. A READ frees its words at the
-    // AR handshake and a WRITE at its last W beat. A READ issued while a
-    // WRITE waits at AW or its W beats pass frees its words with the last
-    // beat. A WRITE is taken only after the last W beat of the one before it.
+    // Operations leave the receive buffer in sequence order. WRITEs are taken
+    // in order and held until their AW handshakes, which follow one another
+    // in order, each after the last W beat of the WRITE before it. A WRITE is
+    // seen when AWVALID rises, or earlier when a READ behind it is issued, so
+    // each AR belongs to the next READ after the WRITEs taken before it. A
+    // READ frees its words at the AR handshake when nothing ahead of it is
+    // held or passing, and otherwise with the last W beat of the WRITE ahead
+    // of it, which frees every operation up to the next held WRITE.
+    localparam HELD = 8;
     reg [15:0] free_seq;
+    reg [15:0] free_stop;
+    reg [15:0] held_seq [0:HELD-1];
+    integer    held_head = 0;
+    integer    held_tail = 0;
+    integer    held_most = 0;
     integer    reads_in_w = 0;
     integer    reads_past_aw = 0;
     integer    w_beat = 0;
     integer    w_beats_checked = 0;
+    integer    h;
+    reg        aw_offered = 1'b0;
     reg [63:0] w_expected;
 
-    task take_issue;
-        input is_write;
+    task skip_bad;
         begin
             while (p_issue < p_tx_seq && op_status[p_issue % OPS] == 4'd3) p_issue = p_issue + 16'd1;
-            if (p_issue >= p_tx_seq || op_kind[p_issue % OPS] != (is_write ? 2'd2 : 2'd1)) begin
-                fail("burst does not belong to the next operation in sequence");
-            end else if (is_write) begin
-                if (p_write_open || p_write_held) fail("WRITE issued before the last W beat of the WRITE ahead of it");
-                p_write_seq  = p_issue;
-                p_write_held = 1'b1;
-                w_beat       = 0;
+        end
+    endtask
+
+    task take_write;
+        begin
+            skip_bad;
+            if (p_issue >= p_tx_seq || op_kind[p_issue % OPS] != 2'd2) begin
+                fail("WRITE taken out of sequence");
             end else begin
-                if (p_write_held) begin
-                    reads_past_aw = reads_past_aw + 1;
-                    if (op_addr[p_issue % OPS] < op_addr[p_write_seq % OPS] + op_length[p_write_seq % OPS] &&
-                        op_addr[p_write_seq % OPS] < op_addr[p_issue % OPS] + op_length[p_issue % OPS])
-                        fail("READ overlapping a WRITE held at AW was issued");
-                end
-                if (!p_write_open && !p_write_held) op_freed_ns[p_issue % OPS] = $time;
-                op_issue_ns[p_issue % OPS] = $time;
+                held_seq[held_tail % HELD] = p_issue;
+                held_tail = held_tail + 1;
+                if (held_tail - held_head > held_most) held_most = held_tail - held_head;
+                p_issue = p_issue + 16'd1;
             end
-            p_issue = p_issue + 16'd1;
+            p_write_held = held_tail != held_head;
+        end
+    endtask
+
+    task take_read;
+        begin
+            skip_bad;
+            while (p_issue < p_tx_seq && op_kind[p_issue % OPS] == 2'd2) begin
+                take_write;
+                skip_bad;
+            end
+            if (p_issue >= p_tx_seq || op_kind[p_issue % OPS] != 2'd1) begin
+                fail("burst does not belong to the next operation in sequence");
+            end else begin
+                if (held_tail != held_head) reads_past_aw = reads_past_aw + 1;
+                for (h = held_head; h < held_tail; h = h + 1)
+                    if (op_addr[p_issue % OPS] < op_addr[held_seq[h % HELD] % OPS] + op_length[held_seq[h % HELD] % OPS] &&
+                        op_addr[held_seq[h % HELD] % OPS] < op_addr[p_issue % OPS] + op_length[p_issue % OPS])
+                        fail("READ overlapping a WRITE held at AW was issued");
+                if (!p_write_open && held_tail == held_head) op_freed_ns[p_issue % OPS] = $time;
+                op_issue_ns[p_issue % OPS] = $time;
+                p_issue = p_issue + 16'd1;
+            end
+        end
+    endtask
+
+    // AWVALID must offer the oldest held WRITE, and only after the last W
+    // beat of the WRITE before it.
+    task offer_aw;
+        begin
+            if (held_tail == held_head) take_write;
+            if (p_write_open) fail("AW offered before the last W beat of the WRITE ahead of it");
+            if (held_tail != held_head && awaddr != op_addr[held_seq[held_head % HELD] % OPS])
+                fail("AW does not offer the oldest held WRITE");
         end
     endtask
 
     task take_aw;
         begin
-            if (!p_write_held) begin
+            if (held_tail == held_head) begin
                 fail("AW handshake with no WRITE taken");
             end else begin
-                p_write_held = 1'b0;
+                p_write_seq  = held_seq[held_head % HELD];
+                held_head    = held_head + 1;
+                p_write_held = held_tail != held_head;
                 p_write_open = 1'b1;
+                w_beat       = 0;
                 op_issue_ns[p_write_seq % OPS] = $time;
             end
         end
     endtask
-
     // Each W beat must carry the word that the WRITE frame held for it.
     task take_beat;
         begin
@@ -362,7 +402,8 @@ module tb_rgmii_framing;
                 w_beats_checked = w_beats_checked + 1;
                 w_beat = w_beat + 1;
                 if (wlast) begin
-                    for (free_seq = p_write_seq; free_seq != p_issue; free_seq = free_seq + 16'd1)
+                    free_stop = held_tail != held_head ? held_seq[held_head % HELD] : p_issue;
+                    for (free_seq = p_write_seq; free_seq != free_stop; free_seq = free_seq + 16'd1)
                         op_freed_ns[free_seq % OPS] = $time;
                     p_write_open = 1'b0;
                 end
@@ -372,9 +413,10 @@ module tb_rgmii_framing;
 
     always @(posedge clk) begin
         if (p_open && !decoupled) begin
-            if (arvalid && arready && (p_write_held || p_write_open)) reads_in_w = reads_in_w + 1;
-            if (arvalid && arready) take_issue(1'b0);
-            if (awvalid && !p_write_held) take_issue(1'b1);
+            if (arvalid && arready && (held_tail != held_head || p_write_open)) reads_in_w = reads_in_w + 1;
+            if (arvalid && arready) take_read;
+            if (awvalid && !aw_offered) offer_aw;
+            aw_offered = awvalid && !awready;
             if (awvalid && awready) take_aw;
             if (wvalid && wready) take_beat;
         end
@@ -494,6 +536,8 @@ module tb_rgmii_framing;
                 if (auto_sync_ack) begin
                     if (p_session != 8'd0 && sync_last == p_session) settle;
                     open_session(RX_WORDS);
+                    held_head  = held_tail;
+                    aw_offered = 1'b0;
                     last_ack_ns = 0;
                     send_control(f_session, 4'd6, 16'd0);
                 end
@@ -769,6 +813,29 @@ module tb_rgmii_framing;
         u_mem.hold_aw = 1'b0;
         wait_replies(200);
         if (u_mem.reads != mark + 4) fail("READs behind a WRITE held at AW did not run after it");
+        check_bursts;
+
+        // Two WRITEs wait at AW, and the READs beside them are issued past
+        // both, while the READ over the second WRITE waits for its B
+        // response. The WRITEs then go in order, each AW after the last W
+        // beat of the WRITE before it.
+        step("READs issued past two WRITEs held at AW");
+        u_mem.hold_aw = 1'b1;
+        mark     = u_mem.reads;
+        held_most = 0;
+        send_op(1, 48'hA800, 512, 8'hBA, 8'h15, 0);
+        send_op(0, 48'hAC00, 256, 8'hBB, 8'h15, 0);
+        send_op(1, 48'hAA00, 512, 8'hBC, 8'h15, 0);
+        send_op(0, 48'hAD00, 256, 8'hBD, 8'h15, 0);
+        send_op(0, 48'hAA40, 64, 8'hBE, 8'h15, 0);
+        wait_us(30);
+        if (u_mem.reads != mark + 2 || held_most < 2) begin
+            $display("  %0d READs issued, at most %0d WRITEs held", u_mem.reads - mark, held_most);
+            fail("READs beside two WRITEs held at AW were not issued past them");
+        end
+        u_mem.hold_aw = 1'b0;
+        wait_replies(200);
+        if (u_mem.reads != mark + 3) fail("READ over a held WRITE did not run after it");
         check_bursts;
 
         // The held WRITE counts among the eight operations in execution.
