@@ -302,6 +302,9 @@ tb-models: $(TB_BUILD)/verilator/tb_top $(TB_CASE_PORT) $(TB_CASE_L2TLB)
 # SYNC, resend a held or replayed frame as a new one, or widen the window.
 # The credit plants keep a peer within the credit where the case ignores it,
 # send beyond it, resend a frame reported received, or expect a stale credit.
+# The AW hold plants expect the credit of a READ freed at its AR or of a
+# second held WRITE counted free, or record a READ's AR 20 us early so that
+# it seems to pass an overlapping WRITE.
 # The reader plants give a bench a line of too many words, a line too long
 # and a file of too many lines.
 TB_MODEL_PLANTS := \
@@ -327,7 +330,10 @@ TB_MODEL_PLANTS := \
     tests/cases/model_link_beyond_credit.txt:model_link_beyond_credit:+plant=credit_kept \
     tests/cases/model_link_credit_in_flight.txt:model_link_credit_in_flight:+plant=credit_ignore \
     tests/cases/model_link_received_resent.txt:model_link_received_resent:+plant=resend \
-    tests/cases/planted_model_link_stale_credit.txt:model_link_stale_credit:
+    tests/cases/planted_model_link_stale_credit.txt:model_link_stale_credit: \
+    tests/cases/planted_model_link_read_past_held_write.txt:model_link_read_past_held_write: \
+    tests/cases/planted_model_link_held_write_pair.txt:model_link_held_write_pair: \
+    tests/cases/model_link_read_over_held_write.txt:model_link_read_over_held_write:+plant=issue_early
 
 tb-models-planted: $(TB_BUILD)/verilator/tb_top $(TB_CASE_PORT) $(TB_CASE_L2TLB)
 	@for plant in $(TB_MODEL_PLANTS); do \

@@ -551,6 +551,7 @@
     reg             link_case_open;
     reg             link_armed;
     reg             link_hold;
+    reg             link_hold_aw;
     reg             link_losing;
     reg             link_sent_any;
     reg  [7:0]      link_base_session;
@@ -583,6 +584,7 @@
         link_case_open    = 1'b0;
         link_armed        = 1'b0;
         link_hold         = 1'b0;
+        link_hold_aw      = 1'b0;
         link_losing       = 1'b0;
         link_sent_any     = 1'b0;
         link_ack_armed    = 1'b0;
@@ -601,21 +603,27 @@
         link_case_session = link_base_session + number - link_first_session;
     endfunction
 
+    function link_case_read(input integer first);
+        link_case_read = case_argument("kind", first) == "read";
+    endfunction
+
     // A hold of execute forces low the AR and AW ready seen by the link and
     // the AR and AW valid seen by the subsystem, at the boundary of port 0.
+    // A hold of AW forces only the AW pair.
     task link_forces_on;
         begin
             @(posedge core_clk);
             #2;
             force dut.u_rgmii0.m_awready =
-                `TB_SUBSYSTEM.g_port[0].u_port.s_awready & ~link_hold & (case_tick != 2'd3);
+                `TB_SUBSYSTEM.g_port[0].u_port.s_awready & ~link_hold & ~link_hold_aw & (case_tick != 2'd3);
             force dut.u_rgmii0.m_arready =
                 `TB_SUBSYSTEM.g_port[0].u_port.s_arready & ~link_hold & (case_tick != 2'd3);
             force `TB_SUBSYSTEM.t_awvalid =
                 {dut.g_engine[5].u_engine.m_awvalid, dut.g_engine[4].u_engine.m_awvalid,
                  dut.g_engine[3].u_engine.m_awvalid, dut.g_engine[2].u_engine.m_awvalid,
                  dut.g_engine[1].u_engine.m_awvalid, dut.g_engine[0].u_engine.m_awvalid,
-                 dut.u_rgmii1.m_awvalid, dut.u_rgmii0.m_awvalid & ~link_hold} & {8{case_tick != 2'd3}};
+                 dut.u_rgmii1.m_awvalid, dut.u_rgmii0.m_awvalid & ~link_hold & ~link_hold_aw} &
+                {8{case_tick != 2'd3}};
             force `TB_SUBSYSTEM.t_arvalid =
                 {dut.g_engine[5].u_engine.m_arvalid, dut.g_engine[4].u_engine.m_arvalid,
                  dut.g_engine[3].u_engine.m_arvalid, dut.g_engine[2].u_engine.m_arvalid,
@@ -629,8 +637,11 @@
     // ------------------------------------------------------------------------
 
     // A write is known by the serial in its data, and it is executed at its
-    // B handshake. B returns in AW order, which the W bursts follow.
+    // B handshake. B returns in AW order, which the W bursts follow. A read
+    // is known by its address, and its AR handshake is recorded.
     integer     link_aw_count   [0:LINK_CASE_OPS-1];
+    integer     link_ar_count   [0:LINK_CASE_OPS-1];
+    reg  [63:0] link_ar_time    [0:LINK_CASE_OPS-1];
     reg  [63:0] link_accept_time [0:LINK_CASE_OPS-1];
     integer     link_done_count [0:LINK_SERIALS-1];
     reg  [63:0] link_done_time  [0:LINK_SERIALS-1];
@@ -656,6 +667,8 @@
         begin
             for (i = 0; i < LINK_CASE_OPS; i = i + 1) begin
                 link_aw_count[i]    = 0;
+                link_ar_count[i]    = 0;
+                link_ar_time[i]     = 64'd0;
                 link_op[i]          = -1;
                 link_accept_time[i] = 64'd0;
             end
@@ -698,6 +711,14 @@
             if (probe_awvalid[0] && probe_awready[0]) begin
                 offset = probe_awaddr[47:0] - link_va(0);
                 if (offset < 48'h100 * LINK_CASE_OPS) link_aw_count[offset[10:8]] = link_aw_count[offset[10:8]] + 1;
+            end
+            if (probe_arvalid[0] && probe_arready[0]) begin
+                offset = probe_araddr[47:0] - link_va(0);
+                if (offset < 48'h100 * LINK_CASE_OPS) begin
+                    link_ar_count[offset[10:8]] = link_ar_count[offset[10:8]] + 1;
+                    // planted: the bench records the AR 20 us early
+                    link_ar_time[offset[10:8]]  = $time - (link_plant == "issue_early" ? 20000 : 0);
+                end
             end
             if (probe_wvalid[0] && probe_wready[0]) begin
                 if (link_wbeat == 0) begin
@@ -898,6 +919,9 @@
                         if (kind == "step:" && actor == "fpga" && action == "hold" && case_token[3] == "execute") begin
                             @(negedge core_clk);
                             link_hold = 1'b1;
+                        end else if (kind == "step:" && actor == "fpga" && action == "hold" && case_token[3] == "aw") begin
+                            @(negedge core_clk);
+                            link_hold_aw = 1'b1;
                         end else if (kind == "step:" && actor == "link" && action == "lose" &&
                                      case_token[3] == "ack") begin
                             u_peer0.drop_rx(1 << 30);
@@ -969,7 +993,10 @@
                     link_first_session = case_number(case_argument("session", 3));
                 link_sent_any = 1'b1;
                 if (!link_armed) link_arm(line_index);
-                u_peer0.op_write(link_va(0) + 48'h100 * op, link_case_length(3), link_user(0), serial);
+                if (link_case_read(3))
+                    u_peer0.op_read(link_va(0) + 48'h100 * op, link_case_length(3), link_user(0), serial);
+                else
+                    u_peer0.op_write(link_va(0) + 48'h100 * op, link_case_length(3), link_user(0), serial);
                 link_op[op] = serial;
                 start = $time;
                 while (u_peer0.op_state[serial] == 3'd1 && $time - start < 20000) #100;
@@ -984,7 +1011,10 @@
                     error(message);
                 end
             end else if (kind == "step:" && actor == "peer" && action == "queue" && case_argument("op", 3) != 0) begin
-                u_peer0.op_write(link_va(0) + 48'h100 * op, link_case_length(3), link_user(0), serial);
+                if (link_case_read(3))
+                    u_peer0.op_read(link_va(0) + 48'h100 * op, link_case_length(3), link_user(0), serial);
+                else
+                    u_peer0.op_write(link_va(0) + 48'h100 * op, link_case_length(3), link_user(0), serial);
                 link_op[op] = serial;
             end else if (serial < 0 && case_argument("op", 2) != 0) begin
                 case_skip(case_line, kind == "step:", "operation not sent");
@@ -1022,6 +1052,45 @@
             end else if (kind == "step:" && actor == "fpga" && action == "release" && case_token[3] == "execute") begin
                 @(negedge core_clk);
                 link_hold = 1'b0;
+
+            // ---- AW hold
+            end else if (kind == "step:" && actor == "fpga" && action == "hold" && case_token[3] == "aw") begin
+                if (!link_hold_aw) begin
+                    @(negedge core_clk);
+                    link_hold_aw = 1'b1;
+                end
+                start = $time;
+                while (!dut.u_rgmii0.m_awvalid && $time - start < 20000) @(posedge core_clk);
+                if (!dut.u_rgmii0.m_awvalid) error("the link offered no WRITE to the held AW channel");
+                else note("WRITE offered on port 0 and held at AW");
+            end else if (kind == "step:" && actor == "fpga" && action == "release" && case_token[3] == "aw") begin
+                @(negedge core_clk);
+                link_hold_aw = 1'b0;
+
+            // ---- READ issue against a WRITE's execution
+            end else if (kind == "expect:" && actor == "fpga" && case_argument("op", 2) != 0 &&
+                         case_token[3] == "issued" && (case_token[4] == "before" || case_token[4] == "after") &&
+                         case_argument("op", 5) != 0 && case_token[6] == "executed") begin
+                // the line names two operations, so each is read from its own word
+                op     = case_number(case_token[2]) % LINK_CASE_OPS;
+                number = case_number(case_token[5]) % LINK_CASE_OPS;
+                start  = $time;
+                while (link_ar_count[op] == 0 && $time - start < 100000) @(posedge core_clk);
+                if (link_op[number] < 0) begin
+                    case_skip(case_line, 1'b0, "operation not sent");
+                end else if (link_ar_count[op] != 1) begin
+                    $sformat(message, "op=%0d: %0d AR at port 0, the case expects 1", op, link_ar_count[op]);
+                    error(message);
+                end else begin
+                    found = link_done_count[link_op[number]] != 0 && link_done_time[link_op[number]] <= link_ar_time[op];
+                    if (link_done_count[link_op[number]] == 0)
+                        $sformat(message, "op=%0d issued at %0d ns, op=%0d not yet executed", op, link_ar_time[op], number);
+                    else
+                        $sformat(message, "op=%0d issued at %0d ns, op=%0d executed at %0d ns", op, link_ar_time[op],
+                                 number, link_done_time[link_op[number]]);
+                    if (found != (case_token[4] == "after")) error(message);
+                    else note(message);
+                end
 
             // ---- acknowledges
             end else if (kind == "expect:" && actor == "fpga" && action == "no" && case_token[3] == "ack" &&
@@ -1373,7 +1442,8 @@
     task link_case_close;
         begin
             @(negedge core_clk);
-            link_hold = 1'b0;
+            link_hold    = 1'b0;
+            link_hold_aw = 1'b0;
             if (link_losing) u_peer0.drop_rx(0);
             link_losing = 1'b0;
             link_wait_idle(0, 400000);

@@ -53,18 +53,20 @@ The actions and arguments follow a few fixed patterns.
 The link actions are listed in the following table. A link case runs on
 link 0 at the top level, and its peer is the bench's RGMII peer. Case
 operation n is a WRITE at page offset 0x100 n of the link's page, of 64 bytes
-unless its `length` argument gives another, and an operation is executed at
-its B response on tenant port 0.
+unless its `length` argument gives another, or a READ there when its `kind`
+argument is `read`. A WRITE is executed at its B response on tenant port 0,
+and a READ is issued at its AR handshake.
 
 | Pattern | Meaning |
 |---|---|
-| `peer send op=<n> [session=<s>] seq=<q> [length=<b>]` | the peer queues operation n, and the bench waits until its frame goes out with sequence number q, in session s when named |
-| `peer queue op=<n> [length=<b>]` | the peer queues operation n, and the bench goes on without waiting for its frame |
+| `peer send op=<n> [session=<s>] seq=<q> [length=<b>] [kind=read]` | the peer queues operation n, and the bench waits until its frame goes out with sequence number q, in session s when named |
+| `peer queue op=<n> [length=<b>] [kind=read]` | the peer queues operation n, and the bench goes on without waiting for its frame |
 | `peer credit ignore` | the peer sends beyond the FPGA's credit until the case ends |
 | `peer window bytes=<b>` | the peer keeps up to b bytes of operation headers and data unacknowledged, above the interface's 8 KB when b is larger, until the case ends |
 | `fpga accept op=<n>` | the bench waits until the receive framing has taken the operation's frame |
 | `fpga execute op=<n>` | the bench waits for the operation's B response at port 0 |
 | `fpga hold execute`, `fpga release execute` | the bench stalls AR and AW of port 0 and later lets them go |
+| `fpga hold aw`, `fpga release aw` | the bench stalls AW of port 0 alone and later lets it go; the hold step waits until a WRITE is offered |
 | `link lose ack [seq=<q>]` | the peer loses every frame from the FPGA until `link keep ack`, `link up` or the end of the case, and with `seq` the bench waits until a lost frame carried acknowledge q |
 | `link keep ack` | the peer takes the FPGA's frames again, without a drop |
 | `link corrupt frame op=<n>` | the operation's first frame goes out with a bad FCS |
@@ -74,6 +76,7 @@ its B response on tenant port 0.
 | `peer timeout replay seq=<q>` | the bench waits until the peer's replay timeout has sent the frame with sequence number q again |
 | `expect: peer op=<n> done`, `expect: peer op=<n> failed` | the peer ended the operation as done (by its reply or the SYNC report) or as failed |
 | `expect: fpga op=<n> executed once`, `expect: fpga op=<n> never executed` | port 0 saw one AW, one W burst and one B of the operation, or none |
+| `expect: fpga op=<n> issued before op=<m> executed`, `... issued after op=<m> executed` | port 0 saw one AR of READ n, before or after the B response of WRITE m |
 | `expect: fpga no ack next=<q> before op=<n> executed` | no frame from the FPGA in the operation's session carries an acknowledge of q or more before the operation's B response |
 | `expect: fpga drop frame session=<s>` | the released frame was of session s, DROPPED_FRAMES rose by exactly one, and the open session is unchanged |
 | `expect: fpga drop op=<n> replayed` | after the replay DROPPED_FRAMES rose, every FPGA frame of the session acknowledges the peer's next sequence number, and the operation ran once |
@@ -93,7 +96,7 @@ send` names, or 0 when it names none, and each later session is one higher.
 Frames from the FPGA are recorded at the peer's receive pins, lost ones
 included. A hold of execute forces low, together, the AR and AW ready seen by
 the link and the AR and AW valid seen by the subsystem, at the subsystem
-boundary of port 0. A hold, loss or corrupt line that follows a send, with
+boundary of port 0, and a hold of AW forces the AW pair alone. A hold, loss or corrupt line that follows a send, with
 only other sends, `fpga accept` or `fpga execute` steps, or other such lines
 between, is put in place before the first of those sends, so it catches the
 operation or the acknowledge that the steps name. The no-acknowledge,
@@ -142,5 +145,5 @@ Files named `planted_model_<name>.txt` are copies of a case with one planted
 error. They are used only by `make tb-models-planted`, which also runs the
 unit cases with bench plants (`+plant=late`, `frame` or `nobusy`) and the
 link cases with top-level plants (`+plant=exec_late`, `nosettle`, `session`,
-`window`, `alias`, `credit_kept`, `credit_ignore` or `resend`), and fails
-unless each planted run fails.
+`window`, `alias`, `credit_kept`, `credit_ignore`, `resend` or
+`issue_early`), and fails unless each planted run fails.
