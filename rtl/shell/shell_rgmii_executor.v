@@ -128,10 +128,6 @@ module shell_rgmii_executor #(
 
     reg [REPLAY_DEPTH_LOG2-1:0] entry_start [0:7];
 
-    reg [7:0]               entry_user     [0:7];
-    reg [RX_DEPTH_LOG2:0]   entry_rx       [0:7];
-    reg [15:0]              entry_position [0:7];
-
     reg [2:0]  read_order  [0:7];
     reg [2:0]  write_order [0:7];
     reg [2:0]  read_head;
@@ -195,9 +191,12 @@ module shell_rgmii_executor #(
     reg [RX_DEPTH_LOG2:0]   aw_start;
     reg [15:0]              aw_position;
 
-    // held WRITE that takes the AW registers after the oldest
-    wire [2:0] aw_following     = write_order[aw_next + 3'd1];
-    wire [7:0] aw_following_len = entry_end[aw_following][7:0] - entry_first[aw_following][7:0] - 8'd1;
+    // AW fields of the held WRITEs by write queue slot, in LUT RAM. The slot
+    // after the oldest refills the AW registers at its handshake.
+    localparam HELD_BITS = 78 + RX_DEPTH_LOG2;
+
+    reg  [HELD_BITS-1:0] held_fields [0:7];
+    wire [HELD_BITS-1:0] held_next = held_fields[aw_next + 3'd1];
 
     reg [63:0] w_hold0;
     reg [63:0] w_hold1;
@@ -259,11 +258,7 @@ module shell_rgmii_executor #(
                     issued_last <= aw_position + 16'd1;
                 end
                 if (aw_count != 4'd1) begin
-                    aw_addr     <= {entry_page[aw_following], entry_first[aw_following], 3'b000};
-                    aw_len      <= aw_following_len;
-                    aw_user     <= entry_user[aw_following];
-                    aw_start    <= entry_rx[aw_following];
-                    aw_position <= entry_position[aw_following];
+                    {aw_addr[47:3], aw_len, aw_user, aw_start, aw_position} <= held_next;
                 end
             end
 
@@ -412,9 +407,9 @@ module shell_rgmii_executor #(
 
     // Valid signals fall as soon as the session ends, without waiting for a
     // handshake, because the decoupled port takes nothing more. The oldest
-    // held WRITE waits in the AW registers and the others in their entries,
-    // so the operations behind them are fetched and issued meanwhile. AW is
-    // offered only once the W beats of the WRITE before it have passed.
+    // held WRITE waits in the AW registers and the others in the held field
+    // RAM, so the operations behind them are fetched and issued meanwhile.
+    // AW is offered only once the W beats of the WRITE before it have passed.
     wire issuing = state == E_ISSUE && run;
 
     assign m_arid    = 4'd0;
@@ -519,11 +514,8 @@ module shell_rgmii_executor #(
                 read_tail             <= read_tail + 3'd1;
             end
             if (take_write) begin
-                entry_user[free_entry]     <= head0[63:56];
-                entry_rx[free_entry]       <= read_ptr;
-                entry_position[free_entry] <= reserved;
-                write_order[write_tail]    <= free_entry;
-                write_tail                 <= write_tail + 3'd1;
+                write_order[write_tail] <= free_entry;
+                write_tail              <= write_tail + 3'd1;
             end
             if (aw_fire) begin
                 aw_next <= aw_next + 3'd1;
@@ -539,6 +531,13 @@ module shell_rgmii_executor #(
             read_count  <= read_count + {3'd0, ar_fire} - {3'd0, r_end};
             write_count <= write_count + {3'd0, take_write} - {3'd0, b_end};
             aw_count    <= aw_count + {3'd0, take_write} - {3'd0, aw_fire};
+        end
+    end
+
+    // Held WRITE fields
+    always @(posedge clk) begin
+        if (take_write) begin
+            held_fields[write_tail] <= {op_addr[47:3], op_len, head0[63:56], read_ptr, reserved};
         end
     end
 
