@@ -22,7 +22,9 @@ review of the second release's changes (six walks, stream tables in block
 RAM and the link executor's early fetch), which also recomputed the rebuild
 time, the EBR count, the walker read wait and cold walk, the tenant chunk
 wait behind walker reads, the MSHR reserve, the wait of finished walks for
-the L2 and the link receive credit and found them to hold. Every fix is part of the design,
+the L2 and the link receive credit and found them to hold. Row R2-4 covers
+a later change of the link executor, whose cases were worked through the
+link model, and the receive credit was recomputed for it. Every fix is part of the design,
 and section numbers in the fix column refer to the Barbet Subsystem
 Specification.
 
@@ -514,3 +516,40 @@ The findings are given in the following table.
        a READ until the W beats ahead of it pass.
        token_share_all_ports keeps the link port's demand.
      - passes
+   * - R2-4
+     - Four 1 KB WRITEs fill a link port's 4 KB write data buffer, and a
+       fifth waits at AW until the oldest one's B response. The executor
+       handled one operation at a time, so the READs behind the fifth WRITE
+       could not be fetched, and port 1 had nothing offered for 88 cycles in
+       token_share_all_ports at full length (run 41). Holding only that
+       WRITE is not enough when READs and WRITEs alternate: the one READ
+       behind it is admitted during the wait, the next WRITE waits, and
+       port 0 then had 40 and 50 cycles without demand (commit 140a9c7).
+     - medium
+     - The executor takes WRITEs in order and holds them for AW, the oldest
+       in the AW registers and the others in a LUT RAM of eight slots, and
+       offers each AW only after the last W beat of the WRITE before it. It
+       issues the READs behind held or passing WRITEs under the order rule
+       and the limit of eight in execution, in which held WRITEs count, and
+       answers operations with status 3 past them. Receive buffer words are
+       still freed in sequence order, so an operation behind a held WRITE
+       keeps its words until that WRITE's last W beat, and the credit margin
+       stays 1.88 (section 9.8). The SYNC report names the oldest held WRITE
+       as the first operation not issued (Barbet Interface Specification,
+       sections 10.3 to 10.5).
+     - token_share_all_ports at CI length and at full length, where every
+       port must have demand in every cycle. The link model holds WRITEs at
+       AW in order and fails when the credit counts an operation behind a
+       held or passing WRITE as free, or a READ passes a held WRITE on its
+       block (``make model-planted``, runs l17 to l19), and the model cases
+       model_link_read_past_held_write, model_link_held_write_pair and
+       model_link_read_over_held_write replay those runs with port 0's AW
+       held. The framing unit bench holds AW for 30 to 40 us with READs
+       beside and over one and two held WRITEs, checks the eight-operation
+       limit with a WRITE held and the SYNC after a drop with a READ past a
+       held WRITE, and fails on copies of the RTL that hold every operation
+       behind a held WRITE, take no second WRITE while one is held, give a
+       held WRITE an empty range, free its words before its AW or report it
+       issued.
+     - passes (commit 94bee73: every port with demand in every cycle at
+       full length, worst admitted share error 1.8%)

@@ -21,8 +21,9 @@ verifier is generated with ``rumur --threads 2``, compiled with
 ``cc -O2 -mcx16`` and run under ``timeout 300``. The target fails when rumur
 or cc is missing, when a verifier reports an error, when it runs past
 300 s, and when its log does not hold the verdict line. It is not part of
-CI. ``make model-planted`` builds four copies of ``link.m``, each with one
-rule rewritten as in runs l8, l10, l12 and l16 of section 4.5, and fails unless
+CI. ``make model-planted`` builds seven copies of ``link.m``, each with one
+rule rewritten as in runs l8, l10, l12, l16, l17, l19 and l18 of section 4.5,
+and fails unless
 each verifier stops on the error that the run found. A rewrite that leaves
 the copy unchanged fails it too.
 
@@ -42,7 +43,7 @@ Model                     States     Rules fired  Time
 ========================= ========== ============ ========
 ``translation.m``         1,216,704  6,285,049    51 s
 ``pipeline.m``            214,312    3,080,160    28 s
-``link.m``                5,429,218  39,917,523   83 s
+``link.m``                5,974,015  39,567,790   86 s
 ========================= ========== ============ ========
 
 Each model was also run with one of its rules relaxed, one run per rule.
@@ -475,19 +476,24 @@ near end, which executes operations on its tenant port. Each operation frame
 carries a session number and a sequence number. The transmitter keeps
 unacknowledged operations in its replay buffer and sends them in order. The
 receiver takes only the frame with the next sequence number of its current
-session, and only when its receive buffer has room. It issues its buffered
-operations to the tenant port in order, executes them in order and
-acknowledges each with the sequence number that follows. Acknowledges are
-cumulative.
+session, and only when its receive buffer has room. It takes its buffered
+operations in order, executes them in order and acknowledges each with the
+sequence number that follows. Acknowledges are cumulative.
 
-Every third operation is a WRITE, which carries its data, and the others are
-READs. A WRITE keeps its space while its data passes to the tenant port, and
-the receiver issues the operations behind it meanwhile, up to two operations
-issued and not executed, but never a second WRITE. Space is freed from the
-head of the buffer only. A READ issued with no WRITE data passing is freed at
-its issue. A READ issued behind a WRITE whose data is passing keeps its space
-until the WRITE's last beat, which frees the WRITE and every READ issued
-behind it together. A WRITE is executed only after its last beat.
+Operations 0 and 1 are WRITEs, which carry their data, and the others are
+READs. Each operation covers one of two disjoint blocks of bytes. The
+receiver takes its buffered operations in order, up to three taken and not
+executed. A WRITE that it takes is held at AW until the WRITE before it has
+passed its last beat and a rule lets the tenant port take it, and its data
+then passes. Operations are taken behind held and passing WRITEs, a second
+WRITE included, and a READ is issued only when no operation taken and not
+executed is of the other kind and on its block. A READ on the block of a
+held WRITE therefore waits for that WRITE's execution, and a READ on the
+other block passes it. Space is freed from the head of the buffer only. A
+READ issued with nothing unfreed ahead of it is freed at its issue. The last
+beat of a WRITE frees it and every operation behind it up to the next WRITE,
+which stays held with its space. A WRITE is executed only after its last
+beat.
 
 Every acknowledge also carries the received number, the sequence number
 after the last operation taken into the receive buffer, and the credit, the
@@ -526,31 +532,42 @@ The model's dimensions are listed in the following table.
 Item                                            Value
 =============================================== ==========================
 Operations                                      5
-Operation sizes, in order                       2, 1, 1, 2, 1 units
-Operation kinds, in order                       WRITE, READ, READ, WRITE, READ
-Receive buffer                                  3 units
-Operations issued and not executed              2
+Operation sizes, in order                       2, 2, 1, 1, 1 units
+Operation kinds, in order                       WRITE, WRITE, READ, READ, READ
+Operation blocks, in order                      0, 1, 0, 1, 0
+Receive buffer                                  4 units
+Operations taken and not executed               3
 Sequence number modulus                         4
 Replay window                                   3
 Link drops                                      2
-Frames in flight, operation direction           3
+Frames in flight, operation direction           2
 Frames in flight, acknowledge direction         2
 Session numbers                                 3
 =============================================== ==========================
 
 Two sizes are the fewest at which a small operation fits where a large one
-does not, and three units hold one of each but not two large ones. The two
-READs after each WRITE are the fewest at which a READ held behind a WRITE's
-data leaves room that the next frame could take if it were counted free.
-With the earlier order of 2, 1, 2, 1, 2 units and one operation issued, the
-model had 3,711,477 states. A window of three frames can hold four units,
+does not. Four units hold a passing WRITE and the WRITE held behind it but
+no READ beside them, the fewest at which the last beat of one WRITE must
+not free the other. The two WRITEs come first so that both and a READ fit
+the window of three frames. Three operations taken let READ 2 meet WRITE 0
+on its block while WRITE 1 is held, and let READ 3 meet the held WRITE 1
+after READ 2 has passed it. A window of three frames can hold five units,
 more than the receive buffer, as the peer's 16 KB window holds twice the
 FPGA's 8 KB buffer, so the credit and not the window keeps the transmitter
-within the buffer. The
-checker's record of which operations were taken and reported received is
-cleared when the transmitter retires the operation, because no rule reads it
-afterwards. Kept to the end, it raised the state count to 11.6 million and
-the run time to 174 s. The smallest size without credit at which the
+within the buffer. The checker's record of which operations were taken and
+reported received is cleared when the transmitter retires the operation,
+because no rule reads it afterwards. Kept to the end, it raised the state
+count to 11.6 million and the run time to 174 s in an earlier version.
+
+Earlier versions of the model had 3 units, operations 2, 1, 1, 2, 1 units
+in size and three frames in flight. With one operation issued it had
+3,711,477 states, with two issued behind a passing WRITE 5,429,218, and with
+one WRITE held at AW and READs passing it 5,322,704. At 4 units and three
+frames in flight the model with held WRITEs in order had 17.3 million
+states, and its liveness check did not end within 300 s, so the frames in
+flight in the operation direction were cut to two (5,974,015 states). Two
+frames still let a frame be lost while another follows it, and a time-out
+resend overtake a report. The smallest size without credit at which the
 sequence wraps (4 operations, modulus 3, window 2, two frames each way) has
 56,259 states and passed in under 1 s.
 
@@ -572,9 +589,11 @@ after the report
 An operation reported done was executed                     error
 An acknowledge or announce never counts past the replay     error
 buffer, and an acknowledge never past the received number
-A frame in sequence finds room in the receive buffer, with   error
-the space of every operation not yet freed in sequence order
-counted as used
+A frame in sequence finds room in the receive buffer, with  error
+the space of every operation not yet freed in sequence
+order counted as used
+An operation is issued only after every earlier operation   error
+of the other kind on its block has executed
 Every operation reported received was taken into the        error
 receive buffer
 The received number never moves back within a session       error
@@ -585,12 +604,17 @@ Every operation is reported done or failed: reachable from  liveness
 every state, so no deadlock while the link is up
 A lost acknowledge settled by an announce, a failure at a   covers
 new session, an operation reported received that fails at
-a new session, a time-out replay, a time-out behind a frame
-received and not executed, a received number that passes
-the send pointer, a send held back by the credit, a full
-receive buffer, a frame of an older session, a sequence
-number wrap, a READ issued while a WRITE's data passes, a
-WRITE's last beat that frees a READ issued behind it
+a new session, a time-out replay, a time-out behind a
+frame received and not executed, a received number that
+passes the send pointer, a send held back by the credit, a
+full receive buffer, a frame of an older session, a
+sequence number wrap, a READ issued while a WRITE's data
+passes, a WRITE's last beat that frees a READ issued
+behind it, a READ issued past a WRITE held at AW, a WRITE
+taken while the one before it passes its data or is held,
+a held WRITE with a READ on its block waiting behind it,
+the AW of a held WRITE taken after a READ passed it, a
+last beat that leaves the held WRITE behind it unfreed
 =========================================================== ==========
 
 The transmitter never sends an operation again in a later session, because
@@ -605,8 +629,10 @@ The model leaves out the reply direction, which carries data and status
 under the same rules, frame reordering, a corruption that the CRC misses,
 the payload and the AXI side of the receiver (so a word that is read after
 it is freed is not seen, only the room that the credit offers), the
-execution of a READ ahead of an earlier WRITE on a disjoint range, an
-operation that is partly
+execution of a READ ahead of an earlier WRITE on a disjoint range (the
+acknowledge is cumulative, so an early response changes no report, and the
+order check is made at issue), operations with status 3, more than two
+WRITEs held at once, an operation that is partly
 executed when the link drops, the 5 us silence and the 1 ms limit. It has
 no time, so the ACK delay, the rules that make the FPGA owe an ACK, the
 credit threshold and the 64 us timer are not modelled. A report can be
@@ -618,13 +644,14 @@ issued is executed, so a tenant port that stalls is not modelled either.
 ------------------------------
 
 The runs are listed in the following table. The first row is the run kept
-to show that the model fails on a bad rule, and runs l8, l10, l12 and l16
-are kept in ``make model-planted``. Runs l1 to l7 repeat the runs of the model
+to show that the model fails on a bad rule, and runs l8, l10, l12, l16, l17
+and l18 are kept in ``make model-planted``. Runs l1 to l7 repeat the runs of the model
 before the credit was added, on the model with the credit. Runs l1 to l15 were
 made before the model issued operations while a WRITE's data passes, and
-their state counts are those of that model. Runs l8, l10 and l12 were
-repeated on the committed model by ``make model-planted`` and stop on the
-same errors.
+their state counts are those of that model. Run l16 was made before the model
+held a WRITE at AW. Runs l8, l10, l12 and l16 were repeated on the committed
+model by ``make model-planted`` and stop on the same errors, after 2,090,
+48, 500 and 18,233 states.
 
 ====== ====================================== ============================================= ================= ===================================
 Run    Rule relaxed                           Rumur report                                  States            Case
@@ -656,6 +683,14 @@ l14    The transmitter reports an operation   "operation reported done that was 
        done when it is reported received      executed"
 l16    The credit counts a READ issued behind "operation frame dropped for lack of room"    16,637            none
        a WRITE's data as free at its issue
+l17    The credit counts the operation        "operation frame dropped for lack of room"    14,186            ``model_link_read_past_held_write``,
+       behind a WRITE held at AW as free at                                                                   ``model_link_held_write_pair``
+       its issue
+l18    A READ passes a held WRITE on its      "operation issued before an earlier           74,915            ``model_link_read_over_held_write``
+       block                                  overlapping one of the other kind was
+                                              executed"
+l19    The credit counts a WRITE held behind  "operation frame dropped for lack of room"    17,272            ``model_link_held_write_pair``
+       a passing WRITE as free
 l2     Window equal to the modulus (4)        no error                                      4,616,014 in 61 s none
 l6     The transmitter ignores the session    no error                                      3,711,477 in 49 s none
        of an acknowledge
@@ -685,7 +720,11 @@ way, and the report of that copy arrives before the second copy is sent.
 In the l16 trace the receiver takes WRITE 0 and READ 1 (3 units), issues
 the WRITE and, while its data passes, the READ. Its report carries a credit
 of 1 where 0 is free in sequence order, so the transmitter sends READ 2,
-which finds no room. Run l16 has no case of its own, and the tests that
+which finds no room. In the l17 trace the receiver takes WRITEs 0 and 1 and
+holds both at AW. Its report counts WRITE 1 as free, and READ 2 finds no
+room. The l19 trace is the same with WRITE 0 passing its data. In the l18
+trace operation 0 runs, WRITE 1 is held at AW, READ 2 beside it is issued,
+and READ 3, on WRITE 1's block, is issued past it. Run l16 has no case of its own, and the tests that
 cover the rule are named in the design review table under R2-3.
 
 Run l2 passes at the committed buffer of 3 units, because the credit keeps
@@ -750,6 +789,12 @@ The RTL must follow these rules:
     receive buffer space in sequence order only. An operation issued behind
     a WRITE whose last beat has not passed keeps its space, and the credit
     counts it as used, until that beat (l16).
+12. A WRITE that waits at AW holds no later operation back. WRITEs wait in
+    order and each is offered only after the last beat of the one before
+    it. A waiting WRITE counts among the operations in execution, a READ on
+    its range waits for its execution (l18), and every operation behind it
+    keeps its space until its last beat, a second WRITE included (l17,
+    l19).
 
 5 Counterexample cases
 ======================
@@ -758,7 +803,7 @@ The RTL must follow these rules:
 ----------
 
 Each case runs at the lowest level that can drive its events in the order
-of the counterexample. ``make tb-models`` runs the twenty-six cases, each on
+of the counterexample. ``make tb-models`` runs the twenty-nine cases, each on
 the bench that its ``level:`` line names, and fails unless every one
 passes. The top level drives the pins and makes a hold inside the
 subsystem with a Verilator force on the input ports of the two units
@@ -829,6 +874,12 @@ Case                                Level         Event made by
                                                   to resend three 1 KB WRITEs
 ``model_link_received_not_done``    top           AR and AW of port 0 held from before the send,
                                                   receive clock stopped during the hold
+``model_link_read_past_held_write`` top           AW of port 0 held from before the send of a
+                                                  WRITE and a READ beside it
+``model_link_held_write_pair``      top           AW of port 0 held from before the send of two
+                                                  WRITEs and a READ beside them
+``model_link_read_over_held_write`` top           AW of port 0 held from before the send of a
+                                                  WRITE, a READ beside it and a READ over it
 =================================== ============= ================================================
 
 The port bench drives the result of ``model_result_at_inv_start`` with
@@ -910,6 +961,12 @@ Case                                Level         Result
 ``model_link_received_resent``      top           pass
 ``model_link_resend_past_report``   top           pass
 ``model_link_received_not_done``    top           pass
+``model_link_read_past_held_write`` top           pass, op 1 issued during the AW hold, credit
+                                                  1,012 at received number 2
+``model_link_held_write_pair``      top           pass, op 2 issued while ops 0 and 1 were held,
+                                                  credit 1,002 at received number 3
+``model_link_read_over_held_write`` top           pass, op 4 issued during the hold, op 1 issued
+                                                  100 ns after op 0's B response
 =================================== ============= ==============================================
 
 ``make tb-models-planted`` shows that the checks fail. It runs three case
@@ -921,7 +978,7 @@ hides ``inv_busy`` from the port's lookup stage. Each of the ten runs fails.
 With ``inv_busy`` hidden, the retry case reproduces the livelock: the
 invalidation does not complete within 3,000 cycles.
 
-Ten more runs plant an error in a link case, and each fails on the checks
+Thirteen more runs plant an error in a link case, and each fails on the checks
 given in the following table. Three further case files break the case
 format itself (a step of too many words, a line too long and a file of too
 many lines), and each fails its bench on loading.
@@ -952,4 +1009,11 @@ Case                                Plant                      Checks that fail
                                                                peer resending it
 ``model_link_stale_credit``         planted case file          credit carried at the received number, with a
                                                                stale credit of 894 expected
+``model_link_read_past_held_write`` planted case file          credit carried at the received number, with the
+                                                               credit of a READ freed at its AR (1,014)
+                                                               expected
+``model_link_held_write_pair``      planted case file          credit carried at the received number, with the
+                                                               second WRITE counted free (1,012) expected
+``model_link_read_over_held_write`` ``+plant=issue_early``     READ over the held WRITE issued after its B
+                                                               response, with the AR recorded 20 us early
 =================================== ========================== =================================================

@@ -1458,6 +1458,42 @@ operations can be issued behind one WRITE, because eight are in execution
 at most, which adds up to 14 cycles (0.28 us) to the WRITE's hold and keeps
 14 words, and seven 1 KB WRITEs (910 words) still fit beside those words.
 
+A WRITE can also wait at AW before that hold begins, while the tenant port's
+4 KB write data buffer is full, until the B response of the oldest WRITE in
+it. The executor then takes the operations behind it as well: the next
+WRITE waits for AW behind it, and the READs whose ranges overlap no waiting
+WRITE are issued, up to the eight in execution, in which the waiting WRITEs
+count. Every word from the oldest waiting WRITE on stays used until the
+WRITEs ahead of each operation have passed their last W beats, as the words
+of the operations behind a waiting executor did before, so the wait takes no
+word that the table does not count and the margin of 1.88 stands. Each READ
+issued in the wait reserves its reply room then, ahead of the B response of
+the WRITEs before it, and no reply leaves ahead of theirs. A READ that finds
+the room short waits in the executor for acknowledges, as it did after the
+WRITE's AW handshake before, so it waits no longer than it did.
+
+With READs and WRITEs in turn, as a link carries them in
+token_share_all_ports, a single waiting WRITE would leave the port without
+demand twice: while it waits with the one READ behind it already admitted,
+and while its W beats pass after that READ was admitted during the wait.
+Holding each next WRITE too keeps the READ behind it issued in both times.
+The effect on token_share_all_ports, each run alone at full length, is
+given in the following table.
+
+=========================================  ===============================  =====================
+Executor                                   Cycles without demand            Verdict
+=========================================  ===============================  =====================
+One operation at a time (run 41)           port 1: 88                       fail
+One held WRITE (commit 140a9c7)            port 0: 40 and 50                fail
+WRITEs held in order (commit 94bee73)      none on any port                 pass, worst share
+                                                                            error 1.8%
+=========================================  ===============================  =====================
+
+The holding costs each link's framing unit 419 LUT4 equivalents out of
+context, 3,510 against 3,091 (yosys ``synth_ecp5`` of the unit at commit
+94bee73 and at commit 824617b), and it meets 92.2 MHz against its target of
+66.7 MHz (``make ooc-framing`` at commit 94bee73).
+
 The 8 KB buffer carries 100 MB/s with a margin of 2.51 when READs and
 WRITEs alternate. At the line rate 7,280 bytes of it can hold 1 KB WRITEs,
 since seven of them need 910 words and an eighth would need 1,040, which is
