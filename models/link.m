@@ -11,10 +11,10 @@ const
   MODULUS    : 4;
   WINDOW     : 3;
   DROPS      : 2;
-  DATA_DEPTH : 3;
+  DATA_DEPTH : 2;
   ACK_DEPTH  : 2;
-  CAPACITY   : 3;
-  EXEC_DEPTH : 2;
+  CAPACITY   : 4;
+  EXEC_DEPTH : 3;
 
 type
   Op        : 0..OPS-1;
@@ -89,8 +89,8 @@ var
   rxCount     : Units;
   rxUsed      : Units;
   rxIssued    : Units;
+  awCount     : ExecCount;
   writePassing : boolean;
-  writeOp     : Op;
   execQueue   : array [ExecIndex] of Op;
   execCount   : ExecCount;
 
@@ -121,16 +121,57 @@ begin
   return (last + MODULUS - first) % MODULUS;
 end;
 
--- Every third operation is a WRITE, which carries its data and takes two
+-- Operations 0 and 1 are WRITEs, which carry their data and take two
 -- units. A READ takes one, so a small one can fit where a large one cannot.
 function IsWrite(o: Op): boolean;
 begin
-  return o % 3 = 0;
+  return o < 2;
 end;
 
 function Size(o: Op): Cost;
 begin
   return (IsWrite(o) ? 2 : 1);
+end;
+
+-- Byte ranges are two disjoint blocks. READ 2 lies beside WRITE 1 and can
+-- pass it once WRITE 0, on its block, has executed. READ 3 overlaps WRITE 1
+-- and waits behind it, and READ 4 lies beside it.
+function Block(o: Op): 0..1;
+begin
+  return (o = 1 | o = 3 ? 1 : 0);
+end;
+
+-- WRITEs in execution, and whether the one at queue index i is held at AW:
+-- the first awCount WRITEs of the queue have had their AW handshake.
+function WritesQueued(): ExecCount;
+var n: ExecCount;
+begin
+  n := 0;
+  for i: ExecIndex do
+    if i < execCount & IsWrite(execQueue[i]) then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function Held(k: ExecIndex): boolean;
+var n: ExecCount;
+begin
+  n := 0;
+  for i: ExecIndex do
+    if i < k & IsWrite(execQueue[i]) then n := n + 1; endif;
+  endfor;
+  return IsWrite(execQueue[k]) & n >= awCount;
+end;
+
+-- an earlier operation of the other kind on the same block, not executed
+function Overlapped(o: Op): boolean;
+begin
+  for i: ExecIndex do
+    if i < execCount & IsWrite(execQueue[i]) != IsWrite(o) & Block(execQueue[i]) = Block(o) then
+      return true;
+    endif;
+  endfor;
+  return false;
 end;
 
 -- space taken by frames sent and not yet reported received
@@ -394,45 +435,78 @@ begin
   rxIssued := rxIssued - n;
 end;
 
--- The executor issues the next operation while a WRITE's data passes, but
--- a second WRITE waits for the first one's last beat. A READ is freed at
--- its issue unless it is held behind a WRITE's data.
+-- The executor takes the operations of its buffer in order. A WRITE is held
+-- at AW until the WRITE before it has passed its last beat and the tenant
+-- port takes it, and its data then passes. The READs behind held or passing
+-- WRITEs are issued meanwhile, each once no operation in execution of the
+-- other kind covers its block. A READ is freed at its issue when nothing
+-- ahead of it is still unfreed, and otherwise with the last beat of the
+-- WRITE ahead of it, which frees every operation up to the next WRITE.
 rule "receiver issues the next operation of its buffer"
-  rxIssued < rxCount & execCount < EXEC_DEPTH &
-  !(writePassing & IsWrite(rxBuffer[rxIssued]))
+  rxIssued < rxCount & execCount < EXEC_DEPTH & !Overlapped(rxBuffer[rxIssued])
 ==>
 var o: Op;
+    first: boolean;
 begin
   o := rxBuffer[rxIssued];
+  if exists p: Op do
+       p < o & IsWrite(p) != IsWrite(o) & Block(p) = Block(o) & !executed[p] & status[p] != Failed
+     end then
+    error "operation issued before an earlier overlapping one of the other kind was executed";
+  endif;
+  first := rxIssued = 0;
+  if IsWrite(o) then
+    cover "WRITE taken while the WRITE before it passes its data" writePassing;
+    cover "WRITE taken while the WRITE before it is held at AW" WritesQueued() > awCount;
+  elsif WritesQueued() > awCount then
+    cover "READ issued past a WRITE held at AW" true;
+  elsif writePassing then
+    cover "READ issued while a WRITE's data passes" true;
+  endif;
   execQueue[execCount] := o;
   execCount := execCount + 1;
   rxIssued := rxIssued + 1;
-  if IsWrite(o) then
-    writePassing := true;
-    writeOp := o;
-  elsif writePassing then
-    cover "READ issued while a WRITE's data passes" true;
-  else
-    FreeIssued(rxIssued);
+  if !IsWrite(o) & first then
+    FreeIssued(1);
   endif;
 end;
 
+rule "tenant port takes the AW of the oldest held WRITE"
+  WritesQueued() > awCount & !writePassing
+==>
+begin
+  cover "AW of a held WRITE taken after a READ passed it" rxIssued > 1;
+  cover "WRITE held at AW with an overlapping READ waiting behind it"
+    rxIssued < rxCount & !IsWrite(rxBuffer[rxIssued]) & Overlapped(rxBuffer[rxIssued]);
+  awCount := awCount + 1;
+  writePassing := true;
+end;
+
+-- The passing WRITE is the oldest unfreed operation. Its last beat frees it
+-- and every operation behind it up to the next WRITE, which is held.
 rule "last data beat of a WRITE leaves the receive buffer"
   writePassing
 ==>
+var n: Units;
 begin
-  cover "WRITE's last beat frees a READ issued behind it" rxIssued > 1;
-  FreeIssued(rxIssued);
+  n := rxIssued;
+  for i: RxIndex do
+    if i > 0 & i < n & IsWrite(rxBuffer[i]) then n := i; endif;
+  endfor;
+  cover "WRITE's last beat frees a READ issued behind it" n > 1;
+  cover "WRITE's last beat leaves the held WRITE behind it unfreed" n < rxIssued;
+  FreeIssued(n);
   writePassing := false;
-  undefine writeOp;
 end;
 
 rule "receiver executes an operation"
-  execCount > 0 & !(writePassing & execQueue[0] = writeOp)
+  execCount > 0 &
+  (!IsWrite(execQueue[0]) | (awCount >= 1 & !(writePassing & awCount = 1)))
 ==>
 var o: Op;
 begin
   o := execQueue[0];
+  if IsWrite(o) then awCount := awCount - 1; endif;
   if executed[o] then
     error "operation executed twice";
   endif;
@@ -507,8 +581,8 @@ begin
   rxCount := 0;
   rxUsed := 0;
   rxIssued := 0;
+  awCount := 0;
   writePassing := false;
-  undefine writeOp;
   undefine execQueue;
   execCount := 0;
 end;
@@ -551,8 +625,8 @@ begin
   rxCount := 0;
   rxUsed := 0;
   rxIssued := 0;
+  awCount := 0;
   writePassing := false;
-  undefine writeOp;
   undefine execQueue;
   execCount := 0;
 
