@@ -155,6 +155,10 @@
             u_usb.random_state  = test_seed(name, 32'h1234_5678);
             u_usb.tx_hold       = 1'b0;
             u_usb.take_limit    = 0;
+            // No stalls through the board reset, as at power-up, because
+            // every stall drawn there moves the USB timing of the whole test.
+            u_usb.rx_stall_percent = 0;
+            u_usb.tx_stall_percent = 0;
             gen_seed            = test_seed(name, 32'h0000_1234);
             fault_link_seed     = test_seed(name, 32'h0000_0FA1);
             gen_on[0]           = 1'b0;
