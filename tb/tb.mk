@@ -93,6 +93,10 @@ TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_t
 TB_PLANTS += walks_inv_each_kind:+plant=walks_no_inv walks_port_reset:+plant=walks_idle_port \
              walks_link_drop:+plant=walks_idle_port
 
+# Engine 3 left stopped must fail the dwell's wait for its pass over the
+# four pages that port 5 keeps through the scans of inv_under_lookup_load.
+TB_PLANTS += inv_under_lookup_load:+plant=inv_hit_idle
+
 # Each walk slot rule of the six-walk tests must fail on a violation forced
 # in the design.
 TB_PLANTS += walks_eight_ports:+plant=walks_double_start walks_eight_ports:+plant=walks_held_read_error \

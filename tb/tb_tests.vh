@@ -1417,6 +1417,9 @@
     localparam        INV_LOG         = 64;
     localparam        LOOKUP_PAGES    = 40;
     localparam [4:0]  HIT_OUTSTANDING = 5'd2;
+    localparam [31:0] HIT_SIZE        = 32'h4000;
+    localparam [31:0] HIT_STRIDE      = 32'h400;
+    localparam        HIT_PASS        = HIT_SIZE / HIT_STRIDE;
     localparam [15:0] POISON_SEED     = 16'hDEAD;
 
     // Busy bound, C_s to C_d, in core cycles. The scan reads one set per
@@ -1613,7 +1616,10 @@
                     wait_ns(20);
                 end
             end
-            // engine 3 works on four pages that its micro-TLB keeps
+            // Engine 3 works on four pages that its micro-TLB keeps. Its 1 KB
+            // steps touch all four in a pass of 16 bursts, which the dwell
+            // waits for. With 128-byte steps a pass took about 160 us, so a
+            // round could meet port 5 on its first miss of a page.
             engine_pages(3, engine_va(3), 4, 16'hC003, frame);
 
             // the new frames of every round, filled before any traffic
@@ -1633,9 +1639,12 @@
             for (e = 0; e < 3; e = e + 1)
                 engine_program(e, lookup_base[e], LOOKUP_PAGES * 32'h1000, 32'h1000, 8'd7, 8'h00,
                                engine_user(e), 4'd0, 4'd4, 5'd8, 32'd0, 16'hC000 + e);
-            engine_program(3, engine_va(3), 32'h4000, 32'h80, 8'd15, 8'h5A, engine_user(3),
+            engine_program(3, engine_va(3), HIT_SIZE, HIT_STRIDE, 8'd15, 8'h5A, engine_user(3),
                            4'd0, 4'd4, HIT_OUTSTANDING, 32'd0, 16'hC003);
-            for (e = 0; e < 4; e = e + 1) engine_start(e);
+            // +plant=inv_hit_idle leaves engine 3 stopped, so no dwell sees
+            // its pass
+            for (e = 0; e < 4; e = e + 1)
+                if (e != 3 || !planted("inv_hit_idle")) engine_start(e);
 
             // every page walked once, then a lookup stream from L2 hits
             inv_lookup_dwell(300000);
@@ -1774,25 +1783,31 @@
 
     // Waits until each of engines 0 to 2 has finished a pass over its pages
     // after the bursts already in flight, so every page was read again after
-    // the last host write.
+    // the last host write, and engine 3 a pass over its four pages, so all
+    // four are in port 5's micro-TLB again after an invalidation of all.
     task inv_lookup_dwell(input integer timeout_ns);
         integer    e;
         integer    lookups_start [0:2];
-        integer    beats_start   [0:2];
+        integer    beats_start   [0:3];
         reg [63:0] start;
         reg        done;
         begin
-            for (e = 0; e < 3; e = e + 1) begin
-                lookups_start[e] = lookups_taken[e + 2];
-                beats_start[e]   = port_beats[e + 2];
+            for (e = 0; e < 4; e = e + 1) begin
+                if (e < 3) lookups_start[e] = lookups_taken[e + 2];
+                beats_start[e] = port_beats[e + 2];
             end
             start = $time;
             done  = 1'b0;
             while (!done && $time - start < timeout_ns) begin
                 wait_ns(1000);
-                done = 1'b1;
+                done = port_beats[5] - beats_start[3] >= 16 * (HIT_PASS + HIT_OUTSTANDING);
                 for (e = 0; e < 3; e = e + 1)
                     if (port_beats[e + 2] - beats_start[e] < 8 * (LOOKUP_PAGES + 8)) done = 1'b0;
+            end
+            if (port_beats[5] - beats_start[3] < 16 * (HIT_PASS + HIT_OUTSTANDING)) begin
+                $sformat(message, "engine 3 moved %0d beats in %0d ns, less than a pass over its four pages",
+                         port_beats[5] - beats_start[3], timeout_ns);
+                error(message);
             end
             for (e = 0; e < 3; e = e + 1) begin
                 if (port_beats[e + 2] - beats_start[e] < 8 * (LOOKUP_PAGES + 8)) begin
