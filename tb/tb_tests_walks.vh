@@ -417,6 +417,7 @@
                          input integer page1, input integer count1);
         reg [47:0] va;
         reg        ok;
+        integer    starts;
         begin
             walks_link_touch(0, 0, WALK_LINK_PAGES, 0);
             walks_link_touch(1, 0, WALK_LINK_PAGES, 0);
@@ -430,13 +431,37 @@
             if (count1 > 0) walks_link_move(1, page1, count1);
             tables_flush;
 
-            walks_wait_busy(SPEC_WALKS, 0, 100000, ok);
+            // Both channels are held from before the command until inv_start,
+            // so no walk ends while the host's INV_CMD write is on its way.
+            // Without the hold a walk that ended in those microseconds left
+            // five busy at inv_start, depending on the bench's timing.
+            channel_command_hold(0, 1'b1);
+            channel_command_hold(1, 1'b1);
+            walks_wait_held(100000, ok);
+            if (!ok) begin
+                $sformat(message, "kind %0d: no %0d walks with reads open in 100 us (at most %0d walks busy)",
+                         kind, SPEC_WALKS, walks_busy_max);
+                error(message);
+            end
             va = link_va(count0 > 0 ? 0 : 1) + 48'h1000 * (count0 > 0 ? page0 : page1);
             if (planted("walks_no_inv")) begin
+                channel_command_hold(0, 1'b0);
+                channel_command_hold(1, 1'b0);
                 wait_ns(12000);
                 ref_sync;
-            end else
-                invalidate(kind, ctx, va);
+            end else begin
+                starts = inv_count;
+                fork
+                    invalidate(kind, ctx, va);
+                    begin : hold_until_start
+                        reg [63:0] hold_start;
+                        hold_start = $time;
+                        while (inv_count == starts && $time - hold_start < 50000) @(posedge core_clk);
+                        channel_command_hold(0, 1'b0);
+                        channel_command_hold(1, 1'b0);
+                    end
+                join
+            end
             $sformat(message, "kind %0d: %0d walks busy and %0d descriptor reads open at inv_start",
                      kind, inv_walks, inv_reads);
             note(message);
