@@ -849,8 +849,10 @@ module tb_rgmii_peer #(
 
     // A power-up request restarts the clock and the whole peer at a given
     // time, as at time 0, so that a test sees the same peer whichever tests
-    // ran before it.
-    real    power_up_at;
+    // ran before it. The request is cleared by its declaration and not in
+    // the initial block below, because the first test asks for its power-up
+    // at time 0 and Verilator ran that initial block after the request.
+    real    power_up_at = -1.0;
 
     task power_up(input real at);
         power_up_at = at;
@@ -863,7 +865,6 @@ module tb_rgmii_peer #(
         reply_count  = 0;
         error_count  = 0;
         verbose      = $test$plusargs("peer_verbose");
-        power_up_at  = -1.0;
         power_up_state;
         edge_time = 0.0;
         forever begin
