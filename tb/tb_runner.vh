@@ -205,6 +205,7 @@
             watch_low           = 48'd0;
             watch_high          = 48'd0;
             watch_count         = 0;
+            reply_words_checked = 0;
         end
     endtask
 
