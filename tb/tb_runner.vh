@@ -222,6 +222,13 @@
             u_peer1.power_up(start);
             #(start - $time);
 
+            // No reset clears the MACs' receive clock dividers, so they are
+            // set to their initial value as the peers power up. Their count
+            // of the receive edges of earlier tests moved the detection of
+            // each link drop by up to 64 ns.
+            dut.u_rgmii0.u_mac.rx_divider = 4'd0;
+            dut.u_rgmii1.u_mac.rx_divider = 4'd0;
+
             watchdog_deadline = $time + test_limit_ns;
             $display("%0.1f ns  %0s: start", $realtime, name);
             trace_log_on = 1'b0;
