@@ -49,8 +49,9 @@ define tb_check
 endef
 
 # The suite runs in shards, one simulator process each. Every test starts on
-# a 10 us boundary with the peers powered up, the DRAM refilled, the bench
-# modes cleared, a seed of its own and a board reset, so no test depends on
+# a 10 us boundary with the peers powered up, the MACs' receive dividers at
+# their initial value, the DRAM refilled, the bench modes cleared, a seed of
+# its own and a board reset without USB stalls, so no test depends on
 # another (make tb-alone checks it). A run of one named test uses one shard.
 TB_SHARDS       ?= 12
 TB_SHARD_COUNT  := $(if $(findstring +test=,$(TB_ARGS)),1,$(TB_SHARDS))

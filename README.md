@@ -109,10 +109,14 @@ tb-full, tb-models and place and route:
 
 The commits after a14db2d change benches, documents and run records only.
 `make tb-alone` at a14db2d gave 71 of 74 tests the same verdict alone as in
-their shard; inv_under_lookup_load and walks_inv_each_kind fail alone and
-pass in their shards, and link_burst_mix passes alone (known issue 24). A
-clean-clone CI run of the final commit was started before the stop; its
-result is not recorded here.
+their shard. Run 42 (`runs/42-test-isolation-causes.md`) found the causes:
+the USB stalls drawn in the board reset, the peers' power-up lost by the
+first test of a process, the MACs' receive dividers that no reset clears,
+and two tests whose own precondition did not hold. At commit 015714a
+`make tb-alone` passes with every one of the 74 verdicts the same alone as
+in its shard, and 73 tests print the same notes both ways. A clean-clone CI
+run of the final commit was started before the stop; its result is not
+recorded here.
 
 | Item | State |
 |---|---|
@@ -387,12 +391,10 @@ Each item below is open, with its reason.
     fall against the load and not on the weights. Run 32's 2.64% came from
     a shard in which earlier tests had set the start state.
 23. Design state that no reset clears is left as it is between tests: the
-    contents of the block and distributed RAMs. bypass_ctx ends 40 ns later
-    when reg_access ran before it in the same process than when it runs
-    alone, with the same verdict and checks (run 37); the state that
-    carries this was not found. The other six tests of the quick suite end
-    at the same nanosecond in one process as alone.
-24. `make tb-alone` at a14db2d: inv_under_lookup_load and
-    walks_inv_each_kind fail run alone and pass in their shards, and
-    link_burst_mix passes alone and fails in its shard, so some verdicts
-    still depend on the tests before them. The causes are not found.
+    contents of the block and distributed RAMs. The MACs' receive clock
+    dividers, which no reset clears either, are set to their initial value
+    at each test's start (run 42). The 40 ns by which bypass_ctx ended later
+    after reg_access (run 37) was not reproduced after the USB stall fix of
+    run 42, and the seven tests of the quick suite now end at the same
+    nanosecond in one process as alone, but the old build was not run again
+    to show that the stalls were its cause.
