@@ -49,8 +49,9 @@ define tb_check
 endef
 
 # The suite runs in shards, one simulator process each. Every test starts on
-# a 10 us boundary with the peers powered up, the DRAM refilled, the bench
-# modes cleared, a seed of its own and a board reset, so no test depends on
+# a 10 us boundary with the peers powered up, the MACs' receive dividers at
+# their initial value, the DRAM refilled, the bench modes cleared, a seed of
+# its own and a board reset without USB stalls, so no test depends on
 # another (make tb-alone checks it). A run of one named test uses one shard.
 TB_SHARDS       ?= 12
 TB_SHARD_COUNT  := $(if $(findstring +test=,$(TB_ARGS)),1,$(TB_SHARDS))
@@ -92,6 +93,10 @@ TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_t
 # left idle, must fail the checks of later accesses and of walks in flight.
 TB_PLANTS += walks_inv_each_kind:+plant=walks_no_inv walks_port_reset:+plant=walks_idle_port \
              walks_link_drop:+plant=walks_idle_port
+
+# Engine 3 left stopped must fail the dwell's wait for its pass over the
+# four pages that port 5 keeps through the scans of inv_under_lookup_load.
+TB_PLANTS += inv_under_lookup_load:+plant=inv_hit_idle
 
 # Each walk slot rule of the six-walk tests must fail on a violation forced
 # in the design.

@@ -155,6 +155,10 @@
             u_usb.random_state  = test_seed(name, 32'h1234_5678);
             u_usb.tx_hold       = 1'b0;
             u_usb.take_limit    = 0;
+            // No stalls through the board reset, as at power-up, because
+            // every stall drawn there moves the USB timing of the whole test.
+            u_usb.rx_stall_percent = 0;
+            u_usb.tx_stall_percent = 0;
             gen_seed            = test_seed(name, 32'h0000_1234);
             fault_link_seed     = test_seed(name, 32'h0000_0FA1);
             gen_on[0]           = 1'b0;
@@ -201,6 +205,7 @@
             watch_low           = 48'd0;
             watch_high          = 48'd0;
             watch_count         = 0;
+            reply_words_checked = 0;
         end
     endtask
 
@@ -216,6 +221,13 @@
             u_peer0.power_up(start);
             u_peer1.power_up(start);
             #(start - $time);
+
+            // No reset clears the MACs' receive clock dividers, so they are
+            // set to their initial value as the peers power up. Their count
+            // of the receive edges of earlier tests moved the detection of
+            // each link drop by up to 64 ns.
+            dut.u_rgmii0.u_mac.rx_divider = 4'd0;
+            dut.u_rgmii1.u_mac.rx_divider = 4'd0;
 
             watchdog_deadline = $time + test_limit_ns;
             $display("%0.1f ns  %0s: start", $realtime, name);
