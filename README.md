@@ -107,7 +107,7 @@ tb-full, tb-models and place and route:
 
 The commits after a14db2d change benches, documents and run records only.
 `make tb-alone` at a14db2d gave 71 of 74 tests the same verdict alone as in
-their shard. Run 42 (`runs/42-test-isolation-causes.md`) found the causes:
+their shard. Run 44 (`runs/44-test-isolation-causes.md`) found the causes:
 the USB stalls drawn in the board reset, the peers' power-up lost by the
 first test of a process, the MACs' receive dividers that no reset clears,
 and two tests whose own precondition did not hold. At commit 015714a
@@ -391,8 +391,8 @@ Each item below is open, with its reason.
 23. Design state that no reset clears is left as it is between tests: the
     contents of the block and distributed RAMs. The MACs' receive clock
     dividers, which no reset clears either, are set to their initial value
-    at each test's start (run 42). The 40 ns by which bypass_ctx ended later
+    at each test's start (run 44). The 40 ns by which bypass_ctx ended later
     after reg_access (run 37) was not reproduced after the USB stall fix of
-    run 42, and the seven tests of the quick suite now end at the same
+    run 44, and the seven tests of the quick suite now end at the same
     nanosecond in one process as alone, but the old build was not run again
     to show that the stalls were its cause.

@@ -1,4 +1,4 @@
-# 42 Verdicts alone and in shards: three causes in the start state and two test preconditions
+# 44 Verdicts alone and in shards: three causes in the start state and two test preconditions
 
 ## Runs
 
