@@ -83,9 +83,9 @@ with fault queue and trace unit form the subsystem. Everything else belongs to
 the shell.
 
 The units as synthesized (``make synth``, synth_ecp5 -nowidelut with unit
-boundaries kept) are given in the following table, for the six walks and
-stream tables of the second release. LUT4 equivalents count each LUT4, two
-for each carry cell and four for each 16 x 4 LUT RAM.
+boundaries kept) are given in the following table, for the six walks,
+stream tables and held link WRITEs at commit d674c37. LUT4 equivalents
+count each LUT4, two for each carry cell and four for each 16 x 4 LUT RAM.
 
 ==========================================  =====  ===============  ======  ====
 Unit                                        Count  LUT4 equivalent  FF      EBRs
@@ -93,19 +93,20 @@ Unit                                        Count  LUT4 equivalent  FF      EBRs
 Port front end                              8      30,743           20,184  40
 L2 TLB                                      1      1,183            1,519   12
 Walker                                      1      3,428            2,419   0
-Crossbar and channel arbiters               1      7,027            1,660   8
+Crossbar and channel arbiters               1      7,046            1,660   8
 Register files, fault queue, stream match   1      2,156            1,491   4
 Trace capture, trigger, counters            1      2,529            1,471   32
 SDRAM channel                               2      1,704            1,476   8
 Host bridge                                 1      1,520            1,056   4
 Request engine                              6      6,804            5,772   0
-RGMII port                                  2      7,804            4,358   28
-Total with the top and glue                        65,331           41,501  136
+RGMII port                                  2      8,627            4,586   28
+Total with the top and glue                        66,173           41,729  136
 ==========================================  =====  ===============  ======  ====
 
-After packing, the design takes 71,198 of the device's 83,640 logic cells
-(85%). The port front ends, the crossbar and the RGMII ports are above the
-budget, and the walker, L2 TLB and SDRAM channels below it.
+After packing, the design takes 72,148 of the device's 83,640 logic cells
+(86%), against 71,198 (85%) before the held WRITEs at commit 4a26dc5. The
+port front ends, the crossbar and the RGMII ports are above the budget, and
+the walker, L2 TLB and SDRAM channels below it.
 
 Memories
 --------
@@ -257,7 +258,7 @@ resets both of its sides through a handshake, and each synchronizer is a
 the synchronizer or FIFO memory instances whose flops take the crossing, and
 the bound is one period of the faster of the two clocks. The routed column
 gives the longest path of the row in the routed design of the committed seed
-1 at commit 7a35ad7 (run 32), written by ``make crossing-table``, and it is
+1 at commit 4a26dc5 (run 43), written by ``make crossing-table``, and it is
 refreshed by each full run.
 
 .. list-table::
@@ -275,13 +276,13 @@ refreshed by each full run.
      - command, write data and return FIFO pointers (Gray) and flush handshakes
      - ``u_sdram*.u_*_fifo.u_sync_*``
      - 10.0
-     - 1.46
+     - 1.42
    * - sdram (x2)
      - core
      - command, write data and return FIFO pointers (Gray) and flush handshakes
      - ``u_sdram*.u_*_fifo.u_sync_*``
      - 10.0
-     - 1.86
+     - 1.26
    * - core
      - sdram (x2)
      - command words, LUT RAM
@@ -305,25 +306,25 @@ refreshed by each full run.
      - channel up and channel status
      - ``u_sdram*.u_sync_status``
      - 10.0
-     - 1.65
+     - 1.18
    * - core
      - sdram (x2)
      - channel down request
      - ``u_sdram*.u_sync_down``
      - 10.0
-     - 1.45
+     - 1.24
    * - eth_rx (x2)
      - core
      - receive FIFO write pointer (Gray) and flush handshake
      - ``u_rgmii*.u_mac.u_rx_fifo.u_sync_*``
      - 8.0
-     - 1.64
+     - 1.01
    * - core
      - eth_rx (x2)
      - receive FIFO read pointer (Gray) and flush handshake
      - ``u_rgmii*.u_mac.u_rx_fifo.u_sync_*``
      - 8.0
-     - 1.73
+     - 1.44
    * - eth_rx (x2)
      - core
      - received frames with status, LUT RAM
@@ -353,61 +354,61 @@ refreshed by each full run.
      - activity and frame-start toggles, transmit underrun toggle
      - ``u_rgmii*.u_mac.u_sync_events``
      - 8.0
-     - 1.15
+     - 1.20
    * - core
      - eth_tx (x2)
      - transmit and start FIFO write pointers (Gray) and flush handshakes
      - ``u_rgmii*.u_mac.u_tx_fifo.u_sync_*``, ``u_rgmii*.u_mac.u_tx_start_fifo.u_sync_*``
      - 8.0
-     - 1.81
+     - 1.64
    * - eth_tx (x2)
      - core
      - transmit and start FIFO read pointers (Gray) and flush handshakes
      - ``u_rgmii*.u_mac.u_tx_fifo.u_sync_*``, ``u_rgmii*.u_mac.u_tx_start_fifo.u_sync_*``
      - 8.0
-     - 1.70
+     - 1.39
    * - core
      - usb
      - host FIFO pointers (Gray) and flush handshakes
      - ``u_host.u_*x_fifo.u_sync_*``
      - 10.0
-     - 1.43
+     - 1.53
    * - usb
      - core
      - host FIFO pointers (Gray) and flush handshakes
      - ``u_host.u_*x_fifo.u_sync_*``
      - 10.0
-     - 1.13
+     - 1.40
    * - usb
      - core
      - transmit path empty
      - ``u_host.u_reset.u_sync_tx_idle``
      - 10.0
-     - 0.91
+     - 0.78
    * - core
      - eth_tx, eth_tx90, eth_rx (x2)
      - reset enables from RGMII_CTRL and the link state, asynchronous assertion, synchronized release
      - ``u_clocks.u_eth_*_reset``
      - 8.0
-     - 3.41
+     - 3.48
    * - core
      - usb
      - reset enable from USB_RESET
      - ``u_clocks.u_usb_reset``
      - 10.0
-     - 2.88
+     - 2.25
    * - asynchronous
      - every domain
      - board reset and PLL lock into every reset synchronizer
      - ``u_clocks.u_*_reset``
      - none
-     - 12.27
+     - 11.45
    * - asynchronous
      - core
      - PLL A and PLL B lock status
      - ``u_shell_regs.pll_a_sync``, ``u_shell_regs.pll_b_sync``
      - none
-     - 5.00
+     - 4.33
 
 Every Gray-coded pointer and every synchronizer input must have a routed
 delay of at most one period of the faster of its two clocks (8 ns with an
@@ -1884,10 +1885,10 @@ in the I/O cell, so the budgets depend on fixed delays. Figures marked (A) are
 assumptions, and the board figures assume length-matched traces.
 
 ``make io-budget`` reads the FPGA part of each budget from the routed design
-of every seed that finished routing. In the routed designs of the committed
-seed 1 and seed 3 at commit 7a35ad7 (run 32), nextpnr's model gives the
-figures in the following table, the same on both seeds and the same as in
-runs 24 and 30. The model gives the I/O buffers no delay and every global
+of every seed that finished routing. In the routed designs of seeds 1, 2
+and 3 at commit 4a26dc5 (run 43), nextpnr's model gives the figures in the
+following table, the same on all three and the same as in runs 24, 30 and
+32. The model gives the I/O buffers no delay and every global
 clock pip 0.05 ns, so each routed figure is a part of the assumed figure that
 contains it, and the budgets below take the larger of the two. The part, PHY
 and board figures of each budget stay assumed.
@@ -1907,8 +1908,8 @@ SCLK_ZEROHOLD) before its register, because without it the hold needed at
 the pad was 0.50 ns against the 0 ns assumed below (run 24). nextpnr's model
 gives that delay no figure, so the budget check reads the delay setting of
 every USB input register from the routed design and takes the zero-hold
-figure only when every one is set, as it was on both seeds. Every budget
-below is met on them with the margins given.
+figure only when every one is set, as it was on every routed seed. Every
+budget below is met on them with the margins given.
 
 SDRAM
 -----
