@@ -632,6 +632,19 @@
         end
     endtask
 
+    // A test that holds port 0 through these forces gives the nets back at
+    // its end, so the tests after it in a shard see the design alone.
+    task link_forces_off;
+        begin
+            @(posedge core_clk);
+            #2;
+            release dut.u_rgmii0.m_awready;
+            release dut.u_rgmii0.m_arready;
+            release `TB_SUBSYSTEM.t_awvalid;
+            release `TB_SUBSYSTEM.t_arvalid;
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Port 0 executions
     // ------------------------------------------------------------------------

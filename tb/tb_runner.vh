@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 80;
+    localparam TEST_COUNT = 81;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -85,6 +85,7 @@
             77: test_name = "walks_port_reset";
             78: test_name = "walks_link_drop";
             79: test_name = "link_burst_margin";
+            80: test_name = "link_held_write";
             default: test_name = "";
         endcase
     endfunction
@@ -103,7 +104,8 @@
             else if (suite == "walks")
                 in_suite = index >= 74 && index <= 78;
             else if (suite == "link")
-                in_suite = (index >= 40 && index <= 54) || index == 55 || index == 65 || index == 67;
+                in_suite = (index >= 40 && index <= 54) || index == 55 || index == 65 || index == 67 ||
+                           index == 80;
             else
                 in_suite = index != 18;
         end
@@ -357,6 +359,7 @@
     event start_walks_channel_reset;
     event start_walks_port_reset;
     event start_walks_link_drop;
+    event start_link_held_write;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -433,6 +436,7 @@
     always @(start_walks_channel_reset) begin test_walks_channel_reset; test_done = 1'b1; end
     always @(start_walks_port_reset) begin test_walks_port_reset; test_done = 1'b1; end
     always @(start_walks_link_drop) begin test_walks_link_drop; test_done = 1'b1; end
+    always @(start_link_held_write) begin test_link_held_write; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -514,6 +518,7 @@
                 77: -> start_walks_port_reset;
                 78: -> start_walks_link_drop;
                 79: -> start_link_burst_margin;
+                80: -> start_link_held_write;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

@@ -263,6 +263,7 @@ module tb_top;
 `include "tb_tests_trace.vh"
 `include "tb_tests_rates.vh"
 `include "tb_cases.vh"
+`include "tb_tests_link_held.vh"
 `include "tb_tests_extra.vh"
 `include "tb_tests_stream.vh"
 `include "tb_tests_walks.vh"
