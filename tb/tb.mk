@@ -88,6 +88,16 @@ TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_t
              link_burst_margin:+plant=margin_slow \
              link_write_fetch:+plant=fetch_hold_one_end
 
+# Each check of link_held_write must fail on a planted bench error: the AW
+# hold left out, the READ over the held WRITE moved clear of its range, the
+# first WRITE's last beat recorded late, the reply order or read data
+# expected wrongly, and the credit expected with READs freed at their AR or
+# kept past the first WRITE's last beat.
+TB_PLANTS += link_held_write:+plant=held_aw_early link_held_write:+plant=held_overlap_moved \
+             link_held_write:+plant=held_wlast_late link_held_write:+plant=held_reply_order \
+             link_held_write:+plant=held_read_old link_held_write:+plant=held_credit_at_ar \
+             link_held_write:+plant=held_credit_partial
+
 # The invalidation of walks_inv_each_kind left out, and the port to be reset
 # left idle, must fail the checks of later accesses and of walks in flight.
 TB_PLANTS += walks_inv_each_kind:+plant=walks_no_inv walks_port_reset:+plant=walks_idle_port \
