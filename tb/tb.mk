@@ -92,11 +92,13 @@ TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_t
 # hold left out, the READ over the held WRITE moved clear of its range, the
 # first WRITE's last beat recorded late, the reply order or read data
 # expected wrongly, and the credit expected with READs freed at their AR or
-# kept past the first WRITE's last beat.
+# kept past the first WRITE's last beat. link_held_limit must fail with a
+# limit of 7 expected, and with the DRAM channels left running.
 TB_PLANTS += link_held_write:+plant=held_aw_early link_held_write:+plant=held_overlap_moved \
              link_held_write:+plant=held_wlast_late link_held_write:+plant=held_reply_order \
              link_held_write:+plant=held_read_old link_held_write:+plant=held_credit_at_ar \
-             link_held_write:+plant=held_credit_partial
+             link_held_write:+plant=held_credit_partial link_held_limit:+plant=held_limit_seven \
+             link_held_limit:+plant=held_limit_dram_free
 
 # The invalidation of walks_inv_each_kind left out, and the port to be reset
 # left idle, must fail the checks of later accesses and of walks in flight.

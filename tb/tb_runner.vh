@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 81;
+    localparam TEST_COUNT = 82;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -86,6 +86,7 @@
             78: test_name = "walks_link_drop";
             79: test_name = "link_burst_margin";
             80: test_name = "link_held_write";
+            81: test_name = "link_held_limit";
             default: test_name = "";
         endcase
     endfunction
@@ -105,7 +106,7 @@
                 in_suite = index >= 74 && index <= 78;
             else if (suite == "link")
                 in_suite = (index >= 40 && index <= 54) || index == 55 || index == 65 || index == 67 ||
-                           index == 80;
+                           index == 80 || index == 81;
             else
                 in_suite = index != 18;
         end
@@ -360,6 +361,7 @@
     event start_walks_port_reset;
     event start_walks_link_drop;
     event start_link_held_write;
+    event start_link_held_limit;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -437,6 +439,7 @@
     always @(start_walks_port_reset) begin test_walks_port_reset; test_done = 1'b1; end
     always @(start_walks_link_drop) begin test_walks_link_drop; test_done = 1'b1; end
     always @(start_link_held_write) begin test_link_held_write; test_done = 1'b1; end
+    always @(start_link_held_limit) begin test_link_held_limit; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -519,6 +522,7 @@
                 78: -> start_walks_link_drop;
                 79: -> start_link_burst_margin;
                 80: -> start_link_held_write;
+                81: -> start_link_held_limit;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

@@ -550,3 +550,138 @@
             end
         end
     endtask
+
+    // ========================================================================
+    // link_held_limit
+    // ========================================================================
+
+    // Two WRITEs wait for AW while both DRAM channels take no command, so
+    // every READ issued behind them stays in execution. Counted from the
+    // bench, a WRITE is in execution from its AW offer, or from the AR of a
+    // READ behind it, which the link takes later in sequence order, until
+    // its B. A READ is in execution from its AR to its last R beat. The sum
+    // must never pass 8 and must reach it while the channels are held.
+    // +plant=held_limit_seven expects a limit of 7, and
+    // +plant=held_limit_dram_free leaves the channels running.
+    reg         held_limit_on;
+    integer     held_in_execution;
+    integer     held_most;
+
+    initial held_limit_on = 1'b0;
+
+    always @(posedge core_clk) begin : held_limit_count
+        integer i;
+        integer j;
+        integer count;
+        reg     taken;
+        #1;
+        if (held_limit_on) begin
+            count = 0;
+            for (i = 0; i < held_total; i = i + 1)
+                if (held_write[i]) begin
+                    taken = held_offer_ns[i] != 64'd0;
+                    for (j = i + 1; j < held_total; j = j + 1)
+                        if (!held_write[j] && held_ar_ns[j] != 64'd0) taken = 1'b1;
+                    if (taken && held_b_ns[i] == 64'd0) count = count + 1;
+                end else if (held_ar_ns[i] != 64'd0 && held_rlast_ns[i] == 64'd0)
+                    count = count + 1;
+            held_in_execution = count;
+            if (count > held_most) held_most = count;
+        end
+    end
+
+    task test_link_held_limit;
+        integer    i;
+        integer    index;
+        integer    serial;
+        integer    limit;
+        integer    issued;
+        integer    rounds;
+        integer    round;
+        reg [47:0] page_a;
+        reg [47:0] page_b;
+        reg [63:0] start;
+        reg        ok;
+        begin
+            limit  = planted("held_limit_seven") ? 7 : 8;
+            rounds = long_run ? 4 : 1;
+            link_begin(2 * rounds, 0, ok);
+            if (ok) begin
+                link_forces_on;
+                held_replies_checked = 0;
+                held_words_checked   = 0;
+                for (round = 0; round < rounds && test_errors == 0; round = round + 1) begin
+                    page_a = link_va(0) + 48'h2000 * round;
+                    page_b = page_a + 48'h1000;
+
+                    // translations of both pages in the micro-TLB first
+                    link_queue(0, 1'b0, page_a + 48'hC00, 16'd64, serial);
+                    link_queue(0, 1'b0, page_b + 48'hC00, 16'd64, serial);
+                    link_wait_idle(0, 400000);
+
+                    held_clear;
+                    held_read_page_b = -1;
+                    held_read_beside = -1;
+                    held_add(1'b1, page_a, 16'd1024, held_first_write);
+                    held_add(1'b1, page_a + 48'h800, 16'd512, held_second_write);
+                    for (i = 0; i < 10; i = i + 1) held_add(1'b0, page_b + 48'h100 * i + 8 * round, 16'd64, index);
+                    held_most     = 0;
+                    held_on       = 1'b1;
+                    held_limit_on = 1'b1;
+                    @(negedge core_clk);
+                    link_hold_aw = 1'b1;
+                    if (!planted("held_limit_dram_free")) begin
+                        channel_command_hold(0, 1'b1);
+                        channel_command_hold(1, 1'b1);
+                    end
+                    for (i = 0; i < held_total; i = i + 1) held_send(i);
+
+                    // every frame in, and 20 us more
+                    start = $time;
+                    while ((u_peer0.rx_received - u_peer0.op_seq[held_serial[held_total - 1]] - 16'd1) >= 16'd32768 &&
+                           $time - start < 100000)
+                        #100;
+                    wait_ns(20000);
+                    issued = 0;
+                    for (i = 0; i < held_total; i = i + 1) if (!held_write[i] && held_ar_ns[i] != 64'd0) issued = issued + 1;
+                    $sformat(message, "round %0d: %0d READs issued behind two held WRITEs with DRAM held, %0d in execution",
+                             round, issued, held_in_execution);
+                    note(message);
+                    if (held_most < 8) begin
+                        $sformat(message, "at most %0d operations were in execution with the READs behind two held WRITEs waiting",
+                                 held_most);
+                        error(message);
+                    end
+
+                    channel_command_hold(0, 1'b0);
+                    channel_command_hold(1, 1'b0);
+                    wait_ns(10000);
+                    @(negedge core_clk);
+                    link_hold_aw = 1'b0;
+                    link_wait_idle(0, 400000);
+                    wait_ns(2000);
+                    held_on       = 1'b0;
+                    held_limit_on = 1'b0;
+                    if (held_most > limit) begin
+                        $sformat(message, "%0d operations in execution at once, the limit is %0d", held_most, limit);
+                        error(message);
+                    end
+                    if (held_reply_next != held_total) begin
+                        $sformat(message, "%0d replies of the round's %0d operations", held_reply_next, held_total);
+                        error(message);
+                    end
+                    held_event(held_second_write, held_offer_ns[held_second_write], "AW offer");
+                    if (held_offer_ns[held_second_write] <= held_wlast_ns[held_first_write]) begin
+                        $sformat(message, "WRITE %0d offered on AW at %0d ns, the last W beat of WRITE %0d at %0d ns",
+                                 held_serial[held_second_write], held_offer_ns[held_second_write],
+                                 held_serial[held_first_write], held_wlast_ns[held_first_write]);
+                        error(message);
+                    end
+                end
+                @(negedge core_clk);
+                link_hold_aw = 1'b0;
+                link_forces_off;
+                link_final(0, 1'b1);
+            end
+        end
+    endtask
