@@ -538,7 +538,14 @@ The findings are given in the following table.
        as the first operation not issued (Barbet Interface Specification,
        sections 10.3 to 10.5).
      - token_share_all_ports at CI length and at full length, where every
-       port must have demand in every cycle. The link model holds WRITEs at
+       port must have demand in every cycle. link_held_write holds port 0's
+       AW for 40 us with the peer sending real frames and checks the issue
+       order of the READs past, over and behind two held WRITEs, the second
+       AW after the first's last W beat, the replies in order against the
+       shadow memory and the credit of every ACK and reply while held, and
+       link_held_limit holds AW and both channels and checks that 8
+       operations are in execution and never more, with nine planted bench
+       errors caught. The link model holds WRITEs at
        AW in order and fails when the credit counts an operation behind a
        held or passing WRITE as free, or a READ passes a held WRITE on its
        block (``make model-planted``, runs l17 to l19), and the model cases
@@ -552,4 +559,5 @@ The findings are given in the following table.
        held WRITE an empty range, free its words before its AW or report it
        issued.
      - passes (commit 94bee73: every port with demand in every cycle at
-       full length, worst admitted share error 1.8%)
+       full length, worst admitted share error 1.8%; commit 3c1b406 in its
+       shard of ``make tb-full``: 1.82% over 1,100 windows)

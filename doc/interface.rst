@@ -1150,8 +1150,10 @@ handshake, so the W beats of two WRITEs never interleave. The FPGA takes the
 next operation without waiting for any AW handshake or W beat. A READ can
 therefore be issued, and an operation with status 3 answered, while earlier
 WRITEs wait for AW or pass their W beats, subject to the order rule and the
-limit of the table. A READ whose range overlaps that of a waiting WRITE,
-and every operation behind it, waits for that WRITE's B response. WVALID
+limit of the table. An operation that waits under the order rule holds
+every operation behind it, so a READ whose range overlaps that of a waiting
+WRITE, and a WRITE whose range overlaps that of a READ in execution, wait
+with every later operation for the earlier one's response. WVALID
 can fall between beats, for one cycle for each header word fetched while
 the beats pass, and a beat's data is the word of the WRITE frame at that
 beat whatever the pattern of WREADY.
@@ -1167,7 +1169,8 @@ The byte range of an operation runs from its address to its address plus
 its length minus one. A READ and a WRITE whose ranges are disjoint can be in
 execution together, on one page as well, so their order at the tenant port is
 free. An operation is executed when its last R beat or its B response has been
-taken. A reply copies the tag, stream and length of its operation.
+taken, and it then leaves the operations in execution of the table, although
+its reply may still wait behind earlier replies. A reply copies the tag, stream and length of its operation.
 A READ_REPLY carries the data only when its status is 0, and is header only
 otherwise. An operation with status 3 is not issued and is answered in its
 place in the order.
