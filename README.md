@@ -27,18 +27,18 @@ make ci
 and ASIC tops, synthesizes the ASIC wrapper with generic Yosys cells, checks
 the pin plan, the generated pin table and the clock constraints and shows
 that each check fails on bad inputs, shows that the place-and-route report
-reads hold and crossings correctly, that the routed crossing check fails on a long and on an
-unnamed crossing and the I/O budget on a tight figure, and that nextpnr's own
+reads hold and crossings correctly, that the routed crossing check fails
+on a long and on an unnamed crossing and the I/O budget on a tight figure, and that nextpnr's own
 hold check fires on a small design with a late capture clock
 (`make hold-check`). It then runs the unit benches side by side, the
-top-level testbench in Verilator (78 tests in twelve shards, the listed
+top-level testbench in Verilator (76 tests in twelve shards, the listed
 misses in `TB_KNOWN_MISSES`, the planted bench errors of `TB_PLANTS`, and
 the three checks that six walks ran at once on a copy of the subsystem with
 four walk slots) and Icarus (7 tests), synthesizes the whole FPGA design and
 packs it with nextpnr, and runs the planted-fault table
-`tests/cases/planted_faults.tsv`. A clean clone
-passed all 20 steps in 8.2 minutes at commit b9ae9f3 on this machine, with
-its steps side by side.
+`tests/cases/planted_faults.tsv`. A clean clone passed all 19 steps in 26
+minutes at commit 35bae39 on this machine, beside two place-and-route runs,
+with its steps side by side.
 
 ## Other targets
 
@@ -57,16 +57,16 @@ its steps side by side.
 | `make crossings` | Reads every clock-domain crossing path of every seed from its routed design and checks it against the specification's crossing table |
 | `make crossing-table` | Writes the committed seed's worst routed path of each row into the routed column of the specification's crossing table, from its `make crossings` report |
 | `make io-budget` | Reads the clock insertion, clock-to-pad and pad-to-register delays of every SDRAM, RGMII and USB I/O register from each seed's routed design and computes the specification's budget margins |
-
-These three checks read the seeds that have a routed design and name each
-seed that has none (a seed that the three-hour limit of place and route
-stopped). They fail when the committed seed or every seed has none.
 | `make placement-png` | Picture of the committed seed's placement by unit, with the used pins' banks; `make placed-png SEED=N` draws any seed's placement as written before routing, also for a seed that did not finish routing |
 | `make pin-table` | Regenerates the hand-off's pin and bank table from the pin constraints; `make check-pin-table` fails when the committed table differs |
 | `make coverage` | The CI suite of the top-level testbench with Verilator line coverage; fails below 90% of the RTL's coverage lines |
 | `make netlist-smoke` | A pin-level smoke test (ID registers, register write, host DRAM writes and reads, two engine runs) on the synthesized netlist in Verilator, with the Yosys ECP5 cell library; `netlist-smoke-rtl` runs it on the RTL and `netlist-smoke-planted` shows it failing on a planted LUT fault |
 | `make four-state` | Icarus run of the FPGA top from the board reset, then through each domain reset alone (port resets, USB_RESET, RGMII transmit and receive holds, link drops, SDRAM channel resets, PLL B and PLL A loss, board reset); fails on any unknown output pin (`make four-state-planted` shows it failing on two planted faults, one seen only after a channel reset) |
-| `make release` | CI, then side by side: place and route, crossing and I/O checks and the bitstream, full-length tests, line coverage, the netlist smoke test, the four-state check, the models and their cases, and unit timing, all from committed files |
+| `make release` | CI, then five at a time, the steps with a time limit first: place and route with the crossing and I/O checks and the bitstream, the models, the four-state check, the netlist smoke test, unit timing, the model cases, full-length tests and line coverage, all from committed files |
+
+The crossing and I/O checks read the seeds that have a routed design and
+name each seed that has none (a seed that the three-hour limit of place and
+route stopped). They fail when the committed seed or every seed has none.
 
 ## Layout
 
@@ -88,138 +88,142 @@ stopped). They fail when the committed seed or every seed has none.
 ## Status
 
 Each row names the commit and run its figures come from. Release 1.0 is
-commit 7a35ad7 (run 32). Release 2.0 is not made. Its changes are on main:
-six concurrent walks, a 256-word stream table per port in one EBR with one
-matcher and rebuild sequencer in the register bus unit, the link executor's
-fetch during WRITE data with a two-word W holding register, the peer's 16 KB
-window, a common start state for every test with `make tb-alone`, and the
-slice D floorplan binding. The release run from a clean clone of a14db2d
-(run 41, `runs/41-release-attempt-a14db2d.md`) passed CI (20 of 20), `make
-ooc`, the models and their plants, the four-state run and its plants, the
-netlist smoke test and line coverage (98.6% of 4,211 lines), and failed
-tb-full, tb-models and place and route:
+commit 7a35ad7 (run 32). Release 2.0 is not made. Its candidate, commit
+4a26dc5, holds six concurrent walks, a 256-word stream table per port in one
+EBR with one matcher and rebuild sequencer in the register bus unit, the
+link executor's fetch during WRITE data with a two-word W holding register,
+the peer's 16 KB window, a common start state for every test, and placement
+without regions. `make release` from a clean clone of it (run 43,
+`runs/43-release-4a26dc5.md`) met every bar of release 1.0, and missed the
+new bar that every seed gives a routed design within the three-hour limit:
+seeds 1, 2 and 3 routed with every clock and hold met, and seed 4 was
+stopped with about 10,000 arcs left (known issue 2). On the current
+commit's netlist `make pnr` routed all four seeds, and the committed seed 1
+and seeds 2 and 4 met every clock (run 45), but no release run was made at
+it. In run 43 the link model and the four-state run passed their time
+limits at a load of 38 on 15 cores, and passed when run again in the same
+clone after the other steps had ended.
 
-| Step of run 41 | Result | Cause, and what followed |
-|---|---|---|
-| tb-full | token_share_all_ports and stream_port_reset_rebuild failed besides the listed misses | The first is a listed miss again (known issue 5); the second dropped 8 fault records in its four rounds, and commit 47fd827 collects them each round (passes at full length alone) |
-| tb-models | every top-level case timed out | walks_channel_reset forced the channel handshake nets a second time, which Verilator does not support; commit be66700 holds them through the cases' one force statement, and `make tb-models` then passed 26 of 26 and its plants |
-| pnr | no seed routed in three hours: 27,804, 46,840, 3,930 and 67,049 arcs left after about 9,500 s of routing on seeds 1 to 4; all four placed (known issue 2) | open |
+The commits after 4a26dc5 change the release order (d45ac3d), the link
+executor, and the testbench:
 
-The commits after a14db2d change benches, documents and run records only.
-`make tb-alone` at a14db2d gave 71 of 74 tests the same verdict alone as in
-their shard. Run 44 (`runs/44-test-isolation-causes.md`) found the causes:
-the USB stalls drawn in the board reset, the peers' power-up lost by the
-first test of a process, the MACs' receive dividers that no reset clears,
-and two tests whose own precondition did not hold. At commit 015714a
-`make tb-alone` passes with every one of the 74 verdicts the same alone as
-in its shard, and 73 tests print the same notes both ways. A clean-clone CI
-run of the final commit was started before the stop; its result is not
-recorded here.
+| Change | State at the current commit |
+|---|---|
+| Link executor: WRITEs wait for AW in order and the READs behind them are issued (merge d674c37, review row R2-4) | token_share_all_ports passes at CI length and at full length, every port with demand in every cycle, worst admitted share error 1.8% over 1,100 windows (commit 94bee73, run alone); the link model holds the change (5,974,015 states in 86 s, seven relaxed rules caught), tb-models 29 of 29 and its plants 26 of 26, the framing unit meets 92.2 MHz out of context against 66.7. The framing unit grows by 419 LUT4 equivalents a link, and synthesis gives 66,173 LUT4 equivalents and 72,148 of 83,640 logic cells (86%). Place and route of this netlist: see known issue 2 |
+| Test start state (run 44, `runs/44-test-isolation-causes.md`) | `make tb-alone` at commit 015714a gives all 74 tests the same verdict alone as in their shards; the causes were the USB stalls drawn in the board reset, the peers' power-up lost by the first test of a process, the MACs' receive dividers that no reset clears, and the unmet preconditions of inv_under_lookup_load and walks_inv_each_kind |
 
 | Item | State |
 |---|---|
-| Documents | Specification, interface, review table (DR-1 to DR-27), protocol models and hand-off written; they describe the link credits, the 16 KB reply room, the 1,024-word receive buffer, the transmit queue check, the MEM_READ closing word, the USB input delay, the bound floorplan regions and the crossing table as built |
-| Protocol models | Translation, pipeline and link models pass `make model` in 111, 69 and 99 s (1,216,704, 214,312 and 3,711,477 states), and `make model-planted` catches three relaxed link rules (run 32) |
-| Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, six walks (run 33: 67,969 LUT4 equivalents, 41,338 FF, 128 EBR after `make synth`; the walker meets 66.7 MHz out of context at 86.3 MHz), stride-scheduled arbiters, trace capture with eleven record sources |
-| Shell | SDRAM channels, host bridge with its self-timed usb reset and MEM_READ closing status, request engines, both RGMII links (MAC, framing with receive credits, 16 KB reply room, 1,024-word receive buffer, transmit queue check, replay, sessions, link drop), clocks and pins built |
-| Top-level testbench | CI suite: 57 of 61 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses, 39 planted bench errors are caught, and 7 of 7 pass in Icarus (run 32). `make tb-full` (run 32): 56 of 61 pass; token_share_bytes, link_burst_mix, link_drop_steady, link_drop_midtraffic and link_random_mix are listed misses; token_share_all_ports passes. Every test now starts from the same state, and `make tb-alone` at commit 9ac00cd gives each of the 61 tests the same verdict alone as in its shard (run 37): 56 pass, and token_share_bytes, token_share_all_ports, link_drop_midtraffic, link_random_mix and link_burst_mix fail as listed misses in both runs |
-| Stated rates | full_load_rates at full length (engine weight 17): SDRAM data cycles 88.3% and 88.3% at the pins (bar 70%), 706.7 MB/s for both channels (bar 560), the links 104.3 and 105.1 MB/s each way (bar 100), the six engines 260.3 MB/s (bar 143), walker 2.80% of the pin bytes (budget 3%), the share rule applied in all 1,000 windows, all eight ports in B in 896 of them, and every port within 1.87% of its share; sdram_worst_patterns 75.48% and 77.33% against the table's 75% and 77%. A random 50/50 mix misses 100 MB/s, and READ bursts of twelve reach 100.0 MB/s with link 0 just below (known issues 7 and 20) |
-| Model counterexample cases | 26 of 26 pass `make tb-models`, 12 of them link cases through the RGMII peer, and `make tb-models-planted` catches 23 of 23 (run 32) |
-| Link unit benches | The framing bench and the wrap bench (133,255 operations across the 16-bit wrap twice, a peer without its ACK duty for 290 us) pass in `make unit-framing`, with 4 planted errors, 5 planted faults and 2 wrap plants caught (run 30's CI). The session bench drops the link for one core cycle, by RGMII_CTRL bit 2 or the MAC's link detect, while a 1 KB reply passes to the MAC; the reply leaves whole with the session and reports of its start, and each new session sends exactly one ACK, with received number 0 and credit 1,024, 1.12 us after SYNC_ACK. Its two plants (reports cleared at the drop, an opening ACK owed twice) are caught (`make unit-framing` at commit 7a35ad7 with the bench added) |
-| Line coverage | The CI suite reaches 98.4% of the 4,127 RTL lines that carry a Verilator line-coverage point (bar 90%, run 32) |
-| Netlist smoke test | 6 of 6 steps pass on the synthesized netlist, and its planted LUT fault is caught (run 32) |
-| Four-state reset check | No output pin unknown through the board reset and 20 domain resets applied one at a time, 49 pins; both planted faults caught (run 32) |
-| Assertions | The area arguments of known issue 15 are asserted in every top-level test, and each assertion fails on a planted violation (run 32's CI) |
-| Synthesis and pack | 67,917 LUT4 equivalents, 41,329 FF, 128 EBR; 73,780 of 83,640 TRELLIS_COMB (88%) after packing (run 32) |
-| Unit timing | `make ooc` (run 32): every unit meets a third above its clock; RGMII framing 100.7 MHz against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 184.1 against 166.7 |
-| Place and route | Met at commit 7a35ad7 (run 32): the committed seed 1 and seed 3 met every clock with no hold violation (core 66.2 and 67.8 MHz, eth_tx 175.5 and 165.9, SDRAM 124.2 and 125.1, USB 122.5 and 129.1) after 5,183 and 2,984 s of routing. Seed 2 stayed in the static placer's legaliser and seed 4 in routing congestion (1,443 arcs left after 9,941 s of routing) until the three-hour limit, so two of the four seeds have no routed design (known issue 2) |
-| Floorplan | Every region in `flow/floorplan.py` (each RGMII MAC, each SDRAM channel and the usb side of the host bridge) is bound before placement. `make floorplan-check` in run 32: every region cell inside its region on seed 1, and on seed 3 all but 2 of sdram0's 946, 11 tiles outside, within the check's 1% bar |
-| Routed crossings and I/O | `make crossings` and `make io-budget` in run 32, on the routed seeds 1 and 3: 473 crossing paths each, 0 failures, worst 3.41 and 3.38 ns against 8 ns; every I/O budget met, the smallest margins 0.20 ns (RGMII transmit) and 0.30 ns (SDRAM read capture hold), both resting on assumed part and board figures (known issue 9), with the USB input delay set on every input. The specification's crossing table and I/O figures are those of seed 1 |
-| Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Every seed of runs 28, 30, 31 and 32 that routed had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
-| Planted faults | Five active rows caught, one listed as equivalent (run 32's CI) |
-| Release | Made: release 1.0 is commit 7a35ad7. `make release` from a clean clone (run 32) passed every step, and the bitstream was packed from the committed seed. Earlier attempts: runs 26, 28, 29, 30 and 31 |
+| Documents | Specification, interface, review table (DR-1 to DR-27, R2-1 to R2-4), protocol models and hand-off written; they describe the link credits, the 16 KB reply room, the 1,024-word receive buffer, the held link WRITEs, the transmit queue check, the MEM_READ closing word, the USB input delay, placement without regions and the crossing table as built |
+| Protocol models | At the current commit the translation, pipeline and link models pass `make model` in 47, 29 and 85 s (1,216,704, 214,312 and 5,974,015 states), and `make model-planted` catches seven relaxed link rules. At 4a26dc5 (run 43) the link model had 5,429,218 states and four plants. The link model now has two frames in flight in the operation direction, against three before (known issue 22) |
+| Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, six concurrent walks, a 256-word stream table per port in block RAM, stride-scheduled arbiters, trace capture with eleven record sources |
+| Shell | SDRAM channels, host bridge with its self-timed usb reset and MEM_READ closing status, request engines, both RGMII links (MAC, framing with receive credits, 16 KB reply room, 1,024-word receive buffer, WRITEs held for AW in order with READs issued past them, transmit queue check, replay, sessions, link drop), clocks and pins built |
+| Top-level testbench | CI suite at commit 35bae39 (clean-clone CI, 19 of 19 steps): 73 of 76 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_midtraffic and link_random_mix fail as listed misses, 70 planted bench errors are caught, and 7 of 7 pass in Icarus. `make tb-full` at 4a26dc5 (run 43): 68 of 74 pass, and token_share_bytes, token_share_all_ports, link_burst_mix, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses. `make tb-full` at commit 3c1b406: 70 of 74 pass, token_share_all_ports and link_burst_mix among them, and token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses; full_load_rates there gives 708.8 MB/s at the pins, links 104.8 to 105.9 MB/s, engines 259.8 MB/s, walker 2.68% and a worst share error of 1.85%. The tests link_held_write and link_held_limit (commit b2ee55d) were added after it and pass alone at CI and full length. `make tb-full` at commit 35bae39, with both: 72 of 76 pass, and the same four listed misses fail. `make tb-alone` at 015714a: all 74 verdicts the same alone as in their shards (run 44) |
+| Stated rates | full_load_rates at full length at 4a26dc5 (run 43, engine weight 17): SDRAM data cycles 88.3% and 88.3% at the pins (bar 70%), 706.7 MB/s for both channels (bar 560), the links 104.3 and 105.2 MB/s each way (bar 100), the six engines 260.3 MB/s (bar 143), walker 2.80% of the pin bytes (budget 3%), the share rule applied in all 1,000 windows, all eight ports in B in 896 of them, and every port within 1.87% of its share; sdram_worst_patterns 75.49% and 77.33% against the table's 75% and 77%; link_burst_margin, offered 105 MB/s, carries 104.8 to 106.5 MB/s each way in bursts of eight and twelve. A random 50/50 mix misses 100 MB/s, and link_burst_mix, offered exactly 100 MB/s, measures 100.0 in bursts of twelve (known issues 6 and 18) |
+| Model counterexample cases | 26 of 26 pass `make tb-models` and `make tb-models-planted` catches 23 of 23 at 4a26dc5 (run 43); the held WRITEs add three cases and three plants (29 and 26 at commit 9dc1761) |
+| Link unit benches | The framing bench, the wrap bench (133,255 operations across the 16-bit wrap twice, a peer without its ACK duty for 290 us) and the session bench pass in `make unit-framing`, with 13 planted errors, 5 planted faults and the wrap and session plants caught, also READs past one and two WRITEs held at AW for 30 to 40 us (commit 94bee73) |
+| Line coverage | The CI suite reaches 98.6% of the 4,211 RTL lines that carry a Verilator line-coverage point at 4a26dc5 (bar 90%, run 43) |
+| Netlist smoke test | 6 of 6 steps pass on the synthesized netlist at 4a26dc5 (run 43) |
+| Four-state reset check | No output pin unknown through the board reset and 20 domain resets applied one at a time, 49 pins, and both planted faults caught, at 4a26dc5 (run 43, run again after its time-out) |
+| Assertions | The area arguments of known issue 14 are asserted in every top-level test, and each assertion fails on a planted violation (run 43's CI) |
+| Synthesis and pack | 65,331 LUT4 equivalents, 41,501 FF, 136 EBR and 71,198 of 83,640 TRELLIS_COMB (85%) at 4a26dc5 (run 43); 66,173, 41,729, 136 and 72,148 (86%) at the current commit |
+| Unit timing | `make ooc` at 4a26dc5 (run 43): every unit meets a third above its clock; walker 86.3 MHz, crossbar 86.7, port 99.4, RGMII framing 95.8 against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 184.1 against 166.7. The framing unit with the held WRITEs meets 92.2 MHz (commit 94bee73) |
+| Place and route | At 4a26dc5 (run 43), with no placement regions: the committed seed 1 and seeds 2 and 3 met every clock with no hold violation (core 68.9, 61.3 and 63.8 MHz, eth_tx 153.4, 134.3 and 139.7, SDRAM 131.9, 131.4 and 126.4, USB 123.8, 125.7 and 126.4) after 4,163, 3,062 and 3,779 s of routing; seed 4 was stopped by the three-hour limit (known issue 2). The same placements routed in 3,521, 2,555 and 3,214 s on a lighter load in run 42 |
+| Placement | No regions (`runs/42-no-regions-a14db2d.md`); the hand-off gives the reasons and the placement picture of seed 1 |
+| Routed crossings and I/O | `make crossings` and `make io-budget` at 4a26dc5 (run 43), on seeds 1, 2 and 3: 473 crossing paths each, 0 failures, worst 3.47, 3.93 and 3.21 ns against 8 ns; every I/O budget met, the smallest margins 0.20 ns (RGMII transmit) and 0.30 ns (SDRAM read capture hold), both resting on assumed part and board figures (known issue 8). The specification's crossing table and I/O figures are those of seed 1 |
+| Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Every routed seed of runs 32, 42 and 43 had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
+| Planted faults | Five active rows caught, one listed as equivalent (run 43's CI) |
+| Release | Release 1.0 is commit 7a35ad7 (run 32). Release 2.0 is not made: run 43 at 4a26dc5 met every release 1.0 bar and missed every seed routed (known issue 2) |
 
-The utilization per unit, from `make synth` at commit 7a35ad7 (run 32), is
+The utilization per unit, from `make synth` at the current commit, is
 given in the following table. The area passes of runs 16, 17 and 18 brought
-the total down from 73,184 LUT4 equivalents at commit 4bdbd6e.
+the total down from 73,184 LUT4 equivalents at commit 4bdbd6e, and the
+stream tables by 2,586 from release 1.0; the held WRITEs add 419 to each
+RGMII port.
 
 | Unit | Copies | LUT4 equivalent | FF | EBR | Estimate LUT | Estimate EBR |
 |---|---|---|---|---|---|---|
-| Port front end | 8 | 34,282 | 20,408 | 32 | 17,600 | 32 |
+| Port front end | 8 | 30,743 | 20,184 | 40 | 17,600 | 32 |
 | L2 TLB | 1 | 1,183 | 1,519 | 12 | 4,500 | 12 |
-| Walker | 1 | 3,374 | 2,410 | 0 | 5,000 | 6 |
-| Crossbar | 1 | 7,048 | 1,660 | 8 | 4,000 | 8 |
-| Register files and fault queue | 1 | 1,324 | 1,388 | 4 | 900 | 2 |
+| Walker | 1 | 3,428 | 2,419 | 0 | 5,000 | 6 |
+| Crossbar | 1 | 7,046 | 1,660 | 8 | 4,000 | 8 |
+| Register files, fault queue and stream matcher | 1 | 2,156 | 1,491 | 4 | 900 | 2 |
 | Trace and counters | 1 | 2,529 | 1,471 | 32 | 2,500 | 32 |
 | SDRAM channel | 2 | 1,704 | 1,476 | 8 | 4,000 | 8 |
 | Host bridge | 1 | 1,520 | 1,056 | 4 | 900 | 2 |
 | Request engine | 6 | 6,804 | 5,772 | 0 | 6,000 | 12 |
-| RGMII port | 2 | 7,716 | 4,074 | 28 | 6,000 | 16 |
-| Total with glue | | 67,917 | 41,329 | 128 | 51,400 | 130 |
+| RGMII port | 2 | 8,627 | 4,586 | 28 | 6,000 | 16 |
+| Total with glue | | 66,173 | 41,729 | 136 | 51,400 | 130 |
 
 LUT4 equivalents count LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
 
 ## Release
 
-Release 1.0 is commit 7a35ad7. Its run, `make release` from a clean clone
-(run 32, `runs/32-release-7a35ad7.md`), passed every step at full size: CI,
-`make tb-full` with its listed misses, line coverage, the netlist smoke
-test, the four-state run with each domain reset, the models and their
-plants, `make ooc`, four-seed place and route, the floorplan, crossing and
-I/O checks on the routed seeds, and the bitstream, packed from the committed
-seed 1. The bars of the release are given in the following table.
+Release 1.0 is commit 7a35ad7, made by `make release` from a clean clone
+(run 32, `runs/32-release-7a35ad7.md`).
 
-| Bar | At 7a35ad7 | Run |
+Release 2.0 is not made. `make release` from a clean clone of its candidate
+4a26dc5 (run 43, `runs/43-release-4a26dc5.md`) met every bar of release 1.0
+at full size, and missed the new bar that every seed gives a routed design
+within the flow's three-hour limit. The bars are given in the following
+table.
+
+| Bar | At 4a26dc5 | Run |
 |---|---|---|
-| Committed seed and one other meet every clock with hold | Met, seeds 1 and 3; seeds 2 and 4 not routed in three hours | 32 |
-| SDRAM at the pins, 560 MB/s (70%) | Met, 707.0 MB/s (88.4% each channel) | 32 |
-| Each link 100 MB/s each way | Met under full load (110.0 and 109.9) and split traffic (109.3 to 109.7); missed by bursts of twelve (100.0, just below) and a random mix (known issues 7 and 20) | 32 |
-| Engines together 143 MB/s | Met, 250.4 MB/s | 32 |
-| Every port within its token share | Met on admitted chunks in the 95 windows of full_load_rates that the share rule applies to, and in token_share_all_ports, which fails run alone (known issue 5); the byte measures of token_share_bytes miss (known issue 4). With engine weight 17 full_load_rates judges all 151 windows at CI length and all 1,000 at full length, and the worst error is 1.69% and 1.87% | 32 |
-| Worst SDRAM patterns against the efficiency table | Met, 75.48% against 75%, 77.33% against 77% | 32 |
-| Routed I/O budgets | Met on seeds 1 and 3, on assumed part and board figures (known issue 9) | 32 |
-| Every crossing within its bound | Met, 473 paths on each routed seed | 32 |
-| Line coverage 90% | Met, 98.4% | 32 |
+| Every seed gives a routed design within three hours | Missed: seeds 1, 2 and 3 routed; seed 4 stopped with 10,022 arcs left (10,782 in run 42, whose placement run 43 repeated). At the current commit `make pnr` routed all four seeds (run 45), outside a release run (known issue 2) | 42, 43, 45 |
+| Committed seed and one other meet every clock with hold | Met, seeds 1, 2 and 3 | 43 |
+| SDRAM at the pins, 560 MB/s (70%) | Met, 706.7 MB/s (88.3% each channel) | 43 |
+| Each link 100 MB/s each way | Met under full load (104.3 and 105.2) and with margin in bursts of eight and twelve (link_burst_margin, 104.8 to 106.5 offered 105); missed by a random mix and measured at 100.0 in bursts of twelve offered exactly 100 (known issues 6 and 18) | 43 |
+| Engines together 143 MB/s | Met, 260.3 MB/s | 43 |
+| Every port within its token share | Met on admitted chunks in all 1,000 windows of full_load_rates (worst 1.87%); token_share_all_ports failed at 4a26dc5 on port 1's 88-cycle demand gap and passes at the current commit, alone and in its shard, at CI length and at full length; the byte measures of token_share_bytes miss (known issue 4) | 43 |
+| Worst SDRAM patterns against the efficiency table | Met, 75.49% against 75%, 77.33% against 77% | 43 |
+| Routed I/O budgets | Met on seeds 1, 2 and 3, on assumed part and board figures (known issue 8) | 43 |
+| Every crossing within its bound | Met, 473 paths on each routed seed | 43 |
+| Line coverage 90% | Met, 98.6% | 43 |
+| Netlist smoke test, four-state run, models, model cases | Met; the link model and the four-state run passed their time limits at a load of 38 on 15 cores and passed when run again in the same clone | 43 |
+| Bitstream | Packed by ecppack from the committed seed 1 | 43 |
 
 The bitstream is not committed; `make release` rebuilds it from committed
-files. The known issues below are those open at the release commit; the
-commits after it change no RTL.
+files. The known issues below are those open at the current commit.
 
 ## Known issues
 
 Each item below is open, with its reason.
 
-1. The design is 67,917 LUT4 equivalents against the estimate of 51,400,
-   and packs 73,780 of the device's 83,640 logic cells (88%, run 30). The
-   port front end is 4,285 a copy against 2,200. Two area passes on it
-   (`runs/01-port-area.md`, `runs/16-port-area.md`) leave the 32-entry
-   fully associative micro-TLB compare (about 925), the 32-entry stream
-   match (about 546) and the eight burst slots (about 755), whose sizes the
-   specification fixes. The stream match has since been replaced by a
-   256-word stream table per port in one EBR, written by a single matcher
-   in the register bus unit, which brings synthesis to 65,234 LUT4
-   equivalents and 136 EBRs (`runs/35-stream-tables.md`). Going lower needs
-   another change of architecture, such as micro-TLB tags in LUT RAM with
-   multi-cycle fills, which would change timing at the ports and has not
-   been reviewed. The crossbar (7,048 against 4,000,
+1. The design is 66,173 LUT4 equivalents against the estimate of 51,400,
+   and packs 72,148 of the device's 83,640 logic cells (86%) at the current
+   commit, 71,198 (85%) at 4a26dc5. The port front end is 3,843 a copy
+   against 2,200. Two area passes on it (`runs/01-port-area.md`,
+   `runs/16-port-area.md`) and the stream tables (`runs/35-stream-tables.md`)
+   leave the 32-entry fully associative micro-TLB compare (about 925) and
+   the eight burst slots (about 755), whose sizes the specification fixes.
+   Going lower needs another change of architecture, such as micro-TLB tags
+   in LUT RAM with multi-cycle fills, which would change timing at the ports
+   and has not been reviewed. The crossbar (7,046 against 4,000,
    `runs/17-crossbar-area.md`) is mostly the write data selects, the pass
    compare tree and pass values, and the return multiplexers. The register
-   files (1,324 and 4 EBRs against 900 and 2), the trace unit (2,529 against
-   2,500, `runs/18-config-trace-area.md`), the engines and the RGMII ports
-   (28 EBRs against 16, with the larger link buffers) are also above their
-   estimates. Neither is padded or cut to match. At this fill seeds route
-   in 2,690 to 7,775 s or not in three hours (known issue 2).
-2. Place and route of the release 2.0 netlist (65,331 LUT4 equivalents,
-   71,198 of 83,640 logic cells, 85%) gave no routed design in three hours
-   on any seed in run 41, with region cells bound to slice D alone. All four
-   seeds placed in about 15 minutes; with four sites a tile bound, seed 3
-   stalled in the static placer's legaliser (run 38), as seed 2 did in runs
-   31 and 32. Routing ran with many simulations beside it. The release 1.0
-   netlist with slices D and C bound routed seeds 2 and 3 with every clock
-   met (run 36). The attempts so far are the binding density (runs 30 and
-   31), the slice order (runs 36 and 38) and slice D alone (runs 39 and 41);
-   the area of known issue 1 is the remaining lever. The release timing bar
-   is met only at release 1.0 (run 32).
+   files with the stream matcher (2,156 and 4 EBRs against 900 and 2), the
+   engines and the RGMII ports (8,627, 28 EBRs against 6,000 and 16, with
+   the larger link buffers and the held WRITEs) are also above their
+   estimates. Neither is padded or cut to match.
+2. Not every seed routes within the flow's three-hour limit. At 4a26dc5
+   without placement regions, seeds 1, 2 and 3 routed with every clock and
+   hold met (run 43), and seed 4 was stopped with 10,782 arcs left after
+   9,983 s of routing (run 42, whose placement run 43 repeated). Seed 4's
+   placement has the most wire of the four (594,143 against 526,267 to
+   544,065 in the placer's estimate), and router1 removed about 400 arcs a
+   minute in its last hour. Four attempts are recorded: the binding density
+   of the regions (runs 30 and 31), the slice order of the binding (runs 36
+   and 38), slice D alone (runs 39 and 41), each of which left two to four
+   seeds unrouted, and no regions (runs 42 and 43), which left one. The
+   remaining lever is the area of known issue 1. The held WRITEs add 950
+   logic cells, and yet `make pnr` on the current commit's netlist routed
+   all four seeds within the limit (run 45), because its placements differ:
+   seeds 1, 2 and 4 met every clock and hold, and seed 3 missed eth_tx at
+   122.6 MHz, on a path to one of link 0's transmit FIFO block RAMs that
+   the placer put 66 columns from the other. Fixing those RAMs beside
+   their MACs was not done. A release run at the current commit was not
+   made, so the every-seed bar is shown only at 4a26dc5, where it missed.
 3. Hold is read from nextpnr's own check, whose model gives every flop on a
    global clock zero skew, takes the slow pip delays as the minimum and does
    not relate the PLL outputs, so there is no fast-corner hold figure and
@@ -232,20 +236,11 @@ Each item below is open, with its reason.
    shares fall to 17 chunks. Shares under about 20 chunks per window cannot
    meet 5% with any arbiter that admits whole chunks (specification,
    section 7.4). token_share_all_ports runs both links and the six engines
-   at uneven weights and passes short, with admitted chunks within 1.6% on
-   every port in all 151 windows, and its byte measures are reported (up to
-   17.8% on a link, set by its 1 KB operations).
-5. token_share_all_ports is a listed miss. The link executor now fetches
-   and issues during WRITE data, which removed port 0's 53-cycle gap, and
-   the test passes at CI length, but at full length port 1 (link 1, weight
-   40) has one 88-cycle demand gap at 1,318 us: four 1 KB WRITEs fill the
-   port's 4 KB write buffer, a fifth waits at AW at the head of the receive
-   buffer with READs behind it, and the port has nothing offered until the
-   oldest WRITE's response frees room. A 16 KB peer window gives the same
-   gap. Removing it needs a READ issued past a WRITE held at AW, or write
-   buffer room freed per chunk, each a change of the interface not yet
-   reviewed.
-6. link_drop_midtraffic and link_drop_steady fail and are listed misses,
+   at uneven weights and passes at full length with admitted chunks within
+   1.82% on every port in all 1,100 windows, and its byte measures are
+   reported (up to 44.8% on a link in one 100 us window, set by its 1 KB
+   operations; `make tb-full` at commit 3c1b406).
+5. link_drop_midtraffic and link_drop_steady fail and are listed misses,
    because their byte check fails with no drop as well. Both hold every
    other port to 95% of its own delivered bytes in the 100 us before a link
    drop. Under the peer's random operations an engine's rate moves by up to
@@ -264,7 +259,7 @@ Each item below is open, with its reason.
    load) at that commit. From the common start state of run 37,
    link_drop_steady passes at CI length, alone and in its shard; it stays
    listed because the full-length run has not been repeated.
-7. link_random_mix fails and is a listed miss. With a random 50/50 mix of
+6. link_random_mix fails and is a listed miss. With a random 50/50 mix of
    1 KB READs and WRITEs and the engines running, a link carried 122.0 and
    89.6 MB/s (link 0) and 78.7 and 112.9 MB/s (link 1) to and from the FPGA
    at full length (run 30), against 109 to 110 MB/s for the split traffic of
@@ -275,11 +270,11 @@ Each item below is open, with its reason.
    directions together now carry 191.6 to 211.6 MB/s against about 220 MB/s
    at the line rate. Operations wait only on overlapping byte ranges, and
    the read-after-write data check holds on every word.
-8. When all eight ports fault at once, the longest wait of a presented
+7. When all eight ports fault at once, the longest wait of a presented
    fault record was 14 core cycles, one under the 15-cycle limit, so no
    record was lost and CNT_LOST stayed 0. The loss path is checked only by
    the port and trace unit benches.
-9. The routed I/O budgets (`make io-budget`) rest on nextpnr's model,
+8. The routed I/O budgets (`make io-budget`) rest on nextpnr's model,
    which gives the I/O buffers no delay, so each routed figure is only part
    of the assumed figure that holds it. On run 24 the USB input hold failed
    because the inputs had no input delay; each USB input now passes DELAYG
@@ -289,10 +284,10 @@ Each item below is open, with its reason.
    RGMII transmit margin of 0.2 ns is the size of its assumed terms. In
    run 32 both were met on the committed seed 1 and on seed 3, with the USB
    input delay set on every input.
-10. Pages of one context whose VPN[35:9] differ in four or more of the
+9. Pages of one context whose VPN[35:9] differ in four or more of the
     folded bits can still share a micro-TLB tag and displace each other
     (more L2 lookups, never a wrong translation).
-11. A loss of PLL A lock also resets both RGMII domains and clears
+10. A loss of PLL A lock also resets both RGMII domains and clears
     RGMII_CTRL, so the PHYs stay in reset until the host writes bit 0 again,
     and the SDRAM controllers do not refresh during the loss, so DRAM
     contents are not kept across it on a board. A packet that the host sends
@@ -301,21 +296,21 @@ Each item below is open, with its reason.
     four-state run therefore counts the SDRAM model's refresh lapses after
     the PLL A loss and the board reset apart, at most one per channel and
     reset, and fails on any other model error.
-12. A late response on a reused ID after an engine abandon is taken as the
+11. A late response on a reused ID after an engine abandon is taken as the
     new burst's response (tested by late_response_reused_id, as the
     interface specification allows). A SEED written while an engine is busy
     changes the bursts in flight.
-13. A write that re-translates after an invalidation and then faults keeps
+12. A write that re-translates after an invalidation and then faults keeps
     the chunks it issued before, so part of it can land with a SLVERR
     response.
-14. trace_translated checks the hit, miss, walk, fill and invalidation
+13. trace_translated checks the hit, miss, walk, fill and invalidation
     records of two ports on one translated context, one access at a time,
     so the loss of those records in a busy cycle is checked only by the
     unit benches, and the fault give-up record only by the port unit bench.
     Only its accept records are checked to the cycle. trace_force now
     allows the dropped count the range that a stop inside the force write
     permits, because the bench cannot know the stop cycle.
-15. Some area changes rest on arguments that are asserted in simulation,
+14. Some area changes rest on arguments that are asserted in simulation,
     not proven. Every top-level test checks, in `tb/tb_assertions.vh`, that
     the fault queue's block RAM is never read at an entry at the edge that
     writes it unless the queue is empty, that no trace counter goes more
@@ -325,18 +320,19 @@ Each item below is open, with its reason.
     equal separate compares computed in the bench. Each check fails on a
     violation planted in the design. They see only the states that the
     tests reach.
-16. Not run or not done at the current commit: four-seed place and route
-    of the committed floorplan, the routed checks on the committed seed and
-    the bitstream (known issue 2); hold at a fast corner (known issue 3); a
-    formal proof of the area arguments in known issue 15.
-17. The TXC output cell of each link is reset through a synchronizer of
+15. Not run or not done at the current commit: `make release` (run 43 is
+    at 4a26dc5, before the held WRITEs), so the routed checks and the
+    bitstream of the current netlist (known issue 2); hold at a fast
+    corner (known issue 3); a formal proof of the area arguments in known
+    issue 14.
+16. The TXC output cell of each link is reset through a synchronizer of
     its own in eth_tx90. TXC starts 25 ns after PLL B's LOCK rises in
     pll_b_loss (limit four eth_tx cycles), and 42 to 46 ns after the host
     clears RGMII_CTRL bit 3 in txc_reset_release (limit 52 ns, one core cycle
     for the registered enable and the synchronizer's cycles). The framing
     cannot offer a word in the first cycle after this reset ends at the top
     level, so that case is checked only by the MAC unit bench.
-18. The SDRAM channel alone meets its out-of-context target (133.3 MHz)
+17. The SDRAM channel alone meets its out-of-context target (133.3 MHz)
     with the default seed at 134.0 MHz, and with `--seed` 1 to 4 at 123.0,
     141.5, 137.8 and 136.5 MHz, so seed 1 misses. Its limiting path is the
     command choice, from the slot and bank state through the want and
@@ -344,51 +340,30 @@ Each item below is open, with its reason.
     to nine LUT levels, 5.5 to 6.3 ns of routing). The return-room sum was
     registered ahead of it (commit 56346b2). The channel meets 100 MHz in
     the full design with 27 to 32% margin (run 22).
-19. The floorplan binds only single LUTs, flip-flops and the LUT and
-    flip-flop pairs of the packer. The cells of carry and RAM clusters under
-    a region's names (114 per MAC, 185 per SDRAM channel and 4 of the usb
-    logic in run 30) have no region and are placed where the solver puts
-    them. The floorplan check covers only the cells that the script puts in
-    a region. On seed 4 of run 30, 3 of sdram0's 946 region cells were placed
-    up to 12 tiles outside it, and on seed 3 of run 32, 2 were placed 11
-    tiles outside, although each was bound and constrained, which the
-    check's 1% bar allows; why the placer moved them is not found.
-20. link_burst_mix fails at full length and is a listed miss. Run alone,
-    bursts of eight 1 KB READs then eight WRITEs at 100 MB/s each way carry
-    100.6 to 101.7 MB/s per link and direction at full length, and bursts
-    of twelve 99.9 and 99.8 MB/s on link 0 and 100.0 each way on link 1. At
-    CI length every figure passes (100.0 to 109.5 MB/s).
-    The peer's replay window is now 16 KB and 32 frames, as the FPGA's. With
-    8 KB it held the eighth WRITE of a burst of twelve in 4 and 7 of the 11
-    bursts, for at most 2.9 us, and the figures for bursts of twelve were
-    99.8/99.7 and 99.8/99.8 MB/s (`runs/34-link-burst-window.md`). With
-    16 KB neither the window, the credit nor the reply room holds a frame,
-    and every burst of twelve ends 1.0 to 3.2 us before the next starts, so
-    the links keep up. The rate is payload over the time from the first
-    burst's last reply to the last burst's, and the time from a burst's
-    start to its last READ reply varies by 3.2 us with its first READ
-    (7.1 to 10.3 us before that READ's reply starts), which moves the rate
-    by about 0.26% either way over ten periods (specification, section 9.7).
-    Link 0's first burst of twelve had the shortest first READ of the run,
-    so its rate falls just below 100. A measure of offered bytes minus the
-    growth of the peer's unsent backlog would give 100.0 everywhere, but it
-    does not count operations sent and not answered, which would hide a
-    shortfall of up to about 7 MB/s at full length, so it was not taken and
-    the test stays as it is.
-21. A peer that breaks its ACK duty after a reply (DR-24) and the sequence
+18. link_burst_mix offers exactly 100 MB/s each way in bursts of eight and
+    twelve, so it measures the bar itself, and the time of a burst's first
+    READ reply moves its figure for bursts of twelve by about 0.26% either
+    way over ten periods (specification, section 9.7). At 4a26dc5 it measured 100.0 MB/s in bursts of twelve at
+    full length and failed (run 43); with the held WRITEs it measures 100.2
+    to 100.3 MB/s, alone and in its shard (commit 3c1b406), and passes, so it
+    is no longer a listed miss, but a timing change of a few hundred
+    nanoseconds per burst can take it below the bar again.
+    link_burst_margin offers 105 MB/s in the same bursts and carries 104.8
+    to 106.5 MB/s each way at full length (run 43).
+19. A peer that breaks its ACK duty after a reply (DR-24) and the sequence
     numbers across their wrap (DR-27) are tested only in the framing unit's
     wrap bench, and the link model has no reply direction. No top-level
     test reaches the wrap, because the testbench's peer holds 4,096
     operations, so its SYNC report settling, which compares modulo
     65,536, has not run on numbers that wrap.
-22. The walker's reads in full_load_rates at full length are 3.09% of the
-    pin bytes at commit 9ac00cd (run 37), above the 3% of the bandwidth
-    budget. The test prints the figure and does not check it. With the
-    engine weight of 10 the same start state gives 3.24%, and release 1.0's
-    binary run alone gives 3.22%, so the figure depends on where the walks
-    fall against the load and not on the weights. Run 32's 2.64% came from
-    a shard in which earlier tests had set the start state.
-23. Design state that no reset clears is left as it is between tests: the
+20. The walker's reads in full_load_rates at full length are 2.80% of the
+    pin bytes at 4a26dc5 (run 43), against the 3% of the bandwidth budget,
+    and were 3.09% at commit 9ac00cd run alone (run 37), 3.24% with the
+    engine weight of 10, and 3.22% for release 1.0's binary run alone. The
+    test prints the figure and does not check it, because the figure
+    depends on where the walks fall against the load. It was not measured
+    again after the start-state fixes of run 44.
+21. Design state that no reset clears is left as it is between tests: the
     contents of the block and distributed RAMs. The MACs' receive clock
     dividers, which no reset clears either, are set to their initial value
     at each test's start (run 44). The 40 ns by which bypass_ctx ended later
@@ -396,3 +371,10 @@ Each item below is open, with its reason.
     run 44, and the seven tests of the quick suite now end at the same
     nanosecond in one process as alone, but the old build was not run again
     to show that the stalls were its cause.
+22. The link model checks the held WRITEs with two frames in flight in the
+    operation direction, against three in its earlier versions, because
+    with three it had 17.3 million states and its liveness check did not
+    end within the 300 s limit (protocol models document, section 4). It
+    holds at most two WRITEs at once, and its tenant port answers in order.
+    A fault that needs three frames in flight together with held WRITEs is
+    therefore not covered by the model.
