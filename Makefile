@@ -97,10 +97,10 @@ pnr: $(BUILD)/pnr/routed
 	$(PYTHON) scripts/pnr_report.py --committed-seed $(COMMITTED_SEED) \
 	    $(foreach s,$(SEEDS),$(BUILD)/pnr/seed$(s).json)
 
-# The fabric has no placement regions. Regions beside the MAC, SDRAM and usb
-# banks left three or four seeds unrouted after three hours (runs 41 and 42),
-# and without them the placement takes 5 to 16% less wire and the clocks are
-# met (run 42). A seed that has not finished in three hours is stopped, and
+# The fabric has no placement regions. With regions beside the MAC, SDRAM and
+# usb banks no seed routed in three hours (run 41), and without them the
+# placement takes 5 to 16% less wire and three seeds met every clock within
+# an hour of routing (run 42). A seed that has not finished in three hours is stopped, and
 # its report then gives no figure, which fails the target.
 PNR_TIMEOUT   := 3h
 

@@ -7,8 +7,9 @@
 A step written "a>b" runs b after a in the same job, and b is skipped as a
 failure when a fails. With --nice every chain but the one that starts with
 --nice-except runs at that niceness, so that a long single-threaded step
-keeps its cores while the others share the rest. Every step runs to its end; the closing line counts
-passed and failed steps, and the exit status is non-zero on any failure.
+keeps its cores while the others share the rest. Every step runs to its
+end; the closing line counts passed and failed steps, and the exit status
+is non-zero on any failure.
 """
 
 import argparse
