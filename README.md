@@ -36,9 +36,9 @@ misses in `TB_KNOWN_MISSES`, the planted bench errors of `TB_PLANTS`, and
 the three checks that six walks ran at once on a copy of the subsystem with
 four walk slots) and Icarus (7 tests), synthesizes the whole FPGA design and
 packs it with nextpnr, and runs the planted-fault table
-`tests/cases/planted_faults.tsv`. A clean clone passed all 19 steps in 26
-minutes at commit 35bae39 on this machine, beside two place-and-route runs,
-with its steps side by side.
+`tests/cases/planted_faults.tsv`. A clean clone with an empty HOME passed
+all 19 steps in 16 minutes at commit 7214b82 on this machine, with its
+steps side by side.
 
 ## Other targets
 
