@@ -12,7 +12,8 @@ include flow/files.mk
 
 .PHONY: all ci lint lint-fpga lint-asic asic-synth unit tb synth pack pnr ooc \
         release clean model check-pins check-pins-selftest planted planted-draw \
-        report-synth pnr-report-selftest hold-check placement-png placed-png
+        report-synth pnr-report-selftest hold-check placement-png placed-png \
+        fixed-cells fixed-cells-selftest
 
 all: ci
 
@@ -27,7 +28,7 @@ ci:
 	    lint-fpga lint-asic asic-synth check-pins check-pins-selftest check-pin-table \
 	    check-pin-table-selftest check-clocks check-clocks-selftest pnr-report-selftest \
 	    routed-checks-selftest hold-check \
-	    unit tb-selftest tb-verilator tb-icarus 'synth>pack' planted
+	    unit tb-selftest tb-verilator tb-icarus 'synth>pack>fixed-cells>fixed-cells-selftest' planted
 
 # ============================================================================
 # Lint
@@ -87,6 +88,39 @@ pack: $(BUILD)/synth/barbet.json $(LPF)
 	$(PYTHON) scripts/pnr_report.py --pack-only $(BUILD)/synth/pack_report.json
 
 # ============================================================================
+# Fixed cells
+# ============================================================================
+
+# Each run packs the design, fixes the listed cells and stops before
+# placement, so a table that no longer matches the netlist fails in CI.
+FIXED_CELLS    := constraints/fixed_cells.txt
+FIXED_CASES    := tests/cases/fixed_cells
+FIXED_DIR      := $(BUILD)/fixed_cells
+FIXED_FLAGS    := $(DEVICE_FLAGS) --json $(BUILD)/synth/barbet.json --lpf $(LPF) \
+                  --placer static --pre-place flow/fixed_cells.py \
+                  --pre-place $(FIXED_CASES)/stop_before_place.py
+
+fixed-cells: $(BUILD)/synth/barbet.json
+	mkdir -p $(FIXED_DIR)
+	! FIXED_CELLS=$(FIXED_CELLS) nextpnr-ecp5 $(FIXED_FLAGS) > $(FIXED_DIR)/table.log 2>&1
+	grep -q 'stopped before placement' $(FIXED_DIR)/table.log
+	listed=$$(grep -c '^u_' $(FIXED_CELLS)); \
+	fixed=$$(grep -c '^fixed before placement: ' $(FIXED_DIR)/table.log); \
+	grep '^fixed before placement: ' $(FIXED_DIR)/table.log; \
+	test "$$listed" -gt 0 && test "$$listed" -eq "$$fixed"
+
+fixed-cells-selftest: $(BUILD)/synth/barbet.json
+	mkdir -p $(FIXED_DIR)
+	for case in missing_cell:'no cell' not_ram:'not a DP16KD' no_bel:'no block RAM bel' \
+	            unparsed:'unparsed line'; do \
+	    name=$${case%%:*}; message=$${case#*:}; \
+	    ! FIXED_CELLS=$(FIXED_CASES)/$$name.txt nextpnr-ecp5 $(FIXED_FLAGS) \
+	        > $(FIXED_DIR)/$$name.log 2>&1 || exit 1; \
+	    grep "^RuntimeError: fixed_cells: .*$$message" $(FIXED_DIR)/$$name.log || exit 1; \
+	    ! grep -q 'stopped before placement' $(FIXED_DIR)/$$name.log || exit 1; \
+	done
+
+# ============================================================================
 # Place and route (outside CI)
 # ============================================================================
 
@@ -105,15 +139,16 @@ pnr: $(BUILD)/pnr/routed
 PNR_TIMEOUT   := 3h
 
 $(BUILD)/pnr/inputs.sha256: FORCE
-	$(PYTHON) scripts/content_stamp.py $@ $(BUILD)/synth/barbet.json $(LPF) flow/placed_cells.py
+	$(PYTHON) scripts/content_stamp.py $@ $(BUILD)/synth/barbet.json $(LPF) \
+	    $(FIXED_CELLS) flow/fixed_cells.py flow/placed_cells.py
 
 $(BUILD)/pnr/routed: $(BUILD)/synth/barbet.json $(BUILD)/pnr/inputs.sha256
 	mkdir -p $(BUILD)/pnr
 	for seed in $(SEEDS); do \
-	    ( PLACED_REPORT=$(BUILD)/pnr/seed$$seed.placed.json \
+	    ( PLACED_REPORT=$(BUILD)/pnr/seed$$seed.placed.json FIXED_CELLS=$(FIXED_CELLS) \
 	      timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/synth/barbet.json \
 	        --lpf $(LPF) --placer static --seed $$seed \
-	        --pre-route flow/placed_cells.py \
+	        --pre-place flow/fixed_cells.py --pre-route flow/placed_cells.py \
 	        --log $(BUILD)/pnr/seed$$seed.log \
 	        --report $(BUILD)/pnr/seed$$seed.json \
 	        --textcfg $(BUILD)/pnr/seed$$seed.config \
