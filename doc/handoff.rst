@@ -206,6 +206,22 @@ pins are registered in their I/O cells, so the I/O budgets do not depend on
 where the fabric logic behind them is placed, and the paths from that logic
 to the I/O registers are timed in their own clock domains.
 
+Four block RAMs are fixed before placement. The two RAMs of each link's
+transmit FIFO are bound to adjacent sites in the block RAM row nearest the
+link's bank, as the following table gives. The sites are listed in
+``constraints/fixed_cells.txt`` and bound by ``flow/fixed_cells.py``, and
+``make fixed-cells`` checks in CI that every listed cell is a block RAM of
+the netlist and is bound.
+
+==================================  =============  ======
+Cell                                Site           Bank
+==================================  =============  ======
+u_rgmii0.u_mac.u_tx_fifo.mem.0.0    X8/Y22/EBR2    7
+u_rgmii0.u_mac.u_tx_fifo.mem.0.1    X10/Y22/EBR3   7
+u_rgmii1.u_mac.u_tx_fifo.mem.0.0    X8/Y82/EBR2    6
+u_rgmii1.u_mac.u_tx_fifo.mem.0.1    X10/Y82/EBR3   6
+==================================  =============  ======
+
 The placement of the committed seed 1 in run 42 is shown by unit in the
 following picture, with the used pins' banks.
 
@@ -226,11 +242,17 @@ path.
 
 On the release 2.0 netlist the regions cost routing. With every region bound
 to slice D, three hours of routing left 3,930 to 67,049 arcs on the four
-seeds of run 41, and 62,000 to 87,000 arcs after about 65 minutes on an
+seeds of run 41, and 62,000 to 87,000 arcs after about 65 minutes on a
 machine with fewer running processes than cores in run 42. The same netlist without regions placed
 with 5 to 16% less wire on each seed and routed seeds 1, 2 and 3 in 2,555 to
 3,521 s with every clock and hold met in the same run. The figures of the
 release run are given in the README.
+
+Without fixed sites the placer can split a transmit FIFO's RAMs across the
+die. In run 45 seed 3 put one of link 0's RAMs at column 87 while the other
+sat at column 8, and the 2.88 ns route of the read side's clock enable left
+eth_tx at 122.6 MHz against 125 MHz. Seed 1 of the same run placed the two
+RAMs 36 columns apart, and the same path was its worst on eth_tx.
 
 Build and release
 =================

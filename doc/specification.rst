@@ -2048,7 +2048,10 @@ Placement
 The fabric logic has no placement regions. Every interface pin is
 registered in its I/O cell, so the I/O budgets above do not depend on the
 placement of the logic behind the pins, and the paths from that logic to the
-I/O registers are timed in their clock domains like any other. Regions beside
+I/O registers are timed in their clock domains like any other. The two
+block RAMs of each link's transmit FIFO are the only fixed cells, bound to
+adjacent sites beside the link's bank so that the read side's clock enable
+stays short on eth_tx. Regions beside
 the MAC, SDRAM and usb banks were used up to commit 1dd6063 and cost the
 release 2.0 netlist its routing. The Barbet FPGA Hand-off, section Floorplan,
 gives the figures.
