@@ -276,13 +276,13 @@ refreshed by each full run.
      - command, write data and return FIFO pointers (Gray) and flush handshakes
      - ``u_sdram*.u_*_fifo.u_sync_*``
      - 10.0
-     - 1.42
+     - 1.39
    * - sdram (x2)
      - core
      - command, write data and return FIFO pointers (Gray) and flush handshakes
      - ``u_sdram*.u_*_fifo.u_sync_*``
      - 10.0
-     - 1.26
+     - 1.34
    * - core
      - sdram (x2)
      - command words, LUT RAM
@@ -306,25 +306,25 @@ refreshed by each full run.
      - channel up and channel status
      - ``u_sdram*.u_sync_status``
      - 10.0
-     - 1.18
+     - 1.20
    * - core
      - sdram (x2)
      - channel down request
      - ``u_sdram*.u_sync_down``
      - 10.0
-     - 1.24
+     - 1.40
    * - eth_rx (x2)
      - core
      - receive FIFO write pointer (Gray) and flush handshake
      - ``u_rgmii*.u_mac.u_rx_fifo.u_sync_*``
      - 8.0
-     - 1.01
+     - 1.40
    * - core
      - eth_rx (x2)
      - receive FIFO read pointer (Gray) and flush handshake
      - ``u_rgmii*.u_mac.u_rx_fifo.u_sync_*``
      - 8.0
-     - 1.44
+     - 1.33
    * - eth_rx (x2)
      - core
      - received frames with status, LUT RAM
@@ -354,61 +354,61 @@ refreshed by each full run.
      - activity and frame-start toggles, transmit underrun toggle
      - ``u_rgmii*.u_mac.u_sync_events``
      - 8.0
-     - 1.20
+     - 1.41
    * - core
      - eth_tx (x2)
      - transmit and start FIFO write pointers (Gray) and flush handshakes
      - ``u_rgmii*.u_mac.u_tx_fifo.u_sync_*``, ``u_rgmii*.u_mac.u_tx_start_fifo.u_sync_*``
      - 8.0
-     - 1.64
+     - 1.66
    * - eth_tx (x2)
      - core
      - transmit and start FIFO read pointers (Gray) and flush handshakes
      - ``u_rgmii*.u_mac.u_tx_fifo.u_sync_*``, ``u_rgmii*.u_mac.u_tx_start_fifo.u_sync_*``
      - 8.0
-     - 1.39
+     - 1.68
    * - core
      - usb
      - host FIFO pointers (Gray) and flush handshakes
      - ``u_host.u_*x_fifo.u_sync_*``
      - 10.0
-     - 1.53
+     - 1.49
    * - usb
      - core
      - host FIFO pointers (Gray) and flush handshakes
      - ``u_host.u_*x_fifo.u_sync_*``
      - 10.0
-     - 1.40
+     - 1.19
    * - usb
      - core
      - transmit path empty
      - ``u_host.u_reset.u_sync_tx_idle``
      - 10.0
-     - 0.78
+     - 0.98
    * - core
      - eth_tx, eth_tx90, eth_rx (x2)
      - reset enables from RGMII_CTRL and the link state, asynchronous assertion, synchronized release
      - ``u_clocks.u_eth_*_reset``
      - 8.0
-     - 3.48
+     - 4.26
    * - core
      - usb
      - reset enable from USB_RESET
      - ``u_clocks.u_usb_reset``
      - 10.0
-     - 2.25
+     - 2.89
    * - asynchronous
      - every domain
      - board reset and PLL lock into every reset synchronizer
      - ``u_clocks.u_*_reset``
      - none
-     - 11.45
+     - 11.60
    * - asynchronous
      - core
      - PLL A and PLL B lock status
      - ``u_shell_regs.pll_a_sync``, ``u_shell_regs.pll_b_sync``
      - none
-     - 4.33
+     - 4.59
 
 Every Gray-coded pointer and every synchronizer input must have a routed
 delay of at most one period of the faster of its two clocks (8 ns with an

@@ -38,9 +38,10 @@ four walk slots) and Icarus (7 tests), synthesizes the whole FPGA design and
 packs it with nextpnr, checks that every cell of the fixed-cell table is a
 block RAM of the netlist and is bound to its site (`make fixed-cells`, with
 four bad tables failing in `make fixed-cells-selftest`), and runs the planted-fault table
-`tests/cases/planted_faults.tsv`. A clean clone with an empty HOME passed
-all 19 steps in 16 minutes at commit 7214b82 on this machine, with its
-steps side by side.
+`tests/cases/planted_faults.tsv`. A clean clone passed all 21
+steps in 18 minutes in the CI step of release run 46 at commit 2cc3f98 on
+this machine, with its steps side by side; `.ci/run` with an empty HOME
+last ran at commit 7214b82 (19 steps, 16 minutes).
 
 ## Other targets
 
@@ -90,21 +91,15 @@ route stopped). They fail when the committed seed or every seed has none.
 ## Status
 
 Each row names the commit and run its figures come from. Release 1.0 is
-commit 7a35ad7 (run 32). Release 2.0 is not made. Its candidate, commit
-4a26dc5, holds six concurrent walks, a 256-word stream table per port in one
-EBR with one matcher and rebuild sequencer in the register bus unit, the
-link executor's fetch during WRITE data with a two-word W holding register,
-the peer's 16 KB window, a common start state for every test, and placement
-without regions. `make release` from a clean clone of it (run 43,
-`runs/43-release-4a26dc5.md`) met every bar of release 1.0, and missed the
-new bar that every seed gives a routed design within the three-hour limit:
-seeds 1, 2 and 3 routed with every clock and hold met, and seed 4 was
-stopped with about 10,000 arcs left (known issue 2). On the current
-commit's netlist `make pnr` routed all four seeds, and the committed seed 1
-and seeds 2 and 4 met every clock (run 45), but no release run was made at
-it. In run 43 the link model and the four-state run passed their time
-limits at a load of 38 on 15 cores, and passed when run again in the same
-clone after the other steps had ended.
+commit 7a35ad7 (run 32). Release 2.0 is commit 2cc3f98, made by `make
+release` from a clean clone (run 46, `runs/46-release-2cc3f98.md`). It
+holds six concurrent walks, a 256-word stream table per port in one EBR,
+the link executor's held WRITEs, placement without regions and the
+transmit FIFO block RAMs fixed beside their banks. Every step passed, every
+seed routed within the three-hour limit, and the committed seed 1 and seeds
+2 and 4 met every clock with no hold violation. Seed 3 missed eth_rx0 at
+122.9 MHz on the receive CRC (known issue 23). The commits after 2cc3f98
+change documents and run records only.
 
 The commits after 4a26dc5 change the release order (d45ac3d), the link
 executor, and the testbench:
@@ -130,12 +125,12 @@ executor, and the testbench:
 | Assertions | The area arguments of known issue 14 are asserted in every top-level test, and each assertion fails on a planted violation (run 43's CI) |
 | Synthesis and pack | 65,331 LUT4 equivalents, 41,501 FF, 136 EBR and 71,198 of 83,640 TRELLIS_COMB (85%) at 4a26dc5 (run 43); 66,173, 41,729, 136 and 72,148 (86%) at the current commit |
 | Unit timing | `make ooc` at 4a26dc5 (run 43): every unit meets a third above its clock; walker 86.3 MHz, crossbar 86.7, port 99.4, RGMII framing 95.8 against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 184.1 against 166.7. The framing unit with the held WRITEs meets 92.2 MHz (commit 94bee73) |
-| Place and route | At 4a26dc5 (run 43), with no placement regions: the committed seed 1 and seeds 2 and 3 met every clock with no hold violation (core 68.9, 61.3 and 63.8 MHz, eth_tx 153.4, 134.3 and 139.7, SDRAM 131.9, 131.4 and 126.4, USB 123.8, 125.7 and 126.4) after 4,163, 3,062 and 3,779 s of routing; seed 4 was stopped by the three-hour limit (known issue 2). The same placements routed in 3,521, 2,555 and 3,214 s on a lighter load in run 42 |
-| Placement | No regions (`runs/42-no-regions-a14db2d.md`); the hand-off gives the reasons and the placement picture of seed 1 |
-| Routed crossings and I/O | `make crossings` and `make io-budget` at 4a26dc5 (run 43), on seeds 1, 2 and 3: 473 crossing paths each, 0 failures, worst 3.47, 3.93 and 3.21 ns against 8 ns; every I/O budget met, the smallest margins 0.20 ns (RGMII transmit) and 0.30 ns (SDRAM read capture hold), both resting on assumed part and board figures (known issue 8). The specification's crossing table and I/O figures are those of seed 1 |
+| Place and route | Release run 46 at 2cc3f98: all four seeds routed within the limit (4,097, 3,361, 2,181 and 6,596 s) with no hold violation; seeds 1, 2 and 4 met every clock (core 67.1, 65.6 and 63.9 MHz, eth_tx 176.9, 179.6 and 176.9, eth_rx0 125.4, 143.7 and 137.3); seed 3 missed eth_rx0 at 122.9 (known issue 23). A receive CRC change on branch crc-select, not merged, met every clock on all four seeds in `make pnr` (run 47) |
+| Placement | No regions (`runs/42-no-regions-a14db2d.md`), and the transmit FIFO block RAMs fixed beside their banks (run 46); the hand-off gives the reasons and the placement picture of seed 1 |
+| Routed crossings and I/O | `make crossings` and `make io-budget` in run 46, on all four seeds: 473 crossing paths each, 0 failures, worst 4.25 ns (seed 1) against 8 ns; every I/O budget met, the smallest margins 0.20 ns (RGMII transmit) and 0.30 ns (SDRAM read capture hold), both resting on assumed part and board figures (known issue 8). The specification's crossing table and I/O figures are those of seed 1 |
 | Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Every routed seed of runs 32, 42 and 43 had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
 | Planted faults | Five active rows caught, one listed as equivalent (run 43's CI) |
-| Release | Release 1.0 is commit 7a35ad7 (run 32). Release 2.0 is not made: run 43 at 4a26dc5 met every release 1.0 bar and missed every seed routed (known issue 2) |
+| Release | Release 1.0 is commit 7a35ad7 (run 32), release 2.0 is commit 2cc3f98 (run 46) |
 
 The utilization per unit, from `make synth` at the current commit, is
 given in the following table. The area passes of runs 16, 17 and 18 brought
@@ -164,26 +159,25 @@ LUT4 equivalents count LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
 Release 1.0 is commit 7a35ad7, made by `make release` from a clean clone
 (run 32, `runs/32-release-7a35ad7.md`).
 
-Release 2.0 is not made. `make release` from a clean clone of its candidate
-4a26dc5 (run 43, `runs/43-release-4a26dc5.md`) met every bar of release 1.0
-at full size, and missed the new bar that every seed gives a routed design
-within the flow's three-hour limit. The bars are given in the following
-table.
+Release 2.0 is commit 2cc3f98, made by `make release` from a clean clone
+(run 46, `runs/46-release-2cc3f98.md`). The bars are given in the
+following table.
 
-| Bar | At 4a26dc5 | Run |
+| Bar | At 2cc3f98 | Run |
 |---|---|---|
-| Every seed gives a routed design within three hours | Missed: seeds 1, 2 and 3 routed; seed 4 stopped with 10,022 arcs left (10,782 in run 42, whose placement run 43 repeated). At the current commit `make pnr` routed all four seeds (run 45), outside a release run (known issue 2) | 42, 43, 45 |
-| Committed seed and one other meet every clock with hold | Met, seeds 1, 2 and 3 | 43 |
-| SDRAM at the pins, 560 MB/s (70%) | Met, 706.7 MB/s (88.3% each channel) | 43 |
-| Each link 100 MB/s each way | Met under full load (104.3 and 105.2) and with margin in bursts of eight and twelve (link_burst_margin, 104.8 to 106.5 offered 105); missed by a random mix and measured at 100.0 in bursts of twelve offered exactly 100 (known issues 6 and 18) | 43 |
-| Engines together 143 MB/s | Met, 260.3 MB/s | 43 |
-| Every port within its token share | Met on admitted chunks in all 1,000 windows of full_load_rates (worst 1.87%); token_share_all_ports failed at 4a26dc5 on port 1's 88-cycle demand gap and passes at the current commit, alone and in its shard, at CI length and at full length; the byte measures of token_share_bytes miss (known issue 4) | 43 |
-| Worst SDRAM patterns against the efficiency table | Met, 75.49% against 75%, 77.33% against 77% | 43 |
-| Routed I/O budgets | Met on seeds 1, 2 and 3, on assumed part and board figures (known issue 8) | 43 |
-| Every crossing within its bound | Met, 473 paths on each routed seed | 43 |
-| Line coverage 90% | Met, 98.6% | 43 |
-| Netlist smoke test, four-state run, models, model cases | Met; the link model and the four-state run passed their time limits at a load of 38 on 15 cores and passed when run again in the same clone | 43 |
-| Bitstream | Packed by ecppack from the committed seed 1 | 43 |
+| Every seed gives a routed design within three hours | Met, routing 4,097, 3,361, 2,181 and 6,596 s | 46 |
+| Committed seed and one other meet every clock with hold | Met, seeds 1, 2 and 4 (core 67.1, 65.6 and 63.9 MHz); seed 3 missed eth_rx0 at 122.9 MHz and seed 1 met it at 125.4 (known issue 23) | 46 |
+| SDRAM at the pins, 560 MB/s (70%) | Met, 708.8 MB/s (88.6% each channel) | 46 |
+| Each link 100 MB/s each way | Met under full load (104.9/104.8 and 105.9/105.8), in bursts offered 100 (100.2 to 102.0) and with margin offered 105 (104.8 to 106.4); missed by a random mix (known issue 6) | 46 |
+| Engines together 143 MB/s | Met, 259.8 MB/s | 46 |
+| Every port within its token share | Met on admitted chunks in all 1,000 windows of full_load_rates (worst 1.85%) and in token_share_all_ports (1.82%); the byte measures of token_share_bytes miss (known issue 4) | 46 |
+| Worst SDRAM patterns against the efficiency table | Met, 75.49% and 75.50% against 75%, 77.33% and 77.32% against 77% | 46 |
+| Routed I/O budgets | Met on all four seeds, on assumed part and board figures (known issue 8) | 46 |
+| Every crossing within its bound | Met, 473 paths on each seed, worst 4.25 ns against 8 ns | 46 |
+| Line coverage 90% | Met, 98.7% of 4,238 lines | 46 |
+| Netlist smoke test, four-state run, models, model cases | Met: 6 of 6; 49 pins through 20 domain resets with both plants caught; three models with seven link plants; 29 of 29 cases with 26 plants | 46 |
+| Full-length tests | 72 of 76 pass; token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses | 46 |
+| Bitstream | Packed by ecppack from the committed seed 1 | 46 |
 
 The bitstream is not committed; `make release` rebuilds it from committed
 files. The known issues below are those open at the current commit.
@@ -208,24 +202,11 @@ Each item below is open, with its reason.
    engines and the RGMII ports (8,627, 28 EBRs against 6,000 and 16, with
    the larger link buffers and the held WRITEs) are also above their
    estimates. Neither is padded or cut to match.
-2. Not every seed routes within the flow's three-hour limit. At 4a26dc5
-   without placement regions, seeds 1, 2 and 3 routed with every clock and
-   hold met (run 43), and seed 4 was stopped with 10,782 arcs left after
-   9,983 s of routing (run 42, whose placement run 43 repeated). Seed 4's
-   placement has the most wire of the four (594,143 against 526,267 to
-   544,065 in the placer's estimate), and router1 removed about 400 arcs a
-   minute in its last hour. Four attempts are recorded: the binding density
-   of the regions (runs 30 and 31), the slice order of the binding (runs 36
-   and 38), slice D alone (runs 39 and 41), each of which left two to four
-   seeds unrouted, and no regions (runs 42 and 43), which left one. The
-   remaining lever is the area of known issue 1. The held WRITEs add 950
-   logic cells, and yet `make pnr` on the current commit's netlist routed
-   all four seeds within the limit (run 45), because its placements differ:
-   seeds 1, 2 and 4 met every clock and hold, and seed 3 missed eth_tx at
-   122.6 MHz, on a path to one of link 0's transmit FIFO block RAMs that
-   the placer put 66 columns from the other. Fixing those RAMs beside
-   their MACs was not done. A release run at the current commit was not
-   made, so the every-seed bar is shown only at 4a26dc5, where it missed.
+2. Routing time is close to its limit on some seeds. In release run 46
+   every seed routed within the three-hour limit, seed 4 in 6,596 s. At
+   4a26dc5 seed 4 was stopped with 10,782 arcs left (runs 42 and 43), and
+   its placement then had the most wire of the four. The remaining lever is
+   the area of known issue 1.
 3. Hold is read from nextpnr's own check, whose model gives every flop on a
    global clock zero skew, takes the slow pip delays as the minimum and does
    not relate the PLL outputs, so there is no fast-corner hold figure and
@@ -322,11 +303,8 @@ Each item below is open, with its reason.
     equal separate compares computed in the bench. Each check fails on a
     violation planted in the design. They see only the states that the
     tests reach.
-15. Not run or not done at the current commit: `make release` (run 43 is
-    at 4a26dc5, before the held WRITEs), so the routed checks and the
-    bitstream of the current netlist (known issue 2); hold at a fast
-    corner (known issue 3); a formal proof of the area arguments in known
-    issue 14.
+15. Not run or not done at the current commit: hold at a fast corner
+    (known issue 3); a formal proof of the area arguments in known issue 14.
 16. The TXC output cell of each link is reset through a synchronizer of
     its own in eth_tx90. TXC starts 25 ns after PLL B's LOCK rises in
     pll_b_loss (limit four eth_tx cycles), and 42 to 46 ns after the host
@@ -380,3 +358,11 @@ Each item below is open, with its reason.
     holds at most two WRITEs at once, and its tenant port answers in order.
     A fault that needs three frames in flight together with held WRITEs is
     therefore not covered by the model.
+23. The receive CRC limits eth_rx on the full device. In release run 46
+    seed 3 missed eth_rx0 at 122.9 MHz and seed 1 met it at 125.4, both on
+    a ten-LUT path from the received byte through the frame start decode
+    into the CRC register. Selecting the start value after the byte fold
+    (branch crc-select, proven equivalent with Yosys) gives 225.9 MHz out of
+    context against 184.5, and every clock met on all four seeds in `make
+    pnr` (run 47, `runs/47-receive-crc-select.md`). It is not merged,
+    because CI and the release steps have not run on it.
