@@ -258,7 +258,7 @@ resets both of its sides through a handshake, and each synchronizer is a
 the synchronizer or FIFO memory instances whose flops take the crossing, and
 the bound is one period of the faster of the two clocks. The routed column
 gives the longest path of the row in the routed design of the committed seed
-1 at commit 4a26dc5 (run 43), written by ``make crossing-table``, and it is
+1 at commit 2cc3f98 (release run 46), written by ``make crossing-table``, and it is
 refreshed by each full run.
 
 .. list-table::
@@ -1885,10 +1885,10 @@ in the I/O cell, so the budgets depend on fixed delays. Figures marked (A) are
 assumptions, and the board figures assume length-matched traces.
 
 ``make io-budget`` reads the FPGA part of each budget from the routed design
-of every seed that finished routing. In the routed designs of seeds 1, 2
-and 3 at commit 4a26dc5 (run 43), nextpnr's model gives the figures in the
-following table, the same on all three and the same as in runs 24, 30 and
-32. The model gives the I/O buffers no delay and every global
+of every seed that finished routing. In the routed designs of the four
+seeds at commit 2cc3f98 (release run 46), nextpnr's model gives the figures
+in the following table, the same on all four and the same as in runs 24,
+30, 32 and 43. The model gives the I/O buffers no delay and every global
 clock pip 0.05 ns, so each routed figure is a part of the assumed figure that
 contains it, and the budgets below take the larger of the two. The part, PHY
 and board figures of each budget stay assumed.

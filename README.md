@@ -128,7 +128,7 @@ executor, and the testbench:
 | Place and route | Release run 46 at 2cc3f98: all four seeds routed within the limit (4,097, 3,361, 2,181 and 6,596 s) with no hold violation; seeds 1, 2 and 4 met every clock (core 67.1, 65.6 and 63.9 MHz, eth_tx 176.9, 179.6 and 176.9, eth_rx0 125.4, 143.7 and 137.3); seed 3 missed eth_rx0 at 122.9 (known issue 23). A receive CRC change on branch crc-select, not merged, met every clock on all four seeds in `make pnr` (run 47) |
 | Placement | No regions (`runs/42-no-regions-a14db2d.md`), and the transmit FIFO block RAMs fixed beside their banks (run 46); the hand-off gives the reasons and the placement picture of seed 1 |
 | Routed crossings and I/O | `make crossings` and `make io-budget` in run 46, on all four seeds: 473 crossing paths each, 0 failures, worst 4.25 ns (seed 1) against 8 ns; every I/O budget met, the smallest margins 0.20 ns (RGMII transmit) and 0.30 ns (SDRAM read capture hold), both resting on assumed part and board figures (known issue 8). The specification's crossing table and I/O figures are those of seed 1 |
-| Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Every routed seed of runs 32, 42 and 43 had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
+| Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Every routed seed of runs 32, 42, 43 and 46 had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
 | Planted faults | Five active rows caught, one listed as equivalent (run 43's CI) |
 | Release | Release 1.0 is commit 7a35ad7 (run 32), release 2.0 is commit 2cc3f98 (run 46) |
 
@@ -168,7 +168,7 @@ following table.
 | Every seed gives a routed design within three hours | Met, routing 4,097, 3,361, 2,181 and 6,596 s | 46 |
 | Committed seed and one other meet every clock with hold | Met, seeds 1, 2 and 4 (core 67.1, 65.6 and 63.9 MHz); seed 3 missed eth_rx0 at 122.9 MHz and seed 1 met it at 125.4 (known issue 23) | 46 |
 | SDRAM at the pins, 560 MB/s (70%) | Met, 708.8 MB/s (88.6% each channel) | 46 |
-| Each link 100 MB/s each way | Met under full load (104.9/104.8 and 105.9/105.8), in bursts offered 100 (100.2 to 102.0) and with margin offered 105 (104.8 to 106.4); missed by a random mix (known issue 6) | 46 |
+| Each link 100 MB/s each way | Met under full load (104.9/104.8 and 105.9/105.8), in bursts offered 100 (100.2 to 102.0) and with margin offered 105 (104.8 to 106.4); missed by a random mix (known issue 6), and the bursts offered exactly 100 measure the bar itself (known issue 18) | 46 |
 | Engines together 143 MB/s | Met, 259.8 MB/s | 46 |
 | Every port within its token share | Met on admitted chunks in all 1,000 windows of full_load_rates (worst 1.85%) and in token_share_all_ports (1.82%); the byte measures of token_share_bytes miss (known issue 4) | 46 |
 | Worst SDRAM patterns against the efficiency table | Met, 75.49% and 75.50% against 75%, 77.33% and 77.32% against 77% | 46 |

@@ -40,6 +40,6 @@ Info: 1.55 ns logic, 6.60 ns routing
 
 With the MAC regions that RAM's clock enable stayed within the region's
 reach. Fixing each transmit FIFO's block RAMs to the EBR sites beside its
-MAC is the next change; it was not made or run in this session. Seed 4,
+MAC is the next change; it was not made or run with this record. Seed 4,
 which did not route within the limit at 4a26dc5, routed here, because its
 placement of this netlist has 7% less wire (554,146 against 594,143).

@@ -11,7 +11,20 @@ decode (the SFD compare and the receive state) sat ahead of the XOR tree.
 
 On branch `crc-select`, not merged: `shell_crc32` folds the byte into both
 the register and the all-ones value and selects between the two results
-with start. The function is unchanged. Yosys `equiv_make`,
+with start:
+
+```
+  wire [31:0] first_fold = fold(32'hFFFFFFFF, data);
+  wire [31:0] next_fold  = fold(state, data);
+
+  always @(posedge clk)
+    if (valid)
+      state <= start ? first_fold : next_fold;
+    else if (start)
+      state <= 32'hFFFFFFFF;
+```
+
+The function is unchanged. Yosys `equiv_make`,
 `equiv_simple -seq 2`, `equiv_induct` and `equiv_status -assert` proved the
 65 equivalence points of the old and new module, and the same script failed
 with 32 unproven points on a copy whose select was swapped.
