@@ -38,10 +38,9 @@ four walk slots) and Icarus (7 tests), synthesizes the whole FPGA design and
 packs it with nextpnr, checks that every cell of the fixed-cell table is a
 block RAM of the netlist and is bound to its site (`make fixed-cells`, with
 four bad tables failing in `make fixed-cells-selftest`), and runs the planted-fault table
-`tests/cases/planted_faults.tsv`. A clean clone passed all 21
-steps in 18 minutes in the CI step of release run 46 at commit 2cc3f98 on
-this machine, with its steps side by side; `.ci/run` with an empty HOME
-last ran at commit 7214b82 (19 steps, 16 minutes).
+`tests/cases/planted_faults.tsv`. A clean clone with an empty HOME
+passed all 21 steps of `.ci/run` in 19 minutes at commit 8f1b990 on this
+machine, with its steps side by side.
 
 ## Other targets
 
