@@ -19,4 +19,5 @@ Barbet Interface Specification      ports, registers, formats and the order of r
 Barbet Design Review                review findings, fixes and covering tests
 Protocol models                     findings of the Murphi protocol models
 Barbet FPGA Hand-off                pins and banks, clocks, resets, floorplan, release
+Barbet Driver Bring-up Guide        host library, co-simulation and driver bring-up
 ==================================  ===================================================

@@ -241,6 +241,13 @@ hm_dtag     out  4
 hm_derror   out  1      write chunk ended by a channel reset
 ==========  ===  =====  =================================================================
 
+A host chunk whose channel CHAN_CTRL holds in reset is never carried out. A
+read chunk returns eight beats with hm_rerror and a write chunk, once its
+eight beats are taken, one hm_dvalid with hm_derror. This holds for a chunk
+offered while the hold is set and for one that still waits for the channel
+when the hold is set. Tenant and walker chunks wait for the channel as
+before.
+
 The host bridge issues a read chunk only when it has room for its eight beats,
 because hm_rvalid has no ready. Chunks with different tags can complete in any
 order. Through a usb domain reset the bridge keeps the room of every chunk
@@ -272,6 +279,7 @@ rb_rdata    out  32     config  valid with rb_ack on a read
 link_up     in   8      core    1 for a link that is up, tied 1 for ports 2 to 7
 chan_reset  out  2      core    level, holds channel c in reset (CHAN_CTRL)
 chan_up     in   2      core    channel c initialized, the same level as dm_up
+irq         out  1      config  interrupt, level (section 6.1)
 ==========  ===  =====  ======  ============================================================
 
 Protocol
@@ -341,7 +349,26 @@ Address       Name           Access  Reset        Fields
 0x0030        FQ_POP         WO                   any write removes the head record, no effect when empty
 0x0040        CHAN_CTRL      RW                   [0] hold channel 0 in reset, [1] hold channel 1 in reset
 0x0044        CHAN_STATUS    RO                   [0] channel 0 up, [1] channel 1 up
+0x0048        IRQ_STATUS     RO/W1C               [0] fault record held (RO), [1] records dropped (W1C), [2] records lost (W1C), [3] invalidation done (W1C)
+0x004C        IRQ_ENABLE     RW                   [3:0] enable of each IRQ_STATUS bit
 ============  =============  ======  ===========  ==============================================================
+
+The interrupt output irq is the OR of IRQ_STATUS[3:0] AND IRQ_ENABLE[3:0],
+taken from a register that changes only at enabled configuration edges. The
+causes are as follows.
+
+1. Bit 0 is 1 while the fault queue holds a record (FQ_STATUS records held
+   not 0). It follows the queue and is cleared only by FQ_POP of the last
+   record.
+2. Bit 1 is set when the full queue drops a record, also once FQ_STATUS has
+   saturated.
+3. Bit 2 is set when a port loses a record (section 7), also once its
+   CNT_LOST has saturated.
+4. Bit 3 is set when INV_STATUS busy falls.
+
+Bits 1 to 3 stay set until a write of 1 to the bit clears them. A cause that
+arises in the configuration cycle of the clearing write leaves the bit set.
+The core reset clears IRQ_STATUS and IRQ_ENABLE, so irq is low after it.
 
 Port registers
 --------------
@@ -819,15 +846,17 @@ A host packet starts with a header word. Bits 31:28 hold the operation, bits
 27:24 are 0, bits 23:16 the count and bits 15:0 a tag that the response
 returns. The operations are given in the following table.
 
-==  =========  =============================================================  ============================================
-Op  Name       Words after the header                                         Response
-==  =========  =============================================================  ============================================
-0   NOP        none                                                           header
-1   REG_WRITE  byte address ([19:0]), data                                    header, after the write is acknowledged
-2   REG_READ   byte address ([19:0])                                          header, data
-3   MEM_WRITE  PA[31:0], PA[47:32] in [15:0], then count x 16 data words      header, after every chunk is done
-4   MEM_READ   PA[31:0], PA[47:32] in [15:0]                                  header, count x 16 data words, closing word
-==  =========  =============================================================  ============================================
+==  ==========  =============================================================  ============================================
+Op  Name        Words after the header                                         Response
+==  ==========  =============================================================  ============================================
+0   NOP         none                                                           header
+1   REG_WRITE   byte address ([19:0]), data                                    header, after the write is acknowledged
+2   REG_READ    byte address ([19:0])                                          header, data
+3   MEM_WRITE   PA[31:0], PA[47:32] in [15:0], then count x 16 data words      header, after every chunk is done
+4   MEM_READ    PA[31:0], PA[47:32] in [15:0]                                  header, count x 16 data words, closing word
+5   MASK_WRITE  PA[31:0], PA[47:32] in [15:0], then count x (2 mask words,     header, after every chunk is done
+                16 data words)
+==  ==========  =============================================================  ============================================
 
 The response header holds the operation in bits 31:28, the status in bits
 27:24, and the count and tag of the request. The status codes are 0 (OK), 1
@@ -852,19 +881,25 @@ are as follows.
    repeat the first 128 KB (section 5.2).
 4. A memory address with bits 5:0 set, a PA[47:32] word other than 0, or a
    range that ends above 128 MB gives status 2. Nothing is written or read,
-   but MEM_WRITE data words are still consumed.
-5. An operation from 5 to 15 gives status 2. No word after its header is
+   but MEM_WRITE and MASK_WRITE data and mask words are still consumed.
+5. An operation from 6 to 15 gives status 2. No word after its header is
    consumed.
-6. Packets are executed one at a time, in order, and their responses are sent
+6. Each MASK_WRITE chunk starts with its byte mask, bytes 31:0 of the chunk
+   in the first mask word and bytes 63:32 in the second, bit i of a word for
+   the byte i of its half. Only the bytes whose mask bit is 1 are written,
+   and the other bytes of the line keep their value. The mask of beat b
+   goes onto hm_wstrb as mask bits 8b + 7 to 8b. A chunk with an all-zero
+   mask is still sent and writes no byte.
+7. Packets are executed one at a time, in order, and their responses are sent
    in order.
-7. A REG_WRITE or REG_READ is sent to the register bus only after every chunk
-   of every earlier MEM_WRITE is done in DRAM.
-8. MEM_READ reserves a slot of its 16-chunk return buffer before it issues
+8. A REG_WRITE or REG_READ is sent to the register bus only after every chunk
+   of every earlier MEM_WRITE and MASK_WRITE is done in DRAM.
+9. MEM_READ reserves a slot of its 16-chunk return buffer before it issues
    each chunk. Its header is sent once its first 16 chunks, or all of them
    when there are fewer, are back, and its status reports a channel reset
    only among those chunks. A chunk is ended by a channel reset when any of
    its beats returns with hm_rerror, and its words are then undefined.
-9. The usb domain is reset by the board reset and by USB_RESET (section 9.3).
+10. The usb domain is reset by the board reset and by USB_RESET (section 9.3).
 
 Bridge reset
 ------------
@@ -904,12 +939,46 @@ of that REG_WRITE. The rules are as follows.
 7. After the reset, the FPGA reads the device again once both sides of the
    crossing have finished their handshake, and takes the next header once
    the flush of rules 4 and 5 has ended. No word from before the reset is
-   sent after it, so the first word the host receives is the response to its
-   first packet after the reset.
+   sent after it. The first word the host receives after the reset is an
+   event word (section 9.4) when irq is high after the reset, and otherwise
+   the response to its first packet after the reset.
 8. USB_RESET reads busy as 1 from the write until the reset ends, and its
    count of completed resets rises by one as the reset ends. The core domain,
    every register other than USB_RESET and the contents of DRAM are not
    changed by the reset.
+
+Events
+------
+
+The bridge tells the host of a rising edge of the subsystem's irq with an
+event word, 0xFF000000. It has the layout of a response header with
+operation 15, status 15, count 0 and tag 0, which no response carries,
+because a packet with operation 15 is answered with status 2. The rules are
+as follows.
+
+1. irq passes through a two-flop synchronizer into the usb domain. Each
+   rising edge of the synchronized level makes one event pending. While an
+   event is pending, further rising edges are merged into it.
+2. A pending event is sent before the next response header, or while no
+   response is being sent, and never between a response header and the last
+   word of that response. It is sent once, and the bridge holds at most one
+   event pending, so a host that stops reading stalls only its own bridge.
+3. An event waits for at most the rest of the response in progress. With
+   MEM_READs of at most 16 chunks, the longest response is 258 words, which
+   the FPGA sends in 5.2 us when the device takes every word offered.
+4. The usb domain reset clears the synchronizer and a pending event. When
+   irq is high as the reset ends, the synchronized level rises and an event
+   is sent.
+5. irq is a level, so a cause that is still set after the host has served it
+   gives no new edge. The host rearms by writing IRQ_ENABLE to 0 and then to
+   its value, and a cause that is still set then gives a new edge and a new
+   event.
+
+A driver treats the event as an edge interrupt. Its handler makes one pass:
+it reads IRQ_STATUS, drains at most the records that FQ_STATUS showed at the
+start, clears the sticky bits that it read with a write of 1, and then
+rearms. A handler that reads until IRQ_STATUS is 0 never returns while a
+port faults faster than the host pops records.
 
 RGMII links
 ===========
@@ -1420,6 +1489,20 @@ address or resource, or states that their order is free.
      - Drained does not wait for them. A result that returns after the clear
        is ignored, or answers a new lookup of the port for the same context
        and page.
+   * - Host MASK_WRITE and a tenant write to one line
+     - The host chunk and the tenant chunk are admitted in a free order.
+       Each writes only its enabled bytes, so bytes that only one of them
+       enables end with that one's data, and bytes that both enable end with
+       the data of the chunk admitted last.
+   * - IRQ_STATUS write of 1 and a new cause in one configuration cycle
+     - The bit stays set.
+   * - Event and response
+     - The event is sent before the next response header or after the last
+       word of the response in progress (section 9.4).
+   * - Host chunk and a CHAN_CTRL hold of its channel
+     - A chunk that has not been admitted when the hold takes effect ends
+       with hm_rerror or hm_derror and is not carried out. An admitted chunk
+       ends as the DRAM port rules give.
    * - Trace records from several sources in one cycle
      - One is taken by the selection of section 8.3, and the others are
        lost and counted in TRACE_DROPPED.
