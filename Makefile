@@ -322,6 +322,7 @@ include tb/unit/peer/peer.mk
 include tb/tb.mk
 include tb/netlist.mk
 include tb/four_state.mk
+include cosim/cosim.mk
 include models/model.mk
 include scripts/pins.mk
 include flow/routed.mk
