@@ -15,7 +15,7 @@ COSIM_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 
 cosim: $(COSIM_BINARY)
 
-$(COSIM_BINARY): $(COSIM_SOURCES) $(COSIM_MODEL) $(PRIM_SIM_FILES) $(FPGA_FILES) cosim/cosim.mk
+$(COSIM_BINARY): $(COSIM_SOURCES) $(COSIM_MODEL) $(PRIM_SIM_FILES) $(FPGA_FILES)
 	rm -rf $(COSIM_BUILD)/obj && mkdir -p $(COSIM_BUILD)/obj
 	start=$$(date +%s); \
 	$(COSIM_VERILATOR) --top-module cosim_top -Mdir $(COSIM_BUILD)/obj -o cosim_top \
@@ -38,7 +38,7 @@ COSIM_EXIT_LIMIT   ?= 60
 define cosim_run
 	sock=$(3).sock; rm -f $$sock $(3).sim.log $(3).client.log; why=""; \
 	$(1) +socket=$$sock > $(3).sim.log 2>&1 & sim=$$!; \
-	client=0; timeout $(COSIM_SMOKE_LIMIT) $(PYTHON) cosim/cosim_smoke.py --socket $$sock $(2) \
+	client=0; timeout $(COSIM_SMOKE_LIMIT) $(PYTHON) cosim/cosim_smoke.py --socket $$sock --simulator $$sim $(2) \
 	    > $(3).client.log 2>&1 || client=$$?; \
 	waited=0; \
 	while kill -0 $$sim 2>/dev/null && [ $$waited -lt $(COSIM_EXIT_LIMIT) ]; do sleep 1; waited=$$((waited + 1)); done; \
@@ -75,18 +75,20 @@ $(COSIM_PLANTED): $(COSIM_BINARY)
 	    USER_CPPFLAGS=-DUSB_DEVICE_PLANT_TAKE_WITHOUT_RD cosim_top > $(COSIM_BUILD)/planted.log 2>&1 || \
 	    { tail -20 $(COSIM_BUILD)/planted.log; exit 1; }
 
-# Each plant must fail the smoke test with its own message: a client that
-# expects a wrong ID, and the device model that takes words with usb_rd_n
-# high.
+# Each plant must fail the smoke test with its own message in the client's
+# or the co-simulation's log: a client that expects a wrong ID, and the
+# device model that takes words with usb_rd_n high, which the start-up read
+# of SHELL_STATUS already meets.
 COSIM_PLANTS := \
-    $(COSIM_BINARY):--expect-id=0xBA4B0101:'FAIL reg_read_id: ID ba4b0100, expected ba4b0101' \
-    $(COSIM_PLANTED)::'FAIL nop: 0 of 1 reply words'
+    $(COSIM_BINARY):--expect-id=0xBA4B0101:client:'FAIL reg_read_id: ID ba4b0100, expected ba4b0101' \
+    $(COSIM_PLANTED)::sim:'cosim: [0-9.]+ ns ERROR start-up REG_READ answered with header 00012004'
 
 cosim-smoke-planted: $(COSIM_BINARY) $(COSIM_PLANTED)
 	@number=0; for plant in $(COSIM_PLANTS); do \
-	    number=$$((number + 1)); binary=$${plant%%:*}; rest=$${plant#*:}; args=$${rest%%:*}; text=$${rest#*:}; \
+	    number=$$((number + 1)); binary=$${plant%%:*}; rest=$${plant#*:}; args=$${rest%%:*}; rest=$${rest#*:}; \
+	    log=$${rest%%:*}; text=$${rest#*:}; name="$$(basename $$(dirname $$binary)) $${args:-model}"; \
 	    $(call cosim_run,$$binary,$$args,$(COSIM_BUILD)/planted_$$number); \
-	    if [ $$verdict = FAIL ] && grep -q "^$$text" $(COSIM_BUILD)/planted_$$number.client.log; \
-	    then echo "PASS planted $$(basename $$(dirname $$binary)) $$args caught: $$why"; \
-	    else echo "FAIL planted $$(basename $$(dirname $$binary)) $$args not caught (verdict $$verdict), see $(COSIM_BUILD)/planted_$$number.*.log"; exit 1; fi; \
+	    if [ $$verdict = FAIL ] && grep -Eq "^$$text" $(COSIM_BUILD)/planted_$$number.$$log.log; \
+	    then echo "PASS planted $$name caught: $$why"; \
+	    else echo "FAIL planted $$name not caught (verdict $$verdict), see $(COSIM_BUILD)/planted_$$number.*.log"; exit 1; fi; \
 	done

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import os
 import socket
 import struct
 import sys
@@ -36,7 +37,7 @@ class Failure(Exception):
 # ============================================================================
 
 class Link:
-    def __init__(self, path, connect_seconds, io_seconds):
+    def __init__(self, path, connect_seconds, io_seconds, simulator):
         deadline = time.monotonic() + connect_seconds
         while True:
             try:
@@ -45,6 +46,8 @@ class Link:
                 break
             except (FileNotFoundError, ConnectionRefusedError):
                 self.sock.close()
+                if simulator and not os.path.exists(f"/proc/{simulator}"):
+                    raise Failure(f"co-simulation process {simulator} ended before it listened on {path}")
                 if time.monotonic() > deadline:
                     raise Failure(f"no co-simulation listening on {path} after {connect_seconds} s")
                 time.sleep(0.2)
@@ -194,6 +197,7 @@ def main():
     parser.add_argument("--timeout-cycles", type=int, default=100000)
     parser.add_argument("--connect-seconds", type=float, default=120.0)
     parser.add_argument("--io-seconds", type=float, default=600.0)
+    parser.add_argument("--simulator", type=int, default=0, help="process ID of the co-simulation")
     args = parser.parse_args()
 
     passed = 0
@@ -201,7 +205,7 @@ def main():
     costs = []
 
     try:
-        link = Link(args.socket, args.connect_seconds, args.io_seconds)
+        link = Link(args.socket, args.connect_seconds, args.io_seconds, args.simulator)
     except Failure as error:
         print(f"FAIL connect: {error}")
         print("cosim_smoke: 0 passed, 1 failed")
@@ -221,7 +225,7 @@ def main():
         nonlocal passed, failed
         try:
             action()
-        except Failure as error:
+        except (Failure, OSError) as error:
             failed += 1
             print(f"FAIL {name}: {error}")
             return False

@@ -334,24 +334,23 @@ bool serve_messages() {
 // Reads SHELL_STATUS through the bridge until both PLLs are locked and both
 // SDRAM channels are up. Its words are not counted as host words.
 bool startup_step() {
+    if (device.now_ps - device.startup_begin_ps > STARTUP_LIMIT_PS) {
+        fail("shell not ready 400 us after the board reset");
+        device.close_reason = "start-up failed";
+        return false;
+    }
+
     switch (device.phase) {
     case Phase::POLL_SEND:
         if (device.now_ps < device.next_poll_ps) break;
-        if (device.now_ps - device.startup_begin_ps > STARTUP_LIMIT_PS) {
-            fail("shell not ready 400 us after the board reset");
-            device.close_reason = "start-up failed";
-            return false;
-        }
         device.down.push_back(2u << 28 | STARTUP_TAG);
         device.down.push_back(SHELL_STATUS);
         device.phase = Phase::POLL_WAIT;
         break;
 
     case Phase::POLL_WAIT: {
-        if (device.up.size() < 2) break;
+        if (device.up.empty()) break;
         uint32_t header = device.up[0];
-        uint32_t status = device.up[1];
-        device.up.clear();
         if (header != (2u << 28 | STARTUP_TAG)) {
             char text[80];
             std::snprintf(text, sizeof text, "start-up REG_READ answered with header %08x", header);
@@ -359,6 +358,9 @@ bool startup_step() {
             device.close_reason = "start-up failed";
             return false;
         }
+        if (device.up.size() < 2) break;
+        uint32_t status = device.up[1];
+        device.up.clear();
         if ((status & 0xF) != 0xF) {
             device.next_poll_ps = device.now_ps + POLL_GAP_PS;
             device.phase = Phase::POLL_SEND;
