@@ -8,8 +8,10 @@ COSIM_SOURCES   := cosim/cosim_top.v cosim/cosim_usb_device.v tb/tb_sdram_model.
 COSIM_MODEL     := cosim/usb_device.cpp
 COSIM_JOBS      ?= 3
 
+# -O2 runs the model about a tenth faster than the default -Os, for the
+# same build time
 COSIM_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-                   --timescale 1ns/1ps --build-jobs $(COSIM_JOBS) -Itb
+                   --timescale 1ns/1ps --build-jobs $(COSIM_JOBS) -MAKEFLAGS OPT_FAST=-O2 -Itb
 
 .PHONY: cosim
 
@@ -76,18 +78,29 @@ $(COSIM_PLANTED): $(COSIM_BINARY)
 	    { tail -20 $(COSIM_BUILD)/planted.log; exit 1; }
 
 # Each plant must fail the smoke test with its own message in the client's
-# or the co-simulation's log: a client that expects a wrong ID, and the
-# device model that takes words with usb_rd_n high, which the start-up read
-# of SHELL_STATUS already meets.
+# or the co-simulation's log. The plants are a client that expects a wrong
+# ID, the device model that takes words with usb_rd_n high, which the
+# start-up read of SHELL_STATUS already meets, and one wrong pin value for
+# each handshake check of the device model. A row gives the binary, its
+# arguments, the client's arguments, the log and the message.
+COSIM_PIN_ERROR := cosim: [0-9.]+ ns ERROR
 COSIM_PLANTS := \
-    $(COSIM_BINARY):--expect-id=0xBA4B0101:client:'FAIL reg_read_id: ID ba4b0100, expected ba4b0101' \
-    $(COSIM_PLANTED)::sim:'cosim: [0-9.]+ ns ERROR start-up REG_READ answered with header 00012004'
+    $(COSIM_BINARY)::--expect-id=0xBA4B0101:client:'FAIL reg_read_id: ID ba4b0100, expected ba4b0101' \
+    $(COSIM_PLANTED):::sim:'$(COSIM_PIN_ERROR) start-up REG_READ answered with header 00012004' \
+    $(COSIM_BINARY):+cosim_plant=drive::sim:'$(COSIM_PIN_ERROR) FPGA drives usb_data in a cycle of or after usb_oe_n low' \
+    $(COSIM_BINARY):+cosim_plant=drive_idle::sim:'$(COSIM_PIN_ERROR) usb_oe_n low in the cycle after the FPGA drove usb_data' \
+    $(COSIM_BINARY):+cosim_plant=oe_late::sim:'$(COSIM_PIN_ERROR) usb_rd_n low without usb_oe_n low in the cycle before' \
+    $(COSIM_BINARY):+cosim_plant=oe_on_write::sim:'$(COSIM_PIN_ERROR) usb_wr_n low while usb_oe_n low' \
+    $(COSIM_BINARY):+cosim_plant=be::sim:'$(COSIM_PIN_ERROR) byte enables not all set on a transmitted word' \
+    $(COSIM_BINARY):+cosim_plant=double_word::sim:'$(COSIM_PIN_ERROR) FPGA gave words in two consecutive cycles' \
+    $(COSIM_BINARY):+cosim_plant=changed_word::sim:'$(COSIM_PIN_ERROR) refused word presented again changed'
 
 cosim-smoke-planted: $(COSIM_BINARY) $(COSIM_PLANTED)
 	@number=0; for plant in $(COSIM_PLANTS); do \
-	    number=$$((number + 1)); binary=$${plant%%:*}; rest=$${plant#*:}; args=$${rest%%:*}; rest=$${rest#*:}; \
-	    log=$${rest%%:*}; text=$${rest#*:}; name="$$(basename $$(dirname $$binary)) $${args:-model}"; \
-	    $(call cosim_run,$$binary,$$args,$(COSIM_BUILD)/planted_$$number); \
+	    number=$$((number + 1)); binary=$${plant%%:*}; rest=$${plant#*:}; sim_args=$${rest%%:*}; rest=$${rest#*:}; \
+	    client_args=$${rest%%:*}; rest=$${rest#*:}; log=$${rest%%:*}; text=$${rest#*:}; \
+	    name="$$(basename $$(dirname $$binary)) $$sim_args $$client_args"; \
+	    $(call cosim_run,$$binary $$sim_args,$$client_args,$(COSIM_BUILD)/planted_$$number); \
 	    if [ $$verdict = FAIL ] && grep -Eq "^$$text" $(COSIM_BUILD)/planted_$$number.$$log.log; \
 	    then echo "PASS planted $$name caught: $$why"; \
 	    else echo "FAIL planted $$name not caught (verdict $$verdict), see $(COSIM_BUILD)/planted_$$number.*.log"; exit 1; fi; \

@@ -192,6 +192,8 @@ module cosim_top;
 
     // A two-state simulator cannot show contention on usb_data, so the
     // device checks the turnaround against the enables of the FPGA's pads.
+    // The usb domain reset drops a refused word, which the device must know
+    // to check that a refused word comes again.
     wire [35:0] pad_release;
 
     genvar i;
@@ -206,6 +208,7 @@ module cosim_top;
 
     cosim_usb_device u_usb (
         .start      (host_start),
+        .fpga_reset (!dut.usb_rst_n),
         .fpga_drive (!(&pad_release)),
         .usb_clk    (usb_clk),
         .usb_data   (usb_data),

@@ -10,6 +10,7 @@ module cosim_usb_device #(
     parameter T_SU   = 1000
 ) (
     input             start,
+    input             fpga_reset,
     input             fpga_drive,
 
     output reg        usb_clk,
@@ -26,6 +27,7 @@ module cosim_usb_device #(
     import "DPI-C" function int usb_device_edge(
         input  longint unsigned now_ps,
         input  bit              start,
+        input  bit              usb_reset,
         input  bit              rd_n,
         input  bit              wr_n,
         input  bit              oe_n,
@@ -51,6 +53,7 @@ module cosim_usb_device #(
     reg         sample_wr_n;
     reg         sample_oe_n;
     reg         sample_drive;
+    reg         sample_reset;
     reg  [31:0] sample_data;
     reg  [3:0]  sample_be;
 
@@ -84,11 +87,12 @@ module cosim_usb_device #(
         sample_wr_n  = usb_wr_n;
         sample_oe_n  = usb_oe_n;
         sample_drive = fpga_drive;
+        sample_reset = fpga_reset;
         sample_data  = usb_data;
         sample_be    = usb_be;
         #(T_SU);
         usb_clk = 1'b1;
-        status = usb_device_edge($time, start, sample_rd_n, sample_wr_n, sample_oe_n, sample_drive,
+        status = usb_device_edge($time, start, sample_reset, sample_rd_n, sample_wr_n, sample_oe_n, sample_drive,
                                  sample_data, {28'd0, sample_be}, next_rxf_n, next_txe_n, next_word);
         if (status != E_RUN) $finish;
         #(T_CO);

@@ -18,6 +18,7 @@
 #include <unistd.h>
 
 #include "svdpi.h"
+#include "verilated.h"
 
 namespace {
 
@@ -80,6 +81,10 @@ struct Device {
     bool     started      = false;
     bool     last_oe_low  = false;
     bool     last_drive   = false;
+    bool     last_taken_up = false;
+    bool     refused      = false;
+    uint32_t refused_word = 0;
+    std::string plant;
     uint64_t protocol_errors = 0;
     bool     failed       = false;
 
@@ -417,12 +422,30 @@ extern "C" void usb_device_open(const char* path) {
         std::exit(1);
     }
     note("listening on %s", path);
+
+    // +cosim_plant=NAME feeds the checks a wrong pin value, to show that
+    // each check can fail
+    std::string match = Verilated::commandArgsPlusMatch("cosim_plant=");
+    if (!match.empty()) {
+        device.plant = match.substr(std::strlen("+cosim_plant="));
+        note("planted pin error %s", device.plant.c_str());
+    }
 }
 
-extern "C" int usb_device_edge(unsigned long long now_ps, svBit start, svBit rd_n, svBit wr_n, svBit oe_n,
-                               svBit drive, unsigned int data, unsigned int be, svBit* rxf_n, svBit* txe_n,
-                               unsigned int* word) {
+extern "C" int usb_device_edge(unsigned long long now_ps, svBit start, svBit usb_reset, svBit rd_n, svBit wr_n,
+                               svBit oe_n, svBit drive, unsigned int data, unsigned int be, svBit* rxf_n,
+                               svBit* txe_n, unsigned int* word) {
     device.now_ps = now_ps;
+
+    // Planted pin errors
+    const std::string& plant = device.plant;
+    if (plant == "drive" && !oe_n) drive = 1;
+    if (plant == "drive_idle" && oe_n) drive = 1;
+    if (plant == "oe_late" && !oe_n && !device.last_oe_low) oe_n = 1;
+    if (plant == "oe_on_write" && !wr_n) oe_n = 0;
+    if (plant == "be" && !wr_n) be = 0x7;
+    if (plant == "double_word" && device.last_taken_up) wr_n = 0;
+    if (plant == "changed_word" && device.refused && !wr_n) data ^= 1;
 
     // Start of the host side
     if (start && !device.started) {
@@ -456,12 +479,22 @@ extern "C" int usb_device_edge(unsigned long long now_ps, svBit start, svBit rd_
         if (device.phase == Phase::SERVE) device.words_down++;
     }
 
-    // Transmit, a word enters the device
-    if (!wr_n && !device.txe_n) {
+    // Transmit, a word enters the device. A refused word must come again
+    // unchanged unless the usb domain is reset meanwhile.
+    bool taken_up = !wr_n && !device.txe_n;
+    if (device.started && !wr_n) {
+        if (device.refused && data != device.refused_word) protocol_error("refused word presented again changed");
+        device.refused      = !taken_up;
+        device.refused_word = data;
+    }
+    if (usb_reset) device.refused = false;
+    if (taken_up) {
         if (device.started && (be & 0xF) != 0xF) protocol_error("byte enables not all set on a transmitted word");
+        if (device.started && device.last_taken_up) protocol_error("FPGA gave words in two consecutive cycles");
         device.up.push_back(data);
         if (device.phase == Phase::SERVE) device.words_up++;
     }
+    device.last_taken_up = taken_up;
 
     // Host messages and simulated time
     bool run = true;
