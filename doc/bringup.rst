@@ -44,5 +44,27 @@ the next READ. The words of a WRITE are presented to the FPGA in order, and
 words written after a WAIT are appended only once its reply is sent. The TIME
 reply carries, in 64-bit values, the simulated time in picoseconds, the words
 taken by the FPGA, the words taken from the FPGA and the wall time of the
-simulation in microseconds. A message of an unknown kind closes the
-connection, and the model reports it and exits with an error.
+simulation in microseconds, counted from the start of the simulation. A
+message of an unknown kind closes the connection, and the model reports it
+and exits with an error. A message with the wrong number of payload words, a
+STALL share above 100 and a connection that ends without CLOSE are treated
+in the same way.
+
+The model applies the testbench's board reset before it accepts the
+connection. btn_rst_n is held low for 2 us, and 1 us after its release the
+model reads SHELL_STATUS through the bridge every 2 us until both PLLs are
+locked and both SDRAM channels are up. The first host word therefore meets a
+ready shell, about 6 us into simulated time, which the TIME reply includes.
+The words of these reads are not counted in the TIME reply. The socket
+listens from the start, so a client can connect at once and its messages
+wait until the start-up has finished. Note that the subsystem's register
+files clear their 512 entries after the core reset, so the first access to
+a subsystem register is answered only about 23 us into simulated time. The
+SDRAM parts hold 64 MB each, so all 128 MB of DRAM is backed.
+
+``make cosim`` builds the co-simulation as ``build/cosim/obj/cosim_top``,
+which takes the socket path as ``+socket=PATH``. On CLOSE, or when it ends
+otherwise, it prints the simulated time, the wall time with and without the
+time spent waiting for the host, their ratio and the words taken each way,
+and it exits with an error after any handshake error at the pins or any
+error of the SDRAM parts or RGMII peers.
