@@ -79,13 +79,16 @@ $(COSIM_PLANTED): $(COSIM_BINARY)
 
 # Each plant must fail the smoke test with its own message in the client's
 # or the co-simulation's log. The plants are a client that expects a wrong
-# ID, the device model that takes words with usb_rd_n high, which the
-# start-up read of SHELL_STATUS already meets, and one wrong pin value for
-# each handshake check of the device model. A row gives the binary, its
-# arguments, the client's arguments, the log and the message.
+# ID, one that sends its next packet at once after a USB_RESET write instead
+# of waiting out the delay in simulated time, the device model that takes
+# words with usb_rd_n high, which the start-up read of SHELL_STATUS already
+# meets, and one wrong pin value for each handshake check of the device
+# model. A row gives the binary, its arguments, the client's arguments, the
+# log and the message.
 COSIM_PIN_ERROR := cosim: [0-9.]+ ns ERROR
 COSIM_PLANTS := \
     $(COSIM_BINARY)::--expect-id=0xBA4B0101:client:'FAIL reg_read_id: ID ba4b0100, expected ba4b0101' \
+    $(COSIM_BINARY)::--usb-reset-wait=0:client:'FAIL usb_reset: USB_RESET reads 00000100 after the reset' \
     $(COSIM_PLANTED):::sim:'$(COSIM_PIN_ERROR) start-up REG_READ answered with header 00012004' \
     $(COSIM_BINARY):+cosim_plant=drive::sim:'$(COSIM_PIN_ERROR) FPGA drives usb_data in a cycle of or after usb_oe_n low' \
     $(COSIM_BINARY):+cosim_plant=drive_idle::sim:'$(COSIM_PIN_ERROR) usb_oe_n low in the cycle after the FPGA drove usb_data' \

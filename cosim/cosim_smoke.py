@@ -18,12 +18,14 @@ KIND_STALL = 5
 KIND_CLOSE = 6
 
 OP_NOP = 0
+OP_REG_WRITE = 1
 OP_REG_READ = 2
 OP_MEM_WRITE = 3
 OP_MEM_READ = 4
 
 REG_ID = 0x00000
 REG_SHELL_ID = 0x12000
+REG_USB_RESET = 0x12008
 
 CORE_CYCLE_PS = 20000
 
@@ -149,6 +151,11 @@ class Host:
         self.check_header(header, OP_REG_READ, 0, tag, "REG_READ response")
         return data
 
+    def reg_write(self, address, data):
+        tag = self.next_tag()
+        (header,) = self.exchange([OP_REG_WRITE << 28 | tag, address, data], 1)
+        self.check_header(header, OP_REG_WRITE, 0, tag, "REG_WRITE response")
+
     def mem_write(self, pa, words):
         chunks = len(words) // 16
         tag = self.next_tag()
@@ -194,6 +201,8 @@ def main():
     parser.add_argument("--expect-id", type=lambda text: int(text, 0), default=0xBA4B0100)
     parser.add_argument("--expect-shell-id", type=lambda text: int(text, 0), default=0x5E110100)
     parser.add_argument("--idle-cycles", type=int, default=10000)
+    parser.add_argument("--usb-reset-wait", type=int, default=-1,
+                        help="core cycles between the USB_RESET response and the next packet, D + 10 if negative")
     parser.add_argument("--timeout-cycles", type=int, default=100000)
     parser.add_argument("--connect-seconds", type=float, default=120.0)
     parser.add_argument("--io-seconds", type=float, default=600.0)
@@ -297,6 +306,19 @@ def main():
             raise Failure(f"ID {value:08x} with stalls, expected {args.expect_id:08x}")
         link.stall(0, 0)
 
+    # The bridge reset runs D core cycles after the device takes the write's
+    # response header, and the next packet may follow D + 10 cycles after it
+    def usb_reset():
+        delay = 1000
+        before = host.reg_read(REG_USB_RESET) & 0xFF
+        host.reg_write(REG_USB_RESET, 1 << 31 | delay)
+        link.wait(delay + 10 if args.usb_reset_wait < 0 else args.usb_reset_wait)
+        host.nop()
+        value = host.reg_read(REG_USB_RESET)
+        if value & 0x1FF != (before + 1) & 0xFF:
+            raise Failure(f"USB_RESET reads {value:08x} after the reset, expected count {before + 1} and not busy")
+        compare(data[:256], host.mem_read(base, 16), "MEM_READ after USB_RESET")
+
     def idle_rate():
         before = link.time()
         start = time.monotonic()
@@ -315,7 +337,7 @@ def main():
     steps = [("nop", nop), ("reg_read_id", reg_read_id), ("reg_read_shell_id", reg_read_shell_id),
              ("mem_write", mem_write), ("mem_read", mem_read), ("mem_read_split", mem_read_split),
              ("reg_read_again", reg_read_again), ("wait_exact", wait_exact), ("read_timeout", read_timeout),
-             ("stalled_round", stalled_round),
+             ("stalled_round", stalled_round), ("usb_reset", usb_reset),
              ("idle_rate", idle_rate), ("word_counts", word_counts)]
 
     # A failed step leaves the word stream in an unknown state, so the rest
