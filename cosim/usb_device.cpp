@@ -2,6 +2,7 @@
 // usb_device.cpp  USB FIFO device model behind a Unix socket
 // ----------------------------------------------------------------------------
 
+#include <algorithm>
 #include <cerrno>
 #include <chrono>
 #include <cstdarg>
@@ -91,7 +92,6 @@ struct Device {
     // start-up
     uint64_t startup_begin_ps = 0;
     uint64_t next_poll_ps     = 0;
-    uint64_t ready_ps         = 0;
 
     // stalls
     uint32_t rx_stall_percent = 0;
@@ -371,7 +371,6 @@ bool startup_step() {
             device.phase = Phase::POLL_SEND;
             break;
         }
-        device.ready_ps = device.now_ps;
         note("shell ready at %.3f us (SHELL_STATUS %08x)", device.now_ps / 1.0e6, status);
         device.phase = Phase::SERVE;
         accept_host();
