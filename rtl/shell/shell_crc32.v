@@ -27,11 +27,16 @@ module shell_crc32 (
   endfunction
 
   reg  [31:0] state;
-  wire [31:0] base = start ? 32'hFFFFFFFF : state;
+
+  // Start select after the fold
+  // Start picks between two folds computed side by side. This keeps the frame
+  // start decode off the XOR tree, which limited eth_rx on the full device.
+  wire [31:0] first_fold = fold(32'hFFFFFFFF, data);
+  wire [31:0] next_fold  = fold(state, data);
 
   always @(posedge clk)
     if (valid)
-      state <= fold(base, data);
+      state <= start ? first_fold : next_fold;
     else if (start)
       state <= 32'hFFFFFFFF;
 

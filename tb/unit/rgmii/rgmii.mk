@@ -21,9 +21,11 @@ UNIT_RGMII_SRC := $(UNIT_RGMII_TB) $(UNIT_RGMII_RTL) rtl/shell/shell_crc32.v
 
 UNIT_RGMII_PASS = grep -q '^1 passed, 0 failed$$' $(1) && ! grep -q '^ERROR' $(1)
 
-.PHONY: unit-rgmii unit-rgmii-icarus unit-rgmii-verilator unit-rgmii-faults
+.PHONY: unit-rgmii unit-rgmii-icarus unit-rgmii-verilator unit-rgmii-faults \
+        unit-rgmii-crc-equiv unit-rgmii-crc-equiv-planted
 
-unit-rgmii: unit-rgmii-icarus unit-rgmii-verilator unit-rgmii-faults
+unit-rgmii: unit-rgmii-icarus unit-rgmii-verilator unit-rgmii-faults \
+            unit-rgmii-crc-equiv unit-rgmii-crc-equiv-planted
 
 unit-rgmii-icarus:
 	mkdir -p $(UNIT_RGMII_DIR)
@@ -62,3 +64,33 @@ unit-rgmii-faults:
 	grep -q '^0 passed, 1 failed' $(UNIT_RGMII_DIR)/fault-lane.log
 	grep -q 'tx_lane_done differs from the lane compare' $(UNIT_RGMII_DIR)/fault-lane.log
 	@echo "unit-rgmii-faults: both planted faults caught"
+
+# ============================================================================
+# CRC start select, sequential equivalence with its reference
+# ============================================================================
+
+# The reference selects the start value ahead of the fold. The CRC must prove
+# equal to it, and a copy with the start select swapped must fail the proof.
+CRC_REFERENCE := tests/cases/crc/shell_crc32_reference.v
+CRC_EQUIV      = read_verilog $(CRC_REFERENCE); read_verilog $(1); prep; \
+                 rename shell_crc32_reference gold; rename shell_crc32 gate; \
+                 equiv_make gold gate equiv; hierarchy -top equiv; \
+                 equiv_simple -seq 2; equiv_induct; equiv_status -assert
+
+unit-rgmii-crc-equiv:
+	mkdir -p $(UNIT_RGMII_DIR)
+	yosys -q -l $(UNIT_RGMII_DIR)/crc-equiv.log -p "$(call CRC_EQUIV,rtl/shell/shell_crc32.v)"
+	grep -q 'Found [1-9][0-9]* \$$equiv cells' $(UNIT_RGMII_DIR)/crc-equiv.log
+	grep -q 'Equivalence successfully proven' $(UNIT_RGMII_DIR)/crc-equiv.log
+	grep 'Found\|proven' $(UNIT_RGMII_DIR)/crc-equiv.log
+
+unit-rgmii-crc-equiv-planted:
+	mkdir -p $(UNIT_RGMII_DIR)
+	sed 's/start ? first_fold : next_fold/start ? next_fold : first_fold/' rtl/shell/shell_crc32.v \
+	  > $(UNIT_RGMII_DIR)/shell_crc32_swapped.v
+	! cmp -s rtl/shell/shell_crc32.v $(UNIT_RGMII_DIR)/shell_crc32_swapped.v
+	! yosys -q -l $(UNIT_RGMII_DIR)/crc-equiv-swapped.log \
+	  -p "$(call CRC_EQUIV,$(UNIT_RGMII_DIR)/shell_crc32_swapped.v)" > /dev/null 2>&1
+	grep "^ERROR: Found [1-9][0-9]* unproven \$$equiv cells in 'equiv_status -assert'" \
+	  $(UNIT_RGMII_DIR)/crc-equiv-swapped.log
+	@echo "unit-rgmii-crc-equiv-planted: the swapped start select fails the proof"
