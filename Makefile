@@ -325,6 +325,7 @@ include tb/four_state.mk
 include models/model.mk
 include scripts/pins.mk
 include flow/routed.mk
+include host/host.mk
 
 clean:
 	rm -rf $(BUILD)/*
