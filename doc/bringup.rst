@@ -46,3 +46,244 @@ reply carries, in 64-bit values, the simulated time in picoseconds, the words
 taken by the FPGA, the words taken from the FPGA and the wall time of the
 simulation in microseconds. A message of an unknown kind closes the
 connection, and the model reports it and exits with an error.
+
+Host library
+============
+
+The host library, libbarbet, gives a driver the accessors that it uses on
+the ASIC (32-bit register read and write, DRAM read and write) and the calls
+built on them that bring-up needs. It speaks the host packet protocol of the
+Barbet Interface Specification, section 9.2, over a byte stream of
+little-endian 32-bit words. The public calls are declared in
+``host/include/barbet.h``, and every call returns 0 or a negative error code
+that ``barbet_strerror()`` names. A call that fails with ``BARBET_E_ARG``
+has sent nothing to the device.
+
+Building
+--------
+
+The library and barbetctl are built with gcc as C11 with ``-O2 -Wall
+-Wextra -Werror`` and need no library beyond the C library. The make targets
+are given in the following table, and every output is placed in
+``build/host/``.
+
+======================  ===========================================================================
+Target                  Result
+======================  ===========================================================================
+host                    ``libbarbet.a`` and ``barbetctl``
+host-smoke              builds both, checks the usage text and the error for a path that does not
+                        exist
+host-regs               writes ``host/include/barbet_regs.h`` from the register table
+host-regs-check         fails when the committed register header differs from a fresh generation,
+                        or when the register table differs from the register map of the Barbet
+                        Interface Specification, section 6
+host-regs-selftest      shows both checks failing, on a header with one stale reset value and on a
+                        table with one register moved
+======================  ===========================================================================
+
+Register addresses, fields and reset values come from one table,
+``host/regs/registers.tsv``. The header ``barbet_regs.h`` is generated from
+it by ``host/regs/gen_regs.py`` and is never edited by hand. It defines
+``BARBET_REG_name`` for each address (a macro of the index for an indexed
+register), ``BARBET_REG_name_RESET``, a ``_SHIFT`` and ``_MASK`` for each
+field, and ``BARBET_REG_LIST``, which lists every register with its address,
+stride, count, access and reset value. The table holds the reset value that
+the interface document gives, which is 0 for a register that shows live state
+(PORT_STATUS or CHAN_STATUS, for example).
+
+Transports
+----------
+
+``barbet_open()`` takes a path. A Unix socket is taken as the co-simulation
+and spoken to in the messages of section 1. A character device is taken as
+the device node of the USB FIFO driver on a board host, which is read and
+written as plain words. Everything above the transport is the same for both.
+
+Every wait that the protocol counts in core cycles goes through the
+transport, never through the host's clock. This covers the USB_RESET delay,
+the wait between two reads of a busy or drained bit, and every timeout. On
+the socket a wait is a WAIT message and a timeout is the timeout field of a
+READ, so they pass in simulated time. On a board a wait is a sleep of 20 ns
+per cycle and a timeout a poll of the same length. The default response and
+completion timeout is 2,500,000 cycles (50 ms) and the default poll interval
+200 cycles, and ``barbet_set_timeout()`` and ``barbet_set_poll_interval()``
+change them.
+
+Packets
+-------
+
+Each packet carries a fresh 16-bit tag. The library checks every response
+header against its request for operation, count and tag, and turns status 1
+into ``BARBET_E_CHANNEL`` and status 2 into ``BARBET_E_REJECTED``. The
+closing word of a MEM_READ must repeat the header with a status no lower than
+the header's. A word that the protocol does not allow gives
+``BARBET_E_PROTOCOL``, and after such an error, a timeout or a transport
+failure inside a response the handle refuses every packet with
+``BARBET_E_DESYNC`` until ``barbet_resync()`` has discarded the rest of the
+stream and seen the response of a NOP.
+
+DRAM calls take any byte range below 128 MB. Reads are sent as MEM_READs of
+at most 16 chunks, so that an event waits behind no more than 258 words.
+Writes send whole chunks as MEM_WRITEs of at most 256 chunks. The partial
+chunk at either end of a range is sent as a MASK_WRITE whose mask holds
+exactly the bytes given, so the library never reads a line back to write it,
+and bytes that a tenant writes meanwhile in the same line are kept.
+
+Porting a driver
+----------------
+
+A driver is ported by pointing its register and memory accessors at the
+library, as in the following table. The driver keeps its own sequences and
+reads the same registers as on the ASIC.
+
+================================  ==================================================================
+Driver accessor                   Library call
+================================  ==================================================================
+register read, write              ``barbet_reg_read()``, ``barbet_reg_write()`` with the byte address
+DRAM block read, write            ``barbet_mem_read()``, ``barbet_mem_write()``
+single descriptor write           ``barbet_mem_write64()``, one MASK_WRITE of 8 bytes
+interrupt line                    ``barbet_set_event_handler()`` or ``barbet_wait_event()``
+delay in core cycles              ``barbet_wait_cycles()``
+================================  ==================================================================
+
+The driver must not wait on the host's clock for anything that the hardware
+counts in cycles, because the co-simulation runs far slower than real time
+and a wall-time wait there ends long before the cycles have passed. The
+library's own calls (contexts, stream entries, invalidation, ports, faults,
+trace, counters, request engines) can replace the driver's sequences during
+bring-up and show the register order that each one uses.
+
+A write of a stream match entry returns after the acknowledge of its last
+register write, and the acknowledge waits for the stream table rebuild, so
+every request accepted after the call uses the new entry. The call first
+clears the valid bit of an entry that was valid, then writes SMR_CTX_i and
+SMR_i, so no request meets the new stream with the old context.
+
+Events and the interrupt handler
+--------------------------------
+
+The bridge sends the event word 0xFF000000 on each rising edge of irq, only
+ahead of a response header or while no response is being sent. The library
+takes every event word that stands in front of a response header. An event
+word inside a response cannot be told from data, but it puts every later
+word one place late, so the closing word or the next header fails its check
+and the call returns ``BARBET_E_PROTOCOL``.
+
+An event is counted as pending, and ``barbet_wait_event()`` returns once one
+is pending or arrives within its timeout. With a handler set through
+``barbet_set_event_handler()``, each event is handed to it instead. The
+handler runs at the end of the outermost library call during which the
+event arrived, after that call's own responses, and never inside itself, so
+it can use every library call.
+
+The driver treats the event as an edge interrupt. ``barbet_irq_handle()``
+makes the one pass of the Barbet Interface Specification, section 9.4. It
+reads IRQ_STATUS, IRQ_ENABLE and FQ_STATUS, pops at most the records that
+FQ_STATUS held at the start (32 at most), writes the sticky bits 3 to 1 that
+it read back to IRQ_STATUS, and rearms by writing IRQ_ENABLE to 0 and then to
+the value it read. A cause that is still set then gives a new edge and a new
+event. A handler that reads until IRQ_STATUS is 0 never returns while a port
+faults faster than the host pops records, so the handler must not loop.
+
+Page tables and the descriptor update rule
+------------------------------------------
+
+The page table builder keeps a copy of every table page in host memory. The
+caller gives it a physical pool, 4 KB aligned and below the DRAM size, and
+the builder takes table pages from the pool in order, the root first at the
+pool's base, and never frees them. ``barbet_pt_map()`` maps 4 KB pages, 2 MB
+blocks, or blocks wherever alignment and length allow and pages elsewhere,
+with the READ and WRITE bits given. ``barbet_pt_unmap()`` writes invalid
+descriptors, and ``barbet_pt_set_descriptor()`` writes any raw descriptor at
+any level, for tests of the walker's checks. A call that fails changes
+nothing in the copy.
+
+Changes are made in the copy and written by ``barbet_pt_sync()`` in the
+following order.
+
+1. Every table page that no descriptor in DRAM points to yet is written
+   whole, as one MEM_WRITE of 64 chunks.
+2. Every changed descriptor of a table page already in DRAM is written with
+   a MASK_WRITE whose mask holds exactly its 8 bytes. The changed
+   descriptors of one page go in one packet, and the lines between them are
+   sent with an empty mask, which writes no byte.
+
+A walker therefore never meets a pointer to a table that is not yet in DRAM,
+and no byte outside a changed descriptor is written. A live descriptor is
+updated by this MASK_WRITE and then by an invalidation that covers it
+(invalidate-page for a page or block, invalidate-context for a table
+descriptor), issued after ``barbet_pt_sync()`` returns. The register write
+that starts the invalidation runs only after the MASK_WRITE is done in DRAM,
+so no walk that starts after the command reads the old descriptor. The
+context's root is written after the first sync.
+
+Invalidation, ports and trace
+-----------------------------
+
+``barbet_invalidate_all()``, ``barbet_invalidate_context()`` and
+``barbet_invalidate_page()`` write INV_VA and INV_CMD and read INV_STATUS
+until busy is 0. An overrun seen at the end is cleared and returned as
+``BARBET_E_OVERRUN``. ``barbet_port_decouple()`` sets PORT_CTRL.decouple and
+waits for drained, ``barbet_port_return()`` clears it, and
+``barbet_port_reset()`` sets PORT_CTRL.reset, waits for cleared and clears
+the bit. ``barbet_trace_dump()`` reads every captured entry, oldest first,
+through TRACE_RDPTR and TRACE_DATA0 to TRACE_DATA2, decodes it by the trace
+record layout and gives each record after a time mark its full time in core
+cycles.
+
+``barbet_usb_reset()`` reads USB_RESET, writes it with bit 31 and the delay
+D, and sends nothing further until D + 10 core cycles after the response
+header has arrived, waited through the transport. Because the header arrives
+after the device took it, this is never earlier than rule 6 of the bridge
+reset allows. The call then reads USB_RESET and requires busy 0 and a count
+of completed resets one higher than before, or returns ``BARBET_E_STATE``.
+
+barbetctl
+=========
+
+barbetctl runs the library's calls from the command line. The device is
+given with ``-d PATH`` or in ``BARBET_DEVICE``, and ``-t CYCLES`` sets the
+timeout. Registers are named as in the register map (PORT_CTRL 3, for
+example) or given by byte address. barbetctl exits with 0 on success, 1 when
+a device call fails and 2 on a usage error, which it reports before it sends
+anything. The commands are given in the following table.
+
+=====================================  =================================================================
+Command                                Action
+=====================================  =================================================================
+id                                     ID, CONFIG and SHELL_ID, decoded, and a check of both IDs
+reg read REGISTER [INDEX]              one register
+reg write REGISTER [INDEX] VALUE       one register
+regs                                   every readable register of the map
+dram dump ADDRESS LENGTH [FILE]        DRAM to a file, or in hex to standard output
+dram load ADDRESS FILE                 a file into DRAM
+context show [CONTEXT]                 context registers, root as an address, windows as page numbers
+context set CONTEXT KEY=VALUE...       enable, bypass, root, vbase, vlimit, obase, olimit
+stream show [ENTRY]                    stream match entries with port and AxUSER
+stream set ENTRY KEY=VALUE...          valid, stream, mask, context
+faults                                 pops and decodes every fault record
+irq enable MASK                        IRQ_ENABLE
+irq handle                             one handler pass with its records
+events [-s] [COUNT]                    waits for events and prints each, with -s one handler pass each
+invalidate all                         invalidate-all with completion
+invalidate context CONTEXT             invalidate-context with completion
+invalidate page CONTEXT VA             invalidate-page with completion
+port status|decouple|return|reset P    PORT_STATUS after the action
+counters [PORT]                        the six counters of one port or of all
+trace arm EVENT PORT|any POST          arms a capture with its trigger
+trace force, stop, status              force trigger, stop, status
+trace dump [FILE]                      every captured entry, decoded, with its time
+reset-usb [DELAY]                      USB_RESET with the delay rule (default 1,000 cycles)
+sim time, sim close                    co-simulation time and word counts, or the end of the simulation
+=====================================  =================================================================
+
+What is not run here
+====================
+
+The board transport (a USB FIFO driver's character device) is built with
+the library but is not run, because no board is attached to this project. It
+shares every line above the transport with the socket and differs in its
+open, its read (a poll on the device with the timeout converted at 20 ns a
+cycle) and its wait (a sleep). The co-simulation's TIME, STALL and CLOSE
+messages have no board equivalent, and their calls return
+``BARBET_E_UNSUPPORTED`` there.

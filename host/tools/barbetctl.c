@@ -719,8 +719,7 @@ int main(int argc, char **argv)
     argc -= at + 1;
     argv += at + 1;
 
-    /* Usage errors of the known commands are found before the device is
-     * opened only where they do not depend on it. */
+    /* unknown command, before the device is opened */
     if (strcmp(command, "id") && strcmp(command, "reg") && strcmp(command, "regs") &&
         strcmp(command, "dram") && strcmp(command, "context") && strcmp(command, "stream") &&
         strcmp(command, "faults") && strcmp(command, "irq") && strcmp(command, "events") &&
