@@ -332,6 +332,7 @@ int barbet_pt_unmap(struct barbet_pt *table, uint64_t va, uint64_t size);
  * BARBET_E_CONFLICT. */
 int barbet_pt_set_descriptor(struct barbet_pt *table, uint64_t va, unsigned level,
                              uint64_t descriptor);
+/* From the host copy; a level below a missing table reads 0. */
 int barbet_pt_get_descriptor(const struct barbet_pt *table, uint64_t va, unsigned level,
                              uint64_t *descriptor);
 

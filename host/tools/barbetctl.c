@@ -126,6 +126,11 @@ static int register_address(int argc, char **argv, uint32_t *address)
     const struct register_entry *entry = find_register(argv[0]);
 
     if (entry == NULL) {
+        char *end;
+        errno = 0;
+        strtoull(argv[0], &end, 0);
+        if (errno != 0 || end == argv[0] || *end != '\0')
+            usage_error("'%s' is neither a register name nor an address", argv[0]);
         *address = (uint32_t)number(argv[0], 0xFFFFC, "register address");
         if (*address & 3u)
             usage_error("register address '%s' is not 4-byte aligned", argv[0]);
