@@ -57,7 +57,8 @@ Barbet Interface Specification, section 9.2, over a byte stream of
 little-endian 32-bit words. The public calls are declared in
 ``host/include/barbet.h``, and every call returns 0 or a negative error code
 that ``barbet_strerror()`` names. A call that fails with ``BARBET_E_ARG``
-has sent nothing to the device.
+has sent nothing to the device. A handle must be used by one thread at a
+time, because its calls share one response stream.
 
 Building
 --------
