@@ -28,7 +28,8 @@ ci:
 	    lint-fpga lint-asic asic-synth check-pins check-pins-selftest check-pin-table \
 	    check-pin-table-selftest check-clocks check-clocks-selftest pnr-report-selftest \
 	    routed-checks-selftest hold-check \
-	    unit tb-selftest tb-verilator tb-icarus 'synth>pack>fixed-cells>fixed-cells-selftest' planted
+	    unit tb-selftest tb-verilator tb-icarus 'synth>pack>fixed-cells>fixed-cells-selftest' planted \
+	    'host-regs-check>host-regs-selftest>host-smoke'
 
 # ============================================================================
 # Lint
