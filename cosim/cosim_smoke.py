@@ -40,20 +40,31 @@ class Failure(Exception):
 
 class Link:
     def __init__(self, path, connect_seconds, io_seconds, simulator):
-        deadline = time.monotonic() + connect_seconds
+        self.path = path
+        self.connect_seconds = connect_seconds
+        self.io_seconds = io_seconds
+        self.simulator = simulator
+        self.connect()
+
+    def connect(self):
+        deadline = time.monotonic() + self.connect_seconds
         while True:
             try:
                 self.sock = socket.socket(socket.AF_UNIX, socket.SOCK_STREAM)
-                self.sock.connect(path)
+                self.sock.connect(self.path)
                 break
             except (FileNotFoundError, ConnectionRefusedError):
                 self.sock.close()
-                if simulator and not os.path.exists(f"/proc/{simulator}"):
-                    raise Failure(f"co-simulation process {simulator} ended before it listened on {path}")
+                if self.simulator and not os.path.exists(f"/proc/{self.simulator}"):
+                    raise Failure(f"co-simulation process {self.simulator} ended before it listened on {self.path}")
                 if time.monotonic() > deadline:
-                    raise Failure(f"no co-simulation listening on {path} after {connect_seconds} s")
+                    raise Failure(f"no co-simulation listening on {self.path} after {self.connect_seconds} s")
                 time.sleep(0.2)
-        self.sock.settimeout(io_seconds)
+        self.sock.settimeout(self.io_seconds)
+
+    def reconnect(self):
+        self.sock.close()
+        self.connect()
 
     def send(self, kind, words):
         data = struct.pack("<I", kind << 24 | len(words))
@@ -319,6 +330,17 @@ def main():
             raise Failure(f"USB_RESET reads {value:08x} after the reset, expected count {before + 1} and not busy")
         compare(data[:256], host.mem_read(base, 16), "MEM_READ after USB_RESET")
 
+    # A new connection without CLOSE finds simulated time where it stopped
+    def reconnect():
+        before = link.time()
+        link.reconnect()
+        after = link.time()
+        if after["ps"] != before["ps"]:
+            raise Failure(f"simulated time moved from {before['ps']} to {after['ps']} ps across a reconnect")
+        value = host.reg_read(REG_SHELL_ID)
+        if value != args.expect_shell_id:
+            raise Failure(f"SHELL_ID {value:08x} after a reconnect, expected {args.expect_shell_id:08x}")
+
     def idle_rate():
         before = link.time()
         start = time.monotonic()
@@ -337,7 +359,7 @@ def main():
     steps = [("nop", nop), ("reg_read_id", reg_read_id), ("reg_read_shell_id", reg_read_shell_id),
              ("mem_write", mem_write), ("mem_read", mem_read), ("mem_read_split", mem_read_split),
              ("reg_read_again", reg_read_again), ("wait_exact", wait_exact), ("read_timeout", read_timeout),
-             ("stalled_round", stalled_round), ("usb_reset", usb_reset),
+             ("stalled_round", stalled_round), ("usb_reset", usb_reset), ("reconnect", reconnect),
              ("idle_rate", idle_rate), ("word_counts", word_counts)]
 
     # A failed step leaves the word stream in an unknown state, so the rest

@@ -218,10 +218,7 @@ void accept_host() {
         fail("accept on the socket failed");
         return;
     }
-    close(device.listen_fd);
-    device.listen_fd = -1;
-    unlink(device.path.c_str());
-    note("host connected");
+    note("host connected at %.3f us", device.now_ps / 1.0e6);
 }
 
 // ============================================================================
@@ -246,10 +243,19 @@ bool reply_wait() {
 bool serve_messages() {
     while (device.serve == Serve::BLOCKED) {
         uint32_t header;
+
+        // A host that leaves without CLOSE is replaced by the next one,
+        // because a command-line tool opens one connection per command
         if (!receive_word(header)) {
-            device.close_reason = "host closed the socket without CLOSE";
-            device.failed = true;
-            return false;
+            close(device.fd);
+            note("host left without CLOSE at %.3f us, %zu words from the FPGA unread", device.now_ps / 1.0e6,
+                 device.up.size());
+            accept_host();
+            if (device.fd < 0) {
+                device.close_reason = "no host";
+                return false;
+            }
+            continue;
         }
         uint32_t kind  = header >> 24;
         uint32_t count = header & 0xFFFFFF;

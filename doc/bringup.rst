@@ -46,9 +46,12 @@ reply carries, in 64-bit values, the simulated time in picoseconds, the words
 taken by the FPGA, the words taken from the FPGA and the wall time of the
 simulation in microseconds, counted from the start of the simulation. A
 message of an unknown kind closes the connection, and the model reports it
-and exits with an error. A message with the wrong number of payload words, a
-STALL share above 100 and a connection that ends without CLOSE are treated
-in the same way.
+and exits with an error. A message with the wrong number of payload words
+and a STALL share above 100 are treated in the same way. A connection that
+ends without CLOSE between two messages leaves simulated time stopped until
+the next connection, which finds the words that the FPGA sent and no READ
+took still queued, so a command-line tool can open one connection per
+command.
 
 The model applies the testbench's board reset before it accepts the
 connection. btn_rst_n is held low for 2 us, and 1 us after its release the
