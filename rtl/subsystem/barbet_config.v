@@ -71,7 +71,10 @@ module barbet_config #(
 
   // invalidation trace records, core domain
   output reg           inv_tr_valid,
-  output reg [55:0]    inv_tr_rec
+  output reg [55:0]    inv_tr_rec,
+
+  // interrupt, configuration domain
+  output               irq
 );
 
   localparam [31:0] ID_VALUE     = 32'hBA4B_0100;
@@ -84,6 +87,8 @@ module barbet_config #(
   localparam [2:0] S_REBUILD = 3'd4;
 
   integer i;
+
+  assign irq = 1'b0;
 
   // --------------------------------------------------------------------------
   // Register storage

@@ -89,7 +89,8 @@ module barbet_subsystem #(
     input  [15:2]      rb_addr,
     input  [31:0]      rb_wdata,
     output             rb_ack,
-    output [31:0]      rb_rdata
+    output [31:0]      rb_rdata,
+    output             irq
 );
 
     // ------------------------------------------------------------------------
@@ -567,6 +568,7 @@ module barbet_subsystem #(
         .rb_wdata       (rb_wdata),
         .rb_ack         (rb_ack),
         .rb_rdata       (rb_rdata),
+        .irq            (irq),
         .table_we       (table_we),
         .table_waddr    (table_waddr),
         .table_wdata    (table_wdata),

@@ -86,7 +86,10 @@ module barbet_asic_top (
     input  [15:2]      rb_addr,
     input  [31:0]      rb_wdata,
     output             rb_ack,
-    output [31:0]      rb_rdata
+    output [31:0]      rb_rdata,
+
+    // interrupt, level, divided configuration clock domain (cfg_clk)
+    output             irq
 );
 
     // The accelerator reads the drained flags through PORT_STATUS.
@@ -168,7 +171,8 @@ module barbet_asic_top (
         .rb_addr    (rb_addr),
         .rb_wdata   (rb_wdata),
         .rb_ack     (rb_ack),
-        .rb_rdata   (rb_rdata)
+        .rb_rdata   (rb_rdata),
+        .irq        (irq)
     );
 
 endmodule

@@ -227,6 +227,7 @@ module barbet_fpga_top #(
     wire [31:0]     sub_rb_rdata;
     wire            shell_rb_ack;
     wire [31:0]     shell_rb_rdata;
+    wire            subsystem_irq;
 
     // Engine ports have no link and are always up.
     wire [1:0]      rgmii_port_up;
@@ -310,7 +311,8 @@ module barbet_fpga_top #(
         .rb_addr    (rb_addr[15:2]),
         .rb_wdata   (rb_wdata),
         .rb_ack     (sub_rb_ack),
-        .rb_rdata   (sub_rb_rdata)
+        .rb_rdata   (sub_rb_rdata),
+        .irq        (subsystem_irq)
     );
 
     // ========================================================================
