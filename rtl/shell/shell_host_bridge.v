@@ -6,7 +6,8 @@
 // sees the crossing inactive until the link is back. Both resets must
 // already be released synchronously to their own clocks. usb_enable is a
 // core-domain flop that holds the usb reset through the clock block when the
-// host asks for a reset of its own bridge.
+// host asks for a reset of its own bridge. irq comes from a configuration
+// domain register and is synchronized in the usb side.
 
 module shell_host_bridge (
   input         core_clk,
@@ -50,7 +51,8 @@ module shell_host_bridge (
   output        usb_wr_n,
   output        usb_oe_n,
   inout  [31:0] usb_data,
-  inout  [3:0]  usb_be
+  inout  [3:0]  usb_be,
+  input         irq
 );
 
   localparam FIFO_LOG2 = 9;
@@ -65,9 +67,10 @@ module shell_host_bridge (
   wire [LB-1:0] usb_rx_level;
   wire        usb_rx_active;
   wire        usb_tx_valid;
-  wire [31:0] usb_tx_data;
+  wire [32:0] usb_tx_data;
   wire        usb_tx_pop;
   wire [LB-1:0] usb_tx_level;
+  wire        usb_tx_open;
   wire        usb_tx_idle;
 
   shell_host_usb #(.LEVEL_BITS(LB)) u_usb (
@@ -85,10 +88,13 @@ module shell_host_bridge (
     .rx_level  (usb_rx_level),
     .rx_active (usb_rx_active),
     .tx_valid  (usb_tx_valid),
-    .tx_data   (usb_tx_data),
+    .tx_data   (usb_tx_data[31:0]),
+    .tx_last   (usb_tx_data[32]),
     .tx_level  (usb_tx_level),
+    .tx_open   (usb_tx_open),
     .tx_pop    (usb_tx_pop),
-    .tx_idle   (usb_tx_idle)
+    .tx_idle   (usb_tx_idle),
+    .irq       (irq)
   );
 
   // ==========================================================================
@@ -101,13 +107,13 @@ module shell_host_bridge (
   wire        core_rx_active;
   wire        core_tx_valid;
   wire [31:0] core_tx_data;
+  wire        core_tx_last;
   wire [LB-1:0] core_tx_level;
   wire        core_tx_active;
 
   wire        unused_rx_wr_ready;
   wire [LB-1:0] unused_rx_rd_level;
   wire        unused_tx_wr_ready;
-  wire        unused_tx_rd_active;
 
   common_async_fifo #(.WIDTH(32), .DEPTH_LOG2(FIFO_LOG2)) u_rx_fifo (
     .wr_clk    (usb_clk),
@@ -126,12 +132,13 @@ module shell_host_bridge (
     .rd_active (core_rx_active)
   );
 
-  common_async_fifo #(.WIDTH(32), .DEPTH_LOG2(FIFO_LOG2)) u_tx_fifo (
+  // Response words carry their end-of-response flag in bit 32
+  common_async_fifo #(.WIDTH(33), .DEPTH_LOG2(FIFO_LOG2)) u_tx_fifo (
     .wr_clk    (core_clk),
     .wr_rst_n  (core_rst_n),
     .wr_valid  (core_tx_valid),
     .wr_ready  (unused_tx_wr_ready),
-    .wr_data   (core_tx_data),
+    .wr_data   ({core_tx_last, core_tx_data}),
     .wr_level  (core_tx_level),
     .wr_active (core_tx_active),
     .rd_clk    (usb_clk),
@@ -140,7 +147,7 @@ module shell_host_bridge (
     .rd_ready  (usb_tx_pop),
     .rd_data   (usb_tx_data),
     .rd_level  (usb_tx_level),
-    .rd_active (unused_tx_rd_active)
+    .rd_active (usb_tx_open)
   );
 
   // ==========================================================================
@@ -167,6 +174,7 @@ module shell_host_bridge (
     .idle      (decoder_idle),
     .tx_valid  (core_tx_valid),
     .tx_data   (core_tx_data),
+    .tx_last   (core_tx_last),
     .tx_level  (core_tx_level),
     .tx_active (core_tx_active),
     .reg_go    (reg_go),

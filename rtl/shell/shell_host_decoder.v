@@ -5,13 +5,13 @@
 // transmit FIFO before the next header is read, so responses keep packet
 // order. A register write waits until no memory write chunk is outstanding.
 //
-// MEM_WRITE words are packed into two chunk buffers. A full buffer offers
-// its command and its eight beats together, and the beats follow the
-// commands in order. MEM_READ reserves a slot of the 16-chunk return buffer
+// MEM_WRITE and MASK_WRITE words are packed into two chunk buffers, each
+// beat with its byte strobes. A full buffer offers its command and its eight
+// beats together, and the beats follow the commands in order. MEM_READ reserves a slot of the 16-chunk return buffer
 // before it offers each read, so returning data is always taken. The header
 // of a MEM_READ leaves once its first min(count, 16) chunks are back, and its
 // status covers only those chunks. A closing word after the data carries the
-// status of every chunk.
+// status of every chunk. tx_last marks the last word of each response.
 //
 // When either side of the USB crossing is inactive (usb domain in reset), the
 // decoder finishes what the memory port and register bus already hold,
@@ -34,6 +34,7 @@ module shell_host_decoder #(
 
   output            tx_valid,
   output [31:0]     tx_data,
+  output            tx_last,
   input  [LEVEL_BITS-1:0] tx_level,
   input             tx_active,
 
@@ -71,6 +72,7 @@ module shell_host_decoder #(
   localparam [3:0] OP_REG_READ  = 4'd2;
   localparam [3:0] OP_MEM_WRITE = 4'd3;
   localparam [3:0] OP_MEM_READ  = 4'd4;
+  localparam [3:0] OP_MASK_WRITE = 4'd5;
 
   localparam [3:0] ST_OK        = 4'd0;
   localparam [3:0] ST_MEM_ERROR = 4'd1;
@@ -116,6 +118,7 @@ module shell_host_decoder #(
   reg         txb_valid;
   reg         txb_from_buf;
   reg         txb_high;
+  reg         txb_last;
   reg  [31:0] txb_word;
   reg  [63:0] rbuf_q;
 
@@ -123,6 +126,7 @@ module shell_host_decoder #(
 
   assign tx_valid = txb_valid;
   assign tx_data  = txb_from_buf ? (txb_high ? rbuf_q[63:32] : rbuf_q[31:0]) : txb_word;
+  assign tx_last  = txb_last;
 
   // --------------------------------------------------------------------------
   // Command offer shared by both engines
@@ -134,12 +138,14 @@ module shell_host_decoder #(
   // Write engine
   // --------------------------------------------------------------------------
 
-  reg  [63:0] wbuf [0:15];
+  reg  [71:0] wbuf [0:15];
   reg  [1:0]  buf_full;
   reg         buf_fill;
   reg  [3:0]  mw_word;
   reg  [31:0] mw_low;
   reg  [8:0]  mw_received;
+  reg  [1:0]  mw_mask_left;
+  reg  [63:0] mw_mask;
 
   reg         wi_busy;
   reg         wi_sel;
@@ -151,12 +157,18 @@ module shell_host_decoder #(
   reg  [8:0]  wr_outstanding;
   reg         wr_error;
 
-  wire mw_store = (state == P_MW) && !bad && rx_valid && rx_ready;
   wire mw_take  = (state == P_MW) && rx_valid && rx_ready;
+  wire mw_store = mw_take && !bad && (mw_mask_left == 2'd0);
+
+  // A MASK_WRITE chunk opens with its two mask words, a MEM_WRITE chunk
+  // writes every byte
+  wire chunk_masked = (op == OP_MASK_WRITE);
+
+  wire [71:0] wi_entry = wbuf[{wi_sel, wi_beat}];
 
   assign hm_wvalid = wi_busy && !wi_w_done;
-  assign hm_wdata  = wbuf[{wi_sel, wi_beat}];
-  assign hm_wstrb  = 8'hFF;
+  assign hm_wdata  = wi_entry[63:0];
+  assign hm_wstrb  = wi_entry[71:64];
   assign hm_wlast  = (wi_beat == 3'd7);
 
   wire w_beat_accept = hm_wvalid && hm_wready;
@@ -166,7 +178,7 @@ module shell_host_decoder #(
 
   always @(posedge clk)
     if (mw_store && mw_word[0])
-      wbuf[{buf_fill, mw_word[3:1]}] <= {rx_data, mw_low};
+      wbuf[{buf_fill, mw_word[3:1]}] <= {mw_mask[{mw_word[3:1], 3'd0} +: 8], rx_data, mw_low};
 
   // --------------------------------------------------------------------------
   // Read engine
@@ -204,6 +216,11 @@ module shell_host_decoder #(
   wire push_value  = tx_room && (state == P_RESP_RD);
   wire push_data   = tx_room && (state == P_MR) && hdr_sent && (mr_sent != chunks) && send_ready;
   wire push_any    = push_header || push_value || push_data;
+
+  // A MEM_READ header and a REG_READ header with status 0 have words behind
+  // them, and so has every MEM_READ data word
+  wire push_last   = push_value || (push_header && state == P_RESP &&
+                                    !(op == OP_REG_READ && status == ST_OK));
 
   always @(posedge clk)
     if (push_data)
@@ -259,6 +276,7 @@ module shell_host_decoder #(
       buf_fill       <= 1'b0;
       mw_word        <= 4'd0;
       mw_received    <= 9'd0;
+      mw_mask_left   <= 2'd0;
       wi_busy        <= 1'b0;
       wi_sel         <= 1'b0;
       wi_cmd_done    <= 1'b0;
@@ -294,7 +312,7 @@ module shell_host_decoder #(
                 state <= P_RESP;
               OP_REG_WRITE, OP_REG_READ:
                 state <= P_ADDR;
-              OP_MEM_WRITE, OP_MEM_READ:
+              OP_MEM_WRITE, OP_MEM_READ, OP_MASK_WRITE:
                 state <= P_PA_LO;
               default: begin
                 status <= ST_BAD;
@@ -349,21 +367,23 @@ module shell_host_decoder #(
 
         P_PA_HI:
           if (rx_take) begin
-            line_base   <= pa_lo[26:6];
-            bad         <= (rx_data != 32'd0) || (pa_lo[31:27] != 5'd0) || (pa_lo[5:0] != 6'd0) ||
-                           ({1'b0, pa_lo[26:6]} + {13'd0, chunks} > 22'h200000);
-            mw_word     <= 4'd0;
-            mw_received <= 9'd0;
-            wi_issued   <= 9'd0;
-            wr_error    <= 1'b0;
-            mr_issued   <= 9'd0;
-            mr_sent     <= 9'd0;
-            mr_word     <= 4'd0;
-            hdr_scan    <= 5'd0;
-            hdr_sent    <= 1'b0;
-            rd_error    <= 1'b0;
-            close_error <= 1'b0;
-            if (op == OP_MEM_WRITE)
+            line_base    <= pa_lo[26:6];
+            bad          <= (rx_data != 32'd0) || (pa_lo[31:27] != 5'd0) || (pa_lo[5:0] != 6'd0) ||
+                            ({1'b0, pa_lo[26:6]} + {13'd0, chunks} > 22'h200000);
+            mw_word      <= 4'd0;
+            mw_received  <= 9'd0;
+            mw_mask_left <= chunk_masked ? 2'd2 : 2'd0;
+            mw_mask      <= {64{1'b1}};
+            wi_issued    <= 9'd0;
+            wr_error     <= 1'b0;
+            mr_issued    <= 9'd0;
+            mr_sent      <= 9'd0;
+            mr_word      <= 4'd0;
+            hdr_scan     <= 5'd0;
+            hdr_sent     <= 1'b0;
+            rd_error     <= 1'b0;
+            close_error  <= 1'b0;
+            if (op == OP_MEM_WRITE || op == OP_MASK_WRITE)
               state <= P_MW;
             else if ((rx_data != 32'd0) || (pa_lo[31:27] != 5'd0) || (pa_lo[5:0] != 6'd0) ||
                      ({1'b0, pa_lo[26:6]} + {13'd0, chunks} > 22'h200000)) begin
@@ -417,18 +437,26 @@ module shell_host_decoder #(
       txb_valid <= push_any;
       if (push_any) begin
         txb_from_buf <= push_data;
+        txb_last     <= push_last;
         txb_high     <= mr_word[0];
         txb_word     <= push_header ? (state == P_MR ? {op, rd_error ? ST_MEM_ERROR : ST_OK, count, tag} : header)
                                     : rd_value;
       end
 
-      // Write collection
-      if (mw_take) begin
+      // Write collection, mask words first in a MASK_WRITE chunk
+      if (mw_take && mw_mask_left != 2'd0) begin
+        if (mw_mask_left == 2'd2)
+          mw_mask[31:0] <= rx_data;
+        else
+          mw_mask[63:32] <= rx_data;
+        mw_mask_left <= mw_mask_left - 2'd1;
+      end else if (mw_take) begin
         if (!mw_word[0])
           mw_low <= rx_data;
         mw_word <= mw_word + 1'b1;
         if (mw_word == 4'd15) begin
-          mw_received <= mw_received + 1'b1;
+          mw_received  <= mw_received + 1'b1;
+          mw_mask_left <= chunk_masked ? 2'd2 : 2'd0;
           if (!bad) begin
             buf_full[buf_fill] <= 1'b1;
             buf_fill           <= !buf_fill;

@@ -15,6 +15,11 @@
 // word per cycle with enough FIFO room kept for the words in flight, and
 // only while the receive FIFO is active, so no word is taken while the core
 // side is in reset or its flush handshake is under way.
+//
+// An event word enters the transmit path at the next-word register, where
+// the word order is settled, and only between responses. The core side
+// marks the last word of every response, so a MEM_READ whose header left
+// ahead of its data is never split.
 
 module shell_host_usb #(
   parameter LEVEL_BITS = 10
@@ -37,9 +42,13 @@ module shell_host_usb #(
 
   input         tx_valid,
   input  [31:0] tx_data,
+  input         tx_last,
   input  [LEVEL_BITS-1:0] tx_level,
+  input         tx_open,
   output        tx_pop,
-  output reg    tx_idle
+  output reg    tx_idle,
+
+  input         irq
 );
 
   localparam RX_DEPTH = 1 << (LEVEL_BITS - 1);
@@ -48,6 +57,8 @@ module shell_host_usb #(
   localparam [1:0] M_IDLE = 2'd0;
   localparam [1:0] M_READ = 2'd1;
   localparam [1:0] M_SEND = 2'd2;
+
+  localparam [31:0] EVENT_WORD = 32'hFF00_0000;
 
   // --------------------------------------------------------------------------
   // Input capture
@@ -84,6 +95,8 @@ module shell_host_usb #(
   reg  [31:0] tx_word;
   reg         nx_valid;
   reg  [31:0] nx_word;
+  reg         nx_event;
+  reg         have_event;
 
   reg  [1:0]  mode_next;
   reg         oe_n_next;
@@ -156,6 +169,32 @@ module shell_host_usb #(
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Events
+  // --------------------------------------------------------------------------
+
+  wire irq_level;
+
+  common_sync2 #(.WIDTH(1)) u_sync_irq (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (irq),
+    .q     (irq_level)
+  );
+
+  reg irq_level_last;
+  reg event_pending;
+  reg response_open;
+
+  // The event stays pending until the device takes its word, so edges
+  // merge into it for as long as the host takes nothing
+  wire irq_rise     = irq_level && !irq_level_last;
+  wire event_queued = (nx_valid && nx_event) || (tx_have && have_event);
+  wire event_load   = event_pending && !event_queued && !response_open && !nx_valid && tx_open;
+  wire event_taken  = tx_taken && tx_have && have_event;
+
+  wire have_event_next = take_next ? nx_event : have_event;
+
   // Data follows the word that a presentation slot would carry, whatever the
   // mode, which keeps the mode choice out of the 32-bit path
   always @(*)
@@ -170,7 +209,7 @@ module shell_host_usb #(
 
   // The next word waits in a register, refilled only when empty, so the pin
   // choice never depends on the FIFO outputs within the same cycle
-  assign tx_pop = tx_valid && !nx_valid;
+  assign tx_pop = tx_valid && !nx_valid && !event_load;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -187,6 +226,12 @@ module shell_host_usb #(
       rx_room  <= 1'b0;
       rx_open  <= 1'b0;
       tx_idle  <= 1'b0;
+
+      nx_event       <= 1'b0;
+      have_event     <= 1'b0;
+      irq_level_last <= 1'b0;
+      event_pending  <= 1'b0;
+      response_open  <= 1'b0;
     end else begin
       mode     <= mode_next;
       sh_oe_n  <= oe_n_next;
@@ -196,14 +241,36 @@ module shell_host_usb #(
       rd_prev  <= sh_rd_n;
       wr_prev  <= sh_wr_n;
       tx_have  <= have_next;
-      if (tx_pop)
+      if (tx_pop || event_load)
         nx_valid <= 1'b1;
       else if (take_next)
         nx_valid <= 1'b0;
       rx_valid <= rx_taken;
       rx_room  <= rx_active && (rx_level <= RX_DEPTH - RX_ROOM);
       rx_open  <= rx_active;
-      tx_idle  <= (tx_level == {LEVEL_BITS{1'b0}}) && !nx_valid && !have_next;
+
+      // An event word does not hold up a requested usb reset, which keeps
+      // the reset's start bound to the response header
+      tx_idle  <= (tx_level == {LEVEL_BITS{1'b0}}) && !(nx_valid && !nx_event) &&
+                  !(have_next && !have_event_next);
+
+      // Event tracking
+      if (tx_pop)
+        nx_event <= 1'b0;
+      else if (event_load)
+        nx_event <= 1'b1;
+      have_event     <= have_event_next;
+      irq_level_last <= irq_level;
+      if (event_taken)
+        event_pending <= irq_rise;
+      else if (irq_rise)
+        event_pending <= 1'b1;
+
+      // A core-side flush cuts the response in progress
+      if (!tx_open)
+        response_open <= 1'b0;
+      else if (tx_pop)
+        response_open <= !tx_last;
     end
 
   always @(posedge clk) begin
@@ -212,6 +279,8 @@ module shell_host_usb #(
       tx_word <= nx_word;
     if (tx_pop)
       nx_word <= tx_data;
+    else if (event_load)
+      nx_word <= EVENT_WORD;
   end
 
   // --------------------------------------------------------------------------

@@ -440,7 +440,8 @@ module barbet_fpga_top #(
         .usb_wr_n         (usb_wr_n),
         .usb_oe_n         (usb_oe_n),
         .usb_data         (usb_data),
-        .usb_be           (usb_be)
+        .usb_be           (usb_be),
+        .irq              (subsystem_irq)
     );
 
     // Bit 16 of the byte address selects the shell. The address is held

@@ -2,8 +2,10 @@
 // tb_host_bridge.v  Unit bench of the USB host bridge
 // ----------------------------------------------------------------------------
 // The bench plays the host through a USB FIFO device model, a register file
-// on the register bus in the configuration phase, and a memory port with two
+// on the register bus in the configuration phase, an interrupt level that
+// changes at enabled configuration edges, and a memory port with two
 // in-order channels that interleave their read beats and delay their dones.
+// Either channel can be held, and then ends its chunks at once with errors.
 // The usb clock runs 0.3 % fast against the core clock.
 //
 // Checked: every response against the packet that caused it, read data
@@ -13,13 +15,13 @@
 // a usb domain reset and a core reset in mid-traffic each followed by a
 // packet in the first cycle of the link. The host-requested usb reset is
 // timed against the last word of its response, and run once with the host
-// stalled and read chunks still out at the memory port.
+// stalled and read chunks still out at the memory port. Event words come
+// once per rising edge, never inside a response, merged while the device
+// takes nothing, and after a usb reset only when irq is high. MASK_WRITE
+// strobes match the chunk masks beat by beat.
 //
-// Fault runs force a decoder register from the bench and expect the matching
-// check to fire: +fault_dr3 holds the outstanding write count at zero,
-// +fault_dr5 holds the return slots free, +fault_usb_early lets the
-// requested usb reset start without waiting for its response to leave, and
-// +fault_close holds the closing word's error flag clear.
+// Fault runs force a bridge register or signal from the bench and expect the
+// matching check to fire. host.mk lists them with their messages.
 
 `timescale 1ps/1ps
 
@@ -92,6 +94,20 @@ module tb_host_bridge;
   wire        usb_reset_busy;
   wire [7:0]  usb_reset_count;
 
+  // Interrupt level from the configuration domain, low after the core reset
+  reg         irq;
+  reg         irq_request;
+  reg  [63:0] irq_rise_time;
+
+  always @(posedge core_clk)
+    if (!core_rst_n)
+      irq <= 1'b0;
+    else if (cfg_en) begin
+      if (irq_request && !irq)
+        irq_rise_time = $time;
+      irq <= irq_request;
+    end
+
   shell_host_bridge u_dut (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
@@ -134,7 +150,8 @@ module tb_host_bridge;
     .usb_wr_n         (usb_wr_n),
     .usb_oe_n         (usb_oe_n),
     .usb_data         (usb_data),
-    .usb_be           (usb_be)
+    .usb_be           (usb_be),
+    .irq              (irq)
   );
 
   usb_device_model u_dev (
@@ -174,6 +191,20 @@ module tb_host_bridge;
   reg         fault_dr5;
   reg         fault_usb_early;
   reg         fault_close;
+  reg         fault_event_lost;
+  reg         fault_event_level;
+  reg         fault_event_split;
+  reg         fault_event_late;
+  reg         fault_event_merge;
+  reg         fault_event_reset;
+  reg         fault_event_spurious;
+  reg         fault_mask_strobe;
+  reg         fault_mask_order;
+  reg         fault_mask_consume;
+  reg         fault_mask_bad;
+  reg         fault_op_status;
+  reg         fault_mask_derror;
+  reg         fault_held;
 
   // USB_RESET at 0x12008 toggles the request with bit 31 set, as the shell
   // register block does
@@ -256,6 +287,13 @@ module tb_host_bridge;
   integer    read_allow;
   integer    reads_completed;
   integer    read_chunks_out;
+  integer    held_channel;
+  integer    mem_cmds;
+
+  // Expected strobes of masked beats in issue order; other beats write all
+  reg [7:0]  strb_exp [0:4095];
+  integer    strb_head;
+  integer    strb_tail;
 
   function [63:0] pattern;
     input integer index;
@@ -270,8 +308,11 @@ module tb_host_bridge;
   integer c;
   integer b;
   integer pick;
+  integer lane;
   reg     cmd_channel;
   reg     beat_sent;
+  reg     [63:0] merged;
+  integer wq_index;
 
   always @(posedge core_clk) begin
     hm_rvalid <= 1'b0;
@@ -301,6 +342,7 @@ module tb_host_bridge;
         cq_tag[c][cq_tail[c] % CMDQ]   = hm_tag;
         cq_wbase[c][cq_tail[c] % CMDQ] = write_cmds * 8;
         cq_tail[c] = cq_tail[c] + 1;
+        mem_cmds   = mem_cmds + 1;
         if (hm_write) begin
           write_cmds      = write_cmds + 1;
           mem_writes_open = mem_writes_open + 1;
@@ -314,7 +356,13 @@ module tb_host_bridge;
           fail("memory command outside the modelled lines");
       end
       if (hm_wvalid && hm_wready) begin
-        if (hm_wstrb !== 8'hFF)
+        if (strb_head != strb_tail) begin
+          if (hm_wstrb !== strb_exp[strb_head % 4096]) begin
+            fail("write strobes differ from the chunk mask");
+            $display("       beat %0d got %h expected %h", strb_head, hm_wstrb, strb_exp[strb_head % 4096]);
+          end
+          strb_head = strb_head + 1;
+        end else if (hm_wstrb !== 8'hFF)
           fail("write strobes not all ones");
         if (hm_wlast !== ((wq_count % 8) == 7))
           fail("hm_wlast on the wrong beat");
@@ -331,14 +379,20 @@ module tb_host_bridge;
       for (k = 0; k < 2; k = k + 1) begin
         c = (pick + k) % 2;
         if (cq_head[c] != cq_tail[c]) begin
-          if (ch_wait[c] > 0)
+          if (ch_wait[c] > 0 && c != held_channel)
             ch_wait[c] = ch_wait[c] - 1;
           else if (cq_write[c][cq_head[c] % CMDQ]) begin
             if (wq_count >= cq_wbase[c][cq_head[c] % CMDQ] + 8) begin
-              for (b = 0; b < 8; b = b + 1)
-                mem[cq_line[c][cq_head[c] % CMDQ] * 8 + b] = wq_data[(cq_wbase[c][cq_head[c] % CMDQ] + b) % 4096];
+              for (b = 0; b < 8; b = b + 1) begin
+                wq_index = (cq_wbase[c][cq_head[c] % CMDQ] + b) % 4096;
+                merged   = mem[cq_line[c][cq_head[c] % CMDQ] * 8 + b];
+                for (lane = 0; lane < 8; lane = lane + 1)
+                  if (wq_strb[wq_index][lane])
+                    merged[lane * 8 +: 8] = wq_data[wq_index][lane * 8 +: 8];
+                mem[cq_line[c][cq_head[c] % CMDQ] * 8 + b] = merged;
+              end
               dq_tag[dq_tail % 256] = cq_tag[c][cq_head[c] % CMDQ];
-              dq_err[dq_tail % 256] = (cq_line[c][cq_head[c] % CMDQ] == derror_line);
+              dq_err[dq_tail % 256] = (cq_line[c][cq_head[c] % CMDQ] == derror_line) || (c == held_channel);
               dq_tail    = dq_tail + 1;
               cq_head[c] = cq_head[c] + 1;
               ch_wait[c] = $urandom % 12;
@@ -350,7 +404,7 @@ module tb_host_bridge;
             hm_rdata  <= mem[cq_line[c][cq_head[c] % CMDQ] * 8 + ch_beat[c]];
             hm_rtag   <= cq_tag[c][cq_head[c] % CMDQ];
             hm_rlast  <= (ch_beat[c] == 7);
-            hm_rerror <= (cq_line[c][cq_head[c] % CMDQ] == rerror_line);
+            hm_rerror <= (cq_line[c][cq_head[c] % CMDQ] == rerror_line) || (c == held_channel);
             ch_beat[c] = ch_beat[c] + 1;
             if (ch_beat[c] == 8) begin
               ch_beat[c] = 0;
@@ -383,8 +437,12 @@ module tb_host_bridge;
   localparam OP_REG_READ  = 4'd2;
   localparam OP_MEM_WRITE = 4'd3;
   localparam OP_MEM_READ  = 4'd4;
+  localparam OP_MASK_WRITE = 4'd5;
 
-  integer timeout;
+  localparam [31:0] EVENT_WORD = 32'hFF00_0000;
+
+  integer    timeout;
+  reg [63:0] recv_time;
 
   // Return slots, the transmit FIFO (512 words) and the word held at the pins
   localparam AHEAD_LIMIT = 16 + 32 + 1;
@@ -401,8 +459,25 @@ module tb_host_bridge;
         fail("no response word from the FPGA");
         word = 32'hDEAD_DEAD;
       end else begin
-        word = u_dev.from_fpga[u_dev.from_head % 16384];
+        word      = u_dev.from_fpga[u_dev.from_head % 16384];
+        recv_time = u_dev.from_time[u_dev.from_head % 16384];
         u_dev.from_head = u_dev.from_head + 1;
+      end
+    end
+  endtask
+
+  task expect_header_text;
+    input [3:0]      op;
+    input [3:0]      status;
+    input [7:0]      count;
+    input [15:0]     tag;
+    input [8*64-1:0] text;
+    reg   [31:0]     word;
+    begin
+      host_recv(word);
+      if (word !== {op, status, count, tag}) begin
+        fail(text);
+        $display("       got %h expected %h", word, {op, status, count, tag});
       end
     end
   endtask
@@ -412,12 +487,75 @@ module tb_host_bridge;
     input [3:0]  status;
     input [7:0]  count;
     input [15:0] tag;
-    reg   [31:0] word;
     begin
-      host_recv(word);
-      if (word !== {op, status, count, tag}) begin
-        fail("unexpected response header");
-        $display("       got %h expected %h", word, {op, status, count, tag});
+      expect_header_text(op, status, count, tag, "unexpected response header");
+    end
+  endtask
+
+  // A word that stands where data belongs and reads as an event word
+  task check_not_event;
+    input [31:0] word;
+    input [31:0] expected;
+    begin
+      if (word === EVENT_WORD && expected !== EVENT_WORD)
+        fail("event word inside a response");
+    end
+  endtask
+
+  // Events are read with a limit of their own, so a missing event fails at
+  // once and not at the response time-out
+  task expect_event;
+    input integer    cycles;
+    input [8*64-1:0] text;
+    integer          n;
+    reg   [31:0]     word;
+    begin
+      n = 0;
+      while (u_dev.from_head == u_dev.from_tail && n < cycles) begin
+        @(posedge usb_clk);
+        n = n + 1;
+      end
+      word = 32'hDEAD_DEAD;
+      if (u_dev.from_head != u_dev.from_tail) begin
+        word      = u_dev.from_fpga[u_dev.from_head % 16384];
+        recv_time = u_dev.from_time[u_dev.from_head % 16384];
+        u_dev.from_head = u_dev.from_head + 1;
+      end
+      if (word !== EVENT_WORD) begin
+        fail(text);
+        $display("       got %h within %0d usb cycles", word, cycles);
+      end
+    end
+  endtask
+
+  task expect_quiet;
+    input integer    cycles;
+    input [8*64-1:0] text;
+    begin
+      wait_usb(cycles);
+      if (u_dev.from_head != u_dev.from_tail) begin
+        fail(text);
+        $display("       got %h", u_dev.from_fpga[u_dev.from_head % 16384]);
+        u_dev.from_head = u_dev.from_tail;
+      end
+    end
+  endtask
+
+  task set_irq;
+    input value;
+    begin
+      irq_request = value;
+      while (irq !== value)
+        @(posedge core_clk);
+    end
+  endtask
+
+  task wait_first_word;
+    begin
+      timeout = 0;
+      while (u_dev.from_head == u_dev.from_tail && timeout < 400000) begin
+        @(posedge usb_clk);
+        timeout = timeout + 1;
       end
     end
   endtask
@@ -452,6 +590,7 @@ module tb_host_bridge;
       u_dev.push_word({12'd0, addr});
       expect_header(OP_REG_READ, 4'd0, 8'd0, tag);
       host_recv(word);
+      check_not_event(word, value);
       if (word !== value) begin
         fail("register read value");
         $display("       got %h expected %h", word, value);
@@ -491,6 +630,59 @@ module tb_host_bridge;
     end
   endtask
 
+  // Chunk masks of the next MASK_WRITE, bit i for byte i of the chunk
+  reg [63:0] chunk_mask [0:255];
+
+  task mask_write_send;
+    input integer line;
+    input integer count;
+    input [15:0]  tag;
+    integer ch;
+    integer w;
+    integer n;
+    reg [31:0] value;
+    reg [31:0] kept;
+    begin
+      send_header(OP_MASK_WRITE, count[7:0], tag);
+      u_dev.push_word(line * 64);
+      u_dev.push_word(32'd0);
+      for (ch = 0; ch < count; ch = ch + 1) begin
+        u_dev.push_word(chunk_mask[ch][31:0]);
+        u_dev.push_word(chunk_mask[ch][63:32]);
+        for (n = 0; n < 8; n = n + 1) begin
+          strb_exp[strb_tail % 4096] = chunk_mask[ch][n * 8 +: 8];
+          strb_tail = strb_tail + 1;
+        end
+        for (w = 0; w < 16; w = w + 1) begin
+          value = $urandom;
+          kept  = host_mem[(line + ch) * 16 + w];
+          for (n = 0; n < 4; n = n + 1)
+            if (chunk_mask[ch][w * 4 + n])
+              kept[n * 8 +: 8] = value[n * 8 +: 8];
+          host_mem[(line + ch) * 16 + w] = kept;
+          u_dev.push_word(value);
+        end
+      end
+    end
+  endtask
+
+  // A MASK_WRITE that writes nothing. Its words read as NOP headers, so a
+  // bridge that consumes too few of them answers with NOPs at once.
+  task mask_write_bad;
+    input [31:0] pa_lo;
+    input [31:0] pa_hi;
+    input integer count;
+    input [15:0]  tag;
+    integer w;
+    begin
+      send_header(OP_MASK_WRITE, count[7:0], tag);
+      u_dev.push_word(pa_lo);
+      u_dev.push_word(pa_hi);
+      for (w = 0; w < count * 18; w = w + 1)
+        u_dev.push_word(32'h0000_B000 + w);
+    end
+  endtask
+
   task mem_read_receive_split;
     input integer line;
     input integer count;
@@ -503,6 +695,7 @@ module tb_host_bridge;
       expect_header(OP_MEM_READ, status, count[7:0], tag);
       for (w = 0; w < count * 16; w = w + 1) begin
         host_recv(word);
+        check_not_event(word, host_mem[line * 16 + w]);
         if (word !== host_mem[line * 16 + w] && close_status == 4'd0) begin
           fail("memory read data");
           $display("       line %0d word %0d got %h expected %h", line + w / 16, w % 16, word,
@@ -512,6 +705,7 @@ module tb_host_bridge;
           host_chunks_taken = host_chunks_taken + 1;
       end
       host_recv(word);
+      check_not_event(word, {OP_MEM_READ, close_status, count[7:0], tag});
       if (word !== {OP_MEM_READ, close_status, count[7:0], tag}) begin
         fail("memory read closing word");
         $display("       got %h expected %h", word, {OP_MEM_READ, close_status, count[7:0], tag});
@@ -556,6 +750,12 @@ module tb_host_bridge;
   // --------------------------------------------------------------------------
 
   localparam CORE_PS      = 20000;
+
+  // An event at idle reaches the device within ten usb cycles of the
+  // rising edge. Behind a response it waits for at most 257 more words at
+  // one word every two usb cycles, 5.2 us with the idle latency.
+  localparam EVENT_IDLE_CYCLES = 10;
+  localparam EVENT_RESPONSE_PS = 64'd5200000;
   localparam RESET_CYCLES = 256;
   localparam START_MIN    = 3;
   localparam START_MAX    = 10;
@@ -633,6 +833,10 @@ module tb_host_bridge;
   integer falls_before;
   integer words_before;
   integer start_cycles;
+  integer cmds_before;
+  reg [7:0]  resets_before;
+  reg [63:0] event_wait;
+  reg [63:0] close_time;
   reg [31:0] word;
 
   initial begin
@@ -650,6 +854,26 @@ module tb_host_bridge;
     fault_dr5         = $test$plusargs("fault_dr5");
     fault_usb_early   = $test$plusargs("fault_usb_early");
     fault_close       = $test$plusargs("fault_close");
+    fault_event_lost     = $test$plusargs("fault_event_lost");
+    fault_event_level    = $test$plusargs("fault_event_level");
+    fault_event_split    = $test$plusargs("fault_event_split");
+    fault_event_late     = $test$plusargs("fault_event_late");
+    fault_event_merge    = $test$plusargs("fault_event_merge");
+    fault_event_reset    = $test$plusargs("fault_event_reset");
+    fault_event_spurious = $test$plusargs("fault_event_spurious");
+    fault_mask_strobe    = $test$plusargs("fault_mask_strobe");
+    fault_mask_order     = $test$plusargs("fault_mask_order");
+    fault_mask_consume   = $test$plusargs("fault_mask_consume");
+    fault_mask_bad       = $test$plusargs("fault_mask_bad");
+    fault_op_status      = $test$plusargs("fault_op_status");
+    fault_mask_derror    = $test$plusargs("fault_mask_derror");
+    fault_held           = $test$plusargs("fault_held");
+    irq_request       = 1'b0;
+    irq_rise_time     = 0;
+    held_channel      = -1;
+    mem_cmds          = 0;
+    strb_head         = 0;
+    strb_tail         = 0;
     hm_rvalid         = 1'b0;
     hm_dvalid         = 1'b0;
     hm_rdata          = 64'd0;
@@ -700,6 +924,238 @@ module tb_host_bridge;
     mem_read_send(100, 1, 16'h0012);
     mem_read_receive(100, 1, 4'd0, 16'h0012);
     $display("INFO: memory phase done");
+
+    // Event at idle: one word for one rising edge, none for the fall
+    wait_memory_idle;
+    if (fault_event_lost)
+      force u_dut.u_usb.event_pending = 1'b0;
+    if (fault_event_level)
+      force u_dut.u_usb.irq_level_last = 1'b0;
+    set_irq(1'b1);
+    expect_event(EVENT_IDLE_CYCLES, "no event word at idle within its limit");
+    $display("INFO: event at idle taken %0d ns after the rising edge", (recv_time - irq_rise_time) / 1000);
+    if (fault_event_lost)
+      finish_run;
+    expect_quiet(300, "second event word for one rising edge");
+    if (fault_event_level)
+      finish_run;
+    set_irq(1'b0);
+    expect_quiet(100, "event word for a falling edge");
+
+    // Event behind a 16-chunk MEM_READ whose header has left
+    if (fault_event_split)
+      force u_dut.u_usb.response_open = 1'b0;
+    if (fault_event_late)
+      force u_dut.u_usb.response_open = 1'b1;
+    mem_read_send(3300, 16, 16'h00C0);
+    wait_first_word;
+    set_irq(1'b1);
+    mem_read_receive(3300, 16, 4'd0, 16'h00C0);
+    close_time = recv_time;
+    if (fault_event_late) begin
+      wait_usb(300);
+      force u_dut.u_usb.response_open = 1'b0;
+    end
+    expect_event(1000, "no event word right after the MEM_READ response");
+    event_wait = recv_time - irq_rise_time;
+    $display("INFO: event behind a 16-chunk read: irq rose %0d ns before the closing word, event taken %0d ns after the rise",
+             (close_time - irq_rise_time) / 1000, event_wait / 1000);
+    if (irq_rise_time >= close_time)
+      fail("irq rose after the response it was meant to wait for");
+    if (event_wait > EVENT_RESPONSE_PS)
+      fail("event waited longer than the rest of a 258-word response");
+    if (fault_event_split || fault_event_late)
+      finish_run;
+    set_irq(1'b0);
+
+    // Event behind a 256-chunk MEM_READ stalled at the memory port after its
+    // header, 20 chunks in
+    read_allow = reads_completed + 20;
+    mem_read_send(3500, 256, 16'h00C1);
+    wait_first_word;
+    set_irq(1'b1);
+    wait_usb(3000);
+    read_allow = -1;
+    mem_read_receive(3500, 256, 4'd0, 16'h00C1);
+    close_time = recv_time;
+    expect_event(1000, "no event word right after the MEM_READ response");
+    $display("INFO: event behind a 256-chunk read: irq rose %0d ns before the closing word, event taken %0d ns after the rise",
+             (close_time - irq_rise_time) / 1000, (recv_time - irq_rise_time) / 1000);
+    set_irq(1'b0);
+
+    // Edges merge while the device takes nothing
+    if (fault_event_merge)
+      force u_dut.u_usb.event_queued = 1'b0;
+    u_dev.tx_stall_pct = 100;
+    words_before = u_dev.words_from_fpga;
+    for (i = 0; i < 5; i = i + 1) begin
+      set_irq(1'b1);
+      wait_usb(20);
+      set_irq(1'b0);
+      wait_usb(20);
+    end
+    wait_usb(200);
+    if (u_dev.words_from_fpga != words_before)
+      fail("device took a word while it was stalled");
+    u_dev.tx_stall_pct = 0;
+    expect_event(EVENT_IDLE_CYCLES, "no event word after edges while the device took nothing");
+    expect_quiet(400, "events not merged while the device took nothing");
+    if (fault_event_merge)
+      finish_run;
+
+    // Requested usb reset with irq high: the event is the first word after it
+    set_irq(1'b1);
+    expect_event(EVENT_IDLE_CYCLES, "no event word at idle within its limit");
+    falls_before = reset_falls;
+    if (fault_event_reset)
+      force u_dut.u_usb.irq_level_last = 1'b1;
+    reg_write(USB_RESET, 32'h8000_0000, 16'h00C8);
+    expect_header(OP_REG_WRITE, 4'd0, 8'd0, 16'h00C8);
+    wait_reset_cycle(falls_before);
+    expect_event(400, "no event word after a usb reset with irq high");
+    $display("INFO: event taken %0d ns after the usb reset ended", (recv_time - reset_rise_time) / 1000);
+    if (recv_time < reset_rise_time)
+      fail("event word for irq high taken before the usb reset ended");
+    if (fault_event_reset)
+      finish_run;
+    send_header(OP_NOP, 8'd0, 16'h00C9);
+    expect_header(OP_NOP, 4'd0, 8'd0, 16'h00C9);
+    set_irq(1'b0);
+
+    // Usb domain reset with irq low: no event after it
+    wait_usb(50);
+    if (fault_event_spurious)
+      force u_dut.u_usb.event_pending = 1'b1;
+    usb_arst_n = 1'b0;
+    wait_usb(20);
+    usb_arst_n = 1'b1;
+    while (!usb_rst_n)
+      @(posedge usb_clk);
+    if (fault_event_spurious)
+      release u_dut.u_usb.event_pending;
+    expect_quiet(1000, "event word after a usb reset with irq low");
+    if (fault_event_spurious)
+      finish_run;
+    send_header(OP_NOP, 8'd0, 16'h00CA);
+    expect_header(OP_NOP, 4'd0, 8'd0, 16'h00CA);
+    $display("INFO: event phase done");
+
+    // MASK_WRITE with masks of 1, 8 in one beat, 8 spread, 63 and no bytes,
+    // and a random one, read back whole
+    if (fault_mask_strobe)
+      force u_dut.u_decoder.hm_wstrb = 8'hFF;
+    cmds_before   = mem_cmds;
+    chunk_mask[0] = 64'h0000_0020_0000_0000;
+    chunk_mask[1] = 64'h0000_0000_FF00_0000;
+    chunk_mask[2] = 64'h8040_2010_0804_0201;
+    chunk_mask[3] = ~64'h0000_0000_0002_0000;
+    chunk_mask[4] = 64'd0;
+    chunk_mask[5] = {$urandom, $urandom};
+    mask_write_send(3800, 6, 16'h00D0);
+    expect_header(OP_MASK_WRITE, 4'd0, 8'd6, 16'h00D0);
+    if (mem_cmds != cmds_before + 6 || strb_head != strb_tail)
+      fail("MASK_WRITE chunks not all sent with their masks");
+    mem_read_send(3800, 6, 16'h00D1);
+    mem_read_receive(3800, 6, 4'd0, 16'h00D1);
+    if (fault_mask_strobe)
+      finish_run;
+
+    // A register write behind a MASK_WRITE waits for its chunks
+    done_pct = 2;
+    if (fault_mask_order)
+      force u_dut.u_decoder.wr_outstanding = 9'd0;
+    for (i = 0; i < 20; i = i + 1)
+      chunk_mask[i] = {$urandom, $urandom};
+    mask_write_send(3820, 20, 16'h00D2);
+    reg_write(20'h00014, 32'h0000_0D20, 16'h00D3);
+    expect_header(OP_MASK_WRITE, 4'd0, 8'd20, 16'h00D2);
+    expect_header(OP_REG_WRITE, 4'd0, 8'd0, 16'h00D3);
+    if (fault_mask_order)
+      finish_run;
+    done_pct = 25;
+    mem_read_send(3820, 20, 16'h00D4);
+    mem_read_receive(3820, 20, 4'd0, 16'h00D4);
+
+    // Address errors consume every mask and data word and issue nothing
+    if (fault_mask_consume)
+      force u_dut.u_decoder.chunk_masked = 1'b0;
+    if (fault_mask_bad)
+      force u_dut.u_decoder.bad = 1'b0;
+    cmds_before = mem_cmds;
+    mask_write_bad(32'h0000_0020 + 3900 * 64, 32'd0, 3, 16'h00D8);
+    send_header(OP_NOP, 8'd0, 16'h00D9);
+    mask_write_bad(3900 * 64, 32'd1, 2, 16'h00DA);
+    send_header(OP_NOP, 8'd0, 16'h00DB);
+    mask_write_bad(32'h07FF_FFC0, 32'd0, 2, 16'h00DC);
+    send_header(OP_NOP, 8'd0, 16'h00DD);
+    expect_header_text(OP_MASK_WRITE, 4'd2, 8'd3, 16'h00D8, "bad MASK_WRITE not answered with status 2");
+    expect_header_text(OP_NOP, 4'd0, 8'd0, 16'h00D9, "stream out of step after a bad MASK_WRITE");
+    expect_header_text(OP_MASK_WRITE, 4'd2, 8'd2, 16'h00DA, "bad MASK_WRITE not answered with status 2");
+    expect_header_text(OP_NOP, 4'd0, 8'd0, 16'h00DB, "stream out of step after a bad MASK_WRITE");
+    expect_header_text(OP_MASK_WRITE, 4'd2, 8'd2, 16'h00DC, "bad MASK_WRITE not answered with status 2");
+    expect_header_text(OP_NOP, 4'd0, 8'd0, 16'h00DD, "stream out of step after a bad MASK_WRITE");
+    wait_memory_idle;
+    if (mem_cmds != cmds_before)
+      fail("memory command for a bad MASK_WRITE");
+    if (fault_mask_consume || fault_mask_bad)
+      finish_run;
+
+    // Operations 6 to 15 give status 2 and consume nothing after the header
+    if (fault_op_status)
+      force u_dut.u_decoder.status = 4'd0;
+    send_header(4'd6, 8'd5, 16'h00E0);
+    send_header(OP_NOP, 8'd0, 16'h00E1);
+    send_header(4'd15, 8'd9, 16'h00E2);
+    send_header(OP_NOP, 8'd0, 16'h00E3);
+    expect_header_text(4'd6, 4'd2, 8'd5, 16'h00E0, "operation 6 or 15 not answered with status 2 alone");
+    expect_header_text(OP_NOP, 4'd0, 8'd0, 16'h00E1, "operation 6 or 15 not answered with status 2 alone");
+    expect_header_text(4'd15, 4'd2, 8'd9, 16'h00E2, "operation 6 or 15 not answered with status 2 alone");
+    expect_header_text(OP_NOP, 4'd0, 8'd0, 16'h00E3, "operation 6 or 15 not answered with status 2 alone");
+    if (fault_op_status)
+      finish_run;
+
+    // A MASK_WRITE chunk ended with hm_derror gives status 1
+    if (fault_mask_derror)
+      force u_dut.u_decoder.wr_error = 1'b0;
+    derror_line = 3841;
+    for (i = 0; i < 3; i = i + 1)
+      chunk_mask[i] = {$urandom, $urandom};
+    mask_write_send(3840, 3, 16'h00E8);
+    expect_header_text(OP_MASK_WRITE, 4'd1, 8'd3, 16'h00E8, "MASK_WRITE status 0 with a chunk ended by hm_derror");
+    derror_line = -1;
+    if (fault_mask_derror)
+      finish_run;
+    $display("INFO: masked write phase done");
+
+    // Channel 0 held: its host chunks end at once with errors, and every
+    // kind of packet completes with status 1
+    if (fault_held) begin
+      force u_dut.u_decoder.rd_error    = 1'b0;
+      force u_dut.u_decoder.close_error = 1'b0;
+      force u_dut.u_decoder.wr_error    = 1'b0;
+    end
+    held_channel = 0;
+    mem_read_send(3850, 4, 16'h00F0);
+    expect_header_text(OP_MEM_READ, 4'd1, 8'd4, 16'h00F0, "held channel packet status");
+    for (i = 0; i < 64; i = i + 1)
+      host_recv(word);
+    host_recv(word);
+    if (word !== {OP_MEM_READ, 4'd1, 8'd4, 16'h00F0})
+      fail("held channel packet status");
+    mem_read_send(3850, 40, 16'h00F1);
+    mem_read_receive_split(3850, 40, 4'd1, 4'd1, 16'h00F1);
+    mem_write_send(3850, 4, 16'h00F2);
+    expect_header_text(OP_MEM_WRITE, 4'd1, 8'd4, 16'h00F2, "held channel packet status");
+    for (i = 0; i < 4; i = i + 1)
+      chunk_mask[i] = {$urandom, $urandom};
+    mask_write_send(3850, 4, 16'h00F3);
+    expect_header_text(OP_MASK_WRITE, 4'd1, 8'd4, 16'h00F3, "held channel packet status");
+    held_channel = -1;
+    if (fault_held)
+      finish_run;
+    mem_read_send(3850, 4, 16'h00F4);
+    mem_read_receive(3850, 4, 4'd0, 16'h00F4);
+    $display("INFO: held channel phase done");
 
     // A register write right behind a memory write, packets pipelined,
     // with write dones slowed down
@@ -853,7 +1309,8 @@ module tb_host_bridge;
     // Requested usb reset with no delay: it starts once the device holds
     // the whole response
     wait_memory_idle;
-    falls_before = reset_falls;
+    resets_before = u_dut.usb_reset_count;
+    falls_before  = reset_falls;
     words_before = u_dev.words_from_fpga;
     if (fault_usb_early) begin
       force u_dut.u_reset.drained      = 1'b1;
@@ -871,7 +1328,7 @@ module tb_host_bridge;
     if (start_cycles < START_MIN || start_cycles > START_MAX)
       fail("requested usb reset start against its response");
     check_reset_length;
-    if (u_dut.usb_reset_count !== 8'd1)
+    if (u_dut.usb_reset_count !== resets_before + 8'd1)
       fail("usb reset count after the first request");
     reg_read_check(20'h00040, 32'hCAFE_0001, 16'h00A1);
 
@@ -909,7 +1366,7 @@ module tb_host_bridge;
     expect_header(OP_NOP, 4'd0, 8'd0, 16'h00B3);
     mem_read_send(2500, 64, 16'h00B4);
     mem_read_receive(2500, 64, 4'd0, 16'h00B4);
-    if (u_dut.usb_reset_count !== 8'd2)
+    if (u_dut.usb_reset_count !== resets_before + 8'd2)
       fail("usb reset count after the second request");
     $display("INFO: requested usb reset phase done");
 

@@ -27,6 +27,7 @@ module usb_device_model #(
 
   reg [31:0] to_fpga   [0:QUEUE-1];
   reg [31:0] from_fpga [0:QUEUE-1];
+  reg [63:0] from_time [0:QUEUE-1];
   integer    to_head;
   integer    to_tail;
   integer    from_head;
@@ -99,6 +100,7 @@ module usb_device_model #(
       if (be !== 4'hF)
         fail("byte enables not all ones");
       from_fpga[from_tail % QUEUE] = data;
+      from_time[from_tail % QUEUE] = $time;
       from_tail       = from_tail + 1;
       words_from_fpga = words_from_fpga + 1;
     end
