@@ -73,7 +73,8 @@ module barbet_config #(
   output reg           inv_tr_valid,
   output reg [55:0]    inv_tr_rec,
 
-  // interrupt, configuration domain
+  // interrupt, records lost by the ports in the core domain
+  input  [7:0]         ev_lost,
   output               irq
 );
 
@@ -87,8 +88,6 @@ module barbet_config #(
   localparam [2:0] S_REBUILD = 3'd4;
 
   integer i;
-
-  assign irq = 1'b0;
 
   // --------------------------------------------------------------------------
   // Register storage
@@ -118,6 +117,7 @@ module barbet_config #(
   reg  [19:0]      inv_va_lo;
   reg  [15:0]      inv_va_hi;
   reg              inv_busy_r;
+  reg              inv_done;
   reg              inv_overrun;
   reg              inv_wait;
   reg              inv_toggle;
@@ -136,6 +136,10 @@ module barbet_config #(
   reg  [15:0]      fq_dropped;
   reg  [31:0]      shadow_q;
   reg              initializing;
+
+  wire [3:0]       irq_status;
+  reg  [3:0]       irq_enable;
+  reg              irq_dropped;
 
   // --------------------------------------------------------------------------
   // Bus slave
@@ -166,6 +170,8 @@ module barbet_config #(
 
   wire        write_inv_cmd = write_now && area_misc && access_addr[7:0] == 8'h10;
   wire        write_fq_pop  = write_now && area_misc && access_addr[7:0] == 8'h30;
+  wire        write_irq_status = write_now && area_misc && access_addr[7:0] == 8'h48;
+  wire        write_irq_enable = write_now && area_misc && access_addr[7:0] == 8'h4C;
   wire        write_smr     = write_now && area_smr;
 
   // A stream entry write is acknowledged once its table rebuild is done
@@ -227,6 +233,8 @@ module barbet_config #(
       8'h28:   misc_value = fq_head[55:24] & {32{fq_head_valid}};
       8'h2C:   misc_value = {16'd0, fq_head[71:56]} & {32{fq_head_valid}};
       8'h44:   misc_value = {30'd0, chan_up};
+      8'h48:   misc_value = {28'd0, irq_status};
+      8'h4C:   misc_value = {28'd0, irq_enable};
       default: misc_value = 32'd0;
     endcase
 
@@ -569,6 +577,7 @@ module barbet_config #(
     if (cfg_en) begin
       if (!rst_n) begin
         inv_busy_r  <= 1'b0;
+        inv_done    <= 1'b0;
         inv_overrun <= 1'b0;
         inv_wait    <= 1'b0;
         inv_toggle  <= 1'b0;
@@ -596,10 +605,16 @@ module barbet_config #(
           inv_overrun <= 1'b0;
         end
 
+        // Busy falling sets the interrupt bit, after any clear in this cycle
+        if (write_irq_status && access_data[3])
+          inv_done <= 1'b0;
+
         if (inv_busy_r && !inv_wait) begin
           inv_seen <= inv_seen | {xb_fence_done, walk_inv_idle, l2_inv_done};
-          if ((inv_seen | {xb_fence_done, walk_inv_idle, l2_inv_done}) == 3'b111)
+          if ((inv_seen | {xb_fence_done, walk_inv_idle, l2_inv_done}) == 3'b111) begin
             inv_busy_r <= 1'b0;
+            inv_done   <= 1'b1;
+          end
         end
       end
     end
@@ -754,6 +769,7 @@ module barbet_config #(
         fq_last         <= 3'd7;
         fq_head_valid_r <= 1'b0;
         fq_ready_toggle <= 8'd0;
+        irq_dropped     <= 1'b0;
       end else begin
         fq_ready_toggle <= fq_ready_toggle ^ fq_grant;
         if (fq_found)
@@ -762,6 +778,12 @@ module barbet_config #(
           fq_write_ptr <= fq_write_ptr + 5'd1;
         if (fq_found && !fq_push && fq_dropped != 16'hFFFF)
           fq_dropped <= fq_dropped + 16'd1;
+
+        // A drop sets the interrupt bit, after any clear in this cycle
+        if (write_irq_status && access_data[1])
+          irq_dropped <= 1'b0;
+        if (fq_found && !fq_push)
+          irq_dropped <= 1'b1;
         if (fq_pop)
           fq_read_ptr <= fq_read_ptr + 5'd1;
         fq_count <= fq_count + {5'd0, fq_push} - {5'd0, fq_pop};
@@ -773,5 +795,52 @@ module barbet_config #(
 
   assign fq_head       = fq_head_r;
   assign fq_head_valid = fq_head_valid_r;
+
+  // --------------------------------------------------------------------------
+  // Interrupt
+  // --------------------------------------------------------------------------
+
+  // A lost record is a one-cycle core pulse. It flips a core toggle that the
+  // configuration domain samples and acknowledges, and losses while a flip
+  // is pending merge into it, because the status bit needs only one.
+  reg        lost_toggle;
+  reg        lost_sample;
+  reg        lost_seen;
+  reg        irq_lost;
+  reg        irq_r;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      lost_toggle <= 1'b0;
+    else if (|ev_lost && lost_toggle == lost_seen)
+      lost_toggle <= !lost_toggle;
+  end
+
+  assign irq_status = {inv_done, irq_lost, irq_dropped, fq_count != 6'd0};
+
+  // A cause in the cycle of a clearing write wins over the clear
+  always @(posedge cfg_clk) begin
+    if (cfg_en) begin
+      if (!rst_n) begin
+        lost_sample <= 1'b0;
+        lost_seen   <= 1'b0;
+        irq_lost    <= 1'b0;
+        irq_enable  <= 4'd0;
+        irq_r       <= 1'b0;
+      end else begin
+        lost_sample <= lost_toggle;
+        lost_seen   <= lost_sample;
+        if (write_irq_status && access_data[2])
+          irq_lost <= 1'b0;
+        if (lost_sample != lost_seen)
+          irq_lost <= 1'b1;
+        if (write_irq_enable)
+          irq_enable <= access_data[3:0];
+        irq_r       <= |(irq_status & irq_enable);
+      end
+    end
+  end
+
+  assign irq = irq_r;
 
 endmodule

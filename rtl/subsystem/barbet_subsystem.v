@@ -547,6 +547,7 @@ module barbet_subsystem #(
         .dm_rlast      (dm_rlast),
         .dm_done       (dm_done),
         .dm_up         (dm_up),
+        .chan_hold     (chan_reset),
         .inv_start     (inv_start),
         .xb_fence_done (xb_fence_done)
     );
@@ -568,7 +569,6 @@ module barbet_subsystem #(
         .rb_wdata       (rb_wdata),
         .rb_ack         (rb_ack),
         .rb_rdata       (rb_rdata),
-        .irq            (irq),
         .table_we       (table_we),
         .table_waddr    (table_waddr),
         .table_wdata    (table_wdata),
@@ -607,7 +607,9 @@ module barbet_subsystem #(
         .tr_ack         (tr_ack),
         .tr_rdata       (tr_rdata),
         .inv_tr_valid   (config_tr_valid),
-        .inv_tr_rec     (config_tr_rec)
+        .inv_tr_rec     (config_tr_rec),
+        .ev_lost        (ev_lost),
+        .irq            (irq)
     );
 
     // ------------------------------------------------------------------------

@@ -83,6 +83,7 @@ module barbet_xbar #(
   input  [1:0]       dm_rlast,
   input  [1:0]       dm_done,
   input  [1:0]       dm_up,
+  input  [1:0]       chan_hold,
 
   // invalidation fence
   input              inv_start,
@@ -246,7 +247,8 @@ module barbet_xbar #(
   // --------------------------------------------------------------------------
 
   wire host_ready_write = (host_wcount == 4'd8) && !host_copying;
-  wire host_eligible    = host_valid && (!host_write || host_ready_write);
+  wire host_held        = chan_hold[host_chan];
+  wire host_eligible    = host_valid && (!host_write || host_ready_write) && !host_held;
 
   assign hm_ready  = !host_valid;
   assign hm_wready = (host_wcount != 4'd8) && !host_copying;
@@ -257,6 +259,14 @@ module barbet_xbar #(
                          (copy_start[1] && copy_start_src[7:4] == SRC_HOST);
   wire host_copy_done  = (copy_data_valid[0] && copy_data_src[3:0] == SRC_HOST && copy_data_beat[2:0] == 3'd7) ||
                          (copy_data_valid[1] && copy_data_src[7:4] == SRC_HOST && copy_data_beat[5:3] == 3'd7);
+
+  // A chunk for a channel that CHAN_CTRL holds is ended here instead of
+  // waiting for the channel, which comes back only after the host has run
+  // its next register write. A chunk decided before the hold is admitted in
+  // the next cycle and ends by the channel rules.
+  wire host_abort_read;
+  wire host_abort_write;
+  wire host_abort = host_abort_read || host_abort_write;
 
   always @(posedge clk) begin
     if (hm_wvalid && hm_wready)
@@ -280,13 +290,13 @@ module barbet_xbar #(
         host_valid <= 1'b1;
         host_write <= hm_write;
         host_chan  <= ^hm_line;
-      end else if (host_admit) begin
+      end else if (host_admit || host_abort) begin
         host_valid <= 1'b0;
       end
 
       if (hm_wvalid && hm_wready)
         host_wcount <= host_wcount + 4'd1;
-      else if (host_copy_done)
+      else if (host_copy_done || host_abort_write)
         host_wcount <= 4'd0;
 
       if (host_copy_start)
@@ -651,8 +661,9 @@ module barbet_xbar #(
   // flips, so neither channel can hold a port's reorder buffer.
   wire occupied0 = ret_busy[1] && ret_busy_dest[7:4] == ret_dest[3:0];
   wire occupied1 = ret_busy[0] && ret_busy_dest[3:0] == ret_dest[7:4];
-  wire start0    = ret_want[0] && !occupied0;
-  wire start1    = ret_want[1] && !occupied1;
+  wire abort_busy;
+  wire start0    = ret_want[0] && !occupied0 && !(abort_busy && ret_dest[3:0] == SRC_HOST);
+  wire start1    = ret_want[1] && !occupied1 && !(abort_busy && ret_dest[7:4] == SRC_HOST);
   wire ret_tie   = start0 && start1 && ret_dest[3:0] == ret_dest[7:4];
 
   assign ret_grant[0] = start0 && !(ret_tie && ret_prio);
@@ -663,6 +674,47 @@ module barbet_xbar #(
       ret_prio <= 1'b0;
     else if (ret_tie)
       ret_prio <= !ret_prio;
+  end
+
+  // Error beats of an ended host read take the host return like a channel,
+  // after any channel that is returning to the host or starts to.
+  reg        abort_active;
+  reg  [2:0] abort_count;
+  reg  [3:0] abort_tag;
+  reg        abort_out_valid;
+  reg        abort_out_last;
+  reg  [3:0] abort_out_tag;
+
+  wire host_returning = (ret_busy[0] && ret_busy_dest[3:0] == SRC_HOST) ||
+                        (ret_busy[1] && ret_busy_dest[7:4] == SRC_HOST) ||
+                        (start0 && ret_dest[3:0] == SRC_HOST) ||
+                        (start1 && ret_dest[7:4] == SRC_HOST);
+
+  assign abort_busy      = abort_active && abort_count != 3'd7;
+  assign host_abort_read = host_valid && !host_write && host_held && !host_admit &&
+                           !abort_busy && !host_returning;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      abort_active    <= 1'b0;
+      abort_count     <= 3'd0;
+      abort_out_valid <= 1'b0;
+    end else begin
+      if (host_abort_read) begin
+        abort_active <= 1'b1;
+        abort_count  <= 3'd0;
+      end else if (abort_active) begin
+        abort_count <= abort_count + 3'd1;
+        if (abort_count == 3'd7)
+          abort_active <= 1'b0;
+      end
+      abort_out_valid <= abort_active;
+    end
+
+    if (host_abort_read)
+      abort_tag <= host_tag;
+    abort_out_last <= abort_count == 3'd7;
+    abort_out_tag  <= abort_tag;
   end
 
   // --------------------------------------------------------------------------
@@ -685,11 +737,11 @@ module barbet_xbar #(
   assign wk_rerror = walker1 ? out_error[1] : out_error[0];
 
   wire host1 = out_hit[18];
-  assign hm_rvalid = out_hit[8] || host1;
-  assign hm_rdata  = host1 ? out_data[127:64] : out_data[63:0];
-  assign hm_rlast  = host1 ? out_last[1] : out_last[0];
-  assign hm_rtag   = host1 ? out_tag[7:4] : out_tag[3:0];
-  assign hm_rerror = host1 ? out_error[1] : out_error[0];
+  assign hm_rvalid = out_hit[8] || host1 || abort_out_valid;
+  assign hm_rdata  = (host1 ? out_data[127:64] : out_data[63:0]) & {64{!abort_out_valid}};
+  assign hm_rlast  = abort_out_valid ? abort_out_last : host1 ? out_last[1] : out_last[0];
+  assign hm_rtag   = abort_out_valid ? abort_out_tag : host1 ? out_tag[7:4] : out_tag[3:0];
+  assign hm_rerror = abort_out_valid || (host1 ? out_error[1] : out_error[0]);
 
   // --------------------------------------------------------------------------
   // Done lanes
@@ -735,18 +787,27 @@ module barbet_xbar #(
   reg [3:0] host_done_tag;
   reg       host_done_error;
 
+  // An ended host write takes the done lane in a cycle that no channel
+  // wants for a host write.
+  assign host_abort_write = host_valid && host_write && host_ready_write && host_held && !host_admit &&
+                            !retire_host_write[0] && !retire_host_write[1];
+
   always @(posedge clk) begin
     if (!rst_n)
       host_done_valid <= 1'b0;
     else
-      host_done_valid <= (retire[0] && retire_host_write[0]) || (retire[1] && retire_host_write[1]);
+      host_done_valid <= (retire[0] && retire_host_write[0]) || (retire[1] && retire_host_write[1]) ||
+                         host_abort_write;
 
     if (retire[0] && retire_host_write[0]) begin
       host_done_tag   <= retire_tag[3:0];
       host_done_error <= retire_error[0];
-    end else begin
+    end else if (retire[1] && retire_host_write[1]) begin
       host_done_tag   <= retire_tag[7:4];
       host_done_error <= retire_error[1];
+    end else begin
+      host_done_tag   <= host_tag;
+      host_done_error <= 1'b1;
     end
   end
 

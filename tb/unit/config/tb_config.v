@@ -68,6 +68,9 @@ module tb_config;
   reg         tr_ack;
   reg  [31:0] tr_rdata;
 
+  reg  [7:0]  ev_lost = 8'd0;
+  wire        irq;
+
   barbet_cell_clock_divider divider (
     .clk_in (clk), .rst_n (rst_n), .clk_out (cfg_clk), .en_out (cfg_en)
   );
@@ -87,7 +90,8 @@ module tb_config;
     .l2_inv_done (l2_inv_done), .walk_inv_idle (walk_inv_idle), .xb_fence_done (xb_fence_done),
     .chan_reset (chan_reset), .chan_up (chan_up),
     .tr_req (tr_req), .tr_write (tr_write), .tr_addr (tr_addr), .tr_wdata (tr_wdata),
-    .tr_ack (tr_ack), .tr_rdata (tr_rdata)
+    .tr_ack (tr_ack), .tr_rdata (tr_rdata),
+    .ev_lost (ev_lost), .irq (irq)
   );
 
   // --------------------------------------------------------------------------
@@ -362,7 +366,7 @@ module tb_config;
         ready_length[fp] = 0;
       end
       if (f_valid[fp] && f_ready[fp]) begin
-        accepted[accepted_count] = {fp[2:0], fault_store[fp*128 + fault_head[fp] % 128]};
+        accepted[accepted_count % 1024] = {fp[2:0], fault_store[fp*128 + fault_head[fp] % 128]};
         accepted_count = accepted_count + 1;
         fault_head[fp] = fault_head[fp] + 1;
       end
@@ -389,6 +393,129 @@ module tb_config;
       expect_read(16'h0024, word0, what);
       expect_read(16'h0028, expected[55:24], what);
       expect_read(16'h002C, {16'd0, expected[71:56]}, what);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Interrupt models
+  // --------------------------------------------------------------------------
+
+  // irq is a configuration register, so after each enabled edge it holds the
+  // OR of IRQ_STATUS and IRQ_ENABLE as they were before that edge.
+  reg     irq_expect = 1'b0;
+  reg     irq_checking = 1'b0;
+
+  always @(posedge cfg_clk)
+    if (cfg_en)
+      irq_expect <= rst_n && |(dut.irq_status & dut.irq_enable);
+
+  always @(negedge clk)
+    if (irq_checking && irq !== irq_expect)
+      fail("irq not the registered status and enable");
+
+  // Enabled configuration edges of the clearing write and of each cause
+  integer cfg_edges = 0;
+  integer clear_edge = -1;
+  integer cause_edge [1:3];
+  integer coincident [1:3];
+  integer ce;
+
+  initial
+    for (ce = 1; ce <= 3; ce = ce + 1) begin
+      cause_edge[ce] = -1;
+      coincident[ce] = 0;
+    end
+
+  // A cause is taken at the edge that counts a drop, acknowledges a loss
+  // toggle or ends busy, which the bench reads after the edge.
+  reg        busy_before, seen_before;
+  reg [15:0] dropped_before;
+
+  always @(posedge cfg_clk)
+    if (cfg_en && rst_n) begin
+      cfg_edges = cfg_edges + 1;
+      if (dut.write_irq_status)
+        clear_edge = cfg_edges;
+      busy_before    = dut.inv_busy_r;
+      seen_before    = dut.lost_seen;
+      dropped_before = dut.fq_dropped;
+      #5;
+      if (dut.fq_dropped != dropped_before)
+        cause_edge[1] = cfg_edges;
+      if (dut.lost_seen != seen_before)
+        cause_edge[2] = cfg_edges;
+      if (busy_before && !dut.inv_busy_r)
+        cause_edge[3] = cfg_edges;
+    end
+
+  // one-cycle loss pulses in two consecutive core cycles
+  task lost_pulses(input [7:0] first, input [7:0] second);
+    begin
+      @(posedge clk);
+      #1 ev_lost = first;
+      @(posedge clk);
+      #1 ev_lost = second;
+      @(posedge clk);
+      #1 ev_lost = 8'd0;
+    end
+  endtask
+
+  task wait_config(input integer count);
+    integer c;
+    begin
+      for (c = 0; c < count; c = c + 1)
+        config_edge;
+    end
+  endtask
+
+  // irq for every enable mask with the status given
+  task check_masks(input [3:0] status, input [8*40-1:0] what);
+    integer mask;
+    begin
+      expect_read(16'h0048, {28'd0, status}, what);
+      for (mask = 0; mask < 16; mask = mask + 1) begin
+        reg_write(16'h004C, mask);
+        expect_read(16'h004C, mask, "IRQ_ENABLE read back");
+        wait_config(2);
+        if (irq !== |(status & mask[3:0])) begin
+          $display("  status %b enable %b irq %b", status, mask[3:0], irq);
+          fail("irq against the enable mask");
+        end
+      end
+      reg_write(16'h004C, 32'd0);
+      wait_config(2);
+      if (irq !== 1'b0) fail("irq with every cause disabled");
+    end
+  endtask
+
+  // A cause at the edge of the clearing write leaves its bit set, one at an
+  // earlier edge is cleared.
+  task check_clear_race(input integer status_bit);
+    begin
+      reg_read(16'h0048);
+      if (cause_edge[status_bit] == clear_edge)
+        coincident[status_bit] = coincident[status_bit] + 1;
+      if (read_result[status_bit] !== (cause_edge[status_bit] >= clear_edge)) begin
+        $display("  bit %0d cause at edge %0d, clear at edge %0d, read %b", status_bit,
+                 cause_edge[status_bit], clear_edge, read_result[status_bit]);
+        fail("write of 1 against a cause in its cycle");
+      end
+    end
+  endtask
+
+  task wait_sources_empty;
+    integer q, pending;
+    begin
+      pending = 1;
+      while (pending != 0) begin
+        @(posedge clk);
+        #1;
+        pending = 0;
+        for (q = 0; q < 8; q = q + 1)
+          if (fault_head[q] != fault_tail[q]) pending = 1;
+      end
+      repeat (8) @(posedge clk);
+      #1;
     end
   endtask
 
@@ -487,6 +614,10 @@ module tb_config;
     expect_read(16'h0400, 32'd0, "stream entry reset value");
     expect_read(16'h04FC, 32'd0, "stream context reset value");
     expect_read(16'h0BE8, 32'd0, "context word reset value");
+    expect_read(16'h0048, 32'd0, "IRQ_STATUS reset value");
+    expect_read(16'h004C, 32'd0, "IRQ_ENABLE reset value");
+    if (irq !== 1'b0) fail("irq after reset");
+    irq_checking = 1'b1;
     if (port_weight !== {8{8'd16}}) fail("weight outputs after reset");
     if (ctx_enable !== 16'd0) fail("contexts not cleared by reset");
     if (!table_ready) fail("stream tables not ready after reset");
@@ -703,6 +834,157 @@ module tb_config;
     #1;
     if (port_decouple[1] || port_link_down[1]) fail("link return not applied");
 
+    // interrupt causes, one at a time
+    $display("test: interrupt causes and enables");
+    expect_read(16'h0048, 32'hA, "drops and invalidations seen");
+    reg_write(16'h0048, 32'hF);
+    expect_read(16'h0048, 32'd0, "IRQ_STATUS cleared by write one");
+    check_masks(4'h0, "no cause");
+
+    for (k = 0; k < 8; k = k + 1) begin
+      lost_pulses(8'd1 << k, 8'd0);
+      wait_config(3);
+      expect_read(16'h0048, 32'h4, "record lost by a port");
+      reg_write(16'h0048, 32'h4);
+      expect_read(16'h0048, 32'h0, "lost cleared by write one");
+    end
+    // two pulses in consecutive core cycles, in both configuration phases
+    for (k = 0; k < 2; k = k + 1) begin
+      repeat (k + 1) @(posedge clk);
+      lost_pulses(8'h20, 8'h01);
+      wait_config(3);
+      expect_read(16'h0048, 32'h4, "records lost in consecutive cycles");
+      reg_write(16'h0048, 32'h4);
+    end
+    lost_pulses(8'h80, 8'h80);
+    wait_config(3);
+    check_masks(4'h4, "lost only");
+    reg_write(16'h0048, 32'h4);
+
+    l2_cycles = 300; walk_cycles = 0; fence_cycles = 0;
+    reg_write(16'h0010, 32'h0000_0000);
+    expect_read(16'h0048, 32'h0, "invalidation done while busy");
+    reg_write(16'h0010, 32'h0000_0000);
+    expect_read(16'h001C, 32'd3, "overrun while busy");
+    expect_read(16'h0048, 32'h0, "invalidation done after an overrun");
+    while (inv_busy) @(posedge clk);
+    wait_config(2);
+    check_masks(4'h8, "invalidation done only");
+    reg_write(16'h001C, 32'd2);
+    reg_write(16'h0048, 32'h8);
+
+    for (n = 0; n < 33; n = n + 1)
+      add_fault(n % 8);
+    wait_sources_empty;
+    expect_read(16'h0048, 32'h3, "record dropped by the full queue");
+    reg_write(16'h0048, 32'h1);
+    expect_read(16'h0048, 32'h3, "held records survive write one");
+    for (k = 0; k < 32; k = k + 1) begin
+      if (k == 31) expect_read(16'h0048, 32'h3, "held before the last pop");
+      reg_write(16'h0030, 32'd0);
+    end
+    check_masks(4'h2, "dropped only");
+    reg_write(16'h0048, 32'h2);
+
+    add_fault(4);
+    wait_sources_empty;
+    check_masks(4'h1, "held only");
+    lost_pulses(8'h08, 8'h00);
+    reg_write(16'h0010, 32'h0000_0000);
+    while (inv_busy) @(posedge clk);
+    for (n = 0; n < 32; n = n + 1)
+      add_fault(n % 8);
+    wait_sources_empty;
+    check_masks(4'hF, "every cause");
+    for (k = 0; k < 32; k = k + 1)
+      reg_write(16'h0030, 32'd0);
+    expect_read(16'h0048, 32'hE, "held cleared by the last pop");
+    reg_write(16'h0048, 32'hE);
+
+    // a cause at every offset from the clearing write of its bit
+    $display("test: interrupt clear against a cause");
+    reg_write(16'h004C, 32'hF);
+    for (t = 0; t < 16; t = t + 1) begin
+      cause_edge[2] = -1;
+      fork
+        begin
+          repeat (t < 8 ? 0 : t - 8) @(posedge clk);
+          reg_write(16'h0048, 32'h4);
+        end
+        begin
+          repeat (t < 8 ? t : 0) @(posedge clk);
+          lost_pulses(8'h02, 8'h00);
+        end
+      join
+      wait_config(3);
+      check_clear_race(2);
+      reg_write(16'h0048, 32'h4);
+    end
+
+    for (n = 0; n < 32; n = n + 1)
+      add_fault(n % 8);
+    wait_sources_empty;
+    reg_write(16'h0048, 32'h2);
+    for (t = 0; t < 10; t = t + 1) begin
+      cause_edge[1] = -1;
+      fork
+        reg_write(16'h0048, 32'h2);
+        begin
+          repeat (t) @(posedge clk);
+          #1 add_fault(t % 8);
+        end
+      join
+      wait_sources_empty;
+      check_clear_race(1);
+      reg_write(16'h0048, 32'h2);
+    end
+    for (k = 0; k < 32; k = k + 1)
+      reg_write(16'h0030, 32'd0);
+
+    l2_cycles = 0; walk_cycles = 0;
+    for (t = 0; t < 14; t = t + 1) begin
+      cause_edge[3] = -1;
+      fence_cycles = t;
+      reg_write(16'h0010, 32'h0000_0000);
+      reg_write(16'h0048, 32'h8);
+      while (inv_busy) @(posedge clk);
+      wait_config(2);
+      check_clear_race(3);
+      reg_write(16'h0048, 32'h8);
+    end
+    fence_cycles = 0;
+    $display("  causes in the cycle of the clear: dropped %0d, lost %0d, invalidation %0d",
+             coincident[1], coincident[2], coincident[3]);
+    for (k = 1; k <= 3; k = k + 1)
+      if (coincident[k] == 0) fail("no cause met its clearing write");
+    expect_read(16'h0048, 32'h0, "IRQ_STATUS after the clear races");
+
+    // drops past the saturated count still set the bit
+    $display("test: interrupt with the dropped count saturated");
+    n = 0;
+    while (n < 65600) begin
+      for (k = 0; k < 8; k = k + 1)
+        if (fault_tail[k] - fault_head[k] < 64)
+          for (t = 0; t < 32; t = t + 1) begin
+            add_fault(k);
+            n = n + 1;
+          end
+      repeat (64) @(posedge clk);
+    end
+    wait_sources_empty;
+    expect_read(16'h0020, {16'hFFFF, 16'd32}, "dropped count saturated");
+    reg_write(16'h0048, 32'h2);
+    expect_read(16'h0048, 32'h1, "dropped cleared at saturation");
+    add_fault(6);
+    wait_sources_empty;
+    expect_read(16'h0048, 32'h3, "record dropped with the count saturated");
+
+    // the core reset clears both registers and irq
+    lost_pulses(8'h10, 8'h00);
+    reg_write(16'h004C, 32'hF);
+    wait_config(2);
+    if (irq !== 1'b1) fail("irq before the reset");
+
     // a second core reset clears the context fields again
     $display("test: core reset after writes");
     @(posedge clk);
@@ -721,6 +1003,9 @@ module tb_config;
     check_tables("stream tables after a second reset");
     check_pages_clear("context fields after a second reset");
     expect_read(16'h0108, 32'd16, "weight after a second reset");
+    expect_read(16'h0048, 32'd0, "IRQ_STATUS after a second reset");
+    expect_read(16'h004C, 32'd0, "IRQ_ENABLE after a second reset");
+    if (irq !== 1'b0) fail("irq after a second reset");
 
     if (errors == 0)
       $display("RESULT: PASS");
