@@ -121,7 +121,8 @@ asynchronous FIFO, Gray pointers   core to and from each SDRAM channel, core to
                                    and from usb, core to eth_tx, eth_rx to core
 two-flop synchronizer              RGMII activity, frame and underrun toggles,
                                    SDRAM channel status and down request, usb
-                                   transmit path empty, PLL lock status
+                                   transmit path empty, subsystem interrupt
+                                   into usb, PLL lock status
 reset synchronizer                 release of every domain reset, and the reset
                                    enables from the core into the RGMII and usb
                                    domains
@@ -181,7 +182,8 @@ one domain, which also name the test that applies each one.
      - USB_RESET
      - Every word in the usb side and both FIFOs is lost and the packet in
        progress is cut. The core side keeps its return space reserved, and
-       registers and DRAM are unchanged.
+       registers and DRAM are unchanged. A pending event is dropped, and an
+       irq that is high after the reset gives a new one.
    * - tenant port p
      - core reset, PORT_CTRL bit 1
      - The port is decoupled, drained and cleared (section 11). The other

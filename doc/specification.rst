@@ -133,7 +133,7 @@ Trace buffer                   8,192 x 72 (1,024 x 18)       1      32    circul
 Register read-back copy        512 x 32                      1      1     read values of the port, stream and context registers
 Fault queue                    32 x 75                       1      3     fault records
 Host return buffer             128 x 64                      1      2     read data of host DRAM reads
-Host FIFOs                     512 x 32, two clocks          2      1     USB receive and transmit words
+Host FIFOs                     512 x 32 and 512 x 33         2      1     USB receive words and response words
 =============================  ============================  =====  ====  ===========================================
 
 The total over all instances is 136 of the device's 208. The unit budget
@@ -386,6 +386,12 @@ refreshed by each full run.
      - 10.0
      - 0.98
    * - core
+     - usb
+     - subsystem interrupt
+     - ``u_host.u_usb.u_sync_irq``
+     - 10.0
+     - -
+   * - core
      - eth_tx, eth_tx90, eth_rx (x2)
      - reset enables from RGMII_CTRL and the link state, asynchronous assertion, synchronized release
      - ``u_clocks.u_eth_*_reset``
@@ -427,6 +433,12 @@ setup. The write-to-read time of a LUT RAM is not in that model, so a FIFO
 data figure starts at the RAM output. An ASIC flow constrains the same paths
 with a max-delay constraint. The configuration group is synchronous to the
 core clock (section 2.3) and has no crossing.
+
+The subsystem's irq is a register of the configuration group, so it crosses
+from the core clock into usb. It changes only at enabled edges, and its
+shortest level of one configuration cycle lasts four usb cycles, so the
+synchronizer sees every edge. Its row was added after run 46 and has no
+routed figure yet.
 
 The RGMII frame FIFOs come with the framing. In this release each link
 crosses from its receive domain to the core only an activity toggle and a
@@ -1075,6 +1087,41 @@ or 1,300 bytes in a window. A port whose share is smaller can miss the 5%
 rule by one chunk in some windows with any arbiter that admits whole chunks.
 Every tenant of the budget of section 8 has a larger share. The rule above
 is the requirement and is not narrowed for such ports.
+
+Host port
+---------
+
+The host bridge decodes the packets of the Barbet Interface Specification,
+section 9, in the core domain and reaches DRAM through the host memory port.
+A MEM_WRITE or MASK_WRITE chunk is collected in one of two 64-byte buffers,
+each beat with its eight strobes, and is offered only when whole. A MEM_WRITE
+beat carries all ones, and a MASK_WRITE beat carries its eight bits of the
+chunk mask. The strobes travel with the data through the crossbar's host and
+staging buffers and the channel's write FIFO to the controller, which drives
+the inverted strobes of each 32-bit word on DQM, so a byte whose strobe is 0
+is not written.
+
+The crossbar admits a host write chunk only once all eight beats are in its
+host buffer. The channel serves the chunk in admission order with every other
+access to its line, and the controller writes its sixteen words in two
+back-to-back bursts with no other command between them. A walker read of a
+descriptor therefore sees either every byte that a host chunk writes to the
+line or none of them, and never part of an eight-byte descriptor, which lies
+within one chunk.
+
+The bridge passes irq through a two-flop synchronizer in the usb domain and
+keeps one event pending there. The core side marks the last word of every
+response with a 33rd bit in the response FIFO, and the usb side keeps a flag
+that is set while the words it has taken from the FIFO stop inside a
+response. A pending event enters the next-word register, ahead of the FIFO,
+only while that flag is clear, so it never splits a response, including a
+MEM_READ whose header leaves before its data. The event stays pending until
+the device takes its word, and rising edges meanwhile merge into it. The
+event word does not count as a word of the transmit path for the start of a
+requested usb reset, so that start stays bound to the response header. A
+core reset clears the flag through the FIFO's flush handshake. In the host
+bridge unit bench an event at idle reaches the device 59 ns after irq rises,
+and behind a 16-chunk MEM_READ whose header had just left it waits 5.13 us.
 
 Bandwidth budget
 ================
@@ -1813,7 +1860,9 @@ flight and to the far side of each of its crossings.
        in the usb side and in both FIFOs is lost and the packet in progress
        is cut. While the usb side of its crossing is inactive, the decoder
        issues no chunk, finishes what the memory port and register bus hold
-       and discards returning MEM_READ data.
+       and discards returning MEM_READ data. The irq synchronizer and a
+       pending event are cleared, so an irq that is high after the reset
+       gives an event, the first word the host receives.
      - The core side keeps its return space reserved and never blocks a
        channel. Both FIFOs are cleared on both sides by the handshake. The
        core domain, the registers and DRAM are unchanged.
