@@ -7,11 +7,12 @@
 //
 // MEM_WRITE and MASK_WRITE words are packed into two chunk buffers, each
 // beat with its byte strobes. A full buffer offers its command and its eight
-// beats together, and the beats follow the commands in order. MEM_READ reserves a slot of the 16-chunk return buffer
-// before it offers each read, so returning data is always taken. The header
-// of a MEM_READ leaves once its first min(count, 16) chunks are back, and its
-// status covers only those chunks. A closing word after the data carries the
-// status of every chunk. tx_last marks the last word of each response.
+// beats together, and the beats follow the commands in order. MEM_READ
+// reserves a slot of the 16-chunk return buffer before it offers each read,
+// so returning data is always taken. The header of a MEM_READ leaves once
+// its first min(count, 16) chunks are back, and its status covers only
+// those chunks. A closing word after the data carries the status of every
+// chunk. tx_last marks the last word of each response.
 //
 // When either side of the USB crossing is inactive (usb domain in reset), the
 // decoder finishes what the memory port and register bus already hold,
@@ -67,11 +68,11 @@ module shell_host_decoder #(
 
   localparam TX_DEPTH = 1 << (LEVEL_BITS - 1);
 
-  localparam [3:0] OP_NOP       = 4'd0;
-  localparam [3:0] OP_REG_WRITE = 4'd1;
-  localparam [3:0] OP_REG_READ  = 4'd2;
-  localparam [3:0] OP_MEM_WRITE = 4'd3;
-  localparam [3:0] OP_MEM_READ  = 4'd4;
+  localparam [3:0] OP_NOP        = 4'd0;
+  localparam [3:0] OP_REG_WRITE  = 4'd1;
+  localparam [3:0] OP_REG_READ   = 4'd2;
+  localparam [3:0] OP_MEM_WRITE  = 4'd3;
+  localparam [3:0] OP_MEM_READ   = 4'd4;
   localparam [3:0] OP_MASK_WRITE = 4'd5;
 
   localparam [3:0] ST_OK        = 4'd0;

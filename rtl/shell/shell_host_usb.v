@@ -188,10 +188,10 @@ module shell_host_usb #(
 
   // The event stays pending until the device takes its word, so edges
   // merge into it for as long as the host takes nothing
-  wire irq_rise     = irq_level && !irq_level_last;
-  wire event_queued = (nx_valid && nx_event) || (tx_have && have_event);
-  wire event_load   = event_pending && !event_queued && !response_open && !nx_valid && tx_open;
-  wire event_taken  = tx_taken && tx_have && have_event;
+  wire irq_rise    = irq_level && !irq_level_last;
+  wire event_shown = tx_have && have_event;
+  wire event_load  = event_pending && !event_shown && !response_open && !nx_valid && tx_open;
+  wire event_taken = tx_taken && event_shown;
 
   wire have_event_next = take_next ? nx_event : have_event;
 

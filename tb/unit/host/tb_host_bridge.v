@@ -985,7 +985,7 @@ module tb_host_bridge;
 
     // Edges merge while the device takes nothing
     if (fault_event_merge)
-      force u_dut.u_usb.event_queued = 1'b0;
+      force u_dut.u_usb.event_shown = 1'b0;
     u_dev.tx_stall_pct = 100;
     words_before = u_dev.words_from_fpga;
     for (i = 0; i < 5; i = i + 1) begin
