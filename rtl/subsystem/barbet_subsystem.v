@@ -89,7 +89,8 @@ module barbet_subsystem #(
     input  [15:2]      rb_addr,
     input  [31:0]      rb_wdata,
     output             rb_ack,
-    output [31:0]      rb_rdata
+    output [31:0]      rb_rdata,
+    output             irq
 );
 
     // ------------------------------------------------------------------------
@@ -546,6 +547,7 @@ module barbet_subsystem #(
         .dm_rlast      (dm_rlast),
         .dm_done       (dm_done),
         .dm_up         (dm_up),
+        .chan_hold     (chan_reset),
         .inv_start     (inv_start),
         .xb_fence_done (xb_fence_done)
     );
@@ -605,7 +607,9 @@ module barbet_subsystem #(
         .tr_ack         (tr_ack),
         .tr_rdata       (tr_rdata),
         .inv_tr_valid   (config_tr_valid),
-        .inv_tr_rec     (config_tr_rec)
+        .inv_tr_rec     (config_tr_rec),
+        .ev_lost        (ev_lost),
+        .irq            (irq)
     );
 
     // ------------------------------------------------------------------------
