@@ -165,9 +165,11 @@ one domain, which also name the test that applies each one.
      - loss of PLL A lock, and CHAN_CTRL bit c as a hold of the controller
        alone
      - Admitted chunks not yet done end with an error, and a tenant access
-       also leaves a CHANNEL record. Queued chunks wait, and writes already
-       answered are kept. The arbiter admits nothing for the channel until
-       it has initialized again (section 13).
+       also leaves a CHANNEL record. Queued tenant and walker chunks wait,
+       and writes already answered are kept. While CHAN_CTRL holds the
+       channel, host chunks for it end at once with an error. The arbiter
+       admits nothing for the channel until it has initialized again
+       (section 13).
    * - eth_tx, link p
      - loss of PLL B lock, core reset, RGMII_CTRL bit 3
      - The frame on the wire is cut and the replay buffer is kept. After

@@ -968,7 +968,8 @@ as follows.
    the FPGA sends in 5.2 us when the device takes every word offered.
 4. The usb domain reset clears the synchronizer and a pending event. When
    irq is high as the reset ends, the synchronized level rises and an event
-   is sent.
+   is sent. A core reset alone clears irq but not an event already pending,
+   which is sent after it.
 5. irq is a level, so a cause that is still set after the host has served it
    gives no new edge. The host rearms by writing IRQ_ENABLE to 0 and then to
    its value, and a cause that is still set then gives a new edge and a new
