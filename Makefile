@@ -29,7 +29,7 @@ ci:
 	    check-pin-table-selftest check-clocks check-clocks-selftest pnr-report-selftest \
 	    routed-checks-selftest hold-check \
 	    unit tb-selftest tb-verilator tb-icarus 'synth>pack>fixed-cells>fixed-cells-selftest' planted \
-	    'host-regs-check>host-regs-selftest>host-smoke'
+	    'host-regs-check>host-regs-selftest>host-smoke' 'cosim>cosim-smoke>cosim-smoke-planted'
 
 # ============================================================================
 # Lint
