@@ -870,8 +870,8 @@ header's status is 1. The closing word is needed because the header of a
 read longer than 16 chunks leaves before its later chunks are back. The rules
 are as follows.
 
-1. For MEM_WRITE and MEM_READ the count is the number of 64-byte chunks, and 0
-   means 256. The words of a chunk are in address order.
+1. For MEM_WRITE, MASK_WRITE and MEM_READ the count is the number of 64-byte
+   chunks, and 0 means 256. The words of a chunk are in address order.
 2. A response with status 0 or 1 has the length given in the table for its
    operation and count, which is count x 16 + 2 words for MEM_READ. A
    response with status 2 is the header alone.
