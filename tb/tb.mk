@@ -114,6 +114,16 @@ TB_PLANTS += inv_under_lookup_load:+plant=inv_hit_idle
 TB_PLANTS += walks_eight_ports:+plant=walks_double_start walks_eight_ports:+plant=walks_held_read_error \
              walks_inv_each_kind:+plant=walks_inv_early walks_eight_ports:+plant=walks_extra_reads
 
+# Each host port check must fail on a planted bench error: status 0 expected
+# on a held channel, a held write expected in DRAM, a waiting chunk expected
+# to be carried out, the engines' bytes expected overwritten by a masked
+# write, a zero mask expected to write, a bad MASK_WRITE address expected to
+# be accepted, and a descriptor written with one byte of its old value.
+TB_PLANTS += host_held_channel:+plant=held_expect_ok host_held_channel:+plant=held_expect_written \
+             host_held_waiting:+plant=held_wait_carried host_mask_write:+plant=mask_engine_lost \
+             host_mask_errors:+plant=mask_zero_writes host_mask_errors:+plant=mask_bad_accepted \
+             descriptor_rewrite_mask:+plant=rewrite_mixed descriptor_rewrite_chunk:+plant=rewrite_mixed
+
 # Each design assertion of the bench must fail on a violation planted in the
 # design by forcing its signals.
 TB_PLANTS += fault_all_ports:+plant=fq_same_entry reg_access:+plant=count_turn \

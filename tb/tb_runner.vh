@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 82;
+    localparam TEST_COUNT = 96;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -87,6 +87,12 @@
             79: test_name = "link_burst_margin";
             80: test_name = "link_held_write";
             81: test_name = "link_held_limit";
+            90: test_name = "host_held_channel";
+            91: test_name = "host_held_waiting";
+            92: test_name = "host_mask_write";
+            93: test_name = "host_mask_errors";
+            94: test_name = "descriptor_rewrite_mask";
+            95: test_name = "descriptor_rewrite_chunk";
             default: test_name = "";
         endcase
     endfunction
@@ -104,6 +110,8 @@
                 in_suite = (index >= 30 && index <= 39) || index == 57;
             else if (suite == "walks")
                 in_suite = index >= 74 && index <= 78;
+            else if (suite == "hostport")
+                in_suite = index >= 90 && index <= 95;
             else if (suite == "link")
                 in_suite = (index >= 40 && index <= 54) || index == 55 || index == 65 || index == 67 ||
                            index == 80 || index == 81;
@@ -374,6 +382,12 @@
     event start_walks_link_drop;
     event start_link_held_write;
     event start_link_held_limit;
+    event start_host_held_channel;
+    event start_host_held_waiting;
+    event start_host_mask_write;
+    event start_host_mask_errors;
+    event start_descriptor_rewrite_mask;
+    event start_descriptor_rewrite_chunk;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -452,6 +466,12 @@
     always @(start_walks_link_drop) begin test_walks_link_drop; test_done = 1'b1; end
     always @(start_link_held_write) begin test_link_held_write; test_done = 1'b1; end
     always @(start_link_held_limit) begin test_link_held_limit; test_done = 1'b1; end
+    always @(start_host_held_channel) begin test_host_held_channel; test_done = 1'b1; end
+    always @(start_host_held_waiting) begin test_host_held_waiting; test_done = 1'b1; end
+    always @(start_host_mask_write) begin test_host_mask_write; test_done = 1'b1; end
+    always @(start_host_mask_errors) begin test_host_mask_errors; test_done = 1'b1; end
+    always @(start_descriptor_rewrite_mask) begin test_descriptor_rewrite_mask; test_done = 1'b1; end
+    always @(start_descriptor_rewrite_chunk) begin test_descriptor_rewrite_chunk; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -535,6 +555,12 @@
                 79: -> start_link_burst_margin;
                 80: -> start_link_held_write;
                 81: -> start_link_held_limit;
+                90: -> start_host_held_channel;
+                91: -> start_host_held_waiting;
+                92: -> start_host_mask_write;
+                93: -> start_host_mask_errors;
+                94: -> start_descriptor_rewrite_mask;
+                95: -> start_descriptor_rewrite_chunk;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);
