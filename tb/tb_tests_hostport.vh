@@ -490,6 +490,7 @@
     reg         wait_at_dram  [0:15];
     reg         wait_marked   [0:15];
     reg         wait_error    [0:15];
+    reg  [63:0] wait_time     [0:15];
     integer     wait_marked_count;
     integer     wait_admitted_later;
     integer     wait_ended;
@@ -544,6 +545,7 @@
                 wait_at_dram[probe_hm_tag] = 1'b0;
                 wait_marked[probe_hm_tag]  = 1'b0;
                 wait_error[probe_hm_tag]   = 1'b0;
+                wait_time[probe_hm_tag]    = $time;
             end
         end
 
@@ -576,12 +578,27 @@
         end
     endtask
 
+    // true when a host chunk of the channel has waited at least 1 us since
+    // the host memory port took it, without reaching the DRAM port
+    function wait_found(input integer channel);
+        integer k;
+        begin
+            wait_found = 1'b0;
+            for (k = 0; k < 16; k = k + 1)
+                if (wait_issued[k] && !wait_at_dram[k] && ^wait_line[k] == channel &&
+                    $time - wait_time[k] >= 1000)
+                    wait_found = 1'b1;
+        end
+    endfunction
+
     // One MEM_READ or MEM_WRITE of 16 lines across both channels under full
-    // engine load, with the hold set after delay_ns.
+    // engine load. The hold is set once delay_ns have passed and a chunk of
+    // the channel waits.
     task held_waiting_round(input integer channel, input write, input integer delay_ns);
         reg [47:0] pa;
         reg [31:0] status;
         reg [63:0] start;
+        reg [63:0] sent_time;
         reg [63:0] held_time;
         begin
             pa = HOST_AREA + 48'h8_0000 + 48'h4000 * channel + 48'h2000 * write;
@@ -592,11 +609,14 @@
                 if (write) held_mem_write(pa, 16, 4'd1, 2'b01 << channel, 1'b1);
                 else held_mem_read(pa, 16, 4'd1, 2'b01 << channel);
                 begin
+                    start = $time;
                     wait_ns(delay_ns);
+                    while (!wait_found(channel) && $time - start < 200000) @(negedge core_clk);
                     held_time = $time;
                     wait_hold(channel);
                 end
             join
+            sent_time = packet_sent_time;
             if (!packet_lost) begin
                 timed_reg_write(R_CHAN_CTRL, 32'd0);
                 start  = $time;
@@ -607,7 +627,7 @@
             end
             wait_watch = 1'b0;
             $sformat(message, "channel %0d %0s: hold set %0d ns after the packet, %0d host chunks waited for it, %0d ended with an error, %0d carried out, %0d reached the DRAM port later",
-                     channel, write ? "MEM_WRITE" : "MEM_READ", held_time - packet_sent_time,
+                     channel, write ? "MEM_WRITE" : "MEM_READ", held_time - sent_time,
                      wait_marked_count, wait_ended, wait_carried, wait_admitted_later);
             note(message);
             if (wait_marked_count == 0 && !packet_lost) begin
@@ -791,9 +811,9 @@
 
             for (round = 0; round < rounds; round = round + 1) begin
                 engine_program(0, engine_va(0), 32'h800, 32'h80, 8'd3, 8'hFF, engine_user(0),
-                               4'd0, 4'd4, 5'd4, 32'd0, 16'h5100 + round);
+                               4'd0, 4'd4, 5'd16, 32'd0, 16'h5100 + round);
                 engine_program(1, engine_va(1) + 48'h68, 32'h800, 32'h80, 8'd2, 8'hFF, engine_user(1),
-                               4'd0, 4'd4, 5'd4, 32'd0, 16'h5200 + round);
+                               4'd0, 4'd4, 5'd16, 32'd0, 16'h5200 + round);
                 engine_start(0);
                 engine_start(1);
                 wait_ns(2000);
@@ -855,8 +875,10 @@
     task masked_bad(input [47:0] pa, input integer chunks);
         integer    i;
         reg [3:0]  status;
+        reg [3:0]  expected;
         reg [31:0] word;
         begin
+            expected = planted("mask_bad_accepted") ? 4'd0 : 4'd2;
             usb_acquire;
             u_usb.send_word({OP_MASK_WRITE, 4'd0, chunks[7:0], usb_tag});
             u_usb.send_word(pa[31:0]);
@@ -864,8 +886,9 @@
             for (i = 0; i < chunks * 18; i = i + 1) u_usb.send_word({OP_NOP, 4'd0, 8'd0, 16'hBAD0 + i[15:0]});
             packet_header(OP_MASK_WRITE, chunks[7:0], status);
             usb_release;
-            if (!packet_lost && status != (planted("mask_bad_accepted") ? 4'd0 : 4'd2)) begin
-                $sformat(message, "MASK_WRITE at %h, %0d chunks, answered status %0d, expected 2", pa, chunks, status);
+            if (!packet_lost && status != expected) begin
+                $sformat(message, "MASK_WRITE at %h, %0d chunks, answered status %0d, expected %0d", pa, chunks,
+                         status, expected);
                 error(message);
             end
 
