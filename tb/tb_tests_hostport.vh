@@ -506,7 +506,7 @@
                 if (ended_error) wait_ended = wait_ended + 1;
                 else wait_carried = wait_carried + 1;
                 if (ended_error == planted("held_wait_carried")) begin
-                    $sformat(message, "host %0s chunk of line %h, waiting for its channel when the hold was set, %0s",
+                    $sformat(message, "host %0s chunk at PA %h, waiting for its channel when the hold was set, %0s",
                              wait_write[tag] ? "write" : "read", {wait_line[tag], 6'd0},
                              ended_error ? "ended with an error" : "was carried out without an error");
                     error(message);
@@ -660,6 +660,9 @@
                     packet_recover;
                     disable body;
                 end
+
+                // the tenant records of the hold leave the queue before the next
+                faults_check(1'b0);
                 wait_ns(4000);
             end
             packet_timeout_ns = 400000;
@@ -1016,6 +1019,10 @@
     integer     rewrite_frame_reads [0:1];
     integer     rewrite_stray;
     integer     rewrite_channel;
+    reg  [63:0] rewrite_host_time;
+    reg  [63:0] rewrite_read_time;
+    integer     rewrite_near_before;
+    integer     rewrite_near_after;
     reg  [47:0] rewrite_pa;
     reg  [63:0] rewrite_data;
 
@@ -1069,6 +1076,16 @@
                 if (probe_dm_valid[rewrite_channel] && probe_dm_ready[rewrite_channel]) begin
                     rewrite_pa = {21'd0, probe_dm_line[rewrite_channel*20 +: 20],
                                   rewrite_channel[0] ^ (^probe_dm_line[rewrite_channel*20 +: 20]), 6'd0};
+                    // walker reads of the line taken within 1 us of the host chunk
+                    if (rewrite_pa[26:6] == rewrite_line[26:6]) begin
+                        if (probe_dm_write[rewrite_channel]) begin
+                            rewrite_host_time = $time;
+                            if ($time - rewrite_read_time <= 1000) rewrite_near_before = rewrite_near_before + 1;
+                        end else begin
+                            rewrite_read_time = $time;
+                            if ($time - rewrite_host_time <= 1000) rewrite_near_after = rewrite_near_after + 1;
+                        end
+                    end
                     if (rewrite_pa >= 48'h50_0000 && rewrite_pa < 48'h78_0000) begin
                         if (rewrite_pa[23:20] == 4'h5 && rewrite_pa[15:12] == 4'h1 && rewrite_pa[19:16] < 8)
                             rewrite_frame_reads[0] = rewrite_frame_reads[0] + 1;
@@ -1128,6 +1145,10 @@
             rewrite_frame_reads[0] = 0;
             rewrite_frame_reads[1] = 0;
             rewrite_stray          = 0;
+            rewrite_host_time      = 64'd0;
+            rewrite_read_time      = 64'd0;
+            rewrite_near_before    = 0;
+            rewrite_near_after     = 0;
             rewrite_busy           = 1'b0;
             rewrite_done_time      = 64'd0;
             rewrite_watch          = 1'b1;
@@ -1192,6 +1213,9 @@
             $sformat(message, "%0d descriptors moved in %0d rewrites, %0d walker reads of the line, %0d of them while a rewrite was in flight (%0d returned the new value), %0d and %0d chunks to the A and B frames",
                      moved, rounds, rewrite_reads, rewrite_racing, rewrite_racing_new, rewrite_frame_reads[0],
                      rewrite_frame_reads[1]);
+            note(message);
+            $sformat(message, "the DRAM port took %0d walker reads of the line in the 1 us before a host chunk to it and %0d in the 1 us after",
+                     rewrite_near_before, rewrite_near_after);
             note(message);
             if (rewrite_racing == 0)
                 error("no walker read of the descriptor line met a rewrite in flight");
