@@ -327,6 +327,7 @@ include models/model.mk
 include scripts/pins.mk
 include flow/routed.mk
 include host/host.mk
+include host/tests/tests.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# tests.mk  Host library unit tests, driver flow and their plants
+# ----------------------------------------------------------------------------
+
+HOSTTEST_BUILD   := $(BUILD)/host/tests
+HOSTTEST_CFLAGS  := $(HOSTLIB_CFLAGS) -Ihost/tests
+HOSTTEST_FAKE    := host/tests/fake_device.c host/tests/fake_device.h host/tests/test_common.h
+HOSTTEST_CASES   := tests/cases/host
+HOSTTEST_WRAP    := -Wl,--wrap=read,--wrap=write,--wrap=poll
+HOSTTEST_LIMIT   ?= 120
+
+.PHONY: host-unit host-unit-planted
+
+# ============================================================================
+# Unit tests
+# ============================================================================
+
+$(HOSTTEST_BUILD)/packet_test: host/tests/packet_test.c $(HOSTTEST_FAKE) $(HOSTLIB_ARCHIVE)
+	@mkdir -p $(dir $@)
+	$(HOSTLIB_CC) $(HOSTTEST_CFLAGS) $< host/tests/fake_device.c $(HOSTLIB_ARCHIVE) -pthread -o $@
+
+$(HOSTTEST_BUILD)/pagetable_test: host/tests/pagetable_test.c $(HOSTTEST_FAKE) $(HOSTLIB_ARCHIVE)
+	@mkdir -p $(dir $@)
+	$(HOSTLIB_CC) $(HOSTTEST_CFLAGS) $< host/tests/fake_device.c $(HOSTLIB_ARCHIVE) -pthread -o $@
+
+# Planted library builds: the library with one error at its socket transport
+$(HOSTTEST_BUILD)/%_test_wall: host/tests/%_test.c host/tests/transport_plant.c $(HOSTTEST_FAKE) $(HOSTLIB_ARCHIVE)
+	$(HOSTLIB_CC) $(HOSTTEST_CFLAGS) -DPLANT_WALL_WAIT $< host/tests/fake_device.c \
+	    host/tests/transport_plant.c $(HOSTLIB_ARCHIVE) -pthread $(HOSTTEST_WRAP) -o $@
+
+$(HOSTTEST_BUILD)/%_test_mask: host/tests/%_test.c host/tests/transport_plant.c $(HOSTTEST_FAKE) $(HOSTLIB_ARCHIVE)
+	$(HOSTLIB_CC) $(HOSTTEST_CFLAGS) -DPLANT_MASK_WIDEN $< host/tests/fake_device.c \
+	    host/tests/transport_plant.c $(HOSTLIB_ARCHIVE) -pthread $(HOSTTEST_WRAP) -o $@
+
+host-unit: $(HOSTTEST_BUILD)/packet_test $(HOSTTEST_BUILD)/pagetable_test
+	timeout $(HOSTTEST_LIMIT) $(HOSTTEST_BUILD)/packet_test $(HOSTTEST_CASES)/packets.txt \
+	    $(HOSTTEST_BUILD)/packet.sock
+	timeout $(HOSTTEST_LIMIT) $(HOSTTEST_BUILD)/pagetable_test $(HOSTTEST_CASES)/pagetable.txt \
+	    $(HOSTTEST_BUILD)/pagetable.sock
+
+# Each plant is a wrong expectation (a copy of a recording with one line
+# changed) or a planted library build, and must fail with its own message.
+host-unit-planted: $(HOSTTEST_BUILD)/packet_test $(HOSTTEST_BUILD)/pagetable_test \
+                   $(HOSTTEST_BUILD)/packet_test_wall $(HOSTTEST_BUILD)/packet_test_mask \
+                   $(HOSTTEST_BUILD)/pagetable_test_mask
+	sh host/tests/run_plants.sh $(HOSTTEST_CASES)/unit_plants.txt $(HOSTTEST_CASES) \
+	    $(HOSTTEST_BUILD) $(HOSTTEST_LIMIT)
