@@ -45,3 +45,29 @@ host-unit-planted: $(HOSTTEST_BUILD)/packet_test $(HOSTTEST_BUILD)/pagetable_tes
                    $(HOSTTEST_BUILD)/pagetable_test_mask
 	sh host/tests/run_plants.sh $(HOSTTEST_CASES)/unit_plants.txt $(HOSTTEST_CASES) \
 	    $(HOSTTEST_BUILD) $(HOSTTEST_LIMIT)
+
+# ============================================================================
+# Driver flow against the co-simulation
+# ============================================================================
+
+DRIVER_FLOW        := $(HOSTTEST_BUILD)/driver_flow
+DRIVER_FLOW_LIMIT  ?= 900
+DRIVER_FLOW_FULL_LIMIT ?= 7200
+
+.PHONY: driver-flow driver-flow-full driver-flow-planted
+
+$(DRIVER_FLOW): host/tests/driver_flow.c $(HOSTLIB_ARCHIVE)
+	@mkdir -p $(dir $@)
+	$(HOSTLIB_CC) $(HOSTTEST_CFLAGS) $< $(HOSTLIB_ARCHIVE) -o $@
+
+driver-flow: $(COSIM_BINARY) $(DRIVER_FLOW)
+	sh host/tests/run_driver_flow.sh $(COSIM_BINARY) $(DRIVER_FLOW) $(HOSTTEST_BUILD)/flow \
+	    $(DRIVER_FLOW_LIMIT)
+
+driver-flow-full: $(COSIM_BINARY) $(DRIVER_FLOW)
+	sh host/tests/run_driver_flow.sh $(COSIM_BINARY) $(DRIVER_FLOW) $(HOSTTEST_BUILD)/flow_full \
+	    $(DRIVER_FLOW_FULL_LIMIT) --full
+
+driver-flow-planted: $(COSIM_BINARY) $(HOSTLIB_ARCHIVE)
+	sh host/tests/run_flow_plants.sh $(HOSTTEST_CASES)/flow_plants.txt $(COSIM_BINARY) \
+	    $(HOSTTEST_BUILD) $(DRIVER_FLOW_LIMIT) $(HOSTLIB_CC) $(HOSTTEST_CFLAGS)

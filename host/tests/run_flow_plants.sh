@@ -1,0 +1,60 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# run_flow_plants.sh  Builds each planted library and requires the flow to fail
+# ----------------------------------------------------------------------------
+
+# Arguments: plant table, co-simulation binary, build folder, time limit in
+# seconds, C compiler, then its flags.
+set -u
+plants=$1
+cosim=$2
+build=$3
+limit=$4
+cc=$5
+shift 5
+flags="$*"
+
+mkdir -p "$build/flow_plant"
+grep -v '^#' "$plants" | grep -v '^$' > "$build/flow_plant/table.txt"
+number=0
+while IFS='|' read -r name kind plant steps text; do
+    number=$((number + 1))
+    folder=$build/flow_plant/$name
+    rm -rf "$folder"
+    mkdir -p "$folder/include" "$folder/obj"
+
+    # planted flow binary
+    if [ "$kind" = transport ]; then
+        $cc $flags -D"$plant" host/tests/driver_flow.c host/tests/transport_plant.c \
+            "$build/../libbarbet.a" -Wl,--wrap=read,--wrap=write,--wrap=poll -o "$folder/driver_flow" || exit 1
+    else
+        sed "$plant" host/include/barbet_regs.h > "$folder/include/barbet_regs.h"
+        if cmp -s "$folder/include/barbet_regs.h" host/include/barbet_regs.h; then
+            echo "FAIL flow plant $name: the sed script changed nothing"
+            exit 1
+        fi
+        for source in host/lib/*.c; do
+            object=$folder/obj/$(basename "$source" .c).o
+            $cc $flags -I"$folder/include" -c "$source" -o "$object" || exit 1
+        done
+        if [ -z "$(for object in "$folder"/obj/*.o; do
+                       cmp -s "$object" "$build/../obj/$(basename "$object")" || echo changed; done)" ]; then
+            echo "FAIL flow plant $name: the planted header changes no library object"
+            exit 1
+        fi
+        ar rcs "$folder/libbarbet.a" "$folder"/obj/*.o
+        $cc $flags host/tests/driver_flow.c "$folder/libbarbet.a" -o "$folder/driver_flow" || exit 1
+    fi
+
+    status=0
+    sh host/tests/run_driver_flow.sh "$cosim" "$folder/driver_flow" "$folder/run" "$limit" \
+        --steps "$steps" > "$folder/summary.log" 2>&1 || status=$?
+    if [ $status -ne 0 ] && grep -qF "$text" "$folder/run.flow.log" &&
+       ! grep -q 'flow stopped after\|ended by signal' "$folder/summary.log"; then
+        echo "PASS flow plant $name caught: $(grep -F "$text" "$folder/run.flow.log" | head -1)"
+    else
+        echo "FAIL flow plant $name not caught with '$text', see $folder/summary.log"
+        exit 1
+    fi
+done < "$build/flow_plant/table.txt"
+echo "driver-flow-planted: $number planted libraries caught"
