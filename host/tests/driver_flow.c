@@ -785,6 +785,11 @@ static void step_storm(void)
             CALL(barbet_engine_stop(device, e));
         }
     }
+    if (passes < decoupled_at) {
+        barbet_port_decouple(device, port);
+        barbet_engine_abandon(device, e);
+        barbet_engine_stop(device, e);
+    }
     check(passes > decoupled_at, "%u handler passes, more than %u needed to decouple the port",
           passes, decoupled_at);
     check(others == 0, "%u records not from the storm", others);

@@ -19,6 +19,13 @@ start=$(date +%s)
 "$cosim" +socket="$socket" > "$prefix.sim.log" 2>&1 &
 simulation=$!
 
+# The model listens once the simulation has started.
+waited=0
+while [ ! -S "$socket" ] && kill -0 $simulation 2>/dev/null && [ $waited -lt 300 ]; do
+    sleep 0.1
+    waited=$((waited + 1))
+done
+
 status=0
 timeout "$limit" "$flow" "$socket" "$@" > "$prefix.flow.log" 2>&1 || status=$?
 

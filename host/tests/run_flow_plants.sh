@@ -1,6 +1,6 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# run_flow_plants.sh  Builds each planted library and requires the flow to fail
+# run_flow_plants.sh  Planted libraries and bridge, each must fail the flow
 # ----------------------------------------------------------------------------
 
 # Arguments: plant table, co-simulation binary, build folder, time limit in
@@ -17,14 +17,19 @@ flags="$*"
 mkdir -p "$build/flow_plant"
 grep -v '^#' "$plants" | grep -v '^$' > "$build/flow_plant/table.txt"
 number=0
+missed=0
 while IFS='|' read -r name kind plant steps text; do
     number=$((number + 1))
     folder=$build/flow_plant/$name
     rm -rf "$folder"
     mkdir -p "$folder/include" "$folder/obj"
 
-    # planted flow binary
-    if [ "$kind" = transport ]; then
+    # planted flow binary, or the true one against a planted bridge
+    simulation=$cosim
+    if [ "$kind" = bridge ]; then
+        simulation=$build/$plant/obj/cosim_top
+        cp "$build/driver_flow" "$folder/driver_flow" || exit 1
+    elif [ "$kind" = transport ]; then
         $cc $flags -D"$plant" host/tests/driver_flow.c host/tests/transport_plant.c \
             "$build/../libbarbet.a" -Wl,--wrap=read,--wrap=write,--wrap=poll -o "$folder/driver_flow" || exit 1
     else
@@ -47,14 +52,18 @@ while IFS='|' read -r name kind plant steps text; do
     fi
 
     status=0
-    sh host/tests/run_driver_flow.sh "$cosim" "$folder/driver_flow" "$folder/run" "$limit" \
+    sh host/tests/run_driver_flow.sh "$simulation" "$folder/driver_flow" "$folder/run" "$limit" \
         --steps "$steps" > "$folder/summary.log" 2>&1 || status=$?
     if [ $status -ne 0 ] && grep -qF "$text" "$folder/run.flow.log" &&
        ! grep -q 'flow stopped after\|ended by signal' "$folder/summary.log"; then
         echo "PASS flow plant $name caught: $(grep -F "$text" "$folder/run.flow.log" | head -1)"
     else
         echo "FAIL flow plant $name not caught with '$text', see $folder/summary.log"
-        exit 1
+        missed=$((missed + 1))
     fi
 done < "$build/flow_plant/table.txt"
-echo "driver-flow-planted: $number planted libraries caught"
+if [ $missed -ne 0 ]; then
+    echo "driver-flow-planted: $missed of $number plants not caught"
+    exit 1
+fi
+echo "driver-flow-planted: $number plants caught"

@@ -68,6 +68,20 @@ driver-flow-full: $(COSIM_BINARY) $(DRIVER_FLOW)
 	sh host/tests/run_driver_flow.sh $(COSIM_BINARY) $(DRIVER_FLOW) $(HOSTTEST_BUILD)/flow_full \
 	    $(DRIVER_FLOW_FULL_LIMIT) --full
 
-driver-flow-planted: $(COSIM_BINARY) $(HOSTLIB_ARCHIVE)
+# The planted bridge: MEM_READ response headers carry the tag with bit 0
+# flipped.
+COSIM_TAG_PLANT := $(HOSTTEST_BUILD)/cosim_tag/obj/cosim_top
+
+$(COSIM_TAG_PLANT): $(COSIM_SOURCES) $(COSIM_MODEL) $(PRIM_SIM_FILES) $(FPGA_FILES) host/tests/tests.mk
+	rm -rf $(HOSTTEST_BUILD)/cosim_tag && mkdir -p $(HOSTTEST_BUILD)/cosim_tag/obj
+	sed "s/ST_OK, count, tag} : header)/ST_OK, count, tag ^ 16'h1} : header)/" \
+	    rtl/shell/shell_host_decoder.v > $(HOSTTEST_BUILD)/cosim_tag/shell_host_decoder.v
+	! cmp -s rtl/shell/shell_host_decoder.v $(HOSTTEST_BUILD)/cosim_tag/shell_host_decoder.v
+	$(COSIM_VERILATOR) --top-module cosim_top -Mdir $(HOSTTEST_BUILD)/cosim_tag/obj -o cosim_top \
+	    $(COSIM_SOURCES) $(PRIM_SIM_FILES) $(filter-out rtl/shell/shell_host_decoder.v,$(FPGA_FILES)) \
+	    $(HOSTTEST_BUILD)/cosim_tag/shell_host_decoder.v $(abspath $(COSIM_MODEL)) \
+	    > $(HOSTTEST_BUILD)/cosim_tag/build.log 2>&1 || { tail -20 $(HOSTTEST_BUILD)/cosim_tag/build.log; exit 1; }
+
+driver-flow-planted: $(COSIM_BINARY) $(COSIM_TAG_PLANT) $(DRIVER_FLOW) $(HOSTLIB_ARCHIVE)
 	sh host/tests/run_flow_plants.sh $(HOSTTEST_CASES)/flow_plants.txt $(COSIM_BINARY) \
 	    $(HOSTTEST_BUILD) $(DRIVER_FLOW_LIMIT) $(HOSTLIB_CC) $(HOSTTEST_CFLAGS)
