@@ -29,6 +29,10 @@ while IFS='|' read -r name kind plant steps text; do
     if [ "$kind" = bridge ]; then
         simulation=$build/$plant/obj/cosim_top
         cp "$build/driver_flow" "$folder/driver_flow" || exit 1
+    elif [ "$kind" = expectation ]; then
+        sed "$plant" host/include/barbet_regs.h > "$folder/include/barbet_regs.h"
+        $cc -I"$folder/include" $flags host/tests/driver_flow.c "$build/../libbarbet.a" \
+            -o "$folder/driver_flow" || exit 1
     elif [ "$kind" = transport ]; then
         $cc $flags -D"$plant" host/tests/driver_flow.c host/tests/transport_plant.c \
             "$build/../libbarbet.a" -Wl,--wrap=read,--wrap=write,--wrap=poll -o "$folder/driver_flow" || exit 1
@@ -36,16 +40,18 @@ while IFS='|' read -r name kind plant steps text; do
         sed "$plant" host/include/barbet_regs.h > "$folder/include/barbet_regs.h"
         if cmp -s "$folder/include/barbet_regs.h" host/include/barbet_regs.h; then
             echo "FAIL flow plant $name: the sed script changed nothing"
-            exit 1
+            missed=$((missed + 1))
+            continue
         fi
         for source in host/lib/*.c; do
             object=$folder/obj/$(basename "$source" .c).o
-            $cc $flags -I"$folder/include" -c "$source" -o "$object" || exit 1
+            $cc -I"$folder/include" $flags -c "$source" -o "$object" || exit 1
         done
         if [ -z "$(for object in "$folder"/obj/*.o; do
                        cmp -s "$object" "$build/../obj/$(basename "$object")" || echo changed; done)" ]; then
             echo "FAIL flow plant $name: the planted header changes no library object"
-            exit 1
+            missed=$((missed + 1))
+            continue
         fi
         ar rcs "$folder/libbarbet.a" "$folder"/obj/*.o
         $cc $flags host/tests/driver_flow.c "$folder/libbarbet.a" -o "$folder/driver_flow" || exit 1
