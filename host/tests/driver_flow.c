@@ -728,7 +728,7 @@ static void step_usb_reset(void)
             uint32_t id = reg(BARBET_REG_ID);
             check(id == 0xBA4B0100u, "ID reads 0x%08x after the USB reset", id);
             CALL(barbet_nop(device));
-            uint64_t va = VA_2M(i % 6) + 0x1F000 + (uint64_t)i * 0x800;
+            uint64_t va = VA_2M(i % 6) + 0x1F000 + (uint64_t)i * (full ? 0x2000 : 0x800);
             check_beats(va, PA_2M(i % 6) + (va - VA_2M(i % 6)), 8, 0x2200 + i % 6, "after the USB reset");
             packets += 3;
         }
