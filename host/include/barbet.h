@@ -296,11 +296,11 @@ int barbet_stream_get(barbet_t *device, unsigned index, struct barbet_stream_ent
 
 /* The builder keeps a copy of every table page in host memory and takes its
  * table pages, 4 KB each, in order from the physical pool given at create.
- * Changes are made to the copy and written by barbet_pt_sync(): every table
- * page that no descriptor in DRAM yet points to is written whole with
- * MEM_WRITE, before any descriptor that points to it, and every changed
- * descriptor of a table page already in DRAM is written with MASK_WRITE of
- * exactly its 8 bytes. The caller then invalidates (context or page) for
+ * Changes are made to the copy and written by barbet_pt_sync(). Every new
+ * table page is written whole with MEM_WRITE first, from the top level down,
+ * and only then is every changed descriptor of a table page already in DRAM
+ * written with MASK_WRITE of exactly its 8 bytes, so a new subtree becomes
+ * reachable only once it is whole in DRAM. The caller then invalidates (context or page) for
  * every changed live descriptor. Table pages are never freed. */
 struct barbet_pt;
 

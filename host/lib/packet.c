@@ -291,7 +291,7 @@ int reg_read(barbet_t *device, uint32_t address, uint32_t *value)
     packet[1] = address;
     TRY(send_words(device, packet, 2));
     result = response_header(device, packet[0], &header);
-    if (result == BARBET_E_REJECTED || result == BARBET_E_CHANNEL)
+    if (result == BARBET_E_CHANNEL)
         return fail_stream(device, BARBET_E_PROTOCOL);
     TRY(result);
     return response_body(device, value, 1);
@@ -309,7 +309,7 @@ int reg_write(barbet_t *device, uint32_t address, uint32_t value)
     packet[2] = value;
     TRY(send_words(device, packet, 3));
     result = response_header(device, packet[0], &header);
-    if (result == BARBET_E_REJECTED || result == BARBET_E_CHANNEL)
+    if (result == BARBET_E_CHANNEL)
         return fail_stream(device, BARBET_E_PROTOCOL);
     return result;
 }
@@ -377,8 +377,6 @@ static int read_chunks(barbet_t *device, uint64_t address, uint8_t *data, unsign
     packet[2] = (uint32_t)(address >> 32);
     TRY(send_words(device, packet, 3));
     status = response_header(device, packet[0], &header);
-    if (status == BARBET_E_REJECTED)
-        return fail_stream(device, BARBET_E_PROTOCOL);
     if (status != BARBET_OK && status != BARBET_E_CHANNEL)
         return status;
     TRY(response_body(device, words, chunks * CHUNK_WORDS));
@@ -449,11 +447,8 @@ static int write_chunks(barbet_t *device, uint64_t address, const uint8_t *data,
             packet[at++] = load_word(data + (size_t)chunk * CHUNK_BYTES + 4 * i);
     }
     result = send_words(device, packet, count);
-    if (result == BARBET_OK) {
+    if (result == BARBET_OK)
         result = response_header(device, packet[0], &header);
-        if (result == BARBET_E_REJECTED)
-            result = fail_stream(device, BARBET_E_PROTOCOL);
-    }
     free(packet);
     return result;
 }
