@@ -29,7 +29,8 @@ ci:
 	    check-pin-table-selftest check-clocks check-clocks-selftest pnr-report-selftest \
 	    routed-checks-selftest hold-check \
 	    unit tb-selftest tb-verilator tb-icarus 'synth>pack>fixed-cells>fixed-cells-selftest' planted \
-	    'host-regs-check>host-regs-selftest>host-smoke' 'cosim>cosim-smoke>cosim-smoke-planted'
+	    'host-regs-check>host-regs-selftest>host-smoke>host-unit>host-unit-planted' \
+	    'cosim>cosim-smoke>driver-flow>cosim-smoke-planted>driver-flow-planted'
 
 # ============================================================================
 # Lint
@@ -285,7 +286,7 @@ release:
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release ci || status=1; \
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release --jobs 5 --nice 10 --nice-except pnr \
 	    'pnr>crossings>io-budget>bitstream' 'model>model-planted' 'four-state>four-state-planted' \
-	    netlist-smoke ooc 'tb-models>tb-models-planted' tb-full coverage || status=1; \
+	    netlist-smoke ooc 'tb-models>tb-models-planted' tb-full coverage driver-flow-full || status=1; \
 	exit $$status
 
 # ============================================================================
