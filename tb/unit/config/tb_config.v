@@ -409,9 +409,16 @@ module tb_config;
     if (cfg_en)
       irq_expect <= rst_n && |(dut.irq_status & dut.irq_enable);
 
+  // Only the first three misses count, so the checks that follow still
+  // report theirs.
+  integer irq_misses = 0;
+
   always @(negedge clk)
-    if (irq_checking && irq !== irq_expect)
-      fail("irq not the registered status and enable");
+    if (irq_checking && irq !== irq_expect) begin
+      irq_misses = irq_misses + 1;
+      if (irq_misses <= 3)
+        fail("irq not the registered status and enable");
+    end
 
   // Enabled configuration edges of the clearing write and of each cause
   integer cfg_edges = 0;
