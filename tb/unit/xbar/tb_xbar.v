@@ -89,6 +89,7 @@ module tb_xbar;
   reg  [1:0]      dm_rlast;
   reg  [1:0]      dm_done;
   reg  [1:0]      dm_up;
+  reg  [1:0]      chan_hold;
 
   reg             inv_start;
   wire            xb_fence_done;
@@ -111,6 +112,7 @@ module tb_xbar;
     .dm_valid (dm_valid), .dm_ready (dm_ready), .dm_write (dm_write), .dm_line (dm_line),
     .dm_wvalid (dm_wvalid), .dm_wready (dm_wready), .dm_wdata (dm_wdata), .dm_wstrb (dm_wstrb), .dm_wlast (dm_wlast),
     .dm_rvalid (dm_rvalid), .dm_rdata (dm_rdata), .dm_rlast (dm_rlast), .dm_done (dm_done), .dm_up (dm_up),
+    .chan_hold (chan_hold),
     .inv_start (inv_start), .xb_fence_done (xb_fence_done)
   );
 
@@ -593,7 +595,22 @@ module tb_xbar;
   integer     host_read_errors;
   integer     host_write_errors;
 
+  // directed chunks, and the outcome of each tag's last chunk
+  reg         host_request;
+  reg         host_eager;
+  integer     host_force_write;
+  integer     host_force_chan;
+  integer     host_last_tag;
+  reg         h_error [0:15];
+  reg         h_beat_error [0:15];
+  integer     h_end_cycle [0:15];
+
   initial begin
+    host_request = 1'b0;
+    host_eager = 1'b0;
+    host_force_write = -1;
+    host_force_chan = -1;
+    host_last_tag = 0;
     for (j = 0; j < 16; j = j + 1) h_busy[j] = 1'b0;
     h_data_head = 0; h_data_tail = 0; h_data_beat = 0; h_next_tag = 0; host_done = 0; host_errors = 0;
     host_read_errors = 0; host_write_errors = 0;
@@ -620,9 +637,15 @@ module tb_xbar;
             fail("host read data mismatch");
           if (hm_rlast != (h_beat[hm_rtag] == 7))
             fail("host read last out of place");
+          if (h_beat[hm_rtag] == 0)
+            h_beat_error[hm_rtag] = hm_rerror;
+          else if (hm_rerror != h_beat_error[hm_rtag])
+            fail("host read error flag differs between beats");
           h_beat[hm_rtag] = h_beat[hm_rtag] + 1;
           if (h_beat[hm_rtag] == 8) begin
             h_busy[hm_rtag] = 1'b0;
+            h_error[hm_rtag] = hm_rerror;
+            h_end_cycle[hm_rtag] = cycle;
             host_done = host_done + 1;
             if (hm_rerror) begin
               host_errors = host_errors + 1;
@@ -640,16 +663,23 @@ module tb_xbar;
           if (!error_allowed) fail("unexpected host write error");
         end
         h_busy[hm_dtag] = 1'b0;
+        h_error[hm_dtag] = hm_derror;
+        h_end_cycle[hm_dtag] = cycle;
         host_done = host_done + 1;
       end
 
       if (hm_valid && hm_ready)
         hm_valid <= 1'b0;
-      if ((!hm_valid || hm_ready) && host_enable && !h_busy[h_next_tag] && ($urandom % 8) == 0) begin
+      if ((!hm_valid || hm_ready) && !h_busy[h_next_tag] &&
+          (host_request || (host_enable && ($urandom % 8) == 0))) begin
         h_busy[h_next_tag]  = 1'b1;
-        h_write[h_next_tag] = $urandom % 2;
+        h_write[h_next_tag] = host_force_write >= 0 ? host_force_write[0] : $urandom % 2;
         h_line[h_next_tag]  = $urandom;
+        if (host_force_chan >= 0 && (^h_line[h_next_tag]) != host_force_chan[0])
+          h_line[h_next_tag][0] = ~h_line[h_next_tag][0];
         h_beat[h_next_tag]  = 0;
+        host_last_tag = h_next_tag;
+        host_request = 1'b0;
         hm_valid <= 1'b1;
         hm_write <= h_write[h_next_tag];
         hm_line  <= h_line[h_next_tag];
@@ -670,7 +700,7 @@ module tb_xbar;
           h_data_head = h_data_head + 1;
         end
       end
-      if ((!hm_wvalid || hm_wready) && h_data_head != h_data_tail && ($urandom % 4) != 0) begin
+      if ((!hm_wvalid || hm_wready) && h_data_head != h_data_tail && (host_eager || ($urandom % 4) != 0)) begin
         hm_wvalid <= 1'b1;
         hm_wdata  <= write_pattern(h_data_line[h_data_head % 64], h_data_beat);
         hm_wstrb  <= write_strobe(h_data_line[h_data_head % 64], h_data_beat);
@@ -714,6 +744,79 @@ module tb_xbar;
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Held channels
+  // --------------------------------------------------------------------------
+
+  // A host chunk decided before a hold is admitted in the next cycle, so no
+  // host admission may follow a cycle with the hold set. One host return
+  // and one host done pass at a time.
+  reg  [1:0]  hold_q;
+  reg  [1:0]  hold_window;
+  integer     hc;
+
+  always @(posedge clk) begin
+    hold_q <= rst_n ? chan_hold : 2'b00;
+    if (rst_n) begin
+      for (hc = 0; hc < 2; hc = hc + 1) begin
+        if (dut.win_valid[hc] && dut.win_src[hc*4 +: 4] == 4'd8 && hold_q[hc])
+          fail("host chunk admitted to a held channel");
+        if (hold_window[hc] && (hc ? dn1_valid != 8'd0 : dn0_valid != 8'd0))
+          fail("port chunk ended while its channel is held");
+        if (hold_window[hc] && wk_rvalid && (^wk_sent[wk_rtag][26:6]) == hc)
+          fail("walker read ended while its channel is held");
+      end
+      if (dut.abort_out_valid && (dut.out_hit[8] || dut.out_hit[18]))
+        fail("two host returns in one cycle");
+      if (dut.host_abort_write && ((dut.retire[0] && dut.retire_host_write[0]) ||
+                                   (dut.retire[1] && dut.retire_host_write[1])))
+        fail("two host write dones in one cycle");
+    end
+  end
+
+  // One directed host chunk to the channel given
+  task host_chunk(input write, input integer channel);
+    integer waited;
+    begin
+      host_force_write = write;
+      host_force_chan  = channel;
+      host_request     = 1'b1;
+      waited           = 0;
+      while (host_request && waited < 5000) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      if (host_request) begin
+        host_request = 1'b0;
+        fail("host port did not take a chunk");
+      end
+      host_force_write = -1;
+      host_force_chan  = -1;
+    end
+  endtask
+
+  // The chunk of the tag must end, with an error or without, within limit
+  // cycles.
+  task host_end(input integer tag, input integer limit, input expect_error, input [8*40-1:0] what);
+    integer waited;
+    begin
+      waited = 0;
+      while (h_busy[tag] && waited < limit) begin
+        @(negedge clk);
+        waited = waited + 1;
+      end
+      if (h_busy[tag]) begin
+        $display("  tag %0d %0s to channel %0d still open after %0d cycles", tag,
+                 h_write[tag] ? "write" : "read", ^h_line[tag], limit);
+        fail(what);
+      end else if (h_error[tag] !== expect_error) begin
+        $display("  tag %0d %0s to channel %0d ended with error %b", tag,
+                 h_write[tag] ? "write" : "read", ^h_line[tag], h_error[tag]);
+        fail(expect_error ? "held host chunk ended without error" : "host chunk ended with an error");
+      end
+    end
+  endtask
 
   // --------------------------------------------------------------------------
   // Share measurement
@@ -1051,6 +1154,156 @@ module tb_xbar;
   endtask
 
   // --------------------------------------------------------------------------
+  // Held channel test
+  // --------------------------------------------------------------------------
+
+  integer held_tag, held_start, held_reads, held_writes, held_waiting, held_worst, hold_toggles;
+  integer held_kind, held_delay, held_first;
+
+  task held_channel_test;
+    begin
+      // Host chunks for a channel that CHAN_CTRL holds, with port and walker
+      // traffic on both channels. The model channel goes down 20 cycles
+      // after the hold, as the controller does once its started chunks end.
+      $display("test: host chunks for a held channel");
+      default_setup;
+      strict_order = 1'b0;
+      error_allowed = 1'b1;
+      port_enable = 8'hFF;
+      walker_enable = 1'b1;
+      walker_gap = 20;
+      wait_cycles(2000);
+      held_reads = 0;
+      held_writes = 0;
+      held_worst = 0;
+      for (j = 0; j < 2; j = j + 1) begin
+
+        // offered while the hold is set
+        chan_hold[j] = 1'b1;
+        wait_cycles(20);
+        up_control[j] = 1'b0;
+        wait_cycles(100);
+        hold_window[j] = 1'b1;
+        for (n = 0; n < 8; n = n + 1) begin
+          held_start = cycle;
+          host_chunk(n % 2, j);
+          held_tag = host_last_tag;
+          host_end(held_tag, 60, 1'b1, n % 2 ? "held host write did not end" : "held host read did not end");
+          if (!h_busy[held_tag] && h_end_cycle[held_tag] - held_start > held_worst)
+            held_worst = h_end_cycle[held_tag] - held_start;
+          if (n % 2) held_writes = held_writes + 1;
+          else held_reads = held_reads + 1;
+          host_chunk(n % 2, 1 - j);
+          host_end(host_last_tag, 4000, 1'b0, "host chunk on the free channel hung");
+        end
+        wait_cycles(300);
+        held_waiting = 0;
+        for (k = 0; k < 8; k = k + 1)
+          if (dut.q_nonempty[k*2 + j]) held_waiting = held_waiting + 1;
+        $display("  channel %0d held: %0d ports waiting, walker waiting %0d", j, held_waiting, dut.wq_nonempty[j]);
+        if (held_waiting == 0)
+          fail("no port chunk waited for the held channel");
+        if (!dut.wq_nonempty[j])
+          fail("no walker read waited for the held channel");
+        hold_window[j] = 1'b0;
+        chan_hold[j] = 1'b0;
+        wait_cycles(50);
+        up_control[j] = 1'b1;
+        wait_cycles(1500);
+
+        // waiting for the channel when the hold is set
+        for (n = 0; n < 2; n = n + 1) begin
+          up_control[j] = 1'b0;
+          wait_cycles(100);
+          host_chunk(n[0], j);
+          held_tag = host_last_tag;
+          wait_cycles(200);
+          if (!h_busy[held_tag])
+            fail("host chunk did not wait for a channel that is down");
+          chan_hold[j] = 1'b1;
+          host_end(held_tag, 40, 1'b1, n ? "waiting host write did not end" : "waiting host read did not end");
+          chan_hold[j] = 1'b0;
+          wait_cycles(20);
+          up_control[j] = 1'b1;
+          wait_cycles(1000);
+        end
+      end
+      $display("  %0d reads and %0d writes ended on a held channel, slowest %0d cycles from the offer",
+               held_reads + 2, held_writes + 2, held_worst);
+
+      // Held but still up, with the host alone, so that the arbiter would
+      // take the host chunk at once if the hold did not stop it.
+      port_enable = 8'd0;
+      walker_enable = 1'b0;
+      wait_cycles(2000);
+      for (j = 0; j < 2; j = j + 1) begin
+        chan_hold[j] = 1'b1;
+        for (n = 0; n < 8; n = n + 1) begin
+          host_chunk(n % 2, j);
+          host_end(host_last_tag, 60, 1'b1, "host chunk ended on a held open channel");
+        end
+        chan_hold[j] = 1'b0;
+        host_chunk(1'b0, j);
+        host_end(host_last_tag, 100, 1'b0, "host chunk after the hold did not end");
+      end
+
+      // A held chunk offered at every delay after one to the other channel,
+      // so that its error beats or done meet that chunk's return or done.
+      host_eager = 1'b1;
+      for (j = 0; j < 2; j = j + 1) begin
+        chan_hold[j] = 1'b1;
+        for (held_kind = 0; held_kind < 2; held_kind = held_kind + 1)
+          for (held_delay = 0; held_delay < 48; held_delay = held_delay + 1) begin
+            host_chunk(held_kind[0], 1 - j);
+            held_first = host_last_tag;
+            wait_cycles(held_delay);
+            host_chunk(held_kind[0], j);
+            host_end(host_last_tag, 200, 1'b1, "held host chunk beside another hung");
+            host_end(held_first, 200, 1'b0, "host chunk beside a held one hung");
+          end
+        chan_hold[j] = 1'b0;
+      end
+      host_eager = 1'b0;
+      port_enable = 8'hFF;
+      walker_enable = 1'b1;
+
+      // random host chunks while holds come and go on a running channel
+      host_enable = 1'b1;
+      host_errors = 0;
+      hold_toggles = 0;
+      for (n = 0; n < 40; n = n + 1) begin
+        wait_cycles(150 + $urandom % 150);
+        k = $urandom % 2;
+        chan_hold[k] = 1'b1;
+        hold_toggles = hold_toggles + 1;
+        wait_cycles(20);
+        up_control[k] = 1'b0;
+        wait_cycles(100 + $urandom % 100);
+        chan_hold[k] = 1'b0;
+        wait_cycles(20);
+        up_control[k] = 1'b1;
+      end
+      drain(8000);
+      $display("  %0d holds under random host chunks: %0d host chunks ended with an error", hold_toggles, host_errors);
+      if (host_errors == 0)
+        fail("no host chunk ended on a held channel");
+    end
+  endtask
+
+  task finish_run;
+    begin
+      $display("DRAM: channel 0 %0d reads %0d writes, channel 1 %0d reads %0d writes",
+               dram_reads[0], dram_writes[0], dram_reads[1], dram_writes[1]);
+      if (errors == 0)
+        $display("RESULT: PASS");
+      else
+        $display("RESULT: FAIL (%0d errors)", errors);
+      $finish;
+      @(negedge clk);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------------
 
@@ -1062,6 +1315,8 @@ module tb_xbar;
     walker_enable = 1'b0;
     host_enable = 1'b0;
     up_control = 2'b00;
+    chan_hold = 2'b00;
+    hold_window = 2'b00;
     inv_start = 1'b0;
     default_setup;
 
@@ -1070,6 +1325,11 @@ module tb_xbar;
     wait_cycles(5);
     up_control = 2'b11;
     wait_cycles(10);
+
+    if ($test$plusargs("only_held")) begin
+      held_channel_test;
+      finish_run;
+    end
 
     // mixed traffic with random DRAM timing
     $display("test: mixed traffic");
@@ -1335,13 +1595,9 @@ module tb_xbar;
     if (fence_marked < 200 || fence_low_cycles < 200)
       fail("fence test covered too few chunks");
 
-    $display("DRAM: channel 0 %0d reads %0d writes, channel 1 %0d reads %0d writes",
-             dram_reads[0], dram_writes[0], dram_reads[1], dram_writes[1]);
-    if (errors == 0)
-      $display("RESULT: PASS");
-    else
-      $display("RESULT: FAIL (%0d errors)", errors);
-    $finish;
+    held_channel_test;
+
+    finish_run;
   end
 
   // --------------------------------------------------------------------------
