@@ -241,12 +241,13 @@ hm_dtag     out  4
 hm_derror   out  1      write chunk ended by a channel reset
 ==========  ===  =====  =================================================================
 
-A host chunk whose channel CHAN_CTRL holds in reset is never carried out. A
-read chunk returns eight beats with hm_rerror and a write chunk, once its
-eight beats are taken, one hm_dvalid with hm_derror. This holds for a chunk
-offered while the hold is set and for one that still waits for the channel
-when the hold is set. Tenant and walker chunks wait for the channel as
-before.
+A host chunk whose channel CHAN_CTRL holds in reset before the crossbar admits
+it is never carried out. A read chunk returns eight beats with hm_rerror and a
+write chunk, once its eight beats are taken, one hm_dvalid with hm_derror.
+This holds for a chunk offered while the hold is set and for one that still
+waits for the channel when the hold is set. A chunk that the crossbar chose in
+the core cycle before the hold takes effect is admitted, and ends as the rules
+of section 3 give. Tenant and walker chunks wait for the channel as before.
 
 The host bridge issues a read chunk only when it has room for its eight beats,
 because hm_rvalid has no ready. Chunks with different tags can complete in any

@@ -245,7 +245,12 @@ and cfg_en is tied high.
 A level from the configuration group is stable for two core cycles. A
 one-cycle pulse into the core group (inv_start, a port's clear and a port's
 f_ready) is a toggle in the configuration group compared with its copy in the
-core group, so it lasts exactly one core cycle on both targets. No multicycle
+core group, so it lasts exactly one core cycle on both targets. A one-cycle
+pulse the other way (a record lost by a port) flips a toggle in the core
+group, which the configuration group registers and acknowledges. Pulses that
+arrive while a flip is still pending merge into it, which is enough for the
+interrupt bit that they set. The interrupt output irq is a flop of the
+configuration group, so on the ASIC it changes only on the divided clock. No multicycle
 exception is used for the configuration group, so its paths are timed at the
 full core rate on the FPGA.
 
@@ -735,6 +740,36 @@ that it cannot hand over in time (section 5), and its CNT_LOST register counts
 them. The record layout is defined in the Barbet Interface Specification,
 section 7.
 
+Fault interrupt
+---------------
+
+The subsystem tells the host of waiting fault records and of finished
+invalidations with one level output, irq, so that a driver need not poll.
+IRQ_STATUS holds four causes and IRQ_ENABLE an enable for each (Barbet
+Interface Specification, section 6.1). irq is the OR of the enabled causes,
+taken from a flop of the configuration group that follows IRQ_STATUS and
+IRQ_ENABLE one configuration cycle later. The causes are given in the
+following table.
+
+===  ==================  ===============================================================
+Bit  Cause               Set by
+===  ==================  ===============================================================
+0    record held         FQ_STATUS records held not 0, a level that falls only with the
+                         pop of the last record
+1    record dropped      the full queue taking a record, also once the dropped count
+                         has saturated
+2    record lost         a port giving up a record (the CNT_LOST event), also once
+                         CNT_LOST has saturated
+3    invalidation done   INV_STATUS busy falling
+===  ==================  ===============================================================
+
+Bits 1 to 3 stay set until the host writes 1 to them. A cause that arises in
+the configuration cycle of the clearing write leaves its bit set, so no cause
+is lost between a read of IRQ_STATUS and the clear. Bit 2 comes from the
+ports' loss pulses through the toggle of section 2.3, not from the counters,
+and it is set two configuration cycles after the loss. The core reset clears
+both registers, so irq is low after it.
+
 Port front end
 ==============
 
@@ -998,7 +1033,19 @@ resolves.
 
 At most eight chunks per channel are admitted and not yet retired (credits). A
 decoupled port takes no part in arbitration, and its queued chunks are flushed
-with an error. Past the arbiter each channel is one ordered queue into its
+with an error.
+
+A host chunk for a channel that CHAN_CTRL holds is never admitted and ends in
+the crossbar instead, from the core cycle in which the hold takes effect,
+whether the channel is still up or already down. A read returns eight beats
+with hm_rerror on the host return, after any channel return to the host in
+progress. A write returns one done with hm_derror once its eight beats are in
+the host write buffer, in a cycle that no channel uses for a host done. A
+MEM_READ or MEM_WRITE sent while a channel is held therefore completes with
+status 1, and the register write that releases the channel can run. A host
+chunk that the arbiter chose in the core cycle before the hold is admitted and
+ends as section 13 gives. Tenant chunks and walker reads for a held channel
+wait in their queues. Past the arbiter each channel is one ordered queue into its
 DRAM port, so accesses to one address are served in the order of admission.
 Read data returns through a buffer per channel, so the crossbar never stalls a
 DRAM port. The host bridge reserves room in its own return buffer before it
@@ -1641,6 +1688,45 @@ write to INV_CMD while busy is dropped and sets INV_STATUS.overrun. The exact
 point after which accesses see only the new tables is defined in the Barbet
 Interface Specification, section 12.
 
+Descriptor updates
+------------------
+
+A walker read of a descriptor sees either none or all of the bytes that one
+host write chunk changes in it, never a part. A descriptor is eight bytes
+aligned to eight, so it lies in one 64-byte chunk, and the chunk reaches DRAM
+whole for the following reasons.
+
+1. The crossbar makes a host write chunk a candidate only once all eight of its
+   beats are in the host write buffer, and it stages the whole chunk in the
+   channel before the DRAM command goes out.
+2. A chunk is admitted whole, and each channel passes its admitted chunks to
+   the controller as one ordered queue. A walker read admitted after the
+   host chunk is issued after it, and one admitted before is issued before
+   it. No read can be admitted between the beats of a chunk.
+3. The SDRAM controller serves its queue in order and reorders only the
+   precharge and activate of the next chunk. It starts a write chunk only
+   with all eight beats in its FIFO and writes the sixteen words in two BL8
+   bursts exactly eight cycles apart, which no READ or WRITE interrupts.
+4. A channel reset finishes a chunk that is on the pins and never starts one
+   that is not (section 13).
+
+A MASK_WRITE chunk takes the same path with its mask on the byte enables, so
+the same holds for the bytes that it writes, and the bytes that it leaves out
+keep their value. The chunks of one MEM_WRITE or MASK_WRITE
+packet that fall on different channels are done in a free order, but packets
+run one at a time and a write packet answers only when all its chunks are
+done. A driver updates a live descriptor as follows.
+
+1. When the new descriptor points to a new table, write that table in an
+   earlier packet.
+2. Write the descriptor alone with a MASK_WRITE of one chunk whose mask
+   enables only its eight bytes, so that no other byte of the line is written
+   back over a newer value.
+3. Write INV_CMD for the page or the context and read INV_STATUS until busy
+   is 0. Until then walks and cached translations can still use the old
+   descriptor, and after it every later access uses the new one.
+4. Reuse a frame or a table that the old descriptor named only after step 3.
+
 Decouple and drain
 ==================
 
@@ -1735,8 +1821,9 @@ after the fault is SLVERR, and its chunks not yet issued are not issued. A
 tenant write gets SLVERR and a CHANNEL record, and its chunks not yet issued
 are not written, before or after the response. A walk read ends the walk with CHANNEL. Host chunks end with
 error status. The arbiter admits nothing for the channel until it has
-initialized again and its admitted chunks have all been retired, and chunks
-queued for it wait. The other channel runs on. Writes that were already
+initialized again and its admitted chunks have all been retired. Tenant
+chunks and walker reads queued for it wait, and host chunks end at once while
+CHAN_CTRL holds it (section 7.2). The other channel runs on. Writes that were already
 answered are done in DRAM and are not lost.
 
 The controller issues AUTO REFRESH 750 sdram cycles (7.5 us) after the one

@@ -168,11 +168,11 @@ module barbet_config #(
   wire [3:0]  ctx_field     = access_addr[5:2];
   wire        write_now     = cfg_en && state == S_ACCESS && access_write;
 
-  wire        write_inv_cmd = write_now && area_misc && access_addr[7:0] == 8'h10;
-  wire        write_fq_pop  = write_now && area_misc && access_addr[7:0] == 8'h30;
+  wire        write_inv_cmd    = write_now && area_misc && access_addr[7:0] == 8'h10;
+  wire        write_fq_pop     = write_now && area_misc && access_addr[7:0] == 8'h30;
   wire        write_irq_status = write_now && area_misc && access_addr[7:0] == 8'h48;
   wire        write_irq_enable = write_now && area_misc && access_addr[7:0] == 8'h4C;
-  wire        write_smr     = write_now && area_smr;
+  wire        write_smr        = write_now && area_smr;
 
   // A stream entry write is acknowledged once its table rebuild is done
   reg         rebuild_toggle;
