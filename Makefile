@@ -28,7 +28,8 @@ ci:
 	    lint-fpga lint-asic asic-synth check-pins check-pins-selftest check-pin-table \
 	    check-pin-table-selftest check-clocks check-clocks-selftest pnr-report-selftest \
 	    routed-checks-selftest hold-check \
-	    unit tb-selftest tb-verilator tb-icarus 'synth>pack>fixed-cells>fixed-cells-selftest' planted
+	    unit tb-selftest tb-verilator tb-icarus 'synth>pack>fixed-cells>fixed-cells-selftest' planted \
+	    'host-regs-check>host-regs-selftest>host-smoke' 'cosim>cosim-smoke>cosim-smoke-planted'
 
 # ============================================================================
 # Lint
@@ -322,9 +323,12 @@ include tb/unit/peer/peer.mk
 include tb/tb.mk
 include tb/netlist.mk
 include tb/four_state.mk
+include cosim/cosim.mk
 include models/model.mk
 include scripts/pins.mk
 include flow/routed.mk
+include host/host.mk
+include host/tests/tests.mk
 
 clean:
 	rm -rf $(BUILD)/*

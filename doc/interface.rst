@@ -871,8 +871,8 @@ header's status is 1. The closing word is needed because the header of a
 read longer than 16 chunks leaves before its later chunks are back. The rules
 are as follows.
 
-1. For MEM_WRITE and MEM_READ the count is the number of 64-byte chunks, and 0
-   means 256. The words of a chunk are in address order.
+1. For MEM_WRITE, MASK_WRITE and MEM_READ the count is the number of 64-byte
+   chunks, and 0 means 256. The words of a chunk are in address order.
 2. A response with status 0 or 1 has the length given in the table for its
    operation and count, which is count x 16 + 2 words for MEM_READ. A
    response with status 2 is the header alone.
@@ -969,7 +969,8 @@ as follows.
    the FPGA sends in 5.2 us when the device takes every word offered.
 4. The usb domain reset clears the synchronizer and a pending event. When
    irq is high as the reset ends, the synchronized level rises and an event
-   is sent.
+   is sent. A core reset alone clears irq but not an event already pending,
+   which is sent after it.
 5. irq is a level, so a cause that is still set after the host has served it
    gives no new edge. The host rearms by writing IRQ_ENABLE to 0 and then to
    its value, and a cause that is still set then gives a new edge and a new
