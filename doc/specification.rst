@@ -250,9 +250,9 @@ pulse the other way (a record lost by a port) flips a toggle in the core
 group, which the configuration group registers and acknowledges. Pulses that
 arrive while a flip is still pending merge into it, which is enough for the
 interrupt bit that they set. The interrupt output irq is a flop of the
-configuration group, so on the ASIC it changes only on the divided clock. No multicycle
-exception is used for the configuration group, so its paths are timed at the
-full core rate on the FPGA.
+configuration group, so on the ASIC it changes only on the divided clock. No
+multicycle exception is used for the configuration group, so its paths are
+timed at the full core rate on the FPGA.
 
 Crossings
 ---------
@@ -1045,7 +1045,11 @@ resolves.
 
 At most eight chunks per channel are admitted and not yet retired (credits). A
 decoupled port takes no part in arbitration, and its queued chunks are flushed
-with an error.
+with an error. Past the arbiter each channel is one ordered queue into its
+DRAM port, so accesses to one address are served in the order of admission.
+Read data returns through a buffer per channel, so the crossbar never stalls a
+DRAM port. The host bridge reserves room in its own return buffer before it
+issues a read chunk, so a slow or stopped host never blocks a channel.
 
 A host chunk for a channel that CHAN_CTRL holds is never admitted and ends in
 the crossbar instead, from the core cycle in which the hold takes effect,
@@ -1057,11 +1061,7 @@ MEM_READ or MEM_WRITE sent while a channel is held therefore completes with
 status 1, and the register write that releases the channel can run. A host
 chunk that the arbiter chose in the core cycle before the hold is admitted and
 ends as section 13 gives. Tenant chunks and walker reads for a held channel
-wait in their queues. Past the arbiter each channel is one ordered queue into its
-DRAM port, so accesses to one address are served in the order of admission.
-Read data returns through a buffer per channel, so the crossbar never stalls a
-DRAM port. The host bridge reserves room in its own return buffer before it
-issues a read chunk, so a slow or stopped host never blocks a channel.
+wait in their queues.
 
 Token rates
 -----------
@@ -1151,7 +1151,7 @@ is not written.
 The crossbar admits a host write chunk only once all eight beats are in its
 host buffer. The channel serves the chunk in admission order with every other
 access to its line, and the controller writes its sixteen words in two
-back-to-back bursts with no other command between them. A walker read of a
+back-to-back bursts with no READ or WRITE between them. A walker read of a
 descriptor therefore sees either every byte that a host chunk writes to the
 line or none of them, and never part of an eight-byte descriptor, which lies
 within one chunk.
@@ -1739,30 +1739,17 @@ Descriptor updates
 ------------------
 
 A walker read of a descriptor sees either none or all of the bytes that one
-host write chunk changes in it, never a part. A descriptor is eight bytes
-aligned to eight, so it lies in one 64-byte chunk, and the chunk reaches DRAM
-whole for the following reasons.
+host write chunk changes in it, never a part (section 7.5). A walker read
+admitted to the channel after the host chunk is issued after it and sees the
+new bytes, and one admitted before it sees the old ones. The SDRAM controller
+starts a write chunk only with all eight beats in its FIFO, and a channel
+reset finishes a chunk that is on the pins and never starts one that is not
+(section 13), so a reset never leaves part of a chunk written either.
 
-1. The crossbar makes a host write chunk a candidate only once all eight of its
-   beats are in the host write buffer, and it stages the whole chunk in the
-   channel before the DRAM command goes out.
-2. A chunk is admitted whole, and each channel passes its admitted chunks to
-   the controller as one ordered queue. A walker read admitted after the
-   host chunk is issued after it, and one admitted before is issued before
-   it. No read can be admitted between the beats of a chunk.
-3. The SDRAM controller serves its queue in order and reorders only the
-   precharge and activate of the next chunk. It starts a write chunk only
-   with all eight beats in its FIFO and writes the sixteen words in two BL8
-   bursts exactly eight cycles apart, which no READ or WRITE interrupts.
-4. A channel reset finishes a chunk that is on the pins and never starts one
-   that is not (section 13).
-
-A MASK_WRITE chunk takes the same path with its mask on the byte enables, so
-the same holds for the bytes that it writes, and the bytes that it leaves out
-keep their value. The chunks of one MEM_WRITE or MASK_WRITE
-packet that fall on different channels are done in a free order, but packets
-run one at a time and a write packet answers only when all its chunks are
-done. A driver updates a live descriptor as follows.
+The chunks of one MEM_WRITE or MASK_WRITE packet that fall on different
+channels are done in a free order, but packets run one at a time and a write
+packet answers only when all its chunks are done. A driver updates a live
+descriptor as follows.
 
 1. When the new descriptor points to a new table, write that table in an
    earlier packet.
@@ -1870,8 +1857,8 @@ are not written, before or after the response. A walk read ends the walk with CH
 error status. The arbiter admits nothing for the channel until it has
 initialized again and its admitted chunks have all been retired. Tenant
 chunks and walker reads queued for it wait, and host chunks end at once while
-CHAN_CTRL holds it (section 7.2). The other channel runs on. Writes that were already
-answered are done in DRAM and are not lost.
+CHAN_CTRL holds it (section 7.2). The other channel runs on. Writes that were
+already answered are done in DRAM and are not lost.
 
 The controller issues AUTO REFRESH 750 sdram cycles (7.5 us) after the one
 before, or as soon after as the chunk on the pins allows, inside the part's
