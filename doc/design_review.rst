@@ -24,7 +24,14 @@ time, the EBR count, the walker read wait and cold walk, the tenant chunk
 wait behind walker reads, the MSHR reserve, the wait of finished walks for
 the L2 and the link receive credit and found them to hold. Row R2-4 covers
 a later change of the link executor, whose cases were worked through the
-link model, and the receive credit was recomputed for it. Every fix is part of the design,
+link model, and the receive credit was recomputed for it. Rows R21-1 to R21-5
+come from the review of the release 2.1 changes (fault interrupt and event
+word, host access library, co-simulation, receive CRC and sequence wrap),
+which also recomputed the 256-chunk MEM_READ at the pins, the sequence wrap
+time, the event word against every response word, the irq synchronizer's
+shortest level, the EBR count and the stream setup time and found them to
+hold. The driver-flow program is the host library's test against the
+co-simulation (bring-up guide, section 6). Every fix is part of the design,
 and section numbers in the fix column refer to the Barbet Subsystem
 Specification.
 
@@ -561,3 +568,77 @@ The findings are given in the following table.
      - passes (commit 94bee73: every port with demand in every cycle at
        full length, worst admitted share error 1.8%; commit 3c1b406 in its
        shard of ``make tb-full``: 1.82% over 1,100 windows)
+   * - R21-1
+     - The host holds channel 0 with CHAN_CTRL and then sends a MEM_READ of a
+       line on channel 0. The chunk waits in the channel's queue and the
+       response never leaves. Packets run one at a time, so the REG_WRITE
+       that would release the channel, and USB_RESET, never run.
+     - high
+     - A host chunk for a channel that CHAN_CTRL holds ends at once with
+       hm_rerror or hm_derror, and the packet completes with status 1.
+       Tenant and walker chunks keep waiting (sections 7.2 and 13).
+     - host_held_channel holds each channel and sends MEM_READs, MEM_WRITEs
+       and a MASK_WRITE, which must answer status 1 and write nothing, then
+       the releasing REG_WRITE and traffic on both channels.
+       host_held_waiting sets the hold while a host chunk waits under full
+       load. The crossbar unit bench holds channels under load with nine
+       planted RTL errors, and the driver-flow step held_channel reads a
+       held channel through the library.
+     - passes
+   * - R21-2
+     - The library writes USB_RESET with a delay of 1,000 cycles and waits
+       the 20.2 us of the bridge reset rule in wall time. The co-simulation
+       runs far below real time, so the next packet starts about 20
+       simulated cycles later and is cut by the reset.
+     - high
+     - Every wait that the protocol counts in core cycles goes through the
+       transport's wait call, which the co-simulation serves in simulated
+       time (bring-up guide, section 1).
+     - The driver-flow step usb_reset resets the bridge under engine traffic
+       and checks the tag of every later response. A library built with a
+       transport that waits in wall time fails it (``make
+       driver-flow-planted``).
+     - passes
+   * - R21-3
+     - A MEM_READ of 256 chunks sends its header after 16 chunks, and the
+       rest pass at the host's arbiter weight, so under full load the
+       response lasts 3.2 ms and an event waits behind it.
+     - medium
+     - The library issues MEM_READs of at most 16 chunks, whose response
+       leaves whole, so an event waits at most 5.2 us (Barbet Interface
+       Specification, section 9.4).
+     - irq_event_read_256 raises a fault during a 256-chunk MEM_READ and
+       irq_event_read_load during 16-chunk reads under full load, and each
+       checks that the event never splits a response and measures its wait
+       against the bound. The host bridge unit bench measures the wait
+       behind 16-chunk and 256-chunk reads, and the library's packet test
+       checks the 16-chunk split.
+     - see the README
+   * - R21-4
+     - An engine keeps faulting at up to 12.5 M records/s while the host
+       pops fewer than 1.6 M/s. A handler that reads until the causes read
+       0 never returns and never reaches the code that would decouple the
+       port.
+     - medium
+     - The handler makes one pass and rearms by writing IRQ_ENABLE to 0 and
+       back, so a cause still set gives a new edge and a new event (section
+       4.6).
+     - irq_fault_storm runs the one-pass handler against a faulting engine,
+       decouples the port and checks that the events stop, and the
+       driver-flow step fault_storm does the same through the library.
+     - see the README
+   * - R21-5
+     - The driver writes 8 bytes of a 64-byte line by reading the line,
+       patching it and writing it back while an engine writes the other 56
+       bytes, and the write puts old data back over the engine's bytes.
+     - medium
+     - MASK_WRITE carries a 64-bit byte mask per chunk onto hm_wstrb, and the
+       library uses it for every partial chunk and for descriptor updates
+       (section 10.3).
+     - host_mask_write writes 1, 8 and 63 bytes into lines that engines
+       write at the same time and checks every byte against the shadow
+       memory, host_mask_errors checks the all-zero mask and bad addresses,
+       descriptor_rewrite_mask and descriptor_rewrite_chunk rewrite a live
+       descriptor while walks read it, and the driver-flow step
+       masked_write writes beside an engine through the library.
+     - passes

@@ -85,3 +85,26 @@ $(COSIM_TAG_PLANT): $(COSIM_SOURCES) $(COSIM_MODEL) $(PRIM_SIM_FILES) $(FPGA_FIL
 driver-flow-planted: $(COSIM_BINARY) $(COSIM_TAG_PLANT) $(DRIVER_FLOW) $(HOSTLIB_ARCHIVE)
 	sh host/tests/run_flow_plants.sh $(HOSTTEST_CASES)/flow_plants.txt $(COSIM_BINARY) \
 	    $(HOSTTEST_BUILD) $(DRIVER_FLOW_LIMIT) $(HOSTLIB_CC) $(HOSTTEST_CFLAGS)
+
+# ============================================================================
+# Access costs on the co-simulation
+# ============================================================================
+
+.PHONY: cosim-costs
+
+$(HOSTTEST_BUILD)/costs: host/tests/costs.c $(HOSTLIB_ARCHIVE)
+	@mkdir -p $(dir $@)
+	$(HOSTLIB_CC) $(HOSTTEST_CFLAGS) $< $(HOSTLIB_ARCHIVE) -o $@
+
+# A register read, a 4 KB MEM_WRITE and a 4 KB MEM_READ through the library,
+# in simulated time at the pins and in wall time
+cosim-costs: $(COSIM_BINARY) $(HOSTTEST_BUILD)/costs
+	rm -f $(HOSTTEST_BUILD)/costs.sock
+	$(COSIM_BINARY) +socket=$(HOSTTEST_BUILD)/costs.sock > $(HOSTTEST_BUILD)/costs.sim.log 2>&1 & \
+	simulation=$$!; \
+	for i in $$(seq 300); do test -S $(HOSTTEST_BUILD)/costs.sock && break; sleep 0.1; done; \
+	status=0; timeout 600 $(HOSTTEST_BUILD)/costs $(HOSTTEST_BUILD)/costs.sock \
+	    > $(HOSTTEST_BUILD)/costs.log 2>&1 || status=$$?; \
+	wait $$simulation || status=1; \
+	cat $(HOSTTEST_BUILD)/costs.log; grep '^cosim' $(HOSTTEST_BUILD)/costs.sim.log; \
+	test $$status -eq 0 && grep -q '^costs: done$$' $(HOSTTEST_BUILD)/costs.log
