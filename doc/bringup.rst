@@ -303,6 +303,57 @@ reset-usb [DELAY]                      USB_RESET with the delay rule (default 1,
 sim time, sim close                    co-simulation time and word counts, or the end of the simulation
 =====================================  =================================================================
 
+Tests and costs
+===============
+
+The library is tested at two levels, and the targets are given in the
+following table. CI runs all of them except ``driver-flow-full``, which the
+release runs.
+
+=======================  =========================================================================
+Target                   Content
+=======================  =========================================================================
+host-unit                packet layer against recorded word streams in ``tests/cases/host``, and
+                         the page table builder against descriptor words worked by hand
+host-unit-planted        wrong expectations and planted library builds, each failing with its own
+                         message
+cosim-smoke              a raw-socket client of the co-simulation, without the library
+driver-flow              the driver-flow program against a fresh co-simulation
+driver-flow-planted      the same program against planted library builds and a planted bridge
+driver-flow-full         the driver-flow program at full length
+cosim-costs              the access costs below
+=======================  =========================================================================
+
+The driver-flow program uses only the public calls. It probes ID and
+CONFIG, reads every register's reset value against the register map, sets
+all sixteen contexts and the stream entries of all eight ports, builds page
+tables with 4 KB pages and 2 MB blocks, runs the six request engines
+through them and checks their data by DRAM reads. It then takes a fault of
+each type through the event and decodes it, invalidates each kind and
+remaps, decouples and returns a port, resets the bridge under engine
+traffic and checks every later tag, runs a fault storm with the one-pass
+handler, writes with MASK_WRITE beside an engine, and reads a channel that
+CHAN_CTRL holds. The co-simulation's RGMII peers send no operations, so the
+step that would raise a LINK record is reported as skipped with its reason.
+
+The costs of the three basic accesses through the library, measured by
+``make cosim-costs`` in run 48, are given in the following table. The
+simulated time is the time at the pins. The wall time depends on the
+machine and its load.
+
+=====================================  =============  ==========
+Access                                 Simulated      Wall
+=====================================  =============  ==========
+REG_READ                               0.52 us        16 ms
+4 KB MEM_WRITE                         26.1 us        0.50 s
+4 KB MEM_READ (four 16-chunk packets)  34.5 us        0.67 s
+=====================================  =============  ==========
+
+One simulated microsecond takes about 20 ms of wall time, so a driver's
+bring-up sequence of a few milliseconds of device time runs in about a
+minute. A driver ported onto the library should therefore batch its DRAM
+transfers and avoid polling loops without a wait call between reads.
+
 What is not run here
 ====================
 

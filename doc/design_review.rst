@@ -31,7 +31,7 @@ which also recomputed the 256-chunk MEM_READ at the pins, the sequence wrap
 time, the event word against every response word, the irq synchronizer's
 shortest level, the EBR count and the stream setup time and found them to
 hold. The driver-flow program is the host library's test against the
-co-simulation (bring-up guide, section 6). Every fix is part of the design,
+co-simulation (Barbet Driver Bring-up Guide, section 4). Every fix is part of the design,
 and section numbers in the fix column refer to the Barbet Subsystem
 Specification.
 
