@@ -58,12 +58,24 @@ define four_state_plant
 	else echo "FAIL planted $(1) not caught on $(4), see $(FOUR_STATE_PLANT)/$(1)/four_state.log"; exit 1; fi
 endef
 
-.PHONY: four-state-planted-heartbeat four-state-planted-hold-refresh
+.PHONY: four-state-planted-heartbeat four-state-planted-hold-refresh four-state-planted-irq
 
-four-state-planted: four-state-planted-heartbeat four-state-planted-hold-refresh
+four-state-planted: four-state-planted-heartbeat four-state-planted-hold-refresh four-state-planted-irq
 
 four-state-planted-heartbeat:
 	$(call four_state_plant,heartbeat,rtl/top/barbet_fpga_top.v,'/heartbeat <= 25.d0;/d',leds,^four_state: [1-9][0-9]* unknown samples before the domain resets$$)
 
 four-state-planted-hold-refresh:
 	$(call four_state_plant,hold_refresh,rtl/shell/shell_sdram_ctrl.v,'s/^      end else if (ref_issue) begin$$/&\n        if (state == ST_HOLD) a <= s0_row;/',sdram0_a,^four_state: 0 unknown samples before the domain resets$$)
+
+# The bench expecting no event after USB_RESET with irq high must fail on
+# that count alone.
+four-state-planted-irq: $(FOUR_STATE_BUILD)/tb_four_state.vvp
+	mkdir -p $(FOUR_STATE_PLANT)/irq_no_event
+	status=0; timeout $(FOUR_STATE_TIMEOUT) vvp -n $< +plant=irq_no_event \
+	    > $(FOUR_STATE_PLANT)/irq_no_event/four_state.log 2>&1 || status=$$?; \
+	grep -E '^tb_four_state: |ERROR' $(FOUR_STATE_PLANT)/irq_no_event/four_state.log || true; \
+	if [ $$status -ne 0 ] && grep -Eq '^tb_four_state: FAIL ' $(FOUR_STATE_PLANT)/irq_no_event/four_state.log && \
+	   grep -Eq 'ERROR USB_RESET: 1 event words, expected 0' $(FOUR_STATE_PLANT)/irq_no_event/four_state.log; \
+	then echo "PASS planted irq_no_event caught after USB_RESET"; \
+	else echo "FAIL planted irq_no_event not caught, see $(FOUR_STATE_PLANT)/irq_no_event/four_state.log"; exit 1; fi

@@ -134,6 +134,18 @@ TB_PLANTS += stream_rebuild_collision:+plant=stream_no_collision \
              stream_port_reset_rebuild:+plant=stream_clear_window \
              stream_port_reset_rebuild:+plant=stream_keep_old
 
+# Each interrupt and event check must fail on a planted bench error: an
+# event expected with its enable bit clear, no record lost with the handover
+# left whole, the event word written into the data of a MEM_READ, one event
+# expected per rising edge while the device takes nothing, the rearm left
+# out, a handler that drains until FQ_STATUS reads 0, no event expected after
+# USB_RESET with irq high, and IRQ_STATUS expected kept by the core reset.
+TB_PLANTS += irq_each_cause:+plant=irq_mask_event irq_each_cause:+plant=irq_lost_none \
+             irq_event_read_256:+plant=irq_event_in_data irq_event_read_load:+plant=irq_event_in_data \
+             irq_coalesce:+plant=irq_no_coalesce irq_rearm:+plant=irq_no_rearm \
+             irq_fault_storm:+plant=irq_drain_all irq_usb_reset:+plant=irq_reset_no_event \
+             irq_core_reset:+plant=irq_core_kept
+
 .PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-models-planted tb-list tb-planted coverage \
         tb tb-stream-planted
 

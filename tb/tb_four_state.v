@@ -543,6 +543,10 @@ module tb_four_state;
     // Host registers
     // ========================================================================
 
+    localparam [19:0] R_INV_CMD     = 20'h00010;
+    localparam [19:0] R_INV_STATUS  = 20'h0001C;
+    localparam [19:0] R_IRQ_STATUS  = 20'h00048;
+    localparam [19:0] R_IRQ_ENABLE  = 20'h0004C;
     localparam [19:0] R_CHAN_CTRL   = 20'h00040;
     localparam [19:0] R_CHAN_STATUS = 20'h00044;
     localparam [19:0] R_PORT_CTRL   = 20'h00100;
@@ -571,9 +575,9 @@ module tb_four_state;
             u_usb.send_word({op, 4'd0, 8'd0, host_tag});
             u_usb.send_word({12'd0, address});
             if (write) u_usb.send_word(data);
-            u_usb.receive_word(header);
+            u_usb.receive_header(header);
             value = 32'd0;
-            if (!write) u_usb.receive_word(value);
+            if (!write) u_usb.receive_data(value);
             if (header !== {op, 4'd0, 8'd0, host_tag}) begin
                 host_errors = host_errors + 1;
                 $display("%0.1f ns  four_state: ERROR register %h answered with header %h", $realtime,
@@ -777,15 +781,104 @@ module tb_four_state;
     task domain_resets;
         integer n;
         begin
-            for (n = 0; n < 8; n = n + 1) port_reset(n);
+            irq_arm("irq raised before the resets");
+            for (n = 0; n < 8; n = n + 1) begin
+                port_reset(n);
+                irq_after_reset(0, 0, "port reset");
+            end
             usb_reset;
-            for (n = 0; n < 2; n = n + 1) rgmii_hold(n, 32'h8, W_ETH_TX + n, "RGMII_CTRL transmit hold");
-            for (n = 0; n < 2; n = n + 1) rgmii_hold(n, 32'h4, W_ETH_RX + n, "RGMII_CTRL receive hold");
-            for (n = 0; n < 2; n = n + 1) link_drop(n);
-            for (n = 0; n < 2; n = n + 1) channel_reset(n);
+            irq_after_reset(1, 0, "USB_RESET");
+            for (n = 0; n < 2; n = n + 1) begin
+                rgmii_hold(n, 32'h8, W_ETH_TX + n, "RGMII_CTRL transmit hold");
+                irq_after_reset(0, 0, "RGMII transmit hold");
+            end
+            for (n = 0; n < 2; n = n + 1) begin
+                rgmii_hold(n, 32'h4, W_ETH_RX + n, "RGMII_CTRL receive hold");
+                irq_after_reset(0, 0, "RGMII receive hold");
+            end
+            for (n = 0; n < 2; n = n + 1) begin
+                link_drop(n);
+                irq_after_reset(0, 0, "link drop");
+            end
+            for (n = 0; n < 2; n = n + 1) begin
+                channel_reset(n);
+                irq_after_reset(0, 0, "SDRAM channel reset");
+            end
             pll_b_loss;
+            irq_after_reset(0, 0, "PLL B loss");
             pll_a_loss;
+            irq_after_reset(0, 1, "PLL A loss");
             board_reset;
+            irq_after_reset(1, 1, "board reset");
+        end
+    endtask
+
+    // ========================================================================
+    // Interrupt across the domain resets
+    // ========================================================================
+
+    // An invalidation sets IRQ_STATUS bit 3, and with its enable irq stays
+    // high through every reset that leaves the core alone. Only the usb
+    // reset then gives an event, as the synchronizer starts again at 0. The
+    // core resets clear irq, and the cause is raised again after them.
+    // +plant=irq_no_event expects none after USB_RESET.
+    localparam IRQ_CHECKS = 23;
+
+    wire    probe_irq = dut.u_subsystem.irq;
+    integer events_mark;
+    integer irq_checks;
+    reg     irq_plant;
+
+    initial begin
+        irq_checks = 0;
+        irq_plant  = $test$plusargs("plant=irq_no_event");
+    end
+
+    task irq_events_settle(input integer expected, input [8*48-1:0] what);
+        reg [31:0] word;
+        begin
+            #(3000.0);
+            while (u_usb.event_waiting(0)) u_usb.take_event;
+            if (u_usb.up_count(0) != 0) begin
+                u_usb.receive_word(word);
+                host_errors = host_errors + 1;
+                $display("%0.1f ns  four_state: ERROR word %h outside any response", $realtime, word);
+            end
+            irq_checks = irq_checks + 1;
+            $sformat(message, "%0s: %0d event words, expected %0d", what, u_usb.events_taken - events_mark,
+                     expected);
+            expect_ready(u_usb.events_taken - events_mark == expected, message);
+            events_mark = u_usb.events_taken;
+        end
+    endtask
+
+    task irq_arm(input [8*48-1:0] what);
+        begin
+            events_mark = u_usb.events_taken;
+            register_write(R_INV_CMD, 32'd0);
+            value = 32'd1;
+            start = $realtime;
+            while (value[0] !== 1'b0 && $realtime - start < 50000.0) register_read(R_INV_STATUS, value);
+            expect_ready(value[0] === 1'b0, "invalidation did not complete");
+            register_write(R_IRQ_ENABLE, 32'h8);
+            irq_events_settle(1, what);
+            expect_ready(probe_irq === 1'b1, "irq not high with invalidation done enabled");
+        end
+    endtask
+
+    // irq after a reset: high with no event, or after a core reset low and
+    // raised again with one event
+    task irq_after_reset(input integer usb_domain, input integer core, input [8*48-1:0] what);
+        begin
+            register_read(R_IRQ_STATUS, value);
+            if (core) begin
+                expect_ready(probe_irq === 1'b0 && value === 32'd0, "irq or IRQ_STATUS not 0 after a core reset");
+                irq_events_settle(0, what);
+                irq_arm("irq raised after a core reset");
+            end else begin
+                expect_ready(probe_irq === 1'b1 && value === 32'h8, "irq not kept high through the reset");
+                irq_events_settle((usb_domain && !irq_plant) ? 1 : 0, what);
+            end
         end
     endtask
 
@@ -834,6 +927,7 @@ module tb_four_state;
 
         // each domain reset alone, pins checked through it and after it
         u_usb.check_enable = 1'b1;
+        u_usb.event_strict = 1'b1;
         domain_resets;
         checking = 1'b0;
 
@@ -855,11 +949,14 @@ module tb_four_state;
             $display("four_state: ERROR %0d of %0d pins sampled", pins_seen, PIN_NAMES);
         if (resets_applied != DOMAIN_RESETS)
             $display("four_state: ERROR %0d of %0d domain resets applied", resets_applied, DOMAIN_RESETS);
+        if (irq_checks != IRQ_CHECKS)
+            $display("four_state: ERROR %0d of %0d event counts made", irq_checks, IRQ_CHECKS);
         if (unknown_samples == 0 && not_ready == 0 && model_errors == 0 && window_samples > 0 &&
-            pins_seen == PIN_NAMES && resets_applied == DOMAIN_RESETS && host_errors == 0 &&
+            pins_seen == PIN_NAMES && resets_applied == DOMAIN_RESETS && irq_checks == IRQ_CHECKS &&
+            host_errors == 0 &&
             u_usb.error_count == 0) begin
-            $display("tb_four_state: PASS %0d pins (%0d bits), %0d bit samples, %0d in the window, %0d driven bidirectional, %0d domain resets, 0 unknown",
-                     pins_seen, pin_bits, bit_samples, window_samples, driven_samples, resets_applied);
+            $display("tb_four_state: PASS %0d pins (%0d bits), %0d bit samples, %0d in the window, %0d driven bidirectional, %0d domain resets, %0d event counts, 0 unknown",
+                     pins_seen, pin_bits, bit_samples, window_samples, driven_samples, resets_applied, irq_checks);
             $finish;
         end else begin
             $display("tb_four_state: FAIL %0d pins (%0d bits), %0d bit samples, %0d in the window, %0d driven bidirectional, %0d domain resets, %0d unknown, %0d not ready, %0d SDRAM model errors, %0d host errors, %0d USB device errors",

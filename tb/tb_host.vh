@@ -87,7 +87,7 @@
     task usb_header_check(input [3:0] op, input [7:0] count, output [3:0] status);
         reg [31:0] header;
         begin
-            u_usb.receive_word(header);
+            u_usb.receive_header(header);
             status = header[27:24];
             if (header[31:28] != op || header[15:0] != usb_tag || header[23:16] != count) begin
                 $sformat(message, "response header %h does not answer op %0d count %0d tag %h",
@@ -134,7 +134,7 @@
             u_usb.send_word({OP_REG_READ, 4'd0, 8'd0, usb_tag});
             u_usb.send_word({12'd0, address});
             usb_header_check(OP_REG_READ, 8'd0, status);
-            u_usb.receive_word(data);
+            u_usb.receive_data(data);
             if (status != 4'd0) begin
                 $sformat(message, "REG_READ %h answered status %0d", address, status);
                 error(message);
@@ -232,8 +232,8 @@
             close_status = status;
             if (status != 4'd2) begin
                 for (i = 0; i < chunks * 16; i = i + 1)
-                    u_usb.receive_word(host_buffer[i]);
-                u_usb.receive_word(closing);
+                    u_usb.receive_data(host_buffer[i]);
+                u_usb.receive_data(closing);
                 close_status = closing[27:24] ^ {3'd0, planted("mem_read_close")};
                 if (closing[31:28] != OP_MEM_READ || closing[23:16] != chunks[7:0] ||
                     closing[15:0] != usb_tag) begin

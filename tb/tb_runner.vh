@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 82;
+    localparam TEST_COUNT = 90;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -87,6 +87,14 @@
             79: test_name = "link_burst_margin";
             80: test_name = "link_held_write";
             81: test_name = "link_held_limit";
+            82: test_name = "irq_each_cause";
+            83: test_name = "irq_event_read_256";
+            84: test_name = "irq_event_read_load";
+            85: test_name = "irq_coalesce";
+            86: test_name = "irq_rearm";
+            87: test_name = "irq_fault_storm";
+            88: test_name = "irq_usb_reset";
+            89: test_name = "irq_core_reset";
             default: test_name = "";
         endcase
     endfunction
@@ -102,6 +110,8 @@
                 in_suite = (index >= 21 && index <= 29) || index == 56;
             else if (suite == "trace")
                 in_suite = (index >= 30 && index <= 39) || index == 57;
+            else if (suite == "irq")
+                in_suite = index >= 82 && index <= 89;
             else if (suite == "walks")
                 in_suite = index >= 74 && index <= 78;
             else if (suite == "link")
@@ -209,6 +219,7 @@
             watch_high          = 48'd0;
             watch_count         = 0;
             reply_words_checked = 0;
+            irq_clear;
         end
     endtask
 
@@ -248,6 +259,7 @@
             usb_errors_before      = u_usb.error_count;
             peer_errors_before[0]  = peer0_errors;
             peer_errors_before[1]  = peer1_errors;
+            irq_test_start;
         end
     endtask
 
@@ -270,6 +282,7 @@
                          u_sdram1.error_count - sdram_errors_before[1]);
                 error(message);
             end
+            irq_test_end_check;
             if (u_usb.error_count != usb_errors_before) begin
                 $sformat(message, "USB device reported %0d protocol errors", u_usb.error_count - usb_errors_before);
                 error(message);
@@ -374,6 +387,14 @@
     event start_walks_link_drop;
     event start_link_held_write;
     event start_link_held_limit;
+    event start_irq_each_cause;
+    event start_irq_event_read_256;
+    event start_irq_event_read_load;
+    event start_irq_coalesce;
+    event start_irq_rearm;
+    event start_irq_fault_storm;
+    event start_irq_usb_reset;
+    event start_irq_core_reset;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -452,6 +473,14 @@
     always @(start_walks_link_drop) begin test_walks_link_drop; test_done = 1'b1; end
     always @(start_link_held_write) begin test_link_held_write; test_done = 1'b1; end
     always @(start_link_held_limit) begin test_link_held_limit; test_done = 1'b1; end
+    always @(start_irq_each_cause) begin test_irq_each_cause; test_done = 1'b1; end
+    always @(start_irq_event_read_256) begin test_irq_event_read_256; test_done = 1'b1; end
+    always @(start_irq_event_read_load) begin test_irq_event_read_load; test_done = 1'b1; end
+    always @(start_irq_coalesce) begin test_irq_coalesce; test_done = 1'b1; end
+    always @(start_irq_rearm) begin test_irq_rearm; test_done = 1'b1; end
+    always @(start_irq_fault_storm) begin test_irq_fault_storm; test_done = 1'b1; end
+    always @(start_irq_usb_reset) begin test_irq_usb_reset; test_done = 1'b1; end
+    always @(start_irq_core_reset) begin test_irq_core_reset; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -535,6 +564,14 @@
                 79: -> start_link_burst_margin;
                 80: -> start_link_held_write;
                 81: -> start_link_held_limit;
+                82: -> start_irq_each_cause;
+                83: -> start_irq_event_read_256;
+                84: -> start_irq_event_read_load;
+                85: -> start_irq_coalesce;
+                86: -> start_irq_rearm;
+                87: -> start_irq_fault_storm;
+                88: -> start_irq_usb_reset;
+                89: -> start_irq_core_reset;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

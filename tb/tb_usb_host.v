@@ -33,6 +33,33 @@ module tb_usb_host #(
     integer     up_tail;
     integer     words_down;
     integer     words_up;
+    real        up_time   [0:DEPTH-1];
+
+    // ------------------------------------------------------------------------
+    // Event words
+    // ------------------------------------------------------------------------
+
+    // An event word may arrive wherever a response header is due, and is
+    // taken there with its arrival time. In a data position it is counted as
+    // an event inside a response when event_strict is set, because a data or
+    // closing word can carry the same value.
+    localparam [31:0] EVENT_WORD = 32'hFF00_0000;
+    localparam        EVENT_LOG  = 256;
+
+    real        last_arrival;
+    real        header_arrival;
+    real        event_arrival [0:EVENT_LOG-1];
+    integer     events_taken;
+    integer     events_inside;
+    reg         event_strict;
+
+    initial begin
+        last_arrival   = 0.0;
+        header_arrival = 0.0;
+        events_taken   = 0;
+        events_inside  = 0;
+        event_strict   = 1'b0;
+    end
 
     // ------------------------------------------------------------------------
     // Stall controls, set by the bench
@@ -155,6 +182,7 @@ module tb_usb_host #(
                     protocol_error("device receive queue overflow");
                 else begin
                     up_word[up_tail] = sample_data;
+                    up_time[up_tail] = $realtime;
                     up_tail  = (up_tail + 1) % DEPTH;
                     words_up = words_up + 1;
                 end
@@ -195,10 +223,48 @@ module tb_usb_host #(
     task receive_word(output [31:0] word);
         begin
             while (up_head == up_tail) @(posedge usb_clk);
-            word    = up_word[up_head];
-            up_head = (up_head + 1) % DEPTH;
+            word         = up_word[up_head];
+            last_arrival = up_time[up_head];
+            up_head      = (up_head + 1) % DEPTH;
         end
     endtask
+
+    // event words at a header position
+    task take_event;
+        reg [31:0] word;
+        begin
+            receive_word(word);
+            event_arrival[events_taken % EVENT_LOG] = last_arrival;
+            events_taken = events_taken + 1;
+        end
+    endtask
+
+    task receive_header(output [31:0] word);
+        begin
+            receive_word(word);
+            while (word == EVENT_WORD) begin
+                event_arrival[events_taken % EVENT_LOG] = last_arrival;
+                events_taken = events_taken + 1;
+                receive_word(word);
+            end
+            header_arrival = last_arrival;
+        end
+    endtask
+
+    task receive_data(output [31:0] word);
+        begin
+            receive_word(word);
+            if (word == EVENT_WORD && event_strict) begin
+                events_inside = events_inside + 1;
+                protocol_error("event word inside a response");
+            end
+        end
+    endtask
+
+    // true when the oldest word not yet received is an event word
+    function event_waiting(input integer unused);
+        event_waiting = up_head != up_tail && up_word[up_head] == EVENT_WORD;
+    endfunction
 
     function integer up_count(input integer unused);
         up_count = (up_tail - up_head + DEPTH) % DEPTH;
