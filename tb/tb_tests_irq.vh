@@ -19,6 +19,9 @@
     // Rule 3 of the events: 258 words at one word every two usb cycles, and
     // 100 ns for the synchronizer and the event word's own transfer.
     localparam real   IRQ_BOUND_NS    = 5200.0 + 100.0;
+    real              irq_bound_ns;
+
+    initial irq_bound_ns = $test$plusargs("plant=irq_bound_short") ? 2000.0 : IRQ_BOUND_NS;
 
     wire        probe_irq = `TB_SUBSYSTEM.irq;
 
@@ -162,6 +165,24 @@
         end
     endtask
 
+    // Rule 2 of the events: no response header arrives between a rise, once
+    // it has passed the synchronizer, and its event.
+    localparam real   IRQ_SYNC_NS     = 100.0;
+
+    task irq_order_check(input real rise, input real arrival, input integer index);
+        integer h;
+        integer first;
+        begin
+            first = u_usb.headers_taken > IRQ_LOG ? u_usb.headers_taken - IRQ_LOG : 0;
+            for (h = first; h < u_usb.headers_taken; h = h + 1)
+                if (u_usb.header_log[h % IRQ_LOG] > rise + IRQ_SYNC_NS && u_usb.header_log[h % IRQ_LOG] < arrival) begin
+                    $sformat(message, "event %0d: a response header arrived %0.1f ns after irq rose and %0.1f ns before the event",
+                             index, u_usb.header_log[h % IRQ_LOG] - rise, arrival - u_usb.header_log[h % IRQ_LOG]);
+                    error(message);
+                end
+        end
+    endtask
+
     // ========================================================================
     // Fault sources
     // ========================================================================
@@ -195,6 +216,20 @@
             end
         end
     endtask
+
+    // The cut is released once the device has taken a given count of words,
+    // so that the held record enters the queue, and irq rises, at a chosen
+    // word of a response.
+    reg         irq_release_armed;
+    integer     irq_release_words;
+
+    initial irq_release_armed = 1'b0;
+
+    always @(posedge usb_clk)
+        if (irq_release_armed && u_usb.words_up >= irq_release_words) begin
+            irq_release_armed = 1'b0;
+            irq_handover_cut(1'b0);
+        end
 
     // Expected records of the trimmed port are counted and dropped from the
     // monitor's list, because a storm raises more than the list holds.
@@ -363,16 +398,15 @@
     endtask
 
     // Engine 0 reads two mapped pages in 2 KB bursts, one at a time, and then
-    // faults on the unmapped third page, about 30 us after its start.
-    task irq_fault_timer(input integer ok_bursts, input integer bursts);
+    // faults twice on the unmapped third page, some tens of us after its
+    // start.
+    task irq_fault_timer;
         reg [47:0] frame;
         begin
             engine_context(0);
-            engine_pages(0, engine_va(0), (ok_bursts + 1) / 2, 16'h2B00, frame);
+            engine_pages(0, engine_va(0), 2, 16'h2B00, frame);
             tables_flush;
             ref_sync;
-            engine_program(0, engine_va(0), 32'h0, 32'h800, 8'd255, 8'h00, engine_user(0), 4'd0, 4'd1, 5'd1,
-                           bursts, 16'h2B00);
         end
     endtask
 
@@ -392,8 +426,10 @@
             irq_begin;
             u_usb.tx_stall_percent = 0;
             irq_area_write(256);
+            irq_fault_timer;
             for (round = 0; round < rounds; round = round + 1) begin
-                irq_fault_timer(4 + 2 * round, 6 + 2 * round);
+                engine_program(0, engine_va(0), 32'h0, 32'h800, 8'd255, 8'h00, engine_user(0), 4'd0, 4'd1,
+                               5'd1, 32'd6, 16'h2B00);
                 host_reg_write(R_IRQ_ENABLE, 32'h1);
                 mark  = irq_events(0);
                 rises = irq_rises;
@@ -415,6 +451,7 @@
                     note(message);
                     if (rise < header || rise > closing - 1000.0)
                         error("irq did not rise inside the MEM_READ response, so the case was not reached");
+                    irq_order_check(rise, arrival, 0);
                     if (arrival < closing || arrival > closing + 100.0) begin
                         $sformat(message, "round %0d: the event arrived %0.1f ns after the closing word, expected 0 to 100 ns",
                                  round, arrival - closing);
@@ -448,11 +485,16 @@
         real       header;
         real       closing;
         real       last_event;
+        real       last_header;
+        real       last_closing;
         real       rise;
         real       arrival;
+        integer    placed;
         reg [47:0] frame;
+        reg        ok;
         begin
-            reads = long_run ? 100 : 8;
+            reads  = long_run ? 100 : 8;
+            placed = long_run ? 8 : 2;
             irq_begin;
             u_usb.tx_stall_percent = 0;
             irq_area_write(64);
@@ -474,6 +516,8 @@
             wait_max = 0.0;
             wait_sum = 0.0;
             last_event   = $realtime;
+            last_header  = 0.0;
+            last_closing = 0.0;
             for (k = 0; k < reads; k = k + 1) begin
                 host_mem_read(IRQ_READ_AREA + 48'h400 * (k % 4), 16, 4'd0);
                 header  = u_usb.header_arrival;
@@ -489,12 +533,17 @@
                         error(message);
                     end else begin
                         rise = irq_rise_time[rises % IRQ_LOG];
-                        if (rise > header && rise < closing) inside_count = inside_count + 1;
+                        irq_order_check(rise, arrival, served);
+                        $sformat(message, "event %0d: irq rose %0.1f ns before the header of read %0d, event %0.1f ns after the rise",
+                                 served, header - rise, k, arrival - rise);
+                        note(message);
+                        if ((rise > header && rise < closing) || (rise > last_header && rise < last_closing))
+                            inside_count = inside_count + 1;
                         if (arrival - rise > wait_max) wait_max = arrival - rise;
                         wait_sum = wait_sum + (arrival - rise);
-                        if (arrival - rise > IRQ_BOUND_NS) begin
+                        if (arrival - rise > irq_bound_ns) begin
                             $sformat(message, "event %0d waited %0.1f ns after irq rose, above %0.1f ns",
-                                     served, arrival - rise, IRQ_BOUND_NS);
+                                     served, arrival - rise, irq_bound_ns);
                             error(message);
                         end
                         rises = rises + 1;
@@ -503,9 +552,10 @@
                     served = served + 1;
                     faults_check(1'b0);
                 end
+                last_header  = header;
+                last_closing = closing;
             end
             engine_stop(0);
-            load_stop(1, 5);
             engine_wait_idle(0, 200000);
             irq_poll;
             $sformat(message, "%0d reads, %0d events, %0d rises inside a response, wait longest %0.1f ns, mean %0.1f ns",
@@ -513,6 +563,56 @@
             note(message);
             if (served == 0) error("no event was served, so no fault rose during the reads");
             faults_check(1'b0);
+
+            // Placed rises: one record is held at the handover and let go
+            // once the device has taken the header and the first data word of
+            // a read, so the event waits for nearly all of the response.
+            engine_directed_mode(0, 16'h2C00);
+            wait_max = 0.0;
+            for (k = 0; k < placed; k = k + 1) begin
+                irq_handover_cut(1'b1);
+                irq_stream_fault(k[3:0]);
+                mark  = irq_events(0);
+                rises = irq_rises;
+                irq_release_words = u_usb.words_up + 2 + 100 * (k % 2);
+                irq_release_armed = 1'b1;
+                host_mem_read(IRQ_READ_AREA + 48'h400 * (k % 4), 16, 4'd0);
+                header  = u_usb.header_arrival;
+                closing = u_usb.last_arrival;
+                irq_wait_events(mark, 1, 20000, ok);
+                if (irq_release_armed) begin
+                    irq_release_armed = 1'b0;
+                    irq_handover_cut(1'b0);
+                end
+                if (!ok || irq_rises == rises) begin
+                    $sformat(message, "placed rise %0d: %0d rises and %0d events", k, irq_rises - rises,
+                             irq_events(0) - mark);
+                    error(message);
+                end else begin
+                    rise    = irq_rise_time[rises % IRQ_LOG];
+                    arrival = irq_event_time(mark);
+                    irq_order_check(rise, arrival, k);
+                    $sformat(message, "placed rise %0d: %0.1f ns after the header, event %0.1f ns after the closing word, wait %0.1f ns",
+                             k, rise - header, arrival - closing, arrival - rise);
+                    note(message);
+                    if (rise < header || rise > closing)
+                        error("the placed rise fell outside the response, so the case was not reached");
+                    if (arrival < closing)
+                        error("the event arrived before the closing word of the response it rose in");
+                    if (arrival - rise > irq_bound_ns) begin
+                        $sformat(message, "placed rise %0d: the event waited %0.1f ns, above %0.1f ns", k,
+                                 arrival - rise, irq_bound_ns);
+                        error(message);
+                    end
+                    if (arrival - rise > wait_max) wait_max = arrival - rise;
+                end
+                irq_expect_events(mark, 1, "placed rise");
+                faults_check(1'b0);
+            end
+            $sformat(message, "%0d placed rises inside 16-chunk responses, longest wait %0.1f ns against %0.1f ns",
+                     placed, wait_max, irq_bound_ns);
+            note(message);
+            load_stop(1, 5);
             host_reg_write(R_IRQ_ENABLE, 32'h0);
         end
     endtask

@@ -49,6 +49,8 @@ module tb_usb_host #(
     real        last_arrival;
     real        header_arrival;
     real        event_arrival [0:EVENT_LOG-1];
+    real        header_log    [0:EVENT_LOG-1];
+    integer     headers_taken;
     integer     events_taken;
     integer     events_inside;
     reg         event_strict;
@@ -57,6 +59,7 @@ module tb_usb_host #(
         last_arrival   = 0.0;
         header_arrival = 0.0;
         events_taken   = 0;
+        headers_taken  = 0;
         events_inside  = 0;
         event_strict   = 1'b0;
     end
@@ -248,6 +251,8 @@ module tb_usb_host #(
                 receive_word(word);
             end
             header_arrival = last_arrival;
+            header_log[headers_taken % EVENT_LOG] = last_arrival;
+            headers_taken = headers_taken + 1;
         end
     endtask
 
