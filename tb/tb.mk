@@ -137,16 +137,18 @@ TB_PLANTS += stream_rebuild_collision:+plant=stream_no_collision \
 # Each interrupt and event check must fail on a planted bench error: an
 # event expected with its enable bit clear, no record lost with the handover
 # left whole, the event word written into the data of a MEM_READ, a wait
-# bound of 2 us for an event behind a 16-chunk response, one event
+# bound of 2 us for an event behind a 16-chunk response, headers looked for
+# from 100 us before a rise, one event
 # expected per rising edge while the device takes nothing, the rearm left
 # out, a handler that drains until FQ_STATUS reads 0, no event expected after
-# USB_RESET with irq high, and IRQ_STATUS expected kept by the core reset.
+# USB_RESET with irq high, IRQ_STATUS expected kept by the core reset, and
+# an enabled cause left set at the start of a test that expects no event.
 TB_PLANTS += irq_each_cause:+plant=irq_mask_event irq_each_cause:+plant=irq_lost_none \
              irq_event_read_256:+plant=irq_event_in_data irq_event_read_load:+plant=irq_event_in_data \
-             irq_event_read_load:+plant=irq_bound_short \
+             irq_event_read_load:+plant=irq_bound_short irq_event_read_256:+plant=irq_order_early \
              irq_coalesce:+plant=irq_no_coalesce irq_rearm:+plant=irq_no_rearm \
              irq_fault_storm:+plant=irq_drain_all irq_usb_reset:+plant=irq_reset_no_event \
-             irq_core_reset:+plant=irq_core_kept
+             irq_core_reset:+plant=irq_core_kept reg_access:+plant=irq_enable_left
 
 .PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-models-planted tb-list tb-planted coverage \
         tb tb-stream-planted

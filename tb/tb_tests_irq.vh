@@ -62,10 +62,15 @@
         end
     endtask
 
+    // +plant=irq_enable_left leaves an enabled cause set at a test's start.
     task irq_test_start;
         begin
             irq_events_start = u_usb.events_taken;
             irq_inside_start = u_usb.events_inside;
+            if (planted("irq_enable_left")) begin
+                host_reg_write(R_IRQ_ENABLE, 32'h8);
+                invalidate(2'd0, 4'd0, 48'd0);
+            end
         end
     endtask
 
@@ -175,7 +180,8 @@
         begin
             first = u_usb.headers_taken > IRQ_LOG ? u_usb.headers_taken - IRQ_LOG : 0;
             for (h = first; h < u_usb.headers_taken; h = h + 1)
-                if (u_usb.header_log[h % IRQ_LOG] > rise + IRQ_SYNC_NS && u_usb.header_log[h % IRQ_LOG] < arrival) begin
+                if (u_usb.header_log[h % IRQ_LOG] > rise + (planted("irq_order_early") ? -100000.0 : IRQ_SYNC_NS) &&
+                    u_usb.header_log[h % IRQ_LOG] < arrival) begin
                     $sformat(message, "event %0d: a response header arrived %0.1f ns after irq rose and %0.1f ns before the event",
                              index, u_usb.header_log[h % IRQ_LOG] - rise, arrival - u_usb.header_log[h % IRQ_LOG]);
                     error(message);
