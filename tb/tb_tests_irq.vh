@@ -75,14 +75,15 @@
     endtask
 
     // Takes the event words that wait in the device while no packet is open.
-    // Any other word there belongs to no response.
+    // In an interrupt test any other word there belongs to no response.
+    // Other tests may leave words of their raw packets there, which are kept.
     task irq_poll;
         reg [31:0] word;
         begin
             while (usb_lock) @(posedge usb_clk);
             usb_lock = 1'b1;
             while (u_usb.event_waiting(0)) u_usb.take_event;
-            if (u_usb.up_count(0) != 0) begin
+            if (u_usb.up_count(0) != 0 && irq_events_expected) begin
                 u_usb.receive_word(word);
                 $sformat(message, "word %h arrived outside any response", word);
                 error(message);
