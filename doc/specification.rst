@@ -1130,6 +1130,20 @@ n = 194,000 and the READs move 87 MB/s. A random mix therefore misses 100 MB/s
 in one direction in many windows because of the draw, and executing the
 operations in order adds no wait when their byte ranges do not overlap.
 
+A window in which the draw does not decide the figure follows from the same
+arithmetic. With r below one half the peer's direction is the busier, and
+at the line rate the READs move 128,000 r / (1,078 - 994 r) MB/s, which is
+100 MB/s at r = 1,078 / 2,274 = 0.474. With n operations of a link in the
+window, the READ share has a standard deviation of sqrt(0.25 / n), so a draw
+three deviations below one half stays at or above 0.474 when
+1.5 / sqrt(n) is at most 0.026, that is for n of at least 3,343. WRITEs
+above one half give the same bound by symmetry. link_random_mix_window
+therefore measures over 3,400 operations of each link with ``+full``, where
+a three-deviation draw of r = 0.474 still carries 100.1 MB/s of READs and
+110.9 MB/s of WRITEs, and requires 100 MB/s each way. Its CI run measures
+over 100 operations, where the draw decides, and requires each direction to
+carry 95% of the rate that the line allows for the share drawn.
+
 The walk figure is consistent with the walk cache. A walk whose upper levels
 hit in the walk cache reads one 64-byte line per 4 KB page, which is 1.6% of
 streaming traffic. The 3% figure allows about one more descriptor read per

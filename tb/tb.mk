@@ -114,6 +114,22 @@ TB_PLANTS += inv_under_lookup_load:+plant=inv_hit_idle
 TB_PLANTS += walks_eight_ports:+plant=walks_double_start walks_eight_ports:+plant=walks_held_read_error \
              walks_inv_each_kind:+plant=walks_inv_early walks_eight_ports:+plant=walks_extra_reads
 
+# Each check of link_sequence_wrap must fail on a planted bench error: READ
+# data expected without the WRITEs answered before it, sequence numbers
+# expected one high, the SYNC's executed number expected one low, and one
+# issued READ too many expected to settle as unknown. link_random_mix_window
+# must fail with one operation open per link, and with each READ expected to
+# return the data of the WRITE after the latest earlier one.
+TB_PLANTS += link_sequence_wrap:+plant=wrap_stale_image link_sequence_wrap:+plant=wrap_seq_offset \
+             link_sequence_wrap:+plant=wrap_report_early link_sequence_wrap:+plant=wrap_settle_shift \
+             link_random_mix_window:+plant=mix_window_slow link_random_mix_window:+plant=mix_order
+
+# The wrap is reached only at full length, so these plants run with +full
+# outside CI: a peer that settles a SYNC report by plain comparison of
+# sequence numbers, and a full run over the CI span, which must fail the
+# check that the numbers wrapped.
+TB_FULL_PLANTS := link_sequence_wrap:+plant=seq_plain link_sequence_wrap:+plant=wrap_short
+
 # Each design assertion of the bench must fail on a violation planted in the
 # design by forcing its signals.
 TB_PLANTS += fault_all_ports:+plant=fq_same_entry reg_access:+plant=count_turn \
@@ -135,7 +151,7 @@ TB_PLANTS += stream_rebuild_collision:+plant=stream_no_collision \
              stream_port_reset_rebuild:+plant=stream_keep_old
 
 .PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-models-planted tb-list tb-planted coverage \
-        tb tb-stream-planted
+        tb tb-stream-planted tb-full-planted
 
 # ============================================================================
 # Model self-test
@@ -188,6 +204,20 @@ tb-planted: $(TB_BUILD)/verilator/tb_top
 	    else echo "FAIL planted $$args in $$test was not caught, see $$log"; exit 1; fi; \
 	done
 
+tb-full-planted: $(TB_BUILD)/verilator/tb_top
+	@for plant in $(TB_FULL_PLANTS); do \
+	    test=$${plant%%:*}; args=$${plant#*:}; name=full_$$test.$${args//[^a-z0-9_]/_}; \
+	    ( status=0; $(TB_BUILD)/verilator/tb_top +test=$$test $$args +full > $(TB_BUILD)/planted_$$name.log 2>&1 || status=$$?; \
+	      echo $$status > $(TB_BUILD)/planted_$$name.status ) & \
+	done; wait; \
+	for plant in $(TB_FULL_PLANTS); do \
+	    test=$${plant%%:*}; args=$${plant#*:}; name=full_$$test.$${args//[^a-z0-9_]/_}; \
+	    log=$(TB_BUILD)/planted_$$name.log; status=$$(cat $(TB_BUILD)/planted_$$name.status); \
+	    if [ $$status -ne 0 ] && grep -Eq '^tb_top: 0 passed, 1 failed$$' $$log && grep -q ' ERROR ' $$log; \
+	    then echo "PASS planted $$args +full in $$test"; \
+	    else echo "FAIL planted $$args +full in $$test was not caught, see $$log"; exit 1; fi; \
+	done
+
 # link_burst_mix fails without a plant, so its planted run is judged by the
 # rate check's own message: with the peers given nothing in the second phase,
 # that phase must report 0.0 MB/s each way on both links.
@@ -237,6 +267,7 @@ tb-walks-planted: $(TB_WALKS4)
 tb-full: $(TB_BUILD)/verilator/tb_top
 	rm -f $(TB_BUILD)/full_*.log $(TB_BUILD)/full_*.status
 	$(call tb_sharded,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=all $(TB_FULL_ARGS) $(TB_ARGS),$(TB_BUILD)/full)
+	$(MAKE) --no-print-directory tb-full-planted
 
 # ============================================================================
 # Line coverage

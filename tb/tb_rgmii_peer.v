@@ -77,6 +77,11 @@ module tb_rgmii_peer #(
     // Operations
     // ========================================================================
 
+    // The table is a ring indexed by serial modulo OPS. An entry is used
+    // again only when its operation and every earlier one have settled, so
+    // a session can run any number of operations with OPS open at most.
+    // Write data carries serial bits 11:0, which name the entry, so OPS
+    // must stay 4,096.
     reg  [2:0]  op_state  [0:OPS-1];
     reg         op_write_kind [0:OPS-1];
     reg  [47:0] op_va     [0:OPS-1];
@@ -95,6 +100,15 @@ module tb_rgmii_peer #(
     integer send_serial;
     integer oldest_serial;
     integer outstanding;
+
+    function integer op_slot(input integer serial);
+        op_slot = serial % OPS;
+    endfunction
+
+    // lowest serial whose entry is still held
+    function integer first_kept(input integer last);
+        first_kept = (last > OPS) ? last - OPS : 0;
+    endfunction
 
     // the reply last accepted, for the bench's data checks
     integer     reply_serial;
@@ -152,6 +166,11 @@ module tb_rgmii_peer #(
     integer     settled_ops;
     reg         wrong_old;
     reg         wrong_mode;
+
+    // report fields of the latest SYNC
+    reg  [7:0]  last_report_session;
+    reg  [15:0] last_report_executed;
+    reg  [15:0] last_report_issued;
 
     // ========================================================================
     // Faults and statistics
@@ -309,9 +328,9 @@ module tb_rgmii_peer #(
         integer s;
         begin
             for (s = oldest_serial; s < send_serial; s = s + 1)
-                if (op_state[s] == ST_SENT) begin
-                    op_state[s]  = ST_FAILED;
-                    op_end_ns[s] = $time;
+                if (op_state[op_slot(s)] == ST_SENT) begin
+                    op_state[op_slot(s)]  = ST_FAILED;
+                    op_end_ns[op_slot(s)] = $time;
                     failed_ops   = failed_ops + 1;
                 end
             outstanding = 0;
@@ -423,10 +442,10 @@ module tb_rgmii_peer #(
         begin
             replay_clear;
             n = 0;
-            for (s = next_serial - 1; s >= 0 && n < count; s = s - 1)
-                if (op_state[s] == ST_DONE) n = n + 1;
+            for (s = next_serial - 1; s >= first_kept(next_serial) && n < count; s = s - 1)
+                if (op_state[op_slot(s)] == ST_DONE) n = n + 1;
             for (s = s + 1; s < next_serial && ghost_count < count; s = s + 1)
-                if (op_state[s] == ST_DONE) begin
+                if (op_state[op_slot(s)] == ST_DONE) begin
                     ghost_serial[ghost_count]  = s;
                     ghost_seq[ghost_count]     = ghost_count;
                     ghost_session[ghost_count] = session;
@@ -494,26 +513,29 @@ module tb_rgmii_peer #(
     // ========================================================================
 
     // An operation gets the next serial, which is also its tag modulo 256.
-    // A test may set op_expect[serial] to the status it expects, or to 15.
+    // A test may set op_expect[op_slot(serial)] to the status it expects, or
+    // to 15.
     task op_queue(input write, input [47:0] va, input [15:0] length, input [7:0] stream,
                   output integer serial);
         begin
             serial = next_serial;
-            if (next_serial >= OPS) begin
-                peer_error("operation table full");
-                serial = OPS - 1;
+            if (next_serial - oldest_serial >= OPS) begin
+                $sformat(peer_message, "operation table full, %0d operations from serial %0d not settled",
+                         next_serial - oldest_serial, oldest_serial);
+                peer_error(peer_message);
+                serial = next_serial - 1;
             end else begin
-                op_state[serial]      = ST_QUEUED;
-                op_write_kind[serial] = write;
-                op_va[serial]         = va;
-                op_length[serial]     = length;
-                op_stream[serial]     = stream;
-                op_status[serial]     = 4'd0;
-                op_expect[serial]     = 4'd0;
-                op_sends[serial]      = 0;
-                op_queued_ns[serial]  = $time;
-                op_sent_ns[serial]    = 64'd0;
-                op_end_ns[serial]     = 64'd0;
+                op_state[op_slot(serial)]      = ST_QUEUED;
+                op_write_kind[op_slot(serial)] = write;
+                op_va[op_slot(serial)]         = va;
+                op_length[op_slot(serial)]     = length;
+                op_stream[op_slot(serial)]     = stream;
+                op_status[op_slot(serial)]     = 4'd0;
+                op_expect[op_slot(serial)]     = 4'd0;
+                op_sends[op_slot(serial)]      = 0;
+                op_queued_ns[op_slot(serial)]  = $time;
+                op_sent_ns[op_slot(serial)]    = 64'd0;
+                op_end_ns[op_slot(serial)]     = 64'd0;
                 next_serial = next_serial + 1;
             end
         end
@@ -532,7 +554,7 @@ module tb_rgmii_peer #(
         begin
             ops_open = 0;
             for (s = oldest_serial; s < next_serial; s = s + 1)
-                if (op_state[s] == ST_QUEUED || op_state[s] == ST_SENT) ops_open = ops_open + 1;
+                if (op_state[op_slot(s)] == ST_QUEUED || op_state[op_slot(s)] == ST_SENT) ops_open = ops_open + 1;
         end
     endfunction
 
@@ -562,8 +584,8 @@ module tb_rgmii_peer #(
                      input integer serial, input corrupt);
         begin
             if (serial >= 0)
-                build_fields(opcode, 4'd0, frame_session, seq, rx_expect, serial[7:0], op_stream[serial],
-                             op_va[serial], op_length[serial], serial, corrupt, 1'b0);
+                build_fields(opcode, 4'd0, frame_session, seq, rx_expect, serial[7:0], op_stream[op_slot(serial)],
+                             op_va[op_slot(serial)], op_length[op_slot(serial)], serial, corrupt, 1'b0);
             else
                 build_fields(opcode, 4'd0, frame_session, seq, rx_expect, 8'd0, 8'd0, 48'd0, 16'd0, 0,
                              corrupt, 1'b0);
@@ -632,7 +654,7 @@ module tb_rgmii_peer #(
     // Stored frame content is the operation header and data, as the FPGA's
     // replay buffer counts its replies.
     function integer frame_store_bytes(input integer serial);
-        frame_store_bytes = 16 + (op_write_kind[serial] ? write_data_bytes(op_length[serial]) : 0);
+        frame_store_bytes = 16 + (op_write_kind[op_slot(serial)] ? write_data_bytes(op_length[op_slot(serial)]) : 0);
     endfunction
 
     function length_ok(input [15:0] length);
@@ -643,7 +665,7 @@ module tb_rgmii_peer #(
     // whose length fails the checks takes 2 words, as a READ does, because
     // the FPGA answers it with status 3 and keeps no data.
     function integer frame_words(input integer serial);
-        frame_words = 2 + ((op_write_kind[serial] && length_ok(op_length[serial])) ? op_length[serial] / 8 : 0);
+        frame_words = 2 + ((op_write_kind[op_slot(serial)] && length_ok(op_length[op_slot(serial)])) ? op_length[op_slot(serial)] / 8 : 0);
     endfunction
 
     // words of the kept frames from the received number up to kept frame
@@ -691,8 +713,8 @@ module tb_rgmii_peer #(
             serial  = rb_serial[slot];
             corrupt = 1'b0;
             rb_sent[slot] = $realtime;
-            op_sends[serial] = op_sends[serial] + 1;
-            if (op_sent_ns[serial] == 64'd0) op_sent_ns[serial] = $time;
+            op_sends[op_slot(serial)] = op_sends[op_slot(serial)] + 1;
+            if (op_sent_ns[op_slot(serial)] == 64'd0) op_sent_ns[op_slot(serial)] = $time;
             if (replay) tx_replays = tx_replays + 1;
             tx_seq_frames = tx_seq_frames + 1;
             if (fault_corrupt_tx > 0) begin
@@ -704,7 +726,7 @@ module tb_rgmii_peer #(
                 tx_dropped    = tx_dropped + 1;
                 tx_length     = 0;
             end else begin
-                build_frame(op_write_kind[serial] ? OPC_WRITE : OPC_READ, rb_session[slot], rb_seq[slot],
+                build_frame(op_write_kind[op_slot(serial)] ? OPC_WRITE : OPC_READ, rb_session[slot], rb_seq[slot],
                             serial, corrupt);
                 if (fault_duplicate_tx > 0) begin
                     fault_duplicate_tx = fault_duplicate_tx - 1;
@@ -752,12 +774,12 @@ module tb_rgmii_peer #(
                 if (duplicate_slot >= 0) begin
                     slot = duplicate_slot;
                     duplicate_slot = -1;
-                    build_frame(op_write_kind[rb_serial[slot]] ? OPC_WRITE : OPC_READ, rb_session[slot],
+                    build_frame(op_write_kind[op_slot(rb_serial[slot])] ? OPC_WRITE : OPC_READ, rb_session[slot],
                                 rb_seq[slot], rb_serial[slot], 1'b0);
                     tx_seq_frames = tx_seq_frames + 1;
                 end else if (ghost_next < ghost_count && $realtime >= ghost_due) begin
                     s = ghost_serial[ghost_next];
-                    build_frame(op_write_kind[s] ? OPC_WRITE : OPC_READ, ghost_session[ghost_next],
+                    build_frame(op_write_kind[op_slot(s)] ? OPC_WRITE : OPC_READ, ghost_session[ghost_next],
                                 ghost_seq[ghost_next], s, 1'b0);
                     tx_ghosts  = tx_ghosts + 1;
                     ghost_next = ghost_next + 1;
@@ -768,7 +790,7 @@ module tb_rgmii_peer #(
                     end
                 end else if (resend_due && resend_fits) begin
                     slot = (rb_head + rb_sent_count) % RB_SLOTS;
-                    send_entry(slot, op_sends[rb_serial[slot]] > 0);
+                    send_entry(slot, op_sends[op_slot(rb_serial[slot])] > 0);
                     rb_sent_count = rb_sent_count + 1;
                     credit_held = 1'b0;
                 end else if (!resend_due && new_due && new_fits) begin
@@ -777,9 +799,9 @@ module tb_rgmii_peer #(
                     rb_serial[slot]  = send_serial;
                     rb_seq[slot]     = tx_seq;
                     rb_session[slot] = session;
-                    op_seq[send_serial]     = tx_seq;
-                    op_session[send_serial] = session;
-                    op_state[send_serial]   = ST_SENT;
+                    op_seq[op_slot(send_serial)]     = tx_seq;
+                    op_session[op_slot(send_serial)] = session;
+                    op_state[op_slot(send_serial)]   = ST_SENT;
                     rb_bytes    = rb_bytes + frame_store_bytes(send_serial);
                     rb_words    = rb_words + frame_words(send_serial);
                     rb_count    = rb_count + 1;
@@ -1137,12 +1159,17 @@ module tb_rgmii_peer #(
     // issued number on never ran, so they are sent again in the new session.
     // Those in between keep an unknown effect.
     // A number lies after another when it is 1 to 32,767 ahead of it,
-    // modulo 65,536.
+    // modulo 65,536. The planted bench error +plant=seq_plain compares the
+    // numbers as plain integers, which differs only across the wrap.
+    reg plain_order;
+
+    initial plain_order = $test$plusargs("plant=seq_plain");
+
     function seq_after(input [15:0] later, input [15:0] earlier);
         reg [15:0] ahead;
         begin
             ahead     = later - earlier;
-            seq_after = ahead != 16'd0 && !ahead[15];
+            seq_after = plain_order ? later > earlier : ahead != 16'd0 && !ahead[15];
         end
     endfunction
 
@@ -1158,14 +1185,14 @@ module tb_rgmii_peer #(
                 end
                 first = -1;
                 for (s = oldest_serial; s < send_serial; s = s + 1)
-                    if (op_state[s] == ST_SENT && op_session[s] == tag) begin
-                        if (seq_after(executed, op_seq[s])) begin
-                            op_state[s]  = ST_RAN;
-                            op_end_ns[s] = $time;
+                    if (op_state[op_slot(s)] == ST_SENT && op_session[op_slot(s)] == tag) begin
+                        if (seq_after(executed, op_seq[op_slot(s)])) begin
+                            op_state[op_slot(s)]  = ST_RAN;
+                            op_end_ns[op_slot(s)] = $time;
                             ran_ops      = ran_ops + 1;
-                        end else if (!seq_after(issued, op_seq[s])) begin
-                            op_state[s] = ST_QUEUED;
-                            op_sends[s] = 0;
+                        end else if (!seq_after(issued, op_seq[op_slot(s)])) begin
+                            op_state[op_slot(s)] = ST_QUEUED;
+                            op_sends[op_slot(s)] = 0;
                             requeued_ops = requeued_ops + 1;
                             if (first < 0) first = s;
                         end
@@ -1182,7 +1209,10 @@ module tb_rgmii_peer #(
         integer s;
         integer k;
         begin
-            rx_syncs = rx_syncs + 1;
+            rx_syncs             = rx_syncs + 1;
+            last_report_session  = report_session;
+            last_report_executed = report_executed;
+            last_report_issued   = report_issued;
             if (number == 8'd0) peer_error("SYNC proposes session 0");
             // A SYNC that reports no session opened may follow a core reset,
             // which starts the numbering again from 1.
@@ -1323,11 +1353,11 @@ module tb_rgmii_peer #(
         begin
             found = -1;
             for (s = oldest_serial; s < send_serial && found < 0; s = s + 1)
-                if (op_state[s] == ST_SENT) found = s;
-            if (found >= 0 && (op_write_kind[found] != write || op_seq[found] != seq)) begin
+                if (op_state[op_slot(s)] == ST_SENT) found = s;
+            if (found >= 0 && (op_write_kind[op_slot(found)] != write || op_seq[op_slot(found)] != seq)) begin
                 $sformat(peer_message, "%0s reply of sequence %0d tag %0d, the oldest open operation is %0s %0d of sequence %0d",
-                         write ? "write" : "read", seq, tag, op_write_kind[found] ? "WRITE" : "READ", found,
-                         op_seq[found]);
+                         write ? "write" : "read", seq, tag, op_write_kind[op_slot(found)] ? "WRITE" : "READ", found,
+                         op_seq[op_slot(found)]);
                 peer_error(peer_message);
             end else if (found < 0) begin
                 $sformat(peer_message, "%0s reply tag %0d with no operation outstanding",
@@ -1335,28 +1365,28 @@ module tb_rgmii_peer #(
                 peer_error(peer_message);
             end else begin
                 s = found;
-                if (tag != s[7:0] || stream != op_stream[s] || length != op_length[s]) begin
+                if (tag != s[7:0] || stream != op_stream[op_slot(s)] || length != op_length[op_slot(s)]) begin
                     $sformat(peer_message, "%0s reply of sequence %0d: tag %0d stream %h length %0d, operation %0d has tag %0d stream %h length %0d",
-                             write ? "write" : "read", seq, tag, stream, length, s, s[7:0], op_stream[s],
-                             op_length[s]);
+                             write ? "write" : "read", seq, tag, stream, length, s, s[7:0], op_stream[op_slot(s)],
+                             op_length[op_slot(s)]);
                     peer_error(peer_message);
                 end
-                if (op_expect[s] != STATUS_ANY && status != op_expect[s]) begin
+                if (op_expect[op_slot(s)] != STATUS_ANY && status != op_expect[op_slot(s)]) begin
                     $sformat(peer_message, "%0s tag %0d at %h status %0d, expected %0d", write ? "write" : "read",
-                             tag, op_va[s], status, op_expect[s]);
+                             tag, op_va[op_slot(s)], status, op_expect[op_slot(s)]);
                     peer_error(peer_message);
                 end
-                op_state[s]  = ST_DONE;
-                op_status[s] = status;
-                op_end_ns[s] = $time;
+                op_state[op_slot(s)]  = ST_DONE;
+                op_status[op_slot(s)] = status;
+                op_end_ns[op_slot(s)] = $time;
                 outstanding  = outstanding - 1;
                 if (status == 4'd0) replies_ok = replies_ok + 1; else replies_error = replies_error + 1;
                 while (oldest_serial < send_serial &&
-                       (op_state[oldest_serial] == ST_DONE || op_state[oldest_serial] == ST_FAILED ||
-                        op_state[oldest_serial] == ST_RAN))
+                       (op_state[op_slot(oldest_serial)] == ST_DONE || op_state[op_slot(oldest_serial)] == ST_FAILED ||
+                        op_state[op_slot(oldest_serial)] == ST_RAN))
                     oldest_serial = oldest_serial + 1;
 
-                latency = $realtime - op_queued_ns[s];
+                latency = $realtime - op_queued_ns[op_slot(s)];
                 latency_sum[write]   = latency_sum[write] + latency;
                 latency_count[write] = latency_count[write] + 1;
                 if (latency > latency_max[write]) latency_max[write] = latency;
@@ -1416,11 +1446,11 @@ module tb_rgmii_peer #(
         begin
             reported = rx_buffer[28];
             executed = rx_word16(26);
-            for (s = 0; s < send_serial; s = s + 1)
-                if (op_state[s] == ST_FAILED && op_end_ns[s] == $time && op_session[s] == reported &&
-                    executed - op_seq[s] - 16'd1 < 16'd32768) begin
-                    op_state[s]  = ST_DONE;
-                    op_status[s] = STATUS_ANY;
+            for (s = first_kept(send_serial); s < send_serial; s = s + 1)
+                if (op_state[op_slot(s)] == ST_FAILED && op_end_ns[op_slot(s)] == $time && op_session[op_slot(s)] == reported &&
+                    executed - op_seq[op_slot(s)] - 16'd1 < 16'd32768) begin
+                    op_state[op_slot(s)]  = ST_DONE;
+                    op_status[op_slot(s)] = STATUS_ANY;
                     failed_ops   = failed_ops - 1;
                     settled_ops  = settled_ops + 1;
                 end

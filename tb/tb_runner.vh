@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 82;
+    localparam TEST_COUNT = 98;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -87,6 +87,8 @@
             79: test_name = "link_burst_margin";
             80: test_name = "link_held_write";
             81: test_name = "link_held_limit";
+            96: test_name = "link_sequence_wrap";
+            97: test_name = "link_random_mix_window";
             default: test_name = "";
         endcase
     endfunction
@@ -106,7 +108,7 @@
                 in_suite = index >= 74 && index <= 78;
             else if (suite == "link")
                 in_suite = (index >= 40 && index <= 54) || index == 55 || index == 65 || index == 67 ||
-                           index == 80 || index == 81;
+                           index == 80 || index == 81 || index == 96 || index == 97;
             else
                 in_suite = index != 18;
         end
@@ -374,6 +376,8 @@
     event start_walks_link_drop;
     event start_link_held_write;
     event start_link_held_limit;
+    event start_link_sequence_wrap;
+    event start_link_random_mix_window;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -452,6 +456,8 @@
     always @(start_walks_link_drop) begin test_walks_link_drop; test_done = 1'b1; end
     always @(start_link_held_write) begin test_link_held_write; test_done = 1'b1; end
     always @(start_link_held_limit) begin test_link_held_limit; test_done = 1'b1; end
+    always @(start_link_sequence_wrap) begin test_link_sequence_wrap; test_done = 1'b1; end
+    always @(start_link_random_mix_window) begin test_link_random_mix_window; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -535,6 +541,8 @@
                 79: -> start_link_burst_margin;
                 80: -> start_link_held_write;
                 81: -> start_link_held_limit;
+                96: -> start_link_sequence_wrap;
+                97: -> start_link_random_mix_window;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

@@ -352,6 +352,8 @@
     task mix_order_check(input integer link);
         integer    s;
         integer    w;
+        integer    slot;
+        integer    first;
         integer    k;
         integer    words;
         integer    remaining;
@@ -361,17 +363,20 @@
         reg [63:0] expected;
         reg [63:0] value;
         begin
-            s = (link == 0) ? u_peer0.reply_serial : u_peer1.reply_serial;
+            s     = (link == 0) ? u_peer0.reply_serial : u_peer1.reply_serial;
+            slot  = peer_slot(s);
+            first = ((link == 0) ? u_peer0.next_serial : u_peer1.next_serial) - PEER_OPS;
+            if (first < 0) first = 0;
             if (((link == 0) ? u_peer0.reply_status : u_peer1.reply_status) == 4'd0 &&
-                !((link == 0) ? u_peer0.op_write_kind[s] : u_peer1.op_write_kind[s])) begin
-                va    = (link == 0) ? u_peer0.op_va[s] : u_peer1.op_va[s];
-                words = ((link == 0) ? u_peer0.op_length[s] : u_peer1.op_length[s]) / 8;
+                !((link == 0) ? u_peer0.op_write_kind[slot] : u_peer1.op_write_kind[slot])) begin
+                va    = (link == 0) ? u_peer0.op_va[slot] : u_peer1.op_va[slot];
+                words = ((link == 0) ? u_peer0.op_length[slot] : u_peer1.op_length[slot]) / 8;
                 for (k = 0; k < words; k = k + 1) mix_resolved[k] = 1'b0;
                 remaining = words;
-                for (w = s - 1; w >= 0 && remaining > 0; w = w - 1)
-                    if ((link == 0) ? u_peer0.op_write_kind[w] : u_peer1.op_write_kind[w]) begin
-                        write_va     = (link == 0) ? u_peer0.op_va[w] : u_peer1.op_va[w];
-                        write_length = (link == 0) ? u_peer0.op_length[w] : u_peer1.op_length[w];
+                for (w = s - 1; w >= first && remaining > 0; w = w - 1)
+                    if ((link == 0) ? u_peer0.op_write_kind[peer_slot(w)] : u_peer1.op_write_kind[peer_slot(w)]) begin
+                        write_va     = (link == 0) ? u_peer0.op_va[peer_slot(w)] : u_peer1.op_va[peer_slot(w)];
+                        write_length = (link == 0) ? u_peer0.op_length[peer_slot(w)] : u_peer1.op_length[peer_slot(w)];
                         if (write_va < va + 8 * words && va < write_va + write_length)
                             for (k = 0; k < words; k = k + 1)
                                 if (!mix_resolved[k] && va + 8 * k >= write_va && va + 8 * k < write_va + write_length) begin
@@ -379,8 +384,8 @@
                                     remaining = remaining - 1;
 
                                     // A WRITE that ended with an error has an unknown effect.
-                                    if (((link == 0) ? u_peer0.op_state[w] : u_peer1.op_state[w]) == 3'd3 &&
-                                        ((link == 0) ? u_peer0.op_status[w] : u_peer1.op_status[w]) == 4'd0) begin
+                                    if (((link == 0) ? u_peer0.op_state[peer_slot(w)] : u_peer1.op_state[peer_slot(w)]) == 3'd3 &&
+                                        ((link == 0) ? u_peer0.op_status[peer_slot(w)] : u_peer1.op_status[peer_slot(w)]) == 4'd0) begin
                                         expected = link_word(link, planted("mix_order") ? w + 1 : w, va + 8 * k);
                                         value    = (link == 0) ? u_peer0.reply_data[k] : u_peer1.reply_data[k];
                                         mix_order_words = mix_order_words + 1;

@@ -41,6 +41,24 @@
         link_word = {3'b101, link[0], serial[11:0], va};
     endfunction
 
+    // The peer keeps its operations in a ring of PEER_OPS entries, and a
+    // written word names its WRITE by serial bits 11:0 alone. A word's
+    // writer is taken as the latest queued serial with those bits, which is
+    // exact while the writer is one of the last PEER_OPS operations.
+    function integer peer_slot(input integer serial);
+        peer_slot = (serial % PEER_OPS + PEER_OPS) % PEER_OPS;
+    endfunction
+
+    function integer link_writer(input integer link, input [11:0] bits);
+        integer last;
+        integer low;
+        begin
+            last = ((link == 0) ? u_peer0.next_serial : u_peer1.next_serial) - 1;
+            low  = bits;
+            link_writer = last - ((last - low) % PEER_OPS + PEER_OPS) % PEER_OPS;
+        end
+    endfunction
+
     task link_setup(input integer link, input integer pages);
         integer    k;
         reg [47:0] frame;
@@ -74,6 +92,8 @@
                 if (write) u_peer1.op_write(va, length, link_user(1), serial);
                 else       u_peer1.op_read(va, length, link_user(1), serial);
             end
+
+            if (serial >= PEER_OPS) exec_forget(link, serial);
         end
     endtask
 
@@ -311,13 +331,25 @@
 
     initial exec_reset;
 
+    // a peer ring entry taken again
+    task exec_forget(input integer link, input integer serial);
+        integer i;
+        begin
+            i = link * PEER_OPS + peer_slot(serial);
+            exec_count[i]  = 0;
+            exec_time[i]   = 64'd0;
+            port_hash[i]   = 64'd0;
+            port_status[i] = 4'd0;
+        end
+    endtask
+
     // for tests in files included ahead of this one
     function integer link_exec_count(input integer link, input integer serial);
-        link_exec_count = exec_count[link * PEER_OPS + serial];
+        link_exec_count = exec_count[link * PEER_OPS + peer_slot(serial)];
     endfunction
 
     function [3:0] link_port_status(input integer link, input integer serial);
-        link_port_status = port_status[link * PEER_OPS + serial];
+        link_port_status = port_status[link * PEER_OPS + peer_slot(serial)];
     endfunction
 
     task link_bypass_set(input [1:0] links);
@@ -346,11 +378,11 @@
             found   = -1;
             earlier = -1;
             for (s = oldest; s < last && found < 0; s = s + 1)
-                if ((link == 0 ? u_peer0.op_state[s] : u_peer1.op_state[s]) == 3'd2 &&
-                    !(link == 0 ? u_peer0.op_write_kind[s] : u_peer1.op_write_kind[s]) &&
-                    exec_count[link * PEER_OPS + s] == 0) begin
-                    if ((link == 0 ? u_peer0.op_va[s] : u_peer1.op_va[s]) == addr &&
-                        (link == 0 ? u_peer0.op_length[s] : u_peer1.op_length[s]) == 8 * (len + 1))
+                if ((link == 0 ? u_peer0.op_state[peer_slot(s)] : u_peer1.op_state[peer_slot(s)]) == 3'd2 &&
+                    !(link == 0 ? u_peer0.op_write_kind[peer_slot(s)] : u_peer1.op_write_kind[peer_slot(s)]) &&
+                    exec_count[link * PEER_OPS + peer_slot(s)] == 0) begin
+                    if ((link == 0 ? u_peer0.op_va[peer_slot(s)] : u_peer1.op_va[peer_slot(s)]) == addr &&
+                        (link == 0 ? u_peer0.op_length[peer_slot(s)] : u_peer1.op_length[peer_slot(s)]) == 8 * (len + 1))
                         found = s;
                     else if (earlier < 0)
                         earlier = s;
@@ -368,8 +400,8 @@
                     $sformat(message, "link %0d READ %0d runs before the earlier READ %0d", link, found, earlier);
                     error(message);
                 end
-                exec_count[link * PEER_OPS + found] = 1;
-                exec_time[link * PEER_OPS + found]  = $time;
+                exec_count[link * PEER_OPS + peer_slot(found)] = 1;
+                exec_time[link * PEER_OPS + peer_slot(found)]  = $time;
             end
             ar_serial[link * 32 + ar_tail[link]] = found;
             ar_time[link * 32 + ar_tail[link]]  = $time;
@@ -386,8 +418,9 @@
             if (ar_head[link] != ar_tail[link]) begin
                 s = ar_serial[link * 32 + ar_head[link]];
                 if (s >= 0) begin
-                    port_hash[link * PEER_OPS + s]   = beat_hash(port_hash[link * PEER_OPS + s], data);
-                    port_status[link * PEER_OPS + s] = resp_status(port_status[link * PEER_OPS + s], resp);
+                    s = link * PEER_OPS + peer_slot(s);
+                    port_hash[s]   = beat_hash(port_hash[s], data);
+                    port_status[s] = resp_status(port_status[s], resp);
                 end
             end
             if (rbeat[link] == 0 && ar_head[link] != ar_tail[link]) begin
@@ -419,24 +452,26 @@
 
     task exec_w(input integer link, input [63:0] data, input [7:0] strobe, input last);
         integer    s;
+        integer    i;
         reg [47:0] va;
         reg [2:0]  state;
         begin
             if (exec_wbeat[link] == 0) begin
-                s = data[59:48];
+                s = link_writer(link, data[59:48]);
+                i = peer_slot(s);
                 exec_serial[link] = s;
                 if (data[63:61] != 3'b101 || data[60] != link[0]) begin
                     $sformat(message, "link %0d W data %h carries no operation of this link", link, data);
                     error(message);
                 end else begin
-                    va    = (link == 0) ? u_peer0.op_va[s] : u_peer1.op_va[s];
-                    state = (link == 0) ? u_peer0.op_state[s] : u_peer1.op_state[s];
+                    va    = (link == 0) ? u_peer0.op_va[i] : u_peer1.op_va[i];
+                    state = (link == 0) ? u_peer0.op_state[i] : u_peer1.op_state[i];
                     if (exec_aw_head[link] == exec_aw_tail[link])
                         error("W burst with no AW before it");
                     else begin
                         if (exec_aw_addr[link * 16 + exec_aw_head[link]] != va ||
                             8 * (exec_aw_len[link * 16 + exec_aw_head[link]] + 1) !=
-                                ((link == 0) ? u_peer0.op_length[s] : u_peer1.op_length[s])) begin
+                                ((link == 0) ? u_peer0.op_length[i] : u_peer1.op_length[i])) begin
                             $sformat(message, "link %0d AW at %h len %0d carries the data of WRITE %0d at %h",
                                      link, exec_aw_addr[link * 16 + exec_aw_head[link]],
                                      exec_aw_len[link * 16 + exec_aw_head[link]], s, va);
@@ -444,13 +479,13 @@
                         end
                         exec_aw_head[link] = (exec_aw_head[link] + 1) % 16;
                     end
-                    exec_count[link * PEER_OPS + s] = exec_count[link * PEER_OPS + s] + 1;
-                    exec_time[link * PEER_OPS + s]  = $time;
+                    exec_count[link * PEER_OPS + i] = exec_count[link * PEER_OPS + i] + 1;
+                    exec_time[link * PEER_OPS + i]  = $time;
                     b_serial[link * 16 + b_tail[link]] = s;
                     b_tail[link] = (b_tail[link] + 1) % 16;
-                    if (exec_count[link * PEER_OPS + s] > 1) begin
+                    if (exec_count[link * PEER_OPS + i] > 1) begin
                         $sformat(message, "link %0d WRITE %0d at %h executed %0d times", link, s, va,
-                                 exec_count[link * PEER_OPS + s]);
+                                 exec_count[link * PEER_OPS + i]);
                         error(message);
                     end
                     if (s <= exec_last_write[link]) begin
@@ -466,7 +501,7 @@
                 end
             end
             s  = exec_serial[link];
-            va = ((link == 0) ? u_peer0.op_va[s] : u_peer1.op_va[s]) + 8 * exec_wbeat[link];
+            va = ((link == 0) ? u_peer0.op_va[peer_slot(s)] : u_peer1.op_va[peer_slot(s)]) + 8 * exec_wbeat[link];
             if (data != link_word(link, s, va) || strobe != 8'hFF) begin
                 $sformat(message, "link %0d WRITE %0d beat %0d: data %h strobe %h, the frame held %h", link, s,
                          exec_wbeat[link], data, strobe, link_word(link, s, va));
@@ -481,7 +516,7 @@
         begin
             if (b_head[link] != b_tail[link]) begin
                 s = b_serial[link * 16 + b_head[link]];
-                port_status[link * PEER_OPS + s] = resp_status(4'd0, resp);
+                port_status[link * PEER_OPS + peer_slot(s)] = resp_status(4'd0, resp);
                 b_head[link] = (b_head[link] + 1) % 16;
             end
         end
@@ -536,6 +571,7 @@
 
     task reply_check(input integer link);
         integer    s;
+        integer    slot;
         integer    k;
         integer    index;
         reg [3:0]  status;
@@ -546,19 +582,20 @@
         integer    words;
         begin
             s      = (link == 0) ? u_peer0.reply_serial : u_peer1.reply_serial;
+            slot   = peer_slot(s);
             status = (link == 0) ? u_peer0.reply_status : u_peer1.reply_status;
-            write  = (link == 0) ? u_peer0.op_write_kind[s] : u_peer1.op_write_kind[s];
-            words  = ((link == 0) ? u_peer0.op_length[s] : u_peer1.op_length[s]) / 8;
-            if (exec_count[link * PEER_OPS + s] != 0 && status != port_status[link * PEER_OPS + s]) begin
+            write  = (link == 0) ? u_peer0.op_write_kind[slot] : u_peer1.op_write_kind[slot];
+            words  = ((link == 0) ? u_peer0.op_length[slot] : u_peer1.op_length[slot]) / 8;
+            if (exec_count[link * PEER_OPS + slot] != 0 && status != port_status[link * PEER_OPS + slot]) begin
                 $sformat(message, "link %0d %0s %0d answered status %0d, its port responses make %0d", link,
-                         write ? "WRITE" : "READ", s, status, port_status[link * PEER_OPS + s]);
+                         write ? "WRITE" : "READ", s, status, port_status[link * PEER_OPS + slot]);
                 error(message);
             end
             if (status == 4'd0 && !write) begin
                 hash = 64'd0;
                 for (k = 0; k < words; k = k + 1)
                     hash = beat_hash(hash, (link == 0) ? u_peer0.reply_data[k] : u_peer1.reply_data[k]);
-                if (hash != port_hash[link * PEER_OPS + s]) begin
+                if (hash != port_hash[link * PEER_OPS + slot]) begin
                     $sformat(message, "link %0d READ %0d: reply data differs from the beats read at the port", link, s);
                     error(message);
                 end
@@ -566,11 +603,12 @@
             end
             if (status == 4'd0 && write)
                 for (k = 0; k < words; k = k + 1) begin
-                    va    = ((link == 0) ? u_peer0.op_va[s] : u_peer1.op_va[s]) + 8 * k;
+                    va    = ((link == 0) ? u_peer0.op_va[slot] : u_peer1.op_va[slot]) + 8 * k;
                     index = shadow_index(link_pa(link, va));
                     value = shadow_value[index];
                     if (value != link_word(link, s, va) &&
-                        !(value[63:60] == {3'b101, link[0]} && value[59:48] > s && value[47:0] == va)) begin
+                        !(value[63:60] == {3'b101, link[0]} && link_writer(link, value[59:48]) > s &&
+                          value[47:0] == va)) begin
                         $sformat(message, "link %0d WRITE %0d at %h: memory holds %h after its reply",
                                  link, s, va, value);
                         error(message);
@@ -660,9 +698,12 @@
     // Every operation is finished. One that was answered OKAY or that a SYNC
     // reported executed ran exactly once, and one of unknown effect ran at
     // most once, and never after the peer discarded it. Each written word
-    // holds the data of the last WRITE that covered it.
+    // holds the data of the last WRITE that covered it. The peer's ring
+    // keeps the last PEER_OPS operations, so those are the ones checked.
     task link_final(input integer link, input check_memory);
         integer    s;
+        integer    slot;
+        integer    first;
         integer    last;
         integer    k;
         integer    open;
@@ -674,26 +715,28 @@
         reg [63:0] value;
         begin
             gen_on[link] = 1'b0;
-            last = (link == 0) ? u_peer0.next_serial : u_peer1.next_serial;
-            open = 0;
-            for (s = 0; s < last; s = s + 1) begin
-                state  = (link == 0) ? u_peer0.op_state[s] : u_peer1.op_state[s];
-                status = (link == 0) ? u_peer0.op_status[s] : u_peer1.op_status[s];
-                ended  = (link == 0) ? u_peer0.op_end_ns[s] : u_peer1.op_end_ns[s];
+            last  = (link == 0) ? u_peer0.next_serial : u_peer1.next_serial;
+            first = (last > PEER_OPS) ? last - PEER_OPS : 0;
+            open  = 0;
+            for (s = first; s < last; s = s + 1) begin
+                slot   = peer_slot(s);
+                state  = (link == 0) ? u_peer0.op_state[slot] : u_peer1.op_state[slot];
+                status = (link == 0) ? u_peer0.op_status[slot] : u_peer1.op_status[slot];
+                ended  = (link == 0) ? u_peer0.op_end_ns[slot] : u_peer1.op_end_ns[slot];
                 if (state == 3'd1 || state == 3'd2)
                     open = open + 1;
-                else if (state == 3'd3 && status == 4'd0 && exec_count[link * PEER_OPS + s] != 1) begin
+                else if (state == 3'd3 && status == 4'd0 && exec_count[link * PEER_OPS + slot] != 1) begin
                     $sformat(message, "link %0d operation %0d answered OKAY after %0d executions", link, s,
-                             exec_count[link * PEER_OPS + s]);
+                             exec_count[link * PEER_OPS + slot]);
                     error(message);
-                end else if (state == 3'd5 && exec_count[link * PEER_OPS + s] != 1) begin
+                end else if (state == 3'd5 && exec_count[link * PEER_OPS + slot] != 1) begin
                     $sformat(message, "link %0d operation %0d reported executed by a SYNC after %0d executions", link, s,
-                             exec_count[link * PEER_OPS + s]);
+                             exec_count[link * PEER_OPS + slot]);
                     error(message);
-                end else if (state == 3'd4 && exec_count[link * PEER_OPS + s] > 0 &&
-                             exec_time[link * PEER_OPS + s] > ended) begin
+                end else if (state == 3'd4 && exec_count[link * PEER_OPS + slot] > 0 &&
+                             exec_time[link * PEER_OPS + slot] > ended) begin
                     $sformat(message, "link %0d operation %0d executed at %0d ns, after its session ended at %0d ns",
-                             link, s, exec_time[link * PEER_OPS + s], ended);
+                             link, s, exec_time[link * PEER_OPS + slot], ended);
                     error(message);
                 end
             end
@@ -705,17 +748,18 @@
             // The last WRITE to each word is the one with the highest
             // serial, because writes of one link run in serial order.
             if (check_memory)
-                for (s = last - 1; s >= 0; s = s - 1) begin
-                    state  = (link == 0) ? u_peer0.op_state[s] : u_peer1.op_state[s];
-                    status = (link == 0) ? u_peer0.op_status[s] : u_peer1.op_status[s];
-                    if (((link == 0) ? u_peer0.op_write_kind[s] : u_peer1.op_write_kind[s]) &&
+                for (s = last - 1; s >= first; s = s - 1) begin
+                    slot   = peer_slot(s);
+                    state  = (link == 0) ? u_peer0.op_state[slot] : u_peer1.op_state[slot];
+                    status = (link == 0) ? u_peer0.op_status[slot] : u_peer1.op_status[slot];
+                    if (((link == 0) ? u_peer0.op_write_kind[slot] : u_peer1.op_write_kind[slot]) &&
                         state == 3'd3 && status == 4'd0)
-                        for (k = 0; k < ((link == 0) ? u_peer0.op_length[s] : u_peer1.op_length[s]); k = k + 8) begin
-                            va    = ((link == 0) ? u_peer0.op_va[s] : u_peer1.op_va[s]) + k;
+                        for (k = 0; k < ((link == 0) ? u_peer0.op_length[slot] : u_peer1.op_length[slot]); k = k + 8) begin
+                            va    = ((link == 0) ? u_peer0.op_va[slot] : u_peer1.op_va[slot]) + k;
                             index = shadow_index(link_pa(link, va));
                             value = shadow_value[index];
                             if (value[63:61] != 3'b101 || value[60] != link[0] || value[47:0] != va ||
-                                value[59:48] < s) begin
+                                link_writer(link, value[59:48]) < s) begin
                                 $sformat(message, "link %0d word at %h holds %h after WRITE %0d", link, va, value, s);
                                 error(message);
                                 k = 1 << 16;

@@ -267,6 +267,7 @@ module tb_top;
 `include "tb_tests_extra.vh"
 `include "tb_tests_stream.vh"
 `include "tb_tests_walks.vh"
+`include "tb_tests_link_wrap.vh"
 `include "tb_assertions.vh"
 `include "tb_runner.vh"
 
