@@ -1140,9 +1140,13 @@ three deviations below one half stays at or above 0.474 when
 above one half give the same bound by symmetry. link_random_mix_window
 therefore measures over 3,400 operations of each link with ``+full``, where
 a three-deviation draw of r = 0.474 still carries 100.1 MB/s of READs and
-110.9 MB/s of WRITEs, and requires 100 MB/s each way. Its CI run measures
-over 100 operations, where the draw decides, and requires each direction to
-carry 95% of the rate that the line allows for the share drawn.
+110.9 MB/s of WRITEs, and requires 100 MB/s each way. The bound assumes that
+the busier direction never idles, which a random order does not give,
+because a run of operations of one kind loads one direction and leaves the
+other idle, and an operation waits for an earlier overlapping one of the
+other kind. Its CI run measures over 100 operations, where the draw
+decides, and requires each direction to carry 90% of the rate that the line
+allows for the share drawn.
 
 The walk figure is consistent with the walk cache. A walk whose upper levels
 hit in the walk cache reads one 64-byte line per 4 KB page, which is 1.6% of

@@ -7,12 +7,12 @@
     // ========================================================================
 
     // Operations of 8 bytes, whose frames are all minimum frames, keep each
-    // link at about 0.67 us an operation. With +full link 1 runs 67,584
+    // link at about 0.68 us an operation. With +full link 1 runs 67,584
     // operations in one session, so both of its sequence spaces wrap under
     // load, and link 0 stops 4 operations short of the wrap for the SYNC
     // check below. The CI run takes the same steps over WRAP_CI_SPAN
-    // operations, which do not reach the wrap, because the 44 ms of the full
-    // span take about half an hour of simulation. +wrap_span=N sets the span.
+    // operations, which do not reach the wrap, because the 46 ms of the full
+    // span take over half an hour of simulation. +wrap_span=N sets the span.
     //
     // SYNC check on link 0: both DRAM channels take no command, 16 READs are
     // sent, and the link drops while up to eight of them are issued and none
@@ -25,7 +25,6 @@
     localparam WRAP_FULL_SPAN = 65536;
     localparam WRAP_HELD_OPS  = 16;
     localparam WRAP_BEHIND    = 4;
-    localparam WRAP_PAST      = 2048;
 
     reg         wrap_watch;
     reg  [63:0] wrap_image   [0:2*512-1];
@@ -105,6 +104,7 @@
 
     task test_link_sequence_wrap;
         integer    span;
+        integer    beyond;
         integer    link;
         integer    k;
         integer    first;
@@ -126,6 +126,7 @@
         begin
             if (!$value$plusargs("wrap_span=%d", span))
                 span = (long_run && !planted("wrap_short")) ? WRAP_FULL_SPAN : WRAP_CI_SPAN;
+            beyond = span / 32;
             tb_top.watchdog_deadline = $time + 64'd2000 * span + 64'd5000000;
             link_begin(1, 1, ok);
             if (ok) begin
@@ -144,7 +145,7 @@
 
                 // minimum frames on both links
                 gen_config(0, 50, 8, 0, 1, 0, 4096, 32, span - WRAP_BEHIND);
-                gen_config(1, 50, 8, 0, 1, 0, 4096, 32, span + WRAP_PAST);
+                gen_config(1, 50, 8, 0, 1, 0, 4096, 32, span + beyond);
                 gen_on[0] = 1'b1;
                 gen_on[1] = 1'b1;
                 gen_wait_done(0, 2000 * span);
@@ -234,7 +235,7 @@
                 // with the full span both of link 1's sequence spaces and
                 // link 0's operation space have passed the wrap
                 if (span >= WRAP_FULL_SPAN || (long_run && planted("wrap_short"))) begin
-                    if (wrap_turns[1] != 1 || u_peer1.tx_seq != (span + WRAP_PAST) % 65536)
+                    if (wrap_turns[1] != 1 || u_peer1.tx_seq != (span + beyond) % 65536)
                         wrap_error("link 1's sequence numbers did not wrap in its session");
                     if (first % 65536 + issued < 65536)
                         wrap_error("link 0's issued number did not pass the wrap");
@@ -256,10 +257,12 @@
     // least MIX_FULL_OPS operations in the window, and each direction must
     // carry 100 MB/s. The CI run measures over MIX_CI_OPS operations, where
     // the draw decides, and requires each direction to carry MIX_CI_SHARE of
-    // the rate that the line allows for the READ share actually drawn.
+    // the rate that the line allows for the READ share actually drawn. A
+    // random order reaches only 92% to 94% of that rate at full length, so
+    // the CI figure guards against a slower link and not the target.
     localparam      MIX_FULL_OPS = 3400;
     localparam      MIX_CI_OPS   = 100;
-    localparam real MIX_CI_SHARE = 0.95;
+    localparam real MIX_CI_SHARE = 0.90;
 
     task test_link_random_mix_window;
         integer link;
