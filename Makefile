@@ -286,7 +286,8 @@ release:
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release ci || status=1; \
 	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/release --jobs 5 --nice 10 --nice-except pnr \
 	    'pnr>crossings>io-budget>bitstream' 'model>model-planted' 'four-state>four-state-planted' \
-	    netlist-smoke ooc 'tb-models>tb-models-planted' tb-full coverage driver-flow-full || status=1; \
+	    netlist-smoke ooc 'tb-models>tb-models-planted' tb-full tb-full-planted coverage \
+	    driver-flow-full || status=1; \
 	exit $$status
 
 # ============================================================================

@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 96;
+    localparam TEST_COUNT = 98;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -101,6 +101,8 @@
             93: test_name = "host_mask_errors";
             94: test_name = "descriptor_rewrite_mask";
             95: test_name = "descriptor_rewrite_chunk";
+            96: test_name = "link_sequence_wrap";
+            97: test_name = "link_random_mix_window";
             default: test_name = "";
         endcase
     endfunction
@@ -124,7 +126,7 @@
                 in_suite = index >= 90 && index <= 95;
             else if (suite == "link")
                 in_suite = (index >= 40 && index <= 54) || index == 55 || index == 65 || index == 67 ||
-                           index == 80 || index == 81;
+                           index == 80 || index == 81 || index == 96 || index == 97;
             else
                 in_suite = index != 18;
         end
@@ -409,6 +411,8 @@
     event start_host_mask_errors;
     event start_descriptor_rewrite_mask;
     event start_descriptor_rewrite_chunk;
+    event start_link_sequence_wrap;
+    event start_link_random_mix_window;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -501,6 +505,8 @@
     always @(start_host_mask_errors) begin test_host_mask_errors; test_done = 1'b1; end
     always @(start_descriptor_rewrite_mask) begin test_descriptor_rewrite_mask; test_done = 1'b1; end
     always @(start_descriptor_rewrite_chunk) begin test_descriptor_rewrite_chunk; test_done = 1'b1; end
+    always @(start_link_sequence_wrap) begin test_link_sequence_wrap; test_done = 1'b1; end
+    always @(start_link_random_mix_window) begin test_link_random_mix_window; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -598,6 +604,8 @@
                 93: -> start_host_mask_errors;
                 94: -> start_descriptor_rewrite_mask;
                 95: -> start_descriptor_rewrite_chunk;
+                96: -> start_link_sequence_wrap;
+                97: -> start_link_random_mix_window;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

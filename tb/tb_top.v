@@ -269,6 +269,7 @@ module tb_top;
 `include "tb_tests_walks.vh"
 `include "tb_tests_irq.vh"
 `include "tb_tests_hostport.vh"
+`include "tb_tests_link_wrap.vh"
 `include "tb_assertions.vh"
 `include "tb_runner.vh"
 
