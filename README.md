@@ -11,11 +11,16 @@ set in `rtl/cells/` and the wrapper in `rtl/top/` differ.
 
 The FPGA shell adds the SDRAM controllers, a USB FIFO host bridge, six request
 engines that stand in for the accelerator on ports 2 to 7, and two RGMII ports
-for ports 0 and 1. The design is described in `doc/specification.rst`, every
-port, register and packet in `doc/interface.rst`, the review findings in
-`doc/design_review.rst`, the protocol models in `doc/protocol_models.rst`, and
-the pin and bank plan, clock, reset and floorplan plans and release steps in
-the hand-off, `doc/handoff.rst`.
+for ports 0 and 1. The subsystem raises a fault interrupt, which the host
+bridge sends to the host as an event word. The host side is a C library,
+libbarbet, with the command-line tool barbetctl, and a co-simulation of the
+whole FPGA top in Verilator that the library talks to through a Unix socket
+exactly as to a board. The design is described in `doc/specification.rst`,
+every port, register and packet in `doc/interface.rst`, the review findings
+in `doc/design_review.rst`, the protocol models in
+`doc/protocol_models.rst`, the pin and bank plan, clock, reset and floorplan
+plans and release steps in the hand-off, `doc/handoff.rst`, and the host
+library, co-simulation and driver bring-up in `doc/bringup.rst`.
 
 ## Test command
 
@@ -30,17 +35,21 @@ that each check fails on bad inputs, shows that the place-and-route report
 reads hold and crossings correctly, that the routed crossing check fails
 on a long and on an unnamed crossing and the I/O budget on a tight figure, and that nextpnr's own
 hold check fires on a small design with a late capture clock
-(`make hold-check`). It then runs the unit benches side by side, the
-top-level testbench in Verilator (76 tests in twelve shards, the listed
-misses in `TB_KNOWN_MISSES`, the planted bench errors of `TB_PLANTS`, and
-the three checks that six walks ran at once on a copy of the subsystem with
-four walk slots) and Icarus (7 tests), synthesizes the whole FPGA design and
-packs it with nextpnr, checks that every cell of the fixed-cell table is a
-block RAM of the netlist and is bound to its site (`make fixed-cells`, with
-four bad tables failing in `make fixed-cells-selftest`), and runs the planted-fault table
-`tests/cases/planted_faults.tsv`. A clean clone with an empty HOME
-passed all 21 steps of `.ci/run` in 19 minutes at commit 8f1b990 on this
-machine, with its steps side by side.
+(`make hold-check`). It then runs the unit benches side by side (with the
+receive CRC's equivalence proof against its reference and a swapped-select
+copy that fails it), the top-level testbench in Verilator (92 tests in
+twelve shards, the listed misses in `TB_KNOWN_MISSES`, the planted bench
+errors of `TB_PLANTS`, and the three checks that six walks ran at once on a
+copy of the subsystem with four walk slots) and Icarus (7 tests),
+synthesizes the whole FPGA design and packs it with nextpnr, checks that
+every cell of the fixed-cell table is a block RAM of the netlist and is
+bound to its site (`make fixed-cells`, with four bad tables failing in
+`make fixed-cells-selftest`), and runs the planted-fault table
+`tests/cases/planted_faults.tsv`. On the host side it checks the generated
+register header against its table and the interface document, runs the
+library's unit tests, builds the co-simulation, runs its smoke test and the
+driver-flow program against it, and shows each of them failing on its
+plants.
 
 ## Other targets
 
@@ -65,8 +74,11 @@ machine, with its steps side by side.
 | `make netlist-smoke` | A pin-level smoke test (ID registers, register write, host DRAM writes and reads, two engine runs) on the synthesized netlist in Verilator, with the Yosys ECP5 cell library; `netlist-smoke-rtl` runs it on the RTL and `netlist-smoke-planted` shows it failing on a planted LUT fault |
 | `make four-state` | Icarus run of the FPGA top from the board reset, then through each domain reset alone (port resets, USB_RESET, RGMII transmit and receive holds, link drops, SDRAM channel resets, PLL B and PLL A loss, board reset); fails on any unknown output pin (`make four-state-planted` shows it failing on two planted faults, one seen only after a channel reset) |
 | `make cosim` | Builds the co-simulation: the FPGA top in Verilator with the testbench's SDRAM parts and RGMII peers and a USB FIFO device model behind a Unix socket (`+socket=PATH`), described in the bring-up guide; `make cosim-smoke` runs a raw-socket client against it (ID registers, 4 KB host write and read-back, WAIT, TIME and stalls) and `make cosim-smoke-planted` shows it failing on a wrong expected ID, a device model that takes words with usb_rd_n high and a wrong value for each pin check |
+| `make host-unit` | The library's packet layer against recorded word streams and its page table builder against descriptors worked by hand; `make host-unit-planted` shows nine wrong expectations and planted library builds failing |
+| `make driver-flow` | The driver-flow program against a fresh co-simulation (bring-up guide, section 4); `make driver-flow-full` at full length, `make driver-flow-planted` against ten planted library builds and a planted bridge |
+| `make cosim-costs` | Times a register read, a 4 KB MEM_WRITE and a 4 KB MEM_READ through the library on the co-simulation, in simulated and wall time |
 | `make host` | Builds the host access library and barbetctl into `build/host/`; `make host-smoke` also checks barbetctl's usage text and open error, `make host-regs-check` fails when the generated register header or its table differs from the interface document, and `make host-regs-selftest` shows both checks failing on a stale header and a moved register |
-| `make release` | CI, then five at a time, the steps with a time limit first: place and route with the crossing and I/O checks and the bitstream, the models, the four-state check, the netlist smoke test, unit timing, the model cases, full-length tests and line coverage, all from committed files |
+| `make release` | CI, then five at a time, the steps with a time limit first: place and route with the crossing and I/O checks and the bitstream, the models, the four-state check, the netlist smoke test, unit timing, the model cases, full-length tests with the wrap test's full-length plants, line coverage and the driver-flow program at full length, all from committed files |
 
 The crossing and I/O checks read the seeds that have a routed design and
 name each seed that has none (a seed that the three-hour limit of place and
