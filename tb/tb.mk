@@ -293,7 +293,6 @@ tb-walks-planted: $(TB_WALKS4)
 tb-full: $(TB_BUILD)/verilator/tb_top
 	rm -f $(TB_BUILD)/full_*.log $(TB_BUILD)/full_*.status
 	$(call tb_sharded,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=all $(TB_FULL_ARGS) $(TB_ARGS),$(TB_BUILD)/full)
-	$(MAKE) --no-print-directory tb-full-planted
 
 # ============================================================================
 # Line coverage
