@@ -258,6 +258,29 @@ sat at column 8, and the 2.88 ns route of the read side's clock enable left
 eth_tx at 122.6 MHz against 125 MHz. Seed 1 of the same run placed the two
 RAMs 36 columns apart, and the same path was its worst on eth_tx.
 
+Interrupt
+=========
+
+The subsystem's fault interrupt leaves the ASIC wrapper as a port and stays
+inside the FPGA, where the host bridge turns it into an event word on the
+USB host port. Its two ends are given in the following table. The registers
+that set it, IRQ_STATUS and IRQ_ENABLE, and the rules of the event word are
+given in the Barbet Interface Specification, sections 6.1 and 9.4.
+
+==================  ===============================  ==================================================
+End                 Signal                           Timing
+==================  ===============================  ==================================================
+ASIC wrapper        irq, output, active high level   register output in the configuration domain, so it
+                                                     changes only on the divided configuration clock
+FPGA host bridge    event word 0xFF000000 on         one per rising edge of irq after a two-flop
+                    usb_data                         synchronizer into usb, sent only between
+                                                     responses
+==================  ===============================  ==================================================
+
+On the FPGA irq changes only at enabled configuration edges of the core
+clock, so each level lasts at least two core cycles (four usb cycles), and
+the synchronizer cannot miss an edge. No pin is added.
+
 Build and release
 =================
 
@@ -282,6 +305,7 @@ ecppack                        bitstream                                    fpga
 verilator, verilator_coverage  lint, testbenches, coverage, netlist smoke   verilator
 iverilog, vvp                  Icarus testbench and four-state check        iverilog
 rumur and a C compiler         ``make model``                               rumur
+gcc, g++                       host library, barbetctl, co-simulation       gcc, g++
 =============================  ===========================================  ==============
 
 The Trellis database is read by the pin scripts and by nextpnr. ``.ci/run``
@@ -325,7 +349,10 @@ ooc                  out-of-context place and route of each unit            ``oo
 tb-models            every model counterexample case on its bench           ``tb/model_*.log``
 tb-models-planted    the case benches with planted errors                   logs in ``tb/``
 tb-full              top-level testbench at full test lengths               ``tb/full_*.log``
+tb-full-planted      the sequence wrap test's plants at full length         ``tb/planted_full_*.log``
 coverage             CI suite with line coverage against its bar            ``tb/coverage/``
+driver-flow-full     the driver-flow program against the co-simulation at   ``host/tests/flow_full.*.log``
+                     full length
 ===================  =====================================================  ==========================================
 
 The release driver keeps a log of each step in ``release/``. Every step runs
