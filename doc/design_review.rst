@@ -448,9 +448,15 @@ The findings are given in the following table.
        report of 65,534 executed and 6 issued. A copy of the transmitter
        that takes the peer's acknowledge by a plain comparison fails the
        bench (``make unit-framing-wrap-planted``). The testbench's peer
-       settles its SYNC report modulo 65,536.
-     - unit bench only. No top-level test reaches the wrap, because the
-       testbench's peer holds 4,096 operations.
+       settles its SYNC report modulo 65,536. link_sequence_wrap runs one
+       session of link 1 through 67,584 operations with minimum frames, so
+       both its sequence spaces wrap, and drops link 0 after 65,532
+       operations, so the peer settles a SYNC report of 65,532 executed and
+       4 issued, with every reply checked. It reaches the wrap only at full
+       length, and a peer that compares the numbers plainly fails it
+       (``make tb-full-planted``).
+     - passes at full length (see the README); at CI length the test does
+       not reach the wrap.
    * - R2-1
      - A port reads its stream table word in the cycle that the rebuild
        writes it. An EBR then returns an undefined word, which can carry the
