@@ -29,9 +29,9 @@ seeds 3 and 1 in run 46), now have 23 to 42% margin on every seed. The core
 clock of seed 1 fell from 67.1 to 58.7 MHz and keeps 17% margin.
 
 `make crossings` read 474 paths on each seed with no failure. The new row,
-the subsystem interrupt into the usb domain, is one path of 1.67 ns against
-its 10 ns bound on seed 1. `make io-budget` met every budget on all four
-seeds with the same smallest margins as run 46 (0.20 ns RGMII transmit,
+the subsystem interrupt into the usb domain, is one path of 0.98 to 1.67 ns
+against its 10 ns bound over the four seeds. `make io-budget` met every
+budget on all four seeds with the same smallest margins as run 46 (0.20 ns RGMII transmit,
 0.30 ns SDRAM read capture hold).
 
 Not run here: the release's other steps. The full design took 86 minutes
