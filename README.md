@@ -106,66 +106,62 @@ route stopped). They fail when the committed seed or every seed has none.
 ## Status
 
 Each row names the commit and run its figures come from. Release 1.0 is
-commit 7a35ad7 (run 32). Release 2.0 is commit 2cc3f98, made by `make
-release` from a clean clone (run 46, `runs/46-release-2cc3f98.md`). It
-holds six concurrent walks, a 256-word stream table per port in one EBR,
-the link executor's held WRITEs, placement without regions and the
-transmit FIFO block RAMs fixed beside their banks. Every step passed, every
-seed routed within the three-hour limit, and the committed seed 1 and seeds
-2 and 4 met every clock with no hold violation. Seed 3 missed eth_rx0 at
-122.9 MHz on the receive CRC (known issue 23). The commits after 2cc3f98
-change documents and run records only.
-
-The commits after 4a26dc5 change the release order (d45ac3d), the link
-executor, and the testbench:
-
-| Change | State at the current commit |
-|---|---|
-| Link executor: WRITEs wait for AW in order and the READs behind them are issued (merge d674c37, review row R2-4) | token_share_all_ports passes at CI length and at full length, every port with demand in every cycle, worst admitted share error 1.8% over 1,100 windows (commit 94bee73, run alone); the link model holds the change (5,974,015 states in 86 s, seven relaxed rules caught), tb-models 29 of 29 and its plants 26 of 26, the framing unit meets 92.2 MHz out of context against 66.7. The framing unit grows by 419 LUT4 equivalents a link, and synthesis gives 66,173 LUT4 equivalents and 72,148 of 83,640 logic cells (86%). Place and route of this netlist: see known issue 2 |
-| Test start state (run 44, `runs/44-test-isolation-causes.md`) | `make tb-alone` at commit 015714a gives all 74 tests the same verdict alone as in their shards; the causes were the USB stalls drawn in the board reset, the peers' power-up lost by the first test of a process, the MACs' receive dividers that no reset clears, and the unmet preconditions of inv_under_lookup_load and walks_inv_each_kind |
+commit 7a35ad7 (run 32) and release 2.0 commit 2cc3f98 (run 46). Release
+2.1 is commit 1d84021, made by `make release` from a clean clone with an
+empty HOME (run 50, `runs/50-release-1d84021.md`). It adds the fault
+interrupt with the bridge's event word, MASK_WRITE, the end of host chunks
+for a held channel, the receive CRC's start select after the fold, the host
+library with barbetctl, the co-simulation and the driver-flow program. Every
+step passed, and all four seeds routed and met every clock with no hold
+violation. The commits after 1d84021 change documents, run records and
+`.ci/run` (gcc and g++ installed when missing) only.
 
 | Item | State |
 |---|---|
-| Documents | Specification, interface, review table (DR-1 to DR-27, R2-1 to R2-4), protocol models and hand-off written; they describe the link credits, the 16 KB reply room, the 1,024-word receive buffer, the held link WRITEs, the transmit queue check, the MEM_READ closing word, the USB input delay, placement without regions and the crossing table as built |
-| Protocol models | At the current commit the translation, pipeline and link models pass `make model` in 47, 29 and 85 s (1,216,704, 214,312 and 5,974,015 states), and `make model-planted` catches seven relaxed link rules. At 4a26dc5 (run 43) the link model had 5,429,218 states and four plants. The link model now has two frames in flight in the operation direction, against three before (known issue 22) |
-| Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, six concurrent walks, a 256-word stream table per port in block RAM, stride-scheduled arbiters, trace capture with eleven record sources |
-| Shell | SDRAM channels, host bridge with its self-timed usb reset and MEM_READ closing status, request engines, both RGMII links (MAC, framing with receive credits, 16 KB reply room, 1,024-word receive buffer, WRITEs held for AW in order with READs issued past them, transmit queue check, replay, sessions, link drop), clocks and pins built |
-| Top-level testbench | CI suite at commit 35bae39 (clean-clone CI, 19 of 19 steps): 73 of 76 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_midtraffic and link_random_mix fail as listed misses, 70 planted bench errors are caught, and 7 of 7 pass in Icarus. `make tb-full` at 4a26dc5 (run 43): 68 of 74 pass, and token_share_bytes, token_share_all_ports, link_burst_mix, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses. `make tb-full` at commit 3c1b406: 70 of 74 pass, token_share_all_ports and link_burst_mix among them, and token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses; full_load_rates there gives 708.8 MB/s at the pins, links 104.8 to 105.9 MB/s, engines 259.8 MB/s, walker 2.68% and a worst share error of 1.85%. The tests link_held_write and link_held_limit (commit b2ee55d) were added after it and pass alone at CI and full length. `make tb-full` at commit 35bae39, with both: 72 of 76 pass, and the same four listed misses fail. `make tb-alone` at 015714a: all 74 verdicts the same alone as in their shards (run 44) |
-| Stated rates | full_load_rates at full length at 4a26dc5 (run 43, engine weight 17): SDRAM data cycles 88.3% and 88.3% at the pins (bar 70%), 706.7 MB/s for both channels (bar 560), the links 104.3 and 105.2 MB/s each way (bar 100), the six engines 260.3 MB/s (bar 143), walker 2.80% of the pin bytes (budget 3%), the share rule applied in all 1,000 windows, all eight ports in B in 896 of them, and every port within 1.87% of its share; sdram_worst_patterns 75.49% and 77.33% against the table's 75% and 77%; link_burst_margin, offered 105 MB/s, carries 104.8 to 106.5 MB/s each way in bursts of eight and twelve. A random 50/50 mix misses 100 MB/s, and link_burst_mix, offered exactly 100 MB/s, measures 100.0 in bursts of twelve (known issues 6 and 18) |
-| Model counterexample cases | 26 of 26 pass `make tb-models` and `make tb-models-planted` catches 23 of 23 at 4a26dc5 (run 43); the held WRITEs add three cases and three plants (29 and 26 at commit 9dc1761) |
-| Link unit benches | The framing bench, the wrap bench (133,255 operations across the 16-bit wrap twice, a peer without its ACK duty for 290 us) and the session bench pass in `make unit-framing`, with 13 planted errors, 5 planted faults and the wrap and session plants caught, also READs past one and two WRITEs held at AW for 30 to 40 us (commit 94bee73) |
-| Line coverage | The CI suite reaches 98.6% of the 4,211 RTL lines that carry a Verilator line-coverage point at 4a26dc5 (bar 90%, run 43) |
-| Netlist smoke test | 6 of 6 steps pass on the synthesized netlist at 4a26dc5 (run 43) |
-| Four-state reset check | No output pin unknown through the board reset and 20 domain resets applied one at a time, 49 pins, and both planted faults caught, at 4a26dc5 (run 43, run again after its time-out) |
-| Assertions | The area arguments of known issue 14 are asserted in every top-level test, and each assertion fails on a planted violation (run 43's CI) |
-| Synthesis and pack | 65,331 LUT4 equivalents, 41,501 FF, 136 EBR and 71,198 of 83,640 TRELLIS_COMB (85%) at 4a26dc5 (run 43); 66,173, 41,729, 136 and 72,148 (86%) at the current commit |
-| Unit timing | `make ooc` at 4a26dc5 (run 43): every unit meets a third above its clock; walker 86.3 MHz, crossbar 86.7, port 99.4, RGMII framing 95.8 against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_tx 184.1 against 166.7. The framing unit with the held WRITEs meets 92.2 MHz (commit 94bee73) |
-| Place and route | Release run 46 at 2cc3f98: all four seeds routed within the limit (4,097, 3,361, 2,181 and 6,596 s) with no hold violation; seeds 1, 2 and 4 met every clock (core 67.1, 65.6 and 63.9 MHz, eth_tx 176.9, 179.6 and 176.9, eth_rx0 125.4, 143.7 and 137.3); seed 3 missed eth_rx0 at 122.9 (known issue 23). A receive CRC change on branch crc-select, not merged, met every clock on all four seeds in `make pnr` (run 47) |
-| Placement | No regions (`runs/42-no-regions-a14db2d.md`), and the transmit FIFO block RAMs fixed beside their banks (run 46); the hand-off gives the reasons and the placement picture of seed 1 |
-| Routed crossings and I/O | `make crossings` and `make io-budget` in run 46, on all four seeds: 473 crossing paths each, 0 failures, worst 4.25 ns (seed 1) against 8 ns; every I/O budget met, the smallest margins 0.20 ns (RGMII transmit) and 0.30 ns (SDRAM read capture hold), both resting on assumed part and board figures (known issue 8). The specification's crossing table and I/O figures are those of seed 1 |
-| Hold | nextpnr-ecp5 checks hold after every route and prints the count only when it is not zero; `make hold-check` shows the check firing on the device. Every routed seed of runs 32, 42, 43 and 46 had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
-| Planted faults | Five active rows caught, one listed as equivalent (run 43's CI) |
-| Release | Release 1.0 is commit 7a35ad7 (run 32), release 2.0 is commit 2cc3f98 (run 46) |
+| Documents | Specification, interface, review table (DR-1 to DR-27, R2-1 to R2-4, R21-1 to R21-5), protocol models, hand-off and bring-up guide written; they describe the interrupt and event word, MASK_WRITE, the held-channel host rule, the descriptor update rule, the co-simulation socket and the library as built |
+| Protocol models | Translation, pipeline and link models pass `make model` with 1,216,704, 214,312 and 5,974,015 states in 76, 49 and 98 s, and `make model-planted` catches the relaxed link rules (run 50). The release 2.1 changes are not protocol changes of the modelled blocks, so no model was added |
+| Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, six concurrent walks, a 256-word stream table per port in block RAM, stride-scheduled arbiters, trace capture with eleven record sources, IRQ_STATUS and IRQ_ENABLE with the irq output, host chunks of a held channel ended with an error |
+| Shell | SDRAM channels, host bridge with its self-timed usb reset, MEM_READ closing status, MASK_WRITE and the event word, request engines, both RGMII links (MAC with the CRC start select after the fold, framing with receive credits, held WRITEs, replay, sessions, link drop), clocks and pins built |
+| Host side | libbarbet, barbetctl, the generated register header with its check against the interface document, and the co-simulation of the FPGA top with a USB FIFO device model behind a Unix socket. CI runs the library's unit tests (30 packet cases, the page table builder) with nine plants, the co-simulation's smoke test with ten plants and the driver-flow program, 28 steps passed and one skipped (known issue 23), with ten library plants and a planted bridge caught (run 50's CI). `make driver-flow-full` passed in run 50 |
+| Top-level testbench | CI suite in run 50's CI: 89 of 92 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_midtraffic and link_random_mix fail as listed misses, 96 planted bench errors are caught, and 7 of 7 pass in Icarus. `make tb-full` in run 50: 87 of 92 pass, and token_share_bytes, link_drop_steady, link_drop_midtraffic, link_random_mix and link_random_mix_window fail as listed misses; `make tb-full-planted` catches the wrap test's two full-length plants. `make tb-alone` was last run at 015714a (run 44), before the 16 tests added in release 2.1, and was not run again |
+| Interrupt and host port tests | irq_each_cause, irq_event_read_256, irq_event_read_load, irq_coalesce, irq_rearm, irq_fault_storm, irq_usb_reset, irq_core_reset, host_held_channel, host_held_waiting, host_mask_write, host_mask_errors, descriptor_rewrite_mask and descriptor_rewrite_chunk pass at CI and full length (run 50); the longest event wait behind a 16-chunk response was 5.08 us against 5.2 us (known issue 24) |
+| Stated rates | full_load_rates at full length in run 50: SDRAM data cycles 88.6% on each channel (bar 70%), 708.8 MB/s at the pins (bar 560), the links 104.9/104.8 and 105.9/105.8 MB/s (bar 100), the six engines 259.8 MB/s (bar 143), walker 2.68% of the pin bytes (budget 3%), every port within 1.8% of its share in all 1,000 windows; sdram_worst_patterns 75.49% and 75.50% against 75%; link_burst_margin 104.8 to 106.4 MB/s offered 105; link_burst_mix 100.2 to 102.0 MB/s offered 100 (known issue 18); the random mixes miss (known issue 6) |
+| Sequence wrap | link_sequence_wrap passes at full length in run 50: 67,584 operations of one session on link 1 and a SYNC report of 65,532 executed and 4 issued on link 0, in 45.5 ms of simulated time; at CI length it does not reach the wrap (known issue 19) |
+| Model counterexample cases | 29 of 29 pass `make tb-models` and `make tb-models-planted` catches its 26 plants (run 50) |
+| Link unit benches | The framing bench, the wrap bench and the session bench pass in `make unit-framing` with their plants (run 50's CI) |
+| Line coverage | The CI suite reaches 98.8% of the 4,322 RTL lines that carry a Verilator line-coverage point (bar 90%, run 50) |
+| Netlist smoke test | 6 of 6 steps pass on the synthesized netlist (run 50) |
+| Four-state reset check | No output pin unknown through the board reset and 20 domain resets applied one at a time, 49 pins, with irq held high and 23 event counts checked, and the planted faults caught (run 50) |
+| Assertions | The area arguments of known issue 14 are asserted in every top-level test, and each assertion fails on a planted violation (run 50's CI) |
+| Synthesis and pack | 66,401 LUT4 equivalents, 41,828 FF, 136 EBR and 72,375 of 83,640 TRELLIS_COMB (86.5%) (run 50) |
+| Unit timing | `make ooc` in run 50: every unit meets a third above its clock; walker 86.3 MHz, crossbar 84.2, port 99.4, configuration 122.8, RGMII framing 92.2 against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_rx 225.9 and eth_tx 187.7 against 166.7 |
+| Place and route | Release run 50 at 1d84021: all four seeds routed within the limit (3,005, 4,089, 3,400 and 3,539 s) and met every clock with no hold violation (core 58.7, 66.3, 61.1 and 65.7 MHz, eth_rx0 167.1, 153.9, 155.2 and 177.1, eth_tx 172.4 to 178.9); run 49 gave the same figures at b89aa4d |
+| Placement | No regions (`runs/42-no-regions-a14db2d.md`), and the transmit FIFO block RAMs fixed beside their banks (run 46); the hand-off gives the reasons and the placement picture of seed 1 in run 50 |
+| Routed crossings and I/O | `make crossings` and `make io-budget` in run 50, on all four seeds: 474 crossing paths each, 0 failures, worst 4.30 ns (seed 1) against 8 ns, the irq synchronizer 0.98 to 1.67 ns against 10 ns; every I/O budget met, the smallest margins 0.20 ns (RGMII transmit) and 0.30 ns (SDRAM read capture hold), both resting on assumed figures (known issue 8). The specification's crossing table and I/O figures are those of seed 1 |
+| Hold | nextpnr-ecp5 checks hold after every route; `make hold-check` shows the check firing on the device. Every routed seed of runs 32, 42, 43, 46, 49 and 50 had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
+| Planted faults | Five active rows caught, one listed as equivalent (run 50's CI) |
+| Co-simulation costs | REG_READ 0.52 us, 4 KB MEM_WRITE 26.1 us and 4 KB MEM_READ 34.5 us of simulated time, 16 ms, 0.50 s and 0.67 s of wall time (run 48, `runs/48-cosim-costs.md`) |
+| Release | Release 1.0 is commit 7a35ad7 (run 32), release 2.0 commit 2cc3f98 (run 46), release 2.1 commit 1d84021 (run 50) |
 
-The utilization per unit, from `make synth` at the current commit, is
-given in the following table. The area passes of runs 16, 17 and 18 brought
-the total down from 73,184 LUT4 equivalents at commit 4bdbd6e, and the
-stream tables by 2,586 from release 1.0; the held WRITEs add 419 to each
-RGMII port.
+The utilization per unit, from `make synth` in run 50, is given in the
+following table. The area passes of runs 16, 17 and 18 brought the total
+down from 73,184 LUT4 equivalents at commit 4bdbd6e, and the stream tables
+by 2,586 from release 1.0; release 2.1 adds 117 to the host bridge, 81 to the
+crossbar and 30 to the configuration unit.
 
 | Unit | Copies | LUT4 equivalent | FF | EBR | Estimate LUT | Estimate EBR |
 |---|---|---|---|---|---|---|
 | Port front end | 8 | 30,743 | 20,184 | 40 | 17,600 | 32 |
 | L2 TLB | 1 | 1,183 | 1,519 | 12 | 4,500 | 12 |
 | Walker | 1 | 3,428 | 2,419 | 0 | 5,000 | 6 |
-| Crossbar | 1 | 7,046 | 1,660 | 8 | 4,000 | 8 |
-| Register files, fault queue and stream matcher | 1 | 2,156 | 1,491 | 4 | 900 | 2 |
+| Crossbar | 1 | 7,127 | 1,674 | 8 | 4,000 | 8 |
+| Register files, fault queue and stream matcher | 1 | 2,191 | 1,502 | 4 | 900 | 2 |
 | Trace and counters | 1 | 2,529 | 1,471 | 32 | 2,500 | 32 |
 | SDRAM channel | 2 | 1,704 | 1,476 | 8 | 4,000 | 8 |
-| Host bridge | 1 | 1,520 | 1,056 | 4 | 900 | 2 |
+| Host bridge | 1 | 1,637 | 1,130 | 4 | 900 | 2 |
 | Request engine | 6 | 6,804 | 5,772 | 0 | 6,000 | 12 |
-| RGMII port | 2 | 8,627 | 4,586 | 28 | 6,000 | 16 |
-| Total with glue | | 66,173 | 41,729 | 136 | 51,400 | 130 |
+| RGMII port | 2 | 8,622 | 4,586 | 28 | 6,000 | 16 |
+| Total with glue | | 66,401 | 41,828 | 136 | 51,400 | 130 |
 
 LUT4 equivalents count LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
 
@@ -175,24 +171,30 @@ Release 1.0 is commit 7a35ad7, made by `make release` from a clean clone
 (run 32, `runs/32-release-7a35ad7.md`).
 
 Release 2.0 is commit 2cc3f98, made by `make release` from a clean clone
-(run 46, `runs/46-release-2cc3f98.md`). The bars are given in the
-following table.
+(run 46, `runs/46-release-2cc3f98.md`).
 
-| Bar | At 2cc3f98 | Run |
+Release 2.1 is commit 1d84021, made by `make release` from a clean clone
+with an empty HOME (run 50, `runs/50-release-1d84021.md`). Every bar of
+release 2.0 stands, with the driver-flow program added. The bars are given
+in the following table.
+
+| Bar | At 1d84021 | Run |
 |---|---|---|
-| Every seed gives a routed design within three hours | Met, routing 4,097, 3,361, 2,181 and 6,596 s | 46 |
-| Committed seed and one other meet every clock with hold | Met, seeds 1, 2 and 4 (core 67.1, 65.6 and 63.9 MHz); seed 3 missed eth_rx0 at 122.9 MHz and seed 1 met it at 125.4 (known issue 23) | 46 |
-| SDRAM at the pins, 560 MB/s (70%) | Met, 708.8 MB/s (88.6% each channel) | 46 |
-| Each link 100 MB/s each way | Met under full load (104.9/104.8 and 105.9/105.8), in bursts offered 100 (100.2 to 102.0) and with margin offered 105 (104.8 to 106.4); missed by a random mix (known issue 6), and the bursts offered exactly 100 measure the bar itself (known issue 18) | 46 |
-| Engines together 143 MB/s | Met, 259.8 MB/s | 46 |
-| Every port within its token share | Met on admitted chunks in all 1,000 windows of full_load_rates (worst 1.85%) and in token_share_all_ports (1.82%); the byte measures of token_share_bytes miss (known issue 4) | 46 |
-| Worst SDRAM patterns against the efficiency table | Met, 75.49% and 75.50% against 75%, 77.33% and 77.32% against 77% | 46 |
-| Routed I/O budgets | Met on all four seeds, on assumed part and board figures (known issue 8) | 46 |
-| Every crossing within its bound | Met, 473 paths on each seed, worst 4.25 ns against 8 ns | 46 |
-| Line coverage 90% | Met, 98.7% of 4,238 lines | 46 |
-| Netlist smoke test, four-state run, models, model cases | Met: 6 of 6; 49 pins through 20 domain resets with both plants caught; three models with seven link plants; 29 of 29 cases with 26 plants | 46 |
-| Full-length tests | 72 of 76 pass; token_share_bytes, link_drop_steady, link_drop_midtraffic and link_random_mix fail as listed misses | 46 |
-| Bitstream | Packed by ecppack from the committed seed 1 | 46 |
+| Every seed gives a routed design within three hours | Met, routing 3,005, 4,089, 3,400 and 3,539 s | 50 |
+| Committed seed and one other meet every clock with hold | Met, all four seeds (core 58.7, 66.3, 61.1 and 65.7 MHz; eth_rx0 167.1, 153.9, 155.2 and 177.1) | 50 |
+| Every seed meets eth_rx | Met, eth_rx0 153.9 to 177.1 MHz and eth_rx1 170.4 to 182.7 MHz | 50 |
+| SDRAM at the pins, 560 MB/s (70%) | Met, 708.8 MB/s (88.6% each channel) | 50 |
+| Each link 100 MB/s each way | Met under full load (104.9/104.8 and 105.9/105.8), in bursts offered 100 (100.2 to 102.0) and with margin offered 105 (104.8 to 106.4); missed by a random mix, also over 3,400 operations a link (known issue 6), and the bursts offered exactly 100 measure the bar itself (known issue 18) | 50 |
+| Engines together 143 MB/s | Met, 259.8 MB/s | 50 |
+| Every port within its token share | Met on admitted chunks in all 1,000 windows of full_load_rates (worst 1.8%) and in token_share_all_ports (1.82%); the byte measures of token_share_bytes miss (known issue 4) | 50 |
+| Worst SDRAM patterns against the efficiency table | Met, 75.49% and 75.50% against 75% | 50 |
+| Routed I/O budgets | Met on all four seeds, on assumed part and board figures (known issue 8) | 50 |
+| Every crossing within its bound | Met, 474 paths on each seed, worst 4.30 ns against 8 ns | 50 |
+| Line coverage 90% | Met, 98.8% of 4,322 lines | 50 |
+| Netlist smoke test, four-state run, models, model cases | Met: 6 of 6; 49 pins through 20 domain resets with irq high and the plants caught; three models with the link plants; 29 of 29 cases with 26 plants | 50 |
+| Full-length tests | 87 of 92 pass; token_share_bytes, link_drop_steady, link_drop_midtraffic, link_random_mix and link_random_mix_window fail as listed misses; the wrap test's full-length plants are caught | 50 |
+| Driver-flow program against the co-simulation | Met at CI and full length, 28 steps passed, the LINK step skipped (known issue 23), every library and bridge plant caught in CI | 50 |
+| Bitstream | Packed by ecppack from the committed seed 1 | 50 |
 
 The bitstream is not committed; `make release` rebuilds it from committed
 files. The known issues below are those open at the current commit.
@@ -201,24 +203,24 @@ files. The known issues below are those open at the current commit.
 
 Each item below is open, with its reason.
 
-1. The design is 66,173 LUT4 equivalents against the estimate of 51,400,
-   and packs 72,148 of the device's 83,640 logic cells (86%) at the current
-   commit, 71,198 (85%) at 4a26dc5. The port front end is 3,843 a copy
+1. The design is 66,401 LUT4 equivalents against the estimate of 51,400,
+   and packs 72,375 of the device's 83,640 logic cells (86.5%) in run 50. The port front end is 3,843 a copy
    against 2,200. Two area passes on it (`runs/01-port-area.md`,
    `runs/16-port-area.md`) and the stream tables (`runs/35-stream-tables.md`)
    leave the 32-entry fully associative micro-TLB compare (about 925) and
    the eight burst slots (about 755), whose sizes the specification fixes.
    Going lower needs another change of architecture, such as micro-TLB tags
    in LUT RAM with multi-cycle fills, which would change timing at the ports
-   and has not been reviewed. The crossbar (7,046 against 4,000,
+   and has not been reviewed. The crossbar (7,127 against 4,000,
    `runs/17-crossbar-area.md`) is mostly the write data selects, the pass
    compare tree and pass values, and the return multiplexers. The register
-   files with the stream matcher (2,156 and 4 EBRs against 900 and 2), the
-   engines and the RGMII ports (8,627, 28 EBRs against 6,000 and 16, with
+   files with the stream matcher (2,191 and 4 EBRs against 900 and 2), the
+   host bridge (1,637 against 900), the engines and the RGMII ports (8,622, 28 EBRs against 6,000 and 16, with
    the larger link buffers and the held WRITEs) are also above their
    estimates. Neither is padded or cut to match.
-2. Routing time is close to its limit on some seeds. In release run 46
-   every seed routed within the three-hour limit, seed 4 in 6,596 s. At
+2. Routing time is close to its limit on some seeds. In release run 50
+   every seed routed within the three-hour limit, the slowest in 4,089 s,
+   and in release run 46 seed 4 took 6,596 s. At
    4a26dc5 seed 4 was stopped with 10,782 arcs left (runs 42 and 43), and
    its placement then had the most wire of the four. The remaining lever is
    the area of known issue 1.
@@ -394,21 +396,13 @@ Each item below is open, with its reason.
     holds at most two WRITEs at once, and its tenant port answers in order.
     A fault that needs three frames in flight together with held WRITEs is
     therefore not covered by the model.
-23. The receive CRC limits eth_rx on the full device. In release run 46
-    seed 3 missed eth_rx0 at 122.9 MHz and seed 1 met it at 125.4, both on
-    a ten-LUT path from the received byte through the frame start decode
-    into the CRC register. Selecting the start value after the byte fold
-    (branch crc-select, proven equivalent with Yosys) gives 225.9 MHz out of
-    context against 184.5, and every clock met on all four seeds in `make
-    pnr` (run 47, `runs/47-receive-crc-select.md`). It is not merged,
-    because CI and the release steps have not run on it.
-24. The driver-flow program skips its LINK fault step and says so, because
+23. The driver-flow program skips its LINK fault step and says so, because
     the co-simulation's RGMII peers send no operations, so no request of
     port 0 or 1 is in flight when a link drops. The LINK record is covered
     by the top-level link drop tests. The library's board transport (the
     USB FIFO driver's character device) is built but not run, because no
     board is attached to this project.
-25. The event wait behind a 16-chunk MEM_READ is close to its bound. The
+24. The event wait behind a 16-chunk MEM_READ is close to its bound. The
     host bridge unit bench measured 5.13 us and irq_event_read_load 5.08 us
     against the 5.2 us of the interface's events rule 3, which holds only
     while the device takes every word offered. An event pending when a core
@@ -417,7 +411,7 @@ Each item below is open, with its reason.
     0xFF000000 out of their data, and irq_coalesce relies on the bridge
     running five REG_WRITEs while the device takes nothing, which the
     interface does not promise.
-26. Some host port cases are set up through the design's internals.
+25. Some host port cases are set up through the design's internals.
     host_held_waiting sets the channel hold by forcing the configuration
     unit's CHAN_CTRL register, because the host's own REG_WRITE cannot run
     while one of its chunks waits. In descriptor_rewrite_mask and
@@ -427,19 +421,19 @@ Each item below is open, with its reason.
     specification (section 10.3) is checked on reads on either side of the
     write, and the upper half of every descriptor below 128 MB is zero, so
     a mix of 32-bit halves could not be seen.
-27. The crossbar unit bench catches its planted return and done overlaps
+26. The crossbar unit bench catches its planted return and done overlaps
     only because it sweeps 48 offer delays, which provoke the rare
     collisions. The configuration unit samples core-domain inputs only
     inside its clocked blocks, because in a run with the ASIC cells the
     divided clock edge falls a delta after the core edge; the fault queue
     logic reads core-domain signals through wires in the same way and was
     not examined for that race.
-28. The library cannot tell an event word that arrives in place of
+27. The library cannot tell an event word that arrives in place of
     REG_READ data from data, so such a stream error is found at the next
     header check. Its poll timeouts count only the waits between reads, not
     the time that the reads take, and a trace dump reads each entry with
     single register packets, about 32,000 of them.
-29. `.ci/run` took 27 minutes on a clean clone (commit b66ea3b), against the
-    aim of 20. The top-level testbench build took 14 minutes beside the
+28. `.ci/run` took 27 minutes on a clean clone (commit b66ea3b), and the
+    CI step of release run 50 26 minutes, against the aim of 20. The top-level testbench build took 14 minutes beside the
     co-simulation builds, the crossbar bench's planted builds and
     synthesis, and the driver-flow plants 7 minutes.
