@@ -619,7 +619,7 @@ The findings are given in the following table.
        against the bound. The host bridge unit bench measures the wait
        behind 16-chunk and 256-chunk reads, and the library's packet test
        checks the 16-chunk split.
-     - see the README
+     - passes (release run 50)
    * - R21-4
      - An engine keeps faulting at up to 12.5 M records/s while the host
        pops fewer than 1.6 M/s. A handler that reads until the causes read
@@ -632,7 +632,7 @@ The findings are given in the following table.
      - irq_fault_storm runs the one-pass handler against a faulting engine,
        decouples the port and checks that the events stop, and the
        driver-flow step fault_storm does the same through the library.
-     - see the README
+     - passes (release run 50)
    * - R21-5
      - The driver writes 8 bytes of a 64-byte line by reading the line,
        patching it and writing it back while an engine writes the other 56

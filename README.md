@@ -49,7 +49,9 @@ bound to its site (`make fixed-cells`, with four bad tables failing in
 register header against its table and the interface document, runs the
 library's unit tests, builds the co-simulation, runs its smoke test and the
 driver-flow program against it, and shows each of them failing on its
-plants.
+plants. A clean clone with an empty HOME passed all 31 steps of `.ci/run`
+in 27 minutes at commit b66ea3b on this machine, with its steps side by
+side (known issue 28).
 
 ## Other targets
 
