@@ -1771,9 +1771,10 @@ descriptor as follows.
 
 1. When the new descriptor points to a new table, write that table in an
    earlier packet.
-2. Write the descriptor alone with a MASK_WRITE of one chunk whose mask
-   enables only its eight bytes, so that no other byte of the line is written
-   back over a newer value.
+2. Write the descriptor with a MASK_WRITE whose mask enables only its
+   eight bytes, so that no other byte of the line is written back over a
+   newer value. Several changed descriptors can go in one packet, because
+   each is written whole and the invalidation of step 3 covers them all.
 3. Write INV_CMD for the page or the context and read INV_STATUS until busy
    is 0. Until then walks and cached translations can still use the old
    descriptor, and after it every later access uses the new one.
