@@ -5,8 +5,10 @@
 
 # Arguments: co-simulation binary, driver flow binary, log prefix, time limit
 # in seconds, then the flow's own arguments. Leaves the flow's output in
-# PREFIX.flow.log and the co-simulation's in PREFIX.sim.log.
+# PREFIX.flow.log and the co-simulation's in PREFIX.sim.log. FLOW_CLOSING is
+# the closing line that the program must print, the driver flow's by default.
 set -u
+closing=${FLOW_CLOSING:-'^driver_flow: [0-9]+ passed, 0 failed, [0-9]+ skipped$'}
 cosim=$1
 flow=$2
 prefix=$3
@@ -45,7 +47,7 @@ wait $simulation || simulation_status=$?
 [ $status -ne 124 ] || why="$why, flow stopped after $limit s"
 [ $status -le 128 ] || [ $status -eq 124 ] || why="$why, flow ended by signal $((status - 128))"
 [ $status -eq 0 ] || why="$why, flow exit status $status"
-grep -Eq '^driver_flow: [0-9]+ passed, 0 failed, [0-9]+ skipped$' "$prefix.flow.log" ||
+grep -Eq "$closing" "$prefix.flow.log" ||
     why="$why, no closing line with 0 failed"
 grep -q '^cosim: PASS$' "$prefix.sim.log" || why="$why, co-simulation did not report PASS"
 [ $simulation_status -eq 0 ] || why="$why, co-simulation exit status $simulation_status"

@@ -99,12 +99,6 @@ $(HOSTTEST_BUILD)/costs: host/tests/costs.c $(HOSTLIB_ARCHIVE)
 # A register read, a 4 KB MEM_WRITE and a 4 KB MEM_READ through the library,
 # in simulated time at the pins and in wall time
 cosim-costs: $(COSIM_BINARY) $(HOSTTEST_BUILD)/costs
-	rm -f $(HOSTTEST_BUILD)/costs.sock
-	$(COSIM_BINARY) +socket=$(HOSTTEST_BUILD)/costs.sock > $(HOSTTEST_BUILD)/costs.sim.log 2>&1 & \
-	simulation=$$!; \
-	for i in $$(seq 300); do test -S $(HOSTTEST_BUILD)/costs.sock && break; sleep 0.1; done; \
-	status=0; timeout 600 $(HOSTTEST_BUILD)/costs $(HOSTTEST_BUILD)/costs.sock \
-	    > $(HOSTTEST_BUILD)/costs.log 2>&1 || status=$$?; \
-	wait $$simulation || status=1; \
-	cat $(HOSTTEST_BUILD)/costs.log; grep '^cosim' $(HOSTTEST_BUILD)/costs.sim.log; \
-	test $$status -eq 0 && grep -q '^costs: done$$' $(HOSTTEST_BUILD)/costs.log
+	FLOW_CLOSING='^costs: done$$' sh host/tests/run_driver_flow.sh $(COSIM_BINARY) \
+	    $(HOSTTEST_BUILD)/costs $(HOSTTEST_BUILD)/costs 600
+	cat $(HOSTTEST_BUILD)/costs.flow.log
