@@ -280,7 +280,7 @@ Each item below is open, with its reason.
    the line-rate figure for the drawn share. That criterion guards only
    against a slower link. It was first set at 95% and lowered to 90% after
    the first CI-length run gave 94.1%, below the 92% to 94% that the full
-   length reached. Operations wait only on overlapping byte ranges, and the
+   length reached (run 51, `runs/51-random-mix-window.md`). Operations wait only on overlapping byte ranges, and the
    read-after-write data check holds on every word.
 7. When all eight ports fault at once, the longest wait of a presented
    fault record was 14 core cycles, one under the 15-cycle limit, so no
