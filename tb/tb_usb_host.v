@@ -233,12 +233,18 @@ module tb_usb_host #(
     endtask
 
     // event words at a header position
+    task log_event;
+        begin
+            event_arrival[events_taken % EVENT_LOG] = last_arrival;
+            events_taken = events_taken + 1;
+        end
+    endtask
+
     task take_event;
         reg [31:0] word;
         begin
             receive_word(word);
-            event_arrival[events_taken % EVENT_LOG] = last_arrival;
-            events_taken = events_taken + 1;
+            log_event;
         end
     endtask
 
@@ -246,8 +252,7 @@ module tb_usb_host #(
         begin
             receive_word(word);
             while (word == EVENT_WORD) begin
-                event_arrival[events_taken % EVENT_LOG] = last_arrival;
-                events_taken = events_taken + 1;
+                log_event;
                 receive_word(word);
             end
             header_arrival = last_arrival;
