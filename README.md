@@ -50,7 +50,7 @@ register header against its table and the interface document, runs the
 library's unit tests, builds the co-simulation, runs its smoke test and the
 driver-flow program against it, and shows each of them failing on its
 plants. A clean clone with an empty HOME passed all 31 steps of `.ci/run`
-in 26 minutes at commit e457bd6 on this machine, with its steps side by
+in 24 minutes at commit 0482caf on this machine, with its steps side by
 side (known issue 28).
 
 ## Other targets
@@ -435,8 +435,8 @@ Each item below is open, with its reason.
     header check. Its poll timeouts count only the waits between reads, not
     the time that the reads take, and a trace dump reads each entry with
     single register packets, about 32,000 of them.
-28. `.ci/run` took 26 to 27 minutes on a clean clone with an empty HOME
-    (commits b66ea3b and e457bd6), and the CI step of release run 50 26
-    minutes, against the aim of 20. The top-level testbench build took 14 minutes beside the
+28. `.ci/run` took 24 to 27 minutes on a clean clone with an empty HOME
+    (commits b66ea3b, e457bd6 and 0482caf), and the CI step of release run
+    50 26 minutes, against the aim of 20. The top-level testbench build took 14 minutes beside the
     co-simulation builds, the crossbar bench's planted builds and
     synthesis, and the driver-flow plants 7 minutes.
