@@ -15,6 +15,7 @@ is non-zero on any failure.
 import argparse
 import concurrent.futures
 import os
+import re
 import subprocess
 import sys
 import time
@@ -43,12 +44,35 @@ def run_chain(chain, log_dir, make_jobs, niceness):
     return results
 
 
-def tail(path, lines):
+def read_lines(path):
     try:
         with open(path, errors="replace") as handle:
-            return handle.readlines()[-lines:]
+            return handle.readlines()
     except OSError:
         return ["(no log)\n"]
+
+
+def failure_excerpt(path, tail_lines=40, context=15, places=3):
+    """Lines before each of the first make error lines, then the log's tail.
+
+    A step that runs make with -O prints a failing sub-target's output where
+    that sub-target ended, which can be far above the log's tail.
+    """
+    lines = read_lines(path)
+    excerpt = []
+    shown_to = 0
+    errors = [i for i, line in enumerate(lines) if re.search(r"\*\*\* \[.*\] Error", line)]
+    for index in errors[:places]:
+        start = max(shown_to, index - context)
+        if start > shown_to:
+            excerpt.append("...\n")
+        excerpt.extend(lines[start:index + 1])
+        shown_to = index + 1
+    start = max(shown_to, len(lines) - tail_lines)
+    if start > shown_to:
+        excerpt.append("...\n")
+    excerpt.extend(lines[start:])
+    return excerpt
 
 
 def main():
@@ -75,7 +99,7 @@ def main():
                 print("%s %-22s %7.1f s  %s %s" % (word, target, elapsed, log_path, note),
                       flush=True)
                 if not ok:
-                    for line in tail(log_path, 40):
+                    for line in failure_excerpt(log_path):
                         print("    | " + line.rstrip())
 
     passed = sum(1 for _, ok in results if ok)

@@ -73,10 +73,10 @@ UNIT_HOST_FAULTS := \
 
 unit-host-faults:
 	mkdir -p $(UNIT_HOST_DIR)
-	iverilog -g2012 -o $(UNIT_HOST_DIR)/tb.vvp -s tb_host_bridge $(UNIT_HOST_SRC)
+	iverilog -g2012 -o $(UNIT_HOST_DIR)/tb-faults.vvp -s tb_host_bridge $(UNIT_HOST_SRC)
 	status=0; for fault in $(UNIT_HOST_FAULTS); do \
 	    name=$${fault%%:*}; text="$${fault#*:}"; text="$${text//\~/ }"; \
-	    vvp -n $(UNIT_HOST_DIR)/tb.vvp +$$name > $(UNIT_HOST_DIR)/$$name.log 2>&1 || true; \
+	    vvp -n $(UNIT_HOST_DIR)/tb-faults.vvp +$$name > $(UNIT_HOST_DIR)/$$name.log 2>&1 || true; \
 	    if grep -q '^0 passed, 1 failed' $(UNIT_HOST_DIR)/$$name.log && \
 	       grep -qF "$$text" $(UNIT_HOST_DIR)/$$name.log; then \
 	        echo "$$name: caught"; \

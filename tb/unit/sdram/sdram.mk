@@ -48,8 +48,8 @@ unit-sdram-faults:
 	-vvp -n $(UNIT_SDRAM_DIR)/tb-bad-latency.vvp +short > $(UNIT_SDRAM_DIR)/fault-latency.log 2>&1
 	grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fault-latency.log
 	grep -q 'read data mismatch' $(UNIT_SDRAM_DIR)/fault-latency.log
-	iverilog -g2012 -o $(UNIT_SDRAM_DIR)/tb.vvp -s tb_sdram_channel $(UNIT_SDRAM_SRC)
-	-vvp -n $(UNIT_SDRAM_DIR)/tb.vvp +short +bad_phase > $(UNIT_SDRAM_DIR)/fault-phase.log 2>&1
+	iverilog -g2012 -o $(UNIT_SDRAM_DIR)/tb-phase.vvp -s tb_sdram_channel $(UNIT_SDRAM_SRC)
+	-vvp -n $(UNIT_SDRAM_DIR)/tb-phase.vvp +short +bad_phase > $(UNIT_SDRAM_DIR)/fault-phase.log 2>&1
 	grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fault-phase.log
 	grep -q 'inside hold time' $(UNIT_SDRAM_DIR)/fault-phase.log
 	@echo "unit-sdram-faults: both planted faults caught"
