@@ -17,8 +17,11 @@ TB_ICARUS_SUITE ?= quick
 TB_ARGS         ?=
 TB_FULL_ARGS    ?= +full
 
+# The bench's C++ is over a hundred files, compiled in parallel: 4.7 minutes
+# with 6 jobs on an idle machine, and the longest step of CI at 2.
+TB_BUILD_JOBS   ?= 6
 TB_VERILATOR    := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-                   --timescale 1ns/1ps --build-jobs 2 -Itb
+                   --timescale 1ns/1ps --build-jobs $(TB_BUILD_JOBS) -Itb
 TB_ICARUS       := iverilog -g2012 -Itb
 
 # Tests that fail and are listed as misses in the README's known issues. They
@@ -176,7 +179,7 @@ TB_PLANTS += irq_each_cause:+plant=irq_mask_event irq_each_cause:+plant=irq_lost
              irq_fault_storm:+plant=irq_drain_all irq_usb_reset:+plant=irq_reset_no_event \
              irq_core_reset:+plant=irq_core_kept reg_access:+plant=irq_enable_left
 
-.PHONY: tb-selftest tb-verilator tb-icarus tb-full tb-models tb-models-planted tb-list tb-planted coverage \
+.PHONY: tb-selftest tb-verilator tb-verilator-suite tb-icarus tb-full tb-models tb-models-planted tb-list tb-planted coverage \
         tb tb-stream-planted tb-full-planted
 
 # ============================================================================
@@ -203,12 +206,14 @@ $(TB_BUILD)/verilator/tb_top: $(TB_BUILD)/verilator/inputs.sha256
 	    $(TB_SOURCES) $(TB_DUT_FILES) > $(TB_BUILD)/verilator/build.log 2>&1 || \
 	    { tail -40 $(TB_BUILD)/verilator/build.log; exit 1; }
 
+# The suite's shards and the planted runs need only the built benches, so
+# they run side by side; -O keeps each one's output in one piece.
 tb-verilator: $(TB_BUILD)/verilator/tb_top $(TB_WALKS4)
+	$(MAKE) --no-print-directory -j 4 -O tb-verilator-suite tb-planted tb-burst-planted tb-walks-planted
+
+tb-verilator-suite: $(TB_BUILD)/verilator/tb_top
 	rm -f $(TB_BUILD)/verilator_*.log $(TB_BUILD)/verilator_*.status
 	$(call tb_sharded,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=$(TB_SUITE) $(TB_ARGS),$(TB_BUILD)/verilator)
-	$(MAKE) --no-print-directory tb-planted
-	$(MAKE) --no-print-directory tb-burst-planted
-	$(MAKE) --no-print-directory tb-walks-planted
 
 # A run of the suite or of one test, make tb TB_ARGS=+test=NAME, without the
 # planted runs
