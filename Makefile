@@ -22,9 +22,11 @@ all: ci
 # ============================================================================
 
 # Every step runs even when an earlier one fails; the driver prints one
-# closing line and exits non-zero on any failure.
+# closing line and exits non-zero on any failure. The testbench's build and
+# runs are the longest chain, so every other step runs at niceness 10 and
+# takes the cores that it leaves.
 ci:
-	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/ci \
+	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/ci --nice 10 --nice-except tb-verilator \
 	    lint-fpga lint-asic asic-synth check-pins check-pins-selftest check-pin-table \
 	    check-pin-table-selftest check-clocks check-clocks-selftest pnr-report-selftest \
 	    routed-checks-selftest hold-check \

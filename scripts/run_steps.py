@@ -27,19 +27,22 @@ def run_chain(chain, log_dir, make_jobs, niceness):
     for target in chain.split(">"):
         log_path = os.path.join(log_dir, target + ".log")
         if failed:
-            results.append((target, False, 0.0, log_path, "not run, earlier step failed"))
+            results.append((target, False, 0.0, 0.0, log_path, "not run, earlier step failed"))
             continue
         start = time.time()
         with open(log_path, "w") as log:
             command = ["make", "--no-print-directory", "-j", str(make_jobs), target]
             if niceness:
                 command = ["nice", "-n", str(niceness)] + command
-            status = subprocess.call(
-                command,
-                stdout=log, stderr=subprocess.STDOUT)
+            process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
+            # wait4 gives the processor time of the step and all that it waited for
+            _, wait_status, usage = os.wait4(process.pid, 0)
+            process.returncode = os.waitstatus_to_exitcode(wait_status)
+            status = process.returncode
         elapsed = time.time() - start
+        cpu = usage.ru_utime + usage.ru_stime
         ok = status == 0
-        results.append((target, ok, elapsed, log_path, "" if ok else "exit %d" % status))
+        results.append((target, ok, elapsed, cpu, log_path, "" if ok else "exit %d" % status))
         failed = not ok
     return results
 
@@ -93,18 +96,19 @@ def main():
             niceness = 0 if chain.split(">")[0] == args.nice_except else args.nice
             futures[pool.submit(run_chain, chain, args.log_dir, args.make_jobs, niceness)] = chain
         for future in concurrent.futures.as_completed(futures):
-            for target, ok, elapsed, log_path, note in future.result():
-                results.append((target, ok))
+            for target, ok, elapsed, cpu, log_path, note in future.result():
+                results.append((target, ok, cpu))
                 word = "PASS" if ok else "FAIL"
-                print("%s %-22s %7.1f s  %s %s" % (word, target, elapsed, log_path, note),
-                      flush=True)
+                print("%s %-22s %7.1f s  cpu %7.1f s  %s %s"
+                      % (word, target, elapsed, cpu, log_path, note), flush=True)
                 if not ok:
                     for line in failure_excerpt(log_path):
                         print("    | " + line.rstrip())
 
-    passed = sum(1 for _, ok in results if ok)
+    passed = sum(1 for _, ok, _ in results if ok)
     failed = len(results) - passed
-    print("steps: %d passed, %d failed" % (passed, failed))
+    print("steps: %d passed, %d failed, processor time %.1f s"
+          % (passed, failed, sum(cpu for _, _, cpu in results)))
     return 0 if failed == 0 else 1
 
 
