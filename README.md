@@ -425,11 +425,17 @@ Each item below is open, with its reason.
     a mix of 32-bit halves could not be seen.
 26. The crossbar unit bench catches its planted return and done overlaps
     only because it sweeps 48 offer delays, which provoke the rare
-    collisions. The configuration unit samples core-domain inputs only
-    inside its clocked blocks, because in a run with the ASIC cells the
-    divided clock edge falls a delta after the core edge; the fault queue
-    logic reads core-domain signals through wires in the same way and was
-    not examined for that race.
+    collisions. In a simulation with the ASIC cells the divided
+    configuration clock edge falls a delta after the core edge, so the
+    configuration logic sees core-domain registers as they are after that
+    edge, where the FPGA's enabled edge sees them before it. The fault
+    queue and the lost-record toggle read only core registers through wires
+    (each port's f_held and f_word, fq_ready_seen, lost_toggle), so they
+    see all of them one core edge later together and the one-cycle f_ready
+    handshake holds either way (read in `rtl/subsystem/barbet_config.v`);
+    the configuration unit bench's fault queue order, contents and
+    full-queue tests pass with the ASIC cells in Icarus and Verilator
+    (`make unit`). No top-level run uses the ASIC cells.
 27. The library cannot tell an event word that arrives in place of
     REG_READ data from data, so such a stream error is found at the next
     header check. Its poll timeouts count only the waits between reads, not
