@@ -9,8 +9,9 @@ COSIM_MODEL     := cosim/usb_device.cpp
 COSIM_JOBS      ?= 3
 
 # -O2 runs the model about a tenth faster than the default -Os, for the
-# same build time
-COSIM_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+# same build time. The build runs without MAKEFLAGS so that Verilator's make
+# takes --build-jobs instead of the calling make's job server (tb.mk).
+COSIM_VERILATOR := MAKEFLAGS= verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                    --timescale 1ns/1ps --build-jobs $(COSIM_JOBS) -MAKEFLAGS OPT_FAST=-O2 -Itb
 
 .PHONY: cosim

@@ -18,9 +18,13 @@ TB_ARGS         ?=
 TB_FULL_ARGS    ?= +full
 
 # The bench's C++ is over a hundred files, compiled in parallel: 4.7 minutes
-# with 6 jobs on an idle machine, and the longest step of CI at 2.
+# with 6 jobs on an idle machine. Verilator's own make joins the calling
+# make's job server when it finds one in MAKEFLAGS, and then ignores
+# --build-jobs: under make -j 2 the two benches of tb-verilator compiled two
+# files at a time between them and took 13 minutes on an idle machine. The
+# build therefore runs without MAKEFLAGS.
 TB_BUILD_JOBS   ?= 6
-TB_VERILATOR    := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+TB_VERILATOR    := MAKEFLAGS= verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                    --timescale 1ns/1ps --build-jobs $(TB_BUILD_JOBS) -Itb
 TB_ICARUS       := iverilog -g2012 -Itb
 
