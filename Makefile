@@ -23,16 +23,16 @@ all: ci
 
 # Every step runs even when an earlier one fails; the driver prints one
 # closing line and exits non-zero on any failure. The testbench's build and
-# runs are the longest chain, so every other step runs at niceness 10 and
-# takes the cores that it leaves.
+# runs and the co-simulation's chain are the longest, so every other step
+# runs at niceness 10 and takes the cores that they leave.
 ci:
-	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/ci --nice 10 --nice-except tb-verilator \
+	$(PYTHON) scripts/run_steps.py --log-dir $(BUILD)/ci --nice 10 --nice-except tb-verilator,cosim-builds \
 	    lint-fpga lint-asic asic-synth check-pins check-pins-selftest check-pin-table \
 	    check-pin-table-selftest check-clocks check-clocks-selftest pnr-report-selftest \
 	    routed-checks-selftest hold-check \
 	    unit tb-selftest tb-verilator tb-icarus 'synth>pack>fixed-cells>fixed-cells-selftest' planted \
 	    'host-regs-check>host-regs-selftest>host-smoke>host-unit>host-unit-planted' \
-	    'cosim>cosim-smoke>driver-flow>cosim-smoke-planted>driver-flow-planted'
+	    'cosim-builds>cosim-smoke>driver-flow>cosim-smoke-planted>driver-flow-planted'
 
 # ============================================================================
 # Lint

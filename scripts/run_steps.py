@@ -5,9 +5,9 @@
 """Run make targets side by side, each with its own log.
 
 A step written "a>b" runs b after a in the same job, and b is skipped as a
-failure when a fails. With --nice every chain but the one that starts with
---nice-except runs at that niceness, so that a long single-threaded step
-keeps its cores while the others share the rest. Every step runs to its
+failure when a fails. With --nice every chain but those that start with a
+step of --nice-except (a comma-separated list) runs at that niceness, so
+that the longest chains keep their cores while the others share the rest. Every step runs to its
 end; the closing line counts passed and failed steps, and the exit status
 is non-zero on any failure.
 """
@@ -93,7 +93,7 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {}
         for chain in args.steps:
-            niceness = 0 if chain.split(">")[0] == args.nice_except else args.nice
+            niceness = 0 if chain.split(">")[0] in args.nice_except.split(",") else args.nice
             futures[pool.submit(run_chain, chain, args.log_dir, args.make_jobs, niceness)] = chain
         for future in concurrent.futures.as_completed(futures):
             for target, ok, elapsed, cpu, log_path, note in future.result():

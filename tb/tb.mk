@@ -225,9 +225,15 @@ tb: $(TB_BUILD)/verilator/tb_top
 	rm -f $(TB_BUILD)/run_*.log $(TB_BUILD)/run_*.status
 	$(call tb_sharded,$(TB_BUILD)/verilator/tb_top +verilator+quiet +suite=$(TB_SUITE) $(TB_ARGS),$(TB_BUILD)/run)
 
+# At most TB_PLANT_JOBS planted runs at a time: all 96 at once put a hundred
+# processes on the machine's 15 cores beside the suite's shards, which left
+# CI's single-threaded steps a small part of a core each.
+TB_PLANT_JOBS ?= 12
+
 tb-planted: $(TB_BUILD)/verilator/tb_top
 	@for plant in $(TB_PLANTS); do \
 	    test=$${plant%%:*}; args=$${plant#*:}; name=$$test.$${args//[^a-z0-9_]/_}; \
+	    while [ $$(jobs -rp | wc -l) -ge $(TB_PLANT_JOBS) ]; do wait -n; done; \
 	    ( status=0; $(TB_BUILD)/verilator/tb_top +test=$$test $$args > $(TB_BUILD)/planted_$$name.log 2>&1 || status=$$?; \
 	      echo $$status > $(TB_BUILD)/planted_$$name.status ) & \
 	done; wait; \

@@ -18,6 +18,9 @@ mkdir -p "$build/flow_plant"
 grep -v '^#' "$plants" | grep -v '^$' > "$build/flow_plant/table.txt"
 number=0
 missed=0
+started=""
+# a build that stops the script still lets the runs already started end
+trap wait EXIT
 while IFS='|' read -r name kind plant steps text; do
     number=$((number + 1))
     folder=$build/flow_plant/$name
@@ -57,14 +60,27 @@ while IFS='|' read -r name kind plant steps text; do
         $cc $flags host/tests/driver_flow.c "$folder/libbarbet.a" -o "$folder/driver_flow" || exit 1
     fi
 
-    status=0
-    sh host/tests/run_driver_flow.sh "$simulation" "$folder/driver_flow" "$folder/run" "$limit" \
-        --steps "$steps" > "$folder/summary.log" 2>&1 || status=$?
-    if [ $status -ne 0 ] && grep -qF "$text" "$folder/run.flow.log" &&
+    # Each plant runs against a co-simulation of its own, all side by side;
+    # the verdicts are read once every run has ended.
+    (
+        status=0
+        sh host/tests/run_driver_flow.sh "$simulation" "$folder/driver_flow" "$folder/run" "$limit" \
+            --steps "$steps" > "$folder/summary.log" 2>&1 || status=$?
+        echo $status > "$folder/status"
+    ) &
+    started="$started $name"
+done < "$build/flow_plant/table.txt"
+wait
+
+while IFS='|' read -r name kind plant steps text; do
+    folder=$build/flow_plant/$name
+    case " $started " in *" $name "*) ;; *) continue ;; esac
+    status=$(cat "$folder/status" 2>/dev/null || echo none)
+    if [ "$status" != none ] && [ "$status" -ne 0 ] && grep -qF "$text" "$folder/run.flow.log" &&
        ! grep -q 'flow stopped after\|ended by signal' "$folder/summary.log"; then
         echo "PASS flow plant $name caught: $(grep -F "$text" "$folder/run.flow.log" | head -1)"
     else
-        echo "FAIL flow plant $name not caught with '$text', see $folder/summary.log"
+        echo "FAIL flow plant $name not caught with '$text' (status $status), see $folder/summary.log"
         missed=$((missed + 1))
     fi
 done < "$build/flow_plant/table.txt"

@@ -86,6 +86,12 @@ driver-flow-planted: $(COSIM_BINARY) $(COSIM_TAG_PLANT) $(DRIVER_FLOW) $(HOSTLIB
 	sh host/tests/run_flow_plants.sh $(HOSTTEST_CASES)/flow_plants.txt $(COSIM_BINARY) \
 	    $(HOSTTEST_BUILD) $(DRIVER_FLOW_LIMIT) $(HOSTLIB_CC) $(HOSTTEST_CFLAGS)
 
+# Every co-simulation binary that CI's steps run, so that CI builds the
+# planted bridge beside the true one instead of after the driver flow
+.PHONY: cosim-builds
+
+cosim-builds: $(COSIM_BINARY) $(COSIM_PLANTED) $(COSIM_TAG_PLANT)
+
 # ============================================================================
 # Access costs on the co-simulation
 # ============================================================================
