@@ -49,9 +49,10 @@ bound to its site (`make fixed-cells`, with four bad tables failing in
 register header against its table and the interface document, runs the
 library's unit tests, builds the co-simulation, runs its smoke test and the
 driver-flow program against it, and shows each of them failing on its
-plants. A clean clone with an empty HOME passed all 31 steps of `.ci/run`
-in 24 minutes at commit 0482caf on this machine, with its steps side by
-side (known issue 28).
+plants. The steps run side by side; the testbench and co-simulation chains
+run at niceness 0 and the rest at 10. A clean clone with an empty HOME
+passed all 31 steps of `.ci/run` in 16 min 39 s at commit dcf90d4 on this
+machine, within the aim of 20 minutes (`runs/53-ci-time.md`).
 
 ## Other targets
 
@@ -77,7 +78,7 @@ side (known issue 28).
 | `make four-state` | Icarus run of the FPGA top from the board reset, then through each domain reset alone (port resets, USB_RESET, RGMII transmit and receive holds, link drops, SDRAM channel resets, PLL B and PLL A loss, board reset); fails on any unknown output pin (`make four-state-planted` shows it failing on two planted faults, one seen only after a channel reset) |
 | `make cosim` | Builds the co-simulation: the FPGA top in Verilator with the testbench's SDRAM parts and RGMII peers and a USB FIFO device model behind a Unix socket (`+socket=PATH`), described in the bring-up guide; `make cosim-smoke` runs a raw-socket client against it (ID registers, 4 KB host write and read-back, WAIT, TIME and stalls) and `make cosim-smoke-planted` shows it failing on a wrong expected ID, a device model that takes words with usb_rd_n high and a wrong value for each pin check |
 | `make host-unit` | The library's packet layer against recorded word streams and its page table builder against descriptors worked by hand; `make host-unit-planted` shows nine wrong expectations and planted library builds failing |
-| `make driver-flow` | The driver-flow program against a fresh co-simulation (bring-up guide, section 4); `make driver-flow-full` at full length, `make driver-flow-planted` against ten planted library builds and a planted bridge |
+| `make driver-flow` | The driver-flow program against a fresh co-simulation (bring-up guide, section 4); `make driver-flow-full` at full length, `make driver-flow-planted` against ten planted library builds and a planted bridge, side by side; `make cosim-builds` builds the co-simulation and both planted copies at once, as CI does |
 | `make cosim-costs` | Times a register read, a 4 KB MEM_WRITE and a 4 KB MEM_READ through the library on the co-simulation, in simulated and wall time |
 | `make host` | Builds the host access library and barbetctl into `build/host/`; `make host-smoke` also checks barbetctl's usage text and open error, `make host-regs-check` fails when the generated register header or its table differs from the interface document, and `make host-regs-selftest` shows both checks failing on a stale header and a moved register |
 | `make release` | CI, then five at a time, the steps with a time limit first: place and route with the crossing and I/O checks and the bitstream, the models, the four-state check, the netlist smoke test, unit timing, the model cases, full-length tests with the wrap test's full-length plants, line coverage and the driver-flow program at full length, all from committed files |
@@ -441,8 +442,3 @@ Each item below is open, with its reason.
     header check. Its poll timeouts count only the waits between reads, not
     the time that the reads take, and a trace dump reads each entry with
     single register packets, about 32,000 of them.
-28. `.ci/run` took 24 to 27 minutes on a clean clone with an empty HOME
-    (commits b66ea3b, e457bd6 and 0482caf), and the CI step of release run
-    50 26 minutes, against the aim of 20. The top-level testbench build took 14 minutes beside the
-    co-simulation builds, the crossbar bench's planted builds and
-    synthesis, and the driver-flow plants 7 minutes.
