@@ -126,7 +126,7 @@ violation. The commits after 1d84021 change documents, run records and
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, six concurrent walks, a 256-word stream table per port in block RAM, stride-scheduled arbiters, trace capture with eleven record sources, IRQ_STATUS and IRQ_ENABLE with the irq output, host chunks of a held channel ended with an error |
 | Shell | SDRAM channels, host bridge with its self-timed usb reset, MEM_READ closing status, MASK_WRITE and the event word, request engines, both RGMII links (MAC with the CRC start select after the fold, framing with receive credits, held WRITEs, replay, sessions, link drop), clocks and pins built |
 | Host side | libbarbet, barbetctl, the generated register header with its check against the interface document, and the co-simulation of the FPGA top with a USB FIFO device model behind a Unix socket. CI runs the library's unit tests (30 packet cases, the page table builder) with nine plants, the co-simulation's smoke test with ten plants and the driver-flow program, 28 steps passed and one skipped (known issue 23), with ten library plants and a planted bridge caught (run 50's CI). `make driver-flow-full` passed in run 50 |
-| Top-level testbench | CI suite in run 50's CI: 89 of 92 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_midtraffic and link_random_mix fail as listed misses, 96 planted bench errors are caught, and 7 of 7 pass in Icarus. `make tb-full` in run 50: 87 of 92 pass, and token_share_bytes, link_drop_steady, link_drop_midtraffic, link_random_mix and link_random_mix_window fail as listed misses; `make tb-full-planted` catches the wrap test's two full-length plants. `make tb-alone` was last run at 015714a (run 44), before the 16 tests added in release 2.1, and was not run again |
+| Top-level testbench | CI suite in run 50's CI: 89 of 92 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_midtraffic and link_random_mix fail as listed misses, 96 planted bench errors are caught, and 7 of 7 pass in Icarus. `make tb-full` in run 50: 87 of 92 pass, and token_share_bytes, link_drop_steady, link_drop_midtraffic, link_random_mix and link_random_mix_window fail as listed misses; `make tb-full-planted` catches the wrap test's two full-length plants. `make tb-alone` at dcf90d4 (run 54): every one of the 92 tests gave the same verdict alone as in its shard, 89 passing and the three listed misses failing both ways |
 | Interrupt and host port tests | irq_each_cause, irq_event_read_256, irq_event_read_load, irq_coalesce, irq_rearm, irq_fault_storm, irq_usb_reset, irq_core_reset, host_held_channel, host_held_waiting, host_mask_write, host_mask_errors, descriptor_rewrite_mask and descriptor_rewrite_chunk pass at CI and full length (run 50); the longest event wait behind a 16-chunk response was 5.08 us against 5.2 us (known issue 24) |
 | Stated rates | full_load_rates at full length in run 50: SDRAM data cycles 88.6% on each channel (bar 70%), 708.8 MB/s at the pins (bar 560), the links 104.9/104.8 and 105.9/105.8 MB/s (bar 100), the six engines 259.8 MB/s (bar 143), walker 2.68% of the pin bytes (budget 3%), every port within 1.8% of its share in all 1,000 windows; sdram_worst_patterns 75.49% and 75.50% against 75%; link_burst_margin 104.8 to 106.4 MB/s offered 105; link_burst_mix 100.2 to 102.0 MB/s offered 100 (known issue 18); the random mixes miss (known issue 6) |
 | Sequence wrap | link_sequence_wrap passes at full length in run 50: 67,584 operations of one session on link 1 and a SYNC report of 65,532 executed and 4 issued on link 0, in 45.5 ms of simulated time; at CI length it does not reach the wrap (known issue 19) |
