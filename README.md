@@ -116,8 +116,12 @@ interrupt with the bridge's event word, MASK_WRITE, the end of host chunks
 for a held channel, the receive CRC's start select after the fold, the host
 library with barbetctl, the co-simulation and the driver-flow program. Every
 step passed, and all four seeds routed and met every clock with no hold
-violation. The commits after 1d84021 change documents, run records and
-`.ci/run` (gcc and g++ installed when missing) only.
+violation. No RTL changed after 1d84021. The later commits change
+documents and run records, `.ci/run` (gcc and g++ installed when missing),
+the USB host model of the testbench (one logging task for events instead
+of two copies), the runner of `make cosim-costs`, and the make targets and
+scripts that order CI's steps (run 53); these run in CI, and the release
+steps were not run again.
 
 | Item | State |
 |---|---|
