@@ -230,34 +230,30 @@ tb: $(TB_BUILD)/verilator/tb_top
 # CI's single-threaded steps a small part of a core each.
 TB_PLANT_JOBS ?= 12
 
-tb-planted: $(TB_BUILD)/verilator/tb_top
-	@for plant in $(TB_PLANTS); do \
-	    test=$${plant%%:*}; args=$${plant#*:}; name=$$test.$${args//[^a-z0-9_]/_}; \
+# tb_planted runs the plants of list $(1) with the bench arguments $(2) and
+# logs named planted_$(3)TEST.ARGS, at most TB_PLANT_JOBS at a time; each
+# run must fail with an ERROR line.
+define tb_planted
+	for plant in $(1); do \
+	    test=$${plant%%:*}; args=$${plant#*:}; name=$(3)$$test.$${args//[^a-z0-9_]/_}; \
 	    while [ $$(jobs -rp | wc -l) -ge $(TB_PLANT_JOBS) ]; do wait -n; done; \
-	    ( status=0; $(TB_BUILD)/verilator/tb_top +test=$$test $$args > $(TB_BUILD)/planted_$$name.log 2>&1 || status=$$?; \
+	    ( status=0; $(TB_BUILD)/verilator/tb_top +test=$$test $$args $(2) > $(TB_BUILD)/planted_$$name.log 2>&1 || status=$$?; \
 	      echo $$status > $(TB_BUILD)/planted_$$name.status ) & \
 	done; wait; \
-	for plant in $(TB_PLANTS); do \
-	    test=$${plant%%:*}; args=$${plant#*:}; name=$$test.$${args//[^a-z0-9_]/_}; \
+	for plant in $(1); do \
+	    test=$${plant%%:*}; args=$${plant#*:}; name=$(3)$$test.$${args//[^a-z0-9_]/_}; \
 	    log=$(TB_BUILD)/planted_$$name.log; status=$$(cat $(TB_BUILD)/planted_$$name.status); \
 	    if [ $$status -ne 0 ] && grep -Eq '^tb_top: 0 passed, 1 failed$$' $$log && grep -q ' ERROR ' $$log; \
-	    then echo "PASS planted $$args in $$test"; \
-	    else echo "FAIL planted $$args in $$test was not caught, see $$log"; exit 1; fi; \
+	    then echo "PASS planted $$args$(2:%= %) in $$test"; \
+	    else echo "FAIL planted $$args$(2:%= %) in $$test was not caught, see $$log"; exit 1; fi; \
 	done
+endef
+
+tb-planted: $(TB_BUILD)/verilator/tb_top
+	@$(call tb_planted,$(TB_PLANTS),,)
 
 tb-full-planted: $(TB_BUILD)/verilator/tb_top
-	@for plant in $(TB_FULL_PLANTS); do \
-	    test=$${plant%%:*}; args=$${plant#*:}; name=full_$$test.$${args//[^a-z0-9_]/_}; \
-	    ( status=0; $(TB_BUILD)/verilator/tb_top +test=$$test $$args +full > $(TB_BUILD)/planted_$$name.log 2>&1 || status=$$?; \
-	      echo $$status > $(TB_BUILD)/planted_$$name.status ) & \
-	done; wait; \
-	for plant in $(TB_FULL_PLANTS); do \
-	    test=$${plant%%:*}; args=$${plant#*:}; name=full_$$test.$${args//[^a-z0-9_]/_}; \
-	    log=$(TB_BUILD)/planted_$$name.log; status=$$(cat $(TB_BUILD)/planted_$$name.status); \
-	    if [ $$status -ne 0 ] && grep -Eq '^tb_top: 0 passed, 1 failed$$' $$log && grep -q ' ERROR ' $$log; \
-	    then echo "PASS planted $$args +full in $$test"; \
-	    else echo "FAIL planted $$args +full in $$test was not caught, see $$log"; exit 1; fi; \
-	done
+	@$(call tb_planted,$(TB_FULL_PLANTS),+full,full_)
 
 # link_burst_mix fails without a plant, so its planted run is judged by the
 # rate check's own message: with the peers given nothing in the second phase,
