@@ -7,8 +7,9 @@
 A step written "a>b" runs b after a in the same job, and b is skipped as a
 failure when a fails. With --nice every chain but those that start with a
 step of --nice-except (a comma-separated list) runs at that niceness, so
-that the longest chains keep their cores while the others share the rest. Every step runs to its
-end; the closing line counts passed and failed steps, and the exit status
+that the longest chains keep their cores while the others share the rest.
+Every step runs to its end; each line gives the step's wall and processor
+time, the closing line counts passed and failed steps, and the exit status
 is non-zero on any failure.
 """
 
@@ -35,10 +36,10 @@ def run_chain(chain, log_dir, make_jobs, niceness):
             if niceness:
                 command = ["nice", "-n", str(niceness)] + command
             process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
-            # wait4 gives the processor time of the step and all that it waited for
+            # wait4 reaps the step and gives its processor time and that of
+            # all it waited for; Popen is told so that it does not wait again
             _, wait_status, usage = os.wait4(process.pid, 0)
-            process.returncode = os.waitstatus_to_exitcode(wait_status)
-            status = process.returncode
+            status = process.returncode = os.waitstatus_to_exitcode(wait_status)
         elapsed = time.time() - start
         cpu = usage.ru_utime + usage.ru_stime
         ok = status == 0
