@@ -507,6 +507,8 @@ mark (section 8.4). The trace capture works as follows.
    returns bits 31:0 of it. TRACE_DATA1 and TRACE_DATA2 return the rest of
    the same copy until the next read of TRACE_DATA0. An entry read as DATA0,
    DATA1 and DATA2 is therefore whole, also while the capture overwrites it.
+   No reset clears the trace buffer, and an entry that no capture has written
+   since power-up reads any value.
 8. TRACE_DROPPED counts every record offered while the capture runs that is
    not written. These are the records that lose the selection (section
    8.3), those lost to a time mark (section 8.4), and those that the ports
