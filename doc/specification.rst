@@ -666,7 +666,8 @@ Bits     Name      Rule
 2        READ      leaf only, grants reads. Must be 0 in a table descriptor.
 3        WRITE     leaf only, grants writes. Must be 0 in a table descriptor.
 11:4     reserved  must be 0, otherwise DESCRIPTOR
-47:12    ADDRESS   next table, output page, or block base (bits 20:12 must be 0)
+47:12    ADDRESS   next table, output page, or block base (bits 20:12 must be 0,
+                   otherwise DESCRIPTOR)
 63:48    reserved  must be 0, otherwise DESCRIPTOR
 =======  ========  ===================================================================
 
@@ -731,7 +732,8 @@ Code  Name          Raiser  Cause                                          Level
 4     PAGE_CROSS    port    translated burst crosses a 4 KB page           0
 5     VWINDOW       walker  virtual page outside the virtual window        0
 6     TRANSLATION   walker  VALID is 0                                     descriptor level
-7     DESCRIPTOR    walker  reserved bit set, or TABLE bit not allowed     descriptor level
+7     DESCRIPTOR    walker  reserved bit set, block base bits 20:12 set,   descriptor level
+                            or TABLE bit not allowed
 8     ADDRESS       walker  root or table address outside DRAM             0 for the root, else L
 9     PERMISSION    port    READ or WRITE missing in the leaf              see below
 10    OWINDOW       walker  output page outside the window or DRAM         leaf level
