@@ -279,7 +279,6 @@ rb_ack      out  1      config  transfer done, one configuration cycle
 rb_rdata    out  32     config  valid with rb_ack on a read
 link_up     in   8      core    1 for a link that is up, tied 1 for ports 2 to 7
 chan_reset  out  2      core    level, holds channel c in reset (CHAN_CTRL)
-chan_up     in   2      core    channel c initialized, the same level as dm_up
 irq         out  1      config  interrupt, level (section 6.1)
 ==========  ===  =====  ======  ============================================================
 
@@ -349,7 +348,7 @@ Address       Name           Access  Reset        Fields
 0x002C        FQ_WORD2       RO                   [15:0] head record VA[47:32]
 0x0030        FQ_POP         WO                   any write removes the head record, no effect when empty
 0x0040        CHAN_CTRL      RW                   [0] hold channel 0 in reset, [1] hold channel 1 in reset
-0x0044        CHAN_STATUS    RO                   [0] channel 0 up, [1] channel 1 up
+0x0044        CHAN_STATUS    RO                   [0] channel 0 up, [1] channel 1 up (dm_up)
 0x0048        IRQ_STATUS     RO/W1C               [0] fault record held (RO), [1] records dropped (W1C), [2] records lost (W1C), [3] invalidation done (W1C)
 0x004C        IRQ_ENABLE     RW                   [3:0] enable of each IRQ_STATUS bit
 ============  =============  ======  ===========  ==============================================================
