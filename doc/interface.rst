@@ -745,13 +745,14 @@ Port records
 A port offers at most one record per core cycle. A record falls due two core
 cycles after its event, with two exceptions. An accept record falls due four
 cycles after the handshake, because its context is known only when the stream
-match has finished, and a chunk done record three cycles after the done on
-its lane. When several records of one port fall due in one cycle, the port
-offers the first of fault hand-over, fault give-up, miss, accept, micro-TLB
-hit, chunk issue, chunk done on lane 0 and chunk done on lane 1, and drops the
-others. Its tr_lost output gives the number dropped, 0 to 7, in the cycle of
-the record that was offered. The port keeps no queue of records, so a record
-is never offered late.
+match has finished, and a chunk done record three cycles after the crossbar
+passes the chunk's done to the port on the lane of the chunk's channel. The
+time from dm_done to that record is not fixed. When several records of one
+port fall due in one cycle, the port offers the first of fault hand-over,
+fault give-up, miss, accept, micro-TLB hit, chunk issue, chunk done on lane 0
+and chunk done on lane 1, and drops the others. Its tr_lost output gives the
+number dropped, 0 to 7, in the cycle of the record that was offered. The port
+keeps no queue of records, so a record is never offered late.
 
 The port's records carry the fields below.
 
