@@ -1088,6 +1088,11 @@ a burst returns both SLVERR and DECERR beats, the status is 2. EXOKAY counts
 as OKAY. A frame with code 3, 4 or 5 that reaches the FPGA is dropped and
 counted like a reserved code.
 
+The FPGA's frame times in this document are taken where the framing writes
+the frame into its transmit queue. A frame starts with its first word there
+and ends with its last, and reaches the wire up to 3.38 us after it starts
+(Barbet Subsystem Specification, section 9.9).
+
 Sequence, acknowledge and replay
 --------------------------------
 
