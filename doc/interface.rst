@@ -594,10 +594,12 @@ Offset  Name            Access  Fields
 A run starts when CTRL.run is written 1 while it is 0, which restarts the
 burst count, the address, the write mix and the ID rotation. Burst n of a run
 starts at BASE + ((n x STRIDE) mod SIZE) when STRIDE is not larger than SIZE,
-and at BASE + n x STRIDE when SIZE is 0. A generated burst is an INCR burst of
-size 3 and LEN + 1 beats, shortened so that it ends at the next 4 KB boundary
-or at the end of the window, whichever comes first. Generated bursts therefore
-never cross a page, and PAGE_CROSS is exercised with directed bursts.
+and at BASE + n x STRIDE when SIZE is 0. When STRIDE is larger than a nonzero
+SIZE, a start that SIZE taken off once leaves outside the window is BASE, and
+the walk goes on from there. A generated burst is an INCR burst of size 3 and
+LEN + 1 beats, shortened so that it ends at the next 4 KB boundary or at the
+end of the window, whichever comes first. Generated bursts therefore never
+cross a page, and PAGE_CROSS is exercised with directed bursts.
 
 Directed mode is entered by writing CTRL = 4, and the engine then generates
 no burst. A write of D_CMD issues one burst with the fields given when the
