@@ -540,8 +540,9 @@ module shell_request_engine (
         end
     end
 
-    assign m_rready = response_ready;
-    assign m_bready = response_ready;
+    // held low from the first cycle of a core reset
+    assign m_rready = rst_n && response_ready;
+    assign m_bready = rst_n && response_ready;
 
     // ========================================================================
     // Read bursts

@@ -439,9 +439,10 @@ module shell_rgmii_executor #(
 
     // Beats are written into the reply frame as they come. The replay buffer
     // write port is taken by the reply header in E_REPLY0 and E_REPLY1, so R
-    // waits then. Outside a session every response is taken and ignored.
-    assign m_rready = !run || (state != E_REPLY0 && state != E_REPLY1);
-    assign m_bready = 1'b1;
+    // waits then. Outside a session every response is taken and ignored,
+    // except in reset.
+    assign m_rready = rst_n && (!run || (state != E_REPLY0 && state != E_REPLY1));
+    assign m_bready = rst_n;
 
     function [1:0] resp_status;
         input [1:0] resp;

@@ -210,7 +210,9 @@ module barbet_config #(
     end
   end
 
-  assign rb_ack   = state == S_ACK;
+  // The state moves only on enabled cycles, so the acknowledge is also held
+  // low by the reset itself.
+  assign rb_ack   = rst_n && state == S_ACK;
   assign rb_rdata = read_data;
   assign tr_req   = state == S_FORWARD;
   assign tr_write = access_write;

@@ -535,7 +535,7 @@ module barbet_port #(
 
   wire [19:0] wq_next  = wq_word[wq_head];
   wire        w_load   = !w_active && wq_count != 4'd0 && !decouple;
-  wire        w_data   = w_active && w_lead == 3'd0 && !w_trail && !decouple;
+  wire        w_data   = flush_n && w_active && w_lead == 3'd0 && !w_trail && !decouple;
   wire        w_fill   = w_active && (w_lead != 3'd0 || w_trail) && !decouple;
   wire        w_beat   = s_wvalid && w_data;
   wire        w_line   = w_ptr[2:0] == 3'd7;

@@ -250,8 +250,10 @@ module barbet_xbar #(
   wire host_held        = chan_hold[host_chan];
   wire host_eligible    = host_valid && (!host_write || host_ready_write) && !host_held;
 
-  assign hm_ready  = !host_valid;
-  assign hm_wready = (host_wcount != 4'd8) && !host_copying;
+  // The slot and buffer registers read as free in reset, so both readys are
+  // also held low by the reset itself.
+  assign hm_ready  = rst_n && !host_valid;
+  assign hm_wready = rst_n && (host_wcount != 4'd8) && !host_copying;
 
   wire host_admit = (win_valid[0] && win_src[3:0] == SRC_HOST) ||
                     (win_valid[1] && win_src[7:4] == SRC_HOST);
