@@ -446,7 +446,7 @@ module barbet_trace (
             state <= S_IDLE;
         endcase
 
-        if (state == S_SELECT && access_write && !area_counters) begin
+        if (state == S_SELECT && access_write && access_addr[9:8] == 2'b00) begin
           case (access_addr[7:2])
             // arm on a rising arm bit, disarm on a falling one
             6'h00: begin
