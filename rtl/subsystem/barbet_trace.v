@@ -477,15 +477,17 @@ module barbet_trace (
     if (cfg_en) begin
       if (!rst_n) begin
         copy_stale <= 1'b0;
-      end else if (state == S_SELECT && read_data0) begin
-        copy_stale <= ram_collided;
-      end else if (state == S_READ) begin
-        copy_stale <= 1'b0;
+        read_copy  <= 72'd0;
+      end else begin
+        if (state == S_SELECT && read_data0)
+          copy_stale <= ram_collided;
+        else if (state == S_READ)
+          copy_stale <= 1'b0;
+        if (state == S_SELECT && read_data0)
+          read_copy <= ram_q;
+        if (state == S_READ && copy_stale)
+          read_copy <= ram_q;
       end
-      if (state == S_SELECT && read_data0)
-        read_copy <= ram_q;
-      if (state == S_READ && copy_stale)
-        read_copy <= ram_q;
     end
   end
 
