@@ -1300,7 +1300,9 @@ module barbet_port #(
         fault_new    = 1'b1;
         fault_source = C_CHANNEL;
       end
-      if (st == S_FREE || slot_faulted[i])
+      // A DECERR mark is no fault, so a decouple still ends the request
+      // with its record.
+      if (st == S_FREE || (slot_faulted[i] && !slot_decerr[i]))
         fault_new = 1'b0;
 
       // State
