@@ -183,6 +183,20 @@ TB_PLANTS += irq_each_cause:+plant=irq_mask_event irq_each_cause:+plant=irq_lost
              irq_fault_storm:+plant=irq_drain_all irq_usb_reset:+plant=irq_reset_no_event \
              irq_core_reset:+plant=irq_core_kept reg_access:+plant=irq_enable_left
 
+# Each check of the reset, register map and record rule tests that the
+# design keeps must fail on a planted bench error: every tenant ready and
+# rb_ack taken as high in the core reset, a core reset of five cycles, ones
+# expected from the unused trace addresses, the trace registers expected kept
+# through the core reset, the copy taken of the time mark at entry 0, the
+# other one of DECOUPLE and LINK expected, no request offered, and the port
+# left coupled or its link up.
+TB_PLANTS += host_port_in_reset:+plant=reset_port_ready host_port_in_reset:+plant=reset_bus_ack \
+             host_port_in_reset:+plant=reset_too_short \
+             trace_unused_write:+plant=unused_read_value trace_data_reset:+plant=trace_reset_kept \
+             trace_data_reset:+plant=trace_copy_empty decerr_decouple_record:+plant=record_type_swapped \
+             decerr_link_record:+plant=record_type_swapped decerr_decouple_record:+plant=decerr_port_idle \
+             decerr_decouple_record:+plant=decerr_kept decerr_link_record:+plant=decerr_kept
+
 .PHONY: tb-selftest tb-verilator tb-verilator-suite tb-icarus tb-full tb-models tb-models-planted tb-list tb-planted coverage \
         tb tb-stream-planted tb-full-planted
 

@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 98;
+    localparam TEST_COUNT = 103;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -103,6 +103,11 @@
             95: test_name = "descriptor_rewrite_chunk";
             96: test_name = "link_sequence_wrap";
             97: test_name = "link_random_mix_window";
+            98: test_name = "host_port_in_reset";
+            99: test_name = "trace_unused_write";
+            100: test_name = "trace_data_reset";
+            101: test_name = "decerr_decouple_record";
+            102: test_name = "decerr_link_record";
             default: test_name = "";
         endcase
     endfunction
@@ -413,6 +418,11 @@
     event start_descriptor_rewrite_chunk;
     event start_link_sequence_wrap;
     event start_link_random_mix_window;
+    event start_host_port_in_reset;
+    event start_trace_unused_write;
+    event start_trace_data_reset;
+    event start_decerr_decouple_record;
+    event start_decerr_link_record;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -507,6 +517,11 @@
     always @(start_descriptor_rewrite_chunk) begin test_descriptor_rewrite_chunk; test_done = 1'b1; end
     always @(start_link_sequence_wrap) begin test_link_sequence_wrap; test_done = 1'b1; end
     always @(start_link_random_mix_window) begin test_link_random_mix_window; test_done = 1'b1; end
+    always @(start_host_port_in_reset) begin test_host_port_in_reset; test_done = 1'b1; end
+    always @(start_trace_unused_write) begin test_trace_unused_write; test_done = 1'b1; end
+    always @(start_trace_data_reset) begin test_trace_data_reset; test_done = 1'b1; end
+    always @(start_decerr_decouple_record) begin test_decerr_decouple_record; test_done = 1'b1; end
+    always @(start_decerr_link_record) begin test_decerr_link_record; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -606,6 +621,11 @@
                 95: -> start_descriptor_rewrite_chunk;
                 96: -> start_link_sequence_wrap;
                 97: -> start_link_random_mix_window;
+                98: -> start_host_port_in_reset;
+                99: -> start_trace_unused_write;
+                100: -> start_trace_data_reset;
+                101: -> start_decerr_decouple_record;
+                102: -> start_decerr_link_record;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

@@ -270,6 +270,7 @@ module tb_top;
 `include "tb_tests_irq.vh"
 `include "tb_tests_hostport.vh"
 `include "tb_tests_link_wrap.vh"
+`include "tb_tests_rules.vh"
 `include "tb_assertions.vh"
 `include "tb_runner.vh"
 
