@@ -11,9 +11,10 @@
     // drives the subsystem's host memory port itself: a write chunk of tag 5
     // offered from the first cycle of the reset and held, as a master that
     // keeps to the handshake does, until the command and eight beats are
-    // taken. No ready towards a master of the subsystem may be high at an
-    // edge where rst_n is low, and the chunk must be taken once after the
-    // reset, answered for its tag and found in DRAM.
+    // taken. No ready towards a master of the subsystem, and no response
+    // ready of the shell's link executors and request engines, may be high
+    // at an edge where rst_n is low, and the chunk must be taken once after
+    // the reset, answered for its tag and found in DRAM.
     localparam [20:0] RESET_LINE    = 21'h10000;
     localparam [3:0]  RESET_TAG     = 4'd5;
     localparam        RESET_LOSS_NS = 480;
@@ -26,6 +27,8 @@
     wire [3:0]  reset_hm_dtag   = `TB_SUBSYSTEM.hm_dtag;
     wire        reset_hm_derror = `TB_SUBSYSTEM.hm_derror;
     wire [7:0]  reset_t_wready  = `TB_SUBSYSTEM.t_wready;
+    wire [7:0]  reset_t_rready  = `TB_SUBSYSTEM.t_rready;
+    wire [7:0]  reset_t_bready  = `TB_SUBSYSTEM.t_bready;
     wire        reset_rb_ack    = `TB_SUBSYSTEM.rb_ack;
 
     // host master, driven into the subsystem by force
@@ -48,6 +51,8 @@
     integer     reset_awready_high [0:7];
     integer     reset_wready_high  [0:7];
     integer     reset_arready_high [0:7];
+    integer     reset_rready_high  [0:7];
+    integer     reset_bready_high  [0:7];
     integer     reset_ack_high;
     integer     reset_dones;
     reg  [3:0]  reset_done_tag;
@@ -92,6 +97,8 @@
                 reset_awready_high[p] = 0;
                 reset_wready_high[p]  = 0;
                 reset_arready_high[p] = 0;
+                reset_rready_high[p]  = 0;
+                reset_bready_high[p]  = 0;
             end
         end
     endtask
@@ -132,6 +139,10 @@
                         reset_wready_high[reset_port] = reset_wready_high[reset_port] + 1;
                     if (probe_arready[reset_port] || planted("reset_port_ready"))
                         reset_arready_high[reset_port] = reset_arready_high[reset_port] + 1;
+                    if (reset_t_rready[reset_port] || planted("reset_port_ready"))
+                        reset_rready_high[reset_port] = reset_rready_high[reset_port] + 1;
+                    if (reset_t_bready[reset_port] || planted("reset_port_ready"))
+                        reset_bready_high[reset_port] = reset_bready_high[reset_port] + 1;
                 end
                 if (reset_rb_ack || planted("reset_bus_ack")) reset_ack_high = reset_ack_high + 1;
             end else if (reset_cycles > 0 && reset_release_time == 64'd0)
@@ -169,7 +180,7 @@
         end
     endtask
 
-    task reset_ready_report(input [8*16-1:0] name, input integer port, input integer high);
+    task reset_ready_report(input [8*24-1:0] name, input integer port, input integer high);
         begin
             if (high != 0) begin
                 if (port < 0)
@@ -234,6 +245,8 @@
                 reset_ready_report("awready", p, reset_awready_high[p]);
                 reset_ready_report("wready", p, reset_wready_high[p]);
                 reset_ready_report("arready", p, reset_arready_high[p]);
+                reset_ready_report("rready of its master", p, reset_rready_high[p]);
+                reset_ready_report("bready of its master", p, reset_bready_high[p]);
             end
 
             // taken once after the reset, answered and written
