@@ -198,18 +198,49 @@ TB_PLANTS += host_port_in_reset:+plant=reset_port_ready host_port_in_reset:+plan
              decerr_decouple_record:+plant=decerr_kept decerr_link_record:+plant=decerr_kept
 
 .PHONY: tb-selftest tb-verilator tb-verilator-suite tb-icarus tb-full tb-models tb-models-planted tb-list tb-planted coverage \
-        tb tb-stream-planted tb-full-planted
+        tb tb-stream-planted tb-full-planted tb-registers tb-registers-check tb-registers-selftest
 
 # ============================================================================
 # Model self-test
 # ============================================================================
 
-tb-selftest: tb-alone-selftest
+tb-selftest: tb-alone-selftest tb-registers-selftest
 	mkdir -p $(TB_BUILD)/selftest
 	$(TB_ICARUS) -o $(TB_BUILD)/selftest/sdram.vvp tb/tb_sdram_model.v tb/tb_sdram_selftest.v
 	status=0; vvp -n $(TB_BUILD)/selftest/sdram.vvp > $(TB_BUILD)/selftest/sdram.log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL) |selftest:' $(TB_BUILD)/selftest/sdram.log; \
 	test $$status -eq 0 && grep -Eq '^tb_sdram_selftest: [0-9]+ passed, 0 failed$$' $(TB_BUILD)/selftest/sdram.log
+
+# ============================================================================
+# Register table
+# ============================================================================
+
+# The bench's register list is generated from the register table and
+# committed. Every bench build checks it first, so a table change that the
+# list does not follow stops the build.
+TB_REGISTERS     := tb/tb_register_table.vh
+TB_REGISTERS_GEN := $(PYTHON) scripts/gen_tb_registers.py host/regs/registers.tsv
+
+tb-registers:
+	$(TB_REGISTERS_GEN) --output $(TB_REGISTERS)
+
+tb-registers-check:
+	$(TB_REGISTERS_GEN) --check $(TB_REGISTERS)
+
+# A list with one reset value changed, and a table with one register moved,
+# must each fail the check.
+tb-registers-selftest:
+	mkdir -p $(TB_BUILD)/registers
+	sed '/"PORT_WEIGHT"/s/0000_0010/0000_0011/' $(TB_REGISTERS) > $(TB_BUILD)/registers/stale.vh
+	! cmp -s $(TB_REGISTERS) $(TB_BUILD)/registers/stale.vh
+	! $(TB_REGISTERS_GEN) --check $(TB_BUILD)/registers/stale.vh 2> $(TB_BUILD)/registers/stale.log
+	grep -q 'differs from' $(TB_BUILD)/registers/stale.log
+	sed -E 's/^(CHAN_CTRL\t)0x00040/\10x00050/' host/regs/registers.tsv > $(TB_BUILD)/registers/moved.tsv
+	! cmp -s host/regs/registers.tsv $(TB_BUILD)/registers/moved.tsv
+	! $(PYTHON) scripts/gen_tb_registers.py $(TB_BUILD)/registers/moved.tsv --check $(TB_REGISTERS) \
+	    2> $(TB_BUILD)/registers/moved.log
+	grep -q 'differs from' $(TB_BUILD)/registers/moved.log
+	@echo "tb-registers-selftest: stale list and moved register both failed"
 
 # ============================================================================
 # Verilator
@@ -218,7 +249,7 @@ tb-selftest: tb-alone-selftest
 $(TB_BUILD)/verilator/inputs.sha256: FORCE
 	$(PYTHON) scripts/content_stamp.py $@ $(TB_SOURCES) $(TB_HEADERS) $(TB_DUT_FILES) tb/tb.mk
 
-$(TB_BUILD)/verilator/tb_top: $(TB_BUILD)/verilator/inputs.sha256
+$(TB_BUILD)/verilator/tb_top: $(TB_BUILD)/verilator/inputs.sha256 | tb-registers-check
 	mkdir -p $(TB_BUILD)/verilator
 	$(TB_VERILATOR) --top-module tb_top -Mdir $(TB_BUILD)/verilator -o tb_top \
 	    $(TB_SOURCES) $(TB_DUT_FILES) > $(TB_BUILD)/verilator/build.log 2>&1 || \
@@ -446,7 +477,7 @@ tb-models-planted: $(TB_BUILD)/verilator/tb_top $(TB_CASE_PORT) $(TB_CASE_L2TLB)
 # Icarus
 # ============================================================================
 
-$(TB_BUILD)/icarus/tb_top.vvp: $(TB_SOURCES) $(TB_HEADERS) $(TB_DUT_FILES) tb/tb.mk
+$(TB_BUILD)/icarus/tb_top.vvp: $(TB_SOURCES) $(TB_HEADERS) $(TB_DUT_FILES) tb/tb.mk | tb-registers-check
 	mkdir -p $(TB_BUILD)/icarus
 	$(TB_ICARUS) -s tb_top -o $@ $(TB_SOURCES) $(TB_DUT_FILES) > $(TB_BUILD)/icarus/build.log 2>&1 || \
 	    { tail -40 $(TB_BUILD)/icarus/build.log; exit 1; }
