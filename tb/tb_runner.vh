@@ -6,7 +6,7 @@
     // Test list
     // ========================================================================
 
-    localparam TEST_COUNT = 103;
+    localparam TEST_COUNT = 104;
 
     function [8*40-1:0] test_name(input integer index);
         case (index)
@@ -108,6 +108,7 @@
             100: test_name = "trace_data_reset";
             101: test_name = "decerr_decouple_record";
             102: test_name = "decerr_link_record";
+            103: test_name = "reset_values_after_use";
             default: test_name = "";
         endcase
     endfunction
@@ -423,6 +424,7 @@
     event start_trace_data_reset;
     event start_decerr_decouple_record;
     event start_decerr_link_record;
+    event start_reset_values_after_use;
 
     always @(start_reg_access) begin test_reg_access; test_done = 1'b1; end
     always @(start_mem_access) begin test_mem_access; test_done = 1'b1; end
@@ -522,6 +524,7 @@
     always @(start_trace_data_reset) begin test_trace_data_reset; test_done = 1'b1; end
     always @(start_decerr_decouple_record) begin test_decerr_decouple_record; test_done = 1'b1; end
     always @(start_decerr_link_record) begin test_decerr_link_record; test_done = 1'b1; end
+    always @(start_reset_values_after_use) begin test_reset_values_after_use; test_done = 1'b1; end
 
     task run_test(input integer index);
         begin
@@ -626,6 +629,7 @@
                 100: -> start_trace_data_reset;
                 101: -> start_decerr_decouple_record;
                 102: -> start_decerr_link_record;
+                103: -> start_reset_values_after_use;
                 default: test_done = 1'b1;
             endcase
             wait (test_done);

@@ -271,6 +271,7 @@ module tb_top;
 `include "tb_tests_hostport.vh"
 `include "tb_tests_link_wrap.vh"
 `include "tb_tests_rules.vh"
+`include "tb_tests_reset_values.vh"
 `include "tb_assertions.vh"
 `include "tb_runner.vh"
 
