@@ -65,8 +65,8 @@
     endfunction
 
     // Written after every other register: ENGINE_CTRL enters directed mode
-    // once D_CMD is stored, so that D_CMD issues no burst, the receive and
-    // transmit holds take the links down, and the channel holds stop DRAM.
+    // once D_CMD is stored, so that D_CMD issues no burst, the RGMII holds
+    // stop the links, and the channel holds stop DRAM.
     function written_last(input [8*20-1:0] name);
         written_last = name == "ENGINE_CTRL" || name == "RGMII_CTRL" || name == "CHAN_CTRL";
     endfunction
