@@ -31,8 +31,7 @@ TB_ICARUS       := iverilog -g2012 -Itb
 # Tests that fail and are listed as misses in the README's known issues. They
 # still run and print FAIL; a failure of any other test, a crash or a missing
 # closing line fails the target.
-TB_KNOWN_MISSES ?= token_share_bytes link_drop_midtraffic link_drop_steady link_random_mix link_random_mix_window \
-                   reset_values_after_use
+TB_KNOWN_MISSES ?= token_share_bytes link_drop_midtraffic link_drop_steady link_random_mix link_random_mix_window
 
 # A run passes only when the bench printed its closing line and every test
 # that failed is a listed miss. tb_verdict reads a log and the simulator's
@@ -156,9 +155,7 @@ TB_PLANTS += fault_all_ports:+plant=fq_same_entry reg_access:+plant=count_turn \
              reg_access:+plant=ring_lap hit_miss:+plant=ring_reclaim
 
 # A wrong reset value expected for PORT_WEIGHT 3 must fail the comparison
-# after the core reset. While the test is a listed miss the run fails also
-# on the registers that do miss, so tb-reset-planted requires the planted
-# register's own line.
+# after the core reset.
 TB_PLANTS += reset_values_after_use:+plant=reset_weight_wrong
 
 # The stream table forwarding is removed by forcing its match low in every
@@ -205,7 +202,7 @@ TB_PLANTS += host_port_in_reset:+plant=reset_port_ready host_port_in_reset:+plan
              decerr_decouple_record:+plant=decerr_kept decerr_link_record:+plant=decerr_kept
 
 .PHONY: tb-selftest tb-verilator tb-verilator-suite tb-icarus tb-full tb-models tb-models-planted tb-list tb-planted coverage \
-        tb tb-stream-planted tb-full-planted tb-registers tb-registers-check tb-registers-selftest tb-reset-planted
+        tb tb-stream-planted tb-full-planted tb-registers tb-registers-check tb-registers-selftest
 
 # ============================================================================
 # Model self-test
@@ -265,8 +262,7 @@ $(TB_BUILD)/verilator/tb_top: $(TB_BUILD)/verilator/inputs.sha256 | tb-registers
 # The suite's shards and the planted runs need only the built benches, so
 # they run side by side; -O keeps each one's output in one piece.
 tb-verilator: $(TB_BUILD)/verilator/tb_top $(TB_WALKS4)
-	$(MAKE) --no-print-directory -j 4 -O tb-verilator-suite tb-planted tb-burst-planted tb-walks-planted \
-	    tb-reset-planted
+	$(MAKE) --no-print-directory -j 4 -O tb-verilator-suite tb-planted tb-burst-planted tb-walks-planted
 
 tb-verilator-suite: $(TB_BUILD)/verilator/tb_top
 	rm -f $(TB_BUILD)/verilator_*.log $(TB_BUILD)/verilator_*.status
@@ -321,15 +317,6 @@ tb-burst-planted: $(TB_BUILD)/verilator/tb_top
 	   grep -q ' ERROR link_burst_mix: bursts of 12: link 1 carried 0.0 and 0.0 MB/s' $$log; \
 	then echo "PASS planted +plant=burst_silent in link_burst_mix"; \
 	else echo "FAIL planted +plant=burst_silent in link_burst_mix was not caught, see $$log"; exit 1; fi
-
-# The wrong PORT_WEIGHT 3 reset value of TB_PLANTS, caught by its own line
-tb-reset-planted: $(TB_BUILD)/verilator/tb_top
-	@log=$(TB_BUILD)/planted_reset_values_after_use.weight.log; status=0; \
-	$(TB_BUILD)/verilator/tb_top +test=reset_values_after_use +plant=reset_weight_wrong > $$log 2>&1 || status=$$?; \
-	if [ $$status -ne 0 ] && grep -Eq '^tb_top: 0 passed, 1 failed$$' $$log && \
-	   grep -q ' ERROR reset_values_after_use: \[reset value\] PORT_WEIGHT\[3\] at 00168 reads 00000010 after the core reset, expected 00000011' $$log; \
-	then echo "PASS planted +plant=reset_weight_wrong in reset_values_after_use"; \
-	else echo "FAIL planted +plant=reset_weight_wrong in reset_values_after_use was not caught, see $$log"; exit 1; fi
 
 # ============================================================================
 # Four walk slots
