@@ -31,20 +31,45 @@ TB_ICARUS       := iverilog -g2012 -Itb
 # Tests that fail and are listed as misses in the README's known issues. They
 # still run and print FAIL; a failure of any other test, a crash or a missing
 # closing line fails the target.
-TB_KNOWN_MISSES ?= token_share_bytes link_drop_midtraffic link_drop_steady link_random_mix link_random_mix_window
+TB_KNOWN_MISSES ?= token_share_bytes link_random_mix link_random_mix_window
+
+# Tests that are listed misses for one check only, each with the message of
+# that check. Such a test may fail only when every one of its errors is that
+# message, so its other checks still count. The byte rule of the drop tests
+# fails with no drop as well (README, known issue 5).
+TB_WAIVED_TESTS    := link_drop_midtraffic link_drop_steady
+TB_DROP_BYTE_CHECK := 'port [0-7] fell to [0-9.]+ of its rate in a 100 us window across the drop of link [01]'
+TB_WAIVED_CHECKS   ?= $(foreach test,$(TB_WAIVED_TESTS),$(test):$(TB_DROP_BYTE_CHECK))
 
 # A run passes only when the bench printed its closing line and every test
-# that failed is a listed miss. tb_verdict reads a log and the simulator's
-# exit status; tb_check runs the simulator and then judges its log.
+# that failed is a listed miss, or failed only its waived check. The error
+# count of the FAIL line must equal the waived errors, so a hidden error
+# beyond the bench's first 40 or a watchdog expiry is not waived.
+# tb_verdict reads a log and the simulator's exit status; tb_check runs the
+# simulator and then judges its log.
 define tb_verdict
 	grep -E '^(PASS|FAIL) |^[0-9.]+ ns +(PASS|FAIL) |^tb_top: ' $(1) || true; \
 	grep -Eq '^tb_top: [0-9]+ passed, [0-9]+ failed$$' $(1) || { echo "tb: no closing line in $(1), exit status $(2)"; exit 1; }; \
 	failed=$$(sed -n -E 's/^[0-9.]+ ns +FAIL ([a-z0-9_]+).*/\1/p' $(1) | sort -u); \
 	for test in $$failed; do \
-	    case " $(TB_KNOWN_MISSES) " in \
-	        *" $$test "*) echo "tb: $$test failed, a listed miss";; \
-	        *) echo "tb: $$test failed, see $(1)"; exit 1;; \
-	    esac; \
+	    waived=""; \
+	    for check in $(TB_WAIVED_CHECKS); do [ "$${check%%:*}" != "$$test" ] || waived="$${check#*:}"; done; \
+	    if [ -n "$$waived" ]; then \
+	        errors=$$(sed -n -E 's/^[0-9.]+ ns +FAIL '"$$test"' \(([0-9]+) errors\)$$/\1/p' $(1)); \
+	        matched=$$(grep -Ec '^[0-9.]+ ns +ERROR '"$$test: $$waived"'$$' $(1) || true); \
+	        if [ -n "$$errors" ] && [ "$$errors" -eq "$$matched" ]; then \
+	            echo "tb: $$test failed only its waived check, a listed miss"; \
+	        else \
+	            echo "tb: $$test failed checks besides its waived one, see $(1)"; \
+	            grep -E '^[0-9.]+ ns +(ERROR '"$$test"': |FAIL '"$$test"' )' $(1) | grep -Ev ' ERROR '"$$test: $$waived"'$$' || true; \
+	            exit 1; \
+	        fi; \
+	    else \
+	        case " $(TB_KNOWN_MISSES) " in \
+	            *" $$test "*) echo "tb: $$test failed, a listed miss";; \
+	            *) echo "tb: $$test failed, see $(1)"; exit 1;; \
+	        esac; \
+	    fi; \
 	done; \
 	if [ $(2) -ne 0 ] && [ -z "$$failed" ]; then echo "tb: simulator exit status $(2) with no failed test, see $(1)"; exit 1; fi
 endef
@@ -88,12 +113,21 @@ TB_PLANTS := hit_miss:+plant=pa fault_each_type:+plant=fault mem_access:+sdram_t
              sdram_worst_patterns:+plant=meter_burst \
              txc_reset_release:+plant=txc_hold_glitch txc_reset_release:+plant=tx_release_corrupt \
              txc_reset_release:+plant=txc_release_late \
-             link_random_mix:+plant=mix_order host_read_status:+plant=read_error_missing \
+             host_read_status:+plant=read_error_missing \
              mem_access:+plant=mem_read_close \
              token_share_all_ports:+plant=share_shallow token_share_all_ports:+plant=share_lost_frame \
              link_credit_ignored:+plant=credit_kept link_credit_ignored:+plant=credit_lost_frame \
              link_burst_margin:+plant=margin_slow \
              link_write_fetch:+plant=fetch_hold_one_end
+
+# link_random_mix fails without a plant on its rate check, so its planted
+# READ data expected from the WRITE after the latest earlier one must fail
+# the order check itself. One request of port 1 held open after the drop of
+# link 1 must fail the drop limit of both drop tests, which may fail their
+# waived byte check as well.
+TB_PLANTS += link_random_mix:+plant=mix_order:'link [01] READ [0-9]+ at [0-9a-f]+ returned [0-9a-fxz]+, the latest earlier WRITE [0-9]+ wrote' \
+             link_drop_midtraffic:+plant=drop_request_open:'a link drop took more than 1 ms to end its operations' \
+             link_drop_steady:+plant=drop_request_open:'a link drop took more than 1 ms to end its operations'
 
 # Each check of link_held_write must fail on a planted bench error: the AW
 # hold left out, the READ over the held WRITE moved clear of its range, the
@@ -281,20 +315,24 @@ TB_PLANT_JOBS ?= 12
 
 # tb_planted runs the plants of list $(1) with the bench arguments $(2) and
 # logs named planted_$(3)TEST.ARGS, at most TB_PLANT_JOBS at a time; each
-# run must fail with an ERROR line.
+# run must fail with an ERROR line. An entry TEST:ARGS:'TEXT' must fail with
+# an ERROR line of its test that matches TEXT, the message of the check meant
+# to catch it. Every plant on a test that fails without it needs one.
 define tb_planted
 	for plant in $(1); do \
-	    test=$${plant%%:*}; args=$${plant#*:}; name=$(3)$$test.$${args//[^a-z0-9_]/_}; \
+	    test=$${plant%%:*}; rest=$${plant#*:}; args=$${rest%%:*}; name=$(3)$$test.$${args//[^a-z0-9_]/_}; \
 	    while [ $$(jobs -rp | wc -l) -ge $(TB_PLANT_JOBS) ]; do wait -n; done; \
 	    ( status=0; $(TB_BUILD)/verilator/tb_top +test=$$test $$args $(2) > $(TB_BUILD)/planted_$$name.log 2>&1 || status=$$?; \
 	      echo $$status > $(TB_BUILD)/planted_$$name.status ) & \
 	done; wait; \
 	for plant in $(1); do \
-	    test=$${plant%%:*}; args=$${plant#*:}; name=$(3)$$test.$${args//[^a-z0-9_]/_}; \
+	    test=$${plant%%:*}; rest=$${plant#*:}; args=$${rest%%:*}; name=$(3)$$test.$${args//[^a-z0-9_]/_}; \
+	    text=""; [ "$$rest" = "$$args" ] || text="$${rest#*:}"; \
 	    log=$(TB_BUILD)/planted_$$name.log; status=$$(cat $(TB_BUILD)/planted_$$name.status); \
-	    if [ $$status -ne 0 ] && grep -Eq '^tb_top: 0 passed, 1 failed$$' $$log && grep -q ' ERROR ' $$log; \
-	    then echo "PASS planted $$args$(2:%= %) in $$test"; \
-	    else echo "FAIL planted $$args$(2:%= %) in $$test was not caught, see $$log"; exit 1; fi; \
+	    if [ $$status -ne 0 ] && grep -Eq '^tb_top: 0 passed, 1 failed$$' $$log && \
+	       grep -Eq ' ERROR '"$${text:+$$test: .*$$text}" $$log; \
+	    then echo "PASS planted $$args$(2:%= %) in $$test$${text:+, by its own check}"; \
+	    else echo "FAIL planted $$args$(2:%= %) in $$test was not caught$${text:+ by its own check}, see $$log"; exit 1; fi; \
 	done
 endef
 
@@ -496,7 +534,9 @@ tb-icarus: $(TB_BUILD)/icarus/tb_top.vvp
 # Every test of the CI suite runs alone, one process each, and the suite runs
 # in the CI's shards, at most TB_ALONE_JOBS processes at a time. A test that
 # fails alone and is not a listed miss, or whose verdict alone differs from
-# its verdict in its shard, fails the target.
+# its verdict in its shard, fails the target. Only verdicts are compared, so
+# a test with a waived check counts here as a listed miss whichever of its
+# checks failed.
 TB_ALONE_JOBS   ?= 6
 TB_ALONE_CASES  := tests/cases/tb_alone_verdicts.tsv
 
@@ -506,7 +546,7 @@ tb-alone: $(TB_BUILD)/verilator/tb_top
 	rm -rf $(TB_BUILD)/alone
 	$(PYTHON) scripts/tb_alone.py --binary $(TB_BUILD)/verilator/tb_top --out $(TB_BUILD)/alone \
 	    --suite $(TB_SUITE) --shards $(TB_SHARDS) --jobs $(TB_ALONE_JOBS) --args "$(TB_ARGS)" \
-	    --misses "$(TB_KNOWN_MISSES)"
+	    --misses "$(TB_KNOWN_MISSES) $(TB_WAIVED_TESTS)"
 
 # The case table holds a test that differs between its runs, one that fails
 # alone without being a listed miss, one without a verdict alone and one

@@ -1329,8 +1329,10 @@
         real    end_ns;
         real    worst;
         reg     ok;
+        reg     drained;
         begin
-            worst = 0.0;
+            worst   = 0.0;
+            drained = 1'b1;
             link_begin(8, 8, ok);
             if (ok) begin
                 link_weights(84, 10);
@@ -1349,6 +1351,7 @@
                     link_drop_return(link, long_run ? 100000 : 20000, end_ns);
                     $sformat(message, "link %0d: last receive clock edge to drained port %0.1f ns", link, end_ns);
                     note(message);
+                    if (end_ns < 0.0) drained = 1'b0;
                     if (end_ns > worst) worst = end_ns;
                     while (sample_count < drop_sample + 102) #1000;
                     if (link == 0) u_peer0.wrong_old_frames(1'b0); else u_peer1.wrong_old_frames(1'b0);
@@ -1359,7 +1362,7 @@
                 $sformat(message, "worst time from the last receive clock edge to the last error: %0.1f us",
                          worst / 1000.0);
                 note(message);
-                if (worst < 0.0 || worst > 1.0e6) error("a link drop took more than 1 ms to end its operations");
+                if (!drained || worst > 1.0e6) error("a link drop took more than 1 ms to end its operations");
                 gen_on[0] = 1'b0;
                 gen_on[1] = 1'b0;
                 link_wait_idle(0, 400000);
@@ -1521,6 +1524,49 @@
             end
         end
     endtask
+
+    // ========================================================================
+    // Planted open request after a drop of link 1
+    // ========================================================================
+
+    // +plant=drop_request_open holds the answered flag of one open request
+    // of port 1 low from the decouple of link 1's drop on. The decouple
+    // still ends that request with its LINK record, but it never retires,
+    // so the port never drains. It runs in Verilator only, as the other
+    // forced plants do.
+`ifdef VERILATOR
+    wire [7:0] probe_port1_free     = `TB_SUBSYSTEM.g_port[1].u_port.st_free;
+    wire [7:0] probe_port1_answered = `TB_SUBSYSTEM.g_port[1].u_port.slot_answered;
+    integer    planted_open_slot;
+    integer    planted_slot_index;
+
+    initial
+        if (planted("drop_request_open")) begin
+            wait (monitor_enable === 1'b1 && rgmii1_running === 1'b0);
+            wait (probe_decouple[1] === 1'b1);
+            @(negedge core_clk);
+            planted_open_slot = -1;
+            for (planted_slot_index = 7; planted_slot_index >= 0; planted_slot_index = planted_slot_index - 1)
+                if (!probe_port1_free[planted_slot_index] && !probe_port1_answered[planted_slot_index])
+                    planted_open_slot = planted_slot_index;
+            case (planted_open_slot)
+                0: force `TB_SUBSYSTEM.g_port[1].u_port.slot_answered[0] = 1'b0;
+                1: force `TB_SUBSYSTEM.g_port[1].u_port.slot_answered[1] = 1'b0;
+                2: force `TB_SUBSYSTEM.g_port[1].u_port.slot_answered[2] = 1'b0;
+                3: force `TB_SUBSYSTEM.g_port[1].u_port.slot_answered[3] = 1'b0;
+                4: force `TB_SUBSYSTEM.g_port[1].u_port.slot_answered[4] = 1'b0;
+                5: force `TB_SUBSYSTEM.g_port[1].u_port.slot_answered[5] = 1'b0;
+                6: force `TB_SUBSYSTEM.g_port[1].u_port.slot_answered[6] = 1'b0;
+                7: force `TB_SUBSYSTEM.g_port[1].u_port.slot_answered[7] = 1'b0;
+                default: error("port 1 held no open request at the decouple of link 1, so drop_request_open was not planted");
+            endcase
+            if (planted_open_slot >= 0) begin
+                $sformat(message, "drop_request_open: slot %0d of port 1 held unanswered from %0.1f ns",
+                         planted_open_slot, $realtime);
+                note(message);
+            end
+        end
+`endif
 
     // ========================================================================
     // link_drop_all_missing (DR-11)
