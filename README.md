@@ -130,7 +130,7 @@ steps were not run again.
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, six concurrent walks, a 256-word stream table per port in block RAM, stride-scheduled arbiters, trace capture with eleven record sources, IRQ_STATUS and IRQ_ENABLE with the irq output, host chunks of a held channel ended with an error |
 | Shell | SDRAM channels, host bridge with its self-timed usb reset, MEM_READ closing status, MASK_WRITE and the event word, request engines, both RGMII links (MAC with the CRC start select after the fold, framing with receive credits, held WRITEs, replay, sessions, link drop), clocks and pins built |
 | Host side | libbarbet, barbetctl, the generated register header with its check against the interface document, and the co-simulation of the FPGA top with a USB FIFO device model behind a Unix socket. CI runs the library's unit tests (30 packet cases, the page table builder) with nine plants, the co-simulation's smoke test with ten plants and the driver-flow program, 28 steps passed and one skipped (known issue 23), with ten library plants and a planted bridge caught (run 50's CI). `make driver-flow-full` passed in run 50 |
-| Top-level testbench | CI suite in run 50's CI: 89 of 92 tests pass in Verilator in twelve shards, token_share_bytes, link_drop_midtraffic and link_random_mix fail as listed misses, 96 planted bench errors are caught, and 7 of 7 pass in Icarus. `make tb-full` in run 50: 87 of 92 pass, and token_share_bytes, link_drop_steady, link_drop_midtraffic, link_random_mix and link_random_mix_window fail as listed misses; `make tb-full-planted` catches the wrap test's two full-length plants. `make tb-alone` at dcf90d4 (run 54): every one of the 92 tests gave the same verdict alone as in its shard, 89 passing and the three listed misses failing both ways |
+| Top-level testbench | CI suite at aa55d89 (`make tb-verilator`, run 55): 89 of 92 tests pass in Verilator in twelve shards, token_share_bytes and link_random_mix fail as listed misses, link_drop_midtraffic fails only its waived byte check (known issue 5), 98 planted bench errors are caught, and 7 of 7 pass in Icarus. `make tb-full` in run 50: 87 of 92 pass, and token_share_bytes, link_drop_steady, link_drop_midtraffic, link_random_mix and link_random_mix_window fail as listed misses, the two drop tests then judged by name only; at aa55d89 both drop tests fail at full length on their byte check only (run 55); `make tb-full-planted` catches the wrap test's two full-length plants. `make tb-alone` at dcf90d4 (run 54): every one of the 92 tests gave the same verdict alone as in its shard, 89 passing and the three listed misses failing both ways |
 | Interrupt and host port tests | irq_each_cause, irq_event_read_256, irq_event_read_load, irq_coalesce, irq_rearm, irq_fault_storm, irq_usb_reset, irq_core_reset, host_held_channel, host_held_waiting, host_mask_write, host_mask_errors, descriptor_rewrite_mask and descriptor_rewrite_chunk pass at CI and full length (run 50); the longest event wait behind a 16-chunk response was 5.08 us against 5.2 us (known issue 24) |
 | Stated rates | full_load_rates at full length in run 50: SDRAM data cycles 88.6% on each channel (bar 70%), 708.8 MB/s at the pins (bar 560), the links 104.9/104.8 and 105.9/105.8 MB/s (bar 100), the six engines 259.8 MB/s (bar 143), walker 2.68% of the pin bytes (budget 3%), every port within 1.8% of its share in all 1,000 windows; sdram_worst_patterns 75.49% and 75.50% against 75%; link_burst_margin 104.8 to 106.4 MB/s offered 105; link_burst_mix 100.2 to 102.0 MB/s offered 100 (known issue 18); the random mixes miss (known issue 6) |
 | Sequence wrap | link_sequence_wrap passes at full length in run 50: 67,584 operations of one session on link 1 and a SYNC report of 65,532 executed and 4 issued on link 0, in 45.5 ms of simulated time; at CI length it does not reach the wrap (known issue 19) |
@@ -199,7 +199,7 @@ in the following table.
 | Every crossing within its bound | Met, 474 paths on each seed, worst 4.30 ns against 8 ns | 50 |
 | Line coverage 90% | Met, 98.8% of 4,322 lines | 50 |
 | Netlist smoke test, four-state run, models, model cases | Met: 6 of 6; 49 pins through 20 domain resets with irq high and the plants caught; three models with the link plants; 29 of 29 cases with 26 plants | 50 |
-| Full-length tests | 87 of 92 pass; token_share_bytes, link_drop_steady, link_drop_midtraffic, link_random_mix and link_random_mix_window fail as listed misses; the wrap test's full-length plants are caught | 50 |
+| Full-length tests | 87 of 92 pass; token_share_bytes, link_drop_steady, link_drop_midtraffic, link_random_mix and link_random_mix_window fail as listed misses, the drop tests judged by name only (known issue 5); the wrap test's full-length plants are caught | 50 |
 | Driver-flow program against the co-simulation | Met at CI and full length, 28 steps passed, the LINK step skipped (known issue 23), every library and bridge plant caught in CI | 50 |
 | Bitstream | Packed by ecppack from the committed seed 1 | 50 |
 
@@ -247,25 +247,39 @@ Each item below is open, with its reason.
    1.82% on every port in all 1,100 windows, and its byte measures are
    reported (up to 44.8% on a link in one 100 us window, set by its 1 KB
    operations; `make tb-full` at commit 3c1b406).
-5. link_drop_midtraffic and link_drop_steady fail and are listed misses,
-   because their byte check fails with no drop as well. Both hold every
-   other port to 95% of its own delivered bytes in the 100 us before a link
-   drop. Under the peer's random operations an engine's rate moves by up to
-   35% with no drop. Under the steady load of link_drop_steady the other
-   link falls to 0.918 at full length, and under random operations to 0.789
-   and an engine to 0.856 (`make tb-full`, run 30); in run 26 the share rule
-   on admitted chunks held within 1.3% on every port. Run with `+nodrop`, the same traffic gives
-   0.848 for that link and 0.942 for an engine in the short run, lower than
-   with the drop (0.943 and 0.971). A link's bytes at its tenant port differ
-   from its admitted chunks by the W data taken ahead of admission and the
-   R data returned in whole bursts, each up to about 1.5 KB of a 16 KB
-   window, so no port that carries 1 KB operations can meet the byte check,
-   and the drop raises the other link's admitted chunks rather than
-   lowering them (`runs/23-link-drop-steady-control.md`, commit 7815ab1). A
-   drop ended every outstanding operation within 6.9 us (5.5 us under random
-   load) at that commit. From the common start state of run 37,
-   link_drop_steady passes at CI length, alone and in its shard; it stays
-   listed because the full-length run has not been repeated.
+5. link_drop_midtraffic and link_drop_steady are listed misses for their
+   byte check only. The check holds every other port to 95% of its own
+   delivered bytes in each 100 us window that starts in the 100 us before a
+   link drop, and it fails with no drop as well. `TB_WAIVED_CHECKS` in
+   `tb/tb.mk` waives that one message, so a drop test with any other error
+   fails CI and `make tb-full`, and the 1 ms drop limit, the final checks
+   of both links and the fault record checks are judged in both. CI's
+   planted runs hold one request of port 1 open after the drop of link 1,
+   and both tests must then fail the 1 ms limit. `make tb-alone` compares
+   verdicts only and takes both tests as listed misses whichever check
+   failed. At commit aa55d89 link_drop_midtraffic failed the byte check at
+   CI length (lowest windows 0.867 and 0.810 across the drops of links 0
+   and 1) and at full length (0.867 and 0.907), and link_drop_steady passed
+   at CI length and failed it at full length (port 0 at 0.929 across the
+   drop of link 1), each with no other error. From the last receive clock
+   edge to the drained port, which follows the port's last LINK record,
+   link_drop_midtraffic took 5.1 us (link 0) and 6.1 us (link 1) at CI
+   length and 5.1 and 6.2 us at full length, and link_drop_steady 6.4 and
+   6.0 us at both lengths, against the specification's 7.7 us and the limit
+   of 1 ms (run 55, `runs/55-link-drop-checks.md`). Under the peer's random
+   operations an engine's rate moves by up to 35% with no drop. Under the
+   steady load of link_drop_steady the other link falls to 0.918 at full
+   length, and under random operations to 0.789 and an engine to 0.856
+   (`make tb-full`, run 30); in run 26 the share rule on admitted chunks
+   held within 1.3% on every port. Run with `+nodrop`, the same traffic
+   gives 0.848 for that link and 0.942 for an engine in the short run,
+   lower than with the drop (0.943 and 0.971). A link's bytes at its tenant
+   port differ from its admitted chunks by the W data taken ahead of
+   admission and the R data returned in whole bursts, each up to about
+   1.5 KB of a 16 KB window, so no port that carries 1 KB operations can
+   meet the byte check, and the drop raises the other link's admitted
+   chunks rather than lowering them (`runs/23-link-drop-steady-control.md`,
+   commit 7815ab1).
 6. link_random_mix and link_random_mix_window fail and are listed misses.
    With a random 50/50 mix of 1 KB READs and WRITEs and the engines
    running, link_random_mix carried 84.1 and 109.8 MB/s (link 0) and 100.9
