@@ -120,14 +120,22 @@ PASS planted +plant=drop_request_open in link_drop_midtraffic, by its own check
 PASS planted +plant=drop_request_open in link_drop_steady, by its own check
 ```
 
-`make tb-icarus` passed 7 of 7 at aa55d89.
+`make tb-icarus` passed 7 of 7 at aa55d89. `make tb-alone TB_ALONE_JOBS=4`
+at 80f3693, whose bench inputs are those of aa55d89, passed in 19 min 39 s
+with every verdict alone the same as in its shard:
+
+```
+link_drop_midtraffic            7      FAIL     FAIL     listed miss
+link_drop_steady                3      PASS     PASS     ok
+tb_alone: 92 tests, 0 failed
+```
 
 ## Not run
 
-`make tb-full` as a whole and `make tb-alone` were not run. The waiver
-was shown failing on the planted run's log and on edited copies of a drop
-test's log (an added error, a watchdog FAIL line, an error count above the
-waived errors), and accepting a log with only the waived errors. The other
+`make tb-full` as a whole was not run. The waiver was shown failing on the
+planted run's log and on edited copies of a drop test's log (an added
+error, a watchdog FAIL line, an error count above the waived errors), and
+accepting a log with only the waived errors. The other
 listed misses (token_share_bytes, link_random_mix, link_random_mix_window)
 are still waived as whole tests, and every other plant is still caught on
 any ERROR line of its test.
