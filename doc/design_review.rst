@@ -231,9 +231,10 @@ The findings are given in the following table.
        (the peer behaves as each wrong reading), link_drop_midtraffic and
        link_drop_steady (no frame of the old session accepted after the
        return)
-     - fails, a listed miss. link_drop_midtraffic and link_drop_steady fail
-       on their delivered-bytes windows, which fail with no drop as well,
-       not on the session rule, and the two session tests pass.
+     - passes. link_drop_midtraffic and link_drop_steady are listed misses
+       for their delivered-bytes check alone, which fails with no drop as
+       well, and their session, drop limit and final checks are judged. The
+       two session tests pass.
    * - DR-17
      - The host resets a channel while a write burst is on the pins. An
        asynchronous reset stops the controller mid-burst, leaves a bank open

@@ -516,8 +516,9 @@ following table.
    * - core reset from PLL A
      - every tenant port, engine, register and the core sides of every
        crossing
-     - pll_a_loss. Apart from it, only the board reset at the
-       start of each test.
+     - pll_a_loss, stream_core_reset_first_access, host_port_in_reset
+       (a host write chunk offered through the reset) and
+       reset_values_after_use (every register read after it)
    * - SDRAM channel 0 and 1 (CHAN_CTRL bits 0 and 1)
      - the controller of channel c and both sides of its FIFOs
      - reset_each_domain and channel_reset_midtraffic, each channel in
