@@ -80,6 +80,30 @@
         probe_w0_hold = fetch_hold_left > 0;
     end
 
+    // Port 0's s_wvalid is also driven by the DECERR record test of link 0.
+    // A second force statement on the net broke this hold in Verilator, so
+    // both go through port0_wvalid_force, which gives the record test's
+    // value while port0_wvalid_tenant is set.
+    reg port0_wvalid_tenant;
+    reg port0_wvalid_value;
+
+    initial begin
+        port0_wvalid_tenant = 1'b0;
+        port0_wvalid_value  = 1'b0;
+    end
+
+    task port0_wvalid_force(input on);
+        begin
+            if (on)
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_wvalid =
+                    port0_wvalid_tenant ? port0_wvalid_value
+                                        : dut.u_rgmii0.u_framing.u_executor.m_wvalid & !probe_w0_hold &
+                                          (fetch_tick != 2'd3);
+            else
+                release `TB_SUBSYSTEM.g_port[0].u_port.s_wvalid;
+        end
+    endtask
+
     task fetch_forces_on;
         begin
             fetch_aw_head   = 0;
@@ -92,8 +116,7 @@
             force dut.u_rgmii0.u_framing.u_executor.m_wready =
                 `TB_SUBSYSTEM.g_port[0].u_port.s_wready & !probe_w0_hold & (fetch_tick != 2'd3);
             if (!planted("fetch_hold_one_end"))
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_wvalid =
-                    dut.u_rgmii0.u_framing.u_executor.m_wvalid & !probe_w0_hold & (fetch_tick != 2'd3);
+                port0_wvalid_force(1'b1);
             fetch_on = 1'b1;
         end
     endtask
@@ -106,7 +129,7 @@
             #2;
             fetch_on = 1'b0;
             release dut.u_rgmii0.u_framing.u_executor.m_wready;
-            release `TB_SUBSYSTEM.g_port[0].u_port.s_wvalid;
+            port0_wvalid_force(1'b0);
         end
     endtask
 

@@ -452,6 +452,8 @@
     reg         tenant_arvalid;
     reg         tenant_awvalid;
     reg         tenant_wvalid;
+
+    always @(tenant_wvalid) port0_wvalid_value = tenant_wvalid;
     reg         tenant_read_taken;
     reg         tenant_write_taken;
     reg         tenant_beat_taken;
@@ -554,7 +556,8 @@
                 force `TB_SUBSYSTEM.g_port[0].u_port.s_wdata   = tenant_write_va;
                 force `TB_SUBSYSTEM.g_port[0].u_port.s_wstrb   = 8'hFF;
                 force `TB_SUBSYSTEM.g_port[0].u_port.s_wlast   = 1'b1;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_wvalid  = tenant_wvalid;
+                port0_wvalid_tenant = 1'b1;
+                port0_wvalid_force(1'b1);
                 force `TB_SUBSYSTEM.g_port[0].u_port.s_rready  = 1'b0;
                 force `TB_SUBSYSTEM.g_port[0].u_port.s_bready  = 1'b0;
             end
@@ -576,7 +579,8 @@
                 release `TB_SUBSYSTEM.g_port[0].u_port.s_wdata;
                 release `TB_SUBSYSTEM.g_port[0].u_port.s_wstrb;
                 release `TB_SUBSYSTEM.g_port[0].u_port.s_wlast;
-                release `TB_SUBSYSTEM.g_port[0].u_port.s_wvalid;
+                port0_wvalid_force(1'b0);
+                port0_wvalid_tenant = 1'b0;
                 release `TB_SUBSYSTEM.g_port[0].u_port.s_rready;
                 release `TB_SUBSYSTEM.g_port[0].u_port.s_bready;
             end
