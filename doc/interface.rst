@@ -472,7 +472,7 @@ after its record output has waited 15 core cycles (Barbet Subsystem
 Specification, section 5), and CNT_LOST counts exactly those.
 
 The trace buffer holds 8,192 entries. An entry is a trace record or a time
-mark (section 8.4). The trace capture works as follows.
+mark (section 8.5). The trace capture works as follows.
 
 1. A write to TRACE_CTRL with bit 0 set, while the stored arm bit is 0,
    starts a capture. The write pointer, TRACE_DROPPED, TRACE_TRIGPTR,
@@ -510,8 +510,8 @@ mark (section 8.4). The trace capture works as follows.
    since power-up reads any value.
 8. TRACE_DROPPED counts every record offered while the capture runs that is
    not written. These are the records that lose the selection (section
-   8.3), those lost to a time mark (section 8.4), and those that the ports
-   report in tr_lost (section 8.1). A record offered in the last two core
+   8.4), those lost to a time mark (section 8.5), and those that the ports
+   report in tr_lost (section 8.3). A record offered in the last two core
    cycles before the capture stops can be neither written nor counted. No
    record offered while no capture runs is counted.
 
@@ -1515,7 +1515,7 @@ address or resource, or states that their order is free.
        with hm_rerror or hm_derror and is not carried out. An admitted chunk
        ends as the DRAM port rules give.
    * - Trace records from several sources in one cycle
-     - One is taken by the selection of section 8.3, and the others are
+     - One is taken by the selection of section 8.4, and the others are
        lost and counted in TRACE_DROPPED.
    * - Counter read while it counts
      - The value of one cycle between the request and the acknowledge.
