@@ -4,7 +4,10 @@
 
 The drop tests ran at commit aa55d89 on this machine at niceness 5, one
 test a run, through the make targets, so that each log was judged by
-`tb_verdict`. In the commands below ORDER stands for `'link [01] READ
+`tb_verdict`. Commit aa55d89 is ce41e6e with the testbench change alone,
+made on a branch; on main the same change is commit a5770da, and 80f3693
+added only the README text and this record. In the commands below ORDER
+stands for `'link [01] READ
 [0-9]+ at [0-9a-f]+ returned [0-9a-fxz]+, the latest earlier WRITE [0-9]+
 wrote'` and LIMIT for `'a link drop took more than 1 ms to end its
 operations'`.
