@@ -62,6 +62,7 @@ machine, within the aim of 20 minutes (`runs/53-ci-time.md`).
 | `make tb` | Top-level testbench suite, or one test with `TB_ARGS=+test=NAME`, without the planted runs |
 | `make tb-full` | Top-level testbench at full test lengths |
 | `make tb-alone` | Runs every test of the CI suite alone, one process each, and the suite in its twelve shards, at most `TB_ALONE_JOBS` processes at a time (6), and writes a table of each test's verdict alone and in its shard; fails when a test that is not a listed miss fails alone or a verdict alone differs from the sharded one. `make tb-alone-selftest`, part of `make tb-selftest`, shows it failing on a case table |
+| `make tb-registers` | Regenerates the testbench's register list, `tb/tb_register_table.vh`, from the register table; `make tb-registers-check`, which every bench build runs first, fails when the committed list differs, and `make tb-registers-selftest`, part of `make tb-selftest`, shows it failing on a stale list and a moved register |
 | `make tb-stream-planted` | Builds the testbench on a copy of the RTL whose stream table forwarding line is removed, and requires stream_rebuild_collision to fail |
 | `make tb-walks-planted` | Builds the testbench on a copy of the subsystem with WALKS = 4 and shows walks_eight_ports, walks_inv_each_kind and walks_channel_reset failing on it, each with its own message (also run by `make tb-verilator`) |
 | `make tb-models` | Runs each model counterexample case on the bench its `level:` line names (top level, or the port or L2 case bench); `make tb-models-planted` shows its checks failing on planted errors |
@@ -460,3 +461,42 @@ Each item below is open, with its reason.
     header check. Its poll timeouts count only the waits between reads, not
     the time that the reads take, and a trace dump reads each entry with
     single register packets, about 32,000 of them.
+28. The reset, register map and record tests have these limits.
+    host_port_in_reset applies the core reset through a loss of PLL A lock,
+    the FPGA's only core reset, so a reset of the ASIC wrapper's rst_n
+    alone is not applied. Its tenant, register bus and shell response
+    readys are watched through the reset while their masters are also in
+    reset, so a ready that rose only when offered a transfer would not be
+    seen. decerr_decouple_record and decerr_link_record drive the port's
+    inputs by force with the bench's tenant monitor off, so their DECERR
+    responses and the absence of a response after the decouple are not
+    checked against the reference model. reset_values_after_use sets 483
+    of the 489 registers that it reads to other values before the reset,
+    but not every bit (ENGINE_STATUS busy stays 0), and ID, CONFIG,
+    SHELL_ID, link 1's LINK_STATUS and both TX_UNDERRUNS already hold their
+    values after a reset. Registers read back from the configuration
+    unit's copy RAM show the copy, not the settings it mirrors. TRACE_DATA0
+    is read but not compared, because it returns the trace buffer, which
+    no reset clears (Barbet Interface Specification, section 6.4), and the
+    driver-flow program's reset step still expects 0 there, which holds in
+    the co-simulation only because Verilator starts the buffer at zero.
+29. Checks that are still waived as a whole. token_share_bytes,
+    link_random_mix and link_random_mix_window are listed misses whatever
+    check fails in them, so an order error in link_random_mix at CI length
+    would not fail CI; its order plant shows only that the check can fire.
+    Most other plants are counted as caught on any ERROR line of their
+    test, not on the check that they are meant to reach, and `make
+    tb-alone` compares verdicts only. At CI length link_random_mix reported
+    link 0 carrying 0.0 MB/s one way in its window, which was not examined.
+30. Reading the design for the specification's recent clarifications
+    showed these gaps, which the documents do not yet close. The DESCRIPTOR
+    fault also covers READ or WRITE set in a table descriptor, which its
+    row does not name, and the check order of the Subsystem Specification,
+    section 4.3, does not place the block base check. A replay can start
+    several microseconds after 65 us when a frame is being written or the
+    transmit queue holds 16 words or more (Interface Specification, section
+    10.5). The transmit queue level of the Subsystem Specification, section
+    9.9, can read one word low in the first idle cycle after a frame, where
+    the text says never low; the 3.38 us bound still holds. With SIZE 0 a
+    request engine's address wraps at 4 GB, which the Interface
+    Specification, section 6.6, does not say.
