@@ -37,10 +37,12 @@ on a long and on an unnamed crossing and the I/O budget on a tight figure, and t
 hold check fires on a small design with a late capture clock
 (`make hold-check`). It then runs the unit benches side by side (with the
 receive CRC's equivalence proof against its reference and a swapped-select
-copy that fails it), the top-level testbench in Verilator (92 tests in
-twelve shards, the listed misses in `TB_KNOWN_MISSES`, the planted bench
-errors of `TB_PLANTS`, and the three checks that six walks ran at once on a
-copy of the subsystem with four walk slots) and Icarus (7 tests),
+copy that fails it), the top-level testbench in Verilator (98 tests in
+twelve shards, the listed misses in `TB_KNOWN_MISSES`, the drop tests' byte
+check waived by its message in `TB_WAIVED_CHECKS`, the planted bench errors
+of `TB_PLANTS`, those on a failing test judged by their check's own
+message, and the three checks that six walks ran at once on a copy of the
+subsystem with four walk slots) and Icarus (7 tests),
 synthesizes the whole FPGA design and packs it with nextpnr, checks that
 every cell of the fixed-cell table is a block RAM of the netlist and is
 bound to its site (`make fixed-cells`, with four bad tables failing in
@@ -487,7 +489,8 @@ Each item below is open, with its reason.
     Most other plants are counted as caught on any ERROR line of their
     test, not on the check that they are meant to reach, and `make
     tb-alone` compares verdicts only. At CI length link_random_mix reported
-    link 0 carrying 0.0 MB/s one way in its window, which was not examined.
+    0.0 MB/s of link 0's WRITE data in its 60 us window, in which one WRITE
+    was answered, which was not examined.
 30. Reading the design for the specification's recent clarifications
     showed these gaps, which the documents do not yet close. The DESCRIPTOR
     fault also covers READ or WRITE set in a table descriptor, which its
