@@ -463,6 +463,17 @@
     reg  [3:0]  tenant_read_id;
     reg  [3:0]  tenant_write_id;
     reg  [7:0]  tenant_user;
+    reg  [7:0]  tenant_awuser;
+    reg  [2:0]  tenant_arsize;
+    reg  [1:0]  tenant_arburst;
+    reg  [7:0]  tenant_awlen;
+    reg  [2:0]  tenant_awsize;
+    reg  [1:0]  tenant_awburst;
+    reg  [63:0] tenant_wdata;
+    reg  [7:0]  tenant_wstrb;
+    reg         tenant_wlast;
+    reg         tenant_rready;
+    reg         tenant_bready;
 
     initial begin
         tenant_on       = 1'b0;
@@ -491,30 +502,60 @@
         end
 
     // The port index of a generate block must be a constant, so each port
-    // that these tests use has its own forces.
+    // that these tests use has its own forces. A released input keeps its
+    // forced value in Verilator until its driver changes, and the link
+    // executor drives constant IDs and user bits, so the forces are given
+    // the drivers' values before they are released. A second force statement
+    // on any of these nets would break the first, so the same statements do
+    // both.
     task tenant_forces(input integer port, input on);
         begin
-            if (port == 3 && on) begin
+            if (!on) tenant_driver_values(port);
+            if (port == 3) begin
                 force `TB_SUBSYSTEM.g_port[3].u_port.s_arid    = tenant_read_id;
                 force `TB_SUBSYSTEM.g_port[3].u_port.s_araddr  = tenant_read_va;
                 force `TB_SUBSYSTEM.g_port[3].u_port.s_arlen   = tenant_read_len;
-                force `TB_SUBSYSTEM.g_port[3].u_port.s_arsize  = 3'd3;
-                force `TB_SUBSYSTEM.g_port[3].u_port.s_arburst = 2'd1;
+                force `TB_SUBSYSTEM.g_port[3].u_port.s_arsize  = tenant_arsize;
+                force `TB_SUBSYSTEM.g_port[3].u_port.s_arburst = tenant_arburst;
                 force `TB_SUBSYSTEM.g_port[3].u_port.s_aruser  = tenant_user;
                 force `TB_SUBSYSTEM.g_port[3].u_port.s_arvalid = tenant_arvalid;
                 force `TB_SUBSYSTEM.g_port[3].u_port.s_awid    = tenant_write_id;
                 force `TB_SUBSYSTEM.g_port[3].u_port.s_awaddr  = tenant_write_va;
-                force `TB_SUBSYSTEM.g_port[3].u_port.s_awlen   = 8'd0;
-                force `TB_SUBSYSTEM.g_port[3].u_port.s_awsize  = 3'd3;
-                force `TB_SUBSYSTEM.g_port[3].u_port.s_awburst = 2'd1;
-                force `TB_SUBSYSTEM.g_port[3].u_port.s_awuser  = tenant_user;
+                force `TB_SUBSYSTEM.g_port[3].u_port.s_awlen   = tenant_awlen;
+                force `TB_SUBSYSTEM.g_port[3].u_port.s_awsize  = tenant_awsize;
+                force `TB_SUBSYSTEM.g_port[3].u_port.s_awburst = tenant_awburst;
+                force `TB_SUBSYSTEM.g_port[3].u_port.s_awuser  = tenant_awuser;
                 force `TB_SUBSYSTEM.g_port[3].u_port.s_awvalid = tenant_awvalid;
-                force `TB_SUBSYSTEM.g_port[3].u_port.s_wdata   = tenant_write_va;
-                force `TB_SUBSYSTEM.g_port[3].u_port.s_wstrb   = 8'hFF;
-                force `TB_SUBSYSTEM.g_port[3].u_port.s_wlast   = 1'b1;
+                force `TB_SUBSYSTEM.g_port[3].u_port.s_wdata   = tenant_wdata;
+                force `TB_SUBSYSTEM.g_port[3].u_port.s_wstrb   = tenant_wstrb;
+                force `TB_SUBSYSTEM.g_port[3].u_port.s_wlast   = tenant_wlast;
                 force `TB_SUBSYSTEM.g_port[3].u_port.s_wvalid  = tenant_wvalid;
-                force `TB_SUBSYSTEM.g_port[3].u_port.s_rready  = 1'b0;
-                force `TB_SUBSYSTEM.g_port[3].u_port.s_bready  = 1'b0;
+                force `TB_SUBSYSTEM.g_port[3].u_port.s_rready  = tenant_rready;
+                force `TB_SUBSYSTEM.g_port[3].u_port.s_bready  = tenant_bready;
+            end
+            if (port == 0) begin
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_arid    = tenant_read_id;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_araddr  = tenant_read_va;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_arlen   = tenant_read_len;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_arsize  = tenant_arsize;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_arburst = tenant_arburst;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_aruser  = tenant_user;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_arvalid = tenant_arvalid;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_awid    = tenant_write_id;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_awaddr  = tenant_write_va;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_awlen   = tenant_awlen;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_awsize  = tenant_awsize;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_awburst = tenant_awburst;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_awuser  = tenant_awuser;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_awvalid = tenant_awvalid;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_wdata   = tenant_wdata;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_wstrb   = tenant_wstrb;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_wlast   = tenant_wlast;
+                port0_wvalid_tenant = 1'b1;
+                port0_wvalid_value  = tenant_wvalid;
+                port0_wvalid_force(1'b1);
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_rready  = tenant_rready;
+                force `TB_SUBSYSTEM.g_port[0].u_port.s_bready  = tenant_bready;
             end
             if (port == 3 && !on) begin
                 release `TB_SUBSYSTEM.g_port[3].u_port.s_arid;
@@ -537,29 +578,6 @@
                 release `TB_SUBSYSTEM.g_port[3].u_port.s_wvalid;
                 release `TB_SUBSYSTEM.g_port[3].u_port.s_rready;
                 release `TB_SUBSYSTEM.g_port[3].u_port.s_bready;
-            end
-            if (port == 0 && on) begin
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_arid    = tenant_read_id;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_araddr  = tenant_read_va;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_arlen   = tenant_read_len;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_arsize  = 3'd3;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_arburst = 2'd1;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_aruser  = tenant_user;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_arvalid = tenant_arvalid;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_awid    = tenant_write_id;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_awaddr  = tenant_write_va;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_awlen   = 8'd0;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_awsize  = 3'd3;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_awburst = 2'd1;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_awuser  = tenant_user;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_awvalid = tenant_awvalid;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_wdata   = tenant_write_va;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_wstrb   = 8'hFF;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_wlast   = 1'b1;
-                port0_wvalid_tenant = 1'b1;
-                port0_wvalid_force(1'b1);
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_rready  = 1'b0;
-                force `TB_SUBSYSTEM.g_port[0].u_port.s_bready  = 1'b0;
             end
             if (port == 0 && !on) begin
                 release `TB_SUBSYSTEM.g_port[0].u_port.s_arid;
@@ -587,6 +605,55 @@
         end
     endtask
 
+    // the values of the tenant's own outputs at the subsystem
+    task tenant_driver_values(input integer port);
+        begin
+            tenant_read_id  = `TB_SUBSYSTEM.t_arid[port*4 +: 4];
+            tenant_read_va  = `TB_SUBSYSTEM.t_araddr[port*48 +: 48];
+            tenant_read_len = `TB_SUBSYSTEM.t_arlen[port*8 +: 8];
+            tenant_arsize   = `TB_SUBSYSTEM.t_arsize[port*3 +: 3];
+            tenant_arburst  = `TB_SUBSYSTEM.t_arburst[port*2 +: 2];
+            tenant_user     = `TB_SUBSYSTEM.t_aruser[port*8 +: 8];
+            tenant_arvalid  = `TB_SUBSYSTEM.t_arvalid[port];
+            tenant_write_id = `TB_SUBSYSTEM.t_awid[port*4 +: 4];
+            tenant_write_va = `TB_SUBSYSTEM.t_awaddr[port*48 +: 48];
+            tenant_awlen    = `TB_SUBSYSTEM.t_awlen[port*8 +: 8];
+            tenant_awsize   = `TB_SUBSYSTEM.t_awsize[port*3 +: 3];
+            tenant_awburst  = `TB_SUBSYSTEM.t_awburst[port*2 +: 2];
+            tenant_awuser   = `TB_SUBSYSTEM.t_awuser[port*8 +: 8];
+            tenant_awvalid  = `TB_SUBSYSTEM.t_awvalid[port];
+            tenant_wdata    = `TB_SUBSYSTEM.t_wdata[port*64 +: 64];
+            tenant_wstrb    = `TB_SUBSYSTEM.t_wstrb[port*8 +: 8];
+            tenant_wlast    = `TB_SUBSYSTEM.t_wlast[port];
+            tenant_wvalid   = `TB_SUBSYSTEM.t_wvalid[port];
+            tenant_rready   = `TB_SUBSYSTEM.t_rready[port];
+            tenant_bready   = `TB_SUBSYSTEM.t_bready[port];
+        end
+    endtask
+
+    // the offer of the two requests
+    task tenant_offer_values;
+        begin
+            tenant_read_va  = DECERR_READ_VA;
+            tenant_read_len = DECERR_READ_LEN;
+            tenant_read_id  = DECERR_READ_ID;
+            tenant_arsize   = 3'd3;
+            tenant_arburst  = 2'd1;
+            tenant_user     = DECERR_USER;
+            tenant_write_va = DECERR_WRITE_VA;
+            tenant_write_id = DECERR_WRITE_ID;
+            tenant_awlen    = 8'd0;
+            tenant_awsize   = 3'd3;
+            tenant_awburst  = 2'd1;
+            tenant_awuser   = DECERR_USER;
+            tenant_wdata    = {16'd0, DECERR_WRITE_VA};
+            tenant_wstrb    = 8'hFF;
+            tenant_wlast    = 1'b1;
+            tenant_rready   = 1'b0;
+            tenant_bready   = 1'b0;
+        end
+    endtask
+
     // stream, bypass context and both requests accepted
     task decerr_offer(input integer port, output accepted);
         reg [63:0] start;
@@ -595,6 +662,7 @@
             context_bypass(DECERR_CONTEXT);
             ref_sync;
 
+            tenant_offer_values;
             tenant_port        = port;
             tenant_read_taken  = 1'b0;
             tenant_write_taken = 1'b0;
