@@ -226,10 +226,10 @@ u_rgmii1.u_mac.u_tx_fifo.mem.0.0    X8/Y82/EBR2    6
 u_rgmii1.u_mac.u_tx_fifo.mem.0.1    X10/Y82/EBR3   6
 ==================================  =============  ======
 
-The placement of the committed seed 1 in release run 50 is shown by unit in the
+The placement of the committed seed 1 in sign-off run 58 is shown by unit in the
 following picture, with the used pins' banks.
 
-.. image:: ../runs/50-placement-seed1-units.png
+.. image:: ../runs/58-placement-seed1-units.png
 
 Reasons
 -------

@@ -263,7 +263,7 @@ resets both of its sides through a handshake, and each synchronizer is a
 the synchronizer or FIFO memory instances whose flops take the crossing, and
 the bound is one period of the faster of the two clocks. The routed column
 gives the longest path of the row in the routed design of the committed seed
-1 at commit 1d84021 (release run 50), written by ``make crossing-table``, and it is
+1 at commit ae7327c (sign-off run 58), written by ``make crossing-table``, and it is
 refreshed by each full run.
 
 .. list-table::
@@ -281,13 +281,13 @@ refreshed by each full run.
      - command, write data and return FIFO pointers (Gray) and flush handshakes
      - ``u_sdram*.u_*_fifo.u_sync_*``
      - 10.0
-     - 2.91
+     - 1.22
    * - sdram (x2)
      - core
      - command, write data and return FIFO pointers (Gray) and flush handshakes
      - ``u_sdram*.u_*_fifo.u_sync_*``
      - 10.0
-     - 1.41
+     - 1.40
    * - core
      - sdram (x2)
      - command words, LUT RAM
@@ -311,25 +311,25 @@ refreshed by each full run.
      - channel up and channel status
      - ``u_sdram*.u_sync_status``
      - 10.0
-     - 1.13
+     - 1.39
    * - core
      - sdram (x2)
      - channel down request
      - ``u_sdram*.u_sync_down``
      - 10.0
-     - 1.38
+     - 1.14
    * - eth_rx (x2)
      - core
      - receive FIFO write pointer (Gray) and flush handshake
      - ``u_rgmii*.u_mac.u_rx_fifo.u_sync_*``
      - 8.0
-     - 1.20
+     - 1.46
    * - core
      - eth_rx (x2)
      - receive FIFO read pointer (Gray) and flush handshake
      - ``u_rgmii*.u_mac.u_rx_fifo.u_sync_*``
      - 8.0
-     - 1.48
+     - 1.65
    * - eth_rx (x2)
      - core
      - received frames with status, LUT RAM
@@ -359,67 +359,67 @@ refreshed by each full run.
      - activity and frame-start toggles, transmit underrun toggle
      - ``u_rgmii*.u_mac.u_sync_events``
      - 8.0
-     - 1.41
+     - 1.12
    * - core
      - eth_tx (x2)
      - transmit and start FIFO write pointers (Gray) and flush handshakes
      - ``u_rgmii*.u_mac.u_tx_fifo.u_sync_*``, ``u_rgmii*.u_mac.u_tx_start_fifo.u_sync_*``
      - 8.0
-     - 1.81
+     - 1.55
    * - eth_tx (x2)
      - core
      - transmit and start FIFO read pointers (Gray) and flush handshakes
      - ``u_rgmii*.u_mac.u_tx_fifo.u_sync_*``, ``u_rgmii*.u_mac.u_tx_start_fifo.u_sync_*``
      - 8.0
-     - 1.46
+     - 1.40
    * - core
      - usb
      - host FIFO pointers (Gray) and flush handshakes
      - ``u_host.u_*x_fifo.u_sync_*``
      - 10.0
-     - 1.20
+     - 1.40
    * - usb
      - core
      - host FIFO pointers (Gray) and flush handshakes
      - ``u_host.u_*x_fifo.u_sync_*``
      - 10.0
-     - 1.12
+     - 1.20
    * - usb
      - core
      - transmit path empty
      - ``u_host.u_reset.u_sync_tx_idle``
      - 10.0
-     - 1.20
+     - 1.14
    * - core
      - usb
      - subsystem interrupt
      - ``u_host.u_usb.u_sync_irq``
      - 10.0
-     - 1.42
+     - 1.38
    * - core
      - eth_tx, eth_tx90, eth_rx (x2)
      - reset enables from RGMII_CTRL and the link state, asynchronous assertion, synchronized release
      - ``u_clocks.u_eth_*_reset``
      - 8.0
-     - 4.31
+     - 3.71
    * - core
      - usb
      - reset enable from USB_RESET
      - ``u_clocks.u_usb_reset``
      - 10.0
-     - 2.04
+     - 2.29
    * - asynchronous
      - every domain
      - board reset and PLL lock into every reset synchronizer
      - ``u_clocks.u_*_reset``
      - none
-     - 11.45
+     - 12.10
    * - asynchronous
      - core
      - PLL A and PLL B lock status
      - ``u_shell_regs.pll_a_sync``, ``u_shell_regs.pll_b_sync``
      - none
-     - 4.36
+     - 5.15
 
 Every Gray-coded pointer and every synchronizer input must have a routed
 delay of at most one period of the faster of its two clocks (8 ns with an
@@ -442,8 +442,8 @@ core clock (section 2.3) and has no crossing.
 The subsystem's irq is a register of the configuration group, so it crosses
 from the core clock into usb. It changes only at enabled edges, and its
 shortest level of one configuration cycle lasts four usb cycles, so the
-synchronizer sees every edge. In release run 50 its one path was 0.98 to
-1.67 ns long on the four seeds.
+synchronizer sees every edge. In sign-off run 58 its one path was 1.20 to
+2.18 ns long on the four seeds.
 
 The RGMII frame FIFOs come with the framing. In this release each link
 crosses from its receive domain to the core only an activity toggle and a
@@ -2031,9 +2031,9 @@ assumptions, and the board figures assume length-matched traces.
 
 ``make io-budget`` reads the FPGA part of each budget from the routed design
 of every seed that finished routing. In the routed designs of the four
-seeds at commit 1d84021 (release run 50), nextpnr's model gives the figures
+seeds at commit ae7327c (sign-off run 58), nextpnr's model gives the figures
 in the following table, the same on all four and the same as in runs 24,
-30, 32, 43 and 46. The model gives the I/O buffers no delay and every global
+30, 32, 43, 46 and 50. The model gives the I/O buffers no delay and every global
 clock pip 0.05 ns, so each routed figure is a part of the assumed figure that
 contains it, and the budgets below take the larger of the two. The part, PHY
 and board figures of each budget stay assumed.
