@@ -53,8 +53,9 @@ library's unit tests, builds the co-simulation, runs its smoke test and the
 driver-flow program against it, and shows each of them failing on its
 plants. The steps run side by side; the testbench and co-simulation chains
 run at niceness 0 and the rest at 10. A clean clone with an empty HOME
-passed all 31 steps of `.ci/run` in 16 min 39 s at commit dcf90d4 on this
-machine, within the aim of 20 minutes (`runs/53-ci-time.md`).
+passed all 31 steps of `.ci/run` in 15 min 13 s at commit 8cad59e on this
+machine, within the aim of 20 minutes (`runs/53-ci-time.md` gives how CI
+came within it).
 
 ## Other targets
 
@@ -112,66 +113,69 @@ route stopped). They fail when the committed seed or every seed has none.
 ## Status
 
 Each row names the commit and run its figures come from. Release 1.0 is
-commit 7a35ad7 (run 32) and release 2.0 commit 2cc3f98 (run 46). Release
-2.1 is commit 1d84021, made by `make release` from a clean clone with an
-empty HOME (run 50, `runs/50-release-1d84021.md`). It adds the fault
-interrupt with the bridge's event word, MASK_WRITE, the end of host chunks
-for a held channel, the receive CRC's start select after the fold, the host
-library with barbetctl, the co-simulation and the driver-flow program. Every
-step passed, and all four seeds routed and met every clock with no hold
-violation. No RTL changed after 1d84021. The later commits change
-documents and run records, `.ci/run` (gcc and g++ installed when missing),
-the USB host model of the testbench (one logging task for events instead
-of two copies), the runner of `make cosim-costs`, and the make targets and
-scripts that order CI's steps (run 53); these run in CI, and the release
-steps were not run again.
+commit 7a35ad7 (run 32), release 2.0 commit 2cc3f98 (run 46) and release
+2.1 commit 1d84021 (run 50). Commit ae7327c mends four rules of the
+specifications (a ready output high in reset, writes to unused trace
+addresses, TRACE_DATA1 and TRACE_DATA2 without reset, no record for an
+ended DECERR request) and the same ready pattern in the shell, adds their
+tests, judges the link drop tests beyond their byte check and clarifies six
+places of the specifications. It was signed off by `make release` from a
+clean clone with an empty HOME (run 58, `runs/58-signoff-ae7327c.md`):
+every step passed but line coverage, which failed on a testbench defect
+and passed from a clean clone of 8cad59e, whose only change is that
+defect's fix in the testbench. All four seeds routed and met every clock
+with no hold violation. The commits after 8cad59e change documents and run
+records only.
 
 | Item | State |
 |---|---|
-| Documents | Specification, interface, review table (DR-1 to DR-27, R2-1 to R2-4, R21-1 to R21-5), protocol models, hand-off and bring-up guide written; they describe the interrupt and event word, MASK_WRITE, the held-channel host rule, the descriptor update rule, the co-simulation socket and the library as built |
-| Protocol models | Translation, pipeline and link models pass `make model` with 1,216,704, 214,312 and 5,974,015 states in 76, 49 and 98 s, and `make model-planted` catches the relaxed link rules (run 50). The release 2.1 changes are not protocol changes of the modelled blocks, so no model was added |
-| Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, six concurrent walks, a 256-word stream table per port in block RAM, stride-scheduled arbiters, trace capture with eleven record sources, IRQ_STATUS and IRQ_ENABLE with the irq output, host chunks of a held channel ended with an error |
-| Shell | SDRAM channels, host bridge with its self-timed usb reset, MEM_READ closing status, MASK_WRITE and the event word, request engines, both RGMII links (MAC with the CRC start select after the fold, framing with receive credits, held WRITEs, replay, sessions, link drop), clocks and pins built |
-| Host side | libbarbet, barbetctl, the generated register header with its check against the interface document, and the co-simulation of the FPGA top with a USB FIFO device model behind a Unix socket. CI runs the library's unit tests (30 packet cases, the page table builder) with nine plants, the co-simulation's smoke test with ten plants and the driver-flow program, 28 steps passed and one skipped (known issue 23), with ten library plants and a planted bridge caught (run 50's CI). `make driver-flow-full` passed in run 50 |
-| Top-level testbench | CI suite at aa55d89 (`make tb-verilator`, run 55): 89 of 92 tests pass in Verilator in twelve shards, token_share_bytes and link_random_mix fail as listed misses, link_drop_midtraffic fails only its waived byte check (known issue 5), 98 planted bench errors are caught, and 7 of 7 pass in Icarus. `make tb-full` in run 50: 87 of 92 pass, and token_share_bytes, link_drop_steady, link_drop_midtraffic, link_random_mix and link_random_mix_window fail as listed misses, the two drop tests then judged by name only; at aa55d89 both drop tests fail at full length on their byte check only (run 55); `make tb-full-planted` catches the wrap test's two full-length plants. `make tb-alone` at dcf90d4 (run 54): every one of the 92 tests gave the same verdict alone as in its shard, 89 passing and the three listed misses failing both ways |
-| Interrupt and host port tests | irq_each_cause, irq_event_read_256, irq_event_read_load, irq_coalesce, irq_rearm, irq_fault_storm, irq_usb_reset, irq_core_reset, host_held_channel, host_held_waiting, host_mask_write, host_mask_errors, descriptor_rewrite_mask and descriptor_rewrite_chunk pass at CI and full length (run 50); the longest event wait behind a 16-chunk response was 5.08 us against 5.2 us (known issue 24) |
-| Stated rates | full_load_rates at full length in run 50: SDRAM data cycles 88.6% on each channel (bar 70%), 708.8 MB/s at the pins (bar 560), the links 104.9/104.8 and 105.9/105.8 MB/s (bar 100), the six engines 259.8 MB/s (bar 143), walker 2.68% of the pin bytes (budget 3%), every port within 1.8% of its share in all 1,000 windows; sdram_worst_patterns 75.49% and 75.50% against 75%; link_burst_margin 104.8 to 106.4 MB/s offered 105; link_burst_mix 100.2 to 102.0 MB/s offered 100 (known issue 18); the random mixes miss (known issue 6) |
-| Sequence wrap | link_sequence_wrap passes at full length in run 50: 67,584 operations of one session on link 1 and a SYNC report of 65,532 executed and 4 issued on link 0, in 45.5 ms of simulated time; at CI length it does not reach the wrap (known issue 19) |
-| Model counterexample cases | 29 of 29 pass `make tb-models` and `make tb-models-planted` catches its 26 plants (run 50) |
-| Link unit benches | The framing bench, the wrap bench and the session bench pass in `make unit-framing` with their plants (run 50's CI) |
-| Line coverage | The CI suite reaches 98.8% of the 4,322 RTL lines that carry a Verilator line-coverage point (bar 90%, run 50) |
-| Netlist smoke test | 6 of 6 steps pass on the synthesized netlist (run 50) |
-| Four-state reset check | No output pin unknown through the board reset and 20 domain resets applied one at a time, 49 pins, with irq held high and 23 event counts checked, and the planted faults caught (run 50) |
-| Assertions | The area arguments of known issue 14 are asserted in every top-level test, and each assertion fails on a planted violation (run 50's CI) |
-| Synthesis and pack | 66,401 LUT4 equivalents, 41,828 FF, 136 EBR and 72,375 of 83,640 TRELLIS_COMB (86.5%) (run 50) |
-| Unit timing | `make ooc` in run 50: every unit meets a third above its clock; walker 86.3 MHz, crossbar 84.2, port 99.4, configuration 122.8, RGMII framing 92.2 against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_rx 225.9 and eth_tx 187.7 against 166.7 |
-| Place and route | Release run 50 at 1d84021: all four seeds routed within the limit (3,005, 4,089, 3,400 and 3,539 s) and met every clock with no hold violation (core 58.7, 66.3, 61.1 and 65.7 MHz, eth_rx0 167.1, 153.9, 155.2 and 177.1, eth_tx 172.4 to 178.9); run 49 gave the same figures at b89aa4d |
-| Placement | No regions (`runs/42-no-regions-a14db2d.md`), and the transmit FIFO block RAMs fixed beside their banks (run 46); the hand-off gives the reasons and the placement picture of seed 1 in run 50 |
-| Routed crossings and I/O | `make crossings` and `make io-budget` in run 50, on all four seeds: 474 crossing paths each, 0 failures, worst 4.30 ns (seed 1) against 8 ns, the irq synchronizer 0.98 to 1.67 ns against 10 ns; every I/O budget met, the smallest margins 0.20 ns (RGMII transmit) and 0.30 ns (SDRAM read capture hold), both resting on assumed figures (known issue 8). The specification's crossing table and I/O figures are those of seed 1 |
-| Hold | nextpnr-ecp5 checks hold after every route; `make hold-check` shows the check firing on the device. Every routed seed of runs 32, 42, 43, 46, 49 and 50 had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
-| Planted faults | Five active rows caught, one listed as equivalent (run 50's CI) |
+| Documents | Specification, interface, review table (DR-1 to DR-27, R2-1 to R2-4, R21-1 to R21-5), protocol models, hand-off and bring-up guide written; they describe the interrupt and event word, MASK_WRITE, the held-channel host rule, the descriptor update rule, the co-simulation socket and the library as built, and the specifications state the trace buffer after reset, the block base fault, CHAN_STATUS, the chunk done record time, the instant of a frame time and the request engine start for a STRIDE above SIZE; the gaps of known issue 30 remain |
+| Protocol models | Translation, pipeline and link models pass `make model` with 1,216,704, 214,312 and 5,974,015 states in 132, 93 and 166 s, and `make model-planted` catches the relaxed link rules (run 58). The mends of ae7327c are not protocol changes of the modelled blocks, so no model was added |
+| Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, six concurrent walks, a 256-word stream table per port in block RAM, stride-scheduled arbiters, trace capture with eleven record sources, IRQ_STATUS and IRQ_ENABLE with the irq output, host chunks of a held channel ended with an error. hm_ready, hm_wready, the tenant W ready and rb_ack are held low by the reset itself, the trace unit ignores writes outside its register page, TRACE_DATA1 and TRACE_DATA2 reset to 0, and a decouple or link drop leaves a record for an ended DECERR request |
+| Shell | SDRAM channels, host bridge with its self-timed usb reset, MEM_READ closing status, MASK_WRITE and the event word, request engines, both RGMII links (MAC with the CRC start select after the fold, framing with receive credits, held WRITEs, replay, sessions, link drop), clocks and pins built; the link executors' and request engines' response readys are held low by the core reset |
+| Host side | libbarbet, barbetctl, the generated register header with its check against the interface document, and the co-simulation of the FPGA top with a USB FIFO device model behind a Unix socket. CI runs the library's unit tests (30 packet cases, the page table builder) with nine plants, the co-simulation's smoke test with ten plants and the driver-flow program, 28 steps passed and one skipped (known issue 23), with ten library plants and a planted bridge caught (run 58's CI). `make driver-flow-full` passed in run 58 |
+| Top-level testbench | CI suite in run 58's CI: 95 of 98 tests pass in Verilator in twelve shards, token_share_bytes and link_random_mix fail as listed misses, link_drop_midtraffic fails only its waived byte check (known issue 5), 110 planted bench errors are caught, and 7 of 7 pass in Icarus. `make tb-full` in run 58: 93 of 98 pass, token_share_bytes, link_random_mix and link_random_mix_window fail as listed misses, and link_drop_midtraffic and link_drop_steady fail only their byte check; `make tb-full-planted` catches the wrap test's two full-length plants. `make tb-alone` at 8cad59e (run 58): every one of the 98 tests gave the same verdict alone as in its shard, 95 passing and the three listed misses failing both ways |
+| Interrupt and host port tests | irq_each_cause, irq_event_read_256, irq_event_read_load, irq_coalesce, irq_rearm, irq_fault_storm, irq_usb_reset, irq_core_reset, host_held_channel, host_held_waiting, host_mask_write, host_mask_errors, descriptor_rewrite_mask and descriptor_rewrite_chunk pass at CI and full length (run 58); the longest event wait behind a 16-chunk response was 5.08 us against 5.2 us (known issue 24) |
+| Reset, register map and record tests | host_port_in_reset, trace_unused_write, trace_data_reset, decerr_decouple_record, decerr_link_record and reset_values_after_use fail on the RTL of ce41e6e and pass on the mended RTL (run 56), pass at CI and full length (run 58) and in one process with the whole suite (make coverage at 8cad59e), and their twelve plants are caught; their limits are known issue 28 |
+| Stated rates | full_load_rates at full length in run 58: SDRAM data cycles 88.6% on each channel (bar 70%), 708.8 MB/s at the pins (bar 560), the links 104.9/104.8 and 105.9/105.8 MB/s (bar 100), the six engines 259.8 MB/s (bar 143), walker 2.68% of the pin bytes (budget 3%), every port within 1.8% of its share in all 1,000 windows; sdram_worst_patterns 75.49% and 75.50% against 75%; link_burst_mix 100.2 to 102.0 MB/s offered 100 (known issue 18); the random mixes miss (known issue 6). The figures equal run 50's |
+| Sequence wrap | link_sequence_wrap passes at full length in run 58: 67,584 operations of one session on link 1 and a SYNC report of 65,532 executed and 4 issued on link 0; at CI length it does not reach the wrap (known issue 19) |
+| Model counterexample cases | 29 of 29 pass `make tb-models` and `make tb-models-planted` catches its 26 plants (run 58) |
+| Link unit benches | The framing bench, the wrap bench and the session bench pass in `make unit-framing` with their plants (run 58's CI) |
+| Line coverage | The whole suite in one process reaches 98.8% of the 4,324 RTL lines that carry a Verilator line-coverage point (bar 90%), 95 of 98 tests passing and the three listed misses of CI failing (`make coverage` from a clean clone of 8cad59e, run 58; it failed at ae7327c on the testbench defect that 8cad59e mends) |
+| Netlist smoke test | 6 of 6 steps pass on the synthesized netlist (run 58) |
+| Four-state reset check | No output pin unknown through the board reset and 20 domain resets applied one at a time, 49 pins, with irq held high and 23 event counts checked, and the planted faults caught (run 58) |
+| Assertions | The area arguments of known issue 14 are asserted in every top-level test, and each assertion fails on a planted violation (run 58's CI) |
+| Synthesis and pack | 66,410 LUT4 equivalents, 41,828 FF, 136 EBR and 72,384 of 83,640 TRELLIS_COMB (86.5%) (run 58) |
+| Unit timing | `make ooc` in run 58: every unit meets a third above its clock; walker 86.3 MHz, crossbar 81.3, port 103.6, configuration 124.9, RGMII framing 96.3 against 66.7, SDRAM channel 134.0 against 133.3, MAC eth_rx 225.9 and eth_tx 187.7 against 166.7 |
+| Place and route | Sign-off run 58 at ae7327c: all four seeds routed within the limit (3,490, 2,383, 2,487 and 3,535 s) and met every clock with no hold violation (core 62.3, 63.0, 65.8 and 65.4 MHz, eth_rx0 171.8, 183.7, 167.5 and 174.9, eth_rx1 150.2 to 161.3, eth_tx 179.1 to 180.9); a `make pnr` of the same netlist before it gave the same figures |
+| Placement | No regions (`runs/42-no-regions-a14db2d.md`), and the transmit FIFO block RAMs fixed beside their banks (run 46); the hand-off gives the reasons and the placement picture of seed 1 in run 58 |
+| Routed crossings and I/O | `make crossings` and `make io-budget` in run 58, on all four seeds: 474 crossing paths each, 0 failures, worst 4.03 ns (seed 2) against 8 ns, the irq synchronizer 1.20 to 2.18 ns against 10 ns; every I/O budget met, the smallest margins 0.20 ns (RGMII transmit) and 0.30 ns (SDRAM read capture hold), both resting on assumed figures (known issue 8). The specification's crossing table and I/O figures are those of seed 1 in run 58 |
+| Hold | nextpnr-ecp5 checks hold after every route; `make hold-check` shows the check firing on the device. Every routed seed of runs 32, 42, 43, 46, 49, 50 and 58 had 0 violations in nextpnr's model, which has no fast corner (`runs/10-hold-check.md`) |
+| Planted faults | Five active rows caught, one listed as equivalent (run 58's CI) |
 | Co-simulation costs | REG_READ 0.52 us, 4 KB MEM_WRITE 26.1 us and 4 KB MEM_READ 34.5 us of simulated time, 16 ms, 0.50 s and 0.67 s of wall time (run 48, `runs/48-cosim-costs.md`) |
-| Release | Release 1.0 is commit 7a35ad7 (run 32), release 2.0 commit 2cc3f98 (run 46), release 2.1 commit 1d84021 (run 50) |
+| Release | Release 1.0 is commit 7a35ad7 (run 32), release 2.0 commit 2cc3f98 (run 46), release 2.1 commit 1d84021 (run 50); the mends of ae7327c were signed off in run 58 |
 
-The utilization per unit, from `make synth` in run 50, is given in the
+The utilization per unit, from `make synth` in run 58, is given in the
 following table. The area passes of runs 16, 17 and 18 brought the total
 down from 73,184 LUT4 equivalents at commit 4bdbd6e, and the stream tables
-by 2,586 from release 1.0; release 2.1 adds 117 to the host bridge, 81 to the
-crossbar and 30 to the configuration unit.
+by 2,586 from release 1.0; release 2.1 added 117 to the host bridge, 81 to
+the crossbar and 30 to the configuration unit, and the mends of ae7327c add
+9 in all (226 to the ports, with the other units moving by up to 144 as
+synthesis maps them anew).
 
 | Unit | Copies | LUT4 equivalent | FF | EBR | Estimate LUT | Estimate EBR |
 |---|---|---|---|---|---|---|
-| Port front end | 8 | 30,743 | 20,184 | 40 | 17,600 | 32 |
+| Port front end | 8 | 30,969 | 20,184 | 40 | 17,600 | 32 |
 | L2 TLB | 1 | 1,183 | 1,519 | 12 | 4,500 | 12 |
 | Walker | 1 | 3,428 | 2,419 | 0 | 5,000 | 6 |
-| Crossbar | 1 | 7,127 | 1,674 | 8 | 4,000 | 8 |
-| Register files, fault queue and stream matcher | 1 | 2,191 | 1,502 | 4 | 900 | 2 |
-| Trace and counters | 1 | 2,529 | 1,471 | 32 | 2,500 | 32 |
+| Crossbar | 1 | 7,087 | 1,674 | 8 | 4,000 | 8 |
+| Register files, fault queue and stream matcher | 1 | 2,190 | 1,502 | 4 | 900 | 2 |
+| Trace and counters | 1 | 2,515 | 1,471 | 32 | 2,500 | 32 |
 | SDRAM channel | 2 | 1,704 | 1,476 | 8 | 4,000 | 8 |
 | Host bridge | 1 | 1,637 | 1,130 | 4 | 900 | 2 |
-| Request engine | 6 | 6,804 | 5,772 | 0 | 6,000 | 12 |
-| RGMII port | 2 | 8,622 | 4,586 | 28 | 6,000 | 16 |
-| Total with glue | | 66,401 | 41,828 | 136 | 51,400 | 130 |
+| Request engine | 6 | 6,786 | 5,772 | 0 | 6,000 | 12 |
+| RGMII port | 2 | 8,478 | 4,586 | 28 | 6,000 | 16 |
+| Total with glue | | 66,410 | 41,828 | 136 | 51,400 | 130 |
 
 LUT4 equivalents count LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4.
 
@@ -184,27 +188,32 @@ Release 2.0 is commit 2cc3f98, made by `make release` from a clean clone
 (run 46, `runs/46-release-2cc3f98.md`).
 
 Release 2.1 is commit 1d84021, made by `make release` from a clean clone
-with an empty HOME (run 50, `runs/50-release-1d84021.md`). Every bar of
-release 2.0 stands, with the driver-flow program added. The bars are given
-in the following table.
+with an empty HOME (run 50, `runs/50-release-1d84021.md`).
 
-| Bar | At 1d84021 | Run |
+The mends of commit ae7327c were signed off by `make release` from a clean
+clone with an empty HOME (run 58, `runs/58-signoff-ae7327c.md`), against
+every bar of release 2.1. Line coverage failed there on a testbench defect
+and passed from a clean clone of 8cad59e. The bars are given in the
+following table.
+
+| Bar | At ae7327c | Run |
 |---|---|---|
-| Every seed gives a routed design within three hours | Met, routing 3,005, 4,089, 3,400 and 3,539 s | 50 |
-| Committed seed and one other meet every clock with hold | Met, all four seeds (core 58.7, 66.3, 61.1 and 65.7 MHz; eth_rx0 167.1, 153.9, 155.2 and 177.1) | 50 |
-| Every seed meets eth_rx | Met, eth_rx0 153.9 to 177.1 MHz and eth_rx1 170.4 to 182.7 MHz | 50 |
-| SDRAM at the pins, 560 MB/s (70%) | Met, 708.8 MB/s (88.6% each channel) | 50 |
-| Each link 100 MB/s each way | Met under full load (104.9/104.8 and 105.9/105.8), in bursts offered 100 (100.2 to 102.0) and with margin offered 105 (104.8 to 106.4); missed by a random mix, also over 3,400 operations a link (known issue 6), and the bursts offered exactly 100 measure the bar itself (known issue 18) | 50 |
-| Engines together 143 MB/s | Met, 259.8 MB/s | 50 |
-| Every port within its token share | Met on admitted chunks in all 1,000 windows of full_load_rates (worst 1.8%) and in token_share_all_ports (1.82%); the byte measures of token_share_bytes miss (known issue 4) | 50 |
-| Worst SDRAM patterns against the efficiency table | Met, 75.49% and 75.50% against 75% | 50 |
-| Routed I/O budgets | Met on all four seeds, on assumed part and board figures (known issue 8) | 50 |
-| Every crossing within its bound | Met, 474 paths on each seed, worst 4.30 ns against 8 ns | 50 |
-| Line coverage 90% | Met, 98.8% of 4,322 lines | 50 |
-| Netlist smoke test, four-state run, models, model cases | Met: 6 of 6; 49 pins through 20 domain resets with irq high and the plants caught; three models with the link plants; 29 of 29 cases with 26 plants | 50 |
-| Full-length tests | 87 of 92 pass; token_share_bytes, link_drop_steady, link_drop_midtraffic, link_random_mix and link_random_mix_window fail as listed misses, the drop tests judged by name only (known issue 5); the wrap test's full-length plants are caught | 50 |
-| Driver-flow program against the co-simulation | Met at CI and full length, 28 steps passed, the LINK step skipped (known issue 23), every library and bridge plant caught in CI | 50 |
-| Bitstream | Packed by ecppack from the committed seed 1 | 50 |
+| Every seed gives a routed design within three hours | Met, routing 3,490, 2,383, 2,487 and 3,535 s | 58 |
+| Committed seed and one other meet every clock with hold | Met, all four seeds (core 62.3, 63.0, 65.8 and 65.4 MHz; eth_rx0 171.8, 183.7, 167.5 and 174.9) | 58 |
+| Every seed meets eth_rx | Met, eth_rx0 167.5 to 183.7 MHz and eth_rx1 150.2 to 161.3 MHz | 58 |
+| SDRAM at the pins, 560 MB/s (70%) | Met, 708.8 MB/s (88.6% each channel) | 58 |
+| Each link 100 MB/s each way | Met under full load (104.9/104.8 and 105.9/105.8) and in bursts offered 100 (100.2 to 102.0); missed by a random mix, also over 3,400 operations a link (known issue 6), and the bursts offered exactly 100 measure the bar itself (known issue 18) | 58 |
+| Engines together 143 MB/s | Met, 259.8 MB/s | 58 |
+| Every port within its token share | Met on admitted chunks in all 1,000 windows of full_load_rates (worst 1.8%); the byte measures of token_share_bytes miss (known issue 4) | 58 |
+| Worst SDRAM patterns against the efficiency table | Met, 75.49% and 75.50% against 75% | 58 |
+| A dropped link ends its operations within 1 ms | Met, 5.1 to 6.4 us on both links at CI and full length, the drop tests' other checks judged (known issue 5) | 58 |
+| Routed I/O budgets | Met on all four seeds, on assumed part and board figures (known issue 8) | 58 |
+| Every crossing within its bound | Met, 474 paths on each seed, worst 4.03 ns against 8 ns | 58 |
+| Line coverage 90% | Met at 8cad59e, 98.8% of 4,324 lines; failed at ae7327c on a testbench defect (run 58) | 58 |
+| Netlist smoke test, four-state run, models, model cases | Met: 6 of 6; 49 pins through 20 domain resets with irq high and the plants caught; three models with the link plants; 29 of 29 cases with 26 plants | 58 |
+| Full-length tests | 93 of 98 pass; token_share_bytes, link_random_mix and link_random_mix_window fail as listed misses, and link_drop_midtraffic and link_drop_steady fail only their byte check; the wrap test's full-length plants are caught | 58 |
+| Driver-flow program against the co-simulation | Met at CI and full length, 28 steps passed, the LINK step skipped (known issue 23), every library and bridge plant caught in CI | 58 |
+| Bitstream | Packed by ecppack from the committed seed 1 | 58 |
 
 The bitstream is not committed; `make release` rebuilds it from committed
 files. The known issues below are those open at the current commit.
@@ -213,24 +222,27 @@ files. The known issues below are those open at the current commit.
 
 Each item below is open, with its reason.
 
-1. The design is 66,401 LUT4 equivalents against the estimate of 51,400,
-   and packs 72,375 of the device's 83,640 logic cells (86.5%) in run 50. The port front end is 3,843 a copy
+1. The design is 66,410 LUT4 equivalents against the estimate of 51,400,
+   and packs 72,384 of the device's 83,640 logic cells (86.5%) in run 58.
+   The port front end is 3,871 a copy
    against 2,200. Two area passes on it (`runs/01-port-area.md`,
    `runs/16-port-area.md`) and the stream tables (`runs/35-stream-tables.md`)
    leave the 32-entry fully associative micro-TLB compare (about 925) and
    the eight burst slots (about 755), whose sizes the specification fixes.
    Going lower needs another change of architecture, such as micro-TLB tags
    in LUT RAM with multi-cycle fills, which would change timing at the ports
-   and has not been reviewed. The crossbar (7,127 against 4,000,
+   and has not been reviewed. The crossbar (7,087 against 4,000,
    `runs/17-crossbar-area.md`) is mostly the write data selects, the pass
    compare tree and pass values, and the return multiplexers. The register
-   files with the stream matcher (2,191 and 4 EBRs against 900 and 2), the
-   host bridge (1,637 against 900), the engines and the RGMII ports (8,622, 28 EBRs against 6,000 and 16, with
+   files with the stream matcher (2,190 and 4 EBRs against 900 and 2), the
+   host bridge (1,637 against 900), the engines and the RGMII ports (8,478,
+   28 EBRs against 6,000 and 16, with
    the larger link buffers and the held WRITEs) are also above their
    estimates. Neither is padded or cut to match.
-2. Routing time is close to its limit on some seeds. In release run 50
-   every seed routed within the three-hour limit, the slowest in 4,089 s,
-   and in release run 46 seed 4 took 6,596 s. At
+2. Routing time is close to its limit on some seeds. In sign-off run 58
+   every seed routed within the three-hour limit, the slowest in 3,535 s,
+   in release run 50 in 4,089 s, and in release run 46 seed 4 took
+   6,596 s. At
    4a26dc5 seed 4 was stopped with 10,782 arcs left (runs 42 and 43), and
    its placement then had the most wire of the four. The remaining lever is
    the area of known issue 1.
@@ -260,7 +272,7 @@ Each item below is open, with its reason.
    planted runs hold one request of port 1 open after the drop of link 1,
    and both tests must then fail the 1 ms limit. `make tb-alone` compares
    verdicts only and takes both tests as listed misses whichever check
-   failed. At commit aa55d89 link_drop_midtraffic failed the byte check at
+   failed. In sign-off run 58 link_drop_midtraffic failed the byte check at
    CI length (lowest windows 0.867 and 0.810 across the drops of links 0
    and 1) and at full length (0.867 and 0.907), and link_drop_steady passed
    at CI length and failed it at full length (port 0 at 0.929 across the
@@ -269,7 +281,8 @@ Each item below is open, with its reason.
    link_drop_midtraffic took 5.1 us (link 0) and 6.1 us (link 1) at CI
    length and 5.1 and 6.2 us at full length, and link_drop_steady 6.4 and
    6.0 us at both lengths, against the specification's 7.7 us and the limit
-   of 1 ms (run 55, `runs/55-link-drop-checks.md`). Under the peer's random
+   of 1 ms (run 58, and the same in run 55, `runs/55-link-drop-checks.md`,
+   before the mends of ae7327c). Under the peer's random
    operations an engine's rate moves by up to 35% with no drop. Under the
    steady load of link_drop_steady the other link falls to 0.918 at full
    length, and under random operations to 0.789 and an engine to 0.856
