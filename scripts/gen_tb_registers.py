@@ -7,8 +7,6 @@
 any difference. The table is read by the parser of the host header
 generator, so both see the same rows."""
 
-import argparse
-import difflib
 import os
 import sys
 
@@ -68,40 +66,7 @@ def generate(registers, table_name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("table")
-    parser.add_argument("--output", help="include file to write")
-    parser.add_argument("--check", help="committed include file to compare")
-    parser.add_argument("--table-name", default="host/regs/registers.tsv")
-    args = parser.parse_args()
-    if not args.output and not args.check:
-        parser.error("give --output or --check")
-
-    try:
-        text = generate(gen_regs.parse_table(args.table), args.table_name)
-    except (gen_regs.TableError, OSError) as error:
-        print(f"gen_tb_registers: {error}", file=sys.stderr)
-        return 1
-
-    if args.output:
-        with open(args.output, "w", encoding="ascii") as include:
-            include.write(text)
-    if args.check:
-        try:
-            with open(args.check, encoding="ascii") as include:
-                committed = include.read()
-        except OSError as error:
-            print(f"gen_tb_registers: {error}", file=sys.stderr)
-            return 1
-        if committed != text:
-            diff = difflib.unified_diff(committed.splitlines(), text.splitlines(),
-                                        args.check, "fresh generation", lineterm="", n=1)
-            for line in list(diff)[:40]:
-                print(line, file=sys.stderr)
-            print(f"gen_tb_registers: {args.check} differs from {args.table}", file=sys.stderr)
-            return 1
-        print(f"gen_tb_registers: {args.check} matches {args.table}")
-    return 0
+    return gen_regs.run(generate, "gen_tb_registers", __doc__, "include file")
 
 
 if __name__ == "__main__":

@@ -137,41 +137,47 @@ def generate(registers, table_name):
     return "\n".join(out) + "\n"
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+def run(generator, program, description, kind):
+    """Command line of a generator from the table: writes its output, or
+    compares a committed copy with a fresh generation."""
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("table")
-    parser.add_argument("--output", help="header to write")
-    parser.add_argument("--check", help="committed header to compare")
+    parser.add_argument("--output", help=f"{kind} to write")
+    parser.add_argument("--check", help=f"committed {kind} to compare")
     parser.add_argument("--table-name", default="host/regs/registers.tsv")
     args = parser.parse_args()
     if not args.output and not args.check:
         parser.error("give --output or --check")
 
     try:
-        text = generate(parse_table(args.table), args.table_name)
+        text = generator(parse_table(args.table), args.table_name)
     except (TableError, OSError) as error:
-        print(f"gen_regs: {error}", file=sys.stderr)
+        print(f"{program}: {error}", file=sys.stderr)
         return 1
 
     if args.output:
-        with open(args.output, "w", encoding="ascii") as header:
-            header.write(text)
+        with open(args.output, "w", encoding="ascii") as output:
+            output.write(text)
     if args.check:
         try:
-            with open(args.check, encoding="ascii") as header:
-                committed = header.read()
+            with open(args.check, encoding="ascii") as copy:
+                committed = copy.read()
         except OSError as error:
-            print(f"gen_regs: {error}", file=sys.stderr)
+            print(f"{program}: {error}", file=sys.stderr)
             return 1
         if committed != text:
             diff = difflib.unified_diff(committed.splitlines(), text.splitlines(),
                                         args.check, "fresh generation", lineterm="", n=1)
             for line in list(diff)[:40]:
                 print(line, file=sys.stderr)
-            print(f"gen_regs: {args.check} differs from {args.table}", file=sys.stderr)
+            print(f"{program}: {args.check} differs from {args.table}", file=sys.stderr)
             return 1
-        print(f"gen_regs: {args.check} matches {args.table}")
+        print(f"{program}: {args.check} matches {args.table}")
     return 0
+
+
+def main():
+    return run(generate, "gen_regs", __doc__, "header")
 
 
 if __name__ == "__main__":
