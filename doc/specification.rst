@@ -1882,12 +1882,56 @@ chunks and walker reads queued for it wait, and host chunks end at once while
 CHAN_CTRL holds it (section 7.2). The other channel runs on. Writes that were
 already answered are done in DRAM and are not lost.
 
-The controller issues AUTO REFRESH 750 sdram cycles (7.5 us) after the one
-before, or as soon after as the chunk on the pins allows, inside the part's
-7.8 us. It goes on refreshing at that interval while the channel
-is held. When CHAN_CTRL releases the channel, it initializes again without the
-100 us power-up wait (precharge all, two refreshes, mode register), so no row
-misses its refresh across a channel reset.
+The refresh counter runs 750 sdram cycles from each AUTO REFRESH and then
+marks the next one due, and the command goes out in the cycle after that, so
+an idle channel refreshes every 752 cycles (7.52 us). A chunk whose first READ
+or WRITE goes out no later than the cycle in which the refresh falls due is
+finished first. While the channel runs, PRECHARGE ALL then waits out that
+chunk's write recovery, 17 cycles from its first WRITE, and AUTO REFRESH
+follows after tRP. The refresh comes at most 19 cycles after it fell due, so
+the interval is at most 770 cycles (7.70 us), inside the part's 7.8 us.
+
+A refresh that falls due while CHAN_CTRL takes the channel down waits until
+the channel has quiesced and goes out in the first cycle of the hold. It comes
+at most 36 cycles after it fell due, which is 787 cycles (7.87 us) after the
+one before. The following table derives that bound, counting sdram cycles from
+the first READ or WRITE of the last chunk. It rests on three properties of the
+FPGA build. The core clock is half the sdram clock and aligned with it, each
+crossing path is within its bound of section 2.4, and the core side takes a
+return entry in every core cycle in which it has one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - Step
+     - Cycle
+   * - Last return entry (eighth read beat or write done) written to the
+       return FIFO, after the read latency of 7, 16 data cycles and a register
+     - 24
+   * - Write pointer in the core side's first synchronizer flop, at the next
+       core edge, at most two cycles later
+     - 26
+   * - Second synchronizer flop
+     - 28
+   * - Entry taken and read pointer advanced on the core side
+     - 30
+   * - Read pointer through the sdram side's two synchronizer flops
+     - 32
+   * - FIFO level and used-entry count registered
+     - 34
+   * - Controller in the hold
+     - 35
+   * - AUTO REFRESH
+     - 36
+
+The channel goes on refreshing every 752 cycles while it is held. Only the
+first refresh of a hold can come after 7.8 us, and the release that must come
+before the next hold adds the two refreshes of the initialization, so every
+64 ms still holds more than 8,300 refreshes, above the part's 8,192. When
+CHAN_CTRL releases the channel, it initializes again without the 100 us
+power-up wait (precharge all, two refreshes, mode register), so no row misses
+its refresh across a channel reset.
 
 Reset of one domain
 ===================
@@ -2125,7 +2169,7 @@ that the bus turns around after the last read word, and a precharge after a
 write waits one cycle more than after a read, for tWR. For random chunks with
 equal reads and writes over four banks, the mean bubble is 1.9 cycles, so
 efficiency is 16 / 17.9 = 89.5% before refresh and 88% with refresh (13 cycles
-in 750). The worst steady pattern writes every chunk to a new row of one bank,
+in 752). The worst steady pattern writes every chunk to a new row of one bank,
 21 cycles per 16 data cycles, which is 76% before refresh and 75% with it.
 Reads and writes alternating with a row miss in one bank take 41 cycles per 32
 data cycles, 78% and 77%. Every pattern is above 70%.

@@ -8,7 +8,7 @@ module tb_four_state;
 
     parameter      SIM_FAST  = 0;
 
-    // longer than the 7.5 us refresh interval, so each channel refreshes in it
+    // longer than the longest refresh interval (7.87 us), so each channel refreshes in it
     parameter real WINDOW_NS = 10000.0;
 
     // ========================================================================
