@@ -2,7 +2,7 @@
 # sdram.mk  SDRAM channel unit bench in Icarus and Verilator
 # ----------------------------------------------------------------------------
 # A run passes only when its log ends with the pass line and holds no ERROR
-# line. The two fault runs must fail, each with its own kind of error.
+# line. Every fault run must fail, each with its own kind of error.
 
 BUILD_DIR ?= $(BUILD)
 
@@ -20,9 +20,9 @@ UNIT_SDRAM_SRC := $(sort $(wildcard tb/prims/*.v)) \
 
 UNIT_SDRAM_PASS = grep -q '^1 passed, 0 failed$$' $(1) && ! grep -q '^ERROR' $(1)
 
-.PHONY: unit-sdram unit-sdram-icarus unit-sdram-verilator unit-sdram-faults
+.PHONY: unit-sdram unit-sdram-icarus unit-sdram-verilator unit-sdram-faults unit-sdram-refresh-faults
 
-unit-sdram: unit-sdram-icarus unit-sdram-verilator unit-sdram-faults
+unit-sdram: unit-sdram-icarus unit-sdram-verilator unit-sdram-faults unit-sdram-refresh-faults
 
 unit-sdram-icarus:
 	mkdir -p $(UNIT_SDRAM_DIR)
@@ -53,6 +53,26 @@ unit-sdram-faults:
 	grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fault-phase.log
 	grep -q 'inside hold time' $(UNIT_SDRAM_DIR)/fault-phase.log
 	@echo "unit-sdram-faults: both planted faults caught"
+
+# Each refresh figure cut by one cycle must fail its own check. The running
+# and hold bounds fail only if the sweep reaches them exactly. The runs stop
+# at the first error.
+unit-sdram-refresh-faults:
+	mkdir -p $(UNIT_SDRAM_DIR)
+	iverilog -g2012 -o $(UNIT_SDRAM_DIR)/tb-refresh.vvp -s tb_sdram_channel $(UNIT_SDRAM_SRC)
+	-vvp -n $(UNIT_SDRAM_DIR)/tb-refresh.vvp +sweep_only +stop_at_error +cut_idle > $(UNIT_SDRAM_DIR)/fault-idle.log 2>&1
+	grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fault-idle.log
+	grep -q 'idle refresh interval not the idle figure' $(UNIT_SDRAM_DIR)/fault-idle.log
+	-vvp -n $(UNIT_SDRAM_DIR)/tb-refresh.vvp +sweep_only +stop_at_error +cut_held > $(UNIT_SDRAM_DIR)/fault-held.log 2>&1
+	grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fault-held.log
+	grep -q 'held refresh interval not the held figure' $(UNIT_SDRAM_DIR)/fault-held.log
+	-vvp -n $(UNIT_SDRAM_DIR)/tb-refresh.vvp +sweep_only +stop_at_error +cut_running > $(UNIT_SDRAM_DIR)/fault-running.log 2>&1
+	grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fault-running.log
+	grep -q 'refresh interval above the running bound' $(UNIT_SDRAM_DIR)/fault-running.log
+	-vvp -n $(UNIT_SDRAM_DIR)/tb-refresh.vvp +sweep_only +stop_at_error +cut_hold > $(UNIT_SDRAM_DIR)/fault-hold.log 2>&1
+	grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fault-hold.log
+	grep -q 'first refresh of a hold later than the hold bound' $(UNIT_SDRAM_DIR)/fault-hold.log
+	@echo "unit-sdram-refresh-faults: every refresh figure cut by one cycle caught"
 
 # ----------------------------------------------------------------------------
 # Crossing FIFO under random resets of either side

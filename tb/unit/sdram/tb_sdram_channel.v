@@ -5,16 +5,26 @@
 // core domain plays the crossbar: at most eight chunks outstanding, write
 // beats after their commands, and a shadow memory that predicts every read.
 // The phases are basic transfers with byte strobes, bank look-ahead
-// throughput, random traffic with refresh under load, and a reset of each
-// kind in mid-traffic followed by an access in the first cycle of `up`. After
-// a host-requested reset the channel must stop taking commands and beats at
+// throughput, random traffic with refresh under load, a reset of each kind
+// in mid-traffic followed by an access in the first cycle of `up`, and a
+// sweep of the host-requested reset across refreshes falling due. After a
+// host-requested reset the channel must stop taking commands and beats at
 // once, and no word may reach the SDRAM once `up` has fallen, since the
 // subsystem ends every chunk not yet done at that edge.
 //
+// Every refresh interval at the pins is held to the specification's figure
+// for the state in which it ends (idle, held, running, first of a hold),
+// scaled to the bench's counter. The sweep moves the request from before the
+// due to after it, and the last chunk's first READ or WRITE over the 16
+// cycles before the due, on and between core edges.
+//
 // Fault runs: define BAD_LATENCY to capture reads one cycle late (the data
-// checks must fail), or pass +bad_phase to drive the clock pin in phase with
-// the commands (the model's hold checks must fail). +short stops after the
-// first phase.
+// checks must fail), pass +bad_phase to drive the clock pin in phase with
+// the commands (the model's hold checks must fail), or pass +cut_idle,
+// +cut_held, +cut_running or +cut_hold to lower that refresh figure by one
+// cycle (its own check must fail). +short stops after the first phase,
+// +sweep_only runs the sweep alone, and +stop_at_error ends the run at the
+// first error.
 
 `timescale 1ps/1ps
 
@@ -24,6 +34,11 @@ module tb_sdram_channel;
   localparam REFRESH_INTERVAL = 300;
   localparam ROW_BITS         = 4;
   localparam WORDS            = 4 * (1 << ROW_BITS) * 512;
+
+  // Refresh figures, each the counter plus the cycles that it adds
+  localparam REF_IDLE         = REFRESH_INTERVAL + 2;
+  localparam REF_RUNNING      = REFRESH_INTERVAL + 20;
+  localparam REF_HOLD         = REFRESH_INTERVAL + 37;
 
   // --------------------------------------------------------------------------
   // Clocks and resets
@@ -142,10 +157,12 @@ module tb_sdram_channel;
     .sd_dq         (sd_dq)
   );
 
+  // The model's gap check catches a refresh that never comes, and the
+  // refresh section below judges each interval by its figure
   sdram_model #(
     .ROW_BITS    (ROW_BITS),
     .INIT_WAIT   (INIT_CYCLES - 10),
-    .MAX_REF_GAP (REFRESH_INTERVAL + 60)
+    .MAX_REF_GAP (REF_HOLD)
   ) u_sdram (
     .clk   (sd_clk),
     .cke   (sd_cke),
@@ -193,6 +210,12 @@ module tb_sdram_channel;
     end
   endtask
 
+  always @(posedge core_clk)
+    if (errors > 0 && $test$plusargs("stop_at_error")) begin
+      $display("0 passed, 1 failed: stopped at the first error");
+      $finish;
+    end
+
   // --------------------------------------------------------------------------
   // Crossbar stand-in
   // --------------------------------------------------------------------------
@@ -220,6 +243,7 @@ module tb_sdram_channel;
   integer     gen_count;
   integer     gen_mode;
   integer     gen_index;
+  integer     sweep_pattern;
   integer     w_stall_pct;
   integer     chunks_done;
   integer     reads_checked;
@@ -263,6 +287,41 @@ module tb_sdram_channel;
         2: begin
           next_write = 1'b1;
           next_line  = make_line(((gen_index / 4) % 2) * 4 + 3 + (gen_index % 4), gen_index % 4, r[5:1]);
+        end
+        // refresh sweep traffic in rows 12 to 15
+        4: begin
+          case (sweep_pattern)
+            // read hits
+            0: begin
+              next_write = 1'b0;
+              next_line  = make_line(12, gen_index % 4, r[5:1]);
+            end
+            // write hits
+            1: begin
+              next_write = 1'b1;
+              next_line  = make_line(12, gen_index % 4, r[5:1]);
+            end
+            // reads and writes in turn, hits
+            2: begin
+              next_write = gen_index % 2;
+              next_line  = make_line(13, gen_index % 4, r[5:1]);
+            end
+            // writes, each a row miss in one bank
+            3: begin
+              next_write = 1'b1;
+              next_line  = make_line(14 + gen_index % 2, 1, r[5:1]);
+            end
+            // reads, each a row miss in one bank
+            4: begin
+              next_write = 1'b0;
+              next_line  = make_line(14 + gen_index % 2, 2, r[5:1]);
+            end
+            // pacer: a read, then a write
+            default: begin
+              next_write = gen_index % 2;
+              next_line  = make_line(12, 3, r[5:1]);
+            end
+          endcase
         end
         // read back every line of the rows used above
         default: begin
@@ -462,6 +521,179 @@ module tb_sdram_channel;
   end
 
   // --------------------------------------------------------------------------
+  // Refresh intervals
+  // --------------------------------------------------------------------------
+
+  localparam RC_IDLE    = 0;
+  localparam RC_HELD    = 1;
+  localparam RC_RUNNING = 2;
+  localparam RC_HOLD    = 3;
+  localparam RC_INIT    = 4;
+
+  integer bound_idle;
+  integer bound_held;
+  integer bound_running;
+  integer bound_hold;
+  integer ref_largest [0:4];
+  integer ref_seen    [0:4];
+
+  // Every interval at the pins is judged by the state in which the
+  // controller issued its closing refresh. In a hold it is the held interval
+  // if the refresh fell due while held, else the first refresh of the hold.
+  // While running it is the idle interval if no row was opened since the
+  // refresh before, else the running bound. An initialization refresh after
+  // a release or a core reset has no figure of its own and is held to the
+  // running bound. An sdram reset restarts the power-up wait, so no interval
+  // is judged across it.
+
+  // Controller side
+  integer ctrl_refs;
+  integer ctrl_cycle;
+  integer due_cycle;
+  reg     due_q;
+  reg     due_held;
+  integer cas1_cycle;
+  reg     cas1_aligned;
+  reg     ref_sent;
+  integer ref_sent_class;
+  integer ref_sent_offset;
+  reg     ref_sent_aligned;
+  time    t_core_edge;
+
+  always @(posedge core_clk)
+    t_core_edge = $time;
+
+  always @(posedge sdram_clk) begin
+    ctrl_cycle = ctrl_cycle + 1;
+
+    // Last chunk's first READ or WRITE, and whether it went out on a core edge
+    if (u_dut.u_ctrl.cas1_issue) begin
+      cas1_cycle   = ctrl_cycle;
+      cas1_aligned = ($time - t_core_edge) % 20000 == 0;
+    end
+
+    // Cycle in which the refresh falls due
+    if (u_dut.u_ctrl.ref_due && !due_q) begin
+      due_cycle = ctrl_cycle - 1;
+      due_held  = u_dut.u_ctrl.hold;
+    end
+    due_q = u_dut.u_ctrl.ref_due;
+
+    if (u_dut.u_ctrl.ref_issue) begin
+      ctrl_refs        = ctrl_refs + 1;
+      ref_sent         = 1'b1;
+      ref_sent_class   = !u_dut.u_ctrl.hold ? (u_dut.u_ctrl.run ? RC_RUNNING : RC_INIT) :
+                         due_held           ? RC_HELD : RC_HOLD;
+      ref_sent_offset  = due_cycle - cas1_cycle;
+      ref_sent_aligned = cas1_aligned;
+    end
+  end
+
+  // Pins
+  integer ref_pin_cycle;
+  integer last_ref_pin;
+  integer acts_since_ref;
+  integer interval;
+  integer kind;
+  integer last_kind;
+  integer index;
+
+  // Sweep record, by alignment and offset of the last chunk's first READ or
+  // WRITE from the cycle in which the refresh fell due
+  reg     sweeping;
+  reg     reached      [0:63];
+  integer sweep_top    [0:1];
+  integer sweep_top_at [0:1];
+
+  always @(posedge sd_clk) begin
+    ref_pin_cycle = ref_pin_cycle + 1;
+    if (sd_cke !== 1'b1) begin
+      last_ref_pin = -1;
+      ref_sent     = 1'b0;
+    end else if ({sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} == 4'b0011)
+      acts_since_ref = acts_since_ref + 1;
+    else if ({sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} == 4'b0001) begin
+      if (!ref_sent)
+        fail("AUTO REFRESH at the pins that the controller did not issue");
+      kind     = (ref_sent_class == RC_RUNNING && acts_since_ref == 0) ? RC_IDLE : ref_sent_class;
+      interval = ref_pin_cycle - last_ref_pin;
+
+      if (last_ref_pin >= 0) begin
+        ref_seen[kind] = ref_seen[kind] + 1;
+        last_kind      = kind;
+        if (interval > ref_largest[kind])
+          ref_largest[kind] = interval;
+        case (kind)
+          RC_IDLE:
+            if (interval != bound_idle) begin
+              fail("idle refresh interval not the idle figure");
+              $display("       %0d cycles, figure %0d", interval, bound_idle);
+            end
+          RC_HELD:
+            if (interval != bound_held) begin
+              fail("held refresh interval not the held figure");
+              $display("       %0d cycles, figure %0d", interval, bound_held);
+            end
+          RC_HOLD:
+            if (interval > bound_hold) begin
+              fail("first refresh of a hold later than the hold bound");
+              $display("       %0d cycles, bound %0d, last chunk %0d cycles before the due",
+                       interval, bound_hold, ref_sent_offset);
+            end
+          default:
+            if (interval > bound_running) begin
+              fail("refresh interval above the running bound");
+              $display("       %0d cycles, bound %0d", interval, bound_running);
+            end
+        endcase
+
+        if (sweeping && kind == RC_HOLD && ref_sent_offset >= 0 && ref_sent_offset < 32) begin
+          reached[ref_sent_aligned * 32 + ref_sent_offset] = 1'b1;
+          if (interval > sweep_top[ref_sent_aligned]) begin
+            sweep_top[ref_sent_aligned]    = interval;
+            sweep_top_at[ref_sent_aligned] = ref_sent_offset;
+          end
+        end
+      end
+
+      ref_sent       = 1'b0;
+      last_ref_pin   = ref_pin_cycle;
+      acts_since_ref = 0;
+    end
+  end
+
+  initial begin
+    bound_idle     = REF_IDLE    - $test$plusargs("cut_idle");
+    bound_held     = REF_IDLE    - $test$plusargs("cut_held");
+    bound_running  = REF_RUNNING - $test$plusargs("cut_running");
+    bound_hold     = REF_HOLD    - $test$plusargs("cut_hold");
+    for (index = 0; index < 5; index = index + 1) begin
+      ref_largest[index] = 0;
+      ref_seen[index]    = 0;
+    end
+    for (index = 0; index < 64; index = index + 1)
+      reached[index] = 1'b0;
+    sweep_top[0]    = 0;
+    sweep_top[1]    = 0;
+    sweep_top_at[0] = 0;
+    sweep_top_at[1] = 0;
+    sweeping        = 1'b0;
+    last_kind       = RC_INIT;
+    ctrl_refs       = 0;
+    ctrl_cycle      = 0;
+    due_cycle       = 0;
+    due_q           = 1'b0;
+    due_held        = 1'b0;
+    cas1_cycle      = 0;
+    cas1_aligned    = 1'b0;
+    ref_sent        = 1'b0;
+    t_core_edge     = 0;
+    ref_pin_cycle   = 0;
+    last_ref_pin    = -1;
+    acts_since_ref  = 0;
+  end
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -534,6 +766,169 @@ module tb_sdram_channel;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Refresh sweep
+  // --------------------------------------------------------------------------
+
+  // A request made at SWEEP_LEAD reaches the controller one or two cycles
+  // after the due, after a chunk started as the refresh falls due but before
+  // the running refresh of a read started 15 cycles earlier. PACER_LEAD
+  // starts the pacer's write within the 16 cycles before its due.
+  localparam SWEEP_LEAD = 4;
+  localparam PACER_LEAD = 36;
+
+  integer trial_pattern;
+  integer trial_delay;
+  integer trial_pacer;
+  integer trial_lead;
+  integer requests;
+  integer outcome [0:4];
+  integer offsets_aligned;
+  integer offsets_between;
+
+  task wait_refreshes;
+    input integer n;
+    integer target;
+    integer c;
+    begin
+      target = ctrl_refs + n;
+      c      = 0;
+      while (ctrl_refs < target && c < n * REFRESH_INTERVAL) begin
+        @(posedge core_clk);
+        c = c + 1;
+      end
+      if (ctrl_refs < target)
+        fail("refresh missing");
+    end
+  endtask
+
+  // Until the running controller's count is at most lead, or -lead cycles
+  // after the refresh fell due
+  task wait_due;
+    input integer lead;
+    integer c;
+    begin
+      c = 0;
+      while (!(u_dut.u_ctrl.run && u_dut.u_ctrl.ref_count <= (lead > 0 ? lead : 0)) &&
+             c < REFRESH_INTERVAL) begin
+        @(posedge core_clk);
+        c = c + 1;
+      end
+      if (c == REFRESH_INTERVAL)
+        fail("running refresh never fell due");
+      if (lead < 0)
+        wait_core(-lead / 2);
+    end
+  endtask
+
+  task start_sweep_traffic;
+    input integer pattern;
+    input integer count;
+    begin
+      sweep_pattern = pattern;
+      gen_mode      = 4;
+      gen_index     = 0;
+      gen_count     = count;
+    end
+  endtask
+
+  // The request is set and cleared by nonblocking assignments, so that the
+  // channel takes it at the next core edge in both simulators.
+  // verilator lint_off INITIALDLY
+
+  // One reset request against a refresh falling due, with traffic from
+  // delay core cycles after up. With the pacer, a read and a write just
+  // before the first due push its refresh onto a core edge, so the request
+  // meets the second due between core edges.
+  task hold_trial;
+    input integer pattern;
+    input integer delay;
+    input integer pacer;
+    input integer lead;
+    integer c;
+    begin
+      if (pacer) begin
+        wait_due(PACER_LEAD);
+        start_sweep_traffic(5, 2);
+        wait_refreshes(1);
+      end
+      wait_core(delay);
+      start_sweep_traffic(pattern, 80);
+      wait_due(lead);
+      reset_request <= 1'b1;
+      wait_refreshes(1);
+      wait_core(2);
+
+      c = 0;
+      while (up && c < 2000) begin
+        @(posedge core_clk);
+        c = c + 1;
+      end
+      if (up)
+        fail("channel did not go down");
+      gen_count = 0;
+      outcome[last_kind] = outcome[last_kind] + 1;
+      requests = requests + 1;
+
+      n_mrs_start    = u_sdram.n_mrs;
+      reset_request <= 1'b0;
+      wait_up;
+      check_reinit;
+    end
+  endtask
+
+  task refresh_sweep;
+    begin
+      sweeping    = 1'b1;
+      w_stall_pct = 0;
+
+      // Idle, then held over two refreshes
+      wait_refreshes(2);
+      n_mrs_start    = u_sdram.n_mrs;
+      reset_request <= 1'b1;
+      wait_refreshes(2);
+      reset_request <= 1'b0;
+      wait_up;
+      check_reinit;
+
+      // Request from 40 cycles before the due to 20 after, with writes timed
+      // so that the last chunk's first WRITE goes out as the refresh falls due
+      requests = 0;
+      for (index = 0; index < 5; index = index + 1)
+        outcome[index] = 0;
+      for (trial_lead = 40; trial_lead >= -20; trial_lead = trial_lead - 4)
+        hold_trial(1, 2, 0, trial_lead);
+      $display("INFO: request sweep: %0d requests from 40 cycles before the due to 20 after, refresh held %0d, first of the hold %0d, running %0d",
+               requests, outcome[RC_HELD], outcome[RC_HOLD], outcome[RC_RUNNING] + outcome[RC_IDLE]);
+
+      // Last chunk's first READ or WRITE over the 16 cycles before the due,
+      // read and write hits, both mixed, write misses and read misses
+      requests = 0;
+      for (index = 0; index < 5; index = index + 1)
+        outcome[index] = 0;
+      for (trial_pacer = 0; trial_pacer < 2; trial_pacer = trial_pacer + 1)
+        for (trial_pattern = 0; trial_pattern < 5; trial_pattern = trial_pattern + 1)
+          for (trial_delay = 0; trial_delay < 8; trial_delay = trial_delay + (trial_pattern < 2 ? 1 : 2))
+            hold_trial(trial_pattern, trial_delay, trial_pacer, SWEEP_LEAD);
+      sweeping = 1'b0;
+
+      offsets_aligned = 0;
+      offsets_between = 0;
+      for (index = 0; index < 16; index = index + 1) begin
+        offsets_aligned = offsets_aligned + reached[32 + index];
+        offsets_between = offsets_between + reached[index];
+      end
+      $display("INFO: offset sweep: %0d requests, refresh held %0d, first of the hold %0d, running %0d",
+               requests, outcome[RC_HELD], outcome[RC_HOLD], outcome[RC_RUNNING] + outcome[RC_IDLE]);
+      $display("INFO: offset sweep, last chunk started on a core edge: %0d of the offsets 0 to 15 before the due, largest first refresh of a hold %0d cycles at offset %0d (bound %0d)",
+               offsets_aligned, sweep_top[1], sweep_top_at[1], REF_HOLD);
+      $display("INFO: offset sweep, last chunk started between core edges: %0d of the offsets 0 to 15 before the due, largest first refresh of a hold %0d cycles at offset %0d (bound %0d)",
+               offsets_between, sweep_top[0], sweep_top_at[0], REF_HOLD);
+    end
+  endtask
+
+  // verilator lint_on INITIALDLY
+
   // Clock checks on the PLL model
   real    t_op, t_os, t_os2, p_op, p_os;
   integer skew;
@@ -589,6 +984,10 @@ module tb_sdram_channel;
     check_clocks;
     wait_up;
     $display("INFO: channel up at %0t", $time);
+    if ($test$plusargs("sweep_only")) begin
+      refresh_sweep;
+      finish_run;
+    end
 
     // Basic writes with byte strobes, then read back
     w_stall_pct = 30;
@@ -667,6 +1066,9 @@ module tb_sdram_channel;
     verify_rows(3);
     $display("INFO: reset_request phase done");
 
+    // Reset request against refreshes falling due
+    refresh_sweep;
+
     // Core reset in mid-traffic
     gen_mode  = 0;
     gen_count = 400;
@@ -712,6 +1114,13 @@ module tb_sdram_channel;
       $display("INFO: %0d chunks done, %0d read beats checked, model: %0d ACT %0d READ %0d WRITE %0d PRE %0d PREALL %0d REF",
                chunks_done, reads_checked, u_sdram.n_act, u_sdram.n_read, u_sdram.n_write,
                u_sdram.n_pre, u_sdram.n_preall, u_sdram.n_ref);
+      $display("INFO: refresh intervals, largest of each kind: idle %0d of %0d (figure %0d), held %0d of %0d (figure %0d)",
+               ref_largest[RC_IDLE], ref_seen[RC_IDLE], REF_IDLE,
+               ref_largest[RC_HELD], ref_seen[RC_HELD], REF_IDLE);
+      $display("INFO: refresh intervals, largest of each kind: running %0d of %0d (bound %0d), first of a hold %0d of %0d (bound %0d), initialization %0d of %0d (bound %0d)",
+               ref_largest[RC_RUNNING], ref_seen[RC_RUNNING], REF_RUNNING,
+               ref_largest[RC_HOLD], ref_seen[RC_HOLD], REF_HOLD,
+               ref_largest[RC_INIT], ref_seen[RC_INIT], REF_RUNNING);
       if (errors == 0)
         $display("1 passed, 0 failed");
       else
