@@ -245,9 +245,10 @@ The findings are given in the following table.
        banks and drives NOP from clocked registers, then holds its state and
        keeps refreshing until released. Asynchronous reset is kept for board
        reset and PLL loss (section 13).
-     - SDRAM channel unit bench (host-requested reset in mid-traffic), test
-       channel_reset_midtraffic (the SDRAM models check command timing
-       through each reset)
+     - SDRAM channel unit bench (host-requested reset in mid-traffic, and
+       the request swept across refreshes falling due with every refresh
+       interval held to its figure), test channel_reset_midtraffic (the
+       SDRAM models check command timing through each reset)
      - passes
    * - DR-18
      - A port of weight 1 among ports of weight 255 is decoupled with 60

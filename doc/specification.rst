@@ -1866,9 +1866,10 @@ drives NOP from clocked registers and waits until the read beats and dones of
 every chunk it started have crossed to the core domain, and only then clears
 its queue and both sides of its FIFOs by handshake. Asynchronous reset is used
 only for board reset and PLL loss. The channel goes down when the quiesce is
-complete, which the SDRAM unit bench measures at 380 to 400 ns after a
-request made while a write burst was on the pins, and CHAN_STATUS shows it
-down from then until the controller has initialized again.
+complete, which the SDRAM unit bench measures at 400 ns (Icarus) and 420 ns
+(Verilator) after a request made while a write burst was on the pins, and
+CHAN_STATUS shows it down from then until the controller has initialized
+again.
 
 When the channel goes down, every admitted chunk that is not yet done ends
 with an error. Such a chunk was never started on the pins and is never carried
@@ -1884,12 +1885,14 @@ already answered are done in DRAM and are not lost.
 
 The refresh counter runs 750 sdram cycles from each AUTO REFRESH and then
 marks the next one due, and the command goes out in the cycle after that, so
-an idle channel refreshes every 752 cycles (7.52 us). A chunk whose first READ
-or WRITE goes out no later than the cycle in which the refresh falls due is
-finished first. While the channel runs, PRECHARGE ALL then waits out that
-chunk's write recovery, 17 cycles from its first WRITE, and AUTO REFRESH
-follows after tRP. The refresh comes at most 19 cycles after it fell due, so
-the interval is at most 770 cycles (7.70 us), inside the part's 7.8 us.
+an idle channel with no row open refreshes every 752 cycles (7.52 us). With a
+row left open, PRECHARGE ALL goes out first and the refresh follows after
+tRP, at 754 cycles. A chunk whose first READ or WRITE goes out no later than
+the cycle in which the refresh falls due is finished first. While the channel
+runs, PRECHARGE ALL then waits out that chunk's write recovery, 17 cycles
+from its first WRITE, and AUTO REFRESH follows after tRP. The refresh comes
+at most 19 cycles after it fell due, so the interval is at most 770 cycles
+(7.70 us), inside the part's 7.8 us.
 
 A refresh that falls due while CHAN_CTRL takes the channel down waits until
 the channel has quiesced and goes out in the first cycle of the hold. It comes
@@ -1925,13 +1928,17 @@ return entry in every core cycle in which it has one.
    * - AUTO REFRESH
      - 36
 
-The channel goes on refreshing every 752 cycles while it is held. Only the
-first refresh of a hold can come after 7.8 us, and the release that must come
-before the next hold adds the two refreshes of the initialization, so every
-64 ms still holds more than 8,300 refreshes, above the part's 8,192. When
+The channel goes on refreshing every 752 cycles while it is held. When
 CHAN_CTRL releases the channel, it initializes again without the 100 us
 power-up wait (precharge all, two refreshes, mode register), so no row misses
-its refresh across a channel reset.
+its refresh across a channel reset. The hold ends only while no refresh is
+due, so the first refresh of the initialization comes at most 754 cycles after
+the one before. Only the first refresh of a hold can come after 7.8 us, and
+the release that must come before the next hold adds the two refreshes of the
+initialization, so every 64 ms still holds more than 8,300 refreshes, above
+the part's 8,192. The SDRAM unit bench runs the counter at 300 cycles and
+checks every interval against these figures scaled to it, except that it
+holds the first refresh of an initialization to the running bound.
 
 Reset of one domain
 ===================
