@@ -124,12 +124,13 @@ clean clone with an empty HOME (run 58, `runs/58-signoff-ae7327c.md`):
 every step passed but line coverage, which failed on a testbench defect
 and passed from a clean clone of 8cad59e, whose only change is that
 defect's fix in the testbench. All four seeds routed and met every clock
-with no hold violation. The commits after 8cad59e change documents and run
-records only.
+with no hold violation. The commits after 8cad59e change no RTL. They
+change documents, run records, the register generators' shared command
+line, a testbench comment and the SDRAM channel unit bench (run 59).
 
 | Item | State |
 |---|---|
-| Documents | Specification, interface, review table (DR-1 to DR-27, R2-1 to R2-4, R21-1 to R21-5), protocol models, hand-off and bring-up guide written; they describe the interrupt and event word, MASK_WRITE, the held-channel host rule, the descriptor update rule, the co-simulation socket and the library as built, and the specifications state the trace buffer after reset, the block base fault, CHAN_STATUS, the chunk done record time, the instant of a frame time and the request engine start for a STRIDE above SIZE; the gaps of known issue 30 remain |
+| Documents | Specification, interface, review table (DR-1 to DR-27, R2-1 to R2-4, R21-1 to R21-5), protocol models, hand-off and bring-up guide written; they describe the interrupt and event word, MASK_WRITE, the held-channel host rule, the descriptor update rule, the co-simulation socket and the library as built, and the specifications state the trace buffer after reset, the block base fault, CHAN_STATUS, the chunk done record time, the instant of a frame time, the request engine start for a STRIDE above SIZE and the SDRAM refresh intervals, with the bound for the first refresh of a channel hold derived (run 59); the gaps of known issue 30 remain |
 | Protocol models | Translation, pipeline and link models pass `make model` with 1,216,704, 214,312 and 5,974,015 states in 132, 93 and 166 s, and `make model-planted` catches the relaxed link rules (run 58). The mends of ae7327c are not protocol changes of the modelled blocks, so no model was added |
 | Subsystem RTL | Built at full size: eight ports, 2,048-entry L2, 16 contexts, six concurrent walks, a 256-word stream table per port in block RAM, stride-scheduled arbiters, trace capture with eleven record sources, IRQ_STATUS and IRQ_ENABLE with the irq output, host chunks of a held channel ended with an error. hm_ready, hm_wready, the tenant W ready and rb_ack are held low by the reset itself, the trace unit ignores writes outside its register page, TRACE_DATA1 and TRACE_DATA2 reset to 0, and a decouple or link drop leaves a record for an ended DECERR request |
 | Shell | SDRAM channels, host bridge with its self-timed usb reset, MEM_READ closing status, MASK_WRITE and the event word, request engines, both RGMII links (MAC with the CRC start select after the fold, framing with receive credits, held WRITEs, replay, sessions, link drop), clocks and pins built; the link executors' and request engines' response readys are held low by the core reset |
@@ -140,6 +141,7 @@ records only.
 | Stated rates | full_load_rates at full length in run 58: SDRAM data cycles 88.6% on each channel (bar 70%), 708.8 MB/s at the pins (bar 560), the links 104.9/104.8 and 105.9/105.8 MB/s (bar 100), the six engines 259.8 MB/s (bar 143), walker 2.68% of the pin bytes (budget 3%), every port within 1.8% of its share in all 1,000 windows; sdram_worst_patterns 75.49% and 75.50% against 75%; link_burst_mix 100.2 to 102.0 MB/s offered 100 (known issue 18); the random mixes miss (known issue 6). The figures equal run 50's |
 | Sequence wrap | link_sequence_wrap passes at full length in run 58: 67,584 operations of one session on link 1 and a SYNC report of 65,532 executed and 4 issued on link 0; at CI length it does not reach the wrap (known issue 19) |
 | Model counterexample cases | 29 of 29 pass `make tb-models` and `make tb-models-planted` catches its 26 plants (run 58) |
+| SDRAM unit bench | `make unit-sdram` (run 59): every AUTO REFRESH interval is held to the specification's figures scaled to the bench's counter of 300 cycles, and the sweep of a channel hold request across refreshes falling due reaches the running and hold bounds exactly (320 and 337 cycles, 770 and 787 at the real counter) in Icarus and Verilator; each figure cut by one cycle fails its own check, and a controller copy with a late hold refresh fails (known issue 31) |
 | Link unit benches | The framing bench, the wrap bench and the session bench pass in `make unit-framing` with their plants (run 58's CI) |
 | Line coverage | The whole suite in one process reaches 98.8% of the 4,324 RTL lines that carry a Verilator line-coverage point (bar 90%), 95 of 98 tests passing and the three listed misses of CI failing (`make coverage` from a clean clone of 8cad59e, run 58; it failed at ae7327c on the testbench defect that 8cad59e mends) |
 | Netlist smoke test | 6 of 6 steps pass on the synthesized netlist (run 58) |
@@ -516,3 +518,18 @@ Each item below is open, with its reason.
     the text says never low; the 3.38 us bound still holds. With SIZE 0 a
     request engine's address wraps at 4 GB, which the Interface
     Specification, section 6.6, does not say.
+31. The first AUTO REFRESH of a channel hold can come 787 sdram cycles
+    (7.87 us) after the one before, over the part's 7.8 us, because
+    the refresh waits for the quiesce (Subsystem Specification, section 13).
+    Every other interval is at most 770 cycles and the 64 ms budget holds,
+    so this is accepted. The SDRAM unit bench checks the figures with its
+    counter at 300 cycles, not 750. It holds an initialization's first
+    refresh to the running bound where the text derives 754 cycles, a
+    figure its sweep does not reach. Its sweep timings were found by trial
+    on this RTL, and a loss of offset coverage short of the bound would
+    show only in its INFO lines. A core reset alone ends the quiesce
+    through the FIFO reset handshake, which the derivation does not cover.
+    The FPGA never applies it without both sdram resets, and in the bench
+    it gave an interval within the bound. After power-up and after an sdram
+    reset the channel initializes twice in a row, because the core side's
+    down request starts high, and section 13 does not describe this.
