@@ -57,21 +57,19 @@ unit-sdram-faults:
 # Each refresh figure cut by one cycle must fail its own check. The running
 # and hold bounds fail only if the sweep reaches them exactly. The runs stop
 # at the first error.
+define unit_sdram_refresh_fault
+-vvp -n $(UNIT_SDRAM_DIR)/tb-refresh.vvp +sweep_only +stop_at_error +cut_$(1) > $(UNIT_SDRAM_DIR)/fault-$(1).log 2>&1
+grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fault-$(1).log
+grep -q '$(2)' $(UNIT_SDRAM_DIR)/fault-$(1).log
+endef
+
 unit-sdram-refresh-faults:
 	mkdir -p $(UNIT_SDRAM_DIR)
 	iverilog -g2012 -o $(UNIT_SDRAM_DIR)/tb-refresh.vvp -s tb_sdram_channel $(UNIT_SDRAM_SRC)
-	-vvp -n $(UNIT_SDRAM_DIR)/tb-refresh.vvp +sweep_only +stop_at_error +cut_idle > $(UNIT_SDRAM_DIR)/fault-idle.log 2>&1
-	grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fault-idle.log
-	grep -q 'idle refresh interval not the idle figure' $(UNIT_SDRAM_DIR)/fault-idle.log
-	-vvp -n $(UNIT_SDRAM_DIR)/tb-refresh.vvp +sweep_only +stop_at_error +cut_held > $(UNIT_SDRAM_DIR)/fault-held.log 2>&1
-	grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fault-held.log
-	grep -q 'held refresh interval not the held figure' $(UNIT_SDRAM_DIR)/fault-held.log
-	-vvp -n $(UNIT_SDRAM_DIR)/tb-refresh.vvp +sweep_only +stop_at_error +cut_running > $(UNIT_SDRAM_DIR)/fault-running.log 2>&1
-	grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fault-running.log
-	grep -q 'refresh interval above the running bound' $(UNIT_SDRAM_DIR)/fault-running.log
-	-vvp -n $(UNIT_SDRAM_DIR)/tb-refresh.vvp +sweep_only +stop_at_error +cut_hold > $(UNIT_SDRAM_DIR)/fault-hold.log 2>&1
-	grep -q '^0 passed, 1 failed' $(UNIT_SDRAM_DIR)/fault-hold.log
-	grep -q 'first refresh of a hold later than the hold bound' $(UNIT_SDRAM_DIR)/fault-hold.log
+	$(call unit_sdram_refresh_fault,idle,idle refresh interval not the idle figure)
+	$(call unit_sdram_refresh_fault,held,held refresh interval not the held figure)
+	$(call unit_sdram_refresh_fault,running,refresh interval above the running bound)
+	$(call unit_sdram_refresh_fault,hold,first refresh of a hold later than the hold bound)
 	@echo "unit-sdram-refresh-faults: every refresh figure cut by one cycle caught"
 
 # ----------------------------------------------------------------------------

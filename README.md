@@ -141,7 +141,7 @@ line, a testbench comment and the SDRAM channel unit bench (run 59).
 | Stated rates | full_load_rates at full length in run 58: SDRAM data cycles 88.6% on each channel (bar 70%), 708.8 MB/s at the pins (bar 560), the links 104.9/104.8 and 105.9/105.8 MB/s (bar 100), the six engines 259.8 MB/s (bar 143), walker 2.68% of the pin bytes (budget 3%), every port within 1.8% of its share in all 1,000 windows; sdram_worst_patterns 75.49% and 75.50% against 75%; link_burst_mix 100.2 to 102.0 MB/s offered 100 (known issue 18); the random mixes miss (known issue 6). The figures equal run 50's |
 | Sequence wrap | link_sequence_wrap passes at full length in run 58: 67,584 operations of one session on link 1 and a SYNC report of 65,532 executed and 4 issued on link 0; at CI length it does not reach the wrap (known issue 19) |
 | Model counterexample cases | 29 of 29 pass `make tb-models` and `make tb-models-planted` catches its 26 plants (run 58) |
-| SDRAM unit bench | `make unit-sdram` (run 59): every AUTO REFRESH interval is held to the specification's figures scaled to the bench's counter of 300 cycles, and the sweep of a channel hold request across refreshes falling due reaches the running and hold bounds exactly (320 and 337 cycles, 770 and 787 at the real counter) in Icarus and Verilator; each figure cut by one cycle fails its own check, and a controller copy with a late hold refresh fails (known issue 31) |
+| SDRAM unit bench | `make unit-sdram` at 974ae29 and in the CI of 8be94b9 (run 59): every AUTO REFRESH interval is held to the specification's figures scaled to the bench's counter of 300 cycles, and the sweep of a channel hold request across refreshes falling due reaches the running and hold bounds exactly (320 and 337 cycles, 770 and 787 at the real counter) in Icarus and Verilator; each figure cut by one cycle fails its own check, and a controller copy with a late hold refresh fails (known issue 31) |
 | Link unit benches | The framing bench, the wrap bench and the session bench pass in `make unit-framing` with their plants (run 58's CI) |
 | Line coverage | The whole suite in one process reaches 98.8% of the 4,324 RTL lines that carry a Verilator line-coverage point (bar 90%), 95 of 98 tests passing and the three listed misses of CI failing (`make coverage` from a clean clone of 8cad59e, run 58; it failed at ae7327c on the testbench defect that 8cad59e mends) |
 | Netlist smoke test | 6 of 6 steps pass on the synthesized netlist (run 58) |
