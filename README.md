@@ -53,7 +53,7 @@ library's unit tests, builds the co-simulation, runs its smoke test and the
 driver-flow program against it, and shows each of them failing on its
 plants. The steps run side by side; the testbench and co-simulation chains
 run at niceness 0 and the rest at 10. A clean clone with an empty HOME
-passed all 31 steps of `.ci/run` in 13 min 4 s at commit 8be94b9 on this
+passed all 31 steps of `.ci/run` in 13 min 14 s at commit 07fbbe2 on this
 machine, within the aim of 20 minutes (`runs/53-ci-time.md` gives how CI
 came within it).
 

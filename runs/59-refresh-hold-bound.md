@@ -76,7 +76,9 @@ model's gap check), and a one-cycle delay failed the sweep alone in Icarus.
 `make unit-sdram` took 42 s before and 53 to 59 s after on this machine.
 `.ci/run` from a clean clone of 8be94b9 with an empty HOME passed 31 of 31
 steps in 13 min 4 s, its unit step with the same INFO lines and the four
-refresh fault runs caught.
+refresh fault runs caught. After the four fault runs were folded into one
+canned recipe in `sdram.mk` (07fbbe2, same commands and logs), a clean
+clone of 07fbbe2 passed 31 of 31 in 13 min 14 s.
 
 The quiesce time that section 13 quotes was 400 ns in Icarus and 420 ns in
 Verilator, before and after this change; the text said 380 to 400 ns and
